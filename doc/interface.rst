@@ -1,0 +1,480 @@
+Interface
+=========
+
+CASEMENT-L1D is seen from outside through four load-store ports, one AXI4 master to L2, one AXI4 slave for the cluster DMA and one AXI4-Lite slave for configuration. This note gives every port and register, and the outcome wherever two requests can meet on one address or resource. It is written so that a testbench can be built from it alone.
+
+All signals are active high unless the name ends in ``_n``. Every interface but AXI4-Lite is synchronous to ``clk``. A transfer on a valid/ready pair happens at a rising edge of its clock at which both are 1. Bit vectors are little-endian, so byte ``b`` of a 128-bit word is bits ``8b+7:8b``.
+
+Clocks, resets and scan
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 8 74
+
+   * - port
+     - dir
+     - description
+   * - ``clk``
+     - in
+     - core clock, 900 MHz (1.111 ns)
+   * - ``clk_cfg``
+     - in
+     - AXI4-Lite clock, 450 MHz, divided from ``clk`` in the SoC. Its rising edges coincide with every second rising edge of ``clk``.
+   * - ``rst_n``
+     - in
+     - reset of the ``clk`` domain, synchronous to ``clk``, active low. It is ARESETn of the L2 master and DMA slave interfaces.
+   * - ``rst_cfg_n``
+     - in
+     - reset of the ``clk_cfg`` domain, synchronous to ``clk_cfg``, active low. It is ARESETn of the AXI4-Lite interface.
+   * - ``scan_en``
+     - in
+     - scan shift enable. It is 0 in functional operation.
+   * - ``scan_in[11:0]``
+     - in
+     - scan chain inputs. Chains 0 to 7 belong to the partitions (chains 2N and 2N+1 to partition N), chains 8 to 10 to the top's ``clk`` registers and chain 11 to its ``clk_cfg`` registers.
+   * - ``scan_out[11:0]``
+     - out
+     - scan chain outputs, in the same order
+
+A reset must stay asserted for at least four cycles of its own clock. In scan shift, both clock ports carry the tester's 100 MHz clock and ``scan_en`` is 1. The contents of the scan chains are not defined after shift, so ``rst_n`` and ``rst_cfg_n`` must be asserted before functional operation.
+
+Reset of one domain alone
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``rst_n`` alone resets every ``clk`` register. This covers the partitions (each through a registered copy of ``rst_n``), the victim buffer, the L2 master, the DMA slave and every configuration register. While ``rst_n`` or a partition's copy of it is low:
+
+- the load-store ports hold ``req_ready`` and ``rsp_valid`` at 0, and requests in flight get no response,
+- the DMA slave holds every ready and valid output at 0, and transactions in flight get no response,
+- the L2 master holds every valid and ready output at 0, and its outstanding reads and writes are dropped, since the L2 side is reset by the same ARESETn,
+- every AXI4-Lite access completes with SLVERR.
+
+Lines held in the caches, in the partitions' victim line buffers and in the victim buffer are lost at ``rst_n``, dirty ones included. After ``rst_n`` rises, the way modes are all cache, ``SPM_BASE`` is 0 and every counter and log is 0. Each partition then writes its 64 tag sets invalid, which takes 64 cycles, and keeps its load-store port and its DMA path not ready until that is done. The DMA slave may accept an address in the first cycle after reset, and it then waits for the partition.
+
+``rst_cfg_n`` alone resets only the AXI4-Lite slave. An access outstanding at that moment is dropped, and it may or may not have taken effect. ``cfg_irq`` is 0 while ``rst_cfg_n`` is low. Way modes, ``SPM_BASE``, logs and counters keep their values, and core, DMA and L2 traffic continues undisturbed.
+
+Load-store ports
+----------------
+
+Each core N has one port with the prefix ``coreN_``, served by partition N. The partition's own port has the same names with the prefix ``core_``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 70
+
+   * - signal
+     - dir
+     - description
+   * - ``req_valid``
+     - in
+     - request valid
+   * - ``req_ready``
+     - out
+     - request ready, driven by a register
+   * - ``req_we``
+     - in
+     - 1 for a store, 0 for a load
+   * - ``req_addr[37:4]``
+     - in
+     - address of the 16-byte word
+   * - ``req_wstrb[15:0]``
+     - in
+     - byte strobes of a store. A store with no strobe set is legal and changes nothing. Ignored for a load.
+   * - ``req_wdata[127:0]``
+     - in
+     - store data
+   * - ``rsp_valid``
+     - out
+     - response valid for one cycle. The core always takes a response.
+   * - ``rsp_rdata[127:0]``
+     - out
+     - load data. It is 0 for a store and for an error response.
+   * - ``rsp_err``
+     - out
+     - error response, valid with ``rsp_valid``
+
+Every request, load or store, gets exactly one response, and responses come in request order. A request with ``rsp_err`` set changes nothing.
+
+Address decode
+~~~~~~~~~~~~~~
+
+An address is a scratchpad address when ``req_addr[37:14]`` equals ``SPM_BASE[37:14]``. It selects way ``req_addr[13:12]`` at row ``req_addr[11:4]``, with no tag check. If that way is in scratchpad mode, the access is served from its data macros. If it is a cache way, the response has ``rsp_err`` set.
+
+Every other address is cacheable. The cache is 4-way set associative over the ways in cache mode, with 64-byte lines, set ``addr[11:6]``, word ``addr[5:4]`` and tag ``addr[37:12]``. It is write-back and write-allocate, so a store miss fetches the line and then writes it. The victim is chosen by pseudo-LRU among the cache ways. When no way is in cache mode, a cacheable access gets ``rsp_err``.
+
+Timing
+~~~~~~
+
+A request that the core drives after edge N and that is taken at edge N+1 gives its response in the cycle after edge N+3, and the core samples it at edge N+4. This 4-cycle latency holds for every load hit and scratchpad read without contention, and for stores that hit. Loads and full stores (all 16 strobes set) in any mix run at one request per cycle. Narrow stores (fewer than 16 strobes) that hit a cache way read and merge the old word, and a stream of them runs at one per two cycles on average.
+
+``req_ready`` is a register output. When the pipeline stops, for a miss or because a higher priority requester holds a way, ``req_ready`` falls at the next edge. Requests already taken are kept and served in order, so the core never needs to resend.
+
+Latency grows with contention for a way (fill writes, victim reads, a full store buffer, the repartition engine and, for DMA, the core) and with misses. A miss is served after the line's fill, which includes the L2 read latency and, for a dirty victim, the time to move the victim into a victim line buffer.
+
+Program order
+~~~~~~~~~~~~~
+
+A load returns, byte by byte, the value of the youngest earlier store of the same core to that byte, wherever that store is (store buffer, cache, victim line buffer, victim buffer or L2). Stores of one core take effect in program order.
+
+The four partitions are not coherent with each other. A line that is written through one partition and read or written through another gives a free outcome until the writer's copy has been written back and the reader's copy has been evicted. Software uses separate lines, or the scratchpads and the DMA, to share data.
+
+L2 master
+---------
+
+A 256-bit AXI4 master with the prefix ``l2_``. It reads whole lines for fills and writes whole lines from the victim buffer. Every burst is two beats of 32 bytes, INCR, aligned to 64 bytes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 8 66
+
+   * - signal
+     - dir
+     - description
+   * - ``l2_arvalid``, ``l2_arready``
+     - out, in
+     - read address handshake
+   * - ``l2_arid[1:0]``
+     - out
+     - the partition that missed. Reads of one partition return in order.
+   * - ``l2_araddr[37:0]``
+     - out
+     - line address, bits 5:0 are 0
+   * - ``l2_arlen[7:0]``, ``l2_arsize[2:0]``, ``l2_arburst[1:0]``
+     - out
+     - fixed at 1, 5 and INCR (01)
+   * - ``l2_rvalid``, ``l2_rready``
+     - in, out
+     - read data handshake
+   * - ``l2_rid[1:0]``, ``l2_rdata[255:0]``, ``l2_rresp[1:0]``, ``l2_rlast``
+     - in
+     - read data. The first beat carries bytes 31:0 of the line.
+   * - ``l2_awvalid``, ``l2_awready``
+     - out, in
+     - write address handshake
+   * - ``l2_awaddr[37:0]``
+     - out
+     - line address, bits 5:0 are 0
+   * - ``l2_awlen[7:0]``, ``l2_awsize[2:0]``, ``l2_awburst[1:0]``
+     - out
+     - fixed at 1, 5 and INCR (01)
+   * - ``l2_wvalid``, ``l2_wready``
+     - out, in
+     - write data handshake. All 32 byte strobes are implied set, so there is no ``wstrb``.
+   * - ``l2_wdata[255:0]``, ``l2_wlast``
+     - out
+     - write data, first beat bytes 31:0
+   * - ``l2_bvalid``, ``l2_bready``, ``l2_bresp[1:0]``
+     - in, out, in
+     - write response. All writes use one ID, so responses return in order.
+
+``l2_rready`` and ``l2_bready`` may be held low for some cycles when a partition's link is busy. The master never issues a write whose data it does not already hold, and it may send write data before or after the address. A read response with ``rresp`` of SLVERR or DECERR on either beat leaves the line invalid, answers the missed access with ``rsp_err`` and is logged in ``FILL_ERR_LOG``. A write response with an error is logged in ``WB_ERR_LOG``, and the line is lost.
+
+DMA slave
+---------
+
+A 128-bit AXI4 slave with the prefix ``dma_`` and 4-bit IDs, through which the cluster DMA reaches the scratchpads. It decodes a 64 KB window: ``addr[15:14]`` is the partition, ``addr[13:12]`` the way and ``addr[11:0]`` the byte offset in the way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 8 58
+
+   * - signal
+     - dir
+     - description
+   * - ``dma_awvalid``, ``dma_awready``
+     - in, out
+     - write address handshake
+   * - ``dma_awid[3:0]``, ``dma_awaddr[15:0]``, ``dma_awlen[7:0]``, ``dma_awsize[2:0]``, ``dma_awburst[1:0]``
+     - in
+     - write address
+   * - ``dma_wvalid``, ``dma_wready``
+     - in, out
+     - write data handshake
+   * - ``dma_wdata[127:0]``, ``dma_wstrb[15:0]``, ``dma_wlast``
+     - in
+     - write data
+   * - ``dma_bvalid``, ``dma_bready``
+     - out, in
+     - write response handshake
+   * - ``dma_bid[3:0]``, ``dma_bresp[1:0]``
+     - out
+     - write response
+   * - ``dma_arvalid``, ``dma_arready``
+     - in, out
+     - read address handshake
+   * - ``dma_arid[3:0]``, ``dma_araddr[15:0]``, ``dma_arlen[7:0]``, ``dma_arsize[2:0]``, ``dma_arburst[1:0]``
+     - in
+     - read address
+   * - ``dma_rvalid``, ``dma_rready``
+     - out, in
+     - read data handshake
+   * - ``dma_rid[3:0]``, ``dma_rdata[127:0]``, ``dma_rresp[1:0]``, ``dma_rlast``
+     - out
+     - read data
+
+Bursts are INCR with any length up to 256 beats and any size up to 16 bytes. The address of each beat is the start address aligned down to the size and then incremented by the size, as AXI4 defines. Each beat is one access to the 16-byte word that holds it. A read beat returns that whole word, and a write beat writes the bytes whose strobes are set. A burst of type FIXED or WRAP gets SLVERR on every beat and changes nothing.
+
+A beat that addresses a way in cache mode gets SLVERR (``rdata`` 0) and changes nothing, while the other beats of the burst are served. The slave serves one write burst and one read burst at a time, and gives write responses in the order of the write addresses and read data in the order of the read addresses. A read and a write outstanding at the same time are not ordered against each other. Accesses of the DMA to one partition take effect in the order in which the slave issues them.
+
+AXI4-Lite configuration
+-----------------------
+
+A 32-bit AXI4-Lite slave with the prefix ``cfg_``, clocked by ``clk_cfg``. It forwards each access to the configuration registers, which are ``clk`` registers reset by ``rst_n``, and returns their response. One access is handled at a time, and a write is handled before a read that arrives in the same cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 62
+
+   * - signal
+     - dir
+     - description
+   * - ``cfg_awvalid``, ``cfg_awready``, ``cfg_awaddr[11:0]``
+     - in, out, in
+     - write address
+   * - ``cfg_wvalid``, ``cfg_wready``, ``cfg_wdata[31:0]``, ``cfg_wstrb[3:0]``
+     - in, out, in, in
+     - write data
+   * - ``cfg_bvalid``, ``cfg_bready``, ``cfg_bresp[1:0]``
+     - out, in, out
+     - write response
+   * - ``cfg_arvalid``, ``cfg_arready``, ``cfg_araddr[11:0]``
+     - in, out, in
+     - read address
+   * - ``cfg_rvalid``, ``cfg_rready``, ``cfg_rdata[31:0]``, ``cfg_rresp[1:0]``
+     - out, in, out, out
+     - read data
+   * - ``cfg_irq``
+     - out
+     - interrupt, a ``clk_cfg`` register. It is 1 while any bit of ``IRQ_STATUS`` is 1.
+
+Registers
+~~~~~~~~~
+
+Offsets are bytes, and bits 1:0 of an address are ignored. Writes honour the byte strobes. A read or write of an offset that is not listed gets SLVERR. A write to a read-only register is ignored and answered OKAY. Every register resets to the value given at ``rst_n``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 9 18 9 10 54
+
+   * - offset
+     - name
+     - access
+     - reset
+     - fields
+   * - 0x000
+     - ``SPM_BASE_LO``
+     - RW
+     - 0
+     - bits 31:14 are ``SPM_BASE[31:14]``. Bits 13:0 read 0.
+   * - 0x004
+     - ``SPM_BASE_HI``
+     - RW
+     - 0
+     - bits 5:0 are ``SPM_BASE[37:32]``. Bits 31:6 read 0.
+   * - 0x010
+     - ``WAY_MODE``
+     - RO
+     - 0
+     - bit 4N+w is 1 when way w of partition N is in scratchpad mode
+   * - 0x014
+     - ``REPART_CMD``
+     - WO
+     - 0
+     - a write starts a repartition: bits 1:0 way, bits 5:4 partition, bit 8 target mode (1 scratchpad, 0 cache). Reads 0.
+   * - 0x018
+     - ``REPART_STATUS``
+     - RO
+     - 0
+     - bit N is 1 while partition N is repartitioning
+   * - 0x020
+     - ``IRQ_STATUS``
+     - RW1C
+     - 0
+     - bit N: tag parity error in partition N. Bit 4+N: fill error of partition N. Bit 8: writeback error. Writing 1 clears a bit and releases its log.
+   * - 0x024
+     - ``ERR_INJECT``
+     - WO
+     - 0
+     - writing 1 to bit N makes partition N write its next tag with inverted parity. Reads 0.
+   * - 0x030 + 4N
+     - ``PARITY_LOG_N``
+     - RO
+     - 0
+     - first tag parity error of partition N since its status bit was cleared: bits 5:0 set, bits 9:8 way
+   * - 0x040 + 4N
+     - ``FILL_ERR_LOG_N``
+     - RO
+     - 0
+     - ``addr[37:6]`` of the first fill error of partition N since its status bit was cleared
+   * - 0x050
+     - ``WB_ERR_LOG``
+     - RO
+     - 0
+     - ``addr[37:6]`` of the first writeback error since bit 8 was cleared
+   * - 0x060
+     - ``FLUSH_LINES``
+     - RO
+     - 0
+     - number of flush lines that the victim buffer has accepted from repartition engines, wrapping at 2\ :sup:`32`
+   * - 0x064
+     - ``VICTIM_FREE``
+     - RO
+     - 64
+     - free entries in the victim buffer
+   * - 0x070 + 4N
+     - ``MISS_COUNT_N``
+     - RO
+     - 0
+     - miss requests sent by partition N, wrapping at 2\ :sup:`32`
+
+A write to ``REPART_CMD`` while partition N is repartitioning is ignored and answered with SLVERR. A command that asks a way for the mode it already has completes without a walk.
+
+Software changes ``SPM_BASE`` only while no core has a scratchpad access outstanding. Accesses in flight during the change give a free outcome.
+
+Repartition
+-----------
+
+A repartition changes the mode of one way of one partition. From cache to scratchpad, the engine walks the 64 sets of the way one at a time. For each set it blocks core and DMA access to the way, waits until no store to that way is in the pipeline or the store buffer, reads the tag and, for a valid dirty line, the four words into a victim line buffer, writes the tag invalid and releases the way. Dirty lines go to the victim buffer as flush lines and are written to L2. No fill allocates into the way during the walk. When every set is done and every flush line of the walk has left the partition, the way changes mode and ``REPART_STATUS`` bit N falls.
+
+From scratchpad to cache, the engine writes the 64 tags of the way invalid and then changes the mode.
+
+The engine waits at most 16 cycles for a way that the core keeps busy, after which it takes the way ahead of the core. The contents of a way's data macros are not defined after it becomes scratchpad, so software writes a scratchpad before reading it.
+
+Interrupts and errors
+---------------------
+
+Errors are reported and never dropped.
+
+- A tag parity error on a lookup invalidates that line, without writing it back, sets ``IRQ_STATUS`` bit N and ``PARITY_LOG_N``, and the access continues as a miss.
+- An L2 read error on a fill answers the missed access with ``rsp_err``, leaves the line invalid, and sets bit 4+N and ``FILL_ERR_LOG_N``. The requests behind it are served normally.
+- An L2 write error sets bit 8 and ``WB_ERR_LOG``.
+
+Each log keeps its first error until software clears the status bit. ``cfg_irq`` stays 1 while any status bit is 1.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - case
+     - outcome
+   * - a store, then a load or store of the same core to the same word, back to back
+     - The load sees the store, and the second store merges onto the first. Narrow stores behave the same.
+   * - core and DMA on one scratchpad word, both outstanding
+     - The order is free. The result is as if the two accesses were done one at a time, and a byte written by only one of them takes its value. A DMA read never returns a mix of bytes from a core store's before and after. When core and DMA want one way in the same cycle, the core wins.
+   * - core and DMA on different ways of one partition
+     - Both are served in the same cycle.
+   * - a load that misses on a dirty line this partition has just evicted
+     - The load returns the evicted dirty data. The miss waits while the line is in a victim line buffer, and the L2 read waits while the line's write is in the victim buffer without its response.
+   * - fill and writeback of one line
+     - L2 sees the write before the read.
+   * - victim buffer full
+     - Victim and flush lines wait in the partitions' victim line buffers. A partition's miss request waits until every victim line that the partition sent before it is in the victim buffer.
+   * - repartition from cache to scratchpad under core traffic to the way
+     - Stores to the way are never lost. A store to a set that the engine has not reached yet is written back when it gets there. Hits are served until the engine reaches their set, and misses allocate into the other cache ways.
+   * - scratchpad or DMA access to a way whose mode changes
+     - The mode at the access's pipeline grant decides, so an access in flight at the change may be served either way.
+   * - two repartition commands to one partition
+     - The second gets SLVERR while the first runs.
+   * - ``rst_n`` with any traffic outstanding
+     - See reset of one domain alone. Nothing is answered after the reset, and the first request after it is served normally.
+   * - ``rst_cfg_n`` with an AXI4-Lite access outstanding
+     - The access is dropped and may or may not take effect. Other traffic continues.
+   * - the same line written through two partitions
+     - Free outcome, since the partitions are not coherent.
+
+Partition link
+--------------
+
+Each partition ``u_partN`` connects to the top by one link. Every link signal starts and ends at a register inside the partition. The channels use valid and ready, and a beat is transferred at an edge where both are 1. The names below are the partition's ports.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 62
+
+   * - signal
+     - dir
+     - description
+   * - ``miss_valid``, ``miss_ready``
+     - out, in
+     - miss request handshake
+   * - ``miss_addr[37:6]``
+     - out
+     - line address of the miss
+   * - ``in_valid``, ``in_ready``
+     - in, out
+     - inbound data channel: fill beats and DMA write data
+   * - ``in_data[255:0]``
+     - in
+     - a fill beat (first beat bytes 31:0 of the line), or DMA write data in bits 127:0
+   * - ``in_dma``
+     - in
+     - 1 for DMA write data, 0 for a fill beat
+   * - ``in_last``
+     - in
+     - second beat of a fill
+   * - ``in_err``
+     - in
+     - L2 error on this fill beat
+   * - ``out_valid``, ``out_ready``
+     - out, in
+     - outbound data channel: victim beats and DMA responses
+   * - ``out_data[255:0]``
+     - out
+     - a victim beat (first beat bytes 31:0 of the line), or DMA read data in bits 127:0
+   * - ``out_addr[37:6]``
+     - out
+     - line address of a victim beat
+   * - ``out_dma``
+     - out
+     - 1 for a DMA response, 0 for a victim beat
+   * - ``out_flush``
+     - out
+     - the victim beat belongs to a flush line from the repartition engine
+   * - ``out_last``
+     - out
+     - second beat of a victim line
+   * - ``out_err``
+     - out
+     - SLVERR for a DMA response
+   * - ``dmareq_valid``, ``dmareq_ready``
+     - in, out
+     - DMA request header handshake
+   * - ``dmareq_we``, ``dmareq_addr[13:4]``, ``dmareq_strb[15:0]``
+     - in
+     - write flag, way and row, byte strobes
+   * - ``spm_base[37:14]``
+     - in
+     - ``SPM_BASE``
+   * - ``way_spm[3:0]``
+     - out
+     - way modes, bit w is 1 for scratchpad
+   * - ``repart_valid``, ``repart_ready``
+     - in, out
+     - repartition command handshake
+   * - ``repart_way[1:0]``, ``repart_spm``
+     - in
+     - way and target mode
+   * - ``repart_busy``
+     - out
+     - a repartition is running
+   * - ``inject_parity``
+     - in
+     - one-cycle pulse that arms an inverted parity on the next tag write
+   * - ``parity_err``, ``parity_set[5:0]``, ``parity_way[1:0]``
+     - out
+     - one-cycle pulse on a tag parity error, with its set and way
+   * - ``miss_sent``
+     - out
+     - one-cycle pulse for each miss request taken by the top
+
+The link's rules are these.
+
+- A DMA request gets exactly one response beat on the outbound channel (``out_dma`` 1), in request order. A write's response carries no data.
+- The top sends a DMA write's data beat on the inbound channel only after the partition has taken its header. The partition always takes a fill beat of its outstanding miss.
+- A partition has at most one miss outstanding. Its miss requests and victim lines travel in one order: a miss request is sent only after every earlier victim beat has been taken by the top, and the top takes a miss request only when no earlier victim beat of that partition is still on the way to the victim buffer.
+- A victim line is two beats with the same ``out_addr`` and ``out_flush``, the second with ``out_last``. The top takes a line's first beat only when the victim buffer has an entry for it.
+
+Partitions also have ``clk``, ``rst_n``, ``scan_en``, ``scan_in[1:0]`` and ``scan_out[1:0]``.
