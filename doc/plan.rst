@@ -1,0 +1,776 @@
+Plan
+====
+
+CASEMENT-L1D is the L1 data memory of one DSP cluster. It serves four cores, each through its own partition, and connects them to the cluster's L2 over one 256-bit AXI4 master. The cluster DMA reaches the scratchpads through a 128-bit AXI4 slave, and software sets the ways up over 32-bit AXI4-Lite. Each partition holds 16 KB in four 4 KB ways, and every way is set at run time as a cache way or as scratchpad. The die carries four of these blocks, one per cluster.
+
+We build it in ASAP7 at 900 MHz (SS, 0.63 V, 100 C). OpenROAD-flow-scripts synthesizes the RTL and our own Tcl stages take the netlist from floorplan to ECO. What is seen at the ports and registers, and the outcome wherever requests meet, is specified in the interface note (``doc/interface.rst``). This note is the specification of the block's structure, floorplan, clocking and budgets.
+
+A cache that software can turn, way by way, into addressable RAM is the usual arrangement for DSP data memory. *TI KeyStone Memory Architecture* (section "Memory performance enhancements", on execution efficiency) describes an L1D that is configured as cache, as memory-mapped SRAM or as a mix of both, and *Optimized Design of the On-chip L2 Cache Controller of YHFT-DX* (abstract) describes a "Cache+RAM" structure with a configurable cache size. We follow the same idea at way granularity.
+
+Levels and names
+----------------
+
+We harden the partition once and place it four times. The names below are fixed because the sign-off configurations and every script use them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 22 18 18 18
+
+   * - level
+     - module
+     - instances
+     - sign-off configuration
+     - cells, plan
+     - macros
+   * - partition
+     - ``l1d_part``
+     - ``u_part0`` to ``u_part3``
+     - ``signoff/l1d_part.toml``
+     - 23,000
+     - 8 data, 4 tag
+   * - top
+     - ``l1d_top``
+     -
+     - ``signoff/l1d_top.toml``
+     - 13,500 of its own
+     - 4 victim buffer
+
+Partition ``u_partN`` serves core N. The whole block is 4 x 23,000 + 13,500 = 105,500 cells as placed and 4 x 12 + 4 = 52 macros.
+
+The size is set by ``VICTIM_ENTRIES``, the number of victim line buffers in each partition (plan 2, range 1 to 3, about 2,600 cells each). It is chosen once, on the cell count of the first placement (see `Cell counts and VICTIM_ENTRIES`_).
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 14 16 52
+
+   * - clock
+     - port
+     - period
+     - domain
+   * - ``clk``
+     - ``clk``
+     - 1.111 ns
+     - everything but the AXI4-Lite slave
+   * - ``clk_cfg``
+     - ``clk_cfg``
+     - 2.222 ns
+     - the AXI4-Lite slave, top only
+   * - ``scan_clk``
+     - ``clk``
+     - 10 ns
+     - scan shift
+   * - ``scan_clk_cfg``
+     - ``clk_cfg``
+     - 10 ns
+     - scan shift
+
+``clk_cfg`` is divided from ``clk`` in the SoC clock controller, and each of its rising edges coincides with every second rising edge of ``clk``. The AXI4-Lite interface therefore receives its own clock at the boundary. Both clocks are declared on their ports with a common origin and are timed together, so there is no asynchronous crossing and no clock group.
+
+Every value that passes between the two domains leaves a register of one domain and is taken by a register of the other. The tightest edge pair is one ``clk`` period in both directions (a ``clk_cfg`` edge to the next ``clk`` edge, and an odd ``clk`` edge to the next ``clk_cfg`` edge), so these paths are timed as ordinary single-cycle paths of 1.111 ns and need no exception. The partitions see only ``clk``.
+
+The modes are ``func`` and ``scan_shift``. In ``scan_shift`` both clock ports carry the tester's 100 MHz clock, ``scan_en`` is 1 and every clock gate is held open by its test enable. There are 12 chains at the top: two per partition (8), three for the top's ``clk`` registers and one for its ``clk_cfg`` registers. No chain mixes the two domains. Scan ports are declared in the RTL and stitched by the flow.
+
+The clock tree at each level starts at the clock port. Sign-off holds the clock-pin slew to 60 ps at the typical corner for this kit and limits the skew among the registers on port paths, so we keep the registers of each interface on one branch of the tree.
+
+Resets
+------
+
+The resets are active low and synchronous, ``rst_n`` for ``clk`` and ``rst_cfg_n`` for ``clk_cfg``. ASAP7 has no scan flop with an asynchronous reset, which is why we use synchronous resets throughout. ``rst_n`` is also ARESETn of the L2 master and the DMA slave, and ``rst_cfg_n`` that of the AXI4-Lite slave, so a transaction outstanding at a reset is dropped on both sides of its interface. The top registers ``rst_n`` once for each partition near that partition's pin.
+
+Every configuration register (way modes, ``SPM_BASE``, repartition command and status, error logs, counters) is a ``clk`` register reset by ``rst_n``. The ``clk_cfg`` domain holds only the AXI4-Lite slave, which forwards each access to those registers and returns the response. A reset of one domain alone therefore does this:
+
+- ``rst_n`` alone resets the partitions, the victim buffer, the L2 master, the DMA slave and all configuration registers. While it or a partition's registered copy is low, no port of the ``clk`` domain accepts or issues a transfer, requests in flight get no response and every AXI4-Lite access completes with SLVERR. Cached lines, dirty ones included, are lost.
+- ``rst_cfg_n`` alone resets only the AXI4-Lite slave. An access in flight is dropped. Way modes, ``SPM_BASE``, logs and counters keep their values, and core, DMA and L2 traffic goes on.
+
+SRAM contents survive a reset and are random at power-up and after scan. After ``rst_n`` each partition writes all 64 sets of its four tag macros invalid with correct parity, which takes 64 cycles, and keeps its core port and DMA path not ready until that is done (R10). Dirty bits, LRU bits and victim-buffer entry state are flops and are reset directly. The outcomes at the ports are given in the interface note, section "Reset of one domain alone".
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 14 50
+
+   * - store
+     - kit macro
+     - count
+     - organisation
+   * - data
+     - ``fakeram_256x64``
+     - 8 per partition
+     - way w is macros 2w (bits 63:0) and 2w+1 (bits 127:64), row = set[5:0] and word[1:0]
+   * - tag
+     - ``fakeram7_64x28``
+     - 4 per partition
+     - one per way, word = parity, valid, tag[25:0]
+   * - victim buffer
+     - ``fakeregfile_128x64``
+     - 4 at the top
+     - 256 bits a row across the four, two rows per 64-byte line, 64 lines
+
+Physical addresses have 38 bits and lines 64 bytes. The set index is addr[11:6], the data row addr[11:4] and the tag addr[37:12]. Dirty bits (4 x 64) and pseudo-LRU bits (3 x 64) are flops. Every macro sits behind a wrapper (``l1d_sram_256x64``, ``l1d_sram_64x28``, ``l1d_rf_128x64``), and so does every clock gate (``l1d_clock_gate``). The kit ships no usable simulation model for the 64x28 and the register file, so the project writes its own behavioural models in ``rtl/macros/``.
+
+The kit's macros are abstracts with a single typical timing view (218 ps clock to output, 50 ps setup and hold on every input). Every figure below that rests on those views is marked as an estimate.
+
+A core address inside the 16 KB window at ``SPM_BASE`` selects way addr[13:12] with no tag check, if that way is scratchpad. The DMA slave decodes a 64 KB window, where addr[15:14] is the partition and addr[13:12] the way.
+
+Partition
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 60
+
+   * - unit
+     - module
+     - job
+   * - load-store port
+     - ``l1d_core_port``
+     - request register, registered ready, replay buffer, response register
+   * - store buffer
+     - ``l1d_store_buf``
+     - four entries with byte strobes, merge, forwarding, drain
+   * - bank arbiter
+     - ``l1d_bank_arb``
+     - one grant per way per cycle among core, DMA, fill, victim read, store drain and repartition
+   * - lookup
+     - ``l1d_lookup``
+     - tag compare with parity, way select, scratchpad bypass, LRU and dirty update
+   * - miss unit
+     - ``l1d_miss``
+     - fill buffer, ``VICTIM_ENTRIES`` victim line buffers, link requests
+   * - repartition engine
+     - ``l1d_repart``
+     - walks a way, writes back its dirty lines, invalidates, then changes its mode
+   * - DMA port
+     - ``l1d_dma_port``
+     - scratchpad requests and responses from the link
+
+Bank pipeline
+~~~~~~~~~~~~~
+
+Core, DMA and repartition traffic use the same bank pipeline. Every output of the load-store port is a register, ``req_ready`` included, because the core port budget leaves no room for a combinational ready (R5).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 70
+
+   * - stage
+     - ends at edge
+     - work
+   * - request
+     - N+1
+     - the core drives a request after edge N, and the port register takes it if ``req_ready`` was 1
+   * - S1
+     - N+2
+     - arbitration per way, and address, write data and enables into the tag and data macros
+   * - S2
+     - N+3
+     - macros read, four tags compared with parity, one of the four ways or the scratchpad way selected, response register loaded
+   * - respond
+     - N+4
+     - the core samples the response
+
+A load hit or scratchpad read therefore takes 4 cycles, the specification's limit. S2 is the one cycle that reads twelve macros, compares and selects. We move every decision that can be made early into S1 (store-buffer address matches, way enables, the scratchpad decode), so that S2 carries only the macro read, the compare and the select. *Optimized Design of the On-chip L2 Cache Controller of YHFT-DX* (abstract, third contribution) gives the same remedy for a cache pipeline limited by its lookup stage: balance logic between stages and prepare critical signals early.
+
+The arbiter's order for each way is fill write, victim read, store drain when the buffer is full, repartition after its wait, core, store drain, DMA, repartition.
+
+Stalls and bypasses
+~~~~~~~~~~~~~~~~~~~
+
+These are the only stalls and bypasses of the pipeline.
+
+- Store buffer. Every store that hits enters the four-entry store buffer at the end of S2 with its byte strobes. A narrow store (fewer than 16 strobes) reads the old word in S1 and S2 like a load and merges it into its entry in the next cycle. An entry drains into its way in any cycle in which the granted access leaves that way's data macros free, and it takes priority over the core only when the buffer is full. S2 forwards by byte from every matching entry, youngest first, the merging entry included (R1).
+- Rates. Loads and full stores in any mix run one per cycle, because a full store reads only the tags and so leaves a drain slot. Back-to-back narrow stores run one per two cycles, because each reads every cache way (R7). Four entries keep the pattern store, store, load, load at one access per cycle (R2).
+- Miss. A miss in S2 drains the store buffer and hands the request to the miss unit. The two younger requests, in S1 and in the port register, are cancelled into a two-entry replay buffer, ``req_ready`` falls at the next edge, and all three are replayed in order after the fill (R5).
+- Fill. The miss unit chooses the victim by pseudo-LRU among the cache ways, reads a dirty victim (four reads) into a victim line buffer, requests the line over the link, writes the four words and the tag, and replays the miss. A miss to a line that is still in one of the partition's own victim line buffers waits until that line has left (R4).
+- DMA. A DMA access uses only its scratchpad way and loses to the core when both want that way. Core lookups read only cache ways, so DMA traffic to a scratchpad way runs beside them.
+- Repartition. The engine takes one set of the way at a time. It blocks core and DMA grants to the way, waits until S1, S2 and the store buffer hold no store to it, reads the tag and the four words of a dirty line into a victim line buffer, writes the tag invalid and releases the way (R3). No fill allocates into a way under repartition. The engine takes the way after waiting 16 cycles, so a steady core stream cannot starve it (R6). From scratchpad back to cache, it writes the way's 64 tags invalid.
+
+Top
+---
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - unit
+     - module
+     - job
+   * - L2 master
+     - ``l1d_l2_master``
+     - AXI4 256-bit, line reads for fills and line writes from the victim buffer
+   * - victim buffer
+     - ``l1d_victim_buf``
+     - 64 lines, line addresses in flops, free count, address match for the fill rule
+   * - DMA slave
+     - ``l1d_dma_slave``
+     - AXI4 128-bit, decode to partition and way, response order
+   * - configuration
+     - ``l1d_cfg``
+     - AXI4-Lite slave at ``clk_cfg``, and the ``clk`` registers behind it
+   * - link stage
+     - ``l1d_link_pipe``
+     - one register stage, only where a link's wire needs it
+
+Partition link
+~~~~~~~~~~~~~~
+
+Each partition has one link to the top. Every link signal starts and ends at a register inside the partition, and the channels use valid and ready. The signals are listed in the interface note, section "Partition link". Counted by group, they are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - group
+     - wires
+   * - miss request
+     - 34
+   * - inbound data (fill beats, DMA write data)
+     - 261
+   * - outbound data (victim beats, DMA responses)
+     - 294
+   * - DMA request header
+     - 29
+   * - configuration and status
+     - 45
+   * - clock, reset and scan
+     - 7
+   * - total
+     - 670
+
+Two 256-bit data channels instead of separate fill, victim and DMA channels keep the link near 700 wires (R12). The link's ordering rules make a refetch of a just-evicted dirty line safe. A partition's miss requests and victim lines travel in one order, and the top takes a miss request only after every earlier victim line of that partition is in the victim buffer. A fill read waits while its line is in the victim buffer without a write response. L2 reads use one AXI ID per partition, so fills of one partition return in order.
+
+The partitions are not coherent with each other, and the DMA reaches only scratchpad ways, so no coherence traffic crosses the link. Software keeps shared data in separate lines or moves it through the scratchpads, as *TI KeyStone Memory Architecture* (section "Cache coherence control") does for its shared memories.
+
+Errors
+------
+
+Errors are reported and never dropped.
+
+- A tag parity error invalidates the line, is logged with its set and way, and the access continues as a miss.
+- An L2 error on a fill leaves the line invalid and answers the missed access with ``rsp_err`` (R11).
+- An L2 error on a writeback is logged with its line address.
+
+Every log is sticky and keeps ``cfg_irq`` high until software clears it. Detecting a tag error, logging it for software and recovering by refetching follows *TI KeyStone Memory Architecture* (section "Error detection and correction"), where errors on data accesses are detected, reported and recorded at the memory controller. Register offsets and fields are in the interface note.
+
+Floorplan
+---------
+
+Partition outline
+~~~~~~~~~~~~~~~~~
+
+The specification's utilization for a partition is 53 %, counted as standard cells with taps plus macros over the core area. We size the outline from the plan's cell estimate and the macro footprints in the kit's LEF files.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 34 26
+
+   * - item
+     - arithmetic
+     - um2
+   * - standard cells with taps, 23,000 cells
+     - plan estimate, 0.16 um2 a cell
+     - 3,700
+   * - data macros, ``fakeram_256x64``
+     - 8 x 16.72 x 42.0
+     - 5,617.9
+   * - tag macros, ``fakeram7_64x28``
+     - 4 x 14.63 x 6.0
+     - 351.1
+   * - total
+     -
+     - 9,669.0
+   * - core area at 53 %
+     - 9,669.0 / 0.53
+     - 18,243
+
+Note that the LEF outlines give 5,969 um2 of macros, while the Liberty ``area`` gives only 5,805 um2 (8 x 687.97 + 4 x 75.25). The outline uses the LEF, because the Liberty figure would put the placed design near 55.5 % (R16).
+
+The width follows from the macro arrangement below. Two blocks of 43.44 um, each with a 2 um halo on its inner side, leave 148 - 2 x 45.44 = 57.1 um of core width for the tags and lookup logic. With a 148 um wide core the height is 18,243 / 148 = 123.3 um, so the core is 148 x 124 um and the outline, with a 1 um core margin on each side, is **150 x 126 um**.
+
+ASAP7 rows are 0.27 um high on the site ``asap7sc7p5t`` (0.054 x 0.27 um). The core holds 124 / 0.27 = 459 whole rows and 148 / 0.054 = 2,740 whole sites per row, which is 147.96 x 123.93 um. That gives (3,700 + 5,969) / 18,337 = 52.7 % utilization. The outline is set again from the first placement's cell area, and a script in CI (``scripts/check_floorplan.py``) holds the placed partition to the utilization, keep-outs, pin sides and macro orientations of this section.
+
+Macro arrangement
+~~~~~~~~~~~~~~~~~
+
+Every pin of the kit's macros is on one edge (the west edge in R0), on M4, and the macros obstruct M1 to M4 only. We place them so that pins face each other across channels and the wiring leaves over the macros on M5 and M6.
+
+- Data macros stand in two blocks of four, ways 0 and 1 at the west end and ways 2 and 3 at the east end. In each block a way's two macros face each other across a 10 um channel, and the two ways stack north and south. A block is 16.72 + 10 + 16.72 = 43.44 um wide and 2 x 42.0 = 84.0 um tall.
+- In both blocks the west column is MY, with its pins on the east side, and the east column is R0, with its pins on the west side, so the pins of a way's two macros face the channel.
+- The 10 um channel gives 208 M5 tracks for the via-ups of the 2 x 139 signal pins on its two sides, and rows for the wrappers' input registers and hold buffers next to the pins.
+- The channel's wiring leaves east or west over the inner macro on M5 and M6. Over one way's 42 um there are 42 / 0.064 = 656 M6 tracks for that way's 278 macro signals (42 %).
+- The blocks stand against the north edge of the core. The band of about 38 um below them holds the miss unit, the victim line buffers and the link registers, next to the link pins.
+- The four tag macros stand in the middle as two pairs facing each other across a 10 um channel (39.26 x 12.0 um plus halos), with the compare logic around that channel and the arbiter, store buffer and response register between it and the core port.
+
+Partition pins
+~~~~~~~~~~~~~~
+
+Pins on the north and south edges use the vertical layers M3 (0.036 um pitch) and M5 (0.048 um pitch). We keep at least one free track between pins, which gives 1 / 0.072 + 1 / 0.096 = 24.3 pin slots per um of edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 34 12 16 20
+
+   * - edge
+     - ports
+     - pins
+     - segment
+     - slots used
+   * - north, middle
+     - ``core_`` load-store port
+     - 311
+     - 60 um
+     - 311 / 1,458 = 21 %
+   * - south, west end
+     - link, ``clk``, ``rst_n``, scan
+     - 670
+     - 75 um
+     - 670 / 1,822 = 37 %
+   * - east, west
+     - none
+     - 0
+     -
+     -
+
+The partition's power pins are its M6 straps. ``clk``, ``rst_n`` and the scan pins sit beside the link, so the top's clock, reset and chains for a partition run with its link.
+
+Top outline
+~~~~~~~~~~~
+
+The partitions stand in two rows of two, mirrored so that core ports face their cores and links face the spine.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 18 16 24 26
+
+   * - instance
+     - place
+     - orientation
+     - lower left corner (um)
+     - link pins end up at
+   * - ``u_part0``
+     - north-west
+     - R0
+     - (0, 316)
+     - west end of its south edge
+   * - ``u_part1``
+     - north-east
+     - MY
+     - (162, 316)
+     - east end of its south edge
+   * - ``u_part2``
+     - south-west
+     - MX
+     - (0, 10)
+     - west end of its north edge
+   * - ``u_part3``
+     - south-east
+     - R180
+     - (162, 10)
+     - east end of its north edge
+
+The sizes of the top follow from the partitions, the channel, the port margins and the strips.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - item
+     - arithmetic
+     - result
+   * - width
+     - 150 + 12 + 150
+     - 312 um
+   * - channel between the columns
+     - the specification's maximum
+     - 12 um
+   * - port margins, north and south
+     - one band for port buffers and spares
+     - 10 um each
+   * - strips beside the notch
+     - one link (see below)
+     - 40 um each
+   * - notch height
+     - the DMA engine's slot
+     - 100 um
+   * - spine
+     - 40 + 100 + 40
+     - 180 um
+   * - height
+     - 10 + 126 + 180 + 126 + 10
+     - 452 um
+   * - bounding box
+     - 312 x 452
+     - 141,024 um2
+   * - notch, a sixth of the box
+     - 141,024 / 6 = 23,504, so 235 x 100
+     - 230 x 100 um
+   * - spine west of the notch
+     - 312 - 230
+     - 82 um
+
+We round the notch to 230 um so that 82 um of spine stay west of it. It is 23,000 um2, 16.3 % of the box, and spans x = 82 to 312 and y = 176 to 276 at the middle of the east edge. The north strip spans y = 276 to 316 and the south strip y = 136 to 176, both from x = 82 to 312. The notch holds no cell, wire or strap of the block.
+
+- The margins hold the buffer of every core port (622 x 0.073 um2 = 45 um2 along each 312 um margin) and spare groups. Each core port's top pins stand directly above its partition's pins.
+- The 12 um channel brings the top's clock, reset and scan chain to the spares and buffers in the margins, because the top has no cells over the partitions.
+- The west 82 um of the spine (x = 0 to 82, y = 136 to 316) holds the L2 master and the AXI4-Lite slave at the west edge, the victim buffer and the ends of all four links. The four victim-buffer macros stand as two pairs facing each other across a 10 um channel (26.72 x 67.2 um), like the data macros.
+- The DMA slave runs along the notch's west edge.
+- The two west links enter the spine west region directly. Each east link leaves its partition at the east end and travels alone along one strip, about 240 um to the spine west region.
+
+The top's own cells (13,500 x 0.161 um2 = 2,170 um2) and victim macros (4 x 8.36 x 33.6 = 1,124 um2) use only 7.8 % of the 42,424 um2 outside partitions and notch, so the top is limited by wiring, not by area.
+
+Strips
+~~~~~~
+
+A strip carries one link west on the horizontal layers M4 (0.048 um pitch) and M6 (0.064 um pitch). M2 stays with the repeaters' cells, and M3, M5 and M7 take the short vertical jogs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 25 25 20
+
+   * - strip height
+     - M4 tracks
+     - M6 tracks
+     - one link uses
+   * - 40 um (plan)
+     - 40 / 0.048 = 833
+     - 40 / 0.064 = 625
+     - 670 / 1,458 = 46 %
+   * - 30 um (first estimate)
+     - 625
+     - 468
+     - 670 / 1,093 = 61 %
+
+At 40 um the link uses under half of the tracks, which leaves room for via stacks to the M7 power straps and for detours around repeaters. The earlier 30 um strip with a 900-wire link came to 82 % (R12). The top's global route must show no overflow in the strips.
+
+An east link is about 240 um of repeated wire. With BUFx4 repeaters every 50 um, the kit's SS tables and the flow's M4 resistance and capacitance give about 46 ps a segment, so the wire takes about 240 ps with the 5 % derate (estimate). With a register at each end this is well under a cycle, so we expect no link stage. The first top placement decides.
+
+Top pins
+~~~~~~~~
+
+Pins on the north and south edges use M5 and M7, and pins on the west and notch edges use M4 and M6, with at least one free track between pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 40 12 14 16
+
+   * - edge
+     - ports
+     - pins
+     - length
+     - slots used
+   * - north
+     - ``core0_``, ``core1_`` (311 each, above each partition's pins)
+     - 622
+     - 2 x 60 um
+     - 311 / 1,093 = 28 % each
+   * - south
+     - ``core2_``, ``core3_``
+     - 622
+     - 2 x 60 um
+     - 28 % each
+   * - west, spine only
+     - ``l2_`` (634), ``cfg_`` (107), clocks, resets and scan (29)
+     - 770
+     - 180 um
+     - 770 / 3,281 = 23 %
+   * - notch, west edge
+     - ``dma_``
+     - 362
+     - 100 um
+     - 362 / 1,822 = 20 %
+   * - east, notch north and south edges
+     - none
+     - 0
+     -
+     -
+
+The DMA pins stay on the notch's west edge, next to the DMA slave, so that nothing enters the strips from the notch's north and south edges. The west pins stay within the spine, because the partitions abut the west edge north and south of it. The top has 2,376 signal pins.
+
+Layers and power grid
+~~~~~~~~~~~~~~~~~~~~~
+
+Partitions route signals on M1 to M6 and the top on M1 to M7. M8 and M9 carry power. A partition's grid runs from M1 and M2 rails up to M6 straps, which are its power pins. The top's M7 straps join the partitions' M6 and feed the top's own rows, and M8 and M9 form a mesh from bumps on a pitch of about 40 um, which are the top's power sources.
+
+Budgets
+-------
+
+Port budgets
+~~~~~~~~~~~~
+
+The top's budgets are the specification's. Input and output delays are the same, and each port is driven by a BUFx2 and loaded with 5 fF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 12 14 16 30
+
+   * - interface
+     - clock
+     - budget
+     - of period
+     - left inside, setup 25 ps
+   * - load-store ``coreN_``
+     - ``clk``
+     - 390 ps
+     - 35 %
+     - passes into the partition
+   * - DMA slave ``dma_``
+     - ``clk``
+     - 445 ps
+     - 40 %
+     - 1,111 - 445 - 33 - 25 = 608 ps
+   * - L2 master ``l2_``
+     - ``clk``
+     - 555 ps
+     - 50 %
+     - 1,111 - 555 - 33 - 25 = 498 ps
+   * - AXI4-Lite ``cfg_``
+     - ``clk_cfg``
+     - 1,110 ps
+     - 50 %
+     - 2,222 - 1,110 - 33 - 25 = 1,054 ps
+
+A core port has no register at the top. Every top port has a buffer, and a core port's buffer sits in the margin with about 15 um of wire to the partition pin. A BUFx2 at SS with 10 to 20 ps input slew and 3 to 6 fF load takes 25 to 35 ps, and with the 5 % derate and the wire that is about 40 ps. The partition's budgets follow:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 18 52
+
+   * - partition ports
+     - outside
+     - inside the partition
+   * - ``core_`` inputs
+     - 390 + 40 = 430 ps
+     - 1,111 - 430 - 33 - 25 = 623 ps from pin to the request register
+   * - ``core_`` outputs
+     - 430 ps
+     - 1,111 - 430 - 33 = 648 ps from clock to pin
+   * - link and ``rst_n``
+     - 700 ps
+     - 1,111 - 700 - 33 = 378 ps
+   * - scan ports, in ``scan_shift``
+     - 5 ns
+     - half of the 10 ns period
+
+The link budget gives most of the cycle to the top, because an east link's wire takes about 240 ps while a partition register next to its pin needs about 90 ps (clock to output and a short wire). The partition's budgets are not locked, so they live in its own constraints.
+
+Hit cycle
+~~~~~~~~~
+
+S2 runs from the macro clock to the response register. Sign-off derates cells and nets by 5 %, early and late, and a cell or macro that has only a typical view by 10 %. The macros' timing comes from the kit's typical-only Liberty, so this budget is an estimate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 12 48
+
+   * - item
+     - ps
+     - basis
+   * - data or tag macro, clock to output
+     - 240
+     - 218 ps in the kit Liberty of ``fakeram_256x64``, whose only view is typical and so also serves at SS, plus 10 %, estimate
+   * - parity, tag compare and way select
+     - 315
+     - about 300 ps plus 5 %
+   * - byte forwarding from the store buffer
+     - 42
+     - about 40 ps plus 5 %
+   * - wires from macros to the response register
+     - 158
+     - about 150 ps plus 5 %
+   * - response register setup
+     - 25
+     - DFFHQNx1 (LVT) in the kit's SS table
+   * - clock uncertainty
+     - 33
+     - the specification's setup uncertainty
+   * - clock skew
+     - 30
+     - allowance inside the partition
+   * - clock tree variation
+     - 20
+     - 5 % late at launch and early at capture over about 200 ps of tree below the common point
+   * - total
+     - 863
+     -
+   * - slack at 1,111 ps
+     - 248
+     - estimate
+
+We expect at least 200 ps of slack on S2 after placement. If it is less, the macro arrangement is wrong and is revisited before the logic.
+
+Clocking the macros about 50 ps early moves that much time from S1 into S2. S1 has room for it. Its path from the port register through the arbiter to a macro input is about 90 ps of clock to output, 250 ps of grant and select logic, 150 ps of wire and the macro's 50 ps setup, or about 620 ps with uncertainty, skew and tree variation, which leaves about 490 ps (estimate).
+
+The arbiter's grant path takes the counter of respin (a) later, so it must keep at least 100 ps of slack at sign-off in the base.
+
+Macro hold
+~~~~~~~~~~
+
+The kit's macros need 50 ps of hold at every corner (estimate, typical-only view). About 740 macro inputs per partition (8 x 74 + 4 x 36) at four or five hold buffers each would add 3,000 to 3,700 cells (R14). We place the macro clock pins on the register tree and clock them early where S1 allows, which removes most of that hold requirement. The hold buffers that remain are counted at the first placement.
+
+IR drop
+~~~~~~~
+
+The specification allows 2.5 % static drop per rail, and in a hierarchy the drops of the levels add. We share it out as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 72
+
+   * - level
+     - share
+     - basis
+   * - partition
+     - 0.5 %
+     - fed over its own M6 straps, where a block drops about 0.2 %
+   * - top
+     - 2.0 %
+     - M8 and M9 mesh from bumps on about 40 um pitch, and M7 straps into the partitions' M6
+   * - together
+     - 2.5 %
+     - the specification's limit
+
+The IR runs use the specification's macro power of 4 mW per ``fakeram_256x64``, 1 mW per ``fakeram7_64x28`` and 3 mW per ``fakeregfile_128x64``. A partition's macros draw 8 x 4 + 4 x 1 = 36 mW, which alone is 1.9 W/mm2 over its 0.0189 mm2 outline, and the top's own macros 12 mW (estimates, abstract SRAM model). Scaled from the kit's recorded drops, a top grid at about 2 W/mm2 over the partitions would drop 1.6 to 3.4 %, so the top gets the larger share and bumps on about 40 um pitch as its sources (R15).
+
+Spares
+~~~~~~
+
+Spare gates and spare scan flops make up at least 2 % of each level's cell area, sit on existing clock leaves and scan chains, and a group lies within 15 um of every cell. On a square grid of pitch p the farthest point from a group is p / sqrt(2) away, so p must be at most 15 x sqrt(2) = 21.2 um. We place one group at the centre of each cell of a grid that is fitted to each region, and keep its half-diagonal under 15 um.
+
+Group contents and areas (kit LVT cells):
+
+- partition group: two scan flops (SDFHx1, 0.365 um2), two each of NAND2xp5, NOR2xp33, INVx1, AO22x1 and BUFx2, and one TIEHI and TIELO pair, 1.55 um2
+- top full group: one of each of those, with a tie pair, 0.82 um2
+- top small group: one scan flop, NAND2xp5 and NOR2xp33, with a tie pair, 0.57 um2
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 12 14 12 22
+
+   * - region
+     - grid
+     - half-diagonal
+     - groups
+     - area
+     - share
+   * - partition, 150 x 126 um
+     - 8 x 7, 18.75 x 18 um
+     - 13.0 um
+     - 56 partition groups
+     - 86.5 um2
+     - 2.3 % of 3,700 um2
+   * - top, spine west, 82 x 180 um
+     - 4 x 9, 20.5 x 20 um
+     - 14.3 um
+     - 36 full
+     - 29.4 um2
+     -
+   * - top, margins, 2 x 312 x 10 um
+     - 15 in a row, 20.8 um
+     - 11.5 um
+     - 30 small
+     - 17.1 um2
+     -
+   * - top, channel, 2 x 12 x 126 um
+     - 6 in a column, 21 um
+     - 12.1 um
+     - 12 small
+     - 6.8 um2
+     -
+   * - top, strips, 2 x 230 x 40 um
+     - 11 x 2, 20.9 x 20 um
+     - 14.5 um
+     - 44 small
+     - 25.0 um2
+     -
+   * - top, total
+     -
+     -
+     - 122
+     - 78.3 um2
+     - 3.6 % of 2,170 um2
+
+A square 21 um grid in the partition would give 8 x 6 = 48 points, and even two groups at each (74 um2) reach only 2.0 % of the estimated area, with no margin for growth and no room for the groups' own width. The 8 x 7 grid keeps 2 % up to 4,330 um2 of placed cells, 17 % above the estimate. The top's groups in margins, channel and strips are smaller because its cells there are buffers and repeaters, and its share comes to 3.6 %. Groups whose grid point falls on a macro move to the nearest row next to it. We keep groups next to the bank arbiter and next to the victim buffer's free count for the respins. ``scripts/check_spares.py`` measures the distances and the share on the placed design.
+
+Throughput
+~~~~~~~~~~
+
+Four ports of 16 bytes at 900 MHz give 4 x 16 x 0.9 = 57.6 GB/s per cluster, with no bubble on hits and scratchpad accesses. The sustained workload of the testbench measures it. A stream of narrow stores alone runs at half that rate.
+
+Cell counts and VICTIM_ENTRIES
+------------------------------
+
+The specification's cell counts are as placed. We count at the first synthesis and again after the first placement. The placed count includes hold buffers, which synthesis does not insert (R14). The top's own count is likely above 13,500 because of port buffers, the victim buffer's address match and repeaters (R13). If it is still above with its function complete, the planned size is corrected.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - quantity
+     - plan
+     - first synthesis
+     - first placement
+   * - partition cells, ``VICTIM_ENTRIES`` = 2
+     - 23,000
+     - not yet measured
+     - not yet measured
+   * - partition cell area with taps
+     - 3,700 um2
+     - not yet measured
+     - not yet measured
+   * - partition hold buffers
+     -
+     - not yet measured
+     - not yet measured
+   * - top's own cells
+     - 13,500
+     - not yet measured
+     - not yet measured
+   * - top's own cell area
+     - 2,170 um2
+     - not yet measured
+     - not yet measured
+   * - whole block, 4 partitions and top
+     - 105,500
+     - not yet measured
+     - not yet measured
+
+``VICTIM_ENTRIES`` is set once from the placed partition count P with two entries. With e entries the count is about P + (e - 2) x 2,600, and we choose e in 1 to 3 that brings it nearest 23,000. For example, a placed count of 27,000 gives e = 1 and about 24,400 cells. Until then it stays 2.
+
+Protocol models
+---------------
+
+The ordering of miss requests, victim lines and fills, and the bank pipeline's hazards, are checked with two small Murphi models (``make model``) at the smallest size at which requests collide.
+
+- The message model covers the partitions' miss requests and victim lines, the victim buffer and the L2 master, and treats a message that a state does not expect as an error. It checks data, order and deadlock, and covers R4.
+- The pipeline model runs the bank pipeline cycle by cycle with its tables and only the stalls and bypasses listed above. It checks that every load sees the youngest earlier store, that no store is lost and that the pipeline cannot deadlock, and covers R3.
+
+Neither model has been run yet. What they find, the choices made in writing them and what each leaves out are recorded in this section, and each counterexample becomes a testbench test.
+
+Late changes
+------------
+
+Two changes are delivered as a metal-only respin. Every layer below M1 stays as in the base, with every cell, its placement and the clock tree. New logic uses only spares. Each change is a script on the routed base database, proved equivalent to the patched RTL (a patch in ``eco/``), and signed off again under its own configuration with the same limits and a list of what stays frozen. The base's RTL and scripts stay as they are, so ``make`` still rebuilds the base database.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 12 40 40
+
+   * - respin
+     - level
+     - change
+     - what the base carries
+   * - a
+     - partition
+     - When the DMA has lost a scratchpad way to the core three cycles running, the DMA wins the next cycle and the core stalls for one. This adds a small counter on the arbiter's grant path.
+     - at least 100 ps of slack on the grant path, and spare groups next to the arbiter
+   * - b
+     - top
+     - A repartition flush stalls while four or fewer victim-buffer entries are free, so demand evictions always find one.
+     - the flush flag on the link (``out_flush``), the flush-line count (``FLUSH_LINES``), the free count (``VICTIM_FREE``), and spare groups next to the free count
+
+Change (a) awaits a customer's approval of the DMA's worst-case latency, and change (b) belongs to the next stepping. Both revisions are delivered and signed off.
