@@ -1,0 +1,196 @@
+// Repartition engine, which also clears the tags after reset.
+module l1d_repart (
+  input  logic          clk,
+  input  logic          rst_n,
+
+  // link
+  input  logic          repart_valid,
+  output logic          repart_ready,
+  input  logic [1:0]    repart_way,
+  input  logic          repart_spm,
+  output logic          repart_busy,
+  output logic [3:0]    way_spm,
+  output logic          init_done,
+
+  // arbiter
+  output logic [3:0]    tag_we,
+  output logic [5:0]    tag_set,
+  input  logic [3:0]    tag_grant,
+  output logic [3:0]    hold,
+  output logic [3:0]    hold_req,
+  output logic          urgent,
+  input  logic          hold_grant,
+
+  // pipeline state
+  input  logic [3:0]    store_way_busy,
+  output logic [5:0]    dirty_set,
+  input  logic [3:0]    dirty,
+  input  logic          miss_idle,
+
+  // flush line reads
+  output logic          flush_req,
+  output logic [1:0]    flush_way,
+  output logic [5:0]    flush_set,
+  input  logic          flush_done,
+  input  logic          flush_outstanding,
+  output logic [3:0]    walk_ways
+);
+
+  typedef enum logic [2:0] {
+    INIT,
+    IDLE,
+    CLEAR,       // scratchpad to cache: write every tag invalid
+    REQUEST,     // cache to scratchpad: ask for the way, one set at a time
+    WAIT,
+    FLUSH,
+    INVALIDATE,
+    LEAVE        // every flush line has left the partition
+  } state_t;
+
+  state_t     state;
+  logic [1:0] way;
+  logic [5:0] set;
+  logic [4:0] wait_count;
+  logic       holding;
+  logic       walking;
+  logic [3:0] way_bit;
+  logic       take;
+  logic       written;
+
+  assign way_bit = 4'b1 << way;
+  assign take    = repart_valid && repart_ready;
+  assign written = (tag_grant & tag_we) == tag_we;
+
+  // OUTPUTS TO THE PIPELINE
+  assign tag_set   = set;
+  assign dirty_set = set;
+  assign flush_way = way;
+  assign flush_set = set;
+
+  always_comb begin
+    case (state)
+      INIT:       tag_we = 4'b1111;
+      CLEAR:      tag_we = way_bit;
+      INVALIDATE: tag_we = way_bit;
+      default:    tag_we = 4'b0;
+    endcase
+  end
+
+  assign hold_req  = (state == REQUEST && walking) ? way_bit : 4'b0;
+  assign urgent    = wait_count[4];
+  assign hold      = holding ? way_bit : 4'b0;
+  assign flush_req = state == FLUSH;
+  assign walk_ways = walking ? way_bit : 4'b0;
+
+  // ENGINE
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      state        <= INIT;
+      set          <= 6'd0;
+      way_spm      <= 4'b0;
+      init_done    <= 1'b0;
+      repart_ready <= 1'b0;
+      repart_busy  <= 1'b0;
+      holding      <= 1'b0;
+      walking      <= 1'b0;
+      wait_count   <= 5'd0;
+    end else begin
+      repart_ready <= 1'b0;
+
+      case (state)
+        INIT: begin
+          if (written) begin
+            set <= set + 6'd1;
+            if (set == 6'd63) begin
+              state        <= IDLE;
+              init_done    <= 1'b1;
+              repart_ready <= 1'b1;
+            end
+          end
+        end
+
+        IDLE: begin
+          repart_ready <= !take || repart_spm == way_spm[repart_way];
+          if (take && repart_spm != way_spm[repart_way]) begin
+            repart_busy <= 1'b1;
+            wait_count  <= 5'd0;
+            if (repart_spm) begin
+              state <= REQUEST;
+            end else begin
+              state <= CLEAR;
+            end
+          end
+        end
+
+        CLEAR: begin
+          if (written) begin
+            set <= set + 6'd1;
+            if (set == 6'd63) begin
+              way_spm[way] <= 1'b0;
+              repart_busy  <= 1'b0;
+              repart_ready <= 1'b1;
+              state        <= IDLE;
+            end
+          end
+        end
+
+        // A miss in progress may already have chosen this way, so the walk starts after its fill.
+        REQUEST: begin
+          if (!walking) begin
+            walking <= miss_idle;
+          end else if (hold_grant) begin
+            holding <= 1'b1;
+            state   <= WAIT;
+          end else if (!urgent) begin
+            wait_count <= wait_count + 5'd1;
+          end
+        end
+
+        // The store that was in S2 at the grant has entered the buffer by now.
+        WAIT: begin
+          if (!store_way_busy[way] && dirty[way]) begin
+            state <= FLUSH;
+          end else if (!store_way_busy[way]) begin
+            state <= INVALIDATE;
+          end
+        end
+
+        FLUSH: begin
+          if (flush_done) begin
+            state <= INVALIDATE;
+          end
+        end
+
+        INVALIDATE: begin
+          if (written) begin
+            holding    <= 1'b0;
+            wait_count <= 5'd0;
+            set        <= set + 6'd1;
+            if (set == 6'd63) begin
+              state <= LEAVE;
+            end else begin
+              state <= REQUEST;
+            end
+          end
+        end
+
+        LEAVE: begin
+          if (!flush_outstanding) begin
+            way_spm[way] <= 1'b1;
+            repart_busy  <= 1'b0;
+            repart_ready <= 1'b1;
+            walking      <= 1'b0;
+            state        <= IDLE;
+          end
+        end
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (take) begin
+      way <= repart_way;
+    end
+  end
+
+endmodule

@@ -1,0 +1,298 @@
+// Store buffer of four entries with byte strobes.
+module l1d_store_buf (
+  input  logic          clk,
+  input  logic          rst_n,
+  input  logic          scan_en,
+
+  // core lane, S2
+  input  logic          core_s2_store,   // a store in S2 that may enter
+  input  logic          core_alloc,      // it hit and enters
+  input  logic          core_s2_spm,
+  input  logic [37:4]   core_s2_addr,
+  input  logic [15:0]   core_s2_wstrb,
+  input  logic [127:0]  core_s2_wdata,
+  input  logic          core_s2_narrow,
+  input  logic [1:0]    core_alloc_way,
+  input  logic [127:0]  core_s2_word,
+
+  // DMA lane, S2
+  input  logic          dma_s2_store,
+  input  logic [1:0]    dma_s2_way,
+  input  logic [7:0]    dma_s2_row,
+  input  logic [15:0]   dma_s2_strb,
+  input  logic [127:0]  dma_s2_wdata,
+  input  logic [127:0]  dma_s2_word,
+
+  // core lane, S1
+  input  logic          core_s1_spm,
+  input  logic [37:4]   core_s1_addr,
+
+  // DMA lane, S1
+  input  logic [1:0]    dma_s1_way,
+  input  logic [7:0]    dma_s1_row,
+
+  // forwarding in S2
+  output logic [15:0]   core_fwd_sel,
+  output logic [127:0]  core_fwd_data,
+  output logic [15:0]   dma_fwd_sel,
+  output logic [127:0]  dma_fwd_data,
+
+  // drain
+  output logic          drain_valid,
+  output logic          drain_urgent,
+  output logic [1:0]    drain_way,
+  output logic [7:0]    drain_row,
+  output logic [127:0]  drain_wdata,
+  input  logic          drain_grant,
+
+  output logic          room,
+  output logic          entering,
+  output logic [3:0]    way_busy
+);
+
+  // ENTRIES
+  logic [3:0]          slot_valid;
+  logic [3:0]          slot_spm;
+  logic [3:0][1:0]     slot_way;
+  logic [3:0][7:0]     slot_row;
+  logic [3:0][25:0]    slot_tag;
+  logic [3:0][15:0]    slot_strb;
+  logic [3:0][127:0]   slot_data;
+  logic [3:0]          slot_clk;
+  logic [3:0]          slot_write;
+  logic [3:0]          slot_alloc;
+  logic [3:0]          slot_merge;
+
+  logic [1:0]   head;
+  logic [2:0]   count;
+  logic [1:0]   tail;
+  logic         merge_pending;
+  logic [1:0]   merge_slot;
+  logic [127:0] merge_word;
+  logic         merge_clk;
+
+  // allocation
+  logic         alloc;
+  logic         alloc_spm;
+  logic [1:0]   alloc_way;
+  logic [7:0]   alloc_row;
+  logic [15:0]  alloc_strb;
+  logic [127:0] alloc_data;
+  logic         alloc_merge;
+  logic [127:0] alloc_word;
+
+  // entering store, seen from S1
+  logic         enter_spm;
+  logic [1:0]   enter_way;
+  logic [7:0]   enter_row;
+  logic [25:0]  enter_tag;
+
+  logic [3:0]   core_match;
+  logic [3:0]   dma_match;
+  logic         core_enter_match;
+  logic         dma_enter_match;
+  logic [3:0]   core_old_sel;
+  logic [3:0]   dma_old_sel;
+  logic         core_enter_sel;
+  logic         dma_enter_sel;
+  logic [1:0]   enter_slot;
+  logic [15:0]  enter_strb;
+  logic [127:0] enter_data;
+
+  assign tail     = head + count[1:0];
+  assign entering = core_s2_store || dma_s2_store;
+  assign room     = 3'(count) + 3'(entering) <= 3'd3;
+
+  // ALLOCATION
+  // The grant rule lets at most one lane hold a store in S2, so the lanes share one write port.
+  // The tail entry is written for every store in S2, and only its valid bit waits for the hit.
+  assign alloc       = core_alloc || dma_s2_store;
+  assign alloc_spm   = core_s2_store ? core_s2_spm : 1'b1;
+  assign alloc_way   = core_s2_store ? core_alloc_way : dma_s2_way;
+  assign alloc_row   = core_s2_store ? core_s2_addr[11:4] : dma_s2_row;
+  assign alloc_strb  = core_s2_store ? core_s2_wstrb : dma_s2_strb;
+  assign alloc_data  = core_s2_store ? core_s2_wdata : dma_s2_wdata;
+  assign alloc_merge = core_s2_store ? core_s2_narrow : 1'b1;
+  assign alloc_word  = core_s2_store ? core_s2_word : dma_s2_word;
+
+  l1d_clock_gate u_merge_gate (
+    .clk         (clk),
+    .enable      (entering && alloc_merge),
+    .test_enable (scan_en),
+    .clk_gated   (merge_clk)
+  );
+
+  always_ff @(posedge merge_clk) begin
+    merge_word <= alloc_word;
+  end
+
+  for (genvar i = 0; i < 4; i++) begin : g_slot
+    assign slot_write[i] = entering && tail == 2'(i);
+    assign slot_alloc[i] = alloc && tail == 2'(i);
+    assign slot_merge[i] = merge_pending && merge_slot == 2'(i);
+
+    l1d_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (slot_write[i] || slot_merge[i]),
+      .test_enable (scan_en),
+      .clk_gated   (slot_clk[i])
+    );
+
+    logic         spm_q;
+    logic [1:0]   way_q;
+    logic [7:0]   row_q;
+    logic [25:0]  tag_q;
+    logic [15:0]  strb_q;
+    logic [127:0] data_q;
+
+    // Merge fills the bytes that the store left out with the word read in its S2
+    always_ff @(posedge slot_clk[i]) begin
+      if (slot_write[i]) begin
+        spm_q  <= alloc_spm;
+        way_q  <= alloc_way;
+        row_q  <= alloc_row;
+        tag_q  <= core_s2_addr[37:12];
+        strb_q <= alloc_strb;
+        data_q <= alloc_data;
+      end else begin
+        strb_q <= 16'hffff;
+        for (int b = 0; b < 16; b++) begin
+          if (!strb_q[b]) begin
+            data_q[8*b +: 8] <= merge_word[8*b +: 8];
+          end
+        end
+      end
+    end
+
+    assign slot_spm[i]  = spm_q;
+    assign slot_way[i]  = way_q;
+    assign slot_row[i]  = row_q;
+    assign slot_tag[i]  = tag_q;
+    assign slot_strb[i] = strb_q;
+    assign slot_data[i] = data_q;
+  end
+
+  // CONTROL
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      slot_valid    <= 4'b0;
+      head          <= 2'd0;
+      count         <= 3'd0;
+      merge_pending <= 1'b0;
+      merge_slot    <= 2'd0;
+    end else begin
+      count         <= count + 3'(alloc) - 3'(drain_grant);
+      merge_pending <= alloc && alloc_merge;
+      merge_slot    <= tail;
+
+      if (drain_grant) begin
+        head <= head + 2'd1;
+      end
+
+      for (int i = 0; i < 4; i++) begin
+        if (slot_alloc[i]) begin
+          slot_valid[i] <= 1'b1;
+        end else if (drain_grant && head == 2'(i)) begin
+          slot_valid[i] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // DRAIN
+  assign drain_valid  = slot_valid[head] && !(merge_pending && merge_slot == head);
+  assign drain_urgent = !room;
+  assign drain_way    = slot_way[head];
+  assign drain_row    = slot_row[head];
+  assign drain_wdata  = slot_data[head];
+
+  always_comb begin
+    way_busy = 4'b0;
+    for (int i = 0; i < 4; i++) begin
+      if (slot_valid[i]) begin
+        way_busy[slot_way[i]] = 1'b1;
+      end
+    end
+  end
+
+  // S1 MATCH
+  assign enter_spm = core_s2_store ? core_s2_spm : 1'b1;
+  assign enter_way = core_s2_store ? core_s2_addr[13:12] : dma_s2_way;
+  assign enter_row = core_s2_store ? core_s2_addr[11:4] : dma_s2_row;
+  assign enter_tag = core_s2_addr[37:12];
+
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      if (core_s1_spm) begin
+        core_match[i] = slot_valid[i] && slot_spm[i] && slot_way[i] == core_s1_addr[13:12]
+                        && slot_row[i] == core_s1_addr[11:4];
+      end else begin
+        core_match[i] = slot_valid[i] && !slot_spm[i] && slot_tag[i] == core_s1_addr[37:12]
+                        && slot_row[i] == core_s1_addr[11:4];
+      end
+      dma_match[i] = slot_valid[i] && slot_spm[i] && slot_way[i] == dma_s1_way
+                     && slot_row[i] == dma_s1_row;
+    end
+
+    if (core_s1_spm) begin
+      core_enter_match = entering && enter_spm && enter_way == core_s1_addr[13:12]
+                         && enter_row == core_s1_addr[11:4];
+    end else begin
+      core_enter_match = entering && !enter_spm && enter_tag == core_s1_addr[37:12]
+                         && enter_row == core_s1_addr[11:4];
+    end
+    dma_enter_match = entering && enter_spm && enter_way == dma_s1_way && enter_row == dma_s1_row;
+  end
+
+  // Every entry but the entering one has all strobes set by the time the request reaches S2,
+  // so only the youngest of them is forwarded, and the entering one by byte on top of it.
+  function automatic logic [3:0] youngest(input logic [3:0] match, input logic [1:0] oldest);
+    logic [3:0] pick;
+    pick = 4'b0;
+    for (int age = 0; age < 4; age++) begin
+      if (match[2'(oldest + 2'(age))]) begin
+        pick = 4'b0;
+        pick[2'(oldest + 2'(age))] = 1'b1;
+      end
+    end
+    return pick;
+  endfunction
+
+  always_ff @(posedge clk) begin
+    core_old_sel   <= youngest(core_match, head);
+    dma_old_sel    <= youngest(dma_match, head);
+    core_enter_sel <= core_enter_match;
+    dma_enter_sel  <= dma_enter_match;
+    enter_slot     <= tail;
+  end
+
+  // S2 FORWARDING
+  assign enter_strb = slot_strb[enter_slot];
+  assign enter_data = slot_data[enter_slot];
+
+  always_comb begin
+    logic [127:0] core_old_data;
+    logic [127:0] dma_old_data;
+    logic [15:0]  core_enter_bytes;
+    logic [15:0]  dma_enter_bytes;
+
+    core_old_data = 128'b0;
+    dma_old_data  = 128'b0;
+    for (int i = 0; i < 4; i++) begin
+      core_old_data = core_old_data | (slot_data[i] & {128{core_old_sel[i]}});
+      dma_old_data  = dma_old_data | (slot_data[i] & {128{dma_old_sel[i]}});
+    end
+
+    core_enter_bytes = enter_strb & {16{core_enter_sel}};
+    dma_enter_bytes  = enter_strb & {16{dma_enter_sel}};
+
+    core_fwd_sel = core_enter_bytes | {16{core_old_sel != 4'b0}};
+    dma_fwd_sel  = dma_enter_bytes | {16{dma_old_sel != 4'b0}};
+
+    for (int b = 0; b < 16; b++) begin
+      core_fwd_data[8*b +: 8] = core_enter_bytes[b] ? enter_data[8*b +: 8] : core_old_data[8*b +: 8];
+      dma_fwd_data[8*b +: 8]  = dma_enter_bytes[b] ? enter_data[8*b +: 8] : dma_old_data[8*b +: 8];
+    end
+  end
+
+endmodule
