@@ -1,0 +1,87 @@
+{
+  "top": "l1d_top",
+  "files": [
+    "rtl/common/l1d_clock_gate.sv",
+    "rtl/common/l1d_sram_256x64.sv",
+    "rtl/common/l1d_sram_64x28.sv",
+    "rtl/common/l1d_rf_128x64.sv",
+    "rtl/part/l1d_core_port.sv",
+    "rtl/part/l1d_store_buf.sv",
+    "rtl/part/l1d_bank_arb.sv",
+    "rtl/part/l1d_lookup.sv",
+    "rtl/part/l1d_miss.sv",
+    "rtl/part/l1d_repart.sv",
+    "rtl/part/l1d_dma_port.sv",
+    "rtl/part/l1d_part.sv",
+    "rtl/top/l1d_link_pipe.sv",
+    "rtl/top/l1d_cfg_slave.sv",
+    "rtl/top/l1d_cfg.sv",
+    "rtl/top/l1d_victim_buf.sv",
+    "rtl/top/l1d_l2_master.sv",
+    "rtl/top/l1d_dma_slave.sv",
+    "rtl/top/l1d_top.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.111,
+      "target_ns": 1.111
+    },
+    {
+      "port": "clk_cfg",
+      "period_ns": 2.222,
+      "target_ns": 2.222
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "more_resets": [
+    {
+      "port": "rst_cfg_n",
+      "active": "low",
+      "sync": true
+    }
+  ],
+  "bench": {
+    "top": "l1d_top_tb",
+    "files": [
+      "tb/l1d_top_tb.sv"
+    ],
+    "inc": [
+      "tb",
+      "model"
+    ],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload"
+    ]
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/l1d_ref_pkg.sv",
+  "macros": [
+    "fakeram_256x64",
+    "fakeram7_64x28",
+    "fakeregfile_128x64",
+    "l1d_part"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/top/config.mk",
+    "sdc": [
+      "constraints/l1d_top.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_cluster_gbps",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,37 @@
+set kit_dir $::env(FLOW_HOME)/platforms/asap7
+
+proc kit_vt_tag {vt} {
+    return [string map {SLVT SL LVT L RVT R} $vt]
+}
+
+proc kit_read_lefs {vts macros} {
+    global kit_dir
+    read_lef $kit_dir/lef/asap7_tech_1x_201209.lef
+    foreach vt $vts {
+        read_lef $kit_dir/lef/asap7sc7p5t_28_[kit_vt_tag $vt]_1x_220121a.lef
+    }
+    foreach macro $macros {
+        read_lef $kit_dir/lef/$macro.lef
+    }
+}
+
+# Corner is SS, TT or FF. The kit's macros have a single typical view, read at every corner.
+proc kit_read_libs {corner vts macros} {
+    global kit_dir
+    set lib $kit_dir/lib/NLDM
+    foreach vt $vts {
+        read_liberty $lib/asap7sc7p5t_AO_${vt}_${corner}_nldm_211120.lib.gz
+        read_liberty $lib/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz
+        read_liberty $lib/asap7sc7p5t_OA_${vt}_${corner}_nldm_211120.lib.gz
+        read_liberty $lib/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+        read_liberty $lib/asap7sc7p5t_SIMPLE_${vt}_${corner}_nldm_211120.lib.gz
+    }
+    foreach macro $macros {
+        read_liberty $lib/$macro.lib
+    }
+}
+
+# One SIMPLE library has a timing group on an output pin, which OpenSTA reports and skips.
+if {[info commands suppress_message] ne ""} {
+    suppress_message STA 1212
+}

@@ -1,0 +1,155 @@
+# ASAP7 has no scan twin of the flop that synthesis maps to, and scan_replace fails on the kit, so the
+# flops are swapped in the database. SDFH has only QN, like DFFHQN, so the function is unchanged and a
+# chain inverts at every flop.
+proc scan_swap_flops {scan_enable} {
+    set db [ord::get_db]
+    set block [ord::get_db_block]
+    set enable_net [[$block findBTerm $scan_enable] getNet]
+    set swapped 0
+    foreach inst [$block getInsts] {
+        if {![regexp {^DFFHQNx([123])_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] -> drive vt]} {
+            continue
+        }
+        set name [$inst getName]
+        set nets {}
+        foreach pin {D CLK QN} {
+            dict set nets $pin [[$inst findITerm $pin] getNet]
+        }
+        odb::dbInst_destroy $inst
+
+        set inst [odb::dbInst_create $block [$db findMaster SDFHx${drive}_ASAP7_75t_$vt] $name]
+        dict for {pin net} $nets {
+            if {$net ne "NULL"} {
+                [$inst findITerm $pin] connect $net
+            }
+        }
+        [$inst findITerm SE] connect $enable_net
+        incr swapped
+    }
+    return $swapped
+}
+
+proc scan_is_flop {inst} {
+    return [string match SDFH* [[$inst getMaster] getName]]
+}
+
+# The clock port that reaches a clock pin through buffers, inverters and clock gates, and whether a
+# clock gate lies on the way.
+proc scan_clock_root {iterm} {
+    set gated 0
+    for {set depth 0} {$depth < 64} {incr depth} {
+        set net [$iterm getNet]
+        if {$net eq "NULL"} {
+            return [list {} $gated]
+        }
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "INPUT"} {
+                return [list [$bterm getName] $gated]
+            }
+        }
+        set driver {}
+        foreach candidate [$net getITerms] {
+            if {[$candidate isOutputSignal]} {
+                set driver $candidate
+            }
+        }
+        if {$driver eq ""} {
+            return [list {} $gated]
+        }
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match ICG* $master]} {
+            set gated 1
+            set iterm [$inst findITerm CLK]
+        } elseif {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
+            set iterm [$inst findITerm A]
+        } else {
+            return [list {} $gated]
+        }
+    }
+    return [list {} $gated]
+}
+
+proc scan_output_net {inst} {
+    set iterm [$inst findITerm QN]
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create [ord::get_db_block] "[$inst getName]_scan_out"]
+        $iterm connect $net
+    }
+    return $net
+}
+
+# Chains by location. Each clock port gets its own chains, listed with the scan port bits that they use.
+# The flops of a domain are split west to east into one strip per chain, and each strip is walked in
+# bands of rows from south to north, turning at each band.
+proc scan_stitch {chains {band 5.4}} {
+    set db [ord::get_db]
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+
+    foreach inst [$block getInsts] {
+        if {![scan_is_flop $inst]} continue
+        lassign [scan_clock_root [$inst findITerm CLK]] root gated
+        if {![dict exists $chains $root]} {
+            error "scan flop [$inst getName] is clocked from '$root', which has no scan chain"
+        }
+        lassign [$inst getLocation] x y
+        dict lappend flops $root [list $x $y $inst]
+    }
+
+    set report {}
+    dict for {root bits} $chains {
+        set domain [lsort -integer -index 0 [dict get $flops $root]]
+        set per_chain [expr {int(ceil([llength $domain] / double([llength $bits])))}]
+        foreach bit $bits {
+            set strip [lrange $domain 0 [expr {$per_chain - 1}]]
+            set domain [lrange $domain $per_chain end]
+
+            set ordered {}
+            set rows [dict create]
+            foreach flop $strip {
+                dict lappend rows [expr {int([lindex $flop 1] / ($band * $dbu))}] $flop
+            }
+            set turn 0
+            foreach row [lsort -integer [dict keys $rows]] {
+                set order [expr {$turn ? "-decreasing" : "-increasing"}]
+                lappend ordered {*}[lsort -integer $order -index 0 [dict get $rows $row]]
+                set turn [expr {!$turn}]
+            }
+
+            set input [$block findBTerm "scan_in\[$bit\]"]
+            set output [$block findBTerm "scan_out\[$bit\]"]
+            set previous [$input getNet]
+            if {$previous eq "NULL"} {
+                set previous [odb::dbNet_create $block "scan_in_$bit"]
+                $input connect $previous
+            }
+            foreach flop $ordered {
+                set inst [lindex $flop 2]
+                [$inst findITerm SI] connect $previous
+                set previous [scan_output_net $inst]
+            }
+
+            # The RTL ties the scan outputs low. The tie is cut, and a buffer drives the port.
+            set tied [$output getNet]
+            $output disconnect
+            if {$tied ne "NULL" && [llength [$tied getBTerms]] == 0 && [llength [$tied getITerms]] == 1} {
+                set tie [[lindex [$tied getITerms] 0] getInst]
+                odb::dbNet_destroy $tied
+                odb::dbInst_destroy $tie
+            }
+            set buffer [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_L] "scan_out_buffer_$bit"]
+            set port_net [odb::dbNet_create $block "scan_out_$bit"]
+            $output connect $port_net
+            [$buffer findITerm A] connect $previous
+            [$buffer findITerm Y] connect $port_net
+            set pin [lindex [[lindex [$output getBPins] 0] getBoxes] 0]
+            $buffer setLocation [$pin xMin] [expr {max([$pin yMin], [[$block getCoreArea] yMin])}]
+            $buffer setPlacementStatus PLACED
+
+            lappend report [list $root $bit [llength $ordered]]
+        }
+    }
+    return $report
+}

@@ -1,0 +1,36 @@
+source flow/common/stage.tcl
+source flow/part/settings.tcl
+
+stage_open 2_floorplan
+
+# SUPPLY NETS
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -power VDD -ground VSS
+
+# STANDARD CELL GRID
+# The M6 straps are the partition's supply pins, which the top joins from M7.
+define_pdn_grid -name core -pins M6
+add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
+add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
+add_pdn_stripe -grid core -layer M5 {*}$m5_strap -starts_with POWER
+add_pdn_stripe -grid core -layer M6 {*}$m6_strap -starts_with POWER
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+
+# MACRO GRID
+# The kit's SRAMs have their supply pins as M4 bars across their whole width, and obstruct M1 to M4 only.
+# The core grid's M5 straps run over them, and the macro grid drops vias from every strap to every bar.
+define_pdn_grid -name macros -macro -cells $level_macros -halo [lrepeat 4 $macro_halo]
+add_pdn_connect -grid macros -layers {M4 M5}
+
+pdngen
+
+# CHECKS
+foreach net {VDD VSS} {
+    check_power_grid -net $net
+}
+
+stage_save 3_pdn

@@ -1,0 +1,115 @@
+PART_BUILD ?= build/l1d_part
+PART_VARIANT ?= base
+PART_RTL_FILES ?= $(filter-out %/l1d_rf_128x64.sv,$(wildcard rtl/common/*.sv)) $(wildcard rtl/part/*.sv)
+
+# The platform sets DONT_USE_CELLS itself, so the list goes on make's command line. Logic maps to LVT,
+# and RVT is read only for the clock gates that the RTL instantiates. DFFHQx4 has no scan twin.
+PART_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* *_ASAP7_75t_R
+
+PART_OPENROAD = FLOW_BUILD=$(PART_BUILD) FLOW_DONT_USE='$(PART_DONT_USE)' timeout 1800 openroad -exit -no_init -threads 4
+PART_SETUP = flow/common/kit.tcl flow/common/stage.tcl flow/part/settings.tcl \
+             constraints/common/units.sdc constraints/common/derates.sdc \
+             constraints/l1d_part.ports.sdc constraints/l1d_part.drive.sdc \
+             constraints/l1d_part.func.sdc constraints/l1d_part.scan_shift.sdc
+
+# CONTENT STAMPS
+# A stamp holds the hash of its inputs and is rewritten only when that hash changes. Each stage depends
+# on its stamp alone, so it reruns when the content of an input changes, never for a date.
+define part_stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(1); echo '$(2)'; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+.PHONY: PART_FORCE
+PART_FORCE:
+
+# SYNTHESIS
+$(PART_BUILD)/stamps/synth: PART_FORCE
+	$(call part_stamp,$(PART_RTL_FILES) flow/part/config.mk $(PART_SETUP),$(PART_DONT_USE))
+
+$(PART_BUILD)/synth.v: $(PART_BUILD)/stamps/synth
+	rm -f $@
+	$(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/part/config.mk FLOW_VARIANT=$(PART_VARIANT) \
+	    WORK_HOME=$(PART_BUILD) NUM_CORES=4 PART_RTL_FILES="$(PART_RTL_FILES)" \
+	    DONT_USE_CELLS="$(PART_DONT_USE)" clean_synth synth
+	cp $(PART_BUILD)/results/asap7/l1d_part/$(PART_VARIANT)/1_2_yosys.v $@
+
+# OWN STAGES
+$(PART_BUILD)/stamps/floorplan: $(PART_BUILD)/synth.v PART_FORCE
+	$(call part_stamp,$(PART_BUILD)/synth.v flow/part/floorplan.tcl $(PART_SETUP))
+
+$(PART_BUILD)/2_floorplan.odb: $(PART_BUILD)/stamps/floorplan
+	@mkdir -p $(PART_BUILD)/logs
+	rm -f $@
+	$(PART_OPENROAD) -log $(PART_BUILD)/logs/2_floorplan.log flow/part/floorplan.tcl
+
+$(PART_BUILD)/stamps/pdn: $(PART_BUILD)/2_floorplan.odb PART_FORCE
+	$(call part_stamp,$(PART_BUILD)/2_floorplan.odb flow/part/pdn.tcl $(PART_SETUP))
+
+$(PART_BUILD)/3_pdn.odb: $(PART_BUILD)/stamps/pdn
+	rm -f $@
+	$(PART_OPENROAD) -log $(PART_BUILD)/logs/3_pdn.log flow/part/pdn.tcl
+
+$(PART_BUILD)/stamps/place: $(PART_BUILD)/3_pdn.odb PART_FORCE
+	$(call part_stamp,$(PART_BUILD)/3_pdn.odb flow/part/place.tcl flow/common/scan.tcl \
+	    flow/common/spares.tcl flow/common/figures.tcl $(PART_SETUP))
+
+$(PART_BUILD)/4_place.odb: $(PART_BUILD)/stamps/place
+	rm -f $@ $(PART_BUILD)/place.png
+	$(PART_OPENROAD) -log $(PART_BUILD)/logs/4_place.log flow/part/place.tcl
+	LAYOUT_DB=$@ LAYOUT_IMAGE=$(PART_BUILD)/place.png QT_QPA_PLATFORM=offscreen \
+	    openroad -exit -no_init flow/common/layout_image.tcl > $(PART_BUILD)/logs/place_image.log 2>&1
+
+.PHONY: part-synth part-floorplan part-pdn part-place
+part-synth: $(PART_BUILD)/synth.v
+part-floorplan: $(PART_BUILD)/2_floorplan.odb
+part-pdn: $(PART_BUILD)/3_pdn.odb
+part-place: $(PART_BUILD)/4_place.odb
+
+# CHECKS
+# Each mode is checked in a session of its own. Any STA warning in a log of the flow or the checks
+# counts as a failure, since a get_* that matches nothing gives only a warning.
+PART_CHECK = CHECK_DB=$(PART_BUILD)/4_place.odb CHECK_SETTINGS=flow/part/settings.tcl $(PART_OPENROAD)
+
+.PHONY: part-checks part-checks-bad part-check-floorplan part-check-floorplan-bad ci-part-place
+part-checks: $(PART_BUILD)/4_place.odb
+	CHECK_MODE=func $(PART_CHECK) -log $(PART_BUILD)/logs/checks_func.log flow/common/placement_checks.tcl
+	CHECK_MODE=scan_shift $(PART_CHECK) -log $(PART_BUILD)/logs/checks_scan_shift.log flow/common/placement_checks.tcl
+	@if grep -H "WARNING STA-" $(addprefix $(PART_BUILD)/logs/,2_floorplan.log 3_pdn.log 4_place.log \
+	    checks_func.log checks_scan_shift.log); then echo "FAIL: STA warnings above"; exit 1; fi
+
+# A database and constraints spoilt by the test cases must fail the placement checks, on each fault.
+part-checks-bad: $(PART_BUILD)/4_place.odb
+	$(PART_OPENROAD) -log $(PART_BUILD)/logs/bad_placement.log tests/cases/l1d_part_bad_placement.tcl
+	@if CHECK_MODE=func CHECK_DB=$(PART_BUILD)/bad_placement.odb CHECK_SETTINGS=tests/cases/l1d_part_bad_settings.tcl \
+	    $(PART_OPENROAD) flow/common/placement_checks.tcl > $(PART_BUILD)/logs/checks_bad.log 2>&1; then \
+	    echo "FAIL: the placement checks passed a spoilt database"; exit 1; fi
+	@for fault in "unconstrained endpoints" "overlap" "outside the die" "off the M4 tracks" \
+	        "placement blockage" "supply pin"; do \
+	    grep -q "FAIL: .*$$fault" $(PART_BUILD)/logs/checks_bad.log \
+	        || { echo "FAIL: the placement checks missed: $$fault"; exit 1; }; done
+	@grep -q "WARNING STA-" $(PART_BUILD)/logs/checks_bad.log \
+	    || { echo "FAIL: the unmatched constraint gave no STA warning"; exit 1; }
+	@grep "FAIL:\|WARNING STA-" $(PART_BUILD)/logs/checks_bad.log | sed "s/^FAIL:/caught:/"
+	@echo "the placement checks found every fault of the test case"
+
+part-check-floorplan: $(PART_BUILD)/4_place.odb
+	FLOORPLAN_DB=$(PART_BUILD)/4_place.odb $(PART_OPENROAD) -log $(PART_BUILD)/logs/check_floorplan.log \
+	    scripts/check_floorplan.tcl
+
+# A placed database spoilt by the test case must fail the floorplan check, on each fault the case puts in.
+part-check-floorplan-bad: $(PART_BUILD)/4_place.odb
+	$(PART_OPENROAD) -log $(PART_BUILD)/logs/bad_floorplan.log tests/cases/l1d_part_bad_floorplan.tcl
+	@if FLOORPLAN_DB=$(PART_BUILD)/bad_floorplan.odb $(PART_OPENROAD) scripts/check_floorplan.tcl \
+	    > $(PART_BUILD)/logs/check_bad_floorplan.log 2>&1; then \
+	    echo "FAIL: the floorplan check passed a spoilt floorplan"; exit 1; fi
+	@for fault in orientation pin_side keep_out utilization chain layer; do \
+	    grep -q "FAIL: $$fault" $(PART_BUILD)/logs/check_bad_floorplan.log \
+	        || { echo "FAIL: the floorplan check missed the $$fault fault"; exit 1; }; done
+	@grep "FAIL:" $(PART_BUILD)/logs/check_bad_floorplan.log | sed "s/^FAIL:/caught:/"
+	@echo "the floorplan check found every fault of the test case"
+
+# At most two sessions of four threads run at once, so the checks go one after the other.
+.NOTPARALLEL: ci-part-place
+ci-part-place: part-checks part-checks-bad part-check-floorplan part-check-floorplan-bad

@@ -1,0 +1,51 @@
+include = "signoff/l1d_top.limits.toml"
+design = "designs/l1d_top.json"
+related_clocks = [["clk", "clk_cfg"]]
+
+[files]
+synth = "build/l1d_top/synth.v"
+odb = "build/l1d_top/6_final.odb"
+gds = "build/l1d_top/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/l1d_top.func.sdc"]
+
+[[mode]]
+name = "scan_shift"
+sdc = ["constraints/l1d_top.scan_shift.sdc"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/macros/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["rtl/macros/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram7_64x28"
+model = ["rtl/macros/fakeram7_64x28.sv"]
+
+[[macro]]
+name = "l1d_part"
+lef = "build/l1d_part/abstract/l1d_part.lef"
+gds = "build/l1d_part/6_final.gds"
+lib = { slow = "build/l1d_part/abstract/l1d_part_slow.lib", fast = "build/l1d_part/abstract/l1d_part_fast.lib", typical = "build/l1d_part/abstract/l1d_part_typical.lib" }
+report = "build/signoff/l1d_part/report.json"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and chained by the flow after global placement"
+
+[[allow]]
+what = "constant_output"
+names = ["l2_arlen*", "l2_arsize*", "l2_arburst*", "l2_awlen*", "l2_awsize*", "l2_awburst*", "l2_araddr[0]", "l2_araddr[1]", "l2_araddr[2]", "l2_araddr[3]", "l2_araddr[4]", "l2_araddr[5]", "l2_awaddr[0]", "l2_awaddr[1]", "l2_awaddr[2]", "l2_awaddr[3]", "l2_awaddr[4]", "l2_awaddr[5]", "dma_bresp[0]", "dma_rresp[0]", "cfg_bresp[0]", "cfg_rresp[0]"]
+reason = "AXI4 fields that the interface fixes: two-beat INCR bursts of 32 bytes on whole lines, and responses that are only OKAY or SLVERR"
+
+[[allow]]
+what = "unread_input"
+names = ["dma_wlast", "cfg_awaddr[0]", "cfg_awaddr[1]", "cfg_araddr[0]", "cfg_araddr[1]", "l2_rresp[0]", "l2_bresp[0]"]
+reason = "the DMA slave counts beats from the burst length, registers are word aligned, and SLVERR and DECERR are both treated as errors"
