@@ -29,9 +29,9 @@ model = ["rtl/macros/fakeram7_64x28.sv"]
 
 [[macro]]
 name = "l1d_part"
-lef = "build/l1d_part/abstract/l1d_part.lef"
+lef = "build/l1d_top/abstract/l1d_part.lef"
 gds = "build/l1d_part/6_final.gds"
-lib = { slow = "build/l1d_part/abstract/l1d_part_slow.lib", fast = "build/l1d_part/abstract/l1d_part_fast.lib", typical = "build/l1d_part/abstract/l1d_part_typical.lib" }
+lib = { slow = "build/l1d_top/abstract/l1d_part_slow.lib", fast = "build/l1d_top/abstract/l1d_part_fast.lib", typical = "build/l1d_top/abstract/l1d_part_typical.lib" }
 report = "build/signoff/l1d_part/report.json"
 
 [[inserted]]
@@ -49,3 +49,41 @@ reason = "AXI4 fields that the interface fixes: two-beat INCR bursts of 32 bytes
 what = "unread_input"
 names = ["dma_wlast", "cfg_awaddr[0]", "cfg_awaddr[1]", "cfg_araddr[0]", "cfg_araddr[1]", "l2_rresp[0]", "l2_bresp[0]"]
 reason = "the DMA slave counts beats from the burst length, registers are word aligned, and SLVERR and DECERR are both treated as errors"
+
+# PORT BUDGETS BEYOND THE LOCKED ONES
+# The resets come from the SoC's reset controller on their own clocks, with half a period outside.
+# Scan ports are static in func, and in scan_shift every port has half the shift period.
+[[timing.port]]
+name = "rst_n"
+modes = ["func"]
+input_ns = [0.0, 0.555]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 5
+
+[[timing.port]]
+name = "rst_cfg_n"
+modes = ["func"]
+input_ns = [0.0, 1.111]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 5
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.111]
+output_ns = [0.0, 0.111]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 5
+
+[[timing.port]]
+name = "clk*"
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 5
+
+[[timing.port]]
+name = "*"
+modes = ["scan_shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 5

@@ -25,7 +25,7 @@ set tag_channel 10.0
 set core_pin_span 60.0      ;# centred on the north edge
 set link_pin_span 75.0      ;# from the west end of the south edge
 set control_pin_span 6.0    ;# clock, reset and scan, at the east end of the link's span
-set pin_layers {M3 M5}
+set pin_layers {M5}     ;# one layer, so mirrored copies keep every pin on the top's tracks
 
 set min_routing_layer M2
 set max_routing_layer M6

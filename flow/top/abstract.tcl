@@ -1,0 +1,42 @@
+source flow/common/kit.tcl
+
+# DATABASE
+read_db $::env(ABSTRACT_DB)
+set block [ord::get_db_block]
+set design [$block getName]
+set out_dir $::env(ABSTRACT_DIR)
+file mkdir $out_dir
+
+set macros {}
+foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+        if {[$master isBlock]} { lappend macros [$master getName] }
+    }
+}
+
+set placed 1
+foreach inst [$block getInsts] {
+    if {![$inst isPlaced]} { set placed 0; break }
+}
+
+# LEF VIEW
+if {$::env(ABSTRACT_CORNER) eq "LEF"} {
+    write_abstract_lef -bloat_occupied_layers $out_dir/$design.lef
+    exit
+}
+
+# TIMING VIEW
+# One corner per session, because with several corners loaded every view gets the slow corner's
+# clock-to-output. The partition's drivers are left out, because write_timing_model would count the
+# clock port's driving cell into every arc.
+set corner $::env(ABSTRACT_CORNER)
+set role [dict get {SS slow TT typical FF fast} $corner]
+kit_read_libs $corner {LVT RVT SLVT} $macros
+read_sdc $::env(ABSTRACT_SDC)
+
+if {$placed} {
+    source $kit_dir/setRC.tcl
+    estimate_parasitics -placement
+}
+set_clock_latency -source 0 [all_clocks]
+write_timing_model -library_name ${design}_$role -cell_name $design $out_dir/${design}_$role.lib

@@ -1,0 +1,65 @@
+Runs
+====
+
+Each row is a run that reached a stage or decided something, with its record beside this file. Timing
+is in ps at the slow corner (SS), with ideal clocks and placement parasitics until the clock tree is
+built. Overflow is the global router's total. Figures rest on the kit's typical-only macro views, and
+at the top on the partition's abstract, so they are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - stage reached
+     - WNS
+     - TNS
+     - hold
+     - overflow
+     - DRC
+     - area (um2)
+   * - ``l1d_part_synth_1``
+     - partition
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 3,153.4 of cells
+   * - ``l1d_part_place_1``
+     - partition
+     - placement
+     - -39.8
+     - -186.4
+     - not run
+     - not run
+     - not run
+     - 3,489.6 of cells
+   * - ``top_floorplan_1``
+     - top
+     - floorplan, stopped at ``u_part1``
+     -
+     -
+     -
+     -
+     -
+     -
+   * - ``top_place_1``
+     - top
+     - placement and one global route
+     - 0.9
+     - 0
+     - not run
+     - 0
+     - not run
+     - 4,625.8 of the top's own cells
+   * - ``top_place_2``
+     - top
+     - placement and one global route
+     - 3.5
+     - 0
+     - not run
+     - 0
+     - not run
+     - 4,694.5 of the top's own cells
