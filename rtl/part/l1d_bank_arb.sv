@@ -80,7 +80,9 @@ module l1d_bank_arb (
   logic       dma_allowed;
   logic [3:0] dma_conflict;
   logic [3:0] inject_way;
+  logic       inject_request;   // link pulse, registered
   logic       inject_armed;
+  logic       inject_pending;
 
   // REQUEST DECODE
   always_comb begin
@@ -132,6 +134,10 @@ module l1d_bank_arb (
   assign repart_tag_grant  = repart_tag_we & ~fill_tag_we & ~line_tag_req & ~core_tag_live;
 
   // PARITY INJECTION
+  // The link pulse is registered first and counts as armed in the cycle after it, so the next
+  // tag write is inverted exactly as if the pin armed the flop directly.
+  assign inject_pending = inject_request || inject_armed;
+
   always_comb begin
     inject_way = 4'b0;
     for (int w = 3; w >= 0; w--) begin
@@ -139,16 +145,16 @@ module l1d_bank_arb (
         inject_way = 4'b1 << w;
       end
     end
-    inject_way = inject_way & {4{inject_armed}};
+    inject_way = inject_way & {4{inject_pending}};
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      inject_armed <= 1'b0;
-    end else if (inject_parity) begin
-      inject_armed <= 1'b1;
-    end else if (tag_we != 4'b0) begin
-      inject_armed <= 1'b0;
+      inject_request <= 1'b0;
+      inject_armed   <= 1'b0;
+    end else begin
+      inject_request <= inject_parity;
+      inject_armed   <= inject_pending && tag_we == 4'b0;
     end
   end
 

@@ -2,6 +2,7 @@
 module l1d_core_port (
   input  logic          clk,
   input  logic          rst_n,
+  input  logic          rst_port_n,     // rst_n at the partition pin
   input  logic          scan_en,
 
   // load-store port
@@ -36,6 +37,7 @@ module l1d_core_port (
   output logic          s2_we,
   output logic          s2_narrow,
   output logic [37:4]   s2_addr,
+  output logic [37:12]  s2_tag_n,       // inverted copy of the S2 tag
   output logic [15:0]   s2_wstrb,
   output logic [127:0]  s2_wdata,
   input  logic          s2_done,
@@ -79,6 +81,7 @@ module l1d_core_port (
   logic         s1_fill_err;
   logic         s1_full;
   logic         s2_full;
+  logic         s2_read;
   logic         s1_needs_data;
   logic [3:0]   cache_ways;
   logic         s1_cache;
@@ -145,6 +148,8 @@ module l1d_core_port (
   assign count_next = count + 2'(take) - 2'(retire);
   assign stall      = unissued != 2'd0 && !issue;
 
+  // The ready and the response valid also see rst_n at the pin, so they fall one cycle after it
+  // as they would without the local reset register.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       wr_ptr         <= ENTRIES'(1);
@@ -156,7 +161,7 @@ module l1d_core_port (
       core_req_ready <= 1'b0;
     end else begin
       count          <= count_next;
-      core_req_ready <= init_done && count_next != 2'd3 && !stall && !s2_miss;
+      core_req_ready <= rst_port_n && init_done && count_next != 2'd3 && !stall && !s2_miss;
 
       if (take) begin
         wr_ptr <= next_ptr(wr_ptr);
@@ -188,22 +193,16 @@ module l1d_core_port (
     s1_in_window = 1'b0;
     s1_fill_err  = 1'b0;
     s1_full      = 1'b0;
-    s2_we        = 1'b0;
-    s2_addr      = '0;
     s2_wstrb     = '0;
     s2_wdata     = '0;
-    s2_full      = 1'b0;
     for (int i = 0; i < ENTRIES; i++) begin
       s1_we        = s1_we | (entry_we[i] & issue_ptr[i]);
       s1_addr      = s1_addr | (entry_addr[i] & {34{issue_ptr[i]}});
       s1_in_window = s1_in_window | (entry_spm[i] & issue_ptr[i]);
       s1_fill_err  = s1_fill_err | (entry_fill_err[i] & issue_ptr[i]);
       s1_full      = s1_full | (entry_full[i] & issue_ptr[i]);
-      s2_we        = s2_we | (entry_we[i] & rd_ptr[i]);
-      s2_addr      = s2_addr | (entry_addr[i] & {34{rd_ptr[i]}});
       s2_wstrb     = s2_wstrb | (entry_wstrb[i] & {16{rd_ptr[i]}});
       s2_wdata     = s2_wdata | (entry_wdata[i] & {128{rd_ptr[i]}});
-      s2_full      = s2_full | (entry_full[i] & rd_ptr[i]);
     end
   end
 
@@ -223,16 +222,22 @@ module l1d_core_port (
                     :                  4'b0;
 
   // S2 STATE
+  // S2 takes the S1 request in every cycle, so that its lookup starts from flops and these
+  // registers load without the grant. Their contents only count while s2_valid is set. The tag
+  // is held a second time, inverted, for the compare of the upper 64-bit half.
   always_ff @(posedge clk) begin
-    if (issue) begin
-      s2_cache <= s1_cache;
-      s2_spm   <= s1_spm;
-      s2_err   <= !s1_cache && !s1_spm;
-      s2_ways  <= s1_tag_rd;
-    end
+    s2_addr  <= s1_addr;
+    s2_tag_n <= ~s1_addr[37:12];
+    s2_we    <= s1_we;
+    s2_full  <= s1_full;
+    s2_cache <= s1_cache;
+    s2_spm   <= s1_spm;
+    s2_err   <= !s1_cache && !s1_spm;
+    s2_ways  <= s1_tag_rd;
   end
 
   assign s2_narrow = !s2_full;
+  assign s2_read   = s2_valid && !s2_we && (s2_cache || s2_spm);
 
   // RESPONSE REGISTER
   always_ff @(posedge clk) begin
@@ -240,13 +245,14 @@ module l1d_core_port (
       core_rsp_valid <= 1'b0;
       core_rsp_err   <= 1'b0;
     end else begin
-      core_rsp_valid <= retire;
+      core_rsp_valid <= rst_port_n && retire;
       core_rsp_err   <= retire && s2_err;
     end
   end
 
+  // Data is zero for stores and errors. A miss does not retire, so its data is never seen.
   always_ff @(posedge clk) begin
-    core_rsp_rdata <= s2_rdata;
+    core_rsp_rdata <= s2_rdata & {128{s2_read}};
   end
 
 endmodule

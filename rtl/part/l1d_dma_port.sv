@@ -12,7 +12,7 @@ module l1d_dma_port (
   input  logic                dmareq_we,
   input  logic [13:4]         dmareq_addr,
   input  logic [15:0]         dmareq_strb,
-  input  logic                wdata_valid,     // DMA write data beat taken from the inbound channel
+  input  logic                wdata_valid,     // DMA write data beat from the inbound register
   input  logic [127:0]        wdata,
 
   // S1
@@ -36,7 +36,9 @@ module l1d_dma_port (
   output logic                rsp_valid,
   output logic [127:0]        rsp_data,
   output logic                rsp_err,
-  input  logic                rsp_taken
+  input  logic                out_ready,       // link
+  input  logic                rsp_slot,        // the outbound register takes a response when it loads
+  input  logic                rsp_slot_free    // ... and it loads without out_ready
 );
 
   logic         header_valid;
@@ -51,23 +53,25 @@ module l1d_dma_port (
   logic         s2_err;
   logic         rsp_clk;
   logic [127:0] way_data;
-  logic         take;
   logic         header_done;
 
-  assign take        = dmareq_valid && dmareq_ready;
   assign header_done = s2_valid;
 
   // REQUEST REGISTERS
+  // Ready is only set while the header register is empty, so the register follows the link
+  // while ready and keeps what it holds at the edge where ready falls.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       header_valid <= 1'b0;
       data_valid   <= 1'b0;
       dmareq_ready <= 1'b0;
     end else begin
-      if (take) begin
-        header_valid <= 1'b1;
-      end else if (header_done) begin
-        header_valid <= 1'b0;
+      if (dmareq_ready) begin
+        header_valid <= dmareq_valid;
+        dmareq_ready <= !dmareq_valid;
+      end else begin
+        header_valid <= header_valid && !header_done;
+        dmareq_ready <= init_done && !(header_valid && !header_done);
       end
 
       if (wdata_valid) begin
@@ -75,13 +79,11 @@ module l1d_dma_port (
       end else if (header_done) begin
         data_valid <= 1'b0;
       end
-
-      dmareq_ready <= init_done && !(take || (header_valid && !header_done));
     end
   end
 
   always_ff @(posedge clk) begin
-    if (take) begin
+    if (dmareq_ready) begin
       header_we   <= dmareq_we;
       header_way  <= dmareq_addr[13:12];
       header_row  <= dmareq_addr[11:4];
@@ -136,15 +138,23 @@ module l1d_dma_port (
   assign s2_wdata = data;
 
   // RESPONSE REGISTER
+  // The outbound register takes the response when it loads. out_ready only selects between
+  // the two outcomes, so the pin stays one mux from the flop.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       rsp_valid <= 1'b0;
-      rsp_err   <= 1'b0;
+    end else if (out_ready) begin
+      rsp_valid <= s2_valid || (rsp_valid && !rsp_slot);
+    end else begin
+      rsp_valid <= s2_valid || (rsp_valid && !rsp_slot_free);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rsp_err <= 1'b0;
     end else if (s2_valid) begin
-      rsp_valid <= 1'b1;
-      rsp_err   <= s2_err;
-    end else if (rsp_taken) begin
-      rsp_valid <= 1'b0;
+      rsp_err <= s2_err;
     end
   end
 

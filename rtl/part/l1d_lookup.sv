@@ -14,10 +14,10 @@ module l1d_lookup (
   input  logic [3:0]          s2_ways,
   input  logic                s2_we,
   input  logic [37:6]         s2_addr,
+  input  logic [37:12]        s2_tag_n,        // inverted copy of the tag
   input  logic [15:0]         fwd_sel,
   input  logic [127:0]        fwd_data,
   output logic                s2_done,
-  output logic [127:0]        s2_rdata,
   output logic [127:0]        s2_word,
   output logic                s2_store,
   output logic                alloc,
@@ -49,17 +49,18 @@ module l1d_lookup (
   output logic [1:0]          parity_way
 );
 
+  logic [3:0]   tag_valid;
   logic [3:0]   hit_way;
+  logic [3:0]   hit_high;
+  logic [3:0]   spm_way;
+  logic [3:0]   select_low;
+  logic [3:0]   select_high;
   logic [3:0]   parity_bad;
   logic         lookup_hit;
   logic [1:0]   hit_index;
   logic [1:0]   bad_index;
-  logic [127:0] way_word;
-  logic         load_done;
   logic [5:0]   set;
 
-  logic [3:0][127:0] hit_data;
-  logic [127:0] spm_data;
   logic         update_hit;
   logic         update_store;
   logic [1:0]   update_way;
@@ -72,11 +73,18 @@ module l1d_lookup (
 
   // TAG COMPARE
   // Parity is even over the whole tag word, so a good word XORs to zero.
+  // Each 64-bit half of the way select has its own compare, which halves the load on a hit. The
+  // upper half compares against the inverted copy of the tag, which keeps synthesis from merging
+  // the two compares back into one.
   for (genvar w = 0; w < 4; w++) begin : g_compare
-    assign hit_way[w]         = s2_ways[w] && tag_rdata[w][26] && tag_rdata[w][25:0] == s2_addr[37:12];
+    assign tag_valid[w]       = s2_ways[w] && tag_rdata[w][26];
+    assign hit_way[w]         = tag_valid[w] && tag_rdata[w][25:0] == s2_addr[37:12];
+    assign hit_high[w]        = tag_valid[w] && (tag_rdata[w][25:0] ^ s2_tag_n) == 26'h3ffffff;
+    assign spm_way[w]         = s2_spm && s2_addr[13:12] == 2'(w);
+    assign select_low[w]      = hit_way[w] || spm_way[w];
+    assign select_high[w]     = hit_high[w] || spm_way[w];
     assign parity_bad[w]      = s2_ways[w] && ^tag_rdata[w];
     assign miss_valid_ways[w] = tag_rdata[w][26];
-    assign hit_data[w]        = data_rdata[w] & {128{hit_way[w]}};
   end
 
   assign lookup_hit = hit_way != 4'b0 && parity_bad == 4'b0;
@@ -96,20 +104,20 @@ module l1d_lookup (
   end
 
   // WAY SELECT AND FORWARDING
-  assign spm_data = data_rdata[s2_addr[13:12]];
+  // A scratchpad access selects its way like a hit. The select is split by byte and leaves out
+  // the bytes that the store buffer forwards, so that each hit drives eight gates and the
+  // forwarded data joins at the last OR. Only a load that retires reaches the response, so a
+  // miss or a parity error leaves the word unused.
+  for (genvar b = 0; b < 16; b++) begin : g_byte
+    logic [3:0] select;
 
-  always_comb begin
-    way_word = s2_spm ? spm_data : 128'b0;
-    for (int w = 0; w < 4; w++) begin
-      way_word = way_word | hit_data[w];
-    end
-    for (int b = 0; b < 16; b++) begin
-      s2_word[8*b +: 8] = fwd_sel[b] ? fwd_data[8*b +: 8] : way_word[8*b +: 8];
-    end
+    assign select            = (b < 8 ? select_low : select_high) & {4{!fwd_sel[b]}};
+    assign s2_word[8*b +: 8] = (fwd_data[8*b +: 8] & {8{fwd_sel[b]}})
+                             | (data_rdata[0][8*b +: 8] & {8{select[0]}})
+                             | (data_rdata[1][8*b +: 8] & {8{select[1]}})
+                             | (data_rdata[2][8*b +: 8] & {8{select[2]}})
+                             | (data_rdata[3][8*b +: 8] & {8{select[3]}});
   end
-
-  assign load_done = s2_valid && !s2_we && (s2_spm || (s2_cache && lookup_hit));
-  assign s2_rdata  = load_done ? s2_word : 128'b0;
 
   assign s2_store  = s2_valid && s2_we && (s2_cache || s2_spm);
   assign alloc     = s2_store && (s2_spm || lookup_hit);

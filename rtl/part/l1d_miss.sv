@@ -9,7 +9,7 @@ module l1d_miss #(
 
   // miss hand-off from S2
   input  logic                miss_start,
-  input  logic [37:6]         miss_line,
+  input  logic [37:6]         s2_line,
   input  logic                miss_parity,
   input  logic [1:0]          miss_parity_way,
   input  logic [3:0]          miss_valid_ways,
@@ -52,11 +52,14 @@ module l1d_miss #(
   output logic                flush_done,
   output logic                flush_outstanding,
 
-  // DMA responses
+  // DMA write data and responses
+  output logic                dma_wdata_valid,
+  output logic [127:0]        dma_wdata,
   input  logic                dma_rsp_valid,
   input  logic [127:0]        dma_rsp_data,
   input  logic                dma_rsp_err,
-  output logic                dma_rsp_taken,
+  output logic                dma_rsp_slot,
+  output logic                dma_rsp_slot_free,
 
   // link
   output logic                miss_valid,
@@ -87,8 +90,7 @@ module l1d_miss #(
     DRAIN,       // store buffer empties of cache ways, then the victim is chosen
     VICTIM,      // dirty victim read into a victim line buffer
     SEND,        // every earlier victim line has left
-    REQUEST,
-    FILL,
+    FILL,        // request on the link while miss_valid is set, then the two beats
     WRITE
   } state_t;
 
@@ -97,6 +99,7 @@ module l1d_miss #(
   endfunction
 
   state_t       state;
+  logic [5:0]   line_set;
   logic [1:0]   victim;
   logic [3:0]   valid_ways;
   logic [1:0]   word;
@@ -142,8 +145,26 @@ module l1d_miss #(
   logic [1:0]                 send_ptr;
   logic [1:0]                 out_entry;
   logic                       second_beat;
+
+  // inbound register
+  logic         beat_valid;
+  logic [255:0] beat_data;
+  logic         beat_dma;
+  logic         beat_last;
+  logic         beat_err;
+
+  // outbound register, next beat
   logic                       out_load;
-  logic                       out_fire_last;
+  logic                       next_valid;
+  logic                       next_dma;
+  logic                       next_flush;
+  logic                       next_last;
+  logic                       next_err;
+  logic                       next_second;
+  logic [1:0]                 next_send_ptr;
+  logic [255:0]               next_data;
+  logic [37:6]                next_addr;
+  logic [N-1:0]               out_leaving;
 
   // fill buffer
   logic [255:0] fill_low;
@@ -156,7 +177,7 @@ module l1d_miss #(
   assign done       = state == INVALIDATE
                    || (state == DRAIN && drained && cache_ways == 4'b0)
                    || (state == WRITE && (fill_err || word == 2'd3));
-  assign set        = miss_addr[11:6];
+  assign set        = line_set;
   assign cache_ways = ~way_spm;
   assign eligible   = cache_ways & ~walk_ways;
   assign drained    = !store_entering && (store_way_busy & cache_ways) == 4'b0;
@@ -195,6 +216,13 @@ module l1d_miss #(
     end else begin
       miss_sent <= miss_valid && miss_ready;
 
+      // miss_ready only ends the request and marks it sent
+      if (miss_valid) begin
+        miss_valid <= !miss_ready;
+      end else begin
+        miss_valid <= state == SEND && entry_valid == '0 && !read_active;
+      end
+
       case (state)
         IDLE: begin
           fill_err <= 1'b0;
@@ -231,22 +259,15 @@ module l1d_miss #(
 
         SEND: begin
           if (entry_valid == '0 && !read_active) begin
-            miss_valid <= 1'b1;
-            state      <= REQUEST;
+            state <= FILL;
           end
         end
 
-        REQUEST: begin
-          if (miss_ready) begin
-            miss_valid <= 1'b0;
-            state      <= FILL;
-          end
-        end
-
+        // The beats come only after the request is taken.
         FILL: begin
           if (fill_beat) begin
-            fill_err <= fill_err || in_err;
-            if (in_last) begin
+            fill_err <= fill_err || beat_err;
+            if (beat_last) begin
               state <= WRITE;
             end
           end
@@ -258,17 +279,32 @@ module l1d_miss #(
             state <= IDLE;
           end
         end
+
+        default: begin
+          state <= IDLE;
+        end
       endcase
     end
   end
 
+  // MISSED LINE
+  // The set is taken from S2 in every idle cycle, so that the victim choice can read it in the
+  // cycle after the miss. The missed request waits in S1 until its replay, and S2 takes it again
+  // from the second cycle on, so the link address is loaded in SEND. Neither register waits for
+  // the hit, which keeps them off its fanout.
   always_ff @(posedge clk) begin
-    if (state == IDLE && miss_start) begin
-      miss_addr  <= miss_line;
+    if (state == IDLE) begin
+      line_set   <= s2_line[11:6];
       valid_ways <= miss_valid_ways;
       victim     <= miss_parity_way;
     end else if (state == DRAIN) begin
       victim <= choice;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (state == SEND) begin
+      miss_addr <= s2_line;
     end
   end
 
@@ -302,37 +338,52 @@ module l1d_miss #(
     endcase
   end
 
-  // FILL BUFFER
-  assign fill_beat = in_valid && in_ready && !in_dma;
-
+  // INBOUND REGISTER
+  // The partition takes every beat, so the register loads in every cycle and in_ready only
+  // waits for the tag initialisation.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      in_ready <= 1'b0;
+      in_ready   <= 1'b0;
+      beat_valid <= 1'b0;
     end else begin
-      in_ready <= init_done;
+      in_ready   <= init_done;
+      beat_valid <= in_valid && in_ready;
     end
   end
 
+  always_ff @(posedge clk) begin
+    beat_data <= in_data;
+    beat_dma  <= in_dma;
+    beat_last <= in_last;
+    beat_err  <= in_err;
+  end
+
+  assign dma_wdata_valid = beat_valid && beat_dma;
+  assign dma_wdata       = beat_data[127:0];
+
+  // FILL BUFFER
+  assign fill_beat = beat_valid && !beat_dma;
+
   l1d_clock_gate u_fill_low_gate (
     .clk         (clk),
-    .enable      (fill_beat && !in_last),
+    .enable      (fill_beat && !beat_last),
     .test_enable (scan_en),
     .clk_gated   (fill_low_clk)
   );
 
   l1d_clock_gate u_fill_high_gate (
     .clk         (clk),
-    .enable      (fill_beat && in_last),
+    .enable      (fill_beat && beat_last),
     .test_enable (scan_en),
     .clk_gated   (fill_high_clk)
   );
 
   always_ff @(posedge fill_low_clk) begin
-    fill_low <= in_data;
+    fill_low <= beat_data;
   end
 
   always_ff @(posedge fill_high_clk) begin
-    fill_high <= in_data;
+    fill_high <= beat_data;
   end
 
   // LINE READER
@@ -341,7 +392,7 @@ module l1d_miss #(
   // let the walk's flush lines through.
   assign read_start_miss  = state == VICTIM && !read_active && !alloc_busy;
   assign read_start_flush = flush_req && !read_active && !alloc_busy && !read_done_flush
-                          && (state == IDLE || state == DRAIN || state == FILL);
+                          && (state == IDLE || state == DRAIN || (state == FILL && !miss_valid));
 
   assign line_valid = read_active && !read_issue[2];
   assign line_way   = read_way;
@@ -379,7 +430,7 @@ module l1d_miss #(
   always_ff @(posedge clk) begin
     if (read_start_miss) begin
       read_way <= victim;
-      read_set <= miss_addr[11:6];
+      read_set <= line_set;
     end else if (read_start_flush) begin
       read_way <= flush_way;
       read_set <= flush_set;
@@ -455,10 +506,43 @@ module l1d_miss #(
 
   // OUTBOUND CHANNEL
   // A line's two beats go out back to back, and a DMA response may go between two lines.
-  assign out_load      = !out_valid || out_ready;
-  assign out_fire_last = out_valid && out_ready && out_last && !out_dma;
+  // The next beat is prepared from flops alone, and out_ready only enables the outbound register
+  // and the state that advances with it.
+  assign out_load       = out_ready || !out_valid;
   assign out_holds_send = out_valid && out_last && !out_dma && out_entry == send_ptr;
-  assign dma_rsp_taken = out_load && !second_beat && dma_rsp_valid;
+  assign out_leaving    = out_sel & {N{out_valid && out_last && !out_dma}};
+
+  assign dma_rsp_slot      = !second_beat;
+  assign dma_rsp_slot_free = !second_beat && !out_valid;
+
+  always_comb begin
+    next_valid    = 1'b1;
+    next_dma      = 1'b0;
+    next_flush    = out_flush;
+    next_last     = 1'b0;
+    next_err      = 1'b0;
+    next_second   = second_beat;
+    next_send_ptr = send_ptr;
+    next_data     = send_first;
+    next_addr     = out_addr;
+    if (second_beat) begin
+      next_last     = 1'b1;
+      next_second   = 1'b0;
+      next_send_ptr = next_entry(send_ptr);
+      next_data     = send_second;
+    end else if (dma_rsp_valid) begin
+      next_dma   = 1'b1;
+      next_flush = 1'b0;
+      next_err   = dma_rsp_err;
+      next_data  = {128'b0, dma_rsp_data};
+    end else if (send_ready && !out_holds_send) begin
+      next_flush  = send_flush;
+      next_second = 1'b1;
+      next_addr   = send_addr;
+    end else begin
+      next_valid = 1'b0;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -472,52 +556,33 @@ module l1d_miss #(
       out_last    <= 1'b0;
       out_err     <= 1'b0;
     end else begin
-      entry_valid <= (entry_valid | (alloc_sel & {N{read_finish && !tag_bad}}))
-                   & ~(out_sel & {N{out_fire_last}});
+      if (out_ready) begin
+        entry_valid <= (entry_valid | (alloc_sel & {N{read_finish && !tag_bad}})) & ~out_leaving;
+      end else begin
+        entry_valid <= entry_valid | (alloc_sel & {N{read_finish && !tag_bad}});
+      end
 
       if (read_finish && !tag_bad) begin
         alloc_ptr <= next_entry(alloc_ptr);
       end
 
       if (out_load) begin
-        if (second_beat) begin
-          out_valid   <= 1'b1;
-          out_dma     <= 1'b0;
-          out_last    <= 1'b1;
-          out_err     <= 1'b0;
-          second_beat <= 1'b0;
-          send_ptr    <= next_entry(send_ptr);
-        end else if (dma_rsp_valid) begin
-          out_valid <= 1'b1;
-          out_dma   <= 1'b1;
-          out_flush <= 1'b0;
-          out_last  <= 1'b0;
-          out_err   <= dma_rsp_err;
-        end else if (send_ready && !out_holds_send) begin
-          out_valid   <= 1'b1;
-          out_dma     <= 1'b0;
-          out_flush   <= send_flush;
-          out_last    <= 1'b0;
-          out_err     <= 1'b0;
-          second_beat <= 1'b1;
-        end else begin
-          out_valid <= 1'b0;
-        end
+        out_valid   <= next_valid;
+        out_dma     <= next_dma;
+        out_flush   <= next_flush;
+        out_last    <= next_last;
+        out_err     <= next_err;
+        second_beat <= next_second;
+        send_ptr    <= next_send_ptr;
       end
     end
   end
 
   always_ff @(posedge clk) begin
     if (out_load) begin
-      if (second_beat) begin
-        out_data  <= send_second;
-        out_entry <= send_ptr;
-      end else if (dma_rsp_valid) begin
-        out_data <= {128'b0, dma_rsp_data};
-      end else begin
-        out_data <= send_first;
-        out_addr <= send_addr;
-      end
+      out_data  <= next_data;
+      out_addr  <= next_addr;
+      out_entry <= send_ptr;
     end
   end
 

@@ -1,6 +1,6 @@
 // One partition of the L1 data memory with its twelve macros.
 module l1d_part #(
-  parameter int VICTIM_ENTRIES = 2
+  parameter int VICTIM_ENTRIES = 1
 ) (
   input  logic          clk,
   input  logic          rst_n,
@@ -67,6 +67,8 @@ module l1d_part #(
   // Scan chains are stitched in the flow
   assign scan_out = 2'b00;
 
+  logic          rst_local_n;   // rst_n, registered once more
+
   // MACRO PINS
   logic [3:0]          tag_ce;
   logic [3:0]          tag_we;
@@ -94,10 +96,10 @@ module l1d_part #(
   logic          core_s2_we;
   logic          core_s2_narrow;
   logic [37:4]   core_s2_addr;
+  logic [37:12]  core_s2_tag_n;
   logic [15:0]   core_s2_wstrb;
   logic [127:0]  core_s2_wdata;
   logic          core_s2_done;
-  logic [127:0]  core_s2_rdata;
   logic [127:0]  core_s2_word;
   logic          core_s2_store;
   logic          core_alloc;
@@ -121,7 +123,10 @@ module l1d_part #(
   logic          dma_rsp_valid;
   logic [127:0]  dma_rsp_data;
   logic          dma_rsp_err;
-  logic          dma_rsp_taken;
+  logic          dma_rsp_slot;
+  logic          dma_rsp_slot_free;
+  logic          dma_wdata_valid;
+  logic [127:0]  dma_wdata;
 
   // store buffer
   logic          drain_valid;
@@ -177,10 +182,17 @@ module l1d_part #(
   logic          flush_outstanding;
   logic [3:0]    walk_ways;
 
+  // LOCAL RESET
+  // rst_n ends at this register, which drives the reset tree of the partition.
+  always_ff @(posedge clk) begin
+    rst_local_n <= rst_n;
+  end
+
   // UNITS
   l1d_core_port u_core_port (
     .clk            (clk),
-    .rst_n          (rst_n),
+    .rst_n          (rst_local_n),
+    .rst_port_n     (rst_n),
     .scan_en        (scan_en),
     .core_req_valid (core_req_valid),
     .core_req_ready (core_req_ready),
@@ -208,10 +220,11 @@ module l1d_part #(
     .s2_we          (core_s2_we),
     .s2_narrow      (core_s2_narrow),
     .s2_addr        (core_s2_addr),
+    .s2_tag_n       (core_s2_tag_n),
     .s2_wstrb       (core_s2_wstrb),
     .s2_wdata       (core_s2_wdata),
     .s2_done        (core_s2_done),
-    .s2_rdata       (core_s2_rdata),
+    .s2_rdata       (core_s2_word),
     .miss_busy      (miss_busy),
     .miss_done      (miss_done),
     .miss_fill_err  (miss_fill_err)
@@ -219,7 +232,7 @@ module l1d_part #(
 
   l1d_bank_arb u_bank_arb (
     .clk               (clk),
-    .rst_n             (rst_n),
+    .rst_n             (rst_local_n),
     .fill_tag_we       (fill_tag_we),
     .fill_tag_set      (miss_set),
     .fill_tag_wdata    (fill_tag_wdata),
@@ -269,7 +282,7 @@ module l1d_part #(
 
   l1d_lookup u_lookup (
     .clk             (clk),
-    .rst_n           (rst_n),
+    .rst_n           (rst_local_n),
     .tag_rdata       (tag_rdata),
     .data_rdata      (data_rdata),
     .s2_valid        (core_s2_valid),
@@ -278,10 +291,10 @@ module l1d_part #(
     .s2_ways         (core_s2_ways),
     .s2_we           (core_s2_we),
     .s2_addr         (core_s2_addr[37:6]),
+    .s2_tag_n        (core_s2_tag_n),
     .fwd_sel         (core_fwd_sel),
     .fwd_data        (core_fwd_data),
     .s2_done         (core_s2_done),
-    .s2_rdata        (core_s2_rdata),
     .s2_word         (core_s2_word),
     .s2_store        (core_s2_store),
     .alloc           (core_alloc),
@@ -307,7 +320,7 @@ module l1d_part #(
 
   l1d_store_buf u_store_buf (
     .clk            (clk),
-    .rst_n          (rst_n),
+    .rst_n          (rst_local_n),
     .scan_en        (scan_en),
     .core_s2_store  (core_s2_store),
     .core_alloc     (core_alloc),
@@ -347,11 +360,11 @@ module l1d_part #(
     .VICTIM_ENTRIES (VICTIM_ENTRIES)
   ) u_miss (
     .clk               (clk),
-    .rst_n             (rst_n),
+    .rst_n             (rst_local_n),
     .scan_en           (scan_en),
     .init_done         (init_done),
     .miss_start        (miss_start),
-    .miss_line         (core_s2_addr[37:6]),
+    .s2_line           (core_s2_addr[37:6]),
     .miss_parity       (miss_parity),
     .miss_parity_way   (miss_parity_way),
     .miss_valid_ways   (miss_valid_ways),
@@ -385,10 +398,13 @@ module l1d_part #(
     .flush_set         (flush_set),
     .flush_done        (flush_done),
     .flush_outstanding (flush_outstanding),
+    .dma_wdata_valid   (dma_wdata_valid),
+    .dma_wdata         (dma_wdata),
     .dma_rsp_valid     (dma_rsp_valid),
     .dma_rsp_data      (dma_rsp_data),
     .dma_rsp_err       (dma_rsp_err),
-    .dma_rsp_taken     (dma_rsp_taken),
+    .dma_rsp_slot      (dma_rsp_slot),
+    .dma_rsp_slot_free (dma_rsp_slot_free),
     .miss_valid        (miss_valid),
     .miss_ready        (miss_ready),
     .miss_addr         (miss_addr),
@@ -411,7 +427,7 @@ module l1d_part #(
 
   l1d_repart u_repart (
     .clk               (clk),
-    .rst_n             (rst_n),
+    .rst_n             (rst_local_n),
     .repart_valid      (repart_valid),
     .repart_ready      (repart_ready),
     .repart_way        (repart_way),
@@ -439,35 +455,37 @@ module l1d_part #(
   );
 
   l1d_dma_port u_dma_port (
-    .clk          (clk),
-    .rst_n        (rst_n),
-    .scan_en      (scan_en),
-    .init_done    (init_done),
-    .way_spm      (way_spm),
-    .dmareq_valid (dmareq_valid),
-    .dmareq_ready (dmareq_ready),
-    .dmareq_we    (dmareq_we),
-    .dmareq_addr  (dmareq_addr),
-    .dmareq_strb  (dmareq_strb),
-    .wdata_valid  (in_valid && in_ready && in_dma),
-    .wdata        (in_data[127:0]),
-    .s1_valid     (dma_s1_valid),
-    .s1_store     (dma_s1_store),
-    .s1_data_rd   (dma_s1_data_rd),
-    .s1_way       (dma_s1_way),
-    .s1_row       (dma_s1_row),
-    .s1_grant     (dma_grant),
-    .data_rdata   (data_rdata),
-    .fwd_sel      (dma_fwd_sel),
-    .fwd_data     (dma_fwd_data),
-    .s2_store     (dma_s2_store),
-    .s2_strb      (dma_s2_strb),
-    .s2_wdata     (dma_s2_wdata),
-    .s2_word      (dma_s2_word),
-    .rsp_valid    (dma_rsp_valid),
-    .rsp_data     (dma_rsp_data),
-    .rsp_err      (dma_rsp_err),
-    .rsp_taken    (dma_rsp_taken)
+    .clk           (clk),
+    .rst_n         (rst_local_n),
+    .scan_en       (scan_en),
+    .init_done     (init_done),
+    .way_spm       (way_spm),
+    .dmareq_valid  (dmareq_valid),
+    .dmareq_ready  (dmareq_ready),
+    .dmareq_we     (dmareq_we),
+    .dmareq_addr   (dmareq_addr),
+    .dmareq_strb   (dmareq_strb),
+    .wdata_valid   (dma_wdata_valid),
+    .wdata         (dma_wdata),
+    .s1_valid      (dma_s1_valid),
+    .s1_store      (dma_s1_store),
+    .s1_data_rd    (dma_s1_data_rd),
+    .s1_way        (dma_s1_way),
+    .s1_row        (dma_s1_row),
+    .s1_grant      (dma_grant),
+    .data_rdata    (data_rdata),
+    .fwd_sel       (dma_fwd_sel),
+    .fwd_data      (dma_fwd_data),
+    .s2_store      (dma_s2_store),
+    .s2_strb       (dma_s2_strb),
+    .s2_wdata      (dma_s2_wdata),
+    .s2_word       (dma_s2_word),
+    .rsp_valid     (dma_rsp_valid),
+    .rsp_data      (dma_rsp_data),
+    .rsp_err       (dma_rsp_err),
+    .out_ready     (out_ready),
+    .rsp_slot      (dma_rsp_slot),
+    .rsp_slot_free (dma_rsp_slot_free)
   );
 
   // TAG MACROS

@@ -48,17 +48,18 @@ module l1d_repart (
   } state_t;
 
   state_t     state;
-  logic [1:0] way;
+  logic       command_valid;   // a command was taken at the last edge
+  logic [1:0] way;             // command register
+  logic       target_spm;      // command register
   logic [5:0] set;
   logic [4:0] wait_count;
   logic       holding;
   logic       walking;
   logic [3:0] way_bit;
-  logic       take;
   logic       written;
+  logic       finish;
 
   assign way_bit = 4'b1 << way;
-  assign take    = repart_valid && repart_ready;
   assign written = (tag_grant & tag_we) == tag_we;
 
   // OUTPUTS TO THE PIPELINE
@@ -82,39 +83,66 @@ module l1d_repart (
   assign flush_req = state == FLUSH;
   assign walk_ways = walking ? way_bit : 4'b0;
 
+  // COMMAND REGISTER
+  // While ready, the command register follows the link, and the engine acts on a command in the
+  // cycle after the handshake. Ready and busy change at the handshake itself, so busy covers
+  // the command from the edge that takes it, and a command for the mode the way already has
+  // shows busy for one cycle.
+  always_ff @(posedge clk) begin
+    if (repart_ready) begin
+      way        <= repart_way;
+      target_spm <= repart_spm;
+    end
+  end
+
+  assign finish = (state == INIT && written && set == 6'd63)
+               || (state == IDLE && command_valid && target_spm == way_spm[way])
+               || (state == CLEAR && written && set == 6'd63)
+               || (state == LEAVE && !flush_outstanding);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      command_valid <= 1'b0;
+      repart_ready  <= 1'b0;
+      repart_busy   <= 1'b0;
+    end else begin
+      command_valid <= repart_valid && repart_ready;
+      if (repart_ready) begin
+        repart_ready <= !repart_valid;
+        repart_busy  <= repart_valid;
+      end else if (finish) begin
+        repart_ready <= 1'b1;
+        repart_busy  <= 1'b0;
+      end
+    end
+  end
+
   // ENGINE
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      state        <= INIT;
-      set          <= 6'd0;
-      way_spm      <= 4'b0;
-      init_done    <= 1'b0;
-      repart_ready <= 1'b0;
-      repart_busy  <= 1'b0;
-      holding      <= 1'b0;
-      walking      <= 1'b0;
-      wait_count   <= 5'd0;
+      state      <= INIT;
+      set        <= 6'd0;
+      way_spm    <= 4'b0;
+      init_done  <= 1'b0;
+      holding    <= 1'b0;
+      walking    <= 1'b0;
+      wait_count <= 5'd0;
     end else begin
-      repart_ready <= 1'b0;
-
       case (state)
         INIT: begin
           if (written) begin
             set <= set + 6'd1;
             if (set == 6'd63) begin
-              state        <= IDLE;
-              init_done    <= 1'b1;
-              repart_ready <= 1'b1;
+              state     <= IDLE;
+              init_done <= 1'b1;
             end
           end
         end
 
         IDLE: begin
-          repart_ready <= !take || repart_spm == way_spm[repart_way];
-          if (take && repart_spm != way_spm[repart_way]) begin
-            repart_busy <= 1'b1;
-            wait_count  <= 5'd0;
-            if (repart_spm) begin
+          if (command_valid && target_spm != way_spm[way]) begin
+            wait_count <= 5'd0;
+            if (target_spm) begin
               state <= REQUEST;
             end else begin
               state <= CLEAR;
@@ -127,8 +155,6 @@ module l1d_repart (
             set <= set + 6'd1;
             if (set == 6'd63) begin
               way_spm[way] <= 1'b0;
-              repart_busy  <= 1'b0;
-              repart_ready <= 1'b1;
               state        <= IDLE;
             end
           end
@@ -177,19 +203,11 @@ module l1d_repart (
         LEAVE: begin
           if (!flush_outstanding) begin
             way_spm[way] <= 1'b1;
-            repart_busy  <= 1'b0;
-            repart_ready <= 1'b1;
             walking      <= 1'b0;
             state        <= IDLE;
           end
         end
       endcase
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (take) begin
-      way <= repart_way;
     end
   end
 
