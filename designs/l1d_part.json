@@ -46,7 +46,17 @@
     "instance": "dut.u_part0",
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=hazards",
+      "+test=repartition",
+      "+test=victim_full",
+      "+test=resets",
+      "+test=errors",
+      "+test=dma",
+      "+test=protocol",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=registers"
     ]
   },
   "spec": "doc/interface.rst",

@@ -58,7 +58,17 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=hazards",
+      "+test=repartition",
+      "+test=victim_full",
+      "+test=resets",
+      "+test=errors",
+      "+test=dma",
+      "+test=protocol",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=registers"
     ]
   },
   "spec": "doc/interface.rst",

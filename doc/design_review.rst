@@ -109,7 +109,7 @@ A test named ``+test=NAME`` is a run of the top-level testbench ``tb/l1d_top_tb.
      - minor
      - Macro area was taken from the Liberty (5,805 um2) and not from the LEF outlines (5,969 um2), so a 150 x 120 um outline lands near 55.5 % utilization.
      - The outline is 150 x 126 um from the footprints (52.7 % on whole rows and sites), and is set again from the first placement.
-     - utilization script on the placed partition (``scripts/check_floorplan.py``)
+     - utilization script on the placed partition (``scripts/check_floorplan.tcl``)
      - not yet run
    * - R17
      - minor

@@ -292,7 +292,7 @@ Note that the LEF outlines give 5,969 um2 of macros, while the Liberty ``area`` 
 
 The width follows from the macro arrangement below. Two blocks of 43.44 um, each with a 2 um halo on its inner side, leave 148 - 2 x 45.44 = 57.1 um of core width for the tags and lookup logic. With a 148 um wide core the height is 18,243 / 148 = 123.3 um, so the core is 148 x 124 um and the outline, with a 1 um core margin on each side, is **150 x 126 um**.
 
-ASAP7 rows are 0.27 um high on the site ``asap7sc7p5t`` (0.054 x 0.27 um). The core holds 124 / 0.27 = 459 whole rows and 148 / 0.054 = 2,740 whole sites per row, which is 147.96 x 123.93 um. That gives (3,700 + 5,969) / 18,337 = 52.7 % utilization. The outline is set again from the first placement's cell area, and a script in CI (``scripts/check_floorplan.py``) holds the placed partition to the utilization, keep-outs, pin sides and macro orientations of this section.
+ASAP7 rows are 0.27 um high on the site ``asap7sc7p5t`` (0.054 x 0.27 um). The core holds 124 / 0.27 = 459 whole rows and 148 / 0.054 = 2,740 whole sites per row, which is 147.96 x 123.93 um. That gives (3,700 + 5,969) / 18,337 = 52.7 % utilization. The outline is set again from the first placement's cell area, and a script in CI (``scripts/check_floorplan.tcl``) holds the placed partition to the utilization, keep-outs, pin sides and macro orientations of this section.
 
 Macro arrangement
 ~~~~~~~~~~~~~~~~~
@@ -309,7 +309,7 @@ Every pin of the kit's macros is on one edge (the west edge in R0), on M4, and t
 Partition pins
 ~~~~~~~~~~~~~~
 
-Pins on the north and south edges use the vertical layers M3 (0.036 um pitch) and M5 (0.048 um pitch). We keep at least one free track between pins, which gives 1 / 0.072 + 1 / 0.096 = 24.3 pin slots per um of edge.
+Pins on the north and south edges use the vertical layer M5 alone (0.048 um pitch). M3 was tried beside it, but its 0.036 um tracks do not map onto the top's tracks in both the plain and the mirrored copies, so 469 pins of each mirrored copy lay off track. With one free track between pins, M5 gives 1 / 0.096 = 10.4 pin slots per um of edge.
 
 .. list-table::
    :header-rows: 1
@@ -324,12 +324,12 @@ Pins on the north and south edges use the vertical layers M3 (0.036 um pitch) an
      - ``core_`` load-store port
      - 311
      - 60 um
-     - 311 / 1,458 = 21 %
+     - 311 / 625 = 50 %
    * - south, west end
      - link, ``clk``, ``rst_n``, scan
      - 670
      - 75 um
-     - 670 / 1,822 = 37 %
+     - 670 / 781 = 86 %
    * - east, west
      - none
      - 0
@@ -708,38 +708,47 @@ The specification's cell counts are as placed. We count at the first synthesis a
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 20 20 20
+   :widths: 34 14 17 17 18
 
    * - quantity
      - plan
      - first synthesis
      - first placement
+     - run
    * - partition cells, ``VICTIM_ENTRIES`` = 2
      - 23,000
-     - not yet measured
-     - not yet measured
-   * - partition cell area with taps
+     - 24,249
+     - 23,816
+     - ``l1d_part_synth_1``, ``l1d_part_place_1``
+   * - partition cells, ``VICTIM_ENTRIES`` = 1
+     - 23,000
+     -
+     - 23,027
+     - ``l1d_part_place_ve1``
+   * - partition cell area, ``VICTIM_ENTRIES`` = 2
      - 3,700 um2
-     - not yet measured
-     - not yet measured
+     - 3,153 um2
+     - 3,490 um2, and 89 um2 of taps
+     - ``l1d_part_place_1``
    * - partition hold buffers
      -
-     - not yet measured
-     - not yet measured
+     - none
+     - none yet, since hold is repaired with the clock tree
+     -
    * - top's own cells
      - 13,500
-     - not yet measured
-     - not yet measured
+     - 21,638
+     - 29,435
+     - ``top_place_2``
    * - top's own cell area
      - 2,170 um2
-     - not yet measured
-     - not yet measured
-   * - whole block, 4 partitions and top
-     - 105,500
-     - not yet measured
-     - not yet measured
+     -
+     - 4,695 um2, and 199 um2 of taps
+     - ``top_place_2``
 
-``VICTIM_ENTRIES`` is set once from the placed partition count P with two entries. With e entries the count is about P + (e - 2) x 2,600, and we choose e in 1 to 3 that brings it nearest 23,000. For example, a placed count of 27,000 gives e = 1 and about 24,400 cells. Until then it stays 2.
+The placed counts include the spare cells (798 in the partition and 1,422 at the top) and the scan flops. A victim line buffer costs about 790 placed cells, not the planned 2,600, because its 512 flops sit behind one clock gate and need no load-enable muxes. With two entries the placed partition is 816 cells above 23,000 and with one it is 27 above, so we set ``VICTIM_ENTRIES`` to 1. The clock tree's hold buffers will add to both counts alike, so the choice does not depend on them.
+
+The top's own count is more than twice the planned 13,500 with its function complete. The victim buffer alone synthesizes to about 10,600 cells: 2,048 flops of line addresses, the 64-way address match of the fill rule (about 3,100 cells) and the 64-to-1 selection of the write address (about 2,900 cells). Port buffers at 2,376 top ports, the repeaters that carry the east links along the strips and 3.3 % of spares add the rest. We therefore correct the top's planned size to about 29,500 cells of its own, and the whole block to about 4 x 24,000 + 29,500 = 125,500 cells as placed. These figures come from placements with ideal clocks and will grow with the clock tree and hold repair.
 
 Protocol models
 ---------------

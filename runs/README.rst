@@ -36,6 +36,15 @@ at the top on the partition's abstract, so they are estimates.
      - not run
      - not run
      - 3,489.6 of cells
+   * - ``l1d_part_place_ve1``
+     - partition
+     - placement, ``VICTIM_ENTRIES`` = 1
+     - -17.8
+     - -85.4
+     - not run
+     - not run
+     - not run
+     - 3,248.2 of cells
    * - ``top_floorplan_1``
      - top
      - floorplan, stopped at ``u_part1``

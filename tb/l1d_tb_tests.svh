@@ -1,0 +1,1606 @@
+  // RANDOM TRAFFIC
+  int random_tags;
+  int random_sets;
+  int random_spm_percent;
+  int dma_profile;              // 0 anywhere, 1 way 3 only in long bursts
+
+  // WORKLOAD FIGURES
+  localparam int WORKLOAD_EDGES = 3000;
+  int figure_window_start;
+  int figure_window_end;
+  longint figure_window_bytes;
+  realtime figure_window_start_ns;
+  realtime figure_window_end_ns;
+
+  // A set of a walk under a core stream takes the engine's 16-cycle wait
+  // and a few cycles of tag work, and this bound leaves room for both.
+  localparam int REPART_SET_EDGES = 28;
+
+  int random_set_list[8];
+
+  function automatic int random_set();
+    return random_set_list[$urandom_range(random_sets - 1)];
+  endfunction
+
+  function automatic core_op core_generate(int n);
+    core_op op;
+    int kind;
+    int way;
+    int row;
+    bit we;
+    bit use_spm;
+    strb_t strb;
+    waddr_t addr;
+    kind = $urandom_range(99);
+    we = kind >= 45;
+    strb = 16'hffff;
+    if (kind >= 65 && kind < 93) strb = random_narrow();
+    else if (kind >= 93) strb = 16'h0;
+    use_spm = $urandom_range(99) < random_spm_percent;
+    way = $urandom_range(3);
+    row = $urandom_range(31);
+    if (use_spm) begin
+      // cache ways only now and then, for the error path
+      if (!model.regs.way_spm[n][way] && !model.regs.way_changing[n][way] && $urandom_range(99) >= 10) use_spm = 1'b0;
+      if (spm_dma_write_busy[n][way][row] > 0 || spm_dma_read_busy[n][way][row] > 0) use_spm = 1'b0;
+    end
+    if (use_spm) addr = spm_addr(way, row);
+    else addr = cache_addr(n, $urandom_range(random_tags - 1), random_set(), $urandom_range(3));
+    op = core_new(we, addr, strb, random_word());
+    return op;
+  endfunction
+
+  function automatic dma_burst dma_generate(bit write);
+    dma_burst burst;
+    int part;
+    int way;
+    int size;
+    int beats;
+    int offset;
+    int kind;
+    int spm_ways[$];
+    logic [1:0] burst_kind;
+    part = $urandom_range(3);
+    if (dma_profile == 1) return dma_make(write, part, 3, $urandom_range(15) * 256, 4, 16);
+
+    for (int w = 0; w < WAYS; w++) if (model.regs.way_spm[part][w]) spm_ways.push_back(w);
+    if (spm_ways.size() > 0 && $urandom_range(99) < 85) way = spm_ways[$urandom_range(spm_ways.size() - 1)];
+    else way = $urandom_range(3);
+    size = $urandom_range(4);
+    kind = $urandom_range(99);
+    if (kind < 3) begin
+      burst_kind = BURST_FIXED;
+      beats = 1 + $urandom_range(7);
+      offset = $urandom_range(511);
+    end
+    else if (kind < 6) begin
+      burst_kind = BURST_WRAP;
+      beats = 2 << $urandom_range(3);
+      offset = ($urandom_range(511) >> size) << size;
+    end
+    else begin
+      burst_kind = BURST_INCR;
+      beats = ($urandom_range(9) == 0) ? 1 + $urandom_range(63) : 1 + $urandom_range(15);
+      offset = $urandom_range(511);
+      while (((offset >> size) << size) + (beats << size) > 4096) beats--;
+    end
+    burst = dma_make(write, part, way, offset, size, beats, burst_kind);
+    foreach (burst.rows[i]) begin
+      if (spm_core_busy[part][way][burst.rows[i]] > 0) return null;
+      if (write && spm_dma_read_busy[part][way][burst.rows[i]] > 0) return null;
+      if (!write && spm_dma_write_busy[part][way][burst.rows[i]] > 0) return null;
+    end
+    return burst;
+  endfunction
+
+  function automatic cfg_op cfg_generate();
+    logic [11:0] offsets[$] = '{REG_SPM_BASE_LO, REG_SPM_BASE_HI, REG_WAY_MODE, REG_REPART_CMD, REG_REPART_STATUS,
+                                REG_IRQ_STATUS, REG_ERR_INJECT, REG_PARITY_LOG, REG_FILL_ERR_LOG + 12'h4, REG_WB_ERR_LOG,
+                                REG_FLUSH_LINES, REG_VICTIM_FREE, REG_MISS_COUNT, REG_MISS_COUNT + 12'h8, 12'h008, 12'h0a0};
+    cfg_op op;
+    op = cfg_new(1'b0, offsets[$urandom_range(offsets.size() - 1)]);
+    op.ready_delay = $urandom_range(2);
+    op.pipelined = $urandom_range(1);
+    return op;
+  endfunction
+
+  function automatic void random_knobs();
+    for (int n = 0; n < 4; n++) core_idle_percent[n] = $urandom_range(40);
+    random_tags = 5 + $urandom_range(2);
+    random_sets = 3 + $urandom_range(5);
+    for (int i = 0; i < 8; i++) random_set_list[i] = $urandom_range(SETS - 1);
+    random_spm_percent = 25;
+    dma_profile = 0;
+    dma_bready_percent = 50 + $urandom_range(50);
+    dma_rready_percent = 50 + $urandom_range(50);
+    dma_wvalid_percent = 50 + $urandom_range(50);
+    dma_random_percent = 20;
+    l2_arready_percent = 50 + $urandom_range(50);
+    l2_awready_percent = 50 + $urandom_range(50);
+    l2_wready_percent = 50 + $urandom_range(50);
+    l2_rvalid_percent = 60 + $urandom_range(40);
+    l2_bvalid_percent = 60 + $urandom_range(40);
+    l2_read_latency_min = 1;
+    l2_read_latency_max = 4 + $urandom_range(28);
+    l2_write_latency_min = 1;
+    l2_write_latency_max = 4 + $urandom_range(28);
+    l2_interleave = 1'b1;
+  endfunction
+
+  // WORKLOAD
+  function automatic void workload_op(int n, bit we, waddr_t addr);
+    core_op op;
+    op = core_push(n, we, addr);
+    op.exact = 1'b1;
+    op.hit_figure = !we;
+  endfunction
+
+  function automatic waddr_t workload_cache_word(int n);
+    return cache_addr(n, 0, $urandom_range(31), $urandom_range(3));
+  endfunction
+
+  function automatic waddr_t workload_target(int n);
+    if ($urandom_range(1)) return spm_addr(2, $urandom_range(63));
+    return workload_cache_word(n);
+  endfunction
+
+  function automatic void workload_stream(int n, int count);
+    waddr_t first;
+    waddr_t second;
+    int pushed;
+    pushed = 0;
+    while (pushed < count) begin
+      case ($urandom_range(3))
+        0: begin
+          // store, store, load, load
+          first = workload_cache_word(n);
+          second = workload_cache_word(n);
+          workload_op(n, 1'b1, first);
+          workload_op(n, 1'b1, second);
+          workload_op(n, 1'b0, first);
+          workload_op(n, 1'b0, second);
+        end
+        1: for (int i = 0; i < 4; i++) workload_op(n, $urandom_range(1), workload_target(n));
+        2: for (int i = 0; i < 4; i++) workload_op(n, $urandom_range(1), spm_addr(2, $urandom_range(63)));
+        default: for (int i = 0; i < 4; i++) workload_op(n, 1'b0, workload_cache_word(n));
+      endcase
+      pushed += 4;
+    end
+  endfunction
+
+  function automatic void l2_fill_error(waddr_t addr, int beat, logic [1:0] code);
+    l2_read_error_lines.push_back(line_of(addr));
+    l2_read_error_beats.push_back(beat);
+    l2_read_error_codes.push_back(code);
+  endfunction
+
+  // TESTS
+  class l1d_tests extends l1d_steps;
+
+    task traffic(bit on);
+      for (int n = 0; n < 4; n++) core_random_on[n] = on;
+      dma_random_on = on;
+    endtask
+
+    // every way of every partition in one mode, the partitions in parallel
+    task set_way_all(int way, bit to_spm);
+      for (int p = 0; p < 4; p++) repart_start(p, way, to_spm);
+      for (int p = 0; p < 4; p++) repart_wait(p);
+    endtask
+
+    task test_workload();
+      real gbps;
+      set_spm_base(SPM_BASE_MAIN);
+      set_way_all(2, 1'b1);
+      set_way_all(3, 1'b1);
+      for (int n = 0; n < 4; n++) begin
+        for (int r = 0; r < 64; r++) void'(core_store(n, spm_addr(2, r)));
+        warm_lines(n, 0, 0, 32);
+      end
+      wait_all();
+
+      // DMA streams into way 3 beside the cores, which use ways 0 to 2
+      dma_profile = 1;
+      dma_random_percent = 50;
+      dma_random_on = 1'b1;
+      core_exact_defer = 1'b1;
+      for (int n = 0; n < 4; n++) workload_stream(n, WORKLOAD_EDGES + 64);
+      figure_window_bytes = 0;
+      figure_window_start = edge_num + 16;
+      figure_window_end = figure_window_start + WORKLOAD_EDGES;
+      wait_cores(3 * WORKLOAD_EDGES);
+      dma_random_on = 1'b0;
+      wait_dma();
+
+      gbps = real'(figure_window_bytes) / (real'(WORKLOAD_EDGES) * period_ns);
+      $display("FIGURE cluster_gbps %0.2f", gbps);
+      $display("FIGURE workload_start_ns %0.1f", figure_window_start_ns);
+      $display("FIGURE workload_end_ns %0.1f", figure_window_end_ns);
+      $display("FIGURE hit_latency %0d", hit_latency_max);
+      hit_latency_seen = 1'b0;
+      if (core_exact_misses > 0)
+        fail($sformatf("%0d accesses missed the 4-cycle latency or were stalled, first: %s", core_exact_misses, core_exact_first));
+      core_exact_defer = 1'b0;
+      check_settled();
+    endtask
+
+    // HAZARDS
+    task test_hazards();
+      core_op op;
+      core_op first;
+      core_op last;
+      waddr_t word_a;
+      waddr_t word_b;
+      waddr_t words[$];
+      int span;
+      strb_t strb;
+
+      // every partition keeps only way 0 for the cache, so victims are known
+      set_spm_base(SPM_BASE_MAIN);
+      set_way_all(3, 1'b1);
+      set_way_all(2, 1'b1);
+      set_way_all(1, 1'b1);
+      for (int n = 0; n < 4; n++) begin
+        warm_lines(n, 0, 0, 16);
+        for (int r = 0; r < 8; r++) void'(core_store(n, spm_addr(3, r)));
+      end
+      wait_all();
+
+      // isolated hits and scratchpad reads
+      for (int n = 0; n < 4; n++) begin
+        for (int i = 0; i < 8; i++) begin
+          op = core_load(n, (i % 2) ? spm_addr(3, i) : cache_addr(n, 0, i, i % 4), 5);
+          op.exact = 1'b1;
+          op.hit_figure = 1'b1;
+        end
+      end
+      wait_cores();
+
+      // back-to-back narrow stores and loads to one word, on every core
+      for (int n = 0; n < 4; n++) begin
+        word_a = cache_addr(n, 0, 1, 0);
+        word_b = cache_addr(n, 0, 1, 1);
+        void'(core_store(n, word_a, 16'h0001));
+        void'(core_store(n, word_a, 16'h0002));
+        void'(core_load(n, word_a));
+        void'(core_store(n, word_a, 16'h0001));
+        void'(core_load(n, word_a));
+        void'(core_store(n, word_a));
+        void'(core_load(n, word_a));
+        void'(core_store(n, word_a, 16'h8000));
+        void'(core_store(n, word_a, 16'h8000));
+        void'(core_load(n, word_a));
+        void'(core_store(n, word_a, 16'h0000));
+        void'(core_load(n, word_a));
+        for (int i = 0; i < 8; i++) begin
+          void'(core_store(n, word_a, random_narrow()));
+          void'(core_load(n, word_a));
+        end
+        for (int i = 0; i < 60; i++) begin
+          case ($urandom_range(3))
+            0: void'(core_load(n, $urandom_range(1) ? word_a : word_b));
+            1: void'(core_store(n, $urandom_range(1) ? word_a : word_b));
+            default: void'(core_store(n, $urandom_range(1) ? word_a : word_b, random_narrow()));
+          endcase
+        end
+      end
+      wait_cores();
+
+      // the same on one scratchpad word
+      for (int n = 0; n < 4; n++) begin
+        word_a = spm_addr(3, 5);
+        word_b = spm_addr(3, 6);
+        void'(core_store(n, word_a));
+        void'(core_store(n, word_a, 16'h0100));
+        void'(core_load(n, word_a));
+        void'(core_store(n, word_a, 16'h00f0));
+        void'(core_store(n, word_a, 16'h000f));
+        void'(core_load(n, word_a));
+        for (int i = 0; i < 40; i++) begin
+          case ($urandom_range(3))
+            0: void'(core_load(n, $urandom_range(1) ? word_a : word_b));
+            1: void'(core_store(n, $urandom_range(1) ? word_a : word_b));
+            default: void'(core_store(n, $urandom_range(1) ? word_a : word_b, random_narrow()));
+          endcase
+        end
+      end
+      wait_cores();
+
+      // store-to-load forwarding with a full store buffer
+      for (int n = 0; n < 4; n++) begin
+        words.delete();
+        for (int i = 0; i < 6; i++) words.push_back(cache_addr(n, 0, 2 + i / 4, i % 4));
+        foreach (words[i]) void'(core_store(n, words[i]));
+        for (int i = 5; i >= 0; i--) void'(core_load(n, words[i]));
+        void'(core_store(n, words[0], 16'h00ff));
+        void'(core_load(n, words[0]));
+        void'(core_store(n, words[0], 16'hff00));
+        void'(core_store(n, words[0], 16'h0f0f));
+        void'(core_load(n, words[0]));
+        void'(core_load(n, words[0]));
+        for (int i = 0; i < 8; i++) begin
+          void'(core_store(n, words[i % 6]));
+          void'(core_load(n, words[i % 6]));
+        end
+        for (int i = 0; i < 12; i++) void'(core_store(n, words[i % 6], random_narrow()));
+        foreach (words[i]) void'(core_load(n, words[i]));
+      end
+      wait_cores();
+
+      // a miss followed by back-to-back hits and misses
+      l2_read_latency_min = 6;
+      l2_read_latency_max = 20;
+      for (int n = 0; n < 4; n++) begin
+        void'(core_load(n, cache_addr(n, 5, 20, 0)));
+        void'(core_load(n, cache_addr(n, 0, 0, 1)));
+        void'(core_load(n, cache_addr(n, 0, 1, 2)));
+        void'(core_load(n, cache_addr(n, 5, 21, 0)));
+        void'(core_load(n, cache_addr(n, 6, 22, 3)));
+        void'(core_load(n, cache_addr(n, 5, 20, 1)));
+        void'(core_store(n, cache_addr(n, 0, 0, 1)));
+        void'(core_load(n, cache_addr(n, 0, 0, 1)));
+        void'(core_store(n, cache_addr(n, 7, 23, 2)));
+        void'(core_load(n, cache_addr(n, 7, 23, 2)));
+        void'(core_store(n, cache_addr(n, 8, 24, 0), 16'h0ff0));
+        void'(core_load(n, cache_addr(n, 8, 24, 0)));
+        void'(core_load(n, cache_addr(n, 5, 21, 0)));
+        for (int i = 0; i < 120; i++) begin
+          waddr_t addr;
+          addr = cache_addr(n, 10 + $urandom_range(5), 30 + $urandom_range(3), $urandom_range(3));
+          case ($urandom_range(3))
+            0, 1: void'(core_load(n, addr));
+            2: void'(core_store(n, addr));
+            default: void'(core_store(n, addr, random_narrow()));
+          endcase
+        end
+      end
+      wait_cores();
+      l2_read_latency_min = 2;
+      l2_read_latency_max = 6;
+
+      // a miss right behind stores to the line it evicts, with fills fast
+      // enough to race the victim read
+      l2_read_latency_min = 1;
+      l2_read_latency_max = 1;
+      for (int n = 0; n < 4; n++) begin
+        for (int i = 0; i < 24; i++) begin
+          for (int w = 0; w < 4; w++)
+            void'(core_store(n, cache_addr(n, 20 + 2 * (i / 8), 48 + i % 8, w), (w % 2) ? random_narrow() : 16'hffff));
+          void'(core_load(n, cache_addr(n, 21 + 2 * (i / 8), 48 + i % 8, 0)));
+          for (int w = 0; w < 4; w++) void'(core_load(n, cache_addr(n, 20 + 2 * (i / 8), 48 + i % 8, w)));
+        end
+      end
+      wait_cores();
+      l2_read_latency_min = 2;
+      l2_read_latency_max = 6;
+
+      // narrow stores that hit run one per two cycles
+      warm_lines(3, 0, 40, 2);
+      wait_cores();
+      first = null;
+      for (int i = 0; i < 32; i++) begin
+        strb = random_narrow();
+        if (strb == 16'h0) strb = 16'h0001;
+        last = core_store(3, cache_addr(3, 0, 40 + i % 2, (i / 2) % 4), strb);
+        if (first == null) first = last;
+      end
+      wait_cores();
+      span = last.accept_edge - first.accept_edge;
+      $display("FIGURE narrow_store_interval %0.2f", real'(span) / 31.0);
+      if (span > 2 * 31 + 2) fail($sformatf("32 narrow stores took %0d cycles to be taken, more than one per two cycles", span));
+
+      // loads and full stores in any mix, one per cycle
+      for (int n = 0; n < 4; n++) begin
+        for (int i = 0; i < 64; i++) begin
+          op = core_push(n, $urandom_range(1), $urandom_range(3) == 0 ? spm_addr(3, $urandom_range(7))
+                                                                      : cache_addr(n, 0, $urandom_range(15), $urandom_range(3)));
+          op.exact = 1'b1;
+          op.hit_figure = !op.we;
+        end
+      end
+      wait_cores();
+      check_settled();
+    endtask
+
+    // REPARTITION
+    task test_repartition();
+      int writes_before;
+      int cmd_edge[4];
+      int done_edge[4];
+      logic [31:0] status;
+      waddr_t addr;
+      dma_burst burst;
+
+      set_spm_base(SPM_BASE_MAIN);
+
+      // cache to scratchpad under a steady load stream, on every partition
+      for (int n = 0; n < 4; n++) warm_lines(n, 0, 0, 16);
+      wait_cores();
+      for (int n = 0; n < 4; n++)
+        for (int i = 0; i < 2500; i++) void'(core_load(n, cache_addr(n, 0, $urandom_range(15), $urandom_range(3))));
+      cycles(50);
+      for (int p = 0; p < 4; p++) begin
+        repart_start(p, 2, 1'b1);
+        cmd_edge[p] = edge_num;
+        done_edge[p] = -1;
+      end
+      while (done_edge[0] < 0 || done_edge[1] < 0 || done_edge[2] < 0 || done_edge[3] < 0) begin
+        cfg_read(REG_REPART_STATUS, status);
+        for (int p = 0; p < 4; p++) if (done_edge[p] < 0 && !status[p]) done_edge[p] = edge_num;
+        if (edge_num - cmd_edge[0] > 64 * REPART_SET_EDGES) break;
+      end
+      for (int p = 0; p < 4; p++) begin
+        $display("repartition of partition %0d under a load stream took %0d edges", p, done_edge[p] - cmd_edge[p]);
+        if (done_edge[p] < 0 || done_edge[p] - cmd_edge[p] > 64 * REPART_SET_EDGES)
+          fail($sformatf("repartition of partition %0d under a load stream not done after %0d edges", p, 64 * REPART_SET_EDGES));
+        if (core_queue[p].size() == 0) fail($sformatf("the load stream of core %0d ended before the repartition did", p));
+      end
+      cfg_read(REG_WAY_MODE, status);
+      wait_cores();
+      set_way_all(2, 1'b0);
+
+      // cache to scratchpad under stores to the lines of the way, on every partition
+      set_way_all(1, 1'b1);
+      set_way_all(2, 1'b1);
+      set_way_all(3, 1'b1);
+      for (int n = 0; n < 4; n++) begin
+        for (int s = 0; s < 48; s++) begin
+          void'(core_store(n, cache_addr(n, 1, s, 0)));
+          void'(core_store(n, cache_addr(n, 1, s, 1 + s % 3), random_narrow()));
+        end
+      end
+      wait_all();
+      set_way_all(1, 1'b0);
+      writes_before = l2_aw_count;
+      for (int n = 0; n < 4; n++) begin
+        for (int i = 0; i < 800; i++) begin
+          addr = cache_addr(n, 1, $urandom_range(47), $urandom_range(3));
+          case ($urandom_range(3))
+            0: void'(core_load(n, addr));
+            1: void'(core_store(n, addr, random_narrow()));
+            default: void'(core_store(n, addr));
+          endcase
+        end
+      end
+      cycles(20);
+      set_way_all(0, 1'b1);
+      wait_cores();
+      if (l2_aw_count - writes_before < 4 * 48)
+        fail($sformatf("%0d L2 writes for 4 x 48 dirty lines of the repartitioned ways", l2_aw_count - writes_before));
+      for (int n = 0; n < 4; n++) read_back(n);
+      model.regs.flush_lines = 4 * 48;
+      model.regs.flush_known = 1'b1;
+      check_settled();
+
+      // accesses to ways in the wrong mode: way 0 is scratchpad and way 1 cache
+      for (int n = 0; n < 4; n++) begin
+        for (int r = 0; r < 4; r++) void'(core_store(n, spm_addr(0, r)));
+        for (int r = 0; r < 4; r++) void'(core_load(n, spm_addr(0, r)));
+        void'(core_load(n, spm_addr(1, 0)));
+        void'(core_store(n, spm_addr(1, 1)));
+        void'(core_store(n, spm_addr(1, 2), 16'h00f0));
+        burst = dma_push(1'b1, n, 0, 64, 4, 4);
+        burst = dma_push(1'b0, n, 0, 64, 4, 4);
+        burst = dma_push(1'b1, n, 1, 0, 4, 4);
+        burst = dma_push(1'b0, n, 1, 0, 4, 4);
+      end
+      wait_cores();
+      wait_dma();
+
+      // scratchpad back to cache, first a way beside the scratchpad way 0
+      set_way_all(2, 1'b0);
+      for (int n = 0; n < 4; n++) begin
+        void'(core_load(n, spm_addr(0, 1)));
+        void'(core_load(n, spm_addr(2, 0)));
+        burst = dma_push(1'b0, n, 0, 0, 4, 4);
+        burst = dma_push(1'b0, n, 2, 0, 4, 2);
+      end
+      wait_cores();
+      wait_dma();
+      set_way_all(0, 1'b0);
+      for (int n = 0; n < 4; n++) begin
+        void'(core_load(n, spm_addr(0, 0)));
+        void'(core_store(n, spm_addr(0, 1)));
+        burst = dma_push(1'b0, n, 0, 0, 4, 2);
+      end
+      wait_cores();
+      wait_dma();
+      set_way_all(3, 1'b0);
+      for (int n = 0; n < 4; n++) read_back(n);
+
+      // a second command while the first runs, and a command for the current mode
+      repart_start(2, 0, 1'b1);
+      cfg_write(REG_REPART_CMD, {23'd0, 1'b1, 2'd0, 2'd2, 2'd0, 2'd1});
+      repart_wait(2);
+      repartition(2, 2, 1'b0);
+      repartition(2, 0, 1'b1);
+
+      // no cache way left
+      for (int w = 0; w < 4; w++) repartition(3, w, 1'b1);
+      void'(core_load(3, cache_addr(3, 0, 3, 0)));
+      void'(core_store(3, cache_addr(3, 0, 3, 1)));
+      void'(core_load(3, spm_addr(2, 0)));
+      wait_cores();
+      repartition(3, 1, 1'b0);
+      void'(core_store(3, cache_addr(3, 0, 3, 1)));
+      void'(core_load(3, cache_addr(3, 0, 3, 1)));
+      wait_cores();
+      check_settled();
+    endtask
+
+    // VICTIM BUFFER FULL
+    task test_victim_full();
+      core_op store_a;
+      core_op load_b;
+      core_op load_a;
+      core_op load_a_narrow;
+      core_op other[$];
+      int reads_before;
+      waddr_t line_a;
+      waddr_t line_b;
+
+      set_spm_base(SPM_BASE_MAIN);
+      repartition(0, 1, 1'b1);
+      repartition(0, 2, 1'b1);
+      repartition(0, 3, 1'b1);
+      for (int s = 0; s < 64; s++) begin
+        void'(core_store(0, cache_addr(0, 2, s, 0)));
+        void'(core_store(0, cache_addr(0, 2, s, 1), random_narrow()));
+      end
+      wait_all();
+      repartition(0, 1, 1'b0);
+      cfg_expect(REG_VICTIM_FREE, 64);
+
+      // 64 flush lines fill the victim buffer while L2 holds every write response
+      l2_hold_b = 1'b1;
+      repart_start(0, 0, 1'b1);
+      repart_wait(0, 20000);
+      cfg_expect(REG_FLUSH_LINES, 64);
+      cfg_expect(REG_VICTIM_FREE, 0);
+
+      // a dirty line in way 1, then a miss that evicts it while the buffer is full
+      line_a = cache_addr(0, 7, 5, 0);
+      line_b = cache_addr(0, 8, 5, 0);
+      store_a = core_store(0, line_a);
+      void'(core_store(0, line_a + 1, 16'h3c3c));
+      wait_cores();
+      l2_guard_lines.push_back(line_of(line_a));
+      reads_before = l2_ar_count[0];
+      load_b = core_load(0, line_b);
+      load_a = core_load(0, line_a);
+      load_a_narrow = core_load(0, line_a + 1);
+      for (int i = 0; i < 4; i++) other.push_back(core_load(1, cache_addr(1, 3, i, 0)));
+      cycles(300);
+      if (l2_ar_count[0] != reads_before)
+        fail("partition 0 sent a miss while its dirty victim could not enter the full victim buffer");
+      if (load_b.done) fail("the miss was answered while its victim could not leave the partition");
+      foreach (other[i]) if (!other[i].done) fail("partition 1 misses were held by the full victim buffer");
+      cfg_expect(REG_VICTIM_FREE, 0);
+
+      // let the flush lines go but hold the evicted line's write response
+      l2_hold_b_lines.push_back(line_of(line_a));
+      l2_hold_b = 1'b0;
+      cycles(300);
+      if (!load_b.done) fail("the miss was not served after the victim buffer drained");
+      if (load_a.done) fail("the refetch of the evicted line was answered before its L2 write response");
+      cfg_expect(REG_VICTIM_FREE, 63);
+      l2_hold_b_lines.delete();
+      wait_cores();
+      model.regs.flush_lines = 64;
+      model.regs.flush_known = 1'b1;
+      check_settled();
+
+      // The same with L2 taking no write at all, so the flush lines stay in
+      // the victim buffer unwritten. Victims of other partitions then enter
+      // entries that free up while older entries still wait for L2.
+      repartition(3, 1, 1'b1);
+      repartition(3, 2, 1'b1);
+      repartition(3, 3, 1'b1);
+      for (int s = 0; s < 64; s++) begin
+        void'(core_store(3, cache_addr(3, 2, s, 2)));
+        void'(core_store(3, cache_addr(3, 2, s, 3), random_narrow()));
+      end
+      wait_all();
+      repartition(3, 1, 1'b0);
+      l2_hold_aw = 1'b1;
+      l2_w_budget = 0;
+      repart_start(3, 0, 1'b1);
+      repart_wait(3, 20000);
+      cfg_expect(REG_FLUSH_LINES, 128);
+      cfg_expect(REG_VICTIM_FREE, 0);
+      line_a = cache_addr(3, 7, 9, 1);
+      line_b = cache_addr(3, 8, 9, 1);
+      void'(core_store(3, line_a));
+      wait_cores();
+      l2_guard_lines.push_back(line_of(line_a));
+      reads_before = l2_ar_count[3];
+      load_b = core_load(3, line_b);
+      load_a = core_load(3, line_a);
+      random_knobs();
+      random_spm_percent = 0;
+      for (int n = 0; n < 3; n++) core_random_on[n] = 1'b1;
+      cycles(200);
+      if (l2_ar_count[3] != reads_before)
+        fail("partition 3 sent a miss while its dirty victim could not enter the full victim buffer");
+      l2_hold_aw = 1'b0;
+      l2_w_budget = -1;
+      l2_awready_percent = 20;
+      l2_wready_percent = 40;
+      cycles(600);
+      traffic(1'b0);
+      wait_all(40000);
+      if (l2_guard_lines.size() != 0) fail("the evicted line was never written back");
+      for (int n = 0; n < 4; n++) read_back(n);
+      model.regs.flush_lines = 128;
+      model.regs.flush_known = 1'b1;
+      check_settled();
+    endtask
+
+    // RESETS
+    task test_resets();
+      cfg_op open_read;
+      cfg_op open_write;
+      cfg_op late;
+      core_op op;
+      dma_burst burst;
+      int start;
+      int beats;
+
+      // rst_n in mid-traffic with transactions open on every interface
+      set_spm_base(SPM_BASE_MAIN);
+      repart_start(0, 3, 1'b1);
+      repart_start(1, 2, 1'b1);
+      repart_start(2, 1, 1'b1);
+      repart_start(3, 0, 1'b1);
+      for (int p = 0; p < 4; p++) repart_wait(p);
+      random_knobs();
+      l2_read_error_percent = 0;
+      l2_write_error_percent = 0;
+      random_sets = 2;
+      random_tags = 8;
+      traffic(1'b1);
+      cycles(400);
+      l2_read_latency_min = 40;
+      l2_read_latency_max = 60;
+      l2_w_stop_mid = 1'b1;
+      dma_bready_percent = 10;
+      dma_rready_percent = 10;
+      start = edge_num;
+      while (!(l2_reads_outstanding() > 0 && l2_w_index == 1 && (dma_b_list.size() > 0 || dma_r_list.size() > 0))) begin
+        if (edge_num - start > 4000) fail("no L2 read, half-sent L2 write and DMA burst open at one time");
+        @(posedge clk);
+      end
+      open_read = cfg_new(1'b0, REG_WAY_MODE);
+      open_read.record = 1'b1;
+      open_read.ready_delay = 8;
+      cfg_run_until_open(open_read);
+      traffic(1'b0);
+      rst_n_next = 1'b0;
+      cycles(12);
+
+      // in reset every register access fails
+      late = cfg_new(1'b0, REG_SPM_BASE_LO);
+      cfg_run(late);
+      late = cfg_new(1'b1, REG_SPM_BASE_LO, 32'hffff_c000);
+      cfg_run(late);
+      if (!open_read.done) fail("the register read open at rst_n was never answered");
+
+      // the first cycle after reset, on every interface
+      l2_default_knobs();
+      dma_bready_percent = 100;
+      dma_rready_percent = 100;
+      dma_wvalid_percent = 100;
+      l2_w_stop_mid = 1'b0;
+      for (int n = 0; n < 4; n++) void'(core_load(n, cache_addr(n, 1, 2, 3)));
+      burst = dma_push(1'b1, 0, 3, 0, 4, 2);
+      burst = dma_push(1'b0, 1, 2, 0, 4, 2);
+      cycles(4);
+      rst_n_next = 1'b1;
+      cycles(1);
+      cfg_queue.push_back(cfg_new(1'b0, REG_WAY_MODE));
+      wait_all();
+
+      // dirty evictions and the first L2 writes after the reset
+      random_spm_percent = 0;
+      for (int n = 0; n < 4; n++) core_random_on[n] = 1'b1;
+      cycles(600);
+      traffic(1'b0);
+      check_settled();
+
+      // rst_cfg_n alone under core and DMA traffic
+      set_spm_base(SPM_BASE_MAIN);
+      repart_start(2, 1, 1'b1);
+      repart_start(0, 3, 1'b1);
+      repart_wait(2);
+      repart_wait(0);
+      l2_read_error_lines.push_back(line_of(cache_addr(0, 12, 7, 0)));
+      l2_read_error_beats.push_back(0);
+      l2_read_error_codes.push_back(RESP_SLVERR);
+      void'(core_load(0, cache_addr(0, 12, 7, 0)));
+      wait_cores();
+      cycles(SETTLE_EDGES);
+      if (!cfg_irq_seen) fail("cfg_irq is 0 with a fill error logged");
+      random_spm_percent = 30;
+      traffic(1'b1);
+      cycles(100);
+      open_read = cfg_new(1'b0, REG_SPM_BASE_LO);
+      open_read.ready_delay = 20;
+      cfg_run_until_open(open_read);
+      apply_rst_cfg_n(5);
+      if (open_read.done) fail("the register read open at rst_cfg_n was answered");
+      late = cfg_new(1'b0, REG_WAY_MODE);
+      cfg_run(late);
+      cycles(100);
+      open_write = cfg_new(1'b1, REG_IRQ_STATUS, 32'h0);
+      open_write.ready_delay = 20;
+      cfg_run_until_open(open_write);
+      apply_rst_cfg_n(4);
+      cfg_queue.push_back(cfg_new(1'b0, REG_IRQ_STATUS));
+      cycles(200);
+      traffic(1'b0);
+      check_settled();
+
+      // rst_n in the middle of a fill, between its beats and just after them
+      for (int n = 0; n < 4; n++) begin
+        beats = l2_r_beats;
+        l2_r_budget = 1;
+        void'(core_load(n, cache_addr(n, 9, 3 + n, 0)));
+        while (l2_r_beats == beats) @(posedge clk);
+        cycles(n);
+        rst_n_next = 1'b0;
+        cycles(6);
+        l2_r_budget = -1;
+        for (int w = 0; w < 4; w++) void'(core_load(n, cache_addr(n, 9, 3 + n, w)));
+        rst_n_next = 1'b1;
+        wait_cores();
+        beats = l2_r_beats;
+        void'(core_load(n, cache_addr(n, 9, 10 + n, 0)));
+        while (l2_r_beats < beats + 2) @(posedge clk);
+        cycles(n);
+        rst_n_next = 1'b0;
+        cycles(5);
+        for (int w = 0; w < 4; w++) void'(core_load(n, cache_addr(n, 9, 10 + n, w)));
+        rst_n_next = 1'b1;
+        wait_cores();
+      end
+
+      // rst_n in the middle of a repartition walk
+      set_spm_base(SPM_BASE_MAIN);
+      void'(core_store(3, cache_addr(3, 2, 9, 0)));
+      wait_cores();
+      repart_start(3, 0, 1'b1);
+      repart_start(2, 1, 1'b1);
+      cycles(30);
+      apply_rst_n(5);
+      for (int n = 0; n < 4; n++) void'(core_load(n, cache_addr(n, 2, 9, 0)));
+      wait_cores();
+      check_settled();
+    endtask
+
+    // ERRORS
+    task test_errors();
+      int parity_parts[3] = '{0, 1, 3};
+      int parity_ways[3] = '{3, 2, 1};
+      core_op op;
+      logic [31:0] data;
+      waddr_t addr_a;
+      waddr_t addr_b;
+      waddr_t addr_c;
+      waddr_t addr_d;
+      waddr_t addr_e;
+      int reads_before;
+
+      set_spm_base(SPM_BASE_MAIN);
+      repartition(2, 1, 1'b1);
+      repartition(2, 2, 1'b1);
+      repartition(2, 3, 1'b1);
+      warm_lines(2, 0, 40, 2);
+      wait_cores();
+
+      // L2 read error on a fill
+      addr_a = cache_addr(2, 1, 4, 0);
+      l2_fill_error(addr_a, 0, RESP_SLVERR);
+      op = core_load(2, addr_a);
+      void'(core_load(2, cache_addr(2, 0, 40, 1)));
+      void'(core_load(2, cache_addr(2, 0, 41, 2)));
+      wait_cores();
+      if (!op.err) fail("a fill with an L2 error did not answer rsp_err");
+      cycles(SETTLE_EDGES);
+      cfg_expect(REG_IRQ_STATUS, 32'h040);
+      cfg_expect(REG_FILL_ERR_LOG + 12'h8, addr_a[37:6]);
+      if (!cfg_irq_seen) fail("cfg_irq is 0 with a fill error logged");
+      reads_before = l2_ar_count[2];
+      void'(core_load(2, addr_a));
+      wait_cores();
+      if (l2_ar_count[2] != reads_before + 1) fail("the line of a failed fill was left valid");
+
+      // the log keeps its first error, and a failed store miss changes nothing
+      addr_b = cache_addr(2, 1, 6, 1);
+      l2_fill_error(addr_b, 1, RESP_DECERR);
+      op = core_store(2, addr_b, 16'h0ff0);
+      void'(core_load(2, addr_b));
+      wait_cores();
+      if (!op.err) fail("a store miss whose fill failed did not answer rsp_err");
+      cycles(SETTLE_EDGES);
+      cfg_expect(REG_FILL_ERR_LOG + 12'h8, addr_a[37:6]);
+
+      // clearing honours the strobes, and a new error is logged after a clear
+      cfg_write(REG_IRQ_STATUS, 32'h0);
+      cfg_write(REG_IRQ_STATUS, 32'h040, 4'b1110);
+      cycles(SETTLE_EDGES);
+      cfg_expect(REG_IRQ_STATUS, 32'h040);
+      cfg_write(REG_IRQ_STATUS, 32'h040);
+      cycles(SETTLE_EDGES);
+      cfg_expect(REG_IRQ_STATUS, 32'h0);
+      if (cfg_irq_seen) fail("cfg_irq stays 1 after IRQ_STATUS was cleared");
+      addr_c = cache_addr(2, 1, 8, 0);
+      l2_fill_error(addr_c, 1, RESP_SLVERR);
+      void'(core_load(2, addr_c));
+      wait_cores();
+      cycles(SETTLE_EDGES);
+      cfg_expect(REG_FILL_ERR_LOG + 12'h8, addr_c[37:6]);
+
+      // L2 write error
+      addr_d = cache_addr(2, 3, 9, 0);
+      addr_e = cache_addr(2, 4, 9, 0);
+      void'(core_store(2, addr_d));
+      void'(core_store(2, addr_d + 2, 16'h00ff));
+      wait_cores();
+      l2_write_error_lines.push_back(line_of(addr_d));
+      void'(core_load(2, addr_e));
+      wait_all();
+      cycles(SETTLE_EDGES);
+      cfg_expect(REG_IRQ_STATUS, 32'h140);
+      cfg_expect(REG_WB_ERR_LOG, addr_d[37:6]);
+      void'(core_load(2, addr_d));
+      void'(core_store(2, addr_e + 1));
+      wait_cores();
+      l2_write_error_lines.push_back(line_of(addr_e));
+      void'(core_load(2, addr_d + 3));
+      wait_all();
+      cycles(SETTLE_EDGES);
+      cfg_expect(REG_WB_ERR_LOG, addr_d[37:6]);
+      cfg_write(REG_IRQ_STATUS, 32'h100, 4'b0010);
+      cfg_write(REG_IRQ_STATUS, 32'h040, 4'b0001);
+      cycles(SETTLE_EDGES);
+      cfg_expect(REG_IRQ_STATUS, 32'h0);
+      if (cfg_irq_seen) fail("cfg_irq stays 1 after IRQ_STATUS was cleared");
+
+      // tag parity error with a single cache way, where the way is known
+      model.regs.irq_unknown = 1'b1;
+      cfg_write(REG_ERR_INJECT, 32'h4);
+      reads_before = l2_ar_count[2];
+      void'(core_load(2, cache_addr(2, 5, 12, 0)));
+      wait_cores();
+      void'(core_load(2, cache_addr(2, 5, 12, 1)));
+      wait_cores();
+      if (l2_ar_count[2] < reads_before + 2) fail("the access that found a tag parity error did not continue as a miss");
+      cycles(SETTLE_EDGES);
+      model.regs.parity_error(2, 12, 0, edge_num - SETTLE_EDGES);
+      model.regs.irq_unknown = 1'b0;
+      cfg_expect(REG_IRQ_STATUS, 32'h004);
+      cfg_read(REG_PARITY_LOG + 12'h8, data);
+      if (!cfg_irq_seen) fail("cfg_irq is 0 with a parity error logged");
+
+      // and on a partition with four cache ways, where only the set is known
+      model.regs.irq_unknown = 1'b1;
+      cfg_write(REG_ERR_INJECT, 32'h2);
+      void'(core_load(1, cache_addr(1, 5, 33, 0)));
+      wait_cores();
+      void'(core_load(1, cache_addr(1, 5, 33, 2)));
+      wait_cores();
+      cycles(SETTLE_EDGES);
+      model.regs.parity_log_known[1] = 1'b0;
+      cfg_read(REG_PARITY_LOG + 12'h4, data);
+      if ((data & ~32'h300) != 32'd33) fail($sformatf("PARITY_LOG_1 reads 0x%08h for a parity error in set 33", data));
+      model.regs.parity_error(1, 33, int'(data[9:8]), edge_num - SETTLE_EDGES);
+      model.regs.irq_unknown = 1'b0;
+      cfg_expect(REG_IRQ_STATUS, 32'h006);
+      cfg_expect(REG_ERR_INJECT, 32'h0);
+      cfg_write(REG_IRQ_STATUS, 32'h002);
+      cycles(SETTLE_EDGES);
+      cfg_expect(REG_IRQ_STATUS, 32'h004);
+      cfg_write(REG_IRQ_STATUS, 32'hffff_ffff);
+      cycles(SETTLE_EDGES);
+      cfg_expect(REG_IRQ_STATUS, 32'h0);
+      if (cfg_irq_seen) fail("cfg_irq stays 1 after IRQ_STATUS was cleared");
+
+      // the other partitions with one cache way each, not way 0, so that
+      // the logged way is known; all three armed by one write
+      for (int step = 0; step < 3; step++) begin
+        foreach (parity_parts[i]) repart_start(parity_parts[i], (parity_ways[i] + 1 + step) % 4, 1'b1);
+        foreach (parity_parts[i]) repart_wait(parity_parts[i]);
+      end
+      model.regs.irq_unknown = 1'b1;
+      cfg_write(REG_ERR_INJECT, 32'h00b);
+      foreach (parity_parts[i]) void'(core_load(parity_parts[i], cache_addr(parity_parts[i], 6, 21, 0)));
+      wait_cores();
+      foreach (parity_parts[i]) void'(core_load(parity_parts[i], cache_addr(parity_parts[i], 6, 21, 3)));
+      wait_cores();
+      cycles(SETTLE_EDGES);
+      foreach (parity_parts[i]) model.regs.parity_error(parity_parts[i], 21, parity_ways[i], edge_num - SETTLE_EDGES);
+      model.regs.irq_unknown = 1'b0;
+      cfg_expect(REG_IRQ_STATUS, 32'h00b);
+      foreach (parity_parts[i]) cfg_read(REG_PARITY_LOG + 12'(4 * parity_parts[i]), data);
+      cfg_write(REG_IRQ_STATUS, 32'h00b);
+      cycles(SETTLE_EDGES);
+      cfg_expect(REG_IRQ_STATUS, 32'h0);
+
+      // random fill and writeback errors under mixed traffic
+      random_knobs();
+      random_spm_percent = 0;
+      l2_read_error_percent = 5;
+      l2_write_error_percent = 10;
+      for (int n = 0; n < 4; n++) core_random_on[n] = 1'b1;
+      cycles(1500);
+      traffic(1'b0);
+      wait_all();
+      l2_read_error_percent = 0;
+      l2_write_error_percent = 0;
+      for (int n = 0; n < 4; n++) read_back(n);
+      check_settled();
+    endtask
+
+    // DMA
+    task dma_rows_check(int part, int way, int first_row, int rows);
+      dma_burst burst;
+      burst = dma_push(1'b0, part, way, first_row * 16, 4, rows);
+      wait_burst(burst, 20000);
+    endtask
+
+    // core store and DMA write on one word at a chosen offset in cycles
+    task race_store_write(int part, int way, int row, int offset);
+      core_op store;
+      core_op load;
+      dma_burst write;
+      word_t old_word;
+      word_t after;
+      word_t got;
+      strb_t mask;
+      bit core_last;
+      bit dma_last;
+      void'(core_store(part, spm_addr(way, row)));
+      wait_cores();
+      void'(model.spm.agrees(part, way, row, '0, old_word, mask));
+      store = core_new(1'b1, spm_addr(way, row), 16'h00ff, random_word());
+      store.record = 1'b1;
+      write = dma_make(1'b1, part, way, row * 16, 4, 1);
+      write.record = 1'b1;
+      write.strb[0] = 16'h0ff0;
+      if (offset < 0) core_queue[part].push_back(store);
+      else dma_write_queue.push_back(write);
+      cycles(offset < 0 ? -offset : offset);
+      if (offset < 0) dma_write_queue.push_back(write);
+      else core_queue[part].push_back(store);
+      wait_core_op(store);
+      wait_burst(write);
+      if (store.err || write.bresp != RESP_OKAY) fail("a scratchpad store or DMA write in a race was refused");
+      load = core_load(part, spm_addr(way, row));
+      load.record = 1'b1;
+      wait_core_op(load);
+      got = load.rdata;
+      after = merge_bytes(merge_bytes(old_word, store.data, 16'h00ff), write.data[0], 16'h0ff0);
+      core_last = got == merge_bytes(merge_bytes(old_word, write.data[0], 16'h0ff0), store.data, 16'h00ff);
+      dma_last = got == after;
+      if (!core_last && !dma_last)
+        fail($sformatf("core store 0x%032h (bytes 7:0) and DMA write 0x%032h (bytes 11:4) on a word of 0x%032h give 0x%032h, which neither order gives",
+                       store.data, write.data[0], old_word, got));
+      model.spm.write(part, way, row, got, 16'hffff);
+    endtask
+
+    // core store and DMA read on one word
+    task race_store_read(int part, int way, int row, int offset, strb_t strb);
+      core_op store;
+      dma_burst read;
+      word_t old_word;
+      strb_t mask;
+      void'(core_store(part, spm_addr(way, row)));
+      wait_cores();
+      void'(model.spm.agrees(part, way, row, '0, old_word, mask));
+      store = core_new(1'b1, spm_addr(way, row), strb, random_word());
+      read = dma_make(1'b0, part, way, row * 16, 4, 1);
+      read.record = 1'b1;
+      if (offset < 0) core_queue[part].push_back(store);
+      else dma_read_queue.push_back(read);
+      cycles(offset < 0 ? -offset : offset);
+      if (offset < 0) dma_read_queue.push_back(read);
+      else core_queue[part].push_back(store);
+      wait_core_op(store);
+      wait_burst(read);
+      if (read.rresp[0] != RESP_OKAY) fail("a DMA read in a race was refused");
+      if (read.rdata[0] != old_word && read.rdata[0] != merge_bytes(old_word, store.data, strb))
+        fail($sformatf("DMA read beside a core store returns 0x%032h, neither the old 0x%032h nor the new word",
+                       read.rdata[0], old_word));
+    endtask
+
+    // DMA write and core load on one word
+    task race_write_load(int part, int way, int row, int offset);
+      core_op load;
+      dma_burst write;
+      word_t old_word;
+      strb_t mask;
+      void'(core_store(part, spm_addr(way, row)));
+      wait_cores();
+      void'(model.spm.agrees(part, way, row, '0, old_word, mask));
+      load = core_new(1'b0, spm_addr(way, row), 16'h0, '0);
+      load.record = 1'b1;
+      write = dma_make(1'b1, part, way, row * 16, 4, 1);
+      write.strb[0] = 16'hf0f0;
+      if (offset < 0) core_queue[part].push_back(load);
+      else dma_write_queue.push_back(write);
+      cycles(offset < 0 ? -offset : offset);
+      if (offset < 0) dma_write_queue.push_back(write);
+      else core_queue[part].push_back(load);
+      wait_core_op(load);
+      wait_burst(write);
+      if (load.err) fail("a scratchpad load in a race was refused");
+      if (load.rdata != old_word && load.rdata != merge_bytes(old_word, write.data[0], 16'hf0f0))
+        fail($sformatf("core load beside a DMA write returns 0x%032h, neither the old 0x%032h nor the new word",
+                       load.rdata, old_word));
+    endtask
+
+    task test_dma();
+      dma_burst burst;
+      core_op op;
+      int sizes[$] = '{4, 4, 3, 2, 1, 0, 4, 2};
+      int counts[$] = '{1, 16, 2, 7, 5, 17, 3, 33};
+      int offsets[$] = '{0, 256, 8, 4, 3, 5, 248, 1030};
+
+      // partition N keeps way N as its cache way, so every way index is a
+      // scratchpad somewhere
+      set_spm_base(SPM_BASE_MAIN);
+      for (int w = 0; w < 4; w++) begin
+        for (int p = 0; p < 4; p++) if (p != w) repart_start(p, w, 1'b1);
+        for (int p = 0; p < 4; p++) if (p != w) repart_wait(p);
+      end
+
+      // dirty data in the cache way that DMA must not reach
+      for (int s = 0; s < 8; s++) void'(core_store(0, cache_addr(0, 0, s, s % 4)));
+      wait_cores();
+
+      // sizes, lengths and narrow strobes on every partition and way
+      for (int p = 0; p < 4; p++) begin
+        for (int w = 0; w < 4; w++) begin
+          foreach (sizes[i]) void'(dma_push(1'b1, p, w, offsets[i], sizes[i], counts[i]));
+          wait_dma();
+          dma_rows_check(p, w, 0, 80);
+          foreach (sizes[i]) void'(dma_push(1'b0, p, w, offsets[i], sizes[i], counts[i]));
+          wait_dma();
+        end
+        void'(dma_push(1'b1, p, 1 + p % 3, 0, 4, 256));
+        wait_dma(20000);
+        void'(dma_push(1'b0, p, 1 + p % 3, 0, 4, 256));
+        void'(dma_push(1'b0, p, 1 + p % 3, 2048, 0, 256));
+        wait_dma(20000);
+      end
+      read_back(0);
+
+      // FIXED and WRAP bursts fail on every beat and change nothing
+      void'(dma_push(1'b1, 1, 2, 0, 4, 4, BURST_FIXED));
+      void'(dma_push(1'b1, 1, 2, 64, 4, 4, BURST_WRAP));
+      void'(dma_push(1'b0, 1, 2, 0, 4, 3, BURST_FIXED));
+      void'(dma_push(1'b0, 1, 2, 128, 3, 8, BURST_WRAP));
+      wait_dma();
+      dma_rows_check(1, 2, 0, 16);
+
+      // several bursts open, with back-pressure, answered in order
+      dma_bready_percent = 30;
+      dma_rready_percent = 30;
+      dma_wvalid_percent = 50;
+      for (int i = 0; i < 8; i++) begin
+        void'(dma_push(1'b1, $urandom_range(3), $urandom_range(3), 512 + 64 * i, 4, 1 + $urandom_range(6)));
+        void'(dma_push(1'b0, $urandom_range(3), $urandom_range(3), 2048 + 64 * i, 4, 1 + $urandom_range(6)));
+      end
+      wait_dma();
+      dma_bready_percent = 100;
+      dma_rready_percent = 100;
+      dma_wvalid_percent = 100;
+
+      // core and DMA on one scratchpad word
+      for (int k = -3; k <= 3; k++) begin
+        race_store_write(1, 2, 100 + k, k);
+        race_store_read(2, 3, 110 + k, k, 16'hffff);
+        race_store_read(2, 0, 120 + k, k, 16'h0f0f);
+        race_write_load(3, 2, 130 + k, k);
+      end
+
+      // core and DMA on different ways of one partition, and on one way,
+      // where the core wins
+      for (int r = 0; r < 32; r++) void'(core_store(2, spm_addr(1, r)));
+      for (int r = 0; r < 32; r++) void'(core_store(3, spm_addr(1, r)));
+      wait_cores();
+      for (int i = 0; i < 4; i++) begin
+        void'(dma_push(1'b1, 2, 3, 1024 + 256 * i, 4, 16));
+        void'(dma_push(1'b0, 2, 3, 2048, 4, 16));
+        void'(dma_push(1'b0, 3, 1, 1024, 4, 16));
+        void'(dma_push(1'b1, 3, 1, 2048 + 256 * i, 4, 16));
+      end
+      cycles(4);
+      for (int i = 0; i < 64; i++) begin
+        op = core_load(2, spm_addr(1, $urandom_range(31)));
+        op.exact = 1'b1;
+        op.hit_figure = 1'b1;
+        op = core_load(3, spm_addr(1, $urandom_range(31)));
+        op.exact = 1'b1;
+        op.hit_figure = 1'b1;
+      end
+      wait_cores();
+      wait_dma();
+
+      // cache hits beside DMA writes to a scratchpad way of the same partition
+      warm_lines(1, 0, 0, 8);
+      wait_cores();
+      for (int i = 0; i < 4; i++) void'(dma_push(1'b1, 1, 3, 256 * i, 4, 16));
+      cycles(4);
+      for (int i = 0; i < 64; i++) begin
+        op = core_push(1, $urandom_range(1), cache_addr(1, 0, $urandom_range(7), $urandom_range(3)));
+        op.exact = 1'b1;
+        op.hit_figure = !op.we;
+      end
+      wait_cores();
+      wait_dma();
+
+      // DMA beside cache misses of the same partition
+      random_knobs();
+      random_spm_percent = 0;
+      for (int n = 0; n < 4; n++) core_random_on[n] = 1'b1;
+      dma_random_on = 1'b1;
+      cycles(1500);
+      traffic(1'b0);
+      wait_all();
+      for (int p = 0; p < 4; p++)
+        for (int w = 0; w < 4; w++) if (w != p) dma_rows_check(p, w, 0, 32);
+      check_settled();
+    endtask
+
+    // RANDOM
+    task test_random();
+      int mode_changes;
+      int part;
+      int way;
+      int cache_ways;
+      bit spm_choice[4];
+      int keep_cache[4];
+      logic [31:0] data;
+
+      random_knobs();
+      l2_read_error_percent = 2;
+      l2_write_error_percent = 2;
+      set_spm_base({6'(8 + $urandom_range(55)), 18'($urandom)});
+      for (int p = 0; p < 4; p++) keep_cache[p] = $urandom_range(3);
+      for (int w = 0; w < 4; w++) begin
+        for (int p = 0; p < 4; p++) spm_choice[p] = w != keep_cache[p] && $urandom_range(2) == 0;
+        for (int p = 0; p < 4; p++) if (spm_choice[p]) repart_start(p, w, 1'b1);
+        for (int p = 0; p < 4; p++) if (spm_choice[p]) repart_wait(p);
+      end
+      for (int p = 0; p < 4; p++)
+        for (int w = 0; w < 4; w++) if (model.regs.way_spm[p][w]) for (int r = 0; r < 32; r++) void'(core_store(p, spm_addr(w, r)));
+      wait_cores();
+
+      traffic(1'b1);
+      cfg_random_on = 1'b1;
+      for (int step = 0; step < 6; step++) begin
+        // write responses held for a while, so that the victim buffer fills
+        cycles(400);
+        l2_hold_b = $urandom_range(1);
+        cycles(300);
+        l2_hold_b = 1'b0;
+        cycles(300);
+        part = $urandom_range(3);
+        way = $urandom_range(3);
+        cache_ways = 0;
+        for (int w = 0; w < 4; w++) cache_ways += model.regs.way_spm[part][w] ? 0 : 1;
+        if (model.regs.way_spm[part][way]) repartition(part, way, 1'b0);
+        else if (cache_ways >= 2) repartition(part, way, 1'b1);
+      end
+      cycles(1000);
+      traffic(1'b0);
+      cfg_random_on = 1'b0;
+      wait_all();
+      l2_read_error_percent = 0;
+      l2_write_error_percent = 0;
+      for (int n = 0; n < 4; n++) read_back(n);
+      for (int p = 0; p < 4; p++)
+        for (int w = 0; w < 4; w++) if (model.regs.way_spm[p][w]) dma_rows_check(p, w, 0, 32);
+      model.regs.flush_known = 1'b0;
+      check_settled();
+      cfg_read(REG_FLUSH_LINES, data);
+      if (data > l2_aw_count) fail($sformatf("FLUSH_LINES reads %0d after %0d L2 writes", data, l2_aw_count));
+    endtask
+
+    // PROTOCOL MODEL SCENARIOS
+    // Every partition runs with ways 0 and 1 as cache and 2 and 3 as
+    // scratchpad, unless a step says otherwise. The refetch of a dirty line
+    // held in the partition and the refetch while its write is in flight are
+    // in the victim_full run.
+    task test_protocol();
+      core_op op;
+      core_op first;
+      core_op last;
+      dma_burst write;
+      dma_burst read;
+      logic [31:0] data;
+      logic [31:0] flush_before;
+      int start;
+      int reads_before;
+      int writes_before;
+      waddr_t line_a;
+      waddr_t line_b;
+
+      set_spm_base(SPM_BASE_MAIN);
+      set_way_all(2, 1'b1);
+      set_way_all(3, 1'b1);
+
+      // dirty lines flushed once each, and missed on afterwards
+      repartition(0, 1, 1'b1);
+      for (int s = 0; s < 20; s++) void'(core_store(0, cache_addr(0, 71, s, s % 4), random_narrow() | 16'h0001));
+      wait_all();
+      repartition(0, 1, 1'b0);
+      cfg_read(REG_FLUSH_LINES, flush_before);
+      writes_before = l2_aw_count;
+      repartition(0, 0, 1'b1);
+      wait_all();
+      cfg_expect(REG_FLUSH_LINES, flush_before + 20);
+      if (l2_aw_count - writes_before != 20)
+        fail($sformatf("%0d L2 writes for 20 dirty lines of the repartitioned way", l2_aw_count - writes_before));
+      reads_before = l2_ar_count[0];
+      for (int s = 0; s < 20; s++) void'(core_load(0, cache_addr(0, 71, s, s % 4)));
+      wait_cores();
+      if (l2_ar_count[0] - reads_before != 20) fail("a flushed line was still found in the cache");
+      repartition(0, 0, 1'b0);
+
+      // narrow store and load back to back, also replayed behind a miss
+      line_a = cache_addr(0, 30, 2, 0);
+      void'(core_load(0, line_a));
+      wait_cores();
+      void'(core_store(0, line_a, 16'h0001));
+      void'(core_load(0, line_a));
+      void'(core_load(0, cache_addr(0, 31, 5, 0)));
+      void'(core_store(0, line_a, 16'h0002));
+      void'(core_load(0, line_a));
+      void'(core_load(0, cache_addr(0, 32, 6, 0)));
+      void'(core_store(0, line_a, 16'h0004));
+      void'(core_store(0, line_a, 16'h0008));
+      void'(core_load(0, line_a));
+      wait_cores();
+
+      // three requests across a miss, and nothing more taken before the fill
+      line_a = cache_addr(1, 33, 7, 0);
+      line_b = cache_addr(1, 0, 40, 0);
+      void'(core_load(1, line_b));
+      wait_cores();
+      l2_read_latency_min = 20;
+      l2_read_latency_max = 20;
+      first = core_load(1, line_a);
+      void'(core_load(1, line_b));
+      void'(core_load(1, line_a + 1));
+      last = core_load(1, line_b + 1);
+      wait_cores();
+      l2_read_latency_min = 2;
+      l2_read_latency_max = 6;
+      if (last.accept_edge <= l2_fill_edge[line_of(line_a)])
+        fail("a third request was taken behind a miss before its fill returned");
+
+      // repartition right behind a buffered store to the way, with loads
+      // of the line during the walk and with the core idle
+      for (int n = 2; n < 4; n++) begin
+        repartition(n, 1, 1'b1);
+        line_a = cache_addr(n, 34, 9, 0);
+        void'(core_load(n, line_a));
+        wait_cores();
+        repartition(n, 1, 1'b0);
+        void'(core_store(n, line_a, 16'h0010));
+        if (n == 2) for (int i = 0; i < 40; i++) void'(core_load(n, line_a + i % 4));
+        repart_start(n, 0, 1'b1);
+        repart_wait(n);
+        wait_cores();
+        for (int w = 0; w < 4; w++) void'(core_load(n, line_a + w));
+        wait_cores();
+        repartition(n, 0, 1'b0);
+      end
+
+      // repartition under a stream that keeps the store buffer full: A in
+      // way 0 and B in way 1 of partition 3
+      repartition(3, 1, 1'b1);
+      line_a = cache_addr(3, 35, 11, 0);
+      line_b = cache_addr(3, 36, 11, 0);
+      void'(core_load(3, line_a));
+      wait_cores();
+      repartition(3, 1, 1'b0);
+      void'(core_load(3, line_b));
+      wait_cores();
+      for (int i = 0; i < 200; i++) void'(core_load(3, ((i % 2) ? line_a : line_b) + (i / 2) % 4));
+      for (int i = 0; i < 100; i++) void'(core_store(3, line_a + i % 4));
+      for (int i = 0; i < 1500; i++) begin
+        case ($urandom_range(3))
+          0: void'(core_load(3, (($urandom_range(1)) ? line_a : line_b) + $urandom_range(3)));
+          1: void'(core_store(3, line_a + $urandom_range(3)));
+          default: void'(core_store(3, line_a + $urandom_range(3), random_narrow()));
+        endcase
+      end
+      cycles(10);
+      repart_start(3, 0, 1'b1);
+      start = edge_num;
+      repart_wait(3, 64 * REPART_SET_EDGES);
+      if (core_queue[3].size() == 0) fail("the stream of core 3 ended before the repartition did");
+      wait_cores();
+      read_back(3);
+      repartition(3, 0, 1'b0);
+
+      // repartition of a way that a fill in flight may have chosen
+      for (int round = 0; round < 2; round++) begin
+        l2_hold_r = 1'b1;
+        line_a = cache_addr(1, 40 + round, 20 + round, 0);
+        reads_before = l2_ar_count[1];
+        op = core_load(1, line_a);
+        start = edge_num;
+        while (l2_ar_count[1] == reads_before) begin
+          if (edge_num - start > 1000) fail("the miss of partition 1 never reached L2");
+          @(posedge clk);
+        end
+        repart_start(1, round, 1'b1);
+        cycles(20);
+        l2_hold_r = 1'b0;
+        repart_wait(1);
+        wait_cores();
+        for (int r = 0; r < 256; r++) void'(core_store(1, spm_addr(round, r)));
+        for (int w = 0; w < 4; w++) void'(core_load(1, line_a + w));
+        wait_cores();
+        repartition(1, round, 1'b0);
+      end
+
+      // victim buffer full of dirty lines from all four partitions
+      l2_hold_aw = 1'b1;
+      l2_w_budget = 0;
+      for (int n = 0; n < 4; n++)
+        for (int i = 0; i < 24; i++) void'(core_store(n, cache_addr(n, 50 + i, 30, i % 4)));
+      start = edge_num;
+      data = 32'hffff_ffff;
+      while (data != 0) begin
+        if (edge_num - start > 10000) fail("VICTIM_FREE never reached 0 with L2 taking no write");
+        cfg_read(REG_VICTIM_FREE, data);
+      end
+      cycles(100);
+      l2_hold_aw = 1'b0;
+      l2_w_budget = -1;
+      wait_all();
+      for (int n = 0; n < 4; n++) read_back(n);
+      check_settled();
+
+      // rst_n with a fill and a write response held
+      for (int i = 0; i < 3; i++) void'(core_store(0, cache_addr(0, 60 + i, 33, 0)));
+      l2_hold_b = 1'b1;
+      wait_cores();
+      l2_hold_r = 1'b1;
+      reads_before = l2_ar_count[0];
+      void'(core_load(0, cache_addr(0, 63, 34, 0)));
+      start = edge_num;
+      while (l2_ar_count[0] == reads_before || l2_b_queue.size() == 0) begin
+        if (edge_num - start > 1000) fail("no fill and held write response open at one time");
+        @(posedge clk);
+      end
+      rst_n_next = 1'b0;
+      cycles(5);
+      l2_hold_r = 1'b0;
+      l2_hold_b = 1'b0;
+      void'(core_load(0, cache_addr(0, 63, 34, 0)));
+      for (int i = 0; i < 3; i++) void'(core_store(0, cache_addr(0, 60 + i, 35, 0)));
+      rst_n_next = 1'b1;
+      wait_all();
+      check_settled();
+      set_spm_base(SPM_BASE_MAIN);
+      set_way_all(2, 1'b1);
+      set_way_all(3, 1'b1);
+
+      // fill errors on either beat, then a good refetch
+      for (int beat = 0; beat < 2; beat++) begin
+        line_a = cache_addr(3, 60 + beat, 12, 0);
+        l2_fill_error(line_a, beat, RESP_SLVERR);
+        op = core_load(3, line_a);
+        wait_cores();
+        if (!op.err) fail($sformatf("a fill with an error on beat %0d did not answer rsp_err", beat));
+        reads_before = l2_ar_count[3];
+        void'(core_load(3, line_a));
+        wait_cores();
+        if (l2_ar_count[3] != reads_before + 1) fail("the line of a failed fill was left valid");
+      end
+      cycles(SETTLE_EDGES);
+      cfg_expect(REG_FILL_ERR_LOG + 12'hc, line_of(cache_addr(3, 60, 12, 0)));
+      cfg_write(REG_IRQ_STATUS, 32'h080);
+
+      // DMA write with late data and a read behind it, beside a miss
+      l2_hold_r = 1'b1;
+      reads_before = l2_ar_count[1];
+      void'(core_load(1, cache_addr(1, 70, 3, 0)));
+      while (l2_ar_count[1] == reads_before) @(posedge clk);
+      write = dma_make(1'b1, 1, 2, 512, 4, 4);
+      write.w_hold = 10;
+      write.w_after_aw = 1'b1;
+      dma_write_queue.push_back(write);
+      read = dma_push(1'b0, 1, 3, 0, 4, 4);
+      cycles(30);
+      l2_hold_r = 1'b0;
+      wait_dma();
+      wait_cores();
+      dma_rows_check(1, 2, 32, 4);
+
+      // every write answered with an error, more than the victim buffer holds
+      l2_write_error_percent = 100;
+      for (int i = 0; i < 90; i++) void'(core_store(2, cache_addr(2, 80 + i % 30, 40 + i / 30, 0)));
+      wait_all();
+      l2_write_error_percent = 0;
+      read_back(2);
+      check_settled();
+    endtask
+
+    // REGISTERS
+    task test_registers();
+      cfg_op write;
+      cfg_op read;
+      logic [31:0] data;
+      logic [31:0] value;
+      logic [11:0] read_only[$] = '{REG_WAY_MODE, REG_REPART_STATUS, REG_PARITY_LOG, REG_PARITY_LOG + 12'hc,
+                                    REG_FILL_ERR_LOG, REG_FILL_ERR_LOG + 12'h4, REG_WB_ERR_LOG, REG_FLUSH_LINES,
+                                    REG_VICTIM_FREE, REG_MISS_COUNT, REG_MISS_COUNT + 12'h8};
+      logic [11:0] unmapped[$] = '{12'h008, 12'h00c, 12'h01c, 12'h028, 12'h02c, 12'h054, 12'h058, 12'h05c,
+                                   12'h068, 12'h06c, 12'h080, 12'h084, 12'h0fc, 12'h100, 12'h400, 12'h800, 12'hffc};
+
+      // reset values
+      check_settled();
+
+      // low address bits are ignored
+      cfg_write(REG_SPM_BASE_LO, 32'hffff_ffff);
+      cfg_read(12'h001, data);
+      cfg_read(12'h002, data);
+      cfg_read(12'h003, data);
+      cfg_write(12'h007, 32'hffff_ffff);
+      cfg_read(12'h006, data);
+
+      // byte strobes
+      for (int i = 0; i < 24; i++) begin
+        cfg_write($urandom_range(1) ? REG_SPM_BASE_HI : REG_SPM_BASE_LO, $urandom, 4'($urandom));
+        cfg_read(REG_SPM_BASE_LO, data);
+        cfg_read(REG_SPM_BASE_HI, data);
+      end
+
+      // read-only registers ignore writes, write-only ones read 0
+      foreach (read_only[i]) begin
+        cfg_write(read_only[i], 32'hffff_ffff);
+        cfg_read(read_only[i], data);
+      end
+      cfg_write(REG_IRQ_STATUS, 32'hffff_ffff);
+      cfg_read(REG_IRQ_STATUS, data);
+      cfg_write(REG_ERR_INJECT, 32'h0);
+      cfg_read(REG_ERR_INJECT, data);
+      cfg_read(REG_REPART_CMD, data);
+
+      // a command write without strobes writes nothing, so starts nothing
+      cfg_write(REG_REPART_CMD, {23'd0, 1'b1, 2'd0, 2'd1, 2'd0, 2'd2}, 4'b0000);
+      cycles(20);
+      cfg_read(REG_REPART_STATUS, data);
+      cfg_read(REG_WAY_MODE, data);
+
+      // offsets that are not listed
+      foreach (unmapped[i]) begin
+        cfg_read(unmapped[i], data);
+        cfg_write(unmapped[i], 32'hffff_ffff);
+      end
+      cfg_read(REG_SPM_BASE_LO, data);
+      cfg_read(REG_SPM_BASE_HI, data);
+
+      // a write and a read that arrive together: the write goes first
+      for (int i = 0; i < 4; i++) begin
+        value = $urandom;
+        write = cfg_new(1'b1, REG_SPM_BASE_LO, value);
+        write.with_next = 1'b1;
+        read = cfg_new(1'b0, REG_SPM_BASE_LO);
+        read.record = 1'b1;
+        read.ready_delay = i;
+        cfg_queue.push_back(write);
+        cfg_run(read);
+        while (!write.done) @(posedge clk);
+        if (read.rdata != {value[31:14], 14'd0})
+          fail($sformatf("a read that arrived with a write reads 0x%08h, not the written 0x%08h", read.rdata, {value[31:14], 14'd0}));
+      end
+
+      // address and data in either order, responses held
+      for (int i = 0; i < 6; i++) begin
+        write = cfg_new(1'b1, REG_SPM_BASE_HI, $urandom);
+        write.aw_delay = (i % 3 == 1) ? 3 : 0;
+        write.w_delay = (i % 3 == 2) ? 3 : 0;
+        write.ready_delay = i;
+        cfg_run(write);
+        read = cfg_new(1'b0, REG_SPM_BASE_HI);
+        read.ready_delay = 5 - i;
+        cfg_run(read);
+      end
+
+      // accesses issued before the earlier ones are answered
+      for (int i = 0; i < 8; i++) begin
+        write = cfg_new(1'b1, (i % 2) ? REG_SPM_BASE_HI : REG_SPM_BASE_LO, $urandom, 4'($urandom));
+        write.pipelined = 1'b1;
+        write.ready_delay = $urandom_range(3);
+        write.w_delay = $urandom_range(2);
+        cfg_queue.push_back(write);
+      end
+      cfg_wait_idle();
+      for (int i = 0; i < 8; i++) begin
+        read = cfg_new(1'b0, (i % 3 == 0) ? 12'h00c : ((i % 2) ? REG_SPM_BASE_HI : REG_SPM_BASE_LO));
+        read.pipelined = 1'b1;
+        read.ready_delay = $urandom_range(3);
+        cfg_queue.push_back(read);
+      end
+      cfg_wait_idle();
+
+      // SPM_BASE decodes the scratchpad window
+      set_spm_base(SPM_BASE_MAIN);
+      repartition(0, 1, 1'b1);
+      for (int r = 0; r < 4; r++) void'(core_store(0, spm_addr(1, r)));
+      for (int r = 0; r < 4; r++) void'(core_load(0, spm_addr(1, r)));
+      void'(core_load(0, spm_addr(0, 0)));
+      void'(core_load(0, {SPM_BASE_MAIN + 24'd1, 10'd0}));
+      void'(core_load(0, {SPM_BASE_MAIN - 24'd1, 10'h3ff}));
+      wait_cores();
+      set_spm_base(SPM_BASE_MAIN + 24'h10);
+      void'(core_load(0, {SPM_BASE_MAIN, 2'd1, 8'd0}));
+      for (int r = 0; r < 4; r++) void'(core_load(0, spm_addr(1, r)));
+      wait_cores();
+
+      // miss counters
+      for (int s = 0; s < 5; s++) void'(core_load(1, cache_addr(1, 4, s, 0)));
+      for (int s = 0; s < 3; s++) void'(core_load(3, cache_addr(3, 4, s, 0)));
+      wait_cores();
+      check_settled();
+      cfg_expect(REG_MISS_COUNT + 12'h4, 5);
+
+      // rst_cfg_n keeps the registers, rst_n resets them
+      repartition(3, 2, 1'b1);
+      apply_rst_cfg_n(4);
+      check_settled();
+      apply_rst_n(8);
+      check_settled();
+    endtask
+
+    // RUN
+    task initial_reset();
+      rst_n_next = 1'b0;
+      rst_cfg_n_next = 1'b0;
+      cycles(12);
+      rst_n_next = 1'b1;
+      rst_cfg_n_next = 1'b1;
+      cycles(4);
+    endtask
+
+    task run();
+      random_tags = 4;
+      random_sets = 4;
+      for (int i = 0; i < 8; i++) random_set_list[i] = 9 * i;
+      random_spm_percent = 25;
+      dma_profile = 0;
+      figure_window_start = -1;
+      figure_window_end = -1;
+      figure_window_bytes = 0;
+      initial_reset();
+      case (test_name)
+        "workload": test_workload();
+        "hazards": test_hazards();
+        "repartition": test_repartition();
+        "victim_full": test_victim_full();
+        "resets": test_resets();
+        "errors": test_errors();
+        "dma": test_dma();
+        "random": test_random();
+        "registers": test_registers();
+        "protocol": test_protocol();
+        default: fail($sformatf("unknown test %s", test_name));
+      endcase
+      finish_run();
+    endtask
+
+  endclass
+
+  task automatic run_test();
+    l1d_tests tests;
+    tests = new();
+    tests.run();
+  endtask
