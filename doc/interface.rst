@@ -338,7 +338,7 @@ A repartition changes the mode of one way of one partition. From cache to scratc
 
 From scratchpad to cache, the engine writes the 64 tags of the way invalid and then changes the mode.
 
-The engine waits at most 16 cycles for a way that the core keeps busy, after which it takes the way ahead of the core. The contents of a way's data macros are not defined after it becomes scratchpad, so software writes a scratchpad before reading it.
+The engine waits 16 cycles for a way that the core keeps busy, after which it takes the way ahead of the core. A full store buffer still drains ahead of the engine, so the engine can wait up to 21 cycles in all. The contents of a way's data macros are not defined after it becomes scratchpad, so software writes a scratchpad before reading it.
 
 Interrupts and errors
 ---------------------

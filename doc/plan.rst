@@ -758,7 +758,7 @@ The ordering of miss requests, victim lines and fills, and the bank pipeline's h
 - The message model covers the partitions' miss requests and victim lines, the victim buffer and the L2 master, and treats a message that a state does not expect as an error. It checks data, order and deadlock, and covers R4.
 - The pipeline model runs the bank pipeline cycle by cycle with its tables and only the stalls and bypasses listed above. It checks that every load sees the youngest earlier store, that no store is lost and that the pipeline cannot deadlock, and covers R3.
 
-Neither model has been run yet. What they find, the choices made in writing them and what each leaves out are recorded in this section, and each counterexample becomes a testbench test.
+Both models pass at the sizes given in the protocol models note (``doc/protocol_models.rst``), which also records what they found, the choices made in writing them, what each leaves out, and the scenarios that the testbench's ``protocol`` run turns into tests.
 
 Late changes
 ------------

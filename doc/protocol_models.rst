@@ -1,0 +1,338 @@
+Protocol models
+===============
+
+Two Murphi models check the rules that order misses, victim lines and fills between the partitions and the top, and the stalls and bypasses of the partition's bank pipeline. Both are run by Rumur at the smallest size at which requests collide. The message model ``model/murphi/link_protocol.m`` follows the link of the interface note (partition link section) at the granularity of messages and beats. The pipeline model ``model/murphi/bank_pipeline.m`` follows one partition cycle by cycle, with its tag, dirty, LRU, store buffer, replay buffer and victim line buffer state, and only the stalls and bypasses of the plan's bank pipeline.
+
+Each model is run twice with different constants. The message model runs with and without ``rst_n``, and the pipeline model with two sets of core addresses, because one run with all of them took longer than five minutes.
+
+Running the models
+------------------
+
+``make model`` installs Rumur if it is missing, generates and compiles each verifier (``cc -O2 -mcx16``, four threads) in ``build/model/``, and fails unless every run ends without an error inside 300 seconds. It is not part of CI.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 48 12 10
+
+   * - run
+     - size
+     - states
+     - seconds
+   * - ``link_protocol``
+     - two partitions, three line addresses (two in partition 0, one in partition 1), two data values, victim buffer of 2 entries, 2 victim line buffers per partition, DMA to partition 0
+     - 3,780,224
+     - 140
+   * - ``link_protocol_reset``
+     - the same, with ``rst_n`` at any time
+     - 3,780,224
+     - 64
+   * - ``bank_pipeline``
+     - one set, two ways, lines 0 and 1 (stores to line 0 only), two bytes per word, two values per byte, store buffer of 2 entries, 1 victim line buffer
+     - 9,570,288
+     - 126
+   * - ``bank_pipeline_spm``
+     - the same, with line 0 (loads and full stores) and the scratchpad word in place of lines 0 and 1
+     - 1,451,274
+     - 27
+
+The times were taken on the 15-core machine with other jobs running, and they vary by 10 to 30 % between runs.
+
+``make model-faults`` runs each model once per entry of ``model/murphi/faults.txt``. Every entry sets the constant ``FAULT`` (and ``RESET_RUN`` where the fault needs a reset), which removes one rule of the design, and names the check that must fail. The target fails if a fault is missed or caught by another check. Single-threaded runs give the shortest trace, and the fired rules of each run are kept in ``build/model/faults/*.trace``.
+
+Message model
+-------------
+
+The model contains, for each partition, the cache state of its lines, the miss unit with its one outstanding miss, the victim line buffers and the outbound channel register. The top has the victim buffer with its free count, the single write ID with its responses in order, one read ID per partition, and the DMA slave's order of outstanding requests. The core stores to a line it holds, misses on a line it does not hold (evicting one other line, dirty or clean), and the repartition engine copies dirty lines out as flush lines at any time. L2 holds one value per line.
+
+A line leaves a partition as two beats on the outbound channel. The top takes the first beat only with a free victim-buffer entry, and the entry stays in use until its write response returns. A miss request is sent only when no victim beat of that partition is left untaken and its line is not in the partition's victim line buffers. The L2 read of a line waits while the line has an entry in the victim buffer. A fill is two beats, each with its own error flag, and DMA write data and DMA responses share the inbound and outbound channels with fill and victim beats. A message that arrives in a state that does not expect it fails an assertion.
+
+The checks are these:
+
+- data: a fill without an error returns the core's latest store to that line, and every line held in a cache has that value
+- ownership: a line is dirty in at most one place (the cache, a victim line buffer before its first beat is taken, or the victim buffer)
+- order: DMA responses return in request order, and a partition has one read in flight on its ID
+- victim buffer: the free count equals the number of free entries, a first beat never finds none, and a write response always finds its entry being written
+- deadlock: from every state the link can drain (no miss, no victim line, no DMA request left, every entry free), and no state exists in which every enabled rule leaves the state unchanged
+
+What we found:
+
+- The design as written passes all checks, with and without ``rst_n``.
+- The L2 read must wait for the write response of the same line. The miss waiting until its victim is in the victim buffer is not enough, because L2 may serve the read before it has taken the write.
+- The partition's two rules against R4 overlap. A miss that waits until every earlier victim beat has been taken never finds its own line in a victim line buffer, and a miss that waits for its own line only is already safe, because the read then waits on the victim buffer. Removing either rule alone leaves exactly the same reachable states (faults 11 and 12), and removing both lets the fill overtake the victim (fault 1). We keep both, since each is cheap. A bench cannot tell them apart.
+- An L2 write response with an error must free its entry. Otherwise two such errors fill the victim buffer at this size and the link deadlocks.
+- Both sides of the L2 interface must drop outstanding transactions at ``rst_n``. A write response kept across the reset frees an entry that is already free, and a read response kept across it reaches a partition that has no miss.
+- The partition must answer DMA requests in order. Answering a read while an earlier write still waits for its data breaks the order at the top, and DMA write data sent before the partition has taken the header arrives at a port that has none.
+
+What we decided in writing it:
+
+- Each partition has its own lines. The partitions are not coherent, so a line written through two of them has no defined latest value, and the victim buffer's address match is then only ever stricter than the model.
+- Partition 0 has two lines and the DMA, and partition 1 one line. Two partitions with two lines each passed 60 million states without finishing in five minutes. Partition 1 still competes for every entry of the victim buffer and for the write ID.
+- A line's data is one value in two beats, and L2 reads it when it sends the first beat. A beat with an error carries any value.
+- The top takes a miss request and issues its L2 read in one step, and the link has no register stage. With a stage the top's own rule (no earlier victim beat still on its way) keeps the order, and this model does not check it.
+- Demand victims and flush lines are the same message. The flush flag only counts lines in the base design.
+- A write error loses the line, so the data check stops for that line until the core stores to it again. After ``rst_n`` the latest value of every line is what L2 holds.
+- The second run has ``rst_n`` enabled. A reset leads back to a drained link from any state, so the deadlock check would pass trivially there, and only the first run checks for deadlock.
+- DMA has one read and one write outstanding, one beat each, to partition 0.
+
+What it leaves out: link register stages, bursts and the AXI address and data channels as separate handshakes, the respin's stall of flush lines on a low free count, DMA to more than one partition, and parity errors.
+
+Pipeline model
+--------------
+
+One firing of the rule ``clock`` is one cycle. Its parameters are the core's request in that cycle (none, a load, a full store or a store of one byte), and the request is taken if ``req_ready`` was 1. The port register and replay buffer form one queue of two entries whose head is arbitrated in S1, S2 looks up the tags, forwards from the store buffer and answers, and ``req_ready`` is registered from the next state. The arbiter grants tag and data macros per way in the plan's order: fill write, victim read, store drain when the buffer is full, the engine after its wait, the core, store drain, DMA and the engine. A load or narrow store reads the data macros of every cache way it looks up, and a full store only the tags.
+
+A miss drains the store buffer, chooses the victim way by LRU among the cache ways not under repartition, reads a dirty victim into the victim line buffer, waits while its line is still in that buffer, requests the fill, writes the line and replays the missed request ahead of the two it cancelled. The repartition engine takes way 1 after waiting, holds it until no store to it is in S2 or the store buffer, reads a dirty line into the victim line buffer, writes the tag invalid, and changes the mode once no flush line is left in the partition. L2 behind the link returns the latest value of a line, or an error, at any time after the request, which the message model justifies.
+
+The checks are these:
+
+- every load returns, byte by byte, the value of the youngest earlier store (R1), against a reference updated in program order when a store answers
+- every request is held somewhere until it is answered, and answers come in request order (R5)
+- a store never drains into a line that has left the cache or into a way that left scratchpad mode, and the engine never drops a dirty line (R3)
+- no fill writes a way under repartition, and a line is in at most one way
+- the engine is refused its way for at most ``REPART_WAIT + SB_ENTRIES + 1`` cycles (R6)
+- the store buffer, the replay queue and the victim line buffer never overflow
+- no deadlock: a cycle without a new request moves a pipeline that holds work, unless it waits for the link or the engine is counting its wait
+
+What we found:
+
+- The design as written passes all checks in both runs.
+- After its wait, the engine's request must keep the core off the way even in a cycle in which the engine itself loses the way to a full store buffer. Otherwise a stream of full stores to the way keeps the buffer full, the drain takes the data macros every cycle, the core takes the tags, and the engine never gets the way (fault 8).
+- The engine's longest wait after its wait was two cycles in the first run and three in the second, where stores to way 0 keep entering the buffer while the stores to way 1 drain. Each lost cycle drains one store to the engine's way, so we check ``REPART_WAIT + SB_ENTRIES + 1``. With the design's 16 cycles and four entries the same argument gives the way to the engine by the 22nd cycle of asking.
+- S2 must forward from the entry that entered the store buffer at the last edge and is still merging. Without it a load one cycle behind a narrow store reads the old byte, also when both come out of the replay buffer after a miss (fault 1).
+- A repartition must not start on a way in which the miss unit has chosen its victim and not yet written the fill, or the fill lands in a way under repartition (fault 5). The plan states only that no fill allocates into such a way.
+- A store must be able to drain in a cycle in which no core access is granted. If drains only use the slot left by a core access, a store stays in the buffer for as long as the core is idle, and the engine's hold and a miss's wait for the store buffer never end (fault 7).
+- Two replay entries are enough. A third request is never taken behind a miss, because ``req_ready`` falls at the edge after the miss.
+- The store buffer never overflows without a separate stall for room, because a full buffer always drains in the cycle in which a store enters it.
+
+What we decided in writing it:
+
+- One set and two ways. Way 0 stays a cache way and way 1 is the one that repartitions, in both directions. A line is one word of two bytes, so the victim read and the fill write take one cycle each (four in the design).
+- Every store writes the inverse of the value it replaces, in program order, so that a lost, stale or reordered store always shows and the core needs no choice of values. In the first run only line 0 is stored to, and line 1, which always holds 0, only forces evictions. The second run replaces line 1 with the scratchpad word and keeps line 0 to full stores. Together they cover narrow stores to a cache line and to the scratchpad, but no single run has both. The run with both did not finish in five minutes.
+- ``REPART_WAIT`` is 2 and the store buffer has two entries (16 and four in the design).
+- The store-buffer match of S1 is taken as the set of entries present in S2, which includes the store that was in S2 one cycle earlier.
+- The engine holds the way from its grant until the tag is written, and the core cannot enter S1 for the way during that time, so only S2 and the store buffer need checking for stores.
+- A DMA access only reads, and a DMA access to a cache way gets its error without a grant. Core and DMA on one scratchpad word have a free order, which the model does not check.
+- Every request, store or load, gets one answer. A store answered with an error changes nothing.
+- Deadlock is checked in the rule ``clock`` itself. Rumur's own check looks for states whose every rule leaves them unchanged, and DMA requests and repartition commands can keep changing a stuck pipeline's state, so that check alone missed the deadlock of fault 7. Rumur's liveness check did not finish the first run in five minutes and made the second run six times longer. The check we use is slightly stronger than freedom from deadlock, since it also asks that the store buffer drains while the core is idle.
+
+What it leaves out: more than one set (the walk across sets), four-word lines, tag parity errors, DMA writes, the ``SPM_BASE`` decode, ``rst_n``, and the respin's DMA counter.
+
+Fault runs
+----------
+
+Each entry removes one rule. The table gives the check that caught it, the states explored and the number of rule firings in the shortest trace.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 6 38 30 8 6
+
+   * - model
+     - fault
+     - rule removed
+     - check that fails
+     - states
+     - steps
+   * - message
+     - 1
+     - the miss waits for its own victim line (both rules)
+     - fill data is not the latest store
+     - 3,040
+     - 10
+   * - message
+     - 2
+     - the L2 read waits for the write response of its line
+     - fill data is not the latest store
+     - 15,311
+     - 14
+   * - message
+     - 3
+     - the victim buffer takes a line only with a free entry
+     - victim line with no free entry
+     - 24,725
+     - 16
+   * - message
+     - 4
+     - the L2 side drops its writes at ``rst_n``
+     - write response for an entry not being written
+     - 6,686
+     - 12
+   * - message
+     - 5
+     - the L2 side drops its reads at ``rst_n``
+     - fill beat without a miss
+     - 81
+     - 4
+   * - message
+     - 6
+     - the partition honours ``in_err``
+     - fill data is not the latest store
+     - 70
+     - 4
+   * - message
+     - 7
+     - DMA write data follows the header
+     - DMA data without a header
+     - 57
+     - 3
+   * - message
+     - 8
+     - DMA requests are answered in order
+     - DMA response out of order
+     - 239
+     - 5
+   * - message
+     - 9
+     - a flushed line is no longer dirty in the cache
+     - a line is dirty in at most one place
+     - 295
+     - 6
+   * - message
+     - 10
+     - an entry is freed on an error response
+     - deadlock
+     - 735,547
+     - 32
+   * - message
+     - 11, 12
+     - one of the two rules of fault 1
+     - none (passes)
+     - 3,780,224
+     -
+   * - pipeline
+     - 1
+     - S2 forwards from the merging entry
+     - load did not return the latest store
+     - 22,486
+     - 11
+   * - pipeline
+     - 2
+     - the engine waits for stores to its way
+     - store drains into a line that has left the cache
+     - 503,928
+     - 23
+   * - pipeline
+     - 3
+     - the request taken at the edge of a miss is kept
+     - every request taken is held until it is answered
+     - 56
+     - 3
+   * - pipeline
+     - 4
+     - the engine goes ahead of the core after its wait
+     - the engine gets its way within the limit
+     - 109,956
+     - 15
+   * - pipeline
+     - 5
+     - a repartition waits for a fill into its way
+     - fill into a way under repartition
+     - 198,596
+     - 17
+   * - pipeline
+     - 6
+     - a miss waits for its line to leave the victim line buffer
+     - load did not return the latest store
+     - 800,724
+     - 26
+   * - pipeline
+     - 7
+     - a store drains with no core access granted
+     - the pipeline is stuck
+     - 20,601
+     - 11
+   * - pipeline
+     - 8
+     - the engine keeps the core off the way after its wait
+     - the engine gets its way within the limit
+     - 586,329
+     - 24
+
+Scenarios for the bench
+-----------------------
+
+Each scenario comes from a trace of a fault run, written for the top-level ports. Way w is a cache way that is repartitioned in the scenario, and A and B are lines of one set that both map into the partition under test.
+
+1. Narrow store and load back to back (pipeline fault 1, R1).
+
+   1. Load A so that it is cached.
+   2. Store one byte of word 0 of A, and in the next cycle load word 0 of A.
+   3. Repeat with the store and the load taken behind a miss on B, so that both are replayed back to back.
+   4. Repeat with a second narrow store to the other byte instead of the load, then load the word.
+   5. Every load must return the new byte next to the old one, and the final word must hold both stores.
+
+2. Three requests across a miss (pipeline fault 3, R5).
+
+   1. With A not cached, drive loads of A, B and A in three consecutive cycles, keeping ``req_valid`` high while ``req_ready`` is 1.
+   2. The first load misses, and ``req_ready`` falls one edge later.
+   3. Repeat with one idle cycle after the first load, so that the second load is taken at the edge at which the miss is found.
+   4. Every load must get exactly one response, in request order, with the right data.
+
+3. Repartition behind a buffered store (pipeline faults 2 and 7, R3).
+
+   1. Cache A in way w and store one byte of A, so that the store sits in the store buffer.
+   2. In the next cycle write ``REPART_CMD`` for way w to scratchpad, and let the core either go idle or issue loads of A.
+   3. The store must drain and the line must be written back with the new byte, and ``REPART_STATUS`` must fall.
+   4. Read A again afterwards and compare.
+
+4. Repartition under a steady stream (pipeline faults 4 and 8, R6).
+
+   1. Cache A in way w and B in another way.
+   2. Start a repartition of way w while the core issues one request per cycle: first loads of A and B, then full stores to A, then a mix with narrow stores so that the store buffer is full.
+   3. ``REPART_STATUS`` must fall while the stream still runs. The engine waits at most 21 cycles for each set (16, and one for each store to way w in the store buffer or S2).
+   4. Every store to A must be in L2 or in a later read of A.
+
+5. Repartition against a fill in flight (pipeline fault 5).
+
+   1. Let LRU point at way w and miss on a line, so that the miss unit chooses way w.
+   2. Hold the L2 read response, write ``REPART_CMD`` for way w, then release the response.
+   3. The fill must go into another cache way or the repartition must start only after the fill, and no line may stay valid in way w after the walk.
+
+6. Refetch of a dirty line that is still in the partition (message fault 1, pipeline fault 6, R4).
+
+   1. Fill the victim buffer by holding ``l2_awready`` or ``l2_bvalid`` low while other lines are evicted, until ``VICTIM_FREE`` reads 0.
+   2. Store to A, then evict A (by misses that choose its way, or by a repartition of its way), so that A waits in a victim line buffer.
+   3. Load A.
+   4. No L2 read of A may be issued before the write of A, and the load must return the stored data once the victim buffer drains.
+
+7. Refetch while the writeback is in flight (message fault 2).
+
+   1. Store to A and evict it, and let the victim buffer take it.
+   2. Hold the write response of A's write, then load A.
+   3. The read of A must not appear on ``l2_ar*`` until the write response has returned, and the load must return the stored data.
+
+8. Victim buffer full (message fault 3).
+
+   1. Hold ``l2_awready`` low and evict dirty lines from all four partitions until ``VICTIM_FREE`` reads 0, then evict one more.
+   2. Release the write channel.
+   3. Every evicted line must reach L2 exactly once with its data, and ``VICTIM_FREE`` must return to 64.
+
+9. Reset with L2 transactions outstanding (message faults 4 and 5, R8).
+
+   1. Start a fill of A and hold its read data, and evict a dirty line whose write response is held.
+   2. Assert ``rst_n`` for four cycles, with the L2 model dropping its outstanding transactions as its ARESETn requires.
+   3. After the tag initialisation, miss on A again and evict a line.
+   4. ``VICTIM_FREE`` must read 64 after the reset, the new fill must return L2's current data, and no response from before the reset may appear.
+
+10. Fill error on the first beat (message fault 6, R11).
+
+    1. Miss on A with ``SLVERR`` on the first beat of the fill and OKAY on the second.
+    2. Repeat with the error on the second beat only.
+    3. Each missed access must get ``rsp_err``, ``FILL_ERR_LOG_N`` must hold A, and the next load of A must miss and return good data.
+
+11. DMA write with late data and a read behind it (message faults 7 and 8).
+
+    1. Send a DMA write burst address to a scratchpad way of one partition and hold its write data for ten cycles.
+    2. Send a DMA read burst to the same partition in the meantime, while that partition also has a miss in flight.
+    3. Release the write data.
+    4. Both bursts must complete with one response each, and the partition's DMA responses must keep request order.
+
+12. Flush of dirty lines counted once (message fault 9).
+
+    1. Make n lines of way w dirty.
+    2. Repartition way w to scratchpad.
+    3. ``FLUSH_LINES`` must grow by n, L2 must see exactly n writes with the stored data, and a later load of each line must miss.
+
+13. Writeback errors in a row (message fault 10, R11).
+
+    1. Answer every write with ``SLVERR`` while more than 64 dirty lines are evicted.
+    2. ``WB_ERR_LOG`` must hold the first line, ``VICTIM_FREE`` must return to 64, and the core must keep running without a hang.

@@ -1,0 +1,811 @@
+const
+  SB_ENTRIES: 2;                  -- store buffer
+  REPLAY_ENTRIES: 2;              -- port register and replay buffer
+  VLB_ENTRIES: 1;                 -- victim line buffers
+  REPART_WAIT: 2;                 -- cycles before the engine goes ahead of the core
+  WAIT_LIMIT: REPART_WAIT + SB_ENTRIES + 1;   -- cycles the engine may be refused
+  SPM: 2;                         -- the scratchpad word, decoded to way 1
+
+  -- The core addresses lines 0 and 1 and stores only to line 0. In the second run it
+  -- addresses line 0 with full stores only, and the scratchpad word.
+  SPM_RUN: false;
+
+  -- 0 is the design. Any other value removes one rule, and the run must fail.
+  --   1  S2 does not forward from the entry that is still merging
+  --   2  the engine does not wait for stores to its way to leave the pipeline
+  --   3  the request taken at the edge of a miss is dropped
+  --   4  the engine never goes ahead of the core
+  --   5  a repartition starts while the miss unit is filling that way
+  --   6  a miss does not wait for its line to leave the victim line buffer
+  --   7  a store drains only beside a core access that leaves its way's data free
+  --   8  the engine's request after its wait does not keep the core off the way
+  FAULT: 0;
+
+type
+  Addr: 0..2;                     -- lines 0 and 1 share the single set
+  Line: 0..1;
+  Way: 0..1;                      -- way 0 stays a cache way, way 1 repartitions
+  ByteIndex: 0..1;
+  Byte: 0..1;
+  Word: array [ByteIndex] of Byte;
+  Strobe: array [ByteIndex] of boolean;
+  Age: 0..2;                      -- older requests still in flight
+  WaitCount: 0..WAIT_LIMIT+1;
+
+  Request: record
+    valid: boolean;
+    store: boolean;
+    addr: Addr;
+    strobe: Strobe;
+    data: Word;
+    age: Age;
+  end;
+
+  StoreEntry: record
+    addr: Addr;
+    way: Way;
+    data: Word;
+    strobe: Strobe;               -- own bytes, only while merging
+    merging: boolean;
+  end;
+
+  VictimLine: record
+    line: Line;
+    data: Word;
+    flush: boolean;
+  end;
+
+  MissState: enum { MissIdle, MissDrain, MissVictim, MissRequest, MissWait, MissFill, MissReplay };
+  EngineState: enum { EngineIdle, EngineRequest, EngineHold, EngineRead, EngineInvalidate, EngineFinish };
+  Outcome: enum { NoRequest, Hit, Miss, ErrorResponse };
+
+  Progress: record
+    queueCount: 0..REPLAY_ENTRIES;
+    s2Valid: boolean;
+    sbCount: 0..SB_ENTRIES;
+    merging: boolean;
+    vlbCount: 0..VLB_ENTRIES;
+    spm1: boolean;
+    dmaPending: boolean;
+    reqReady: boolean;
+    missState: MissState;
+    engineState: EngineState;
+  end;
+
+var
+  -- core
+  reference: array [Addr] of Word;    -- program-order value, a byte undefined when unknown
+  coreOutstanding: 0..3;
+
+  -- port and pipeline
+  reqReady: boolean;
+  queue: array [0..REPLAY_ENTRIES-1] of Request;    -- head is in S1
+  queueCount: 0..REPLAY_ENTRIES;
+  s2: Request;
+
+  -- tables
+  tagValid: array [Way] of boolean;
+  tagLine: array [Way] of Line;
+  dirty: array [Way] of boolean;
+  lru: Way;                           -- the way to replace next
+  data: array [Way] of Word;
+  spm1: boolean;                      -- way 1 is scratchpad
+  storeBuf: array [0..SB_ENTRIES-1] of StoreEntry;  -- oldest first
+  sbCount: 0..SB_ENTRIES;
+
+  -- miss unit
+  missState: MissState;
+  missReq: Request;
+  missWay: Way;
+  fillData: Word;
+  fillError: boolean;
+  vlb: array [0..VLB_ENTRIES-1] of VictimLine;
+  vlbCount: 0..VLB_ENTRIES;
+
+  -- repartition engine and DMA
+  engineState: EngineState;
+  engineCount: WaitCount;
+  dmaPending: boolean;
+
+  -- L2 behind the link
+  memory: array [Line] of Word;
+
+-- HELPERS
+
+function Full(r: Request): boolean;
+begin
+  return r.strobe[0] & r.strobe[1];
+end;
+
+function CacheWay(w: Way): boolean;
+begin
+  return w = 0 | !spm1;
+end;
+
+function EngineHolds(): boolean;
+begin
+  return engineState = EngineHold | engineState = EngineRead | engineState = EngineInvalidate;
+end;
+
+-- Bytes of every matching store buffer entry, oldest first so that the youngest wins.
+function Forward(a: Addr; base: Word): Word;
+var
+  result: Word;
+begin
+  result := base;
+  for i := 0 to SB_ENTRIES-1 do
+    if i < sbCount & storeBuf[i].addr = a & !(FAULT = 1 & storeBuf[i].merging) then
+      for b: ByteIndex do
+        if !storeBuf[i].merging | storeBuf[i].strobe[b] then
+          result[b] := storeBuf[i].data[b];
+        end;
+      end;
+    end;
+  end;
+  return result;
+end;
+
+function StoreToWay1(): boolean;
+begin
+  if s2.valid & s2.store then
+    if s2.addr = SPM then
+      if spm1 then return true; end;
+    elsif !spm1 & tagValid[1] & tagLine[1] = s2.addr then
+      return true;
+    end;
+  end;
+  for i := 0 to SB_ENTRIES-1 do
+    if i < sbCount & storeBuf[i].way = 1 then
+      return true;
+    end;
+  end;
+  return false;
+end;
+
+function FlushLineWaiting(): boolean;
+begin
+  for i := 0 to VLB_ENTRIES-1 do
+    if i < vlbCount & vlb[i].flush then
+      return true;
+    end;
+  end;
+  return false;
+end;
+
+-- Value of a byte after every store taken so far, in program order.
+function LatestValue(a: Addr; b: ByteIndex): Byte;
+var
+  value: Byte;
+  age: 0..3;
+begin
+  value := isundefined(reference[a][b]) ? 0 : reference[a][b];
+  age := 0;
+  for i := 0 to REPLAY_ENTRIES-1 do
+    if i < queueCount & queue[i].store & queue[i].addr = a & queue[i].strobe[b] &
+       queue[i].age + 1 > age then
+      value := queue[i].data[b];
+      age := queue[i].age + 1;
+    end;
+  end;
+  if s2.valid & s2.store & s2.addr = a & s2.strobe[b] & s2.age + 1 > age then
+    value := s2.data[b];
+    age := s2.age + 1;
+  end;
+  if missReq.valid & missReq.store & missReq.addr = a & missReq.strobe[b] & missReq.age + 1 > age then
+    value := missReq.data[b];
+  end;
+  return value;
+end;
+
+function LineInVictimBuffers(l: Line): boolean;
+begin
+  for i := 0 to VLB_ENTRIES-1 do
+    if i < vlbCount & vlb[i].line = l then
+      return true;
+    end;
+  end;
+  return false;
+end;
+
+-- Lines in the victim line buffer leave when the link takes them.
+function Drained(): boolean;
+begin
+  return missState = MissIdle & engineState = EngineIdle & queueCount = 0 & !s2.valid &
+         sbCount = 0 & !dmaPending;
+end;
+
+function CurrentProgress(): Progress;
+var
+  result: Progress;
+begin
+  result.queueCount := queueCount;
+  result.s2Valid := s2.valid;
+  result.sbCount := sbCount;
+  result.merging := false;
+  for i := 0 to SB_ENTRIES-1 do
+    if i < sbCount & storeBuf[i].merging then
+      result.merging := true;
+    end;
+  end;
+  result.vlbCount := vlbCount;
+  result.spm1 := spm1;
+  result.dmaPending := dmaPending;
+  result.reqReady := reqReady;
+  result.missState := missState;
+  result.engineState := engineState;
+  return result;
+end;
+
+-- Only the link can move these states on.
+function WaitsForLink(): boolean;
+begin
+  return missState = MissWait |
+         (missState = MissVictim & tagValid[missWay] & dirty[missWay] & vlbCount = VLB_ENTRIES) |
+         (missState = MissRequest & LineInVictimBuffers(missReq.addr)) |
+         (engineState = EngineRead & vlbCount = VLB_ENTRIES) |
+         (engineState = EngineFinish & FlushLineWaiting());
+end;
+
+procedure ClearRequest(var r: Request);
+begin
+  undefine r;
+  r.valid := false;
+end;
+
+procedure RemoveStore(index: 0..SB_ENTRIES-1);
+begin
+  for i := 0 to SB_ENTRIES-1 do
+    if i >= index then
+      if i + 1 < sbCount then
+        storeBuf[i] := storeBuf[i+1];
+      else
+        undefine storeBuf[i];
+      end;
+    end;
+  end;
+  sbCount := sbCount - 1;
+end;
+
+procedure PushVictim(l: Line; d: Word; flush: boolean);
+begin
+  assert vlbCount < VLB_ENTRIES "victim line buffer overflow";
+  vlb[vlbCount].line := l;
+  vlb[vlbCount].data := d;
+  vlb[vlbCount].flush := flush;
+  vlbCount := vlbCount + 1;
+end;
+
+-- A response must belong to the oldest request in flight. Every other request then has one
+-- older request fewer.
+procedure Respond(r: Request; failed: boolean; loadData: Word);
+begin
+  assert r.age = 0 "response out of program order";
+  if !r.store & !failed then
+    for b: ByteIndex do
+      assert isundefined(reference[r.addr][b]) | loadData[b] = reference[r.addr][b]
+        "load did not return the latest store";
+    end;
+  end;
+  if r.store & !failed then
+    for b: ByteIndex do
+      if r.strobe[b] then
+        reference[r.addr][b] := r.data[b];
+      end;
+    end;
+  end;
+
+  for i := 0 to REPLAY_ENTRIES-1 do
+    if i < queueCount then
+      queue[i].age := queue[i].age - 1;
+    end;
+  end;
+  if s2.valid then
+    s2.age := s2.age - 1;
+  end;
+  if missReq.valid then
+    missReq.age := missReq.age - 1;
+  end;
+  coreOutstanding := coreOutstanding - 1;
+end;
+
+-- ONE CLOCK CYCLE
+
+procedure Cycle(input: Request);
+var
+  tagUsed: array [Way] of boolean;
+  dataUsed: array [Way] of boolean;
+  coreReq: Request;
+  coreFromMiss: boolean;
+  coreWays: array [Way] of boolean;
+  coreReadsTag: boolean;
+  coreReadsData: boolean;
+  coreFree: boolean;
+  engineUrgent: boolean;
+  grantCore: boolean;
+  grantVictim: boolean;
+  grantEngine: boolean;
+  grantDma: boolean;
+  drainIndex: 0..SB_ENTRIES;          -- SB_ENTRIES for no drain
+  outcome: Outcome;
+  hitWay: Way;
+  s2Word: Word;
+  entry: StoreEntry;
+  done: Request;
+  oldMiss: MissState;
+  storeToWay1: boolean;
+  engineDirty: boolean;
+  engineLine: Line;
+  engineData: Word;
+  victimDirty: boolean;
+begin
+  for w: Way do
+    tagUsed[w] := false;
+    dataUsed[w] := false;
+  end;
+  oldMiss := missState;
+  storeToWay1 := StoreToWay1();
+  engineDirty := tagValid[1] & dirty[1] & !spm1;
+  if engineDirty then
+    engineLine := tagLine[1];
+    engineData := data[1];
+  end;
+  victimDirty := false;
+  engineUrgent := engineState = EngineRequest & engineCount >= REPART_WAIT & FAULT != 4;
+
+  -- ARBITER: engine line read, fill write, victim read, full store buffer
+  if engineState = EngineRead | engineState = EngineInvalidate then
+    tagUsed[1] := true;
+    dataUsed[1] := true;
+  end;
+
+  if missState = MissFill then
+    tagUsed[missWay] := true;
+    dataUsed[missWay] := true;
+  end;
+
+  grantVictim := false;
+  if missState = MissVictim then
+    victimDirty := tagValid[missWay] & dirty[missWay];
+    if victimDirty & vlbCount < VLB_ENTRIES & !dataUsed[missWay] then
+      grantVictim := true;
+      dataUsed[missWay] := true;
+    end;
+  end;
+
+  drainIndex := SB_ENTRIES;
+  if sbCount = SB_ENTRIES then
+    for i := SB_ENTRIES-1 to 0 by -1 do
+      if !storeBuf[i].merging & !dataUsed[storeBuf[i].way] then
+        drainIndex := i;
+      end;
+    end;
+    if drainIndex < SB_ENTRIES then
+      dataUsed[storeBuf[drainIndex].way] := true;
+    end;
+  end;
+
+  -- ARBITER: engine after its wait, which keeps the core off the way even when it loses
+  grantEngine := false;
+  if engineUrgent & !tagUsed[1] & !dataUsed[1] then
+    grantEngine := true;
+    tagUsed[1] := true;
+    dataUsed[1] := true;
+  end;
+
+  -- ARBITER: core, which needs every way it reads
+  ClearRequest(coreReq);
+  coreFromMiss := false;
+  if missState = MissReplay then
+    coreReq := missReq;
+    coreFromMiss := true;
+  elsif missState = MissIdle & queueCount > 0 then
+    coreReq := queue[0];
+  end;
+
+  grantCore := false;
+  if coreReq.valid then
+    coreReadsTag := coreReq.addr != SPM;
+    coreReadsData := (!coreReq.store | !Full(coreReq)) & (coreReq.addr != SPM | spm1);
+    for w: Way do
+      if coreReq.addr = SPM then
+        coreWays[w] := w = 1;
+      else
+        coreWays[w] := CacheWay(w);
+      end;
+    end;
+    coreFree := true;
+    for w: Way do
+      if coreWays[w] & ((coreReadsTag & tagUsed[w]) | (coreReadsData & dataUsed[w]) |
+                        (w = 1 & (EngineHolds() | (engineUrgent & FAULT != 8)))) then
+        coreFree := false;
+      end;
+    end;
+    if coreFree then
+      grantCore := true;
+      for w: Way do
+        if coreWays[w] then
+          tagUsed[w] := tagUsed[w] | coreReadsTag;
+          dataUsed[w] := dataUsed[w] | coreReadsData;
+        end;
+      end;
+    end;
+  end;
+
+  -- ARBITER: store drain into free data macros, DMA, engine before its wait
+  if drainIndex = SB_ENTRIES & (FAULT != 7 | grantCore) then
+    for i := SB_ENTRIES-1 to 0 by -1 do
+      if i < sbCount then
+        if !storeBuf[i].merging & !dataUsed[storeBuf[i].way] then
+          drainIndex := i;
+        end;
+      end;
+    end;
+    if drainIndex < SB_ENTRIES then
+      dataUsed[storeBuf[drainIndex].way] := true;
+    end;
+  end;
+
+  -- A DMA access to a cache way gets its error without a grant.
+  grantDma := false;
+  if dmaPending & !spm1 then
+    grantDma := true;
+  elsif dmaPending & !EngineHolds() & !engineUrgent & !(grantCore & coreWays[1]) & !dataUsed[1] then
+    grantDma := true;
+    dataUsed[1] := true;
+  end;
+
+  if engineState = EngineRequest & !grantEngine & !(grantCore & coreWays[1]) &
+     !tagUsed[1] & !dataUsed[1] then
+    grantEngine := true;
+  end;
+
+  -- S2 LOOKUP
+  outcome := NoRequest;
+  if s2.valid then
+    if s2.addr = SPM then
+      if spm1 then
+        outcome := Hit;
+        hitWay := 1;
+      else
+        outcome := ErrorResponse;
+      end;
+    else
+      outcome := Miss;
+      for w: Way do
+        if CacheWay(w) & tagValid[w] & tagLine[w] = s2.addr then
+          outcome := Hit;
+          hitWay := w;
+        end;
+      end;
+    end;
+    if outcome = Hit then
+      s2Word := Forward(s2.addr, data[hitWay]);
+    end;
+  end;
+
+  -- STORE BUFFER: merge and drain
+  for i := 0 to SB_ENTRIES-1 do
+    if i < sbCount & storeBuf[i].merging then
+      storeBuf[i].merging := false;
+      undefine storeBuf[i].strobe;
+    end;
+  end;
+
+  if drainIndex < SB_ENTRIES then
+    entry := storeBuf[drainIndex];
+    if entry.addr = SPM then
+      assert entry.way = 1 & spm1 "store drains into a way that left scratchpad mode";
+    else
+      assert CacheWay(entry.way) & tagValid[entry.way] & tagLine[entry.way] = entry.addr
+        "store drains into a line that has left the cache";
+    end;
+    data[entry.way] := entry.data;
+    RemoveStore(drainIndex);
+  end;
+
+  -- S2 RESULT
+  switch outcome
+  case Hit:
+    if s2.store then
+      assert sbCount < SB_ENTRIES "store buffer overflow";
+      undefine entry;
+      entry.addr := s2.addr;
+      entry.way := hitWay;
+      entry.merging := !Full(s2);
+      for b: ByteIndex do
+        entry.data[b] := s2.strobe[b] ? s2.data[b] : s2Word[b];
+      end;
+      if entry.merging then
+        entry.strobe := s2.strobe;
+      end;
+      storeBuf[sbCount] := entry;
+      sbCount := sbCount + 1;
+      if s2.addr != SPM then
+        dirty[hitWay] := true;
+      end;
+    end;
+    if s2.addr != SPM & !spm1 then
+      lru := 1 - hitWay;
+    end;
+    done := s2;
+    ClearRequest(s2);
+    Respond(done, false, s2Word);
+
+  case ErrorResponse:
+    done := s2;
+    ClearRequest(s2);
+    Respond(done, true, data[0]);
+
+  case Miss:
+    missReq := s2;
+    missState := MissDrain;
+    ClearRequest(s2);
+  end;
+
+  -- MISS UNIT
+  switch oldMiss
+  case MissDrain:
+    if sbCount = 0 then
+      missWay := (!spm1 & engineState = EngineIdle) ? lru : 0;
+      missState := MissVictim;
+    end;
+
+  case MissVictim:
+    if grantVictim then
+      PushVictim(tagLine[missWay], data[missWay], false);
+      dirty[missWay] := false;
+      missState := MissRequest;
+    elsif !victimDirty then
+      missState := MissRequest;
+    end;
+
+  case MissRequest:
+    if FAULT = 6 | !LineInVictimBuffers(missReq.addr) then
+      missState := MissWait;
+    end;
+
+  case MissFill:
+    assert !(missWay = 1 & engineState != EngineIdle) "fill into a way under repartition";
+    if fillError then
+      tagValid[missWay] := false;
+      undefine tagLine[missWay];
+      dirty[missWay] := false;
+      done := missReq;
+      ClearRequest(missReq);
+      Respond(done, true, data[0]);
+      undefine missWay;
+      missState := MissIdle;
+    else
+      tagValid[missWay] := true;
+      tagLine[missWay] := missReq.addr;
+      data[missWay] := fillData;
+      dirty[missWay] := false;
+      lru := 1 - missWay;
+      missState := MissReplay;
+    end;
+    undefine fillData;
+    undefine fillError;
+  end;
+
+  -- REPARTITION ENGINE
+  switch engineState
+  case EngineRequest:
+    if grantEngine then
+      engineState := EngineHold;
+      undefine engineCount;
+    else
+      engineCount := engineCount + 1;
+    end;
+
+  case EngineHold:
+    if FAULT = 2 | !storeToWay1 then
+      engineState := spm1 ? EngineInvalidate : EngineRead;
+    end;
+
+  case EngineRead:
+    if !engineDirty then
+      engineState := EngineInvalidate;
+    elsif vlbCount < VLB_ENTRIES then
+      PushVictim(engineLine, engineData, true);
+      dirty[1] := false;
+      engineState := EngineInvalidate;
+    end;
+
+  case EngineInvalidate:
+    assert !dirty[1] "engine dropped a dirty line";
+    tagValid[1] := false;
+    undefine tagLine[1];
+    if spm1 then
+      spm1 := false;
+      engineState := EngineIdle;
+    else
+      engineState := EngineFinish;
+    end;
+
+  case EngineFinish:
+    if !FlushLineWaiting() then
+      spm1 := true;
+      undefine reference[SPM];
+      engineState := EngineIdle;
+    end;
+  end;
+
+  if grantDma then
+    dmaPending := false;
+  end;
+
+  -- S1 AND PORT
+  if grantCore & outcome != Miss then
+    if coreFromMiss then
+      s2 := missReq;
+      ClearRequest(missReq);
+      undefine missWay;
+      missState := MissIdle;
+    else
+      s2 := queue[0];
+      for i := 0 to REPLAY_ENTRIES-1 do
+        if i + 1 < queueCount then
+          queue[i] := queue[i+1];
+        else
+          ClearRequest(queue[i]);
+        end;
+      end;
+      queueCount := queueCount - 1;
+    end;
+  end;
+
+  if input.valid & reqReady & !(FAULT = 3 & outcome = Miss) then
+    assert queueCount < REPLAY_ENTRIES "request taken with no room";
+    queue[queueCount] := input;
+    queue[queueCount].age := coreOutstanding;
+    queueCount := queueCount + 1;
+  end;
+  if input.valid & reqReady then
+    coreOutstanding := coreOutstanding + 1;
+  end;
+
+  reqReady := missState = MissIdle & queueCount < REPLAY_ENTRIES;
+end;
+
+-- START
+
+startstate "after reset"
+begin
+  for a: Addr do
+    for b: ByteIndex do
+      reference[a][b] := 0;
+    end;
+  end;
+  for l: Line do
+    memory[l] := reference[l];
+  end;
+  coreOutstanding := 0;
+
+  reqReady := true;
+  undefine queue;
+  for i := 0 to REPLAY_ENTRIES-1 do
+    queue[i].valid := false;
+  end;
+  queueCount := 0;
+  ClearRequest(s2);
+
+  for w: Way do
+    tagValid[w] := false;
+    dirty[w] := false;
+  end;
+  undefine tagLine;
+  lru := 0;
+  for w: Way do
+    data[w] := reference[0];
+  end;
+  spm1 := false;
+  undefine storeBuf;
+  sbCount := 0;
+
+  missState := MissIdle;
+  ClearRequest(missReq);
+  undefine missWay;
+  undefine fillData;
+  undefine fillError;
+  undefine vlb;
+  vlbCount := 0;
+
+  engineState := EngineIdle;
+  undefine engineCount;
+  dmaPending := false;
+end;
+
+-- CLOCK
+
+-- Size 0 is a full store, 1 and 2 store byte 0 or byte 1 only. Every store writes the
+-- inverse of the value that it replaces, so a lost or reordered store always shows.
+ruleset present: boolean; store: boolean; addr: Addr; size: 0..2 do
+  rule "clock"
+    (present | (!store & addr = 0)) & (store | size = 0) &
+    (SPM_RUN ? (addr != 1 & !(store & addr = 0 & size != 0))
+             : (addr != SPM & !(store & addr = 1)))
+  ==>
+    var
+      input: Request;
+      before: Progress;
+  begin
+    before := CurrentProgress();
+    ClearRequest(input);
+    if present then
+      input.valid := true;
+      input.store := store;
+      input.addr := addr;
+      if store then
+        input.strobe[0] := size != 2;
+        input.strobe[1] := size != 1;
+        for b: ByteIndex do
+          if input.strobe[b] then
+            input.data[b] := 1 - LatestValue(addr, b);
+          end;
+        end;
+      end;
+    end;
+    Cycle(input);
+
+    -- An idle cycle must move a pipeline that holds work, unless it waits for the link or
+    -- the engine is counting its wait.
+    if !present & !Drained() & !WaitsForLink() & engineState != EngineRequest then
+      assert CurrentProgress() != before "the pipeline is stuck";
+    end;
+  end;
+end;
+
+-- ENVIRONMENT
+
+rule "repartition command"
+  engineState = EngineIdle &
+  (FAULT = 5 | !((missState = MissVictim | missState = MissRequest |
+                  missState = MissWait | missState = MissFill) & missWay = 1))
+==>
+  engineState := EngineRequest;
+  engineCount := 0;
+end;
+
+rule "DMA request"
+  !dmaPending
+==>
+  dmaPending := true;
+end;
+
+rule "victim line leaves for the top"
+  vlbCount > 0
+==>
+  memory[vlb[0].line] := vlb[0].data;
+  for i := 0 to VLB_ENTRIES-1 do
+    if i + 1 < vlbCount then
+      vlb[i] := vlb[i+1];
+    else
+      undefine vlb[i];
+    end;
+  end;
+  vlbCount := vlbCount - 1;
+end;
+
+ruleset failed: boolean do
+  rule "fill returns"
+    missState = MissWait
+  ==>
+    fillError := failed;
+    if !failed then
+      fillData := memory[missReq.addr];
+    end;
+    missState := MissFill;
+  end;
+end;
+
+-- CHECKS
+
+invariant "every request taken is held until it is answered"
+  coreOutstanding = queueCount + (s2.valid ? 1 : 0) + (missReq.valid ? 1 : 0);
+
+invariant "a line is in at most one way"
+  !(tagValid[0] & tagValid[1] & !spm1 & tagLine[0] = tagLine[1]);
+
+invariant "the engine gets its way within the limit"
+  engineState != EngineRequest | engineCount <= WAIT_LIMIT;
+
