@@ -18,13 +18,12 @@ module l1d_bank_arb (
   input  logic                line_tag,       // read the tag with this word
   output logic                line_grant,
 
-  // store buffer drain
-  input  logic                drain_valid,
+  // store buffer drain, one entry per way
+  input  logic [3:0]          drain_valid,
   input  logic                drain_urgent,   // buffer full
-  input  logic [1:0]          drain_way,
-  input  logic [7:0]          drain_row,
-  input  logic [127:0]        drain_wdata,
-  output logic                drain_grant,
+  input  logic [3:0][7:0]     drain_row,
+  input  logic [3:0][127:0]   drain_wdata,
+  output logic [3:0]          drain_grant,
 
   // repartition engine
   input  logic [3:0]          repart_tag_we,
@@ -66,7 +65,6 @@ module l1d_bank_arb (
 
   logic [3:0] line_tag_req;
   logic [3:0] line_data_req;
-  logic [3:0] drain_req;
   logic [3:0] core_blocked;
   logic       core_live;
   logic [3:0] core_tag_live;
@@ -89,7 +87,6 @@ module l1d_bank_arb (
     for (int w = 0; w < 4; w++) begin
       line_data_req[w] = line_valid && line_way == 2'(w);
       line_tag_req[w]  = line_data_req[w] && line_tag;
-      drain_req[w]     = drain_valid && drain_way == 2'(w);
     end
   end
 
@@ -99,7 +96,7 @@ module l1d_bank_arb (
   // CORE LANE
   assign core_conflict = (core_tag_rd & (fill_tag_we | line_tag_req | core_blocked))
                        | (core_data_rd & (fill_data_we | line_data_req | core_blocked
-                                          | (drain_req & {4{drain_urgent}})));
+                                          | (drain_valid & {4{drain_urgent}})));
 
   assign core_grant      = core_valid && (!core_store || store_room) && core_conflict == 4'b0;
   assign core_tag_grant  = core_tag_rd & {4{core_grant}};
@@ -119,9 +116,9 @@ module l1d_bank_arb (
   assign line_data_grant = line_data_req & {4{line_grant}};
 
   // STORE DRAIN
-  assign drain_data_grant = drain_req & ~fill_data_we & ~line_data_req
+  assign drain_data_grant = drain_valid & ~fill_data_we & ~line_data_req
                           & ({4{drain_urgent}} | ~core_data_live);
-  assign drain_grant      = drain_data_grant != 4'b0;
+  assign drain_grant      = drain_data_grant;
 
   // DMA LANE
   // At most one store enters the store buffer per cycle, so a DMA store waits for a core store.
@@ -191,14 +188,14 @@ module l1d_bank_arb (
       end else if (line_data_grant[w]) begin
         data_addr[w] = line_row;
       end else if (drain_data_grant[w]) begin
-        data_addr[w] = drain_row;
+        data_addr[w] = drain_row[w];
       end else if (core_data_live[w]) begin
         data_addr[w] = core_row;
       end else begin
         data_addr[w] = dma_row;
       end
 
-      data_wdata[w] = fill_data_we[w] ? fill_wdata : drain_wdata;
+      data_wdata[w] = fill_data_we[w] ? fill_wdata : drain_wdata[w];
     end
   end
 

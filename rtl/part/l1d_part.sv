@@ -129,12 +129,11 @@ module l1d_part #(
   logic [127:0]  dma_wdata;
 
   // store buffer
-  logic          drain_valid;
-  logic          drain_urgent;
-  logic [1:0]    drain_way;
-  logic [7:0]    drain_row;
-  logic [127:0]  drain_wdata;
-  logic          drain_grant;
+  logic [3:0]        drain_valid;
+  logic              drain_urgent;
+  logic [3:0][7:0]   drain_row;
+  logic [3:0][127:0] drain_wdata;
+  logic [3:0]        drain_grant;
   logic          store_room;
   logic          store_entering;
   logic [3:0]    store_way_busy;
@@ -246,7 +245,6 @@ module l1d_part #(
     .line_grant        (line_grant),
     .drain_valid       (drain_valid),
     .drain_urgent      (drain_urgent),
-    .drain_way         (drain_way),
     .drain_row         (drain_row),
     .drain_wdata       (drain_wdata),
     .drain_grant       (drain_grant),
@@ -347,7 +345,6 @@ module l1d_part #(
     .dma_fwd_data   (dma_fwd_data),
     .drain_valid    (drain_valid),
     .drain_urgent   (drain_urgent),
-    .drain_way      (drain_way),
     .drain_row      (drain_row),
     .drain_wdata    (drain_wdata),
     .drain_grant    (drain_grant),

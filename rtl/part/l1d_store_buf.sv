@@ -37,13 +37,12 @@ module l1d_store_buf (
   output logic [15:0]   dma_fwd_sel,
   output logic [127:0]  dma_fwd_data,
 
-  // drain
-  output logic          drain_valid,
-  output logic          drain_urgent,
-  output logic [1:0]    drain_way,
-  output logic [7:0]    drain_row,
-  output logic [127:0]  drain_wdata,
-  input  logic          drain_grant,
+  // drain, one entry per way
+  output logic [3:0]        drain_valid,
+  output logic              drain_urgent,
+  output logic [3:0][7:0]   drain_row,
+  output logic [3:0][127:0] drain_wdata,
+  input  logic [3:0]        drain_grant,
 
   output logic          room,
   output logic          entering,
@@ -63,9 +62,13 @@ module l1d_store_buf (
   logic [3:0]          slot_alloc;
   logic [3:0]          slot_merge;
 
-  logic [1:0]   head;
+  logic [3:0][3:0]     older;          // entry i was allocated before entry j
+  logic [3:0]          slot_drain;     // oldest entry of its way, merged
+  logic [3:0]          slot_done;
+
   logic [2:0]   count;
-  logic [1:0]   tail;
+  logic [2:0]   drained;
+  logic [1:0]   free_slot;
   logic         merge_pending;
   logic [1:0]   merge_slot;
   logic [127:0] merge_word;
@@ -99,13 +102,24 @@ module l1d_store_buf (
   logic [15:0]  enter_strb;
   logic [127:0] enter_data;
 
-  assign tail     = head + count[1:0];
+  // ALLOCATION SLOT
+  // The lowest free entry takes the next store. A store is only granted in S1 while a slot
+  // is left for it, so a free entry exists whenever a store reaches S2.
+  always_comb begin
+    free_slot = 2'd0;
+    for (int i = 3; i >= 0; i--) begin
+      if (!slot_valid[i]) begin
+        free_slot = 2'(i);
+      end
+    end
+  end
+
   assign entering = core_s2_store || dma_s2_store;
   assign room     = 3'(count) + 3'(entering) <= 3'd3;
 
   // ALLOCATION
   // The grant rule lets at most one lane hold a store in S2, so the lanes share one write port.
-  // The tail entry is written for every store in S2, and only its valid bit waits for the hit.
+  // The free entry is written for every store in S2, and only its valid bit waits for the hit.
   assign alloc       = core_alloc || dma_s2_store;
   assign alloc_spm   = core_s2_store ? core_s2_spm : 1'b1;
   assign alloc_way   = core_s2_store ? core_alloc_way : dma_s2_way;
@@ -127,8 +141,8 @@ module l1d_store_buf (
   end
 
   for (genvar i = 0; i < 4; i++) begin : g_slot
-    assign slot_write[i] = entering && tail == 2'(i);
-    assign slot_alloc[i] = alloc && tail == 2'(i);
+    assign slot_write[i] = entering && free_slot == 2'(i);
+    assign slot_alloc[i] = alloc && free_slot == 2'(i);
     assign slot_merge[i] = merge_pending && merge_slot == 2'(i);
 
     l1d_clock_gate u_gate (
@@ -172,45 +186,84 @@ module l1d_store_buf (
     assign slot_data[i] = data_q;
   end
 
-  // CONTROL
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      slot_valid    <= 4'b0;
-      head          <= 2'd0;
-      count         <= 3'd0;
-      merge_pending <= 1'b0;
-      merge_slot    <= 2'd0;
-    end else begin
-      count         <= count + 3'(alloc) - 3'(drain_grant);
-      merge_pending <= alloc && alloc_merge;
-      merge_slot    <= tail;
-
-      if (drain_grant) begin
-        head <= head + 2'd1;
-      end
-
-      for (int i = 0; i < 4; i++) begin
-        if (slot_alloc[i]) begin
-          slot_valid[i] <= 1'b1;
-        end else if (drain_grant && head == 2'(i)) begin
-          slot_valid[i] <= 1'b0;
+  // DRAIN
+  // An entry drains when no older entry targets its way and its merge is done, so stores to
+  // one way leave in program order while the other ways drain beside them.
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      slot_drain[i] = slot_valid[i] && !slot_merge[i];
+      for (int j = 0; j < 4; j++) begin
+        if (j != i && slot_valid[j] && older[j][i] && slot_way[j] == slot_way[i]) begin
+          slot_drain[i] = 1'b0;
         end
       end
     end
   end
 
-  // DRAIN
-  assign drain_valid  = slot_valid[head] && !(merge_pending && merge_slot == head);
+  always_comb begin
+    for (int w = 0; w < 4; w++) begin
+      drain_valid[w] = 1'b0;
+      drain_row[w]   = 8'b0;
+      drain_wdata[w] = 128'b0;
+      for (int i = 0; i < 4; i++) begin
+        if (slot_drain[i] && slot_way[i] == 2'(w)) begin
+          drain_valid[w] = 1'b1;
+          drain_row[w]   = drain_row[w] | slot_row[i];
+          drain_wdata[w] = drain_wdata[w] | slot_data[i];
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    drained = 3'd0;
+    for (int i = 0; i < 4; i++) begin
+      slot_done[i] = slot_drain[i] && drain_grant[slot_way[i]];
+      drained      = drained + 3'(slot_done[i]);
+    end
+  end
+
   assign drain_urgent = !room;
-  assign drain_way    = slot_way[head];
-  assign drain_row    = slot_row[head];
-  assign drain_wdata  = slot_data[head];
 
   always_comb begin
     way_busy = 4'b0;
     for (int i = 0; i < 4; i++) begin
       if (slot_valid[i]) begin
         way_busy[slot_way[i]] = 1'b1;
+      end
+    end
+  end
+
+  // CONTROL
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      slot_valid    <= 4'b0;
+      older         <= '0;
+      count         <= 3'd0;
+      merge_pending <= 1'b0;
+      merge_slot    <= 2'd0;
+    end else begin
+      count         <= count + 3'(alloc) - drained;
+      merge_pending <= alloc && alloc_merge;
+      merge_slot    <= free_slot;
+
+      for (int i = 0; i < 4; i++) begin
+        if (slot_alloc[i]) begin
+          slot_valid[i] <= 1'b1;
+        end else if (slot_done[i]) begin
+          slot_valid[i] <= 1'b0;
+        end
+      end
+
+      // age order
+      for (int i = 0; i < 4; i++) begin
+        for (int j = 0; j < 4; j++) begin
+          if (j != i && slot_alloc[j]) begin
+            older[i][j] <= 1'b1;
+          end else if (j != i && slot_alloc[i]) begin
+            older[i][j] <= 1'b0;
+          end
+        end
       end
     end
   end
@@ -246,24 +299,25 @@ module l1d_store_buf (
 
   // Every entry but the entering one has all strobes set by the time the request reaches S2,
   // so only the youngest of them is forwarded, and the entering one by byte on top of it.
-  function automatic logic [3:0] youngest(input logic [3:0] match, input logic [1:0] oldest);
+  function automatic logic [3:0] youngest(input logic [3:0] match, input logic [3:0][3:0] age);
     logic [3:0] pick;
-    pick = 4'b0;
-    for (int age = 0; age < 4; age++) begin
-      if (match[2'(oldest + 2'(age))]) begin
-        pick = 4'b0;
-        pick[2'(oldest + 2'(age))] = 1'b1;
+    pick = match;
+    for (int i = 0; i < 4; i++) begin
+      for (int j = 0; j < 4; j++) begin
+        if (j != i && match[j] && age[i][j]) begin
+          pick[i] = 1'b0;
+        end
       end
     end
     return pick;
   endfunction
 
   always_ff @(posedge clk) begin
-    core_old_sel   <= youngest(core_match, head);
-    dma_old_sel    <= youngest(dma_match, head);
+    core_old_sel   <= youngest(core_match, older);
+    dma_old_sel    <= youngest(dma_match, older);
     core_enter_sel <= core_enter_match;
     dma_enter_sel  <= dma_enter_match;
-    enter_slot     <= tail;
+    enter_slot     <= free_slot;
   end
 
   // S2 FORWARDING
