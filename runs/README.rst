@@ -45,6 +45,15 @@ at the top on the partition's abstract, so they are estimates.
      - not run
      - not run
      - 3,248.2 of cells
+   * - ``l1d_part_place_2``
+     - partition
+     - placement, commit ``ccbde00``
+     - +55.7
+     - 0
+     - not run
+     - not run
+     - not run
+     - 3,459.6 of cells
    * - ``top_floorplan_1``
      - top
      - floorplan, stopped at ``u_part1``

@@ -13,5 +13,9 @@ gui::show {
     gui::set_display_controls "Misc/Instances/Blockages" visible true
     gui::set_display_controls "Misc/Scale bar" visible true
     gui::fit
-    save_image -resolution 0.1 $::env(LAYOUT_IMAGE)
+    set resolution 0.1
+    if {[info exists ::env(LAYOUT_RESOLUTION)]} {
+        set resolution $::env(LAYOUT_RESOLUTION)
+    }
+    save_image -resolution $resolution $::env(LAYOUT_IMAGE)
 } false
