@@ -81,3 +81,12 @@ at the top on the partition's abstract, so they are estimates.
      - 0
      - not run
      - 4,694.5 of the top's own cells
+   * - ``top_place_3``
+     - top
+     - placement and one global route, commit ``ccbde00``
+     - +1.1
+     - 0
+     - not run
+     - 0
+     - not run
+     - 4,754.6 of the top's own cells

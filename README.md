@@ -4,6 +4,8 @@ CASEMENT-L1D is the L1 data memory subsystem of one DSP cluster, built in ASAP7 
 
 ![Placed top](doc/images/l1d_top_place.png)
 
+The picture shows the top after placement (run `top_place_3`), with the four partitions, the victim-buffer register files west of the notch and the port pins. The placed partition is in `doc/images/l1d_part_place.png` (run `l1d_part_place_2`). Both pictures are written by `make doc-images`.
+
 The specification is in `doc/plan.rst` (structure, floorplan, clocking, budgets) and `doc/interface.rst` (ports, registers and outcomes). The review of the plan is in `doc/design_review.rst`, the protocol models in `doc/protocol_models.rst`, and the runs in `runs/`.
 
 ## Status
@@ -12,18 +14,18 @@ The figures below come from commit `ccbde00` and the runs named in `runs/`, at t
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
-| core clock at SS | 1.111 ns | partition +55.7 ps, top TOP_SLACK, after placement | `l1d_part_place_2`, TOP_RUN | open: no clock tree or routing |
+| core clock at SS | 1.111 ns | partition +55.7 ps, top +1.1 ps, after placement | `l1d_part_place_2`, `top_place_3` | open: no clock tree or routing |
 | throughput | 57.6 GB/s per cluster | 57.61 GB/s | bench `+test=workload` | met in RTL simulation |
 | load hit or scratchpad read | at most 4 cycles | 4 cycles in every run that measures it | bench | met in RTL simulation |
 | uncertainty and port budgets | 33 / 8 ps; 390, 445, 555, 1,110 ps | in the SDC; `sdc`, `constrained`, `exceptions` pass | `signoff --early`, both levels | open until routed timing |
 | partition utilization | 53 % | 52.1 % | `l1d_part_place_2` | met within the floorplan check's 2 points |
-| channels between partitions | at most 12 um | 11.93 um | TOP_RUN | met |
-| SLVT share per level | at most 35 % | 0 % at both levels | `l1d_part_place_2`, TOP_RUN | met |
+| channels between partitions | at most 12 um | 11.93 um | `top_place_3` | met |
+| SLVT share per level | at most 35 % | 0 % at both levels | `l1d_part_place_2`, `top_place_3` | met |
 | partition cells | about 23,000 | 23,320 with `VICTIM_ENTRIES` = 1 | `l1d_part_place_2` | placed count, before hold buffers |
-| top's own cells | about 13,500 | TOP_CELLS | TOP_RUN | plan corrected to about 29,500 (see `doc/plan.rst`) |
-| spares | 2 % of cell area, a group within 15 um of any cell | partition 2.55 %, top TOP_SPARES; distance not yet measured | `l1d_part_place_2`, TOP_RUN | open |
+| top's own cells | about 13,500 | 29,865 | `top_place_3` | plan corrected to about 29,500 (see `doc/plan.rst`) |
+| spares | 2 % of cell area, a group within 15 um of any cell | partition 2.55 %, top 3.25 %; distance not yet measured | `l1d_part_place_2`, `top_place_3` | open |
 | static IR drop | 2.5 % per rail, 0.5 + 2.0 by level | not run | | open |
-| strip routing | no overflow | 0 overflow at global route | TOP_RUN | met at placement |
+| strip routing | no overflow | 0 overflow at global route | `top_place_3` | met at placement |
 | sign-off, base and respin | SIGNOFF PASS at every level | lock, design, bench and mutants pass at both levels; full run not made | `make ci` | open |
 | metal-only respin | both revisions signed off | not started | | open |
 
