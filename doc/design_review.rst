@@ -3,7 +3,7 @@ Design review
 
 The plan was reviewed once, before any design work, by reviewers who had no part in writing it and who were given only the requirements and the plan. They worked concrete cases through it step by step (ordinary operation, limits, errors and mode changes, and the budgets), recomputed its budgets, and reported only faults that they could show with a failing case. The plan in ``doc/plan.rst`` carries every fix below. Later work that changes the architecture is reviewed in the same way.
 
-A test named ``+test=NAME`` is a run of the top-level testbench ``tb/l1d_top_tb.sv`` with that plusarg. The protocol models run with ``make model``. Nothing in the table has been run yet.
+A test named ``+test=NAME`` is a run of the top-level testbench ``tb/l1d_top_tb.sv`` with that plusarg. The protocol models run with ``make model``. The status column gives the state at commit ``ccbde00``: the bench runs on the RTL with Verilator, the models with rumur, and the runs named in ``runs/``.
 
 .. list-table::
    :header-rows: 1
@@ -20,85 +20,85 @@ A test named ``+test=NAME`` is a run of the top-level testbench ``tb/l1d_top_tb.
      - A narrow store to a word is followed one cycle later by a load or a narrow store to the same word. The first store is still merging and is neither in the macro nor in the store buffer, so the load returns the old byte, and the second store merges onto old data and later overwrites the first.
      - Every store enters the store buffer at the end of S2 with its strobes. S2 forwards by byte from every matching entry, youngest first, the merging entry included.
      - ``+test=hazards`` (back-to-back narrow stores and loads to one word)
-     - not yet run
+     - passes (``hazards``, ``protocol``); pipeline model passes
    * - R2
      - serious
      - The pattern store, store, load, load, repeated at full rate. With two store-buffer entries the buffer is full at the second load, the drain takes the way, and the port delivers 4 accesses in 5 cycles (46 GB/s for the cluster).
      - Four entries. The drain takes priority over the core only when the buffer is full.
      - ``+test=workload`` (that pattern at full rate, and the throughput figure)
-     - not yet run
+     - passes: 57.61 GB/s, hit latency 4 (``workload``)
    * - R3
      - serious
      - A way holding a dirty line is repartitioned while the core stores to that line. The engine reads word 0, a store hits and drains into word 0, and the engine writes back the old word and invalidates the line, so the store is lost.
      - The engine blocks the way, waits until S1, S2 and the store buffer hold no store to it, reads tag and line, invalidates, and only then releases the way.
      - ``+test=repartition`` (repartition under a store stream to the same way). Pipeline model.
-     - not yet run
+     - passes (``repartition``, ``protocol``); pipeline model passes
    * - R4
      - serious
      - A dirty victim waits in the partition's victim line buffer because the top's victim buffer is full of flush lines. The core then misses on the same line, the miss request overtakes the victim, and L2 returns stale data.
      - A partition's miss requests and victim lines travel in one order, and the top takes a miss only after every earlier victim line is in the victim buffer. A miss to a line in the partition's own victim line buffers waits.
      - ``+test=victim_full`` (refetch of a just-evicted dirty line with the victim buffer full). Message model.
-     - not yet run
+     - passes (``victim_full``, ``protocol``); message model passes
    * - R5
      - serious
      - A load misses and two loads follow. Since ``req_ready`` must be a register for the core port budget, two requests are taken behind the miss, and one of them is dropped or overwritten.
      - ``req_ready`` stays registered. A two-entry replay buffer holds both younger requests, and all are replayed in order after the fill.
      - ``+test=hazards`` (miss followed by back-to-back hits and misses)
-     - not yet run
+     - passes (``hazards``, ``protocol``); pipeline model passes
    * - R6
      - minor
      - A load stream at one per cycle never leaves the way free, so a repartition never finishes.
      - The engine takes the way after waiting 16 cycles.
      - ``+test=repartition`` (repartition under a full load stream)
-     - not yet run
+     - passes (``repartition``)
    * - R7
      - minor
      - Narrow stores were said to run one per cycle, but each reads every cache way and so never frees a drain slot.
      - Back-to-back narrow stores are specified at one per two cycles.
      - ``+test=hazards`` (narrow-store rate)
-     - not yet run
+     - passes: one narrow store per 1.84 cycles (``hazards``)
    * - R8
      - serious
      - ``rst_n`` alone while an L2 read is outstanding and a write burst is half sent. After the reset a new read with the same ID takes the old data, the next write is one beat off, and a late write response frees an entry twice.
      - ``rst_n`` is ARESETn of the L2 master and the DMA slave, and ``rst_cfg_n`` that of the AXI4-Lite slave, so both sides of each interface drop outstanding transactions.
      - ``+test=resets`` (each reset alone in mid-traffic with transactions outstanding, then an access in the first cycle after)
-     - not yet run
+     - passes (``resets``); message model passes with ``rst_n`` at any time
    * - R9
      - serious
      - ``rst_cfg_n`` alone resets way modes and ``SPM_BASE`` held in the ``clk_cfg`` domain, so scratchpad ways become cache ways in mid-traffic without a repartition.
      - All configuration registers are ``clk`` registers reset by ``rst_n``. The ``clk_cfg`` domain holds only the AXI4-Lite slave.
      - ``+test=resets`` (``rst_cfg_n`` alone under core and DMA traffic)
-     - not yet run
+     - passes (``resets``)
    * - R10
      - serious
      - Tag valid bits sit in the SRAM and survive ``rst_n``. A fill cut by a reset leaves a valid tag over mixed data, and at power-up or after scan the rows are random, so lookups hit stray lines.
      - After ``rst_n`` each partition writes all 64 sets of its tag macros invalid with correct parity, and keeps its ports not ready until that is done.
      - ``+test=resets`` (reset during a fill). Netlist simulation from random and all-ones starts.
-     - not yet run
+     - passes in RTL simulation (``resets``); the gate simulation from random and all-ones starts is not run yet
    * - R11
      - serious
      - An L2 error response on a fill is written as good data and the replay hits it. A writeback error has nowhere to be reported.
      - The fill carries the L2 response. An error leaves the line invalid and answers the access with ``rsp_err``. Writeback errors are logged, sticky, and raise ``cfg_irq``.
      - ``+test=errors`` (L2 error injection on fills and writebacks, tag parity injection)
-     - not yet run
+     - passes (``errors``, ``protocol``)
    * - R12
      - serious
      - The link was counted at 650 wires, but its channels carry 768 data bits and about 900 wires in all, 82 % of the M4 and M6 tracks of a 30 um strip.
      - One 256-bit inbound channel carries fill beats and DMA write data, and one 256-bit outbound channel carries victim beats and DMA read data. The link has 670 wires, and the strips are 40 um, so a link uses 46 % of their tracks.
      - top global route, overflow in the strips, with its record in ``runs/``
-     - not yet run
+     - global route of the placed top: no overflow, north strip M4 437 of 833 and M6 230 of 625 tracks (``top_place_3``)
    * - R13
      - serious
      - The top's items that the plan fixes (port buffers, the victim buffer's address match, link stages, hold buffers of the register file) already come to about 11,000 cells, so 13,500 will not hold.
      - Count at the first synthesis and placement. Link stages go only where a wire needs one. If the count is still high with the function complete, the planned size is corrected.
      - cell-count table at first synthesis and placement (plan, "Cell counts and VICTIM_ENTRIES")
-     - not yet run
+     - measured: 21,638 cells at synthesis and 29,865 placed (``top_place_3``); planned size corrected in the plan
    * - R14
      - serious
      - The kit's macros need 50 ps of hold at every corner. About 740 macro inputs per partition at four or five hold buffers each add 3,000 to 3,700 cells. The 23,000 cells are counted as placed, so a netlist sized at synthesis places near 27,000.
      - ``VICTIM_ENTRIES`` is set on the placed count. The macros are clocked early where S1 allows, to cut hold buffers.
      - placed cell count and hold-buffer count of the partition
-     - not yet run
+     - placed count 23,320 (``l1d_part_place_2``); hold buffers not yet counted, since the clock tree has not run
    * - R15
      - serious
      - At about 2 W/mm2 over the partitions, the kit's recorded drops scale to 1.6 to 3.4 % for the top's grid, above a 1.5 % share, while a block fed over its own straps drops about 0.2 %.
@@ -110,10 +110,10 @@ A test named ``+test=NAME`` is a run of the top-level testbench ``tb/l1d_top_tb.
      - Macro area was taken from the Liberty (5,805 um2) and not from the LEF outlines (5,969 um2), so a 150 x 120 um outline lands near 55.5 % utilization.
      - The outline is 150 x 126 um from the footprints (52.7 % on whole rows and sites), and is set again from the first placement.
      - utilization script on the placed partition (``scripts/check_floorplan.tcl``)
-     - not yet run
+     - 52.1 % placed (``l1d_part_place_2``), checked by ``scripts/check_floorplan.tcl`` in CI
    * - R17
      - minor
      - At the top, 2 % of cell area buys about 59 spare groups, but covering the port margins and strips at 21 um pitch needs about 106.
      - At least 2 %, with smaller groups in margins, channel and strips. The plan has 122 groups at the top, 3.6 % of its cell area.
      - spare-distance script on the placed top (``scripts/check_spares.py``)
-     - not yet run
+     - 3.25 % spare area at the top (``top_place_3``); the distance script is not written yet
