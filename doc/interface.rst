@@ -100,7 +100,7 @@ Address decode
 
 An address is a scratchpad address when ``req_addr[37:14]`` equals ``SPM_BASE[37:14]``. It selects way ``req_addr[13:12]`` at row ``req_addr[11:4]``, with no tag check. If that way is in scratchpad mode, the access is served from its data macros. If it is a cache way, the response has ``rsp_err`` set.
 
-Every other address is cacheable. The cache is 4-way set associative over the ways in cache mode, with 64-byte lines, set ``addr[11:6]``, word ``addr[5:4]`` and tag ``addr[37:12]``. It is write-back and write-allocate, so a store miss fetches the line and then writes it. The victim is chosen by pseudo-LRU among the cache ways. When no way is in cache mode, a cacheable access gets ``rsp_err``.
+Every other address is cacheable. The cache is 4-way set associative over the ways in cache mode, with 64-byte lines, set ``addr[11:6]``, word ``addr[5:4]`` and tag ``addr[37:12]``. It is write-back and write-allocate, so a store miss fetches the line and then writes it. The victim is an invalid cache way if the set has one, and otherwise is chosen by a 3-bit tree pseudo-LRU among the cache ways, so with four cache ways the two lines used last in a set are never the next victim. When no way is in cache mode, a cacheable access gets ``rsp_err``.
 
 Timing
 ~~~~~~

@@ -58,6 +58,7 @@
   // COUNTS
   int l2_ar_count[4];
   int l2_aw_count;
+  int l2_line_reads[laddr_t];     // L2 reads by line since the start
   int l2_b_count;
   int l2_r_beats;
   int l2_w_beat_count;
@@ -265,6 +266,8 @@
     read.beat = 0;
     l2_reads[id].push_back(read);
     l2_ar_count[id]++;
+    if (l2_line_reads.exists(addr)) l2_line_reads[addr]++;
+    else l2_line_reads[addr] = 1;
     model.regs.miss_requests[id]++;
     core_miss_issued(id, addr);
   endfunction

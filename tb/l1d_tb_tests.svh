@@ -634,6 +634,113 @@
       model.regs.flush_lines = 128;
       model.regs.flush_known = 1'b1;
       check_settled();
+      part0_victims();
+    endtask
+
+    function automatic int line_reads(waddr_t addr);
+      if (!l2_line_reads.exists(line_of(addr))) return 0;
+      return l2_line_reads[line_of(addr)];
+    endfunction
+
+    // PARTITION 0 VICTIMS AND PSEUDO-LRU
+    task part0_victims();
+      int pair_first[6] = '{0, 0, 0, 1, 1, 2};
+      int pair_second[6] = '{1, 2, 3, 2, 3, 3};
+      int writes_before;
+      logic [31:0] flush_before;
+      int reads_before[64][2];
+      int tag;
+      waddr_t addr;
+
+      // way 2 as the only cache way, so every line of a set replaces the last
+      repartition(0, 0, 1'b1);
+      repartition(0, 1, 1'b1);
+      for (int s = 0; s < 64; s++) void'(core_load(0, cache_addr(0, 20, s, 0)));
+      wait_all();
+      repartition(0, 2, 1'b0);
+      repartition(0, 3, 1'b1);
+
+      // clean victims in every set of way 2 must not be written to L2
+      for (int s = 0; s < 64; s++) void'(core_load(0, cache_addr(0, 21, s, 1)));
+      wait_all();
+      writes_before = l2_aw_count;
+      for (int s = 0; s < 64; s++) void'(core_load(0, cache_addr(0, 22, s, 2)));
+      wait_all();
+      if (l2_aw_count != writes_before)
+        fail($sformatf("%0d L2 writes for 64 clean victims of way 2 in partition 0", l2_aw_count - writes_before));
+
+      // dirty victims in every set of way 2 are each written once
+      for (int s = 0; s < 64; s++) void'(core_store(0, cache_addr(0, 22, s, s % 4), random_narrow()));
+      wait_all();
+      writes_before = l2_aw_count;
+      for (int s = 0; s < 64; s++) void'(core_load(0, cache_addr(0, 23, s, 3)));
+      wait_all();
+      if (l2_aw_count - writes_before != 64)
+        fail($sformatf("%0d L2 writes for 64 dirty victims of way 2 in partition 0", l2_aw_count - writes_before));
+
+      // a walk over clean lines only flushes nothing
+      for (int s = 0; s < 64; s++) void'(core_load(0, cache_addr(0, 24, s, s % 4)));
+      wait_all();
+      cycles(SETTLE_EDGES);
+      cfg_read(REG_FLUSH_LINES, flush_before);
+      writes_before = l2_aw_count;
+      repartition(0, 2, 1'b1);
+      wait_all();
+      cycles(SETTLE_EDGES);
+      if (l2_aw_count != writes_before)
+        fail($sformatf("%0d L2 writes for a walk over 64 clean lines of way 2 in partition 0", l2_aw_count - writes_before));
+      model.regs.flush_lines = flush_before;
+      model.regs.flush_known = 1'b1;
+      cfg_expect(REG_FLUSH_LINES, flush_before);
+      repartition(0, 2, 1'b0);
+
+      // way 2 to scratchpad under core traffic to its dirty lines
+      for (int s = 0; s < 64; s++) void'(core_store(0, cache_addr(0, 23, s, 0)));
+      wait_all();
+      repartition(0, 1, 1'b0);
+      for (int i = 0; i < 1500; i++) begin
+        addr = cache_addr(0, 23, $urandom_range(63), $urandom_range(3));
+        case ($urandom_range(2))
+          0: void'(core_load(0, addr));
+          1: void'(core_store(0, addr, random_narrow()));
+          default: void'(core_store(0, addr));
+        endcase
+      end
+      cycles(20);
+      repartition(0, 2, 1'b1);
+      wait_all();
+      read_back(0);
+      check_settled();
+
+      // Under tree pseudo-LRU over four ways the two lines used last are
+      // never the next victim, whatever ways the lines are in.
+      repartition(0, 0, 1'b0);
+      repartition(0, 2, 1'b0);
+      repartition(0, 3, 1'b0);
+      for (int t = 0; t < 6; t++) begin
+        tag = 32 + 8 * t;
+        for (int s = 0; s < 64; s++) begin
+          for (int k = 0; k < 4; k++) void'(core_load(0, cache_addr(0, tag + k, s, 0)));
+          void'(core_load(0, cache_addr(0, tag + pair_first[t], s, 1)));
+          void'(core_load(0, cache_addr(0, tag + pair_second[t], s, 2)));
+          void'(core_load(0, cache_addr(0, tag + 4, s, 0)));
+        end
+        wait_all();
+        for (int s = 0; s < 64; s++) begin
+          reads_before[s][0] = line_reads(cache_addr(0, tag + pair_first[t], s, 0));
+          reads_before[s][1] = line_reads(cache_addr(0, tag + pair_second[t], s, 0));
+          void'(core_load(0, cache_addr(0, tag + pair_first[t], s, 3)));
+          void'(core_load(0, cache_addr(0, tag + pair_second[t], s, 3)));
+        end
+        wait_all();
+        for (int s = 0; s < 64; s++) begin
+          if (line_reads(cache_addr(0, tag + pair_first[t], s, 0)) != reads_before[s][0] ||
+              line_reads(cache_addr(0, tag + pair_second[t], s, 0)) != reads_before[s][1])
+            fail($sformatf("partition 0 set %0d evicted one of its two most recently used lines (lines %0d and %0d of 4)",
+                           s, pair_first[t], pair_second[t]));
+        end
+      end
+      check_settled();
     endtask
 
     // RESETS
