@@ -10,7 +10,7 @@ The specification is in `doc/plan.rst` (structure, floorplan, clocking, budgets)
 
 ## Status
 
-The figures below come from commit `ccbde00` and the runs named in `runs/`, at the slow corner (SS) with ideal clocks and the kit's typical-only SRAM views, so the timing figures are estimates. Neither level has a clock tree, routing or GDS yet, and **nothing is signed off**. The sign-off command has been run with `--only lock,design,bench,mutants` and `--early` at both levels.
+The figures below come from the RTL of commit `ccbde00`, the bench of commit `59d643c` and the runs named in `runs/`, at the slow corner (SS) with ideal clocks and the kit's typical-only SRAM views, so the timing figures are estimates. Neither level has a clock tree, routing or GDS yet, and **nothing is signed off**. The sign-off command has been run with `--only lock,design,bench,mutants` and `--early` at both levels.
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
@@ -31,7 +31,7 @@ The figures below come from commit `ccbde00` and the runs named in `runs/`, at t
 
 Open items, besides the full flow and sign-off:
 
-- Five mutants survive the top's default draw (the check passes at 85 % or more of 30 and 70 % of 20). They are a victim-buffer probe-load enable, the strict grant of the victim-buffer arbiter, the AXI4-Lite write-ready hold term, the 16-cycle repartition wait off by one, and the AXI4-Lite slave's abort while the `clk` side is in reset. The bench needs sharper tests for them.
+- Mutants that survive although both levels pass the check. At the top (draw over the whole design): a victim-buffer probe-load enable, the strict grant of the victim-buffer arbiter, the AXI4-Lite write-ready hold term, the 16-cycle repartition wait off by one, and the AXI4-Lite slave's abort while the `clk` side is in reset. At the partition (26 of 30 and 14 of 20 caught): the repartition request state, the arbiter's core conflict term on way 2, one dirty bit, a store-buffer slot's clock gate, the core grant with a full store buffer, the repartition wait count, the miss unit's done states, parity at miss start and a victim entry's flush flag. Each needs a sharper test.
 - The scan shift simulation through every chain, the four-state reset simulation, flat timing across the hierarchy, the spare-distance check and the IR drop of both levels are not written yet.
 - The partition's `scan_en` is not buffered inside the partition, so its abstract shows 5.9 pF on that pin.
 - The locked planned sizes (`cells` = 46,000 for the partition and 27,000 for the top) are twice the specification's 23,000 and 13,500. The size check is looser than the specification by that factor; the project's own cell-count table in `doc/plan.rst` holds the placed counts against the specification's figures.
