@@ -12,4 +12,5 @@ help:
 	@echo "make model       the protocol models (outside CI)"
 	@echo "make part-place  the partition through placement"
 	@echo "make top-place   the top through placement"
-	@echo "make signoff     every level from a clean checkout, then sign-off"
+	@echo "make signoff     every level to GDS, then sign-off and the own checks"
+	@echo "make handoff     the views for chip integration, under build/handoff"

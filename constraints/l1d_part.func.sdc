@@ -16,6 +16,9 @@ set_load 5 [all_outputs]
 
 # PORT GROUPS
 source constraints/l1d_part.ports.sdc
+
+# A link output drives the top's wire up to the first repeater, about 100 um of M4 and M6.
+set_load 20 $link_outputs
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 

@@ -11,6 +11,7 @@ set link_inputs [get_ports {
     spm_base[*]
     repart_valid repart_way[*] repart_spm
     inject_parity
+    reserve_ready
 }]
 set link_outputs [get_ports {
     miss_valid miss_addr[*] miss_sent
@@ -20,6 +21,7 @@ set link_outputs [get_ports {
     way_spm[*]
     repart_ready repart_busy
     parity_err parity_set[*] parity_way[*]
+    reserve_valid reserve_flush
 }]
 
 # RESET AND SCAN

@@ -68,7 +68,8 @@
       "+test=protocol",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=registers"
+      "+test=registers",
+      "+test=flush_dma"
     ]
   },
   "spec": "doc/interface.rst",

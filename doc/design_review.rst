@@ -117,3 +117,55 @@ A test named ``+test=NAME`` is a run of the top-level testbench ``tb/l1d_top_tb.
      - At least 2 %, with smaller groups in margins, channel and strips. The plan has 122 groups at the top, 3.6 % of its cell area.
      - spare-distance script on the placed top (``scripts/check_spares.py``)
      - 3.25 % spare area at the top (``top_place_3``); the distance script is not written yet
+
+Second review
+-------------
+
+The plan was read a second time, against the requirements, for cases where requests meet. The six cases below were found by reading, and each was then run on the design as it stood. The rules that settle them are in the plan and the interface note. The status column gives the state at the commit that adds this section, from the bench runs (Verilator) and the protocol models (rumur).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 27 20 10
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+     - status
+   * - C1
+     - serious
+     - Way 3 is scratchpad. A core narrow store to byte 0 of word X reads the old word W0 in S1. While it is in S2, a full DMA write of W1 to X is granted. The store's entry then merges with W0 and later drains all 16 bytes, so bytes 1 to 15 of the DMA write are lost although the DMA got OKAY.
+     - A DMA access to a row waits while a core store to the same way and row is in S1, in S2 or in the store buffer.
+     - a phase of ``+test=dma`` (alone as ``+test=store_dma``); pipeline model, fault run 9
+     - held for the plan; passed already on the RTL before the change, whose DMA writes merge through the store buffer in age order; passes with the rule (``dma``)
+   * - C2
+     - serious
+     - A store misses in set 0 and the miss unit allocates way 3, with its L2 read outstanding. A repartition of way 3 to scratchpad then finds no store in the pipeline, invalidates set 0 and moves on. The fill returns and writes a valid tag, the replayed store makes the line dirty, and the way changes mode without writing it back.
+     - No fill allocates into the way from the command on, and the engine waits for a fill already allocated to the way before the first set.
+     - a phase of ``+test=repartition`` (alone as ``+test=walk_fill``)
+     - held for the plan; passed already on the RTL before the change, whose engine waited for an idle miss unit; passes with the rule (``repartition``)
+   * - C3
+     - serious
+     - Respin (a) lets the DMA win after three lost cycles. With the buffer full and a narrow store in S2, the drain must win in that cycle, so either the store has no entry or the DMA loses a fourth cycle. A load, load, full store pattern also takes every third cycle for a drain that the counter does not count.
+     - Drains beat the core from three core entries, so an entry is free for the store in S2. The respin counts cycles lost to drains too. The pipeline model still loses a store under the respin's rule when a fill or a merging entry holds the drain back, so the respin's rule is not settled yet.
+     - a phase of ``+test=hazards`` (alone as ``+test=drain``); pipeline model runs ``bank_pipeline`` and ``bank_pipeline_respin``
+     - held; failed before the change (three buffered stores did not drain ahead of a load stream), passes now (``hazards``); the respin's rule is open (``bank_pipeline_respin`` fails)
+   * - C4
+     - serious
+     - All four ways are scratchpad and the core loads outside the scratchpad window. No tag can hit and the miss unit has no cache way to choose, so the port hangs until reset. A miss that waits while the last cache way is repartitioned hangs the same way.
+     - A miss with no cache way outside a running repartition waits for it. With no cache way at all it is answered with ``rsp_err`` and L2 is not read.
+     - a phase of ``+test=repartition`` (alone as ``+test=no_cache``)
+     - held for the plan; passed already on the RTL before the change (``rsp_err`` with no cache way); passes (``repartition``)
+   * - C5
+     - serious
+     - Respin (b) withholds flush lines at the top when four or fewer entries are free. A flush line already at the head of the partition's outbound channel then blocks the demand eviction behind it, and respin (b) changes only the top.
+     - A partition asks the top for an entry before it sends any victim line, and the engine asks before it reads a flush line. A demand eviction takes over a waiting engine request, so respin (b) can withhold flush grants alone.
+     - a phase of ``+test=victim_full`` (alone as ``+test=flush_demand``); link model run ``link_protocol_respin``, fault runs 13 and 14
+     - held; failed before the change (a demand miss not served behind a walk), passes now (``victim_full``); link models pass and both fault runs are caught
+   * - C6
+     - serious
+     - The DMA copies scratchpad data to L2 with its L2 write address issued first. Flush lines fill the victim buffer, partition 0's next victim beat is refused and holds its outbound channel, and the DMA read data that the copy needs is behind it. DMA, L2 and victim buffer wait on one another forever.
+     - A victim line is sent only after the top has reserved its entry, so a victim beat never waits on the outbound channel.
+     - ``+test=flush_dma``; link model runs ``link_protocol`` and ``link_protocol_dma``, fault run 13
+     - held; failed before the change (a DMA burst not answered while a flush line waited for an entry), passes now (``flush_dma``); link models pass and fault run 13 is caught

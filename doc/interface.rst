@@ -334,11 +334,11 @@ Software changes ``SPM_BASE`` only while no core has a scratchpad access outstan
 Repartition
 -----------
 
-A repartition changes the mode of one way of one partition. From cache to scratchpad, the engine walks the 64 sets of the way one at a time. For each set it blocks core and DMA access to the way, waits until no store to that way is in the pipeline or the store buffer, reads the tag and, for a valid dirty line, the four words into a victim line buffer, writes the tag invalid and releases the way. Dirty lines go to the victim buffer as flush lines and are written to L2. No fill allocates into the way during the walk. When every set is done and every flush line of the walk has left the partition, the way changes mode and ``REPART_STATUS`` bit N falls.
+A repartition changes the mode of one way of one partition. From cache to scratchpad, the engine first waits until a fill already allocated to the way has written its tag or ended with an L2 error, and no new fill allocates into the way from the command on. The engine then walks the 64 sets of the way one at a time. For each set it blocks core and DMA access to the way, waits until no store to that way is in the pipeline or the store buffer, reads the tag and, for a valid dirty line, the four words into a victim line buffer, writes the tag invalid and releases the way. A dirty line needs a victim-buffer entry from the top. The engine asks for it before it blocks the way, so that the core keeps the way while the entry is pending, and blocks the way once the entry is granted. Only a line that a store makes dirty after the engine has blocked the way waits for its entry with the way blocked. Dirty lines go to the victim buffer as flush lines and are written to L2. No fill allocates into the way during the walk. When every set is done and every flush line of the walk has left the partition, the way changes mode and ``REPART_STATUS`` bit N falls.
 
 From scratchpad to cache, the engine writes the 64 tags of the way invalid and then changes the mode.
 
-The engine waits 16 cycles for a way that the core keeps busy, after which it takes the way ahead of the core. A full store buffer still drains ahead of the engine, so the engine can wait up to 21 cycles in all. The contents of a way's data macros are not defined after it becomes scratchpad, so software writes a scratchpad before reading it.
+The engine waits 16 cycles for a way that the core keeps busy, after which it takes the way ahead of the core. A store buffer with three or more entries still drains ahead of the engine, so the engine can wait up to 21 cycles for the way in all. The first set can also wait for a fill already allocated to the way, and a dirty line for its victim-buffer entry. The contents of a way's data macros are not defined after it becomes scratchpad, so software writes a scratchpad before reading it.
 
 Interrupts and errors
 ---------------------
@@ -384,6 +384,16 @@ Where requests meet
      - The access is dropped and may or may not take effect. Other traffic continues.
    * - the same line written through two partitions
      - Free outcome, since the partitions are not coherent.
+   * - a core store and a DMA access to one scratchpad word, with the store granted first
+     - The DMA access waits until the store has left the store buffer. A DMA write then keeps every byte that the store did not write, and a DMA read returns the store's bytes.
+   * - a fill in flight into a way when a repartition of that way to scratchpad is ordered
+     - The engine starts the walk after the fill has written its tag. A store replayed after the fill is written back when the engine reaches its set, and the fill never writes into the way once it is scratchpad.
+   * - a core access outside the scratchpad window while no way is a cache way
+     - The access is answered with ``rsp_err``, L2 is not read and nothing is logged. A store so answered writes nothing. The requests behind it are served normally.
+   * - a miss while every cache way is under repartition to scratchpad
+     - The miss waits for the repartition to end, and is then answered with ``rsp_err`` if no cache way is left.
+   * - a victim line, demand or flush, while the victim buffer has no free entry
+     - The line waits in the partition until the top grants it an entry. The partition's DMA responses pass it on the outbound channel, so DMA read data never waits for L2 write responses.
 
 Partition link
 --------------
@@ -469,12 +479,20 @@ Each partition ``u_partN`` connects to the top by one link. Every link signal st
    * - ``miss_sent``
      - out
      - one-cycle pulse for each miss request taken by the top
+   * - ``reserve_valid``, ``reserve_ready``
+     - out, in
+     - victim-buffer entry request handshake, one entry for each transfer
+   * - ``reserve_flush``
+     - out
+     - the entry is for a flush line of the repartition engine
 
 The link's rules are these.
 
 - A DMA request gets exactly one response beat on the outbound channel (``out_dma`` 1), in request order. A write's response carries no data.
 - The top sends a DMA write's data beat on the inbound channel only after the partition has taken its header. The partition always takes a fill beat of its outstanding miss.
 - A partition has at most one miss outstanding. Its miss requests and victim lines travel in one order: a miss request is sent only after every earlier victim beat has been taken by the top, and the top takes a miss request only when no earlier victim beat of that partition is still on the way to the victim buffer.
-- A victim line is two beats with the same ``out_addr`` and ``out_flush``, the second with ``out_last``. The top takes a line's first beat only when the victim buffer has an entry for it.
+- A victim line is two beats with the same ``out_addr`` and ``out_flush``, the second with ``out_last``.
+- A partition sends a victim line only after the top has granted it a victim-buffer entry. The top counts granted entries as occupied, grants whenever an entry is free and not yet granted, and takes the beats of a granted line without waiting. A partition has at most one entry request outstanding, and a demand eviction asks ahead of the repartition engine. A demand eviction also takes over an engine request that is waiting for its grant: ``reserve_flush`` falls while ``reserve_valid`` stays 1, the next grant that the partition sees belongs to the demand line, and the engine asks again. A grant that the top gives in the cycle of the takeover, while it still sees ``reserve_flush`` at 1, therefore goes to the demand line, which may take any entry. A request never changes from demand to flush. The top can therefore withhold flush grants without ever holding a demand line. An entry granted for a line that is dropped before it is sent (a tag parity error) is kept for that requester's next line.
+- ``reserve_valid`` is registered, and ``reserve_ready`` goes straight into a register, so the partition sees a grant one cycle late. ``reserve_valid`` therefore stays 1 for one cycle after the grant, and the top ignores that cycle: it gives ``reserve_ready`` as a one-cycle pulse and grants a partition at most once in three cycles. The top grants one entry per cycle, round-robin among the partitions.
 
 Partitions also have ``clk``, ``rst_n``, ``scan_en``, ``scan_in[1:0]`` and ``scan_out[1:0]``.

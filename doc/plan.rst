@@ -75,6 +75,15 @@ The modes are ``func`` and ``scan_shift``. In ``scan_shift`` both clock ports ca
 
 The clock tree at each level starts at the clock port. Sign-off holds the clock-pin slew to 60 ps at the typical corner for this kit and limits the skew among the registers on port paths, so we keep the registers of each interface on one branch of the tree.
 
+Clock trees
+~~~~~~~~~~~
+
+The tree builder would put the SRAM macros on a tree of their own, clocked well apart from the registers that feed them, and every macro input would then need hold buffers. We therefore take the macros' clock pins off before the tree is built. Once the register tree stands, each group of macros (the two macros of a way, the four tag macros, and at the top the four register files) gets a buffer of its own beside its clock pins. The buffer is fed from the nearest tree net whose driver switches about 90 ps before the registers' mean arrival at the slow corner, so that with the buffer and its wire the macros are clocked about 50 ps early. That takes the hold requirement off the macro inputs and gives the read path in S2 the same time, at the cost of S1, which has room for it (see Hit cycle).
+
+Tree wires are estimated with M5's resistance, where the tree is routed, and not with the platform's average. After the tree is built, each scan chain is reordered leaf by leaf, so that neighbours in a chain share a clock buffer and the shift paths need few hold buffers. Hold is repaired at the fast corner with the kit's delay cells, which replace strings of buffers, and ``scan_en`` is left free in the flow so that the shift paths are repaired too.
+
+At the top the partitions stay on the tree. Their views carry the latency inside the partition, and the tree builder balances the top's registers against the partitions' registers. ``clk_cfg`` has a far smaller tree than ``clk``, so a chain of buffers ahead of its root brings its registers to the mean arrival of the ``clk`` registers, since values pass between the two domains every cycle.
+
 Resets
 ------
 
@@ -176,19 +185,19 @@ Core, DMA and repartition traffic use the same bank pipeline. Every output of th
 
 A load hit or scratchpad read therefore takes 4 cycles, the specification's limit. S2 is the one cycle that reads twelve macros, compares and selects. We move every decision that can be made early into S1 (store-buffer address matches, way enables, the scratchpad decode), so that S2 carries only the macro read, the compare and the select. *Optimized Design of the On-chip L2 Cache Controller of YHFT-DX* (abstract, third contribution) gives the same remedy for a cache pipeline limited by its lookup stage: balance logic between stages and prepare critical signals early.
 
-The arbiter's order for each way is fill write, victim read, store drain when the buffer is full, repartition after its wait, core, store drain, DMA, repartition.
+The arbiter's order for each way is fill write, victim read, store drain when three or more entries hold core stores or the buffer is full, repartition after its wait, core, store drain, DMA, repartition. The drain takes the way from three core entries and not only when the buffer is full, so that an entry is free for the store in S2 in the cycles that the respin's DMA takes (review case C3). DMA writes also pass through the store buffer, but their entries drain into a scratchpad way beside the core's traffic and are not counted, because counting them stalled hits in the workload run.
 
 Stalls and bypasses
 ~~~~~~~~~~~~~~~~~~~
 
 These are the only stalls and bypasses of the pipeline.
 
-- Store buffer. Every store that hits enters the four-entry store buffer at the end of S2 with its byte strobes. A narrow store (fewer than 16 strobes) reads the old word in S1 and S2 like a load and merges it into its entry in the next cycle. An entry drains into its way in any cycle in which the granted access leaves that way's data macros free, and it takes priority over the core only when the buffer is full. S2 forwards by byte from every matching entry, youngest first, the merging entry included (R1).
+- Store buffer. Every store that hits enters the four-entry store buffer at the end of S2 with its byte strobes. A narrow store (fewer than 16 strobes) reads the old word in S1 and S2 like a load and merges it into its entry in the next cycle. An entry drains into its way in any cycle in which the granted access leaves that way's data macros free, and it takes priority over the core when three or more entries hold core stores, or when the buffer is full. S2 forwards by byte from every matching entry, youngest first, the merging entry included (R1).
 - Rates. Loads and full stores in any mix run one per cycle, because a full store reads only the tags and so leaves a drain slot. Back-to-back narrow stores run one per two cycles, because each reads every cache way (R7). Four entries keep the pattern store, store, load, load at one access per cycle (R2).
 - Miss. A miss in S2 drains the store buffer and hands the request to the miss unit. The two younger requests, in S1 and in the port register, are cancelled into a two-entry replay buffer, ``req_ready`` falls at the next edge, and all three are replayed in order after the fill (R5).
-- Fill. The miss unit chooses the victim by pseudo-LRU among the cache ways, reads a dirty victim (four reads) into a victim line buffer, requests the line over the link, writes the four words and the tag, and replays the miss. A miss to a line that is still in one of the partition's own victim line buffers waits until that line has left (R4).
-- DMA. A DMA access uses only its scratchpad way and loses to the core when both want that way. Core lookups read only cache ways, so DMA traffic to a scratchpad way runs beside them.
-- Repartition. The engine takes one set of the way at a time. It blocks core and DMA grants to the way, waits until S1, S2 and the store buffer hold no store to it, reads the tag and the four words of a dirty line into a victim line buffer, writes the tag invalid and releases the way (R3). No fill allocates into a way under repartition. The engine takes the way after waiting 16 cycles, so a steady core stream cannot starve it (R6). From scratchpad back to cache, it writes the way's 64 tags invalid.
+- Fill. The miss unit chooses the victim by pseudo-LRU among the cache ways, reads a dirty victim (four reads) into a victim line buffer, asks the top for a victim-buffer entry, sends the line once the entry is granted, requests the line over the link, writes the four words and the tag, and replays the miss. A miss to a line that is still in one of the partition's own victim line buffers waits until that line has left (R4). A miss that finds no cache way outside a running repartition waits for the repartition to end, and with no cache way at all it is answered with ``rsp_err`` without an L2 read (C4).
+- DMA. A DMA access uses only its scratchpad way and loses to the core when both want that way. Core lookups read only cache ways, so DMA traffic to a scratchpad way runs beside them. A DMA access to a row waits while a core store to the same way and row is in S1, in S2 or in the store buffer, because the store's entry carries the whole merged word and would undo the DMA's bytes when it drains (C1).
+- Repartition. Before the first set, the engine waits until a fill already allocated to the way has written its tag (C2). It then takes one set of the way at a time. It blocks core and DMA grants to the way, waits until S1, S2 and the store buffer hold no store to it, reads the tag and the four words of a dirty line into a victim line buffer, writes the tag invalid and releases the way (R3). For a line that is valid and dirty the engine first asks the top for a victim-buffer entry, and blocks the way only once it is granted, so that the core is not held while the victim buffer is full. No fill allocates into a way under repartition. The engine takes the way after waiting 16 cycles, so a steady core stream cannot starve it (R6). From scratchpad back to cache, it writes the way's 64 tags invalid.
 
 Top
 ---
@@ -775,11 +784,11 @@ Two changes are delivered as a metal-only respin. Every layer below M1 stays as 
      - what the base carries
    * - a
      - partition
-     - When the DMA has lost a scratchpad way to the core three cycles running, the DMA wins the next cycle and the core stalls for one. This adds a small counter on the arbiter's grant path.
-     - at least 100 ps of slack on the grant path, and spare groups next to the arbiter
+     - When the DMA has lost a scratchpad way three cycles running, the DMA wins the next cycle and the core stalls for one. Cycles lost to store drains count as cycles lost to the core. The DMA then beats the core, and a drain too while the store buffer has a free entry, so a buffer filled by DMA writes can still hold the DMA for a further cycle (C3, open). This adds a small counter on the arbiter's grant path.
+     - at least 100 ps of slack on the grant path, spare groups next to the arbiter, and store drains that beat the core from three entries, so that the store in S2 always finds a free entry
    * - b
      - top
-     - A repartition flush stalls while four or fewer victim-buffer entries are free, so demand evictions always find one.
-     - the flush flag on the link (``out_flush``), the flush-line count (``FLUSH_LINES``), the free count (``VICTIM_FREE``), and spare groups next to the free count
+     - A repartition flush stalls while four or fewer victim-buffer entries are free, so demand evictions always find one. The top withholds the entry grants of flush lines at that threshold, counting granted entries as occupied (C5).
+     - entry grants on the link (``reserve_valid``, ``reserve_flush``, ``reserve_ready``), asked for before the engine reads a flush line, the flush flag (``out_flush``), the flush-line count (``FLUSH_LINES``), the free count (``VICTIM_FREE``), and spare groups next to the free count
 
 Change (a) awaits a customer's approval of the DMA's worst-case latency, and change (b) belongs to the next stepping. Both revisions are delivered and signed off.

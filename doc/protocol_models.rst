@@ -3,7 +3,7 @@ Protocol models
 
 Two Murphi models check the rules that order misses, victim lines and fills between the partitions and the top, and the stalls and bypasses of the partition's bank pipeline. Both are run by Rumur at the smallest size at which requests collide. The message model ``model/murphi/link_protocol.m`` follows the link of the interface note (partition link section) at the granularity of messages and beats. The pipeline model ``model/murphi/bank_pipeline.m`` follows one partition cycle by cycle, with its tag, dirty, LRU, store buffer, replay buffer and victim line buffer state, and only the stalls and bypasses of the plan's bank pipeline.
 
-Each model is run twice with different constants. The message model runs with and without ``rst_n``, and the pipeline model with two sets of core addresses, because one run with all of them took longer than five minutes.
+Each model is run several times with different constants, because one run with everything took longer than five minutes. The message model runs with two data values and DMA reads, with a third line and DMA writes, with respin (b), and with ``rst_n``. The pipeline model runs with two sets of core addresses and once with respin (a).
 
 Running the models
 ------------------
@@ -19,44 +19,62 @@ Running the models
      - states
      - seconds
    * - ``link_protocol``
-     - two partitions, three line addresses (two in partition 0, one in partition 1), two data values, victim buffer of 2 entries, 2 victim line buffers per partition, DMA to partition 0
-     - 3,780,224
-     - 140
+     - two partitions, three line addresses (two in partition 0, one in partition 1), two data values, victim buffer of 2 entries, 1 victim line buffer per partition, DMA reads to partition 0 with the L2 copy
+     - 2,002,368
+     - 102
+   * - ``link_protocol_dma``
+     - the same with three lines in partition 0, one data value, and DMA writes as well
+     - 3,709,128
+     - 158
+   * - ``link_protocol_respin``
+     - three lines in partition 0, one data value, DMA reads, respin (b) with ``FLUSH_HOLD`` 1
+     - 565,716
+     - 24
    * - ``link_protocol_reset``
-     - the same, with ``rst_n`` at any time
-     - 3,780,224
-     - 64
+     - two lines in partition 0, two data values, DMA reads and writes, ``rst_n`` at any time, no L2 copy
+     - 5,211,840
+     - 162
    * - ``bank_pipeline``
-     - one set, two ways, lines 0 and 1 (stores to line 0 only), two bytes per word, two values per byte, store buffer of 2 entries, 1 victim line buffer
-     - 9,570,288
-     - 126
+     - one set, two ways, lines 0 and 1 (stores to line 0 only), two bytes per word, two values per byte, store buffer of 2 entries, 1 victim line buffer, DMA reads
+     - 9,414,616
+     - 203
    * - ``bank_pipeline_spm``
-     - the same, with line 0 (loads and full stores) and the scratchpad word in place of lines 0 and 1
-     - 1,451,274
-     - 27
+     - the same, with line 0 (loads and full stores) and the scratchpad word in place of lines 0 and 1, DMA reads and writes of that word
+     - 2,425,752
+     - 55
+   * - ``bank_pipeline_respin``
+     - as ``bank_pipeline_spm`` with a store buffer of 3 entries, respin (a), and DMA to another row of way 1
+     - fails (store buffer overflow)
+     -
 
-The times were taken on the 15-core machine with other jobs running, and they vary by 10 to 30 % between runs.
+These figures come from the model sources of this RTL, each run with the constants that ``make model`` sets, four threads for ``bank_pipeline`` being three. The machine had a load average of 11 to 19 from other jobs, and two runs went at once, so the times are high and vary by 10 to 30 % between runs.
 
-``make model-faults`` runs each model once per entry of ``model/murphi/faults.txt``. Every entry sets the constant ``FAULT`` (and ``RESET_RUN`` where the fault needs a reset), which removes one rule of the design, and names the check that must fail. The target fails if a fault is missed or caught by another check. Single-threaded runs give the shortest trace, and the fired rules of each run are kept in ``build/model/faults/*.trace``.
+``make model-faults`` runs each model once per entry of ``model/murphi/faults.txt``. Every entry sets the constant ``FAULT``, which removes one rule of the design, with the constants of the run that the fault needs, and names the check that must fail. The target fails if a fault is missed or caught by another check. Single-threaded runs give the shortest trace, and the fired rules of each run are kept in ``build/model/faults/*.trace``.
 
 Message model
 -------------
 
-The model contains, for each partition, the cache state of its lines, the miss unit with its one outstanding miss, the victim line buffers and the outbound channel register. The top has the victim buffer with its free count, the single write ID with its responses in order, one read ID per partition, and the DMA slave's order of outstanding requests. The core stores to a line it holds, misses on a line it does not hold (evicting one other line, dirty or clean), and the repartition engine copies dirty lines out as flush lines at any time. L2 holds one value per line.
+The model contains, for each partition, the cache state of its lines, the miss unit with its one outstanding miss, the victim line buffer, the reservation request, the repartition engine and the outbound channel register. The top has the victim buffer with its free count, the single write ID with its responses in order, one read ID per partition, and the DMA slave's order of outstanding requests. The core stores to a line it holds, misses on a line it does not hold (evicting one other line, dirty or clean), and the repartition engine copies dirty lines out as flush lines at any time. L2 holds one value per line.
 
-A line leaves a partition as two beats on the outbound channel. The top takes the first beat only with a free victim-buffer entry, and the entry stays in use until its write response returns. A miss request is sent only when no victim beat of that partition is left untaken and its line is not in the partition's victim line buffers. The L2 read of a line waits while the line has an entry in the victim buffer. A fill is two beats, each with its own error flag, and DMA write data and DMA responses share the inbound and outbound channels with fill and victim beats. A message that arrives in a state that does not expect it fails an assertion.
+A partition sends a victim line only after the top has reserved a victim-buffer entry for it. The miss unit asks once its dirty victim is in the victim line buffer, and the engine asks after blocking its line and reads the line only after the grant. A demand request is raised ahead of a flush request that is still waiting. The top counts reserved entries as occupied and grants in any order while one is free. A line leaves as two beats on the outbound channel, the top takes the beats of a reserved line at once, and the entry stays in use until its write response returns.
+
+L2 takes write data in address order. The DMA copies a scratchpad line to L2 and may issue the L2 write address before its read of partition 0 returns, and every write of the victim buffer issued after that address then waits for the read data, which travels on the outbound channel behind any victim beat. A miss request is sent only when no victim beat of that partition is left untaken and its line is not in the partition's victim line buffers. The L2 read of a line waits while the line has an entry in the victim buffer. A fill is two beats, each with its own error flag, and DMA write data and DMA responses share the inbound and outbound channels with fill and victim beats. A message that arrives in a state that does not expect it fails an assertion.
 
 The checks are these:
 
 - data: a fill without an error returns the core's latest store to that line, and every line held in a cache has that value
 - ownership: a line is dirty in at most one place (the cache, a victim line buffer before its first beat is taken, or the victim buffer)
 - order: DMA responses return in request order, and a partition has one read in flight on its ID
-- victim buffer: the free count equals the number of free entries, a first beat never finds none, and a write response always finds its entry being written
-- deadlock: from every state the link can drain (no miss, no victim line, no DMA request left, every entry free), and no state exists in which every enabled rule leaves the state unchanged
+- victim buffer: the free count equals the number of free entries, reserved entries are free ones, a first beat never finds none, and a write response always finds its entry being written
+- respin (b): a demand line never waits behind a flush line or flush request that the top withholds while an entry is free for the demand line
+- deadlock: from every state the link can drain (no miss, no victim line, no engine request, no DMA request left, every entry free), and no state exists in which every enabled rule leaves the state unchanged
 
 What we found:
 
-- The design as written passes all checks, with and without ``rst_n``.
+- The design as written passes all checks in all four runs.
+- Without the reservation (fault 13) the link deadlocks as soon as flush and demand lines fill the victim buffer while the DMA copy's address is ahead of their writes. Partition 0's next victim beat holds the outbound channel, the DMA read data waits behind it, and the writes wait for that data.
+- Respin (b) without the reservation stalls a flush line at the head of the outbound channel, and a demand eviction waits behind it with one entry free (fault 13 with ``RESPIN_B``). With the reservation a flush line reaches the channel only with its entry, so it never stalls there.
+- A pending flush request must give way to a demand request (``reserve_flush`` may fall while ``reserve_valid`` stays 1). If the demand line waits until the flush request is granted, respin (b) holds the demand line behind the withheld request exactly as it did on the channel (fault 14). Without respin (b) the order of the two requests does not matter.
 - The L2 read must wait for the write response of the same line. The miss waiting until its victim is in the victim buffer is not enough, because L2 may serve the read before it has taken the write.
 - The partition's two rules against R4 overlap. A miss that waits until every earlier victim beat has been taken never finds its own line in a victim line buffer, and a miss that waits for its own line only is already safe, because the read then waits on the victim buffer. Removing either rule alone leaves exactly the same reachable states (faults 11 and 12), and removing both lets the fill overtake the victim (fault 1). We keep both, since each is cheap. A bench cannot tell them apart.
 - An L2 write response with an error must free its entry. Otherwise two such errors fill the victim buffer at this size and the link deadlocks.
@@ -69,17 +87,22 @@ What we decided in writing it:
 - Partition 0 has two lines and the DMA, and partition 1 one line. Two partitions with two lines each passed 60 million states without finishing in five minutes. Partition 1 still competes for every entry of the victim buffer and for the write ID.
 - A line's data is one value in two beats, and L2 reads it when it sends the first beat. A beat with an error carries any value.
 - The top takes a miss request and issues its L2 read in one step, and the link has no register stage. With a stage the top's own rule (no earlier victim beat still on its way) keeps the order, and this model does not check it.
-- Demand victims and flush lines are the same message. The flush flag only counts lines in the base design.
+- Demand victims and flush lines are the same message on the channel. The flush flag is carried for respin (b) and the check of fault 13.
+- We use one victim line buffer per partition, as the design does. A dirty victim that finds it busy waits in the miss unit. An engine that holds a grant has the buffer ahead of the miss unit, so that its reserved entry is never held while a demand line waits for another.
+- A demand eviction and a waiting flush request meet only with three lines in partition 0 (the engine's line, the victim and the missed line). The runs with three lines have one data value, which is enough because the DMA never touches line data and respin (b) only removes grants, so the data checks of ``link_protocol`` cover them.
+- ``FLUSH_HOLD`` is 1 with 2 entries. The design keeps 4 of 64, one for each partition.
+- The DMA issues the copy's L2 address only when no write of the victim buffer is outstanding. A write ahead of the address completes anyway, so this loses no deadlock. The copy only holds writes back, so it cannot break a safety check, and the reset run leaves it out.
+- The grant and the engine's read of its line are one step when the victim line buffer is free.
 - A write error loses the line, so the data check stops for that line until the core stores to it again. After ``rst_n`` the latest value of every line is what L2 holds.
 - The second run has ``rst_n`` enabled. A reset leads back to a drained link from any state, so the deadlock check would pass trivially there, and only the first run checks for deadlock.
 - DMA has one read and one write outstanding, one beat each, to partition 0.
 
-What it leaves out: link register stages, bursts and the AXI address and data channels as separate handshakes, the respin's stall of flush lines on a low free count, DMA to more than one partition, and parity errors.
+What it leaves out: link register stages, bursts and the AXI address and data channels as separate handshakes, round-robin fairness of the grants, DMA to more than one partition, and parity errors.
 
 Pipeline model
 --------------
 
-One firing of the rule ``clock`` is one cycle. Its parameters are the core's request in that cycle (none, a load, a full store or a store of one byte), and the request is taken if ``req_ready`` was 1. The port register and replay buffer form one queue of two entries whose head is arbitrated in S1, S2 looks up the tags, forwards from the store buffer and answers, and ``req_ready`` is registered from the next state. The arbiter grants tag and data macros per way in the plan's order: fill write, victim read, store drain when the buffer is full, the engine after its wait, the core, store drain, DMA and the engine. A load or narrow store reads the data macros of every cache way it looks up, and a full store only the tags.
+One firing of the rule ``clock`` is one cycle. Its parameters are the core's request in that cycle (none, a load, a full store or a store of one byte), and the request is taken if ``req_ready`` was 1. The port register and replay buffer form one queue of two entries whose head is arbitrated in S1, S2 looks up the tags, forwards from the store buffer and answers, and ``req_ready`` is registered from the next state. The arbiter grants tag and data macros per way in the order fill write, victim read, store drain with ``DRAIN_AHEAD`` or more entries, the engine after its wait, the core, store drain, DMA and the engine. ``DRAIN_AHEAD`` is one less than the store buffer's size, 3 of 4 in the design. A DMA access to the scratchpad word is not granted while a core store to it is in S2 or the store buffer, and with respin (a) the DMA counts the cycles it lost to the core and to drains and, after ``DMA_LIMIT``, goes ahead of both and keeps the core off the way for one cycle. A load or narrow store reads the data macros of every cache way it looks up, and a full store only the tags.
 
 A miss drains the store buffer, chooses the victim way by LRU among the cache ways not under repartition, reads a dirty victim into the victim line buffer, waits while its line is still in that buffer, requests the fill, writes the line and replays the missed request ahead of the two it cancelled. The repartition engine takes way 1 after waiting, holds it until no store to it is in S2 or the store buffer, reads a dirty line into the victim line buffer, writes the tag invalid, and changes the mode once no flush line is left in the partition. L2 behind the link returns the latest value of a line, or an error, at any time after the request, which the message model justifies.
 
@@ -90,12 +113,17 @@ The checks are these:
 - a store never drains into a line that has left the cache or into a way that left scratchpad mode, and the engine never drops a dirty line (R3)
 - no fill writes a way under repartition, and a line is in at most one way
 - the engine is refused its way for at most ``REPART_WAIT + SB_ENTRIES + 1`` cycles (R6)
+- a DMA read returns the latest store to the scratchpad word, and a DMA write is seen by every later load
+- with respin (a), the DMA loses at most ``DMA_LIMIT`` cycles running
 - the store buffer, the replay queue and the victim line buffer never overflow
 - no deadlock: a cycle without a new request moves a pipeline that holds work, unless it waits for the link or the engine is counting its wait
 
 What we found:
 
-- The design as written passes all checks in both runs.
+- The design as written passes all checks in ``bank_pipeline`` and ``bank_pipeline_spm``.
+- Without the wait for stores to the DMA's row (fault 9), a DMA access granted while a narrow store is in S2 or the store buffer reads the word without the store's byte, and a DMA write is overwritten by the stale bytes that the store merged.
+- Respin (a) as modelled still loses a store with a store buffer of three entries and ``DRAIN_AHEAD`` 2. The buffer can be full when the DMA's counter runs out, because a drain is blocked in some cycles (by a fill or victim read of way 0, or by an entry still merging), and the DMA then takes the drain's cycle while a store waits in S2. The spare entry of the base rule is not enough on its own. The old rule (fault 10) fails the same way. With two entries and ``DRAIN_AHEAD`` 1 the overflow comes after a narrow store whose entry cannot drain while it merges.
+- With two entries and ``DRAIN_AHEAD`` 1 every store drains ahead of the core, so fault 7 runs with three entries.
 - After its wait, the engine's request must keep the core off the way even in a cycle in which the engine itself loses the way to a full store buffer. Otherwise a stream of full stores to the way keeps the buffer full, the drain takes the data macros every cycle, the core takes the tags, and the engine never gets the way (fault 8).
 - The engine's longest wait after its wait was two cycles in the first run and three in the second, where stores to way 0 keep entering the buffer while the stores to way 1 drain. Each lost cycle drains one store to the engine's way, so we check ``REPART_WAIT + SB_ENTRIES + 1``. With the design's 16 cycles and four entries the same argument gives the way to the engine by the 22nd cycle of asking.
 - S2 must forward from the entry that entered the store buffer at the last edge and is still merging. Without it a load one cycle behind a narrow store reads the old byte, also when both come out of the replay buffer after a miss (fault 1).
@@ -111,11 +139,12 @@ What we decided in writing it:
 - ``REPART_WAIT`` is 2 and the store buffer has two entries (16 and four in the design).
 - The store-buffer match of S1 is taken as the set of entries present in S2, which includes the store that was in S2 one cycle earlier.
 - The engine holds the way from its grant until the tag is written, and the core cannot enter S1 for the way during that time, so only S2 and the store buffer need checking for stores.
-- A DMA access only reads, and a DMA access to a cache way gets its error without a grant. Core and DMA on one scratchpad word have a free order, which the model does not check.
+- A DMA write writes the whole word with the inverse of its value, and the core's reference takes it at the grant, after a store answered in the same cycle. A DMA access to a cache way gets its error without a grant.
+- In the respin run the DMA uses a row of way 1 that the core does not address, because with one scratchpad row the wait for stores to its row already keeps the DMA from ever beating a drain of the same way. The counter also counts cycles in which the DMA waits for a store to its row.
 - Every request, store or load, gets one answer. A store answered with an error changes nothing.
 - Deadlock is checked in the rule ``clock`` itself. Rumur's own check looks for states whose every rule leaves them unchanged, and DMA requests and repartition commands can keep changing a stuck pipeline's state, so that check alone missed the deadlock of fault 7. Rumur's liveness check did not finish the first run in five minutes and made the second run six times longer. The check we use is slightly stronger than freedom from deadlock, since it also asks that the store buffer drains while the core is idle.
 
-What it leaves out: more than one set (the walk across sets), four-word lines, tag parity errors, DMA writes, the ``SPM_BASE`` decode, ``rst_n``, and the respin's DMA counter.
+What it leaves out: more than one set (the walk across sets), four-word lines, tag parity errors, narrow DMA writes, more than one scratchpad row in a run that also checks data, the ``SPM_BASE`` decode, ``rst_n``, and the throughput of the drain rule (57.6 GB/s and the R2 pattern), which the workload run measures.
 
 Fault runs
 ----------
@@ -136,79 +165,97 @@ Each entry removes one rule. The table gives the check that caught it, the state
      - 1
      - the miss waits for its own victim line (both rules)
      - fill data is not the latest store
-     - 3,040
-     - 10
+     - 3,048
+     - 11
    * - message
      - 2
      - the L2 read waits for the write response of its line
      - fill data is not the latest store
-     - 15,311
-     - 14
+     - 12,179
+     - 15
    * - message
      - 3
-     - the victim buffer takes a line only with a free entry
-     - victim line with no free entry
-     - 24,725
-     - 16
+     - the top counts reserved entries as occupied
+     - reserved entries are free
+     - 48,810
+     - 21
    * - message
      - 4
      - the L2 side drops its writes at ``rst_n``
      - write response for an entry not being written
-     - 6,686
-     - 12
+     - 4,343
+     - 13
    * - message
      - 5
      - the L2 side drops its reads at ``rst_n``
      - fill beat without a miss
-     - 81
+     - 58
      - 4
    * - message
      - 6
      - the partition honours ``in_err``
      - fill data is not the latest store
-     - 70
+     - 55
      - 4
    * - message
      - 7
      - DMA write data follows the header
      - DMA data without a header
-     - 57
+     - 62
      - 3
    * - message
      - 8
      - DMA requests are answered in order
      - DMA response out of order
-     - 239
+     - 285
      - 5
    * - message
      - 9
      - a flushed line is no longer dirty in the cache
      - a line is dirty in at most one place
-     - 295
-     - 6
+     - 378
+     - 7
    * - message
      - 10
      - an entry is freed on an error response
-     - deadlock
-     - 735,547
-     - 32
+     - the link drains
+     - 1,377,888
+     - 51
    * - message
      - 11, 12
      - one of the two rules of fault 1
      - none (passes)
-     - 3,780,224
-     -
+     - 3,037,760 and 2,002,368
+     - 
+   * - message
+     - 13
+     - a victim line waits for its reservation
+     - deadlock
+     - 321,411
+     - 32
+   * - message
+     - 13 with respin (b)
+     - a victim line waits for its reservation
+     - a demand line never waits behind a withheld flush line
+     - 38,742
+     - 20
+   * - message
+     - 14 with respin (b)
+     - a demand request goes ahead of a waiting flush request
+     - a demand line never waits behind a withheld flush line
+     - 44,689
+     - 20
    * - pipeline
      - 1
      - S2 forwards from the merging entry
      - load did not return the latest store
-     - 22,486
+     - 22,490
      - 11
    * - pipeline
      - 2
      - the engine waits for stores to its way
      - store drains into a line that has left the cache
-     - 503,928
+     - 488,826
      - 23
    * - pipeline
      - 3
@@ -220,23 +267,23 @@ Each entry removes one rule. The table gives the check that caught it, the state
      - 4
      - the engine goes ahead of the core after its wait
      - the engine gets its way within the limit
-     - 109,956
+     - 104,864
      - 15
    * - pipeline
      - 5
      - a repartition waits for a fill into its way
      - fill into a way under repartition
-     - 198,596
+     - 189,425
      - 17
    * - pipeline
      - 6
      - a miss waits for its line to leave the victim line buffer
      - load did not return the latest store
-     - 800,724
+     - 782,794
      - 26
    * - pipeline
      - 7
-     - a store drains with no core access granted
+     - a store drains with no core access granted (three entries)
      - the pipeline is stuck
      - 20,601
      - 11
@@ -244,8 +291,22 @@ Each entry removes one rule. The table gives the check that caught it, the state
      - 8
      - the engine keeps the core off the way after its wait
      - the engine gets its way within the limit
-     - 586,329
-     - 24
+     - 481,854
+     - 23
+   * - pipeline
+     - 9
+     - a DMA access waits for core stores to its row
+     - DMA read did not return the latest store
+     - 13,777
+     - 8
+   * - pipeline
+     - 10
+     - a drain beats the core from ``DRAIN_AHEAD`` entries (with respin (a))
+     - store buffer overflow
+     - 147,000
+     - 11
+
+Fault 10 of the pipeline does not tell the rules apart, because the respin run with the base rule fails the same check.
 
 Scenarios for the bench
 -----------------------

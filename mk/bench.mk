@@ -1,4 +1,6 @@
 # BENCH
+# The bench run here also checks the partitions' link ports for the victim-entry rules. Sign-off's
+# bench may not reach inside the design, so it runs without those checks.
 BENCH_DIR := build/bench
 BENCH_DESIGN := designs/l1d_top.json
 BENCH_PERIOD_NS := 1.111
@@ -9,7 +11,7 @@ BENCH_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(BE
 
 bench-build:
 	mkdir -p $(BENCH_DIR)
-	verilator --binary --timing -j 4 -Wno-fatal --timescale 1ns/1ps \
+	verilator --binary --timing -j 4 -Wno-fatal --timescale 1ns/1ps +define+L1D_BENCH_LINK_CHECKS \
 		--top-module l1d_top_tb -Itb -Imodel -Mdir $(BENCH_DIR)/obj \
 		$(BENCH_MACROS) $(BENCH_RTL) tb/l1d_top_tb.sv > $(BENCH_DIR)/build.log 2>&1 \
 		|| { tail -40 $(BENCH_DIR)/build.log; exit 1; }

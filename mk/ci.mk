@@ -5,10 +5,10 @@ CI_JOBS ?= 8
 .PHONY: ci ci-function-part ci-function-top ci-early-part ci-early-top
 
 ci-function-part:
-	signoff run signoff/l1d_part.toml --only lock,design,bench,mutants -j $(CI_JOBS) --out build/signoff/ci_l1d_part
+	signoff run signoff/l1d_part.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out build/signoff/ci_l1d_part
 
 ci-function-top:
-	signoff run signoff/l1d_top.toml --only lock,design,bench,mutants -j $(CI_JOBS) --out build/signoff/ci_l1d_top
+	signoff run signoff/l1d_top.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out build/signoff/ci_l1d_top
 
 ci-early-part: build/l1d_part/4_place.odb
 	signoff run signoff/l1d_part.toml --early build/l1d_part/4_place.odb -j $(CI_JOBS)

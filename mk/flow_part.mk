@@ -6,7 +6,7 @@ PART_RTL_FILES ?= $(filter-out %/l1d_rf_128x64.sv,$(wildcard rtl/common/*.sv)) $
 # and RVT is read only for the clock gates that the RTL instantiates. DFFHQx4 has no scan twin.
 PART_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* *_ASAP7_75t_R
 
-PART_OPENROAD = FLOW_BUILD=$(PART_BUILD) FLOW_DONT_USE='$(PART_DONT_USE)' timeout 1800 openroad -exit -no_init -threads 4
+PART_OPENROAD = FLOW_BUILD=$(PART_BUILD) FLOW_SETTINGS=flow/part/settings.tcl FLOW_DONT_USE='$(PART_DONT_USE)' timeout 1800 openroad -exit -no_init -threads 4
 PART_SETUP = flow/common/kit.tcl flow/common/stage.tcl flow/part/settings.tcl \
              constraints/common/units.sdc constraints/common/derates.sdc \
              constraints/l1d_part.ports.sdc constraints/l1d_part.drive.sdc \
@@ -25,8 +25,10 @@ endef
 PART_FORCE:
 
 # SYNTHESIS
+# Synthesis reads the RTL, its configuration and the functional constraints, and none of the Tcl stages.
 $(PART_BUILD)/stamps/synth: PART_FORCE
-	$(call part_stamp,$(PART_RTL_FILES) flow/part/config.mk $(PART_SETUP),$(PART_DONT_USE))
+	$(call part_stamp,$(PART_RTL_FILES) flow/part/config.mk constraints/common/units.sdc \
+	    constraints/common/derates.sdc constraints/l1d_part.ports.sdc constraints/l1d_part.func.sdc,$(PART_DONT_USE))
 
 $(PART_BUILD)/synth.v: $(PART_BUILD)/stamps/synth
 	rm -f $@
@@ -61,11 +63,68 @@ $(PART_BUILD)/4_place.odb: $(PART_BUILD)/stamps/place
 	LAYOUT_DB=$@ LAYOUT_IMAGE=$(PART_BUILD)/place.png QT_QPA_PLATFORM=offscreen \
 	    openroad -exit -no_init flow/common/layout_image.tcl > $(PART_BUILD)/logs/place_image.log 2>&1
 
-.PHONY: part-synth part-floorplan part-pdn part-place
+$(PART_BUILD)/stamps/cts: $(PART_BUILD)/4_place.odb PART_FORCE
+	$(call part_stamp,$(PART_BUILD)/4_place.odb flow/common/cts.tcl flow/common/clock_tree.tcl flow/common/scan.tcl flow/common/figures.tcl $(PART_SETUP))
+
+$(PART_BUILD)/5_cts.odb: $(PART_BUILD)/stamps/cts
+	rm -f $@
+	$(PART_OPENROAD) -log $(PART_BUILD)/logs/5_cts.log flow/common/cts.tcl
+
+$(PART_BUILD)/stamps/grt: $(PART_BUILD)/5_cts.odb PART_FORCE
+	$(call part_stamp,$(PART_BUILD)/5_cts.odb flow/common/grt.tcl $(PART_SETUP))
+
+$(PART_BUILD)/6_grt.odb: $(PART_BUILD)/stamps/grt
+	@mkdir -p $(PART_BUILD)/reports
+	rm -f $@
+	$(PART_OPENROAD) -log $(PART_BUILD)/logs/6_grt.log flow/common/grt.tcl
+
+# Detailed routing runs on eight threads, the others on four. A stage gives the same result each time at
+# its own thread count.
+$(PART_BUILD)/stamps/route: $(PART_BUILD)/6_grt.odb PART_FORCE
+	$(call part_stamp,$(PART_BUILD)/6_grt.odb flow/common/route.tcl $(PART_SETUP))
+
+$(PART_BUILD)/7_route.odb: $(PART_BUILD)/stamps/route
+	rm -f $@
+	$(subst -threads 4,-threads 8,$(PART_OPENROAD)) -log $(PART_BUILD)/logs/7_route.log flow/common/route.tcl
+
+$(PART_BUILD)/stamps/final: $(PART_BUILD)/7_route.odb PART_FORCE
+	$(call part_stamp,$(PART_BUILD)/7_route.odb flow/common/final.tcl $(PART_SETUP))
+
+$(PART_BUILD)/8_final.odb $(PART_BUILD)/8_final.def $(PART_BUILD)/8_final.v &: $(PART_BUILD)/stamps/final
+	rm -f $(PART_BUILD)/8_final.odb
+	$(PART_OPENROAD) -log $(PART_BUILD)/logs/8_final.log flow/common/final.tcl
+	LAYOUT_DB=$(PART_BUILD)/8_final.odb LAYOUT_IMAGE=$(PART_BUILD)/final.png QT_QPA_PLATFORM=offscreen \
+	    openroad -exit -no_init flow/common/layout_image.tcl > $(PART_BUILD)/logs/final_image.log 2>&1
+
+# GDS
+# The kit's layer map and KLayout technology are read where they lie; the technology file is written
+# beside the DEF, since its LEF paths count from the DEF's folder. The SRAM macros have no layout in the
+# kit, so their cells stay empty in the stream.
+PART_KIT := $(FLOW_HOME)/platforms/asap7
+PART_LEFS := $(PART_KIT)/lef/asap7_tech_1x_201209.lef $(PART_KIT)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+             $(PART_KIT)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(PART_KIT)/lef/fakeram_256x64.lef \
+             $(PART_KIT)/lef/fakeram7_64x28.lef
+PART_GDS_CELLS := $(PART_KIT)/gds/asap7sc7p5t_28_L_220121a.gds $(PART_KIT)/gds/asap7sc7p5t_28_R_220121a.gds
+
+$(PART_BUILD)/8_final.gds: $(PART_BUILD)/8_final.def
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PART_KIT)/KLayout/asap7.lyt \
+	    --output $(PART_BUILD)/klayout.lyt --lef-files $(PART_LEFS) --reference-dir $(PART_BUILD)
+	rm -f $@
+	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=l1d_part -rd in_def=$(PART_BUILD)/8_final.def \
+	    -rd in_files="$(PART_GDS_CELLS)" -rd seal_file="" -rd out_file=$@ \
+	    -rd tech_file=$(PART_BUILD)/klayout.lyt -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py \
+	    > $(PART_BUILD)/logs/8_gds.log 2>&1 || { tail -20 $(PART_BUILD)/logs/8_gds.log; exit 1; }
+
+.PHONY: part-synth part-floorplan part-pdn part-place part-cts part-grt part-route part-final part-gds
 part-synth: $(PART_BUILD)/synth.v
 part-floorplan: $(PART_BUILD)/2_floorplan.odb
 part-pdn: $(PART_BUILD)/3_pdn.odb
 part-place: $(PART_BUILD)/4_place.odb
+part-cts: $(PART_BUILD)/5_cts.odb
+part-grt: $(PART_BUILD)/6_grt.odb
+part-route: $(PART_BUILD)/7_route.odb
+part-final: $(PART_BUILD)/8_final.odb
+part-gds: $(PART_BUILD)/8_final.gds
 
 # CHECKS
 # Each mode is checked in a session of its own. Any STA warning in a log of the flow or the checks

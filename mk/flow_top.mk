@@ -12,15 +12,15 @@ TOP_COMMON_TCL := flow/common/kit.tcl flow/common/stage.tcl flow/top/settings.tc
 # DFFHQx4 has no scan twin.
 TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* *_ASAP7_75t_R
 
-# The partition's abstract comes from its placed database. Before the partition is placed,
-# TOP_PART_STAGE=2_floorplan takes the LEF from its floorplan, and build/l1d_top/abstract/source.txt
-# records which database the views came from.
-TOP_PART_STAGE ?= 4_place
-TOP_PART_DB := build/l1d_part/$(TOP_PART_STAGE).odb
+# The top is synthesized and placed against views of the placed partition, so that it need not wait
+# for the partition's routing. Its clock tree, routing and sign-off use the views of the partition's
+# final database. Both have the partition's outline and pins from its floorplan.
+TOP_EARLY := $(TOP_BUILD)/abstract_place
 TOP_PART_SDC := constraints/l1d_part.func.sdc constraints/l1d_part.ports.sdc $(wildcard constraints/common/*.sdc)
 TOP_CORNERS := SS TT FF
 
-TOP_OPENROAD = FLOW_BUILD=$(TOP_BUILD) TOP_DONT_USE='$(TOP_DONT_USE)' openroad -no_init -threads 4 -exit
+TOP_OPENROAD = FLOW_BUILD=$(TOP_BUILD) FLOW_SETTINGS=flow/top/settings.tcl FLOW_DONT_USE='$(TOP_DONT_USE)' \
+    TOP_DONT_USE='$(TOP_DONT_USE)' openroad -no_init -threads 4 -exit
 
 # CONTENT STAMPS
 # A stage runs again only when the content of one of its inputs changes. Its stamp holds the hash of
@@ -33,40 +33,57 @@ $(TOP_STAMPS)/$(1).hash: $(2) TOP_FORCE
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 
-$(eval $(call top_stamp,abstract,$(TOP_PART_DB) flow/top/abstract.tcl flow/common/kit.tcl $(TOP_PART_SDC)))
-$(eval $(call top_stamp,synth,$(TOP_RTL_FILES) flow/top/config.mk $(TOP_ABSTRACT)/l1d_part.lef $(TOP_ABSTRACT)/l1d_part_slow.lib,$(TOP_DONT_USE)))
-$(eval $(call top_stamp,floorplan,$(TOP_BUILD)/synth.v $(TOP_ABSTRACT)/l1d_part.lef flow/top/floorplan.tcl $(TOP_COMMON_TCL)))
+$(eval $(call top_stamp,views_place,build/l1d_part/4_place.odb flow/top/abstract.tcl flow/common/kit.tcl $(TOP_PART_SDC)))
+$(eval $(call top_stamp,views_final,build/l1d_part/8_final.odb flow/top/abstract.tcl flow/common/kit.tcl $(TOP_PART_SDC)))
+$(eval $(call top_stamp,synth,$(TOP_RTL_FILES) flow/top/config.mk $(TOP_EARLY)/l1d_part.lef $(TOP_EARLY)/l1d_part_slow.lib,$(TOP_DONT_USE)))
+$(eval $(call top_stamp,floorplan,$(TOP_BUILD)/synth.v $(TOP_EARLY)/l1d_part.lef flow/top/floorplan.tcl $(TOP_COMMON_TCL)))
 $(eval $(call top_stamp,pdn,$(TOP_BUILD)/2_floorplan.odb flow/top/pdn.tcl $(TOP_COMMON_TCL)))
-$(eval $(call top_stamp,place,$(TOP_BUILD)/3_pdn.odb flow/top/place.tcl flow/common/scan.tcl flow/common/spares.tcl $(TOP_ABSTRACT)/l1d_part_slow.lib $(TOP_SDC) $(TOP_COMMON_TCL),$(TOP_DONT_USE)))
-$(eval $(call top_stamp,place_report,$(TOP_BUILD)/4_place.odb flow/top/place_report.tcl flow/common/layout_image.tcl $(TOP_ABSTRACT)/l1d_part_slow.lib $(TOP_SDC) $(TOP_COMMON_TCL)))
+$(eval $(call top_stamp,place,$(TOP_BUILD)/3_pdn.odb flow/top/place.tcl flow/common/scan.tcl flow/common/spares.tcl $(TOP_EARLY)/l1d_part_slow.lib $(TOP_SDC) $(TOP_COMMON_TCL),$(TOP_DONT_USE)))
+$(eval $(call top_stamp,cts,$(TOP_BUILD)/4_place.odb flow/common/cts.tcl flow/common/clock_tree.tcl flow/common/scan.tcl flow/common/figures.tcl $(TOP_ABSTRACT)/source.txt $(TOP_SDC) $(TOP_COMMON_TCL),$(TOP_DONT_USE)))
+$(eval $(call top_stamp,grt,$(TOP_BUILD)/5_cts.odb flow/common/grt.tcl $(TOP_ABSTRACT)/source.txt $(TOP_SDC) $(TOP_COMMON_TCL),$(TOP_DONT_USE)))
+$(eval $(call top_stamp,route,$(TOP_BUILD)/6_grt.odb flow/common/route.tcl $(TOP_COMMON_TCL)))
+$(eval $(call top_stamp,final,$(TOP_BUILD)/7_route.odb flow/common/final.tcl $(TOP_ABSTRACT)/source.txt $(TOP_SDC) $(TOP_COMMON_TCL)))
+$(eval $(call top_stamp,place_report,$(TOP_BUILD)/4_place.odb flow/top/place_report.tcl flow/common/layout_image.tcl $(TOP_EARLY)/l1d_part_slow.lib $(TOP_SDC) $(TOP_COMMON_TCL)))
 
-.PHONY: top-abstract top-synth top-floorplan top-pdn top-place top-check top-check-case TOP_FORCE
+.PHONY: top-abstract top-views-place top-synth top-floorplan top-pdn top-place top-check top-check-case TOP_FORCE
+.PHONY: top-cts top-grt top-route top-final top-gds
 TOP_FORCE:
 
 top-abstract: $(TOP_ABSTRACT)/source.txt
+top-views-place: $(TOP_EARLY)/source.txt
 top-synth: $(TOP_BUILD)/synth.v
 top-floorplan: $(TOP_BUILD)/2_floorplan.odb
 top-pdn: $(TOP_BUILD)/3_pdn.odb
 top-place: $(TOP_BUILD)/reports/place_summary.txt
+top-cts: $(TOP_BUILD)/5_cts.odb
+top-grt: $(TOP_BUILD)/6_grt.odb
+top-route: $(TOP_BUILD)/7_route.odb
+top-final: $(TOP_BUILD)/8_final.odb
+top-gds: $(TOP_BUILD)/8_final.gds
 
-# PARTITION ABSTRACT
+# PARTITION VIEWS
 # Each view is written in a session of its own with one corner loaded. With several corners in one
 # session every view gets the slow corner's clock-to-output.
-$(TOP_ABSTRACT)/source.txt $(TOP_ABSTRACT)/l1d_part.lef $(TOP_ABSTRACT)/l1d_part_slow.lib &: $(TOP_STAMPS)/abstract.hash
-	@mkdir -p $(TOP_ABSTRACT) $(TOP_BUILD)/logs
+# $(call top_views,STAMP,FOLDER,DATABASE)
+define top_views
+$(2)/source.txt $(2)/l1d_part.lef $(2)/l1d_part_slow.lib $(2)/l1d_part_fast.lib &: $(TOP_STAMPS)/$(1).hash
+	@mkdir -p $(2) $(TOP_BUILD)/logs
 	for view in LEF $(TOP_CORNERS); do \
-	    ABSTRACT_DB=$(TOP_PART_DB) ABSTRACT_DIR=$(TOP_ABSTRACT) ABSTRACT_CORNER=$$view \
+	    ABSTRACT_DB=$(3) ABSTRACT_DIR=$(2) ABSTRACT_CORNER=$$$$view \
 	    ABSTRACT_SDC=constraints/l1d_part.func.sdc $(TOP_OPENROAD) flow/top/abstract.tcl \
-	        > $(TOP_BUILD)/logs/abstract_$$view.log 2>&1 || exit 1; \
+	        > $(TOP_BUILD)/logs/$(1)_$$$$view.log 2>&1 || exit 1; \
 	done
-	sha256sum $(TOP_PART_DB) > $(TOP_ABSTRACT)/source.txt
+	sha256sum $(3) > $(2)/source.txt
+endef
+$(eval $(call top_views,views_place,$(TOP_EARLY),build/l1d_part/4_place.odb))
+$(eval $(call top_views,views_final,$(TOP_ABSTRACT),build/l1d_part/8_final.odb))
 
 # SYNTHESIS
 $(TOP_BUILD)/synth.v: $(TOP_STAMPS)/synth.hash
 	rm -rf $(TOP_ORFS)
 	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/top/config.mk \
 	    WORK_HOME=$(CURDIR)/$(TOP_ORFS) TOP_RTL_FILES="$(abspath $(TOP_RTL_FILES))" \
-	    TOP_ABSTRACT_DIR=$(CURDIR)/$(TOP_ABSTRACT) DONT_USE_CELLS='$(TOP_DONT_USE)' NUM_CORES=4 \
+	    TOP_ABSTRACT_DIR=$(CURDIR)/$(TOP_EARLY) DONT_USE_CELLS='$(TOP_DONT_USE)' NUM_CORES=4 \
 	    $(CURDIR)/$(TOP_ORFS)/results/asap7/l1d_top/base/1_2_yosys.v
 	cp $(TOP_ORFS)/results/asap7/l1d_top/base/1_2_yosys.v $@
 	cp $(TOP_ORFS)/reports/asap7/l1d_top/base/synth_stat.txt $(TOP_BUILD)/synth_stat.txt
@@ -74,18 +91,55 @@ $(TOP_BUILD)/synth.v: $(TOP_STAMPS)/synth.hash
 # FLOORPLAN, POWER GRID AND PLACEMENT
 $(TOP_BUILD)/2_floorplan.odb: $(TOP_STAMPS)/floorplan.hash
 	@mkdir -p $(TOP_BUILD)/logs
-	$(TOP_OPENROAD) flow/top/floorplan.tcl > $(TOP_BUILD)/logs/2_floorplan.log 2>&1
+	TOP_ABSTRACT_DIR=$(TOP_EARLY) $(TOP_OPENROAD) flow/top/floorplan.tcl > $(TOP_BUILD)/logs/2_floorplan.log 2>&1
 
 $(TOP_BUILD)/3_pdn.odb: $(TOP_STAMPS)/pdn.hash
-	$(TOP_OPENROAD) flow/top/pdn.tcl > $(TOP_BUILD)/logs/3_pdn.log 2>&1
+	TOP_ABSTRACT_DIR=$(TOP_EARLY) $(TOP_OPENROAD) flow/top/pdn.tcl > $(TOP_BUILD)/logs/3_pdn.log 2>&1
 
 $(TOP_BUILD)/4_place.odb: $(TOP_STAMPS)/place.hash
-	$(TOP_OPENROAD) flow/top/place.tcl > $(TOP_BUILD)/logs/4_place.log 2>&1
+	TOP_ABSTRACT_DIR=$(TOP_EARLY) $(TOP_OPENROAD) flow/top/place.tcl > $(TOP_BUILD)/logs/4_place.log 2>&1
 
 $(TOP_BUILD)/reports/place_summary.txt: $(TOP_STAMPS)/place_report.hash
-	$(TOP_OPENROAD) flow/top/place_report.tcl > $(TOP_BUILD)/logs/4_place_report.log 2>&1
+	TOP_ABSTRACT_DIR=$(TOP_EARLY) $(TOP_OPENROAD) flow/top/place_report.tcl > $(TOP_BUILD)/logs/4_place_report.log 2>&1
 	LAYOUT_DB=$(TOP_BUILD)/4_place.odb LAYOUT_IMAGE=$(TOP_BUILD)/place.png QT_QPA_PLATFORM=offscreen \
 	    openroad -no_init -threads 4 -exit flow/common/layout_image.tcl > $(TOP_BUILD)/logs/place_image.log 2>&1
+
+# CLOCK TREE, ROUTING AND FINISH
+$(TOP_BUILD)/5_cts.odb: $(TOP_STAMPS)/cts.hash
+	@mkdir -p $(TOP_BUILD)/reports
+	rm -f $@
+	$(TOP_OPENROAD) -log $(TOP_BUILD)/logs/5_cts.log flow/common/cts.tcl > /dev/null
+
+$(TOP_BUILD)/6_grt.odb: $(TOP_STAMPS)/grt.hash
+	rm -f $@
+	$(TOP_OPENROAD) -log $(TOP_BUILD)/logs/6_grt.log flow/common/grt.tcl > /dev/null
+
+$(TOP_BUILD)/7_route.odb: $(TOP_STAMPS)/route.hash
+	rm -f $@
+	$(subst -threads 4,-threads 8,$(TOP_OPENROAD)) -log $(TOP_BUILD)/logs/7_route.log flow/common/route.tcl > /dev/null
+
+$(TOP_BUILD)/8_final.odb $(TOP_BUILD)/8_final.def $(TOP_BUILD)/8_final.v &: $(TOP_STAMPS)/final.hash
+	rm -f $(TOP_BUILD)/8_final.odb
+	$(TOP_OPENROAD) -log $(TOP_BUILD)/logs/8_final.log flow/common/final.tcl > /dev/null
+	LAYOUT_DB=$(TOP_BUILD)/8_final.odb LAYOUT_IMAGE=$(TOP_BUILD)/final.png QT_QPA_PLATFORM=offscreen LAYOUT_RESOLUTION=0.6 \
+	    openroad -no_init -threads 4 -exit flow/common/layout_image.tcl > $(TOP_BUILD)/logs/final_image.log 2>&1
+
+# The partitions' layout comes from their own GDS, and the register files have none in the kit.
+TOP_KIT := $(FLOW_HOME)/platforms/asap7
+TOP_LEFS := $(TOP_KIT)/lef/asap7_tech_1x_201209.lef $(TOP_KIT)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+            $(TOP_KIT)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(TOP_KIT)/lef/fakeregfile_128x64.lef \
+            $(TOP_ABSTRACT)/l1d_part.lef
+TOP_GDS_CELLS := $(TOP_KIT)/gds/asap7sc7p5t_28_L_220121a.gds $(TOP_KIT)/gds/asap7sc7p5t_28_R_220121a.gds \
+                 build/l1d_part/8_final.gds
+
+$(TOP_BUILD)/8_final.gds: $(TOP_BUILD)/8_final.def build/l1d_part/8_final.gds
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(TOP_KIT)/KLayout/asap7.lyt \
+	    --output $(TOP_BUILD)/klayout.lyt --lef-files $(TOP_LEFS) --reference-dir $(TOP_BUILD)
+	rm -f $@
+	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=l1d_top -rd in_def=$(TOP_BUILD)/8_final.def \
+	    -rd in_files="$(TOP_GDS_CELLS)" -rd seal_file="" -rd out_file=$@ \
+	    -rd tech_file=$(TOP_BUILD)/klayout.lyt -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py \
+	    > $(TOP_BUILD)/logs/8_gds.log 2>&1 || { tail -20 $(TOP_BUILD)/logs/8_gds.log; exit 1; }
 
 # FLOORPLAN TARGETS
 top-check: $(TOP_BUILD)/4_place.odb

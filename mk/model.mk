@@ -5,9 +5,12 @@ MODEL_TIMEOUT := 300
 
 # name:model:constants, for the runs that must pass
 MODEL_RUNS := link_protocol:link_protocol: \
-              link_protocol_reset:link_protocol:RESET_RUN=true \
+              link_protocol_dma:link_protocol:LINES=3,VALUES=1,DMA_WRITES=true \
+              link_protocol_respin:link_protocol:RESPIN_B=true,LINES=3,VALUES=1 \
+              link_protocol_reset:link_protocol:RESET_RUN=true,DMA_WRITES=true \
               bank_pipeline:bank_pipeline: \
-              bank_pipeline_spm:bank_pipeline:SPM_RUN=true
+              bank_pipeline_spm:bank_pipeline:SPM_RUN=true \
+              bank_pipeline_respin:bank_pipeline:SPM_RUN=true,RESPIN_A=true,DMA_OWN_ROW=true,SB_ENTRIES=3
 
 # Copies a model with its constants set and compiles its verifier: NAME MODEL CONSTANTS THREADS.
 # A constant that is not found fails the run, so a fault run cannot check the design by mistake.
@@ -57,13 +60,13 @@ model: model-tools
 	done; \
 	exit $$status
 
-# Every fault must be caught by the check named in the table, and the two runs marked pass must
+# Every fault must be caught by the check named in the table, and the runs marked pass must
 # pass. Single-threaded runs give the shortest trace, which lands in build/model/faults/.
 model-faults: model-tools
 	@mkdir -p $(MODEL_DIR)/faults
 	@$(MODEL_COMPILE); \
 	status=0; \
-	printf '%-14s %-24s %-8s %9s  %s\n' model constants result states check; \
+	printf '%-14s %-56s %-8s %9s  %s\n' model constants result states check; \
 	while read -r model constants threads outcome; do \
 		case "$$model" in ''|'#'*) continue;; esac; \
 		name=faults/$${model}_$$(echo $$constants | tr ',=' '__'); \
@@ -78,7 +81,7 @@ model-faults: model-tools
 		[ "$$outcome" = pass ] && [ $$result = caught ] && result=pass; \
 		[ $$code -eq 124 ] && { result=TIMEOUT; status=1; }; \
 		grep -E '^Rule .* fired\.$$' $(MODEL_DIR)/$$name.log | sed 's/ fired\.$$//' > $(MODEL_DIR)/$$name.trace; \
-		printf '%-14s %-24s %-8s %9s  %s\n' $$model $$constants $$result \
+		printf '%-14s %-56s %-8s %9s  %s\n' $$model $$constants $$result \
 			"$$(model_states $(MODEL_DIR)/$$name.log)" "$$outcome"; \
 	done < $(MODEL_SRC)/faults.txt; \
 	exit $$status

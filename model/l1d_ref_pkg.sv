@@ -294,7 +294,9 @@ package l1d_ref_pkg;
       return way_spm[part][way] ? OUTCOME_OK : OUTCOME_ERR;
     endfunction
 
-    // a cacheable access fails only when no way is in cache mode
+    // A cacheable access fails only when no way is in cache mode. While the
+    // last cache way is walked to scratchpad, a hit is served and a miss
+    // waits for the walk's end and then fails, so either outcome is right.
     function outcome_e cache_outcome(int part);
       bit any_free;
       any_free = 1'b0;

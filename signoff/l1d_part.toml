@@ -3,8 +3,8 @@ design = "designs/l1d_part.json"
 
 [files]
 synth = "build/l1d_part/synth.v"
-odb = "build/l1d_part/6_final.odb"
-gds = "build/l1d_part/6_final.gds"
+odb = "build/l1d_part/8_final.odb"
+gds = "build/l1d_part/8_final.gds"
 
 [[mode]]
 name = "func"

@@ -4,8 +4,8 @@ related_clocks = [["clk", "clk_cfg"]]
 
 [files]
 synth = "build/l1d_top/synth.v"
-odb = "build/l1d_top/6_final.odb"
-gds = "build/l1d_top/6_final.gds"
+odb = "build/l1d_top/8_final.odb"
+gds = "build/l1d_top/8_final.gds"
 
 [[mode]]
 name = "func"
@@ -30,7 +30,7 @@ model = ["rtl/macros/fakeram7_64x28.sv"]
 [[macro]]
 name = "l1d_part"
 lef = "build/l1d_top/abstract/l1d_part.lef"
-gds = "build/l1d_part/6_final.gds"
+gds = "build/l1d_part/8_final.gds"
 lib = { slow = "build/l1d_top/abstract/l1d_part_slow.lib", fast = "build/l1d_top/abstract/l1d_part_fast.lib", typical = "build/l1d_top/abstract/l1d_part_typical.lib" }
 report = "build/signoff/l1d_part/report.json"
 

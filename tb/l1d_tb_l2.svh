@@ -89,6 +89,7 @@
   laddr_t l2_hold_b_lines[$];   // write responses held for these lines
   laddr_t l2_guard_lines[$];    // dirty lines that L2 must not read before their write response
   bit l2_hold_aw;
+  int l2_aw_budget;             // write addresses still accepted, or -1 for no limit
   int l2_read_error_percent;
   int l2_write_error_percent;
   laddr_t l2_read_error_lines[$]; // the next read of each gets an error
@@ -137,6 +138,7 @@
     l2_hold_b = 1'b0;
     l2_hold_ar = 1'b0;
     l2_hold_aw = 1'b0;
+    l2_aw_budget = -1;
     l2_interleave = 1'b0;
     l2_w_budget = -1;
     l2_r_budget = -1;
@@ -212,6 +214,13 @@
   function automatic bit l2_line_held(laddr_t addr);
     foreach (l2_hold_b_lines[i]) if (l2_hold_b_lines[i] == addr) return 1'b1;
     return 1'b0;
+  endfunction
+
+  // L2 takes no write address or data until the given number of lines
+  // is allowed, or -1 for no limit
+  function automatic void l2_allow_writes(int lines);
+    l2_aw_budget = lines;
+    l2_w_budget = lines < 0 ? -1 : 2 * lines;
   endfunction
 
   function automatic int l2_latency(int low, int high);
@@ -304,6 +313,7 @@
       fail($sformatf("l2 write burst len %0d size %0d burst %0d, expected 1, 5, INCR", l2_awlen, l2_awsize, l2_awburst));
     if (l2_awaddr[5:0] != 6'd0) fail($sformatf("l2_awaddr 0x%010h is not line aligned", l2_awaddr));
     l2_aw_queue.push_back(l2_awaddr[37:6]);
+    if (l2_aw_budget > 0) l2_aw_budget--;
     l2_aw_edges.push_back(edge_num);
     l2_aw_count++;
     if (l2_writes_outstanding() > VICTIM_LINES)
@@ -431,7 +441,7 @@
       return;
     end
     l2_arready = !l2_hold_ar && $urandom_range(99) < l2_arready_percent;
-    l2_awready = !l2_hold_aw && $urandom_range(99) < l2_awready_percent;
+    l2_awready = !l2_hold_aw && l2_aw_budget != 0 && $urandom_range(99) < l2_awready_percent;
     l2_wready = l2_w_budget != 0 && $urandom_range(99) < l2_wready_percent;
 
     l2_pick_read();

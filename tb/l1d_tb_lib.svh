@@ -262,6 +262,7 @@
       $display("checked %0d core responses (%0d rsp_err), %0d DMA writes and %0d reads, %0d L2 reads (%0d failed), %0d L2 writes (%0d failed), %0d register accesses, %0d edges",
                responses, core_errors, dma_writes_done, dma_reads_done, l2_reads_done, l2_read_errors, l2_b_total, l2_write_errors,
                cfg_accesses, edge_num);
+      if (link_checks_on) $display("checked %0d victim-buffer entry reservations", link_reservations);
       if (hit_latency_seen) $display("FIGURE hit_latency %0d", hit_latency_max);
       $display("BENCH PASS");
       $finish;

@@ -1668,6 +1668,581 @@
       check_settled();
     endtask
 
+    // CORE STORE AND DMA ON ONE SCRATCHPAD ROW
+    // The core's narrow store to byte 0 is followed by loads of way 2, so
+    // that the DMA can take way 3 in any cycle around the store. offset is
+    // the DMA's start in cycles after the store's, negative for before.
+    task store_dma_write(int part, int row, int offset, bit data_late);
+      core_op store;
+      core_op load;
+      dma_burst write;
+      dma_burst read;
+      word_t old_word;
+      word_t store_first;
+      word_t dma_first;
+      strb_t mask;
+      void'(core_store(part, spm_addr(3, row)));
+      wait_cores();
+      void'(model.spm.agrees(part, 3, row, '0, old_word, mask));
+      store = core_new(1'b1, spm_addr(3, row), 16'h0001, random_word());
+      store.record = 1'b1;
+      write = dma_make(1'b1, part, 3, row * 16, 4, 1);
+      write.record = 1'b1;
+      write.strb[0] = 16'hffff;
+      write.w_after_aw = data_late;
+      if (offset >= 0) begin
+        core_queue[part].push_back(store);
+        for (int i = 0; i < 6; i++) void'(core_load(part, spm_addr(2, i)));
+      end
+      else dma_write_queue.push_back(write);
+      cycles(offset < 0 ? -offset : offset);
+      if (offset < 0) begin
+        core_queue[part].push_back(store);
+        for (int i = 0; i < 6; i++) void'(core_load(part, spm_addr(2, i)));
+      end
+      else dma_write_queue.push_back(write);
+      wait_core_op(store);
+      wait_burst(write);
+      if (store.err || write.bresp != RESP_OKAY) fail("a scratchpad store or DMA write on one row was refused");
+
+      load = core_load(part, spm_addr(3, row));
+      load.record = 1'b1;
+      read = dma_push(1'b0, part, 3, row * 16, 4, 1);
+      read.record = 1'b1;
+      wait_core_op(load);
+      wait_burst(read);
+      store_first = write.data[0];
+      dma_first = merge_bytes(write.data[0], store.data, 16'h0001);
+      if (load.rdata != store_first && load.rdata != dma_first)
+        fail($sformatf("core store to byte 0 and full DMA write (%0d cycles apart) on row %0d of way 3 leave 0x%032h, which neither order gives (old 0x%032h, DMA 0x%032h, store byte 0x%02h)",
+                       offset, row, load.rdata, old_word, write.data[0], store.data[7:0]));
+      if (read.rdata[0] != load.rdata)
+        fail($sformatf("DMA read 0x%032h and core load 0x%032h of one scratchpad word disagree", read.rdata[0], load.rdata));
+      model.spm.write(part, 3, row, load.rdata, 16'hffff);
+    endtask
+
+    task store_dma_read(int part, int row, int offset);
+      core_op store;
+      dma_burst read;
+      word_t old_word;
+      word_t new_word;
+      strb_t mask;
+      void'(core_store(part, spm_addr(3, row)));
+      wait_cores();
+      void'(model.spm.agrees(part, 3, row, '0, old_word, mask));
+      store = core_new(1'b1, spm_addr(3, row), 16'h0001, random_word());
+      read = dma_make(1'b0, part, 3, row * 16, 4, 1);
+      read.record = 1'b1;
+      if (offset >= 0) begin
+        core_queue[part].push_back(store);
+        for (int i = 0; i < 6; i++) void'(core_load(part, spm_addr(2, i)));
+      end
+      else dma_read_queue.push_back(read);
+      cycles(offset < 0 ? -offset : offset);
+      if (offset < 0) begin
+        core_queue[part].push_back(store);
+        for (int i = 0; i < 6; i++) void'(core_load(part, spm_addr(2, i)));
+      end
+      else dma_read_queue.push_back(read);
+      wait_core_op(store);
+      wait_burst(read);
+      new_word = merge_bytes(old_word, store.data, 16'h0001);
+      if (read.rresp[0] != RESP_OKAY) fail("a DMA read beside a core store was refused");
+      if (read.rdata[0] != old_word && read.rdata[0] != new_word)
+        fail($sformatf("DMA read %0d cycles after a core store to byte 0 of row %0d returns 0x%032h, neither the old 0x%032h nor the new 0x%032h",
+                       offset, row, read.rdata[0], old_word, new_word));
+    endtask
+
+    // The store is answered while it still waits in the store buffer behind
+    // a load stream to its way, and a DMA access that starts after that
+    // answer must come after the store.
+    task store_then_dma(int part, int row, bit write_it);
+      core_op store;
+      core_op load;
+      dma_burst burst;
+      word_t old_word;
+      word_t expect_word;
+      strb_t mask;
+      void'(core_store(part, spm_addr(3, row)));
+      wait_cores();
+      void'(model.spm.agrees(part, 3, row, '0, old_word, mask));
+      store = core_store(part, spm_addr(3, row), 16'h0001);
+      for (int i = 0; i < 40; i++) void'(core_load(part, spm_addr(3, 200 + i % 40)));
+      wait_core_op(store);
+      burst = dma_make(write_it, part, 3, row * 16, 4, 1);
+      burst.record = 1'b1;
+      if (write_it) begin
+        burst.strb[0] = 16'hfffe;
+        dma_write_queue.push_back(burst);
+      end
+      else dma_read_queue.push_back(burst);
+      wait_burst(burst);
+      wait_cores();
+      if (!write_it) begin
+        expect_word = merge_bytes(old_word, store.data, 16'h0001);
+        if (burst.rdata[0] != expect_word)
+          fail($sformatf("DMA read started after a core store to byte 0 of row %0d was answered returns 0x%032h, expected 0x%032h",
+                         row, burst.rdata[0], expect_word));
+        return;
+      end
+      if (burst.bresp != RESP_OKAY) fail("a DMA write after a core store was refused");
+      expect_word = merge_bytes(merge_bytes(old_word, store.data, 16'h0001), burst.data[0], 16'hfffe);
+      load = core_load(part, spm_addr(3, row));
+      load.record = 1'b1;
+      wait_core_op(load);
+      if (load.rdata != expect_word)
+        fail($sformatf("DMA write started after a core store to byte 0 of row %0d was answered leaves 0x%032h, expected 0x%032h",
+                       row, load.rdata, expect_word));
+      model.spm.write(part, 3, row, load.rdata, 16'hffff);
+    endtask
+
+    task test_store_dma();
+      int row;
+      set_spm_base(SPM_BASE_MAIN);
+      set_way_all(2, 1'b1);
+      set_way_all(3, 1'b1);
+      for (int n = 0; n < 4; n++)
+        for (int r = 0; r < 8; r++) void'(core_store(n, spm_addr(2, r)));
+      wait_cores();
+
+      // sweeps wide enough that the DMA reaches S1 in each cycle around the store
+      row = 0;
+      for (int late = 0; late < 2; late++) begin
+        for (int k = -14; k <= 8; k++) begin
+          store_dma_write(1, 16 + row, k, late);
+          row++;
+        end
+      end
+      for (int k = -14; k <= 8; k++) store_dma_read(2, 100 + k + 14, k);
+      for (int i = 0; i < 4; i++) begin
+        store_then_dma(3, 140 + i, 1'b0);
+        store_then_dma(3, 150 + i, 1'b1);
+      end
+      wait_all();
+      for (int p = 1; p < 4; p++) dma_rows_check(p, 3, 0, 160);
+      check_settled();
+    endtask
+
+    // STORE DRAIN
+    task test_drain();
+      core_op loads[$];
+      int stalls[3];
+      int row;
+      waddr_t addr;
+
+      set_spm_base(SPM_BASE_MAIN);
+      set_way_all(2, 1'b1);
+      set_way_all(3, 1'b1);
+      for (int n = 0; n < 4; n++) begin
+        for (int r = 0; r < 160; r++) void'(core_store(n, spm_addr(2, r)));
+        warm_lines(n, 0, 0, 32);
+      end
+      wait_all();
+
+      // store, store, load, load and load, load, full store at one request
+      // per cycle, all on one way, with DMA streaming into way 3
+      dma_profile = 1;
+      dma_random_percent = 50;
+      dma_random_on = 1'b1;
+      core_exact_defer = 1'b1;
+      for (int n = 0; n < 4; n++) begin
+        for (int i = 0; i < 64; i++) begin
+          row = 4 * (i % 16);
+          workload_op(n, 1'b1, spm_addr(2, row));
+          workload_op(n, 1'b1, spm_addr(2, row + 1));
+          workload_op(n, 1'b0, spm_addr(2, row));
+          workload_op(n, 1'b0, spm_addr(2, row + 1));
+        end
+        for (int i = 0; i < 64; i++) begin
+          workload_op(n, 1'b0, spm_addr(2, i));
+          workload_op(n, 1'b0, spm_addr(2, i + 1));
+          workload_op(n, 1'b1, spm_addr(2, i + 2));
+        end
+        for (int i = 0; i < 64; i++) begin
+          addr = cache_addr(n, 0, i % 32, 0);
+          workload_op(n, 1'b1, addr);
+          workload_op(n, 1'b1, addr + 1);
+          workload_op(n, 1'b0, addr);
+          workload_op(n, 1'b0, addr + 1);
+        end
+        for (int i = 0; i < 64; i++) begin
+          workload_op(n, 1'b0, cache_addr(n, 0, i % 32, 2));
+          workload_op(n, 1'b0, cache_addr(n, 0, (i + 7) % 32, 3));
+          workload_op(n, 1'b1, cache_addr(n, 0, (i + 13) % 32, 1));
+        end
+      end
+      wait_cores();
+      dma_random_on = 1'b0;
+      wait_dma();
+      if (core_exact_misses > 0)
+        fail($sformatf("%0d accesses of the store, store, load, load and load, load, full store patterns were stalled or late, first: %s",
+                       core_exact_misses, core_exact_first));
+
+      // Each narrow store to way 2 adds an entry that the loads to way 2
+      // behind it keep from draining. The third leaves three entries, and a
+      // drain must then take the way from the core, which the loads behind
+      // the second store must not see.
+      core_exact_defer = 1'b0;
+      for (int n = 0; n < 4; n++) begin
+        loads = {};
+        for (int g = 0; g < 3; g++) begin
+          void'(core_store(n, spm_addr(2, 100 + g), 16'h00f0 << g));
+          for (int i = 0; i < 12; i++) loads.push_back(core_load(n, spm_addr(2, 110 + 12 * g + i)));
+        end
+        wait_cores();
+        for (int g = 0; g < 3; g++) stalls[g] = 0;
+        foreach (loads[i])
+          if (loads[i].first_edge != loads[i].accept_edge || loads[i].rsp_edge != loads[i].accept_edge + HIT_LATENCY - 1)
+            stalls[i / 12]++;
+        $display("core %0d: loads delayed behind one, two and three buffered stores to their way: %0d, %0d, %0d",
+                 n, stalls[0], stalls[1], stalls[2]);
+        if (stalls[2] <= stalls[1])
+          fail($sformatf("core %0d: three buffered stores to way 2 did not drain ahead of a load stream to that way", n));
+      end
+      core_exact_defer = 1'b0;
+      core_exact_misses = 0;
+
+      // a store buffer near full of core and DMA stores, none lost
+      dma_profile = 0;
+      random_knobs();
+      random_spm_percent = 0;
+      for (int n = 0; n < 4; n++) begin
+        for (int i = 0; i < 500; i++) begin
+          row = $urandom_range(15);
+          case ($urandom_range(9))
+            0, 1, 2, 3: void'(core_store(n, spm_addr(2, row), random_narrow()));
+            4: void'(core_store(n, spm_addr(2, row)));
+            5, 6: void'(core_load(n, spm_addr(2, 16 + $urandom_range(15))));
+            7: void'(core_load(n, spm_addr(2, row)));
+            default: void'(core_store(n, cache_addr(n, 0, $urandom_range(31), $urandom_range(3)), random_narrow()));
+          endcase
+        end
+        for (int i = 0; i < 12; i++) begin
+          void'(dma_push(1'b1, n, 2, 512 + 64 * i, 4, 4));
+          void'(dma_push(1'b1, n, 3, 256 * (i % 8), 4, 16));
+          void'(dma_push(1'b0, n, 2, 1280 + 64 * i, 4, 4));
+        end
+      end
+      wait_all();
+      for (int n = 0; n < 4; n++) begin
+        read_back(n);
+        for (int r = 0; r < 16; r++) void'(core_load(n, spm_addr(2, r)));
+        dma_rows_check(n, 2, 0, 80);
+        dma_rows_check(n, 3, 0, 128);
+      end
+      wait_all();
+      check_settled();
+    endtask
+
+    // MISS WITH NO CACHE WAY
+    task test_no_cache();
+      core_op op[$];
+      core_op load;
+      logic [31:0] data;
+      int reads_before;
+      int misses_before;
+      bit busy;
+      waddr_t addr;
+
+      set_spm_base(SPM_BASE_MAIN);
+      for (int w = 0; w < 4; w++) repartition(2, w, 1'b1);
+      for (int w = 0; w < 4; w++)
+        for (int r = 0; r < 8; r++) void'(core_store(2, spm_addr(w, r)));
+      wait_all();
+      cycles(SETTLE_EDGES);
+
+      // every way scratchpad: cacheable accesses fail at once, the ones
+      // behind them are served
+      reads_before = l2_ar_count[2];
+      op.delete();
+      for (int i = 0; i < 4; i++) begin
+        op.push_back(core_load(2, cache_addr(2, 3, 10 + i, 0)));
+        op.push_back(core_load(2, spm_addr(i, 1)));
+        op.push_back(core_store(2, cache_addr(2, 3, 20 + i, 1), i % 2 ? 16'hffff : 16'h0f00));
+        op.push_back(core_store(2, spm_addr(i, 2), 16'h00ff));
+        op.push_back(core_load(2, spm_addr(i, 2)));
+      end
+      wait_core(2, 400);
+      foreach (op[i]) begin
+        if (!model.regs.is_spm(op[i].addr) && !op[i].err)
+          fail($sformatf("%s with every way of partition 2 in scratchpad mode was answered without rsp_err", core_op_text(op[i])));
+        if (model.regs.is_spm(op[i].addr) && op[i].err)
+          fail($sformatf("%s behind a cacheable access with no cache way was answered with rsp_err", core_op_text(op[i])));
+      end
+      if (l2_ar_count[2] != reads_before) fail("a cacheable access with no cache way read L2");
+      cycles(SETTLE_EDGES);
+      cfg_expect(REG_IRQ_STATUS, 32'h0);
+      cfg_expect(REG_MISS_COUNT + 12'h8, 0);
+
+      // the last cache way is repartitioned while misses wait: way 3 holds
+      // dirty lines and L2 takes writes slowly, so the walk is long
+      repartition(2, 3, 1'b0);
+      for (int s = 0; s < 64; s++) void'(core_store(2, cache_addr(2, 4, s, s % 4)));
+      wait_all();
+      l2_awready_percent = 10;
+      l2_wready_percent = 20;
+      reads_before = l2_ar_count[2];
+      repart_start(2, 3, 1'b1);
+      cycles(20);
+      op.delete();
+      for (int i = 0; i < 4; i++) begin
+        op.push_back(core_load(2, cache_addr(2, 5, 40 + i, 0)));
+        op.push_back(core_load(2, spm_addr(i % 3, 1)));
+        op.push_back(core_store(2, cache_addr(2, 5, 50 + i, 2), 16'h0ff0));
+        op.push_back(core_load(2, spm_addr(i % 3, 2)));
+      end
+      foreach (op[i]) op[i].record = 1'b1;
+      cfg_read(REG_REPART_STATUS, data);
+      busy = data[2];
+      wait_core(2, 20000);
+      l2_awready_percent = 100;
+      l2_wready_percent = 100;
+      repart_wait(2);
+      if (!busy) $display("note: the walk of way 3 ended before the misses were sent");
+      foreach (op[i]) begin
+        if (!model.regs.is_spm(op[i].addr) && !op[i].err)
+          fail($sformatf("%s, which missed while the last cache way was repartitioned, was answered without rsp_err",
+                         core_op_text(op[i])));
+        if (model.regs.is_spm(op[i].addr) && op[i].err)
+          fail($sformatf("%s behind a miss that found no cache way was answered with rsp_err", core_op_text(op[i])));
+        if (model.regs.is_spm(op[i].addr) && !op[i].we) begin
+          word_t expect_word;
+          strb_t mask;
+          if (!model.spm.agrees(2, model.regs.spm_way(op[i].addr), model.regs.spm_row(op[i].addr), op[i].rdata, expect_word, mask))
+            fail($sformatf("%s behind a miss with no cache way: data 0x%032h, expected 0x%032h", core_op_text(op[i]),
+                           op[i].rdata, expect_word));
+        end
+      end
+      for (int i = 0; i < 4; i++) begin
+        addr = cache_addr(2, 5, 40 + i, 0);
+        if (l2_line_reads.exists(line_of(addr))) fail("a miss answered with rsp_err for want of a cache way read L2");
+      end
+      wait_all();
+      cycles(SETTLE_EDGES);
+      cfg_expect(REG_IRQ_STATUS, 32'h0);
+
+      // a failed store wrote nothing
+      repartition(2, 0, 1'b0);
+      for (int i = 0; i < 4; i++) begin
+        load = core_load(2, cache_addr(2, 5, 50 + i, 2));
+        void'(core_load(2, cache_addr(2, 3, 20 + i, 1)));
+      end
+      wait_all();
+      check_settled();
+    endtask
+
+    // FILL IN FLIGHT INTO A WAY THAT BECOMES SCRATCHPAD
+    // Way 2 holds a line of set 5 and way 3 is invalid there, so the miss
+    // must choose way 3. Its fill is held while the way is repartitioned.
+    task walk_fill_round(int round, bit store_it, bit fill_error);
+      core_op op;
+      logic [31:0] data;
+      int reads_before;
+      int writes_before;
+      int start;
+      waddr_t line_a;
+      waddr_t line_b;
+      bit written;
+
+      line_a = cache_addr(1, 100 + round, 5, 0);
+      line_b = cache_addr(1, 110 + round, 5, 0);
+      repartition(1, 3, 1'b1);
+      void'(core_load(1, line_a));
+      wait_cores();
+      repartition(1, 3, 1'b0);
+
+      l2_hold_r = 1'b1;
+      if (fill_error) l2_fill_error(line_b, 1, RESP_SLVERR);
+      reads_before = l2_ar_count[1];
+      writes_before = l2_written_lines.size();
+      if (store_it) op = core_store(1, line_b + round % 4, 16'h0180);
+      else op = core_load(1, line_b + round % 4);
+      start = edge_num;
+      while (l2_ar_count[1] == reads_before) begin
+        if (edge_num - start > 1000) fail("the miss of partition 1 never reached L2");
+        @(posedge clk);
+      end
+      repart_start(1, 3, 1'b1);
+      start = edge_num;
+      while (edge_num - start < 400) begin
+        cfg_read(REG_REPART_STATUS, data);
+        if (!data[1]) fail("way 3 became scratchpad while a fill allocated to it was still outstanding");
+      end
+      l2_hold_r = 1'b0;
+      repart_wait(1);
+      wait_all();
+      if (fill_error && !op.err) fail("a miss whose held fill failed was answered without rsp_err");
+      if (!fill_error && op.err) fail("a miss whose fill was held across a repartition was answered with rsp_err");
+
+      // the stored line was filled into way 3 and must leave with the walk
+      if (store_it && !fill_error) begin
+        written = 1'b0;
+        for (int i = writes_before; i < l2_written_lines.size(); i++)
+          if (l2_written_lines[i] == line_of(line_b)) written = 1'b1;
+        if (!written) fail("a store that missed into way 3 before its repartition was not written back by the walk");
+      end
+
+      // the rows of set 5 in the new scratchpad keep what is written there
+      for (int r = 20; r < 24; r++) void'(core_store(1, spm_addr(3, r)));
+      void'(dma_push(1'b1, 1, 3, 16 * 16, 4, 4));
+      wait_all();
+      cycles(50);
+      for (int r = 16; r < 24; r++) void'(core_load(1, spm_addr(3, r)));
+      dma_rows_check(1, 3, 16, 8);
+      for (int w = 0; w < 4; w++) void'(core_load(1, line_b + w));
+      void'(core_load(1, line_a));
+      wait_all();
+    endtask
+
+    task test_walk_fill();
+      set_spm_base(SPM_BASE_MAIN);
+      repartition(1, 0, 1'b1);
+      repartition(1, 1, 1'b1);
+      walk_fill_round(0, 1'b1, 1'b0);
+      walk_fill_round(1, 1'b0, 1'b0);
+      walk_fill_round(2, 1'b1, 1'b1);
+      walk_fill_round(3, 1'b1, 1'b0);
+      check_settled();
+
+      // Way 2 holds a clean line and way 3 a dirty one in every set. Store
+      // misses during the walk of way 3 must all allocate into way 2, since
+      // a line filled into a set that the walk has passed would be lost.
+      repartition(1, 3, 1'b1);
+      for (int s = 0; s < 64; s++) void'(core_load(1, cache_addr(1, 120, s, 0)));
+      wait_all();
+      repartition(1, 3, 1'b0);
+      for (int s = 0; s < 64; s++) void'(core_store(1, cache_addr(1, 121, s, s % 4)));
+      wait_all();
+      l2_awready_percent = 30;
+      repart_start(1, 3, 1'b1);
+      for (int i = 0; i < 300; i++) begin
+        if ($urandom_range(2) == 0) void'(core_load(1, cache_addr(1, 122 + $urandom_range(3), $urandom_range(63), 0)));
+        else void'(core_store(1, cache_addr(1, 122 + $urandom_range(3), $urandom_range(63), $urandom_range(3)), random_narrow()));
+      end
+      repart_wait(1, 20000);
+      if (core_queue[1].size() == 0) fail("the store stream of core 1 ended before the walk of way 3 did");
+      wait_all();
+      l2_awready_percent = 100;
+      read_back(1);
+      check_settled();
+    endtask
+
+    // VICTIM ENTRY RESERVATION
+    // Partition 0 keeps way 3 as scratchpad for the DMA. Ways 0 and 1 hold
+    // 64 dirty lines each, and way 2 dirty lines in sets 0 to 7. L2 then
+    // takes no write, the walk of way 0 fills the victim buffer with flush
+    // lines, and the walk of way 1 is started behind it.
+    int hold_writes;
+    int hold_beats;
+    int hold_reads;
+
+    task reserve_setup();
+      logic [31:0] data;
+      int start;
+      set_spm_base(SPM_BASE_MAIN);
+      repartition(0, 1, 1'b1);
+      repartition(0, 2, 1'b1);
+      repartition(0, 3, 1'b1);
+      for (int s = 0; s < 64; s++) void'(core_store(0, cache_addr(0, 2, s, s % 4), random_narrow() | 16'h0001));
+      wait_all();
+      repartition(0, 1, 1'b0);
+      for (int s = 0; s < 64; s++) void'(core_store(0, cache_addr(0, 3, s, (s + 1) % 4)));
+      wait_all();
+      repartition(0, 2, 1'b0);
+      for (int s = 0; s < 8; s++) void'(core_store(0, cache_addr(0, 4, s, 2)));
+      for (int i = 0; i < 4; i++) void'(dma_push(1'b1, 0, 3, 256 * i, 4, 16));
+      wait_all();
+
+      l2_allow_writes(0);
+      hold_writes = l2_aw_count;
+      hold_beats = l2_w_beat_count;
+      hold_reads = l2_ar_count[0];
+      repart_start(0, 0, 1'b1);
+      start = edge_num;
+      data = 32'hffff_ffff;
+      while (data != 0) begin
+        if (edge_num - start > 10000) fail("VICTIM_FREE never reached 0 with L2 taking no write");
+        cfg_read(REG_VICTIM_FREE, data);
+      end
+      repart_wait(0, 10000);
+      repart_start(0, 1, 1'b1);
+      cycles(100);
+    endtask
+
+    task reserve_finish();
+      l2_allow_writes(-1);
+      repart_wait(0, 20000);
+      wait_all(40000);
+      read_back(0);
+      dma_rows_check(0, 3, 0, 80);
+      model.regs.flush_lines = 128;
+      model.regs.flush_known = 1'b1;
+      check_settled();
+      if (link_checks_on && link_reservations < 128 + 8)
+        fail($sformatf("only %0d victim entries were reserved for 128 flush lines and 8 demand victims", link_reservations));
+    endtask
+
+    // DMA reads and writes of partition 0 complete while the walk's next
+    // flush line waits for an entry
+    task test_flush_dma();
+      dma_burst burst[$];
+      core_op hits[$];
+      int start;
+      reserve_setup();
+      for (int i = 0; i < 4; i++) burst.push_back(dma_push(1'b0, 0, 3, 256 * i, 4, 16));
+      burst.push_back(dma_push(1'b1, 0, 3, 1024, 4, 16));
+      burst.push_back(dma_push(1'b0, 0, 3, 1024, 4, 16));
+      start = edge_num;
+      foreach (burst[i]) begin
+        while (!burst[i].done) begin
+          if (edge_num - start > 3000)
+            fail($sformatf("DMA burst %0d of partition 0 way 3 not answered after %0d edges while the next flush line of the walk waited for a victim entry",
+                           i, edge_num - start));
+          @(posedge clk);
+        end
+      end
+      if (l2_aw_count != hold_writes || l2_w_beat_count != hold_beats) fail("L2 took a write while the bench held them");
+
+      // The walk asks for the entry of its first dirty line before it blocks
+      // way 1, so the core's hits on way 1 are served while the entry is pending.
+      for (int s = 0; s < 64; s++) hits.push_back(core_load(0, cache_addr(0, 3, s, (s + 1) % 4)));
+      for (int s = 0; s < 8; s++) hits.push_back(core_store(0, cache_addr(0, 3, s, (s + 1) % 4), 16'h0f00));
+      start = edge_num;
+      foreach (hits[i]) begin
+        while (!hits[i].done) begin
+          if (edge_num - start > 2000)
+            fail($sformatf("core 0 %s, a hit on way 1, not answered while the walk of way 1 waited for a victim entry",
+                           core_op_text(hits[i])));
+          @(posedge clk);
+        end
+      end
+      if (l2_ar_count[0] != hold_reads) fail("a hit on way 1 during the walk read L2");
+      reserve_finish();
+    endtask
+
+    // A demand eviction asks ahead of the walk, so two freed entries serve
+    // the miss whatever the walk has asked for.
+    task test_flush_demand();
+      core_op miss[$];
+      int start;
+      reserve_setup();
+      for (int s = 0; s < 8; s++) miss.push_back(core_load(0, cache_addr(0, 5, s, 1)));
+      cycles(200);
+      if (miss[0].done) fail("a miss with a dirty victim was served while the victim buffer was full");
+      for (int i = 0; i < 8; i++) begin
+        cycles(50);
+        l2_allow_writes(2);
+        start = edge_num;
+        while (!miss[i].done) begin
+          if (edge_num - start > 2000)
+            fail($sformatf("miss %0d of partition 0 with a dirty victim not served after two more victim entries were freed behind a walk",
+                           i));
+          @(posedge clk);
+        end
+      end
+      reserve_finish();
+    endtask
+
     // RUN
     task initial_reset();
       rst_n_next = 1'b0;
@@ -1678,27 +2253,75 @@
       cycles(4);
     endtask
 
-    task run();
+    task run_defaults();
       random_tags = 4;
       random_sets = 4;
       for (int i = 0; i < 8; i++) random_set_list[i] = 9 * i;
       random_spm_percent = 25;
       dma_profile = 0;
+    endtask
+
+    // A phase that follows another in one run starts from rst_n, with every
+    // knob back at its default and a watchdog of its own.
+    task restart();
+      traffic(1'b0);
+      cfg_random_on = 1'b0;
+      wait_all(40000);
+      l2_default_knobs();
+      dma_bready_percent = 100;
+      dma_rready_percent = 100;
+      dma_wvalid_percent = 100;
+      dma_random_percent = 20;
+      core_exact_defer = 1'b0;
+      core_exact_misses = 0;
+      run_defaults();
+      max_edges = edge_num + 100000;
+      apply_rst_n(8);
+    endtask
+
+    task run();
+      run_defaults();
       figure_window_start = -1;
       figure_window_end = -1;
       figure_window_bytes = 0;
       initial_reset();
       case (test_name)
         "workload": test_workload();
-        "hazards": test_hazards();
-        "repartition": test_repartition();
-        "victim_full": test_victim_full();
+        "hazards": begin
+          test_hazards();
+          restart();
+          test_drain();
+        end
+        "repartition": begin
+          test_repartition();
+          restart();
+          test_walk_fill();
+          restart();
+          test_no_cache();
+        end
+        "victim_full": begin
+          test_victim_full();
+          restart();
+          test_flush_demand();
+        end
         "resets": test_resets();
         "errors": test_errors();
-        "dma": test_dma();
+        "dma": begin
+          test_dma();
+          restart();
+          test_store_dma();
+        end
         "random": test_random();
         "registers": test_registers();
         "protocol": test_protocol();
+        "flush_dma": test_flush_dma();
+
+        // single phases, for a run of one rule alone
+        "store_dma": test_store_dma();
+        "drain": test_drain();
+        "no_cache": test_no_cache();
+        "walk_fill": test_walk_fill();
+        "flush_demand": test_flush_demand();
         default: fail($sformatf("unknown test %s", test_name));
       endcase
       finish_run();

@@ -40,6 +40,7 @@ module l1d_top_tb;
   `include "l1d_tb_l2.svh"
   `include "l1d_tb_dma.svh"
   `include "l1d_tb_cfg.svh"
+  `include "l1d_tb_link.svh"
 
   // DESIGN UNDER TEST
   l1d_top dut (
@@ -233,6 +234,7 @@ module l1d_top_tb;
     l2_sample();
     dma_sample();
     if (cfg_rise) cfg_sample();
+    link_sample();
   endtask
 
   task automatic drive_all();
@@ -269,6 +271,7 @@ module l1d_top_tb;
     l2_init();
     dma_init();
     cfg_init();
+    link_init();
     fork
       run_test();
     join_none

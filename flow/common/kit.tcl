@@ -15,19 +15,21 @@ proc kit_read_lefs {vts macros} {
     }
 }
 
-# Corner is SS, TT or FF. The kit's macros have a single typical view, read at every corner.
-proc kit_read_libs {corner vts macros} {
+# Corner is SS, TT or FF. The kit's macros have a single typical view, read at every corner. With a
+# scene name, the libraries go to that corner of a session that defined several.
+proc kit_read_libs {corner vts macros {scene ""}} {
     global kit_dir
     set lib $kit_dir/lib/NLDM
+    set to [expr {$scene eq "" ? {} : [list -corner $scene]}]
     foreach vt $vts {
-        read_liberty $lib/asap7sc7p5t_AO_${vt}_${corner}_nldm_211120.lib.gz
-        read_liberty $lib/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz
-        read_liberty $lib/asap7sc7p5t_OA_${vt}_${corner}_nldm_211120.lib.gz
-        read_liberty $lib/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
-        read_liberty $lib/asap7sc7p5t_SIMPLE_${vt}_${corner}_nldm_211120.lib.gz
+        read_liberty {*}$to $lib/asap7sc7p5t_AO_${vt}_${corner}_nldm_211120.lib.gz
+        read_liberty {*}$to $lib/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz
+        read_liberty {*}$to $lib/asap7sc7p5t_OA_${vt}_${corner}_nldm_211120.lib.gz
+        read_liberty {*}$to $lib/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+        read_liberty {*}$to $lib/asap7sc7p5t_SIMPLE_${vt}_${corner}_nldm_211120.lib.gz
     }
     foreach macro $macros {
-        read_liberty $lib/$macro.lib
+        read_liberty {*}$to $lib/$macro.lib
     }
 }
 

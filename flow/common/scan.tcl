@@ -153,3 +153,86 @@ proc scan_stitch {chains {band 5.4}} {
     }
     return $report
 }
+
+# A chain traced back from its scan output, through the buffers that repair put in: its flops from the
+# scan input on, the pin that leads from the last flop to the scan output, and the buffers between flops.
+proc scan_chain_order {bit} {
+    set block [ord::get_db_block]
+    set net [[$block findBTerm "scan_out\[$bit\]"] getNet]
+    set flops {}
+    set buffers {}
+    set tail ""
+    set sink ""
+    while {1} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            }
+        }
+        if {$driver eq ""} {
+            break
+        }
+        set inst [$driver getInst]
+        if {[scan_is_flop $inst]} {
+            if {$tail eq ""} {
+                set tail $sink
+            }
+            set flops [linsert $flops 0 $inst]
+            set sink [$inst findITerm SI]
+        } elseif {[string match BUF* [[$inst getMaster] getName]]} {
+            if {$tail ne ""} {
+                lappend buffers $inst
+            }
+            set sink [$inst findITerm A]
+        } else {
+            error "scan chain $bit: [$inst getName] drives the chain and is neither a scan flop nor a buffer"
+        }
+        set net [$sink getNet]
+    }
+    if {![llength $flops]} {
+        error "scan chain $bit has no flops"
+    }
+    return [list $flops $tail $buffers]
+}
+
+# Once the tree is built, each chain takes its flops leaf by leaf, so that neighbours in the chain share
+# a clock buffer and their shift paths see almost no skew. Leaves keep the order of the chain.
+proc scan_reorder_by_leaf {bits} {
+    set block [ord::get_db_block]
+    foreach bit $bits {
+        lassign [scan_chain_order $bit] flops tail buffers
+        set first {}
+        set keyed {}
+        set index 0
+        foreach inst $flops {
+            set leaf [[[$inst findITerm CLK] getNet] getName]
+            if {![dict exists $first $leaf]} {
+                dict set first $leaf $index
+            }
+            lappend keyed [list [dict get $first $leaf] $index $inst]
+            incr index
+        }
+        set previous [[[lindex $flops 0] findITerm SI] getNet]
+        foreach entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
+            set inst [lindex $entry 2]
+            set si [$inst findITerm SI]
+            $si disconnect
+            $si connect $previous
+            set previous [[$inst findITerm QN] getNet]
+        }
+        $tail disconnect
+        $tail connect $previous
+
+        # Buffers that repair put between two flops of the old order now drive nothing.
+        foreach buffer $buffers {
+            set output [[$buffer findITerm Y] getNet]
+            odb::dbInst_destroy $buffer
+            if {$output ne "NULL" && [llength [$output getITerms]] == 0 && [llength [$output getBTerms]] == 0} {
+                odb::dbNet_destroy $output
+            }
+        }
+        puts "scan: chain $bit reordered by clock leaf, [llength $flops] flops in [dict size $first] leaves,\
+            [llength $buffers] buffers removed"
+    }
+}

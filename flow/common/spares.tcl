@@ -52,7 +52,8 @@ proc spare_centroid {prefix} {
     return [list [expr {$sum_x / $count / double($dbu)}] [expr {$sum_y / $count / double($dbu)}]]
 }
 
-proc spare_nearest_row {x y} {
+# The point (dbu) where a group of the given width (dbu) starts on the nearest row that holds it.
+proc spare_nearest_row {x y width} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
     set x [expr {$x * $dbu}]
@@ -60,14 +61,43 @@ proc spare_nearest_row {x y} {
     set best {}
     foreach row [$block getRows] {
         set box [$row getBBox]
-        if {[$box dx] < 10 * $dbu} continue
-        set near_x [expr {min(max($x, [$box xMin] + 2 * $dbu), [$box xMax] - 5 * $dbu)}]
-        set distance [expr {hypot($near_x - $x, [$box yMin] + [$box dy] / 2.0 - $y)}]
+        if {[$box dx] < $width + $dbu} continue
+        set near_x [expr {min(max($x - $width / 2, [$box xMin] + $dbu / 2), [$box xMax] - $width - $dbu / 2)}]
+        set distance [expr {hypot($near_x + $width / 2 - $x, [$box yMin] + [$box dy] / 2.0 - $y)}]
         if {$best eq "" || $distance < [lindex $best 0]} {
             set best [list $distance $near_x [$box yMin]]
         }
     }
     return [lrange $best 1 2]
+}
+
+# Points (um) along the middle of each narrow channel between two macros that face each other east and
+# west, at most pitch apart. The rows in such a channel are too narrow for the grid's nearest-row search
+# to pick them, and the cells there would be far from every group.
+proc spare_channel_points {pitch widest} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set boxes {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            lappend boxes [$inst getBBox]
+        }
+    }
+    set points {}
+    foreach west $boxes {
+        foreach east $boxes {
+            set gap [expr {[$east xMin] - [$west xMax]}]
+            set bottom [expr {max([$west yMin], [$east yMin])}]
+            set top [expr {min([$west yMax], [$east yMax])}]
+            if {$gap <= 0 || $gap > $widest * $dbu || $top <= $bottom} continue
+            set count [expr {int(ceil(($top - $bottom) / ($pitch * $dbu)))}]
+            set x [expr {([$west xMax] + [$east xMin]) / 2.0 / $dbu}]
+            for {set index 0} {$index < $count} {incr index} {
+                lappend points [list $x [expr {($bottom + ($index + 0.5) * ($top - $bottom) / $count) / double($dbu)}]]
+            }
+        }
+    }
+    return $points
 }
 
 # Spare groups at the given points (um), after global placement. Every gate input is tied low. A group's
@@ -92,8 +122,12 @@ proc place_spares {points cells clock_port scan_enable} {
     set group [llength [lsearch -all -glob [lmap inst [$block getInsts] {$inst getName}] spare_*_tie_low]]
     set created {}
     set tie_nets {}
+    set width 0
+    foreach {role name} $cells {
+        set width [expr {$width + [[$db findMaster $name] getWidth]}]
+    }
     foreach point $points {
-        lassign [spare_nearest_row {*}$point] x y
+        lassign [spare_nearest_row {*}$point $width] x y
         set low [odb::dbNet_create $block "spare_${group}_low"]
         set offset 0
         foreach {role name} $cells {

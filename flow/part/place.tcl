@@ -23,12 +23,14 @@ set points [spare_grid $region {*}$spare_grid]
 foreach pattern $spare_near {
     lappend points [spare_centroid $pattern]
 }
-set spares [place_spares $points $spare_cells clk scan_en]
+set channel_points [spare_channel_points $spare_channel_pitch $spare_channel_width]
+set spares [concat [place_spares $points $spare_cells clk scan_en] \
+                [place_spares $channel_points $spare_channel_cells clk scan_en]]
 set spare_area 0
 foreach inst $spares {
     set spare_area [expr {$spare_area + [[$inst getMaster] getWidth] * double([[$inst getMaster] getHeight])}]
 }
-puts [format "spares: %d groups, %.1f um2, %.2f %% of the cell area" [llength $points] \
+puts [format "spares: %d groups, %.1f um2, %.2f %% of the cell area" [expr {[llength $points] + [llength $channel_points]}] \
     [expr {$spare_area / $dbu / $dbu}] [expr {100 * $spare_area / [spare_cell_area]}]]
 
 # Every later global_connect names each dont_touch spare, which is already connected.

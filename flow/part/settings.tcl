@@ -60,3 +60,56 @@ set spare_cells {
     tie_high TIEHIx1_ASAP7_75t_L
     tie_low TIELOx1_ASAP7_75t_L
 }
+
+# The 10 um channels between facing data macros hold rows of about 6 um, so they get smaller groups of
+# their own, 20 um apart.
+set spare_channel_pitch 20.0
+set spare_channel_width 12.0
+set spare_channel_cells {
+    flop0 SDFHx1_ASAP7_75t_L
+    nand0 NAND2xp5_ASAP7_75t_L
+    nor0 NOR2xp33_ASAP7_75t_L
+    inverter0 INVx1_ASAP7_75t_L
+    buffer0 BUFx2_ASAP7_75t_L
+    tie_high TIEHIx1_ASAP7_75t_L
+    tie_low TIELOx1_ASAP7_75t_L
+}
+
+# CLOCK TREE
+# M5 carries the tree, so wires are estimated with its resistance, not the platform's blend.
+set clock_layer M5
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_root_buffer BUFx12_ASAP7_75t_L
+set macro_clock_pins {clk}
+set macro_clock_lead 50     ;# ps ahead of the registers' mean, slow corner
+set macro_clock_buffer BUFx8_ASAP7_75t_L
+set macro_clock_groups {
+    clk {
+        way0 {^u_data[01]\.}
+        way1 {^u_data[23]\.}
+        way2 {^u_data[45]\.}
+        way3 {^u_data[67]\.}
+        tag {^u_tag}
+    }
+}
+set balanced_clocks {clk}
+set block_latency {}
+
+# TIMING REPAIR
+set setup_margin 10
+set hold_margin 5
+set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+
+# GLOBAL ROUTE
+# Signals leave a quarter of each layer's tracks to the detailed router, as the platform does.
+set min_clock_routing_layer M4
+set route_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25}
+
+# FILL
+# Each threshold voltage has its own implant, so its cells are filled with fill cells of the same kind.
+set fill_cells {}
+foreach vt $level_vts {
+    foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+        lappend fill_cells ${cell}_ASAP7_75t_[kit_vt_tag $vt]
+    }
+}

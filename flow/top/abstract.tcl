@@ -18,6 +18,13 @@ set placed 1
 foreach inst [$block getInsts] {
     if {![$inst isPlaced]} { set placed 0; break }
 }
+set routed 0
+set clocked 0
+foreach net [$block getNets] {
+    if {[$net getWire] ne "NULL"} { set routed 1 }
+    if {[string match clknet_* [$net getName]]} { set clocked 1 }
+    if {$routed && $clocked} break
+}
 
 # LEF VIEW
 if {$::env(ABSTRACT_CORNER) eq "LEF"} {
@@ -32,11 +39,26 @@ if {$::env(ABSTRACT_CORNER) eq "LEF"} {
 set corner $::env(ABSTRACT_CORNER)
 set role [dict get {SS slow TT typical FF fast} $corner]
 kit_read_libs $corner {LVT RVT SLVT} $macros
-read_sdc $::env(ABSTRACT_SDC)
 
-if {$placed} {
+# From a routed database the parasitics are extracted, so the arcs carry the built tree's latency.
+if {$routed} {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
+} elseif {$placed} {
     source $kit_dir/setRC.tcl
     estimate_parasitics -placement
 }
+if {$clocked} {
+    set ::clock_tree_built 1
+}
+read_sdc $::env(ABSTRACT_SDC)
+if {$clocked} {
+    set_propagated_clock [all_clocks]
+}
 set_clock_latency -source 0 [all_clocks]
+
+# The registers' mean clock latency, which the top's tree balances against its own registers.
+set out [open $out_dir/${design}_${role}_latency.txt w]
+puts $out [format "%.1f" [mean_clock_arrival clk]]
+close $out
 write_timing_model -library_name ${design}_$role -cell_name $design $out_dir/${design}_$role.lib

@@ -108,6 +108,8 @@ foreach pattern $spare_near {
 }
 set small_points [region_points $small_regions $pitch]
 
+# The register files' channel gets small groups of its own, since its rows are too narrow for the grid.
+lappend small_points {*}[spare_channel_points $spare_channel_pitch $spare_channel_width]
 set spares [concat [place_spares $full_points $spare_full_cells clk scan_en] \
                 [place_spares $small_points $spare_small_cells clk scan_en]]
 set spare_area 0

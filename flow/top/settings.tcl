@@ -67,4 +67,46 @@ set spare_small_cells {
     tie_high TIEHIx1_ASAP7_75t_L
     tie_low TIELOx1_ASAP7_75t_L
 }
+set spare_channel_pitch 20.0
+set spare_channel_width 12.0
 set spare_near {u_victim_buf.free_count}   ;# one more full group there, for the victim buffer's respin
+
+# CLOCK TREE
+# The register files hang on their own buffer beside the victim buffer. The partitions stay on the tree,
+# which reads their internal latency from their view. clk_cfg, whose tree is far smaller, is delayed
+# until its registers meet the clk registers, since values pass between the two every cycle.
+set level_blocks {l1d_part}
+set clock_layer M5
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_root_buffer BUFx12_ASAP7_75t_L
+set macro_clock_pins {wclk rclk}
+set macro_clock_lead 50     ;# ps ahead of the registers' mean, slow corner
+set macro_clock_buffer BUFx8_ASAP7_75t_L
+set macro_clock_groups {
+    clk {
+        victim {^u_victim_buf}
+    }
+}
+set balanced_clocks {clk clk_cfg}
+set balance_buffer BUFx4_ASAP7_75t_L
+set block_latency [dict create l1d_part [dict create \
+    slow [string trim [read [open $abstract_dir/l1d_part_slow_latency.txt]]] \
+    fast [string trim [read [open $abstract_dir/l1d_part_fast_latency.txt]]]]]
+
+# TIMING REPAIR
+set setup_margin 10
+set hold_margin 5
+set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+
+# GLOBAL ROUTE
+set min_clock_routing_layer M4
+set route_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
+
+# FILL
+# Each threshold voltage has its own implant, so its cells are filled with fill cells of the same kind.
+set fill_cells {}
+foreach vt $level_vts {
+    foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+        lappend fill_cells ${cell}_ASAP7_75t_[kit_vt_tag $vt]
+    }
+}

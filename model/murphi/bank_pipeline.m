@@ -5,10 +5,20 @@ const
   REPART_WAIT: 2;                 -- cycles before the engine goes ahead of the core
   WAIT_LIMIT: REPART_WAIT + SB_ENTRIES + 1;   -- cycles the engine may be refused
   SPM: 2;                         -- the scratchpad word, decoded to way 1
+  DRAIN_AHEAD: SB_ENTRIES - 1;    -- entries at which a drain beats the core, 3 in the design
+  DMA_LIMIT: 3;                   -- cycles the DMA loses running before respin (a) lets it win
 
   -- The core addresses lines 0 and 1 and stores only to line 0. In the second run it
   -- addresses line 0 with full stores only, and the scratchpad word.
   SPM_RUN: false;
+
+  -- The DMA reads and writes the core's scratchpad word, or, with DMA_OWN_ROW, another row
+  -- of way 1 that the core does not address.
+  DMA_OWN_ROW: false;
+
+  -- Respin (a): the DMA counts the cycles it loses on its scratchpad way to the core and to
+  -- store drains, and after DMA_LIMIT of them it beats both for one cycle.
+  RESPIN_A: false;
 
   -- 0 is the design. Any other value removes one rule, and the run must fail.
   --   1  S2 does not forward from the entry that is still merging
@@ -19,6 +29,8 @@ const
   --   6  a miss does not wait for its line to leave the victim line buffer
   --   7  a store drains only beside a core access that leaves its way's data free
   --   8  the engine's request after its wait does not keep the core off the way
+  --   9  a DMA access is granted while a core store to its row is in S2 or the store buffer
+  --  10  a drain beats the core only when the store buffer is full
   FAULT: 0;
 
 type
@@ -31,6 +43,7 @@ type
   Strobe: array [ByteIndex] of boolean;
   Age: 0..2;                      -- older requests still in flight
   WaitCount: 0..WAIT_LIMIT+1;
+  DmaCount: 0..DMA_LIMIT+1;
 
   Request: record
     valid: boolean;
@@ -106,6 +119,8 @@ var
   engineState: EngineState;
   engineCount: WaitCount;
   dmaPending: boolean;
+  dmaWrite: boolean;
+  dmaLost: DmaCount;                  -- respin (a) only
 
   -- L2 behind the link
   memory: array [Line] of Word;
@@ -156,6 +171,24 @@ begin
   end;
   for i := 0 to SB_ENTRIES-1 do
     if i < sbCount & storeBuf[i].way = 1 then
+      return true;
+    end;
+  end;
+  return false;
+end;
+
+-- A core store to the DMA's row in S2 or the store buffer. S1 needs no check, because the
+-- core and the DMA are never granted one way in the same cycle.
+function StoreToDmaRow(): boolean;
+begin
+  if DMA_OWN_ROW then
+    return false;
+  end;
+  if s2.valid & s2.store & s2.addr = SPM & spm1 then
+    return true;
+  end;
+  for i := 0 to SB_ENTRIES-1 do
+    if i < sbCount & storeBuf[i].addr = SPM then
       return true;
     end;
   end;
@@ -337,6 +370,9 @@ var
   engineLine: Line;
   engineData: Word;
   victimDirty: boolean;
+  dmaBlocked: boolean;
+  dmaUrgent: boolean;
+  drainFirst: boolean;
 begin
   for w: Way do
     tagUsed[w] := false;
@@ -351,6 +387,9 @@ begin
   end;
   victimDirty := false;
   engineUrgent := engineState = EngineRequest & engineCount >= REPART_WAIT & FAULT != 4;
+  dmaBlocked := StoreToDmaRow() & FAULT != 9;
+  dmaUrgent := RESPIN_A & dmaPending & spm1 & dmaLost >= DMA_LIMIT &
+               !EngineHolds() & !engineUrgent;
 
   -- ARBITER: engine line read, fill write, victim read, full store buffer
   if engineState = EngineRead | engineState = EngineInvalidate then
@@ -372,11 +411,22 @@ begin
     end;
   end;
 
+  -- ARBITER: DMA after its losses (respin a), which keeps the core off the way even when a
+  -- store to its row still has to drain
+  grantDma := false;
+  if dmaUrgent & !dmaBlocked & !dataUsed[1] then
+    grantDma := true;
+    dataUsed[1] := true;
+  end;
+
+  drainFirst := sbCount >= (FAULT = 10 ? SB_ENTRIES : DRAIN_AHEAD);
   drainIndex := SB_ENTRIES;
-  if sbCount = SB_ENTRIES then
+  if drainFirst then
     for i := SB_ENTRIES-1 to 0 by -1 do
-      if !storeBuf[i].merging & !dataUsed[storeBuf[i].way] then
-        drainIndex := i;
+      if i < sbCount then
+        if !storeBuf[i].merging & !dataUsed[storeBuf[i].way] then
+          drainIndex := i;
+        end;
       end;
     end;
     if drainIndex < SB_ENTRIES then
@@ -416,7 +466,7 @@ begin
     coreFree := true;
     for w: Way do
       if coreWays[w] & ((coreReadsTag & tagUsed[w]) | (coreReadsData & dataUsed[w]) |
-                        (w = 1 & (EngineHolds() | (engineUrgent & FAULT != 8)))) then
+                        (w = 1 & (EngineHolds() | (engineUrgent & FAULT != 8) | dmaUrgent))) then
         coreFree := false;
       end;
     end;
@@ -446,10 +496,10 @@ begin
   end;
 
   -- A DMA access to a cache way gets its error without a grant.
-  grantDma := false;
   if dmaPending & !spm1 then
     grantDma := true;
-  elsif dmaPending & !EngineHolds() & !engineUrgent & !(grantCore & coreWays[1]) & !dataUsed[1] then
+  elsif dmaPending & !grantDma & !dmaBlocked & !EngineHolds() & !engineUrgent &
+        !(grantCore & coreWays[1]) & !dataUsed[1] then
     grantDma := true;
     dataUsed[1] := true;
   end;
@@ -630,8 +680,32 @@ begin
     end;
   end;
 
+  -- DMA access, after the store answered in S2 in program order
+  if grantDma & spm1 & !DMA_OWN_ROW then
+    if dmaWrite then
+      for b: ByteIndex do
+        data[1][b] := 1 - data[1][b];
+      end;
+      reference[SPM] := data[1];
+    else
+      for b: ByteIndex do
+        assert isundefined(reference[SPM][b]) | data[1][b] = reference[SPM][b]
+          "DMA read did not return the latest store";
+      end;
+    end;
+  end;
+
+  if RESPIN_A then
+    if grantDma | !dmaPending | !spm1 then
+      dmaLost := 0;
+    elsif !EngineHolds() & !engineUrgent then
+      dmaLost := dmaLost + 1;
+    end;
+  end;
+
   if grantDma then
     dmaPending := false;
+    undefine dmaWrite;
   end;
 
   -- S1 AND PORT
@@ -713,6 +787,12 @@ begin
   engineState := EngineIdle;
   undefine engineCount;
   dmaPending := false;
+  undefine dmaWrite;
+  if RESPIN_A then
+    dmaLost := 0;
+  else
+    undefine dmaLost;
+  end;
 end;
 
 -- CLOCK
@@ -766,10 +846,14 @@ rule "repartition command"
   engineCount := 0;
 end;
 
-rule "DMA request"
-  !dmaPending
-==>
-  dmaPending := true;
+-- DMA writes go to the scratchpad run only, where the core addresses the scratchpad.
+ruleset write: boolean do
+  rule "DMA request"
+    !dmaPending & (!write | SPM_RUN)
+  ==>
+    dmaPending := true;
+    dmaWrite := write;
+  end;
 end;
 
 rule "victim line leaves for the top"
@@ -808,4 +892,7 @@ invariant "a line is in at most one way"
 
 invariant "the engine gets its way within the limit"
   engineState != EngineRequest | engineCount <= WAIT_LIMIT;
+
+invariant "the DMA loses at most DMA_LIMIT cycles running"
+  !RESPIN_A | dmaLost <= DMA_LIMIT;
 

@@ -4,17 +4,25 @@ const
   OTHER_LINES: 1;                 -- line addresses of every other partition
   VALUES: 2;
   VB_ENTRIES: 2;                  -- victim buffer at the top
-  VLB_ENTRIES: 2;                 -- victim line buffers per partition
+  VLB_ENTRIES: 1;                 -- victim line buffers per partition
   DMA_PART: 0;                    -- the partition that the DMA reaches
+  FLUSH_HOLD: 1;                  -- entries kept for demand lines by respin (b), 4 in the design
 
-  -- The second run lets rst_n come at any time. A reset drains the link from every
+  -- DMA writes leave line data alone, so the run that has them needs one data value only.
+  DMA_WRITES: false;
+
+  -- The reset run lets rst_n come at any time. A reset drains the link from every
   -- state, so that run checks safety alone and the first one checks for deadlock.
   RESET_RUN: false;
 
-  -- 0 is the design. Values 1 to 10 remove one rule each, and the run must fail.
+  -- Respin (b): the top withholds flush grants while FLUSH_HOLD or fewer entries are free
+  -- and not reserved.
+  RESPIN_B: false;
+
+  -- 0 is the design. Values 1 to 10, 13 and 14 remove one rule each, and the run must fail.
   --   1  a miss is sent while its own victim line is still in the partition
   --   2  the L2 read does not wait for the write response of the same line
-  --   3  the victim buffer takes a line without a free entry
+  --   3  the top does not count reserved entries as occupied
   --   4  the L2 side keeps its outstanding writes across rst_n
   --   5  the L2 side keeps its outstanding reads across rst_n
   --   6  the partition ignores in_err and installs the line
@@ -25,6 +33,9 @@ const
   -- Values 11 and 12 remove one half of rule 1 each, and the run passes:
   --  11  only the order of miss requests behind victim beats
   --  12  only the match against the victim line buffers
+  -- Value 13 sends victim lines without a reservation, and the top takes a first beat only
+  -- when an entry is free (and, with RESPIN_B, a flush line only above FLUSH_HOLD).
+  -- Value 14 lets a demand line wait until a flush request already raised is granted.
   FAULT: 0;
 
 type
@@ -36,11 +47,14 @@ type
   VbCount: 0..VB_ENTRIES;
 
   LineState: enum { Invalid, Clean, Dirty };
-  MissState: enum { MissIdle, MissReady, MissSent, MissFirstBeat };
+  MissState: enum { MissIdle, MissEvict, MissReady, MissSent, MissFirstBeat };
   OutKind: enum { VictimFirst, VictimLast, DmaResponse };
   DmaPortState: enum { DmaIdle, DmaWaitData, DmaRespond };
   L2ReadState: enum { ReadNone, ReadIssued, ReadSecondBeat };
   EntryState: enum { Free, Filling, Writing };
+  ReserveRequest: enum { NoRequest, DemandRequest, FlushRequest };   -- reserve_valid, reserve_flush
+  EngineState: enum { EngineIdle, EngineAsking, EngineGranted };
+  ReservedCount: 0..PARTS*(VLB_ENTRIES+1);
 
   CacheLine: record
     state: LineState;
@@ -50,6 +64,8 @@ type
   VictimLine: record
     line: Line;
     value: Value;
+    flush: boolean;
+    reserved: boolean;            -- the top has reserved an entry for it
     firstSent: boolean;           -- first beat taken by the top
   end;
 
@@ -64,10 +80,14 @@ type
     golden: array [Line] of Value;    -- latest store of the core, undefined once lost
     missState: MissState;
     missLine: Line;
+    missVictim: Line;             -- dirty victim waiting for the victim line buffer
     missValue: Value;
     missErr: boolean;
-    vlb: array [0..VLB_ENTRIES-1] of VictimLine;
+    vlb: array [0..VLB_ENTRIES-1] of VictimLine;   -- reserved lines first, in grant order
     vlbCount: VlbCount;
+    request: ReserveRequest;
+    engine: EngineState;
+    engineLine: Line;             -- blocked while the engine asks
     out: OutBeat;
   end;
 
@@ -104,6 +124,11 @@ var
   writeCount: VbCount;
   memory: array [Part] of array [Line] of Value;
   dma: DmaLink;
+
+  -- The DMA copies a scratchpad line to L2 and may issue the L2 write address before its
+  -- read of the line returns. L2 takes write data in address order, so the writes issued
+  -- after that address wait for the read data.
+  copyPending: boolean;
 
 -- HELPERS
 
@@ -154,6 +179,74 @@ begin
   return count;
 end;
 
+function Reserved(): ReservedCount;
+var
+  count: ReservedCount;
+begin
+  count := 0;
+  for p: Part do
+    for i := 0 to VLB_ENTRIES-1 do
+      if i < part[p].vlbCount & part[p].vlb[i].reserved & !part[p].vlb[i].firstSent then
+        count := count + 1;
+      end;
+    end;
+    if part[p].engine = EngineGranted then
+      count := count + 1;
+    end;
+  end;
+  return count;
+end;
+
+function ReservedLines(p: Part): VlbCount;
+var
+  count: VlbCount;
+begin
+  count := 0;
+  for i := 0 to VLB_ENTRIES-1 do
+    if i < part[p].vlbCount & part[p].vlb[i].reserved then
+      count := count + 1;
+    end;
+  end;
+  return count;
+end;
+
+function DemandWaiting(p: Part): boolean;
+begin
+  for i := 0 to VLB_ENTRIES-1 do
+    if i < part[p].vlbCount & !part[p].vlb[i].flush & !part[p].vlb[i].firstSent &
+       !part[p].vlb[i].reserved then
+      return true;
+    end;
+  end;
+  return false;
+end;
+
+-- An entry is free for a demand line but respin (b) keeps it from a flush line.
+function FlushWithheld(): boolean;
+begin
+  return RESPIN_B & Reserved() < vbFree & Reserved() + FLUSH_HOLD >= vbFree;
+end;
+
+-- What the partition offers the top next is a flush line, and a demand line waits behind it.
+function DemandBehindFlush(p: Part): boolean;
+begin
+  if FAULT = 13 then
+    return part[p].vlbCount > 0 & part[p].vlb[0].flush & !part[p].vlb[0].firstSent &
+           (part[p].missState = MissEvict | DemandWaiting(p));
+  end;
+  return part[p].request = FlushRequest & DemandWaiting(p);
+end;
+
+function ReadOutstanding(): boolean;
+begin
+  for i := 0 to 1 do
+    if i < dma.count & !dma.order[i] then
+      return true;
+    end;
+  end;
+  return false;
+end;
+
 function FreeEntries(): VbCount;
 var
   count: VbCount;
@@ -189,20 +282,68 @@ procedure ClearMiss(p: Part);
 begin
   part[p].missState := MissIdle;
   undefine part[p].missLine;
+  undefine part[p].missVictim;
   undefine part[p].missValue;
   undefine part[p].missErr;
 end;
 
-procedure PushVictim(p: Part; l: Line);
+-- A demand eviction asks ahead of a flush request that is still waiting for its grant.
+procedure UpdateRequest(p: Part);
+begin
+  if FAULT = 13 then
+    part[p].request := NoRequest;
+  elsif DemandWaiting(p) then
+    if !(FAULT = 14 & part[p].request = FlushRequest) then
+      part[p].request := DemandRequest;
+    end;
+  elsif part[p].engine = EngineAsking then
+    part[p].request := FlushRequest;
+  else
+    part[p].request := NoRequest;
+  end;
+end;
+
+-- A reserved line goes behind the other reserved lines and ahead of the unreserved ones.
+procedure PushVictim(p: Part; l: Line; flush: boolean; reserved: boolean);
 var
   n: VlbCount;
+  i: VlbCount;
 begin
   n := part[p].vlbCount;
+  if reserved then
+    n := ReservedLines(p);
+    i := part[p].vlbCount;
+    while i > n do
+      part[p].vlb[i] := part[p].vlb[i-1];
+      i := i - 1;
+    end;
+  end;
   part[p].vlb[n].line := l;
   part[p].vlb[n].value := part[p].cache[l].value;
+  part[p].vlb[n].flush := flush;
+  part[p].vlb[n].reserved := reserved;
   part[p].vlb[n].firstSent := false;
-  part[p].vlbCount := n + 1;
+  part[p].vlbCount := part[p].vlbCount + 1;
   InvalidateLine(p, l);
+end;
+
+procedure ClearEngine(p: Part);
+begin
+  part[p].engine := EngineIdle;
+  undefine part[p].engineLine;
+end;
+
+procedure EngineReads(p: Part);
+var
+  l: Line;
+begin
+  l := part[p].engineLine;
+  PushVictim(p, l, true, true);
+  if FAULT = 9 then
+    part[p].cache[l].state := Dirty;
+    part[p].cache[l].value := part[p].vlb[ReservedLines(p)-1].value;
+  end;
+  ClearEngine(p);
 end;
 
 procedure PopVictim(p: Part);
@@ -226,6 +367,8 @@ begin
     ClearMiss(p);
     undefine part[p].vlb;
     part[p].vlbCount := 0;
+    part[p].request := NoRequest;
+    ClearEngine(p);
     ClearOut(p);
   end;
 
@@ -242,6 +385,7 @@ begin
   dma.dataOwed := false;
   dma.dataEarly := false;
   dma.count := 0;
+  copyPending := false;
 end;
 
 -- START
@@ -266,7 +410,8 @@ end;
 
 ruleset p: Part; l: Line; v: Value do
   rule "core store hit"
-    Used(p, l) & part[p].missState = MissIdle & part[p].cache[l].state != Invalid
+    Used(p, l) & part[p].missState = MissIdle & part[p].cache[l].state != Invalid &
+    (part[p].engine = EngineIdle | part[p].engineLine != l)
   ==>
     part[p].cache[l].state := Dirty;
     part[p].cache[l].value := v;
@@ -278,35 +423,86 @@ end;
 ruleset p: Part; l: Line; victim: Line do
   rule "core miss"
     Used(p, l) & Used(p, victim) & part[p].missState = MissIdle & part[p].cache[l].state = Invalid &
-    (victim = l | part[p].cache[victim].state != Dirty | part[p].vlbCount < VLB_ENTRIES)
+    (victim = l | part[p].engine = EngineIdle | part[p].engineLine != victim)
   ==>
+    part[p].missState := MissReady;
     if victim != l then
       if part[p].cache[victim].state = Dirty then
-        PushVictim(p, victim);
+        part[p].missState := MissEvict;
+        part[p].missVictim := victim;
       elsif part[p].cache[victim].state = Clean then
         InvalidateLine(p, victim);
       end;
     end;
-    part[p].missState := MissReady;
     part[p].missLine := l;
   end;
 end;
 
-ruleset p: Part; l: Line do
-  rule "engine flushes a dirty line"
-    part[p].cache[l].state = Dirty & part[p].vlbCount < VLB_ENTRIES
+-- An engine that holds a grant has the victim line buffer first.
+ruleset p: Part do
+  rule "miss unit reads its victim"
+    part[p].missState = MissEvict & part[p].vlbCount < VLB_ENTRIES &
+    part[p].engine != EngineGranted
   ==>
-    PushVictim(p, l);
-    if FAULT = 9 then
-      part[p].cache[l].state := Dirty;
-      part[p].cache[l].value := part[p].vlb[part[p].vlbCount-1].value;
-    end;
+    PushVictim(p, part[p].missVictim, false, false);
+    undefine part[p].missVictim;
+    part[p].missState := MissReady;
+    UpdateRequest(p);
+  end;
+end;
+
+-- The engine blocks the way and asks for an entry, and reads the line only after the grant.
+ruleset p: Part; l: Line do
+  rule "engine asks for a dirty line"
+    FAULT != 13 & part[p].engine = EngineIdle & part[p].cache[l].state = Dirty &
+    !(part[p].missState = MissEvict & part[p].missVictim = l)
+  ==>
+    part[p].engine := EngineAsking;
+    part[p].engineLine := l;
+    UpdateRequest(p);
+  end;
+
+  rule "engine flushes a dirty line without a grant"
+    FAULT = 13 & part[p].cache[l].state = Dirty & part[p].vlbCount < VLB_ENTRIES &
+    !(part[p].missState = MissEvict & part[p].missVictim = l)
+  ==>
+    PushVictim(p, l, true, false);
   end;
 
   rule "engine drops a clean line"
-    part[p].cache[l].state = Clean
+    part[p].engine = EngineIdle & part[p].cache[l].state = Clean
   ==>
     InvalidateLine(p, l);
+  end;
+end;
+
+ruleset p: Part do
+  rule "engine reads its line after the grant"
+    part[p].engine = EngineGranted & part[p].vlbCount < VLB_ENTRIES
+  ==>
+    EngineReads(p);
+  end;
+end;
+
+-- RESERVATION
+
+-- Reserved entries count as occupied. The model may grant the partitions in any order, which
+-- includes round-robin.
+ruleset p: Part do
+  rule "top reserves a victim entry"
+    part[p].request != NoRequest &
+    (FAULT = 3 ? vbFree > 0 : Reserved() < vbFree) &
+    !(part[p].request = FlushRequest & FlushWithheld())
+  ==>
+    if part[p].request = DemandRequest then
+      part[p].vlb[ReservedLines(p)].reserved := true;
+    elsif part[p].vlbCount < VLB_ENTRIES then
+      EngineReads(p);
+    else
+      part[p].engine := EngineGranted;
+    end;
+    part[p].request := NoRequest;
+    UpdateRequest(p);
   end;
 end;
 
@@ -364,9 +560,12 @@ end;
 
 -- OUTBOUND CHANNEL
 
+-- The top takes a reserved line's beats at once. Without reservations it takes a first
+-- beat only when an entry is free.
+
 ruleset p: Part do
   rule "victim beat onto the link"
-    !part[p].out.valid & part[p].vlbCount > 0
+    !part[p].out.valid & part[p].vlbCount > 0 & (part[p].vlb[0].reserved | FAULT = 13)
   ==>
     part[p].out.valid := true;
     part[p].out.kind := part[p].vlb[0].firstSent ? VictimLast : VictimFirst;
@@ -375,8 +574,9 @@ end;
 
 ruleset p: Part; e: VbIndex do
   rule "victim buffer takes a first beat"
-    part[p].out.valid & part[p].out.kind = VictimFirst &
-    ((vb[e].state = Free & vbFree > 0) | FAULT = 3)
+    part[p].out.valid & part[p].out.kind = VictimFirst & (vb[e].state = Free | vbFree = 0) &
+    (FAULT != 13 |
+     (vbFree > 0 & !(RESPIN_B & part[p].vlb[0].flush & vbFree <= FLUSH_HOLD)))
   ==>
     assert vb[e].state = Free "victim line with no free entry";
     vb[e].state := Filling;
@@ -406,7 +606,7 @@ end;
 -- A write error loses the line, so the core's latest value is no longer known.
 ruleset err: boolean do
   rule "L2 write response"
-    writeCount > 0
+    writeCount > 0 & !copyPending
   ==>
     var e: VbIndex;
   begin
@@ -434,12 +634,21 @@ ruleset err: boolean do
   end;
 end;
 
+-- The copy only ever holds L2 writes back, so it cannot break a safety check and the reset
+-- run leaves it out. Its address is issued behind no write of the victim buffer, because a
+-- write ahead of it completes anyway.
+rule "DMA copy address to L2"
+  !RESET_RUN & !copyPending & writeCount = 0 & ReadOutstanding()
+==>
+  copyPending := true;
+end;
+
 -- DMA
 
 -- One read burst and one write burst at a time, one beat each.
 ruleset write: boolean do
   rule "DMA request"
-    !dma.headerValid & dma.count < 2 & (dma.count = 0 | dma.order[0] != write)
+    (DMA_WRITES | !write) & !dma.headerValid & dma.count < 2 & (dma.count = 0 | dma.order[0] != write)
   ==>
     dma.headerValid := true;
     dma.headerWrite := write;
@@ -508,6 +717,9 @@ rule "top takes a DMA response"
   part[DMA_PART].out.valid & part[DMA_PART].out.kind = DmaResponse
 ==>
   assert dma.count > 0 & dma.order[0] = part[DMA_PART].out.write "DMA response out of order";
+  if !part[DMA_PART].out.write then
+    copyPending := false;
+  end;
   if dma.count = 2 then
     dma.order[0] := dma.order[1];
   else
@@ -556,6 +768,14 @@ invariant "cached data is the latest store"
 invariant "free count matches the victim buffer"
   vbFree = FreeEntries();
 
+invariant "reserved entries are free"
+  Reserved() <= vbFree;
+
+invariant "a demand line never waits behind a withheld flush line"
+  forall p: Part do !(FlushWithheld() & DemandBehindFlush(p)) end;
+
 liveness "the link drains"
   RESET_RUN | vbFree = VB_ENTRIES & dma.count = 0 &
-  forall p: Part do part[p].missState = MissIdle & part[p].vlbCount = 0 end;
+  forall p: Part do
+    part[p].missState = MissIdle & part[p].vlbCount = 0 & part[p].engine = EngineIdle
+  end;

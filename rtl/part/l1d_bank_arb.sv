@@ -40,6 +40,7 @@ module l1d_bank_arb (
   input  logic [3:0]          core_tag_rd,
   input  logic [3:0]          core_data_rd,
   input  logic [7:0]          core_row,
+  input  logic [3:0]          core_spm_ways,  // scratchpad way of any core access, stores included
   output logic                core_grant,
 
   // DMA lane, S1
@@ -47,6 +48,7 @@ module l1d_bank_arb (
   input  logic                dma_store,
   input  logic [3:0]          dma_data_rd,
   input  logic [7:0]          dma_row,
+  input  logic                dma_blocked,    // a store to its row is in S2 or the store buffer
   output logic                dma_grant,
 
   input  logic                store_room,
@@ -122,8 +124,13 @@ module l1d_bank_arb (
 
   // DMA LANE
   // At most one store enters the store buffer per cycle, so a DMA store waits for a core store.
-  assign dma_allowed    = dma_valid && !(dma_store && (!store_room || (core_live && core_store)));
-  assign dma_conflict   = dma_data_rd & (fill_data_we | line_data_req | drain_data_grant | core_data_live);
+  // A core store to a scratchpad way claims that way against the DMA even when it reads no data,
+  // and with the store-buffer match this holds the DMA off a row until the core's store to it
+  // has drained.
+  assign dma_allowed    = dma_valid && !dma_blocked
+                          && !(dma_store && (!store_room || (core_live && core_store)));
+  assign dma_conflict   = dma_data_rd & (fill_data_we | line_data_req | drain_data_grant | core_data_live
+                                         | (core_spm_ways & {4{core_live}}));
   assign dma_grant      = dma_allowed && dma_conflict == 4'b0;
 
   // REPARTITION ENGINE

@@ -27,6 +27,7 @@ module l1d_core_port (
   output logic [3:0]    s1_data_rd,
   output logic [37:4]   s1_addr,
   output logic          s1_spm,
+  output logic [3:0]    s1_spm_ways,    // way of a scratchpad access
   input  logic          s1_grant,
 
   // S2
@@ -214,6 +215,8 @@ module l1d_core_port (
   assign s1_cache  = !s1_in_window && !s1_fill_err && cache_ways != 4'b0;
   assign s1_spm    = s1_in_window && !s1_fill_err && (way_spm & s1_spm_way) != 4'b0;
   assign s1_store  = s1_we && (s1_cache || s1_spm);
+
+  assign s1_spm_ways = s1_spm ? s1_spm_way : 4'b0;
 
   assign s1_tag_rd  = s1_cache ? cache_ways : 4'b0;
   assign s1_data_rd = !s1_needs_data ? 4'b0

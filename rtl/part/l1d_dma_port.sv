@@ -25,8 +25,6 @@ module l1d_dma_port (
 
   // S2
   input  logic [3:0][127:0]   data_rdata,
-  input  logic [15:0]         fwd_sel,
-  input  logic [127:0]        fwd_data,
   output logic                s2_store,
   output logic [15:0]         s2_strb,
   output logic [127:0]        s2_wdata,
@@ -52,7 +50,6 @@ module l1d_dma_port (
   logic         s2_valid;
   logic         s2_err;
   logic         rsp_clk;
-  logic [127:0] way_data;
   logic         header_done;
 
   assign header_done = s2_valid;
@@ -125,14 +122,8 @@ module l1d_dma_port (
   end
 
   // S2
-  assign way_data = data_rdata[header_way];
-
-  always_comb begin
-    for (int b = 0; b < 16; b++) begin
-      s2_word[8*b +: 8] = fwd_sel[b] ? fwd_data[8*b +: 8] : way_data[8*b +: 8];
-    end
-  end
-
+  // No store to the row is pending at the grant, so the macro holds the current word.
+  assign s2_word  = data_rdata[header_way];
   assign s2_store = s2_valid && header_we && !s2_err;
   assign s2_strb  = header_strb;
   assign s2_wdata = data;

@@ -25,6 +25,7 @@ module l1d_miss #(
   input  logic [3:0]          walk_ways,
   input  logic [3:0]          store_way_busy,
   input  logic                store_entering,
+  output logic [3:0]          fill_ways,       // way that the miss fills, from its choice on
 
   // fill and invalidation writes
   output logic [3:0]          fill_tag_we,
@@ -46,6 +47,8 @@ module l1d_miss #(
   output logic [1:0]          line_parity_way,
 
   // flush lines of the repartition engine
+  input  logic                flush_ask,
+  output logic                flush_granted,
   input  logic                flush_req,
   input  logic [1:0]          flush_way,
   input  logic [5:0]          flush_set,
@@ -79,7 +82,10 @@ module l1d_miss #(
   output logic                out_dma,
   output logic                out_flush,
   output logic                out_last,
-  output logic                out_err
+  output logic                out_err,
+  output logic                reserve_valid,
+  output logic                reserve_flush,
+  input  logic                reserve_ready
 );
 
   localparam int N = VICTIM_ENTRIES;
@@ -107,6 +113,7 @@ module l1d_miss #(
   logic [3:0]   eligible;
   logic [1:0]   choice;
   logic         drained;
+  logic         victim_dirty;
 
   // line reader
   logic         read_active;
@@ -166,6 +173,19 @@ module l1d_miss #(
   logic [37:6]                next_addr;
   logic [N-1:0]               out_leaving;
 
+  // victim-buffer reservations
+  logic         reserve_taken;     // reserve_ready, registered at the pin
+  logic         reserve_open;
+  logic         demand_grant;
+  logic         engine_grant;
+  logic         demand_granted;    // held for the demand line
+  logic         engine_granted;    // held for the next flush line
+  logic         demand_owed;       // the dirty victim is chosen and not yet sent
+  logic         demand_want;
+  logic         engine_want;
+  logic         send_line;
+  logic         demand_sent;
+
   // fill buffer
   logic [255:0] fill_low;
   logic [255:0] fill_high;
@@ -181,6 +201,11 @@ module l1d_miss #(
   assign cache_ways = ~way_spm;
   assign eligible   = cache_ways & ~walk_ways;
   assign drained    = !store_entering && (store_way_busy & cache_ways) == 4'b0;
+  assign fill_ways  = (state == VICTIM || state == SEND || state == FILL || state == WRITE)
+                    ? 4'b1 << victim : 4'b0;
+
+  assign victim_dirty = drained && cache_ways != 4'b0 && eligible != 4'b0
+                     && valid_ways[choice] && dirty[choice];
 
   // VICTIM CHOICE
   // An invalid way goes first, otherwise the LRU tree, skipping a side with no eligible way.
@@ -243,7 +268,7 @@ module l1d_miss #(
           if (drained) begin
             if (cache_ways == 4'b0) begin
               state <= IDLE;
-            end else if (eligible != 4'b0 && valid_ways[choice] && dirty[choice]) begin
+            end else if (victim_dirty) begin
               state <= VICTIM;
             end else if (eligible != 4'b0) begin
               state <= SEND;
@@ -391,7 +416,8 @@ module l1d_miss #(
   // only for lines that were read before it. A miss waiting in DRAIN for the end of a walk must
   // let the walk's flush lines through.
   assign read_start_miss  = state == VICTIM && !read_active && !alloc_busy;
-  assign read_start_flush = flush_req && !read_active && !alloc_busy && !read_done_flush
+  assign read_start_flush = flush_req && engine_granted && !read_active && !alloc_busy
+                          && !read_done_flush
                           && (state == IDLE || state == DRAIN || (state == FILL && !miss_valid));
 
   assign line_valid = read_active && !read_issue[2];
@@ -504,6 +530,62 @@ module l1d_miss #(
 
   assign flush_outstanding = (entry_valid & entry_flush) != '0 || (read_active && read_flush);
 
+  // VICTIM-BUFFER RESERVATIONS
+  // A victim line leaves only on an entry that the top has reserved for it. reserve_ready only
+  // reaches a flop, so reserve_valid stays up for one cycle after the handshake, and the top
+  // does not take that cycle for a new request. The demand line asks as soon as its victim is
+  // chosen and ahead of the engine.
+  assign reserve_open = reserve_valid && !reserve_taken;
+  assign demand_grant = reserve_taken && !reserve_flush;
+  assign engine_grant = reserve_taken && reserve_flush;
+  assign demand_want  = demand_owed && !demand_granted && !demand_grant;
+  assign engine_want  = flush_ask && !engine_granted && !engine_grant && !read_done_flush;
+
+  assign flush_granted = engine_granted;
+
+  // A line dropped for a tag parity error, or found clean by the engine, leaves its reservation
+  // to the next line of the same requester.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reserve_taken  <= 1'b0;
+      reserve_valid  <= 1'b0;
+      reserve_flush  <= 1'b0;
+      demand_owed    <= 1'b0;
+      demand_granted <= 1'b0;
+      engine_granted <= 1'b0;
+    end else begin
+      reserve_taken <= reserve_ready;
+
+      if (state == DRAIN && victim_dirty) begin
+        demand_owed <= 1'b1;
+      end else if (demand_sent || (read_finish && !read_flush && tag_bad)) begin
+        demand_owed <= 1'b0;
+      end
+
+      // A demand line takes over an open engine request, because the top may hold back flush
+      // grants. A grant is seen one cycle after reserve_ready and goes to the owner of the
+      // request at that time, and the engine asks again after it.
+      if (!reserve_open) begin
+        reserve_valid <= demand_want || engine_want;
+        reserve_flush <= !demand_want;
+      end else if (demand_want) begin
+        reserve_flush <= 1'b0;
+      end
+
+      if (demand_grant) begin
+        demand_granted <= 1'b1;
+      end else if (demand_sent) begin
+        demand_granted <= 1'b0;
+      end
+
+      if (engine_grant) begin
+        engine_granted <= 1'b1;
+      end else if (read_finish && read_flush && !tag_bad) begin
+        engine_granted <= 1'b0;
+      end
+    end
+  end
+
   // OUTBOUND CHANNEL
   // A line's two beats go out back to back, and a DMA response may go between two lines.
   // The next beat is prepared from flops alone, and out_ready only enables the outbound register
@@ -511,6 +593,8 @@ module l1d_miss #(
   assign out_load       = out_ready || !out_valid;
   assign out_holds_send = out_valid && out_last && !out_dma && out_entry == send_ptr;
   assign out_leaving    = out_sel & {N{out_valid && out_last && !out_dma}};
+  assign send_line      = send_ready && !out_holds_send && (send_flush || demand_granted);
+  assign demand_sent    = out_load && !second_beat && !dma_rsp_valid && send_line && !send_flush;
 
   assign dma_rsp_slot      = !second_beat;
   assign dma_rsp_slot_free = !second_beat && !out_valid;
@@ -535,7 +619,7 @@ module l1d_miss #(
       next_flush = 1'b0;
       next_err   = dma_rsp_err;
       next_data  = {128'b0, dma_rsp_data};
-    end else if (send_ready && !out_holds_send) begin
+    end else if (send_line) begin
       next_flush  = send_flush;
       next_second = 1'b1;
       next_addr   = send_addr;

@@ -42,6 +42,11 @@ module l1d_part #(
   output logic          out_last,
   output logic          out_err,
 
+  // link: victim-buffer reservations
+  output logic          reserve_valid,
+  output logic          reserve_flush,
+  input  logic          reserve_ready,
+
   // link: DMA requests
   input  logic          dmareq_valid,
   output logic          dmareq_ready,
@@ -88,6 +93,7 @@ module l1d_part #(
   logic [3:0]    core_s1_data_rd;
   logic [37:4]   core_s1_addr;
   logic          core_s1_spm;
+  logic [3:0]    core_s1_spm_ways;
   logic          core_grant;
   logic          core_s2_valid;
   logic          core_s2_cache;
@@ -118,8 +124,7 @@ module l1d_part #(
   logic [15:0]   dma_s2_strb;
   logic [127:0]  dma_s2_wdata;
   logic [127:0]  dma_s2_word;
-  logic [15:0]   dma_fwd_sel;
-  logic [127:0]  dma_fwd_data;
+  logic          dma_blocked;
   logic          dma_rsp_valid;
   logic [127:0]  dma_rsp_data;
   logic          dma_rsp_err;
@@ -146,6 +151,7 @@ module l1d_part #(
   logic          miss_busy;
   logic          miss_done;
   logic          miss_fill_err;
+  logic [3:0]    fill_ways;
   logic [5:0]    miss_set;
   logic [2:0]    miss_lru;
   logic [3:0]    miss_dirty;
@@ -174,6 +180,8 @@ module l1d_part #(
   logic          repart_hold_grant;
   logic [5:0]    repart_set;
   logic [3:0]    repart_dirty;
+  logic          flush_ask;
+  logic          flush_granted;
   logic          flush_req;
   logic [1:0]    flush_way;
   logic [5:0]    flush_set;
@@ -211,6 +219,7 @@ module l1d_part #(
     .s1_data_rd     (core_s1_data_rd),
     .s1_addr        (core_s1_addr),
     .s1_spm         (core_s1_spm),
+    .s1_spm_ways    (core_s1_spm_ways),
     .s1_grant       (core_grant),
     .s2_valid       (core_s2_valid),
     .s2_cache       (core_s2_cache),
@@ -260,11 +269,13 @@ module l1d_part #(
     .core_tag_rd       (core_s1_tag_rd),
     .core_data_rd      (core_s1_data_rd),
     .core_row          (core_s1_addr[11:4]),
+    .core_spm_ways     (core_s1_spm_ways),
     .core_grant        (core_grant),
     .dma_valid         (dma_s1_valid),
     .dma_store         (dma_s1_store),
     .dma_data_rd       (dma_s1_data_rd),
     .dma_row           (dma_s1_row),
+    .dma_blocked       (dma_blocked),
     .dma_grant         (dma_grant),
     .store_room        (store_room),
     .inject_parity     (inject_parity),
@@ -341,8 +352,7 @@ module l1d_part #(
     .dma_s1_row     (dma_s1_row),
     .core_fwd_sel   (core_fwd_sel),
     .core_fwd_data  (core_fwd_data),
-    .dma_fwd_sel    (dma_fwd_sel),
-    .dma_fwd_data   (dma_fwd_data),
+    .dma_blocked    (dma_blocked),
     .drain_valid    (drain_valid),
     .drain_urgent   (drain_urgent),
     .drain_row      (drain_row),
@@ -375,6 +385,7 @@ module l1d_part #(
     .walk_ways         (walk_ways),
     .store_way_busy    (store_way_busy),
     .store_entering    (store_entering),
+    .fill_ways         (fill_ways),
     .fill_tag_we       (fill_tag_we),
     .fill_tag_wdata    (fill_tag_wdata),
     .fill_data_we      (fill_data_we),
@@ -390,6 +401,8 @@ module l1d_part #(
     .line_parity_err   (line_parity_err),
     .line_parity_set   (line_parity_set),
     .line_parity_way   (line_parity_way),
+    .flush_ask         (flush_ask),
+    .flush_granted     (flush_granted),
     .flush_req         (flush_req),
     .flush_way         (flush_way),
     .flush_set         (flush_set),
@@ -419,7 +432,10 @@ module l1d_part #(
     .out_dma           (out_dma),
     .out_flush         (out_flush),
     .out_last          (out_last),
-    .out_err           (out_err)
+    .out_err           (out_err),
+    .reserve_valid     (reserve_valid),
+    .reserve_flush     (reserve_flush),
+    .reserve_ready     (reserve_ready)
   );
 
   l1d_repart u_repart (
@@ -442,7 +458,9 @@ module l1d_part #(
     .store_way_busy    (store_way_busy),
     .dirty_set         (repart_set),
     .dirty             (repart_dirty),
-    .miss_idle         (!miss_busy),
+    .fill_ways         (fill_ways),
+    .flush_ask         (flush_ask),
+    .flush_granted     (flush_granted),
     .flush_req         (flush_req),
     .flush_way         (flush_way),
     .flush_set         (flush_set),
@@ -471,8 +489,6 @@ module l1d_part #(
     .s1_row        (dma_s1_row),
     .s1_grant      (dma_grant),
     .data_rdata    (data_rdata),
-    .fwd_sel       (dma_fwd_sel),
-    .fwd_data      (dma_fwd_data),
     .s2_store      (dma_s2_store),
     .s2_strb       (dma_s2_strb),
     .s2_wdata      (dma_s2_wdata),

@@ -25,9 +25,11 @@ module l1d_repart (
   input  logic [3:0]    store_way_busy,
   output logic [5:0]    dirty_set,
   input  logic [3:0]    dirty,
-  input  logic          miss_idle,
+  input  logic [3:0]    fill_ways,       // way that the miss unit fills
 
   // flush line reads
+  output logic          flush_ask,       // the engine asks for a victim-buffer entry
+  input  logic          flush_granted,   // an entry is reserved for the next flush line
   output logic          flush_req,
   output logic [1:0]    flush_way,
   output logic [5:0]    flush_set,
@@ -36,11 +38,12 @@ module l1d_repart (
   output logic [3:0]    walk_ways
 );
 
-  typedef enum logic [2:0] {
+  typedef enum logic [3:0] {
     INIT,
     IDLE,
     CLEAR,       // scratchpad to cache: write every tag invalid
-    REQUEST,     // cache to scratchpad: ask for the way, one set at a time
+    RESERVE,     // cache to scratchpad: a dirty line gets its entry, one set at a time
+    REQUEST,     // ask for the way
     WAIT,
     FLUSH,
     INVALIDATE,
@@ -54,7 +57,8 @@ module l1d_repart (
   logic [5:0] set;
   logic [4:0] wait_count;
   logic       holding;
-  logic       walking;
+  logic       walking;         // the way takes no new fill
+  logic       visiting;        // no fill into the way is left, so sets are visited
   logic [3:0] way_bit;
   logic       written;
   logic       finish;
@@ -77,9 +81,10 @@ module l1d_repart (
     endcase
   end
 
-  assign hold_req  = (state == REQUEST && walking) ? way_bit : 4'b0;
+  assign hold_req  = state == REQUEST ? way_bit : 4'b0;
   assign urgent    = wait_count[4];
   assign hold      = holding ? way_bit : 4'b0;
+  assign flush_ask = (state == RESERVE && visiting && dirty[way]) || state == FLUSH;
   assign flush_req = state == FLUSH;
   assign walk_ways = walking ? way_bit : 4'b0;
 
@@ -126,6 +131,7 @@ module l1d_repart (
       init_done  <= 1'b0;
       holding    <= 1'b0;
       walking    <= 1'b0;
+      visiting   <= 1'b0;
       wait_count <= 5'd0;
     end else begin
       case (state)
@@ -143,7 +149,8 @@ module l1d_repart (
           if (command_valid && target_spm != way_spm[way]) begin
             wait_count <= 5'd0;
             if (target_spm) begin
-              state <= REQUEST;
+              state   <= RESERVE;
+              walking <= 1'b1;
             end else begin
               state <= CLEAR;
             end
@@ -160,13 +167,23 @@ module l1d_repart (
           end
         end
 
-        // A miss in progress may already have chosen this way, so the walk starts after its fill.
+        // A miss may have chosen this way before the walk closed it to fills, so the first set
+        // waits until that fill has written the way. The entry for a dirty line is reserved
+        // before the way is held, because every cache lookup reads the way's tag.
+        RESERVE: begin
+          if (!visiting) begin
+            visiting <= (fill_ways & way_bit) == 4'b0;
+          end else if (!dirty[way] || flush_granted) begin
+            state <= REQUEST;
+          end
+        end
+
         REQUEST: begin
-          if (!walking) begin
-            walking <= miss_idle;
-          end else if (hold_grant) begin
+          if (hold_grant) begin
             holding <= 1'b1;
             state   <= WAIT;
+          end else if (dirty[way] && !flush_granted) begin
+            state <= RESERVE;
           end else if (!urgent) begin
             wait_count <= wait_count + 5'd1;
           end
@@ -181,6 +198,8 @@ module l1d_repart (
           end
         end
 
+        // A store that made the line dirty after the check leaves the entry to be asked for here,
+        // with the way held. The miss unit reads the line once the entry is reserved.
         FLUSH: begin
           if (flush_done) begin
             state <= INVALIDATE;
@@ -195,7 +214,7 @@ module l1d_repart (
             if (set == 6'd63) begin
               state <= LEAVE;
             end else begin
-              state <= REQUEST;
+              state <= RESERVE;
             end
           end
         end
@@ -204,8 +223,13 @@ module l1d_repart (
           if (!flush_outstanding) begin
             way_spm[way] <= 1'b1;
             walking      <= 1'b0;
+            visiting     <= 1'b0;
             state        <= IDLE;
           end
+        end
+
+        default: begin
+          state <= IDLE;
         end
       endcase
     end

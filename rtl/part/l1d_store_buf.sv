@@ -31,11 +31,10 @@ module l1d_store_buf (
   input  logic [1:0]    dma_s1_way,
   input  logic [7:0]    dma_s1_row,
 
-  // forwarding in S2
+  // forwarding in S2, and the DMA's S1 hold
   output logic [15:0]   core_fwd_sel,
   output logic [127:0]  core_fwd_data,
-  output logic [15:0]   dma_fwd_sel,
-  output logic [127:0]  dma_fwd_data,
+  output logic          dma_blocked,     // a store to the DMA's way and row is in S2 or an entry
 
   // drain, one entry per way
   output logic [3:0]        drain_valid,
@@ -52,6 +51,7 @@ module l1d_store_buf (
   // ENTRIES
   logic [3:0]          slot_valid;
   logic [3:0]          slot_spm;
+  logic [3:0]          slot_dma;
   logic [3:0][1:0]     slot_way;
   logic [3:0][7:0]     slot_row;
   logic [3:0][25:0]    slot_tag;
@@ -67,6 +67,7 @@ module l1d_store_buf (
   logic [3:0]          slot_done;
 
   logic [2:0]   count;
+  logic [3:0]   core_slots;
   logic [2:0]   drained;
   logic [1:0]   free_slot;
   logic         merge_pending;
@@ -95,9 +96,7 @@ module l1d_store_buf (
   logic         core_enter_match;
   logic         dma_enter_match;
   logic [3:0]   core_old_sel;
-  logic [3:0]   dma_old_sel;
   logic         core_enter_sel;
-  logic         dma_enter_sel;
   logic [1:0]   enter_slot;
   logic [15:0]  enter_strb;
   logic [127:0] enter_data;
@@ -153,6 +152,7 @@ module l1d_store_buf (
     );
 
     logic         spm_q;
+    logic         dma_q;
     logic [1:0]   way_q;
     logic [7:0]   row_q;
     logic [25:0]  tag_q;
@@ -163,6 +163,7 @@ module l1d_store_buf (
     always_ff @(posedge slot_clk[i]) begin
       if (slot_write[i]) begin
         spm_q  <= alloc_spm;
+        dma_q  <= !core_s2_store;
         way_q  <= alloc_way;
         row_q  <= alloc_row;
         tag_q  <= core_s2_addr[37:12];
@@ -179,6 +180,7 @@ module l1d_store_buf (
     end
 
     assign slot_spm[i]  = spm_q;
+    assign slot_dma[i]  = dma_q;
     assign slot_way[i]  = way_q;
     assign slot_row[i]  = row_q;
     assign slot_tag[i]  = tag_q;
@@ -223,7 +225,13 @@ module l1d_store_buf (
     end
   end
 
-  assign drain_urgent = !room;
+  // Three core entries leave one spare for the store in S2, so the drain takes the way from the
+  // core. DMA entries count only in a full buffer: they drain beside the core on their own way,
+  // and counting them would stall core hits behind DMA writes.
+  assign core_slots   = slot_valid & ~slot_dma;
+  assign drain_urgent = slot_valid == 4'b1111
+                     || (core_slots[0] && core_slots[1] && (core_slots[2] || core_slots[3]))
+                     || (core_slots[2] && core_slots[3] && (core_slots[0] || core_slots[1]));
 
   always_comb begin
     way_busy = 4'b0;
@@ -297,6 +305,10 @@ module l1d_store_buf (
     dma_enter_match = entering && enter_spm && enter_way == dma_s1_way && enter_row == dma_s1_row;
   end
 
+  // A DMA access waits while a store to its row is in S2 or in an entry, so it never needs
+  // forwarding and reads the macro alone.
+  assign dma_blocked = dma_match != 4'b0 || dma_enter_match;
+
   // Every entry but the entering one has all strobes set by the time the request reaches S2,
   // so only the youngest of them is forwarded, and the entering one by byte on top of it.
   function automatic logic [3:0] youngest(input logic [3:0] match, input logic [3:0][3:0] age);
@@ -314,9 +326,7 @@ module l1d_store_buf (
 
   always_ff @(posedge clk) begin
     core_old_sel   <= youngest(core_match, older);
-    dma_old_sel    <= youngest(dma_match, older);
     core_enter_sel <= core_enter_match;
-    dma_enter_sel  <= dma_enter_match;
     enter_slot     <= free_slot;
   end
 
@@ -326,26 +336,18 @@ module l1d_store_buf (
 
   always_comb begin
     logic [127:0] core_old_data;
-    logic [127:0] dma_old_data;
     logic [15:0]  core_enter_bytes;
-    logic [15:0]  dma_enter_bytes;
 
     core_old_data = 128'b0;
-    dma_old_data  = 128'b0;
     for (int i = 0; i < 4; i++) begin
       core_old_data = core_old_data | (slot_data[i] & {128{core_old_sel[i]}});
-      dma_old_data  = dma_old_data | (slot_data[i] & {128{dma_old_sel[i]}});
     end
 
     core_enter_bytes = enter_strb & {16{core_enter_sel}};
-    dma_enter_bytes  = enter_strb & {16{dma_enter_sel}};
-
-    core_fwd_sel = core_enter_bytes | {16{core_old_sel != 4'b0}};
-    dma_fwd_sel  = dma_enter_bytes | {16{dma_old_sel != 4'b0}};
+    core_fwd_sel     = core_enter_bytes | {16{core_old_sel != 4'b0}};
 
     for (int b = 0; b < 16; b++) begin
       core_fwd_data[8*b +: 8] = core_enter_bytes[b] ? enter_data[8*b +: 8] : core_old_data[8*b +: 8];
-      dma_fwd_data[8*b +: 8]  = dma_enter_bytes[b] ? enter_data[8*b +: 8] : dma_old_data[8*b +: 8];
     end
   end
 

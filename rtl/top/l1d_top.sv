@@ -147,6 +147,9 @@ module l1d_top (
   logic [3:0]              part_out_flush;
   logic [3:0]              part_out_last;
   logic [3:0]              part_out_err;
+  logic [3:0]              part_reserve_valid;
+  logic [3:0]              part_reserve_flush;
+  logic [3:0]              part_reserve_ready;
   logic [3:0]              part_dmareq_valid;
   logic [3:0]              part_dmareq_ready;
   logic [3:0]              part_dmareq_we;
@@ -181,6 +184,8 @@ module l1d_top (
   logic [3:0]              out_flush;
   logic [3:0]              out_last;
   logic [3:0]              out_err;
+  logic [3:0]              reserve_valid;
+  logic [3:0]              reserve_flush;
 
   // BETWEEN UNITS
   logic                    dma_resp_valid;
@@ -266,6 +271,9 @@ module l1d_top (
     .out_flush      (part_out_flush[0]),
     .out_last       (part_out_last[0]),
     .out_err        (part_out_err[0]),
+    .reserve_valid  (part_reserve_valid[0]),
+    .reserve_flush  (part_reserve_flush[0]),
+    .reserve_ready  (part_reserve_ready[0]),
     .dmareq_valid   (part_dmareq_valid[0]),
     .dmareq_ready   (part_dmareq_ready[0]),
     .dmareq_we      (part_dmareq_we[0]),
@@ -317,6 +325,9 @@ module l1d_top (
     .out_flush      (part_out_flush[1]),
     .out_last       (part_out_last[1]),
     .out_err        (part_out_err[1]),
+    .reserve_valid  (part_reserve_valid[1]),
+    .reserve_flush  (part_reserve_flush[1]),
+    .reserve_ready  (part_reserve_ready[1]),
     .dmareq_valid   (part_dmareq_valid[1]),
     .dmareq_ready   (part_dmareq_ready[1]),
     .dmareq_we      (part_dmareq_we[1]),
@@ -368,6 +379,9 @@ module l1d_top (
     .out_flush      (part_out_flush[2]),
     .out_last       (part_out_last[2]),
     .out_err        (part_out_err[2]),
+    .reserve_valid  (part_reserve_valid[2]),
+    .reserve_flush  (part_reserve_flush[2]),
+    .reserve_ready  (part_reserve_ready[2]),
     .dmareq_valid   (part_dmareq_valid[2]),
     .dmareq_ready   (part_dmareq_ready[2]),
     .dmareq_we      (part_dmareq_we[2]),
@@ -419,6 +433,9 @@ module l1d_top (
     .out_flush      (part_out_flush[3]),
     .out_last       (part_out_last[3]),
     .out_err        (part_out_err[3]),
+    .reserve_valid  (part_reserve_valid[3]),
+    .reserve_flush  (part_reserve_flush[3]),
+    .reserve_ready  (part_reserve_ready[3]),
     .dmareq_valid   (part_dmareq_valid[3]),
     .dmareq_ready   (part_dmareq_ready[3]),
     .dmareq_we      (part_dmareq_we[3]),
@@ -452,6 +469,8 @@ module l1d_top (
     assign out_flush[n]       = part_out_flush[n];
     assign out_last[n]        = part_out_last[n];
     assign out_err[n]         = part_out_err[n];
+    assign reserve_valid[n]   = part_reserve_valid[n];
+    assign reserve_flush[n]   = part_reserve_flush[n];
   end
 
   // EAST LINKS
@@ -487,6 +506,20 @@ module l1d_top (
       .out_ready (out_ready[n]),
       .out_data  ({out_data[n], out_addr[n], out_dma[n], out_flush[n], out_last[n], out_err[n]})
     );
+
+    // A reservation is made where the top grants it, so the request has a plain register here
+    // and no valid/ready stage, which would take it before an entry is reserved.
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        reserve_valid[n] <= 1'b0;
+      end else begin
+        reserve_valid[n] <= part_reserve_valid[n];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      reserve_flush[n] <= part_reserve_flush[n];
+    end
   end
 
   // VICTIM BUFFER
@@ -502,6 +535,9 @@ module l1d_top (
     .out_flush        (out_flush),
     .out_last         (out_last),
     .out_err          (out_err),
+    .reserve_valid    (reserve_valid),
+    .reserve_flush    (reserve_flush),
+    .reserve_ready    (part_reserve_ready),
     .dma_resp_valid   (dma_resp_valid),
     .dma_resp_part    (dma_resp_part),
     .dma_resp_data    (dma_resp_data),

@@ -1,4 +1,4 @@
-// Victim buffer: outbound channel arbiter, 64 line store and write-back queue.
+// Victim buffer: entry reservations, outbound channel arbiter, 64 line store and write-back queue.
 module l1d_victim_buf (
   input  logic              clk,
   input  logic              rst_n,
@@ -13,6 +13,11 @@ module l1d_victim_buf (
   input  logic [3:0]        out_flush,
   input  logic [3:0]        out_last,
   input  logic [3:0]        out_err,
+
+  // entry reservations of the partitions
+  input  logic [3:0]        reserve_valid,
+  input  logic [3:0]        reserve_flush,
+  output logic [3:0]        reserve_ready,
 
   // DMA responses
   output logic              dma_resp_valid,
@@ -57,7 +62,6 @@ module l1d_victim_buf (
   logic [ENTRIES-1:0]       entry_complete;
   logic [ENTRIES-1:0]       probe_match;
   logic [ENTRIES-1:0][31:0] line_addr;
-  logic [3:0]               midline;
   logic [3:0][5:0]          open_entry;
 
   // BEAT SELECT
@@ -132,7 +136,6 @@ module l1d_victim_buf (
     if (!rst_n) begin
       entry_valid    <= '0;
       entry_complete <= '0;
-      midline        <= 4'b0;
       tail           <= 7'd0;
       head           <= 7'd0;
       free_count     <= 7'd64;
@@ -140,13 +143,11 @@ module l1d_victim_buf (
     end else begin
       if (beat_first) begin
         entry_valid[tail[5:0]] <= 1'b1;
-        midline[take_part]     <= 1'b1;
         tail                   <= tail + 7'd1;
       end
 
       if (beat_second) begin
         entry_complete[beat_entry] <= 1'b1;
-        midline[take_part]         <= 1'b0;
       end
 
       if (free_head) begin
@@ -190,21 +191,20 @@ module l1d_victim_buf (
     assign line_addr[i] = address;
   end
 
-  // OUTBOUND ARBITER
-  // A grant is a promise for the next cycle, so an entry and, for a DMA read
-  // response, room in the read buffer are reserved before the beat is seen.
-  // A held beat is known exactly, and a partition that sends this cycle is
-  // granted on the worst case of what it may send next.
-  logic       entry_ok;
-  logic [3:0] midline_next;
-  logic [3:0] held;
-  logic [3:0] needs_entry;
-  logic [3:0] needs_room;
-  logic [3:0] eligible;
-  logic [3:0] eligible_strict;
-  logic [3:0] grant_room;
-  logic [3:0] grant_strict;
-  logic [3:0] grant_next;
+  // ENTRY RESERVATIONS
+  // A partition sends a victim line only on an entry reserved here, so open_count counts the
+  // free entries that are not reserved, and every victim beat can be taken at once. Each grant
+  // is a one-cycle reserve_ready. The partition sees it one cycle late and the east requests
+  // arrive through a register, so a partition's request is not granted again in the three
+  // cycles after a grant, which covers the cycle in which its reserve_valid is stale.
+  localparam logic [6:0] FLUSH_OPEN = 7'd1;   // open entries that a flush request needs
+
+  logic [6:0] open_count;
+  logic [3:0] reserve_recent;                 // reserve_ready one cycle ago
+  logic [3:0] reserve_older;                  // and two cycles ago
+  logic [3:0] reserve_request;
+  logic [3:0] reserve_pick;
+  logic [1:0] reserve_last;
 
   function automatic logic [3:0] round_robin(input logic [3:0] request, input logic [1:0] last);
     logic [3:0] pick;
@@ -219,25 +219,55 @@ module l1d_victim_buf (
     return pick;
   endfunction
 
-  assign entry_ok = free_head || free_count > 7'd1 || (free_count == 7'd1 && !beat_first);
+  assign reserve_request = reserve_valid & ~(reserve_ready | reserve_recent | reserve_older)
+                         & (~reserve_flush | {4{open_count >= FLUSH_OPEN}});
+  assign reserve_pick    = open_count != 7'd0 ? round_robin(reserve_request, reserve_last) : 4'b0;
 
-  always_comb begin
-    for (int n = 0; n < 4; n++) begin
-      midline_next[n] = midline[n];
-      if (take[n] && beat_first) begin
-        midline_next[n] = 1'b1;
-      end else if (take[n] && beat_second) begin
-        midline_next[n] = 1'b0;
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reserve_ready  <= 4'b0;
+      reserve_recent <= 4'b0;
+      reserve_older  <= 4'b0;
+      reserve_last   <= 2'd0;
+      open_count     <= 7'd64;
+    end else begin
+      reserve_ready  <= reserve_pick;
+      reserve_recent <= reserve_ready;
+      reserve_older  <= reserve_recent;
+      for (int n = 0; n < 4; n++) begin
+        if (reserve_pick[n]) begin
+          reserve_last <= 2'(n);
+        end
       end
-      held[n]            = out_valid[n] && !take[n];
-      needs_entry[n]     = held[n] ? (!out_dma[n] && !out_last[n]) : !midline_next[n];
-      needs_room[n]      = dma_read_pending[n] && (!held[n] || out_dma[n]);
-      eligible[n]        = out_valid[n] && (!needs_entry[n] || entry_ok);
-      eligible_strict[n] = eligible[n] && !needs_room[n];
+
+      if (reserve_pick != 4'b0 && !free_head) begin
+        open_count <= open_count - 7'd1;
+      end else if (free_head && reserve_pick == 4'b0) begin
+        open_count <= open_count + 7'd1;
+      end
     end
   end
 
-  assign grant_room   = round_robin(eligible, last_grant);
+  // OUTBOUND ARBITER
+  // A grant is a promise for the next cycle, so room in the read buffer is reserved for a DMA
+  // read response before the beat is seen. A held beat is known exactly, and a partition that
+  // sends this cycle is granted on the worst case of what it may send next.
+  logic [3:0] held;
+  logic [3:0] needs_room;
+  logic [3:0] eligible_strict;
+  logic [3:0] grant_room;
+  logic [3:0] grant_strict;
+  logic [3:0] grant_next;
+
+  always_comb begin
+    for (int n = 0; n < 4; n++) begin
+      held[n]            = out_valid[n] && !take[n];
+      needs_room[n]      = dma_read_pending[n] && (!held[n] || out_dma[n]);
+      eligible_strict[n] = out_valid[n] && !needs_room[n];
+    end
+  end
+
+  assign grant_room   = round_robin(out_valid, last_grant);
   assign grant_strict = round_robin(eligible_strict, last_grant);
   assign grant_next   = dma_read_room ? grant_room : grant_strict;
 

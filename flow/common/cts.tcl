@@ -1,0 +1,63 @@
+source flow/common/stage.tcl
+source flow/common/clock_tree.tcl
+source flow/common/scan.tcl
+source flow/common/figures.tcl
+source $::env(FLOW_SETTINGS)
+
+stage_open_corners 4_place
+
+# CLOCK TREE
+# Memory macros come off the clock nets first, and are hung back once the register tree stands. A
+# hardened block stays on, since its view gives the tree builder the latency inside it.
+set detached [clock_detach_macros $macro_clock_pins]
+puts "clock: [llength $detached] macro clock pins taken off the tree"
+set_wire_rc -clock -layer $clock_layer
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -sink_clustering_enable \
+    -repair_clock_nets -dont_use_dummy_load
+
+# CONSTRAINTS WITH THE TREE
+# Port budgets count from the registers' mean clock arrival, which exists only once the tree is built.
+set ::clock_tree_built 1
+stage_read_constraints func
+unset_case_analysis [get_ports scan_en]
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# MACROS
+foreach {port groups} $macro_clock_groups {
+    clock_attach_macros [clock_pins_of $detached $port] $port $macro_clock_lead $groups $macro_clock_buffer
+}
+
+# BALANCE
+if {[llength $balanced_clocks] > 1} {
+    clock_balance $balanced_clocks $balance_buffer
+}
+clock_report_latency
+clock_report_macro_lead $detached
+clock_report_blocks $block_latency
+
+# SCAN ORDER
+scan_reorder_by_leaf [concat {*}[dict values $scan_chains]]
+
+# TIMING REPAIR
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+
+# The kit's delay cells fall under the dont_use pattern for small drives. They are freed for hold repair
+# alone, where one of them replaces a string of buffers.
+unset_dont_use [get_lib_cells $hold_cells]
+repair_timing -hold -hold_margin $hold_margin
+set_dont_use [get_lib_cells $hold_cells]
+global_connect
+detailed_placement
+check_placement -verbose
+stage_save 5_cts
+
+# REPORTS
+estimate_parasitics -placement
+set figures [dict merge [layout_figures] [stage_timing_figures]]
+write_figures $build/cts.rpt $figures
+report_checks -path_delay max -group_path_count 10 -format end
+report_checks -path_delay min -group_path_count 10 -format end -scenes fast
+report_checks -path_delay max -group_path_count 3 -fields {fanout cap slew} -digits 1

@@ -1,0 +1,33 @@
+source flow/common/stage.tcl
+source flow/common/figures.tcl
+source $::env(FLOW_SETTINGS)
+
+stage_open_corners 7_route
+
+# FILL
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+stage_save 8_final
+
+# HAND-OFF
+write_def $build/8_final.def
+write_verilog -remove_cells $fill_cells $build/8_final.v
+
+# PARASITICS
+# The kit has one set of extraction rules, used at both corners.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
+write_spef $build/8_final.spef
+
+# REPORTS
+# The constraints are read again once the parasitics are in, so that the port budgets count from the
+# registers' mean arrival on the extracted tree.
+set ::clock_tree_built 1
+stage_read_constraints func
+set_propagated_clock [all_clocks]
+set figures [dict merge [layout_figures] [stage_timing_figures]]
+write_figures $build/final.rpt $figures
+report_checks -path_delay max -group_path_count 10 -format end
+report_checks -path_delay min -group_path_count 10 -format end -scenes fast
+report_checks -path_delay max -group_path_count 3 -fields {fanout cap slew} -digits 1

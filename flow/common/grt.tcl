@@ -1,0 +1,47 @@
+source flow/common/stage.tcl
+source flow/common/figures.tcl
+source $::env(FLOW_SETTINGS)
+
+stage_open_corners 5_cts
+set ::clock_tree_built 1
+stage_read_constraints func
+unset_case_analysis [get_ports scan_en]
+set_propagated_clock [all_clocks]
+
+# GLOBAL ROUTE
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_routing_layer-$max_routing_layer
+foreach {layer adjustment} $route_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -congestion_report_file $build/reports/congestion.rpt -congestion_iterations 100 -verbose
+estimate_parasitics -global_routing
+
+# REPAIR ON ROUTED PARASITICS
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+# The kit's delay cells fall under the dont_use pattern for small drives. They are freed for hold repair
+# alone, where one of them replaces a string of buffers.
+unset_dont_use [get_lib_cells $hold_cells]
+repair_timing -hold -hold_margin $hold_margin
+set_dont_use [get_lib_cells $hold_cells]
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/reports/congestion_repair.rpt
+
+# ANTENNAS
+repair_antennas -iterations 5 -ratio_margin 20
+check_placement -verbose
+global_connect
+stage_save 6_grt
+
+# REPORTS
+estimate_parasitics -global_routing
+set figures [dict merge [layout_figures] [stage_timing_figures]]
+write_figures $build/grt.rpt $figures
+report_checks -path_delay max -group_path_count 10 -format end
+report_checks -path_delay min -group_path_count 10 -format end -scenes fast
+report_checks -path_delay max -group_path_count 3 -fields {fanout cap slew} -digits 1
