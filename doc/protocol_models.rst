@@ -21,33 +21,33 @@ Running the models
    * - ``link_protocol``
      - two partitions, three line addresses (two in partition 0, one in partition 1), two data values, victim buffer of 2 entries, 1 victim line buffer per partition, DMA reads to partition 0 with the L2 copy
      - 2,002,368
-     - 102
+     - 86
    * - ``link_protocol_dma``
      - the same with three lines in partition 0, one data value, and DMA writes as well
      - 3,709,128
-     - 158
+     - 179
    * - ``link_protocol_respin``
      - three lines in partition 0, one data value, DMA reads, respin (b) with ``FLUSH_HOLD`` 1
      - 565,716
-     - 24
+     - 26
    * - ``link_protocol_reset``
      - two lines in partition 0, two data values, DMA reads and writes, ``rst_n`` at any time, no L2 copy
      - 5,211,840
-     - 162
+     - 104
    * - ``bank_pipeline``
      - one set, two ways, lines 0 and 1 (stores to line 0 only), two bytes per word, two values per byte, store buffer of 2 entries, 1 victim line buffer, DMA reads
      - 9,414,616
-     - 203
+     - 151
    * - ``bank_pipeline_spm``
      - the same, with line 0 (loads and full stores) and the scratchpad word in place of lines 0 and 1, DMA reads and writes of that word
      - 2,425,752
-     - 55
+     - 49
    * - ``bank_pipeline_respin``
      - as ``bank_pipeline_spm`` with a store buffer of 3 entries, respin (a), and DMA to another row of way 1
-     - fails (store buffer overflow)
-     -
+     - fails (store buffer overflow) after 3,152,874
+     - 55
 
-These figures come from the model sources of this RTL, each run with the constants that ``make model`` sets, four threads for ``bank_pipeline`` being three. The machine had a load average of 11 to 19 from other jobs, and two runs went at once, so the times are high and vary by 10 to 30 % between runs.
+These figures come from one ``make model`` at commit ``cacd495``, on a machine busy with place-and-route runs, so the times vary by 10 to 30 % between runs. ``make model`` fails, because ``bank_pipeline_respin`` fails: the rule that the respin (a) would add, as first written, still loses a store when a fill, a victim read or a merging entry holds the drain back while the DMA takes its cycle. That run stays in as an open finding for the respin, and the base's runs all pass.
 
 ``make model-faults`` runs each model once per entry of ``model/murphi/faults.txt``. Every entry sets the constant ``FAULT``, which removes one rule of the design, with the constants of the run that the fault needs, and names the check that must fail. The target fails if a fault is missed or caught by another check. Single-threaded runs give the shortest trace, and the fired rules of each run are kept in ``build/model/faults/*.trace``.
 

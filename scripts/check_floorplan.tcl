@@ -1,3 +1,4 @@
+source flow/common/kit.tcl
 source flow/common/scan.tcl
 source flow/common/figures.tcl
 source flow/part/settings.tcl
