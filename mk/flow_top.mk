@@ -14,8 +14,9 @@ TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* *_ASAP7_75t_R
 
 # The top is synthesized and placed against views of the placed partition, so that it need not wait
 # for the partition's routing. Its clock tree, routing and sign-off use the views of the partition's
-# final database. Both have the partition's outline and pins from its floorplan.
+# final database, or of TOP_VIEWS_STAGE. Both have the partition's outline and pins from its floorplan.
 TOP_EARLY := $(TOP_BUILD)/abstract_place
+TOP_VIEWS_STAGE ?= 8_final
 TOP_PART_SDC := constraints/l1d_part.func.sdc constraints/l1d_part.ports.sdc $(wildcard constraints/common/*.sdc)
 TOP_CORNERS := SS TT FF
 
@@ -34,7 +35,7 @@ $(TOP_STAMPS)/$(1).hash: $(2) TOP_FORCE
 endef
 
 $(eval $(call top_stamp,views_place,build/l1d_part/4_place.odb flow/top/abstract.tcl flow/common/kit.tcl $(TOP_PART_SDC)))
-$(eval $(call top_stamp,views_final,build/l1d_part/8_final.odb flow/top/abstract.tcl flow/common/kit.tcl $(TOP_PART_SDC)))
+$(eval $(call top_stamp,views_final,build/l1d_part/$(TOP_VIEWS_STAGE).odb flow/top/abstract.tcl flow/common/kit.tcl $(TOP_PART_SDC)))
 $(eval $(call top_stamp,synth,$(TOP_RTL_FILES) flow/top/config.mk $(TOP_EARLY)/l1d_part.lef $(TOP_EARLY)/l1d_part_slow.lib,$(TOP_DONT_USE)))
 $(eval $(call top_stamp,floorplan,$(TOP_BUILD)/synth.v $(TOP_EARLY)/l1d_part.lef flow/top/floorplan.tcl $(TOP_COMMON_TCL)))
 $(eval $(call top_stamp,pdn,$(TOP_BUILD)/2_floorplan.odb flow/top/pdn.tcl $(TOP_COMMON_TCL)))
@@ -76,7 +77,7 @@ $(2)/source.txt $(2)/l1d_part.lef $(2)/l1d_part_slow.lib $(2)/l1d_part_fast.lib 
 	sha256sum $(3) > $(2)/source.txt
 endef
 $(eval $(call top_views,views_place,$(TOP_EARLY),build/l1d_part/4_place.odb))
-$(eval $(call top_views,views_final,$(TOP_ABSTRACT),build/l1d_part/8_final.odb))
+$(eval $(call top_views,views_final,$(TOP_ABSTRACT),build/l1d_part/$(TOP_VIEWS_STAGE).odb))
 
 # SYNTHESIS
 $(TOP_BUILD)/synth.v: $(TOP_STAMPS)/synth.hash

@@ -90,3 +90,21 @@ at the top on the partition's abstract, so they are estimates.
      - 0
      - not run
      - 4,754.6 of the top's own cells
+   * - ``l1d_part_cts_1``
+     - partition
+     - clock tree and global route, commit ``ca0651e``; detailed route stopped
+     - +5.6 (global route)
+     - 0
+     - +5.0 (fast)
+     - 0
+     - not run
+     - 3,765.6 of cells
+   * - ``top_cts_1``
+     - top
+     - clock tree trials, no repair
+     -
+     -
+     -
+     -
+     -
+     -
