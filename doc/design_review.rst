@@ -3,7 +3,7 @@ Design review
 
 The plan was reviewed once, before any design work, by reviewers who had no part in writing it and who were given only the requirements and the plan. They worked concrete cases through it step by step (ordinary operation, limits, errors and mode changes, and the budgets), recomputed its budgets, and reported only faults that they could show with a failing case. The plan in ``doc/plan.rst`` carries every fix below. Later work that changes the architecture is reviewed in the same way.
 
-A test named ``+test=NAME`` is a run of the top-level testbench ``tb/l1d_top_tb.sv`` with that plusarg. The protocol models run with ``make model``. The status column gives the state at commit ``ccbde00``: the bench runs on the RTL with Verilator, the models with rumur, and the runs named in ``runs/``.
+A test named ``+test=NAME`` is a run of the top-level testbench ``tb/l1d_top_tb.sv`` with that plusarg. The protocol models run with ``make model``. The status column gives the state at commit ``cacd495``: the bench runs on the RTL with Verilator, the models with rumur, and the runs named in ``runs/``.
 
 .. list-table::
    :header-rows: 1
@@ -86,19 +86,19 @@ A test named ``+test=NAME`` is a run of the top-level testbench ``tb/l1d_top_tb.
      - The link was counted at 650 wires, but its channels carry 768 data bits and about 900 wires in all, 82 % of the M4 and M6 tracks of a 30 um strip.
      - One 256-bit inbound channel carries fill beats and DMA write data, and one 256-bit outbound channel carries victim beats and DMA read data. The link has 670 wires, and the strips are 40 um, so a link uses 46 % of their tracks.
      - top global route, overflow in the strips, with its record in ``runs/``
-     - global route of the placed top: no overflow, north strip M4 437 of 833 and M6 230 of 625 tracks (``top_place_3``)
+     - no overflow at the placed top's global route (north strip M4 423 of 833 and M6 227 of 625 tracks, ``top_place_4``), nor at the global route after the clock tree (``top_route_1``)
    * - R13
      - serious
      - The top's items that the plan fixes (port buffers, the victim buffer's address match, link stages, hold buffers of the register file) already come to about 11,000 cells, so 13,500 will not hold.
      - Count at the first synthesis and placement. Link stages go only where a wire needs one. If the count is still high with the function complete, the planned size is corrected.
      - cell-count table at first synthesis and placement (plan, "Cell counts and VICTIM_ENTRIES")
-     - measured: 21,638 cells at synthesis and 29,865 placed (``top_place_3``); planned size corrected in the plan
+     - measured: 21,638 cells at synthesis and 28,605 placed (``top_place_4``); planned size corrected in the plan
    * - R14
      - serious
      - The kit's macros need 50 ps of hold at every corner. About 740 macro inputs per partition at four or five hold buffers each add 3,000 to 3,700 cells. The 23,000 cells are counted as placed, so a netlist sized at synthesis places near 27,000.
      - ``VICTIM_ENTRIES`` is set on the placed count. The macros are clocked early where S1 allows, to cut hold buffers.
      - placed cell count and hold-buffer count of the partition
-     - placed count 23,320 (``l1d_part_place_2``); hold buffers not yet counted, since the clock tree has not run
+     - 22,699 placed, 24,490 with the clock tree and 808 hold buffers, 25,290 after global route with 747 more (``l1d_part_route_1``); no hold buffer on a macro input, since the macros are clocked 25 to 72 ps early. Most hold buffers sit on the core and link inputs, whose budget starts at 0 ps
    * - R15
      - serious
      - At about 2 W/mm2 over the partitions, the kit's recorded drops scale to 1.6 to 3.4 % for the top's grid, above a 1.5 % share, while a block fed over its own straps drops about 0.2 %.
@@ -110,13 +110,13 @@ A test named ``+test=NAME`` is a run of the top-level testbench ``tb/l1d_top_tb.
      - Macro area was taken from the Liberty (5,805 um2) and not from the LEF outlines (5,969 um2), so a 150 x 120 um outline lands near 55.5 % utilization.
      - The outline is 150 x 126 um from the footprints (52.7 % on whole rows and sites), and is set again from the first placement.
      - utilization script on the placed partition (``scripts/check_floorplan.tcl``)
-     - 52.1 % placed (``l1d_part_place_2``), checked by ``scripts/check_floorplan.tcl`` in CI
+     - 51.6 % placed and 53.7 % after the clock tree, hold repair and global route (``l1d_part_route_1``), checked in CI on the placed partition and by ``make check-targets`` on later stages
    * - R17
      - minor
      - At the top, 2 % of cell area buys about 59 spare groups, but covering the port margins and strips at 21 um pitch needs about 106.
      - At least 2 %, with smaller groups in margins, channel and strips. The plan has 122 groups at the top, 3.6 % of its cell area.
-     - spare-distance script on the placed top (``scripts/check_spares.py``)
-     - 3.25 % spare area at the top (``top_place_3``); the distance script is not written yet
+     - ``make check-targets`` (``scripts/check_targets.tcl``)
+     - top 3.52 %, every cell within 8.5 um of a group (``top_place_4``); partition 2.71 %, every cell within 10.4 um (``l1d_part_route_1`` at global route)
 
 Second review
 -------------

@@ -303,6 +303,36 @@ The width follows from the macro arrangement below. Two blocks of 43.44 um, each
 
 ASAP7 rows are 0.27 um high on the site ``asap7sc7p5t`` (0.054 x 0.27 um). The core holds 124 / 0.27 = 459 whole rows and 148 / 0.054 = 2,740 whole sites per row, which is 147.96 x 123.93 um. That gives (3,700 + 5,969) / 18,337 = 52.7 % utilization. The outline is set again from the first placement's cell area, and a script in CI (``scripts/check_floorplan.tcl``) holds the placed partition to the utilization, keep-outs, pin sides and macro orientations of this section.
 
+Outline at the end of the first full pass
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The first pass through the clock tree, hold repair and global route (``l1d_part_route_1``, RTL of commit ``cacd495``) gives the areas from which the outline is derived again.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 34 26
+
+   * - item
+     - source
+     - um2
+   * - standard cells, 25,290 with 1,555 hold cells and 938 spare cells
+     - database after global route
+     - 3,754.8
+   * - taps, 3,064
+     - database
+     - 89.4
+   * - macros
+     - LEF outlines
+     - 5,969.0
+   * - total
+     -
+     - 9,813.2
+   * - core area at 53 %
+     - 9,813.2 / 0.53
+     - 18,515
+
+The core of the 150 x 126 um outline holds 18,276.7 um2, which gives 53.7 %, so the outline that 53 % gives exactly is 1.3 % larger, about 150 x 127.6 um. The outline stays at 150 x 126 um: the difference is within the floorplan check's 2 points, the routed cell area grows by a few tenths of a percent more, and a new outline would move every pin and strap of the partition and the top's notch arithmetic for a gain of 0.7 points. The top's bounding box follows from the partitions, the two 11.93 um channels, the 10 um port margins, the spine and the notch as derived under Top outline, and does not change.
+
 Macro arrangement
 ~~~~~~~~~~~~~~~~~
 
@@ -739,11 +769,16 @@ The specification's cell counts are as placed. We count at the first synthesis a
      - 3,153 um2
      - 3,490 um2, and 89 um2 of taps
      - ``l1d_part_place_1``
-   * - partition hold buffers
+   * - partition cells, ``VICTIM_ENTRIES`` = 1, RTL ``cacd495``
+     - 23,000
+     -
+     - 22,699 placed, 24,490 with the clock tree, 25,290 at global route
+     - ``l1d_part_route_1``
+   * - partition hold cells
      -
      - none
-     - none yet, since hold is repaired with the clock tree
-     -
+     - 808 with the clock tree and 747 more at global route, all of them delay cells
+     - ``l1d_part_route_1``
    * - top's own cells
      - 13,500
      - 21,638
@@ -754,6 +789,11 @@ The specification's cell counts are as placed. We count at the first synthesis a
      -
      - 4,695 um2, and 199 um2 of taps
      - ``top_place_2``
+   * - top's own cells, RTL ``cacd495``
+     - 13,500
+     -
+     - 28,605 placed, 32,013 with the clock tree
+     - ``top_place_4``, ``top_route_1``
 
 The placed counts include the spare cells (798 in the partition and 1,422 at the top) and the scan flops. A victim line buffer costs about 790 placed cells, not the planned 2,600, because its 512 flops sit behind one clock gate and need no load-enable muxes. With two entries the placed partition is 816 cells above 23,000 and with one it is 27 above, so we set ``VICTIM_ENTRIES`` to 1. The clock tree's hold buffers will add to both counts alike, so the choice does not depend on them.
 

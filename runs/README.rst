@@ -108,3 +108,12 @@ at the top on the partition's abstract, so they are estimates.
      -
      -
      -
+   * - ``top_place_4``
+     - top
+     - placement and one global route, commit ``cacd495``
+     - +3.1
+     - 0
+     - not run
+     - 0
+     - not run
+     - 4,675.1 of the top's own cells
