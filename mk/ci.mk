@@ -26,11 +26,15 @@ ci:
 	$(MAKE) --no-print-directory ci-function-part
 
 # PICTURES FOR THE DOCUMENTS
-# The committed pictures in doc/images are written by this target from the placed databases.
+# The committed pictures in doc/images are written by this target, from the final databases or from the
+# stages that DOC_PART_STAGE and DOC_TOP_STAGE name.
+DOC_PART_STAGE ?= 8_final
+DOC_TOP_STAGE ?= 8_final
+
 .PHONY: doc-images
-doc-images: build/l1d_part/4_place.odb build/l1d_top/4_place.odb
+doc-images:
 	@mkdir -p doc/images
-	LAYOUT_DB=build/l1d_part/4_place.odb LAYOUT_IMAGE=doc/images/l1d_part_place.png LAYOUT_RESOLUTION=0.25 \
+	LAYOUT_DB=build/l1d_part/$(DOC_PART_STAGE).odb LAYOUT_IMAGE=doc/images/l1d_part.png LAYOUT_RESOLUTION=0.25 \
 	    QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/common/layout_image.tcl > build/doc_image_part.log 2>&1
-	LAYOUT_DB=build/l1d_top/4_place.odb LAYOUT_IMAGE=doc/images/l1d_top_place.png LAYOUT_RESOLUTION=0.6 \
+	LAYOUT_DB=build/l1d_top/$(DOC_TOP_STAGE).odb LAYOUT_IMAGE=doc/images/l1d_top.png LAYOUT_RESOLUTION=0.6 \
 	    QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/common/layout_image.tcl > build/doc_image_top.log 2>&1

@@ -117,3 +117,21 @@ at the top on the partition's abstract, so they are estimates.
      - 0
      - not run
      - 4,675.1 of the top's own cells
+   * - ``l1d_part_route_1``
+     - partition
+     - global route, commit ``cacd495``; detailed route not finished (1,539 violations after the 2nd pass)
+     - +0.16 (global route)
+     - 0
+     - +4.9 (fast)
+     - 0
+     - see stage reached
+     - 3,754.8 of cells
+   * - ``top_route_1``
+     - top
+     - clock tree and global route, commit ``cacd495``; repair at global route not finished
+     - -29.3 (clock tree)
+     - -654.9
+     - -44.8 (fast)
+     - 0
+     - not run
+     - 5,135.7 of the top's own cells

@@ -1,0 +1,25 @@
+top_route_1: the top's clock tree and global route
+==================================================
+
+This run took the placed top of ``top_place_4`` through the clock tree and into global route, against views of the partition's global-routed database (``l1d_part_route_1``), since the partition's detailed routing had not finished (``TOP_VIEWS_STAGE=6_grt``).
+
+.. code-block:: text
+
+   clock: 8 victim macros on clock_macro_victim_buffer, fed from clknet_leaf_7_clk (466.0 ps, registers' mean 612.8 ps, 20.5 um)
+   clock: round 0, registers' mean arrival (slow, ps): clk 613.0 clk_cfg 81.3
+   clock: round 2, registers' mean arrival (slow, ps): clk 613.0 clk_cfg 635.1
+   clock: round 3, registers' mean arrival (slow, ps): clk 637.4 clk_cfg 635.1
+   clock: u_victim_buf.g_rf[0].u_rf.u_macro/wclk arrives at 680.1 ps (slow)
+   clock: u_part0 pin at 332.7 ps, its registers at 582.1 ps (slow)
+   clock: u_part3 pin at 340.3 ps, its registers at 589.7 ps (slow)
+   [INFO RSZ-0046] Found 1880 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 115 hold buffers.
+   cells              32013
+   setup_wns_slow_ps  -29.25
+   hold_wns_fast_ps   -44.78
+
+The chain ahead of ``clk_cfg`` brought its registers within 3 ps of the ``clk`` registers in two rounds, and the partitions' registers sit 48 to 70 ps ahead of the top's. The register files came 43 ps late: their buffer drives eight clock pins, far more than the 40 ps that the feed allows for buffer and wire.
+
+The worst setup path starts at ``l2_rvalid`` (555 ps outside) and ends at the DMA slave's issue counters (``wb_issue_left``, ``rb_issue_left``) after nine levels of logic. Those counters are clocked at 577 ps, 100 ps before the register that the port budget counts from, so the path loses that much to skew. It needs a register stage on ``l2_rvalid`` ahead of the counters, or a later clock for them. Hold repair stopped at 115 buffers, because the remaining endpoints (spare flops' scan inputs at -44.8 ps and victim-buffer entry flags near -8 ps) could not be repaired without hurting setup.
+
+Global route reported no overflow (M2 35.5 %, M7 5.4 % of the derated tracks). Its first run spent more than an hour in hold repair with routed parasitics, where each inserted buffer rerouted its long nets, and was stopped. The stage now repairs hold at the top with placement parasitics; that second run had not finished when the session ended, so no figures after global-route repair are recorded here.

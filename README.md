@@ -2,15 +2,48 @@
 
 CASEMENT-L1D is the L1 data memory subsystem of one DSP cluster, built in ASAP7 for 900 MHz at the slow corner (SS, 0.63 V, 100 C). Four partitions, one for each core, each hold 16 KB in four ways that software sets as cache or scratchpad, in eight 256x64 data macros and four 64x28 tag macros. The top holds the 256-bit AXI4 master to L2, the 128-bit AXI4 slave through which the cluster DMA reaches the scratchpads, the AXI4-Lite configuration slave and a 64-line victim buffer in four two-port register files. The partition is hardened once and placed four times in mirrored pairs around a west-east spine, and the top's outline has a notch at the middle of its east edge for the DMA engine.
 
-![Routed partition](doc/images/l1d_part_final.png)
+![Partition after global route](doc/images/l1d_part.png)
 
-The picture shows the routed and filled partition (run `l1d_part_route_1`). The placed top is in `doc/images/l1d_top_place.png` (run `top_place_4`). Both pictures are written by `make doc-images`.
+The picture shows the partition after its clock tree and global route (run `l1d_part_route_1`): the data macros in two blocks at the west and east ends, the tag macros in the middle, and the logic between them and towards the link pins at the west end of the south edge. The top after its clock tree is in `doc/images/l1d_top.png` (run `top_route_1`). Both pictures are written by `make doc-images DOC_PART_STAGE=6_grt DOC_TOP_STAGE=5_cts`.
 
 The specification is in `doc/plan.rst` (structure, floorplan, clocking, budgets) and `doc/interface.rst` (ports, registers and outcomes). The reviews of the plan are in `doc/design_review.rst`, the protocol models in `doc/protocol_models.rst`, and the runs in `runs/`.
 
 ## Status
 
-PENDING_STATUS
+The figures below come from the RTL and bench of commit `cacd495` and from the runs named in `runs/`, at the slow corner (SS) with the kit's typical-only SRAM views, so the timing figures are estimates. This pass took the partition through its clock tree and global route into detailed routing, which did not finish in the session, and the top through its clock tree into global route. Neither level has reached GDS, no full `signoff run` was made, and **nothing is signed off**. The final and GDS stages were run once on a copy of the partition's first global-routed database (`l1d_part_cts_1`), without detailed routing, and the sign-off command's placement, grid and macro checks passed on that GDS.
+
+| target | specification | measured | run | state |
+|---|---|---|---|---|
+| core clock at SS | 1.111 ns | partition +0.16 ps setup, +4.9 ps hold (fast) at global route; top -29 ps setup and -45 ps hold after its clock tree | `l1d_part_route_1`, `top_route_1` | open: no extracted timing yet |
+| throughput | 57.6 GB/s per cluster | 57.61 GB/s | bench `+test=workload` | met in RTL simulation |
+| load hit or scratchpad read | at most 4 cycles | 4 cycles in every run that measures it | bench | met in RTL simulation |
+| coverage | 90 % of lines and branches | top 99.25 % / 98.17 %, partition 98.67 % / 96.97 % | `signoff --only coverage`, in CI | met |
+| uncertainty and port budgets | 33 / 8 ps; 390, 445, 555, 1,110 ps | in the SDC; `sdc`, `constrained`, `exceptions` pass early | `signoff --early`, both levels | see the sign-off rows |
+| partition utilization | 53 % | 53.7 % after global route | `l1d_part_route_1` | within the floorplan check's 2 points |
+| channels between partitions | at most 12 um | 11.93 um | `make check-targets` | met |
+| SLVT share per level | at most 35 % | 0 % at both levels | `make check-targets` | met |
+| partition cells | about 23,000 | 22,699 placed, 25,290 with 1,555 hold cells at global route | `l1d_part_route_1` | 10 % above the estimate with `VICTIM_ENTRIES` at its minimum of 1 |
+| top's own cells | about 13,500 | 28,605 placed, 32,013 with the clock tree | `top_place_4`, `top_route_1` | plan corrected to about 29,500 placed (see `doc/plan.rst`) |
+| spares | 2 % of cell area, a group within 15 um of any cell | partition 2.71 %, 10.4 um at most; top 3.52 %, 8.5 um at most | `make check-targets` | met |
+| static IR drop | 2.5 % per rail, 0.5 + 2.0 by level | not run; needs the routed levels | `make check-ir-total` written | open |
+| strip routing | no overflow | 0 overflow at global route after the clock tree | `top_route_1` | met at global route |
+| scan | every chain shifts | partition chains of 2,147 and 2,146 flops shift | `make scan-sim` | met on the partition's global-routed netlist; top not run on its final netlist |
+| reset | no control output unknown after reset | 16 of 16 partition control bits known | `make reset-sim` | met on the partition's global-routed netlist |
+| sign-off, base and respin | SIGNOFF PASS at every level | lock, design, bench, coverage and mutants pass at both levels; no full run | `make ci` | open |
+| metal-only respin | both revisions signed off | not started | | open |
+
+Open items, with the run that gave each figure:
+
+- Detailed routing of the partition is too slow: 11,166 violations after the first pass and 1,539 after the third, each pass 30 to 45 minutes on about four cores (`l1d_part_route_1`). The violation map of the first pass is the next thing to read.
+- The top's setup misses by 29 ps after its clock tree, on `l2_rvalid` through the DMA slave's issue counters, which are clocked 100 ps before the registers' mean (`top_route_1`). The path needs a register stage or a useful skew on those counters.
+- The top's hold repair at global route reads placement parasitics, since routed ones made it too slow; the hold this leaves and the last violations are for an ECO stage on the routed database, which is not written yet.
+- The register files at the top are clocked 43 ps after the registers' mean, not ahead of it, because their buffer drives eight clock pins and the feed assumes 40 ps for buffer and wire (`top_route_1`).
+- Flat timing across the hierarchy, the IR drop of both levels together, and the top's scan and reset simulations need the final databases and have only run on placed data or the partition.
+- The respin (a) rule as first written loses a store in the pipeline model (`bank_pipeline_respin`, so `make model` fails), and a buffer full of DMA writes can hold the DMA a fourth cycle. The respin's rule is to be settled before it is built.
+- Mutants that survive although both levels pass the check are listed in the sign-off reports of `make ci`; each needs a sharper test.
+- The locked planned sizes (`cells` = 46,000 for the partition and 27,000 for the top) are twice the specification's 23,000 and 13,500, so the size check is looser than the specification by that factor. The cell-count table in `doc/plan.rst` holds the placed counts against the specification's figures.
+
+Commit `cacd495` is proposed as RTL freeze: its RTL carries the rules of both plan reviews, passes every bench run and the design, coverage and mutant checks, and is the RTL of every run above. The one RTL change that the runs already call for is the register stage on the top's `l2_rvalid` path above; after freeze, such a change needs a reason from a report, a review or a failing test, written in its commit.
 
 ## Using the repository
 
