@@ -733,7 +733,7 @@ Group contents and areas (kit LVT cells):
      - 78.3 um2
      - 3.6 % of 2,170 um2
 
-A square 21 um grid in the partition would give 8 x 6 = 48 points, and even two groups at each (74 um2) reach only 2.0 % of the estimated area, with no margin for growth and no room for the groups' own width. The 8 x 7 grid keeps 2 % up to 4,330 um2 of placed cells, 17 % above the estimate. The top's groups in margins, channel and strips are smaller because its cells there are buffers and repeaters, and its share comes to 3.6 %. Groups whose grid point falls on a macro move to the nearest row next to it. We keep groups next to the bank arbiter and next to the victim buffer's free count for the respins. ``scripts/check_spares.py`` measures the distances and the share on the placed design.
+A square 21 um grid in the partition would give 8 x 6 = 48 points, and even two groups at each (74 um2) reach only 2.0 % of the estimated area, with no margin for growth and no room for the groups' own width. The 8 x 7 grid keeps 2 % up to 4,330 um2 of placed cells, 17 % above the estimate. The top's groups in margins, channel and strips are smaller because its cells there are buffers and repeaters, and its share comes to 3.6 %. Groups whose grid point falls on a macro move to the nearest row that holds them. The rows in the 10 um channels between facing macros (the data macros of a way, and the two columns of register files at the top) are too narrow for that search, so each such channel gets smaller groups of its own, 20 um apart along it. We keep groups next to the bank arbiter and next to the victim buffer's free count for the respins. ``make check-targets`` (``scripts/check_targets.tcl``) measures the distances and the share on each level's database.
 
 Throughput
 ~~~~~~~~~~
