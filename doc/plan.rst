@@ -246,12 +246,14 @@ Each partition has one link to the top. Every link signal starts and ends at a r
      - 29
    * - configuration and status
      - 45
+   * - victim-buffer entry request
+     - 3
    * - clock, reset and scan
      - 7
    * - total
-     - 670
+     - 673
 
-Two 256-bit data channels instead of separate fill, victim and DMA channels keep the link near 700 wires (R12). The link's ordering rules make a refetch of a just-evicted dirty line safe. A partition's miss requests and victim lines travel in one order, and the top takes a miss request only after every earlier victim line of that partition is in the victim buffer. A fill read waits while its line is in the victim buffer without a write response. L2 reads use one AXI ID per partition, so fills of one partition return in order.
+Two 256-bit data channels instead of separate fill, victim and DMA channels keep the link near 700 wires (R12). The link's ordering rules make a refetch of a just-evicted dirty line safe. A partition's miss requests and victim lines travel in one order, and the top takes a miss request only after every earlier victim line of that partition is in the victim buffer. A fill read waits while its line is in the victim buffer without a write response. L2 reads use one AXI ID per partition, so fills of one partition return in order. A partition sends a victim line only on a victim-buffer entry that the top has granted it, so a victim beat never waits on the outbound channel and DMA read data behind it never waits for L2 write responses (C6).
 
 The partitions are not coherent with each other, and the DMA reaches only scratchpad ways, so no coherence traffic crosses the link. Software keeps shared data in separate lines or moves it through the scratchpads, as *TI KeyStone Memory Architecture* (section "Cache coherence control") does for its shared memories.
 
