@@ -84,7 +84,7 @@ A test named ``+test=NAME`` is a run of the top-level testbench ``tb/l1d_top_tb.
    * - R12
      - serious
      - The link was counted at 650 wires, but its channels carry 768 data bits and about 900 wires in all, 82 % of the M4 and M6 tracks of a 30 um strip.
-     - One 256-bit inbound channel carries fill beats and DMA write data, and one 256-bit outbound channel carries victim beats and DMA read data. The link has 670 wires, and the strips are 40 um, so a link uses 46 % of their tracks.
+     - One 256-bit inbound channel carries fill beats and DMA write data, and one 256-bit outbound channel carries victim beats and DMA read data. The link has 673 wires, and the strips are 40 um, so a link uses 46 % of their tracks.
      - top global route, overflow in the strips, with its record in ``runs/``
      - no overflow at the placed top's global route (north strip M4 423 of 833 and M6 227 of 625 tracks, ``top_place_4``), nor at the global route after the clock tree (``top_route_1``)
    * - R13

@@ -368,9 +368,9 @@ Pins on the north and south edges use the vertical layer M5 alone (0.048 um pitc
      - 311 / 625 = 50 %
    * - south, west end
      - link, ``clk``, ``rst_n``, scan
-     - 670
+     - 673
      - 75 um
-     - 670 / 781 = 86 %
+     - 673 / 781 = 86 %
    * - east, west
      - none
      - 0
@@ -480,11 +480,11 @@ A strip carries one link west on the horizontal layers M4 (0.048 um pitch) and M
    * - 40 um (plan)
      - 40 / 0.048 = 833
      - 40 / 0.064 = 625
-     - 670 / 1,458 = 46 %
+     - 673 / 1,458 = 46 %
    * - 30 um (first estimate)
      - 625
      - 468
-     - 670 / 1,093 = 61 %
+     - 673 / 1,093 = 62 %
 
 At 40 um the link uses under half of the tracks, which leaves room for via stacks to the M7 power straps and for detours around repeaters. The earlier 30 um strip with a 900-wire link came to 82 % (R12). The top's global route must show no overflow in the strips.
 
