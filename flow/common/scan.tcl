@@ -161,6 +161,7 @@ proc scan_chain_order {bit} {
     set net [[$block findBTerm "scan_out\[$bit\]"] getNet]
     set flops {}
     set buffers {}
+    set pending {}
     set tail ""
     set sink ""
     while {1} {
@@ -180,9 +181,12 @@ proc scan_chain_order {bit} {
             }
             set flops [linsert $flops 0 $inst]
             set sink [$inst findITerm SI]
+            lappend buffers {*}$pending
+            set pending {}
         } elseif {[string match BUF* [[$inst getMaster] getName]]} {
+            # A buffer ahead of the first flop, such as the top's port buffer, is no part of the reorder.
             if {$tail ne ""} {
-                lappend buffers $inst
+                lappend pending $inst
             }
             set sink [$inst findITerm A]
         } else {
