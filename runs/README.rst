@@ -119,7 +119,7 @@ at the top on the partition's abstract, so they are estimates.
      - 4,675.1 of the top's own cells
    * - ``l1d_part_route_1``
      - partition
-     - global route, commit ``cacd495``; detailed route not finished (1,539 violations after the 2nd pass)
+     - global route, commit ``cacd495``; detailed route stopped at its two-hour limit (1,236 violations in the 4th pass)
      - +0.16 (global route)
      - 0
      - +4.9 (fast)
@@ -128,7 +128,7 @@ at the top on the partition's abstract, so they are estimates.
      - 3,754.8 of cells
    * - ``top_route_1``
      - top
-     - clock tree and global route, commit ``cacd495``; repair at global route not finished
+     - clock tree and global route, commit ``cacd495``; global-route repair crashed, chains cut at their port buffers
      - -29.3 (clock tree)
      - -654.9
      - -44.8 (fast)

@@ -57,4 +57,11 @@ Detailed routing did not finish in this session. Its first run stopped at the st
    [INFO DRT-0199]   Number of violations = 2161.      (1st iteration, 43 minutes)
    [INFO DRT-0199]   Number of violations = 1539.      (2nd iteration, 32 minutes)
 
+The run then hit the two-hour limit in its fourth pass, at 30 % with 1,236 violations, and left no routed database:
+
+.. code-block:: text
+
+       Completing 30% with 1236 violations.
+   make: *** [mk/flow_part.mk:88: build/l1d_part/7_route.odb] Error 124
+
 Eleven thousand violations after the first pass are far more than the global route's 44 % on M3 would suggest, so the cause lies in pin access rather than in track demand. The likely places are the 10 um channels between facing data macros, where 148 pins on M4 meet in about 6 um of rows, now with a spare group in each, and the rows under the link pins. The next run reads the first pass's violation map before it changes anything. Nothing of this run has reached GDS, so no full sign-off run was made on it.

@@ -22,4 +22,14 @@ The chain ahead of ``clk_cfg`` brought its registers within 3 ps of the ``clk`` 
 
 The worst setup path starts at ``l2_rvalid`` (555 ps outside) and ends at the DMA slave's issue counters (``wb_issue_left``, ``rb_issue_left``) after nine levels of logic. Those counters are clocked at 577 ps, 100 ps before the register that the port budget counts from, so the path loses that much to skew. It needs a register stage on ``l2_rvalid`` ahead of the counters, or a later clock for them. Hold repair stopped at 115 buffers, because the remaining endpoints (spare flops' scan inputs at -44.8 ps and victim-buffer entry flags near -8 ps) could not be repaired without hurting setup.
 
-Global route reported no overflow (M2 35.5 %, M7 5.4 % of the derated tracks). Its first run spent more than an hour in hold repair with routed parasitics, where each inserted buffer rerouted its long nets, and was stopped. The stage now repairs hold at the top with placement parasitics; that second run had not finished when the session ended, so no figures after global-route repair are recorded here.
+Global route reported no overflow (M2 35.5 %, M7 5.4 % of the derated tracks). Its first run spent more than an hour in hold repair with routed parasitics, where each inserted buffer rerouted its long nets, and was stopped. The stage now repairs hold at the top with placement parasitics. That second run crashed in the detailed placement that follows hold repair, while the global router marked a moved cell's nets dirty:
+
+.. code-block:: text
+
+   [WARNING RSZ-0104] Net scan_in[9] only has one pin. Check if it is intended to be dangling.
+   2# grt::GlobalRouter::addDirtyNet(odb::dbNet*) in /usr/local/bin/openroad.bin
+   3# grt::GRouteDbCbk::instItermsDirty(odb::dbInst*) in /usr/local/bin/openroad.bin
+   6# dpl::Opendp::updateDbInstLocations() in /usr/local/bin/openroad.bin
+   Segmentation fault
+
+The warnings just before it showed a fault of our own: the scan reorder after the tree had taken the port buffer of each of the top's four chains for a buffer between two flops and removed it, so the chains no longer started at their scan inputs. That is fixed in ``flow/common/scan.tcl``. Whether the one-pin nets it left also caused the crash was not tried in this session, so no figures after global-route repair are recorded here, and the top's clock-tree database must be built again with the fix.
