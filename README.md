@@ -10,7 +10,7 @@ The specification is in `doc/plan.rst` (structure, floorplan, clocking, budgets)
 
 ## Status
 
-The figures below come from the RTL and bench of commit `cacd495` and from the runs named in `runs/`, at the slow corner (SS) with the kit's typical-only SRAM views, so the timing figures are estimates. This pass took the partition through its clock tree and global route into detailed routing, which did not finish in the session, and the top through its clock tree into global route. Neither level has reached GDS, no full `signoff run` was made, and **nothing is signed off**. The final and GDS stages were run once on a copy of the partition's first global-routed database (`l1d_part_cts_1`), without detailed routing, and the sign-off command's placement, grid and macro checks passed on that GDS.
+The figures below come from the RTL and bench of commit `cacd495` and from the runs named in `runs/`, at the slow corner (SS) with the kit's typical-only SRAM views, so the timing figures are estimates. This pass took the partition through its clock tree and global route into detailed routing, which did not finish in the session, and the top through its clock tree into a global route whose repair crashed. Neither level has reached GDS, no full `signoff run` was made, and **nothing is signed off**. The final and GDS stages were run once on a copy of the partition's first global-routed database (`l1d_part_cts_1`), without detailed routing, and the sign-off command's placement, grid and macro checks passed on that GDS.
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
@@ -34,7 +34,8 @@ The figures below come from the RTL and bench of commit `cacd495` and from the r
 
 Open items, with the run that gave each figure:
 
-- Detailed routing of the partition is too slow: 11,166 violations after the first pass and 1,539 after the third, each pass 30 to 45 minutes on about four cores (`l1d_part_route_1`). The violation map of the first pass is the next thing to read.
+- Detailed routing of the partition is too slow: 11,166 violations after the first pass and 1,539 after the third, each pass 30 to 45 minutes on about four cores, and the run stopped at its two-hour limit in the fourth pass (`l1d_part_route_1`). The violation map of the first pass is the next thing to read.
+- The top's global-route stage crashed in detailed placement after hold repair (`top_route_1`). Just before, the scan reorder after the tree had removed the port buffers of the top's four chains; the script is fixed, and the top's clock tree must be built again with it.
 - The top's setup misses by 29 ps after its clock tree, on `l2_rvalid` through the DMA slave's issue counters, which are clocked 100 ps before the registers' mean (`top_route_1`). The path needs a register stage or a useful skew on those counters.
 - The top's hold repair at global route reads placement parasitics, since routed ones made it too slow; the hold this leaves and the last violations are for an ECO stage on the routed database, which is not written yet.
 - The register files at the top are clocked 43 ps after the registers' mean, not ahead of it, because their buffer drives eight clock pins and the feed assumes 40 ps for buffer and wire (`top_route_1`).
