@@ -69,7 +69,7 @@ It runs the partition through synthesis, floorplan, power grid and global placem
 | `make check-ir-total` | the static IR drop of both levels added, against 2.5 % |
 | `make doc-images` | the layout pictures in `doc/images/` |
 
-Each of the project's own checks has a `-bad` target that runs it on a spoilt input from `tests/cases/` and passes only if the check fails there. Every stage saves its database and reruns only when the content of one of its inputs changes. The build folder `build/` is made on the first run. Detailed routing of the partition took more than an hour on eight threads.
+Each of the project's own checks has a `-bad` target that runs it on a spoilt input from `tests/cases/` and passes only if the check fails there. Every stage saves its database and reruns only when the content of one of its inputs changes. The build folder `build/` is made on the first run. Detailed routing of the partition did not finish within its two-hour limit on eight threads (`l1d_part_route_1`).
 
 ## Tools
 
