@@ -41,7 +41,9 @@ Open items, with the run that gave each figure:
 - The register files at the top are clocked 43 ps after the registers' mean, not ahead of it, because their buffer drives eight clock pins and the feed assumes 40 ps for buffer and wire (`top_route_1`).
 - Flat timing across the hierarchy, the IR drop of both levels together, and the top's scan and reset simulations need the final databases and have only run on placed data or the partition.
 - The respin (a) rule as first written loses a store in the pipeline model (`bank_pipeline_respin`, so `make model` fails), and a buffer full of DMA writes can hold the DMA a fourth cycle. The respin's rule is to be settled before it is built.
-- Mutants that survive although both levels pass the check are listed in the sign-off reports of `make ci`; each needs a sharper test.
+- Mutants that survive although both levels pass the check (`make ci` at commit `304784b`: partition 27 of 30 and 15 of 20, top 27 of 30 and 17 of 20). Each needs a sharper test:
+  - partition: a store-buffer slot's clock gate with its clock inverted, the repartition engine's `hold_req` decode, the fill and victim terms of the arbiter's core conflict, the store-room term of the core grant, bit 3 of the engine's wait count, the miss unit's `done` decode and its drained term, and parity at the start of a miss;
+  - top: the victim buffer's probe load, the AXI4-Lite write-ready hold term and the slave's abort while the `clk` side is in reset, the miss unit's drained flag of partition 1, the engine's wait count of partition 2, and `reserve_flush` of partition 1 inverted, which the base cannot show, because it grants flush and demand entries alike.
 - The locked planned sizes (`cells` = 46,000 for the partition and 27,000 for the top) are twice the specification's 23,000 and 13,500, so the size check is looser than the specification by that factor. The cell-count table in `doc/plan.rst` holds the placed counts against the specification's figures.
 
 Commit `cacd495` is proposed as RTL freeze: its RTL carries the rules of both plan reviews, passes every bench run and the design, coverage and mutant checks, and is the RTL of every run above. The one RTL change that the runs already call for is the register stage on the top's `l2_rvalid` path above; after freeze, such a change needs a reason from a report, a review or a failing test, written in its commit.
