@@ -32,4 +32,12 @@ Global route reported no overflow (M2 35.5 %, M7 5.4 % of the derated tracks). I
    6# dpl::Opendp::updateDbInstLocations() in /usr/local/bin/openroad.bin
    Segmentation fault
 
-The warnings just before it showed a fault of our own: the scan reorder after the tree had taken the port buffer of each of the top's four chains for a buffer between two flops and removed it, so the chains no longer started at their scan inputs. That is fixed in ``flow/common/scan.tcl``. Whether the one-pin nets it left also caused the crash was not tried in this session, so no figures after global-route repair are recorded here, and the top's clock-tree database must be built again with the fix.
+The warnings just before it showed a fault of our own: the scan reorder after the tree had taken the port buffer of each of the top's four chains for a buffer between two flops and removed it, so the chains no longer started at their scan inputs. That is fixed in ``flow/common/scan.tcl``, and the top's placement and clock tree were built again with it (same timing: -29.3 ps setup, -44.8 ps hold at the fast corner). The reorder now keeps each port buffer and removes only the repair buffers between flops of the old order:
+
+.. code-block:: text
+
+   scan: chain 8 reordered by clock leaf, 1780 flops in 242 leaves, 7 buffers removed
+   scan: chain 11 reordered by clock leaf, 107 flops in 8 leaves, 0 buffers removed
+   PASS: l1d_top scan shift through all 12 chains
+
+The scan shift simulation (``make scan-sim``, with the partition's global-routed netlist inside the top) passes every chain: the eight partition chains through ``u_part0`` to ``u_part3`` and the top's four. Whether the one-pin nets also caused the crash at global route was not tried in this session, so no figures after global-route repair are recorded here.

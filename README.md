@@ -27,7 +27,7 @@ The figures below come from the RTL and bench of commit `cacd495` and from the r
 | spares | 2 % of cell area, a group within 15 um of any cell | partition 2.71 %, 10.4 um at most; top 3.52 %, 8.5 um at most | `make check-targets` | met |
 | static IR drop | 2.5 % per rail, 0.5 + 2.0 by level | not run; needs the routed levels | `make check-ir-total` written | open |
 | strip routing | no overflow | 0 overflow at global route after the clock tree | `top_route_1` | met at global route |
-| scan | every chain shifts | partition chains of 2,147 and 2,146 flops shift | `make scan-sim` | met on the partition's global-routed netlist; top not run on its final netlist |
+| scan | every chain shifts | all 12 chains of the top shift, the 8 through the partitions included (2,147, 2,146, 1,780, 1,780, 1,779 and 107 flops) | `make scan-sim` | met on the top's clock-tree and the partition's global-routed netlists; not yet on final netlists |
 | reset | no control output unknown after reset | 16 of 16 partition control bits known | `make reset-sim` | met on the partition's global-routed netlist |
 | sign-off, base and respin | SIGNOFF PASS at every level | lock, design, bench, coverage and mutants pass at both levels; no full run | `make ci` | open |
 | metal-only respin | both revisions signed off | not started | | open |
@@ -35,11 +35,11 @@ The figures below come from the RTL and bench of commit `cacd495` and from the r
 Open items, with the run that gave each figure:
 
 - Detailed routing of the partition is too slow: 11,166 violations after the first pass and 1,539 after the third, each pass 30 to 45 minutes on about four cores, and the run stopped at its two-hour limit in the fourth pass (`l1d_part_route_1`). The violation map of the first pass is the next thing to read.
-- The top's global-route stage crashed in detailed placement after hold repair (`top_route_1`). Just before, the scan reorder after the tree had removed the port buffers of the top's four chains; the script is fixed, and the top's clock tree must be built again with it.
+- The top's global-route stage crashed in detailed placement after hold repair (`top_route_1`). Just before, the scan reorder after the tree had removed the port buffers of the top's four chains; the script is fixed, the top's clock tree was built again with it, and its global route has not been tried again.
 - The top's setup misses by 29 ps after its clock tree, on `l2_rvalid` through the DMA slave's issue counters, which are clocked 100 ps before the registers' mean (`top_route_1`). The path needs a register stage or a useful skew on those counters.
 - The top's hold repair at global route reads placement parasitics, since routed ones made it too slow; the hold this leaves and the last violations are for an ECO stage on the routed database, which is not written yet.
 - The register files at the top are clocked 43 ps after the registers' mean, not ahead of it, because their buffer drives eight clock pins and the feed assumes 40 ps for buffer and wire (`top_route_1`).
-- Flat timing across the hierarchy, the IR drop of both levels together, and the top's scan and reset simulations need the final databases and have only run on placed data or the partition.
+- Flat timing across the hierarchy, the IR drop of both levels together and the top's reset simulation need the final databases, and have run only on placed data or on the partition.
 - The respin (a) rule as first written loses a store in the pipeline model (`bank_pipeline_respin`, so `make model` fails), and a buffer full of DMA writes can hold the DMA a fourth cycle. The respin's rule is to be settled before it is built.
 - Mutants that survive although both levels pass the check (`make ci` at commit `304784b`: partition 27 of 30 and 15 of 20, top 27 of 30 and 17 of 20). Each needs a sharper test:
   - partition: a store-buffer slot's clock gate with its clock inverted, the repartition engine's `hold_req` decode, the fill and victim terms of the arbiter's core conflict, the store-room term of the core grant, bit 3 of the engine's wait count, the miss unit's `done` decode and its drained term, and parity at the start of a miss;
