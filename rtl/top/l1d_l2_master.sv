@@ -201,14 +201,18 @@ module l1d_l2_master (
 
   // INBOUND CHANNEL
   // Fill beats and DMA write data share one register and take turns when both wait.
+  // The choice reads only registered state: a beat that arrives from L2 in this
+  // cycle goes ahead only when no DMA beat waits, and otherwise waits its turn in
+  // the skid. l2_rvalid therefore does not reach the DMA slave's issue logic
+  // through dma_data_take (the top's worst setup path in run top_route_1).
   logic in_free;
   logic load_fill;
   logic load_dma;
   logic fill_first;
 
   assign in_free       = in_valid == 4'b0 || (in_valid & in_ready) != 4'b0;
-  assign load_fill     = in_free && fill_valid && (!dma_data_valid || fill_first);
-  assign load_dma      = in_free && dma_data_valid && !load_fill;
+  assign load_dma      = in_free && dma_data_valid && !(skid_valid && fill_first);
+  assign load_fill     = in_free && fill_valid && !load_dma;
   assign dma_data_take = load_dma;
 
   always_ff @(posedge clk) begin
