@@ -88,8 +88,17 @@ $(PART_BUILD)/7_route.odb: $(PART_BUILD)/stamps/route
 	$(subst timeout 1800,timeout 7200,$(subst -threads 4,-threads 8,$(PART_OPENROAD))) -log $(PART_BUILD)/logs/7_route.log \
 	    flow/common/route.tcl
 
-$(PART_BUILD)/stamps/final: $(PART_BUILD)/7_route.odb PART_FORCE
-	$(call part_stamp,$(PART_BUILD)/7_route.odb flow/common/final.tcl $(PART_SETUP))
+# The ECO stage repairs on the extracted routed database what still misses, and routes the change.
+$(PART_BUILD)/stamps/eco: $(PART_BUILD)/7_route.odb PART_FORCE
+	$(call part_stamp,$(PART_BUILD)/7_route.odb flow/common/eco.tcl flow/common/figures.tcl $(PART_SETUP))
+
+$(PART_BUILD)/7_eco.odb: $(PART_BUILD)/stamps/eco
+	rm -f $@
+	$(subst timeout 1800,timeout 3600,$(subst -threads 4,-threads 8,$(PART_OPENROAD))) -log $(PART_BUILD)/logs/7_eco.log \
+	    flow/common/eco.tcl
+
+$(PART_BUILD)/stamps/final: $(PART_BUILD)/7_eco.odb PART_FORCE
+	$(call part_stamp,$(PART_BUILD)/7_eco.odb flow/common/final.tcl $(PART_SETUP))
 
 $(PART_BUILD)/8_final.odb $(PART_BUILD)/8_final.def $(PART_BUILD)/8_final.v &: $(PART_BUILD)/stamps/final
 	rm -f $(PART_BUILD)/8_final.odb
@@ -116,7 +125,7 @@ $(PART_BUILD)/8_final.gds: $(PART_BUILD)/8_final.def
 	    -rd tech_file=$(PART_BUILD)/klayout.lyt -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py \
 	    > $(PART_BUILD)/logs/8_gds.log 2>&1 || { tail -20 $(PART_BUILD)/logs/8_gds.log; exit 1; }
 
-.PHONY: part-synth part-floorplan part-pdn part-place part-cts part-grt part-route part-final part-gds
+.PHONY: part-synth part-floorplan part-pdn part-place part-cts part-grt part-route part-eco part-final part-gds
 part-synth: $(PART_BUILD)/synth.v
 part-floorplan: $(PART_BUILD)/2_floorplan.odb
 part-pdn: $(PART_BUILD)/3_pdn.odb
@@ -124,6 +133,7 @@ part-place: $(PART_BUILD)/4_place.odb
 part-cts: $(PART_BUILD)/5_cts.odb
 part-grt: $(PART_BUILD)/6_grt.odb
 part-route: $(PART_BUILD)/7_route.odb
+part-eco: $(PART_BUILD)/7_eco.odb
 part-final: $(PART_BUILD)/8_final.odb
 part-gds: $(PART_BUILD)/8_final.gds
 

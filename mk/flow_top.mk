@@ -1,7 +1,7 @@
 TOP_BUILD := build/l1d_top
 TOP_STAMPS := $(TOP_BUILD)/stamps
 TOP_ORFS := $(TOP_BUILD)/orfs
-TOP_ABSTRACT := $(TOP_BUILD)/abstract
+TOP_FINAL_VIEWS := $(TOP_BUILD)/abstract
 
 TOP_RTL_FILES := $(sort $(wildcard rtl/top/*.sv)) rtl/common/l1d_clock_gate.sv rtl/common/l1d_rf_128x64.sv
 TOP_SDC := constraints/l1d_top.func.sdc constraints/l1d_top.scan_shift.sdc constraints/l1d_top.ports.sdc \
@@ -15,8 +15,11 @@ TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* *_ASAP7_75t_R
 # The top is synthesized and placed against views of the placed partition, so that it need not wait
 # for the partition's routing. Its clock tree, routing and sign-off use the views of the partition's
 # final database, or of TOP_VIEWS_STAGE. Both have the partition's outline and pins from its floorplan.
+# The top's clock tree and routing may be built against an earlier stage of the partition
+# (TOP_VIEWS_STAGE), its ECO and final stages and sign-off read the views of the final database.
 TOP_EARLY := $(TOP_BUILD)/abstract_place
 TOP_VIEWS_STAGE ?= 8_final
+TOP_ABSTRACT := $(if $(filter 8_final,$(TOP_VIEWS_STAGE)),$(TOP_FINAL_VIEWS),$(TOP_BUILD)/abstract_$(TOP_VIEWS_STAGE))
 TOP_PART_SDC := constraints/l1d_part.func.sdc constraints/l1d_part.ports.sdc $(wildcard constraints/common/*.sdc)
 TOP_CORNERS := SS TT FF
 
@@ -35,7 +38,8 @@ $(TOP_STAMPS)/$(1).hash: $(2) TOP_FORCE
 endef
 
 $(eval $(call top_stamp,views_place,build/l1d_part/4_place.odb flow/top/abstract.tcl flow/common/kit.tcl $(TOP_PART_SDC)))
-$(eval $(call top_stamp,views_final,build/l1d_part/$(TOP_VIEWS_STAGE).odb flow/top/abstract.tcl flow/common/kit.tcl $(TOP_PART_SDC)))
+$(eval $(call top_stamp,views_final,build/l1d_part/8_final.odb flow/top/abstract.tcl flow/common/kit.tcl $(TOP_PART_SDC)))
+$(eval $(call top_stamp,views_build,build/l1d_part/$(TOP_VIEWS_STAGE).odb flow/top/abstract.tcl flow/common/kit.tcl $(TOP_PART_SDC)))
 $(eval $(call top_stamp,synth,$(TOP_RTL_FILES) flow/top/config.mk $(TOP_EARLY)/l1d_part.lef $(TOP_EARLY)/l1d_part_slow.lib,$(TOP_DONT_USE)))
 $(eval $(call top_stamp,floorplan,$(TOP_BUILD)/synth.v $(TOP_EARLY)/l1d_part.lef flow/top/floorplan.tcl $(TOP_COMMON_TCL)))
 $(eval $(call top_stamp,pdn,$(TOP_BUILD)/2_floorplan.odb flow/top/pdn.tcl $(TOP_COMMON_TCL)))
@@ -43,11 +47,12 @@ $(eval $(call top_stamp,place,$(TOP_BUILD)/3_pdn.odb flow/top/place.tcl flow/com
 $(eval $(call top_stamp,cts,$(TOP_BUILD)/4_place.odb flow/common/cts.tcl flow/common/clock_tree.tcl flow/common/scan.tcl flow/common/figures.tcl $(TOP_ABSTRACT)/source.txt $(TOP_SDC) $(TOP_COMMON_TCL),$(TOP_DONT_USE)))
 $(eval $(call top_stamp,grt,$(TOP_BUILD)/5_cts.odb flow/common/grt.tcl $(TOP_ABSTRACT)/source.txt $(TOP_SDC) $(TOP_COMMON_TCL),$(TOP_DONT_USE) hold on placement parasitics))
 $(eval $(call top_stamp,route,$(TOP_BUILD)/6_grt.odb flow/common/route.tcl $(TOP_COMMON_TCL)))
-$(eval $(call top_stamp,final,$(TOP_BUILD)/7_route.odb flow/common/final.tcl $(TOP_ABSTRACT)/source.txt $(TOP_SDC) $(TOP_COMMON_TCL)))
+$(eval $(call top_stamp,eco,$(TOP_BUILD)/7_route.odb flow/common/eco.tcl flow/common/figures.tcl $(TOP_FINAL_VIEWS)/source.txt $(TOP_SDC) $(TOP_COMMON_TCL),$(TOP_DONT_USE)))
+$(eval $(call top_stamp,final,$(TOP_BUILD)/7_eco.odb flow/common/final.tcl $(TOP_FINAL_VIEWS)/source.txt $(TOP_SDC) $(TOP_COMMON_TCL)))
 $(eval $(call top_stamp,place_report,$(TOP_BUILD)/4_place.odb flow/top/place_report.tcl flow/common/layout_image.tcl $(TOP_EARLY)/l1d_part_slow.lib $(TOP_SDC) $(TOP_COMMON_TCL)))
 
 .PHONY: top-abstract top-views-place top-synth top-floorplan top-pdn top-place top-check top-check-case TOP_FORCE
-.PHONY: top-cts top-grt top-route top-final top-gds
+.PHONY: top-cts top-grt top-route top-eco top-final top-gds
 TOP_FORCE:
 
 top-abstract: $(TOP_ABSTRACT)/source.txt
@@ -59,6 +64,7 @@ top-place: $(TOP_BUILD)/reports/place_summary.txt
 top-cts: $(TOP_BUILD)/5_cts.odb
 top-grt: $(TOP_BUILD)/6_grt.odb
 top-route: $(TOP_BUILD)/7_route.odb
+top-eco: $(TOP_BUILD)/7_eco.odb
 top-final: $(TOP_BUILD)/8_final.odb
 top-gds: $(TOP_BUILD)/8_final.gds
 
@@ -77,7 +83,10 @@ $(2)/source.txt $(2)/l1d_part.lef $(2)/l1d_part_slow.lib $(2)/l1d_part_fast.lib 
 	sha256sum $(3) > $(2)/source.txt
 endef
 $(eval $(call top_views,views_place,$(TOP_EARLY),build/l1d_part/4_place.odb))
-$(eval $(call top_views,views_final,$(TOP_ABSTRACT),build/l1d_part/$(TOP_VIEWS_STAGE).odb))
+$(eval $(call top_views,views_final,$(TOP_FINAL_VIEWS),build/l1d_part/8_final.odb))
+ifneq ($(TOP_ABSTRACT),$(TOP_FINAL_VIEWS))
+$(eval $(call top_views,views_build,$(TOP_ABSTRACT),build/l1d_part/$(TOP_VIEWS_STAGE).odb))
+endif
 
 # SYNTHESIS
 $(TOP_BUILD)/synth.v: $(TOP_STAMPS)/synth.hash
@@ -109,15 +118,19 @@ $(TOP_BUILD)/reports/place_summary.txt: $(TOP_STAMPS)/place_report.hash
 $(TOP_BUILD)/5_cts.odb: $(TOP_STAMPS)/cts.hash
 	@mkdir -p $(TOP_BUILD)/reports
 	rm -f $@
-	$(TOP_OPENROAD) -log $(TOP_BUILD)/logs/5_cts.log flow/common/cts.tcl > /dev/null
+	TOP_ABSTRACT_DIR=$(TOP_ABSTRACT) $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/5_cts.log flow/common/cts.tcl > /dev/null
 
 $(TOP_BUILD)/6_grt.odb: $(TOP_STAMPS)/grt.hash
 	rm -f $@
-	GRT_HOLD_PARASITICS=placement $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/6_grt.log flow/common/grt.tcl > /dev/null
+	TOP_ABSTRACT_DIR=$(TOP_ABSTRACT) GRT_HOLD_PARASITICS=placement $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/6_grt.log flow/common/grt.tcl > /dev/null
 
 $(TOP_BUILD)/7_route.odb: $(TOP_STAMPS)/route.hash
 	rm -f $@
-	$(subst -threads 4,-threads 8,$(TOP_OPENROAD)) -log $(TOP_BUILD)/logs/7_route.log flow/common/route.tcl > /dev/null
+	TOP_ABSTRACT_DIR=$(TOP_ABSTRACT) $(subst -threads 4,-threads 8,$(TOP_OPENROAD)) -log $(TOP_BUILD)/logs/7_route.log flow/common/route.tcl > /dev/null
+
+$(TOP_BUILD)/7_eco.odb: $(TOP_STAMPS)/eco.hash
+	rm -f $@
+	$(subst -threads 4,-threads 8,$(TOP_OPENROAD)) -log $(TOP_BUILD)/logs/7_eco.log flow/common/eco.tcl > /dev/null
 
 $(TOP_BUILD)/8_final.odb $(TOP_BUILD)/8_final.def $(TOP_BUILD)/8_final.v &: $(TOP_STAMPS)/final.hash
 	rm -f $(TOP_BUILD)/8_final.odb
@@ -129,7 +142,7 @@ $(TOP_BUILD)/8_final.odb $(TOP_BUILD)/8_final.def $(TOP_BUILD)/8_final.v &: $(TO
 TOP_KIT := $(FLOW_HOME)/platforms/asap7
 TOP_LEFS := $(TOP_KIT)/lef/asap7_tech_1x_201209.lef $(TOP_KIT)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
             $(TOP_KIT)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(TOP_KIT)/lef/fakeregfile_128x64.lef \
-            $(TOP_ABSTRACT)/l1d_part.lef
+            $(TOP_FINAL_VIEWS)/l1d_part.lef
 TOP_GDS_CELLS := $(TOP_KIT)/gds/asap7sc7p5t_28_L_220121a.gds $(TOP_KIT)/gds/asap7sc7p5t_28_R_220121a.gds \
                  build/l1d_part/8_final.gds
 

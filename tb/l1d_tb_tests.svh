@@ -989,13 +989,19 @@
       cfg_read(REG_PARITY_LOG + 12'h8, data);
       if (!cfg_irq_seen) fail("cfg_irq is 0 with a parity error logged");
 
-      // and on a partition with four cache ways, where only the set is known
+      // and on a partition with four cache ways, where only the set is known.
+      // The set is empty, so a bad line left valid would send the refetch to
+      // another way and fail its lookup again.
       model.regs.irq_unknown = 1'b1;
       cfg_write(REG_ERR_INJECT, 32'h2);
+      reads_before = l2_ar_count[1];
       void'(core_load(1, cache_addr(1, 5, 33, 0)));
       wait_cores();
       void'(core_load(1, cache_addr(1, 5, 33, 2)));
       wait_cores();
+      if (l2_ar_count[1] != reads_before + 2)
+        fail($sformatf("a line filled with a tag parity error was read %0d times from L2, not twice",
+                       l2_ar_count[1] - reads_before));
       cycles(SETTLE_EDGES);
       model.regs.parity_log_known[1] = 1'b0;
       cfg_read(REG_PARITY_LOG + 12'h4, data);
@@ -1011,6 +1017,28 @@
       cycles(SETTLE_EDGES);
       cfg_expect(REG_IRQ_STATUS, 32'h0);
       if (cfg_irq_seen) fail("cfg_irq stays 1 after IRQ_STATUS was cleared");
+
+      // partition 0 with four cache ways, the same way
+      model.regs.irq_unknown = 1'b1;
+      cfg_write(REG_ERR_INJECT, 32'h1);
+      reads_before = l2_ar_count[0];
+      void'(core_load(0, cache_addr(0, 5, 34, 1)));
+      wait_cores();
+      void'(core_load(0, cache_addr(0, 5, 34, 3)));
+      wait_cores();
+      if (l2_ar_count[0] != reads_before + 2)
+        fail($sformatf("a line filled with a tag parity error was read %0d times from L2, not twice",
+                       l2_ar_count[0] - reads_before));
+      cycles(SETTLE_EDGES);
+      model.regs.parity_log_known[0] = 1'b0;
+      cfg_read(REG_PARITY_LOG, data);
+      if ((data & ~32'h300) != 32'd34) fail($sformatf("PARITY_LOG_0 reads 0x%08h for a parity error in set 34", data));
+      model.regs.parity_error(0, 34, int'(data[9:8]), edge_num - SETTLE_EDGES);
+      model.regs.irq_unknown = 1'b0;
+      cfg_expect(REG_IRQ_STATUS, 32'h001);
+      cfg_write(REG_IRQ_STATUS, 32'h001);
+      cycles(SETTLE_EDGES);
+      cfg_expect(REG_IRQ_STATUS, 32'h0);
 
       // the other partitions with one cache way each, not way 0, so that
       // the logged way is known; all three armed by one write
@@ -1796,6 +1824,34 @@
       model.spm.write(part, 3, row, load.rdata, 16'hffff);
     endtask
 
+    // STORE BUFFER FULL BEHIND A DMA ENTRY
+    // A DMA write to way 3 waits behind a load stream and takes the way in
+    // the one cycle that a load of way 2 leaves free, while a full store to
+    // way 2 still holds the lowest entry. Loads keep the DMA entry from
+    // draining, so the fourth of four narrow stores to way 3 finds the
+    // buffer full and must wait. Every word is read back afterwards.
+    task store_buffer_full(int part, int lead);
+      dma_burst write;
+      for (int r = 0; r < 4; r++) void'(core_store(part, spm_addr(3, 220 + r)));
+      void'(core_store(part, spm_addr(2, 40)));
+      wait_cores();
+
+      write = dma_push(1'b1, part, 3, 16 * 250, 4, 1);
+      for (int i = 0; i < lead; i++) void'(core_load(part, spm_addr(3, 200 + i % 16)));
+      void'(core_store(part, spm_addr(2, 40)));
+      void'(core_load(part, spm_addr(2, 41)));
+      for (int i = 0; i < 3; i++) void'(core_load(part, spm_addr(3, 216 + i)));
+      for (int r = 0; r < 4; r++) void'(core_store(part, spm_addr(3, 220 + r), 16'h00ff << (2 * r)));
+      for (int i = 0; i < 8; i++) void'(core_load(part, spm_addr(3, 200 + i)));
+      wait_cores();
+      wait_burst(write);
+
+      void'(core_load(part, spm_addr(2, 40)));
+      for (int r = 0; r < 4; r++) void'(core_load(part, spm_addr(3, 220 + r)));
+      wait_cores();
+      dma_rows_check(part, 3, 250, 1);
+    endtask
+
     task test_store_dma();
       int row;
       set_spm_base(SPM_BASE_MAIN);
@@ -1818,6 +1874,7 @@
         store_then_dma(3, 140 + i, 1'b0);
         store_then_dma(3, 150 + i, 1'b1);
       end
+      for (int p = 0; p < 4; p++) store_buffer_full(p, 32);
       wait_all();
       for (int p = 1; p < 4; p++) dma_rows_check(p, 3, 0, 160);
       check_settled();

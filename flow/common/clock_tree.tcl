@@ -53,16 +53,13 @@ proc clock_tree_nets {port} {
 # Each group of macros gets a buffer of its own beside its clock pins, fed from the nearest tree net
 # whose driver switches early enough that the macros are clocked about lead ps (slow corner) ahead of
 # the registers' mean. That takes hold from the macro inputs and gives time to the read path that
-# follows. The buffer and its wire are taken as 40 ps.
-proc clock_attach_macros {detached port lead groups buffer} {
-    set db [ord::get_db]
+# follows. The buffer and its wire are first taken as 40 ps; then each group's arrival is measured, and
+# a group more than 10 ps late moves to a tree net that switches earlier by the difference, for up to
+# three rounds. A buffer that drives many pins, such as the top's register files, takes longer than
+# 40 ps. A group that comes early is left there, since that only eases hold on its inputs.
+proc clock_tree_drivers {port} {
     set block [ord::get_db_block]
-    set dbu [$block getDbUnitsPerMicron]
-    # In func every clock is named after its port.
-    set mean [dict get [clock_means [list $port]] $port]
-    set goal [expr {$mean - $lead - 40.0}]
-
-    set candidates {}
+    set drivers {}
     dict for {name entry} [clock_tree_nets $port] {
         lassign $entry depth location
         if {$location eq ""} continue
@@ -72,15 +69,54 @@ proc clock_attach_macros {detached port lead groups buffer} {
             set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
             set arrival [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
             if {![dict size $arrival]} continue
-            set time [expr {1e12 * [dict get [lindex [dict values $arrival] 0] slow]}]
-            if {$time <= $goal && $time >= $goal - 60.0} {
-                lappend candidates [list $name {*}$location $time]
-            }
+            lappend drivers [list $name {*}$location [expr {1e12 * [dict get [lindex [dict values $arrival] 0] slow]}]]
         }
     }
-    if {![llength $candidates]} {
-        error "clock: no tree net of $port switches between [expr {$goal - 60}] and $goal ps"
+    return $drivers
+}
+
+# The nearest driver to (x, y) that switches between goal - 60 and goal ps.
+proc clock_nearest_driver {drivers x y goal} {
+    set best ""
+    set best_distance inf
+    foreach driver $drivers {
+        lassign $driver name net_x net_y time
+        if {$time > $goal || $time < $goal - 60.0} continue
+        set distance [expr {abs($net_x - $x) + abs($net_y - $y)}]
+        if {$distance < $best_distance} {
+            set best [list {*}$driver $distance]
+            set best_distance $distance
+        }
     }
+    if {$best eq ""} {
+        error "clock: no tree net switches between [expr {$goal - 60}] and $goal ps"
+    }
+    return $best
+}
+
+# Mean slow-corner arrival at a list of iterms, in ps.
+proc clock_mean_arrival {iterms} {
+    # The arrivals are read from the timing graph, which is brought up to date first.
+    sta::worst_slack_cmd max
+    set sum 0.0
+    foreach iterm $iterms {
+        set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        set arrival [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+        if {![dict size $arrival]} {
+            error "clock: no clock arrives at [get_full_name $pin]"
+        }
+        set sum [expr {$sum + 1e12 * [dict get [lindex [dict values $arrival] 0] slow]}]
+    }
+    return [expr {$sum / [llength $iterms]}]
+}
+
+proc clock_attach_macros {detached port lead groups buffer} {
+    set db [ord::get_db]
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    # In func every clock is named after its port.
+    set mean [dict get [clock_means [list $port]] $port]
+    set drivers [clock_tree_drivers $port]
 
     set members [dict create]
     foreach item $detached {
@@ -98,6 +134,8 @@ proc clock_attach_macros {detached port lead groups buffer} {
         dict lappend members $group [[$block findInst $inst_name] findITerm $pin_name]
     }
 
+    set feed_goal [dict create]
+    set feed_buffer [dict create]
     dict for {group iterms} $members {
         set sum_x 0
         set sum_y 0
@@ -108,18 +146,8 @@ proc clock_attach_macros {detached port lead groups buffer} {
         }
         set x [expr {$sum_x / [llength $iterms]}]
         set y [expr {$sum_y / [llength $iterms]}]
-
-        set best ""
-        set best_distance inf
-        foreach candidate $candidates {
-            lassign $candidate name net_x net_y time
-            set distance [expr {abs($net_x - $x) + abs($net_y - $y)}]
-            if {$distance < $best_distance} {
-                set best $candidate
-                set best_distance $distance
-            }
-        }
-        lassign $best name - - time
+        set goal [expr {$mean - $lead - 40.0}]
+        lassign [clock_nearest_driver $drivers $x $y $goal] name - - time distance
 
         set inst [odb::dbInst_create $block [$db findMaster $buffer] "clock_macro_${group}_buffer"]
         set net [odb::dbNet_create $block "clock_macro_$group"]
@@ -131,8 +159,34 @@ proc clock_attach_macros {detached port lead groups buffer} {
         }
         $inst setLocation $x $y
         $inst setPlacementStatus PLACED
+        dict set feed_goal $group $goal
+        dict set feed_buffer $group $inst
         puts [format "clock: %d %s macros on %s, fed from %s (%.1f ps, registers' mean %.1f ps, %.1f um)" \
-            [llength $iterms] $group [$inst getName] $name $time $mean [expr {$best_distance / double($dbu)}]]
+            [llength $iterms] $group [$inst getName] $name $time $mean [expr {$distance / double($dbu)}]]
+    }
+
+    for {set round 0} {$round < 3} {incr round} {
+        estimate_parasitics -placement
+        set moved 0
+        dict for {group iterms} $members {
+            set arrival [clock_mean_arrival $iterms]
+            set error [expr {$arrival - ($mean - $lead)}]
+            puts [format "clock: round %d, %s macros at %.1f ps, %.1f ps off their goal" $round $group $arrival $error]
+            if {$error <= 10.0} continue
+            set inst [dict get $feed_buffer $group]
+            set goal [expr {[dict get $feed_goal $group] - $error}]
+            lassign [$inst getLocation] x y
+            lassign [clock_nearest_driver $drivers $x $y $goal] name - - time distance
+            set input [$inst findITerm A]
+            if {[[$input getNet] getName] eq $name} continue
+            $input disconnect
+            $input connect [$block findNet $name]
+            dict set feed_goal $group $goal
+            incr moved
+            puts [format "clock: %s macros now fed from %s (%.1f ps, %.1f um)" $group $name $time \
+                [expr {$distance / double($dbu)}]]
+        }
+        if {!$moved} break
     }
 }
 

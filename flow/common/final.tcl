@@ -2,7 +2,7 @@ source flow/common/stage.tcl
 source flow/common/figures.tcl
 source $::env(FLOW_SETTINGS)
 
-stage_open_corners 7_route
+stage_open_corners 7_eco
 
 # FILL
 filler_placement $fill_cells
@@ -15,10 +15,14 @@ write_def $build/8_final.def
 write_verilog -remove_cells $fill_cells $build/8_final.v
 
 # PARASITICS
-# The kit has one set of extraction rules, used at both corners.
+# The kit has one set of extraction rules, used at both corners. Each corner reads the SPEF on its own,
+# since a single read leaves the fast corner's hold off.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
 write_spef $build/8_final.spef
+foreach corner {slow fast} {
+    read_spef -corner $corner $build/8_final.spef
+}
 
 # REPORTS
 # The constraints are read again once the parasitics are in, so that the port budgets count from the

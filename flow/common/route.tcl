@@ -5,7 +5,7 @@ stage_open_corners 6_grt
 
 # DETAILED ROUTE
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_routing_layer-$max_routing_layer
-set route_args [list -output_drc $build/reports/route_drc.rpt -droute_end_iter 64 -or_seed 1 -verbose 1]
+set route_args [list -output_drc $build/reports/route_drc.rpt -droute_end_iter 64 -drc_report_iter_step 1 -or_seed 1 -verbose 1]
 detailed_route {*}$route_args
 
 # ANTENNAS

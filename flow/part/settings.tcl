@@ -101,9 +101,12 @@ set hold_margin 5
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 
 # GLOBAL ROUTE
-# Signals leave a quarter of each layer's tracks to the detailed router, as the platform does.
+# The cells' pins are reached on M2 and M3, so the global router leaves more of those layers' tracks to
+# the detailed router (0.6 and 0.45) and less of the upper ones (0.2). With a flat 0.25 the detailed
+# router took 30 to 45 minutes a pass and had not converged after two hours (run l1d_part_route_1);
+# lower layers kept freer halved detailed routing on other kits.
 set min_clock_routing_layer M4
-set route_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25}
+set route_adjustments {M2 0.6 M3 0.45 M4 0.2 M5 0.2 M6 0.2}
 
 # FILL
 # Each threshold voltage has its own implant, so its cells are filled with fill cells of the same kind.

@@ -1,0 +1,137 @@
+source flow/common/stage.tcl
+source flow/common/figures.tcl
+source $::env(FLOW_SETTINGS)
+
+# ECO ON THE ROUTED DATABASE
+# The routed database is extracted and timed at both corners. Setup and hold that miss there are
+# repaired on the extracted parasitics: only new and resized cells move, the nets whose pins changed
+# lose their wires, and the detailed router routes them again. Without a miss the database passes
+# through unchanged.
+stage_open_corners 7_route
+set ::clock_tree_built 1
+stage_read_constraints func
+unset_case_analysis [get_ports scan_en]
+set_propagated_clock [all_clocks]
+
+set block [ord::get_db_block]
+
+# The kit has one set of extraction rules, used at both corners. Each corner reads the SPEF on its
+# own, since a single read leaves the fast corner's hold off.
+define_process_corner -ext_model_index 0 X
+proc eco_extract {name} {
+    global build kit_dir
+    extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
+    write_spef $build/$name.spef
+    foreach corner {slow fast} {
+        read_spef -corner $corner $build/$name.spef
+    }
+}
+
+# Pins of every signal net and master and location of every instance, to find what a repair changed.
+proc eco_snapshot {} {
+    set nets [dict create]
+    set insts [dict create]
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+        set pins {}
+        foreach iterm [$net getITerms] {
+            lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+        }
+        foreach bterm [$net getBTerms] {
+            lappend pins [$bterm getName]
+        }
+        dict set nets [$net getName] [lsort $pins]
+    }
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set insts [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    }
+    return [list $nets $insts]
+}
+
+eco_extract 7_route
+set before [stage_timing_figures]
+write_figures $build/eco_before.rpt $before
+report_checks -path_delay max -group_path_count 5 -format end
+report_checks -path_delay min -group_path_count 5 -format end -scenes fast
+
+set setup_miss [expr {[dict get $before setup_wns_slow_ps] < 0 || [dict get $before setup_wns_fast_ps] < 0}]
+set hold_miss [expr {[dict get $before hold_wns_slow_ps] < 0 || [dict get $before hold_wns_fast_ps] < 0}]
+if {!$setup_miss && !$hold_miss} {
+    puts "eco: no setup or hold miss on the extracted database, nothing to repair"
+    stage_save 7_eco
+    file copy -force $build/eco_before.rpt $build/eco.rpt
+    exit
+}
+
+lassign [eco_snapshot] old_nets old_insts
+global_route -start_incremental
+if {$setup_miss} {
+    repair_timing -setup -setup_margin 0 -repair_tns 100
+}
+if {$hold_miss} {
+    unset_dont_use [get_lib_cells $hold_cells]
+    repair_timing -hold -hold_margin 0
+    set_dont_use [get_lib_cells $hold_cells]
+}
+
+# Cells that kept their master stay where they are while the new and resized ones are legalized.
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $old_insts $name]} continue
+    if {[lindex [dict get $old_insts $name] 0] eq [[$inst getMaster] getName]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+
+lassign [eco_snapshot] new_nets new_insts
+set moved {}
+dict for {name entry} $new_insts {
+    if {![dict exists $old_insts $name] || [dict get $old_insts $name] ne $entry} {
+        lappend moved $name
+    }
+}
+set touched {}
+dict for {name pins} $new_nets {
+    if {![dict exists $old_nets $name] || [dict get $old_nets $name] ne $pins} {
+        dict set touched $name 1
+    }
+}
+foreach name $moved {
+    foreach iterm [[$block findInst $name] getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+            dict set touched [$net getName] 1
+        }
+    }
+}
+foreach name [dict keys $touched] {
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+puts "eco: [llength $moved] cells new, resized or moved, [dict size $touched] nets to route again"
+global_route -end_incremental
+
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_routing_layer-$max_routing_layer
+set route_args [list -output_drc $build/reports/eco_drc.rpt -droute_end_iter 64 -or_seed 1 -verbose 1]
+detailed_route {*}$route_args
+for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
+    repair_antennas -ratio_margin 20
+    detailed_route {*}$route_args
+}
+check_antennas -report_file $build/reports/eco_antennas.rpt
+global_connect
+stage_save 7_eco
+
+eco_extract 7_eco
+set after [stage_timing_figures]
+write_figures $build/eco.rpt [dict merge [layout_figures] $after]
+report_checks -path_delay max -group_path_count 5 -format end
+report_checks -path_delay min -group_path_count 5 -format end -scenes fast
