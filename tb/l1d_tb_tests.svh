@@ -634,7 +634,37 @@
       model.regs.flush_lines = 128;
       model.regs.flush_known = 1'b1;
       check_settled();
+      refetch_each_entry(0);
       part0_victims();
+    endtask
+
+    // REFETCH FROM EVERY VICTIM-BUFFER ENTRY
+    // Way 1 is the only cache way of partition 0 here. Dirty lines are
+    // evicted one at a time, so that 64 of them pass through every entry of
+    // the victim buffer, and each is missed on again while L2 holds its
+    // write response.
+    task refetch_each_entry(int part);
+      core_op load;
+      waddr_t line_a;
+      waddr_t line_b;
+      for (int s = 0; s < 64; s++) void'(core_load(part, cache_addr(part, 91, s, 0)));
+      wait_all();
+      for (int s = 0; s < 64; s++) begin
+        line_a = cache_addr(part, 90, s, s % 4);
+        line_b = cache_addr(part, 91, s, 0);
+        void'(core_store(part, line_a, 16'h0ff0));
+        wait_cores();
+        l2_hold_b_lines.push_back(line_of(line_a));
+        l2_guard_lines.push_back(line_of(line_a));
+        void'(core_load(part, line_b));
+        load = core_load(part, line_a);
+        cycles(100);
+        if (load.done) fail($sformatf("the refetch of evicted line 0x%010h was answered before its L2 write response",
+                                      {line_of(line_a), 6'h0}));
+        l2_hold_b_lines.delete();
+        wait_cores();
+      end
+      wait_all();
     endtask
 
     function automatic int line_reads(waddr_t addr);
@@ -748,6 +778,7 @@
       cfg_op open_read;
       cfg_op open_write;
       cfg_op late;
+      cfg_op straddle;
       core_op op;
       dma_burst burst;
       int start;
@@ -881,6 +912,25 @@
       apply_rst_n(5);
       for (int n = 0; n < 4; n++) void'(core_load(n, cache_addr(n, 2, 9, 0)));
       wait_cores();
+      check_settled();
+
+      // A register read and a write whose request reaches the registers
+      // just as rst_n falls. Each must still complete with SLVERR while
+      // rst_n is low.
+      for (int i = 0; i < 2; i++) begin
+        straddle = cfg_new(1'(i), REG_SPM_BASE_LO, 32'hffff_c000);
+        straddle.record = 1'b1;
+        cfg_run_until_open(straddle);
+        cycles(1 + i);
+        rst_n_next = 1'b0;
+        cycles(16);
+        if (!straddle.done) fail($sformatf("a register access open as rst_n fell was not answered while rst_n was low (write %0d)",
+                                           straddle.write));
+        else if (straddle.resp != RESP_SLVERR)
+          fail($sformatf("a register access open as rst_n fell was answered OKAY, not SLVERR (write %0d)", straddle.write));
+        rst_n_next = 1'b1;
+        cycles(1);
+      end
       check_settled();
     endtask
 
@@ -1659,6 +1709,22 @@
         cfg_queue.push_back(write);
       end
       cfg_wait_idle();
+
+      // the next write's data offered at once, ahead of its address, while
+      // the first write is still open
+      for (int i = 0; i < 4; i++) begin
+        value = $urandom;
+        write = cfg_new(1'b1, REG_SPM_BASE_LO, value);
+        cfg_queue.push_back(write);
+        write = cfg_new(1'b1, REG_SPM_BASE_HI, ~value);
+        write.pipelined = 1'b1;
+        write.aw_delay = 2 * i;
+        cfg_queue.push_back(write);
+        cfg_wait_idle();
+        cfg_read(REG_SPM_BASE_LO, data);
+        cfg_read(REG_SPM_BASE_HI, data);
+      end
+
       for (int i = 0; i < 8; i++) begin
         read = cfg_new(1'b0, (i % 3 == 0) ? 12'h00c : ((i % 2) ? REG_SPM_BASE_HI : REG_SPM_BASE_LO));
         read.pipelined = 1'b1;
