@@ -78,14 +78,16 @@ $(PART_BUILD)/6_grt.odb: $(PART_BUILD)/stamps/grt
 	rm -f $@
 	$(PART_OPENROAD) -log $(PART_BUILD)/logs/6_grt.log flow/common/grt.tcl
 
-# Detailed routing runs on eight threads and may take two hours, the others on four threads and half an
-# hour. A stage gives the same result each time at its own thread count.
+# Detailed routing runs on eight threads and may take four hours, the others on four threads and half an
+# hour. A stage gives the same result each time at its own thread count. Detailed routing is held back
+# by a few slow regions more than by threads: a pass of the partition takes 30 to 40 minutes with about
+# four cores busy.
 $(PART_BUILD)/stamps/route: $(PART_BUILD)/6_grt.odb PART_FORCE
 	$(call part_stamp,$(PART_BUILD)/6_grt.odb flow/common/route.tcl $(PART_SETUP))
 
 $(PART_BUILD)/7_route.odb: $(PART_BUILD)/stamps/route
 	rm -f $@
-	$(subst timeout 1800,timeout 7200,$(subst -threads 4,-threads 8,$(PART_OPENROAD))) -log $(PART_BUILD)/logs/7_route.log \
+	$(subst timeout 1800,timeout 14400,$(subst -threads 4,-threads 8,$(PART_OPENROAD))) -log $(PART_BUILD)/logs/7_route.log \
 	    flow/common/route.tcl
 
 # The ECO stage repairs on the extracted routed database what still misses, and routes the change.

@@ -45,7 +45,7 @@ $(eval $(call top_stamp,floorplan,$(TOP_BUILD)/synth.v $(TOP_EARLY)/l1d_part.lef
 $(eval $(call top_stamp,pdn,$(TOP_BUILD)/2_floorplan.odb flow/top/pdn.tcl $(TOP_COMMON_TCL)))
 $(eval $(call top_stamp,place,$(TOP_BUILD)/3_pdn.odb flow/top/place.tcl flow/common/scan.tcl flow/common/spares.tcl $(TOP_EARLY)/l1d_part_slow.lib $(TOP_SDC) $(TOP_COMMON_TCL),$(TOP_DONT_USE)))
 $(eval $(call top_stamp,cts,$(TOP_BUILD)/4_place.odb flow/common/cts.tcl flow/common/clock_tree.tcl flow/common/scan.tcl flow/common/figures.tcl $(TOP_ABSTRACT)/source.txt $(TOP_SDC) $(TOP_COMMON_TCL),$(TOP_DONT_USE)))
-$(eval $(call top_stamp,grt,$(TOP_BUILD)/5_cts.odb flow/common/grt.tcl $(TOP_ABSTRACT)/source.txt $(TOP_SDC) $(TOP_COMMON_TCL),$(TOP_DONT_USE) hold on placement parasitics))
+$(eval $(call top_stamp,grt,$(TOP_BUILD)/5_cts.odb flow/common/grt.tcl $(TOP_ABSTRACT)/source.txt $(TOP_SDC) $(TOP_COMMON_TCL),$(TOP_DONT_USE) repair on placement parasitics))
 $(eval $(call top_stamp,route,$(TOP_BUILD)/6_grt.odb flow/common/route.tcl $(TOP_COMMON_TCL)))
 $(eval $(call top_stamp,eco,$(TOP_BUILD)/7_route.odb flow/common/eco.tcl flow/common/figures.tcl $(TOP_FINAL_VIEWS)/source.txt $(TOP_SDC) $(TOP_COMMON_TCL),$(TOP_DONT_USE)))
 $(eval $(call top_stamp,final,$(TOP_BUILD)/7_eco.odb flow/common/final.tcl $(TOP_FINAL_VIEWS)/source.txt $(TOP_SDC) $(TOP_COMMON_TCL)))
@@ -122,7 +122,7 @@ $(TOP_BUILD)/5_cts.odb: $(TOP_STAMPS)/cts.hash
 
 $(TOP_BUILD)/6_grt.odb: $(TOP_STAMPS)/grt.hash
 	rm -f $@
-	TOP_ABSTRACT_DIR=$(TOP_ABSTRACT) GRT_HOLD_PARASITICS=placement $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/6_grt.log flow/common/grt.tcl > /dev/null
+	TOP_ABSTRACT_DIR=$(TOP_ABSTRACT) GRT_REPAIR_PARASITICS=placement $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/6_grt.log flow/common/grt.tcl > /dev/null
 
 $(TOP_BUILD)/7_route.odb: $(TOP_STAMPS)/route.hash
 	rm -f $@

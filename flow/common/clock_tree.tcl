@@ -269,7 +269,9 @@ proc clock_balance {clocks buffer} {
         dict for {name mean} $means {
             set gap [expr {$target - $mean}]
             if {$gap <= 12.0} continue
-            set count [expr {[dict exists $step $name] ? max(1, round($gap / [dict get $step $name])) : 1}]
+            # A buffer in the chain takes a little longer than the first one measured alone, so each
+            # round aims a tenth short and the chain comes up to the target from below.
+            set count [expr {[dict exists $step $name] ? max(1, int(0.9 * $gap / [dict get $step $name])) : 1}]
             dict set added $name $count
             for {set index 0} {$index < $count} {incr index} {
                 set net [[$block findBTerm $name] getNet]

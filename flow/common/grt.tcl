@@ -21,15 +21,18 @@ repair_design
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental
-estimate_parasitics -global_routing
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100
-# The kit's delay cells fall under the dont_use pattern for small drives. They are freed for hold repair
-# alone, where one of them replaces a string of buffers. At the top, hold repair reads placement
-# parasitics, because with routed ones each buffer it inserts reroutes its long nets, which took more
-# than an hour there. The hold that this leaves is closed by the ECO on the routed database.
-if {[info exists ::env(GRT_HOLD_PARASITICS)] && $::env(GRT_HOLD_PARASITICS) eq "placement"} {
+# At the top, timing repair reads placement parasitics, because with routed ones each buffer that it
+# inserts reroutes its long nets: hold repair took more than an hour there, and setup repair had not
+# finished 329 endpoints in 20 minutes. What this leaves is closed by the ECO on the routed database.
+if {[info exists ::env(GRT_REPAIR_PARASITICS)] && $::env(GRT_REPAIR_PARASITICS) eq "placement"} {
     estimate_parasitics -placement
+} else {
+    estimate_parasitics -global_routing
 }
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+
+# The kit's delay cells fall under the dont_use pattern for small drives. They are freed for hold repair
+# alone, where one of them replaces a string of buffers.
 unset_dont_use [get_lib_cells $hold_cells]
 repair_timing -hold -hold_margin $hold_margin
 set_dont_use [get_lib_cells $hold_cells]
