@@ -340,11 +340,11 @@ Macro arrangement
 
 Every pin of the kit's macros is on one edge (the west edge in R0), on M4, and the macros obstruct M1 to M4 only. We place them so that pins face each other across channels and the wiring leaves over the macros on M5 and M6.
 
-- Data macros stand in two blocks of four, ways 0 and 1 at the west end and ways 2 and 3 at the east end. In each block a way's two macros face each other across a 10 um channel, and the two ways stack north and south. A block is 16.72 + 10 + 16.72 = 43.44 um wide and 2 x 42.0 = 84.0 um tall.
+- Data macros stand in two blocks of four, ways 0 and 1 at the west end and ways 2 and 3 at the east end. In each block a way's two macros face each other across a 10 um channel, and the two ways stack north and south, one 2.16 um grid step apart. A block is 16.72 + 10 + 16.72 = 43.44 um wide and 2 x 42.0 + 2.16 = 86.16 um tall. The step keeps the lowest pin of the upper macro, 0.048 um above its edge, reachable on M4; with the macros abutted, detailed routing left a spacing violation at that pin of every stacked pair (run ``l1d_part_route_2``).
 - In both blocks the west column is MY, with its pins on the east side, and the east column is R0, with its pins on the west side, so the pins of a way's two macros face the channel.
 - The 10 um channel gives 208 M5 tracks for the via-ups of the 2 x 139 signal pins on its two sides, and rows for the wrappers' input registers and hold buffers next to the pins.
 - The channel's wiring leaves east or west over the inner macro on M5 and M6. Over one way's 42 um there are 42 / 0.064 = 656 M6 tracks for that way's 278 macro signals (42 %).
-- The blocks stand against the north edge of the core. The band of about 38 um below them holds the miss unit, the victim line buffers and the link registers, next to the link pins.
+- The blocks stand against the north edge of the core. The band of about 36 um below them holds the miss unit, the victim line buffers and the link registers, next to the link pins.
 - The four tag macros stand in the middle as two pairs facing each other across a 10 um channel (39.26 x 12.0 um plus halos), with the compare logic around that channel and the arbiter, store buffer and response register between it and the core port.
 
 Partition pins

@@ -8,37 +8,52 @@ stage_read_constraints func
 unset_case_analysis [get_ports scan_en]
 set_propagated_clock [all_clocks]
 
-# GLOBAL ROUTE
+# The kit's delay cells fall under the dont_use pattern for small drives. They are freed for hold repair
+# alone, where one of them replaces a string of buffers.
+proc grt_repair_timing {} {
+    global setup_margin hold_margin hold_cells
+    repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+    unset_dont_use [get_lib_cells $hold_cells]
+    repair_timing -hold -hold_margin $hold_margin
+    set_dont_use [get_lib_cells $hold_cells]
+}
+
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_routing_layer-$max_routing_layer
 foreach {layer adjustment} $route_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
-global_route -congestion_report_file $build/reports/congestion.rpt -congestion_iterations 100 -verbose
-estimate_parasitics -global_routing
+set route_args [list -congestion_report_file $build/reports/congestion.rpt -congestion_iterations 100 -verbose]
 
-# REPAIR ON ROUTED PARASITICS
-repair_design
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental
-# At the top, timing repair reads placement parasitics, because with routed ones each buffer that it
-# inserts reroutes its long nets: hold repair took more than an hour there, and setup repair had not
-# finished 329 endpoints in 20 minutes. What this leaves is closed by the ECO on the routed database.
+# At the top, timing is repaired on placement parasitics ahead of one global route. With routed
+# parasitics each buffer that repair inserts reroutes its long nets: hold repair took more than an hour
+# there, and setup repair had not finished 329 endpoints in 20 minutes. Detailed placement inside an
+# incremental global route also crashed there twice (GRT addDirtyNet). What this leaves is closed by
+# the ECO on the routed database.
 if {[info exists ::env(GRT_REPAIR_PARASITICS)] && $::env(GRT_REPAIR_PARASITICS) eq "placement"} {
+    # REPAIR ON PLACEMENT PARASITICS
     estimate_parasitics -placement
-} else {
-    estimate_parasitics -global_routing
-}
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+    repair_design
+    grt_repair_timing
+    detailed_placement
 
-# The kit's delay cells fall under the dont_use pattern for small drives. They are freed for hold repair
-# alone, where one of them replaces a string of buffers.
-unset_dont_use [get_lib_cells $hold_cells]
-repair_timing -hold -hold_margin $hold_margin
-set_dont_use [get_lib_cells $hold_cells]
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $build/reports/congestion_repair.rpt
+    # GLOBAL ROUTE
+    global_route {*}$route_args
+} else {
+    # GLOBAL ROUTE
+    global_route {*}$route_args
+
+    # REPAIR ON ROUTED PARASITICS
+    estimate_parasitics -global_routing
+    repair_design
+    global_route -start_incremental
+    detailed_placement
+    global_route -end_incremental
+    estimate_parasitics -global_routing
+    grt_repair_timing
+    global_route -start_incremental
+    detailed_placement
+    global_route -end_incremental -congestion_report_file $build/reports/congestion_repair.rpt
+}
 
 # ANTENNAS
 repair_antennas -iterations 5 -ratio_margin 20

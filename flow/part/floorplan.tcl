@@ -63,16 +63,20 @@ set tag_height [expr {[[$tag(0) getMaster] getHeight] / double($dbu)}]
 # Ways 0 and 1 form the west block and ways 2 and 3 the east block, against the north edge of the core,
 # the lower way of each to the south. A way's two macros face each other across the data channel, and
 # its low half stands at the outer edge. The band below the blocks is left to the miss unit and the link.
+# The two ways of a block stand one grid step apart. The lowest pin of a macro (rd_out[0]) lies 0.048 um
+# above its edge, and beside an abutting macro no M4 wire can reach it without breaking the spacing to
+# that macro's obstruction.
 set site 0.054
+set stack_gap $macro_grid
 set block_width [expr {2 * $data_width + $data_channel}]
-set block_south [snap_down [expr {$core_top - 2 * $data_height}] $macro_grid]
+set block_south [snap_down [expr {$core_top - 2 * $data_height - $stack_gap}] $macro_grid]
 set inner_offset [snap [expr {$data_width + $data_channel}] $site]
 set block_west(0) $core_left
 set block_west(1) [expr {$core_left + [snap_down [expr {$core_right - $core_left - $inner_offset - $data_width}] $site]}]
 
 foreach way {0 1 2 3} {
     set side [expr {$way / 2}]
-    set y [expr {$block_south + ($way % 2) * $data_height}]
+    set y [expr {$block_south + ($way % 2) * ($data_height + $stack_gap)}]
     set west_x $block_west($side)
     set east_x [expr {$block_west($side) + $inner_offset}]
     if {$side == 0} {
@@ -93,9 +97,9 @@ set tag_south [snap [expr {$block_south + $data_height - $tag_height}] $macro_gr
 set tag_west [snap [expr {$centre_x - $tag_channel / 2 - $tag_width}] $site]
 set tag_east [snap [expr {$centre_x + $tag_channel / 2}] $site]
 place_macro_at $tag(0) $tag_west $tag_south MY
-place_macro_at $tag(1) $tag_west [expr {$tag_south + $tag_height}] MY
+place_macro_at $tag(1) $tag_west [expr {$tag_south + $tag_height + $stack_gap}] MY
 place_macro_at $tag(2) $tag_east $tag_south R0
-place_macro_at $tag(3) $tag_east [expr {$tag_south + $tag_height}] R0
+place_macro_at $tag(3) $tag_east [expr {$tag_south + $tag_height + $stack_gap}] R0
 
 # ROWS AND TAPS
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
