@@ -6,7 +6,8 @@ source $::env(FLOW_SETTINGS)
 # The routed database is extracted and timed at both corners. Setup and hold that miss there are
 # repaired on the extracted parasitics: only new and resized cells move, the nets whose pins changed
 # lose their wires, and the detailed router routes them again. Without a miss the database passes
-# through unchanged.
+# through unchanged. Nets that detailed routing left with a violation lose their wires too and are
+# routed again.
 stage_open_corners 7_route
 set ::clock_tree_built 1
 stage_read_constraints func
@@ -48,6 +49,26 @@ proc eco_snapshot {} {
     return [list $nets $insts]
 }
 
+# Nets that detailed routing left with a violation, from its report.
+proc eco_drc_nets {report} {
+    set nets [dict create]
+    if {![file exists $report]} {
+        error "eco: the detailed router's report $report is missing"
+    }
+    set file [open $report]
+    foreach line [split [read $file] "\n"] {
+        if {![regexp {^\s*srcs:} $line]} continue
+        foreach {- name} [regexp -all -inline {net:(\S+)} $line] {
+            set net [[ord::get_db_block] findNet $name]
+            if {$net ne "NULL" && ![$net isSpecial]} {
+                dict set nets $name 1
+            }
+        }
+    }
+    close $file
+    return [dict keys $nets]
+}
+
 eco_extract 7_route
 set before [stage_timing_figures]
 write_figures $build/eco_before.rpt $before
@@ -56,8 +77,10 @@ report_checks -path_delay min -group_path_count 5 -format end -scenes fast
 
 set setup_miss [expr {[dict get $before setup_wns_slow_ps] < 0 || [dict get $before setup_wns_fast_ps] < 0}]
 set hold_miss [expr {[dict get $before hold_wns_slow_ps] < 0 || [dict get $before hold_wns_fast_ps] < 0}]
-if {!$setup_miss && !$hold_miss} {
-    puts "eco: no setup or hold miss on the extracted database, nothing to repair"
+set drc_nets [eco_drc_nets $build/reports/route_drc.rpt]
+puts "eco: [llength $drc_nets] nets with a violation left by detailed routing"
+if {!$setup_miss && !$hold_miss && ![llength $drc_nets]} {
+    puts "eco: no setup or hold miss on the extracted database and no violation, nothing to repair"
     stage_save 7_eco
     file copy -force $build/eco_before.rpt $build/eco.rpt
     exit
@@ -97,6 +120,9 @@ dict for {name entry} $new_insts {
     }
 }
 set touched {}
+foreach name $drc_nets {
+    dict set touched $name 1
+}
 dict for {name pins} $new_nets {
     if {![dict exists $old_nets $name] || [dict get $old_nets $name] ne $pins} {
         dict set touched $name 1
