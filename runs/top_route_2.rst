@@ -81,14 +81,18 @@ hold buffer would break setup. The top's tree and its long-net repeaters have to
 channels, the strips and the spine: an own trunk along them, with the tree builder below it, and
 repair on routed parasitics.
 
-Detailed routing stopped in its first pass with DRT-0255 on the DMA ports on the notch edge:
+Detailed routing reported DRT-0255 (no path) in its first pass on 13 nets at the notch edge, the DMA
+ports and a hold buffer at the end of a row there:
 
 .. code-block:: text
 
    Failed to find a path between pin dma_awlen[0] and source aps:
    [ERROR DRT-0255] Maze Route cannot find path of net dma_awlen[0] in worker of routeBox ( 79800 191520 ) ( 83790 195510 ).
+   Failed to find a path between pin hold26035/A and source aps:
+   ( 482 676 5 ) (Idx) / ( 81776 178928 ) (coords)
 
-An M5 strap pair of the top's grid, with a via stack at every row, ran 0.5 um inside the notch edge,
-between those pins and the logic. Setting the pins 0.2 um back from the edge did not clear it;
-taking that pair out of a copy of the global-routed database did, and the grid's M5 offset is now
-2.0 um, which keeps the nearest pair 4 um from the notch edge.
+Two trials on copies of the global-routed database did not clear it: the DMA pins set 0.2 um back
+from the notch edge, and then the M5 strap pair that runs 0.5 um inside the notch edge, with its via
+stacks, taken out as well. Both changes were withdrawn from the flow. The cause is still open; the
+next things to read are whether the pins on the notch edge lie on the M4 and M6 tracks (they are
+spread evenly, not snapped) and the cells that legalization puts at the very end of the rows there.

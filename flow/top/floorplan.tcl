@@ -191,9 +191,8 @@ tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_
 # PINS
 # Each group of ports is spread over its edge segment, alternating between two layers of the edge's
 # direction, in the order given.
-set notch_pin_setback 0.2
 proc spread_pins {names edge from to layers} {
-    global tech dbu spine_west notch_pin_setback
+    global tech dbu spine_west
     set count [llength $names]
     set step [expr {($to - $from) / double($count)}]
     set index 0
@@ -204,13 +203,11 @@ proc spread_pins {names edge from to layers} {
             west  { place_pin -pin_name $name -layer $layer -location [list 0 $position] -force_to_die_boundary }
             notch {
                 # The pin must lie west of the notch edge, inside the die, so its centre is set back by
-                # half the shortest length that meets the layer's minimum area. OpenROAD blocks every
-                # layer over the notch, and a pin that abuts that blockage can't be reached by the
-                # detailed router, so the pin ends 0.2 um short of the edge.
+                # half the shortest length that meets the layer's minimum area.
                 set tech_layer [$tech findLayer $layer]
                 set width [$tech_layer getWidth]
                 set length [expr {2 * int(ceil([$tech_layer getArea] * $dbu * $dbu / $width / 2.0))}]
-                set x [expr {$spine_west - $notch_pin_setback - $length / 2.0 / $dbu}]
+                set x [expr {$spine_west - $length / 2.0 / $dbu}]
                 place_pin -pin_name $name -layer $layer -location [list $x $position] \
                     -pin_size [list [expr {$length / double($dbu)}] [expr {$width / double($dbu)}]]
             }

@@ -32,10 +32,7 @@ set strip_m2_adjustment 0.9   ;# share of M2 held back in the strips beside the 
 
 # POWER GRID
 set rail_width 0.018
-# The M5 pairs stand 2 um off the die's west edge, and at the notch edge the nearest pair ends 4 um west of
-# it. With an offset of 0.3 a pair and its via stacks ran 0.5 um inside the notch edge, beside the DMA
-# pins, and the detailed router found no path to those pins (DRT-0255).
-set m5_strap {-width 0.12 -spacing 0.072 -pitch 5.4 -offset 2.0}
+set m5_strap {-width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3}
 set m6_strap {-width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513}
 set m7_strap {-width 0.544 -spacing 0.48 -pitch 10.8 -offset 2.0}
 set bump_strap {-width 1.6 -spacing 18.4 -pitch 40.0 -offset 10.0}   ;# M8 and M9, one bump pitch
