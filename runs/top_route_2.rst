@@ -93,6 +93,9 @@ ports and a hold buffer at the end of a row there:
 
 Two trials on copies of the global-routed database did not clear it: the DMA pins set 0.2 um back
 from the notch edge, and then the M5 strap pair that runs 0.5 um inside the notch edge, with its via
-stacks, taken out as well. Both changes were withdrawn from the flow. The cause is still open; the
-next things to read are whether the pins on the notch edge lie on the M4 and M6 tracks (they are
-spread evenly, not snapped) and the cells that legalization puts at the very end of the rows there.
+stacks, taken out as well. Both changes were withdrawn from the flow. Reading the pins afterwards showed
+178 of the 181 DMA pins on each of M4 and M6 off their layer's tracks (the pins are spread evenly
+along the notch edge, and ``place_pin`` keeps such a location as given), and 47 of the west edge's
+M6 pins as well, against none of the pins placed on the outer edges. The floorplan now puts every
+spread pin on the nearest track of its layer; a floorplan of that version has all 566 M4 and M6
+pins on track. Whether that clears DRT-0255 needs the next routing run of the top.

@@ -191,14 +191,27 @@ tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_
 # PINS
 # Each group of ports is spread over its edge segment, alternating between two layers of the edge's
 # direction, in the order given.
+# A pin's centre is put on the nearest track of its layer. Off its track, a pin as small as these can't
+# be reached by the detailed router (DRT-0255 on the DMA pins in run top_route_2).
+proc track_position {layer position} {
+    global block tech dbu
+    set tracks [[$block findTrackGrid [$tech findLayer $layer]] getGridY]
+    set index [lsearch -sorted -integer -bisect $tracks [expr {round($position * $dbu)}]]
+    set index [expr {max(0, min($index, [llength $tracks] - 2))}]
+    set low [lindex $tracks $index]
+    set high [lindex $tracks [expr {$index + 1}]]
+    set nearest [expr {$position * $dbu - $low < $high - $position * $dbu ? $low : $high}]
+    return [expr {$nearest / double($dbu)}]
+}
+
 proc spread_pins {names edge from to layers} {
     global tech dbu spine_west
     set count [llength $names]
     set step [expr {($to - $from) / double($count)}]
     set index 0
     foreach name $names {
-        set position [expr {$from + ($index + 0.5) * $step}]
         set layer [lindex $layers [expr {$index % [llength $layers]}]]
+        set position [track_position $layer [expr {$from + ($index + 0.5) * $step}]]
         switch $edge {
             west  { place_pin -pin_name $name -layer $layer -location [list 0 $position] -force_to_die_boundary }
             notch {
