@@ -146,7 +146,10 @@ puts "eco: [llength $moved] cells new, resized or moved, [dict size $touched] ne
 global_route -end_incremental
 
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_routing_layer-$max_routing_layer
-set route_args [list -output_drc $build/reports/eco_drc.rpt -droute_end_iter 64 -or_seed 1 -verbose 1]
+# The ECO's changes are local. A violation that eight passes don't clear is one that routing can't
+# clear, and later passes only spend time on it (six macro-pin violations in run l1d_part_route_2 took
+# about two minutes a pass from the sixth pass to the 64th).
+set route_args [list -output_drc $build/reports/eco_drc.rpt -droute_end_iter 8 -or_seed 1 -verbose 1]
 detailed_route {*}$route_args
 for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
     repair_antennas -ratio_margin 20
