@@ -135,3 +135,30 @@ at the top on the partition's abstract, so they are estimates.
      - 0
      - not run
      - 5,135.7 of the top's own cells
+   * - ``l1d_part_route_2``
+     - partition
+     - detailed route, flow of commit ``207ec63``; six macro-pin violations from the sixth pass on
+     - +8.9 (global route)
+     - 0
+     - +4.7 (fast)
+     - 0
+     - 8,797 after the first pass, 6 after the sixth
+     - 3,791.6 of cells
+   * - ``l1d_part_route_3``
+     - partition
+     - trial of density 0.5 with padding, stopped after the first pass of detailed routing
+     - +11.3 (global route)
+     - 0
+     - +5.0 (fast)
+     - 0
+     - 8,098 after the first pass
+     - 3,723.9 of cells
+   * - ``top_route_2``
+     - top
+     - clock tree and global route, RTL of commit ``58c03ae``; detailed route stopped by DRT-0255 at the notch pins
+     - -257.2 (global route, routed parasitics)
+     - -63,915
+     - -95.3 (fast)
+     - 0
+     - stopped in the first pass
+     - 5,459.4 of the top's own cells
