@@ -1,7 +1,6 @@
 source flow/common/kit.tcl
 
 set build $::env(FLOW_BUILD)
-set_thread_count 4
 
 proc stage_read_constraints {mode} {
     global level_sdc
