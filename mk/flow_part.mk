@@ -79,9 +79,7 @@ $(PART_BUILD)/6_grt.odb: $(PART_BUILD)/stamps/grt
 	$(PART_OPENROAD) -log $(PART_BUILD)/logs/6_grt.log flow/common/grt.tcl
 
 # Detailed routing runs on eight threads and may take four hours, the others on four threads and half an
-# hour. A stage gives the same result each time at its own thread count. Detailed routing is held back
-# by a few slow regions more than by threads: a pass of the partition takes 30 to 40 minutes with about
-# four cores busy.
+# hour. A stage gives the same result each time at its own thread count.
 $(PART_BUILD)/stamps/route: $(PART_BUILD)/6_grt.odb PART_FORCE
 	$(call part_stamp,$(PART_BUILD)/6_grt.odb flow/common/route.tcl $(PART_SETUP))
 

@@ -48,7 +48,7 @@ Global route used 30.4 % of the derated tracks, M3 the most at 44.1 %. The worst
 
 The netlist of the global-routed database passed the project's scan shift simulation (chains of 2,147 and 2,146 flops, one inverting) and the four-state reset simulation (16 of 16 control bits known after reset). ``make check-targets`` on it found every cell within 10.4 um of a spare group, now that the 10 um channels between facing data macros have groups of their own, and 2.71 % of the cell area in spares.
 
-Detailed routing did not finish in this session. Its first run stopped at the stage's 30-minute limit at 80 % of the first pass, and the limit of detailed routing is now two hours. The second run on eight threads used about four cores and went slowly:
+Detailed routing did not finish in this session. Its first run stopped at the stage's 30-minute limit at 80 % of the first pass, and the limit of detailed routing is now two hours. The second run, started on eight threads, used about four cores and went slowly (the shared stage script set four threads for every stage, as run ``l1d_part_route_2`` later found):
 
 .. code-block:: text
 

@@ -47,7 +47,7 @@ routing writes its violations after every pass.
 Global route had no overflow, with M3 the fullest layer at 50.0 % of its derated tracks (M2 38.1 %,
 M4 35.9 %, M5 35.3 %, M6 27.3 %). The macros are clocked 39 to 77 ps ahead of the registers' mean.
 
-Detailed routing on eight threads kept about four cores busy, and its passes took:
+Detailed routing was started on eight threads but ran on four, because the shared stage script set four threads for every stage (fixed in commit ``2ffc8f4``). It took 4 hours 11 minutes, and its passes took:
 
 .. list-table::
    :header-rows: 1
@@ -68,7 +68,7 @@ Detailed routing on eight threads kept about four cores busy, and its passes too
      - 30
      - 14
    * - 4 and later
-     - 11, then 6 from the sixth pass on
+     - 11, then 6 from the sixth pass to the 64th
      - under 1 to 14 each
 
 The first pass left mostly end-of-line keep-outs on M2 (2,742) and rechecks on M2 and M3. After the

@@ -34,7 +34,7 @@ The figures below come from the runs named in `runs/`, at the slow corner (SS) w
 
 Open items, with the run that gave each figure:
 
-- The partition's detailed routing came down to 30 violations after its fourth pass and to six after its sixth, and kept those six: M4 spacing at `rd_out[0]` of each upper macro of a stacked pair, 0.048 um above the abutting lower macro (`l1d_part_route_2`). The floorplan now stands stacked macros 2.16 um apart; that version has passed the floorplan checks in CI's placement but has not been routed. The passes took 29, 42, 32 and 14 minutes with about four of eight threads busy, and each pass on the six took one to fourteen minutes more, so detailed routing needs about four hours as it stands. The slowest regions after the second pass were the tag channel and its north mouth and the rows under the link pins.
+- The partition's detailed routing came down to 30 violations after its fourth pass and to six after its sixth, and kept those six: M4 spacing at `rd_out[0]` of each upper macro of a stacked pair, 0.048 um above the abutting lower macro (`l1d_part_route_2`). The floorplan now stands stacked macros 2.16 um apart; that version has passed the floorplan checks in CI's placement but has not been routed. The passes took 29, 42, 32 and 14 minutes, and each pass on the six took one to fourteen minutes more, 4 hours 11 minutes in all. Every stage ran on four threads, because the shared stage script set four whatever the command line gave; detailed routing and the ECO now run on eight. The slowest regions after the second pass were the tag channel and its north mouth and the rows under the link pins.
 - The top's timing on routed parasitics is 240 ps worse than on placement parasitics (`top_route_2`): its clock tree and the repeaters on long nets were built on estimates that cross the partitions, which block M1 to M6, while the router takes those nets round them. Setup misses by 257 ps (a link output of `u_part3` through 300 um of unbuffered wire) and hold by 95 ps (a clock branch with 51 fF of wire). Hold repair inserts almost nothing (10 buffers after the tree and 1 at global route, RSZ-0064), because the endpoints within the hold margin have too little setup slack. The top needs a clock trunk and repeaters that follow the channels, strips and spine, and repair on routed parasitics, which as now written is too slow at the top (setup repair had not finished 329 endpoints in 20 minutes).
 - The top's global-route stage crashed twice in detailed placement inside an incremental global route (GRT addDirtyNet, `top_route_1` and `top_route_2`). The top now repairs on placement parasitics and routes once.
 - The top's detailed routing stopped with DRT-0255 (no path) on 13 nets at the notch edge (`top_route_2`). 178 of the 181 DMA pins on each of M4 and M6 were off their tracks; the floorplan now puts every spread pin on a track, which has not been routed yet.
@@ -71,7 +71,7 @@ It runs the partition through synthesis, floorplan, power grid and global placem
 | `make check-ir-total` | the static IR drop of both levels added, against 2.5 % |
 | `make doc-images` | the layout pictures in `doc/images/` |
 
-Each of the project's own checks has a `-bad` target that runs it on a spoilt input from `tests/cases/` and passes only if the check fails there. Every stage saves its database and reruns only when the content of one of its inputs changes. The build folder `build/` is made on the first run. Detailed routing of the partition may take four hours on eight threads (`l1d_part_route_2`).
+Each of the project's own checks has a `-bad` target that runs it on a spoilt input from `tests/cases/` and passes only if the check fails there. Every stage saves its database and reruns only when the content of one of its inputs changes. The build folder `build/` is made on the first run. Detailed routing of the partition took 4 hours 11 minutes on four threads (`l1d_part_route_2`).
 
 ## Tools
 
