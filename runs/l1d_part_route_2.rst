@@ -89,3 +89,21 @@ stacked pair of macros:
 pairs were abutted, so the wire that reaches that pin of the upper macro is too close to the lower
 macro's M4 obstruction. No routing can clear this. The floorplan now stands the stacked macros one
 2.16 um grid step apart (commit ``1a5ae6e``), which a later run has to confirm.
+
+Extracted after detailed routing, at the start of the ECO stage (commit ``371eb97``), the partition
+met setup and missed hold by 2 ps on three data-macro inputs:
+
+.. code-block:: text
+
+   setup_wns_slow_ps  4.92
+   hold_wns_fast_ps   -2.04
+   hold_tns_ps        -4.07
+   u_data1.u_macro/wd_in[17] (fakeram_256x64)  234.71  232.67   -2.04 (VIOLATED)
+   u_data0.u_macro/wd_in[36] (fakeram_256x64)  234.79  233.56   -1.24 (VIOLATED)
+   u_data1.u_macro/wd_in[14] (fakeram_256x64)  234.71  233.91   -0.80 (VIOLATED)
+   eco: 6 nets with a violation left by detailed routing
+   eco: 3 cells new, resized or moved, 12 nets to route again
+
+Setup lost 4 ps from global route to extraction, and the hold on three inputs of way 0 fell 2 ps
+short, so the ECO inserted three hold cells and routed their nets again with the six nets of the
+macro-pin violations.
