@@ -105,5 +105,16 @@ met setup and missed hold by 2 ps on three data-macro inputs:
    eco: 3 cells new, resized or moved, 12 nets to route again
 
 Setup lost 4 ps from global route to extraction, and the hold on three inputs of way 0 fell 2 ps
-short, so the ECO inserted three hold cells and routed their nets again with the six nets of the
-macro-pin violations.
+short, so the ECO inserted three hold cells and cleared the wires of 12 nets, the six nets of the
+macro-pin violations among them. Its detailed routing then went wrong:
+
+.. code-block:: text
+
+   [INFO DRT-0195] Start 0th optimization iteration.
+       Completing 30% with 461554 violations.
+       Completing 80% with 1011378 violations.
+
+A million violations can't come from 12 nets, so the router saw most of the existing wiring as
+unrouted or in conflict. The stage opens an incremental global route in a fresh session around the
+repair, which may have given every net new guides; that is the first thing to check. The stage was
+stopped with the session, and no ECO, final or GDS database came out of this run.

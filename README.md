@@ -14,7 +14,7 @@ The figures below come from the runs named in `runs/`, at the slow corner (SS) w
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
-| core clock at SS | 1.111 ns | partition +4.9 ps setup and -2.0 ps hold (fast) extracted after detailed routing, before its ECO; top -257 ps setup and -95 ps hold (fast) at global route, on routed parasitics | `l1d_part_route_2`, `top_route_2` | open: the top misses, and the partition's ECO did not finish |
+| core clock at SS | 1.111 ns | partition +4.9 ps setup and -2.0 ps hold (fast) extracted after detailed routing, before its ECO; top -257 ps setup and -95 ps hold (fast) at global route, on routed parasitics | `l1d_part_route_2`, `top_route_2` | open: the top misses, and the partition's ECO failed in its detailed routing |
 | throughput | 57.6 GB/s per cluster | 57.61 GB/s | bench `+test=workload` | met in RTL simulation |
 | load hit or scratchpad read | at most 4 cycles | 4 cycles in every run that measures it | bench | met in RTL simulation |
 | coverage | 90 % of lines and branches | top 99.25 % / 98.17 %, partition 98.67 % / 96.97 % | `signoff --only coverage` on the bench of commit `fe28226`, in CI | met |
@@ -38,7 +38,7 @@ Open items, with the run that gave each figure:
 - The top's timing on routed parasitics is 240 ps worse than on placement parasitics (`top_route_2`): its clock tree and the repeaters on long nets were built on estimates that cross the partitions, which block M1 to M6, while the router takes those nets round them. Setup misses by 257 ps (a link output of `u_part3` through 300 um of unbuffered wire) and hold by 95 ps (a clock branch with 51 fF of wire). Hold repair inserts almost nothing (10 buffers after the tree and 1 at global route, RSZ-0064), because the endpoints within the hold margin have too little setup slack. The top needs a clock trunk and repeaters that follow the channels, strips and spine, and repair on routed parasitics, which as now written is too slow at the top (setup repair had not finished 329 endpoints in 20 minutes).
 - The top's global-route stage crashed twice in detailed placement inside an incremental global route (GRT addDirtyNet, `top_route_1` and `top_route_2`). The top now repairs on placement parasitics and routes once.
 - The top's detailed routing stopped with DRT-0255 (no path) on 13 nets at the notch edge (`top_route_2`). 178 of the 181 DMA pins on each of M4 and M6 were off their tracks; the floorplan now puts every spread pin on a track, which has not been routed yet.
-- The ECO stage on the routed database (extraction, repair of setup and hold on extracted parasitics, rerouting of the changed nets and of the nets that detailed routing left with a violation) ran on the routed partition as far as its repair: extracted, the partition met setup by 4.9 ps and missed hold by 2.0 ps on three data-macro inputs, and the stage inserted three hold cells (`l1d_part_route_2`). Its detailed routing had not finished when this pass stopped, so the final and GDS stages have not run on a routed database.
+- The ECO stage on the routed database (extraction, repair of setup and hold on extracted parasitics, rerouting of the changed nets and of the nets that detailed routing left with a violation) ran on the routed partition as far as its repair: extracted, the partition met setup by 4.9 ps and missed hold by 2.0 ps on three data-macro inputs, and the stage inserted three hold cells (`l1d_part_route_2`). Its detailed routing then went wrong: its first pass counted 461,554 violations at 30 % and 1,011,378 at 80 %, against 12 nets whose wires were cleared, so it treated far more than those nets as unrouted or in conflict. The cause is not found yet (the incremental global route in a fresh session is the first suspect). The final and GDS stages have not run on a routed database.
 - Flat timing across the hierarchy, the IR drop of both levels together, the top's reset simulation and every `signoff run` but the function and early checks need the final databases.
 - The respin (a) rule as first written loses a store in the pipeline model (`bank_pipeline_respin`, so `make model` fails), and a buffer full of DMA writes can hold the DMA a fourth cycle. The respin's rule is to be settled before it is built.
 - Mutants that survive (own runs of `signoff --only mutants` on the bench of commit `fe28226`: partition 44 of 50 caught, top 47 of 50). Each survivor was read against the RTL, and none could be caught from the ports against the specification:
