@@ -88,9 +88,17 @@ $(PART_BUILD)/7_route.odb: $(PART_BUILD)/stamps/route
 	$(subst timeout 1800,timeout 14400,$(subst -threads 4,-threads 8,$(PART_OPENROAD))) -log $(PART_BUILD)/logs/7_route.log \
 	    flow/common/route.tcl
 
+# The routed database is extracted in a session of its own, since extraction in the ECO's session would
+# leave its detailed router with broken wiring.
+$(PART_BUILD)/stamps/extract: $(PART_BUILD)/7_route.odb PART_FORCE
+	$(call part_stamp,$(PART_BUILD)/7_route.odb flow/common/extract.tcl $(PART_SETUP))
+
+$(PART_BUILD)/7_route.spef: $(PART_BUILD)/stamps/extract
+	EXTRACT_STAGE=7_route $(PART_OPENROAD) -log $(PART_BUILD)/logs/7_extract.log flow/common/extract.tcl
+
 # The ECO stage repairs on the extracted routed database what still misses, and routes the change.
-$(PART_BUILD)/stamps/eco: $(PART_BUILD)/7_route.odb PART_FORCE
-	$(call part_stamp,$(PART_BUILD)/7_route.odb flow/common/eco.tcl flow/common/figures.tcl $(PART_SETUP))
+$(PART_BUILD)/stamps/eco: $(PART_BUILD)/7_route.odb $(PART_BUILD)/7_route.spef PART_FORCE
+	$(call part_stamp,$(PART_BUILD)/7_route.odb $(PART_BUILD)/7_route.spef flow/common/eco.tcl flow/common/figures.tcl $(PART_SETUP))
 
 $(PART_BUILD)/7_eco.odb: $(PART_BUILD)/stamps/eco
 	rm -f $@

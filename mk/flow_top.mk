@@ -47,7 +47,8 @@ $(eval $(call top_stamp,place,$(TOP_BUILD)/3_pdn.odb flow/top/place.tcl flow/com
 $(eval $(call top_stamp,cts,$(TOP_BUILD)/4_place.odb flow/common/cts.tcl flow/common/clock_tree.tcl flow/common/scan.tcl flow/common/figures.tcl $(TOP_ABSTRACT)/source.txt $(TOP_SDC) $(TOP_COMMON_TCL),$(TOP_DONT_USE)))
 $(eval $(call top_stamp,grt,$(TOP_BUILD)/5_cts.odb flow/common/grt.tcl $(TOP_ABSTRACT)/source.txt $(TOP_SDC) $(TOP_COMMON_TCL),$(TOP_DONT_USE) repair on placement parasitics))
 $(eval $(call top_stamp,route,$(TOP_BUILD)/6_grt.odb flow/common/route.tcl $(TOP_COMMON_TCL)))
-$(eval $(call top_stamp,eco,$(TOP_BUILD)/7_route.odb flow/common/eco.tcl flow/common/figures.tcl $(TOP_FINAL_VIEWS)/source.txt $(TOP_SDC) $(TOP_COMMON_TCL),$(TOP_DONT_USE)))
+$(eval $(call top_stamp,extract,$(TOP_BUILD)/7_route.odb flow/common/extract.tcl $(TOP_COMMON_TCL)))
+$(eval $(call top_stamp,eco,$(TOP_BUILD)/7_route.odb $(TOP_BUILD)/7_route.spef flow/common/eco.tcl flow/common/figures.tcl $(TOP_FINAL_VIEWS)/source.txt $(TOP_SDC) $(TOP_COMMON_TCL),$(TOP_DONT_USE)))
 $(eval $(call top_stamp,final,$(TOP_BUILD)/7_eco.odb flow/common/final.tcl $(TOP_FINAL_VIEWS)/source.txt $(TOP_SDC) $(TOP_COMMON_TCL)))
 $(eval $(call top_stamp,place_report,$(TOP_BUILD)/4_place.odb flow/top/place_report.tcl flow/common/layout_image.tcl $(TOP_EARLY)/l1d_part_slow.lib $(TOP_SDC) $(TOP_COMMON_TCL)))
 
@@ -127,6 +128,11 @@ $(TOP_BUILD)/6_grt.odb: $(TOP_STAMPS)/grt.hash
 $(TOP_BUILD)/7_route.odb: $(TOP_STAMPS)/route.hash
 	rm -f $@
 	TOP_ABSTRACT_DIR=$(TOP_ABSTRACT) $(subst -threads 4,-threads 8,$(TOP_OPENROAD)) -log $(TOP_BUILD)/logs/7_route.log flow/common/route.tcl > /dev/null
+
+# The routed database is extracted in a session of its own, since extraction in the ECO's session would
+# leave its detailed router with broken wiring.
+$(TOP_BUILD)/7_route.spef: $(TOP_STAMPS)/extract.hash
+	EXTRACT_STAGE=7_route $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/7_extract.log flow/common/extract.tcl > /dev/null
 
 $(TOP_BUILD)/7_eco.odb: $(TOP_STAMPS)/eco.hash
 	rm -f $@

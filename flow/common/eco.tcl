@@ -16,8 +16,20 @@ set_propagated_clock [all_clocks]
 
 set block [ord::get_db_block]
 
-# The kit has one set of extraction rules, used at both corners. Each corner reads the SPEF on its
-# own, since a single read leaves the fast corner's hold off.
+# The routed database comes extracted from a session of its own (flow/common/extract.tcl), since
+# extraction in this session would leave the detailed router with broken wiring. Each corner reads the
+# SPEF on its own, since a single read leaves the fast corner's hold off.
+proc eco_read_spef {name} {
+    global build
+    if {![file exists $build/$name.spef]} {
+        error "eco: the extracted parasitics $build/$name.spef are missing"
+    }
+    foreach corner {slow fast} {
+        read_spef -corner $corner $build/$name.spef
+    }
+}
+
+# The ECO's own result is extracted here once it is saved, for its report alone.
 define_process_corner -ext_model_index 0 X
 proc eco_extract {name} {
     global build kit_dir
@@ -69,7 +81,7 @@ proc eco_drc_nets {report} {
     return [dict keys $nets]
 }
 
-eco_extract 7_route
+eco_read_spef 7_route
 set before [stage_timing_figures]
 write_figures $build/eco_before.rpt $before
 report_checks -path_delay max -group_path_count 5 -format end
