@@ -134,9 +134,11 @@ $(TOP_BUILD)/7_route.odb: $(TOP_STAMPS)/route.hash
 $(TOP_BUILD)/7_route.spef: $(TOP_STAMPS)/extract.hash
 	EXTRACT_STAGE=7_route $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/7_extract.log flow/common/extract.tcl > /dev/null
 
+# The top's ECO repairs thousands of endpoints on extracted parasitics before its detailed routing, so
+# it gets two hours.
 $(TOP_BUILD)/7_eco.odb: $(TOP_STAMPS)/eco.hash
 	rm -f $@
-	timeout 3600 $(subst -threads 4,-threads 8,$(TOP_OPENROAD)) -log $(TOP_BUILD)/logs/7_eco.log flow/common/eco.tcl > /dev/null
+	timeout 7200 $(subst -threads 4,-threads 8,$(TOP_OPENROAD)) -log $(TOP_BUILD)/logs/7_eco.log flow/common/eco.tcl > /dev/null
 
 $(TOP_BUILD)/8_final.odb $(TOP_BUILD)/8_final.def $(TOP_BUILD)/8_final.v &: $(TOP_STAMPS)/final.hash
 	rm -f $(TOP_BUILD)/8_final.odb

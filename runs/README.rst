@@ -162,3 +162,12 @@ at the top on the partition's abstract, so they are estimates.
      - 0
      - stopped in the first pass
      - 5,459.4 of the top's own cells
+   * - ``l1d_part_route_4``
+     - partition
+     - GDS; stacked macros 2.16 um apart, ECO on a separately extracted database
+     - +10.6 (final, extracted)
+     - 0
+     - +1.8 (fast)
+     - 0
+     - 0 after the sixth pass; the ECO's routing 0 after its sixth
+     - 3,752.8 of cells

@@ -1,0 +1,118 @@
+l1d_part_route_4: the partition to GDS
+======================================
+
+This run rebuilt the partition of commit ``cacd495`` from synthesis to GDS. Synthesis to detailed
+routing used the flow of commit ``8141553``, whose floorplan stands the stacked macros of each way
+pair and tag pair one 2.16 um grid step apart; the ECO, final and GDS stages used the flow of commit
+``26e34ed``, which extracts the routed database in a session of its own. Every stage ran on four
+threads, detailed routing and the ECO on eight. The figures are the stages' own reports
+(``build/l1d_part/*.rpt``) and logs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - cells
+     - utilization
+     - setup WNS slow (ps)
+     - hold WNS fast (ps)
+     - hold cells added
+     - parasitics
+   * - placement
+     - 22,701
+     - 51.6 %
+     - +27.1 (ideal clocks)
+     -
+     -
+     - placement
+   * - clock tree
+     - 24,597
+     - 53.3 %
+     - +7.3
+     - +4.0
+     - 908
+     - placement
+   * - global route
+     - 25,225
+     - 53.7 %
+     - +2.5
+     - -17.8
+     - 58
+     - global route
+   * - detailed route, extracted
+     - 25,225
+     - 53.7 %
+     - -17.6
+     - -20.4
+     -
+     - extracted
+   * - ECO
+     - 25,230
+     - 53.7 %
+     - +8.9
+     - +0.4
+     - 5
+     - extracted
+   * - final
+     - 25,230
+     - 53.7 %
+     - +10.6
+     - +1.8
+     -
+     - extracted
+
+Global route had no overflow (36.5 % of the derated resources used, 382,964 um). Detailed routing
+ended clean in 1 hour 4 minutes:
+
+.. code-block:: text
+
+   [INFO DRT-0195] Start 0th optimization iteration.
+       Completing 100% with 5552 violations.      (16 min 26 s)
+   [INFO DRT-0195] Start 1st optimization iteration.
+       Completing 100% with 989 violations.       (23 min 11 s)
+   [INFO DRT-0195] Start 2nd optimization iteration.
+       Completing 100% with 803 violations.       (14 min 42 s)
+   [INFO DRT-0195] Start 3rd optimization iteration.
+       Completing 100% with 6 violations.         (8 min 5 s)
+   [INFO DRT-0195] Start 4th guides tiles iteration.
+       Completing 100% with 1 violations.
+   [INFO DRT-0195] Start 6th stubborn tiles iteration.
+       Completing 100% with 0 violations.
+   Total wire length = 323866 um.
+   Total number of vias = 306557.
+   [INFO ANT-0002] Found 0 net violations.
+
+The six M4 spacing violations at ``rd_out[0]`` of the upper stacked macros, which
+``l1d_part_route_2`` could not clear in 64 passes, are gone with the 2.16 um gap. Against that run's
+4 hours 11 minutes on four threads, routing took 1 hour 4 minutes on eight.
+
+Extracted, the routed partition missed setup by 17.6 ps at one data-macro input and hold by 20.4 ps
+at the core port's address inputs, whose budget starts at 0 ps:
+
+.. code-block:: text
+
+   u_data7.u_macro/wd_in[3] (fakeram_256x64) 1209.57 1227.20  -17.63 (VIOLATED)
+   u_core_port.g_entry[1].addr_q[13]$_DFF_P_/D (SDFHx1_ASAP7_75t_L)  246.38  226.00  -20.37 (VIOLATED)
+   eco: 0 nets with a violation left by detailed routing
+   [INFO RSZ-0051] Resized 2 instances: 2 up, 0 up match, 0 down, 0 VT
+   [INFO RSZ-0032] Inserted 5 hold buffers.
+   eco: 7 cells new, resized or moved, 16 nets to route again
+
+The ECO's detailed routing counted 244 violations after its first pass and none after its sixth, in
+31 minutes; then the final stage's extraction gave (``build/l1d_part/final.rpt``):
+
+.. code-block:: text
+
+   setup_wns_slow_ps  10.57
+   hold_wns_fast_ps   1.77
+   u_data7.u_macro/wd_in[3] (fakeram_256x64) 1209.43 1198.86   10.57 (MET)
+   u_store_buf.g_slot[3].dma_q$_DFFE_PP_/D (SDFHx1_ASAP7_75t_L)  243.50  245.27    1.77 (MET)
+
+These are the flow's own figures, with the functional constraints and the scan enable released; the
+sign-off figures are in the partition's ``signoff run``.
+
+The ECO first ran on the routed database of ``l1d_part_route_2`` once extraction had moved to a
+session of its own: its first pass ended with 171 violations, against a million when the same
+session had extracted the wires. On a small routed block, ``extract_parasitics`` ahead of
+``detailed_route`` in one session gave 5,699 violations where there were none, and a connectivity
+error (DRT-0206), which is the cause.
