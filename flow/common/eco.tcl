@@ -3,11 +3,12 @@ source flow/common/figures.tcl
 source $::env(FLOW_SETTINGS)
 
 # ECO ON THE ROUTED DATABASE
-# The routed database is extracted and timed at both corners. Setup and hold that miss there are
-# repaired on the extracted parasitics: only new and resized cells move, the nets whose pins changed
-# lose their wires, and the detailed router routes them again. Without a miss the database passes
-# through unchanged. Nets that detailed routing left with a violation lose their wires too and are
-# routed again.
+# The routed database is extracted and timed at both corners. A port whose net reaches logic with no
+# buffer between gets a buffer beside it, slew and capacitance misses are repaired, and setup and hold
+# that miss are repaired on the extracted parasitics: only new and resized cells move, the nets whose
+# pins changed lose their wires, and the detailed router routes them again. With nothing to repair the
+# database passes through unchanged. Nets that detailed routing left with a violation lose their wires
+# too and are routed again.
 stage_open_corners 7_route
 set ::clock_tree_built 1
 stage_read_constraints func
@@ -81,6 +82,65 @@ proc eco_drc_nets {report} {
     return [dict keys $nets]
 }
 
+# Whether an instance stands between a port and logic as sign-off counts it: a buffer, a delay cell,
+# an inverter or a macro.
+proc eco_is_buffer {inst} {
+    set master [$inst getMaster]
+    return [expr {[$master isBlock] || [regexp {^(BUF|HB|INV)} [$master getName]]}]
+}
+
+# Ports whose net meets logic other than buffers: an input's loads, an output's driver and any other
+# load on its net. The partition's placement buffers no port, and setup repair can take out a port's
+# buffer, which sign-off's electrical check does not allow (53 core port inputs of the partition in
+# run l1d_part_route_4).
+proc eco_bare_ports {} {
+    set bare {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND CLOCK}} continue
+        if {[$bterm getIoType] ni {INPUT OUTPUT}} continue
+        set cells 0
+        set logic 0
+        foreach iterm [$net getITerms] {
+            incr cells
+            if {![eco_is_buffer [$iterm getInst]]} { set logic 1 }
+        }
+        if {$cells && $logic} { lappend bare $bterm }
+    }
+    return $bare
+}
+
+# Each bare port gets a buffer of its own beside it: an input's buffer takes over every load of the
+# port's net, and an output's buffer drives the port from the old net. The detailed placer then puts
+# it on a legal site.
+proc eco_buffer_ports {bterms buffer} {
+    set db [ord::get_db]
+    set block [ord::get_db_block]
+    set master [$db findMaster $buffer]
+    foreach bterm $bterms {
+        set net [$bterm getNet]
+        set name [$bterm getName]
+        set inst [odb::dbInst_create $block $master "port_buffer_$name"]
+        set new [odb::dbNet_create $block "port_net_$name"]
+        if {[$bterm getIoType] eq "INPUT"} {
+            foreach iterm [$net getITerms] {
+                $iterm disconnect
+                $iterm connect $new
+            }
+            [$inst findITerm A] connect $net
+            [$inst findITerm Y] connect $new
+        } else {
+            $bterm disconnect
+            $bterm connect $new
+            [$inst findITerm A] connect $net
+            [$inst findITerm Y] connect $new
+        }
+        set box [$bterm getBBox]
+        $inst setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+        $inst setPlacementStatus PLACED
+    }
+}
+
 eco_read_spef 7_route
 set before [stage_timing_figures]
 write_figures $build/eco_before.rpt $before
@@ -91,8 +151,12 @@ set setup_miss [expr {[dict get $before setup_wns_slow_ps] < 0 || [dict get $bef
 set hold_miss [expr {[dict get $before hold_wns_slow_ps] < 0 || [dict get $before hold_wns_fast_ps] < 0}]
 set drc_nets [eco_drc_nets $build/reports/route_drc.rpt]
 puts "eco: [llength $drc_nets] nets with a violation left by detailed routing"
-if {!$setup_miss && !$hold_miss && ![llength $drc_nets]} {
-    puts "eco: no setup or hold miss on the extracted database and no violation, nothing to repair"
+set bare_ports [eco_bare_ports]
+puts "eco: [llength $bare_ports] ports meet logic with no buffer between"
+set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+puts "eco: $electrical slew and capacitance misses"
+if {!$setup_miss && !$hold_miss && ![llength $drc_nets] && ![llength $bare_ports] && !$electrical} {
+    puts "eco: no miss on the extracted database and no violation, nothing to repair"
     stage_save 7_eco
     file copy -force $build/eco_before.rpt $build/eco.rpt
     exit
@@ -100,8 +164,14 @@ if {!$setup_miss && !$hold_miss && ![llength $drc_nets]} {
 
 lassign [eco_snapshot] old_nets old_insts
 global_route -start_incremental
+eco_buffer_ports $bare_ports BUFx2_ASAP7_75t_L
+if {$electrical} {
+    repair_design
+}
+# Buffer removal stays off, since it would take out the port buffers again.
+set setup_miss [expr {[sta::worst_slack_cmd max] < 0}]
 if {$setup_miss} {
-    repair_timing -setup -setup_margin 0 -repair_tns 100
+    repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_buffer_removal
 }
 if {$hold_miss} {
     unset_dont_use [get_lib_cells $hold_cells]
