@@ -48,7 +48,7 @@ $(eval $(call top_stamp,cts,$(TOP_BUILD)/4_place.odb flow/common/cts.tcl flow/co
 $(eval $(call top_stamp,grt,$(TOP_BUILD)/5_cts.odb flow/common/grt.tcl $(TOP_ABSTRACT)/source.txt $(TOP_SDC) $(TOP_COMMON_TCL),$(TOP_DONT_USE) repair on placement parasitics))
 $(eval $(call top_stamp,route,$(TOP_BUILD)/6_grt.odb flow/common/route.tcl $(TOP_COMMON_TCL)))
 $(eval $(call top_stamp,extract,$(TOP_BUILD)/7_route.odb flow/common/extract.tcl $(TOP_COMMON_TCL)))
-$(eval $(call top_stamp,eco,$(TOP_BUILD)/7_route.odb $(TOP_BUILD)/7_route.spef flow/common/eco.tcl flow/common/figures.tcl $(TOP_FINAL_VIEWS)/source.txt $(TOP_SDC) $(TOP_COMMON_TCL),$(TOP_DONT_USE)))
+$(eval $(call top_stamp,eco,$(TOP_BUILD)/7_route.odb $(TOP_BUILD)/7_route.spef flow/common/eco.tcl flow/common/figures.tcl $(TOP_FINAL_VIEWS)/source.txt $(TOP_SDC) $(TOP_COMMON_TCL),$(TOP_DONT_USE) $(TOP_ECO)))
 $(eval $(call top_stamp,final,$(TOP_BUILD)/7_eco.odb flow/common/final.tcl $(TOP_FINAL_VIEWS)/source.txt $(TOP_SDC) $(TOP_COMMON_TCL)))
 $(eval $(call top_stamp,place_report,$(TOP_BUILD)/4_place.odb flow/top/place_report.tcl flow/common/layout_image.tcl $(TOP_EARLY)/l1d_part_slow.lib $(TOP_SDC) $(TOP_COMMON_TCL)))
 
@@ -135,10 +135,12 @@ $(TOP_BUILD)/7_route.spef: $(TOP_STAMPS)/extract.hash
 	EXTRACT_STAGE=7_route $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/7_extract.log flow/common/extract.tcl > /dev/null
 
 # The top's ECO repairs thousands of endpoints on extracted parasitics before its detailed routing, so
-# it gets two hours.
+# it gets two hours. With TOP_ECO=skip the routed database goes to the final stage unchanged, for a
+# pass whose misses are beyond what an ECO repairs.
+TOP_ECO ?= repair
 $(TOP_BUILD)/7_eco.odb: $(TOP_STAMPS)/eco.hash
 	rm -f $@
-	timeout 7200 $(subst -threads 4,-threads 8,$(TOP_OPENROAD)) -log $(TOP_BUILD)/logs/7_eco.log flow/common/eco.tcl > /dev/null
+	$(if $(filter skip,$(TOP_ECO)),cp $(TOP_BUILD)/7_route.odb $@,timeout 7200 $(subst -threads 4,-threads 8,$(TOP_OPENROAD)) -log $(TOP_BUILD)/logs/7_eco.log flow/common/eco.tcl > /dev/null)
 
 $(TOP_BUILD)/8_final.odb $(TOP_BUILD)/8_final.def $(TOP_BUILD)/8_final.v &: $(TOP_STAMPS)/final.hash
 	rm -f $(TOP_BUILD)/8_final.odb
