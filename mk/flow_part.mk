@@ -96,14 +96,31 @@ $(PART_BUILD)/stamps/extract: $(PART_BUILD)/7_route.odb PART_FORCE
 $(PART_BUILD)/7_route.spef: $(PART_BUILD)/stamps/extract
 	EXTRACT_STAGE=7_route $(PART_OPENROAD) -log $(PART_BUILD)/logs/7_extract.log flow/common/extract.tcl
 
-# The ECO stage repairs on the extracted routed database what still misses, and routes the change.
-$(PART_BUILD)/stamps/eco: $(PART_BUILD)/7_route.odb $(PART_BUILD)/7_route.spef PART_FORCE
+# The ECO repairs on the extracted routed database what still misses, and routes the change, in two
+# rounds: the second works on the first's extracted database, where the first round's new nets have
+# their real wires.
+PART_ECO = $(subst timeout 1800,timeout 3600,$(subst -threads 4,-threads 8,$(PART_OPENROAD)))
+$(PART_BUILD)/stamps/eco1: $(PART_BUILD)/7_route.odb $(PART_BUILD)/7_route.spef PART_FORCE
 	$(call part_stamp,$(PART_BUILD)/7_route.odb $(PART_BUILD)/7_route.spef flow/common/eco.tcl flow/common/figures.tcl $(PART_SETUP))
+
+$(PART_BUILD)/7_eco1.odb: $(PART_BUILD)/stamps/eco1
+	rm -f $@
+	ECO_FROM=7_route ECO_TO=7_eco1 ECO_DRC_REPORT=$(PART_BUILD)/reports/route_drc.rpt \
+	    $(PART_ECO) -log $(PART_BUILD)/logs/7_eco1.log flow/common/eco.tcl
+
+$(PART_BUILD)/stamps/extract_eco1: $(PART_BUILD)/7_eco1.odb PART_FORCE
+	$(call part_stamp,$(PART_BUILD)/7_eco1.odb flow/common/extract.tcl $(PART_SETUP))
+
+$(PART_BUILD)/7_eco1.spef: $(PART_BUILD)/stamps/extract_eco1
+	EXTRACT_STAGE=7_eco1 $(PART_OPENROAD) -log $(PART_BUILD)/logs/7_extract_eco1.log flow/common/extract.tcl
+
+$(PART_BUILD)/stamps/eco: $(PART_BUILD)/7_eco1.odb $(PART_BUILD)/7_eco1.spef PART_FORCE
+	$(call part_stamp,$(PART_BUILD)/7_eco1.odb $(PART_BUILD)/7_eco1.spef flow/common/eco.tcl flow/common/figures.tcl $(PART_SETUP))
 
 $(PART_BUILD)/7_eco.odb: $(PART_BUILD)/stamps/eco
 	rm -f $@
-	$(subst timeout 1800,timeout 3600,$(subst -threads 4,-threads 8,$(PART_OPENROAD))) -log $(PART_BUILD)/logs/7_eco.log \
-	    flow/common/eco.tcl
+	ECO_FROM=7_eco1 ECO_TO=7_eco ECO_DRC_REPORT=$(PART_BUILD)/reports/7_eco1_drc.rpt \
+	    $(PART_ECO) -log $(PART_BUILD)/logs/7_eco.log flow/common/eco.tcl
 
 $(PART_BUILD)/stamps/final: $(PART_BUILD)/7_eco.odb PART_FORCE
 	$(call part_stamp,$(PART_BUILD)/7_eco.odb flow/common/final.tcl $(PART_SETUP))

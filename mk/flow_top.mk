@@ -48,7 +48,13 @@ $(eval $(call top_stamp,cts,$(TOP_BUILD)/4_place.odb flow/common/cts.tcl flow/co
 $(eval $(call top_stamp,grt,$(TOP_BUILD)/5_cts.odb flow/common/grt.tcl $(TOP_ABSTRACT)/source.txt $(TOP_SDC) $(TOP_COMMON_TCL),$(TOP_DONT_USE) repair on placement parasitics))
 $(eval $(call top_stamp,route,$(TOP_BUILD)/6_grt.odb flow/common/route.tcl $(TOP_COMMON_TCL)))
 $(eval $(call top_stamp,extract,$(TOP_BUILD)/7_route.odb flow/common/extract.tcl $(TOP_COMMON_TCL)))
-$(eval $(call top_stamp,eco,$(TOP_BUILD)/7_route.odb $(TOP_BUILD)/7_route.spef flow/common/eco.tcl flow/common/figures.tcl $(TOP_FINAL_VIEWS)/source.txt $(TOP_SDC) $(TOP_COMMON_TCL),$(TOP_DONT_USE) $(TOP_ECO)))
+$(eval $(call top_stamp,eco1,$(TOP_BUILD)/7_route.odb $(TOP_BUILD)/7_route.spef flow/common/eco.tcl flow/common/figures.tcl $(TOP_FINAL_VIEWS)/source.txt $(TOP_SDC) $(TOP_COMMON_TCL),$(TOP_DONT_USE)))
+$(eval $(call top_stamp,extract_eco1,$(TOP_BUILD)/7_eco1.odb flow/common/extract.tcl $(TOP_COMMON_TCL)))
+ifeq ($(TOP_ECO),skip)
+$(eval $(call top_stamp,eco,$(TOP_BUILD)/7_route.odb,skip))
+else
+$(eval $(call top_stamp,eco,$(TOP_BUILD)/7_eco1.odb $(TOP_BUILD)/7_eco1.spef flow/common/eco.tcl flow/common/figures.tcl $(TOP_FINAL_VIEWS)/source.txt $(TOP_SDC) $(TOP_COMMON_TCL),$(TOP_DONT_USE)))
+endif
 $(eval $(call top_stamp,final,$(TOP_BUILD)/7_eco.odb flow/common/final.tcl $(TOP_FINAL_VIEWS)/source.txt $(TOP_SDC) $(TOP_COMMON_TCL)))
 $(eval $(call top_stamp,place_report,$(TOP_BUILD)/4_place.odb flow/top/place_report.tcl flow/common/layout_image.tcl $(TOP_EARLY)/l1d_part_slow.lib $(TOP_SDC) $(TOP_COMMON_TCL)))
 
@@ -134,13 +140,24 @@ $(TOP_BUILD)/7_route.odb: $(TOP_STAMPS)/route.hash
 $(TOP_BUILD)/7_route.spef: $(TOP_STAMPS)/extract.hash
 	EXTRACT_STAGE=7_route $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/7_extract.log flow/common/extract.tcl > /dev/null
 
-# The top's ECO repairs thousands of endpoints on extracted parasitics before its detailed routing, so
-# it gets two hours. With TOP_ECO=skip the routed database goes to the final stage unchanged, for a
-# pass whose misses are beyond what an ECO repairs.
+# The ECO runs in two rounds, the second on the first's extracted database (see the partition's
+# rules). The top's rounds repair thousands of endpoints before their detailed routing, so each gets
+# two hours. With TOP_ECO=skip the routed database goes to the final stage unchanged, for a pass whose
+# misses are beyond what an ECO repairs.
 TOP_ECO ?= repair
+TOP_ECO_RUN = timeout 7200 $(subst -threads 4,-threads 8,$(TOP_OPENROAD))
+$(TOP_BUILD)/7_eco1.odb: $(TOP_STAMPS)/eco1.hash
+	rm -f $@
+	ECO_FROM=7_route ECO_TO=7_eco1 ECO_DRC_REPORT=$(TOP_BUILD)/reports/route_drc.rpt \
+	    $(TOP_ECO_RUN) -log $(TOP_BUILD)/logs/7_eco1.log flow/common/eco.tcl > /dev/null
+
+$(TOP_BUILD)/7_eco1.spef: $(TOP_STAMPS)/extract_eco1.hash
+	EXTRACT_STAGE=7_eco1 $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/7_extract_eco1.log flow/common/extract.tcl > /dev/null
+
 $(TOP_BUILD)/7_eco.odb: $(TOP_STAMPS)/eco.hash
 	rm -f $@
-	$(if $(filter skip,$(TOP_ECO)),cp $(TOP_BUILD)/7_route.odb $@,timeout 7200 $(subst -threads 4,-threads 8,$(TOP_OPENROAD)) -log $(TOP_BUILD)/logs/7_eco.log flow/common/eco.tcl > /dev/null)
+	$(if $(filter skip,$(TOP_ECO)),cp $(TOP_BUILD)/7_route.odb $@,ECO_FROM=7_eco1 ECO_TO=7_eco \
+	    ECO_DRC_REPORT=$(TOP_BUILD)/reports/7_eco1_drc.rpt $(TOP_ECO_RUN) -log $(TOP_BUILD)/logs/7_eco.log flow/common/eco.tcl > /dev/null)
 
 $(TOP_BUILD)/8_final.odb $(TOP_BUILD)/8_final.def $(TOP_BUILD)/8_final.v &: $(TOP_STAMPS)/final.hash
 	rm -f $(TOP_BUILD)/8_final.odb

@@ -9,7 +9,13 @@ source $::env(FLOW_SETTINGS)
 # pins changed lose their wires, and the detailed router routes them again. With nothing to repair the
 # database passes through unchanged. Nets that detailed routing left with a violation lose their wires
 # too and are routed again.
-stage_open_corners 7_route
+# The ECO runs in rounds, each a stage of its own: ECO_FROM is the routed database that the round
+# repairs, and ECO_TO the one it writes. New nets are timed on wire-load estimates until they are
+# routed, so a second round, on the first round's extracted database, repairs what they got wrong.
+set eco_from $::env(ECO_FROM)
+set eco_to $::env(ECO_TO)
+set eco_drc_report $::env(ECO_DRC_REPORT)
+stage_open_corners $eco_from
 set ::clock_tree_built 1
 stage_read_constraints func
 unset_case_analysis [get_ports scan_en]
@@ -111,8 +117,8 @@ proc eco_bare_ports {} {
 }
 
 # Each bare port gets a buffer of its own beside it: an input's buffer takes over every load of the
-# port's net, and an output's buffer drives the port from the old net. The detailed placer then puts
-# it on a legal site.
+# port's net, and an output's buffer drives the port's net from a new net that takes the old driver
+# and loads. The detailed placer then puts it on a legal site.
 proc eco_buffer_ports {bterms buffer} {
     set db [ord::get_db]
     set block [ord::get_db_block]
@@ -130,10 +136,14 @@ proc eco_buffer_ports {bterms buffer} {
             [$inst findITerm A] connect $net
             [$inst findITerm Y] connect $new
         } else {
-            $bterm disconnect
-            $bterm connect $new
-            [$inst findITerm A] connect $net
-            [$inst findITerm Y] connect $new
+            # The port keeps its net, which carries its name into the netlist; the driver and any
+            # load inside move to the new net, which the buffer reads.
+            foreach iterm [$net getITerms] {
+                $iterm disconnect
+                $iterm connect $new
+            }
+            [$inst findITerm A] connect $new
+            [$inst findITerm Y] connect $net
         }
         set box [$bterm getBBox]
         $inst setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -141,15 +151,15 @@ proc eco_buffer_ports {bterms buffer} {
     }
 }
 
-eco_read_spef 7_route
+eco_read_spef $eco_from
 set before [stage_timing_figures]
-write_figures $build/eco_before.rpt $before
+write_figures $build/${eco_to}_before.rpt $before
 report_checks -path_delay max -group_path_count 5 -format end
 report_checks -path_delay min -group_path_count 5 -format end -scenes fast
 
 set setup_miss [expr {[dict get $before setup_wns_slow_ps] < 0 || [dict get $before setup_wns_fast_ps] < 0}]
 set hold_miss [expr {[dict get $before hold_wns_slow_ps] < 0 || [dict get $before hold_wns_fast_ps] < 0}]
-set drc_nets [eco_drc_nets $build/reports/route_drc.rpt]
+set drc_nets [eco_drc_nets $eco_drc_report]
 puts "eco: [llength $drc_nets] nets with a violation left by detailed routing"
 set bare_ports [eco_bare_ports]
 puts "eco: [llength $bare_ports] ports meet logic with no buffer between"
@@ -157,8 +167,9 @@ set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_vi
 puts "eco: $electrical slew and capacitance misses"
 if {!$setup_miss && !$hold_miss && ![llength $drc_nets] && ![llength $bare_ports] && !$electrical} {
     puts "eco: no miss on the extracted database and no violation, nothing to repair"
-    stage_save 7_eco
-    file copy -force $build/eco_before.rpt $build/eco.rpt
+    stage_save $eco_to
+    file copy -force $build/${eco_to}_before.rpt $build/$eco_to.rpt
+    file copy -force $eco_drc_report $build/reports/${eco_to}_drc.rpt
     exit
 }
 
@@ -231,18 +242,18 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clo
 # The ECO's changes are local. A violation that eight passes don't clear is one that routing can't
 # clear, and later passes only spend time on it (six macro-pin violations in run l1d_part_route_2 took
 # about two minutes a pass from the sixth pass to the 64th).
-set route_args [list -output_drc $build/reports/eco_drc.rpt -droute_end_iter 8 -or_seed 1 -verbose 1]
+set route_args [list -output_drc $build/reports/${eco_to}_drc.rpt -droute_end_iter 8 -or_seed 1 -verbose 1]
 detailed_route {*}$route_args
 for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
     repair_antennas -ratio_margin 20
     detailed_route {*}$route_args
 }
-check_antennas -report_file $build/reports/eco_antennas.rpt
+check_antennas -report_file $build/reports/${eco_to}_antennas.rpt
 global_connect
-stage_save 7_eco
+stage_save $eco_to
 
-eco_extract 7_eco
+eco_extract $eco_to
 set after [stage_timing_figures]
-write_figures $build/eco.rpt [dict merge [layout_figures] $after]
+write_figures $build/$eco_to.rpt [dict merge [layout_figures] $after]
 report_checks -path_delay max -group_path_count 5 -format end
 report_checks -path_delay min -group_path_count 5 -format end -scenes fast
