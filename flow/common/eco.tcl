@@ -125,7 +125,9 @@ proc eco_buffer_ports {bterms buffer} {
     set master [$db findMaster $buffer]
     foreach bterm $bterms {
         set net [$bterm getNet]
-        set name [$bterm getName]
+        # A bus bit's brackets would have to be escaped in an instance or net name, as the database
+        # keeps hierarchical names, or the written parasitics no longer match the netlist.
+        set name [regsub -all {[][]} [$bterm getName] _]
         set inst [odb::dbInst_create $block $master "port_buffer_$name"]
         set new [odb::dbNet_create $block "port_net_$name"]
         if {[$bterm getIoType] eq "INPUT"} {
