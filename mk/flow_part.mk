@@ -114,13 +114,20 @@ $(PART_BUILD)/stamps/extract_eco1: $(PART_BUILD)/7_eco1.odb PART_FORCE
 $(PART_BUILD)/7_eco1.spef: $(PART_BUILD)/stamps/extract_eco1
 	EXTRACT_STAGE=7_eco1 $(PART_OPENROAD) -log $(PART_BUILD)/logs/7_extract_eco1.log flow/common/extract.tcl
 
+# With PART_ECO_ROUNDS=1 the first round's database goes to the final stage as it is.
+PART_ECO_ROUNDS ?= 2
+ifeq ($(PART_ECO_ROUNDS),1)
+$(PART_BUILD)/stamps/eco: $(PART_BUILD)/7_eco1.odb PART_FORCE
+	$(call part_stamp,$(PART_BUILD)/7_eco1.odb,one round)
+else
 $(PART_BUILD)/stamps/eco: $(PART_BUILD)/7_eco1.odb $(PART_BUILD)/7_eco1.spef PART_FORCE
 	$(call part_stamp,$(PART_BUILD)/7_eco1.odb $(PART_BUILD)/7_eco1.spef flow/common/eco.tcl flow/common/figures.tcl $(PART_SETUP))
+endif
 
 $(PART_BUILD)/7_eco.odb: $(PART_BUILD)/stamps/eco
 	rm -f $@
-	ECO_FROM=7_eco1 ECO_TO=7_eco ECO_DRC_REPORT=$(PART_BUILD)/reports/7_eco1_drc.rpt \
-	    $(PART_ECO) -log $(PART_BUILD)/logs/7_eco.log flow/common/eco.tcl
+	$(if $(filter 1,$(PART_ECO_ROUNDS)),cp $(PART_BUILD)/7_eco1.odb $@,ECO_FROM=7_eco1 ECO_TO=7_eco \
+	    ECO_DRC_REPORT=$(PART_BUILD)/reports/7_eco1_drc.rpt $(PART_ECO) -log $(PART_BUILD)/logs/7_eco.log flow/common/eco.tcl)
 
 $(PART_BUILD)/stamps/final: $(PART_BUILD)/7_eco.odb PART_FORCE
 	$(call part_stamp,$(PART_BUILD)/7_eco.odb flow/common/final.tcl $(PART_SETUP))

@@ -50,6 +50,11 @@ what = "unread_input"
 names = ["dma_wlast", "cfg_awaddr[0]", "cfg_awaddr[1]", "cfg_araddr[0]", "cfg_araddr[1]", "l2_rresp[0]", "l2_bresp[0]"]
 reason = "the DMA slave counts beats from the burst length, registers are word aligned, and SLVERR and DECERR are both treated as errors"
 
+[[allow]]
+what = "unread_input"
+names = ["cfg_wdata[9]", "cfg_wdata[10]", "cfg_wdata[11]", "cfg_wdata[12]", "cfg_wdata[13]"]
+reason = "no register takes bits 13:9 of an AXI4-Lite write: the control fields end at bit 8 and SPM_BASE_LO holds bits 31:14"
+
 # PORT BUDGETS BEYOND THE LOCKED ONES
 # The resets come from the SoC's reset controller on their own clocks, with half a period outside.
 # Scan ports are static in func, and in scan_shift every port has half the shift period.
