@@ -38,6 +38,7 @@ clock_report_blocks $block_latency
 
 # SCAN ORDER
 scan_reorder_by_leaf [concat {*}[dict values $scan_chains]]
+scan_check_driven
 
 # TIMING REPAIR
 estimate_parasitics -placement

@@ -183,8 +183,13 @@ if {$electrical} {
 }
 # Buffer removal stays off, since it would take out the port buffers again.
 set setup_miss [expr {[sta::worst_slack_cmd max] < 0}]
+# On a database that an earlier round changed, rebuffering can stop on guides that no longer reach
+# every pin (RSZ-0074 in the partition's second round); repair then goes on without new buffers.
 if {$setup_miss} {
-    repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_buffer_removal
+    if {[catch {repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_buffer_removal} message]} {
+        puts "eco: setup repair stopped ($message), repeated without buffering"
+        repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_buffer_removal -skip_buffering
+    }
 }
 if {$hold_miss} {
     unset_dont_use [get_lib_cells $hold_cells]

@@ -228,15 +228,57 @@ proc scan_reorder_by_leaf {bits} {
         $tail disconnect
         $tail connect $previous
 
-        # Buffers that repair put between two flops of the old order now drive nothing.
-        foreach buffer $buffers {
-            set output [[$buffer findITerm Y] getNet]
-            odb::dbInst_destroy $buffer
-            if {$output ne "NULL" && [llength [$output getITerms]] == 0 && [llength [$output getBTerms]] == 0} {
-                odb::dbNet_destroy $output
+        # Buffers that repair put between two flops of the old order may now drive nothing. A buffer
+        # that still drives a load goes on serving it, and so does every buffer ahead of it: removing
+        # them all left 16 pins of the top undriven (run top_route_3). Removal repeats until no buffer
+        # with an unloaded output is left.
+        set removed 0
+        set left $buffers
+        while {1} {
+            set kept {}
+            foreach buffer $left {
+                set output [[$buffer findITerm Y] getNet]
+                if {$output ne "NULL" && ([llength [$output getITerms]] > 1 || [llength [$output getBTerms]])} {
+                    lappend kept $buffer
+                    continue
+                }
+                odb::dbInst_destroy $buffer
+                if {$output ne "NULL"} {
+                    odb::dbNet_destroy $output
+                }
+                incr removed
             }
+            if {[llength $kept] == [llength $left]} break
+            set left $kept
         }
         puts "scan: chain $bit reordered by clock leaf, [llength $flops] flops in [dict size $first] leaves,\
-            [llength $buffers] buffers removed"
+            $removed buffers removed, [llength $left] kept for their other loads"
+    }
+}
+
+# Nets that have loads and no driver. The reorder must leave none.
+proc scan_undriven_nets {} {
+    set found {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+        set drivers 0
+        set loads 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { incr drivers } elseif {[$iterm isInputSignal]} { incr loads }
+        }
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "INPUT"} { incr drivers } else { incr loads }
+        }
+        if {$loads && !$drivers} {
+            lappend found [$net getName]
+        }
+    }
+    return $found
+}
+
+proc scan_check_driven {} {
+    set undriven [scan_undriven_nets]
+    if {[llength $undriven]} {
+        error "scan: [llength $undriven] nets have loads and no driver: [lrange $undriven 0 4]"
     }
 }
