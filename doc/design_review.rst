@@ -86,7 +86,7 @@ A test named ``+test=NAME`` is a run of the top-level testbench ``tb/l1d_top_tb.
      - The link was counted at 650 wires, but its channels carry 768 data bits and about 900 wires in all, 82 % of the M4 and M6 tracks of a 30 um strip.
      - One 256-bit inbound channel carries fill beats and DMA write data, and one 256-bit outbound channel carries victim beats and DMA read data. The link has 673 wires, and the strips are 40 um, so a link uses 46 % of their tracks.
      - top global route, overflow in the strips, with its record in ``runs/``
-     - no overflow at the placed top's global route (north strip M4 423 of 833 and M6 227 of 625 tracks, ``top_place_4``), nor at the global route after the clock tree (``top_route_1``, ``top_route_2``)
+     - no overflow at the placed top's global route (north strip M4 421 of 833 and M6 236 of 625 tracks, south strip M4 419 and M6 219, ``top_route_3``), nor at the global route after the clock tree (``top_route_1`` to ``top_route_3``); detailed routing of the top ended with no violation (``top_route_3``)
    * - R13
      - serious
      - The top's items that the plan fixes (port buffers, the victim buffer's address match, link stages, hold buffers of the register file) already come to about 11,000 cells, so 13,500 will not hold.
@@ -98,25 +98,25 @@ A test named ``+test=NAME`` is a run of the top-level testbench ``tb/l1d_top_tb.
      - The kit's macros need 50 ps of hold at every corner. About 740 macro inputs per partition at four or five hold buffers each add 3,000 to 3,700 cells. The 23,000 cells are counted as placed, so a netlist sized at synthesis places near 27,000.
      - ``VICTIM_ENTRIES`` is set on the placed count. The macros are clocked early where S1 allows, to cut hold buffers.
      - placed cell count and hold-buffer count of the partition
-     - 22,699 placed, 24,732 with the clock tree and 1,051 hold cells, 25,573 after global route with 693 more (``l1d_part_route_2``); no hold cell on a macro input, since the macros are clocked 39 to 77 ps early. Most hold cells sit on the core and link inputs, whose budget starts at 0 ps
+     - 22,701 placed, 24,597 with the clock tree and 908 hold cells, 25,225 after global route with 58 more, 25,309 at the final stage with the ECO's 71 port buffers and 8 hold cells (``l1d_part_route_4``; ``l1d_part_route_2`` had 1,051 and 693). Most hold cells sit on the core and link inputs, whose budget starts at 0 ps
    * - R15
      - serious
      - At about 2 W/mm2 over the partitions, the kit's recorded drops scale to 1.6 to 3.4 % for the top's grid, above a 1.5 % share, while a block fed over its own straps drops about 0.2 %.
      - 0.5 % goes to the partition and 2.0 % to the top, with bumps on a pitch of about 40 um as the top's sources.
-     - IR run at both levels
-     - not yet run
+     - IR run at both levels (sign-off ``ir``) and ``make check-ir-total``
+     - partition 1.45 % on VDD and 1.27 % on VSS at the tag macros, above its 0.5 % share (``l1d_part_route_4``); @@R15TOP@@
    * - R16
      - minor
      - Macro area was taken from the Liberty (5,805 um2) and not from the LEF outlines (5,969 um2), so a 150 x 120 um outline lands near 55.5 % utilization.
      - The outline is 150 x 126 um from the footprints (52.7 % on whole rows and sites), and is set again from the first placement.
      - utilization script on the placed partition (``scripts/check_floorplan.tcl``)
-     - 51.6 % placed and 53.9 % after the clock tree, hold repair and global route (``l1d_part_route_2``), checked in CI on the placed partition and by ``make check-targets`` on later stages
+     - 51.6 % placed and 53.7 % at the final stage (``l1d_part_route_4``), checked in CI on the placed partition and by ``make check-targets`` on the final database
    * - R17
      - minor
      - At the top, 2 % of cell area buys about 59 spare groups, but covering the port margins and strips at 21 um pitch needs about 106.
      - At least 2 %, with smaller groups in margins, channel and strips. The plan has 122 groups at the top, 3.6 % of its cell area.
      - ``make check-targets`` (``scripts/check_targets.tcl``)
-     - top 3.52 %, every cell within 8.5 um of a group (``top_place_4``); partition 2.71 %, every cell within 10.4 um (``l1d_part_route_1`` at global route)
+     - on the final databases: top 2.99 % (255 groups), every cell within 8.6 um of a group (``top_route_3``); partition 2.67 % (75 groups), every cell within 10.5 um (``l1d_part_route_4``)
 
 Second review
 -------------

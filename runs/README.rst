@@ -164,10 +164,19 @@ at the top on the partition's abstract, so they are estimates.
      - 5,459.4 of the top's own cells
    * - ``l1d_part_route_4``
      - partition
-     - GDS; stacked macros 2.16 um apart, ECO on a separately extracted database
-     - +10.6 (final, extracted)
+     - GDS and full sign-off; stacked macros 2.16 um apart, ECO on a separately extracted database, then again with port buffers (first ECO round)
+     - -18.7 (final, extracted; +10.6 with the first ECO)
+     - -18.7
+     - +0.7 (fast)
      - 0
-     - +1.8 (fast)
+     - 0 after the sixth pass; each ECO's routing 0
+     - 3,758.9 of cells
+   * - ``top_route_3``
+     - top
+     - GDS and full sign-off, ECO skipped; tree and routing against the partition's global-routed views
+     - -243.4 (final, extracted)
+     - -121,192
+     - -89.9 (fast)
      - 0
-     - 0 after the sixth pass; the ECO's routing 0 after its sixth
-     - 3,752.8 of cells
+     - 0 after the sixth pass
+     - 5,504.0 of the top's own cells

@@ -3,8 +3,10 @@ l1d_part_route_4: the partition to GDS
 
 This run rebuilt the partition of commit ``cacd495`` from synthesis to GDS. Synthesis to detailed
 routing used the flow of commit ``8141553``, whose floorplan stands the stacked macros of each way
-pair and tag pair one 2.16 um grid step apart; the ECO, final and GDS stages used the flow of commit
-``26e34ed``, which extracts the routed database in a session of its own. Every stage ran on four
+pair and tag pair one 2.16 um grid step apart. The ECO, final and GDS stages first ran with the flow
+of commit ``26e34ed``, which extracts the routed database in a session of its own, and then again
+with that of commit ``51ed5cd`` (``make part-gds PART_ECO_ROUNDS=1``), whose ECO also buffers bare
+ports and repairs slew; the GDS of that second version is the one signed off below. Every stage ran on four
 threads, detailed routing and the ECO on eight. The figures are the stages' own reports
 (``build/l1d_part/*.rpt``) and logs.
 
@@ -108,8 +110,56 @@ The ECO's detailed routing counted 244 violations after its first pass and none 
    u_data7.u_macro/wd_in[3] (fakeram_256x64) 1209.43 1198.86   10.57 (MET)
    u_store_buf.g_slot[3].dma_q$_DFFE_PP_/D (SDFHx1_ASAP7_75t_L)  243.50  245.27    1.77 (MET)
 
-These are the flow's own figures, with the functional constraints and the scan enable released; the
-sign-off figures are in the partition's ``signoff run``.
+These are the flow's own figures, with the functional constraints and the scan enable released.
+
+The first full ``signoff run`` on that GDS passed slack (36 of 36 items: setup +10.6 ps, hold
++0.9 ps) but failed three checks:
+
+.. code-block:: text
+
+   FAIL  electrical   10 of 13 items passed, 220 s
+         fail slew/func/SS: 41 pins over; worst _38265_/B 0.3612 ns (at most 0.32)
+         fail port_buffers: 53 ports meet logic with no buffer or pad between: core_req_addr[14], ...
+   FAIL  clocks       7 of 10 items passed, 849 s
+         fail port_skew/func/SS/clk: 0.060128 ns (at most 0.05555), u_core_port.g_entry[1].addr_q[22]$_DFF_P_/CLK at 0.3474, mean 0.2873
+         fail slew/func/TT: 68.207 ps (at most 60), u_store_buf.g_slot[2].strb_q[12]$_SDFF_PN1_/CLK; 9 of 4291 pins over
+   FAIL  ir           0 of 2 items passed, 1064 s
+         fail drop/VDD: 1.453 % (at most 0.5), 10.2 mV at u_tag0.u_macro (62.665, 76.56)
+         fail drop/VSS: 1.2743 % (at most 0.5), 8.92 mV at u_tag0.u_macro (62.665, 76.176)
+   SIGNOFF FAIL l1d_part (not signed off): 24 passed; failed: ir, clocks, electrical, record
+
+The partition's placement buffers no port, and setup repair takes out buffers where it finds them on
+a critical path, so the ECO now gives a buffer to each port whose net reaches logic, repairs slew
+and capacitance first, and repairs setup without removing buffers. Its first version moved an output
+port onto the buffer's new net, so the old net kept the port's name (sign-off's equivalence check
+then found loops through four outputs), and named the buffers after bus bits with bare brackets,
+which the SPEF could not match; both were corrected before the version below.
+
+The ECO now runs in two rounds. The first (``7_eco1``) on the routed database:
+
+.. code-block:: text
+
+   eco: 71 ports meet logic with no buffer between
+   eco: 41 slew and capacitance misses
+   [INFO RSZ-0038] Inserted 5 buffers in 7 nets.
+   [INFO RSZ-0051] Resized 2 instances: 2 up, 0 up match, 0 down, 0 VT
+   [INFO RSZ-0032] Inserted 8 hold buffers.
+   eco: 86 cells new, resized or moved, 171 nets to route again
+   detailed routing: 976, 156, 148, 3, 2, 2, 0 violations after its seven passes
+   extracted: setup_wns_slow_ps -18.66, hold_wns_fast_ps -17.42
+
+The new nets were timed on wire-load estimates until they were routed, which is why the extracted
+result misses. The second round, on that extracted database, stopped in setup repair:
+
+.. code-block:: text
+
+   [ERROR RSZ-0074] Failed to build tree from global routes for pin '_36730_/Y' and net '_18254_'
+   at grid (29925, 17385): found route to 1 pins, expected 6
+
+This is the driver whose rebuffering the first round had given up (RSZ-0075). The pass therefore
+takes the first round to the final stage (``PART_ECO_ROUNDS=1``); its final extraction gave
+(``build/l1d_part/final.rpt``) setup -18.66 ps on one endpoint (total -18.66 ps) and hold +0.66 ps
+at the fast corner. The sign-off run on this GDS is recorded below.
 
 The ECO first ran on the routed database of ``l1d_part_route_2`` once extraction had moved to a
 session of its own: its first pass ended with 171 violations, against a million when the same
