@@ -104,7 +104,7 @@ A test named ``+test=NAME`` is a run of the top-level testbench ``tb/l1d_top_tb.
      - At about 2 W/mm2 over the partitions, the kit's recorded drops scale to 1.6 to 3.4 % for the top's grid, above a 1.5 % share, while a block fed over its own straps drops about 0.2 %.
      - 0.5 % goes to the partition and 2.0 % to the top, with bumps on a pitch of about 40 um as the top's sources.
      - IR run at both levels (sign-off ``ir``) and ``make check-ir-total``
-     - partition 1.45 % on VDD and 1.27 % on VSS at the tag macros, above its 0.5 % share (``l1d_part_route_4``); @@R15TOP@@
+     - partition 1.45 % on VDD and 1.27 % on VSS at the tag macros, above its 0.5 % share (``l1d_part_route_4``); the top has no figure, since its workload fails on its final netlist (``top_route_3``), and ``make check-ir-total`` fails for want of it
    * - R16
      - minor
      - Macro area was taken from the Liberty (5,805 um2) and not from the LEF outlines (5,969 um2), so a 150 x 120 um outline lands near 55.5 % utilization.

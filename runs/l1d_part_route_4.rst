@@ -166,3 +166,26 @@ session of its own: its first pass ended with 171 violations, against a million 
 session had extracted the wires. On a small routed block, ``extract_parasitics`` ahead of
 ``detailed_route`` in one session gave 5,699 violations where there were none, and a connectivity
 error (DRT-0206), which is the cause.
+
+The ``signoff run signoff/l1d_part.toml --record`` on that GDS:
+
+.. code-block:: text
+
+   FAIL  electrical   11 of 13 items passed
+         fail slew/func/SS: 2 pins over; worst place1639/A 0.3288 ns (at most 0.32), _29506_/B 0.3281 ns (at most 0.32)
+   FAIL  slack        33 of 36 items passed
+         fail setup/func/SS: -0.018662 ns (at least 0), u_store_buf.g_slot[3].way_q[1]$_DFFE_PP_/QN to u_data7.u_macro/wd_in[3]; 1 of 9202 endpoints miss
+         fail hold/func/FF: -0.00106 ns (at least 0), core_req_addr[5] to u_core_port.g_entry[1].addr_q[5]$_DFF_P_/D; 1 of 9202 endpoints miss
+   FAIL  clocks       7 of 10 items passed
+         fail port_skew/func/SS/clk: 0.060174 ns (at most 0.05555), u_core_port.g_entry[1].addr_q[22]$_DFF_P_/CLK at 0.3475, mean 0.2873; 76 of 1359 port registers over
+         fail slew/func/TT: 67.738 ps (at most 60), u_store_buf.g_slot[2].strb_q[12]$_SDFF_PN1_/CLK; 9 of 4291 pins over
+   OPEN  ir           0 of 2 items passed
+         fail drop/VDD: 1.453 % (at most 0.5), 10.2 mV at u_tag0.u_macro (62.665, 76.56)
+   PASS  drc          3 of 3 items passed (the deck ran on 39 of the die's 195 windows; 14987 markers
+                      in 14 rules that stock blocks break too are not judged)
+   figures: ... power_mw=73.514 period_ns=1.111 setup_slack_ns=-0.018662 hold_slack_ns=-0.00106 timed_endpoints=19362
+   SIGNOFF FAIL l1d_part (not signed off): 23 passed; failed: slack, clocks, electrical; open: ir
+
+The port buffers' check passes now, and so do ``equiv``, ``rtl``, ``gatesim``, ``lvs``, ``power``
+and ``mutants``. ``make reset-sim`` and ``make scan-sim`` pass on the final netlist (16 of 16
+control bits known; chains of 2,146 and 2,145 flops shift).

@@ -16,3 +16,19 @@ l1d_part,setup_slack_ns,-0.018662
 l1d_part,synth_cells,22517
 l1d_part,timed_endpoints,19362
 l1d_part,wire_length_um,323382
+l1d_top,bench_cluster_gbps,57.61
+l1d_top,bench_hit_latency,4
+l1d_top,bench_narrow_store_interval,1.84
+l1d_top,bench_workload_end_ns,5056.6
+l1d_top,bench_workload_start_ns,1723.6
+l1d_top,cell_area_um2,5503.99
+l1d_top,core_area_um2,140830
+l1d_top,die_area_um2,141005
+l1d_top,excepted_endpoints,0
+l1d_top,exceptions,2
+l1d_top,hold_slack_ns,-0.12968
+l1d_top,period_ns,1.111
+l1d_top,setup_slack_ns,-0.24143
+l1d_top,synth_cells,21814
+l1d_top,timed_endpoints,28190
+l1d_top,wire_length_um,753893

@@ -94,3 +94,59 @@ Detailed routing (eight threads) ended clean in 1 hour 50 minutes, with no DRT-0
    Total wire length = 753892 um.
    Total number of vias = 383531.
    [INFO ANT-0002] Found 0 net violations.
+
+The ECO was skipped (``make top-gds TOP_VIEWS_STAGE=6_grt TOP_ECO=skip PART_ECO_ROUNDS=1``), so
+the final stage took the routed database as it was, with the views of the partition's final
+database of ``l1d_part_route_4``. Its extraction gave (``build/l1d_top/final.rpt``):
+
+.. code-block:: text
+
+   setup_wns_slow_ps  -243.38
+   hold_wns_slow_ps   -129.68
+   hold_wns_fast_ps   -89.91
+   setup_tns_ps       -121192.03
+
+``make check-targets`` on both final databases passed all ten targets (notch 16.3 % of the
+bounding box, channels 11.928 um, no SLVT, spares 2.99 % of the top's cell area with every cell
+within 8.6 um of a group). ``make scan-sim`` shifted all 12 chains; ``make reset-sim`` found
+``cfg_irq``, ``l2_awvalid`` and ``l2_rready`` unknown after reset. ``make flat-timing``:
+
+.. code-block:: text
+
+   flat: func SS setup: worst slack -222.9 ps, worst across a partition boundary -176.6 ps
+   flat: func SS hold: worst slack -63.7 ps, worst across a partition boundary -25.1 ps
+   flat: func FF hold: worst slack -74.4 ps, worst across a partition boundary -48.5 ps
+   flat: scan_shift SS setup: worst slack 4185.8 ps, worst across a partition boundary 4256.5 ps
+
+The ``signoff run signoff/l1d_top.toml --record`` on the final GDS:
+
+.. code-block:: text
+
+   FAIL  structure    5 of 7 items passed
+         fail undriven: 16 undriven nets and pins not listed under [[allow]] what = "undriven": _20122_.B, _20157_.B, ...
+   FAIL  electrical   7 of 13 items passed
+         fail slew/func/SS: 161 pins over; worst _36473_/A 1.3 ns (at most 0.32)
+   FAIL  slack        22 of 36 items passed
+         fail setup/func/SS: -0.24143 ns (at least 0), rst_n to u_cfg.miss_count[36]$_SDFFE_PN0P_/D; 875 of 13048 endpoints miss
+         fail hold/func/SS: -0.12968 ns (at least 0), u_part0/miss_addr[9] to u_l2_master.g_fill_addr[0].address[3]$_DFF_P_/D; 1028 of 13048 endpoints miss
+   FAIL  equiv        3 of 6 items passed
+   ERROR power        the workload test=workload fails on the final netlist
+   ERROR ir           (the same)
+   FAIL  macros       fail lef/l1d_part: 10 differences from the LEF that the layout was made with
+   FAIL  gatesim      fail final/test=workload: cfg_irq is 1 while IRQ_STATUS is 0x000 (edge 85)
+   FAIL  lvs          fail wells: 1808 n-wells reach no tap; fail shorts: 1 shorts: VDD to VSS to clknet_4_0_0_clk_regs to net22974
+   FAIL  clocks       fail port_skew/func/SS/clk: 0.094034 ns (at most 0.05555), spare_80_flop0/CLK at 0.7237, mean 0.6297
+   FAIL  constrained  fail endpoints/func: 2 endpoints are unconstrained: l2_araddr[19], u_l2_master.g_fill_addr[3].address[28]$_DFF_P_/D
+   FAIL  rtl          fail outputs: 2 of 1078 outputs differ from the RTL: l2_araddr[19], l2_bready
+   PASS  drc          3 of 3 items passed, 3972 s (the deck ran on 295 of the die's 1472 windows;
+                      119842 markers in 18 rules that stock blocks break too are not judged)
+   PASS  lock, size, placement, design, grid, crossings, parasitics, corners, bench, coverage,
+         routing, exceptions, sdc, mutants, goals
+   ERROR levels       (the partition's run is not a pass)
+   SIGNOFF FAIL l1d_top (not signed off): 16 passed; failed: gatesim, equiv, rtl, structure, macros,
+         power, ir, lvs, slack, clocks, electrical, constrained, levels
+
+The undriven pins come from the scan reorder at the clock tree, which removed every buffer
+between two flops of the old chain order while 18 of them also drove logic; ``equiv``, ``rtl``,
+``gatesim``, ``power``, ``ir``, ``constrained`` and the reset simulation fail behind them. The
+reorder is corrected in commit ``4a40066``.

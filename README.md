@@ -10,7 +10,7 @@ The specification is in `doc/plan.rst` (structure, floorplan, clocking, budgets)
 
 ## Status
 
-The figures below come from the runs named in `runs/`, at the slow corner (SS) with the kit's typical-only SRAM views, so the timing figures are estimates. The partition's runs use the RTL of commit `cacd495` and the top's the RTL of commit `58c03ae`. This pass took both levels to GDS and ran the whole `signoff` command on each, in both modes: the partition in `l1d_part_route_4` (flow of commit `8141553` to detailed routing, ECO and final of commit `0aa18d1`) and the top in `top_route_3` (flow of commit `8141553`, its tree and routing against the partition's global-routed views, its ECO skipped with `TOP_ECO=skip`). **Nothing is signed off**: both levels end in `SIGNOFF FAIL`, and every miss stands in `signoff/pending` with its figure.
+The figures below come from the runs named in `runs/`, at the slow corner (SS) with the kit's typical-only SRAM views, so the timing figures are estimates. The partition's runs use the RTL of commit `cacd495` and the top's the RTL of commit `58c03ae`. This pass took both levels to GDS and ran the whole `signoff` command on each, in both modes: the partition in `l1d_part_route_4` (flow of commit `8141553` to detailed routing, ECO and final of commit `51ed5cd`) and the top in `top_route_3` (flow of commit `8141553`, its tree and routing against the partition's global-routed views, its ECO skipped with `TOP_ECO=skip`). **Nothing is signed off**: both levels end in `SIGNOFF FAIL`, and every miss stands in `signoff/pending` with its figure.
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
@@ -22,15 +22,15 @@ The figures below come from the runs named in `runs/`, at the slow corner (SS) w
 | partition utilization | 53 % | 53.7 % at the final stage | `l1d_part_route_4` | within the floorplan check's 2 points |
 | channels between partitions | at most 12 um | 11.93 um | `make check-targets` | met |
 | SLVT share per level | at most 35 % | 0 % at both levels | `make check-targets` | met |
-| partition cells | about 23,000 | 22,701 placed; 25,309 at the final stage, with 908 + 58 hold cells from the tree and global route and the ECO's | `l1d_part_route_4` | 10 % above the estimate with `VICTIM_ENTRIES` at its minimum of 1 |
+| partition cells | about 23,000 | 22,701 placed; 25,309 at the final stage, with 908 hold cells from the tree, 58 from global route, and the ECO's 8 hold cells and 71 port buffers | `l1d_part_route_4` | placed count 1 % under the estimate; the final count is 10 % above it with `VICTIM_ENTRIES` at its minimum of 1 |
 | top's own cells | about 13,500 | 28,751 placed, 31,586 with the clock tree, 35,512 at global route and final | `top_route_3` | plan corrected to about 29,500 placed (see `doc/plan.rst`) |
 | spares | 2 % of cell area, a group within 15 um of any cell | partition 2.67 %, every cell within 10.5 um of a group; top 2.99 %, within 8.6 um (final databases) | `make check-targets` | met |
 | static IR drop | 2.5 % per rail, 0.5 + 2.0 by level | partition 1.45 % on VDD and 1.27 % on VSS against its 0.5 % share; the top has no figure, since its workload fails on its final netlist, so the total is not computed | `signoff run` `ir`, `make check-ir-total` | open |
 | strip routing | no overflow | 0 overflow at the top's global route; detailed routing clean | `top_route_3` | met |
-| routing and DRC | no violation | partition and top: 0 detailed-routing violations; sign-off `drc` @@DRCFIG@@ | `l1d_part_route_4`, `top_route_3`, `signoff run` `drc` | @@DRCSTATE@@ |
+| routing and DRC | no violation | partition and top: 0 detailed-routing violations; sign-off `drc` passes at both levels on the windows it samples (partition 39 of 195, top 295 of 1,472) | `l1d_part_route_4`, `top_route_3`, `signoff run` `drc` | met on the sampled windows |
 | scan | every chain shifts | all 12 chains of the top shift, the 8 through the partitions included (2,146, 2,145, 1,780, 1,780, 1,779 and 107 flops); both chains of the partition alone | `make scan-sim` | met on the final netlists of `l1d_part_route_4` and `top_route_3` |
 | reset | no control output unknown after reset | partition: 16 of 16 control bits known; top: `cfg_irq`, `l2_awvalid` and `l2_rready` unknown (X) after reset | `make reset-sim` | met at the partition; missed at the top, behind its 16 undriven pins |
-| sign-off, base and respin | SIGNOFF PASS at every level | partition: SIGNOFF FAIL, 23 checks pass, `slack`, `clocks` and `electrical` fail, `ir` open; top: @@TOP_VERDICT@@ | `signoff run` of each level | open |
+| sign-off, base and respin | SIGNOFF PASS at every level | partition: SIGNOFF FAIL, 23 checks pass, `slack`, `clocks` and `electrical` fail, `ir` open; top: SIGNOFF FAIL, 16 checks pass (`drc`, `routing`, `bench`, `coverage`, `mutants` and `goals` among them); `structure`, `equiv`, `rtl`, `gatesim`, `power`, `ir`, `lvs`, `slack`, `clocks`, `electrical`, `constrained`, `macros` and `levels` fail | `signoff run` of each level | open |
 | metal-only respin | both revisions signed off | not started | | open |
 
 Open items, with the run that gave each figure:
@@ -39,12 +39,14 @@ Open items, with the run that gave each figure:
 - The top misses timing by far (`top_route_3`, extracted at its final stage): setup -243 ps (total -121 ns) and hold -130 ps at the slow corner and -90 ps at the fast one. The register tree's clock nets take 44 % more wire after global route than their half-perimeter, and a subtree of about 30 leaf buffers in the spine comes about 100 ps after the registers' mean, which costs setup on paths launched there and hold on paths that end there; hold repair then puts delay cells on paths that have no setup slack to give. The spare flops hang on the tree across the whole die and come up to 230 ps after the mean, which fails `clocks` (port skew 94 ps against at most 55.6 ps, clock slew 180 ps against 60 ps at `spare_111_flop0`) and stretches the tree. The status outputs of the east partitions (`repart_busy` of `u_part3`) cross the die to `u_cfg` in one cycle. The top needs a tree that follows the channels and the spine with its spares hung on the nearest leaf after the tree, repair on routed parasitics, and its ECO, which this pass skipped (`TOP_ECO=skip`) because its misses are beyond an ECO.
 - The top's wires are not repaired after routing, since its ECO was skipped: `electrical` finds 161 pins over their slew limit at the slow corner, up to 1.3 ns.
 - The top was routed against the partition's global-routed views (`TOP_VIEWS_STAGE=6_grt`), whose LEF obstructions differ from the final views' on the implant layers and M1 to M6, so `macros` fails on `lef/l1d_part`. The next pass lays the top out against the final views, as `make` does by default.
+- The top's `lvs` finds 1,808 n-wells with no tap along x = 237 um inside the north-east partition and one short between VDD, VSS, a clock net (`clknet_4_0_0_clk_regs`) and a signal net (`top_route_3`); the partition's own `lvs` passes. The short may come from routing against the global-routed LEF (previous item); the wells are still to be traced.
 - `levels` fails at the top as long as the partition's own run is not a pass.
 - The partition misses by little (`l1d_part_route_4`, sign-off run on its final GDS): setup -18.7 ps at one data-macro input (`u_data7.u_macro/wd_in[3]`), hold -1.1 ps at one core-port input at the fast corner, and 2 pins over their slew limit by 9 ps. Its ECO's first round times the new port buffers on wire-load estimates, and the second round, which would repair them on extracted wires, stopped in rebuffering on stale guides (RSZ-0074); setup repair now goes on without buffering when that happens, which has not run yet. The pass took the first round to the final stage (`PART_ECO_ROUNDS=1`). Without port buffers the ECO had met setup (+10.6 ps) and hold (+0.9 ps), but `electrical` found 53 bare ports and 41 slew misses.
 - The partition's placement buffers no port, and setup repair at the tree and global route takes port buffers out, so the ports are buffered only by the ECO (71 ports). The placement should buffer them and repair should keep them.
-- The partition's clocks: port skew 60.1 ps against at most 55.6 ps at the core port's address registers (73 of 1,359 port registers over), and clock slew 68 ps against 60 ps at the typical corner on 9 pins behind the store buffer's slot clock gates.
-- The partition's static IR drop is 1.45 % on VDD and 1.27 % on VSS at the tag macros, against its 0.5 % share: the grid over the tag pair needs more straps. @@IR_TOTAL@@
-- @@FLAT@@
+- The partition's clocks: port skew 60.2 ps against at most 55.6 ps at the core port's address registers (76 of 1,359 port registers over), and clock slew 67.7 ps against 60 ps at the typical corner on 9 pins behind the store buffer's slot clock gates.
+- The partition's static IR drop is 1.45 % on VDD and 1.27 % on VSS at the tag macros, against its 0.5 % share: the grid over the tag pair needs more straps. `make check-ir-total` fails, as it must, since the top's report has no drop item (`FAIL: ir_total: ... the ir check has no drop/NET item`).
+- Flat timing across the hierarchy (`make flat-timing`: both levels' netlists from their sign-off runs, each partition copy's parasitics read under its instance, SS and FF, both modes) fails: setup -222.9 ps at SS in `func` (-176.6 ps on the worst path across a partition boundary), hold -63.7 ps at SS and -74.4 ps at FF (-25.1 and -48.5 ps across a boundary), and 2 endpoints unconstrained behind the top's undriven pins; `scan_shift` meets setup by 4.2 ns and misses hold as `func` does (`top_route_3` with `l1d_part_route_4`).
+- `make handoff` was not run on this pass's databases: it names the final GDS of both levels as prerequisites, and with the corrected scan reorder those rebuild from the clock tree.
 - The respin (a) rule as first written loses a store in the pipeline model (`bank_pipeline_respin`, so `make model` fails), and a buffer full of DMA writes can hold the DMA a fourth cycle. The respin's rule is to be settled before it is built; the respin is not started.
 - Mutants that survive (own runs of `signoff --only mutants` on the bench of commit `fe28226`: partition 44 of 50 caught, top 47 of 50). Each survivor was read against the RTL, and none could be caught from the ports against the specification:
   - partition: bit 3 of the repartition engine's state in the `REQUEST` decode and bit 3 of its wait count, which change no output, since the state codes stop at 8 and only bit 4 of the count is read; the miss unit's `done` decode and its drained term, which only write the fill-error flag with the value it holds; a store-buffer slot's clock gate with its clock inverted, which takes the same data half a cycle early while nothing reads the slot; the fill, victim and hold terms of the arbiter's core conflict for way 2, which no operation reaches, since S1 holds no core access while the miss unit is busy;
