@@ -24,3 +24,10 @@ uncertainty_ns = [0.008, 0.033]
 [power]
 macro_mw.fakeram_256x64 = 4.0
 macro_mw.fakeram7_64x28 = 1.0
+
+# Outline at RTL freeze: 53 % utilization of the first full pass's cells, taps and macros
+# (9,813 um2) gives about 150 x 127.6 um; the band holds utilization between about 53 and 54.5 %.
+[[goal]]
+figure = "die_area_um2"
+min = 18500
+max = 19200

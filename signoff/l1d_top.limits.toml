@@ -73,5 +73,12 @@ figure = "bench_cluster_gbps"
 min = 57.6
 
 [[goal]]
-figure = "bench_max_hit_latency"
+figure = "bench_hit_latency"
 max = 4
+
+# Outline at RTL freeze: two partition columns and a 12 um channel (312 um) by two partition
+# rows, port margins and the spine: 452 um, or 456 um with the partition 128 um tall.
+[[goal]]
+figure = "die_area_um2"
+min = 140500
+max = 142300
