@@ -20,11 +20,19 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
-# MACRO GRID
+# MACRO GRIDS
 # The kit's SRAMs have their supply pins as M4 bars across their whole width, and obstruct M1 to M4 only.
-# The core grid's M5 straps run over them, and the macro grid drops vias from every strap to every bar.
-define_pdn_grid -name macros -macro -cells $level_macros -halo [lrepeat 4 $macro_halo]
-add_pdn_connect -grid macros -layers {M4 M5}
+# The core grid's M5 straps run over the data macros, and their grid drops vias from every strap to
+# every bar. A tag macro draws about half a data macro's current from a seventh of its area, which
+# three straps and one M6 crossing could not carry (1.45 % of drop in run l1d_part_route_4), so the
+# tag macros get wide M5 straps of their own at a fifth of the core pitch.
+define_pdn_grid -name tags -macro -cells fakeram7_64x28 -halo [lrepeat 4 $macro_halo]
+add_pdn_stripe -grid tags -layer M5 {*}$tag_m5_strap -snap_to_grid
+add_pdn_connect -grid tags -layers {M4 M5}
+add_pdn_connect -grid tags -layers {M5 M6}
+
+define_pdn_grid -name data -macro -cells fakeram_256x64 -halo [lrepeat 4 $macro_halo]
+add_pdn_connect -grid data -layers {M4 M5}
 
 pdngen
 

@@ -33,10 +33,12 @@ set max_routing_layer M6
 # POWER GRID
 set rail_width 0.018
 set m5_strap {-width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3}
-set m6_strap {-width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513}
+set m6_strap {-width 0.288 -spacing 0.096 -pitch 2.7 -offset 0.513}
+set tag_m5_strap {-width 0.216 -spacing 0.324 -pitch 1.08 -offset 0.3}
 
 # PLACEMENT
 set place_density 0.60
+set port_buffer_cell BUFx2_ASAP7_75t_L
 set scan_chains {clk {0 1}}   ;# clock port, then the scan_in and scan_out bits of its chains
 
 # SPARES
@@ -80,6 +82,12 @@ set spare_channel_cells {
 set clock_layer M5
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_root_buffer BUFx12_ASAP7_75t_L
+# Leaf clusters of at most 12 registers within 25 um keep the clock slew under the specification's 60 ps
+# at the typical corner (67.7 ps on long leaf nets behind the store buffer's slot gates, run
+# l1d_part_route_4, with the builder's defaults).
+set clock_cluster_size 12
+set clock_cluster_diameter 25
+set branch_skew_limit 15    ;# ps between a branch's registers and the registers' mean, slow corner
 set macro_clock_pins {clk}
 set macro_clock_lead 50     ;# ps ahead of the registers' mean, slow corner
 set macro_clock_buffer BUFx8_ASAP7_75t_L
@@ -98,6 +106,7 @@ set block_latency {}
 # TIMING REPAIR
 set setup_margin 10
 set hold_margin 5
+set eco_hold_margin 6     ;# ps left on the routed partition, since flat timing reads hold inside it a few ps worse
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 
 # GLOBAL ROUTE
