@@ -1,5 +1,6 @@
 source flow/common/stage.tcl
 source flow/common/figures.tcl
+source flow/common/ports.tcl
 source $::env(FLOW_SETTINGS)
 
 # ECO ON THE ROUTED DATABASE
@@ -88,71 +89,6 @@ proc eco_drc_nets {report} {
     return [dict keys $nets]
 }
 
-# Whether an instance stands between a port and logic as sign-off counts it: a buffer, a delay cell,
-# an inverter or a macro.
-proc eco_is_buffer {inst} {
-    set master [$inst getMaster]
-    return [expr {[$master isBlock] || [regexp {^(BUF|HB|INV)} [$master getName]]}]
-}
-
-# Ports whose net meets logic other than buffers: an input's loads, an output's driver and any other
-# load on its net. The partition's placement buffers no port, and setup repair can take out a port's
-# buffer, which sign-off's electrical check does not allow (53 core port inputs of the partition in
-# run l1d_part_route_4).
-proc eco_bare_ports {} {
-    set bare {}
-    foreach bterm [[ord::get_db_block] getBTerms] {
-        set net [$bterm getNet]
-        if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND CLOCK}} continue
-        if {[$bterm getIoType] ni {INPUT OUTPUT}} continue
-        set cells 0
-        set logic 0
-        foreach iterm [$net getITerms] {
-            incr cells
-            if {![eco_is_buffer [$iterm getInst]]} { set logic 1 }
-        }
-        if {$cells && $logic} { lappend bare $bterm }
-    }
-    return $bare
-}
-
-# Each bare port gets a buffer of its own beside it: an input's buffer takes over every load of the
-# port's net, and an output's buffer drives the port's net from a new net that takes the old driver
-# and loads. The detailed placer then puts it on a legal site.
-proc eco_buffer_ports {bterms buffer} {
-    set db [ord::get_db]
-    set block [ord::get_db_block]
-    set master [$db findMaster $buffer]
-    foreach bterm $bterms {
-        set net [$bterm getNet]
-        # A bus bit's brackets would have to be escaped in an instance or net name, as the database
-        # keeps hierarchical names, or the written parasitics no longer match the netlist.
-        set name [regsub -all {[][]} [$bterm getName] _]
-        set inst [odb::dbInst_create $block $master "port_buffer_$name"]
-        set new [odb::dbNet_create $block "port_net_$name"]
-        if {[$bterm getIoType] eq "INPUT"} {
-            foreach iterm [$net getITerms] {
-                $iterm disconnect
-                $iterm connect $new
-            }
-            [$inst findITerm A] connect $net
-            [$inst findITerm Y] connect $new
-        } else {
-            # The port keeps its net, which carries its name into the netlist; the driver and any
-            # load inside move to the new net, which the buffer reads.
-            foreach iterm [$net getITerms] {
-                $iterm disconnect
-                $iterm connect $new
-            }
-            [$inst findITerm A] connect $new
-            [$inst findITerm Y] connect $net
-        }
-        set box [$bterm getBBox]
-        $inst setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
-        $inst setPlacementStatus PLACED
-    }
-}
-
 eco_read_spef $eco_from
 set before [stage_timing_figures]
 write_figures $build/${eco_to}_before.rpt $before
@@ -160,10 +96,10 @@ report_checks -path_delay max -group_path_count 5 -format end
 report_checks -path_delay min -group_path_count 5 -format end -scenes fast
 
 set setup_miss [expr {[dict get $before setup_wns_slow_ps] < 0 || [dict get $before setup_wns_fast_ps] < 0}]
-set hold_miss [expr {[dict get $before hold_wns_slow_ps] < 0 || [dict get $before hold_wns_fast_ps] < 0}]
+set hold_miss [expr {[dict get $before hold_wns_slow_ps] < $eco_hold_margin || [dict get $before hold_wns_fast_ps] < $eco_hold_margin}]
 set drc_nets [eco_drc_nets $eco_drc_report]
 puts "eco: [llength $drc_nets] nets with a violation left by detailed routing"
-set bare_ports [eco_bare_ports]
+set bare_ports [port_bare_list]
 puts "eco: [llength $bare_ports] ports meet logic with no buffer between"
 set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 puts "eco: $electrical slew and capacitance misses"
@@ -177,7 +113,7 @@ if {!$setup_miss && !$hold_miss && ![llength $drc_nets] && ![llength $bare_ports
 
 lassign [eco_snapshot] old_nets old_insts
 global_route -start_incremental
-eco_buffer_ports $bare_ports BUFx2_ASAP7_75t_L
+port_buffer $bare_ports $port_buffer_cell
 if {$electrical} {
     repair_design
 }
@@ -193,7 +129,7 @@ if {$setup_miss} {
 }
 if {$hold_miss} {
     unset_dont_use [get_lib_cells $hold_cells]
-    repair_timing -hold -hold_margin 0
+    repair_timing -hold -hold_margin $eco_hold_margin
     set_dont_use [get_lib_cells $hold_cells]
 }
 

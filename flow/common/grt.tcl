@@ -12,7 +12,7 @@ set_propagated_clock [all_clocks]
 # alone, where one of them replaces a string of buffers.
 proc grt_repair_timing {} {
     global setup_margin hold_margin hold_cells
-    repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+    repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal
     unset_dont_use [get_lib_cells $hold_cells]
     repair_timing -hold -hold_margin $hold_margin
     set_dont_use [get_lib_cells $hold_cells]

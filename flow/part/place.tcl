@@ -2,6 +2,7 @@ source flow/common/stage.tcl
 source flow/common/scan.tcl
 source flow/common/spares.tcl
 source flow/common/figures.tcl
+source flow/common/ports.tcl
 source flow/part/settings.tcl
 
 stage_open 3_pdn
@@ -42,6 +43,12 @@ foreach chain [scan_stitch $scan_chains] {
     puts "scan: chain $bit on $root has $length flops"
 }
 global_connect
+
+# PORT BUFFERS
+# Every port gets a buffer of its own beside its pin, which later repair keeps.
+set bare_ports [port_bare_list]
+port_buffer $bare_ports $port_buffer_cell
+puts "ports: [llength $bare_ports] ports buffered"
 
 # REPAIR
 estimate_parasitics -placement

@@ -204,7 +204,7 @@ repair_design
 # DETAILED PLACEMENT AND TIMING REPAIR
 detailed_placement
 estimate_parasitics -placement
-repair_timing -setup
+repair_timing -setup -skip_buffer_removal
 detailed_placement
 check_placement -verbose
 
