@@ -54,7 +54,7 @@ $(PART_BUILD)/3_pdn.odb: $(PART_BUILD)/stamps/pdn
 	$(PART_OPENROAD) -log $(PART_BUILD)/logs/3_pdn.log flow/part/pdn.tcl
 
 $(PART_BUILD)/stamps/place: $(PART_BUILD)/3_pdn.odb PART_FORCE
-	$(call part_stamp,$(PART_BUILD)/3_pdn.odb flow/part/place.tcl flow/common/scan.tcl \
+	$(call part_stamp,$(PART_BUILD)/3_pdn.odb flow/part/place.tcl flow/common/scan.tcl flow/common/ports.tcl \
 	    flow/common/spares.tcl flow/common/figures.tcl $(PART_SETUP))
 
 $(PART_BUILD)/4_place.odb: $(PART_BUILD)/stamps/place
@@ -101,7 +101,7 @@ $(PART_BUILD)/7_route.spef: $(PART_BUILD)/stamps/extract
 # their real wires.
 PART_ECO = $(subst timeout 1800,timeout 3600,$(subst -threads 4,-threads 8,$(PART_OPENROAD)))
 $(PART_BUILD)/stamps/eco1: $(PART_BUILD)/7_route.odb $(PART_BUILD)/7_route.spef PART_FORCE
-	$(call part_stamp,$(PART_BUILD)/7_route.odb $(PART_BUILD)/7_route.spef flow/common/eco.tcl flow/common/figures.tcl $(PART_SETUP))
+	$(call part_stamp,$(PART_BUILD)/7_route.odb $(PART_BUILD)/7_route.spef flow/common/eco.tcl flow/common/ports.tcl flow/common/figures.tcl $(PART_SETUP))
 
 $(PART_BUILD)/7_eco1.odb: $(PART_BUILD)/stamps/eco1
 	rm -f $@
@@ -121,7 +121,7 @@ $(PART_BUILD)/stamps/eco: $(PART_BUILD)/7_eco1.odb PART_FORCE
 	$(call part_stamp,$(PART_BUILD)/7_eco1.odb,one round)
 else
 $(PART_BUILD)/stamps/eco: $(PART_BUILD)/7_eco1.odb $(PART_BUILD)/7_eco1.spef PART_FORCE
-	$(call part_stamp,$(PART_BUILD)/7_eco1.odb $(PART_BUILD)/7_eco1.spef flow/common/eco.tcl flow/common/figures.tcl $(PART_SETUP))
+	$(call part_stamp,$(PART_BUILD)/7_eco1.odb $(PART_BUILD)/7_eco1.spef flow/common/eco.tcl flow/common/ports.tcl flow/common/figures.tcl $(PART_SETUP))
 endif
 
 $(PART_BUILD)/7_eco.odb: $(PART_BUILD)/stamps/eco
@@ -130,7 +130,7 @@ $(PART_BUILD)/7_eco.odb: $(PART_BUILD)/stamps/eco
 	    ECO_DRC_REPORT=$(PART_BUILD)/reports/7_eco1_drc.rpt $(PART_ECO) -log $(PART_BUILD)/logs/7_eco.log flow/common/eco.tcl)
 
 $(PART_BUILD)/stamps/final: $(PART_BUILD)/7_eco.odb PART_FORCE
-	$(call part_stamp,$(PART_BUILD)/7_eco.odb flow/common/final.tcl $(PART_SETUP))
+	$(call part_stamp,$(PART_BUILD)/7_eco.odb flow/common/final.tcl flow/common/clock_tree.tcl flow/common/figures.tcl $(PART_SETUP))
 
 $(PART_BUILD)/8_final.odb $(PART_BUILD)/8_final.def $(PART_BUILD)/8_final.v &: $(PART_BUILD)/stamps/final
 	rm -f $(PART_BUILD)/8_final.odb

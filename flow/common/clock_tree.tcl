@@ -313,3 +313,223 @@ proc clock_report_latency {} {
     }
     report_clock_latency -digits 1
 }
+
+# Register clock pins below a clock gate, through the buffers of its branch.
+proc clock_gate_sinks {gate} {
+    set sinks {}
+    set queue {}
+    foreach iterm [$gate getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { lappend queue [$iterm getNet] }
+    }
+    while {[llength $queue]} {
+        set queue [lassign $queue net]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {[regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]]} {
+                foreach out [$inst getITerms] {
+                    if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend queue [$out getNet] }
+                }
+            } elseif {![[$inst getMaster] isBlock]} {
+                lappend sinks $iterm
+            }
+        }
+    }
+    return $sinks
+}
+
+# The tree builder balances a gated branch against the free ones only coarsely: behind the core port's
+# entry gates the port registers came 60 ps after the registers' mean (run l1d_part_route_4), which
+# sign-off's port skew does not allow, and at the top a subtree of the spine's west region came about
+# 100 ps late and the partitions' registers 57 ps early (run top_route_3). A clock gate or a hardened
+# block whose registers are more than limit ps off the mean, and a leaf buffer whose registers are more
+# than limit ps late, move to a tree net that switches earlier or later by the difference, for up to
+# three rounds. A leaf buffer never moves later, since a later net could lie below it.
+proc clock_balance_branches {port limit latency} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set tree [clock_tree_nets $port]
+    set branches {}
+    foreach inst [$block getInsts] {
+        if {![regexp {^ICG} [[$inst getMaster] getName]]} continue
+        set clock [$inst findITerm CLK]
+        if {[$clock getNet] eq "NULL" || ![dict exists $tree [[$clock getNet] getName]]} continue
+        set sinks [clock_gate_sinks $inst]
+        if {[llength $sinks]} { lappend branches [list $inst CLK $sinks 1] }
+    }
+    foreach leaf [clock_leaf_nets $port] {
+        set net [$block findNet [lindex $leaf 0]]
+        set sinks {}
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            } elseif {![[[$iterm getInst] getMaster] isBlock] && ![regexp {^(BUF|INV|CKINV|HB|ICG)} [[[$iterm getInst] getMaster] getName]]} {
+                lappend sinks $iterm
+            }
+        }
+        if {$driver ne "" && [llength $sinks]} { lappend branches [list $driver A $sinks 0] }
+    }
+    # A hardened block's registers are clocked at its pin's arrival plus the latency of its view.
+    foreach inst [$block getInsts] {
+        set master [[$inst getMaster] getName]
+        if {![dict exists $latency $master]} continue
+        set pin [$inst findITerm clk]
+        if {[$pin getNet] eq "NULL" || ![dict exists $tree [[$pin getNet] getName]]} continue
+        lappend branches [list $inst clk [list $pin] 1 [dict get $latency $master slow]]
+    }
+    for {set round 0} {$round < 3} {incr round} {
+        estimate_parasitics -placement
+        set mean [dict get [clock_means [list $port]] $port]
+        set drivers [clock_tree_drivers $port]
+        set moved 0
+        foreach entry $branches {
+            lassign $entry inst pin sinks either_way inside
+            set error [expr {[clock_mean_arrival $sinks] + ($inside eq "" ? 0.0 : $inside) - $mean}]
+            if {$error <= $limit && ($error >= -$limit || !$either_way)} continue
+            set input [$inst findITerm $pin]
+            set goal [expr {[clock_mean_arrival [list $input]] - $error + 10.0}]
+            lassign [$inst getLocation] x y
+            if {[catch {clock_nearest_driver $drivers $x $y $goal} found]} {
+                puts [format "clock: %s registers %.1f ps off the mean, no tree net near %.1f ps" [$inst getName] $error $goal]
+                continue
+            }
+            lassign $found name - - time distance
+            set output [lindex [lmap iterm [$inst getITerms] {expr {[$iterm isOutputSignal] ? [$iterm getNet] : [continue]}}] 0]
+            if {[[$input getNet] getName] eq $name || ($output ne "" && [$output getName] eq $name)} continue
+            $input disconnect
+            $input connect [$block findNet $name]
+            incr moved
+            puts [format "clock: round %d, %s registers %.1f ps off the mean, now fed from %s (%.1f ps, %.1f um)" \
+                $round [$inst getName] $error $name $time [expr {$distance / double($dbu)}]]
+        }
+        if {!$moved} break
+    }
+}
+
+# Spare flops lie in every corner of the die, and the tree builder joined them into clusters of their
+# own, whose nets crossed the die (clock slew 180 ps and 94 ps of port skew at the top's spare flops,
+# run top_route_3). They are taken off before the tree is built, and each joins the nearest leaf net of
+# its clock afterwards.
+proc clock_detach_spares {} {
+    set detached {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![regexp {^spare_.*flop} [$inst getName]]} continue
+        set iterm [$inst findITerm CLK]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+        lappend detached [list [$inst getName] CLK [[$iterm getNet] getName]]
+        $iterm disconnect
+    }
+    return $detached
+}
+
+# Leaf nets of a clock's tree, with the location of their driver: nets that reach a register's clock pin.
+proc clock_leaf_nets {port} {
+    set block [ord::get_db_block]
+    set leaves {}
+    dict for {name entry} [clock_tree_nets $port] {
+        lassign $entry depth location
+        if {$location eq ""} continue
+        foreach iterm [[$block findNet $name] getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set master [[$iterm getInst] getMaster]
+            if {[$master isBlock] || [regexp {^(BUF|INV|CKINV|HB|ICG)} [$master getName]]} continue
+            lappend leaves [list $name {*}$location]
+            break
+        }
+    }
+    return $leaves
+}
+
+proc clock_attach_spares {detached port} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set leaves [clock_leaf_nets $port]
+    if {![llength $leaves]} {
+        error "clock: no leaf net on the tree of $port"
+    }
+    set farthest 0.0
+    foreach item [clock_pins_of $detached $port] {
+        lassign $item inst_name pin_name
+        set inst [$block findInst $inst_name]
+        lassign [$inst getLocation] x y
+        set best ""
+        set best_distance inf
+        foreach leaf $leaves {
+            lassign $leaf name leaf_x leaf_y
+            set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+            if {$distance < $best_distance} {
+                set best $name
+                set best_distance $distance
+            }
+        }
+        [$inst findITerm $pin_name] connect [$block findNet $best]
+        set farthest [expr {max($farthest, $best_distance / double($dbu))}]
+    }
+    puts [format "clock: %d spare flops of %s on their nearest leaf net, the farthest %.1f um from its driver" \
+        [llength [clock_pins_of $detached $port]] $port $farthest]
+}
+
+# Spread of the registers' clock arrival at the slow corner: 10 %, mean, 90 % and the latest register.
+proc clock_report_spread {} {
+    dict for {clock latencies} [::clock_arrival::latencies] {
+        set arrivals {}
+        dict for {pin corners} $latencies {
+            lappend arrivals [list [expr {1e12 * [dict get $corners slow]}] $pin]
+        }
+        set arrivals [lsort -real -index 0 $arrivals]
+        set count [llength $arrivals]
+        set sum 0.0
+        foreach item $arrivals {
+            set sum [expr {$sum + [lindex $item 0]}]
+        }
+        lassign [lindex $arrivals end] latest latest_pin
+        puts [format "clock: %s registers (slow, ps): 10 %% %.1f, mean %.1f, 90 %% %.1f, latest %.1f at %s" $clock \
+            [lindex $arrivals [expr {int(0.1 * $count)}] 0] [expr {$sum / $count}] \
+            [lindex $arrivals [expr {int(0.9 * $count)}] 0] $latest [get_full_name $latest_pin]]
+    }
+}
+
+# Routed clock wire against the clock nets' half-perimeter, in um. Before detailed routing the wire is 0.
+proc clock_wire_figures {} {
+    global build
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set hpwl 0.0
+    set routed {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        set xs {}
+        set ys {}
+        foreach iterm [$net getITerms] {
+            set box [$iterm getBBox]
+            lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+            lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+        }
+        foreach bterm [$net getBTerms] {
+            set box [$bterm getBBox]
+            lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+            lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+        }
+        if {[llength $xs] < 2} continue
+        set hpwl [expr {$hpwl + ([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+                                 + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
+        if {[$net getWire] ne "NULL"} {
+            lappend routed [$net getName]
+        }
+    }
+    set wire 0.0
+    if {[llength $routed]} {
+        suppress_message GRT 240
+        report_wire_length -net [join $routed " "] -detailed_route -file $build/clock_wire.txt
+        unsuppress_message GRT 240
+        set file [open $build/clock_wire.txt]
+        foreach line [lrange [split [read $file] "\n"] 1 end] {
+            if {[llength $line] >= 3} {
+                set wire [expr {$wire + [lindex $line 2]}]
+            }
+        }
+        close $file
+    }
+    return [dict create clock_wire_um $wire clock_hpwl_um $hpwl]
+}

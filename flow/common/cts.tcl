@@ -11,8 +11,11 @@ stage_open_corners 4_place
 # hardened block stays on, since its view gives the tree builder the latency inside it.
 set detached [clock_detach_macros $macro_clock_pins]
 puts "clock: [llength $detached] macro clock pins taken off the tree"
+set spares [clock_detach_spares]
+puts "clock: [llength $spares] spare flops taken off the tree"
 set_wire_rc -clock -layer $clock_layer
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -sink_clustering_enable \
+    -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
     -repair_clock_nets -dont_use_dummy_load
 
 # CONSTRAINTS WITH THE TREE
@@ -28,11 +31,22 @@ foreach {port groups} $macro_clock_groups {
     clock_attach_macros [clock_pins_of $detached $port] $port $macro_clock_lead $groups $macro_clock_buffer
 }
 
+# SPARE FLOPS
+foreach port [lsort -unique [lmap item $spares {lindex $item 2}]] {
+    clock_attach_spares $spares $port
+}
+
+# BRANCHES
+foreach port $balanced_clocks {
+    clock_balance_branches $port $branch_skew_limit $block_latency
+}
+
 # BALANCE
 if {[llength $balanced_clocks] > 1} {
     clock_balance $balanced_clocks $balance_buffer
 }
 clock_report_latency
+clock_report_spread
 clock_report_macro_lead $detached
 clock_report_blocks $block_latency
 
@@ -43,7 +57,8 @@ scan_check_driven
 # TIMING REPAIR
 estimate_parasitics -placement
 repair_design
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+# Buffer removal stays off, so that every port keeps the buffer that placement gave it.
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal
 
 # The kit's delay cells fall under the dont_use pattern for small drives. They are freed for hold repair
 # alone, where one of them replaces a string of buffers.

@@ -1,5 +1,6 @@
 source flow/common/stage.tcl
 source flow/common/figures.tcl
+source flow/common/clock_tree.tcl
 source $::env(FLOW_SETTINGS)
 
 stage_open_corners 7_eco
@@ -30,8 +31,10 @@ foreach corner {slow fast} {
 set ::clock_tree_built 1
 stage_read_constraints func
 set_propagated_clock [all_clocks]
-set figures [dict merge [layout_figures] [stage_timing_figures]]
+set figures [dict merge [layout_figures] [stage_timing_figures] [clock_wire_figures]]
 write_figures $build/final.rpt $figures
+clock_report_spread
+clock_report_blocks $block_latency
 report_checks -path_delay max -group_path_count 10 -format end
 report_checks -path_delay min -group_path_count 10 -format end -scenes fast
 report_checks -path_delay max -group_path_count 3 -fields {fanout cap slew} -digits 1

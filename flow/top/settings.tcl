@@ -40,6 +40,7 @@ set victim_m5_strap {-width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.0}
 
 # PLACEMENT
 set place_density 0.60
+set port_buffer_cell BUFx2_ASAP7_75t_L
 set scan_chains {clk {8 9 10} clk_cfg {11}}   ;# clock port, then the scan_in and scan_out bits of its chains
 
 # SPARES
@@ -79,6 +80,12 @@ set level_blocks {l1d_part}
 set clock_layer M5
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_root_buffer BUFx12_ASAP7_75t_L
+# Leaf clusters of at most 12 registers within 25 um keep the clock slew under the specification's 60 ps
+# at the typical corner (67.7 ps on long leaf nets behind the store buffer's slot gates, run
+# l1d_part_route_4, with the builder's defaults).
+set clock_cluster_size 12
+set clock_cluster_diameter 25
+set branch_skew_limit 15    ;# ps between a branch's registers and the registers' mean, slow corner
 set macro_clock_pins {wclk rclk}
 set macro_clock_lead 50     ;# ps ahead of the registers' mean, slow corner
 set macro_clock_buffer BUFx8_ASAP7_75t_L
@@ -96,6 +103,7 @@ set block_latency [dict create l1d_part [dict create \
 # TIMING REPAIR
 set setup_margin 10
 set hold_margin 5
+set eco_hold_margin 0
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 
 # GLOBAL ROUTE
