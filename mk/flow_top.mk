@@ -12,13 +12,13 @@ TOP_COMMON_TCL := flow/common/kit.tcl flow/common/stage.tcl flow/top/settings.tc
 # DFFHQx4 has no scan twin.
 TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* *_ASAP7_75t_R
 
-# The top is synthesized and placed against views of the placed partition, so that it need not wait
-# for the partition's routing. Its clock tree, routing and sign-off use the views of the partition's
-# final database, or of TOP_VIEWS_STAGE. Both have the partition's outline and pins from its floorplan.
-# The top's clock tree and routing may be built against an earlier stage of the partition
-# (TOP_VIEWS_STAGE), its ECO and final stages and sign-off read the views of the final database.
+# The top is synthesized and placed against views of the placed partition, and its clock tree and
+# routing use the views of the partition's global-routed database (TOP_VIEWS_STAGE), so that they run
+# beside the partition's detailed routing. Its ECO and final stages and sign-off read the views of
+# the final database. Every LEF view has the outline and pins of the partition's floorplan and
+# obstructions over the whole outline, so it is the same file from every stage.
 TOP_EARLY := $(TOP_BUILD)/abstract_place
-TOP_VIEWS_STAGE ?= 8_final
+TOP_VIEWS_STAGE ?= 6_grt
 TOP_ABSTRACT := $(if $(filter 8_final,$(TOP_VIEWS_STAGE)),$(TOP_FINAL_VIEWS),$(TOP_BUILD)/abstract_$(TOP_VIEWS_STAGE))
 TOP_PART_SDC := constraints/l1d_part.func.sdc constraints/l1d_part.ports.sdc $(wildcard constraints/common/*.sdc)
 TOP_CORNERS := SS TT FF
@@ -48,14 +48,14 @@ $(eval $(call top_stamp,cts,$(TOP_BUILD)/4_place.odb flow/common/cts.tcl flow/co
 $(eval $(call top_stamp,grt,$(TOP_BUILD)/5_cts.odb flow/common/grt.tcl $(TOP_ABSTRACT)/source.txt $(TOP_SDC) $(TOP_COMMON_TCL),$(TOP_DONT_USE) repair on placement parasitics))
 $(eval $(call top_stamp,route,$(TOP_BUILD)/6_grt.odb flow/common/route.tcl $(TOP_COMMON_TCL)))
 $(eval $(call top_stamp,extract,$(TOP_BUILD)/7_route.odb flow/common/extract.tcl $(TOP_COMMON_TCL)))
-$(eval $(call top_stamp,eco1,$(TOP_BUILD)/7_route.odb $(TOP_BUILD)/7_route.spef flow/common/eco.tcl flow/common/figures.tcl $(TOP_FINAL_VIEWS)/source.txt $(TOP_SDC) $(TOP_COMMON_TCL),$(TOP_DONT_USE)))
+$(eval $(call top_stamp,eco1,$(TOP_BUILD)/7_route.odb $(TOP_BUILD)/7_route.spef flow/common/eco.tcl flow/common/ports.tcl flow/common/figures.tcl $(TOP_FINAL_VIEWS)/source.txt $(TOP_SDC) $(TOP_COMMON_TCL),$(TOP_DONT_USE)))
 $(eval $(call top_stamp,extract_eco1,$(TOP_BUILD)/7_eco1.odb flow/common/extract.tcl $(TOP_COMMON_TCL)))
 ifeq ($(TOP_ECO),skip)
 $(eval $(call top_stamp,eco,$(TOP_BUILD)/7_route.odb,skip))
 else
-$(eval $(call top_stamp,eco,$(TOP_BUILD)/7_eco1.odb $(TOP_BUILD)/7_eco1.spef flow/common/eco.tcl flow/common/figures.tcl $(TOP_FINAL_VIEWS)/source.txt $(TOP_SDC) $(TOP_COMMON_TCL),$(TOP_DONT_USE)))
+$(eval $(call top_stamp,eco,$(TOP_BUILD)/7_eco1.odb $(TOP_BUILD)/7_eco1.spef flow/common/eco.tcl flow/common/ports.tcl flow/common/figures.tcl $(TOP_FINAL_VIEWS)/source.txt $(TOP_SDC) $(TOP_COMMON_TCL),$(TOP_DONT_USE)))
 endif
-$(eval $(call top_stamp,final,$(TOP_BUILD)/7_eco.odb flow/common/final.tcl $(TOP_FINAL_VIEWS)/source.txt $(TOP_SDC) $(TOP_COMMON_TCL)))
+$(eval $(call top_stamp,final,$(TOP_BUILD)/7_eco.odb flow/common/final.tcl flow/common/clock_tree.tcl flow/common/figures.tcl $(TOP_FINAL_VIEWS)/source.txt $(TOP_SDC) $(TOP_COMMON_TCL)))
 $(eval $(call top_stamp,place_report,$(TOP_BUILD)/4_place.odb flow/top/place_report.tcl flow/common/layout_image.tcl $(TOP_EARLY)/l1d_part_slow.lib $(TOP_SDC) $(TOP_COMMON_TCL)))
 
 .PHONY: top-abstract top-views-place top-synth top-floorplan top-pdn top-place top-check top-check-case TOP_FORCE
@@ -78,21 +78,23 @@ top-gds: $(TOP_BUILD)/8_final.gds
 # PARTITION VIEWS
 # Each view is written in a session of its own with one corner loaded. With several corners in one
 # session every view gets the slow corner's clock-to-output.
-# $(call top_views,STAMP,FOLDER,DATABASE)
+# Every later view's LEF must equal the placed partition's, with which the top was placed and routed.
+# $(call top_views,STAMP,FOLDER,DATABASE,EARLIER VIEWS)
 define top_views
-$(2)/source.txt $(2)/l1d_part.lef $(2)/l1d_part_slow.lib $(2)/l1d_part_fast.lib &: $(TOP_STAMPS)/$(1).hash
+$(2)/source.txt $(2)/l1d_part.lef $(2)/l1d_part_slow.lib $(2)/l1d_part_fast.lib &: $(TOP_STAMPS)/$(1).hash $(if $(4),$(4)/source.txt)
 	@mkdir -p $(2) $(TOP_BUILD)/logs
 	for view in LEF $(TOP_CORNERS); do \
 	    ABSTRACT_DB=$(3) ABSTRACT_DIR=$(2) ABSTRACT_CORNER=$$$$view \
 	    ABSTRACT_SDC=constraints/l1d_part.func.sdc $(TOP_OPENROAD) flow/top/abstract.tcl \
 	        > $(TOP_BUILD)/logs/$(1)_$$$$view.log 2>&1 || exit 1; \
 	done
+	$(if $(4),cmp -s $(2)/l1d_part.lef $(4)/l1d_part.lef || { echo "FAIL: the view of $(3) differs from $(4)/l1d_part.lef"; exit 1; })
 	sha256sum $(3) > $(2)/source.txt
 endef
 $(eval $(call top_views,views_place,$(TOP_EARLY),build/l1d_part/4_place.odb))
-$(eval $(call top_views,views_final,$(TOP_FINAL_VIEWS),build/l1d_part/8_final.odb))
+$(eval $(call top_views,views_final,$(TOP_FINAL_VIEWS),build/l1d_part/8_final.odb,$(TOP_EARLY)))
 ifneq ($(TOP_ABSTRACT),$(TOP_FINAL_VIEWS))
-$(eval $(call top_views,views_build,$(TOP_ABSTRACT),build/l1d_part/$(TOP_VIEWS_STAGE).odb))
+$(eval $(call top_views,views_build,$(TOP_ABSTRACT),build/l1d_part/$(TOP_VIEWS_STAGE).odb,$(TOP_EARLY)))
 endif
 
 # SYNTHESIS

@@ -1,11 +1,11 @@
 # FULL SIGN-OFF
-# Every level is rebuilt to GDS, partition first, and the command judges each level in turn. The
+# Every level is rebuilt to GDS, and the command judges each level in turn, partition first. The
 # project's own checks follow. A failure is recorded and the rest still runs, so that one run shows
 # every miss; the target fails at the end if anything failed.
 SIGNOFF_JOBS ?= 8
 SIGNOFF_LOG := build/signoff_all.log
 
-.PHONY: signoff signoff-part signoff-top signoff-checks
+.PHONY: signoff signoff-build signoff-part signoff-top signoff-checks
 
 signoff-part: build/l1d_part/8_final.gds
 	signoff run signoff/l1d_part.toml -j $(SIGNOFF_JOBS)
@@ -20,10 +20,18 @@ signoff-checks:
 	done; \
 	exit $$status
 
+# The top's placement, tree and routing need only the partition's placed and global-routed views, so
+# they run beside the partition's routing, ECO and sign-off; the top's ECO and final stage wait for the
+# partition's final views. The top is judged after the partition, whose report its levels check reads.
+signoff-build:
+	$(MAKE) --no-print-directory -k -j2 signoff-part build/l1d_top/8_final.gds
+
 signoff:
 	@mkdir -p build
 	@status=0; \
-	for target in signoff-part signoff-top signoff-checks; do \
+	for target in signoff-build signoff-top signoff-checks; do \
+	    echo "START: $$target $$(date -u +%FT%TZ)"; \
 	    $(MAKE) --no-print-directory $$target || { echo "MISS: $$target"; status=1; }; \
+	    echo "END: $$target $$(date -u +%FT%TZ)"; \
 	done 2>&1 | tee $(SIGNOFF_LOG); \
 	! grep -q "^MISS:" $(SIGNOFF_LOG)

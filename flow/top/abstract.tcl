@@ -27,8 +27,30 @@ foreach net [$block getNets] {
 }
 
 # LEF VIEW
+# The obstructions that write_abstract_lef draws follow the shapes of the stage it reads, so the views of
+# the placed and the final partition differed in ten rectangles (run top_route_3). They are replaced by
+# the whole outline on every routing layer of the partition, so that the view is fixed from the power
+# grid on and changes only if a pin moves.
 if {$::env(ABSTRACT_CORNER) eq "LEF"} {
-    write_abstract_lef -bloat_occupied_layers $out_dir/$design.lef
+    write_abstract_lef $out_dir/$design.lef.raw
+    set die [$block getDieArea]
+    set dbu [$block getDbUnitsPerMicron]
+    set outline [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] {expr {$value / double($dbu)}}]
+    set obstructions "  OBS\n"
+    foreach layer {M1 M2 M3 M4 M5 M6} {
+        append obstructions "    LAYER $layer ;\n      RECT $outline ;\n"
+    }
+    append obstructions "  END\n"
+    set in [open $out_dir/$design.lef.raw]
+    set text [read $in]
+    close $in
+    if {![regsub {\n  OBS\n.*?\n  END\n} $text "\n$obstructions" text]} {
+        error "abstract: no obstruction section in the view written from $::env(ABSTRACT_DB)"
+    }
+    set out [open $out_dir/$design.lef w]
+    puts -nonewline $out $text
+    close $out
+    file delete $out_dir/$design.lef.raw
     exit
 }
 
