@@ -19,6 +19,8 @@ TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* *_ASAP7_75t_R
 # obstructions over the whole outline, so it is the same file from every stage.
 TOP_EARLY := $(TOP_BUILD)/abstract_place
 TOP_VIEWS_STAGE ?= 6_grt
+TOP_ECO ?= repair
+TOP_ECO_ROUNDS ?= 2
 TOP_ABSTRACT := $(if $(filter 8_final,$(TOP_VIEWS_STAGE)),$(TOP_FINAL_VIEWS),$(TOP_BUILD)/abstract_$(TOP_VIEWS_STAGE))
 TOP_PART_SDC := constraints/l1d_part.func.sdc constraints/l1d_part.ports.sdc $(wildcard constraints/common/*.sdc)
 TOP_CORNERS := SS TT FF
@@ -52,6 +54,8 @@ $(eval $(call top_stamp,eco1,$(TOP_BUILD)/7_route.odb $(TOP_BUILD)/7_route.spef 
 $(eval $(call top_stamp,extract_eco1,$(TOP_BUILD)/7_eco1.odb flow/common/extract.tcl $(TOP_COMMON_TCL)))
 ifeq ($(TOP_ECO),skip)
 $(eval $(call top_stamp,eco,$(TOP_BUILD)/7_route.odb,skip))
+else ifeq ($(TOP_ECO_ROUNDS),1)
+$(eval $(call top_stamp,eco,$(TOP_BUILD)/7_eco1.odb,one round))
 else
 $(eval $(call top_stamp,eco,$(TOP_BUILD)/7_eco1.odb $(TOP_BUILD)/7_eco1.spef flow/common/eco.tcl flow/common/ports.tcl flow/common/figures.tcl $(TOP_FINAL_VIEWS)/source.txt $(TOP_SDC) $(TOP_COMMON_TCL),$(TOP_DONT_USE)))
 endif
@@ -145,8 +149,7 @@ $(TOP_BUILD)/7_route.spef: $(TOP_STAMPS)/extract.hash
 # The ECO runs in two rounds, the second on the first's extracted database (see the partition's
 # rules). The top's rounds repair thousands of endpoints before their detailed routing, so each gets
 # two hours. With TOP_ECO=skip the routed database goes to the final stage unchanged, for a pass whose
-# misses are beyond what an ECO repairs.
-TOP_ECO ?= repair
+# misses are beyond what an ECO repairs, and with TOP_ECO_ROUNDS=1 the first round's database does.
 TOP_ECO_RUN = timeout 7200 $(subst -threads 4,-threads 8,$(TOP_OPENROAD))
 $(TOP_BUILD)/7_eco1.odb: $(TOP_STAMPS)/eco1.hash
 	rm -f $@
@@ -158,8 +161,9 @@ $(TOP_BUILD)/7_eco1.spef: $(TOP_STAMPS)/extract_eco1.hash
 
 $(TOP_BUILD)/7_eco.odb: $(TOP_STAMPS)/eco.hash
 	rm -f $@
-	$(if $(filter skip,$(TOP_ECO)),cp $(TOP_BUILD)/7_route.odb $@,ECO_FROM=7_eco1 ECO_TO=7_eco \
-	    ECO_DRC_REPORT=$(TOP_BUILD)/reports/7_eco1_drc.rpt $(TOP_ECO_RUN) -log $(TOP_BUILD)/logs/7_eco.log flow/common/eco.tcl > /dev/null)
+	$(if $(filter skip,$(TOP_ECO)),cp $(TOP_BUILD)/7_route.odb $@,$(if $(filter 1,$(TOP_ECO_ROUNDS)),cp $(TOP_BUILD)/7_eco1.odb $@,\
+	    ECO_FROM=7_eco1 ECO_TO=7_eco ECO_DRC_REPORT=$(TOP_BUILD)/reports/7_eco1_drc.rpt $(TOP_ECO_RUN) \
+	    -log $(TOP_BUILD)/logs/7_eco.log flow/common/eco.tcl > /dev/null))
 
 $(TOP_BUILD)/8_final.odb $(TOP_BUILD)/8_final.def $(TOP_BUILD)/8_final.v &: $(TOP_STAMPS)/final.hash
 	rm -f $(TOP_BUILD)/8_final.odb
