@@ -42,14 +42,18 @@ A reset must stay asserted for at least four cycles of its own clock. In scan sh
 Reset of one domain alone
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``rst_n`` alone resets every ``clk`` register. This covers the partitions (each through a registered copy of ``rst_n``), the victim buffer, the L2 master, the DMA slave and every configuration register. While ``rst_n`` or a partition's copy of it is low:
+``rst_n`` alone resets every ``clk`` register. The top registers ``rst_n`` once for each partition, each load-store port, each east link stage, the victim buffer, the L2 master, the DMA slave and the configuration registers, and every unit is reset by its own copy. The ``clk`` registers therefore clear one cycle after the first edge at which ``rst_n`` is low, and they leave reset one cycle after ``rst_n`` rises.
+
+We call E the first rising edge of ``clk`` at which ``rst_n`` is low. A transfer at edge E is dropped with the rest of the traffic in flight. In the cycle after E the units still hold their state from before the reset, so every ready and valid output of the ``clk`` domain is masked with its unit's copy of ``rst_n``, which is already low. From that cycle until the copies rise again:
 
 - the load-store ports hold ``req_ready`` and ``rsp_valid`` at 0, and requests in flight get no response,
 - the DMA slave holds every ready and valid output at 0, and transactions in flight get no response,
 - the L2 master holds every valid and ready output at 0, and its outstanding reads and writes are dropped, since the L2 side is reset by the same ARESETn,
-- every AXI4-Lite access completes with SLVERR.
+- every AXI4-Lite access whose response is not yet valid in the cycle after edge E completes with SLVERR, and a response that is already valid keeps its value.
 
-Lines held in the caches, in the partitions' victim line buffers and in the victim buffer are lost at ``rst_n``, dirty ones included. After ``rst_n`` rises, the way modes are all cache, ``SPM_BASE`` is 0 and every counter and log is 0. Each partition then writes its 64 tag sets invalid, which takes 64 cycles, and keeps its load-store port and its DMA path not ready until that is done. The DMA slave may accept an address in the first cycle after reset, and it then waits for the partition.
+So no port takes part in a transfer after edge E while ``rst_n`` or a copy of it is low, whatever the other side drives.
+
+Lines held in the caches, in the partitions' victim line buffers and in the victim buffer are lost at ``rst_n``, dirty ones included. After ``rst_n`` rises, the way modes are all cache, ``SPM_BASE`` is 0 and every counter and log is 0. Each partition then writes its 64 tag sets invalid, which takes 64 cycles, and keeps its load-store port and its DMA path not ready until that is done. We call R the first edge at which ``rst_n`` is high again. The DMA slave may accept an address from edge R+2 on, and it then waits for the partition.
 
 ``rst_cfg_n`` alone resets only the AXI4-Lite slave. An access outstanding at that moment is dropped, and it may or may not have taken effect. ``cfg_irq`` is 0 while ``rst_cfg_n`` is low. Way modes, ``SPM_BASE``, logs and counters keep their values, and core, DMA and L2 traffic continues undisturbed.
 
@@ -70,7 +74,7 @@ Each core N has one port with the prefix ``coreN_``, served by partition N. The 
      - request valid
    * - ``req_ready``
      - out
-     - request ready, driven by a register
+     - request ready, driven by a register and masked at the top with the port's copy of ``rst_n``
    * - ``req_we``
      - in
      - 1 for a store, 0 for a load
@@ -221,6 +225,8 @@ AXI4-Lite configuration
 
 A 32-bit AXI4-Lite slave with the prefix ``cfg_``, clocked by ``clk_cfg``. It forwards each access to the configuration registers, which are ``clk`` registers reset by ``rst_n``, and returns their response. One access is handled at a time, and a write is handled before a read that arrives in the same cycle.
 
+The configuration registers take each request into a ``clk`` register before they decode it. With ``rready`` or ``bready`` held at 1, the response handshake therefore comes four ``clk_cfg`` cycles after the read address handshake, or after the later of the write address and write data handshakes.
+
 .. list-table::
    :header-rows: 1
    :widths: 30 8 62
@@ -285,7 +291,7 @@ Offsets are bytes, and bits 1:0 of an address are ignored. Writes honour the byt
      - ``REPART_STATUS``
      - RO
      - 0
-     - bit N is 1 while partition N is repartitioning
+     - bit N is 1 while partition N is repartitioning. It rises with the write that starts the command and falls one ``clk`` cycle after the engine has finished, because the engine's status is registered once at the top.
    * - 0x020
      - ``IRQ_STATUS``
      - RW1C

@@ -64,6 +64,13 @@ module l1d_dma_slave (
     return (address & ~(bytes - 16'd1)) + bytes;
   endfunction
 
+  // PORT REGISTERS
+  logic        dma_aw_ready;
+  logic        dma_w_ready;
+  logic        dma_b_valid;
+  logic        dma_ar_ready;
+  logic        dma_r_valid;
+
   // WRITE BURST
   logic        wb_active;
   logic [15:0] wb_addr;             // beat whose header is out, or the next one
@@ -128,8 +135,18 @@ module l1d_dma_slave (
   logic        push_err;
   logic        push_last;
 
-  assign aw_take = dma_awvalid && dma_awready;
-  assign ar_take = dma_arvalid && dma_arready;
+  // PORT HANDSHAKES
+  // rst_n is the top's registered copy, so the registers here clear one edge after
+  // the first edge at which the port's rst_n is low. Ready and valid are masked
+  // with the copy so that the port is quiet from that first edge on.
+  assign dma_awready = dma_aw_ready && rst_n;
+  assign dma_wready  = dma_w_ready && rst_n;
+  assign dma_bvalid  = dma_b_valid && rst_n;
+  assign dma_arready = dma_ar_ready && rst_n;
+  assign dma_rvalid  = dma_r_valid && rst_n;
+
+  assign aw_take = dma_awvalid && dma_aw_ready;
+  assign ar_take = dma_arvalid && dma_ar_ready;
 
   // Headers count as outstanding from issue until their response.
   assign write_outstanding = wb_resp_left != wb_issue_left;
@@ -172,7 +189,7 @@ module l1d_dma_slave (
   assign data_part  = wb_part;
   assign data       = wf_data[wf_head];
 
-  assign w_push    = dma_wvalid && dma_wready;
+  assign w_push    = dma_wvalid && dma_w_ready;
   assign w_discard = wb_active && wb_bad && wb_issue_left != 9'd0 && wf_count != 2'd0;
   assign w_pop     = data_take || w_discard;
 
@@ -184,14 +201,14 @@ module l1d_dma_slave (
       wf_head     <= 1'b0;
       wf_count    <= 2'd0;
       wf_accepted <= 2'd0;
-      dma_wready  <= 1'b0;
+      dma_w_ready <= 1'b0;
     end else begin
       if (w_pop) begin
         wf_head <= !wf_head;
       end
       wf_count    <= wf_count_next;
       wf_accepted <= wf_accepted_next;
-      dma_wready  <= wf_count_next <= 2'd1;
+      dma_w_ready <= wf_count_next <= 2'd1;
     end
   end
 
@@ -233,8 +250,8 @@ module l1d_dma_slave (
       wb_issue_left <= 9'd0;
       wb_resp_left  <= 9'd0;
       wh_valid      <= 1'b0;
-      dma_awready   <= 1'b0;
-      dma_bvalid    <= 1'b0;
+      dma_aw_ready  <= 1'b0;
+      dma_b_valid   <= 1'b0;
     end else begin
       if (aw_take) begin
         wb_active     <= 1'b1;
@@ -252,16 +269,16 @@ module l1d_dma_slave (
       wh_valid <= (wh_valid && !wh_take) || wh_issue;
 
       if ((resp_write || w_discard) && wb_resp_left == 9'd1) begin
-        dma_bvalid <= 1'b1;
+        dma_b_valid <= 1'b1;
       end else if (dma_bready) begin
-        dma_bvalid <= 1'b0;
+        dma_b_valid <= 1'b0;
       end
 
-      if (dma_bvalid && dma_bready) begin
+      if (dma_b_valid && dma_bready) begin
         wb_active <= 1'b0;
       end
 
-      dma_awready <= !aw_take && !(wb_active && !(dma_bvalid && dma_bready));
+      dma_aw_ready <= !aw_take && !(wb_active && !(dma_b_valid && dma_bready));
     end
   end
 
@@ -293,7 +310,7 @@ module l1d_dma_slave (
       rb_issue_left <= 9'd0;
       rb_resp_left  <= 9'd0;
       rh_valid      <= 1'b0;
-      dma_arready   <= 1'b0;
+      dma_ar_ready  <= 1'b0;
     end else begin
       if (ar_take) begin
         rb_active     <= 1'b1;
@@ -313,7 +330,7 @@ module l1d_dma_slave (
 
       rh_valid <= (rh_valid && !rh_take) || rh_issue;
 
-      dma_arready <= !ar_take && !(rb_active && !(r_push && rb_resp_left == 9'd1));
+      dma_ar_ready <= !ar_take && !(rb_active && !(r_push && rb_resp_left == 9'd1));
     end
   end
 
@@ -334,21 +351,21 @@ module l1d_dma_slave (
   // READ DATA BUFFER
   // Two entries, so a grant given on this cycle's count can land next cycle
   // even when rready stays low.
-  assign r_drain   = dma_rvalid && dma_rready;
+  assign r_drain   = dma_r_valid && dma_rready;
   assign r_local   = rb_active && rb_bad && rb_issue_left != 9'd0
-                  && !(dma_rvalid && r_skid_valid && !r_drain);
+                  && !(dma_r_valid && r_skid_valid && !r_drain);
   assign r_push    = resp_read || r_local;
   assign push_data = resp_read && !resp_err ? resp_data : 128'b0;
   assign push_err  = r_local || resp_err;
   assign push_last = rb_resp_left == 9'd1;
-  assign read_room = 2'(dma_rvalid) + 2'(r_skid_valid) + 2'(r_push) - 2'(r_drain) <= 2'd1;
+  assign read_room = 2'(dma_r_valid) + 2'(r_skid_valid) + 2'(r_push) - 2'(r_drain) <= 2'd1;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      dma_rvalid   <= 1'b0;
+      dma_r_valid  <= 1'b0;
       r_skid_valid <= 1'b0;
-    end else if (!dma_rvalid || r_drain) begin
-      dma_rvalid   <= r_skid_valid || r_push;
+    end else if (!dma_r_valid || r_drain) begin
+      dma_r_valid  <= r_skid_valid || r_push;
       r_skid_valid <= r_skid_valid && r_push;
     end else if (r_push) begin
       r_skid_valid <= 1'b1;
@@ -360,14 +377,14 @@ module l1d_dma_slave (
 
   l1d_clock_gate u_r_out_gate (
     .clk         (clk),
-    .enable      ((!dma_rvalid || r_drain) && (r_skid_valid || r_push)),
+    .enable      ((!dma_r_valid || r_drain) && (r_skid_valid || r_push)),
     .test_enable (scan_en),
     .clk_gated   (r_out_clk)
   );
 
   l1d_clock_gate u_r_skid_gate (
     .clk         (clk),
-    .enable      (r_push && (r_skid_valid || (dma_rvalid && !r_drain))),
+    .enable      (r_push && (r_skid_valid || (dma_r_valid && !r_drain))),
     .test_enable (scan_en),
     .clk_gated   (r_skid_clk)
   );

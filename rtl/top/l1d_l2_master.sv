@@ -79,6 +79,22 @@ module l1d_l2_master (
   assign l2_awsize  = 3'd5;
   assign l2_awburst = 2'b01;
 
+  // PORT HANDSHAKES
+  // rst_n is the top's registered copy, so the registers below clear one edge after
+  // the first edge at which the port's rst_n is low. Valid and ready are masked with
+  // the copy so that the port is quiet from that first edge on.
+  logic l2_ar_valid;
+  logic l2_r_ready;
+  logic l2_aw_valid;
+  logic l2_w_valid;
+  logic l2_b_ready;
+
+  assign l2_arvalid = l2_ar_valid && rst_n;
+  assign l2_rready  = l2_r_ready && rst_n;
+  assign l2_awvalid = l2_aw_valid && rst_n;
+  assign l2_wvalid  = l2_w_valid && rst_n;
+  assign l2_bready  = l2_b_ready && rst_n;
+
   // MISS REQUESTS
   // One miss at a time is probed against the victim buffer and then read.
   logic [3:0]        miss_take;
@@ -106,7 +122,7 @@ module l1d_l2_master (
   endfunction
 
   assign miss_take  = miss_valid & miss_ready;
-  assign miss_idle  = !probe_load && !read_wait && !l2_arvalid && miss_ready == 4'b0;
+  assign miss_idle  = !probe_load && !read_wait && !l2_ar_valid && miss_ready == 4'b0;
   assign miss_grant = miss_idle ? round_robin(miss_valid, miss_last) : 4'b0;
 
   always_comb begin
@@ -120,11 +136,11 @@ module l1d_l2_master (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      miss_ready <= 4'b0;
-      miss_last  <= 2'd0;
-      probe_load <= 1'b0;
-      read_wait  <= 1'b0;
-      l2_arvalid <= 1'b0;
+      miss_ready  <= 4'b0;
+      miss_last   <= 2'd0;
+      probe_load  <= 1'b0;
+      read_wait   <= 1'b0;
+      l2_ar_valid <= 1'b0;
     end else begin
       miss_ready <= miss_grant;
       for (int n = 0; n < 4; n++) begin
@@ -142,9 +158,9 @@ module l1d_l2_master (
       end
 
       if (read_wait && !probe_pending) begin
-        l2_arvalid <= 1'b1;
+        l2_ar_valid <= 1'b1;
       end else if (l2_arready) begin
-        l2_arvalid <= 1'b0;
+        l2_ar_valid <= 1'b0;
       end
     end
   end
@@ -192,7 +208,7 @@ module l1d_l2_master (
   logic         fill_error;
   logic         fill_last;
 
-  assign r_take     = l2_rvalid && l2_rready;
+  assign r_take     = l2_rvalid && l2_r_ready;
   assign fill_valid = skid_valid || r_take;
   assign fill_data  = skid_valid ? skid_data : l2_rdata;
   assign fill_id    = skid_valid ? skid_id : l2_rid;
@@ -218,16 +234,16 @@ module l1d_l2_master (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       skid_valid <= 1'b0;
-      l2_rready  <= 1'b0;
+      l2_r_ready <= 1'b0;
       in_valid   <= 4'b0;
       fill_first <= 1'b1;
     end else begin
       if (skid_valid) begin
         skid_valid <= !load_fill;
-        l2_rready  <= load_fill;
+        l2_r_ready <= load_fill;
       end else begin
         skid_valid <= r_take && !load_fill;
-        l2_rready  <= !(r_take && !load_fill);
+        l2_r_ready <= !(r_take && !load_fill);
       end
 
       if (load_fill) begin
@@ -304,16 +320,16 @@ module l1d_l2_master (
   // WRITE ADDRESS
   logic [31:0] write_addr;
 
-  assign aw_take   = aw_valid && (!l2_awvalid || l2_awready);
+  assign aw_take   = aw_valid && (!l2_aw_valid || l2_awready);
   assign l2_awaddr = {write_addr, 6'b0};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      l2_awvalid <= 1'b0;
+      l2_aw_valid <= 1'b0;
     end else if (aw_take) begin
-      l2_awvalid <= 1'b1;
+      l2_aw_valid <= 1'b1;
     end else if (l2_awready) begin
-      l2_awvalid <= 1'b0;
+      l2_aw_valid <= 1'b0;
     end
   end
 
@@ -327,19 +343,19 @@ module l1d_l2_master (
   // The victim buffer reads ahead on the last cycle's wready.
   logic wready_seen;
 
-  assign w_take = w_valid && (!l2_wvalid || l2_wready);
-  assign w_hint = !l2_wvalid || wready_seen;
+  assign w_take = w_valid && (!l2_w_valid || l2_wready);
+  assign w_hint = !l2_w_valid || wready_seen;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      l2_wvalid   <= 1'b0;
+      l2_w_valid  <= 1'b0;
       wready_seen <= 1'b0;
     end else begin
       wready_seen <= l2_wready;
       if (w_take) begin
-        l2_wvalid <= 1'b1;
+        l2_w_valid <= 1'b1;
       end else if (l2_wready) begin
-        l2_wvalid <= 1'b0;
+        l2_w_valid <= 1'b0;
       end
     end
   end
@@ -361,11 +377,11 @@ module l1d_l2_master (
   // WRITE RESPONSE
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      l2_bready <= 1'b0;
-      b_valid   <= 1'b0;
+      l2_b_ready <= 1'b0;
+      b_valid    <= 1'b0;
     end else begin
-      l2_bready <= 1'b1;
-      b_valid   <= l2_bvalid && l2_bready;
+      l2_b_ready <= 1'b1;
+      b_valid    <= l2_bvalid && l2_b_ready;
     end
   end
 

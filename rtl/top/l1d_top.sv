@@ -165,6 +165,8 @@ module l1d_top (
   logic [3:0][5:0]         part_parity_set;
   logic [3:0][1:0]         part_parity_way;
   logic [3:0]              part_miss_sent;
+  logic [3:0]              part_req_ready;
+  logic [3:0]              part_rsp_valid;
   logic [255:0]            in_data;
   logic                    in_dma;
   logic                    in_last;
@@ -186,6 +188,14 @@ module l1d_top (
   logic [3:0]              out_err;
   logic [3:0]              reserve_valid;
   logic [3:0]              reserve_flush;
+
+  // PARTITION STATUS AT THE TOP
+  logic [3:0]              status_repart_busy;
+  logic [3:0][3:0]         status_way_spm;
+  logic [3:0]              status_parity_err;
+  logic [3:0][5:0]         status_parity_set;
+  logic [3:0][1:0]         status_parity_way;
+  logic [3:0]              status_miss_sent;
 
   // BETWEEN UNITS
   logic                    dma_resp_valid;
@@ -228,11 +238,58 @@ module l1d_top (
   logic                    cfg_alive;
   logic                    cfg_irq_any;
 
-  // PARTITION RESETS
-  // One register per partition, placed near its reset pin.
-  always_ff @(posedge clk) begin
-    part_rst_n <= {4{rst_n}};
+  // RESET COPIES
+  // rst_n is registered once for every partition, core port and unit, and each copy is placed
+  // near its sinks. Synthesis would merge the copies into one register, so every block is kept.
+  logic [3:0] port_rst_n;                     // core ports
+  logic       cfg_rst_n;
+  logic       victim_rst_n;
+  logic       l2_rst_n;
+  logic       dma_rst_n;
+
+  for (genvar n = 0; n < 4; n++) begin : g_rst
+    (* keep *)
+    always_ff @(posedge clk) begin
+      part_rst_n[n] <= rst_n;
+    end
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      port_rst_n[n] <= rst_n;
+    end
   end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    cfg_rst_n <= rst_n;
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    victim_rst_n <= rst_n;
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    l2_rst_n <= rst_n;
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    dma_rst_n <= rst_n;
+  end
+
+  // CORE PORT HANDSHAKES
+  // A partition's registers clear one edge after its copy falls, so for one cycle its outputs
+  // still show the state from before the reset. Ready and valid are masked with the port's copy.
+  assign core0_req_ready = part_req_ready[0] && port_rst_n[0];
+  assign core0_rsp_valid = part_rsp_valid[0] && port_rst_n[0];
+  assign core1_req_ready = part_req_ready[1] && port_rst_n[1];
+  assign core1_rsp_valid = part_rsp_valid[1] && port_rst_n[1];
+  assign core2_req_ready = part_req_ready[2] && port_rst_n[2];
+  assign core2_rsp_valid = part_rsp_valid[2] && port_rst_n[2];
+  assign core3_req_ready = part_req_ready[3] && port_rst_n[3];
+  assign core3_rsp_valid = part_rsp_valid[3] && port_rst_n[3];
 
   // TOP SCAN CHAINS
   // Chains 8 to 11 are stitched in the flow.
@@ -246,12 +303,12 @@ module l1d_top (
     .scan_in        (scan_in[1:0]),
     .scan_out       (scan_out[1:0]),
     .core_req_valid (core0_req_valid),
-    .core_req_ready (core0_req_ready),
+    .core_req_ready (part_req_ready[0]),
     .core_req_we    (core0_req_we),
     .core_req_addr  (core0_req_addr),
     .core_req_wstrb (core0_req_wstrb),
     .core_req_wdata (core0_req_wdata),
-    .core_rsp_valid (core0_rsp_valid),
+    .core_rsp_valid (part_rsp_valid[0]),
     .core_rsp_rdata (core0_rsp_rdata),
     .core_rsp_err   (core0_rsp_err),
     .miss_valid     (part_miss_valid[0]),
@@ -300,12 +357,12 @@ module l1d_top (
     .scan_in        (scan_in[3:2]),
     .scan_out       (scan_out[3:2]),
     .core_req_valid (core1_req_valid),
-    .core_req_ready (core1_req_ready),
+    .core_req_ready (part_req_ready[1]),
     .core_req_we    (core1_req_we),
     .core_req_addr  (core1_req_addr),
     .core_req_wstrb (core1_req_wstrb),
     .core_req_wdata (core1_req_wdata),
-    .core_rsp_valid (core1_rsp_valid),
+    .core_rsp_valid (part_rsp_valid[1]),
     .core_rsp_rdata (core1_rsp_rdata),
     .core_rsp_err   (core1_rsp_err),
     .miss_valid     (part_miss_valid[1]),
@@ -354,12 +411,12 @@ module l1d_top (
     .scan_in        (scan_in[5:4]),
     .scan_out       (scan_out[5:4]),
     .core_req_valid (core2_req_valid),
-    .core_req_ready (core2_req_ready),
+    .core_req_ready (part_req_ready[2]),
     .core_req_we    (core2_req_we),
     .core_req_addr  (core2_req_addr),
     .core_req_wstrb (core2_req_wstrb),
     .core_req_wdata (core2_req_wdata),
-    .core_rsp_valid (core2_rsp_valid),
+    .core_rsp_valid (part_rsp_valid[2]),
     .core_rsp_rdata (core2_rsp_rdata),
     .core_rsp_err   (core2_rsp_err),
     .miss_valid     (part_miss_valid[2]),
@@ -408,12 +465,12 @@ module l1d_top (
     .scan_in        (scan_in[7:6]),
     .scan_out       (scan_out[7:6]),
     .core_req_valid (core3_req_valid),
-    .core_req_ready (core3_req_ready),
+    .core_req_ready (part_req_ready[3]),
     .core_req_we    (core3_req_we),
     .core_req_addr  (core3_req_addr),
     .core_req_wstrb (core3_req_wstrb),
     .core_req_wdata (core3_req_wdata),
-    .core_rsp_valid (core3_rsp_valid),
+    .core_rsp_valid (part_rsp_valid[3]),
     .core_rsp_rdata (core3_rsp_rdata),
     .core_rsp_err   (core3_rsp_err),
     .miss_valid     (part_miss_valid[3]),
@@ -477,13 +534,21 @@ module l1d_top (
   // The east links run along the strips beside the notch, so their miss and
   // outbound channels get a register stage at the west end. The stage holds one
   // beat, so a partition can only send a miss once the first beat of its last
-  // victim line has left the stage, and that line's entry is then in the probe.
+  // victim line has left the stage. That line's entry is valid one cycle later,
+  // which is before the miss can pass its own stage and reach the probe.
   for (genvar n = 1; n < 4; n += 2) begin : g_east
+    logic link_rst_n;
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      link_rst_n <= rst_n;
+    end
+
     l1d_link_pipe #(
       .WIDTH (32)
     ) u_miss_pipe (
       .clk       (clk),
-      .rst_n     (rst_n),
+      .rst_n     (link_rst_n),
       .scan_en   (scan_en),
       .in_valid  (part_miss_valid[n]),
       .in_ready  (part_miss_ready[n]),
@@ -497,7 +562,7 @@ module l1d_top (
       .WIDTH (292)
     ) u_out_pipe (
       .clk       (clk),
-      .rst_n     (rst_n),
+      .rst_n     (link_rst_n),
       .scan_en   (scan_en),
       .in_valid  (part_out_valid[n]),
       .in_ready  (part_out_ready[n]),
@@ -510,7 +575,7 @@ module l1d_top (
     // A reservation is made where the top grants it, so the request has a plain register here
     // and no valid/ready stage, which would take it before an entry is reserved.
     always_ff @(posedge clk) begin
-      if (!rst_n) begin
+      if (!link_rst_n) begin
         reserve_valid[n] <= 1'b0;
       end else begin
         reserve_valid[n] <= part_reserve_valid[n];
@@ -522,10 +587,22 @@ module l1d_top (
     end
   end
 
+  // PARTITION STATUS
+  // Status outputs take a register stage on their way to the configuration registers, because
+  // an east partition's pins are a strip's length from them. The command handshake stays direct.
+  always_ff @(posedge clk) begin
+    status_repart_busy <= part_repart_busy;
+    status_way_spm     <= part_way_spm;
+    status_parity_err  <= part_parity_err;
+    status_parity_set  <= part_parity_set;
+    status_parity_way  <= part_parity_way;
+    status_miss_sent   <= part_miss_sent;
+  end
+
   // VICTIM BUFFER
   l1d_victim_buf u_victim_buf (
     .clk              (clk),
-    .rst_n            (rst_n),
+    .rst_n            (victim_rst_n),
     .scan_en          (scan_en),
     .out_valid        (out_valid),
     .out_ready        (out_ready),
@@ -566,7 +643,7 @@ module l1d_top (
   // L2 MASTER
   l1d_l2_master u_l2_master (
     .clk            (clk),
-    .rst_n          (rst_n),
+    .rst_n          (l2_rst_n),
     .scan_en        (scan_en),
     .l2_arvalid     (l2_arvalid),
     .l2_arready     (l2_arready),
@@ -627,7 +704,7 @@ module l1d_top (
   // DMA SLAVE
   l1d_dma_slave u_dma_slave (
     .clk          (clk),
-    .rst_n        (rst_n),
+    .rst_n        (dma_rst_n),
     .scan_en      (scan_en),
     .dma_awvalid  (dma_awvalid),
     .dma_awready  (dma_awready),
@@ -710,7 +787,7 @@ module l1d_top (
 
   l1d_cfg u_cfg (
     .clk           (clk),
-    .rst_n         (rst_n),
+    .rst_n         (cfg_rst_n),
     .req           (cfg_req),
     .req_write     (cfg_req_write),
     .req_addr      (cfg_req_addr),
@@ -722,17 +799,17 @@ module l1d_top (
     .alive         (cfg_alive),
     .irq_any       (cfg_irq_any),
     .spm_base      (spm_base),
-    .way_spm       (part_way_spm),
+    .way_spm       (status_way_spm),
     .repart_valid  (part_repart_valid),
     .repart_ready  (part_repart_ready),
     .repart_way    (part_repart_way),
     .repart_spm    (part_repart_spm),
-    .repart_busy   (part_repart_busy),
+    .repart_busy   (status_repart_busy),
     .inject_parity (part_inject_parity),
-    .parity_err    (part_parity_err),
-    .parity_set    (part_parity_set),
-    .parity_way    (part_parity_way),
-    .miss_sent     (part_miss_sent),
+    .parity_err    (status_parity_err),
+    .parity_set    (status_parity_set),
+    .parity_way    (status_parity_way),
+    .miss_sent     (status_miss_sent),
     .victim_free   (victim_free),
     .flush_line    (flush_line),
     .wb_err        (wb_err),

@@ -76,7 +76,6 @@ module l1d_victim_buf (
   logic         beat_err;
   logic         beat_first;
   logic         beat_second;
-  logic [5:0]   beat_entry;
 
   assign out_ready = grant;
   assign take      = out_valid & grant;
@@ -103,12 +102,50 @@ module l1d_victim_buf (
   assign beat_valid  = take != 4'b0;
   assign beat_first  = beat_valid && !beat_dma && !beat_last;
   assign beat_second = beat_valid && !beat_dma && beat_last;
-  assign beat_entry  = beat_last ? open_entry[take_part] : tail[5:0];
 
   assign dma_resp_valid = beat_valid && beat_dma;
   assign dma_resp_part  = take_part;
   assign dma_resp_data  = beat_data[127:0];
   assign dma_resp_err   = beat_err;
+
+  // VICTIM BEAT REGISTER
+  // A victim beat is registered after the select, and the line store, the line address and the
+  // entry state are written from this register a cycle later. The grant's fanout into the select
+  // then ends at a register and not in the entry decode. DMA responses bypass the register.
+  logic         victim_clk;
+  logic         victim_first;
+  logic         victim_second;
+  logic [1:0]   victim_part;
+  logic         victim_flush;
+  logic [255:0] victim_data;
+  logic [31:0]  victim_addr;
+  logic [5:0]   victim_entry;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      victim_first  <= 1'b0;
+      victim_second <= 1'b0;
+    end else begin
+      victim_first  <= beat_first;
+      victim_second <= beat_second;
+    end
+  end
+
+  l1d_clock_gate u_victim_gate (
+    .clk         (clk),
+    .enable      (beat_first || beat_second),
+    .test_enable (scan_en),
+    .clk_gated   (victim_clk)
+  );
+
+  always_ff @(posedge victim_clk) begin
+    victim_part  <= take_part;
+    victim_flush <= beat_flush;
+    victim_data  <= beat_data;
+    victim_addr  <= beat_addr;
+  end
+
+  assign victim_entry = victim_second ? open_entry[victim_part] : tail[5:0];
 
   // LINE STORE
   logic [6:0]   read_row;
@@ -118,9 +155,9 @@ module l1d_victim_buf (
   for (genvar m = 0; m < 4; m++) begin : g_rf
     l1d_rf_128x64 u_rf (
       .clk          (clk),
-      .write_enable (beat_first || beat_second),
-      .write_addr   ({beat_entry, beat_last}),
-      .write_data   (beat_data[64*m +: 64]),
+      .write_enable (victim_first || victim_second),
+      .write_addr   ({victim_entry, victim_second}),
+      .write_data   (victim_data[64*m +: 64]),
       .read_enable  (read_enable),
       .read_addr    (read_row),
       .read_data    (read_data[64*m +: 64])
@@ -141,13 +178,13 @@ module l1d_victim_buf (
       free_count     <= 7'd64;
       flush_line     <= 1'b0;
     end else begin
-      if (beat_first) begin
+      if (victim_first) begin
         entry_valid[tail[5:0]] <= 1'b1;
         tail                   <= tail + 7'd1;
       end
 
-      if (beat_second) begin
-        entry_complete[beat_entry] <= 1'b1;
+      if (victim_second) begin
+        entry_complete[victim_entry] <= 1'b1;
       end
 
       if (free_head) begin
@@ -156,19 +193,19 @@ module l1d_victim_buf (
         head                      <= head + 7'd1;
       end
 
-      if (beat_first && !free_head) begin
+      if (victim_first && !free_head) begin
         free_count <= free_count - 7'd1;
-      end else if (free_head && !beat_first) begin
+      end else if (free_head && !victim_first) begin
         free_count <= free_count + 7'd1;
       end
 
-      flush_line <= beat_first && beat_flush;
+      flush_line <= victim_first && victim_flush;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (beat_first) begin
-      open_entry[take_part] <= tail[5:0];
+    if (victim_first) begin
+      open_entry[victim_part] <= tail[5:0];
     end
   end
 
@@ -179,13 +216,13 @@ module l1d_victim_buf (
 
     l1d_clock_gate u_gate (
       .clk         (clk),
-      .enable      (beat_first && tail[5:0] == 6'(i)),
+      .enable      (victim_first && tail[5:0] == 6'(i)),
       .test_enable (scan_en),
       .clk_gated   (entry_clk)
     );
 
     always_ff @(posedge entry_clk) begin
-      address <= beat_addr;
+      address <= victim_addr;
     end
 
     assign line_addr[i] = address;
