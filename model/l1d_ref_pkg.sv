@@ -8,6 +8,7 @@ package l1d_ref_pkg;
   localparam int VICTIM_LINES = 64;
   localparam int TAG_INIT_CYCLES = 64;
   localparam int HIT_LATENCY = 4;
+  localparam int CFG_RESPONSE_CYCLES = 4;   // clk_cfg cycles from a handshake to the response
 
   // Events that reach a register through a pipeline or the clock crossing
   // are only required to show after this many clk edges.

@@ -208,7 +208,8 @@
   // SAMPLE
   function automatic void cfg_sample();
     bit outputs_in_reset;
-    outputs_in_reset = !rst_cfg_at(edge_num - 2) && !rst_cfg_at(edge_num - 4);
+    // the slave's registers clear at the first clk_cfg edge with rst_cfg_n low
+    outputs_in_reset = !rst_cfg_at(edge_num - 2);
     if (outputs_in_reset && (cfg_awready || cfg_wready || cfg_arready || cfg_bvalid || cfg_rvalid))
       fail($sformatf("AXI4-Lite ready or valid is 1 in rst_cfg_n (aw %0d w %0d ar %0d b %0d r %0d)",
                      cfg_awready, cfg_wready, cfg_arready, cfg_bvalid, cfg_rvalid));

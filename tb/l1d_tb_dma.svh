@@ -300,6 +300,9 @@
         fail($sformatf("DMA slave ready or valid is 1 in reset (aw %0d w %0d b %0d ar %0d r %0d)",
                        dma_awready, dma_wready, dma_bvalid, dma_arready, dma_rvalid));
     end
+    if (clk_outputs_just_out_of_reset() && (dma_awready || dma_arready))
+      fail($sformatf("DMA slave address ready is 1 at the first edge after rst_n rose (aw %0d ar %0d)",
+                     dma_awready, dma_arready));
     if (!rst_at(edge_num)) begin
       dma_flush();
       return;

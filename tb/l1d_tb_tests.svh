@@ -634,7 +634,16 @@
       model.regs.flush_lines = 128;
       model.regs.flush_known = 1'b1;
       check_settled();
+
+      // The random L2 settings above would stretch every fill and write of the
+      // steps below, so those run at the default settings.
+      l2_default_knobs();
       refetch_each_entry(0);
+
+      // The pseudo-LRU rounds alone make about 3,500 fills of partition 0 one
+      // at a time, about 64,000 edges at the default L2 settings, so this step
+      // gets the watchdog of a phase of its own.
+      max_edges = edge_num + PHASE_EDGES;
       part0_victims();
     endtask
 
@@ -783,6 +792,7 @@
       dma_burst burst;
       int start;
       int beats;
+      int fall_edge;
 
       // rst_n in mid-traffic with transactions open on every interface
       set_spm_base(SPM_BASE_MAIN);
@@ -914,22 +924,34 @@
       wait_cores();
       check_settled();
 
-      // A register read and a write whose request reaches the registers
-      // just as rst_n falls. Each must still complete with SLVERR while
-      // rst_n is low.
+      // A register read and a write with rst_n falling at each edge from the
+      // address handshake to the response. An access whose response is not
+      // yet valid in the cycle after E must complete with SLVERR while rst_n
+      // is low. One that is answered before may complete either way.
       for (int i = 0; i < 2; i++) begin
         straddle = cfg_new(1'(i), REG_SPM_BASE_LO, 32'hffff_c000);
-        straddle.record = 1'b1;
-        cfg_run_until_open(straddle);
-        cycles(1 + i);
-        rst_n_next = 1'b0;
-        cycles(16);
-        if (!straddle.done) fail($sformatf("a register access open as rst_n fell was not answered while rst_n was low (write %0d)",
-                                           straddle.write));
-        else if (straddle.resp != RESP_SLVERR)
-          fail($sformatf("a register access open as rst_n fell was answered OKAY, not SLVERR (write %0d)", straddle.write));
-        rst_n_next = 1'b1;
-        cycles(1);
+        cfg_run(straddle);
+        if (straddle.rsp_edge - straddle.handshake_edge != 2 * CFG_RESPONSE_CYCLES)
+          fail($sformatf("register %s answered %0d edges after its handshake, not %0d clk_cfg cycles",
+                         straddle.write ? "write" : "read", straddle.rsp_edge - straddle.handshake_edge,
+                         CFG_RESPONSE_CYCLES));
+        for (int offset = 1; offset <= 2 * CFG_RESPONSE_CYCLES; offset++) begin
+          straddle = cfg_new(1'(i), REG_SPM_BASE_LO, 32'hffff_c000);
+          straddle.record = 1'b1;
+          cfg_run_until_open(straddle);
+          cycles(offset - 1);
+          rst_n_next = 1'b0;
+          cycles(16);
+          fall_edge = straddle.handshake_edge + offset;
+          if (!straddle.done)
+            fail($sformatf("a register %s with rst_n falling %0d edges after its handshake was not answered while rst_n was low",
+                           straddle.write ? "write" : "read", offset));
+          else if (straddle.rsp_edge - 2 > fall_edge && straddle.resp != RESP_SLVERR)
+            fail($sformatf("a register %s with rst_n falling %0d edges after its handshake was answered OKAY at edge %0d, not SLVERR",
+                           straddle.write ? "write" : "read", offset, straddle.rsp_edge));
+          rst_n_next = 1'b1;
+          cycles(1);
+        end
       end
       check_settled();
     endtask
@@ -2398,7 +2420,7 @@
       core_exact_defer = 1'b0;
       core_exact_misses = 0;
       run_defaults();
-      max_edges = edge_num + 100000;
+      max_edges = edge_num + PHASE_EDGES;
       apply_rst_n(8);
     endtask
 

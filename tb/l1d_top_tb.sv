@@ -17,6 +17,7 @@ module l1d_top_tb;
   bit cfg_rise;                 // the edge being sampled raises clk_cfg
   int edge_num;                 // clk edges so far, counting the one being sampled
   int max_edges;
+  localparam int PHASE_EDGES = 100000;   // watchdog of one phase of a run
   bit rst_log[$];               // rst_n at every edge, by edge number
   bit rst_cfg_log[$];           // rst_cfg_n at every edge, by edge number
   bit rst_n_next;
@@ -181,11 +182,17 @@ module l1d_top_tb;
     return rst_cfg_log[edge_index];
   endfunction
 
-  // Outputs seen at an edge come from the state after the edge before.
-  // rst_n low at the two edges before covers the partitions' registered
-  // copy of rst_n.
+  // Outputs seen at an edge come from the cycle after the edge before. Every
+  // unit masks its ready and valid outputs with its own copy of rst_n, which
+  // is low from the cycle after the first edge with rst_n low until the cycle
+  // after the first edge with rst_n high again.
   function automatic bit clk_outputs_in_reset();
-    return !rst_at(edge_num - 1) && !rst_at(edge_num - 2);
+    return !rst_at(edge_num - 1);
+  endfunction
+
+  // the first edge after that, at which the units show their reset state
+  function automatic bit clk_outputs_just_out_of_reset();
+    return rst_at(edge_num - 1) && !rst_at(edge_num - 2);
   endfunction
 
   function automatic bit rst_low_between(int first, int last);
@@ -255,7 +262,7 @@ module l1d_top_tb;
     high_ns = $floor(period_ns * 500.0) / 1000.0;
     low_ns = $floor(period_ns * 1000.0 + 0.5) / 1000.0 - high_ns;
     edge_num = 0;
-    max_edges = 100000;
+    max_edges = PHASE_EDGES;
     rst_log.push_back(1'b0);
     rst_cfg_log.push_back(1'b0);
     hit_latency_max = 0;
