@@ -344,8 +344,9 @@ proc clock_gate_sinks {gate} {
 # 100 ps late and the partitions' registers 57 ps early (run top_route_3). A clock gate or a hardened
 # block whose registers are more than limit ps off the mean, and a leaf buffer whose registers are more
 # than limit ps late, move to a tree net that switches earlier or later by the difference, for up to
-# three rounds. A leaf buffer never moves later, since a later net could lie below it.
-proc clock_balance_branches {port limit latency} {
+# three rounds. A leaf buffer never moves later, since a later net could lie below it, and leaf buffers
+# move only where the level's settings ask for it.
+proc clock_balance_branches {port limit latency leaves} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
     set tree [clock_tree_nets $port]
@@ -357,7 +358,7 @@ proc clock_balance_branches {port limit latency} {
         set sinks [clock_gate_sinks $inst]
         if {[llength $sinks]} { lappend branches [list $inst CLK $sinks 1] }
     }
-    foreach leaf [clock_leaf_nets $port] {
+    foreach leaf [expr {$leaves ? [clock_leaf_nets $port] : {}}] {
         set net [$block findNet [lindex $leaf 0]]
         set sinks {}
         set driver ""
@@ -381,7 +382,10 @@ proc clock_balance_branches {port limit latency} {
     for {set round 0} {$round < 3} {incr round} {
         estimate_parasitics -placement
         set mean [dict get [clock_means [list $port]] $port]
-        set drivers [clock_tree_drivers $port]
+        # The macros' own feed nets are no place for registers: five leaf buffers hung on them made
+        # the data macros' clock 125 ps later at global route than at the tree (first partition run
+        # with these moves).
+        set drivers [lsearch -all -inline -not -regexp [clock_tree_drivers $port] {^clock_macro_}]
         set moved 0
         foreach entry $branches {
             lassign $entry inst pin sinks either_way inside

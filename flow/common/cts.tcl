@@ -38,7 +38,7 @@ foreach port [lsort -unique [lmap item $spares {lindex $item 2}]] {
 
 # BRANCHES
 foreach port $balanced_clocks {
-    clock_balance_branches $port $branch_skew_limit $block_latency
+    clock_balance_branches $port $branch_skew_limit $block_latency $branch_move_leaves
 }
 
 # BALANCE

@@ -16,6 +16,9 @@ proc grt_repair_timing {} {
     unset_dont_use [get_lib_cells $hold_cells]
     repair_timing -hold -hold_margin $hold_margin
     set_dont_use [get_lib_cells $hold_cells]
+    # A delay cell that hold repair puts ahead of a long wire drives it too slowly (an HB4xp67 drove
+    # 54 fF at 1,052 ps of slew into a data macro, first partition run with moved clock branches).
+    repair_design
 }
 
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_routing_layer-$max_routing_layer

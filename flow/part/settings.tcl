@@ -88,6 +88,7 @@ set clock_root_buffer BUFx12_ASAP7_75t_L
 set clock_cluster_size 12
 set clock_cluster_diameter 25
 set branch_skew_limit 15    ;# ps between a branch's registers and the registers' mean, slow corner
+set branch_move_leaves 0    ;# the partition's tree spreads its leaves by 25 ps (10 to 90 %) without moves
 set macro_clock_pins {clk}
 set macro_clock_lead 50     ;# ps ahead of the registers' mean, slow corner
 set macro_clock_buffer BUFx8_ASAP7_75t_L
