@@ -148,9 +148,9 @@ The plan was read a second time, against the requirements, for cases where reque
    * - C3
      - serious
      - Respin (a) lets the DMA win after three lost cycles. With the buffer full and a narrow store in S2, the drain must win in that cycle, so either the store has no entry or the DMA loses a fourth cycle. A load, load, full store pattern also takes every third cycle for a drain that the counter does not count.
-     - Drains beat the core from three core entries, so an entry is free for the store in S2. The respin counts cycles lost to drains too. The pipeline model still loses a store under the respin's rule when a fill or a merging entry holds the drain back, so the respin's rule is not settled yet.
-     - a phase of ``+test=hazards`` (alone as ``+test=drain``); pipeline model runs ``bank_pipeline`` and ``bank_pipeline_respin``
-     - held; failed before the change (three buffered stores did not drain ahead of a load stream), passes now (``hazards``); the respin's rule is open (``bank_pipeline_respin`` fails)
+     - A store is granted in S1 only while an entry will be free for it (entries in use plus a store in S2 at most three), so no store is lost under the respin, however the drains fall. Drains beat the core from three core entries, which keeps that stall short. The respin's rule is settled in the plan (Respin (a)).
+     - a phase of ``+test=hazards`` (alone as ``+test=drain``); pipeline model runs ``bank_pipeline``, ``bank_pipeline_respin`` and ``bank_pipeline_respin_row``; fault run 10 (no stall for a free entry)
+     - held; failed before the change (three buffered stores did not drain ahead of a load stream), passes now (``hazards``); both respin runs pass and fault run 10 is caught
    * - C4
      - serious
      - All four ways are scratchpad and the core loads outside the scratchpad window. No tag can hit and the miss unit has no cache way to choose, so the port hangs until reset. A miss that waits while the last cache way is repartitioned hangs the same way.
@@ -169,3 +169,79 @@ The plan was read a second time, against the requirements, for cases where reque
      - A victim line is sent only after the top has reserved its entry, so a victim beat never waits on the outbound channel.
      - ``+test=flush_dma``; link model runs ``link_protocol`` and ``link_protocol_dma``, fault run 13
      - held; failed before the change (a DMA burst not answered while a flush line waited for an entry), passes now (``flush_dma``); link models pass and fault run 13 is caught
+
+Closure changes
+---------------
+
+The first routed top (run ``top_route_3``) missed setup by 243 ps, and the reading of its paths called for RTL changes after the top's RTL freeze at ``58c03ae``. The pipeline model of respin (a) called for one change in the partition after its freeze at ``cacd495``. Each change was read against the requirements and the interface note in the same way as the plan, and each row names the path or run that called for it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 27 20 10
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+     - status
+   * - K1
+     - serious
+     - Every top register takes ``rst_n`` straight from its port, whose budget leaves 555 ps. On the final netlist of ``top_route_3`` 548 endpoints fail, worst -243.4 ps into ``u_cfg.miss_count``, with three hold cells on the reset. Synthesis had also merged the four partition copies of ``rst_n`` into one register.
+     - One registered copy of ``rst_n`` for each partition, load-store port, east link stage and unit, each kept apart in synthesis. The units leave reset one cycle later.
+     - ``+test=resets`` (each reset alone, in mid-traffic, and an access in the first cycle after it); the next top run
+     - bench passes; timing in the next top run
+   * - K2
+     - serious
+     - With registered resets, every unit still holds its state in the cycle after the first edge E with ``rst_n`` low, so a port can take a transfer while the logic behind it is being reset. The frozen top already did this at the load-store ports (``core 2 req_ready is 1 in reset``, edge 791, with the bench's check from E+1).
+     - Every ready and valid output of the ``clk`` domain is masked with its unit's copy of ``rst_n``. An AXI4-Lite access whose response is not formed in the cycle after E gets SLVERR.
+     - ``+test=resets``, with the check from E+1 and the ``straddle`` case at every edge of an access
+     - passes; the frozen top fails the same check
+   * - K3
+     - serious
+     - ``repart_busy`` of ``u_part3`` reaches ``u_cfg`` across the die in one cycle: 574 ps at the partition pin, 366 ps of wire and four hold cells (``top_route_3``).
+     - Partition status is registered at the top. A ``command_pending`` bit holds ``REPART_STATUS`` busy from the command write, so a read right after a command never sees the engine idle. The bit falls one cycle later.
+     - ``+test=repartition``, ``+test=registers``
+     - passes
+   * - K4
+     - serious
+     - The ``clk_cfg`` request registers feed the register decode and ``u_cfg.ack_rdata`` in one ``clk`` cycle: -222.5 ps on 99 endpoints (``top_route_3``).
+     - The request is registered in ``clk`` before its decode. An AXI4-Lite response comes four ``clk_cfg`` cycles after its handshake instead of three.
+     - ``+test=registers``, ``+test=resets``
+     - passes
+   * - K5
+     - moderate
+     - The victim buffer's grant select fans out into the 64-entry decode, the line store and the entry clock gates: -176.9 ps into ``entry_complete`` (``top_route_3``).
+     - A victim-beat register follows the select, and the line store and entry state are written from it one cycle later. The earliest probe of a following miss still comes after the entry is valid.
+     - ``+test=victim_full``, ``+test=flush_dma``, ``+test=protocol``
+     - passes
+   * - K6
+     - minor
+     - ``l2_rvalid`` was reported on a path into the DMA slave's issue counters.
+     - None needed. No path leads from an L2 input into ``u_dma_slave`` on the final netlist of ``top_route_3``; the only path into the counters starts at a register with +141.8 ps.
+     - path report on the final netlist of ``top_route_3``
+     - no change
+   * - K7
+     - serious
+     - Respin (a) holds the core for one cycle so that the DMA wins. With a drain that the buffer does not force ahead of the DMA, that cycle goes to a waiting drain of the DMA's way (a load, a full store and a load to the scratchpad word), and the DMA loses a fourth cycle. Gating the four drain grants in the respin instead needs more spares than the arbiter's group holds.
+     - A drain that the buffer does not force gives way to the DMA as well as to the core (base change in ``l1d_bank_arb``).
+     - pipeline fault run with ``DMA_BEFORE_DRAIN=false`` (13,743 states, fails "the DMA wins the cycle after its losses"); the bench
+     - held; the fault run is caught and the respin runs pass with the new order; the bench passes (57.61 GB/s, hit latency 4)
+   * - K8
+     - serious
+     - In the base a core load stream to scratchpad way w beats a DMA access to w every cycle, with no limit. A count of "three losses running" is defeated by a forced drain or a store to the DMA's row between the core's requests.
+     - The respin counts the core's requests for the way and the waits for a store to the DMA's row, and holds the count through other waits. From the third counted cycle it holds the core and every drain of the way until the grant: at most 11 refused cycles for a read and 12 for a write, the core held at most 5 cycles running.
+     - pipeline runs ``bank_pipeline_respin`` and ``bank_pipeline_respin_row``, fault runs 11 to 13; the respin's bench
+     - held in the model; the patched bench passes its base runs; no bench run measures the wait yet
+   * - K9
+     - minor
+     - A DMA write waits for a core store to any way, since the store buffer takes one store per cycle, so a stream of core stores to cache ways holds it without limit, in the base and in the respin.
+     - None in respin (a). Counting those cycles lowered the workload run to 57.44 GB/s with 111 accesses late. The limit is stated in the plan.
+     - workload run with that counting variant
+     - open, for the customer's approval
+   * - K10
+     - minor
+     - The counter of respin (a) takes 3 flops and 18 gates (5 AO22, 6 NOR2, 4 inverters, 3 NAND2). The group beside the arbiter with the nearest grid group held two NOR2 and one AO22 too few.
+     - The base's group beside the arbiter is a larger one of its own: 4 flops, 7 AO22, 8 NOR2, 6 inverters, 5 NAND2 and 2 buffers.
+     - ``make spare-map`` on the partition's database
+     - held in the flow; the partition is rebuilt with it

@@ -369,7 +369,7 @@ Where requests meet
    * - a store, then a load or store of the same core to the same word, back to back
      - The load sees the store, and the second store merges onto the first. Narrow stores behave the same.
    * - core and DMA on one scratchpad word, both outstanding
-     - The order is free. The result is as if the two accesses were done one at a time, and a byte written by only one of them takes its value. A DMA read never returns a mix of bytes from a core store's before and after. When core and DMA want one way in the same cycle, the core wins.
+     - The order is free. The result is as if the two accesses were done one at a time, and a byte written by only one of them takes its value. A DMA read never returns a mix of bytes from a core store's before and after. When core and DMA want one way in the same cycle, the core wins. In the respin revision, a DMA access that has lost its way to the core three times goes ahead of the core, which waits, until the DMA is granted.
    * - core and DMA on different ways of one partition
      - Both are served in the same cycle.
    * - a load that misses on a dirty line this partition has just evicted

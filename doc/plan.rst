@@ -185,7 +185,9 @@ Core, DMA and repartition traffic use the same bank pipeline. Every output of th
 
 A load hit or scratchpad read therefore takes 4 cycles, the specification's limit. S2 is the one cycle that reads twelve macros, compares and selects. We move every decision that can be made early into S1 (store-buffer address matches, way enables, the scratchpad decode), so that S2 carries only the macro read, the compare and the select. *Optimized Design of the On-chip L2 Cache Controller of YHFT-DX* (abstract, third contribution) gives the same remedy for a cache pipeline limited by its lookup stage: balance logic between stages and prepare critical signals early.
 
-The arbiter's order for each way is fill write, victim read, store drain when three or more entries hold core stores or the buffer is full, repartition after its wait, core, store drain, DMA, repartition. The drain takes the way from three core entries and not only when the buffer is full, so that an entry is free for the store in S2 in the cycles that the respin's DMA takes (review case C3). DMA writes also pass through the store buffer, but their entries drain into a scratchpad way beside the core's traffic and are not counted, because counting them stalled hits in the workload run.
+The arbiter's order for each way is fill write, victim read, store drain when three or more entries hold core stores or the buffer is full, repartition after its wait, core, DMA, store drain, repartition. A drain that the buffer does not force gives way to the DMA as well as to the core. With the drain ahead of the DMA, the cycle that respin (a) takes from the core for the DMA would go to a waiting drain of the DMA's way, and the DMA would lose a fourth cycle (pipeline model, fault run with the first order). Gating the four drain grants in the respin instead would take more gates than the spares beside the arbiter hold.
+
+A store, from the core or the DMA, is granted in S1 only while an entry will be free for it at the end of S2, that is while the entries in use plus a store in S2 number at most three. No store is lost, however the drains fall. The drain takes the way from three core entries and not only when the buffer is full, which keeps that stall short (review case C3). DMA writes also pass through the store buffer, but their entries drain into a scratchpad way beside the core's traffic and are not counted, because counting them stalled hits in the workload run. The buffer takes one store per cycle, so a DMA write also waits while the core's request in S1 is a store to any way.
 
 Stalls and bypasses
 ~~~~~~~~~~~~~~~~~~~
@@ -196,7 +198,7 @@ These are the only stalls and bypasses of the pipeline.
 - Rates. Loads and full stores in any mix run one per cycle, because a full store reads only the tags and so leaves a drain slot. Back-to-back narrow stores run one per two cycles, because each reads every cache way (R7). Four entries keep the pattern store, store, load, load at one access per cycle (R2).
 - Miss. A miss in S2 drains the store buffer and hands the request to the miss unit. The two younger requests, in S1 and in the port register, are cancelled into a two-entry replay buffer, ``req_ready`` falls at the next edge, and all three are replayed in order after the fill (R5).
 - Fill. The miss unit chooses the victim by pseudo-LRU among the cache ways, reads a dirty victim (four reads) into a victim line buffer, asks the top for a victim-buffer entry, sends the line once the entry is granted, requests the line over the link, writes the four words and the tag, and replays the miss. A miss to a line that is still in one of the partition's own victim line buffers waits until that line has left (R4). A miss that finds no cache way outside a running repartition waits for the repartition to end, and with no cache way at all it is answered with ``rsp_err`` without an L2 read (C4).
-- DMA. A DMA access uses only its scratchpad way and loses to the core when both want that way. Core lookups read only cache ways, so DMA traffic to a scratchpad way runs beside them. A DMA access to a row waits while a core store to the same way and row is in S1, in S2 or in the store buffer, because the store's entry carries the whole merged word and would undo the DMA's bytes when it drains (C1).
+- DMA. A DMA access uses only its scratchpad way and loses to the core when both want that way (in the respin, only until its third lost cycle, see Late changes). Core lookups read only cache ways, so DMA traffic to a scratchpad way runs beside them. A DMA access to a row waits while a core store to the same way and row is in S1, in S2 or in the store buffer, because the store's entry carries the whole merged word and would undo the DMA's bytes when it drains (C1).
 - Repartition. Before the first set, the engine waits until a fill already allocated to the way has written its tag (C2). It then takes one set of the way at a time. It blocks core and DMA grants to the way, waits until S1, S2 and the store buffer hold no store to it, reads the tag and the four words of a dirty line into a victim line buffer, writes the tag invalid and releases the way (R3). For a line that is valid and dirty the engine first asks the top for a victim-buffer entry, and blocks the way only once it is granted, so that the core is not held while the victim buffer is full. No fill allocates into a way under repartition. The engine takes the way after waiting 16 cycles, so a steady core stream cannot starve it (R6). From scratchpad back to cache, it writes the way's 64 tags invalid.
 
 Top
@@ -826,11 +828,69 @@ Two changes are delivered as a metal-only respin. Every layer below M1 stays as 
      - what the base carries
    * - a
      - partition
-     - When the DMA has lost a scratchpad way three cycles running, the DMA wins the next cycle and the core stalls for one. Cycles lost to store drains count as cycles lost to the core. The DMA then beats the core, and a drain too while the store buffer has a free entry, so a buffer filled by DMA writes can still hold the DMA for a further cycle (C3, open). This adds a small counter on the arbiter's grant path.
-     - at least 100 ps of slack on the grant path, spare groups next to the arbiter, and store drains that beat the core from three entries, so that the store in S2 always finds a free entry
+     - When the DMA has lost its scratchpad way to the core three times, it goes ahead of the core and of every drain of its way until it is granted. This adds a counter of three spare flops beside the arbiter, and a gate on the core's request and on the forced-drain signal, on the arbiter's grant path.
+     - at least 100 ps of slack on the grant path, spare groups next to the arbiter, the store grant that waits for a free entry, and drains that the buffer does not force giving way to the DMA
    * - b
      - top
      - A repartition flush stalls while four or fewer victim-buffer entries are free, so demand evictions always find one. The top withholds the entry grants of flush lines at that threshold, counting granted entries as occupied (C5).
      - entry grants on the link (``reserve_valid``, ``reserve_flush``, ``reserve_ready``), asked for before the engine reads a flush line, the flush flag (``out_flush``), the flush-line count (``FLUSH_LINES``), the free count (``VICTIM_FREE``), and spare groups next to the free count
 
 Change (a) awaits a customer's approval of the DMA's worst-case latency, and change (b) belongs to the next stepping. Both revisions are delivered and signed off.
+
+Respin (a)
+~~~~~~~~~~
+
+The arbiter counts, for the DMA access in S1, the cycles in which the core's request in S1 is for the DMA's scratchpad way, or a store to the DMA's row in S2 or the store buffer holds the DMA back. Other waits, such as a drain that the buffer forces or, for a DMA write, a full buffer or a core store to another way, neither count nor clear the count. The count clears when the DMA is granted and in any cycle without a DMA request. From the third counted cycle on, until the DMA's grant, the core's request is held in S1 and no drain takes the DMA's way, forced or not. Drains of the other ways go on. The DMA is then granted in the first of these cycles unless a store to its row is still ahead of it, or, for a write, no entry is free. In those cases the drains of its way run while the core is held, and the grant follows as soon as they are done.
+
+Counting only the core's request for the DMA's way keeps the core's own traffic at full rate. A variant that counted every refused cycle held the core behind DMA writes to way 3 in the workload run, whose cores use ways 0 to 2, and measured 57.44 GB/s with 111 accesses late. The cycles spent waiting for a store to the DMA's row count, because the core can otherwise hold the row with one store after another. The rule is checked in the pipeline model (protocol models note, respin runs and fault runs 10 to 13 of the pipeline).
+
+Worst-case wait of a DMA access for a contested scratchpad way w, counted in S1 cycles in which it is refused, with four entries:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - case
+     - refused cycles
+     - why
+   * - base, any access
+     - no limit
+     - the core may send a request for way w every cycle, and each one beats the DMA
+   * - respin, read
+     - at most 11
+     - 3 counted cycles, at most 7 drains of way w, and 1 cycle for the last store's merge
+   * - respin, write
+     - at most 12, while the core stores to no other way
+     - as a read, and 1 cycle for a free entry. A core store to another way still takes the buffer's write port first and is not counted, so under such a stream a write waits as in the base
+   * - respin, core held
+     - at most 5 cycles running
+     - the stores of way w ahead of the DMA's row, 4 at most, drain one a cycle
+
+The drains come from stores of way w. At the DMA's first cycle at most four stores of the way are in the buffer or S2, because a store is granted only with a free entry. A new store of way w is granted only in a cycle in which the core's request is for way w, which counts, so at most three more join before the DMA goes ahead of the core. Once it is ahead, no new store enters S2. The DMA is then refused only while a store to its row is ahead of it, at most the fourth store in the way's order, which drains in the fourth held cycle, or for a write, in one cycle while the entry that the held core leaves free is taken by a drain. The pipeline model, with three entries, finds at most 7 refused cycles with the DMA on its own row and 6 on the core's row, and the core held at most 3 and 4 cycles running, each figure exact at that size.
+
+The change takes these spare cells. The spare flops have only an inverted output, so each takes its next count inverted.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 15 60
+
+   * - cells
+     - count
+     - function
+   * - SDFHx1
+     - 3
+     - the count, one flop for each lost cycle
+   * - AO22x1
+     - 5
+     - the match of the core's scratchpad way with the DMA's (2), and the next count of each flop with a tie cell on its unused inputs (3)
+   * - NOR2xp33
+     - 6
+     - the claim, the core's request on that way, the lost cycle, the clear, the held core request and the gated forced-drain signal
+   * - INVx1
+     - 4
+     - ``core_valid``, ``dma_valid``, ``drain_urgent`` and the lost cycle
+   * - NAND2xp5
+     - 3
+     - the clear into each flop's next count
+
+That is 21 cells. A full grid group with the group that first stood beside the arbiter held two NOR2 and one AO22 too few, so the base's group beside the arbiter is a larger one of its own: 4 flops, 7 AO22, 8 NOR2, 6 inverters, 5 NAND2 and 2 buffers, which holds the change with a flop and two of each gate to spare. The two NOR2 that gate the core's request and the forced-drain signal sit on the grant path beside the arbiter. The counter's flops and their next-count logic have a whole cycle.

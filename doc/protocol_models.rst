@@ -3,12 +3,12 @@ Protocol models
 
 Two Murphi models check the rules that order misses, victim lines and fills between the partitions and the top, and the stalls and bypasses of the partition's bank pipeline. Both are run by Rumur at the smallest size at which requests collide. The message model ``model/murphi/link_protocol.m`` follows the link of the interface note (partition link section) at the granularity of messages and beats. The pipeline model ``model/murphi/bank_pipeline.m`` follows one partition cycle by cycle, with its tag, dirty, LRU, store buffer, replay buffer and victim line buffer state, and only the stalls and bypasses of the plan's bank pipeline.
 
-Each model is run several times with different constants, because one run with everything took longer than five minutes. The message model runs with two data values and DMA reads, with a third line and DMA writes, with respin (b), and with ``rst_n``. The pipeline model runs with two sets of core addresses and once with respin (a).
+Each model is run several times with different constants, because one run with everything took longer than five minutes. The message model runs with two data values and DMA reads, with a third line and DMA writes, with respin (b), and with ``rst_n``. The pipeline model runs with two sets of core addresses and twice with respin (a).
 
 Running the models
 ------------------
 
-``make model`` installs Rumur if it is missing, generates and compiles each verifier (``cc -O2 -mcx16``, four threads) in ``build/model/``, and fails unless every run ends without an error inside 300 seconds. It is not part of CI.
+``make model`` installs Rumur if it is missing, generates and compiles each verifier (``cc -O2 -mcx16``, ``MODEL_THREADS`` threads, four by default) in ``build/model/``, and fails unless every run ends without an error inside 300 seconds. It is not part of CI.
 
 .. list-table::
    :header-rows: 1
@@ -21,35 +21,39 @@ Running the models
    * - ``link_protocol``
      - two partitions, three line addresses (two in partition 0, one in partition 1), two data values, victim buffer of 2 entries, 1 victim line buffer per partition, DMA reads to partition 0 with the L2 copy
      - 2,002,368
-     - 86
+     - 118
    * - ``link_protocol_dma``
      - the same with three lines in partition 0, one data value, and DMA writes as well
      - 3,709,128
-     - 179
+     - 225
    * - ``link_protocol_respin``
      - three lines in partition 0, one data value, DMA reads, respin (b) with ``FLUSH_HOLD`` 1
      - 565,716
-     - 26
+     - 35
    * - ``link_protocol_reset``
      - two lines in partition 0, two data values, DMA reads and writes, ``rst_n`` at any time, no L2 copy
      - 5,211,840
-     - 104
+     - 186
    * - ``bank_pipeline``
-     - one set, two ways, lines 0 and 1 (stores to line 0 only), two bytes per word, two values per byte, store buffer of 2 entries, 1 victim line buffer, DMA reads
-     - 9,414,616
-     - 151
+     - one set, two ways, lines 0 and 1 (stores to line 0 only), two bytes per word, two values per byte, store buffer of 2 entries, 1 victim line buffer, no DMA
+     - 3,701,770
+     - 119
    * - ``bank_pipeline_spm``
      - the same, with line 0 (loads and full stores) and the scratchpad word in place of lines 0 and 1, DMA reads and writes of that word
-     - 2,425,752
-     - 49
+     - 2,321,548
+     - 90
    * - ``bank_pipeline_respin``
-     - as ``bank_pipeline_spm`` with a store buffer of 3 entries, respin (a), and DMA to another row of way 1
-     - fails (store buffer overflow) after 3,152,874
-     - 55
+     - as ``bank_pipeline_spm`` without the engine, with a store buffer of 3 entries, respin (a), and DMA to another row of way 1
+     - 884,196
+     - 43
+   * - ``bank_pipeline_respin_row``
+     - the same with DMA reads and writes of the core's scratchpad word
+     - 826,484
+     - 42
 
-These figures come from one ``make model`` at commit ``cacd495``, on a machine busy with place-and-route runs, so the times vary by 10 to 30 % between runs. ``make model`` fails, because ``bank_pipeline_respin`` fails: the rule that the respin (a) would add, as first written, still loses a store when a fill, a victim read or a merging entry holds the drain back while the DMA takes its cycle. That run stays in as an open finding for the respin, and the base's runs all pass.
+These figures come from one ``make model`` with ``MODEL_THREADS=2``, on a machine busy with place-and-route runs, so the times vary by 10 to 30 % between runs. Every run passes. The first respin run failed with a lost store until the model took the design's stall of a store in S1 for a free entry (see What we found).
 
-``make model-faults`` runs each model once per entry of ``model/murphi/faults.txt``. Every entry sets the constant ``FAULT``, which removes one rule of the design, with the constants of the run that the fault needs, and names the check that must fail. The target fails if a fault is missed or caught by another check. Single-threaded runs give the shortest trace, and the fired rules of each run are kept in ``build/model/faults/*.trace``.
+``make model-faults`` runs each model once per entry of ``model/murphi/faults.txt``. Every entry sets the constant ``FAULT``, which removes one rule of the design, or sets ``DMA_BEFORE_DRAIN`` false for the first base order, with the constants of the run that the fault needs, and names the check that must fail. The target fails if a fault is missed or caught by another check. Single-threaded runs give the shortest trace, and the fired rules of each run are kept in ``build/model/faults/*.trace``. ``MODEL_THREADS`` also caps the threads of a fault run.
 
 Message model
 -------------
@@ -102,7 +106,9 @@ What it leaves out: link register stages, bursts and the AXI address and data ch
 Pipeline model
 --------------
 
-One firing of the rule ``clock`` is one cycle. Its parameters are the core's request in that cycle (none, a load, a full store or a store of one byte), and the request is taken if ``req_ready`` was 1. The port register and replay buffer form one queue of two entries whose head is arbitrated in S1, S2 looks up the tags, forwards from the store buffer and answers, and ``req_ready`` is registered from the next state. The arbiter grants tag and data macros per way in the order fill write, victim read, store drain with ``DRAIN_AHEAD`` or more entries, the engine after its wait, the core, store drain, DMA and the engine. ``DRAIN_AHEAD`` is one less than the store buffer's size, 3 of 4 in the design. A DMA access to the scratchpad word is not granted while a core store to it is in S2 or the store buffer, and with respin (a) the DMA counts the cycles it lost to the core and to drains and, after ``DMA_LIMIT``, goes ahead of both and keeps the core off the way for one cycle. A load or narrow store reads the data macros of every cache way it looks up, and a full store only the tags.
+One firing of the rule ``clock`` is one cycle. Its parameters are the core's request in that cycle (none, a load, a full store or a store of one byte), and the request is taken if ``req_ready`` was 1. The port register and replay buffer form one queue of two entries whose head is arbitrated in S1, S2 looks up the tags, forwards from the store buffer and answers, and ``req_ready`` is registered from the next state. The arbiter grants tag and data macros per way in the order fill write, victim read, store drain when the buffer is full or ``DRAIN_AHEAD`` entries hold core stores, the engine after its wait, the core, DMA, store drain and the engine. ``DRAIN_AHEAD`` is one less than the store buffer's size, 3 of 4 in the design. Each way drains its oldest entry once that entry has merged, so two entries can leave in one cycle. The core's request holds its ways against the DMA and the drains below it even when it is not granted, as in the design. A store is granted in S1 only while the entries in use plus a store in S2 leave one free. A DMA write reads the word in S1, enters the store buffer at the end of S2 as a merging entry and drains like a core store, and it is not granted while the core's request is a store. A DMA access is not granted while a store to its row is in S2 or the store buffer, its own earlier write included. With ``DMA_BEFORE_DRAIN`` false a drain that the buffer does not force goes ahead of the DMA, as in the first base. A load or narrow store reads the data macros of every cache way it looks up, and a full store only the tags.
+
+With respin (a) the DMA counts the cycles in which the core's request is for its scratchpad way or a store to its row holds it back, and other waits neither count nor clear the count. From ``DMA_LIMIT`` counted cycles on, until its grant, the core's request is held and no drain takes way 1, forced or not.
 
 A miss drains the store buffer, chooses the victim way by LRU among the cache ways not under repartition, reads a dirty victim into the victim line buffer, waits while its line is still in that buffer, requests the fill, writes the line and replays the missed request ahead of the two it cancelled. The repartition engine takes way 1 after waiting, holds it until no store to it is in S2 or the store buffer, reads a dirty line into the victim line buffer, writes the tag invalid, and changes the mode once no flush line is left in the partition. L2 behind the link returns the latest value of a line, or an error, at any time after the request, which the message model justifies.
 
@@ -114,15 +120,23 @@ The checks are these:
 - no fill writes a way under repartition, and a line is in at most one way
 - the engine is refused its way for at most ``REPART_WAIT + SB_ENTRIES + 1`` cycles (R6)
 - a DMA read returns the latest store to the scratchpad word, and a DMA write is seen by every later load
-- with respin (a), the DMA loses at most ``DMA_LIMIT`` cycles running
-- the store buffer, the replay queue and the victim line buffer never overflow
+- with respin (a), the DMA is granted in the first cycle after its ``DMA_LIMIT`` counted cycles in which no store to its row is ahead of it and, for a write, an entry is free
+- with respin (a), a DMA access is refused at most ``DMA_WAIT`` cycles, and the core is held at most ``CORE_HOLD`` cycles running
+- the store buffer, the replay queue and the victim line buffer never overflow, and at most one store enters the store buffer per cycle
 - no deadlock: a cycle without a new request moves a pipeline that holds work, unless it waits for the link or the engine is counting its wait
 
 What we found:
 
 - The design as written passes all checks in ``bank_pipeline`` and ``bank_pipeline_spm``.
 - Without the wait for stores to the DMA's row (fault 9), a DMA access granted while a narrow store is in S2 or the store buffer reads the word without the store's byte, and a DMA write is overwritten by the stale bytes that the store merged.
-- Respin (a) as modelled still loses a store with a store buffer of three entries and ``DRAIN_AHEAD`` 2. The buffer can be full when the DMA's counter runs out, because a drain is blocked in some cycles (by a fill or victim read of way 0, or by an entry still merging), and the DMA then takes the drain's cycle while a store waits in S2. The spare entry of the base rule is not enough on its own. The old rule (fault 10) fails the same way. With two entries and ``DRAIN_AHEAD`` 1 the overflow comes after a narrow store whose entry cannot drain while it merges.
+- The first respin run lost a store (store buffer overflow) because the model lacked the design's own stall of a store in S1 until an entry is free for it. With that stall no store is lost, however the respin holds drains back. Without it (fault 10) the respin's cycle for the DMA overflows the buffer after eight steps, which is the first respin rule's failure.
+- With the first base order, in which a drain that the buffer does not force goes ahead of the DMA, the respin cannot give the DMA the cycle after its losses. In the shortest trace the DMA reads its row while the core sends a load, a full store and a load of the scratchpad word. The store's entry waits in the buffer, since the second load holds the way, and in the fourth cycle, with the core held, that drain takes way 1 and the DMA is refused a fourth time (13,743 states, six steps). This is the reason why the base now puts the DMA ahead of such a drain. Holding the drains back in the respin instead takes a gate on each of the four drain grants.
+- A drain that the buffer forces must give way as well in that cycle (fault 11). Otherwise two core stores to the scratchpad word fill the buffer to ``DRAIN_AHEAD`` core entries, and their forced drain takes the DMA's cycle.
+- The count must hold through waits that it does not count (fault 12). If such a wait clears it, a forced drain between the core's requests sets the DMA back to the start, and in the shortest trace a DMA write waits eight cycles.
+- Cycles waiting for a store to the DMA's row must count (fault 13). Otherwise each core store to the row costs the DMA its S2 and drain cycles besides the one cycle that counts, and two such stores keep it past the limit. In an earlier form of the model, a core that sent a narrow store to the row every fourth cycle kept the DMA waiting 15 cycles, four for each store (the request, S2, the merge and the drain).
+- Counting every refused cycle would bound the DMA's wait in every case, since a DMA write would also count the cycles in which a core store to another way takes the buffer's write port. It costs the core's throughput, however. The bench's workload run with that variant measured 57.44 GB/s with 111 accesses late, because the cores' stores to ways 0 to 2 held the DMA's writes to way 3. The respin therefore counts only the two causes above.
+- The longest waits are 7 refused cycles with the DMA on its own row and 6 on the core's row, and the core is held 3 and 4 cycles running. Each bound one lower fails its check. The plan derives the figures for four entries.
+- With the stall for a free entry, removing the engine's hold of the core after its wait (fault 8) no longer fails a check at this size. The stream of full stores that kept the buffer full and the drain on the way every cycle now waits for entries, and the engine gets the way in one of those cycles. The rule stays in the design, and fault 8 is recorded as a run that passes.
 - With two entries and ``DRAIN_AHEAD`` 1 every store drains ahead of the core, so fault 7 runs with three entries.
 - After its wait, the engine's request must keep the core off the way even in a cycle in which the engine itself loses the way to a full store buffer. Otherwise a stream of full stores to the way keeps the buffer full, the drain takes the data macros every cycle, the core takes the tags, and the engine never gets the way (fault 8).
 - The engine's longest wait after its wait was two cycles in the first run and three in the second, where stores to way 0 keep entering the buffer while the stores to way 1 drain. Each lost cycle drains one store to the engine's way, so we check ``REPART_WAIT + SB_ENTRIES + 1``. With the design's 16 cycles and four entries the same argument gives the way to the engine by the 22nd cycle of asking.
@@ -130,7 +144,6 @@ What we found:
 - A repartition must not start on a way in which the miss unit has chosen its victim and not yet written the fill, or the fill lands in a way under repartition (fault 5). The plan states only that no fill allocates into such a way.
 - A store must be able to drain in a cycle in which no core access is granted. If drains only use the slot left by a core access, a store stays in the buffer for as long as the core is idle, and the engine's hold and a miss's wait for the store buffer never end (fault 7).
 - Two replay entries are enough. A third request is never taken behind a miss, because ``req_ready`` falls at the edge after the miss.
-- The store buffer never overflows without a separate stall for room, because a full buffer always drains in the cycle in which a store enters it.
 
 What we decided in writing it:
 
@@ -139,12 +152,14 @@ What we decided in writing it:
 - ``REPART_WAIT`` is 2 and the store buffer has two entries (16 and four in the design).
 - The store-buffer match of S1 is taken as the set of entries present in S2, which includes the store that was in S2 one cycle earlier.
 - The engine holds the way from its grant until the tag is written, and the core cannot enter S1 for the way during that time, so only S2 and the store buffer need checking for stores.
-- A DMA write writes the whole word with the inverse of its value, and the core's reference takes it at the grant, after a store answered in the same cycle. A DMA access to a cache way gets its error without a grant.
-- In the respin run the DMA uses a row of way 1 that the core does not address, because with one scratchpad row the wait for stores to its row already keeps the DMA from ever beating a drain of the same way. The counter also counts cycles in which the DMA waits for a store to its row.
+- A DMA write writes the whole word with the inverse of its value, and the core's reference takes it at the grant, after a store answered in the same cycle. A DMA access to a cache way gets its error without a grant. The DMA has one access in flight and sends the next only once a write has left S2, which is sooner than the design's DMA port.
+- The first run has no DMA. With DMA reads, and with the drains per way and the stall for a free entry of this model, it explored 17 million states in five minutes on two threads without finishing. The second run has DMA reads and writes of the scratchpad word with the engine.
+- The respin runs leave the engine out (``ENGINE_RUN`` false): way 1 is scratchpad from reset on. The design's engine never holds a scratchpad way, while the model's engine holds way 1 on its way back to cache, so the model's engine holds the DMA off and its cycles are left out of the respin's checks. ``bank_pipeline_respin`` gives the DMA a row of way 1 that the core does not address, so that only its own writes hold it back, and ``bank_pipeline_respin_row`` gives it the core's scratchpad word and checks its data as well.
+- The DMA's wait leaves out cycles in which a DMA write waits for a core store to a cache way, which the respin does not count.
 - Every request, store or load, gets one answer. A store answered with an error changes nothing.
 - Deadlock is checked in the rule ``clock`` itself. Rumur's own check looks for states whose every rule leaves them unchanged, and DMA requests and repartition commands can keep changing a stuck pipeline's state, so that check alone missed the deadlock of fault 7. Rumur's liveness check did not finish the first run in five minutes and made the second run six times longer. The check we use is slightly stronger than freedom from deadlock, since it also asks that the store buffer drains while the core is idle.
 
-What it leaves out: more than one set (the walk across sets), four-word lines, tag parity errors, narrow DMA writes, more than one scratchpad row in a run that also checks data, the ``SPM_BASE`` decode, ``rst_n``, and the throughput of the drain rule (57.6 GB/s and the R2 pattern), which the workload run measures.
+What it leaves out: more than one set (the walk across sets), four-word lines, tag parity errors, narrow DMA writes, more than one scratchpad row in a run that also checks data, the ``SPM_BASE`` decode, ``rst_n``, the engine in the respin runs, DMA in the first run, and the throughput of the drain rule (57.6 GB/s and the R2 pattern), which the workload run measures. Runs with two store-buffer entries force every drain, so the order of the DMA and a drain that is not forced is checked only in the respin runs.
 
 Fault runs
 ----------
@@ -249,64 +264,86 @@ Each entry removes one rule. The table gives the check that caught it, the state
      - 1
      - S2 forwards from the merging entry
      - load did not return the latest store
-     - 22,490
+     - 12,817
      - 11
    * - pipeline
      - 2
      - the engine waits for stores to its way
      - store drains into a line that has left the cache
-     - 488,826
+     - 215,189
      - 23
    * - pipeline
      - 3
      - the request taken at the edge of a miss is kept
      - every request taken is held until it is answered
-     - 56
+     - 49
      - 3
    * - pipeline
      - 4
      - the engine goes ahead of the core after its wait
      - the engine gets its way within the limit
-     - 104,864
+     - 49,027
      - 15
    * - pipeline
      - 5
      - a repartition waits for a fill into its way
      - fill into a way under repartition
-     - 189,425
+     - 85,087
      - 17
    * - pipeline
      - 6
      - a miss waits for its line to leave the victim line buffer
      - load did not return the latest store
-     - 782,794
+     - 341,712
      - 26
    * - pipeline
      - 7
      - a store drains with no core access granted (three entries)
      - the pipeline is stuck
-     - 20,601
+     - 11,460
      - 11
    * - pipeline
      - 8
      - the engine keeps the core off the way after its wait
-     - the engine gets its way within the limit
-     - 481,854
-     - 23
+     - none (passes)
+     - 3,701,906
+     - 
    * - pipeline
      - 9
      - a DMA access waits for core stores to its row
      - DMA read did not return the latest store
-     - 13,777
+     - 13,585
      - 8
    * - pipeline
      - 10
-     - a drain beats the core from ``DRAIN_AHEAD`` entries (with respin (a))
+     - a store waits in S1 for a free entry (with respin (a))
      - store buffer overflow
-     - 147,000
+     - 160,857
+     - 8
+   * - pipeline
+     - first order
+     - a drain that is not forced gives way to the DMA (with respin (a))
+     - the DMA wins the cycle after its losses
+     - 13,743
+     - 6
+   * - pipeline
      - 11
-
-Fault 10 of the pipeline does not tell the rules apart, because the respin run with the base rule fails the same check.
+     - respin (a): a forced drain gives way to the DMA after its losses
+     - the DMA wins the cycle after its losses
+     - 22,173
+     - 6
+   * - pipeline
+     - 12
+     - respin (a): other waits leave the count as it is
+     - the DMA waits at most ``DMA_WAIT`` cycles
+     - 216,692
+     - 10
+   * - pipeline
+     - 13
+     - respin (a): waits for a store to the DMA's row count (the DMA on the core's row)
+     - the DMA waits at most ``DMA_WAIT`` cycles
+     - 138,251
+     - 9
 
 Scenarios for the bench
 -----------------------
@@ -397,3 +434,11 @@ Each scenario comes from a trace of a fault run, written for the top-level ports
 
     1. Answer every write with ``SLVERR`` while more than 64 dirty lines are evicted.
     2. ``WB_ERR_LOG`` must hold the first line, ``VICTIM_FREE`` must return to 64, and the core must keep running without a hang.
+
+14. DMA behind the core on a scratchpad way, respin revision only (pipeline runs with the first order and faults 11 to 13).
+
+    1. Set way w to scratchpad. Let a DMA read of row r wait while the core sends a load, a full store and a load to other rows of way w in consecutive cycles, so that the store's entry waits in the store buffer.
+    2. Repeat with full stores to other rows of way w placed so that three core entries force drains in the DMA's fourth cycle.
+    3. Repeat with the core's stores going to row r itself, full and narrow, one every fourth cycle, with loads of way w between them.
+    4. Repeat each with a DMA write, and with the core's stores to a cache way between the loads.
+    5. In the first two cases the DMA must be granted in the fourth cycle, and the core's next request must wait exactly that cycle. No DMA access may wait more than the plan's worst case, every store and DMA write must land, and the core must see the DMA's data in program order.

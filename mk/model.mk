@@ -2,6 +2,7 @@
 MODEL_SRC := model/murphi
 MODEL_DIR := build/model
 MODEL_TIMEOUT := 300
+MODEL_THREADS := 4
 
 # name:model:constants, for the runs that must pass
 MODEL_RUNS := link_protocol:link_protocol: \
@@ -10,7 +11,8 @@ MODEL_RUNS := link_protocol:link_protocol: \
               link_protocol_reset:link_protocol:RESET_RUN=true,DMA_WRITES=true \
               bank_pipeline:bank_pipeline: \
               bank_pipeline_spm:bank_pipeline:SPM_RUN=true \
-              bank_pipeline_respin:bank_pipeline:SPM_RUN=true,RESPIN_A=true,DMA_OWN_ROW=true,SB_ENTRIES=3
+              bank_pipeline_respin:bank_pipeline:SPM_RUN=true,ENGINE_RUN=false,RESPIN_A=true,DMA_OWN_ROW=true,SB_ENTRIES=3,DMA_WAIT=7,CORE_HOLD=3 \
+              bank_pipeline_respin_row:bank_pipeline:SPM_RUN=true,ENGINE_RUN=false,RESPIN_A=true,SB_ENTRIES=3,DMA_WAIT=6,CORE_HOLD=4
 
 # Copies a model with its constants set and compiles its verifier: NAME MODEL CONSTANTS THREADS.
 # A constant that is not found fails the run, so a fault run cannot check the design by mistake.
@@ -42,10 +44,10 @@ model: model-tools
 	@mkdir -p $(MODEL_DIR)
 	@$(MODEL_COMPILE); \
 	status=0; \
-	printf '%-22s %-8s %10s %8s\n' run result states seconds; \
+	printf '%-26s %-8s %10s %8s\n' run result states seconds; \
 	for run in $(MODEL_RUNS); do \
 		IFS=: read -r name model constants <<< "$$run"; \
-		model_compile $$name $$model "$$constants" 4 || { status=1; continue; }; \
+		model_compile $$name $$model "$$constants" $(MODEL_THREADS) || { status=1; continue; }; \
 		start=$$(date +%s); \
 		timeout $(MODEL_TIMEOUT) $(MODEL_DIR)/$$name > $(MODEL_DIR)/$$name.log 2>&1; \
 		code=$$?; \
@@ -56,7 +58,7 @@ model: model-tools
 			result=FAIL; status=1; \
 		fi; \
 		[ $$code -eq 124 ] && result=TIMEOUT; \
-		printf '%-22s %-8s %10s %8s\n' $$name $$result "$$(model_states $(MODEL_DIR)/$$name.log)" $$seconds; \
+		printf '%-26s %-8s %10s %8s\n' $$name $$result "$$(model_states $(MODEL_DIR)/$$name.log)" $$seconds; \
 	done; \
 	exit $$status
 
@@ -70,6 +72,7 @@ model-faults: model-tools
 	while read -r model constants threads outcome; do \
 		case "$$model" in ''|'#'*) continue;; esac; \
 		name=faults/$${model}_$$(echo $$constants | tr ',=' '__'); \
+		[ $$threads -gt $(MODEL_THREADS) ] && threads=$(MODEL_THREADS); \
 		model_compile $$name $$model "$$constants" $$threads || { status=1; continue; }; \
 		timeout $(MODEL_TIMEOUT) $(MODEL_DIR)/$$name > $(MODEL_DIR)/$$name.log 2>&1 < /dev/null; \
 		code=$$?; \

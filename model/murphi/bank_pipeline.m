@@ -5,19 +5,30 @@ const
   REPART_WAIT: 2;                 -- cycles before the engine goes ahead of the core
   WAIT_LIMIT: REPART_WAIT + SB_ENTRIES + 1;   -- cycles the engine may be refused
   SPM: 2;                         -- the scratchpad word, decoded to way 1
-  DRAIN_AHEAD: SB_ENTRIES - 1;    -- entries at which a drain beats the core, 3 in the design
-  DMA_LIMIT: 3;                   -- cycles the DMA loses running before respin (a) lets it win
+  DRAIN_AHEAD: SB_ENTRIES - 1;    -- core entries at which a drain beats the core, 3 in the design
+  DMA_LIMIT: 3;                   -- cycles the DMA loses its way to the core before respin (a)
+  DMA_WAIT: 7;                    -- cycles a DMA access may be refused, with respin (a)
+  CORE_HOLD: 4;                   -- cycles running the core may be held for the DMA, with respin (a)
+  DMA_ROW: 3;                     -- the DMA's own row of way 1, with DMA_OWN_ROW
 
   -- The core addresses lines 0 and 1 and stores only to line 0. In the second run it
   -- addresses line 0 with full stores only, and the scratchpad word.
   SPM_RUN: false;
 
+  -- False leaves the engine out: way 1 is scratchpad from reset on and never changes mode.
+  ENGINE_RUN: true;
+
   -- The DMA reads and writes the core's scratchpad word, or, with DMA_OWN_ROW, another row
   -- of way 1 that the core does not address.
   DMA_OWN_ROW: false;
 
-  -- Respin (a): the DMA counts the cycles it loses on its scratchpad way to the core and to
-  -- store drains, and after DMA_LIMIT of them it beats both for one cycle.
+  -- A drain that the buffer does not force gives way to the DMA on its way. False is the order
+  -- of the first base, in which such a drain went ahead of the DMA.
+  DMA_BEFORE_DRAIN: true;
+
+  -- Respin (a): the DMA counts the cycles in which the core's request is on its scratchpad way or
+  -- a store to its row holds it back, and after DMA_LIMIT of them the core is held and no drain
+  -- takes the way until the DMA's grant.
   RESPIN_A: false;
 
   -- 0 is the design. Any other value removes one rule, and the run must fail.
@@ -30,11 +41,15 @@ const
   --   7  a store drains only beside a core access that leaves its way's data free
   --   8  the engine's request after its wait does not keep the core off the way
   --   9  a DMA access is granted while a core store to its row is in S2 or the store buffer
-  --  10  a drain beats the core only when the store buffer is full
+  --  10  a core store is granted in S1 with no entry left for it
+  --  11  respin (a): a drain that the buffer forces still goes ahead of the DMA after its losses
+  --  12  respin (a): a cycle in which the DMA waits for another reason clears its count
+  --  13  respin (a): a cycle in which the DMA waits for a store to its row does not count
   FAULT: 0;
 
 type
   Addr: 0..2;                     -- lines 0 and 1 share the single set
+  EntryAddr: 0..3;                -- and the DMA's own row
   Line: 0..1;
   Way: 0..1;                      -- way 0 stays a cache way, way 1 repartitions
   ByteIndex: 0..1;
@@ -43,7 +58,9 @@ type
   Strobe: array [ByteIndex] of boolean;
   Age: 0..2;                      -- older requests still in flight
   WaitCount: 0..WAIT_LIMIT+1;
-  DmaCount: 0..DMA_LIMIT+1;
+  DmaCount: 0..DMA_LIMIT;
+  DmaWait: 0..DMA_WAIT+1;
+  HoldCount: 0..CORE_HOLD+1;
 
   Request: record
     valid: boolean;
@@ -55,11 +72,12 @@ type
   end;
 
   StoreEntry: record
-    addr: Addr;
+    addr: EntryAddr;
     way: Way;
     data: Word;
     strobe: Strobe;               -- own bytes, only while merging
     merging: boolean;
+    dma: boolean;
   end;
 
   VictimLine: record
@@ -80,6 +98,7 @@ type
     vlbCount: 0..VLB_ENTRIES;
     spm1: boolean;
     dmaPending: boolean;
+    dmaS2: boolean;
     reqReady: boolean;
     missState: MissState;
     engineState: EngineState;
@@ -120,7 +139,11 @@ var
   engineCount: WaitCount;
   dmaPending: boolean;
   dmaWrite: boolean;
+  dmaS2: boolean;                     -- a DMA write in S2, entering the store buffer
+  dmaS2Data: Word;
   dmaLost: DmaCount;                  -- respin (a) only
+  dmaWait: DmaWait;
+  coreHeld: HoldCount;
 
   -- L2 behind the link
   memory: array [Line] of Word;
@@ -177,22 +200,58 @@ begin
   return false;
 end;
 
--- A core store to the DMA's row in S2 or the store buffer. S1 needs no check, because the
--- core and the DMA are never granted one way in the same cycle.
+function DmaRow(): EntryAddr;
+begin
+  return DMA_OWN_ROW ? DMA_ROW : SPM;
+end;
+
+-- A store to the DMA's row in S2 or the store buffer, the DMA's own writes included. S1 needs
+-- no check, because the core and the DMA are never granted one way in the same cycle.
 function StoreToDmaRow(): boolean;
 begin
-  if DMA_OWN_ROW then
-    return false;
+  if !DMA_OWN_ROW & s2.valid & s2.store & s2.addr = SPM & spm1 then
+    return true;
   end;
-  if s2.valid & s2.store & s2.addr = SPM & spm1 then
+  if dmaS2 then
     return true;
   end;
   for i := 0 to SB_ENTRIES-1 do
-    if i < sbCount & storeBuf[i].addr = SPM then
+    if i < sbCount & storeBuf[i].addr = DmaRow() then
       return true;
     end;
   end;
   return false;
+end;
+
+-- The buffer forces a drain when it is full or when DRAIN_AHEAD entries hold core stores.
+function DrainUrgent(): boolean;
+var
+  coreEntries: 0..SB_ENTRIES;
+begin
+  coreEntries := 0;
+  for i := 0 to SB_ENTRIES-1 do
+    if i < sbCount & !storeBuf[i].dma then
+      coreEntries := coreEntries + 1;
+    end;
+  end;
+  return sbCount = SB_ENTRIES | coreEntries >= DRAIN_AHEAD;
+end;
+
+-- A store in S2 takes an entry at the end of the cycle whether it hits or not.
+function StoreRoom(): boolean;
+begin
+  return sbCount + (((s2.valid & s2.store) | dmaS2) ? 1 : 0) <= SB_ENTRIES - 1;
+end;
+
+-- The oldest entry of a way, if it has finished its merge, or SB_ENTRIES.
+function DrainCandidate(w: Way): 0..SB_ENTRIES;
+begin
+  for i := 0 to SB_ENTRIES-1 do
+    if i < sbCount & storeBuf[i].way = w then
+      return storeBuf[i].merging ? SB_ENTRIES : i;
+    end;
+  end;
+  return SB_ENTRIES;
 end;
 
 function FlushLineWaiting(): boolean;
@@ -244,7 +303,7 @@ end;
 function Drained(): boolean;
 begin
   return missState = MissIdle & engineState = EngineIdle & queueCount = 0 & !s2.valid &
-         sbCount = 0 & !dmaPending;
+         sbCount = 0 & !dmaPending & !dmaS2;
 end;
 
 function CurrentProgress(): Progress;
@@ -263,6 +322,7 @@ begin
   result.vlbCount := vlbCount;
   result.spm1 := spm1;
   result.dmaPending := dmaPending;
+  result.dmaS2 := dmaS2;
   result.reqReady := reqReady;
   result.missState := missState;
   result.engineState := engineState;
@@ -352,13 +412,18 @@ var
   coreWays: array [Way] of boolean;
   coreReadsTag: boolean;
   coreReadsData: boolean;
+  coreLive: boolean;
   coreFree: boolean;
+  coreClaims: boolean;
   engineUrgent: boolean;
   grantCore: boolean;
   grantVictim: boolean;
   grantEngine: boolean;
   grantDma: boolean;
-  drainIndex: 0..SB_ENTRIES;          -- SB_ENTRIES for no drain
+  drainIndex: array [Way] of 0..SB_ENTRIES;     -- SB_ENTRIES for no drain
+  candidate: 0..SB_ENTRIES;
+  urgent: boolean;
+  room: boolean;
   outcome: Outcome;
   hitWay: Way;
   s2Word: Word;
@@ -371,12 +436,14 @@ var
   engineData: Word;
   victimDirty: boolean;
   dmaBlocked: boolean;
-  dmaUrgent: boolean;
-  drainFirst: boolean;
+  dmaAllowed: boolean;
+  dmaForce: boolean;
+  coreEnters: boolean;
 begin
   for w: Way do
     tagUsed[w] := false;
     dataUsed[w] := false;
+    drainIndex[w] := SB_ENTRIES;
   end;
   oldMiss := missState;
   storeToWay1 := StoreToWay1();
@@ -388,10 +455,11 @@ begin
   victimDirty := false;
   engineUrgent := engineState = EngineRequest & engineCount >= REPART_WAIT & FAULT != 4;
   dmaBlocked := StoreToDmaRow() & FAULT != 9;
-  dmaUrgent := RESPIN_A & dmaPending & spm1 & dmaLost >= DMA_LIMIT &
-               !EngineHolds() & !engineUrgent;
+  room := StoreRoom();
+  dmaForce := RESPIN_A & dmaLost = DMA_LIMIT;
+  urgent := DrainUrgent() & !(dmaForce & FAULT != 11);
 
-  -- ARBITER: engine line read, fill write, victim read, full store buffer
+  -- ARBITER: engine line read, fill write, victim read
   if engineState = EngineRead | engineState = EngineInvalidate then
     tagUsed[1] := true;
     dataUsed[1] := true;
@@ -411,26 +479,14 @@ begin
     end;
   end;
 
-  -- ARBITER: DMA after its losses (respin a), which keeps the core off the way even when a
-  -- store to its row still has to drain
-  grantDma := false;
-  if dmaUrgent & !dmaBlocked & !dataUsed[1] then
-    grantDma := true;
-    dataUsed[1] := true;
-  end;
-
-  drainFirst := sbCount >= (FAULT = 10 ? SB_ENTRIES : DRAIN_AHEAD);
-  drainIndex := SB_ENTRIES;
-  if drainFirst then
-    for i := SB_ENTRIES-1 to 0 by -1 do
-      if i < sbCount then
-        if !storeBuf[i].merging & !dataUsed[storeBuf[i].way] then
-          drainIndex := i;
-        end;
+  -- ARBITER: drains that the buffer forces, one per way
+  if urgent then
+    for w: Way do
+      candidate := DrainCandidate(w);
+      if candidate < SB_ENTRIES & !dataUsed[w] then
+        drainIndex[w] := candidate;
+        dataUsed[w] := true;
       end;
-    end;
-    if drainIndex < SB_ENTRIES then
-      dataUsed[storeBuf[drainIndex].way] := true;
     end;
   end;
 
@@ -442,7 +498,8 @@ begin
     dataUsed[1] := true;
   end;
 
-  -- ARBITER: core, which needs every way it reads
+  -- ARBITER: core, which needs every way it reads, and a free entry for a store. Its request
+  -- holds the ways against the requesters below even when it is not granted.
   ClearRequest(coreReq);
   coreFromMiss := false;
   if missState = MissReplay then
@@ -453,6 +510,12 @@ begin
   end;
 
   grantCore := false;
+  coreLive := false;
+  coreClaims := false;
+  for w: Way do
+    coreWays[w] := false;
+  end;
+  coreReadsData := false;
   if coreReq.valid then
     coreReadsTag := coreReq.addr != SPM;
     coreReadsData := (!coreReq.store | !Full(coreReq)) & (coreReq.addr != SPM | spm1);
@@ -463,10 +526,12 @@ begin
         coreWays[w] := CacheWay(w);
       end;
     end;
-    coreFree := true;
+    coreLive := !dmaForce &
+                !(coreWays[1] & (EngineHolds() | (engineUrgent & FAULT != 8)));
+    coreClaims := coreLive & coreReq.addr = SPM & spm1;
+    coreFree := coreLive & (!coreReq.store | room | FAULT = 10);
     for w: Way do
-      if coreWays[w] & ((coreReadsTag & tagUsed[w]) | (coreReadsData & dataUsed[w]) |
-                        (w = 1 & (EngineHolds() | (engineUrgent & FAULT != 8) | dmaUrgent))) then
+      if coreWays[w] & ((coreReadsTag & tagUsed[w]) | (coreReadsData & dataUsed[w])) then
         coreFree := false;
       end;
     end;
@@ -481,27 +546,33 @@ begin
     end;
   end;
 
+  -- A DMA write shares the store buffer's one write port with a core store.
+  dmaAllowed := dmaPending & spm1 & !dmaBlocked & !EngineHolds() & !engineUrgent &
+                !(dmaWrite & (!room | (coreLive & coreReq.store)));
+
   -- ARBITER: store drain into free data macros, DMA, engine before its wait
-  if drainIndex = SB_ENTRIES & (FAULT != 7 | grantCore) then
-    for i := SB_ENTRIES-1 to 0 by -1 do
-      if i < sbCount then
-        if !storeBuf[i].merging & !dataUsed[storeBuf[i].way] then
-          drainIndex := i;
-        end;
+  if !urgent & (FAULT != 7 | grantCore) then
+    for w: Way do
+      candidate := DrainCandidate(w);
+      if candidate < SB_ENTRIES & !dataUsed[w] & !(coreLive & coreWays[w] & coreReadsData) &
+         !(DMA_BEFORE_DRAIN & w = 1 & dmaAllowed) then
+        drainIndex[w] := candidate;
+        dataUsed[w] := true;
       end;
-    end;
-    if drainIndex < SB_ENTRIES then
-      dataUsed[storeBuf[drainIndex].way] := true;
     end;
   end;
 
   -- A DMA access to a cache way gets its error without a grant.
+  grantDma := false;
   if dmaPending & !spm1 then
     grantDma := true;
-  elsif dmaPending & !grantDma & !dmaBlocked & !EngineHolds() & !engineUrgent &
-        !(grantCore & coreWays[1]) & !dataUsed[1] then
+  elsif dmaAllowed & !coreClaims & !dataUsed[1] then
     grantDma := true;
     dataUsed[1] := true;
+  end;
+
+  if dmaForce & dmaAllowed then
+    assert grantDma "the DMA wins the cycle after its losses";
   end;
 
   if engineState = EngineRequest & !grantEngine & !(grantCore & coreWays[1]) &
@@ -541,19 +612,34 @@ begin
     end;
   end;
 
-  if drainIndex < SB_ENTRIES then
-    entry := storeBuf[drainIndex];
-    if entry.addr = SPM then
-      assert entry.way = 1 & spm1 "store drains into a way that left scratchpad mode";
-    else
-      assert CacheWay(entry.way) & tagValid[entry.way] & tagLine[entry.way] = entry.addr
-        "store drains into a line that has left the cache";
+  -- The younger entry leaves first, so that the older one keeps its index.
+  for w: Way do
+    if drainIndex[w] < SB_ENTRIES then
+      entry := storeBuf[drainIndex[w]];
+      if entry.addr = SPM | entry.addr = DMA_ROW then
+        assert entry.way = 1 & spm1 "store drains into a way that left scratchpad mode";
+      else
+        assert CacheWay(entry.way) & tagValid[entry.way] & tagLine[entry.way] = entry.addr
+          "store drains into a line that has left the cache";
+      end;
+      if entry.addr != DMA_ROW then
+        data[entry.way] := entry.data;
+      end;
     end;
-    data[entry.way] := entry.data;
-    RemoveStore(drainIndex);
+  end;
+  if drainIndex[0] < SB_ENTRIES & drainIndex[1] < SB_ENTRIES & drainIndex[0] < drainIndex[1] then
+    RemoveStore(drainIndex[1]);
+    RemoveStore(drainIndex[0]);
+  else
+    for w: Way do
+      if drainIndex[w] < SB_ENTRIES then
+        RemoveStore(drainIndex[w]);
+      end;
+    end;
   end;
 
   -- S2 RESULT
+  coreEnters := outcome = Hit & s2.store;
   switch outcome
   case Hit:
     if s2.store then
@@ -561,6 +647,7 @@ begin
       undefine entry;
       entry.addr := s2.addr;
       entry.way := hitWay;
+      entry.dma := false;
       entry.merging := !Full(s2);
       for b: ByteIndex do
         entry.data[b] := s2.strobe[b] ? s2.data[b] : s2Word[b];
@@ -590,6 +677,27 @@ begin
     missReq := s2;
     missState := MissDrain;
     ClearRequest(s2);
+  end;
+
+  -- The grant rule keeps a core store and a DMA write out of S2 together.
+  if dmaS2 then
+    assert !coreEnters "two stores enter the store buffer in one cycle";
+    assert sbCount < SB_ENTRIES "store buffer overflow";
+    undefine entry;
+    entry.addr := DmaRow();
+    entry.way := 1;
+    entry.dma := true;
+    entry.merging := true;
+    for b: ByteIndex do
+      entry.strobe[b] := true;
+    end;
+    if !DMA_OWN_ROW then
+      entry.data := dmaS2Data;
+    end;
+    storeBuf[sbCount] := entry;
+    sbCount := sbCount + 1;
+    dmaS2 := false;
+    undefine dmaS2Data;
   end;
 
   -- MISS UNIT
@@ -680,14 +788,18 @@ begin
     end;
   end;
 
-  -- DMA access, after the store answered in S2 in program order
-  if grantDma & spm1 & !DMA_OWN_ROW then
+  -- DMA access, after the store answered in S2 in program order. A write goes through S2 into
+  -- the store buffer, and the core's reference takes it at the grant.
+  if grantDma & dmaAllowed then
     if dmaWrite then
-      for b: ByteIndex do
-        data[1][b] := 1 - data[1][b];
+      dmaS2 := true;
+      if !DMA_OWN_ROW then
+        for b: ByteIndex do
+          dmaS2Data[b] := 1 - data[1][b];
+        end;
+        reference[SPM] := dmaS2Data;
       end;
-      reference[SPM] := data[1];
-    else
+    elsif !DMA_OWN_ROW then
       for b: ByteIndex do
         assert isundefined(reference[SPM][b]) | data[1][b] = reference[SPM][b]
           "DMA read did not return the latest store";
@@ -695,11 +807,29 @@ begin
     end;
   end;
 
+  -- Respin (a) counts the cycles in which the core's request holds the DMA's way or a store to
+  -- its row holds the DMA back. Any other wait neither counts nor clears. The checks leave out cycles in which a DMA write waits for
+  -- a core store to a cache way, which the respin does not count, and cycles in which the
+  -- engine holds the scratchpad way, which only the model's engine does.
   if RESPIN_A then
     if grantDma | !dmaPending | !spm1 then
       dmaLost := 0;
-    elsif !EngineHolds() & !engineUrgent then
-      dmaLost := dmaLost + 1;
+      dmaWait := 0;
+    else
+      if (coreClaims | (dmaBlocked & FAULT != 13)) & dmaLost < DMA_LIMIT then
+        dmaLost := dmaLost + 1;
+      elsif !coreClaims & !dmaBlocked & FAULT = 12 then
+        dmaLost := 0;
+      end;
+      if !(dmaWrite & coreLive & coreReq.store & coreReq.addr != SPM) &
+         !EngineHolds() & !engineUrgent & dmaWait <= DMA_WAIT then
+        dmaWait := dmaWait + 1;
+      end;
+    end;
+    if !(dmaForce & coreReq.valid) then
+      coreHeld := 0;
+    elsif !EngineHolds() & !engineUrgent & coreHeld <= CORE_HOLD then
+      coreHeld := coreHeld + 1;
     end;
   end;
 
@@ -772,7 +902,7 @@ begin
   for w: Way do
     data[w] := reference[0];
   end;
-  spm1 := false;
+  spm1 := !ENGINE_RUN;
   undefine storeBuf;
   sbCount := 0;
 
@@ -788,10 +918,16 @@ begin
   undefine engineCount;
   dmaPending := false;
   undefine dmaWrite;
+  dmaS2 := false;
+  undefine dmaS2Data;
   if RESPIN_A then
     dmaLost := 0;
+    dmaWait := 0;
+    coreHeld := 0;
   else
     undefine dmaLost;
+    undefine dmaWait;
+    undefine coreHeld;
   end;
 end;
 
@@ -838,7 +974,7 @@ end;
 -- ENVIRONMENT
 
 rule "repartition command"
-  engineState = EngineIdle &
+  ENGINE_RUN & engineState = EngineIdle &
   (FAULT = 5 | !((missState = MissVictim | missState = MissRequest |
                   missState = MissWait | missState = MissFill) & missWay = 1))
 ==>
@@ -846,10 +982,10 @@ rule "repartition command"
   engineCount := 0;
 end;
 
--- DMA writes go to the scratchpad run only, where the core addresses the scratchpad.
+-- The DMA runs only beside a core that addresses the scratchpad.
 ruleset write: boolean do
   rule "DMA request"
-    !dmaPending & (!write | SPM_RUN)
+    SPM_RUN & !dmaPending & !dmaS2
   ==>
     dmaPending := true;
     dmaWrite := write;
@@ -893,6 +1029,9 @@ invariant "a line is in at most one way"
 invariant "the engine gets its way within the limit"
   engineState != EngineRequest | engineCount <= WAIT_LIMIT;
 
-invariant "the DMA loses at most DMA_LIMIT cycles running"
-  !RESPIN_A | dmaLost <= DMA_LIMIT;
+invariant "the DMA waits at most DMA_WAIT cycles"
+  !RESPIN_A | dmaWait <= DMA_WAIT;
+
+invariant "the core is held at most CORE_HOLD cycles running"
+  !RESPIN_A | coreHeld <= CORE_HOLD;
 

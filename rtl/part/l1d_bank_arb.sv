@@ -118,8 +118,10 @@ module l1d_bank_arb (
   assign line_data_grant = line_data_req & {4{line_grant}};
 
   // STORE DRAIN
+  // A drain that the buffer does not force gives way to the DMA as well as to the core, so that the
+  // cycle which respin (a) forces for the DMA is not taken by a drain of its way.
   assign drain_data_grant = drain_valid & ~fill_data_we & ~line_data_req
-                          & ({4{drain_urgent}} | ~core_data_live);
+                          & ({4{drain_urgent}} | (~core_data_live & ~(dma_data_rd & {4{dma_allowed}})));
   assign drain_grant      = drain_data_grant;
 
   // DMA LANE

@@ -1,0 +1,67 @@
+--- a/rtl/part/l1d_bank_arb.sv
++++ b/rtl/part/l1d_bank_arb.sv
+@@ -83,6 +83,11 @@
+   logic       inject_request;   // link pulse, registered
+   logic       inject_armed;
+   logic       inject_pending;
++  logic       dma_lost;         // the core's request holds the DMA's way, or a store its row
++  logic [2:0] dma_lost_count;   // cycles lost since the DMA's last grant, as a thermometer
++  logic       dma_first;
++  logic       core_request;
++  logic       drain_forced;
+ 
+   // REQUEST DECODE
+   always_comb begin
+@@ -92,22 +97,40 @@
+     end
+   end
+ 
++  // DMA PRIORITY
++  // From its third lost cycle on, the DMA goes ahead of the core and of every drain of its way,
++  // until it is granted. The count has no reset: it clears in every cycle without a DMA request,
++  // and the DMA port holds none in reset.
++  assign dma_lost = dma_blocked || (core_valid && (core_spm_ways & dma_data_rd) != 4'b0);
++
++  always_ff @(posedge clk) begin
++    if (!dma_valid || dma_grant) begin
++      dma_lost_count <= 3'b000;
++    end else if (dma_lost) begin
++      dma_lost_count <= dma_lost_count | {dma_lost_count[1:0], 1'b1};
++    end
++  end
++
++  assign dma_first    = dma_lost_count[2];
++  assign core_request = core_valid && !dma_first;
++  assign drain_forced = drain_urgent && !dma_first;
++
+   // The engine blocks the core from a held way, and from a requested way once its wait is over.
+   assign core_blocked = repart_hold | (repart_hold_req & {4{repart_urgent}});
+ 
+   // CORE LANE
+   assign core_conflict = (core_tag_rd & (fill_tag_we | line_tag_req | core_blocked))
+                        | (core_data_rd & (fill_data_we | line_data_req | core_blocked
+-                                          | (drain_valid & {4{drain_urgent}})));
++                                          | (drain_valid & {4{drain_forced}})));
+ 
+-  assign core_grant      = core_valid && (!core_store || store_room) && core_conflict == 4'b0;
++  assign core_grant      = core_request && (!core_store || store_room) && core_conflict == 4'b0;
+   assign core_tag_grant  = core_tag_rd & {4{core_grant}};
+   assign core_data_grant = core_data_rd & {4{core_grant}};
+ 
+   // Requesters below the core yield to its request rather than to its grant, which keeps the
+   // grant off their paths. The core loses such a way only for a cycle: to a fill, a line read
+   // or a drain of a full buffer elsewhere, and an engine hold removes its request altogether.
+-  assign core_live      = core_valid && ((core_tag_rd | core_data_rd) & core_blocked) == 4'b0;
++  assign core_live      = core_request && ((core_tag_rd | core_data_rd) & core_blocked) == 4'b0;
+   assign core_tag_live  = core_tag_rd & {4{core_live}};
+   assign core_data_live = core_data_rd & {4{core_live}};
+ 
+@@ -121,7 +144,7 @@
+   // A drain that the buffer does not force gives way to the DMA as well as to the core, so that the
+   // cycle which respin (a) forces for the DMA is not taken by a drain of its way.
+   assign drain_data_grant = drain_valid & ~fill_data_we & ~line_data_req
+-                          & ({4{drain_urgent}} | (~core_data_live & ~(dma_data_rd & {4{dma_allowed}})));
++                          & ({4{drain_forced}} | (~core_data_live & ~(dma_data_rd & {4{dma_allowed}})));
+   assign drain_grant      = drain_data_grant;
+ 
+   // DMA LANE
