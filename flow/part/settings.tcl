@@ -33,7 +33,7 @@ set max_routing_layer M6
 # POWER GRID
 set rail_width 0.018
 set m5_strap {-width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3}
-set m6_strap {-width 0.288 -spacing 0.096 -pitch 2.7 -offset 0.513}
+set m6_strap {-width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513}
 set tag_m5_strap {-width 0.216 -spacing 0.324 -pitch 1.08 -offset 0.3}
 
 # PLACEMENT
@@ -43,7 +43,7 @@ set scan_chains {clk {0 1}}   ;# clock port, then the scan_in and scan_out bits 
 
 # SPARES
 # An 8 x 7 grid over the core has cells of 18.5 x 17.7 um, so no cell is more than 11.6 um from the
-# centre of its own. One group more stands by the bank arbiter, for the arbiter's respin.
+# centre of its own. One larger group stands by the bank arbiter, for the arbiter's respin.
 set spare_grid {8 7}
 set spare_near {u_bank_arb}
 set spare_cells {
@@ -57,6 +57,45 @@ set spare_cells {
     inverter1 INVx1_ASAP7_75t_L
     andor0 AO22x1_ASAP7_75t_L
     andor1 AO22x1_ASAP7_75t_L
+    buffer0 BUFx2_ASAP7_75t_L
+    buffer1 BUFx2_ASAP7_75t_L
+    tie_high TIEHIx1_ASAP7_75t_L
+    tie_low TIELOx1_ASAP7_75t_L
+}
+
+# The counter of respin (a) takes 3 flops, 5 AO22, 6 NOR2, 4 inverters and 3 NAND2 under the rule that
+# the pipeline model settled, so the arbiter's group holds that with a flop and two of each gate spare.
+set spare_near_cells {
+    flop0 SDFHx1_ASAP7_75t_L
+    flop1 SDFHx1_ASAP7_75t_L
+    flop2 SDFHx1_ASAP7_75t_L
+    flop3 SDFHx1_ASAP7_75t_L
+    nand0 NAND2xp5_ASAP7_75t_L
+    nand1 NAND2xp5_ASAP7_75t_L
+    nand2 NAND2xp5_ASAP7_75t_L
+    nand3 NAND2xp5_ASAP7_75t_L
+    nand4 NAND2xp5_ASAP7_75t_L
+    nor0 NOR2xp33_ASAP7_75t_L
+    nor1 NOR2xp33_ASAP7_75t_L
+    nor2 NOR2xp33_ASAP7_75t_L
+    nor3 NOR2xp33_ASAP7_75t_L
+    nor4 NOR2xp33_ASAP7_75t_L
+    nor5 NOR2xp33_ASAP7_75t_L
+    nor6 NOR2xp33_ASAP7_75t_L
+    nor7 NOR2xp33_ASAP7_75t_L
+    inverter0 INVx1_ASAP7_75t_L
+    inverter1 INVx1_ASAP7_75t_L
+    inverter2 INVx1_ASAP7_75t_L
+    inverter3 INVx1_ASAP7_75t_L
+    inverter4 INVx1_ASAP7_75t_L
+    inverter5 INVx1_ASAP7_75t_L
+    andor0 AO22x1_ASAP7_75t_L
+    andor1 AO22x1_ASAP7_75t_L
+    andor2 AO22x1_ASAP7_75t_L
+    andor3 AO22x1_ASAP7_75t_L
+    andor4 AO22x1_ASAP7_75t_L
+    andor5 AO22x1_ASAP7_75t_L
+    andor6 AO22x1_ASAP7_75t_L
     buffer0 BUFx2_ASAP7_75t_L
     buffer1 BUFx2_ASAP7_75t_L
     tie_high TIEHIx1_ASAP7_75t_L
