@@ -333,7 +333,7 @@ Offsets are bytes, and bits 1:0 of an address are ignored. Writes honour the byt
      - 0
      - miss requests sent by partition N, wrapping at 2\ :sup:`32`
 
-A write to ``REPART_CMD`` while partition N is repartitioning is ignored and answered with SLVERR. A command that asks a way for the mode it already has completes without a walk.
+A command reaches its partition one ``clk`` cycle after the write, through a register stage at the top. A write to ``REPART_CMD`` while partition N is repartitioning is ignored and answered with SLVERR. A command that asks a way for the mode it already has completes without a walk.
 
 Software changes ``SPM_BASE`` only while no core has a scratchpad access outstanding. Accesses in flight during the change give a free outcome.
 

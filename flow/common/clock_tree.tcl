@@ -347,6 +347,7 @@ proc clock_gate_sinks {gate} {
 # three rounds. A leaf buffer never moves later, since a later net could lie below it, and leaf buffers
 # move only where the level's settings ask for it.
 proc clock_balance_branches {port limit latency leaves} {
+    global balance_buffer
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
     set tree [clock_tree_nets $port]
@@ -392,6 +393,21 @@ proc clock_balance_branches {port limit latency leaves} {
             set error [expr {[clock_mean_arrival $sinks] + ($inside eq "" ? 0.0 : $inside) - $mean}]
             if {$error <= $limit && ($error >= -$limit || !$either_way)} continue
             set input [$inst findITerm $pin]
+            # An early block gets buffers in front of its pin, about 15 ps each at the slow corner,
+            # since a later tree net near its pin seldom exists and one far away brings a long wire
+            # (up to 212 um to a partition pin, first top tree with these moves).
+            if {$inside ne "" && $error < -$limit} {
+                set box [$input getBBox]
+                set count [expr {max(1, int(-$error / 15.0))}]
+                for {set index 0} {$index < $count} {incr index} {
+                    clock_insert_buffer "clock_delay_[$inst getName]_${round}_$index" $balance_buffer [$input getNet] \
+                        [list $input] [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+                }
+                incr moved
+                puts [format "clock: round %d, %s registers %.1f ps early, %d buffers ahead of its pin" $round [$inst getName] \
+                    $error $count]
+                continue
+            }
             set goal [expr {[clock_mean_arrival [list $input]] - $error + 10.0}]
             lassign [$inst getLocation] x y
             if {[catch {clock_nearest_driver $drivers $x $y $goal} found]} {

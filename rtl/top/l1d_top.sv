@@ -160,6 +160,10 @@ module l1d_top (
   logic [3:0][1:0]         part_repart_way;
   logic [3:0]              part_repart_spm;
   logic [3:0]              part_repart_busy;
+  logic [3:0]              cmd_valid;
+  logic [3:0]              cmd_ready;
+  logic [3:0][1:0]         cmd_way;
+  logic [3:0]              cmd_spm;
   logic [3:0]              part_inject_parity;
   logic [3:0]              part_parity_err;
   logic [3:0][5:0]         part_parity_set;
@@ -587,6 +591,32 @@ module l1d_top (
     end
   end
 
+  // REPARTITION COMMANDS
+  // A command takes a register stage on its way to its partition, for the same reason as the status
+  // below: the path from the configuration registers to an east partition's pins missed setup by
+  // 123 ps at global route (run top_route_4). The stage takes a command only when empty, so the
+  // configuration registers see ready in the cycle the stage takes it and drop valid after it.
+  for (genvar n = 0; n < 4; n++) begin : g_cmd
+    assign cmd_ready[n] = !part_repart_valid[n];
+
+    always_ff @(posedge clk) begin
+      if (!part_rst_n[n]) begin
+        part_repart_valid[n] <= 1'b0;
+      end else if (cmd_valid[n] && cmd_ready[n]) begin
+        part_repart_valid[n] <= 1'b1;
+      end else if (part_repart_ready[n]) begin
+        part_repart_valid[n] <= 1'b0;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (cmd_valid[n] && cmd_ready[n]) begin
+        part_repart_way[n] <= cmd_way[n];
+        part_repart_spm[n] <= cmd_spm[n];
+      end
+    end
+  end
+
   // PARTITION STATUS
   // Status outputs take a register stage on their way to the configuration registers, because
   // an east partition's pins are a strip's length from them. The command handshake stays direct.
@@ -800,10 +830,10 @@ module l1d_top (
     .irq_any       (cfg_irq_any),
     .spm_base      (spm_base),
     .way_spm       (status_way_spm),
-    .repart_valid  (part_repart_valid),
-    .repart_ready  (part_repart_ready),
-    .repart_way    (part_repart_way),
-    .repart_spm    (part_repart_spm),
+    .repart_valid  (cmd_valid),
+    .repart_ready  (cmd_ready),
+    .repart_way    (cmd_way),
+    .repart_spm    (cmd_spm),
     .repart_busy   (status_repart_busy),
     .inject_parity (part_inject_parity),
     .parity_err    (status_parity_err),
