@@ -868,7 +868,7 @@ Worst-case wait of a DMA access for a contested scratchpad way w, counted in S1 
 
 The drains come from stores of way w. At the DMA's first cycle at most four stores of the way are in the buffer or S2, because a store is granted only with a free entry. A new store of way w is granted only in a cycle in which the core's request is for way w, which counts, so at most three more join before the DMA goes ahead of the core. Once it is ahead, no new store enters S2. The DMA is then refused only while a store to its row is ahead of it, at most the fourth store in the way's order, which drains in the fourth held cycle, or for a write, in one cycle while the entry that the held core leaves free is taken by a drain. The pipeline model, with three entries, finds at most 7 refused cycles with the DMA on its own row and 6 on the core's row, and the core held at most 3 and 4 cycles running, each figure exact at that size.
 
-The change takes these spare cells. The spare flops have only an inverted output, so each takes its next count inverted.
+The change takes these spare cells, all from the group beside the arbiter (``flow/respin/part_a.tcl``). Each spare flop holds its count bit as the RTL has it, and the logic reads its inverted output.
 
 .. list-table::
    :header-rows: 1
@@ -882,15 +882,45 @@ The change takes these spare cells. The spare flops have only an inverted output
      - the count, one flop for each lost cycle
    * - AO22x1
      - 5
-     - the match of the core's scratchpad way with the DMA's (2), and the next count of each flop with a tie cell on its unused inputs (3)
+     - the match of the core's way with the DMA's (2), and the clear of each count bit (3)
    * - NOR2xp33
      - 6
-     - the claim, the core's request on that way, the lost cycle, the clear, the held core request and the gated forced-drain signal
+     - the claim, the DMA held back, the lost cycle and the next count of each flop (3)
+   * - NAND2xp5
+     - 5
+     - the ways differing, no claim, the count kept, the gated core request and the gated forced drain
    * - INVx1
-     - 4
-     - ``core_valid``, ``dma_valid``, ``drain_urgent`` and the lost cycle
+     - 3
+     - ``core_valid``, the DMA held back, and the forced drain
+   * - BUFx2
+     - 1
+     - the gated forced drain to its twelve loads
+
+That is 23 cells. A full grid group with the group that first stood beside the arbiter held two NOR2 and one AO22 too few for the first mapping (21 cells), so the base's group beside the arbiter is a larger one of its own: 4 flops, 7 AO22, 8 NOR2, 6 inverters, 5 NAND2 and 2 buffers. The gated core request and forced drain sit on the grant path beside the arbiter, where placement estimates leave 181 and 143 ps of slack. The counter's flops and their next-count logic have a whole cycle.
+
+Respin (b)
+~~~~~~~~~~
+
+The base grants a flush entry whenever one entry is open, and with that threshold the synthesized grant logic does not depend on ``reserve_flush`` at all, so no gate of the base holds the threshold. The respin therefore gates each partition's entry request as the grant logic sees it: a request stands only if it is not a flush or if at least five entries are open (``flow/respin/top_b.tcl``). The open count is read from its flops' inverted outputs, and the east partitions' requests, which the top registers, take the gate in inverted form.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 15 60
+
+   * - cells
+     - count
+     - function
    * - NAND2xp5
      - 3
-     - the clear into each flop's next count
+     - open count bits 6 and 3, bits 5 and 4, and the comparison with 5
+   * - NOR2xp33
+     - 3
+     - bits 6 to 3 all zero, and the gate of each east request
+   * - AO22x1
+     - 5
+     - bits 2 to 0 below five, and the gate of each request
+   * - INVx1
+     - 2
+     - the flush flag of each west request
 
-That is 21 cells. A full grid group with the group that first stood beside the arbiter held two NOR2 and one AO22 too few, so the base's group beside the arbiter is a larger one of its own: 4 flops, 7 AO22, 8 NOR2, 6 inverters, 5 NAND2 and 2 buffers, which holds the change with a flop and two of each gate to spare. The two NOR2 that gate the core's request and the forced-drain signal sit on the grant path beside the arbiter. The counter's flops and their next-count logic have a whole cycle.
+That is 13 cells from the five full groups nearest the free count, the group placed there for this respin among them.

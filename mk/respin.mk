@@ -94,3 +94,94 @@ spare-map-bad:
 	    || { echo "FAIL: the spare map missed the missing spares, see $(RESPIN_BAD)/spare_map_empty.log"; exit 1; }
 	@grep -h "^FAIL:\|^used:" $(RESPIN_BAD)/spare_map_bad.log $(RESPIN_BAD)/spare_map_empty.log | sed "s/^FAIL:/caught:/"
 	@echo "the spare map failed on the floating input and on the database without spares"
+
+# RESPIN (B)
+# The top's respin is built from a copy of rtl/, tb/ and model/ with the patches of eco/respin_b
+# applied, so the base's sources stay as they are. The routed base is read as it stands and is never
+# named as a prerequisite, like the GDS files above.
+RESPIN_B_SOURCES ?= build/respin_b
+RESPIN_B_PATCHES := eco/respin_b/rtl.patch eco/respin_b/tb.patch
+RESPIN_B_DESIGN := designs/l1d_top_respin.json
+RESPIN_B_BASE ?= build/l1d_top/8_final.odb
+RESPIN_B_TOP ?= build/l1d_top_respin
+RESPIN_B_THREADS ?= 8
+RESPIN_PART_GDS ?= build/l1d_part_respin/8_final.gds
+
+.PHONY: respin-b-sources respin-b-bench respin-b-synth respin-b respin-b-gds
+
+respin-b-sources: $(RESPIN_B_SOURCES)/patched.txt
+
+$(RESPIN_B_SOURCES)/patched.txt: $(RESPIN_B_PATCHES) $(shell find rtl tb model -name '*.sv' -o -name '*.svh')
+	rm -rf $(RESPIN_B_SOURCES)/rtl $(RESPIN_B_SOURCES)/tb $(RESPIN_B_SOURCES)/model $@
+	mkdir -p $(RESPIN_B_SOURCES)/model
+	cp -r rtl tb $(RESPIN_B_SOURCES)/
+	cp model/*.sv $(RESPIN_B_SOURCES)/model/
+	for patch in $(RESPIN_B_PATCHES); do \
+	    patch -d $(RESPIN_B_SOURCES) -p1 --fuzz=0 --no-backup-if-mismatch < $$patch || { echo "FAIL: $$patch does not apply"; exit 1; }; \
+	done
+	sha256sum $(RESPIN_B_PATCHES) > $@
+
+# Every run of the respin's design file, with the link checks, as make bench runs the base's.
+RESPIN_B_BENCH := $(RESPIN_B_SOURCES)/bench
+respin_b_design = $(patsubst build/respin_b/%,$(RESPIN_B_SOURCES)/%,\
+    $(shell python3 -c 'import json; print(" ".join(json.load(open("$(RESPIN_B_DESIGN)"))$(1)))'))
+
+respin-b-bench: $(RESPIN_B_SOURCES)/patched.txt
+	mkdir -p $(RESPIN_B_BENCH)
+	verilator --binary --timing -j 4 -Wno-fatal --timescale 1ns/1ps +define+L1D_BENCH_LINK_CHECKS \
+		--top-module l1d_top_tb -I$(RESPIN_B_SOURCES)/tb -I$(RESPIN_B_SOURCES)/model -Mdir $(RESPIN_B_BENCH)/obj \
+		$(BENCH_MACROS) $(call respin_b_design,["files"]) $(call respin_b_design,["bench"]["files"]) \
+		> $(RESPIN_B_BENCH)/build.log 2>&1 || { tail -40 $(RESPIN_B_BENCH)/build.log; exit 1; }
+	@python3 -c 'import json; print("\n".join(json.load(open("$(RESPIN_B_DESIGN)"))["bench"]["plusargs"]))' \
+		> $(RESPIN_B_BENCH)/runs.txt
+	@status=0; \
+	while read -r args; do \
+		log=$(RESPIN_B_BENCH)/$$(echo "$$args" | tr -d '+' | tr ' =' '_-').log; \
+		$(RESPIN_B_BENCH)/obj/Vl1d_top_tb $$args +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1 < /dev/null; \
+		last=$$(grep -v '^- ' $$log | tail -1); \
+		printf '%-26s %s\n' "$$args" "$$last"; \
+		grep '^FIGURE' $$log | sed 's/^/    /'; \
+		[ "$$last" = "BENCH PASS" ] || status=1; \
+	done < $(RESPIN_B_BENCH)/runs.txt; \
+	exit $$status
+
+# The patched RTL synthesized as the base's RTL, against the same views of the partition: the netlist
+# that sign-off proves the respin's database against.
+RESPIN_B_RTL := $(addprefix $(RESPIN_B_SOURCES)/,$(TOP_RTL_FILES))
+RESPIN_B_ORFS := $(RESPIN_B_TOP)/orfs
+
+respin-b-synth: $(RESPIN_B_TOP)/synth.v
+
+$(RESPIN_B_TOP)/synth.v: $(RESPIN_B_SOURCES)/patched.txt flow/top/config.mk
+	@$(call respin_file,$(TOP_EARLY)/l1d_part.lef)
+	@$(call respin_file,$(TOP_EARLY)/l1d_part_slow.lib)
+	rm -rf $(RESPIN_B_ORFS)
+	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/top/config.mk \
+	    WORK_HOME=$(CURDIR)/$(RESPIN_B_ORFS) TOP_RTL_FILES="$(abspath $(RESPIN_B_RTL))" \
+	    TOP_ABSTRACT_DIR=$(CURDIR)/$(TOP_EARLY) DONT_USE_CELLS='$(TOP_DONT_USE)' NUM_CORES=4 \
+	    $(CURDIR)/$(RESPIN_B_ORFS)/results/asap7/l1d_top/base/1_2_yosys.v
+	cp $(RESPIN_B_ORFS)/results/asap7/l1d_top/base/1_2_yosys.v $@
+
+# The change on the routed base: spare gates only, and the changed nets routed again.
+respin-b:
+	@$(call respin_file,$(RESPIN_B_BASE))
+	@$(call respin_file,$(TOP_FINAL_VIEWS)/l1d_part_slow_latency.txt)
+	@mkdir -p $(RESPIN_B_TOP)/logs
+	@rm -f $(RESPIN_B_TOP)/8_final.odb $(RESPIN_B_TOP)/8_final.def $(RESPIN_B_TOP)/8_final.v
+	@$(call respin_step,FLOW_BUILD=$(RESPIN_B_TOP) FLOW_SETTINGS=flow/top/settings.tcl TOP_ABSTRACT_DIR=$(TOP_FINAL_VIEWS) \
+	    RESPIN_BASE=$(RESPIN_B_BASE) timeout 3600 openroad -no_init -exit -threads $(RESPIN_B_THREADS) flow/respin/top_b.tcl,\
+	    $(RESPIN_B_TOP)/logs/respin_b.log,respin (b) on $(RESPIN_B_BASE))
+	@grep "^respin_b:" $(RESPIN_B_TOP)/logs/respin_b.log
+
+# The partition's cell comes from the respin partition's GDS, since both changes go out together.
+respin-b-gds: $(RESPIN_B_TOP)/8_final.gds
+
+$(RESPIN_B_TOP)/8_final.gds: $(RESPIN_B_TOP)/8_final.def
+	@$(call respin_file,$(RESPIN_PART_GDS))
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(TOP_KIT)/KLayout/asap7.lyt \
+	    --output $(RESPIN_B_TOP)/klayout.lyt --lef-files $(TOP_LEFS) --reference-dir $(RESPIN_B_TOP)
+	rm -f $@
+	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=l1d_top -rd in_def=$< \
+	    -rd in_files="$(filter-out build/l1d_part/8_final.gds,$(TOP_GDS_CELLS)) $(RESPIN_PART_GDS)" -rd seal_file="" \
+	    -rd out_file=$@ -rd tech_file=$(RESPIN_B_TOP)/klayout.lyt -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py \
+	    > $(RESPIN_B_TOP)/logs/8_gds.log 2>&1 || { tail -20 $(RESPIN_B_TOP)/logs/8_gds.log; exit 1; }

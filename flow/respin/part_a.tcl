@@ -1,0 +1,667 @@
+source flow/common/stage.tcl
+source flow/common/spares.tcl
+source $::env(FLOW_SETTINGS)
+
+# RESPIN (A) ON THE ROUTED BASE
+# The count of the DMA's lost cycles sits in three spare flops beside the arbiter and its logic in
+# spare gates. The only change to existing logic is that every load of core_valid and of drain_urgent
+# moves to a copy gated by the count. The netlist is flat, so each base signal is found by its
+# function over registers whose names survive, or through the gate that reads it.
+read_db $::env(RESPIN_BASE)
+kit_read_libs SS $level_vts $level_macros
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set start [clock seconds]
+# RESPIN_ROUTE=0 connects the spares on a placed database and writes it without routing.
+set route [expr {![info exists ::env(RESPIN_ROUTE)] || $::env(RESPIN_ROUTE)}]
+
+proc respin_fail {text} {
+    puts "FAIL: respin_a: $text"
+    exit 1
+}
+
+# SNAPSHOT OF THE BASE
+proc respin_cells {} {
+    set cells [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient] \
+            [$inst getPlacementStatus]]
+    }
+    return $cells
+}
+set base_cells [respin_cells]
+
+proc pin_nets {inst} {
+    set nets {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        lappend nets [[$iterm getMTerm] getName] [expr {$net eq "NULL" ? "" : [$net getName]}]
+    }
+    return $nets
+}
+
+# REGISTERS
+# Register names keep the RTL's, with a suffix from synthesis after the dollar sign. Every flop has
+# only a QN output, so each register is seen through its complement.
+set registers [dict create]
+foreach inst [$block getInsts] {
+    set name [string map {\\ {}} [$inst getName]]
+    set cut [string first "\$" $name]
+    if {$cut > 0} {
+        dict set registers [string range $name 0 [expr {$cut - 1}]] $inst
+    }
+}
+
+proc register_complement {name} {
+    global registers
+    if {![dict exists $registers $name]} {
+        respin_fail "no register $name in the base"
+    }
+    set output [[dict get $registers $name] findITerm QN]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+        respin_fail "register $name drives no net from QN"
+    }
+    return [$output getNet]
+}
+
+# CELL FUNCTIONS
+# Each master's Liberty functions, as Tcl expressions over an array v of pin values. Flops, clock
+# gates and macros have none and end every cone.
+set functions [dict create]
+proc cell_outputs {master} {
+    global functions
+    if {[dict exists $functions $master]} {
+        return [dict get $functions $master]
+    }
+    set outputs {}
+    set cell [lindex [get_lib_cells -quiet */$master] 0]
+    if {$cell ne ""} {
+        foreach pin [get_lib_pins -of_objects $cell] {
+            set function [$pin function]
+            if {$function eq "" || [string match *IQ* $function]} continue
+            set function [string map {! ~ * & + |} $function]
+            regsub -all {\m([A-Za-z_][A-Za-z0-9_]*)\M} $function {$v(\1)} function
+            lappend outputs [get_property $pin name] $function
+        }
+    }
+    dict set functions $master $outputs
+    return $outputs
+}
+
+# FUNCTIONAL SEARCH
+# The support registers get values over all their combinations, or 2048 random ones for a wide
+# support, and the values run forward through every gate whose inputs all lie in the support or on
+# tie cells. A net found carries the wanted function or its complement over the whole pattern set.
+proc support_patterns {names} {
+    set count [llength $names]
+    set values [dict create]
+    if {$count <= 10} {
+        set width [expr {1 << $count}]
+        for {set index 0} {$index < $count} {incr index} {
+            set word 0
+            for {set bit 0} {$bit < $width} {incr bit} {
+                if {($bit >> $index) & 1} {
+                    set word [expr {$word | (1 << $bit)}]
+                }
+            }
+            dict set values [lindex $names $index] $word
+        }
+    } else {
+        set width 2048
+        expr {srand(7)}
+        foreach name $names {
+            dict set values $name [random_word $width]
+        }
+    }
+    return [list $width $values]
+}
+
+proc random_word {width} {
+    set word 0
+    for {set bit 0} {$bit < $width} {incr bit 30} {
+        set word [expr {($word << 30) | int(rand() * (1 << 30))}]
+    }
+    return [expr {$word & ((1 << $width) - 1)}]
+}
+
+proc forward_values {width values} {
+    global block
+    set mask [expr {(1 << $width) - 1}]
+    set known [dict create]
+    set queue {}
+    dict for {name value} $values {
+        set net [register_complement $name]
+        dict set known [$net getName] [expr {~$value & $mask}]
+        lappend queue $net
+    }
+    foreach inst [$block getInsts] {
+        set master [[$inst getMaster] getName]
+        if {[string match TIEHI* $master]} {
+            set net [[$inst findITerm H] getNet]
+            set value $mask
+        } elseif {[string match TIELO* $master]} {
+            set net [[$inst findITerm L] getNet]
+            set value 0
+        } else {
+            continue
+        }
+        if {$net ne "NULL"} {
+            dict set known [$net getName] $value
+        }
+    }
+    while {[llength $queue] > 0} {
+        set queue [lassign $queue net]
+        foreach load [$net getITerms] {
+            if {![$load isInputSignal]} continue
+            set inst [$load getInst]
+            set outputs [cell_outputs [[$inst getMaster] getName]]
+            if {[llength $outputs] == 0} continue
+            array unset v
+            set ready 1
+            foreach iterm [$inst getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set input [$iterm getNet]
+                if {$input eq "NULL" || ![dict exists $known [$input getName]]} {
+                    set ready 0
+                    break
+                }
+                set v([[$iterm getMTerm] getName]) [dict get $known [$input getName]]
+            }
+            if {!$ready} continue
+            foreach {pin function} $outputs {
+                set output [[$inst findITerm $pin] getNet]
+                if {$output eq "NULL" || [dict exists $known [$output getName]]} continue
+                dict set known [$output getName] [expr "($function) & $mask"]
+                lappend queue $output
+            }
+        }
+    }
+    return $known
+}
+
+# The nets that carry a function, as {net polarity} with polarity 1 for the function itself and 0
+# for its complement. The function is a Tcl expression over an array r of register values.
+proc find_function {what names golden} {
+    global block
+    lassign [support_patterns $names] width values
+    set mask [expr {(1 << $width) - 1}]
+    array unset r
+    dict for {name value} $values {
+        set r($name) $value
+    }
+    set want [expr "($golden) & $mask"]
+    if {$want == 0 || $want == $mask} {
+        respin_fail "$what is constant over its patterns"
+    }
+    set found {}
+    dict for {name value} [forward_values $width $values] {
+        if {$value == $want} {
+            lappend found [list [$block findNet $name] 1]
+        } elseif {$value == (~$want & $mask)} {
+            lappend found [list [$block findNet $name] 0]
+        }
+    }
+    if {[llength $found] == 0} {
+        respin_fail "no net carries $what"
+    }
+    puts "respin_a: $what on [join [lmap pair $found {expr {[lindex $pair 1] ? [[lindex $pair 0] getName] : "~[[lindex $pair 0] getName]"}}] {, }]"
+    return $found
+}
+
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return NULL
+}
+
+# Nets whose driver reads none of the other nets found, which are where a function is made rather
+# than buffered or inverted.
+proc root_nets {found} {
+    set names [lmap pair $found {[lindex $pair 0] getName}]
+    set roots {}
+    foreach pair $found {
+        set driver [driver_of [lindex $pair 0]]
+        set inner 0
+        if {$driver ne "NULL"} {
+            foreach iterm [[$driver getInst] getITerms] {
+                if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getName] in $names} {
+                    set inner 1
+                }
+            }
+        }
+        if {!$inner} {
+            lappend roots $pair
+        }
+    }
+    return $roots
+}
+
+# SPARES
+# A spare is free while each input is on its group's tie-low net and its output drives nothing. Gates
+# are taken nearest the arbiter first, which is the arbiter's own group in the base.
+proc spare_is_free {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] in {POWER GROUND}} continue
+        set net [$iterm getNet]
+        set pin [[$iterm getMTerm] getName]
+        if {[$iterm isInputSignal] && $pin ni {SI SE CLK}} {
+            if {$net eq "NULL" || ![string match spare_*_low [$net getName]]} {
+                return 0
+            }
+        } elseif {[$iterm isOutputSignal] && $pin ne "QN" && $net ne "NULL" && [llength [$net getITerms]] > 1} {
+            return 0
+        }
+    }
+    return 1
+}
+
+lassign [spare_centroid $spare_near] near_x near_y
+puts [format "respin_a: arbiter's registers centred at %.1f %.1f um" $near_x $near_y]
+set free_spares [dict create]
+foreach inst [$block getInsts] {
+    if {![regexp {^spare_\d+_(nand|nor|inverter|andor|buffer|flop)\d+$} [$inst getName]] || ![spare_is_free $inst]} continue
+    lassign [$inst getLocation] x y
+    set distance [expr {hypot($x / double($dbu) - $near_x, $y / double($dbu) - $near_y)}]
+    dict lappend free_spares [[$inst getMaster] getName] [list $distance $inst]
+}
+dict for {master spares} $free_spares {
+    dict set free_spares $master [lsort -real -index 0 $spares]
+}
+
+set touched [dict create]
+set used {}
+
+proc respin_connect {iterm net} {
+    global touched
+    set old [$iterm getNet]
+    if {$old ne "NULL"} {
+        dict set touched [$old getName] $old
+        set held [$old isDoNotTouch]
+        $old setDoNotTouch 0
+        $iterm disconnect
+        $old setDoNotTouch $held
+    }
+    set held [$net isDoNotTouch]
+    $net setDoNotTouch 0
+    $iterm connect $net
+    $net setDoNotTouch $held
+    dict set touched [$net getName] $net
+}
+
+proc take_spare {master what} {
+    global free_spares
+    set spares [expr {[dict exists $free_spares $master] ? [dict get $free_spares $master] : {}}]
+    if {[llength $spares] == 0} {
+        respin_fail "no free $master left for $what"
+    }
+    dict set free_spares $master [lrange $spares 1 end]
+    return [lindex $spares 0]
+}
+
+# The nearest free spare of a master, its inputs on the given nets (LOW leaves one on its group's
+# tie-low net) and its output on a new net.
+proc spare_gate {master inputs output name} {
+    global block used
+    lassign [take_spare $master $name] distance inst
+    if {[$block findNet $name] ne "NULL"} {
+        respin_fail "the base already has a net $name"
+    }
+    set net [odb::dbNet_create $block $name]
+    $inst setDoNotTouch 0
+    foreach {pin source} $inputs {
+        if {$source eq "LOW"} continue
+        respin_connect [$inst findITerm $pin] $source
+    }
+    respin_connect [$inst findITerm $output] $net
+    $inst setDoNotTouch 1
+    lappend used [format "%s %s %.1f um %s" [$inst getName] $master $distance $name]
+    return $net
+}
+
+# A net with the function in the wanted polarity: the found net nearest the arbiter, else a spare
+# inverter on the other polarity.
+proc signal_net {found polarity name} {
+    global dbu near_x near_y
+    set best {}
+    foreach pair $found {
+        lassign $pair net sign
+        if {$sign != $polarity} continue
+        set driver [driver_of $net]
+        set distance 1e9
+        if {$driver ne "NULL"} {
+            lassign [[$driver getInst] getLocation] x y
+            set distance [expr {hypot($x / double($dbu) - $near_x, $y / double($dbu) - $near_y)}]
+        }
+        if {$best eq "" || $distance < [lindex $best 0]} {
+            set best [list $distance $net]
+        }
+    }
+    if {$best ne ""} {
+        return [lindex $best 1]
+    }
+    foreach pair $found {
+        if {[lindex $pair 1] != $polarity} {
+            return [spare_gate INVx1_ASAP7_75t_L [list A [lindex $pair 0]] Y $name]
+        }
+    }
+    respin_fail "no net for $name"
+}
+
+# BASE SIGNALS
+# core_valid: an issued entry is waiting and the miss unit is idle.
+set core_valid [find_function core_valid \
+    {u_core_port.unissued[0] u_core_port.unissued[1] u_miss.state[0] u_miss.state[1] u_miss.state[2]} \
+    {($r(u_core_port.unissued[0]) | $r(u_core_port.unissued[1])) & ~($r(u_miss.state[0]) | $r(u_miss.state[1]) | $r(u_miss.state[2]))}]
+
+# dma_valid: a header waits, S2 and the response register are free, and a write has its data.
+set dma_valid [find_function dma_valid \
+    {u_dma_port.header_valid u_dma_port.header_done u_dma_port.rsp_valid u_dma_port.header_we u_dma_port.data_valid} \
+    {$r(u_dma_port.header_valid) & ~$r(u_dma_port.header_done) & ~$r(u_dma_port.rsp_valid)
+     & (~$r(u_dma_port.header_we) | $r(u_dma_port.data_valid))}]
+
+# drain_urgent: the buffer is full, or three entries hold core stores.
+set slot_names {}
+for {set slot 0} {$slot < 4} {incr slot} {
+    lappend slot_names u_store_buf.slot_valid\[$slot\] u_store_buf.g_slot\[$slot\].dma_q
+}
+set core_slots {}
+for {set slot 0} {$slot < 4} {incr slot} {
+    lappend core_slots "(\$r(u_store_buf.slot_valid\[$slot\]) & ~\$r(u_store_buf.g_slot\[$slot\].dma_q))"
+}
+lassign $core_slots s0 s1 s2 s3
+set drain_urgent [find_function drain_urgent $slot_names \
+    "(\$r(u_store_buf.slot_valid\[0\]) & \$r(u_store_buf.slot_valid\[1\]) & \$r(u_store_buf.slot_valid\[2\])
+      & \$r(u_store_buf.slot_valid\[3\])) | ($s0 & $s1 & ($s2 | $s3)) | ($s2 & $s3 & ($s0 | $s1))"]
+
+# The way of the core's access in S1: the issue pointer selects one of three entries.
+foreach bit {12 13} {
+    set names {}
+    set terms {}
+    for {set entry 0} {$entry < 3} {incr entry} {
+        lappend names u_core_port.issue_ptr\[$entry\] u_core_port.g_entry\[$entry\].addr_q\[$bit\]
+        lappend terms "(\$r(u_core_port.issue_ptr\[$entry\]) & \$r(u_core_port.g_entry\[$entry\].addr_q\[$bit\]))"
+    }
+    set core_way($bit) [find_function core_s1_addr\[$bit\] $names [join $terms |]]
+    set dma_way($bit) [find_function dma_s1_way\[[expr {$bit - 12}]\] [list u_dma_port.s1_way\[[expr {$bit - 12}]\]] \
+        "\$r(u_dma_port.s1_way\[[expr {$bit - 12}]\])"]
+}
+
+# core_s1_spm: the selected entry is in the scratchpad window, carries no fill error, and its way is
+# a scratchpad way.
+set names {}
+set window {}
+set error {}
+set way_terms {}
+for {set entry 0} {$entry < 3} {incr entry} {
+    lappend names u_core_port.issue_ptr\[$entry\] u_core_port.g_entry\[$entry\].spm_q u_core_port.entry_fill_err\[$entry\] \
+        u_core_port.g_entry\[$entry\].addr_q\[12\] u_core_port.g_entry\[$entry\].addr_q\[13\]
+    lappend window "(\$r(u_core_port.issue_ptr\[$entry\]) & \$r(u_core_port.g_entry\[$entry\].spm_q))"
+    lappend error "(\$r(u_core_port.issue_ptr\[$entry\]) & \$r(u_core_port.entry_fill_err\[$entry\]))"
+}
+set way_low [join [lmap entry {0 1 2} {format {($r(u_core_port.issue_ptr[%d]) & $r(u_core_port.g_entry[%d].addr_q[12]))} $entry $entry}] |]
+set way_high [join [lmap entry {0 1 2} {format {($r(u_core_port.issue_ptr[%d]) & $r(u_core_port.g_entry[%d].addr_q[13]))} $entry $entry}] |]
+for {set way 0} {$way < 4} {incr way} {
+    lappend names u_repart.way_spm\[$way\]
+    set low [expr {$way & 1 ? "($way_low)" : "~($way_low)"}]
+    set high [expr {$way & 2 ? "($way_high)" : "~($way_high)"}]
+    lappend way_terms "(\$r(u_repart.way_spm\[$way\]) & $low & $high)"
+}
+set core_spm [find_function core_s1_spm $names \
+    "([join $window |]) & ~([join $error |]) & ([join $way_terms |])"]
+
+# dma_blocked has the lookup's hit in its cone, so it is found through dma_valid. The arbiter reads
+# dma_valid only in one NAND2, whose output is "no DMA request, or a store to the DMA's row in S2 or
+# in one entry". The rest of dma_blocked, the match of the other entries and of a core store in S2,
+# is the input beside it of the gate that makes the DMA's refusal and that reaches the entries' rows.
+# Without a request the count clears anyway.
+proc cone_registers {net depth} {
+    set registers {}
+    set driver [driver_of $net]
+    if {$driver eq "NULL" || $depth == 0} {
+        return $registers
+    }
+    set inst [$driver getInst]
+    if {[llength [cell_outputs [[$inst getMaster] getName]]] == 0} {
+        return [list [regsub {\$.*} [string map {\\ {}} [$inst getName]] {}]]
+    }
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+            lappend registers {*}[cone_registers [$iterm getNet] [expr {$depth - 1}]]
+        }
+    }
+    return [lsort -unique $registers]
+}
+
+set dma_valid_root [root_nets $dma_valid]
+if {[llength $dma_valid_root] != 1 || [lindex $dma_valid_root 0 1] != 1} {
+    respin_fail "dma_valid is not made by one gate: $dma_valid_root"
+}
+set loads {}
+foreach iterm [[lindex $dma_valid_root 0 0] getITerms] {
+    if {[$iterm isInputSignal]} {
+        lappend loads $iterm
+    }
+}
+if {[llength $loads] != 1 || ![string match NAND2* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+    respin_fail "dma_valid does not drive one NAND2 alone"
+}
+set enter_gate [[lindex $loads 0] getInst]
+set enter_blocked [[$enter_gate findITerm Y] getNet]
+puts "respin_a: no request or a match in S2 on [$enter_blocked getName] ([$enter_gate getName] [pin_nets $enter_gate])"
+
+set slot_match {}
+foreach load [$enter_blocked getITerms] {
+    if {![$load isInputSignal] || ![string match OR* [[[$load getInst] getMaster] getName]]} continue
+    foreach iterm [[$load getInst] getITerms] {
+        set net [$iterm getNet]
+        if {![$iterm isInputSignal] || $net eq "NULL" || $net eq $enter_blocked} continue
+        set cone [cone_registers $net 8]
+        if {[lsearch -glob $cone {u_store_buf.g_slot*.row_q*}] >= 0 && [lsearch -glob $cone {u_dma_port.s1_row*}] >= 0} {
+            lappend slot_match $net
+        }
+    }
+}
+set slot_match [lsort -unique $slot_match]
+if {[llength $slot_match] != 1} {
+    respin_fail "no single match of the entries beside [$enter_blocked getName]: [lmap net $slot_match {$net getName}]"
+}
+set slot_match [lindex $slot_match 0]
+puts "respin_a: match of the other entries on [$slot_match getName], from [llength [cone_registers $slot_match 8]] registers"
+
+# dma_grant: the DMA port's S2 valid register takes the grant, cleared in reset, from a NOR2 of the
+# reset register's complement and the complement of the grant.
+set grant_driver [driver_of [[[dict get $registers u_dma_port.header_done] findITerm D] getNet]]
+set grant_gate [$grant_driver getInst]
+if {![string match NOR2* [[$grant_gate getMaster] getName]]} {
+    respin_fail "the DMA's S2 valid register is not loaded by a NOR2: [[$grant_gate getMaster] getName]"
+}
+set reset_net [register_complement rst_local_n]
+set reset_nets [list [$reset_net getName]]
+foreach iterm [$reset_net getITerms] {
+    if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        lappend reset_nets [[[[$iterm getInst] findITerm Y] getNet] getName]
+    }
+}
+set grant_n {}
+foreach pin {A B} {
+    set net [[$grant_gate findITerm $pin] getNet]
+    if {[$net getName] ni $reset_nets} {
+        set grant_n $net
+    }
+}
+if {$grant_n eq ""} {
+    respin_fail "no grant input on [$grant_gate getName]"
+}
+puts "respin_a: ~dma_grant on [$grant_n getName] ([$grant_gate getName] [pin_nets $grant_gate])"
+
+# THE ORIGINAL LOADS
+# Every load of the nets where core_valid and drain_urgent are made moves to the gated copy. The
+# loads are taken now, before the new gates read the same nets.
+foreach {what found} [list core_valid $core_valid drain_urgent $drain_urgent] {
+    set moved($what) {}
+    foreach pair [root_nets $found] {
+        lassign $pair net polarity
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                lappend moved($what) [list $iterm $polarity]
+            }
+        }
+    }
+    if {[llength $moved($what)] == 0} {
+        respin_fail "$what has no loads"
+    }
+}
+
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_routing_layer-$max_routing_layer
+if {$route} {
+    global_route -start_incremental
+}
+
+# COUNTER FLOPS
+# The spare flops keep their clock leaf and scan chain, and D takes the next count, so that each
+# holds its bit of the RTL's count. They have only QN, so the logic reads the count inverted.
+set flops {}
+for {set bit 0} {$bit < 3} {incr bit} {
+    lassign [take_spare SDFHx1_ASAP7_75t_L dma_lost_count\[$bit\]] distance flop
+    lappend flops $flop
+    set count_n($bit) [[$flop findITerm QN] getNet]
+    if {$count_n($bit) eq "NULL"} {
+        respin_fail "[$flop getName] drives no net from QN"
+    }
+    lappend used [format "%s SDFHx1_ASAP7_75t_L %.1f um dma_lost_count\[%d\], inverted on %s" [$flop getName] $distance \
+        $bit [$count_n($bit) getName]]
+}
+
+# LOST CYCLE
+# The core's request holds the DMA's way when it is a scratchpad access and its way equals the DMA's.
+# The scratchpad decode already requires that way to be a scratchpad way. Only the nets where
+# core_valid and drain_urgent are made are read, since a buffer or inverter behind them will carry
+# the gated copy.
+set nets(core_valid) [signal_net [root_nets $core_valid] 1 respin_a_core_valid]
+foreach bit {12 13} {
+    set same($bit) [spare_gate AO22x1_ASAP7_75t_L [list \
+        A1 [signal_net $core_way($bit) 1 respin_a_core_way$bit] A2 [signal_net $dma_way($bit) 1 respin_a_dma_way$bit] \
+        B1 [signal_net $core_way($bit) 0 respin_a_core_way${bit}_n] B2 [signal_net $dma_way($bit) 0 respin_a_dma_way${bit}_n]] \
+        Y respin_a_same_way$bit]
+}
+set other_way [spare_gate NAND2xp5_ASAP7_75t_L [list A $same(12) B $same(13)] Y respin_a_other_way]
+set no_claim [spare_gate NAND2xp5_ASAP7_75t_L [list A $nets(core_valid) B [signal_net $core_spm 1 respin_a_core_spm]] Y \
+    respin_a_no_claim]
+set claim [spare_gate NOR2xp33_ASAP7_75t_L [list A $other_way B $no_claim] Y respin_a_claim]
+set not_blocked [spare_gate NOR2xp33_ASAP7_75t_L [list A $slot_match B $enter_blocked] Y respin_a_not_blocked]
+set blocked [spare_gate INVx1_ASAP7_75t_L [list A $not_blocked] Y respin_a_blocked]
+set lost_n [spare_gate NOR2xp33_ASAP7_75t_L [list A $blocked B $claim] Y respin_a_lost_n]
+
+# NEXT COUNT
+# The count clears on the DMA's grant and in any cycle without its request, and otherwise shifts a
+# one in on a lost cycle. A bit stays clear while it is clear and neither the lost cycle nor, above
+# bit 0, the bit below sets it.
+set keep_n [spare_gate NAND2xp5_ASAP7_75t_L [list A [signal_net $dma_valid 1 respin_a_dma_valid] B $grant_n] Y respin_a_keep_n]
+set clear(0) [spare_gate AO22x1_ASAP7_75t_L [list A1 $count_n(0) A2 $lost_n B1 LOW B2 LOW] Y respin_a_stays_clear0]
+for {set bit 1} {$bit < 3} {incr bit} {
+    set clear($bit) [spare_gate AO22x1_ASAP7_75t_L [list A1 $count_n($bit) A2 $count_n([expr {$bit - 1}]) \
+        B1 $count_n($bit) B2 $lost_n] Y respin_a_stays_clear$bit]
+}
+for {set bit 0} {$bit < 3} {incr bit} {
+    set next [spare_gate NOR2xp33_ASAP7_75t_L [list A $keep_n B $clear($bit)] Y respin_a_next$bit]
+    respin_connect [[lindex $flops $bit] findITerm D] $next
+}
+
+# GATED REQUEST AND DRAIN
+# Each gated copy is made in the polarity that the moved loads read. A buffer drives the dozen
+# loads of the forced drain.
+set needed [dict create]
+foreach what {core_valid drain_urgent} {
+    foreach pair $moved($what) {
+        dict set needed $what,[lindex $pair 1] 1
+    }
+}
+set core_request_n [spare_gate NAND2xp5_ASAP7_75t_L [list A $nets(core_valid) B $count_n(2)] Y respin_a_core_request_n]
+set gated(core_valid,0) $core_request_n
+if {[dict exists $needed core_valid,1]} {
+    set gated(core_valid,1) [spare_gate INVx1_ASAP7_75t_L [list A $core_request_n] Y respin_a_core_request]
+}
+set drain_forced_n [spare_gate NAND2xp5_ASAP7_75t_L [list A [signal_net [root_nets $drain_urgent] 1 respin_a_drain_urgent] \
+    B $count_n(2)] Y respin_a_drain_forced_n]
+set gated(drain_urgent,0) $drain_forced_n
+if {[dict exists $needed drain_urgent,1]} {
+    set drain_forced [spare_gate INVx1_ASAP7_75t_L [list A $drain_forced_n] Y respin_a_drain_forced_early]
+    set gated(drain_urgent,1) [spare_gate BUFx2_ASAP7_75t_L [list A $drain_forced] Y respin_a_drain_forced]
+}
+foreach what {core_valid drain_urgent} {
+    foreach pair $moved($what) {
+        lassign $pair iterm polarity
+        respin_connect $iterm $gated($what,$polarity)
+    }
+    puts "respin_a: [llength $moved($what)] loads of $what moved to the gated nets"
+}
+
+foreach line $used {
+    puts "respin_a: spare $line"
+}
+
+# NOTHING PLACED CHANGES
+set respin_cells [respin_cells]
+if {[dict size $respin_cells] != [dict size $base_cells]} {
+    respin_fail "[dict size $base_cells] cells in the base and [dict size $respin_cells] after the change"
+}
+dict for {name cell} $base_cells {
+    if {![dict exists $respin_cells $name] || [dict get $respin_cells $name] ne $cell} {
+        respin_fail "$name changed: $cell"
+    }
+}
+foreach flop $flops {
+    foreach pin {CLK SE SI} {
+        if {[[$flop findITerm $pin] getNet] eq "NULL"} {
+            respin_fail "[$flop getName] lost its $pin"
+        }
+    }
+}
+
+if {!$route} {
+    write_db $build/respin_a_logic.odb
+    write_verilog -remove_cells $fill_cells $build/respin_a_logic.v
+    puts "respin_a: logic written to $build without routing in [expr {[clock seconds] - $start}] s"
+    exit 0
+}
+
+# ROUTING OF THE CHANGED NETS
+foreach net [dict values $touched] {
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+puts "respin_a: [llength $used] spare cells connected, [dict size $touched] nets to route again"
+global_route -end_incremental
+
+set drc_report $build/reports/respin_a_drc.rpt
+file mkdir [file dirname $drc_report]
+detailed_route -output_drc $drc_report -droute_end_iter 8 -or_seed 1 -verbose 1
+set violations [llength [regexp -all -inline -line {^\s*violation type} [read [open $drc_report]]]]
+puts "respin_a: $violations detailed-routing violations"
+
+# Antenna repair would add diodes, which a metal-only change can't, so antennas are only reported.
+set antennas [check_antennas -report_file $build/reports/respin_a_antennas.rpt]
+puts "respin_a: $antennas antenna violations"
+
+set unrouted {}
+foreach net [dict values $touched] {
+    if {[$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+        lappend unrouted [$net getName]
+    }
+}
+
+stage_save 8_final
+write_def $build/8_final.def
+write_verilog -remove_cells $fill_cells $build/8_final.v
+puts "respin_a: written to $build in [expr {[clock seconds] - $start}] s"
+
+if {[llength $unrouted] > 0} {
+    respin_fail "nets left without wires: [join $unrouted { }]"
+}
+if {$violations > 0 || $antennas > 0} {
+    respin_fail "$violations routing and $antennas antenna violations, see $build/reports"
+}
