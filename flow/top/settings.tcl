@@ -48,7 +48,8 @@ set scan_chains {clk {8 9 10} clk_cfg {11}}   ;# clock port, then the scan_in an
 # more than 15 um from a group. The pitch shrinks further until the groups make up the share of the
 # cell area at global placement. Repair adds about a quarter to that area, so 4.5 % there leaves
 # about 3.5 % in the placed top. The spine west of the notch holds full groups, and the margins, the
-# channel and the strips, which carry only buffers and repeaters, hold small ones.
+# channel and the strips, which carry only buffers and repeaters, hold small ones without a flop: a
+# spare flop there had no clock leaf within 200 um, and its scan net ran through a partition.
 set spare_pitch 21.2
 set spare_share 4.5
 set spare_full_cells {
@@ -62,7 +63,6 @@ set spare_full_cells {
     tie_low TIELOx1_ASAP7_75t_L
 }
 set spare_small_cells {
-    flop0 SDFHx1_ASAP7_75t_L
     nand0 NAND2xp5_ASAP7_75t_L
     nor0 NOR2xp33_ASAP7_75t_L
     tie_high TIEHIx1_ASAP7_75t_L
