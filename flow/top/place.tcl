@@ -202,7 +202,9 @@ estimate_parasitics -placement
 repair_design
 
 # DETAILED PLACEMENT AND TIMING REPAIR
-detailed_placement
+# A repair buffer that lands over a partition may be 80 um from the nearest free site; the placer's
+# default reach (500 sites, 100 rows) left one unplaced (DPL-0036, run top_route_4).
+detailed_placement -max_displacement {1500 300}
 estimate_parasitics -placement
 repair_timing -setup -skip_buffer_removal
 detailed_placement
