@@ -38,3 +38,6 @@ doc-images:
 	    QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/common/layout_image.tcl > build/doc_image_part.log 2>&1
 	LAYOUT_DB=build/l1d_top/$(DOC_TOP_STAGE).odb LAYOUT_IMAGE=doc/images/l1d_top.png LAYOUT_RESOLUTION=0.6 \
 	    QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/common/layout_image.tcl > build/doc_image_top.log 2>&1
+	LAYOUT_DB=build/l1d_top/$(DOC_TOP_STAGE).odb LAYOUT_IMAGE=doc/images/l1d_top_spine.png LAYOUT_RESOLUTION=0.08 \
+	    LAYOUT_AREA="0 150 90 300" QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/common/layout_image.tcl \
+	    > build/doc_image_top_spine.log 2>&1

@@ -17,5 +17,10 @@ gui::show {
     if {[info exists ::env(LAYOUT_RESOLUTION)]} {
         set resolution $::env(LAYOUT_RESOLUTION)
     }
-    save_image -resolution $resolution $::env(LAYOUT_IMAGE)
+    # A window of the die (x0 y0 x1 y1 in um), so that standard cells show at a readable scale.
+    set area {}
+    if {[info exists ::env(LAYOUT_AREA)]} {
+        set area [list -area $::env(LAYOUT_AREA)]
+    }
+    save_image {*}$area -resolution $resolution $::env(LAYOUT_IMAGE)
 } false
