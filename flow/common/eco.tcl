@@ -89,7 +89,18 @@ proc eco_drc_nets {report} {
     return [dict keys $nets]
 }
 
+# The port budgets count from the registers' mean clock arrival, so the constraints are read again
+# once the parasitics are in, as the final stage and sign-off read them. Read before the parasitics,
+# they left the partition's first ECO round 6.8 ps more setup slack on its inputs than the final
+# stage found (run l1d_part_route_5).
+proc eco_read_constraints {} {
+    stage_read_constraints func
+    unset_case_analysis [get_ports scan_en]
+    set_propagated_clock [all_clocks]
+}
+
 eco_read_spef $eco_from
+eco_read_constraints
 set before [stage_timing_figures]
 write_figures $build/${eco_to}_before.rpt $before
 report_checks -path_delay max -group_path_count 5 -format end
@@ -196,6 +207,7 @@ global_connect
 stage_save $eco_to
 
 eco_extract $eco_to
+eco_read_constraints
 set after [stage_timing_figures]
 write_figures $build/$eco_to.rpt [dict merge [layout_figures] $after]
 report_checks -path_delay max -group_path_count 5 -format end
