@@ -245,3 +245,9 @@ The first routed top (run ``top_route_3``) missed setup by 243 ps, and the readi
      - The base's group beside the arbiter is a larger one of its own: 4 flops, 7 AO22, 8 NOR2, 6 inverters, 5 NAND2 and 2 buffers.
      - ``make spare-map`` on the partition's database
      - held in the flow; the partition is rebuilt with it
+   * - K11
+     - serious
+     - The repartition command goes from the configuration registers at the west edge to the command pins of an east partition in one cycle: -123.0 ps at ``u_part3/repart_way[0]`` at the top's first global route (``top_route_4``).
+     - A one-entry stage per partition holds each command, ready while empty. The command reaches its partition one cycle later, and ``command_pending`` keeps ``REPART_STATUS`` busy from the write.
+     - ``+test=repartition``, ``+test=registers``; the next top run
+     - bench passes; the top's second build did not reach a routed timing figure

@@ -180,3 +180,48 @@ at the top on the partition's abstract, so they are estimates.
      - 0
      - 0 after the sixth pass
      - 5,504.0 of the top's own cells
+   * - ``l1d_part_route_5``
+     - partition
+     - stopped at global route: M6 pins at 2.7 um, leaf buffers moved
+     - -460.5 (global route)
+     - -3,204
+     - -47.0 (fast)
+     - 0
+     - not routed
+     - 3,884.3 of cells
+   * - ``l1d_part_route_5``
+     - partition
+     - stopped at global route: M6 pins at 2.7 um, no leaf moves
+     - -485.5 (global route)
+     - -2,952
+     - -15.8 (fast)
+     - 0
+     - not routed
+     - 3,834.8 of cells
+   * - ``l1d_part_route_5``
+     - partition
+     - GDS and full sign-off; ports buffered at placement, tag macro straps, balanced clock gates, one ECO round
+     - -3.1 (final, extracted; +3.7 at the ECO)
+     - -14.4
+     - +5.4 (fast)
+     - 0
+     - 0 after the seventh pass; the ECO's routing 0
+     - 3,731.0 of cells
+   * - ``top_route_4``
+     - top
+     - global route, RTL of commit ``cfff6b4``, balanced tree, fixed partition LEF
+     - -123.0 (global route, placement parasitics for repair)
+     - -643
+     - -15.8 (fast)
+     - 0
+     - not routed
+     - 5,421.1 of the top's own cells
+   * - ``top_route_4``
+     - top
+     - rebuilt with the repartition command stage (RTL of commit ``f8cd4ef``); partitions balanced at the tree; global route stopped by GRT-0116 on a clock net across the notch
+     - -20.2 (clock tree)
+     - -84
+     - -7.8 (fast, clock tree)
+     - 176
+     - not routed
+     - 5,241.5 of the top's own cells at the tree
