@@ -230,3 +230,8 @@ cover. The slack miss is the ECO's timing of the port budgets before its parasit
 buffer of the branch behind ``u_core_port.g_entry[0]``'s clock gate stands at (79.9, 98.8) um and
 drives ``full_q`` at (81.1, 40.5) um, 58 um away; the late response registers hang on
 ``clknet_leaf_24_clk_regs`` four buffers below ``clk_regs``, a branch not yet traced.
+
+With the ECO reading the constraints after its parasitics (commit ``30fe445``), a second round was
+started on a copy of the first round's database (``build/l1d_part_e2``). It read the same -3.09 ps as
+the final stage, changed 2 cells and 4 nets, and was still in the first pass of its detailed route
+(a pass over the whole die, about 13 minutes) when this pass ended, so it has no result.

@@ -38,7 +38,7 @@ What changed in this pass, each for a miss of the first full pass:
 
 Open items, with the run that gave each figure:
 
-- The partition misses setup by 1.9 ps on five inputs with 700 ps of external delay (`out_ready` into `u_miss.out_data`, `l1d_part_route_5`): the ECO timed the port budgets before it read the extracted parasitics, so its first round saw +3.7 ps. The ECO now reads the constraints again after the parasitics (commit `30fe445`); its second round on that database started from -3.09 ps and is not signed off yet.
+- The partition misses setup by 1.9 ps on five inputs with 700 ps of external delay (`out_ready` into `u_miss.out_data`, `l1d_part_route_5`): the ECO timed the port budgets before it read the extracted parasitics, so its first round saw +3.7 ps. The ECO now reads the constraints again after the parasitics (commit `30fe445`); its second round on that database started from -3.09 ps, changed 2 cells and 4 nets, and had not finished its detailed routing (a whole-die pass) when this pass ended, so it has no result.
 - The partition's clocks fail (`l1d_part_route_5`): port skew 73.4 ps against at most 55.6 ps at the core port's response registers, and clock slew 226.8 ps at the typical corner on 48 pins, the worst behind a core-port entry's clock gate whose leaf buffer stands 58 um from one of its registers. Both are worse than in `l1d_part_route_4` (60.2 ps and 67.7 ps); the response registers' late branch is not yet traced, and the spare flops hang on leaves up to 60 um from their drivers.
 - The partition's static IR drop is 0.61 % (VDD) and 0.66 % (VSS) against its 0.5 % share, at the tag macros' clock buffer in the 10 um channel between the tag pairs; the tag macros themselves are at 0.41 % with their own M5 straps (from 1.45 %). The channel needs straps too.
 - The top has not been routed in this pass. Its first global route (`top_route_4`) ended at -123.0 ps of setup (total -0.64 ns, from -78.5 ns in `top_route_3`) and -15.8 ps of hold, on the repartition command path across the die, which the RTL now registers. The second build balanced the partitions' registers within 15 ps of the top's, but its global route stopped on a clock net that the tree builder ran across the notch (from a leaf north of it to `u_part3`'s clock pin south of it): the east partitions' clock needs a trunk that the flow lays along the strips. Detailed routing takes about two hours, and the ECO, the final stage and the sign-off run follow, against the partition's final views.
