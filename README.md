@@ -25,7 +25,7 @@ The figures below come from the runs named in `runs/`, at the slow corner (SS) w
 | top's own cells | about 13,500 | 30,050 placed, 35,017 at global route | `top_route_4` | plan corrected to about 29,500 placed (see `doc/plan.rst`) |
 | spares | 2 % of cell area, a group within 15 um of any cell | partition 3.04 % placed; top 3.55 % placed | `l1d_part_route_5`, `top_route_4` | distances not measured on this pass's final databases |
 | static IR drop | 2.5 % per rail, 0.5 + 2.0 by level | partition 0.61 % on VDD and 0.66 % on VSS against its 0.5 % share, at a clock buffer between the tag pairs (the tag macros 0.41 %, from 1.45 %); the top has no figure | `l1d_part_route_5`, `signoff run` `ir` | open |
-| strip routing | no overflow | 0 overflow at the top's placement and global route | `top_route_4` | met |
+| strip routing | no overflow | 0 overflow in the strips at the top's placement and first global route; the second global route stopped on one clock net across the notch (176 gcells) | `top_route_4` | open |
 | routing and DRC | no violation | partition: 0 detailed-routing violations in 1 hour 6 minutes, sign-off `drc` and `lvs` pass (the deck on 39 of 195 windows) | `l1d_part_route_5` | partition met; top not routed in this pass |
 | sign-off, base and respin | SIGNOFF PASS at every level | partition: SIGNOFF FAIL, 24 checks pass, `slack`, `clocks` and `ir` open, and `electrical` failed only on its pending row, which had nothing left under it and is removed; top: not run in this pass (`top_route_3` ended in SIGNOFF FAIL) | `signoff run` | open |
 | metal-only respin | both revisions signed off | scripts, patches, bench runs and configurations exist; neither respin is routed | | open |
