@@ -231,7 +231,52 @@ buffer of the branch behind ``u_core_port.g_entry[0]``'s clock gate stands at (7
 drives ``full_q`` at (81.1, 40.5) um, 58 um away; the late response registers hang on
 ``clknet_leaf_24_clk_regs`` four buffers below ``clk_regs``, a branch not yet traced.
 
-With the ECO reading the constraints after its parasitics (commit ``30fe445``), a second round was
-started on a copy of the first round's database (``build/l1d_part_e2``). It read the same -3.09 ps as
-the final stage, changed 2 cells and 4 nets, and was still in the first pass of its detailed route
-(a pass over the whole die, about 13 minutes) when this pass ended, so it has no result.
+Second ECO round
+----------------
+
+With the ECO reading the constraints after its parasitics (commit ``30fe445``), a second round ran on
+the first round's database in a build folder of its own (``make PART_BUILD=build/l1d_part_e2
+-o build/l1d_part_e2/7_eco1.odb -o build/l1d_part_e2/7_eco1.spef part-gds``, eight threads). It read
+the same -3.09 ps as the final stage, changed 2 cells and 4 nets, and its detailed route ended with no
+violation after about 45 minutes. Its final stage was run again at commit ``27e88ca`` and later (the
+first one stopped with the session), and the result became the partition's database in
+``build/l1d_part``:
+
+.. code-block:: text
+
+   7_eco_before.rpt   setup_wns_slow_ps -3.09    setup_tns_ps -14.42   hold_wns_fast_ps 5.36
+   final.rpt          setup_wns_slow_ps  2.50    setup_tns_ps   0.0    hold_wns_slow_ps 15.86   hold_wns_fast_ps 6.11
+                      cells 25,342, cell area 3,731.1 um2, utilization 53.57 %
+                      clock_wire_um 14,547.5 against clock_hpwl_um 10,075.2
+
+``signoff run signoff/l1d_part.toml -j 4`` on that GDS (36 minutes):
+
+.. code-block:: text
+
+   FAIL  slack       fail pending/*: nothing fails under the pending row l1d_part:slack: remove the row
+   OPEN  clocks      port_skew/func/SS/clk 73.4 ps (at most 55.6), u_core_port.core_rsp_rdata[126]; 157 of 1358 over
+                     slew/func/TT 226.82 ps (at most 60), u_core_port.g_entry[0].full_q; 48 of 4293 pins over
+   OPEN  ir          drop/VDD 0.61157 %, drop/VSS 0.66043 % (at most 0.5) at clock_macro_tag_buffer (75.3, 83.4) um
+   PASS  lock, placement, grid, size, structure, design, equiv, lvs, routing, macros, power, crossings,
+         electrical, parasitics, rtl, corners, coverage, bench, exceptions, constrained, sdc, gatesim, drc,
+         mutants, goals, record
+   SIGNOFF FAIL l1d_part (not signed off): 26 passed; failed: slack; open: ir, clocks
+
+Setup and hold now pass at every corner and mode (setup +3.6 ps, hold +6.1 ps as sign-off reads them),
+and the slack row is removed from ``signoff/pending``. The clocks and the drop are unchanged, since
+the ECO does not touch the tree or the grid; their causes were traced on this database:
+
+.. code-block:: text
+
+   capture clock of u_core_port.g_entry[0].full_q (slow):
+     clkbuf_4_13__f_u_core_port.g_entry[0].u_gate.clk_gated/Y   11 loads  39.29 fF   28.2 ps
+     u_core_port.g_entry[0].full_q$_DFF_P_/CLK                  slew 229.3 ps, wire 69.1 ps
+   capture clock of u_core_port.core_rsp_rdata[126] (slow):
+     clkbuf_2_2_0_clk_regs/Y -> clkbuf_4_11_0_clk_regs/Y        85.4 ps (48.3 ps on the sibling branch)
+   registers more than 25 um from their leaf buffer: 161, the farthest 70.0 um
+     (u_core_port.g_entry[1].full_q on clknet_4_9__leaf_u_core_port.g_entry[1].u_gate.clk_gated)
+
+Behind a clock gate the tree builder lays an H-tree to 16 leaf buffers without clustering the sinks,
+so the core port's entry registers and the store buffer's slot registers hang on leaf buffers up to
+70 um away; spare flops on their nearest leaf reach 60 um. The run ``l1d_part_route_6`` takes both
+causes to the tree stage.
