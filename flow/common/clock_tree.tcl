@@ -75,14 +75,257 @@ proc clock_tree_drivers {port} {
     return $drivers
 }
 
-# The nearest driver to (x, y) that switches between goal - 60 and goal ps.
+# BLOCKED AREAS
+# The top's notch is left out of its die, but the tree builder works on the bounding box: it once fed
+# u_part3's clock pin, south of the notch, from a leaf buffer north of it, and global route stopped on
+# that net (GRT-0116, run top_route_4). The areas that no clock wire may cross are the block's own
+# obstructions on the clock layer that measure at least 20 um each way. A partition has none.
+proc clock_blocked_rects {} {
+    global clock_layer clock_blocked
+    if {[info exists clock_blocked]} {
+        return $clock_blocked
+    }
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set rects {}
+    foreach obstruction [$block getObstructions] {
+        set box [$obstruction getBBox]
+        if {[[$box getTechLayer] getName] ne $clock_layer} continue
+        if {[$box getDX] < 20 * $dbu || [$box getDY] < 20 * $dbu} continue
+        lappend rects [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    set clock_blocked [lsort -unique $rects]
+    return $clock_blocked
+}
+
+# Length of a wire between two points, in database units, round the blocked areas. An area that spans
+# the pair's box across its width or height is passed at its nearer end; an end on the die's edge
+# cannot be passed.
+proc clock_path_length {x1 y1 x2 y2} {
+    set length [expr {abs($x1 - $x2) + abs($y1 - $y2)}]
+    set die [[ord::get_db_block] getDieArea]
+    set never 1e15
+    foreach rect [clock_blocked_rects] {
+        lassign $rect xl yl xh yh
+        if {min($x1, $x2) > $xl && max($x1, $x2) < $xh && min($y1, $y2) <= $yl && max($y1, $y2) >= $yh} {
+            set low [expr {$xl > [$die xMin] ? $x1 + $x2 - 2 * $xl : $never}]
+            set high [expr {$xh < [$die xMax] ? 2 * $xh - $x1 - $x2 : $never}]
+            set length [expr {max($length, abs($y1 - $y2) + min($low, $high))}]
+        } elseif {min($y1, $y2) > $yl && max($y1, $y2) < $yh && min($x1, $x2) <= $xl && max($x1, $x2) >= $xh} {
+            set low [expr {$yl > [$die yMin] ? $y1 + $y2 - 2 * $yl : $never}]
+            set high [expr {$yh < [$die yMax] ? 2 * $yh - $y1 - $y2 : $never}]
+            set length [expr {max($length, abs($x1 - $x2) + min($low, $high))}]
+        }
+    }
+    return $length
+}
+
+# Every net of the clock trees below the given ports, through buffers, inverters and clock gates. The
+# tree builder's nets are not yet typed as clock nets when it returns.
+proc clock_all_nets {ports} {
+    set block [ord::get_db_block]
+    set found [dict create]
+    set queue {}
+    foreach port $ports {
+        set bterm [$block findBTerm $port]
+        if {$bterm ne "NULL" && [$bterm getNet] ne "NULL"} {
+            lappend queue [$bterm getNet]
+        }
+    }
+    while {[llength $queue]} {
+        set queue [lassign $queue net]
+        if {[dict exists $found [$net getName]]} continue
+        dict set found [$net getName] $net
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {![regexp {^(BUF|INV|CKINV|HB|ICG)} [[$inst getMaster] getName]]} continue
+            foreach out [$inst getITerms] {
+                if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+                    lappend queue [$out getNet]
+                }
+            }
+        }
+    }
+    return [dict values $found]
+}
+
+proc clock_iterm_point {iterm} {
+    set box [$iterm getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Nets below a buffer or inverter of the tree, which a sink of its own subtree must not feed it.
+proc clock_nets_below {inst} {
+    set found {}
+    set queue [list $inst]
+    while {[llength $queue]} {
+        set queue [lassign $queue current]
+        if {![regexp {^(BUF|INV|CKINV|HB)} [[$current getMaster] getName]]} continue
+        foreach out [$current getITerms] {
+            if {![$out isOutputSignal] || [$out getNet] eq "NULL"} continue
+            set net [$out getNet]
+            if {[$net getName] in $found} continue
+            lappend found [$net getName]
+            foreach iterm [$net getITerms] {
+                if {[$iterm isInputSignal]} { lappend queue [$iterm getInst] }
+            }
+        }
+    }
+    return $found
+}
+
+# Clock pins whose wire from their driver would go more than 20 um round a blocked area, as
+# {net iterm extra_um}.
+proc clock_crossings {ports} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set found {}
+    if {![llength [clock_blocked_rects]]} {
+        return $found
+    }
+    set nets [clock_all_nets $ports]
+    foreach net [$block getNets] {
+        if {[$net getSigType] eq "CLOCK" && $net ni $nets} {
+            lappend nets $net
+        }
+    }
+    foreach net $nets {
+        set source ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set source [clock_iterm_point $iterm] }
+        }
+        if {$source eq ""} {
+            foreach bterm [$net getBTerms] {
+                set box [$bterm getBBox]
+                set source [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+            }
+        }
+        if {$source eq ""} continue
+        lassign $source x1 y1
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            lassign [clock_iterm_point $iterm] x2 y2
+            set extra [expr {[clock_path_length $x1 $y1 $x2 $y2] - abs($x1 - $x2) - abs($y1 - $y2)}]
+            if {$extra > 20 * $dbu} {
+                lappend found [list $net $iterm [expr {$extra / double($dbu)}]]
+            }
+        }
+    }
+    return $found
+}
+
+# Each clock pin that sits across a blocked area from its driver moves to the tree net nearest to it by
+# the wire round the area, among those that switch no later than its own and lie outside its subtree.
+# Later moves (clock_nearest_driver) count the same wire, and the branches are balanced after this.
+proc clock_route_around {port} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set crossings [clock_crossings [list $port]]
+    if {![llength $crossings]} {
+        return
+    }
+    # The drivers' arrivals are read from the timing graph, which is brought up to date first.
+    sta::worst_slack_cmd max
+    set drivers [lsearch -all -inline -not -regexp [clock_tree_drivers $port] {^clock_macro_}]
+    set tree [clock_tree_nets $port]
+    foreach item $crossings {
+        lassign $item net iterm extra
+        if {![dict exists $tree [$net getName]]} continue
+        set times [lmap driver $drivers {expr {[lindex $driver 0] eq [$net getName] ? [lindex $driver 3] : [continue]}}]
+        if {![llength $times]} {
+            error "clock: no arrival at the driver of [$net getName]"
+        }
+        set goal [lindex $times 0]
+        set below [clock_nets_below [$iterm getInst]]
+        lassign [clock_iterm_point $iterm] x y
+        set best ""
+        set best_distance 1e15
+        foreach driver $drivers {
+            lassign $driver name net_x net_y time
+            if {$time > $goal + 10.0 || $name eq [$net getName] || $name in $below} continue
+            set distance [clock_path_length $net_x $net_y $x $y]
+            if {$distance < $best_distance} {
+                set best [list $name $time]
+                set best_distance $distance
+            }
+        }
+        if {$best eq ""} {
+            error "clock: [[$iterm getInst] getName] lies across a blocked area from [$net getName], and no tree net can feed it"
+        }
+        lassign $best name time
+        clock_connect $iterm $name $best_distance
+        puts [format "clock: %s/%s was %.1f um round a blocked area from %s (%.1f ps), now fed from %s (%.1f ps, %.1f um)" \
+            [[$iterm getInst] getName] [[$iterm getMTerm] getName] $extra [$net getName] $goal $name $time \
+            [expr {$best_distance / double($dbu)}]]
+    }
+}
+
+# TRUNKS
+# A clock pin that moves more than 60 um is fed through a trunk buffer beside its new driver, so that the
+# long wire has a driver of its own and the leaf net it leaves keeps its slew. The top's east partition
+# pins lie 200 um along the strips from the nearest tree net on their side of the notch.
+proc clock_connect {iterm name distance} {
+    global clock_root_buffer clock_trunks
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set net [$block findNet $name]
+    if {$distance <= 60 * $dbu} {
+        $iterm disconnect
+        $iterm connect $net
+        return
+    }
+    if {![info exists clock_trunks]} {
+        set clock_trunks 0
+    }
+    set driver ""
+    foreach pin [$net getITerms] {
+        if {[$pin isOutputSignal]} { set driver [$pin getInst] }
+    }
+    if {$driver eq ""} {
+        error "clock: $name has no driver for a trunk buffer"
+    }
+    lassign [$driver getLocation] x y
+    clock_insert_buffer "clock_trunk_$clock_trunks" $clock_root_buffer $net [list $iterm] $x $y
+    incr clock_trunks
+}
+
+# The pin that a move takes: a trunk buffer's input where the pin hangs on a trunk.
+proc clock_trunk_source {iterm} {
+    while {1} {
+        set driver ""
+        foreach pin [[$iterm getNet] getITerms] {
+            if {[$pin isOutputSignal]} { set driver [$pin getInst] }
+        }
+        if {$driver eq "" || ![regexp {^clock_trunk_} [$driver getName]]} {
+            return $iterm
+        }
+        set iterm [$driver findITerm A]
+    }
+}
+
+# Stops the stage while a clock wire would still cross a blocked area.
+proc clock_check_crossings {ports} {
+    set crossings [clock_crossings $ports]
+    foreach item $crossings {
+        lassign $item net iterm extra
+        puts [format "clock: %s/%s lies %.1f um round a blocked area from its driver on %s" \
+            [[$iterm getInst] getName] [[$iterm getMTerm] getName] $extra [$net getName]]
+    }
+    if {[llength $crossings]} {
+        error "clock: [llength $crossings] clock pins across a blocked area from their driver"
+    }
+}
+
+# The nearest driver to (x, y) that switches between goal - 60 and goal ps, by the wire round the
+# blocked areas.
 proc clock_nearest_driver {drivers x y goal} {
     set best ""
     set best_distance inf
     foreach driver $drivers {
         lassign $driver name net_x net_y time
         if {$time > $goal || $time < $goal - 60.0} continue
-        set distance [expr {abs($net_x - $x) + abs($net_y - $y)}]
+        set distance [clock_path_length $net_x $net_y $x $y]
         if {$distance < $best_distance} {
             set best [list {*}$driver $distance]
             set best_distance $distance
@@ -408,17 +651,28 @@ proc clock_balance_branches {port limit latency leaves} {
                     $error $count]
                 continue
             }
+            # A branch that an earlier move put behind a trunk buffer moves with that buffer.
+            set input [clock_trunk_source $input]
             set goal [expr {[clock_mean_arrival [list $input]] - $error + 10.0}]
-            lassign [$inst getLocation] x y
+            lassign [[$input getInst] getLocation] x y
             if {[catch {clock_nearest_driver $drivers $x $y $goal} found]} {
                 puts [format "clock: %s registers %.1f ps off the mean, no tree net near %.1f ps" [$inst getName] $error $goal]
                 continue
             }
             lassign $found name - - time distance
-            set output [lindex [lmap iterm [$inst getITerms] {expr {[$iterm isOutputSignal] ? [$iterm getNet] : [continue]}}] 0]
+            # Beyond 60 um the wire goes behind a trunk buffer beside the new driver, which takes about
+            # 20 ps, so the net is sought that much earlier.
+            if {$distance > 60 * $dbu} {
+                if {[catch {clock_nearest_driver $drivers $x $y [expr {$goal - 20.0}]} found]} {
+                    puts [format "clock: %s registers %.1f ps off the mean, no tree net near %.1f ps" [$inst getName] $error \
+                        [expr {$goal - 20.0}]]
+                    continue
+                }
+                lassign $found name - - time distance
+            }
+            set output [lindex [lmap iterm [[$input getInst] getITerms] {expr {[$iterm isOutputSignal] ? [$iterm getNet] : [continue]}}] 0]
             if {[[$input getNet] getName] eq $name || ($output ne "" && [$output getName] eq $name)} continue
-            $input disconnect
-            $input connect [$block findNet $name]
+            clock_connect $input $name $distance
             incr moved
             puts [format "clock: round %d, %s registers %.1f ps off the mean, now fed from %s (%.1f ps, %.1f um)" \
                 $round [$inst getName] $error $name $time [expr {$distance / double($dbu)}]]
@@ -477,7 +731,7 @@ proc clock_attach_spares {detached port} {
         set best_distance inf
         foreach leaf $leaves {
             lassign $leaf name leaf_x leaf_y
-            set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+            set distance [clock_path_length $leaf_x $leaf_y $x $y]
             if {$distance < $best_distance} {
                 set best $name
                 set best_distance $distance
@@ -488,6 +742,70 @@ proc clock_attach_spares {detached port} {
     }
     puts [format "clock: %d spare flops of %s on their nearest leaf net, the farthest %.1f um from its driver" \
         [llength [clock_pins_of $detached $port]] $port $farthest]
+}
+
+# FAR SINKS
+# Behind a clock gate the tree builder lays an H-tree without clustering its sinks, and a leaf buffer
+# there drove registers up to 70 um away: 226.8 ps of clock slew at the typical corner behind the core
+# port's entry gates and 73 ps of port skew (run l1d_part_route_5). Spare flops that join their nearest
+# leaf can also lie far from its driver. Registers more than a cluster's diameter from their leaf
+# buffer are grouped by place, at most a cluster's size within half its diameter, and each group gets
+# a buffer of its own beside it, fed from the net that feeds the leaf buffer, so that it stands in
+# parallel with the leaf buffer and keeps its number of stages.
+proc clock_split_far_sinks {ports diameter size buffer} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set limit [expr {$diameter * $dbu}]
+    set count 0
+    set moved 0
+    set nets [lsearch -all -inline -not -regexp [lmap net [clock_all_nets $ports] {$net getName}] {^clock_(macro|split)_}]
+    foreach name $nets {
+        set net [$block findNet $name]
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {$driver eq "" || ![regexp {^(BUF|INV|CKINV)} [[$driver getMaster] getName]]} continue
+        set parent [[$driver findITerm A] getNet]
+        if {$parent eq "NULL"} continue
+        lassign [clock_iterm_point [$driver findITerm A]] x0 y0
+        set far {}
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set master [[$iterm getInst] getMaster]
+            if {[$master isBlock] || [regexp {^(BUF|INV|CKINV|HB|ICG)} [$master getName]]} continue
+            lassign [clock_iterm_point $iterm] x y
+            if {[clock_path_length $x0 $y0 $x $y] > $limit} {
+                lappend far [list $iterm $x $y]
+            }
+        }
+        while {[llength $far]} {
+            lassign [lindex $far 0] - seed_x seed_y
+            set group {}
+            set rest {}
+            foreach item $far {
+                lassign $item iterm x y
+                if {[llength $group] < $size && abs($x - $seed_x) + abs($y - $seed_y) <= $limit / 2} {
+                    lappend group $item
+                } else {
+                    lappend rest $item
+                }
+            }
+            set far $rest
+            set sum_x 0
+            set sum_y 0
+            foreach item $group {
+                set sum_x [expr {$sum_x + [lindex $item 1]}]
+                set sum_y [expr {$sum_y + [lindex $item 2]}]
+            }
+            set x [expr {$sum_x / [llength $group]}]
+            set y [expr {$sum_y / [llength $group]}]
+            clock_insert_buffer "clock_split_$count" $buffer $parent [lmap item $group {lindex $item 0}] $x $y
+            incr count
+            incr moved [llength $group]
+        }
+    }
+    puts "clock: $moved registers more than $diameter um from their leaf buffer moved to $count buffers of their own"
 }
 
 # Spread of the registers' clock arrival at the slow corner: 10 %, mean, 90 % and the latest register.

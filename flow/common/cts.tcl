@@ -26,6 +26,13 @@ unset_case_analysis [get_ports scan_en]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# BLOCKED AREAS
+# A clock pin across the top's notch from its driver moves to a tree net on its own side.
+foreach port $balanced_clocks {
+    clock_route_around $port
+}
+estimate_parasitics -placement
+
 # MACROS
 foreach {port groups} $macro_clock_groups {
     clock_attach_macros [clock_pins_of $detached $port] $port $macro_clock_lead $groups $macro_clock_buffer
@@ -36,6 +43,10 @@ foreach port [lsort -unique [lmap item $spares {lindex $item 2}]] {
     clock_attach_spares $spares $port
 }
 
+# FAR SINKS
+clock_split_far_sinks $balanced_clocks $clock_cluster_diameter $clock_cluster_size [lindex $clock_buffers 0]
+estimate_parasitics -placement
+
 # BRANCHES
 foreach port $balanced_clocks {
     clock_balance_branches $port $branch_skew_limit $block_latency $branch_move_leaves
@@ -45,6 +56,7 @@ foreach port $balanced_clocks {
 if {[llength $balanced_clocks] > 1} {
     clock_balance $balanced_clocks $balance_buffer
 }
+clock_check_crossings $balanced_clocks
 clock_report_latency
 clock_report_spread
 clock_report_macro_lead $detached
