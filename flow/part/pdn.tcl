@@ -27,8 +27,11 @@ add_pdn_connect -grid core -layers {M5 M6}
 # three straps and one M6 crossing could not carry (1.45 % of drop in run l1d_part_route_4), so the
 # tag macros get wide M5 straps of their own at a fifth of the core pitch. Halving the M6 pitch as well
 # took the data macros' write data round the macros at global route (a 55 fF net into a data macro).
-define_pdn_grid -name tags -macro -cells fakeram7_64x28 -halo [lrepeat 4 $macro_halo]
+# The cells in the channel between the tag pairs, the tags' clock buffer among them, then had the worst
+# drop (0.61 %, run l1d_part_route_5): the tag grid reaches into that channel and feeds its rails.
+define_pdn_grid -name tags -macro -cells fakeram7_64x28 -halo $tag_grid_halo
 add_pdn_stripe -grid tags -layer M5 {*}$tag_m5_strap -snap_to_grid
+add_pdn_connect -grid tags -layers {M2 M5}
 add_pdn_connect -grid tags -layers {M4 M5}
 add_pdn_connect -grid tags -layers {M5 M6}
 

@@ -35,6 +35,9 @@ set rail_width 0.018
 set m5_strap {-width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3}
 set m6_strap {-width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513}
 set tag_m5_strap {-width 0.216 -spacing 0.324 -pitch 1.08 -offset 0.3}
+# The tag grid reaches 4 um into the 10 um channel between the tag pairs from each side, and drops vias
+# to the channel's M2 rails (0.61 % of drop at the tags' clock buffer there, run l1d_part_route_5).
+set tag_grid_halo {4.0 2.0 4.0 2.0}   ;# west, south, east and north
 
 # PLACEMENT
 set place_density 0.60
@@ -127,7 +130,7 @@ set clock_root_buffer BUFx12_ASAP7_75t_L
 set clock_cluster_size 12
 set clock_cluster_diameter 25
 set branch_skew_limit 15    ;# ps between a branch's registers and the registers' mean, slow corner
-set branch_move_leaves 0    ;# the partition's tree spreads its leaves by 25 ps (10 to 90 %) without moves
+set branch_move_leaves 1    ;# the core port's response registers came 73 ps after the mean (run l1d_part_route_5)
 set macro_clock_pins {clk}
 set macro_clock_lead 50     ;# ps ahead of the registers' mean, slow corner
 set macro_clock_buffer BUFx8_ASAP7_75t_L
