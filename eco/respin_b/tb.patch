@@ -35,14 +35,14 @@ diff -ruN a/tb/l1d_tb_lib.svh b/tb/l1d_tb_lib.svh
                 cfg_accesses, edge_num);
        if (link_checks_on) $display("checked %0d victim-buffer entry reservations", link_reservations);
        if (hit_latency_seen) $display("FIGURE hit_latency %0d", hit_latency_max);
-+      if (link_respin_b && link_demand_wait_seen) $display("FIGURE demand_entry_wait %0d", link_demand_wait_max);
++      if (link_wait_figure && link_demand_wait_seen) $display("FIGURE demand_entry_wait %0d", link_demand_wait_max);
        $display("BENCH PASS");
        $finish;
      endtask
 diff -ruN a/tb/l1d_tb_link.svh b/tb/l1d_tb_link.svh
 --- a/tb/l1d_tb_link.svh
 +++ b/tb/l1d_tb_link.svh
-@@ -13,6 +13,19 @@
+@@ -13,6 +13,20 @@
    int link_reservations;        // over the whole run
    bit link_checks_on;
  
@@ -58,11 +58,12 @@ diff -ruN a/tb/l1d_tb_link.svh b/tb/l1d_tb_link.svh
 +  bit link_grant_seen[4];       // reserve_ready at the edge before
 +  int link_demand_wait_max;
 +  bit link_demand_wait_seen;
++  bit link_wait_figure;         // the run prints the longest wait
 +
  `ifdef L1D_BENCH_LINK_CHECKS
    logic [3:0] link_reserve_valid;
    logic [3:0] link_reserve_flush;
-@@ -22,6 +35,7 @@
+@@ -22,6 +36,7 @@
    logic [3:0] link_out_dma;
    logic [3:0] link_out_flush;
    logic [3:0] link_out_last;
@@ -70,7 +71,7 @@ diff -ruN a/tb/l1d_tb_link.svh b/tb/l1d_tb_link.svh
  
    assign link_reserve_valid = {dut.u_part3.reserve_valid, dut.u_part2.reserve_valid,
                                 dut.u_part1.reserve_valid, dut.u_part0.reserve_valid};
-@@ -39,6 +53,10 @@
+@@ -39,6 +54,10 @@
                                 dut.u_part1.out_flush, dut.u_part0.out_flush};
    assign link_out_last      = {dut.u_part3.out_last, dut.u_part2.out_last,
                                 dut.u_part1.out_last, dut.u_part0.out_last};
@@ -81,17 +82,18 @@ diff -ruN a/tb/l1d_tb_link.svh b/tb/l1d_tb_link.svh
  `endif
  
    function automatic void link_init();
-@@ -47,6 +65,9 @@
+@@ -47,6 +66,10 @@
      link_checks_on = 1'b1;
  `endif
      link_reservations = 0;
 +    link_respin_b = 1'b0;
++    link_wait_figure = 1'b0;
 +    link_demand_wait_max = 0;
 +    link_demand_wait_seen = 1'b0;
      link_clear();
    endfunction
  
-@@ -55,21 +76,50 @@
+@@ -55,21 +78,50 @@
        link_demand_grants[n] = 0;
        link_flush_grants[n] = 0;
        link_victim_wait[n] = 0;
@@ -142,7 +144,7 @@ diff -ruN a/tb/l1d_tb_link.svh b/tb/l1d_tb_link.svh
          link_reservations++;
          if (link_reserve_flush[n]) link_flush_grants[n]++;
          else link_demand_grants[n]++;
-@@ -93,6 +143,9 @@
+@@ -93,6 +145,9 @@
            link_flush_grants[n]--;
          end
          link_lines_held++;
@@ -152,7 +154,7 @@ diff -ruN a/tb/l1d_tb_link.svh b/tb/l1d_tb_link.svh
        end
  
        if (link_out_valid[n] && !link_out_ready[n] && !link_out_dma[n]) begin
-@@ -110,5 +163,29 @@
+@@ -110,5 +165,35 @@
      if (link_lines_held + reserved > VICTIM_LINES)
        fail($sformatf("%0d victim lines held and %0d entries reserved, more than the %0d entries of the victim buffer",
                       link_lines_held, reserved, VICTIM_LINES));
@@ -160,6 +162,12 @@ diff -ruN a/tb/l1d_tb_link.svh b/tb/l1d_tb_link.svh
 +    // A demand request waits from its first edge, or from the takeover of an
 +    // engine request, to its grant. The edge after a grant still shows the
 +    // request that was granted.
++    // The wait is read from the link inside the top, so only a bench built
++    // with the link checks measures it, and sign-off's runs, built without
++    // them, print no figure. No port shows the wait: the core request comes
++    // before the victim read and any replay, and the fill read on L2 after
++    // the victim beats, the miss ordering and the read arbitration, which all
++    // vary with the other partitions' traffic.
 +    for (int n = 0; n < 4; n++) begin
 +      if (link_reserve_valid[n] && !link_reserve_flush[n] && !link_reserve_ready[n] && !link_grant_seen[n]) begin
 +        if (link_demand_since[n] < 0) link_demand_since[n] = edge_num;
@@ -185,7 +193,214 @@ diff -ruN a/tb/l1d_tb_link.svh b/tb/l1d_tb_link.svh
 diff -ruN a/tb/l1d_tb_tests.svh b/tb/l1d_tb_tests.svh
 --- a/tb/l1d_tb_tests.svh
 +++ b/tb/l1d_tb_tests.svh
-@@ -2388,6 +2388,78 @@
+@@ -528,6 +528,52 @@
+       check_settled();
+     endtask
+ 
++    // FLUSH STALL
++    // With L2 taking no write, the walks stop once FLUSH_STALL_FREE entries
++    // are free, and flush lines alone never take the free count below that.
++    task flush_stall(logic [31:0] flush_lines, logic [3:0] walking, int limit = 10000);
++      logic [31:0] data;
++      int start;
++      start = edge_num;
++      data = VICTIM_LINES;
++      while (data != FLUSH_STALL_FREE) begin
++        if (edge_num - start > limit)
++          fail($sformatf("VICTIM_FREE never reached %0d with L2 taking no write", FLUSH_STALL_FREE));
++        cfg_read(REG_VICTIM_FREE, data);
++        if (data < FLUSH_STALL_FREE)
++          fail($sformatf("VICTIM_FREE reads %0d with only flush lines entering the victim buffer", data));
++      end
++      cycles(200);
++      cfg_expect(REG_VICTIM_FREE, FLUSH_STALL_FREE);
++      cfg_expect(REG_FLUSH_LINES, flush_lines);
++      cfg_read(REG_REPART_STATUS, data);
++      if ((data[3:0] & walking) != walking)
++        fail($sformatf("REPART_STATUS reads 0x%01h while the walks of 0x%01h wait for entries", data[3:0], walking));
++    endtask
++
++    // Way 1 is the only way that takes fills while way 0 is walked. Four of
++    // its lines are made dirty, then evicted by misses, whose victims must
++    // take the entries kept free without any L2 write.
++    task demand_fill(int part);
++      core_op miss[$];
++      int writes_before;
++      int start;
++      for (int s = 0; s < FLUSH_STALL_FREE; s++) void'(core_store(part, cache_addr(part, 7, 10 + s, 0), random_narrow()));
++      wait_cores();
++      writes_before = l2_b_total;
++      for (int s = 0; s < FLUSH_STALL_FREE; s++) miss.push_back(core_load(part, cache_addr(part, 8, 10 + s, 0)));
++      start = edge_num;
++      foreach (miss[i]) begin
++        while (!miss[i].done) begin
++          if (edge_num - start > 2000)
++            fail($sformatf("miss %0d of partition %0d with a dirty victim not served while a walk waited at the threshold", i, part));
++          @(posedge clk);
++        end
++      end
++      if (l2_b_total != writes_before) fail("L2 finished a write while the bench held them");
++      cfg_expect(REG_VICTIM_FREE, 0);
++    endtask
++
+     // VICTIM BUFFER FULL
+     task test_victim_full();
+       core_op store_a;
+@@ -536,6 +582,7 @@
+       core_op load_a_narrow;
+       core_op other[$];
+       int reads_before;
++      logic [31:0] data;
+       waddr_t line_a;
+       waddr_t line_b;
+ 
+@@ -551,12 +598,14 @@
+       repartition(0, 1, 1'b0);
+       cfg_expect(REG_VICTIM_FREE, 64);
+ 
+-      // 64 flush lines fill the victim buffer while L2 holds every write response
++      // the walk stops at the threshold while L2 holds every write response
++      link_respin_b = 1'b1;
+       l2_hold_b = 1'b1;
+       repart_start(0, 0, 1'b1);
+-      repart_wait(0, 20000);
+-      cfg_expect(REG_FLUSH_LINES, 64);
+-      cfg_expect(REG_VICTIM_FREE, 0);
++      flush_stall(VICTIM_LINES - FLUSH_STALL_FREE, 4'b0001);
++
++      // dirty victims of way 1 fill the entries kept free
++      demand_fill(0);
+ 
+       // a dirty line in way 1, then a miss that evicts it while the buffer is full
+       line_a = cache_addr(0, 7, 5, 0);
+@@ -577,13 +626,20 @@
+       foreach (other[i]) if (!other[i].done) fail("partition 1 misses were held by the full victim buffer");
+       cfg_expect(REG_VICTIM_FREE, 0);
+ 
+-      // let the flush lines go but hold the evicted line's write response
++      // Let the other lines go but hold the evicted line's write response. The
++      // walk's last lines may be written after the evicted line, and their
++      // entries then stay taken behind its response.
+       l2_hold_b_lines.push_back(line_of(line_a));
+       l2_hold_b = 1'b0;
+       cycles(300);
+       if (!load_b.done) fail("the miss was not served after the victim buffer drained");
+       if (load_a.done) fail("the refetch of the evicted line was answered before its L2 write response");
+-      cfg_expect(REG_VICTIM_FREE, 63);
++      repart_wait(0, 1000);
++      cfg_expect(REG_FLUSH_LINES, 64);
++      cfg_read(REG_VICTIM_FREE, data);
++      if (data > VICTIM_LINES - 1 || data < VICTIM_LINES - 1 - FLUSH_STALL_FREE)
++        fail($sformatf("VICTIM_FREE reads %0d with one write response and at most %0d writes behind it held",
++                       data, FLUSH_STALL_FREE));
+       l2_hold_b_lines.delete();
+       wait_cores();
+       model.regs.flush_lines = 64;
+@@ -605,9 +661,8 @@
+       l2_hold_aw = 1'b1;
+       l2_w_budget = 0;
+       repart_start(3, 0, 1'b1);
+-      repart_wait(3, 20000);
+-      cfg_expect(REG_FLUSH_LINES, 128);
+-      cfg_expect(REG_VICTIM_FREE, 0);
++      flush_stall(64 + VICTIM_LINES - FLUSH_STALL_FREE, 4'b1000);
++      demand_fill(3);
+       line_a = cache_addr(3, 7, 9, 1);
+       line_b = cache_addr(3, 8, 9, 1);
+       void'(core_store(3, line_a));
+@@ -2275,15 +2330,15 @@
+     // VICTIM ENTRY RESERVATION
+     // Partition 0 keeps way 3 as scratchpad for the DMA. Ways 0 and 1 hold
+     // 64 dirty lines each, and way 2 dirty lines in sets 0 to 7. L2 then
+-    // takes no write, the walk of way 0 fills the victim buffer with flush
+-    // lines, and the walk of way 1 is started behind it.
++    // takes no write, and the walk of way 0 stops at the threshold. L2 takes
++    // as many lines as the walk has left, so that it ends with the victim
++    // buffer again at the threshold, and the walk of way 1 is started behind it.
+     int hold_writes;
+     int hold_beats;
+     int hold_reads;
+ 
+     task reserve_setup();
+-      logic [31:0] data;
+-      int start;
++      int writes_before;
+       set_spm_base(SPM_BASE_MAIN);
+       repartition(0, 1, 1'b1);
+       repartition(0, 2, 1'b1);
+@@ -2298,20 +2353,20 @@
+       for (int i = 0; i < 4; i++) void'(dma_push(1'b1, 0, 3, 256 * i, 4, 16));
+       wait_all();
+ 
++      link_respin_b = 1'b1;
+       l2_allow_writes(0);
++      repart_start(0, 0, 1'b1);
++      flush_stall(VICTIM_LINES - FLUSH_STALL_FREE, 4'b0001);
++      writes_before = l2_b_total;
++      l2_allow_writes(FLUSH_STALL_FREE);
++      repart_wait(0, 10000);
++      if (l2_b_total != writes_before + FLUSH_STALL_FREE)
++        fail($sformatf("the walk of way 0 ended after %0d of the %0d writes that it needed", l2_b_total - writes_before, FLUSH_STALL_FREE));
+       hold_writes = l2_aw_count;
+       hold_beats = l2_w_beat_count;
+       hold_reads = l2_ar_count[0];
+-      repart_start(0, 0, 1'b1);
+-      start = edge_num;
+-      data = 32'hffff_ffff;
+-      while (data != 0) begin
+-        if (edge_num - start > 10000) fail("VICTIM_FREE never reached 0 with L2 taking no write");
+-        cfg_read(REG_VICTIM_FREE, data);
+-      end
+-      repart_wait(0, 10000);
+       repart_start(0, 1, 1'b1);
+-      cycles(100);
++      flush_stall(VICTIM_LINES, 4'b0001);
+     endtask
+ 
+     task reserve_finish();
+@@ -2365,22 +2420,35 @@
+       reserve_finish();
+     endtask
+ 
+-    // A demand eviction asks ahead of the walk, so two freed entries serve
+-    // the miss whatever the walk has asked for.
++    // Misses with dirty victims take the entries that the waiting walk leaves
++    // free. Once they are taken, each freed entry serves the next miss, since
++    // the walk is granted no entry while four or fewer are free.
+     task test_flush_demand();
+       core_op miss[$];
+       int start;
++      int writes_before;
+       reserve_setup();
++      writes_before = l2_b_total;
+       for (int s = 0; s < 8; s++) miss.push_back(core_load(0, cache_addr(0, 5, s, 1)));
++      start = edge_num;
++      for (int i = 0; i < FLUSH_STALL_FREE; i++) begin
++        while (!miss[i].done) begin
++          if (edge_num - start > 2000)
++            fail($sformatf("miss %0d of partition 0 with a dirty victim not served while the walk waited at the threshold", i));
++          @(posedge clk);
++        end
++      end
++      if (l2_b_total != writes_before) fail("L2 finished a write while the bench held them");
+       cycles(200);
+-      if (miss[0].done) fail("a miss with a dirty victim was served while the victim buffer was full");
+-      for (int i = 0; i < 8; i++) begin
++      if (miss[FLUSH_STALL_FREE].done) fail("a miss with a dirty victim was served while the victim buffer was full");
++      cfg_expect(REG_VICTIM_FREE, 0);
++      for (int i = FLUSH_STALL_FREE; i < 8; i++) begin
+         cycles(50);
+-        l2_allow_writes(2);
++        l2_allow_writes(1);
+         start = edge_num;
+         while (!miss[i].done) begin
+           if (edge_num - start > 2000)
+-            fail($sformatf("miss %0d of partition 0 with a dirty victim not served after two more victim entries were freed behind a walk",
++            fail($sformatf("miss %0d of partition 0 with a dirty victim not served after one more victim entry was freed behind a walk",
+                            i));
+           @(posedge clk);
+         end
+@@ -2388,6 +2456,79 @@
        reserve_finish();
      endtask
  
@@ -203,6 +418,7 @@ diff -ruN a/tb/l1d_tb_tests.svh b/tb/l1d_tb_tests.svh
 +      int tag;
 +
 +      link_respin_b = 1'b1;
++      link_wait_figure = 1'b1;
 +      set_spm_base(SPM_BASE_MAIN);
 +      set_way_all(1, 1'b1);
 +      set_way_all(2, 1'b1);
@@ -264,7 +480,7 @@ diff -ruN a/tb/l1d_tb_tests.svh b/tb/l1d_tb_tests.svh
      // RUN
      task initial_reset();
        rst_n_next = 1'b0;
-@@ -2460,6 +2532,7 @@
+@@ -2460,6 +2601,7 @@
          "registers": test_registers();
          "protocol": test_protocol();
          "flush_dma": test_flush_dma();
@@ -272,3 +488,19 @@ diff -ruN a/tb/l1d_tb_tests.svh b/tb/l1d_tb_tests.svh
  
          // single phases, for a run of one rule alone
          "store_dma": test_store_dma();
+diff -ruN a/tb/l1d_top_tb.sv b/tb/l1d_top_tb.sv
+--- a/tb/l1d_top_tb.sv
++++ b/tb/l1d_top_tb.sv
+@@ -235,7 +235,11 @@
+     cfg_rise = cfg_next;
+     rst_log.push_back(rst_n);
+     rst_cfg_log.push_back(rst_cfg_n);
+-    if (!rst_at(edge_num) && rst_at(edge_num - 1)) model.reset(edge_num);
++    // FLUSH_LINES clears at rst_n, so its reads may fall from there on
++    if (!rst_at(edge_num) && rst_at(edge_num - 1)) begin
++      model.reset(edge_num);
++      cfg_flush_seen = '0;
++    end
+     if (edge_num > max_edges) fail($sformatf("watchdog: no end after %0d edges", max_edges));
+     core_sample_all();
+     l2_sample();
