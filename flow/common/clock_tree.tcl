@@ -262,9 +262,11 @@ proc clock_route_around {port} {
 }
 
 # TRUNKS
-# A clock pin that moves more than 60 um is fed through a trunk buffer beside its new driver, so that the
-# long wire has a driver of its own and the leaf net it leaves keeps its slew. The top's east partition
-# pins lie 200 um along the strips from the nearest tree net on their side of the notch.
+# A clock pin that moves more than 60 um is fed through a trunk: a BUFx12 beside its new driver and
+# repeaters every 50 um along the wire's way, so that the long wire has drivers of its own, the leaf
+# net it leaves keeps its slew, and its delay is made of cells that scale with the corner as the rest
+# of the tree does. A single 212 um trunk wire to u_part3's pin balanced at the slow corner left that
+# partition's inputs 100 ps short of hold at the fast one (first top tree with trunks).
 proc clock_connect {iterm name distance} {
     global clock_root_buffer clock_trunks
     set block [ord::get_db_block]
@@ -285,9 +287,62 @@ proc clock_connect {iterm name distance} {
     if {$driver eq ""} {
         error "clock: $name has no driver for a trunk buffer"
     }
-    lassign [$driver getLocation] x y
-    clock_insert_buffer "clock_trunk_$clock_trunks" $clock_root_buffer $net [list $iterm] $x $y
-    incr clock_trunks
+    lassign [$driver getLocation] x1 y1
+    lassign [clock_iterm_point $iterm] x2 y2
+    set feed $net
+    foreach point [list [list $x1 $y1] {*}[clock_path_points $x1 $y1 $x2 $y2 [expr {50 * $dbu}]]] {
+        lassign $point x y
+        set buffer [clock_insert_buffer "clock_trunk_$clock_trunks" $clock_root_buffer $feed [list $iterm] $x $y]
+        set feed [[$buffer findITerm Y] getNet]
+        incr clock_trunks
+    }
+}
+
+# Points every step along an L-shaped way from (x1, y1) to (x2, y2), short of the end. Of the two ways,
+# the one that keeps clear of the blocked areas and of hardened blocks and macros is taken.
+proc clock_path_points {x1 y1 x2 y2 step} {
+    set block [ord::get_db_block]
+    set boxes {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            set box [$inst getBBox]
+            lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
+    lappend boxes {*}[clock_blocked_rects]
+    set best ""
+    foreach corner [list [list $x1 $y2] [list $x2 $y1]] {
+        lassign $corner xc yc
+        set points {}
+        set legs [list [list $x1 $y1 $xc $yc] [list $xc $yc $x2 $y2]]
+        set total [expr {abs($x1 - $x2) + abs($y1 - $y2)}]
+        for {set along $step} {$along < $total - $step / 2} {set along [expr {$along + $step}]} {
+            set left $along
+            foreach leg $legs {
+                lassign $leg ax ay bx by
+                set length [expr {abs($bx - $ax) + abs($by - $ay)}]
+                if {$left <= $length} {
+                    set fraction [expr {$length > 0 ? double($left) / $length : 0.0}]
+                    lappend points [list [expr {round($ax + ($bx - $ax) * $fraction)}] [expr {round($ay + ($by - $ay) * $fraction)}]]
+                    break
+                }
+                set left [expr {$left - $length}]
+            }
+        }
+        set hits 0
+        foreach point $points {
+            lassign $point x y
+            foreach box $boxes {
+                lassign $box xl yl xh yh
+                if {$x > $xl && $x < $xh && $y > $yl && $y < $yh} { incr hits }
+            }
+        }
+        if {$best eq "" || $hits < $best_hits} {
+            set best $points
+            set best_hits $hits
+        }
+    }
+    return $best
 }
 
 # The pin that a move takes: a trunk buffer's input where the pin hangs on a trunk.
@@ -302,6 +357,38 @@ proc clock_trunk_source {iterm} {
         }
         set iterm [$driver findITerm A]
     }
+}
+
+# A move can take every pin off a buffer of the tree, which then switches with no load (13 such
+# buffers at the top in run top_route_5). They are removed, and so is a buffer that only fed one.
+proc clock_remove_orphans {ports} {
+    set block [ord::get_db_block]
+    set removed 0
+    while {1} {
+        set orphans {}
+        foreach net [clock_all_nets $ports] {
+            set driver ""
+            set loads 0
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    set driver [$iterm getInst]
+                } elseif {[$iterm isInputSignal]} {
+                    incr loads
+                }
+            }
+            if {$driver eq "" || $loads || [llength [$net getBTerms]]} continue
+            if {![regexp {^(BUF|INV|CKINV|HB)} [[$driver getMaster] getName]]} continue
+            lappend orphans [list $driver $net]
+        }
+        if {![llength $orphans]} break
+        foreach item $orphans {
+            lassign $item inst net
+            odb::dbInst_destroy $inst
+            odb::dbNet_destroy $net
+            incr removed
+        }
+    }
+    puts "clock: $removed buffers of the tree with no load removed"
 }
 
 # Stops the stage while a clock wire would still cross a blocked area.

@@ -17,6 +17,10 @@ set_wire_rc -clock -layer $clock_layer
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -sink_clustering_enable \
     -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
     -repair_clock_nets -dont_use_dummy_load
+# The tree builder works on the die's bounding box and leaves some of its buffers in the top's notch until
+# they are legalized; the moves below read the buffers' places, so they are legalized first (a trunk from
+# a buffer left in the notch crossed it, first top tree with trunks).
+detailed_placement
 
 # CONSTRAINTS WITH THE TREE
 # Port budgets count from the registers' mean clock arrival, which exists only once the tree is built.
@@ -56,7 +60,7 @@ foreach port $balanced_clocks {
 if {[llength $balanced_clocks] > 1} {
     clock_balance $balanced_clocks $balance_buffer
 }
-clock_check_crossings $balanced_clocks
+clock_remove_orphans $balanced_clocks
 clock_report_latency
 clock_report_spread
 clock_report_macro_lead $detached
@@ -80,6 +84,7 @@ set_dont_use [get_lib_cells $hold_cells]
 global_connect
 detailed_placement
 check_placement -verbose
+clock_check_crossings $balanced_clocks
 stage_save 5_cts
 
 # REPORTS
