@@ -169,7 +169,7 @@ respin-b:
 	@mkdir -p $(RESPIN_B_TOP)/logs
 	@rm -f $(RESPIN_B_TOP)/8_final.odb $(RESPIN_B_TOP)/8_final.def $(RESPIN_B_TOP)/8_final.v
 	@$(call respin_step,FLOW_BUILD=$(RESPIN_B_TOP) FLOW_SETTINGS=flow/top/settings.tcl TOP_ABSTRACT_DIR=$(TOP_FINAL_VIEWS) \
-	    RESPIN_BASE=$(RESPIN_B_BASE) timeout 3600 openroad -no_init -exit -threads $(RESPIN_B_THREADS) flow/respin/top_b.tcl,\
+	    RESPIN_BASE=$(RESPIN_B_BASE) timeout 7200 openroad -no_init -exit -threads $(RESPIN_B_THREADS) flow/respin/top_b.tcl,\
 	    $(RESPIN_B_TOP)/logs/respin_b.log,respin (b) on $(RESPIN_B_BASE))
 	@grep "^respin_b:" $(RESPIN_B_TOP)/logs/respin_b.log
 

@@ -7,7 +7,7 @@ RESPIN_A_PATCHES := eco/respin_a/rtl.patch eco/respin_a/tb.patch
 RESPIN_A_DESIGN := designs/l1d_part_respin.json
 RESPIN_A_BASE ?= build/l1d_part/8_final.odb
 RESPIN_A_PART ?= build/l1d_part_respin
-RESPIN_A_THREADS ?= 4
+RESPIN_A_THREADS ?= 8
 
 .PHONY: respin-a-sources respin-a-bench respin-a-synth respin-a respin-a-gds
 
@@ -66,7 +66,7 @@ respin-a:
 	@$(call respin_file,$(RESPIN_A_BASE))
 	@mkdir -p $(RESPIN_A_PART)/logs
 	@$(call respin_step,FLOW_BUILD=$(RESPIN_A_PART) FLOW_SETTINGS=flow/part/settings.tcl RESPIN_BASE=$(RESPIN_A_BASE) \
-	    timeout 3600 openroad -no_init -exit -threads $(RESPIN_A_THREADS) flow/respin/part_a.tcl,\
+	    timeout 7200 openroad -no_init -exit -threads $(RESPIN_A_THREADS) flow/respin/part_a.tcl,\
 	    $(RESPIN_A_PART)/logs/respin_a.log,respin (a) on $(RESPIN_A_BASE))
 	@grep "^respin_a:" $(RESPIN_A_PART)/logs/respin_a.log
 
