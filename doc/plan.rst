@@ -84,6 +84,13 @@ Tree wires are estimated with M5's resistance, where the tree is routed, and not
 
 At the top the partitions stay on the tree. Their views carry the latency inside the partition, and the tree builder balances the top's registers against the partitions' registers. ``clk_cfg`` has a far smaller tree than ``clk``, so a chain of buffers ahead of its root brings its registers to the mean arrival of the ``clk`` registers, since values pass between the two domains every cycle.
 
+The tree builder leaves two faults that the flow corrects at the tree stage, in this order, and the run records give the figures:
+
+- It works on the die's bounding box, so at the top it may run a clock wire across the notch, where no layer is free, and leave some of its buffers inside the notch until they are legalized. Its buffers are legalized first. A clock pin whose wire to its driver would have to go round the notch moves to the tree net nearest to it by the wire round the notch, and the stage stops if any such pin remains after its last legalization.
+- Behind a clock gate it lays an H-tree without clustering the sinks, and a leaf buffer there drove registers up to 70 um away in the partition. Registers more than a cluster's diameter (25 um) from their leaf buffer get a buffer of their own beside them, fed from the net that feeds the leaf buffer, so that it keeps the branch's number of stages. Spare flops, taken off before the tree, first join their nearest leaf net.
+
+Then every clock gate, hardened block and leaf buffer whose registers come more than 15 ps from the registers' mean at the slow corner moves to a tree net that switches earlier or later by the difference, for up to three rounds; an early block gets delay buffers in front of its pin instead. A move of more than 60 um goes through a trunk: a BUFx12 beside the new driver and one every 50 um along an L-shaped way that keeps clear of the notch and the blocks. The east partitions' clock pins are fed this way along the strips from the spine's west region, since no tree net lies near them on their side of the notch; their delay is made of cells and short wires, so it scales with the corner as the rest of the tree does (a single 212 um trunk wire, balanced at the slow corner, left ``u_part3``'s inputs 108 ps short of hold at the fast one). Buffers that the moves leave with no load are removed.
+
 Resets
 ------
 

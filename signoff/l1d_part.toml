@@ -1,10 +1,14 @@
 include = "signoff/l1d_part.limits.toml"
 design = "designs/l1d_part.json"
 
+# The build folder; another pass of the partition is judged with -D build=FOLDER and its own --out.
+[vars]
+build = "build/l1d_part"
+
 [files]
-synth = "build/l1d_part/synth.v"
-odb = "build/l1d_part/8_final.odb"
-gds = "build/l1d_part/8_final.gds"
+synth = "$build/synth.v"
+odb = "$build/8_final.odb"
+gds = "$build/8_final.gds"
 
 [[mode]]
 name = "func"
