@@ -42,7 +42,7 @@ A reset must stay asserted for at least four cycles of its own clock. In scan sh
 Reset of one domain alone
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``rst_n`` alone resets every ``clk`` register. The top registers ``rst_n`` once for each partition, each load-store port, each east link stage, the victim buffer, the L2 master, the DMA slave and the configuration registers, and every unit is reset by its own copy. The ``clk`` registers therefore clear one cycle after the first edge at which ``rst_n`` is low, and they leave reset one cycle after ``rst_n`` rises.
+``rst_n`` alone resets every ``clk`` register. The top registers ``rst_n`` once for each partition, each load-store port, each east link stage, the victim buffer, the L2 master, the DMA slave and the configuration registers, and every unit is reset by its own copy. The ``clk`` registers therefore clear one cycle after the first edge at which ``rst_n`` is low, and they leave reset one cycle after ``rst_n`` rises. Each partition registers its ``rst_n`` pin once more, so the partitions' units clear and leave reset one cycle after the top's.
 
 We call E the first rising edge of ``clk`` at which ``rst_n`` is low. A transfer at edge E is dropped with the rest of the traffic in flight. In the cycle after E the units still hold their state from before the reset, so every ready and valid output of the ``clk`` domain is masked with its unit's copy of ``rst_n``, which is already low. From that cycle until the copies rise again:
 
