@@ -150,7 +150,7 @@ $(TOP_BUILD)/7_route.spef: $(TOP_STAMPS)/extract.hash
 # rules). The top's rounds repair thousands of endpoints before their detailed routing, so each gets
 # two hours. With TOP_ECO=skip the routed database goes to the final stage unchanged, for a pass whose
 # misses are beyond what an ECO repairs, and with TOP_ECO_ROUNDS=1 the first round's database does.
-TOP_ECO_RUN = timeout 7200 $(subst -threads 4,-threads 8,$(TOP_OPENROAD))
+TOP_ECO_RUN = $(subst openroad -no_init,timeout 7200 openroad -no_init,$(subst -threads 4,-threads 8,$(TOP_OPENROAD)))
 $(TOP_BUILD)/7_eco1.odb: $(TOP_STAMPS)/eco1.hash
 	rm -f $@
 	ECO_FROM=7_route ECO_TO=7_eco1 ECO_DRC_REPORT=$(TOP_BUILD)/reports/route_drc.rpt \
