@@ -104,5 +104,23 @@ M7 6.0 % of the resources). The worst setup paths end in the DMA slave's issue c
 (``u_cfg.wb_log[24]``, -29.3 ps); the worst hold paths are scan inputs in the L2 master and the victim
 buffer (-10.3 ps at the fast corner). Both are left to the ECO on routed parasitics.
 
+Detailed route
+--------------
+
+Detailed routing (eight threads, beside the partition's ECO) ended clean in 2 hours 21 minutes:
+
+.. code-block:: text
+
+   0th optimization iteration   11,701 violations   (37 min)
+   1st                           1,809              (50 min)
+   2nd                           1,286
+   3rd                              46
+   4th and 5th guides tiles          2
+   6th stubborn tiles                0
+   Total wire length = 730936 um, total number of vias = 374042, peak memory 21.1 GB
+
+The first try of the ECO stopped at once: its make rule put ``timeout`` ahead of the environment
+settings (fixed in the ECO's rule of ``mk/flow_top.mk``; the top's ECO had always been skipped before).
+
 The tree stage leaves buffers with no load where a move took all of a buffer's pins away (13 at the
 top, 4 in the partition of ``l1d_part_route_6``); they switch without a load and are not yet removed.

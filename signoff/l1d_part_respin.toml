@@ -1,6 +1,10 @@
 include = "signoff/l1d_part.limits.toml"
 design = "designs/l1d_part_respin.json"
 
+# The base that the respin was made on; another base is named with -D base=FOLDER.
+[vars]
+base = "build/l1d_part"
+
 [files]
 synth = "build/l1d_part_respin/synth.v"
 odb = "build/l1d_part_respin/8_final.odb"
@@ -8,7 +12,7 @@ def = "build/l1d_part_respin/8_final.def"
 gds = "build/l1d_part_respin/8_final.gds"
 
 [frozen]
-start = "build/l1d_part/8_final.odb"
+start = "$base/8_final.odb"
 keep = ["base_layers", "placement", "clock_tree", "ports", "pins", "pin_order", "outline"]
 layers = ["M7", "V7", "M8", "V8", "M9"]
 reason = "metal-only respin: every cell, its place and the clock tree stay as in the base; the counter and the two gates use spare cells, the spare flops keep their clock leaf and scan chain, and only signal wires on M1 to M6 change"
