@@ -122,5 +122,102 @@ Detailed routing (eight threads, beside the partition's ECO) ended clean in 2 ho
 The first try of the ECO stopped at once: its make rule put ``timeout`` ahead of the environment
 settings (fixed in the ECO's rule of ``mk/flow_top.mk``; the top's ECO had always been skipped before).
 
+ECO
+---
+
+The ECO's first round read the routed database at -77.9 ps of setup (TNS -2.68 ns) and -11.6 ps of
+hold at the fast corner, buffered 42 bare ports, repaired 115 slew and capacitance misses, and
+changed 180 cells and 390 nets; its repair, timed on estimates for the new nets, ended at +0.6 ps.
+Its detailed route, however, ran over the whole die: the first pass left 2,001 violations and the
+second was at 60 % after 22 minutes, 75 minutes into the route, when it was stopped so that the
+session could reach sign-off. The final stage then took the routed database as it was
+(``TOP_ECO=skip``). An ECO that changes a few hundred nets needs its routing limited to the changed
+nets' regions, as the respins do; that is open.
+
+Final stage
+-----------
+
+.. code-block:: text
+
+   cells 34,843 (5,406.1 um2), utilization 58.46 %
+   setup_wns_slow_ps -77.93   setup_tns_ps -2682.69   hold_wns_slow_ps 1.17   hold_wns_fast_ps -11.63
+   clock_wire_um 16,546.0 against clock_hpwl_um 12,907.7
+   clock: clk registers (slow, ps): 10 % 458.0, mean 481.2, 90 % 500.3, latest 524.9 at u_l2_master.write_addr[3]
+   clock: clk_cfg registers (slow, ps): 10 % 480.8, mean 482.9, 90 % 486.3, latest 487.5
+   clock: u_part0 pin at 314.0 ps, its registers at 488.9 ps (slow)
+   clock: u_part1 pin at 295.4 ps, its registers at 470.3 ps (slow)
+   clock: u_part2 pin at 326.0 ps, its registers at 500.9 ps (slow)
+   clock: u_part3 pin at 331.7 ps, its registers at 506.6 ps (slow)
+
+On extracted parasitics the registers spread by 42 ps (10 % to 90 %), the latest 44 ps after the
+mean, and the partitions' registers lie from 11 ps before to 25 ps after it. The worst setup path
+runs from the ``dma_wvalid`` port (445 ps of external delay) into the DMA slave's issue counters
+through three HB4xp67 delay cells (238 ps) that hold repair put there at the tree and global-route
+stages, to registers clocked at 453 ps, 28 ps before the mean:
+
+.. code-block:: text
+
+   dma_wvalid (in)                            963.0
+   input16366/Y (BUFx2)                       1008.2
+   hold23840/Y (HB4xp67)          +89.4       1153.3
+   hold23841/Y (HB4xp67)          +66.7       1237.4
+   ... MAJx2, NAND2, OAI21, NAND2, AOI211
+   hold25604/Y (HB4xp67)          +82.3       1590.2
+   u_dma_slave.rb_issue_left[8]$_SDFFE_PN0P_/D    required 1512.3, slack -77.9 ps
+
+The ECO's repair had taken this path to +0.6 ps on estimates; the hold cells on a path that has no
+setup slack are the cause named in the closure plan (hold fixed by latency, not by delay cells), and
+the next pass has to keep hold repair off such paths or move the counters' clock.
+
+Sign-off, without drc
+---------------------
+
+With the session's end near, the top was judged without the checks that take longest and that the
+design had passed before (``drc``, 66 minutes in ``top_route_3``; ``mutants`` and ``coverage``, which CI
+runs), so this is no sign-off run:
+
+.. code-block:: text
+
+   signoff run signoff/l1d_top.toml -j 12 --only lock,design,bench,gatesim,size,equiv,rtl,structure,crossings,\
+       placement,macros,grid,routing,power,ir,lvs,corners,parasitics,slack,clocks,electrical,sdc,constrained,\
+       exceptions,levels,goals                                             (16 minutes)
+
+   PASS  lock, size, placement, design, crossings, grid, bench, parasitics, corners, routing, exceptions, sdc, goals
+   FAIL  structure, equiv, rtl, gatesim, macros, power, constrained: only "nothing fails under the pending row"
+   OPEN  slack       setup/func/SS -78.2 ps, dma_wvalid to u_dma_slave.rb_issue_left[8]; 110 of 13792 endpoints
+                     hold/func/FF -11.6 ps (10 endpoints), hold/func/TT -1.6 ps (2 endpoints)
+   OPEN  electrical  slew/func/SS: 115 pins over, worst _24907_/A 0.5286 ns (at most 0.32)
+   OPEN  clocks      port_skew/func/SS/clk 72.7 ps at port_rst_n[0] (0.4087 ns against a mean of 0.4814); 1 of 1420
+                     every clock slew item passes
+   OPEN  lvs         wells: 1968 n-wells reach no tap at x = 236.949 um, y = 320 to 337 um; no short
+   OPEN  ir          drop/VDD 6.7643 %, drop/VSS 6.3193 % (at most 2) at u_part2 (74.979, 75.007)
+   OPEN  levels      build/signoff/l1d_part/report.json says FAIL
+   figures: power_mw=331.02 wire_length_um=7.3094e+05 cell_area_um2=5406 timed_endpoints=29680
+
+Against ``top_route_3``: the netlist now passes ``structure``, ``equiv``, ``rtl``, ``gatesim``, ``power`` and
+``constrained`` (the 16 undriven pins are gone), ``macros`` passes on the one partition LEF, the clock
+slew passes and only one port register is off, and the short is gone; their pending rows are removed.
+What remains is the slack and slew that the ECO was to repair, one reset copy clocked early, the
+n-wells inside the north-east partition at its tag channel, and the top's first IR figure.
+
+The project's own checks on the final databases (``build/l1d_part``, the second ECO round of
+``l1d_part_route_5``, and this run's top):
+
+.. code-block:: text
+
+   make scan-sim        PASS: every chain of both levels shifts (top: 1,884, 1,884, 1,883 and 107 flops of its own)
+   make check-targets   every target passed: utilization 53.6 %, channels 11.928 um, notch 16.3 %, no SLVT,
+                        spares 2.75 % / 3.16 %, farthest cell from a spare group 10.6 um / 7.0 um
+   make check-ir-total  FAIL: VDD 0.612 % + 6.764 % = 7.376 %, VSS 0.660 % + 6.319 % = 6.980 %, at most 2.5 %
+   make flat-timing     FAIL: func SS setup -290.4 ps, core1_req_valid into u_part1's entry clock gates
+                        (u_core_port.g_entry[2].u_gate.u_icg/ENA), through four HB4xp67 of the top's hold repair
+                        (331.9 ps) to gates clocked at 371.5 ps against the input budget's 585.4 ps; hold +5.2 ps;
+                        scan_shift SS setup +3,988.6 ps
+   make reset-sim       FAIL: l1d_part core_req_ready, dmareq_ready and in_ready unknown in 120 of 129 cycles from
+                        cycle 8, repart_ready from cycle 7 (the same on l1d_part_route_6's netlist); it passed on
+                        l1d_part_route_4's final netlist; the first register to turn unknown is the
+                        repartition engine's set counter (u_repart.dirty_set[0] in the netlist) at the first
+                        edge after reset, and the logic into it is not yet traced
+
 The tree stage leaves buffers with no load where a move took all of a buffer's pins away (13 at the
 top, 4 in the partition of ``l1d_part_route_6``); they switch without a load and are not yet removed.
