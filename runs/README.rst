@@ -225,3 +225,39 @@ at the top on the partition's abstract, so they are estimates.
      - 176
      - not routed
      - 5,241.5 of the top's own cells at the tree
+   * - ``l1d_part_route_5``
+     - partition
+     - second ECO round (constraints read after the parasitics); its final stage and sign-off
+     - +2.5 (final, extracted)
+     - 0
+     - +6.1 (fast)
+     - 0
+     - 0
+     - 3,731.1 of cells
+   * - ``l1d_part_route_6``
+     - partition
+     - GDS and full sign-off; far registers on their own clock buffers, late leaves moved, tag grid in the tag channel, two ECO rounds
+     - +4.7 (final, extracted)
+     - 0
+     - +5.8 (fast)
+     - 0
+     - 0 after the seventh pass; the ECO's routing 0
+     - 3,721.8 of cells
+   * - ``l1d_part_respin_1``
+     - partition, respin (a)
+     - 23 spare cells and 39 nets on ``l1d_part_route_6``; layer XOR and full sign-off
+     - -30.3 (sign-off)
+     - -60.2
+     - +5.3
+     -
+     - 0
+     - 3,721.8 of cells
+   * - ``top_route_5``
+     - top
+     - tree kept off the notch with trunks along the strips; detailed route; the ECO's route stopped; final stage and a sign-off run without ``drc``
+     - -77.9 (final, extracted; -41.5 at global route)
+     - -2,683
+     - -11.6 (fast)
+     - 0
+     - 0 after the sixth pass
+     - 5,406.1 of the top's own cells

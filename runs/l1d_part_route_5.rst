@@ -1,5 +1,5 @@
 l1d_part_route_5: port buffers, a grid for the tag macros and balanced clock gates
-=================================================================================
+==================================================================================
 
 This run rebuilt the partition with the RTL of commit ``36aaa03`` (the arbiter change that respin (a)
 needs) and the flow of commit ``417ea63``. It answers the partition's misses of ``l1d_part_route_4``

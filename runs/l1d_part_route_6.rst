@@ -1,5 +1,5 @@
 l1d_part_route_6: far registers on their own clock buffers, late leaves moved, the tag channel strapped
-======================================================================================================
+=======================================================================================================
 
 This run rebuilt the partition from its floorplan, with the RTL of commit ``36aaa03`` (unchanged
 since ``l1d_part_route_5``), in a build folder of its own (``make PART_BUILD=build/l1d_part_r6 part-gds``),

@@ -1,5 +1,5 @@
 top_route_5: a clock tree that keeps off the notch, with trunks along the strips
-=================================================================================
+================================================================================
 
 This run took the top of ``top_route_4`` (RTL of commit ``f8cd4ef``, the same placed database) from its
 clock tree on, against the views of the partition's final database of ``l1d_part_route_5`` after its
