@@ -212,7 +212,9 @@ The project's own checks on the final databases (``build/l1d_part``, the second 
    make flat-timing     FAIL: func SS setup -290.4 ps, core1_req_valid into u_part1's entry clock gates
                         (u_core_port.g_entry[2].u_gate.u_icg/ENA), through four HB4xp67 of the top's hold repair
                         (331.9 ps) to gates clocked at 371.5 ps against the input budget's 585.4 ps; hold +5.2 ps;
-                        scan_shift SS setup +3,988.6 ps
+                        scan_shift SS setup +3,988.6 ps; func FF hold -16.0 ps at u_part3/rst_local_n, the
+                        partition's own reset register, from the top's copy part_rst_n[3] across the boundary
+                        (the partition's view had given the top -11.6 ps elsewhere); FF setup +150.3 ps
    make reset-sim       FAIL: l1d_part core_req_ready, dmareq_ready and in_ready unknown in 120 of 129 cycles from
                         cycle 8, repart_ready from cycle 7 (the same on l1d_part_route_6's netlist); it passed on
                         l1d_part_route_4's final netlist; the first register to turn unknown is the

@@ -18,7 +18,7 @@ The figures below come from the runs named in `runs/`, at the slow corner (SS) w
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
-| core clock at SS | 1.111 ns | partition: setup +4.7 ps, hold +5.8 ps, sign-off `slack` passes at every corner and mode (`l1d_part_route_6`; +2.5 / +6.1 ps in `l1d_part_route_5`); top: setup -78.2 ps on 110 endpoints and hold -11.6 ps (fast) on 10, on the routed database without its ECO | `l1d_part_route_6`, `top_route_5` | partition met; top open |
+| core clock at SS | 1.111 ns | partition: setup +4.7 ps, hold +5.8 ps, sign-off `slack` passes at every corner and mode (`l1d_part_route_6`; +2.5 / +6.1 ps in `l1d_part_route_5`); top: setup -78.2 ps on 110 endpoints and hold -11.6 ps (fast) on 10, on the routed database without its ECO; flat timing of both levels -290.4 ps (setup, SS) and -16.0 ps (hold, FF) | `l1d_part_route_6`, `top_route_5` | partition met; top open |
 | clock structure | clock slew at most 60 ps at TT; port registers within 55.6 ps of the mean | partition: slew met, port skew 86.9 ps at the core port's response registers; top: slew met, one port register (a reset copy in a port margin) 72.7 ps early | `l1d_part_route_6`, `top_route_5` | open |
 | throughput | 57.6 GB/s per cluster | 57.61 GB/s | bench `+test=workload`, sign-off `goals` | met in RTL simulation |
 | load hit or scratchpad read | at most 4 cycles | 4 cycles in every run that measures it | bench, sign-off `goals` | met in RTL simulation |
@@ -51,7 +51,7 @@ Open items, with the run that gave each figure:
 - `lvs` at the top finds 1,968 n-wells without a tap inside the north-east partition (placed MY), at the middle of its tag channel; the partition's own `lvs` passes.
 - One reset copy in a top port margin is clocked 72.7 ps before the mean (port skew).
 - The partition's port skew is 86.9 ps at the core port's response registers (`l1d_part_route_6`): their leaf buffer was moved at the tree stage to a net across the tag macros, whose routed wire takes 121.7 ps. Its VDD drop is 0.52 % at an H-tree buffer that the tree builder placed in the tag channel. Both need the tree stage to count the tag macros as areas that a clock wire goes round and to keep its buffers out of the tag channel.
-- `make reset-sim` fails on the partition's final netlists of this pass: `core_req_ready`, `dmareq_ready`, `in_ready` and `repart_ready` are unknown from the 7th or 8th cycle after reset (they were known on `l1d_part_route_4`'s netlist); not yet traced. `make flat-timing` was run on this pass's databases (see `runs/top_route_5.rst`).
+- `make reset-sim` fails on the partition's final netlists of this pass: `core_req_ready`, `dmareq_ready`, `in_ready` and `repart_ready` are unknown from the 7th or 8th cycle after reset (they were known on `l1d_part_route_4`'s netlist); the first register to turn unknown is the repartition engine's set counter, at the first edge after reset, and the logic into it is not yet traced. `make flat-timing` fails: setup -290.4 ps at the slow corner from `core1_req_valid` into `u_part1`'s entry clock gates, through four delay cells that the top's hold repair put on the input, and hold -16.0 ps at the fast corner into `u_part3`'s own reset register (`top_route_5`).
 - Respin (a) misses setup by 30.3 ps through the three spare stages that gate `drain_urgent` (`l1d_part_respin_1`); it carries the base's clock and drop misses by rule. Respin (b) is not yet made on a routed top; its bench runs pass, and its goal `demand_entry_wait` is measured only inside the top (no port-level figure), so sign-off's bench has no figure for it.
 - The top's `make handoff` and the release run were not run on this pass.
 - Mutants that survive (`signoff --only mutants` on the bench of commit `f5c362f`, top 29 of 30, control 19 of 20): partition 1's drained flag stuck at 1, and the repartition engine of partition 2 waiting 15 cycles a set instead of 16, which a sharper test could count under a steady hit stream. The bench's check that flush lines never go down is not cleared at `rst_n`; the respin (b) bench clears it, the base bench does not need it today.
