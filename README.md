@@ -24,11 +24,11 @@ The figures below come from the runs named in `runs/`, at the slow corner (SS) w
 | load hit or scratchpad read | at most 4 cycles | 4 cycles in every run that measures it | bench, sign-off `goals` | met in RTL simulation |
 | coverage | 90 % of lines and branches | 99.28 % / 98.20 % | `signoff --only coverage`, in CI | met |
 | partition utilization | 53 % | 53.5 % at the final stage | `l1d_part_route_6` | within the floorplan check's 2 points |
-| channels between partitions | at most 12 um | 11.93 um | `make check-targets` (`top_route_3`) | met |
-| SLVT share per level | at most 35 % | 0 % at both levels | `make check-targets` (`top_route_3`) | met |
+| channels between partitions | at most 12 um | 11.93 um | `make check-targets` (`top_route_5`) | met |
+| SLVT share per level | at most 35 % | 0 % at both levels | `make check-targets` (`l1d_part_route_5`, `top_route_5`) | met |
 | partition cells | about 23,000 | 23,290 placed; 25,392 at the final stage | `l1d_part_route_6` | `VICTIM_ENTRIES` at its minimum of 1 |
 | top's own cells | about 13,500 | 30,050 placed, 34,843 at global route | `top_route_5` | plan corrected to about 29,500 placed (see `doc/plan.rst`) |
-| spares | 2 % of cell area, a group within 15 um of any cell | partition 2.75 %, top 3.16 % (counted by the integration note's script on `l1d_part_route_5` and `top_route_5`) | | distances not measured on this pass's databases |
+| spares | 2 % of cell area, a group within 15 um of any cell | partition 2.75 %, farthest cell 10.6 um; top 3.16 %, farthest cell 7.0 um | `make check-targets` (`l1d_part_route_5`, `top_route_5`) | met |
 | static IR drop | 2.5 % per rail, 0.5 + 2.0 by level | partition 0.52 % on VDD (VSS within its share) at a clock buffer in the tag channel; top 6.76 % on VDD and 6.32 % on VSS against its 2.0 % share, at the partitions (`make check-ir-total` fails: 7.38 % in all) | `l1d_part_route_6` | open |
 | strip routing | no overflow | 0 overflow on every layer at the top's global route | `top_route_5` | met |
 | routing and DRC | no violation | partition: 0 detailed-routing violations, sign-off `drc` and `lvs` pass; top: 0 detailed-routing violations in 2 hours 21 minutes, `drc` not run in this pass (it passed in `top_route_3`), `lvs` finds 1,968 n-wells without a tap inside the north-east partition | `l1d_part_route_6`, `top_route_5` | partition met |
