@@ -13,7 +13,7 @@ The specification is in `doc/plan.rst` (structure, floorplan, clocking, budgets)
 The figures below come from the runs named in `runs/`, at the slow corner (SS) with the kit's typical-only SRAM views, so the timing figures are estimates. **Nothing is signed off**, and every miss stands in `signoff/pending` with its figure. This pass (commits `74215a0` to the commit that carries this README) took the partition through a second ECO round and through a rebuild with the clock and grid fixes, and took the top through a new clock tree to detailed routing, its ECO and sign-off:
 
 - `l1d_part_route_5`, second ECO round: the partition whose views the top uses (`build/l1d_part`). Sign-off: 26 checks pass; `clocks` and `ir` open.
-- `l1d_part_route_6`: the partition rebuilt from its floorplan with far registers on their own clock buffers, late leaves moved and the tag grid in the tag channel (`build/l1d_part_r6`). Sign-off: 27 checks pass with clock slew, slack and VSS drop met; open: port skew at the core port's response registers and 0.52 % of VDD drop at a clock buffer in the tag channel.
+- `l1d_part_route_6`: the partition rebuilt from its floorplan with far registers on their own clock buffers, late leaves moved and the tag grid in the tag channel (`build/l1d_part_r6`). Sign-off: SIGNOFF OPEN, 26 checks pass, with clock slew, slack and VSS drop met; open: port skew at the core port's response registers and 0.52 % of VDD drop at a clock buffer in the tag channel.
 - `top_route_5`: the top from its clock tree, against the final views of `l1d_part_route_5`.
 
 | target | specification | measured | run | state |
@@ -29,7 +29,7 @@ The figures below come from the runs named in `runs/`, at the slow corner (SS) w
 | partition cells | about 23,000 | 23,290 placed; 25,392 at the final stage | `l1d_part_route_6` | `VICTIM_ENTRIES` at its minimum of 1 |
 | top's own cells | about 13,500 | 30,050 placed, 34,843 at global route | `top_route_5` | plan corrected to about 29,500 placed (see `doc/plan.rst`) |
 | spares | 2 % of cell area, a group within 15 um of any cell | partition 2.75 %, farthest cell 10.6 um; top 3.16 %, farthest cell 7.0 um | `make check-targets` (`l1d_part_route_5`, `top_route_5`) | met |
-| static IR drop | 2.5 % per rail, 0.5 + 2.0 by level | partition 0.52 % on VDD (VSS within its share) at a clock buffer in the tag channel; top 6.76 % on VDD and 6.32 % on VSS against its 2.0 % share, at the partitions (`make check-ir-total` fails: 7.38 % in all) | `l1d_part_route_6` | open |
+| static IR drop | 2.5 % per rail, 0.5 + 2.0 by level | partition 0.52 % on VDD (VSS within its share) at a clock buffer in the tag channel; top 6.76 % on VDD and 6.32 % on VSS against its 2.0 % share, at the partitions (`make check-ir-total` fails: 7.38 % in all) | `l1d_part_route_6`, `top_route_5` | open |
 | strip routing | no overflow | 0 overflow on every layer at the top's global route | `top_route_5` | met |
 | routing and DRC | no violation | partition: 0 detailed-routing violations, sign-off `drc` and `lvs` pass; top: 0 detailed-routing violations in 2 hours 21 minutes, `drc` not run in this pass (it passed in `top_route_3`), `lvs` finds 1,968 n-wells without a tap inside the north-east partition | `l1d_part_route_6`, `top_route_5` | partition met |
 | sign-off, base | SIGNOFF PASS at every level | partition: SIGNOFF OPEN, 26 checks pass, `clocks` (port skew) and `ir` (VDD 0.52 %) open; top: judged without `drc`, `mutants` and `coverage` (so no sign-off run): `structure`, `equiv`, `rtl`, `gatesim`, `power`, `macros` and `constrained` now pass; open: `slack`, `electrical`, `clocks`, `lvs`, `ir`, `levels` | `signoff run` | open |
