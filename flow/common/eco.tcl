@@ -1,18 +1,20 @@
 source flow/common/stage.tcl
 source flow/common/figures.tcl
 source flow/common/ports.tcl
+source flow/common/held_route.tcl
 source $::env(FLOW_SETTINGS)
 
 # ECO ON THE ROUTED DATABASE
 # The routed database is extracted and timed at both corners. A port whose net reaches logic with no
 # buffer between gets a buffer beside it, slew and capacitance misses are repaired, and setup and hold
 # that miss are repaired on the extracted parasitics: only new and resized cells move, the nets whose
-# pins changed lose their wires, and the detailed router routes them again. With nothing to repair the
+# pins changed lose their wires, and the detailed router routes them again round the wires of the rest. With nothing to repair the
 # database passes through unchanged. Nets that detailed routing left with a violation lose their wires
 # too and are routed again.
 # The ECO runs in rounds, each a stage of its own: ECO_FROM is the routed database that the round
 # repairs, and ECO_TO the one it writes. New nets are timed on wire-load estimates until they are
 # routed, so a second round, on the first round's extracted database, repairs what they got wrong.
+# The detailed router routes only the touched nets, round the others' wires held as they are.
 set eco_from $::env(ECO_FROM)
 set eco_to $::env(ECO_TO)
 set eco_drc_report $::env(ECO_DRC_REPORT)
@@ -196,12 +198,15 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clo
 # The ECO's changes are local. A violation that eight passes don't clear is one that routing can't
 # clear, and later passes only spend time on it (six macro-pin violations in run l1d_part_route_2 took
 # about two minutes a pass from the sixth pass to the 64th).
+# Only the touched nets are routed; every other net keeps its wire (flow/common/held_route.tcl).
 set route_args [list -output_drc $build/reports/${eco_to}_drc.rpt -droute_end_iter 8 -or_seed 1 -verbose 1]
+set held [held_route_hold [dict keys $touched]]
 detailed_route {*}$route_args
 for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
     repair_antennas -ratio_margin 20
     detailed_route {*}$route_args
 }
+held_route_release $held
 check_antennas -report_file $build/reports/${eco_to}_antennas.rpt
 global_connect
 stage_save $eco_to

@@ -1,5 +1,6 @@
 source flow/common/stage.tcl
 source flow/common/spares.tcl
+source flow/common/held_route.tcl
 source $::env(FLOW_SETTINGS)
 
 # BASE DATABASE
@@ -279,13 +280,15 @@ set kept_wires [dict create]
 foreach net [$block getNets] {
     if {[$net isSpecial] || [dict exists $touched [$net getName]]} continue
     dict set kept_wires [$net getName] [wire_figure $net]
-    $net clearGuides
 }
+# Every other net keeps its wire (flow/common/held_route.tcl); the comparison below shows it.
+set held [held_route_hold [dict keys $touched]]
 
 set drc_report $build/reports/respin_b_drc.rpt
 file mkdir [file dirname $drc_report]
 file delete $drc_report
 detailed_route -output_drc $drc_report -droute_end_iter 8 -or_seed 1 -verbose 1
+held_route_release $held
 if {![file exists $drc_report]} {
     respin_fail "the detailed router wrote no report $drc_report"
 }
