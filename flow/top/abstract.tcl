@@ -62,10 +62,49 @@ set corner $::env(ABSTRACT_CORNER)
 set role [dict get {SS slow TT typical FF fast} $corner]
 kit_read_libs $corner {LVT RVT SLVT} $macros
 
-# From a routed database the parasitics are extracted, so the arcs carry the built tree's latency.
+# From a routed database the parasitics are extracted, so the arcs carry the built tree's latency. The
+# extraction reaches the timer only through a SPEF: without it, 26,471 drivers had no parasitics and the
+# views of l1d_part_route_5 gave a latency of 174.9 ps at the slow corner for 233.9 ps with wires, and
+# a setup check at core_req_valid of 86.5 ps for 283.8 ps. Every driver with a load must be annotated.
 if {$routed} {
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
+    write_spef $out_dir/${design}_$role.spef
+    read_spef $out_dir/${design}_$role.spef
+    sta::redirect_string_begin
+    report_parasitic_annotation -report_unannotated
+    set annotation [sta::redirect_string_end]
+    # The report lists one driver pin a line. Tie cells drive constants, which carry no timing.
+    set bare {}
+    set listed 0
+    foreach line [split $annotation "\n"] {
+        if {![regexp {^\s+(\S+)\s*$} $line -> pin_name]} continue
+        incr listed
+        set iterm [$block findITerm $pin_name]
+        if {$iterm ne "NULL"} {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [regexp {^TIE} [[[$iterm getInst] getMaster] getName]]} continue
+        } elseif {[set bterm [$block findBTerm $pin_name]] ne "NULL"} {
+            set net [$bterm getNet]
+        } else {
+            error "abstract: the unannotated driver $pin_name is not in the database"
+        }
+        if {$net eq "NULL"} continue
+        set loads [llength [$net getBTerms]]
+        foreach other [$net getITerms] {
+            if {[$other isInputSignal]} { incr loads }
+        }
+        if {$loads} {
+            lappend bare $pin_name
+        }
+    }
+    if {![regexp {Found (\d+) unannotated drivers} $annotation -> found] || $found != $listed} {
+        error "abstract: the annotation report could not be read ($listed drivers listed)"
+    }
+    if {[llength $bare]} {
+        error "abstract: [llength $bare] drivers with loads have no parasitics, [lrange $bare 0 9]"
+    }
+    puts "abstract: every driver with a load has parasitics"
 } elseif {$placed} {
     source $kit_dir/setRC.tcl
     estimate_parasitics -placement
