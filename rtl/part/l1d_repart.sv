@@ -92,9 +92,14 @@ module l1d_repart (
   // While ready, the command register follows the link, and the engine acts on a command in the
   // cycle after the handshake. Ready and busy change at the handshake itself, so busy covers
   // the command from the edge that takes it, and a command for the mode the way already has
-  // shows busy for one cycle.
+  // shows busy for one cycle. The register is reset: left free, its way bits became the select of
+  // shared logic in the synthesized netlist, whose cell models gave the set counter an unknown value
+  // at the first edge after reset although every selected input was equal (reset simulation).
   always_ff @(posedge clk) begin
-    if (repart_ready) begin
+    if (!rst_n) begin
+      way        <= 2'd0;
+      target_spm <= 1'b0;
+    end else if (repart_ready) begin
       way        <= repart_way;
       target_spm <= repart_spm;
     end
