@@ -98,14 +98,46 @@ proc clock_blocked_rects {} {
     return $clock_blocked
 }
 
-# Length of a wire between two points, in database units, round the blocked areas. An area that spans
-# the pair's box across its width or height is passed at its nearer end; an end on the die's edge
-# cannot be passed.
-proc clock_path_length {x1 y1 x2 y2} {
+# Areas that a moved clock pin's new wire goes round, besides the blocked areas: the bounding box of the
+# macros whose instance names match the level's clock_move_macros. In the partition the tag macros and
+# their M5 grid made the wire of a leaf buffer moved across them 121.7 ps long where the estimate gave
+# 55.5 um straight through (run l1d_part_route_6). No clock wire crosses them at the tree stage, so they
+# are not blocked areas: only the moves count them.
+proc clock_move_rects {} {
+    global clock_move_macros clock_move_blocked
+    if {[info exists clock_move_blocked]} {
+        return $clock_move_blocked
+    }
+    set clock_move_blocked {}
+    if {![info exists clock_move_macros]} {
+        return $clock_move_blocked
+    }
+    foreach pattern $clock_move_macros {
+        set box {}
+        foreach inst [[ord::get_db_block] getInsts] {
+            if {![[$inst getMaster] isBlock] || ![regexp $pattern [$inst getName]]} continue
+            set bbox [$inst getBBox]
+            set edges [list [$bbox xMin] [$bbox yMin] [$bbox xMax] [$bbox yMax]]
+            set box [expr {$box eq "" ? $edges : [list [expr {min([lindex $box 0], [lindex $edges 0])}] \
+                [expr {min([lindex $box 1], [lindex $edges 1])}] [expr {max([lindex $box 2], [lindex $edges 2])}] \
+                [expr {max([lindex $box 3], [lindex $edges 3])}]]}]
+        }
+        if {$box eq ""} {
+            error "clock: no macro matches the move area $pattern"
+        }
+        lappend clock_move_blocked $box
+    }
+    return $clock_move_blocked
+}
+
+# Length of a wire between two points, in database units, round the blocked areas and, for a move, the
+# move areas. An area that spans the pair's box across its width or height is passed at its nearer end;
+# an end on the die's edge cannot be passed.
+proc clock_path_length {x1 y1 x2 y2 {move 0}} {
     set length [expr {abs($x1 - $x2) + abs($y1 - $y2)}]
     set die [[ord::get_db_block] getDieArea]
     set never 1e15
-    foreach rect [clock_blocked_rects] {
+    foreach rect [concat [clock_blocked_rects] [expr {$move ? [clock_move_rects] : {}}]] {
         lassign $rect xl yl xh yh
         if {min($x1, $x2) > $xl && max($x1, $x2) < $xh && min($y1, $y2) <= $yl && max($y1, $y2) >= $yh} {
             set low [expr {$xl > [$die xMin] ? $x1 + $x2 - 2 * $xl : $never}]
@@ -381,10 +413,13 @@ proc clock_remove_orphans {ports} {
             lappend orphans [list $driver $net]
         }
         if {![llength $orphans]} break
+        # Removed through the timing graph: destroyed in the database alone, they left the graph with
+        # pins that no longer exist, and repair_design stopped on them (ORD-2018, run l1d_part_route_7).
         foreach item $orphans {
             lassign $item inst net
-            odb::dbInst_destroy $inst
-            odb::dbNet_destroy $net
+            set net_name [$net getName]
+            delete_instance [get_cells -quiet [$inst getName]]
+            delete_net [get_nets -quiet $net_name]
             incr removed
         }
     }
@@ -405,14 +440,14 @@ proc clock_check_crossings {ports} {
 }
 
 # The nearest driver to (x, y) that switches between goal - 60 and goal ps, by the wire round the
-# blocked areas.
+# blocked areas and the move areas.
 proc clock_nearest_driver {drivers x y goal} {
     set best ""
     set best_distance inf
     foreach driver $drivers {
         lassign $driver name net_x net_y time
         if {$time > $goal || $time < $goal - 60.0} continue
-        set distance [clock_path_length $net_x $net_y $x $y]
+        set distance [clock_path_length $net_x $net_y $x $y 1]
         if {$distance < $best_distance} {
             set best [list {*}$driver $distance]
             set best_distance $distance
@@ -422,6 +457,50 @@ proc clock_nearest_driver {drivers x y goal} {
         error "clock: no tree net switches between [expr {$goal - 60}] and $goal ps"
     }
     return $best
+}
+
+# KEEPOUTS
+# Areas where no buffer of the register tree stands, from the level's clock_keepouts (a procedure that
+# returns {xl yl xh yh} rectangles in database units). In the partition the tree builder put an H-tree
+# buffer in the channel between the tag pairs, where the tags draw their current and its drop was the
+# worst point of the partition (0.52 % on VDD, run l1d_part_route_6). A buffer standing in such an area
+# goes to the nearest edge outside it and is legalized there. The macros' own clock buffers stay
+# beside their clock pins.
+proc clock_leave_keepouts {ports} {
+    if {[info commands clock_keepouts] eq ""} {
+        return
+    }
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set rects [clock_keepouts]
+    set moved 0
+    foreach net [clock_all_nets $ports] {
+        foreach iterm [$net getITerms] {
+            if {![$iterm isOutputSignal]} continue
+            set inst [$iterm getInst]
+            if {![regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]] || [regexp {^clock_macro_} [$inst getName]]} continue
+            set box [$inst getBBox]
+            set width [$box getDX]
+            foreach rect $rects {
+                lassign $rect xl yl xh yh
+                set x [$box xMin]
+                set y [$box yMin]
+                if {$x + $width <= $xl || $x >= $xh || $y + [$box getDY] <= $yl || $y >= $yh} continue
+                set margin [expr {$dbu / 2}]
+                set choices [list [list [expr {$x + $width - $xl + $margin}] [expr {$xl - $width - $margin}] $y] \
+                    [list [expr {$xh - $x + $margin}] [expr {$xh + $margin}] $y] \
+                    [list [expr {$y + [$box getDY] - $yl + $margin}] $x [expr {$yl - [$box getDY] - $margin}]] \
+                    [list [expr {$yh - $y + $margin}] $x [expr {$yh + $margin}]]]
+                lassign [lindex [lsort -integer -index 0 $choices] 0] distance new_x new_y
+                $inst setLocation $new_x $new_y
+                $inst setPlacementStatus PLACED
+                incr moved
+                puts [format "clock: %s moved %.1f um out of a keepout" [$inst getName] [expr {$distance / double($dbu)}]]
+                break
+            }
+        }
+    }
+    puts "clock: $moved tree buffers moved out of the keepouts"
 }
 
 # Mean slow-corner arrival at a list of iterms, in ps.
@@ -818,7 +897,7 @@ proc clock_attach_spares {detached port} {
         set best_distance inf
         foreach leaf $leaves {
             lassign $leaf name leaf_x leaf_y
-            set distance [clock_path_length $leaf_x $leaf_y $x $y]
+            set distance [clock_path_length $leaf_x $leaf_y $x $y 1]
             if {$distance < $best_distance} {
                 set best $name
                 set best_distance $distance
@@ -862,7 +941,7 @@ proc clock_split_far_sinks {ports diameter size buffer} {
             set master [[$iterm getInst] getMaster]
             if {[$master isBlock] || [regexp {^(BUF|INV|CKINV|HB|ICG)} [$master getName]]} continue
             lassign [clock_iterm_point $iterm] x y
-            if {[clock_path_length $x0 $y0 $x $y] > $limit} {
+            if {[clock_path_length $x0 $y0 $x $y 1] > $limit} {
                 lappend far [list $iterm $x $y]
             }
         }

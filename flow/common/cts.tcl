@@ -20,6 +20,7 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -sink
 # The tree builder works on the die's bounding box and leaves some of its buffers in the top's notch until
 # they are legalized; the moves below read the buffers' places, so they are legalized first (a trunk from
 # a buffer left in the notch crossed it, first top tree with trunks).
+clock_leave_keepouts $balanced_clocks
 detailed_placement
 
 # CONSTRAINTS WITH THE TREE
@@ -71,17 +72,24 @@ scan_reorder_by_leaf [concat {*}[dict values $scan_chains]]
 scan_check_driven
 
 # TIMING REPAIR
+# The constraints are read again, since the port budgets count from the registers' mean arrival, which
+# the moves and buffers above changed.
+stage_read_constraints func
+unset_case_analysis [get_ports scan_en]
+set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 repair_design
 # Buffer removal stays off, so that every port keeps the buffer that placement gave it.
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal
 
 # The kit's delay cells fall under the dont_use pattern for small drives. They are freed for hold repair
-# alone, where one of them replaces a string of buffers.
+# alone, where one of them replaces a string of buffers. Hold repair leaves each path at least
+# hold_setup_margin of setup slack.
 unset_dont_use [get_lib_cells $hold_cells]
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin -setup_margin $hold_setup_margin
 set_dont_use [get_lib_cells $hold_cells]
 global_connect
+clock_leave_keepouts $balanced_clocks
 detailed_placement
 check_placement -verbose
 clock_check_crossings $balanced_clocks

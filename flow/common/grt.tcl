@@ -11,10 +11,10 @@ set_propagated_clock [all_clocks]
 # The kit's delay cells fall under the dont_use pattern for small drives. They are freed for hold repair
 # alone, where one of them replaces a string of buffers.
 proc grt_repair_timing {} {
-    global setup_margin hold_margin hold_cells
+    global setup_margin hold_margin hold_setup_margin hold_cells
     repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal
     unset_dont_use [get_lib_cells $hold_cells]
-    repair_timing -hold -hold_margin $hold_margin
+    repair_timing -hold -hold_margin $hold_margin -setup_margin $hold_setup_margin
     set_dont_use [get_lib_cells $hold_cells]
     # A delay cell that hold repair puts ahead of a long wire drives it too slowly (an HB4xp67 drove
     # 54 fF at 1,052 ps of slew into a data macro, first partition run with moved clock branches).

@@ -145,10 +145,37 @@ set macro_clock_groups {
 }
 set balanced_clocks {clk}
 set block_latency {}
+# The tag macros and their M5 grid count as an area that a moved clock wire goes round, and no buffer of
+# the register tree stands in the channel between the tag pairs (runs l1d_part_route_6 and 7).
+set clock_move_macros {{^u_tag}}
+proc clock_keepouts {} {
+    global tag_pattern
+    set west {}
+    set east {}
+    set south {}
+    set north {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![[$inst getMaster] isBlock] || ![regexp $tag_pattern [$inst getName]]} continue
+        set box [$inst getBBox]
+        if {[$inst getOrient] eq "MY"} {
+            lappend west [$box xMax]
+        } else {
+            lappend east [$box xMin]
+        }
+        lappend south [$box yMin]
+        lappend north [$box yMax]
+    }
+    if {![llength $west] || ![llength $east]} {
+        error "clock: the tag pairs were not found"
+    }
+    return [list [list [tcl::mathfunc::max {*}$west] [tcl::mathfunc::min {*}$south] [tcl::mathfunc::min {*}$east] \
+        [tcl::mathfunc::max {*}$north]]]
+}
 
 # TIMING REPAIR
 set setup_margin 10
 set hold_margin 5
+set hold_setup_margin 0    ;# ps of setup slack that hold repair leaves
 set eco_hold_margin 6     ;# ps left on the routed partition, since flat timing reads hold inside it a few ps worse
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 

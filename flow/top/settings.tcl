@@ -104,6 +104,10 @@ set block_latency [dict create l1d_part [dict create \
 # TIMING REPAIR
 set setup_margin 10
 set hold_margin 5
+# Setup slack, in ps, that hold repair leaves before routing: three delay cells put on dma_wvalid at the
+# tree stage left it -77.9 ps once routed, 56 to 78 ps worse than the estimate (run top_route_5). The
+# ECO repairs the rest of hold on routed parasitics.
+set hold_setup_margin 80
 set eco_hold_margin 0
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 
