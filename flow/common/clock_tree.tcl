@@ -392,38 +392,25 @@ proc clock_trunk_source {iterm} {
 }
 
 # A move can take every pin off a buffer of the tree, which then switches with no load (13 such
-# buffers at the top in run top_route_5). They are removed, and so is a buffer that only fed one.
-proc clock_remove_orphans {ports} {
-    set block [ord::get_db_block]
-    set removed 0
-    while {1} {
-        set orphans {}
-        foreach net [clock_all_nets $ports] {
-            set driver ""
-            set loads 0
-            foreach iterm [$net getITerms] {
-                if {[$iterm isOutputSignal]} {
-                    set driver [$iterm getInst]
-                } elseif {[$iterm isInputSignal]} {
-                    incr loads
-                }
+# buffers at the top in run top_route_5).
+proc clock_count_orphans {ports} {
+    set count 0
+    foreach net [clock_all_nets $ports] {
+        set driver ""
+        set loads 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            } elseif {[$iterm isInputSignal]} {
+                incr loads
             }
-            if {$driver eq "" || $loads || [llength [$net getBTerms]]} continue
-            if {![regexp {^(BUF|INV|CKINV|HB)} [[$driver getMaster] getName]]} continue
-            lappend orphans [list $driver $net]
         }
-        if {![llength $orphans]} break
-        # Removed through the timing graph: destroyed in the database alone, they left the graph with
-        # pins that no longer exist, and repair_design stopped on them (ORD-2018, run l1d_part_route_7).
-        foreach item $orphans {
-            lassign $item inst net
-            set net_name [$net getName]
-            delete_instance [get_cells -quiet [$inst getName]]
-            delete_net [get_nets -quiet $net_name]
-            incr removed
+        if {$driver eq "" || $loads || [llength [$net getBTerms]]} continue
+        if {[regexp {^(BUF|INV|CKINV|HB)} [[$driver getMaster] getName]]} {
+            incr count
         }
     }
-    puts "clock: $removed buffers of the tree with no load removed"
+    puts "clock: $count buffers of the tree with no load"
 }
 
 # Stops the stage while a clock wire would still cross a blocked area.

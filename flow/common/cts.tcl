@@ -61,7 +61,10 @@ foreach port $balanced_clocks {
 if {[llength $balanced_clocks] > 1} {
     clock_balance $balanced_clocks $balance_buffer
 }
-clock_remove_orphans $balanced_clocks
+# Buffers that the moves leave without load stay: removing them stopped the stage, in the database alone
+# at repair_design (ORD-2018) and through the timer with a crash (run l1d_part_route_7). They are
+# counted.
+clock_count_orphans $balanced_clocks
 clock_report_latency
 clock_report_spread
 clock_report_macro_lead $detached
