@@ -223,3 +223,125 @@ The project's own checks on the final databases (``build/l1d_part``, the second 
 
 The tree stage leaves buffers with no load where a move took all of a buffer's pins away (13 at the
 top, 4 in the partition of ``l1d_part_route_6``); they switch without a load and are not yet removed.
+
+After the run: an ECO with its routing held to the changed nets
+-----------------------------------------------------------------
+
+The detailed router routes every regular net from its guide whatever wiring the net already has, which
+is why the ECO's route above ran as long as the first one. ``flow/common/held_route.tcl`` now holds every
+net that the ECO did not touch: its wire is detached, its shapes are copied to special wiring, and the
+router, which reads special wiring as fixed, routes only the touched nets; afterwards each held net gets
+its own wire back unchanged. On ``l1d_part_route_6``'s routed database the first trial (42 nets, eight
+threads) routed clean and then crashed as the router wrote its access points back
+(``odb::dbITerm::setAccessPoint``); with the access points that the first routing had saved cleared
+first, the same trial ended clean in 12 minutes on four threads.
+
+The same ECO round on this run's routed database (``build/l1d_top_e6``, four threads, 53 minutes from
+reading the database to its extracted report):
+
+.. code-block:: text
+
+   eco: 42 ports meet logic with no buffer between; 115 slew and capacitance misses
+   eco: 180 cells new, resized or moved, 390 nets to route again
+   held_route: 36302 nets held with 675171 shapes, 390 nets to route
+   detailed route: 638, 96, 69, 12, 10, 10, 10, 10 violations (passes 0 to 7; the first two over the whole
+                   die, 14 minutes each, the rest only where violations are)
+                                 routed (before)    after the round (extracted)
+   setup_wns_slow_ps                 -77.93              -14.2     (TNS -2,682.7 -> -62.8 ps)
+   hold_wns_fast_ps                  -11.63               +0.11
+   hold_wns_slow_ps                   +1.17               +5.08
+
+The ten violations left are M2 shorts between a new or moved cell's net and a held wire beside its pin;
+the second round reroutes the nets that a violation names, both of them. This trial read the partition
+views that are described next as wrong, so its figures judge the routing method, not the top.
+
+After the run: what the views and the checks got wrong
+--------------------------------------------------------
+
+Flat timing and the top disagreed by 295 ps on ``core1_req_valid``. ``flow/top/abstract.tcl`` extracted
+the routed partition, but in this build the extraction reaches the timer only through a SPEF: the
+session that wrote the views reported 26,471 drivers without parasitics, so the views carried no wire
+at all. Written again with the SPEF read (SS, from the same database):
+
+.. code-block:: text
+
+                                      view as used     with the SPEF
+   latency, slow / fast (ps)          174.9 / 102.4    233.9 / 143.3
+   core_req_valid setup, slow / fast   86.5 / 36.9     283.8 / 152.4
+   core_req_valid hold, slow / fast   108.3 / 69.5      71.7 / 54.7
+   clk pin capacitance (fF)             2.3             10.3
+
+So the top's tree balanced its partitions 59 ps short, its hold repair saw about 200 ps of setup room
+at the partitions' entry-gate inputs that did not exist and filled it with four delay cells, and the
+partitions' clock pins were driven as if they were a quarter of their load (84 ps of clock slew at
+``u_part3/clk`` in flat timing). The views now read the SPEF, and the stage stops if a driver with a
+load has none (it stops with 25,660 such drivers when the SPEF is not read). The three delay cells on
+``dma_wvalid`` are a second cause: hold repair may use setup slack down to 0 ps on estimates, and the
+route took 56 to 78 ps more; hold repair before routing at the top now leaves 80 ps of setup slack
+(``hold_setup_margin``), and the ECO repairs the rest of hold on routed parasitics.
+
+The n-wells that ``lvs`` lists are not in the layout. The wells item merges the n-wells of the whole GDS,
+the partitions' cells included, but counts as taps only the masters that the top's own database places:
+the top's taps are ``TAPCELL_ASAP7_75t_L`` and the partition's ``TAPCELL_ASAP7_75t_R``, so every n-well of
+the four copies (631 each) counts as untied, and the 1,968 that hold a cell the top also places (492 a
+copy, at the same partition coordinates in each) are listed. x = 236.949 um is the middle of full-width
+rows of ``u_part1``, not its tag channel. The same partition GDS passes the partition's own ``lvs`` with
+no untied n-well, which stands in; the item is pending as the sign-off command's.
+
+The reset simulation's unknown comes from the cell models, not the design: the set counter's next value
+is 1 for every binary value of the 22 unknown registers in its cone, but the repartition engine's command
+register had no reset, and synthesis made its way bits the select of shared logic whose inputs are all
+equal. The register is now reset (row K12 of ``doc/design_review.rst``).
+
+After the run: where the top's drop comes from
+------------------------------------------------
+
+``signoff run signoff/l1d_top.toml --only ir`` (989 s) gave the same 6.7643 % (47.4 mV) at ``u_part2``
+(74.979, 75.007); the power behind it is 331.0 mW, each partition counted at its own sign-off run's
+73.19 mW (104.6 mA a rail at 0.7 V). OpenROAD's ``analyze_power_grid`` with the same layer values
+(M6 0.380, M7 to M9 0.401 ohm a square; V6 and V7 8.2 ohm and V8 6.3 ohm a cut) and the supply held on the
+M9 pin shapes gives 47.4 mV on the routed database and 47.3 mV on the grid stage's database with only
+the partitions loaded.
+
+The solver takes a partition as one instance node, joined on each of its 23 M6 pin straps at the
+point nearest the instance's centre (x = 74.979 um in ``u_part0`` and ``u_part2``, 236.949 um in the
+other two). The whole 104.6 mA therefore enters on that line, 2.8 to 8.1 mA a strap, and spreads along
+the partition's 0.288 um M6 straps (1.32 ohm/um), up the nearest M7 straps and across M8 to M9 pins 15
+and 25 um away. In the partition's own sign-off the same straps are ideal supplies, so the two figures
+do not describe the same current path. With one layer at a time made nearly ideal, on the grid stage's
+database:
+
+.. code-block:: text
+
+   layer nearly ideal    drop left    (base 47.3 mV)
+   M6                      5.6 mV     the partition's straps carry the spread from the centre line
+   M7                     29.1 mV
+   M8                     30.7 mV
+   V7 and V8              45.2 mV     the via arrays are not the cause
+   V6                     46.9 mV
+
+With the partition's current spread evenly, the present grid would still drop roughly 13 to 20 mV
+(calculated, not measured): M7 at 10.8 um and M8 at 40 um are too sparse for four 105 mA loads. The
+spine's west region also drops 23.6 mV (3.4 %) at ``clkbuf_3_1_0_clk_regs`` beside the register files.
+
+Grids tried on copies of the grid stage's database (partitions only), the last two rebuilt on the
+routed database with every instance's power (same figures), worst copy, percent of 0.7 V:
+
+.. code-block:: text
+
+   grid                                                        VDD     VSS
+   as built (M7 pairs 10.8 um, M8 and M9 1.6 um at 40 um)      6.76    6.31
+   M8 at 10 um                                                 3.57    3.20
+   M7 pairs at 5.4 um, M8 at 10 um                             3.01    1.56
+   M7 pairs at 5.4 um, M8 1.6 um at 5.2 um                     2.28    1.13
+   M7 pairs at 5.4 um offset 4.0, M8 at 5.2 um                 1.87    1.13
+   same, M9 at 40 um offset 25 (14 pins a net, as now)         1.73    1.22
+   same, M9 at 20 um (28 and 26 pins)                          1.26    0.82
+
+The next top grid is the denser one: M7 pairs at 5.4 um (26 % of M7's tracks, against 6 % of M7 that
+global route used in this run), M8 1.6 um at 5.2 um (1.0 um spacing beside wide wires), M9 at 20 um.
+The offsets that put a pair of M7 straps beside each partition's centre line help only because of the
+solver's lumped node (moving the pairs by 2 um changes VDD from 2.28 to 1.87 %); a miss that remains
+from that node alone is the sign-off command's, not the grid's. No DRC has run on these grids yet, and
+more M9 pins assume that the package feeds every M9 strap. The change reruns the top from its grid
+stage; the run that followed (``top_route_6``) took the views fixed above from the tree stage on, on the old grid.
