@@ -875,7 +875,7 @@ Worst-case wait of a DMA access for a contested scratchpad way w, counted in S1 
 
 The drains come from stores of way w. At the DMA's first cycle at most four stores of the way are in the buffer or S2, because a store is granted only with a free entry. A new store of way w is granted only in a cycle in which the core's request is for way w, which counts, so at most three more join before the DMA goes ahead of the core. Once it is ahead, no new store enters S2. The DMA is then refused only while a store to its row is ahead of it, at most the fourth store in the way's order, which drains in the fourth held cycle, or for a write, in one cycle while the entry that the held core leaves free is taken by a drain. The pipeline model, with three entries, finds at most 7 refused cycles with the DMA on its own row and 6 on the core's row, and the core held at most 3 and 4 cycles running, each figure exact at that size.
 
-The change takes these spare cells, all from the group beside the arbiter (``flow/respin/part_a.tcl``). Each spare flop holds its count bit as the RTL has it, and the logic reads its inverted output.
+The change takes these spare cells (``flow/respin/part_a.tcl``): the counter and its logic from the group beside the arbiter, and the gates on the core's request, on the forced drain and on the match of the other entries from the groups nearest the signals they gate. Each spare flop holds its count bit as the RTL has it, and the logic reads its inverted output.
 
 .. list-table::
    :header-rows: 1
@@ -888,22 +888,19 @@ The change takes these spare cells, all from the group beside the arbiter (``flo
      - 3
      - the count, one flop for each lost cycle
    * - AO22x1
-     - 5
-     - the match of the core's way with the DMA's (2), and the clear of each count bit (3)
+     - 7
+     - the match of the core's way with the DMA's (2), the clear of each count bit (3), and the gated forced drain, as an AND, one for each half of its twelve loads (2)
    * - NOR2xp33
      - 6
      - the claim, the DMA held back, the lost cycle and the next count of each flop (3)
    * - NAND2xp5
-     - 5
-     - the ways differing, no claim, the count kept, the gated core request and the gated forced drain
+     - 4
+     - the ways differing, no claim, the count kept and the gated core request
    * - INVx1
-     - 3
-     - ``core_valid``, the DMA held back, and the forced drain
-   * - BUFx2
-     - 1
-     - the gated forced drain to its twelve loads
+     - 2
+     - ``core_valid``, beside its driver, and the DMA held back
 
-That is 23 cells. A full grid group with the group that first stood beside the arbiter held two NOR2 and one AO22 too few for the first mapping (21 cells), so the base's group beside the arbiter is a larger one of its own: 4 flops, 7 AO22, 8 NOR2, 6 inverters, 5 NAND2 and 2 buffers. The gated core request and forced drain sit on the grant path beside the arbiter, where placement estimates leave 181 and 143 ps of slack. The counter's flops and their next-count logic have a whole cycle.
+That is 22 cells. A full grid group with the group that first stood beside the arbiter held two NOR2 and one AO22 too few for the first mapping (21 cells), so the base's group beside the arbiter is a larger one of its own: 4 flops, 7 AO22, 8 NOR2, 6 inverters, 5 NAND2 and 2 buffers. The forced drain's driver and its twelve loads stand 25 to 30 um east of that group: a first version that gated the drain there with a NAND2, an inverter and a buffer missed setup by 30.3 ps (``l1d_part_respin_1``), so each half of the loads now takes an AO22 from the group nearest it, and the gated core request and the match's NOR stand beside the drivers they read. The counter's flops and their next-count logic have a whole cycle.
 
 Respin (b)
 ~~~~~~~~~~

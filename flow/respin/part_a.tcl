@@ -1,5 +1,6 @@
 source flow/common/stage.tcl
 source flow/common/spares.tcl
+source flow/common/held_route.tcl
 source $::env(FLOW_SETTINGS)
 
 # RESPIN (A) ON THE ROUTED BASE
@@ -291,21 +292,65 @@ proc respin_connect {iterm net} {
     dict set touched [$net getName] $net
 }
 
-proc take_spare {master what} {
-    global free_spares
+# The free spare of a master nearest the arbiter, or, given points in um, the one with the shortest
+# sum of distances to them, which is then returned in place of the distance to the arbiter.
+proc take_spare {master what {points {}}} {
+    global free_spares dbu
     set spares [expr {[dict exists $free_spares $master] ? [dict get $free_spares $master] : {}}]
     if {[llength $spares] == 0} {
         respin_fail "no free $master left for $what"
     }
-    dict set free_spares $master [lrange $spares 1 end]
-    return [lindex $spares 0]
+    set index 0
+    set spare [lindex $spares 0]
+    if {[llength $points] > 0} {
+        set spare {}
+        for {set candidate 0} {$candidate < [llength $spares]} {incr candidate} {
+            set inst [lindex $spares $candidate 1]
+            lassign [$inst getLocation] x y
+            set length 0
+            foreach point $points {
+                lassign $point point_x point_y
+                set length [expr {$length + hypot($x / double($dbu) - $point_x, $y / double($dbu) - $point_y)}]
+            }
+            if {$spare eq "" || $length < [lindex $spare 0]} {
+                set spare [list $length $inst]
+                set index $candidate
+            }
+        }
+    }
+    dict set free_spares $master [lreplace $spares $index $index]
+    return $spare
 }
 
-# The nearest free spare of a master, its inputs on the given nets (LOW leaves one on its group's
+# The location in um of a net's driver, as a list of one point, or none.
+proc driver_point {net} {
+    global dbu
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} {
+        return {}
+    }
+    lassign [[$driver getInst] getLocation] x y
+    return [list [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]]
+}
+
+# The centre in um of the instances of a list of pins.
+proc pin_centre {iterms} {
+    global dbu
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach iterm $iterms {
+        lassign [[$iterm getInst] getLocation] x y
+        set sum_x [expr {$sum_x + $x / double($dbu)}]
+        set sum_y [expr {$sum_y + $y / double($dbu)}]
+    }
+    return [list [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]]
+}
+
+# A free spare as take_spare chooses it, its inputs on the given nets (LOW leaves one on its group's
 # tie-low net) and its output on a new net.
-proc spare_gate {master inputs output name} {
+proc spare_gate {master inputs output name {points {}}} {
     global block used
-    lassign [take_spare $master $name] distance inst
+    lassign [take_spare $master $name $points] distance inst
     if {[$block findNet $name] ne "NULL"} {
         respin_fail "the base already has a net $name"
     }
@@ -317,13 +362,15 @@ proc spare_gate {master inputs output name} {
     }
     respin_connect [$inst findITerm $output] $net
     $inst setDoNotTouch 1
-    lappend used [format "%s %s %.1f um %s" [$inst getName] $master $distance $name]
+    set measure [expr {[llength $points] > 0 ? "um in sum to the given points" : "um"}]
+    lappend used [format "%s %s %.1f %s %s" [$inst getName] $master $distance $measure $name]
     return $net
 }
 
 # A net with the function in the wanted polarity: the found net nearest the arbiter, else a spare
-# inverter on the other polarity.
-proc signal_net {found polarity name} {
+# inverter on the other polarity, taken nearest the arbiter or, with beside set, nearest that net's
+# driver.
+proc signal_net {found polarity name {beside 0}} {
     global dbu near_x near_y
     set best {}
     foreach pair $found {
@@ -344,7 +391,8 @@ proc signal_net {found polarity name} {
     }
     foreach pair $found {
         if {[lindex $pair 1] != $polarity} {
-            return [spare_gate INVx1_ASAP7_75t_L [list A [lindex $pair 0]] Y $name]
+            set points [expr {$beside ? [driver_point [lindex $pair 0]] : {}}]
+            return [spare_gate INVx1_ASAP7_75t_L [list A [lindex $pair 0]] Y $name $points]
         }
     }
     respin_fail "no net for $name"
@@ -535,12 +583,98 @@ for {set bit 0} {$bit < 3} {incr bit} {
         $bit [$count_n($bit) getName]]
 }
 
+# GATED REQUEST AND DRAIN
+# Each gated copy is made in the polarity that the moved loads read. The arbiter's nets on its tight
+# paths are made some 25 um east of its registers. A gate in the arbiter's group puts that much wire
+# on the base's net (the match of the other entries lost 46 ps to it on the bank's address path), so
+# the gates that read those nets or drive their loads are taken beside them, and the long wires to
+# the counter are the new nets, which have slack.
+set nets(core_valid) [signal_net [root_nets $core_valid] 1 respin_a_core_valid 1]
+set needed [dict create]
+foreach what {core_valid drain_urgent} {
+    foreach pair $moved($what) {
+        dict set needed $what,[lindex $pair 1] 1
+    }
+}
+set core_loads [lmap pair $moved(core_valid) {lindex $pair 0}]
+set core_request_n [spare_gate NAND2xp5_ASAP7_75t_L [list A $nets(core_valid) B $count_n(2)] Y respin_a_core_request_n \
+    [list {*}[driver_point $nets(core_valid)] [pin_centre $core_loads]]]
+set gated(core_valid,0) $core_request_n
+if {[dict exists $needed core_valid,1]} {
+    set gated(core_valid,1) [spare_gate INVx1_ASAP7_75t_L [list A $core_request_n] Y respin_a_core_request]
+}
+set drain_urgent_net [signal_net [root_nets $drain_urgent] 1 respin_a_drain_urgent]
+if {[dict exists $needed drain_urgent,0]} {
+    set gated(drain_urgent,0) [spare_gate NAND2xp5_ASAP7_75t_L [list A $drain_urgent_net B $count_n(2)] Y \
+        respin_a_drain_forced_n]
+}
+foreach what {core_valid drain_urgent} {
+    foreach pair $moved($what) {
+        lassign $pair iterm polarity
+        if {[info exists gated($what,$polarity)]} {
+            respin_connect $iterm $gated($what,$polarity)
+        }
+    }
+}
+
+# FORCED DRAIN
+# The drain's driver and its loads sit some 25 um east of the arbiter's group, and the way through
+# that group (NAND2, inverter and a buffer for the twelve loads) cost 98 ps on the bank's address
+# path. Instead the loads are split along their wider spread into groups of at most six, and each
+# group gets an AO22 used as an AND, from the spare with the least wire from the drain's driver to the
+# group's centre. The late drain takes A1, the faster pin.
+set drain_source [lindex [driver_point $drain_urgent_net] 0]
+if {$drain_source eq ""} {
+    respin_fail "drain_urgent on [$drain_urgent_net getName] has no driver"
+}
+set drain_loads {}
+foreach pair $moved(drain_urgent) {
+    lassign $pair iterm polarity
+    if {$polarity} {
+        lassign [[$iterm getInst] getLocation] x y
+        lappend drain_loads [list $iterm [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+    }
+}
+if {[llength $drain_loads] > 0} {
+    set spread_x [expr {[tcl::mathfunc::max {*}[lmap load $drain_loads {lindex $load 1}]] \
+        - [tcl::mathfunc::min {*}[lmap load $drain_loads {lindex $load 1}]]}]
+    set spread_y [expr {[tcl::mathfunc::max {*}[lmap load $drain_loads {lindex $load 2}]] \
+        - [tcl::mathfunc::min {*}[lmap load $drain_loads {lindex $load 2}]]}]
+    set drain_loads [lsort -real -index [expr {$spread_x >= $spread_y ? 1 : 2}] $drain_loads]
+    set groups [expr {int(ceil([llength $drain_loads] / 6.0))}]
+    set size [expr {int(ceil([llength $drain_loads] / double($groups)))}]
+    for {set group 0} {$group < $groups} {incr group} {
+        set members [lrange $drain_loads [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
+        set centre [pin_centre [lmap load $members {lindex $load 0}]]
+        set net [spare_gate AO22x1_ASAP7_75t_L [list A1 $drain_urgent_net A2 $count_n(2) B1 LOW B2 LOW] Y \
+            respin_a_drain_forced$group [list $drain_source $centre]]
+        set gate [[driver_of $net] getInst]
+        lassign [$gate getLocation] x y
+        puts [format "respin_a: %s drives %d loads of the forced drain, %.1f um from the drain's driver and %.1f um from the loads' centre" \
+            [$gate getName] [llength $members] \
+            [expr {hypot($x / double($dbu) - [lindex $drain_source 0], $y / double($dbu) - [lindex $drain_source 1])}] \
+            [expr {hypot($x / double($dbu) - [lindex $centre 0], $y / double($dbu) - [lindex $centre 1])}]]
+        foreach load $members {
+            respin_connect [lindex $load 0] $net
+        }
+    }
+}
+
+foreach what {core_valid drain_urgent} {
+    foreach pair $moved($what) {
+        set net [[lindex $pair 0] getNet]
+        if {$net eq "NULL" || ![string match respin_a_* [$net getName]]} {
+            respin_fail "a load of $what is not on a gated net: [[[lindex $pair 0] getInst] getName]"
+        }
+    }
+    puts "respin_a: [llength $moved($what)] loads of $what moved to the gated nets"
+}
+
 # LOST CYCLE
 # The core's request holds the DMA's way when it is a scratchpad access and its way equals the DMA's.
 # The scratchpad decode already requires that way to be a scratchpad way. Only the nets where
 # core_valid and drain_urgent are made are read, since a buffer or inverter behind them will carry
 # the gated copy.
-set nets(core_valid) [signal_net [root_nets $core_valid] 1 respin_a_core_valid]
 foreach bit {12 13} {
     set same($bit) [spare_gate AO22x1_ASAP7_75t_L [list \
         A1 [signal_net $core_way($bit) 1 respin_a_core_way$bit] A2 [signal_net $dma_way($bit) 1 respin_a_dma_way$bit] \
@@ -548,10 +682,13 @@ foreach bit {12 13} {
         Y respin_a_same_way$bit]
 }
 set other_way [spare_gate NAND2xp5_ASAP7_75t_L [list A $same(12) B $same(13)] Y respin_a_other_way]
+# Beside the inverted core_valid, which also drives the gated core request.
 set no_claim [spare_gate NAND2xp5_ASAP7_75t_L [list A $nets(core_valid) B [signal_net $core_spm 1 respin_a_core_spm]] Y \
-    respin_a_no_claim]
+    respin_a_no_claim [driver_point $nets(core_valid)]]
 set claim [spare_gate NOR2xp33_ASAP7_75t_L [list A $other_way B $no_claim] Y respin_a_claim]
-set not_blocked [spare_gate NOR2xp33_ASAP7_75t_L [list A $slot_match B $enter_blocked] Y respin_a_not_blocked]
+# The match's NOR stands beside the match's driver, on the bank's address path.
+set not_blocked [spare_gate NOR2xp33_ASAP7_75t_L [list A $slot_match B $enter_blocked] Y respin_a_not_blocked \
+    [list {*}[driver_point $slot_match] {*}[driver_point $enter_blocked]]]
 set blocked [spare_gate INVx1_ASAP7_75t_L [list A $not_blocked] Y respin_a_blocked]
 set lost_n [spare_gate NOR2xp33_ASAP7_75t_L [list A $blocked B $claim] Y respin_a_lost_n]
 
@@ -568,35 +705,6 @@ for {set bit 1} {$bit < 3} {incr bit} {
 for {set bit 0} {$bit < 3} {incr bit} {
     set next [spare_gate NOR2xp33_ASAP7_75t_L [list A $keep_n B $clear($bit)] Y respin_a_next$bit]
     respin_connect [[lindex $flops $bit] findITerm D] $next
-}
-
-# GATED REQUEST AND DRAIN
-# Each gated copy is made in the polarity that the moved loads read. A buffer drives the dozen
-# loads of the forced drain.
-set needed [dict create]
-foreach what {core_valid drain_urgent} {
-    foreach pair $moved($what) {
-        dict set needed $what,[lindex $pair 1] 1
-    }
-}
-set core_request_n [spare_gate NAND2xp5_ASAP7_75t_L [list A $nets(core_valid) B $count_n(2)] Y respin_a_core_request_n]
-set gated(core_valid,0) $core_request_n
-if {[dict exists $needed core_valid,1]} {
-    set gated(core_valid,1) [spare_gate INVx1_ASAP7_75t_L [list A $core_request_n] Y respin_a_core_request]
-}
-set drain_forced_n [spare_gate NAND2xp5_ASAP7_75t_L [list A [signal_net [root_nets $drain_urgent] 1 respin_a_drain_urgent] \
-    B $count_n(2)] Y respin_a_drain_forced_n]
-set gated(drain_urgent,0) $drain_forced_n
-if {[dict exists $needed drain_urgent,1]} {
-    set drain_forced [spare_gate INVx1_ASAP7_75t_L [list A $drain_forced_n] Y respin_a_drain_forced_early]
-    set gated(drain_urgent,1) [spare_gate BUFx2_ASAP7_75t_L [list A $drain_forced] Y respin_a_drain_forced]
-}
-foreach what {core_valid drain_urgent} {
-    foreach pair $moved($what) {
-        lassign $pair iterm polarity
-        respin_connect $iterm $gated($what,$polarity)
-    }
-    puts "respin_a: [llength $moved($what)] loads of $what moved to the gated nets"
 }
 
 foreach line $used {
@@ -639,7 +747,10 @@ global_route -end_incremental
 
 set drc_report $build/reports/respin_a_drc.rpt
 file mkdir [file dirname $drc_report]
+# Every other net keeps its wire exactly (flow/common/held_route.tcl).
+set held [held_route_hold [dict keys $touched]]
 detailed_route -output_drc $drc_report -droute_end_iter 8 -or_seed 1 -verbose 1
+held_route_release $held
 set violations [llength [regexp -all -inline -line {^\s*violation type} [read [open $drc_report]]]]
 puts "respin_a: $violations detailed-routing violations"
 
