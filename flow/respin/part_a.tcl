@@ -461,7 +461,7 @@ set core_spm [find_function core_s1_spm $names \
     "([join $window |]) & ~([join $error |]) & ([join $way_terms |])"]
 
 # dma_blocked has the lookup's hit in its cone, so it is found through dma_valid. The arbiter reads
-# dma_valid only in one NAND2, whose output is "no DMA request, or a store to the DMA's row in S2 or
+# dma_valid only in one gate, whose output is "no DMA request, or a store to the DMA's row in S2 or
 # in one entry". The rest of dma_blocked, the match of the other entries and of a core store in S2,
 # is the input beside it of the gate that makes the DMA's refusal and that reaches the entries' rows.
 # Without a request the count clears anyway.
@@ -493,8 +493,11 @@ foreach iterm [[lindex $dma_valid_root 0 0] getITerms] {
         lappend loads $iterm
     }
 }
-if {[llength $loads] != 1 || ![string match NAND2* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
-    respin_fail "dma_valid does not drive one NAND2 alone"
+# Synthesis makes that gate a NAND2 with the match's complement, or an OAI21 with dma_valid on B and
+# the match's two halves, complemented, on A1 and A2 (l1d_part_route_7); either output is the same.
+set enter_master [expr {[llength $loads] == 1 ? [[[[lindex $loads 0] getInst] getMaster] getName] : ""}]
+if {!([string match NAND2* $enter_master] || ([string match OAI21* $enter_master] && [[[lindex $loads 0] getMTerm] getName] eq "B"))} {
+    respin_fail "dma_valid does not drive one NAND2 or the B input of one OAI21 alone"
 }
 set enter_gate [[lindex $loads 0] getInst]
 set enter_blocked [[$enter_gate findITerm Y] getNet]
