@@ -95,5 +95,5 @@ it, so their leaf's routed wire is still longer than its estimate, and it is not
 The routing and drc misses are the held routing's: the detailed router holds special wiring to fewer rules
 than its own wires, and does not see a corner-to-corner error between a net it routes and a held wire.
 ``held_route_hold`` now also routes again every net with a shape within 0.5 um of a guide or pin of a net
-to route, on the same layer, from its own guide; run ``l1d_part_route_7b`` below repeats the ECO rounds
+to route, on the same layer, from its own guide; run ``l1d_part_route_7b`` below (0.5 um there) repeats the ECO rounds
 with it from this run's routed database.

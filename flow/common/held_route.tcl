@@ -3,21 +3,24 @@
 # already has: an ECO of 390 nets at the top ran as long as the first routing (its 0th pass alone past
 # 30 minutes, stopped after 75). Nets that the ECO did not touch are therefore held: each one's wire is
 # detached from it, the wire's shapes are copied to special wiring, and the net is marked special, so
-# that the router reads its shapes as fixed and routes only the nets left regular; its guides go, since
-# the router reads the guides of special nets too. Afterwards the
-# special wiring is removed and each held net gets its own wire back unchanged.
+# that the router reads its shapes as fixed and routes only the nets left regular; its guides are kept
+# aside, since the router reads the guides of special nets too. Afterwards the special wiring is
+# removed and each held net gets its own wire and guides back unchanged, so that a later round can route
+# it again from its guide.
 
-# Copy a wire's segments and vias into a special wire of its net.
-proc held_route_copy {net wire} {
-    set swire [odb::dbSWire_create $net ROUTED]
+# A wire's segments and vias, as {layer via x y xl yl xh yh}: a via with its master and place, and for
+# each the metal layers it touches and its bounding box.
+proc held_route_shapes {net wire} {
+    set items {}
     set itr [odb::new_dbWirePathItr]
     set path [odb::new_dbWirePath]
     set path_shape [odb::new_dbWirePathShape]
-    set count 0
     $itr begin $wire
     while {[$itr getNextPath $path]} {
         while {[$itr getNextShape $path_shape]} {
             set shape [odb::dbWirePathShape_shape_get $path_shape]
+            set box [$shape getBox]
+            set edges [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
             if {[$shape isVia]} {
                 set point [odb::dbWirePathShape_point_get $path_shape]
                 set via [$shape getTechVia]
@@ -27,18 +30,30 @@ proc held_route_copy {net wire} {
                 if {$via eq "NULL"} {
                     error "held_route: a via of net [$net getName] has no master"
                 }
-                odb::dbSBox_create $swire $via [$point getX] [$point getY] NONE
+                set layers [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
+                lappend items [list $layers $via [$point getX] [$point getY] {*}$edges]
             } else {
-                set box [$shape getBox]
-                odb::dbSBox_create $swire [$shape getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] NONE
+                lappend items [list [list [[$shape getTechLayer] getName]] [$shape getTechLayer] 0 0 {*}$edges]
             }
-            incr count
         }
     }
     odb::delete_dbWirePathItr $itr
     odb::delete_dbWirePath $path
     odb::delete_dbWirePathShape $path_shape
-    return $count
+    return $items
+}
+
+# Copy a wire's shapes into a special wire of its net.
+proc held_route_copy {net items} {
+    set swire [odb::dbSWire_create $net ROUTED]
+    foreach item $items {
+        lassign $item layers master x y xl yl xh yh
+        if {[llength $layers] == 2} {
+            odb::dbSBox_create $swire $master $x $y NONE
+        } else {
+            odb::dbSBox_create $swire $master $xl $yl $xh $yh NONE
+        }
+    }
 }
 
 # Hold every routed signal net that is not in the list of nets to route. Returns the held nets and
@@ -66,18 +81,89 @@ proc held_route_hold {route_nets} {
             }
         }
     }
+    # The router holds special wiring to fewer rules than its own: with every other net held, 43
+    # corner-spacing errors between the ECO's nets and held wires beside them reached sign-off
+    # (l1d_part_route_7). A net with a shape on a layer where a net to route has a guide or a pin
+    # within 0.2 um is therefore routed again too, from its own guide.
+    set dbu [$block getDbUnitsPerMicron]
+    set margin [expr {int(0.2 * $dbu)}]
+    set cell [expr {4 * $dbu}]
+    set near [dict create]
+    foreach name [dict keys $free] {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} continue
+        set boxes {}
+        foreach guide [$net getGuides] {
+            set box [$guide getBox]
+            lappend boxes [list [[$guide getLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+        foreach iterm [$net getITerms] {
+            set box [$iterm getBBox]
+            foreach layer {M1 M2} {
+                lappend boxes [list $layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+        }
+        foreach box $boxes {
+            lassign $box layer xl yl xh yh
+            set edges [list [expr {$xl - $margin}] [expr {$yl - $margin}] [expr {$xh + $margin}] [expr {$yh + $margin}]]
+            for {set gx [expr {[lindex $edges 0] / $cell}]} {$gx <= [lindex $edges 2] / $cell} {incr gx} {
+                for {set gy [expr {[lindex $edges 1] / $cell}]} {$gy <= [lindex $edges 3] / $cell} {incr gy} {
+                    dict lappend near $layer,$gx,$gy $edges
+                }
+            }
+        }
+    }
     set held {}
     set shapes 0
+    set neighbours 0
+    set unguided 0
     foreach net [$block getNets] {
         if {[$net isSpecial] || [dict exists $free [$net getName]]} continue
         set wire [$net getWire]
         if {$wire eq "NULL"} continue
-        incr shapes [held_route_copy $net $wire]
+        set items [held_route_shapes $net $wire]
+        set close 0
+        foreach item $items {
+            lassign $item layers - - - xl yl xh yh
+            foreach layer $layers {
+                for {set gx [expr {$xl / $cell}]} {$gx <= $xh / $cell && !$close} {incr gx} {
+                    for {set gy [expr {$yl / $cell}]} {$gy <= $yh / $cell && !$close} {incr gy} {
+                        if {![dict exists $near $layer,$gx,$gy]} continue
+                        foreach edges [dict get $near $layer,$gx,$gy] {
+                            lassign $edges bxl byl bxh byh
+                            if {$xh >= $bxl && $xl <= $bxh && $yh >= $byl && $yl <= $byh} {
+                                set close 1
+                                break
+                            }
+                        }
+                    }
+                }
+                if {$close} break
+            }
+            if {$close} break
+        }
+        if {$close && [llength [$net getGuides]]} {
+            odb::dbWire_destroy $wire
+            incr neighbours
+            continue
+        }
+        if {$close} {
+            incr unguided
+        }
+        held_route_copy $net $items
+        incr shapes [llength $items]
         $wire detach
+        set guides {}
+        foreach guide [$net getGuides] {
+            set box [$guide getBox]
+            lappend guides [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+                [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
+        }
         $net clearGuides
         $net setSpecial
-        lappend held $net $wire
+        lappend held $net [list $wire $guides]
     }
+    puts "held_route: $neighbours nets beside the nets to route are routed again with them; $unguided have no guide and stay held"
     puts "held_route: [expr {[llength $held] / 2}] nets held with $shapes shapes, [dict size $free] nets to route"
     return $held
 }
@@ -85,7 +171,8 @@ proc held_route_hold {route_nets} {
 # Give each held net its own wire back and remove the special wiring made for it. A held net that the
 # router gave a wire of its own, or whose special wiring it changed, stops the stage.
 proc held_route_release {held} {
-    foreach {net wire} $held {
+    foreach {net kept} $held {
+        lassign $kept wire guides
         if {[$net getWire] ne "NULL"} {
             error "held_route: the router wired the held net [$net getName]"
         }
@@ -96,6 +183,12 @@ proc held_route_release {held} {
         odb::dbSWire_destroy [lindex $swires 0]
         $net clearSpecial
         $wire attach $net
+        foreach item $guides {
+            lassign $item layer via_layer xl yl xh yh congested jumper to_term
+            set guide [odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $xl $yl $xh $yh] $congested]
+            $guide setIsJumper $jumper
+            $guide setIsConnectedToTerm $to_term
+        }
     }
     puts "held_route: [expr {[llength $held] / 2}] held nets have their wires back"
 }
