@@ -261,3 +261,21 @@ at the top on the partition's abstract, so they are estimates.
      - 0
      - 0 after the sixth pass
      - 5,406.1 of the top's own cells
+   * - ``l1d_part_route_7``
+     - partition
+     - rebuilt from RTL (K12) with the tag block as a move area and no tree buffer in the tag channel; ECO rounds with held routing; sign-off recorded
+     - +26.5 (final, extracted)
+     - 0
+     - +6.0 (fast)
+     - 0
+     - 0 in detailed routing; sign-off finds 43 corner-spacing errors from the held ECO routing
+     - 3,739.0 of cells
+   * - ``top_route_6``
+     - top
+     - from the tree with partition views that carry their wires and hold repair keeping 80 ps of setup slack; detailed route; the ECO stopped in its route
+     - -73.9 (routed, extracted)
+     - -1,206
+     - -35.9 (fast)
+     - 0
+     - 0 after the seventh pass
+     - 5,385.2 of the top's own cells (global route)
