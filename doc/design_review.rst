@@ -256,4 +256,4 @@ The first routed top (run ``top_route_3``) missed setup by 243 ps, and the readi
      - ``make reset-sim`` fails on the partition's final netlists (``l1d_part_route_5``, ``l1d_part_route_6``): the repartition engine's set counter turns unknown at the first edge after reset, and four ready outputs from the seventh cycle. Its next value is 1 for every binary value of the 22 unknown registers in its cone, but the command register ``way`` has no reset, and synthesis made its two bits the select of shared logic whose inputs are all equal; the cell models then give an unknown. The RTL is not at fault (a two-state run with random initial values gives the same traces for six seeds), and the netlist before commit 36aaa03 had the same cone, structured otherwise.
      - The command register (``way``, ``target_spm``) is reset, like the engine's other state: 73 cells more at synthesis.
      - ``make reset-sim`` on the rebuilt partition (``l1d_part_route_7``); the bench, coverage and mutants of sign-off's configuration
-     - see the run record of ``l1d_part_route_7``
+     - ``make reset-sim`` passes at both levels on ``l1d_part_route_7``'s netlist; its sign-off run passes ``bench``, ``coverage``, ``mutants``, ``equiv`` and ``rtl``

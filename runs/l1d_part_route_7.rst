@@ -97,3 +97,17 @@ than its own wires, and does not see a corner-to-corner error between a net it r
 ``held_route_hold`` now also routes again every net with a shape within 0.5 um of a guide or pin of a net
 to route, on the same layer, from its own guide; run ``l1d_part_route_7b`` below (0.5 um there) repeats the ECO rounds
 with it from this run's routed database.
+
+Reset simulation
+----------------
+
+``make reset-sim`` on this run's final netlist (and, for the top, ``top_route_5``'s final netlist with
+this partition's inside it):
+
+.. code-block:: text
+
+   PASS: l1d_part every one of 16 control output bits is known from the last cycle of reset to cycle 127
+   PASS: l1d_top every one of 28 control output bits is known from the last cycle of reset to cycle 127
+
+It failed on the netlists of ``l1d_part_route_5`` and ``l1d_part_route_6``; the command register's reset
+(K12) is the only RTL change between them and this run.
