@@ -111,3 +111,23 @@ this partition's inside it):
 
 It failed on the netlists of ``l1d_part_route_5`` and ``l1d_part_route_6``; the command register's reset
 (K12) is the only RTL change between them and this run.
+
+l1d_part_route_7b: the ECO rounds again with the neighbours routed
+--------------------------------------------------------------------
+
+``build/l1d_part_r7b`` holds a copy of this run up to its routed database, and ``make PART_BUILD=build/
+l1d_part_r7b`` with ``-o`` on the placed, tree, global-route and routed databases ran the ECO rounds again
+with the first version of the neighbour rule (0.5 um, guides of held nets not yet given back):
+
+.. code-block:: text
+
+   round 1: 191 cells new, resized or moved, 376 nets to route again
+            held_route: 6735 nets beside the nets to route are routed again with them
+            detailed route 5,403, 997, 680, 14 ... 3 violations; setup +12.6 ps, hold -0.08 ps (FF)
+   round 2: 146 cells (hold repair), 293 nets; 4,690 neighbours routed, 3,422 held without a guide
+            (round 1 had taken their guides away); first passes 4,476 and 867 violations
+
+The neighbours' new routes cost 14 ps of setup against round 1 with every neighbour held (+26.4 ps), and
+the router's first pass worked almost as hard as in a first routing. The second round was still routing
+when this session's results were landed, so whether the rule clears the corner-spacing errors is not
+yet known. Since then the margin is 0.2 um, and held nets get their guides back.

@@ -4,61 +4,58 @@ CASEMENT-L1D is the L1 data memory subsystem of one DSP cluster, built in ASAP7 
 
 ![Partition at GDS](doc/images/l1d_part.png)
 
-The picture shows the partition's final database of run `l1d_part_route_6`: the data macros in two blocks at the west and east ends, each stacked pair one grid step apart, the tag macros in the middle, and the logic between them and towards the link pins at the west end of the south edge. The top's final database of run `top_route_5` is in `doc/images/l1d_top.png` (outline with the notch, partitions, the victim buffer's register files and pin groups) and, at a scale where its standard cells show, the spine's west region in `doc/images/l1d_top_spine.png`. The pictures are written by `make doc-images DOC_PART_STAGE=8_final DOC_TOP_STAGE=8_final` (the partition's from `build/l1d_part_r6`).
+The picture shows the partition's final database of run `l1d_part_route_7`: the data macros in two blocks at the west and east ends, each stacked pair one grid step apart, the tag macros in the middle, and the logic between them and towards the link pins at the west end of the south edge. The top's final database of run `top_route_5` is in `doc/images/l1d_top.png` (outline with the notch, partitions, the victim buffer's register files and pin groups) and, at a scale where its standard cells show, the spine's west region in `doc/images/l1d_top_spine.png`. The pictures are written by `make doc-images DOC_PART_STAGE=8_final DOC_TOP_STAGE=8_final` (the partition's from `l1d_part_route_7`, the top's from `top_route_5`, whose final database is the top's last).
 
 The specification is in `doc/plan.rst` (structure, floorplan, clocking, budgets) and `doc/interface.rst` (ports, registers and outcomes). The reviews of the plan are in `doc/design_review.rst`, the protocol models in `doc/protocol_models.rst`, and the runs in `runs/`.
 
 ## Status
 
-The figures below come from the runs named in `runs/`, at the slow corner (SS) with the kit's typical-only SRAM views, so the timing figures are estimates. **Nothing is signed off**, and every miss stands in `signoff/pending` with its figure. This pass (commits `74215a0` to the commit that carries this README) took the partition through a second ECO round and through a rebuild with the clock and grid fixes, and took the top through a new clock tree to detailed routing, its ECO and sign-off:
+The figures below come from the runs named in `runs/`, at the slow corner (SS) with the kit's typical-only SRAM views, so the timing figures are estimates. **Nothing is signed off**, and every miss stands in `signoff/pending` with its figure. This pass (commits `ba325ab` to the commit that carries this README) found and fixed three causes that the earlier passes had worked round, and rebuilt both levels with the fixes:
 
-- `l1d_part_route_5`, second ECO round: the partition whose views the top uses (`build/l1d_part`). Sign-off: 26 checks pass; `clocks` and `ir` open.
-- `l1d_part_route_6`: the partition rebuilt from its floorplan with far registers on their own clock buffers, late leaves moved and the tag grid in the tag channel (`build/l1d_part_r6`). Sign-off: SIGNOFF OPEN, 26 checks pass, with clock slew, slack and VSS drop met; open: port skew at the core port's response registers and 0.52 % of VDD drop at a clock buffer in the tag channel.
-- `top_route_5`: the top from its clock tree, against the final views of `l1d_part_route_5`.
+- The partition's timing views carried no wires: the extraction reached the timer only through a SPEF, so the views gave the top a partition latency of 174.9 ps for 233.9 and a setup check at `core_req_valid` of 86.5 ps for 283.8. The top's tree, its hold repair and its flat-timing gap of 295 ps all came from that. The views now read the SPEF, and the stage stops if a driver with a load has no parasitics.
+- An ECO's detailed route rerouted the whole block. Nets that the ECO does not touch are now held as fixed wiring, which took the top's ECO round from more than 75 minutes unfinished to 53 minutes (setup -77.9 to -14.2 ps on `top_route_5`) and the partition's from 45 to 13 minutes. The router does not hold special wiring to every rule, so the nets beside the changed ones are now routed again with them (`l1d_part_route_7b`).
+- The reset simulation's unknown came from the cell models: an unreset command register became the select of logic with equal inputs. The register is now reset (row K12 of `doc/design_review.rst`).
+
+The runs of this pass:
+
+- `l1d_part_route_7`: the partition rebuilt from RTL with the tag block as an area that clock moves go round and no tree buffer in the tag channel (`build/l1d_part_r7`, copied to `build/l1d_part`). Sign-off (recorded in `runs/signoff.csv`): SIGNOFF FAIL, 23 checks pass, `slack` at +26.5 / +6.0 ps and the IR drop within its share on both rails; port skew down from 86.9 to 69.9 ps (12 port registers over, 123 before); `routing` and `drc` fail on 43 corner-spacing errors that the held ECO routing left, and 4 pins miss their slew limit by up to 14 ps.
+- `l1d_part_route_7b`: `l1d_part_route_7`'s ECO rounds again from its routed database, with the neighbours of the changed nets routed too (the first version of the rule, 0.5 um): the first round routed 376 nets and 6,735 neighbours (5,403 violations in the first pass, 3 left after eight) and ended at +12.6 ps of setup and -0.08 ps of hold (FF), 14 ps of setup lower than with every neighbour held; its second round was still routing when this pass landed, so its corner-spacing count is not yet known.
+- `top_route_6`: the top from its tree with the views fixed and hold repair that keeps 80 ps of setup slack; ECO and final stage against the views of `l1d_part_route_7`. Tree and detailed route done (0 violations, 2 hours 31 minutes); routed, extracted: setup -73.9 ps, hold -35.9 ps (FF); its ECO was stopped in its route (see the open items), so the top has no final stage, sign-off or picture on this pass.
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
-| core clock at SS | 1.111 ns | partition: setup +4.7 ps, hold +5.8 ps, sign-off `slack` passes at every corner and mode (`l1d_part_route_6`; +2.5 / +6.1 ps in `l1d_part_route_5`); top: setup -78.2 ps on 110 endpoints and hold -11.6 ps (fast) on 10, on the routed database without its ECO; flat timing of both levels -290.4 ps (setup, SS) and -16.0 ps (hold, FF) | `l1d_part_route_6`, `top_route_5` | partition met; top open |
-| clock structure | clock slew at most 60 ps at TT; port registers within 55.6 ps of the mean | partition: slew met, port skew 86.9 ps at the core port's response registers; top: slew met, one port register (a reset copy in a port margin) 72.7 ps early | `l1d_part_route_6`, `top_route_5` | open |
+| core clock at SS | 1.111 ns | partition: setup +26.5 ps, hold +6.0 ps, sign-off `slack` passes at every corner and mode (`l1d_part_route_7`); top: -73.9 ps setup and -35.9 ps hold (FF) on the routed database without an ECO (`top_route_6`); an ECO round with held routing took `top_route_5` from -77.9 to -14.2 ps and hold to +0.1 ps | `l1d_part_route_7`, `top_route_6` | partition met; top open |
+| clock structure | clock slew at most 60 ps at TT; port registers within 55.6 ps of the mean | partition: slew met, port skew 69.9 ps at 12 of the core port's response registers; top: registers 663 / 683 / 698 ps (10 %, mean, 90 %), partitions' registers within 31 ps of the mean, at the tree stage; no routed clock check on this pass (`top_route_5`: one reset copy 72.7 ps early) | `l1d_part_route_7`, `top_route_6` | open |
 | throughput | 57.6 GB/s per cluster | 57.61 GB/s | bench `+test=workload`, sign-off `goals` | met in RTL simulation |
 | load hit or scratchpad read | at most 4 cycles | 4 cycles in every run that measures it | bench, sign-off `goals` | met in RTL simulation |
-| coverage | 90 % of lines and branches | 99.28 % / 98.20 % | `signoff --only coverage`, in CI | met |
-| partition utilization | 53 % | 53.5 % at the final stage | `l1d_part_route_6` | within the floorplan check's 2 points |
+| coverage | 90 % of lines and branches | sign-off `coverage` passes (`l1d_part_route_7`) | `signoff --only coverage`, in CI | met |
+| partition utilization | 53 % | 53.6 % at the final stage | `l1d_part_route_7` | within the floorplan check's 2 points |
 | channels between partitions | at most 12 um | 11.93 um | `make check-targets` (`top_route_5`) | met |
 | SLVT share per level | at most 35 % | 0 % at both levels | `make check-targets` (`l1d_part_route_5`, `top_route_5`) | met |
-| partition cells | about 23,000 | 23,290 placed; 25,392 at the final stage | `l1d_part_route_6` | `VICTIM_ENTRIES` at its minimum of 1 |
-| top's own cells | about 13,500 | 30,050 placed, 34,843 at global route | `top_route_5` | plan corrected to about 29,500 placed (see `doc/plan.rst`) |
+| partition cells | about 23,000 | 22,693 at synthesis, 25,505 at the final stage | `l1d_part_route_7` | `VICTIM_ENTRIES` at its minimum of 1 |
+| top's own cells | about 13,500 | 30,050 placed, 34,573 at global route | `top_route_6` | plan corrected to about 29,500 placed (see `doc/plan.rst`) |
 | spares | 2 % of cell area, a group within 15 um of any cell | partition 2.75 %, farthest cell 10.6 um; top 3.16 %, farthest cell 7.0 um | `make check-targets` (`l1d_part_route_5`, `top_route_5`) | met |
-| static IR drop | 2.5 % per rail, 0.5 + 2.0 by level | partition 0.52 % on VDD (VSS within its share) at a clock buffer in the tag channel; top 6.76 % on VDD and 6.32 % on VSS against its 2.0 % share, at the partitions (`make check-ir-total` fails: 7.38 % in all) | `l1d_part_route_6`, `top_route_5` | open |
-| strip routing | no overflow | 0 overflow on every layer at the top's global route | `top_route_5` | met |
-| routing and DRC | no violation | partition: 0 detailed-routing violations, sign-off `drc` and `lvs` pass; top: 0 detailed-routing violations in 2 hours 21 minutes, `drc` not run in this pass (it passed in `top_route_3`), `lvs` finds 1,968 n-wells without a tap inside the north-east partition | `l1d_part_route_6`, `top_route_5` | partition met |
-| sign-off, base | SIGNOFF PASS at every level | partition: SIGNOFF OPEN, 26 checks pass, `clocks` (port skew) and `ir` (VDD 0.52 %) open; top: judged without `drc`, `mutants` and `coverage` (so no sign-off run): `structure`, `equiv`, `rtl`, `gatesim`, `power`, `macros` and `constrained` now pass; open: `slack`, `electrical`, `clocks`, `lvs`, `ir`, `levels` | `signoff run` | open |
-| metal-only respin (a) | signed off | 23 spare cells and 39 nets on the routed partition; `frozen`, `equiv`, `rtl`, `goals` (DMA waits 4 / 3 cycles) and the layer XOR pass; setup -30.3 ps through the new spare stages | `l1d_part_respin_1` | open |
+| static IR drop | 2.5 % per rail, 0.5 + 2.0 by level | partition within its 0.5 % on both rails (`l1d_part_route_7`); top 6.76 % on VDD and 6.32 % on VSS against its 2.0 % share (`top_route_5`): the grid above M6 is too sparse for four 105 mA loads, and the solver lumps each partition's current on its centre line; a denser grid measured 1.26 / 0.82 % but is not yet built | `l1d_part_route_7`, `top_route_5` | partition met; top open |
+| strip routing | no overflow | 0 overflow on every layer at the top's global route | `top_route_6` | met |
+| routing and DRC | no violation | partition: 43 corner-spacing errors after the held ECO routing (`l1d_part_route_7`), the neighbour rule not yet judged by sign-off (`l1d_part_route_7b`); top: 0 detailed-routing violations in 2 hours 31 minutes, `drc` not run in this pass | `l1d_part_route_7`, `top_route_6` | open |
+| sign-off, base | SIGNOFF PASS at every level | partition: SIGNOFF FAIL, 23 checks pass, failed `routing`, `drc`, `electrical` (and `ir` only for its pending row, now removed), open `clocks`; top: not run on this pass's databases | `signoff run` | open |
+| metal-only respin (a) | signed off | the gating of the forced drain moved beside its loads (routed trial on `l1d_part_route_6`: +35.9 ps through it, partition +5.77 ps); on `l1d_part_route_7` it connected 24 spares and left 3 end-of-line errors against held wires, before the neighbours were routed too | `l1d_part_respin_1`, trial | open |
 | metal-only respin (b) | signed off | bench runs pass (12 of 12); not made on a routed top | | open |
-
-What changed in this pass, each for a miss of the last one:
-
-- Clock tree (both levels): the tree builder's buffers are legalized before any move; a clock pin across the top's notch from its driver moves to a tree net on its side, and the stage stops if one remains; registers more than 25 um from their leaf buffer get a buffer of their own (161 such registers behind the partition's clock gates, up to 70 um away, gave 226.8 ps of clock slew); moves of more than 60 um go through trunks of BUFx12 repeated every 50 um, which carry the east partitions' clock along the strips; buffers left without load are removed. The top's registers came to 468 / 493 / 508 ps (10 %, mean, 90 %), latest 522 ps, with the partitions within 18 ps (`top_route_5`, against a latest of 784 ps in `top_route_4`).
-- Partition grid: the tag grid reaches into the channel between the tag pairs and drops vias to its rails (drop 0.61 / 0.66 % to 0.52 / under 0.5 %).
-- Partition ECO: its second round, reading the constraints after the parasitics, closed setup (-3.1 ps to +2.5 ps).
-- Respin (b) bench: `victim_full` and `flush_dma` have respin variants for the withheld reservation; all 12 respin runs pass.
-- `doc/integration.rst`, the integration note, is new.
 
 Open items, with the run that gave each figure:
 
-- The top's ECO did not finish: its repair reached +0.6 ps on estimates (180 cells, 390 nets), but its detailed route ran over the whole die and was stopped in its second pass after 75 minutes, so the final stage took the routed database (`top_route_5`). Setup misses by 78.2 ps from `dma_wvalid` into the DMA slave's issue counters, through three delay cells that hold repair put on a path with no setup slack, and 115 pins miss their slew limit. The ECO's routing has to be limited to the changed nets' regions.
-- The top's first IR figure is 6.76 % (VDD) and 6.32 % (VSS) at `u_part2` against its 2.0 % share; how the top's M7 to M9 grid feeds the partitions' M6 pins is not yet traced.
-- `lvs` at the top finds 1,968 n-wells without a tap inside the north-east partition (placed MY), at the middle of its tag channel; the partition's own `lvs` passes.
-- One reset copy in a top port margin is clocked 72.7 ps before the mean (port skew).
-- The partition's port skew is 86.9 ps at the core port's response registers (`l1d_part_route_6`): their leaf buffer was moved at the tree stage to a net across the tag macros, whose routed wire takes 121.7 ps. Its VDD drop is 0.52 % at an H-tree buffer that the tree builder placed in the tag channel. Both need the tree stage to count the tag macros as areas that a clock wire goes round and to keep its buffers out of the tag channel.
-- `make reset-sim` fails on the partition's final netlists of this pass: `core_req_ready`, `dmareq_ready`, `in_ready` and `repart_ready` are unknown from the 7th or 8th cycle after reset (they were known on `l1d_part_route_4`'s netlist); the first register to turn unknown is the repartition engine's set counter, at the first edge after reset, and the logic into it is not yet traced. `make flat-timing` fails: setup -290.4 ps at the slow corner from `core1_req_valid` into `u_part1`'s entry clock gates, through four delay cells that the top's hold repair put on the input, and hold -16.0 ps at the fast corner into `u_part3`'s own reset register (`top_route_5`).
-- Respin (a) misses setup by 30.3 ps through the three spare stages that gate `drain_urgent` (`l1d_part_respin_1`); it carries the base's clock and drop misses by rule. Respin (b) is not yet made on a routed top; its bench runs pass, and its goal `demand_entry_wait` is measured only inside the top (no port-level figure), so sign-off's bench has no figure for it.
+- The top has no ECO, final stage or sign-off on this pass: `top_route_6` routed clean at -73.9 ps of setup and -35.9 ps of hold (FF) on extracted parasitics, and its ECO's repair reached -20.1 / +0.2 ps on estimates, but with the first neighbour rule its route went to 14,008 nets and was stopped. Its tree is about 190 ps deeper than `top_route_5`'s (the builder padded the register tree against the partitions' new latency, and the balance moves then put up to 11 buffers ahead of each partition pin).
+- The top's IR drop (6.76 / 6.32 %, `top_route_5`) needs the denser grid above M6 and a rerun from the grid stage. The sign-off solver takes each partition's current in on its centre line, which the partition's own run does not; a miss that remains from that alone would be the command's.
+- The top's `lvs` wells item counts as taps only the masters that the top places, so every n-well of the partitions counts as untied (pending as the command's; the partition's own `lvs` on the same GDS stands in).
+- Partition: port skew 69.9 ps at 12 of the core port's response registers, 4 pins over their slew limit by up to 14 ps, and the held ECO routing's corner-spacing errors (`l1d_part_route_7`; see `l1d_part_route_7b` for the neighbour rule).
+- Respin (a): the forced drain is now gated beside its loads (routed trial on `l1d_part_route_6`: +35.9 ps through it); on `l1d_part_route_7` it needs a base whose ECO kept its guides, and its sign-off is not run on this pass. Respin (b) is not yet made on a routed top, and its goal `demand_entry_wait` has no port-level figure.
+- `make reset-sim` and `make scan-sim` pass on `l1d_part_route_7`'s netlist with `top_route_5`'s top around it (the reset cause is fixed in the RTL, K12); `make flat-timing`, `make check-targets` and `make check-ir-total` were not run on this pass, since the top has no final database of its own; flat timing's 295 ps gap came from the views without wires.
 - The top's `make handoff` and the release run were not run on this pass.
 - Mutants that survive (`signoff --only mutants` on the bench of commit `f5c362f`, top 29 of 30, control 19 of 20): partition 1's drained flag stuck at 1, and the repartition engine of partition 2 waiting 15 cycles a set instead of 16, which a sharper test could count under a steady hit stream. The bench's check that flush lines never go down is not cleared at `rst_n`; the respin (b) bench clears it, the base bench does not need it today.
 - Pipeline fault 8 of `make model-faults` no longer fails: with a store granted only while an entry will be free, the full-store stream that held the engine can't keep the buffer full. It is listed as a pass.
 - The locked planned sizes (`cells` = 46,000 for the partition and 27,000 for the top) are twice the specification's 23,000 and 13,500, so the size check is looser than the specification by that factor. The cell-count table in `doc/plan.rst` holds the placed counts against the specification's figures.
 
-RTL freeze was commit `cacd495` for the partition and `58c03ae` for the top. The changes since, each with the report or run that called for it, are rows K1 to K11 of `doc/design_review.rst`.
+RTL freeze was commit `cacd495` for the partition and `58c03ae` for the top. The changes since, each with the report or run that called for it, are rows K1 to K12 of `doc/design_review.rst`.
 
 ## Using the repository
 
@@ -83,9 +80,9 @@ It runs the partition through synthesis, floorplan, power grid and global placem
 | `make check-ir-total` | the static IR drop of both levels added, against 2.5 % |
 | `make doc-images` | the layout pictures in `doc/images/` |
 
-This pass ran the partition's second ECO round with `make PART_BUILD=build/l1d_part_e2 -o build/l1d_part_e2/7_eco1.odb -o build/l1d_part_e2/7_eco1.spef part-gds`, rebuilt the partition with `make PART_BUILD=build/l1d_part_r6 part-gds`, and took the top from its tree with `make -o build/l1d_part/8_final.gds -o build/l1d_part/8_final.def -o build/l1d_part/8_final.odb -o build/l1d_part/4_place.odb -o build/l1d_top/4_place.odb TOP_VIEWS_STAGE=8_final TOP_ECO_ROUNDS=1 top-gds`, and, once the ECO's route had been stopped, with `TOP_ECO=skip` and `-o` on the top's tree, global-route and routed databases (the `-o` options keep make from rebuilding what the stage scripts' later commits would rebuild). A partition in another folder is judged with `signoff run signoff/l1d_part.toml -D build=FOLDER --out build/signoff/NAME`. By default the partition's ECO runs two rounds, the top's ECO runs two rounds (`TOP_ECO_ROUNDS`), and the top's tree and routing use the partition's global-routed views (`TOP_VIEWS_STAGE=6_grt`), so that `make signoff` builds the top beside the partition's routing and sign-off; the top's ECO, final stage and sign-off read the partition's final views. The respin targets are in `mk/respin.mk` and `mk/respin_a.mk` (`respin-a`, `respin-b` and their `-sources`, `-bench`, `-synth` and `-gds` steps, `xor-part`, `xor-top`, `spare-map`); `make respin-a RESPIN_A_BASE=FOLDER/8_final.odb` makes respin (a) on another base.
+This pass rebuilt the partition with `make PART_BUILD=build/l1d_part_r7 part-gds` (from the tree stage with `-o build/l1d_part_r7/4_place.odb` after the tree stage's two failures), moved `build/l1d_part` to `build/l1d_part_r5` and copied `build/l1d_part_r7` to `build/l1d_part`, and took the top from its tree with `make -o build/l1d_part/8_final.gds -o build/l1d_part/8_final.def -o build/l1d_part/8_final.odb -o build/l1d_part/4_place.odb -o build/l1d_top/4_place.odb TOP_VIEWS_STAGE=8_final top-gds`, then, once the partition had changed, again with `-o` on the top's tree, global-route and routed databases and their SPEF (the `-o` options keep make from rebuilding what the stage scripts' later commits would rebuild). A partition in another folder is judged with `signoff run signoff/l1d_part.toml -D build=FOLDER --out build/signoff/NAME`. By default the partition's ECO runs two rounds, the top's ECO runs two rounds (`TOP_ECO_ROUNDS`), and the top's tree and routing use the partition's global-routed views (`TOP_VIEWS_STAGE=6_grt`), so that `make signoff` builds the top beside the partition's routing and sign-off; the top's ECO, final stage and sign-off read the partition's final views. The respin targets are in `mk/respin.mk` and `mk/respin_a.mk` (`respin-a`, `respin-b` and their `-sources`, `-bench`, `-synth` and `-gds` steps, `xor-part`, `xor-top`, `spare-map`); `make respin-a RESPIN_A_BASE=FOLDER/8_final.odb` makes respin (a) on another base.
 
-Each of the project's own checks has a `-bad` target that runs it on a spoilt input from `tests/cases/` and passes only if the check fails there. Every stage saves its database and reruns only when the content of one of its inputs changes. The build folder `build/` is made on the first run. Detailed routing took 1 hour 9 minutes for the partition (`l1d_part_route_6`) and about 2 hours 30 minutes for the top (`top_route_5`), on eight threads; an ECO round of the partition took about 45 minutes, and the partition's sign-off run 35 minutes on three jobs.
+Each of the project's own checks has a `-bad` target that runs it on a spoilt input from `tests/cases/` and passes only if the check fails there. Every stage saves its database and reruns only when the content of one of its inputs changes. The build folder `build/` is made on the first run. Detailed routing took 1 hour 13 minutes for the partition (`l1d_part_route_7`) and 2 hours 31 minutes for the top (`top_route_6`), on eight threads beside each other; an ECO round of the partition took 13 and 5 minutes with held routing (`l1d_part_route_7`, 43 and 50 before), and the partition's sign-off run 51 minutes on three jobs beside the top's route.
 
 ## Tools
 
