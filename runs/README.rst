@@ -279,3 +279,12 @@ at the top on the partition's abstract, so they are estimates.
      - 0
      - 0 after the seventh pass
      - 5,385.2 of the top's own cells (global route)
+   * - ``l1d_part_route_7b``
+     - partition
+     - ``l1d_part_route_7``'s ECO rounds again with the neighbours of changed nets routed (0.5 um rule); the second round was still routing at landing
+     - +12.6 (first round, extracted)
+     - 0
+     - -0.08 (fast, first round)
+     - 0
+     - 3 after the first round's route
+     - 
