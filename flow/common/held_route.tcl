@@ -142,6 +142,12 @@ proc held_route_hold {route_nets} {
             }
             if {$close} break
         }
+        # A clock net stays held unless it is to be routed itself: routed again as a neighbour, the
+        # partition's tree came 12 ps later on its mean and 22 ps on its latest register
+        # (l1d_part_route_7b).
+        if {$close && [$net getSigType] eq "CLOCK"} {
+            set close 0
+        }
         if {$close && [llength [$net getGuides]]} {
             odb::dbWire_destroy $wire
             incr neighbours
