@@ -81,81 +81,16 @@ proc held_route_hold {route_nets} {
             }
         }
     }
-    # The router holds special wiring to fewer rules than its own: with every other net held, 43
-    # corner-spacing errors between the ECO's nets and held wires beside them reached sign-off
-    # (l1d_part_route_7). A net with a shape on a layer where a net to route has a guide or a pin
-    # within 0.2 um is therefore routed again too, from its own guide.
-    set dbu [$block getDbUnitsPerMicron]
-    set margin [expr {int(0.2 * $dbu)}]
-    set cell [expr {4 * $dbu}]
-    set near [dict create]
-    foreach name [dict keys $free] {
-        set net [$block findNet $name]
-        if {$net eq "NULL"} continue
-        set boxes {}
-        foreach guide [$net getGuides] {
-            set box [$guide getBox]
-            lappend boxes [list [[$guide getLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-        }
-        foreach iterm [$net getITerms] {
-            set box [$iterm getBBox]
-            foreach layer {M1 M2} {
-                lappend boxes [list $layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-            }
-        }
-        foreach box $boxes {
-            lassign $box layer xl yl xh yh
-            set edges [list [expr {$xl - $margin}] [expr {$yl - $margin}] [expr {$xh + $margin}] [expr {$yh + $margin}]]
-            for {set gx [expr {[lindex $edges 0] / $cell}]} {$gx <= [lindex $edges 2] / $cell} {incr gx} {
-                for {set gy [expr {[lindex $edges 1] / $cell}]} {$gy <= [lindex $edges 3] / $cell} {incr gy} {
-                    dict lappend near $layer,$gx,$gy $edges
-                }
-            }
-        }
-    }
+    # Routing the nets beside the changed ones again as well made it worse: with every net within 0.5 um
+    # of a changed net's guide routed again, sign-off found 628 corner-spacing errors and 2 open nets
+    # where holding every other net had left 43 errors (l1d_part_route_7b against l1d_part_route_7).
     set held {}
     set shapes 0
-    set neighbours 0
-    set unguided 0
     foreach net [$block getNets] {
         if {[$net isSpecial] || [dict exists $free [$net getName]]} continue
         set wire [$net getWire]
         if {$wire eq "NULL"} continue
         set items [held_route_shapes $net $wire]
-        set close 0
-        foreach item $items {
-            lassign $item layers - - - xl yl xh yh
-            foreach layer $layers {
-                for {set gx [expr {$xl / $cell}]} {$gx <= $xh / $cell && !$close} {incr gx} {
-                    for {set gy [expr {$yl / $cell}]} {$gy <= $yh / $cell && !$close} {incr gy} {
-                        if {![dict exists $near $layer,$gx,$gy]} continue
-                        foreach edges [dict get $near $layer,$gx,$gy] {
-                            lassign $edges bxl byl bxh byh
-                            if {$xh >= $bxl && $xl <= $bxh && $yh >= $byl && $yl <= $byh} {
-                                set close 1
-                                break
-                            }
-                        }
-                    }
-                }
-                if {$close} break
-            }
-            if {$close} break
-        }
-        # A clock net stays held unless it is to be routed itself: routed again as a neighbour, the
-        # partition's tree came 12 ps later on its mean and 22 ps on its latest register
-        # (l1d_part_route_7b).
-        if {$close && [$net getSigType] eq "CLOCK"} {
-            set close 0
-        }
-        if {$close && [llength [$net getGuides]]} {
-            odb::dbWire_destroy $wire
-            incr neighbours
-            continue
-        }
-        if {$close} {
-            incr unguided
-        }
         held_route_copy $net $items
         incr shapes [llength $items]
         $wire detach
@@ -169,7 +104,6 @@ proc held_route_hold {route_nets} {
         $net setSpecial
         lappend held $net [list $wire $guides]
     }
-    puts "held_route: $neighbours nets beside the nets to route are routed again with them; $unguided have no guide and stay held"
     puts "held_route: [expr {[llength $held] / 2}] nets held with $shapes shapes, [dict size $free] nets to route"
     return $held
 }
