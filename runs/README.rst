@@ -281,10 +281,10 @@ at the top on the partition's abstract, so they are estimates.
      - 5,385.2 of the top's own cells (global route)
    * - ``l1d_part_route_7b``
      - partition
-     - ``l1d_part_route_7``'s ECO rounds again with the neighbours of changed nets routed (0.5 um rule); the second round was still routing at landing
-     - +12.6 (first round, extracted)
+     - ``l1d_part_route_7``'s ECO rounds again with the neighbours of changed nets routed (0.5 um rule); final stage; sign-off's routing and drc checks
+     - +16.3 (final, extracted)
      - 0
-     - -0.08 (fast, first round)
+     - +4.0 (fast)
      - 0
-     - 3 after the first round's route
+     - 0 in detailed routing; sign-off finds 628 corner-spacing errors and 2 open nets
      - 

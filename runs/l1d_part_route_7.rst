@@ -94,9 +94,8 @@ it, so their leaf's routed wire is still longer than its estimate, and it is not
 
 The routing and drc misses are the held routing's: the detailed router holds special wiring to fewer rules
 than its own wires, and does not see a corner-to-corner error between a net it routes and a held wire.
-``held_route_hold`` now also routes again every net with a shape within 0.5 um of a guide or pin of a net
-to route, on the same layer, from its own guide; run ``l1d_part_route_7b`` below (0.5 um there) repeats the ECO rounds
-with it from this run's routed database.
+A first answer, routing again every net with a shape within 0.5 um of a guide or pin of a net to route,
+on the same layer, was tried in run ``l1d_part_route_7b`` below, and made it worse.
 
 Reset simulation
 ----------------
@@ -127,7 +126,21 @@ with the first version of the neighbour rule (0.5 um, guides of held nets not ye
    round 2: 146 cells (hold repair), 293 nets; 4,690 neighbours routed, 3,422 held without a guide
             (round 1 had taken their guides away); first passes 4,476 and 867 violations
 
-The neighbours' new routes cost 14 ps of setup against round 1 with every neighbour held (+26.4 ps), and
-the router's first pass worked almost as hard as in a first routing. The second round was still routing
-when this session's results were landed, so whether the rule clears the corner-spacing errors is not
-yet known. Since then the margin is 0.2 um, and held nets get their guides back.
+The second round ended with 0 detailed-routing violations (4,476, 867, 604, 24, 5, 5 and 0); the final
+stage read +16.3 ps of setup and +4.0 ps of hold (FF), and the registers' clock at 273.5 / 291.9 / 314.4
+ps, latest 372.6 (279.7 mean and 351.0 latest with every neighbour held: the clock nets were routed
+again as neighbours too). ``signoff run signoff/l1d_part.toml -D build=build/l1d_part_r7b --only
+routing,drc`` (its drc had not finished when these results were landed):
+
+.. code-block:: text
+
+   OPEN  routing   opens: 2 of 26043 signal nets open: _08073_ (_24289_/B on M1 does not reach
+                   _24288_/Y), _08526_ (hold4894/A on M1 does not reach _24751_/Y)
+                   Corner_Spacing: 183 on M2, 445 on M3 (43 in all in l1d_part_route_7)
+
+Routing more nets again gave more corner-spacing errors, not fewer, so they are not errors between the
+router's nets and held wires alone: the router leaves them wherever it routes in a block that it has
+not routed whole, and the two open nets are new. The neighbour rule is taken out again (every untouched
+net is held, and keeps its guides), and the corner-spacing errors of an ECO's routing stay open; the
+next step is to find which rule of the sign-off deck the router's technology view lacks or relaxes,
+since full routings with whole-block ECO routes (``l1d_part_route_6``) left none.

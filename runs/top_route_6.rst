@@ -74,8 +74,9 @@ and hold reached +0.2 ps. It changed 198 cells and 444 nets. With the neighbours
 again (0.5 um, the first version of that rule), 14,008 more nets went to the router, and its first
 pass left 10,629 violations, about as many as the first routing's: a round would have taken as long as
 a routing. It was stopped 45 minutes in, so that this session could land its results; the top has no
-ECO, final stage or sign-off on this pass. The neighbour margin is now 0.2 um.
+ECO, final stage or sign-off on this pass. The neighbour rule has since been taken out (run
+``l1d_part_route_7b``).
 
 What the next pass of the top needs, in one run from its grid stage: the denser grid above M6 (run
-``top_route_5``, IR section), the tree without the builder's padding, and an ECO whose neighbour rule
-keeps the router's work near the changed nets.
+``top_route_5``, IR section), the tree without the builder's padding, and an ECO with every untouched net
+held, once the corner-spacing errors of partial routing are understood.

@@ -13,13 +13,13 @@ The specification is in `doc/plan.rst` (structure, floorplan, clocking, budgets)
 The figures below come from the runs named in `runs/`, at the slow corner (SS) with the kit's typical-only SRAM views, so the timing figures are estimates. **Nothing is signed off**, and every miss stands in `signoff/pending` with its figure. This pass (commits `ba325ab` to the commit that carries this README) found and fixed three causes that the earlier passes had worked round, and rebuilt both levels with the fixes:
 
 - The partition's timing views carried no wires: the extraction reached the timer only through a SPEF, so the views gave the top a partition latency of 174.9 ps for 233.9 and a setup check at `core_req_valid` of 86.5 ps for 283.8. The top's tree, its hold repair and its flat-timing gap of 295 ps all came from that. The views now read the SPEF, and the stage stops if a driver with a load has no parasitics.
-- An ECO's detailed route rerouted the whole block. Nets that the ECO does not touch are now held as fixed wiring, which took the top's ECO round from more than 75 minutes unfinished to 53 minutes (setup -77.9 to -14.2 ps on `top_route_5`) and the partition's from 45 to 13 minutes. The router does not hold special wiring to every rule, so the nets beside the changed ones are now routed again with them (`l1d_part_route_7b`).
+- An ECO's detailed route rerouted the whole block. Nets that the ECO does not touch are now held as fixed wiring, which took the top's ECO round from more than 75 minutes unfinished to 53 minutes (setup -77.9 to -14.2 ps on `top_route_5`) and the partition's from 45 to 13 minutes. Its routing leaves corner-spacing errors that sign-off finds (43 in `l1d_part_route_7`); routing the changed nets' neighbours again as well made them 628 (`l1d_part_route_7b`), so that rule was taken out again and the errors are open.
 - The reset simulation's unknown came from the cell models: an unreset command register became the select of logic with equal inputs. The register is now reset (row K12 of `doc/design_review.rst`).
 
 The runs of this pass:
 
 - `l1d_part_route_7`: the partition rebuilt from RTL with the tag block as an area that clock moves go round and no tree buffer in the tag channel (`build/l1d_part_r7`, copied to `build/l1d_part`). Sign-off (recorded in `runs/signoff.csv`): SIGNOFF FAIL, 23 checks pass, `slack` at +26.5 / +6.0 ps and the IR drop within its share on both rails; port skew down from 86.9 to 69.9 ps (12 port registers over, 123 before); `routing` and `drc` fail on 43 corner-spacing errors that the held ECO routing left, and 4 pins miss their slew limit by up to 14 ps.
-- `l1d_part_route_7b`: `l1d_part_route_7`'s ECO rounds again from its routed database, with the neighbours of the changed nets routed too (the first version of the rule, 0.5 um): the first round routed 376 nets and 6,735 neighbours (5,403 violations in the first pass, 3 left after eight) and ended at +12.6 ps of setup and -0.08 ps of hold (FF), 14 ps of setup lower than with every neighbour held; its second round was still routing when this pass landed, so its corner-spacing count is not yet known.
+- `l1d_part_route_7b`: `l1d_part_route_7`'s ECO rounds again from its routed database, with the nets within 0.5 um of a changed net's guide routed again too (6,735 and 4,690 of them): 0 detailed-routing violations and +16.3 / +4.0 ps at the final stage, but sign-off's routing check found 628 corner-spacing errors and 2 open nets, against 43 errors with every untouched net held, and the clock nets routed again made the registers' clock 12 ps later on its mean. The rule is taken out again.
 - `top_route_6`: the top from its tree with the views fixed and hold repair that keeps 80 ps of setup slack; ECO and final stage against the views of `l1d_part_route_7`. Tree and detailed route done (0 violations, 2 hours 31 minutes); routed, extracted: setup -73.9 ps, hold -35.9 ps (FF); its ECO was stopped in its route (see the open items), so the top has no final stage, sign-off or picture on this pass.
 
 | target | specification | measured | run | state |
@@ -37,17 +37,17 @@ The runs of this pass:
 | spares | 2 % of cell area, a group within 15 um of any cell | partition 2.75 %, farthest cell 10.6 um; top 3.16 %, farthest cell 7.0 um | `make check-targets` (`l1d_part_route_5`, `top_route_5`) | met |
 | static IR drop | 2.5 % per rail, 0.5 + 2.0 by level | partition within its 0.5 % on both rails (`l1d_part_route_7`); top 6.76 % on VDD and 6.32 % on VSS against its 2.0 % share (`top_route_5`): the grid above M6 is too sparse for four 105 mA loads, and the solver lumps each partition's current on its centre line; a denser grid measured 1.26 / 0.82 % but is not yet built | `l1d_part_route_7`, `top_route_5` | partition met; top open |
 | strip routing | no overflow | 0 overflow on every layer at the top's global route | `top_route_6` | met |
-| routing and DRC | no violation | partition: 43 corner-spacing errors after the held ECO routing (`l1d_part_route_7`), the neighbour rule not yet judged by sign-off (`l1d_part_route_7b`); top: 0 detailed-routing violations in 2 hours 31 minutes, `drc` not run in this pass | `l1d_part_route_7`, `top_route_6` | open |
+| routing and DRC | no violation | partition: 43 corner-spacing errors after the held ECO routing (`l1d_part_route_7`), 628 and 2 open nets with its neighbours routed again too (`l1d_part_route_7b`); top: 0 detailed-routing violations in 2 hours 31 minutes, `drc` not run in this pass | `l1d_part_route_7`, `top_route_6` | open |
 | sign-off, base | SIGNOFF PASS at every level | partition: SIGNOFF FAIL, 23 checks pass, failed `routing`, `drc`, `electrical` (and `ir` only for its pending row, now removed), open `clocks`; top: not run on this pass's databases | `signoff run` | open |
 | metal-only respin (a) | signed off | the gating of the forced drain moved beside its loads (routed trial on `l1d_part_route_6`: +35.9 ps through it, partition +5.77 ps); on `l1d_part_route_7` it connected 24 spares and left 3 end-of-line errors against held wires, before the neighbours were routed too | `l1d_part_respin_1`, trial | open |
 | metal-only respin (b) | signed off | bench runs pass (12 of 12); not made on a routed top | | open |
 
 Open items, with the run that gave each figure:
 
-- The top has no ECO, final stage or sign-off on this pass: `top_route_6` routed clean at -73.9 ps of setup and -35.9 ps of hold (FF) on extracted parasitics, and its ECO's repair reached -20.1 / +0.2 ps on estimates, but with the first neighbour rule its route went to 14,008 nets and was stopped. Its tree is about 190 ps deeper than `top_route_5`'s (the builder padded the register tree against the partitions' new latency, and the balance moves then put up to 11 buffers ahead of each partition pin).
+- The top has no ECO, final stage or sign-off on this pass: `top_route_6` routed clean at -73.9 ps of setup and -35.9 ps of hold (FF) on extracted parasitics, and its ECO's repair reached -20.1 / +0.2 ps on estimates, but with the neighbour rule (since taken out) its route went to 14,008 nets and was stopped. Its tree is about 190 ps deeper than `top_route_5`'s (the builder padded the register tree against the partitions' new latency, and the balance moves then put up to 11 buffers ahead of each partition pin).
 - The top's IR drop (6.76 / 6.32 %, `top_route_5`) needs the denser grid above M6 and a rerun from the grid stage. The sign-off solver takes each partition's current in on its centre line, which the partition's own run does not; a miss that remains from that alone would be the command's.
 - The top's `lvs` wells item counts as taps only the masters that the top places, so every n-well of the partitions counts as untied (pending as the command's; the partition's own `lvs` on the same GDS stands in).
-- Partition: port skew 69.9 ps at 12 of the core port's response registers, 4 pins over their slew limit by up to 14 ps, and the held ECO routing's corner-spacing errors (`l1d_part_route_7`; see `l1d_part_route_7b` for the neighbour rule).
+- Partition: port skew 69.9 ps at 12 of the core port's response registers, 4 pins over their slew limit by up to 14 ps, and the held ECO routing's corner-spacing errors (`l1d_part_route_7`): the router leaves them where it routes part of a block, and which rule of the sign-off deck its technology view lacks or relaxes is not yet found.
 - Respin (a): the forced drain is now gated beside its loads (routed trial on `l1d_part_route_6`: +35.9 ps through it); on `l1d_part_route_7` it needs a base whose ECO kept its guides, and its sign-off is not run on this pass. Respin (b) is not yet made on a routed top, and its goal `demand_entry_wait` has no port-level figure.
 - `make reset-sim` and `make scan-sim` pass on `l1d_part_route_7`'s netlist with `top_route_5`'s top around it (the reset cause is fixed in the RTL, K12); `make flat-timing`, `make check-targets` and `make check-ir-total` were not run on this pass, since the top has no final database of its own; flat timing's 295 ps gap came from the views without wires.
 - The top's `make handoff` and the release run were not run on this pass.
