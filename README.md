@@ -39,7 +39,7 @@ The runs of this pass:
 | strip routing | no overflow | 0 overflow on every layer at the top's global route | `top_route_6` | met |
 | routing and DRC | no violation | partition: 43 corner-spacing errors after the held ECO routing (`l1d_part_route_7`), 628 and 2 open nets with its neighbours routed again too (`l1d_part_route_7b`); top: 0 detailed-routing violations in 2 hours 31 minutes, `drc` not run in this pass | `l1d_part_route_7`, `top_route_6` | open |
 | sign-off, base | SIGNOFF PASS at every level | partition: SIGNOFF FAIL, 23 checks pass, failed `routing`, `drc`, `electrical` (and `ir` only for its pending row, now removed), open `clocks`; top: not run on this pass's databases | `signoff run` | open |
-| metal-only respin (a) | signed off | the gating of the forced drain moved beside its loads (routed trial on `l1d_part_route_6`: +35.9 ps through it, partition +5.77 ps); on `l1d_part_route_7` it connected 24 spares and left 3 end-of-line errors against held wires, before the neighbours were routed too | `l1d_part_respin_1`, trial | open |
+| metal-only respin (a) | signed off | the gating of the forced drain moved beside its loads (routed trial on `l1d_part_route_6`: +35.9 ps through it, partition +5.77 ps); on `l1d_part_route_7` it connected 24 spares and left 3 end-of-line errors against held wires | `l1d_part_respin_1`, trial | open |
 | metal-only respin (b) | signed off | bench runs pass (12 of 12); not made on a routed top | | open |
 
 Open items, with the run that gave each figure:
@@ -48,7 +48,7 @@ Open items, with the run that gave each figure:
 - The top's IR drop (6.76 / 6.32 %, `top_route_5`) needs the denser grid above M6 and a rerun from the grid stage. The sign-off solver takes each partition's current in on its centre line, which the partition's own run does not; a miss that remains from that alone would be the command's.
 - The top's `lvs` wells item counts as taps only the masters that the top places, so every n-well of the partitions counts as untied (pending as the command's; the partition's own `lvs` on the same GDS stands in).
 - Partition: port skew 69.9 ps at 12 of the core port's response registers, 4 pins over their slew limit by up to 14 ps, and the held ECO routing's corner-spacing errors (`l1d_part_route_7`): the router leaves them where it routes part of a block, and which rule of the sign-off deck its technology view lacks or relaxes is not yet found.
-- Respin (a): the forced drain is now gated beside its loads (routed trial on `l1d_part_route_6`: +35.9 ps through it); on `l1d_part_route_7` it needs a base whose ECO kept its guides, and its sign-off is not run on this pass. Respin (b) is not yet made on a routed top, and its goal `demand_entry_wait` has no port-level figure.
+- Respin (a): the forced drain is now gated beside its loads (routed trial on `l1d_part_route_6`: +35.9 ps through it); on `l1d_part_route_7` it left 3 end-of-line errors against held wires, and its sign-off is not run on this pass. Respin (b) is not yet made on a routed top, and its goal `demand_entry_wait` has no port-level figure.
 - `make reset-sim` and `make scan-sim` pass on `l1d_part_route_7`'s netlist with `top_route_5`'s top around it (the reset cause is fixed in the RTL, K12); `make flat-timing`, `make check-targets` and `make check-ir-total` were not run on this pass, since the top has no final database of its own; flat timing's 295 ps gap came from the views without wires.
 - The top's `make handoff` and the release run were not run on this pass.
 - Mutants that survive (`signoff --only mutants` on the bench of commit `f5c362f`, top 29 of 30, control 19 of 20): partition 1's drained flag stuck at 1, and the repartition engine of partition 2 waiting 15 cycles a set instead of 16, which a sharper test could count under a steady hit stream. The bench's check that flush lines never go down is not cleared at `rst_n`; the respin (b) bench clears it, the base bench does not need it today.
