@@ -90,3 +90,29 @@ Spares left
 
 The 24 used cells are the 23 that the script connected and the group's tie-low cell, which feeds an
 AO22's unused inputs.
+
+After the run: a routed trial of the new gating
+------------------------------------------------
+
+The drain's driver (``_26588_``, at 96, 38 um) and its twelve loads (x 88 to 92, y 38 to 41 um) stand 25 to
+30 um east of the arbiter's spare group (``spare_56``, about 66, 35 um), so the NAND2, inverter and buffer
+there sent the signal out and back: +68.2 ps in the base became -30.3 ps. ``flow/respin/part_a.tcl`` now
+splits the loads into two halves, each gated by an AO22 wired as an AND from the group nearest it
+(``spare_20``), puts the core request's inverter and gate beside their driver and the match's NOR beside
+the drivers it reads (``spare_21``), and keeps the counter in ``spare_56``: 22 cells. A routed trial on
+the same base (two threads, 996 s, 40 nets routed again, 0 routing and 0 antenna violations), timed with
+its own extraction at the slow corner:
+
+.. code-block:: text
+
+                                      base      this run    trial
+   partition WNS                      +5.72      -30.33     +5.77
+   through the drain (_26588_/Y)     +68.2       -30.3     +35.9
+   through the match (_26688_/Y)     +47.9        -        +41.0
+   through core_valid (_26304_/Y)   +143         +49.8     +74.9
+   hold (FF, func)                    +5.79                 +5.83
+
+The trial's netlist differs from this run's only in the drain (AO22 of the same two signals for the
+NAND2, inverter and buffer), by a structural comparison; ``equiv`` was not run on it. On
+``l1d_part_route_7`` the script connected 24 spares (21 loads of the drain there) and left three
+end-of-line errors against held wires; that respin is not signed off.
