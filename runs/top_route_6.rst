@@ -5,8 +5,8 @@ This run took the top of ``top_route_5`` (RTL of commit ``f8cd4ef``, the same pl
 clock tree on, with the partition's views written with their parasitics (``flow/top/abstract.tcl``,
 commit ``ee2b1f2``) and hold repair before routing that leaves 80 ps of setup slack
 (``hold_setup_margin``). The tree and routing read the views of ``l1d_part_route_5``'s final database,
-written again with the SPEF (latency 233.9 ps slow, 143.3 ps fast, for 174.9 and 102.4 before); the
-ECO and final stage read those of ``l1d_part_route_7``:
+written again with the SPEF (latency 233.9 ps slow, 143.3 ps fast, for 174.9 and 102.4 before); its
+ECO read those of ``l1d_part_route_7``:
 
 .. code-block:: text
 

@@ -20,7 +20,7 @@ The runs of this pass:
 
 - `l1d_part_route_7`: the partition rebuilt from RTL with the tag block as an area that clock moves go round and no tree buffer in the tag channel (`build/l1d_part_r7`, copied to `build/l1d_part`). Sign-off (recorded in `runs/signoff.csv`): SIGNOFF FAIL, 23 checks pass, `slack` at +26.5 / +6.0 ps and the IR drop within its share on both rails; port skew down from 86.9 to 69.9 ps (12 port registers over, 123 before); `routing` and `drc` fail on 43 corner-spacing errors that the held ECO routing left, and 4 pins miss their slew limit by up to 14 ps.
 - `l1d_part_route_7b`: `l1d_part_route_7`'s ECO rounds again from its routed database, with the nets within 0.5 um of a changed net's guide routed again too (6,735 and 4,690 of them): 0 detailed-routing violations and +16.3 / +4.0 ps at the final stage, but sign-off's routing check found 628 corner-spacing errors and 2 open nets, against 43 errors with every untouched net held, and the clock nets routed again made the registers' clock 12 ps later on its mean. The rule is taken out again.
-- `top_route_6`: the top from its tree with the views fixed and hold repair that keeps 80 ps of setup slack; ECO and final stage against the views of `l1d_part_route_7`. Tree and detailed route done (0 violations, 2 hours 31 minutes); routed, extracted: setup -73.9 ps, hold -35.9 ps (FF); its ECO was stopped in its route (see the open items), so the top has no final stage, sign-off or picture on this pass.
+- `top_route_6`: the top from its tree with the views fixed and hold repair that keeps 80 ps of setup slack; its ECO against the views of `l1d_part_route_7`. Tree and detailed route done (0 violations, 2 hours 31 minutes); routed, extracted: setup -73.9 ps, hold -35.9 ps (FF); its ECO was stopped in its route (see the open items), so the top has no final stage, sign-off or picture on this pass.
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
