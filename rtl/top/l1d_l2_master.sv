@@ -231,6 +231,18 @@ module l1d_l2_master (
   assign load_fill     = in_free && fill_valid && !load_dma;
   assign dma_data_take = load_dma;
 
+  // The inbound register's contents are chosen without in_free. Its clock gate opens only
+  // when in_free holds, and then dma_pick equals load_dma and fill_pick equals load_fill.
+  // The partitions' ready outputs therefore reach only the valid register and the clock
+  // gates' enables, and the 130 selects of the data register hang on fill_pick: on load_fill
+  // their buffer tree put four buffers ahead of the clock gates' enables (run top_route_7,
+  // clock tree stage, -27.4 ps at u_in_high_gate).
+  logic dma_pick;
+  logic fill_pick;
+
+  assign dma_pick  = dma_data_valid && !(skid_valid && fill_first);
+  assign fill_pick = fill_valid && !dma_pick;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       skid_valid <= 1'b0;
@@ -296,10 +308,10 @@ module l1d_l2_master (
   );
 
   always_ff @(posedge in_low_clk) begin
-    in_data_low <= load_fill ? fill_data[127:0] : dma_data;
-    in_dma      <= load_dma;
-    in_last     <= load_fill && fill_last;
-    in_err      <= load_fill && fill_error;
+    in_data_low <= fill_pick ? fill_data[127:0] : dma_data;
+    in_dma      <= dma_pick;
+    in_last     <= fill_pick && fill_last;
+    in_err      <= fill_pick && fill_error;
   end
 
   always_ff @(posedge in_high_clk) begin
