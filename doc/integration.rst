@@ -240,8 +240,8 @@ Both levels have one supply net, ``VDD``, and one ground net, ``VSS``. The parti
      - its M6 straps, 23 for each net, horizontal, 0.288 um wide at 5.4 um pitch, from x = 1.08 to 148.88 um
      - M1 and M2 rails, M5 straps 0.12 um wide at 5.4 um pitch, and M5 straps 0.216 um wide at 1.08 um pitch of their own over the tag macros
    * - top
-     - its M9 straps, 1.6 um wide at 40 um pitch with ``VDD`` and ``VSS`` 20 um apart, eight for each net, six of which the notch cuts in two (database of run ``top_route_5``)
-     - M1 and M2 rails, M5 and M6 straps as the partition's, M7 straps 0.544 um wide at 10.8 um pitch over the whole top, and an M8 and M9 mesh at 40 um pitch
+     - its M9 straps, 1.6 um wide at 20 um pitch with ``VDD`` and ``VSS`` 10 um apart, 16 for ``VDD`` and 15 for ``VSS``, some of which the notch cuts in two (power grid stage of run ``top_route_7``)
+     - M1 and M2 rails, M5 and M6 straps as the partition's, M7 strap pairs 0.544 um wide at 5.4 um pitch over the whole top, M8 strap pairs 1.6 um wide at 5.2 um pitch, and M9 strap pairs at 20 um pitch
 
 The top's M7 straps run over the partitions and drop vias onto the partitions' M6 straps wherever they cross them (cut pitch 0.078 um), so every copy is joined from M7 over its whole area. The top's register files take their M4 supply bars up through M5 straps at 2.7 um pitch. We assume bumps on a pitch of about 40 um on the M9 straps. Sign-off feeds each level over its supply pins on their highest layer, so the top's figure assumes the chip holds every M9 strap at the supply along its length, and the partition's figure assumes the top holds its M6 straps.
 

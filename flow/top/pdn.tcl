@@ -15,8 +15,8 @@ add_pdn_stripe -grid top -layer M2 -width $rail_width -followpins
 add_pdn_stripe -grid top -layer M5 {*}$m5_strap -starts_with POWER
 add_pdn_stripe -grid top -layer M6 {*}$m6_strap -starts_with POWER
 add_pdn_stripe -grid top -layer M7 {*}$m7_strap -starts_with POWER
-add_pdn_stripe -grid top -layer M8 {*}$bump_strap -starts_with POWER
-add_pdn_stripe -grid top -layer M9 {*}$bump_strap -starts_with POWER
+add_pdn_stripe -grid top -layer M8 {*}$m8_strap -starts_with POWER
+add_pdn_stripe -grid top -layer M9 {*}$m9_strap -starts_with POWER
 
 # The default cut arrays break the deck's via spacing above M6. These pitches keep 45 nm between
 # V6 cuts and clear the V8 rule.

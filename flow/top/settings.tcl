@@ -34,8 +34,14 @@ set strip_m2_adjustment 0.9   ;# share of M2 held back in the strips beside the 
 set rail_width 0.018
 set m5_strap {-width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3}
 set m6_strap {-width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513}
-set m7_strap {-width 0.544 -spacing 0.48 -pitch 10.8 -offset 2.0}
-set bump_strap {-width 1.6 -spacing 18.4 -pitch 40.0 -offset 10.0}   ;# M8 and M9, one bump pitch
+# Above M6 the grid carries four partitions of about 105 mA each. With M7 pairs at 10.8 um and M8 and
+# M9 pairs at one bump pitch (40 um), the drop at top_route_5 was 6.76 % on VDD, nearly all of it on the
+# way down to the partitions' M6 pin straps. M7 pairs at 5.4 um, M8 pairs at 5.2 um (1.0 um inside and
+# between the pairs, the deck's M8.S.8 spacing for wide metal) and M9 pairs at 20 um measured 1.26 % on
+# VDD and 0.82 % on VSS on top_route_5's routed database (run top_route_5, IR section).
+set m7_strap {-width 0.544 -spacing 0.48 -pitch 5.4 -offset 4.0}
+set m8_strap {-width 1.6 -spacing 1.0 -pitch 5.2 -offset 10.0}
+set m9_strap {-width 1.6 -spacing 8.4 -pitch 20.0 -offset 10.0}
 set victim_m5_strap {-width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.0}
 
 # PLACEMENT
