@@ -91,6 +91,149 @@ proc eco_drc_nets {report} {
     return [dict keys $nets]
 }
 
+# SLEW ON ROUTED WIRES
+# repair_design judges a net by estimated parasitics, and on a routed database it has none (EST-0027),
+# so it falls back to wire-load models: on l1d_part_route_7 it counted the long nets' slew misses
+# repaired and left all four (place2196/A 333.9 ps at the slow corner against 320 ps, at the end of a
+# 91 um wire from an OA21x2). Misses that the extracted timing still shows after it get a buffer
+# half-way between the driver and the loads that miss, which drives those loads.
+set eco_slew_buffer BUFx4_ASAP7_75t_L
+
+# Pins over their slew limit, from the timer's report, as {pin ...}. An unread line stops the stage.
+proc eco_slew_violators {} {
+    sta::redirect_string_begin
+    report_check_types -max_slew -violators
+    set text [sta::redirect_string_end]
+    set pins {}
+    foreach line [split $text "\n"] {
+        if {[regexp {^\s*$|^max slew|^Pin\s+Limit|^-+$} $line]} continue
+        if {[regexp {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+-[\d.]+ \(VIOLATED\)$} $line -> pin]} {
+            if {$pin ni $pins} { lappend pins $pin }
+            continue
+        }
+        error "eco: unread line in the slew report: $line"
+    }
+    if {[llength $pins] == 0 && [sta::max_slew_violation_count] > 0} {
+        error "eco: the timer counts [sta::max_slew_violation_count] slew misses and the report lists none"
+    }
+    return $pins
+}
+
+proc eco_location {iterm} {
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+        lassign [[$iterm getInst] getLocation] x y
+    }
+    return [list $x $y]
+}
+
+# A buffer on NET at the midpoint between its driver and the centroid of LOADS (iterms), driving LOADS.
+proc eco_midpoint_buffer {net loads cell name} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set driver ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { set driver $iterm }
+    }
+    if {$driver eq ""} {
+        error "eco: net [$net getName] has no driving cell pin"
+    }
+    lassign [eco_location $driver] dx dy
+    set sx 0
+    set sy 0
+    foreach iterm $loads {
+        lassign [eco_location $iterm] x y
+        set sx [expr {$sx + $x}]
+        set sy [expr {$sy + $y}]
+    }
+    set n [llength $loads]
+    set x [expr {($dx + $sx / $n) / 2.0 / $dbu}]
+    set y [expr {($dy + $sy / $n) / 2.0 / $dbu}]
+    set pins [lmap iterm $loads {get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}]
+    insert_buffer -buffer_cell $cell -net [get_nets [$net getName]] -load_pins $pins -location [list $x $y] \
+        -buffer_name $name -net_name ${name}_net
+    # The names get a number appended; the loads' new net is the buffer's output.
+    set new_net [[lindex $loads 0] getNet]
+    if {$new_net eq $net} {
+        error "eco: no buffer was inserted on net [$net getName]"
+    }
+    return [list [expr {(abs($dx - $sx / $n) + abs($dy - $sy / $n)) / double($dbu)}] $new_net]
+}
+
+proc eco_slew_repair {} {
+    global eco_slew_buffer
+    set block [ord::get_db_block]
+    set by_net [dict create]
+    foreach pin [eco_slew_violators] {
+        set iterm [$block findITerm $pin]
+        if {$iterm eq "NULL"} {
+            error "eco: the slew miss at $pin is not on a cell pin"
+        }
+        set net [$iterm getNet]
+        if {[$iterm isOutputSignal]} {
+            set loads [lmap other [$net getITerms] {expr {[$other isInputSignal] ? $other : [continue]}}]
+        } else {
+            set loads [list $iterm]
+        }
+        foreach load $loads {
+            dict lappend by_net [$net getName] $load
+        }
+    }
+    set index 0
+    dict for {name loads} $by_net {
+        set net [$block findNet $name]
+        lassign [eco_midpoint_buffer $net [lsort -unique $loads] $eco_slew_buffer eco_slew_[incr index]] length
+        puts [format "eco: slew buffer on %s, %d loads %.1f um from the driver" $name [llength [lsort -unique $loads]] $length]
+    }
+    return $index
+}
+
+# CLOCK BRANCHES
+# The tree is built on estimated wires. Where a routed branch runs far round macros, the buffer at its
+# end sees a slow edge and its registers come late: on l1d_part_route_7 a leaf 54 um north of its
+# driver, round the tag macros, had a 192.8 ps edge and its 12 core port response registers came 69.9 ps
+# after the port registers' mean (port skew limit 55.6 ps). A tree buffer whose input edge at the slow
+# corner exceeds eco_clock_edge_ps, and that stands more than eco_clock_reach_um from its driver, gets
+# a clock buffer half-way along the branch.
+set eco_clock_edge_ps 150.0
+set eco_clock_reach_um 40.0
+set eco_clock_repeater BUFx12_ASAP7_75t_L
+
+proc eco_clock_repeaters {} {
+    global eco_clock_edge_ps eco_clock_reach_um eco_clock_repeater
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set index 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK" || [$net isSpecial]} continue
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver $iterm }
+        }
+        if {$driver eq "" || ![[[$driver getInst] getMaster] isCore]} continue
+        lassign [eco_location $driver] dx dy
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            if {$iterm eq $driver} continue
+            set master [[$iterm getInst] getMaster]
+            # Only tree buffers: a register's or gate's clock pin is the tree's end.
+            if {![string match BUF* [$master getName]]} continue
+            lassign [eco_location $iterm] x y
+            set reach [expr {(abs($x - $dx) + abs($y - $dy)) / double($dbu)}]
+            if {$reach <= $eco_clock_reach_um} continue
+            set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+            set edge [get_property $pin slew_max]
+            if {$edge <= $eco_clock_edge_ps} continue
+            set name eco_clock_[incr index]
+            lassign [eco_midpoint_buffer $net [list $iterm] $eco_clock_repeater $name] - new_net
+            $new_net setSigType CLOCK
+            puts [format "eco: clock buffer %s ahead of %s, %.1f um from its driver, edge %.1f ps" \
+                $name [[$iterm getInst] getName] $reach $edge]
+        }
+    }
+    return $index
+}
+
 # The port budgets count from the registers' mean clock arrival, so the constraints are read again
 # once the parasitics are in, as the final stage and sign-off read them. Read before the parasitics,
 # they left the partition's first ECO round 6.8 ps more setup slack on its inputs than the final
@@ -129,7 +272,10 @@ global_route -start_incremental
 port_buffer $bare_ports $port_buffer_cell
 if {$electrical} {
     repair_design
+    puts "eco: [eco_slew_repair] slew buffers on routed wires"
 }
+set clock_repeaters [eco_clock_repeaters]
+puts "eco: $clock_repeaters clock buffers on long branches"
 # Buffer removal stays off, since it would take out the port buffers again.
 set setup_miss [expr {[sta::worst_slack_cmd max] < 0}]
 # On a database that an earlier round changed, rebuffering can stop on guides that no longer reach
