@@ -344,15 +344,21 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clo
 # The ECO's changes are local. A violation that eight passes don't clear is one that routing can't
 # clear, and later passes only spend time on it (six macro-pin violations in run l1d_part_route_2 took
 # about two minutes a pass from the sixth pass to the 64th).
-# Only the touched nets are routed; every other net keeps its wire (flow/common/held_route.tcl).
+# With eco_held_route only the touched nets are routed and every other net keeps its wire
+# (flow/common/held_route.tcl); without it the router works over the whole block from the wires as
+# they stand.
 set route_args [list -output_drc $build/reports/${eco_to}_drc.rpt -droute_end_iter 8 -or_seed 1 -verbose 1]
-set held [held_route_hold [dict keys $touched]]
+if {$eco_held_route} {
+    set held [held_route_hold [dict keys $touched]]
+}
 detailed_route {*}$route_args
 for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
     repair_antennas -ratio_margin 20
     detailed_route {*}$route_args
 }
-held_route_release $held
+if {$eco_held_route} {
+    held_route_release $held
+}
 check_antennas -report_file $build/reports/${eco_to}_antennas.rpt
 global_connect
 stage_save $eco_to

@@ -177,6 +177,11 @@ set setup_margin 10
 set hold_margin 5
 set hold_setup_margin 0    ;# ps of setup slack that hold repair leaves
 set eco_hold_margin 6     ;# ps left on the routed partition, since flat timing reads hold inside it a few ps worse
+# The partition's ECO routes the whole block again round the changed nets. Holding every untouched
+# net took a round from 45 to about 15 minutes, but the router then left corner-spacing errors between
+# new routes and held wires that sign-off finds (42 and 3 end-of-line errors on l1d_part_route_8, 43 on
+# l1d_part_route_7), and routing the nets of each error again with the rest held still left 37 of 41.
+set eco_held_route 0
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 
 # GLOBAL ROUTE

@@ -750,10 +750,16 @@ global_route -end_incremental
 
 set drc_report $build/reports/respin_a_drc.rpt
 file mkdir [file dirname $drc_report]
-# Every other net keeps its wire exactly (flow/common/held_route.tcl).
-set held [held_route_hold [dict keys $touched]]
+# As in the partition's ECO (eco_held_route): held, every other net keeps its wire exactly
+# (flow/common/held_route.tcl); otherwise the router works over the whole block from the wires as they
+# stand, which changes metal only.
+if {$eco_held_route} {
+    set held [held_route_hold [dict keys $touched]]
+}
 detailed_route -output_drc $drc_report -droute_end_iter 8 -or_seed 1 -verbose 1
-held_route_release $held
+if {$eco_held_route} {
+    held_route_release $held
+}
 set violations [llength [regexp -all -inline -line {^\s*violation type} [read [open $drc_report]]]]
 puts "respin_a: $violations detailed-routing violations"
 

@@ -115,6 +115,9 @@ set hold_margin 5
 # ECO repairs the rest of hold on routed parasitics.
 set hold_setup_margin 80
 set eco_hold_margin 0
+# The top's ECO holds every net that it does not touch: routing the whole die again takes as long as
+# its first routing (2 hours 31 minutes on top_route_6), against 53 minutes held (top_route_5's trial).
+set eco_held_route 1
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 
 # GLOBAL ROUTE
