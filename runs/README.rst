@@ -288,3 +288,12 @@ at the top on the partition's abstract, so they are estimates.
      - 0
      - 0 in detailed routing; sign-off finds 628 corner-spacing errors and 2 open nets
      - 
+   * - ``l1d_part_route_8``
+     - partition
+     - ``l1d_part_route_7``'s routed database through the ECO with slew buffers on routed wires and clock buffers on long branches, held routing; final stage; sign-off
+     - +27.5 (final, extracted)
+     - 0
+     - +6.05 (fast)
+     - 0
+     - 0 in detailed routing; sign-off finds 42 corner-spacing and 3 end-of-line errors from the held ECO routing
+     - 3,739.2 of cells
