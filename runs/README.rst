@@ -297,3 +297,12 @@ at the top on the partition's abstract, so they are estimates.
      - 0
      - 0 in detailed routing; sign-off finds 42 corner-spacing and 3 end-of-line errors from the held ECO routing
      - 3,739.2 of cells
+   * - ``l1d_part_route_9``
+     - partition
+     - ``l1d_part_route_8``'s ECO with the whole block routed again; final stage; sign-off recorded: SIGNOFF PASS
+     - +27.2 (sign-off)
+     - 0
+     - +5.4 (fast, sign-off)
+     - 0
+     - 0 (sign-off routing and drc pass)
+     - 3,741.3 of cells
