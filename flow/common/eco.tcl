@@ -111,6 +111,7 @@ proc eco_slew_violators {} {
             if {$pin ni $pins} { lappend pins $pin }
             continue
         }
+        puts "eco: FAIL unread line in the slew report: $line"
         error "eco: unread line in the slew report: $line"
     }
     if {[llength $pins] == 0 && [sta::max_slew_violation_count] > 0} {
@@ -155,21 +156,69 @@ proc eco_midpoint_buffer {net loads cell name} {
     # The names get a number appended; the loads' new net is the buffer's output.
     set new_net [[lindex $loads 0] getNet]
     if {$new_net eq $net} {
+        puts "eco: FAIL no buffer was inserted on net [$net getName]"
         error "eco: no buffer was inserted on net [$net getName]"
     }
     return [list [expr {(abs($dx - $sx / $n) + abs($dy - $sy / $n)) / double($dbu)}] $new_net]
+}
+
+# The midpoint, in um, between a net's driving cell pin and a port on it.
+proc eco_port_midpoint {net bterm} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set driver ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { set driver $iterm }
+    }
+    lassign [$bterm getFirstPinLocation] found px py
+    if {$driver eq "" || !$found} {
+        puts "eco: FAIL the port [$bterm getName] has no driving cell pin or no pin shape"
+        error "eco: the port [$bterm getName] has no driving cell pin or no pin shape"
+    }
+    lassign [eco_location $driver] dx dy
+    return [list [expr {($dx + $px) / 2.0 / $dbu}] [expr {($dy + $py) / 2.0 / $dbu}]]
+}
+
+# A cell pin from the timer's name for it. The database escapes the brackets of instance names, which
+# the timer prints bare (g_east[3].u_out_pipe.out_data[237]$_DFF_P_/SI at the top).
+proc eco_find_iterm {pin} {
+    set block [ord::get_db_block]
+    if {![regexp {^(.*)/([^/]+)$} $pin -> name mterm]} {
+        return NULL
+    }
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+        set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+    }
+    if {$inst eq "NULL"} {
+        return NULL
+    }
+    return [$inst findITerm $mterm]
 }
 
 proc eco_slew_repair {} {
     global eco_slew_buffer
     set block [ord::get_db_block]
     set by_net [dict create]
+    set ports {}
     foreach pin [eco_slew_violators] {
-        set iterm [$block findITerm $pin]
+        set iterm [eco_find_iterm $pin]
         if {$iterm eq "NULL"} {
-            error "eco: the slew miss at $pin is not on a cell pin"
+            # A port: its net gets a buffer half-way from its driver, which drives the port and the
+            # net's other loads.
+            set bterm [$block findBTerm $pin]
+            if {$bterm eq "NULL"} {
+                puts "eco: FAIL the slew miss at $pin is on neither a cell pin nor a port"
+                error "eco: the slew miss at $pin is on neither a cell pin nor a port"
+            }
+            lappend ports $bterm
+            continue
         }
         set net [$iterm getNet]
+        # The tree's nets are left to the clock buffers below.
+        if {[$net getSigType] eq "CLOCK"} {
+            puts "eco: slew miss at $pin on the clock net [$net getName] left to the tree"
+            continue
+        }
         if {[$iterm isOutputSignal]} {
             set loads [lmap other [$net getITerms] {expr {[$other isInputSignal] ? $other : [continue]}}]
         } else {
@@ -180,6 +229,14 @@ proc eco_slew_repair {} {
         }
     }
     set index 0
+    foreach bterm [lsort -unique $ports] {
+        set net [$bterm getNet]
+        if {[dict exists $by_net [$net getName]]} continue
+        set name eco_slew_[incr index]
+        insert_buffer -buffer_cell $eco_slew_buffer -net [get_nets [$net getName]] \
+            -location [eco_port_midpoint $net $bterm] -buffer_name $name -net_name ${name}_net
+        puts "eco: slew buffer on $name, for port [$bterm getName]"
+    }
     dict for {name loads} $by_net {
         set net [$block findNet $name]
         lassign [eco_midpoint_buffer $net [lsort -unique $loads] $eco_slew_buffer eco_slew_[incr index]] length
