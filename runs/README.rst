@@ -306,3 +306,21 @@ at the top on the partition's abstract, so they are estimates.
      - 0
      - 0 (sign-off routing and drc pass)
      - 3,741.3 of cells
+   * - ``top_route_7``
+     - top
+     - rebuilt with K13 and the denser grid above M6; tree, global route, detailed route, one held ECO round, final stage; sign-off without drc and the bench checks
+     - -23.7 (final, extracted)
+     - -1,155
+     - -4.15 (fast)
+     - 0
+     - 0 after the first routing; 33 after the held ECO routing (14 shorts in lvs)
+     - 34,660 cells at the final stage
+   * - ``l1d_part_respin_2``
+     - partition respin (a)
+     - respin (a) on ``l1d_part_route_9`` with the whole block routed again; sign-off recorded
+     - -90.4 (sign-off)
+     - -1,139
+     - pass
+     - 0
+     - 0 (sign-off routing and drc pass)
+     - 24 spare cells used
