@@ -33,9 +33,11 @@ The change
 Sign-off
 --------
 
-``frozen`` passes (base layers, placement, clock tree, ports, pins, pin order, outline unchanged),
-and so do ``routing``, ``lvs``, ``equiv``, ``rtl``, ``clocks``, ``electrical``, ``ir``, ``bench`` and
-``coverage``. ``slack`` fails:
+SIGNOFF FAIL, 28 checks pass and only ``slack`` fails (antenna, rebuilt, levels, faults and record
+not applicable; the figures are in ``runs/signoff.csv``). ``frozen`` passes (base layers, placement,
+clock tree, ports, pins, pin order, outline unchanged), and so do ``routing``, ``drc``, ``lvs``,
+``equiv``, ``rtl``, ``clocks``, ``electrical``, ``ir``, ``goals``, ``bench``, ``coverage`` and
+``mutants``:
 
 .. code-block:: text
 

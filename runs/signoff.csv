@@ -16,6 +16,25 @@ l1d_part,setup_slack_ns,0.027204
 l1d_part,synth_cells,22693
 l1d_part,timed_endpoints,19366
 l1d_part,wire_length_um,320391
+l1d_part_respin,bench_cluster_gbps,57.61
+l1d_part_respin,bench_dma_read_wait,4
+l1d_part_respin,bench_dma_write_wait,3
+l1d_part_respin,bench_hit_latency,4
+l1d_part_respin,bench_narrow_store_interval,1.84
+l1d_part_respin,bench_workload_end_ns,5078.8
+l1d_part_respin,bench_workload_start_ns,1745.8
+l1d_part_respin,cell_area_um2,3741.34
+l1d_part_respin,core_area_um2,18276.7
+l1d_part_respin,die_area_um2,18900
+l1d_part_respin,excepted_endpoints,0
+l1d_part_respin,exceptions,2
+l1d_part_respin,hold_slack_ns,0.005966
+l1d_part_respin,period_ns,1.111
+l1d_part_respin,power_mw,73.209
+l1d_part_respin,setup_slack_ns,-0.090402
+l1d_part_respin,synth_cells,22677
+l1d_part_respin,timed_endpoints,19372
+l1d_part_respin,wire_length_um,320925
 l1d_top,bench_cluster_gbps,57.61
 l1d_top,bench_hit_latency,4
 l1d_top,bench_narrow_store_interval,1.84

@@ -22,7 +22,7 @@ The runs of this pass:
 - `l1d_part_route_8`: `l1d_part_route_7`'s routed database through the new ECO with held routing: port skew and slew pass, 42 corner-spacing and 3 end-of-line errors (SIGNOFF FAIL).
 - `l1d_part_route_9`: the same with the whole block routed again: **SIGNOFF PASS** (setup +27.2 ps, hold +5.4 ps, port skew 38.7 ps, routing and drc clean, IR within its share). Its database is `build/l1d_part`.
 - `top_route_7`: the top rebuilt from synthesis with K13 and the denser grid; tree -0.97 ps, global route -81.8 ps (0 overflow), routed -101.1 ps setup and -33.2 ps hold (FF); one ECO round with held routing (54 minutes): final stage -23.7 ps setup, +3.8 / -4.15 ps hold (SS / FF), and 33 routing violations left by the held ECO routing. Sign-off on its final database without `drc`, `bench`, `coverage` and `mutants` (`--only`, so no sign-off; `build/signoff/l1d_top_r7`): `ir` now within the top's share (1.26 % on VDD, 0.84 % on VSS), `clocks` misses port skew by 1.3 ps (56.9 ps), `slack`, `electrical` (5 pins) and `lvs` (14 shorts from the held ECO routing, and the wells item that is the command's) are open.
-- `l1d_part_respin_2`: respin (a) on `l1d_part_route_9`, with the whole block routed again (24 spare cells, 43 nets, 0 routing violations). Its sign-off (`signoff run signoff/l1d_part_respin.toml --record`): `frozen`, `routing`, `drc`, `lvs`, `equiv`, `clocks`, `electrical` and `ir` pass; `slack` fails at -90.4 ps, on a NAND2xp5 spare that the respin puts in the drain decision's path with seven loads.
+- `l1d_part_respin_2`: respin (a) on `l1d_part_route_9`, with the whole block routed again (24 spare cells, 43 nets, 0 routing violations). Its sign-off (`signoff run signoff/l1d_part_respin.toml --record`): SIGNOFF FAIL with 28 checks passing (`frozen`, `routing`, `drc`, `lvs`, `equiv`, `clocks`, `electrical`, `ir`, `goals`, `mutants` among them) and only `slack` failing at -90.4 ps, on a NAND2xp5 spare that the respin puts in the drain decision's path with seven loads.
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
