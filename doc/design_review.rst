@@ -262,4 +262,4 @@ The first routed top (run ``top_route_3``) missed setup by 243 ps, and the readi
      - The L2 master's inbound choice ``load_fill`` depends on ``in_free``, and so on the partitions' ready outputs (573 ps after the partition's clock pin at SS, then about 205 ps of wire across the die), and it selected the 128 low data bits as well as opening the clock gates: its buffer tree put four buffers ahead of the gates' enables, and a clock gate is clocked about 177 ps before the registers it feeds. Setup at ``u_l2_master.u_in_high_gate.u_icg/ENA`` was -27.4 ps at the first tree stage of ``top_route_7`` and -64.1 ps at its global route, and the ECO of ``top_route_6`` stopped at -20.1 ps on the same gate (RSZ-0062).
      - The data register's selects (``fill_pick``, ``dma_pick``) are computed without ``in_free``. Its clock gate opens only when ``in_free`` holds, and then they equal ``load_fill`` and ``load_dma``, so the register takes the same values; ``load_fill`` drives only the clock gates and the valid and skid state.
      - the bench (all 12 runs); the rebuilt top's tree and global route (``top_route_7``); the bench, coverage and mutants of the top's sign-off run
-     - bench passes (57.61 GB/s, hit latency 4); the top is rebuilt from synthesis with it
+     - bench passes (57.61 GB/s, hit latency 4); the rebuilt top (``top_route_7``) reached -0.97 ps at its tree stage, and no clock gate's enable is among its worst paths at global route or after its ECO; the top's sign-off bench, coverage and mutants are run in CI
