@@ -126,3 +126,9 @@ levels,goals -j 8 --out build/signoff/l1d_top_r7``, beside the respin's sign-off
                      clock_macro_victim_buffer/Y 364.6 ps
    OPEN  lvs         14 shorts left by the held ECO routing; wells: 1,908 n-wells (the command's
                      count of the partitions' taps, pending as 'tool:')
+   FAIL  routing     Corner_Spacing M2 28, M3 45, M4 1; Lef58EolKeepOut M2 9; Short M2 14, M3 1
+                     (15 shorts), all between ECO-routed nets and held wires; now pending
+   FAIL  levels      only for its pending row: the partition's run passes; the row is removed
+   ERROR goals       the run left out the bench, so bench_cluster_gbps was not measured
+   SIGNOFF FAIL l1d_top (not signed off): 16 passed; failed: routing, ir, levels, goals;
+                     open: lvs, slack, clocks, electrical

@@ -21,7 +21,7 @@ The runs of this pass:
 
 - `l1d_part_route_8`: `l1d_part_route_7`'s routed database through the new ECO with held routing: port skew and slew pass, 42 corner-spacing and 3 end-of-line errors (SIGNOFF FAIL).
 - `l1d_part_route_9`: the same with the whole block routed again: **SIGNOFF PASS** (setup +27.2 ps, hold +5.4 ps, port skew 38.7 ps, routing and drc clean, IR within its share). Its database is `build/l1d_part`.
-- `top_route_7`: the top rebuilt from synthesis with K13 and the denser grid; tree -0.97 ps, global route -81.8 ps (0 overflow), routed -101.1 ps setup and -33.2 ps hold (FF); one ECO round with held routing (54 minutes): final stage -23.7 ps setup, +3.8 / -4.15 ps hold (SS / FF), and 33 routing violations left by the held ECO routing. Sign-off on its final database without `drc`, `bench`, `coverage` and `mutants` (`--only`, so no sign-off; `build/signoff/l1d_top_r7`): `ir` now within the top's share (1.26 % on VDD, 0.84 % on VSS), `clocks` misses port skew by 1.3 ps (56.9 ps), `slack`, `electrical` (5 pins) and `lvs` (14 shorts from the held ECO routing, and the wells item that is the command's) are open.
+- `top_route_7`: the top rebuilt from synthesis with K13 and the denser grid; tree -0.97 ps, global route -81.8 ps (0 overflow), routed -101.1 ps setup and -33.2 ps hold (FF); one ECO round with held routing (54 minutes): final stage -23.7 ps setup, +3.8 / -4.15 ps hold (SS / FF), and 33 routing violations left by the held ECO routing. Sign-off on its final database without `drc`, `bench`, `coverage` and `mutants` (`--only`, so no sign-off; `build/signoff/l1d_top_r7`): `ir` now within the top's share (1.26 % on VDD, 0.84 % on VSS), `clocks` misses port skew by 1.3 ps (56.9 ps), `routing` finds 74 corner-spacing errors, 9 end-of-line errors and 15 shorts from the held ECO routing, and `slack`, `electrical` (5 pins) and `lvs` (the shorts, and the wells item that is the command's) are open.
 - `l1d_part_respin_2`: respin (a) on `l1d_part_route_9`, with the whole block routed again (24 spare cells, 43 nets, 0 routing violations). Its sign-off (`signoff run signoff/l1d_part_respin.toml --record`): SIGNOFF FAIL with 28 checks passing (`frozen`, `routing`, `drc`, `lvs`, `equiv`, `clocks`, `electrical`, `ir`, `goals`, `mutants` among them) and only `slack` failing at -90.4 ps, on a NAND2xp5 spare that the respin puts in the drain decision's path with seven loads.
 
 | target | specification | measured | run | state |
@@ -39,8 +39,8 @@ The runs of this pass:
 | spares | 2 % of cell area, a group within 15 um of any cell | partition 2.74 %, farthest cell 10.6 um; top 3.18 %, farthest cell 7.0 um | `make check-targets` (`l1d_part_route_9`, `top_route_7`) | met |
 | static IR drop | 2.5 % per rail, 0.5 + 2.0 by level | partition within its 0.5 % on both rails (`l1d_part_route_9`); top 1.26 % on VDD and 0.84 % on VSS against its 2.0 % share, with the denser grid above M6 (`top_route_7`) | `l1d_part_route_9`, `top_route_7` | partition met; top met |
 | strip routing | no overflow | 0 overflow on every layer at the top's global route | `top_route_7` | met |
-| routing and DRC | no violation | partition: sign-off `routing` and `drc` pass (`l1d_part_route_9`); top: 0 violations after its first routing, 33 after the held ECO routing; sign-off `lvs` finds 14 shorts among them | `l1d_part_route_9`, `top_route_7` | partition met; top open |
-| sign-off, base | SIGNOFF PASS at every level | partition: SIGNOFF PASS (`l1d_part_route_9`); top: partial run (`--only`, no `drc`, `bench`, `coverage`, `mutants`): 19 checks pass, `ir` fails only for its pending row (removed), `slack`, `clocks`, `electrical` and `lvs` open | `signoff run` | partition met; top open |
+| routing and DRC | no violation | partition: sign-off `routing` and `drc` pass (`l1d_part_route_9`); top: 0 violations after its first routing, 33 after the held ECO routing, where sign-off's `routing` finds 74 corner-spacing errors, 9 end-of-line errors and 15 shorts (`top_route_7`) | `l1d_part_route_9`, `top_route_7` | partition met; top open |
+| sign-off, base | SIGNOFF PASS at every level | partition: SIGNOFF PASS (`l1d_part_route_9`); top: partial run (`--only`, no `drc`, `bench`, `coverage`, `mutants`): 16 checks pass; `ir` and `levels` fail only for their pending rows (both removed: the top's drop is within its share and the partition now passes); `routing` fails on the held ECO routing's errors (now pending); `slack`, `clocks`, `electrical` and `lvs` are open; `goals` could not read the bench's figures, which that run left out | `signoff run` | partition met; top open |
 | metal-only respin (a) | signed off | on `l1d_part_route_9`: `frozen`, `routing`, `drc` and the proofs pass; `slack` fails at -90.4 ps (35 endpoints), on the respin's own NAND2xp5 in the drain decision's path | `l1d_part_respin_2` | open |
 | metal-only respin (b) | signed off | bench runs pass (12 of 12); not made on this pass's routed top | | open |
 
