@@ -132,3 +132,15 @@ levels,goals -j 8 --out build/signoff/l1d_top_r7``, beside the respin's sign-off
    ERROR goals       the run left out the bench, so bench_cluster_gbps was not measured
    SIGNOFF FAIL l1d_top (not signed off): 16 passed; failed: routing, ir, levels, goals;
                      open: lvs, slack, clocks, electrical
+
+Flat timing and the project's checks
+------------------------------------
+
+``make flat-timing FLAT_TOP_DIR=build/signoff/l1d_top_r7`` (both final netlists, each partition copy with
+its parasitics): FAIL. Setup -75.0 ps at SS in func, from ``u_dma_slave.wf_head`` into
+``u_part1/u_dma_port.s2_strb[1]``: the top's ``notch_north_1217721`` (BUFx4) drives 40.9 fF of strip
+wire into the partition's input hold buffer ``u_part1/hold4728`` (HB4xp67), which then takes 322.6 ps,
+where the partition's timing view gave the top -22.3 ps at worst. Hold -10.0 ps at FF across a
+partition boundary (3.8 ps at SS). ``make check-ir-total IR_TOP_REPORT=build/signoff/l1d_top_r7/report.json``
+passes (VDD 0.464 + 1.264 = 1.728 %, VSS 0.416 + 0.845 = 1.261 %), and ``make check-targets`` passes on
+``l1d_part_route_9`` with this run.

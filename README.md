@@ -51,7 +51,7 @@ Open items, with the run that gave each figure:
 - The top's tree is about 175 ps deeper than `top_route_5`'s (mean 669 against 493 ps at the tree stage): the builder pads the register tree against the partitions' latency of 234 ps, and the balance moves then delay the partition pins.
 - The top's `lvs` wells item counts as taps only the masters that the top places, so every n-well of the partitions counts as untied (pending as the command's; the partition's own `lvs` on the same GDS stands in). In `top_route_7` the same check also finds 14 shorts that the held ECO routing left.
 - Respin (b) is not made on this pass's routed top, and its goal `demand_entry_wait` has no port-level figure.
-- `make flat-timing` and `make check-ir-total` were not run on this pass (they read a full sign-off run of the top; `make check-targets` passes on `l1d_part_route_9` and `top_route_7`); `make handoff` and the release run were not run on this pass.
+- `make flat-timing` and `make check-ir-total` read a sign-off run of the top. On `l1d_part_route_9` with `top_route_7`'s partial run (`FLAT_TOP_DIR=build/signoff/l1d_top_r7`), flat timing fails: setup -75.0 ps at SS from the DMA slave's `wf_head` into `u_part1`'s `u_dma_port.s2_strb[1]`, where the partition's input hold buffer (HB4xp67) takes 322.6 ps behind the top's 40.9 fF strip wire, against -22.3 ps with the partition's views; hold -10.0 ps at FF across a partition boundary (3.8 ps at SS). `make check-ir-total` passes (VDD 0.464 + 1.264 = 1.728 %, VSS 0.416 + 0.845 = 1.261 %, at most 2.5 %), and `make check-targets` passes on the same pair; `make handoff` and the release run were not run on this pass.
 - Mutants that survive (`signoff --only mutants` on the bench of commit `f5c362f`, top 29 of 30, control 19 of 20): partition 1's drained flag stuck at 1, and the repartition engine of partition 2 waiting 15 cycles a set instead of 16, which a sharper test could count under a steady hit stream. The bench's check that flush lines never go down is not cleared at `rst_n`; the respin (b) bench clears it, the base bench does not need it today.
 - Pipeline fault 8 of `make model-faults` no longer fails: with a store granted only while an entry will be free, the full-store stream that held the engine can't keep the buffer full. It is listed as a pass.
 - The locked planned sizes (`cells` = 46,000 for the partition and 27,000 for the top) are twice the specification's 23,000 and 13,500, so the size check is looser than the specification by that factor. The cell-count table in `doc/plan.rst` holds the placed counts against the specification's figures.
