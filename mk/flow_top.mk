@@ -151,6 +151,9 @@ $(TOP_BUILD)/7_route.spef: $(TOP_STAMPS)/extract.hash
 # two hours. With TOP_ECO=skip the routed database goes to the final stage unchanged, for a pass whose
 # misses are beyond what an ECO repairs, and with TOP_ECO_ROUNDS=1 the first round's database does.
 TOP_ECO_RUN = $(subst openroad -no_init,timeout 7200 openroad -no_init,$(subst -threads 4,-threads 8,$(TOP_OPENROAD)))
+# The last round routes the whole die again (flow/top/settings.tcl), which took 2 hours 31 minutes on
+# eight threads on top_route_6.
+TOP_ECO_LAST_RUN = $(subst openroad -no_init,timeout 14400 openroad -no_init,$(subst -threads 4,-threads 10,$(TOP_OPENROAD)))
 $(TOP_BUILD)/7_eco1.odb: $(TOP_STAMPS)/eco1.hash
 	rm -f $@
 	ECO_FROM=7_route ECO_TO=7_eco1 ECO_DRC_REPORT=$(TOP_BUILD)/reports/route_drc.rpt \
@@ -162,7 +165,7 @@ $(TOP_BUILD)/7_eco1.spef: $(TOP_STAMPS)/extract_eco1.hash
 $(TOP_BUILD)/7_eco.odb: $(TOP_STAMPS)/eco.hash
 	rm -f $@
 	$(if $(filter skip,$(TOP_ECO)),cp $(TOP_BUILD)/7_route.odb $@,$(if $(filter 1,$(TOP_ECO_ROUNDS)),cp $(TOP_BUILD)/7_eco1.odb $@,\
-	    ECO_FROM=7_eco1 ECO_TO=7_eco ECO_DRC_REPORT=$(TOP_BUILD)/reports/7_eco1_drc.rpt $(TOP_ECO_RUN) \
+	    ECO_FROM=7_eco1 ECO_TO=7_eco ECO_DRC_REPORT=$(TOP_BUILD)/reports/7_eco1_drc.rpt $(TOP_ECO_LAST_RUN) \
 	    -log $(TOP_BUILD)/logs/7_eco.log flow/common/eco.tcl > /dev/null))
 
 $(TOP_BUILD)/8_final.odb $(TOP_BUILD)/8_final.def $(TOP_BUILD)/8_final.v &: $(TOP_STAMPS)/final.hash

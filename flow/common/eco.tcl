@@ -3,6 +3,9 @@ source flow/common/figures.tcl
 source flow/common/ports.tcl
 source flow/common/held_route.tcl
 source $::env(FLOW_SETTINGS)
+if {![info exists eco_block_input_slew_ps]} {
+    set eco_block_input_slew_ps ""
+}
 
 # ECO ON THE ROUTED DATABASE
 # The routed database is extracted and timed at both corners. A port whose net reaches logic with no
@@ -128,14 +131,65 @@ proc eco_location {iterm} {
     return [list $x $y]
 }
 
-# A buffer on NET at the midpoint between its driver and the centroid of LOADS (iterms), driving LOADS.
-proc eco_midpoint_buffer {net loads cell name} {
+# A point in um where a cell can stand: outside every block and macro, and inside a row. A point on a
+# hardened partition, a macro or the notch moves to the nearest such place, so that legalization moves
+# the new cell only a little.
+proc eco_free_point {x y} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
-    set driver ""
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} { set driver $iterm }
+    set px [expr {round($x * $dbu)}]
+    set py [expr {round($y * $dbu)}]
+    set margin [expr {2 * $dbu}]
+    global eco_free_blocks
+    if {![info exists eco_free_blocks]} {
+        set eco_free_blocks {}
+        foreach inst [$block getInsts] {
+            if {![[$inst getMaster] isBlock]} continue
+            set box [$inst getBBox]
+            lappend eco_free_blocks [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
     }
+    foreach box $eco_free_blocks {
+        lassign $box x0 y0 x1 y1
+        set x0 [expr {$x0 - $margin}]
+        set y0 [expr {$y0 - $margin}]
+        set x1 [expr {$x1 + $margin}]
+        set y1 [expr {$y1 + $margin}]
+        if {$px <= $x0 || $px >= $x1 || $py <= $y0 || $py >= $y1} continue
+        set moves [list [list [expr {$px - $x0}] $x0 $py] [list [expr {$x1 - $px}] $x1 $py] \
+            [list [expr {$py - $y0}] $px $y0] [list [expr {$y1 - $py}] $px $y1]]
+        lassign [lindex [lsort -integer -index 0 $moves] 0] - px py
+    }
+    set best ""
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        set cx [expr {min(max($px, [$box xMin]), [$box xMax] - 1)}]
+        set cy [expr {min(max($py, [$box yMin]), [$box yMax] - 1)}]
+        set distance [expr {abs($cx - $px) + abs($cy - $py)}]
+        if {$best eq "" || $distance < [lindex $best 0]} {
+            set best [list $distance $cx $cy]
+        }
+    }
+    if {$best ne ""} {
+        lassign $best - px py
+    }
+    return [list [expr {$px / double($dbu)}] [expr {$py / double($dbu)}]]
+}
+
+proc eco_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return $iterm }
+    }
+    return ""
+}
+
+# COUNT buffers of CELL on NET in a chain from its driver to LOADS (iterms), evenly along the straight
+# line from the driver to the loads' centroid; the one nearest the loads drives them. Returns the
+# distance in um and the loads' new net.
+proc eco_chain_buffers {net loads cell name count} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set driver [eco_driver $net]
     if {$driver eq ""} {
         error "eco: net [$net getName] has no driving cell pin"
     }
@@ -148,18 +202,39 @@ proc eco_midpoint_buffer {net loads cell name} {
         set sy [expr {$sy + $y}]
     }
     set n [llength $loads]
-    set x [expr {($dx + $sx / $n) / 2.0 / $dbu}]
-    set y [expr {($dy + $sy / $n) / 2.0 / $dbu}]
-    set pins [lmap iterm $loads {get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}]
-    insert_buffer -buffer_cell $cell -net [get_nets [$net getName]] -load_pins $pins -location [list $x $y] \
-        -buffer_name $name -net_name ${name}_net
-    # The names get a number appended; the loads' new net is the buffer's output.
-    set new_net [[lindex $loads 0] getNet]
-    if {$new_net eq $net} {
-        puts "eco: FAIL no buffer was inserted on net [$net getName]"
-        error "eco: no buffer was inserted on net [$net getName]"
+    set cx [expr {$sx / $n}]
+    set cy [expr {$sy / $n}]
+    set targets $loads
+    set first_net ""
+    for {set index $count} {$index >= 1} {incr index -1} {
+        set fraction [expr {$index / double($count + 1)}]
+        set location [eco_free_point [expr {($dx + $fraction * ($cx - $dx)) / $dbu}] \
+            [expr {($dy + $fraction * ($cy - $dy)) / $dbu}]]
+        set pins [lmap iterm $targets {get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}]
+        set buffer_name ${name}_$index
+        insert_buffer -buffer_cell $cell -net [get_nets [$net getName]] -load_pins $pins -location $location \
+            -buffer_name $buffer_name -net_name ${buffer_name}_net
+        # The names get a number appended; the loads' new net is the buffer's output.
+        set new_net [[lindex $targets 0] getNet]
+        if {$new_net eq $net} {
+            puts "eco: FAIL no buffer was inserted on net [$net getName]"
+            error "eco: no buffer was inserted on net [$net getName]"
+        }
+        if {$first_net eq ""} {
+            set first_net $new_net
+        }
+        set buffer [[eco_driver $new_net] getInst]
+        set targets {}
+        foreach iterm [$buffer getITerms] {
+            if {[$iterm isInputSignal]} { lappend targets $iterm }
+        }
     }
-    return [list [expr {(abs($dx - $sx / $n) + abs($dy - $sy / $n)) / double($dbu)}] $new_net]
+    return [list [expr {(abs($dx - $cx) + abs($dy - $cy)) / double($dbu)}] $first_net]
+}
+
+# A buffer on NET at the midpoint between its driver and the centroid of LOADS (iterms), driving LOADS.
+proc eco_midpoint_buffer {net loads cell name} {
+    return [eco_chain_buffers $net $loads $cell $name 1]
 }
 
 # The midpoint, in um, between a net's driving cell pin and a port on it.
@@ -195,12 +270,56 @@ proc eco_find_iterm {pin} {
     return [$inst findITerm $mterm]
 }
 
+# SLEW AT THE PARTITIONS' INPUTS
+# The partition's timing view gives its input arcs at an ideal edge, and its port cells, kit cells,
+# have the kit's slew limit, which the view passes on. The top's strip nets reached the partitions' pins
+# with edges up to 687.6 ps (u_part1/in_data[179], 199 um from a BUFx4, run top_route_7), and flat
+# timing found an input hold buffer inside u_part1 taking 322.6 ps behind a 443.0 ps edge (setup
+# -75.0 ps) where the view had given the top slack. Nets into a partition's input pin are therefore
+# buffered to a tighter edge than the limit, eco_block_input_slew_ps (none at the partition, which
+# has no hardened block inside).
+proc eco_block_input_pins {limit} {
+    global level_blocks
+    set pins {}
+    if {$limit eq "" || ![info exists level_blocks]} {
+        return $pins
+    }
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] ni $level_blocks} continue
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+            if {[[$iterm getNet] getSigType] eq "CLOCK"} continue
+            set name [$inst getName]/[[$iterm getMTerm] getName]
+            set slew [get_property [get_pins $name] slew_max]
+            if {$slew ne "" && $slew > $limit} {
+                lappend pins $name
+            }
+        }
+    }
+    return $pins
+}
+
+# A long net's slew grows with the square of its length, so a single buffer half-way leaves the halves
+# of a long net over the limit: on top_route_7 the one buffer on part_dmareq_valid[1] (284.5 um) still
+# saw 569.8 ps. A net gets one buffer for each eco_slew_reach_um of the distance from its driver to its
+# loads beyond the first, evenly along the way.
+set eco_slew_reach_um 80.0
+
+# A clock net over its limit gets its driver one size up from eco_clock_sizes, as the tree's buffers
+# do not move: on top_route_7 clock_macro_victim_buffer (BUFx8) drove the victim buffer's eight macro
+# clock pins at 364.6 ps.
+set eco_clock_sizes {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+
 proc eco_slew_repair {} {
-    global eco_slew_buffer
+    global eco_slew_buffer eco_slew_reach_um eco_clock_sizes eco_block_input_slew_ps
     set block [ord::get_db_block]
     set by_net [dict create]
     set ports {}
-    foreach pin [eco_slew_violators] {
+    set clock_drivers {}
+    set violators [eco_slew_violators]
+    set block_inputs [eco_block_input_pins $eco_block_input_slew_ps]
+    puts "eco: [llength $violators] pins over their slew limit, [llength $block_inputs] partition inputs over $eco_block_input_slew_ps ps"
+    foreach pin [lsort -unique [concat $violators $block_inputs]] {
         set iterm [eco_find_iterm $pin]
         if {$iterm eq "NULL"} {
             # A port: its net gets a buffer half-way from its driver, which drives the port and the
@@ -214,9 +333,13 @@ proc eco_slew_repair {} {
             continue
         }
         set net [$iterm getNet]
-        # The tree's nets are left to the clock buffers below.
         if {[$net getSigType] eq "CLOCK"} {
-            puts "eco: slew miss at $pin on the clock net [$net getName] left to the tree"
+            set driver [eco_driver $net]
+            if {$driver ne ""} {
+                lappend clock_drivers [$driver getInst]
+            } else {
+                puts "eco: slew miss at $pin on the clock net [$net getName], which no cell drives, left as it is"
+            }
             continue
         }
         if {[$iterm isOutputSignal]} {
@@ -228,19 +351,55 @@ proc eco_slew_repair {} {
             dict lappend by_net [$net getName] $load
         }
     }
+    foreach inst [lsort -unique $clock_drivers] {
+        set master [[$inst getMaster] getName]
+        set size [lsearch -exact $eco_clock_sizes $master]
+        if {$size < 0 || $size == [llength $eco_clock_sizes] - 1} {
+            puts "eco: slew miss on the clock net of [$inst getName] ($master), which has no larger size here, left as it is"
+            continue
+        }
+        set larger [lindex $eco_clock_sizes [expr {$size + 1}]]
+        if {[catch {replace_cell [$inst getName] $larger} message]} {
+            puts "eco: clock driver [$inst getName] not resized: $message"
+            continue
+        }
+        puts "eco: clock driver [$inst getName] from $master to $larger"
+    }
     set index 0
     foreach bterm [lsort -unique $ports] {
         set net [$bterm getNet]
         if {[dict exists $by_net [$net getName]]} continue
         set name eco_slew_[incr index]
         insert_buffer -buffer_cell $eco_slew_buffer -net [get_nets [$net getName]] \
-            -location [eco_port_midpoint $net $bterm] -buffer_name $name -net_name ${name}_net
+            -location [eco_free_point {*}[eco_port_midpoint $net $bterm]] -buffer_name $name -net_name ${name}_net
         puts "eco: slew buffer on $name, for port [$bterm getName]"
     }
     dict for {name loads} $by_net {
         set net [$block findNet $name]
-        lassign [eco_midpoint_buffer $net [lsort -unique $loads] $eco_slew_buffer eco_slew_[incr index]] length
-        puts [format "eco: slew buffer on %s, %d loads %.1f um from the driver" $name [llength [lsort -unique $loads]] $length]
+        set loads [lsort -unique $loads]
+        set driver [eco_driver $net]
+        if {$driver eq ""} {
+            puts "eco: slew miss on net $name, which no cell drives, left as it is"
+            continue
+        }
+        lassign [eco_location $driver] dx dy
+        set sx 0
+        set sy 0
+        foreach iterm $loads {
+            lassign [eco_location $iterm] x y
+            set sx [expr {$sx + $x}]
+            set sy [expr {$sy + $y}]
+        }
+        set dbu [$block getDbUnitsPerMicron]
+        set reach [expr {(abs($dx - $sx / [llength $loads]) + abs($dy - $sy / [llength $loads])) / double($dbu)}]
+        set count [expr {max(1, int(ceil($reach / $eco_slew_reach_um)) - 1)}]
+        set name_base eco_slew_[incr index]
+        # A net that can't be buffered stays as it is, and the timer's report after the round lists it.
+        if {[catch {eco_chain_buffers $net $loads $eco_slew_buffer $name_base $count} result]} {
+            puts "eco: net $name not buffered: $result"
+            continue
+        }
+        puts [format "eco: %d slew buffers on %s, %d loads %.1f um from the driver" $count $name [llength $loads] [lindex $result 0]]
     }
     return $index
 }
@@ -291,6 +450,120 @@ proc eco_clock_repeaters {} {
     return $index
 }
 
+# GATED SUBTREES
+# The tree builder balances a clock gate's subtree below the gate on estimated wires, and routed, some
+# gated subtrees came early: on top_route_7 the L2 master's inbound data registers (u_in_low_gate) had a
+# late arrival of 693.7 ps against the clock's register mean of 718.7 ps, from which every input budget
+# counts, and their capture edge, early by the derate too, came at 609.8 ps: setup -23.7 ps from
+# l2_rvalid, while the paths that those registers launch kept 402.6 ps. A gate whose registers capture
+# a failing path gets clock buffers ahead of its clock pin, as many as bring that slack to
+# eco_gate_margin_ps, within eco_gate_margin_ps of the slack of the paths its registers launch and
+# within eco_gate_room_ps of the clock's register mean for its latest register (the port skew limit is
+# 55.6 ps). One buffer of eco_gate_buffer adds about eco_gate_step_ps at the slow corner.
+set eco_gate_buffer BUFx12_ASAP7_75t_L
+set eco_gate_step_ps 23.0
+set eco_gate_margin_ps 10.0
+set eco_gate_room_ps 45.0
+
+proc eco_timer_pin {iterm} {
+    return [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+}
+
+# The registers' clock pins that a clock gate's output reaches through tree buffers, as iterms.
+proc eco_gate_registers {gate} {
+    set nets [list [[$gate findITerm GCLK] getNet]]
+    set registers {}
+    while {[llength $nets]} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        if {$net eq "NULL"} continue
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {[string match BUF* [[$inst getMaster] getName]]} {
+                foreach other [$inst getITerms] {
+                    if {[$other isOutputSignal]} { lappend nets [$other getNet] }
+                }
+            } elseif {[$iterm isClocked]} {
+                lappend registers $iterm
+            }
+        }
+    }
+    return $registers
+}
+
+proc eco_worst {values} {
+    set values [lmap value $values {expr {$value eq "" || $value > 1e20 ? [continue] : $value}}]
+    return [expr {[llength $values] ? [tcl::mathfunc::min {*}$values] : 1e30}]
+}
+
+proc eco_gate_shift {} {
+    global eco_gate_buffer eco_gate_step_ps eco_gate_margin_ps eco_gate_room_ps
+    set block [ord::get_db_block]
+    set arrivals {}
+    foreach inst [$block getInsts] {
+        set clock_pin [$inst findITerm CLK]
+        if {$clock_pin eq "NULL" || ![$clock_pin isClocked] || [string match ICG* [[$inst getMaster] getName]]} continue
+        set arrival [get_property [eco_timer_pin $clock_pin] arrival_max_rise]
+        if {$arrival ne ""} { lappend arrivals $arrival }
+    }
+    if {![llength $arrivals]} {
+        puts "eco: FAIL no register has a clock arrival"
+        error "eco: no register has a clock arrival"
+    }
+    set mean [expr {[tcl::mathop::+ {*}$arrivals] / double([llength $arrivals])}]
+    puts [format "eco: register clock mean %.1f ps (slow, late) over %d registers" $mean [llength $arrivals]]
+    set added 0
+    foreach gate [$block getInsts] {
+        if {![string match ICG* [[$gate getMaster] getName]]} continue
+        set registers [eco_gate_registers $gate]
+        if {![llength $registers]} continue
+        set capture {}
+        set launch {}
+        set latest {}
+        foreach clock_pin $registers {
+            lappend latest [get_property [eco_timer_pin $clock_pin] arrival_max_rise]
+            foreach iterm [[$clock_pin getInst] getITerms] {
+                set name [[$iterm getMTerm] getName]
+                if {[$iterm isOutputSignal]} {
+                    lappend launch [get_property [eco_timer_pin $iterm] slack_max]
+                } elseif {$name in {D SI}} {
+                    lappend capture [get_property [eco_timer_pin $iterm] slack_max]
+                }
+            }
+        }
+        set capture [eco_worst $capture]
+        if {$capture >= 0} continue
+        set launch [eco_worst $launch]
+        set latest [expr {-[eco_worst [lmap value $latest {expr {-$value}}]]}]
+        set need [expr {int(ceil(($eco_gate_margin_ps - $capture) / $eco_gate_step_ps))}]
+        set room [expr {int(floor(min($launch - $eco_gate_margin_ps, $mean + $eco_gate_room_ps - $latest) / $eco_gate_step_ps))}]
+        set count [expr {min($need, $room)}]
+        puts [format "eco: gate %s, %d registers: capture slack %.1f ps, launch slack %.1f ps, latest %.1f ps; %d buffers" \
+            [$gate getName] [llength $registers] $capture $launch $latest [expr {max($count, 0)}]]
+        if {$count <= 0} continue
+        set clock_pin [$gate findITerm CLK]
+        set net [$clock_pin getNet]
+        lassign [eco_location $clock_pin] x y
+        set dbu [$block getDbUnitsPerMicron]
+        for {set index 1} {$index <= $count} {incr index} {
+            set name eco_gate_[incr added]
+            insert_buffer -buffer_cell $eco_gate_buffer -net [get_nets [$net getName]] \
+                -load_pins [list [eco_timer_pin $clock_pin]] \
+                -location [eco_free_point [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+                -buffer_name $name -net_name ${name}_net
+            set new_net [$clock_pin getNet]
+            if {$new_net eq $net} {
+                puts "eco: FAIL no buffer was inserted ahead of [$gate getName]"
+                error "eco: no buffer was inserted ahead of [$gate getName]"
+            }
+            $new_net setSigType CLOCK
+            set net $new_net
+        }
+    }
+    return $added
+}
+
 # The port budgets count from the registers' mean clock arrival, so the constraints are read again
 # once the parasitics are in, as the final stage and sign-off read them. Read before the parasitics,
 # they left the partition's first ECO round 6.8 ps more setup slack on its inputs than the final
@@ -316,7 +589,9 @@ set bare_ports [port_bare_list]
 puts "eco: [llength $bare_ports] ports meet logic with no buffer between"
 set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 puts "eco: $electrical slew and capacitance misses"
-if {!$setup_miss && !$hold_miss && ![llength $drc_nets] && ![llength $bare_ports] && !$electrical} {
+set block_inputs [llength [eco_block_input_pins $eco_block_input_slew_ps]]
+puts "eco: $block_inputs partition inputs over [expr {$eco_block_input_slew_ps eq "" ? "no" : "$eco_block_input_slew_ps ps"}]"
+if {!$setup_miss && !$hold_miss && ![llength $drc_nets] && ![llength $bare_ports] && !$electrical && !$block_inputs} {
     puts "eco: no miss on the extracted database and no violation, nothing to repair"
     stage_save $eco_to
     file copy -force $build/${eco_to}_before.rpt $build/$eco_to.rpt
@@ -329,10 +604,15 @@ global_route -start_incremental
 port_buffer $bare_ports $port_buffer_cell
 if {$electrical} {
     repair_design
-    puts "eco: [eco_slew_repair] slew buffers on routed wires"
+}
+if {$electrical || $block_inputs} {
+    puts "eco: [eco_slew_repair] nets buffered on routed wires"
 }
 set clock_repeaters [eco_clock_repeaters]
 puts "eco: $clock_repeaters clock buffers on long branches"
+if {$setup_miss} {
+    puts "eco: [eco_gate_shift] clock buffers ahead of clock gates"
+}
 # Buffer removal stays off, since it would take out the port buffers again.
 set setup_miss [expr {[sta::worst_slack_cmd max] < 0}]
 # On a database that an earlier round changed, rebuffering can stop on guides that no longer reach

@@ -123,3 +123,36 @@ set out [open $out_dir/${design}_${role}_latency.txt w]
 puts $out [format "%.1f" [mean_clock_arrival clk]]
 close $out
 write_timing_model -library_name ${design}_$role -cell_name $design $out_dir/${design}_$role.lib
+
+# Every signal input carries the kit's slew limit, which the partition's port cells have: without it
+# the top's timer held no limit at the partitions' pins, and routed strip nets reached them with edges
+# of up to 687.6 ps (run top_route_7). The clock pins' edges are the clock tree's.
+set kit_max_slew_ps 320    ;# max_transition of every input of the kit's cells
+set clock_ports {}
+foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+        lappend clock_ports [get_full_name $source]
+    }
+}
+set stream [open $out_dir/${design}_$role.lib]
+set text [read $stream]
+close $stream
+set limited 0
+set edited ""
+set start 0
+foreach {match name} [regexp -all -inline -indices {pin\("([^"]+)"\) \{\n\s+direction : input;\n} $text] {
+    set pin [string range $text {*}$name]
+    append edited [string range $text $start [lindex $match 1]]
+    set start [expr {[lindex $match 1] + 1}]
+    if {$pin in $clock_ports || $pin in {VDD VSS}} continue
+    append edited "      max_transition : $kit_max_slew_ps;\n"
+    incr limited
+}
+append edited [string range $text $start end]
+if {$limited == 0} {
+    error "abstract: no input pin found in the view [file tail $out_dir/${design}_$role.lib]"
+}
+set stream [open $out_dir/${design}_$role.lib w]
+puts -nonewline $stream $edited
+close $stream
+puts "abstract: $limited input pins limited to $kit_max_slew_ps ps"
