@@ -10,7 +10,9 @@ The structure, floorplan and budgets are derived in the plan, and the behaviour 
 Deliverables
 ------------
 
-``make handoff`` takes both levels' final stage and writes the views below under ``build/handoff/``, with a ``MANIFEST`` that holds the SHA-256 of every file. It needs both levels' final GDS and the partition's final views, and it rebuilds them if they are out of date.
+``make handoff`` writes both revisions under ``build/handoff/``, the base in ``base/`` and the respin in ``respin/``, each with the folders ``l1d_part/``, ``l1d_top/`` and ``constraints/``. A ``MANIFEST`` beside them holds the SHA-256 of every file, and a ``README.txt`` names the builds that each revision came from.
+
+The base is taken from both levels' final stage and from the partition's final views, and make rebuilds these if they are out of date. The respin is taken from the final databases of the respin builds (``build/l1d_part_respin`` and ``build/l1d_top_respin``) as they stand, because they come from the respin scripts and not from the flow's own targets. The partition's respin views are written from its final database into ``build/l1d_part_respin/abstract``, the same way as the base's final views. The rule stops on any missing file and names it. It also stops if the respin's LEF differs from the base's, or if a revision's views were not written from that revision's partition database.
 
 .. list-table::
    :header-rows: 1
@@ -21,7 +23,7 @@ Deliverables
      - ``l1d_top/``
    * - layout
      - ``l1d_part.gds``
-     - ``l1d_top.gds``, with the partition's cell taken from the partition's own GDS
+     - ``l1d_top.gds``, with the partition's cell taken from the same revision's partition GDS
    * - netlist
      - ``l1d_part.v``
      - ``l1d_top.v``
@@ -29,26 +31,31 @@ Deliverables
      - ``l1d_part.def``
      - ``l1d_top.def``
    * - parasitics
-     - ``l1d_part.spef``
-     - ``l1d_top.spef``
+     - ``l1d_part_SS.spef``, ``l1d_part_TT.spef``, ``l1d_part_FF.spef``
+     - ``l1d_top_SS.spef``, ``l1d_top_TT.spef``, ``l1d_top_FF.spef``
    * - abstract
      - ``l1d_part.lef``
      - none
    * - timing views
      - ``l1d_part_slow.lib``, ``l1d_part_typical.lib``, ``l1d_part_fast.lib``
      - none
+   * - spares
+     - ``spare_map.csv``
+     - ``spare_map.csv``
 
-The constraints of both levels go to ``build/handoff/constraints/`` in one folder, with ``common/``, because each mode's file reads the others by their path from the project's root. The partition's mode ``func`` is ``l1d_part.drive.sdc`` with ``l1d_part.func.sdc``, and ``scan_shift`` is ``l1d_part.drive.sdc`` with ``l1d_part.scan_shift.sdc``. The top's modes are ``l1d_top.func.sdc`` and ``l1d_top.scan_shift.sdc``, and both read ``l1d_top.ports.sdc``.
+Each spare map is written by ``make spare-map`` beside the level's final database and is copied from there. It has one line for each spare cell, with its group and the group's place, the cell's instance, master and place, and whether it is used or free. A used cell also lists its connections. The respin's maps therefore show the spares that are left after the respin (see `Spares`_).
+
+The constraints of both levels go to each revision's ``constraints/`` in one folder, with ``common/``, because each mode's file reads the others by their path from the project's root. Both revisions have the same files, since the respin changes only metal. The partition's mode ``func`` is ``l1d_part.drive.sdc`` with ``l1d_part.func.sdc``, and ``scan_shift`` is ``l1d_part.drive.sdc`` with ``l1d_part.scan_shift.sdc``. The top's modes are ``l1d_top.func.sdc`` and ``l1d_top.scan_shift.sdc``, and both read ``l1d_top.ports.sdc``.
 
 Note these limits of the views:
 
-- The kit has no layout for its SRAM and register-file macros, so the cells ``fakeram_256x64``, ``fakeram7_64x28`` and ``fakeregfile_128x64`` are empty in both GDS files.
-- Each SPEF comes from the kit's single set of extraction rules and serves every corner.
+- The kit has no layout for its SRAM and register-file macros, so the cells ``fakeram_256x64``, ``fakeram7_64x28`` and ``fakeregfile_128x64`` are empty in every GDS file.
+- The kit has one set of extraction rules, so the three SPEF files of a level are the same extraction of its final database, copied under each corner's name.
 - The netlists leave out the fill cells.
 - The constraints read the sign-off command's ``sdc.tcl`` for ``at_mean_arrival`` (see `Ports and budgets`_), which is installed with that command and is not part of the hand-off.
 - ``make handoff`` writes no abstract and no timing view of the top itself.
-
-The views of the respin revision will be written the same way, from the final databases of the respin builds (``build/l1d_part_respin`` and ``build/l1d_top_respin``), together with the map of the spares that the respin leaves (see `Spares`_). The respin keeps the partition's pins and outline, so its LEF will be the same file. ``make handoff`` has no target for the respin yet. Neither respin has a routed database, and neither is signed off.
+- The top's respin was built against the base partition's final views. Their LEF is the respin's file, but their timing views come from the base's database.
+- Each respin target (``make respin-a``, ``make respin-b``) extracts its final database into ``8_final.spef`` in a session of its own, as the flow's final stage does.
 
 Ports and budgets
 -----------------

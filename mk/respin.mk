@@ -172,6 +172,10 @@ respin-b:
 	    RESPIN_BASE=$(RESPIN_B_BASE) timeout 7200 openroad -no_init -exit -threads $(RESPIN_B_THREADS) flow/respin/top_b.tcl,\
 	    $(RESPIN_B_TOP)/logs/respin_b.log,respin (b) on $(RESPIN_B_BASE))
 	@grep "^respin_b:" $(RESPIN_B_TOP)/logs/respin_b.log
+	@$(call respin_step,FLOW_BUILD=$(RESPIN_B_TOP) FLOW_SETTINGS=flow/top/settings.tcl TOP_ABSTRACT_DIR=$(TOP_FINAL_VIEWS) \
+	    EXTRACT_STAGE=8_final openroad -no_init -exit -threads 4 flow/common/extract.tcl,$(RESPIN_B_TOP)/logs/extract.log,\
+	    extraction of $(RESPIN_B_TOP)/8_final.odb)
+	@echo "respin_b: extracted to $(RESPIN_B_TOP)/8_final.spef"
 
 # The partition's cell comes from the respin partition's GDS, since both changes go out together.
 respin-b-gds: $(RESPIN_B_TOP)/8_final.gds

@@ -69,6 +69,9 @@ respin-a:
 	    timeout 7200 openroad -no_init -exit -threads $(RESPIN_A_THREADS) flow/respin/part_a.tcl,\
 	    $(RESPIN_A_PART)/logs/respin_a.log,respin (a) on $(RESPIN_A_BASE))
 	@grep "^respin_a:" $(RESPIN_A_PART)/logs/respin_a.log
+	@$(call respin_step,FLOW_BUILD=$(RESPIN_A_PART) FLOW_SETTINGS=flow/part/settings.tcl EXTRACT_STAGE=8_final \
+	    openroad -no_init -exit -threads 4 flow/common/extract.tcl,$(RESPIN_A_PART)/logs/extract.log,extraction of $(RESPIN_A_PART)/8_final.odb)
+	@echo "respin_a: extracted to $(RESPIN_A_PART)/8_final.spef"
 
 # The stream follows the base's GDS rule, with the technology file written beside the respin's DEF.
 respin-a-gds: $(RESPIN_A_PART)/8_final.gds
