@@ -15,6 +15,7 @@
   // A set of a walk under a core stream takes the engine's 16-cycle wait
   // and a few cycles of tag work, and this bound leaves room for both.
   localparam int REPART_SET_EDGES = 28;
+  localparam int REPART_WAIT_EDGES = 16;
 
   int random_set_list[8];
 
@@ -403,37 +404,57 @@
     endtask
 
     // REPARTITION
+    // edges from each partition's command to the fall of its status bit, -1 past the bound
+    task time_walks(int way, output int edges[4]);
+      int cmd_edge[4];
+      logic [31:0] status;
+      for (int p = 0; p < 4; p++) begin
+        repart_start(p, way, 1'b1);
+        cmd_edge[p] = edge_num;
+        edges[p] = -1;
+      end
+      while (edges[0] < 0 || edges[1] < 0 || edges[2] < 0 || edges[3] < 0) begin
+        cfg_read(REG_REPART_STATUS, status);
+        for (int p = 0; p < 4; p++) if (edges[p] < 0 && !status[p]) edges[p] = edge_num - cmd_edge[p];
+        if (edge_num - cmd_edge[0] > 64 * REPART_SET_EDGES) break;
+      end
+    endtask
+
     task test_repartition();
       int writes_before;
-      int cmd_edge[4];
-      int done_edge[4];
+      int idle_edges[4];
+      int stream_edges[4];
+      int wait_edges;
       logic [31:0] status;
       waddr_t addr;
       dma_burst burst;
 
       set_spm_base(SPM_BASE_MAIN);
 
-      // cache to scratchpad under a steady load stream, on every partition
+      // cache to scratchpad with the cores idle, then under a steady load stream, on every partition
       for (int n = 0; n < 4; n++) warm_lines(n, 0, 0, 16);
       wait_cores();
+      time_walks(2, idle_edges);
+      set_way_all(2, 1'b0);
       for (int n = 0; n < 4; n++)
         for (int i = 0; i < 2500; i++) void'(core_load(n, cache_addr(n, 0, $urandom_range(15), $urandom_range(3))));
       cycles(50);
+      time_walks(2, stream_edges);
+
+      // The stream keeps the way busy, so each of the 64 sets adds the engine's
+      // whole wait and nothing else. Both times are polled, and half a cycle a
+      // set covers the polling.
       for (int p = 0; p < 4; p++) begin
-        repart_start(p, 2, 1'b1);
-        cmd_edge[p] = edge_num;
-        done_edge[p] = -1;
-      end
-      while (done_edge[0] < 0 || done_edge[1] < 0 || done_edge[2] < 0 || done_edge[3] < 0) begin
-        cfg_read(REG_REPART_STATUS, status);
-        for (int p = 0; p < 4; p++) if (done_edge[p] < 0 && !status[p]) done_edge[p] = edge_num;
-        if (edge_num - cmd_edge[0] > 64 * REPART_SET_EDGES) break;
-      end
-      for (int p = 0; p < 4; p++) begin
-        $display("repartition of partition %0d under a load stream took %0d edges", p, done_edge[p] - cmd_edge[p]);
-        if (done_edge[p] < 0 || done_edge[p] - cmd_edge[p] > 64 * REPART_SET_EDGES)
+        $display("repartition of partition %0d took %0d edges idle and %0d under a load stream", p, idle_edges[p], stream_edges[p]);
+        if (idle_edges[p] < 0 || idle_edges[p] > 64 * REPART_SET_EDGES)
+          fail($sformatf("repartition of partition %0d with its core idle not done after %0d edges", p, 64 * REPART_SET_EDGES));
+        if (stream_edges[p] < 0 || stream_edges[p] > 64 * REPART_SET_EDGES)
           fail($sformatf("repartition of partition %0d under a load stream not done after %0d edges", p, 64 * REPART_SET_EDGES));
         if (core_queue[p].size() == 0) fail($sformatf("the load stream of core %0d ended before the repartition did", p));
+        wait_edges = stream_edges[p] - idle_edges[p];
+        if (wait_edges < 64 * REPART_WAIT_EDGES - 32 || wait_edges > 64 * REPART_WAIT_EDGES + 32)
+          fail($sformatf("the walk of partition %0d took %0d edges more under a load stream than idle, where 64 waits of %0d cycles make %0d",
+                         p, wait_edges, REPART_WAIT_EDGES, 64 * REPART_WAIT_EDGES));
       end
       cfg_read(REG_WAY_MODE, status);
       wait_cores();
