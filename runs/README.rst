@@ -324,3 +324,12 @@ at the top on the partition's abstract, so they are estimates.
      - 0
      - 0 (sign-off routing and drc pass)
      - 24 spare cells used
+   * - ``l1d_part_respin_3``
+     - partition respin (a)
+     - respin (a) on ``l1d_part_route_9``, the drain's complement on an AO22 beside its loads; sign-off recorded: SIGNOFF PASS
+     - +18.8 (sign-off)
+     - 0
+     - +6.0 (fast, sign-off)
+     - 0
+     - 0 (sign-off routing and drc pass)
+     - 25 spare cells used

@@ -607,10 +607,6 @@ if {[dict exists $needed core_valid,1]} {
     set gated(core_valid,1) [spare_gate INVx1_ASAP7_75t_L [list A $core_request_n] Y respin_a_core_request]
 }
 set drain_urgent_net [signal_net [root_nets $drain_urgent] 1 respin_a_drain_urgent]
-if {[dict exists $needed drain_urgent,0]} {
-    set gated(drain_urgent,0) [spare_gate NAND2xp5_ASAP7_75t_L [list A $drain_urgent_net B $count_n(2)] Y \
-        respin_a_drain_forced_n]
-}
 foreach what {core_valid drain_urgent} {
     foreach pair $moved($what) {
         lassign $pair iterm polarity
@@ -660,6 +656,35 @@ if {[llength $drain_loads] > 0} {
         foreach load $members {
             respin_connect [lindex $load 0] $net
         }
+    }
+}
+
+# FORCED DRAIN, COMPLEMENT
+# The loads that read the drain's complement take an AO22 beside them, wired as an OR of the base's
+# complement and the count's top bit, so that they stay one gate behind the base's own driver. A NAND2
+# of the drain and the inverted count in the arbiter's group, some 30 um away, drove these seven loads
+# (14.1 fF) at 165.7 ps and put the same wire on the drain's net, and setup missed by 90.4 ps
+# (l1d_part_respin_2). A NAND2 beside the loads, with or without a spare buffer, still follows the
+# drain's own gate.
+set complement_loads {}
+foreach pair $moved(drain_urgent) {
+    lassign $pair iterm polarity
+    if {!$polarity} {
+        lappend complement_loads $iterm
+    }
+}
+if {[llength $complement_loads] > 0} {
+    set drain_complement [signal_net [root_nets $drain_urgent] 0 respin_a_drain_urgent_n]
+    set count_high [spare_gate INVx1_ASAP7_75t_L [list A $count_n(2)] Y respin_a_count2 [driver_point $count_n(2)]]
+    set net [spare_gate AO22x1_ASAP7_75t_L [list A1 $drain_complement A2 $drain_complement B1 $count_high B2 $count_high] Y \
+        respin_a_drain_forced_n [list {*}[driver_point $drain_complement] [pin_centre $complement_loads]]]
+    set gate [[driver_of $net] getInst]
+    lassign [$gate getLocation] x y
+    lassign [lindex [driver_point $drain_complement] 0] source_x source_y
+    puts [format "respin_a: %s drives %d loads of the forced drain's complement, %.1f um from the complement's driver" \
+        [$gate getName] [llength $complement_loads] [expr {hypot($x / double($dbu) - $source_x, $y / double($dbu) - $source_y)}]]
+    foreach iterm $complement_loads {
+        respin_connect $iterm $net
     }
 }
 
