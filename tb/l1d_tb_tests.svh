@@ -803,6 +803,48 @@
       check_settled();
     endtask
 
+    // WALKS UNDER MISSES WITH CLEAN VICTIMS
+    // Every partition walks way 0, which holds 64 dirty lines, to scratchpad
+    // while way 1 takes its core's fills. Each miss in sets 8 to 63 evicts a
+    // clean line and follows a group of none to five narrow stores to dirty
+    // lines of way 1 in sets 0 to 7, so the misses wait for the store buffer
+    // for different times, some of them while a flush line is read. Such a
+    // request must still wait for the flush line, and each partition keeps
+    // one L2 read at a time.
+    task test_walk_misses();
+      set_spm_base(SPM_BASE_MAIN);
+      set_way_all(1, 1'b1);
+      set_way_all(2, 1'b1);
+      set_way_all(3, 1'b1);
+      for (int n = 0; n < 4; n++)
+        for (int s = 0; s < 64; s++) void'(core_store(n, cache_addr(n, 40, s, s % 4), random_narrow() | 16'h0001));
+      wait_all();
+      set_way_all(1, 1'b0);
+      for (int n = 0; n < 4; n++) begin
+        for (int s = 0; s < 64; s++) void'(core_load(n, cache_addr(n, 41, s, 0)));
+        for (int s = 0; s < 8; s++) void'(core_store(n, cache_addr(n, 41, s, 1), random_narrow()));
+      end
+      wait_all();
+
+      for (int p = 0; p < 4; p++) begin
+        repart_start(p, 0, 1'b1);
+        for (int i = 0; i < 64; i++) begin
+          for (int k = 0; k < i % 6; k++)
+            void'(core_store(p, cache_addr(p, 41, (i + k) % 8, k % 4), random_narrow()));
+          void'(core_load(p, cache_addr(p, 50 + i / 56, 8 + i % 56, 0)));
+        end
+      end
+      for (int p = 0; p < 4; p++) repart_wait(p, 20000);
+      wait_all();
+
+      // every stored word, all cores at once
+      for (int n = 0; n < 4; n++) foreach (model.view[n].written[addr]) void'(core_load(n, addr));
+      wait_all();
+      model.regs.flush_lines = 4 * 64;
+      model.regs.flush_known = 1'b1;
+      check_settled();
+    endtask
+
     // RESETS
     task test_resets();
       cfg_op open_read;
@@ -2469,6 +2511,8 @@
           test_victim_full();
           restart();
           test_flush_demand();
+          restart();
+          test_walk_misses();
         end
         "resets": test_resets();
         "errors": test_errors();
@@ -2488,6 +2532,7 @@
         "no_cache": test_no_cache();
         "walk_fill": test_walk_fill();
         "flush_demand": test_flush_demand();
+        "walk_misses": test_walk_misses();
         default: fail($sformatf("unknown test %s", test_name));
       endcase
       finish_run();
