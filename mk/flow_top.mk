@@ -21,6 +21,9 @@ TOP_EARLY := $(TOP_BUILD)/abstract_place
 TOP_VIEWS_STAGE ?= 6_grt
 TOP_ECO ?= repair
 TOP_ECO_ROUNDS ?= 2
+# With TOP_ECO_ROUNDS=3 a middle round (7_eco2) repairs the first round's extracted database, and the
+# last round repairs the middle one's.
+TOP_ECO_PREV := $(if $(filter 3,$(TOP_ECO_ROUNDS)),7_eco2,7_eco1)
 TOP_ABSTRACT := $(if $(filter 8_final,$(TOP_VIEWS_STAGE)),$(TOP_FINAL_VIEWS),$(TOP_BUILD)/abstract_$(TOP_VIEWS_STAGE))
 TOP_PART_SDC := constraints/l1d_part.func.sdc constraints/l1d_part.ports.sdc $(wildcard constraints/common/*.sdc)
 TOP_CORNERS := SS TT FF
@@ -57,8 +60,10 @@ $(eval $(call top_stamp,eco,$(TOP_BUILD)/7_route.odb,skip))
 else ifeq ($(TOP_ECO_ROUNDS),1)
 $(eval $(call top_stamp,eco,$(TOP_BUILD)/7_eco1.odb,one round))
 else
-$(eval $(call top_stamp,eco,$(TOP_BUILD)/7_eco1.odb $(TOP_BUILD)/7_eco1.spef flow/common/eco.tcl flow/common/held_route.tcl flow/common/ports.tcl flow/common/figures.tcl $(TOP_FINAL_VIEWS)/source.txt $(TOP_SDC) $(TOP_COMMON_TCL),$(TOP_DONT_USE)))
+$(eval $(call top_stamp,eco,$(TOP_BUILD)/$(TOP_ECO_PREV).odb $(TOP_BUILD)/$(TOP_ECO_PREV).spef flow/common/eco.tcl flow/common/held_route.tcl flow/common/ports.tcl flow/common/figures.tcl $(TOP_FINAL_VIEWS)/source.txt $(TOP_SDC) $(TOP_COMMON_TCL),$(TOP_DONT_USE)))
 endif
+$(eval $(call top_stamp,eco2,$(TOP_BUILD)/7_eco1.odb $(TOP_BUILD)/7_eco1.spef flow/common/eco.tcl flow/common/held_route.tcl flow/common/ports.tcl flow/common/figures.tcl $(TOP_FINAL_VIEWS)/source.txt $(TOP_SDC) $(TOP_COMMON_TCL),$(TOP_DONT_USE)))
+$(eval $(call top_stamp,extract_eco2,$(TOP_BUILD)/7_eco2.odb flow/common/extract.tcl $(TOP_COMMON_TCL)))
 $(eval $(call top_stamp,final,$(TOP_BUILD)/7_eco.odb flow/common/final.tcl flow/common/clock_tree.tcl flow/common/figures.tcl $(TOP_FINAL_VIEWS)/source.txt $(TOP_SDC) $(TOP_COMMON_TCL)))
 $(eval $(call top_stamp,place_report,$(TOP_BUILD)/4_place.odb flow/top/place_report.tcl flow/common/layout_image.tcl $(TOP_EARLY)/l1d_part_slow.lib $(TOP_SDC) $(TOP_COMMON_TCL)))
 
@@ -151,8 +156,8 @@ $(TOP_BUILD)/7_route.spef: $(TOP_STAMPS)/extract.hash
 # two hours. With TOP_ECO=skip the routed database goes to the final stage unchanged, for a pass whose
 # misses are beyond what an ECO repairs, and with TOP_ECO_ROUNDS=1 the first round's database does.
 TOP_ECO_RUN = $(subst openroad -no_init,timeout 7200 openroad -no_init,$(subst -threads 4,-threads 8,$(TOP_OPENROAD)))
-# The last round routes the whole die again (flow/top/settings.tcl), which took 2 hours 31 minutes on
-# eight threads on top_route_6.
+# The later rounds run on ten threads, with time for routing the whole die again (ECO_HELD_ROUTE=0,
+# flow/top/settings.tcl), which took 2 hours 31 minutes on eight threads on top_route_6.
 TOP_ECO_LAST_RUN = $(subst openroad -no_init,timeout 14400 openroad -no_init,$(subst -threads 4,-threads 10,$(TOP_OPENROAD)))
 $(TOP_BUILD)/7_eco1.odb: $(TOP_STAMPS)/eco1.hash
 	rm -f $@
@@ -162,10 +167,18 @@ $(TOP_BUILD)/7_eco1.odb: $(TOP_STAMPS)/eco1.hash
 $(TOP_BUILD)/7_eco1.spef: $(TOP_STAMPS)/extract_eco1.hash
 	EXTRACT_STAGE=7_eco1 $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/7_extract_eco1.log flow/common/extract.tcl > /dev/null
 
+$(TOP_BUILD)/7_eco2.odb: $(TOP_STAMPS)/eco2.hash
+	rm -f $@
+	ECO_FROM=7_eco1 ECO_TO=7_eco2 ECO_DRC_REPORT=$(TOP_BUILD)/reports/7_eco1_drc.rpt \
+	    $(TOP_ECO_LAST_RUN) -log $(TOP_BUILD)/logs/7_eco2.log flow/common/eco.tcl > /dev/null
+
+$(TOP_BUILD)/7_eco2.spef: $(TOP_STAMPS)/extract_eco2.hash
+	EXTRACT_STAGE=7_eco2 $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/7_extract_eco2.log flow/common/extract.tcl > /dev/null
+
 $(TOP_BUILD)/7_eco.odb: $(TOP_STAMPS)/eco.hash
 	rm -f $@
 	$(if $(filter skip,$(TOP_ECO)),cp $(TOP_BUILD)/7_route.odb $@,$(if $(filter 1,$(TOP_ECO_ROUNDS)),cp $(TOP_BUILD)/7_eco1.odb $@,\
-	    ECO_FROM=7_eco1 ECO_TO=7_eco ECO_DRC_REPORT=$(TOP_BUILD)/reports/7_eco1_drc.rpt $(TOP_ECO_LAST_RUN) \
+	    ECO_FROM=$(TOP_ECO_PREV) ECO_TO=7_eco ECO_DRC_REPORT=$(TOP_BUILD)/reports/$(TOP_ECO_PREV)_drc.rpt $(TOP_ECO_LAST_RUN) \
 	    -log $(TOP_BUILD)/logs/7_eco.log flow/common/eco.tcl > /dev/null))
 
 $(TOP_BUILD)/8_final.odb $(TOP_BUILD)/8_final.def $(TOP_BUILD)/8_final.v &: $(TOP_STAMPS)/final.hash

@@ -686,7 +686,7 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clo
 # they stand.
 set route_args [list -output_drc $build/reports/${eco_to}_drc.rpt -droute_end_iter 8 -or_seed 1 -verbose 1]
 if {$eco_held_route} {
-    set held [held_route_hold [dict keys $touched]]
+    set held [held_route_hold [dict keys $touched] [lmap name $moved {$block findInst $name}]]
 }
 detailed_route {*}$route_args
 for {set round 0} {$round < 3 && [check_antennas]} {incr round} {

@@ -82,13 +82,57 @@ proc held_route_copy {net items} {
     }
 }
 
-# Hold every routed signal net that is not in the list of nets to route. Returns the held nets and
-# their wires, for held_route_release.
-proc held_route_hold {route_nets} {
+# Layers of a cell's pins and of the vias that reach them: a held wire on these over a new or moved
+# cell leaves the cell's pins without access. In top_route_8's second ECO round, which held every net
+# that the round did not touch, the router ended with 151 shorts on M2 between routed nets and held
+# wires, at cells that the round had placed under them.
+set held_route_cell_layers {M1 V1 M2}
+set held_route_bin 10000
+
+# Whether any shape of ITEMS on the cell layers overlaps a box in the binned dict BINS.
+proc held_route_over {items bins} {
+    global held_route_cell_layers held_route_bin
+    foreach item $items {
+        lassign $item layers master x y xl yl xh yh
+        set low 0
+        foreach layer $layers {
+            if {$layer in $held_route_cell_layers} { set low 1 }
+        }
+        if {!$low} continue
+        for {set bx [expr {$xl / $held_route_bin}]} {$bx <= $xh / $held_route_bin} {incr bx} {
+            for {set by [expr {$yl / $held_route_bin}]} {$by <= $yh / $held_route_bin} {incr by} {
+                if {![dict exists $bins $bx,$by]} continue
+                foreach box [dict get $bins $bx,$by] {
+                    lassign $box x0 y0 x1 y1
+                    if {$xl < $x1 && $xh > $x0 && $yl < $y1 && $yh > $y0} {
+                        return 1
+                    }
+                }
+            }
+        }
+    }
+    return 0
+}
+
+# Hold every routed signal net that is not in the list of nets to route, except those with a wire on a
+# cell layer over one of CELLS (instances), which lose their wires and are routed as well. Returns the
+# held nets and their wires, for held_route_release.
+proc held_route_hold {route_nets {cells {}}} {
+    global held_route_bin
     set block [ord::get_db_block]
     set free [dict create]
     foreach name $route_nets {
         dict set free $name 1
+    }
+    set bins [dict create]
+    foreach inst $cells {
+        set box [$inst getBBox]
+        set edges [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        for {set bx [expr {[$box xMin] / $held_route_bin}]} {$bx <= [$box xMax] / $held_route_bin} {incr bx} {
+            for {set by [expr {[$box yMin] / $held_route_bin}]} {$by <= [$box yMax] / $held_route_bin} {incr by} {
+                dict lappend bins $bx,$by $edges
+            }
+        }
     }
     # The access points that the first routing saved in the database made the router crash as it wrote
     # its own back (odb::dbITerm::setAccessPoint, in a trial on l1d_part_route_6's routed database), so
@@ -112,11 +156,18 @@ proc held_route_hold {route_nets} {
     # where holding every other net had left 43 errors (l1d_part_route_7b against l1d_part_route_7).
     set held {}
     set shapes 0
+    set over 0
     foreach net [$block getNets] {
         if {[$net isSpecial] || [dict exists $free [$net getName]]} continue
         set wire [$net getWire]
         if {$wire eq "NULL"} continue
         set items [held_route_shapes $net $wire]
+        if {[dict size $bins] && [held_route_over $items $bins]} {
+            odb::dbWire_destroy $wire
+            dict set free [$net getName] 1
+            incr over
+            continue
+        }
         held_route_copy $net $items
         incr shapes [llength $items]
         $wire detach
@@ -130,7 +181,8 @@ proc held_route_hold {route_nets} {
         $net setSpecial
         lappend held $net [list $wire $guides]
     }
-    puts "held_route: [expr {[llength $held] / 2}] nets held with $shapes shapes, [dict size $free] nets to route"
+    puts "held_route: [expr {[llength $held] / 2}] nets held with $shapes shapes, [dict size $free] nets to route,\
+        $over of them for a wire over a new or moved cell"
     return $held
 }
 

@@ -114,15 +114,22 @@ set hold_margin 5
 # tree stage left it -77.9 ps once routed, 56 to 78 ps worse than the estimate (run top_route_5). The
 # ECO repairs the rest of hold on routed parasitics.
 set hold_setup_margin 80
-# Hold that the ECO leaves on the routed top: a margin of 0 left -4.15 ps at the fast corner once the
-# first round's changes were routed (run top_route_7).
-set eco_hold_margin 5
-# The top's first ECO round holds every net that it does not touch: routing the whole die again takes
-# about as long as its first routing (2 hours 31 minutes on top_route_6), against 54 minutes held. Held
-# routing leaves spacing errors against the held wires, since the router does not test them as it tests
-# routed wires (top_route_7: 74 corner-spacing, 9 end-of-line, 15 shorts), so the last round (7_eco)
-# routes the whole die again.
-set eco_held_route [expr {!([info exists ::env(ECO_TO)] && $::env(ECO_TO) eq "7_eco")}]
+# Hold that the ECO leaves on the routed top, which the new nets' estimates overstate: a margin of 0
+# left -4.15 ps at the fast corner once the first round's changes were routed (top_route_7), and 5 ps
+# left -8.37 ps after the second round (top_route_8).
+set eco_hold_margin 10
+# The top's ECO rounds hold every net that they do not touch: routing the whole die again takes about
+# as long as its first routing (2 hours 31 minutes on top_route_6), against 54 minutes held. In
+# top_route_8 the whole die's routing in the last round stopped in its third pass, after 2 hours 15
+# minutes, on DRT-1231 (a flop's D pin without an access point, where pin access had found none
+# missing), so every round holds. Held routing leaves spacing errors against the held wires, since the
+# router does not test them as it tests routed wires (top_route_7: 74 corner-spacing, 9 end-of-line,
+# 15 shorts), and shorts where a held wire crosses a cell that the round placed; nets with a wire over
+# such a cell are routed again (flow/common/held_route.tcl). ECO_HELD_ROUTE=0 routes the whole die.
+set eco_held_route 1
+if {[info exists ::env(ECO_HELD_ROUTE)]} {
+    set eco_held_route $::env(ECO_HELD_ROUTE)
+}
 # Edges into the partitions' input pins that the ECO buffers (flow/common/eco.tcl).
 set eco_block_input_slew_ps 150.0
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
