@@ -1,0 +1,119 @@
+top_route_8: ECO rounds on top_route_7's routed database, partition inputs buffered
+=====================================================================================
+
+This run took ``top_route_7``'s first ECO round (``7_eco1``, its routed and extracted database) through
+further ECO rounds with the ECO of commits ``d557edf`` and ``a58debb``, against the views of
+``l1d_part_route_9`` (written again by the ``flow/top/abstract.tcl`` of commit ``d557edf``, whose
+input pins carry the kit's 320 ps slew limit). ``top_route_7``'s final databases were kept in
+``build/l1d_top_r7``, and the second round's in ``build/l1d_top_r8a``.
+
+.. code-block:: text
+
+   make -o build/l1d_part/8_final.gds -o build/l1d_part/8_final.def -o build/l1d_part/8_final.odb \
+        -o build/l1d_part/4_place.odb -o build/l1d_top/4_place.odb -o build/l1d_top/5_cts.odb \
+        -o build/l1d_top/6_grt.odb -o build/l1d_top/7_route.odb -o build/l1d_top/7_route.spef \
+        -o build/l1d_top/7_eco1.odb -o build/l1d_top/7_eco1.spef \
+        TOP_VIEWS_STAGE=8_final TOP_ECO_ROUNDS=2 top-gds
+   (the same with ECO_HELD_ROUTE=1 after the first try stopped)
+   (the third round: the second round's 7_eco.* renamed 7_eco2.*, then the same options with
+    -o build/l1d_top/7_eco2.odb -o build/l1d_top/7_eco2.spef and TOP_ECO_ROUNDS=3)
+
+What top_route_7 showed
+-----------------------
+
+A timing session on ``top_route_7``'s final database with its extraction (slow corner) read:
+
+.. code-block:: text
+
+   partition input pins over 150 ps: 633 of 2,028 (over 320 ps: 363); worst 687.6 ps at
+       u_part1/in_data[179], 199 um from a BUFx4; most such nets run 150 to 250 um from their driver
+   register clock mean (late, slow) 718.7 ps over 5,758 registers
+   u_l2_master.u_in_low_gate: 131 registers, late mean 693.7 ps, capture edge of in_data_low[77]
+       609.8 ps; the paths these registers launch keep 402.6 ps
+   clock_macro_victim_buffer (BUFx8): 364.6 ps at its output, eight macro clock pins at 294 to 309 ps
+
+The partition's timing view gave no limit at its input pins, and its arcs are scalar (written at an
+ideal edge), so the top saw none of these edges: flat timing had found an input hold buffer inside
+``u_part1`` taking 322.6 ps behind a 443.0 ps edge (setup -75.0 ps).
+
+Second round, whole die (stopped)
+---------------------------------
+
+.. code-block:: text
+
+   eco: 368 slew and capacitance misses        (the new limit at the partitions' inputs)
+   eco: 633 partition inputs over 150.0 ps
+   repair_design: 377 buffers in 366 nets      (wire-load models: no estimated parasitics)
+   eco: 5 pins over their slew limit, 270 partition inputs over 150.0 ps
+   eco: clock driver clock_macro_victim_buffer from BUFx8_ASAP7_75t_L to BUFx12_ASAP7_75t_L
+   eco: 273 nets buffered on routed wires       (one to three BUFx4 each, by reach)
+   eco: gate u_l2_master.u_in_low_gate.u_icg, 131 registers: capture slack -23.7 ps,
+        launch slack 458.3 ps, latest 700.1 ps; 2 buffers
+   setup repair: -0.97 -> +7.8 ps on estimates; hold repair: 94 buffers (-17.2 -> +4.0 ps)
+   eco: 1091 cells new, resized or moved, 1949 nets to route again
+
+Routing the whole die again (``eco_held_route`` 0 in the last round, ten threads) gave 15,096
+violations after its 0th pass (42 minutes) and 1,118 after the first (40 minutes), and stopped in the
+second pass on ``[ERROR DRT-1231] Pin u_victim_buf.g_entry\[0\].address\[4\]$_DFF_P_/D does not have
+access point``, 2 hours 15 minutes into the round; its pin access had reported no pin without an
+access point (``#stdCellPinNoAp = 0``). The log is kept as
+``build/l1d_top_r7/7_eco_whole_die_drt1231.log``. The cause is not found.
+
+Second round, held
+------------------
+
+The same repairs (the same figures, as the stage is deterministic), with every other net held:
+
+.. code-block:: text
+
+   held_route: 35532 nets held with 729950 shapes, 1949 nets to route
+   detailed route: 1939, 361, 281, 176, 165, 163, 162, 157, 156 violations (38 minutes, ten threads)
+                   151 shorts, 2 metal spacing and 3 end-of-line, all on M2
+   ECO result      setup -26.12 ps (SS), hold +7.09 ps (SS), -8.37 ps (FF);
+                   setup TNS -49.9 ps, hold TNS -329.4 ps; 35,749 cells, 58.52 %
+   worst setup     u_part3/dmareq_strb[1] -26.1 ps and [15] -23.7 ps: the strip nets into the
+                   partition now carry two BUFx4 each, timed on wire-load models when repaired
+   worst hold      u_l2_master.in_data_low[15] -8.37 ps (FF): the data from l2_rdata reaches the
+                   registers whose clock gate the round delayed
+
+The shorts are between routed nets and held wires at cells that the round placed under the held
+wires. Setup TNS fell from -1,155.5 ps to -49.9 ps, and the L2 master's inbound registers no longer
+miss.
+
+Final stage of the second round:
+
+.. code-block:: text
+
+   final      setup -26.12 ps (SS), hold +7.09 ps (SS), -8.37 ps (FF)
+   clock: clk registers (slow, ps): 10 % 643.5, mean 675.6, 90 % 721.8, latest 738.6
+   clock: u_part0 pin at 442.8 ps, its registers at 681.6 ps (u_part1 666.7, u_part2 665.8,
+          u_part3 693.2)
+
+Sign-off of the second round, without drc and the bench checks
+--------------------------------------------------------------
+
+``signoff run signoff/l1d_top.toml --only lock,design,size,structure,equiv,gatesim,crossings,placement,
+macros,grid,routing,power,ir,lvs,corners,parasitics,slack,clocks,electrical,sdc,constrained,exceptions,
+levels,goals -j 6 --out build/signoff/l1d_top_r8a``. It is no sign-off (``--only``); the bench, coverage
+and mutants run in CI on the same RTL.
+
+.. code-block:: text
+
+   PASS  lock, size, placement, structure, crossings, design, grid, equiv, parasitics, corners,
+         power, macros, ir, gatesim, exceptions, constrained, sdc, levels (18)
+   OPEN  slack       setup -26.1 ps (SS), 2 of 13,792 endpoints, u_dma_slave.wf_head to
+                     u_part3/dmareq_strb[1]; hold -8.4 ps (FF), 84 endpoints, u_l2_master.skid_data[15]
+                     to in_data_low[15]
+   OPEN  clocks      port skew 56.0 ps against 55.6 ps at part_repart_way[1] (731.8 against a mean of
+                     675.9 ps), 2 of 1,419 port registers
+   OPEN  electrical  5 pins over at SS: eco_slew_2_126003/A 745 ps (the first buffer of a chain),
+                     wire21869/A 355.8 ps
+   OPEN  routing     Corner_Spacing M2 48, M3 106, M4 1; Lef58EolKeepOut M2 3; Short M2 150
+   OPEN  lvs         103 shorts; wells: 1,908 n-wells (the command's count of the partitions' taps)
+   ERROR goals       the run left out the bench, so bench_cluster_gbps was not measured
+   SIGNOFF FAIL l1d_top (not signed off): 18 passed; failed: goals;
+                     open: routing, lvs, slack, clocks, electrical
+
+Against ``top_route_7``'s partial run, setup TNS went from -1,155 to -50 ps and the L2 master's inbound
+registers pass; the held routing of about four times as many nets left ten times as many shorts, and
+hold at the fast corner moved to the delayed registers.
