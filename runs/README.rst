@@ -333,3 +333,12 @@ at the top on the partition's abstract, so they are estimates.
      - 0
      - 0 (sign-off routing and drc pass)
      - 25 spare cells used
+   * - ``top_route_8``
+     - top
+     - ``top_route_7``'s first ECO round through a second (held; the whole die's routing stopped on DRT-1231) and a third round (held, nets over new cells routed again); final stage; sign-off without drc and the bench checks
+     - -6.2 (final, extracted)
+     - -13.2
+     - +5.78 (fast)
+     - 0
+     - 156 after the second round's held routing; 0 after the third
+     - 36,389 cells at the final stage

@@ -117,3 +117,77 @@ and mutants run in CI on the same RTL.
 Against ``top_route_7``'s partial run, setup TNS went from -1,155 to -50 ps and the L2 master's inbound
 registers pass; the held routing of about four times as many nets left ten times as many shorts, and
 hold at the fast corner moved to the delayed registers.
+
+Third round, held, nets over new cells routed again
+---------------------------------------------------
+
+The second round's databases were renamed ``7_eco2`` and the third round repaired them with the
+held routing of commit ``a58debb``, which also routes again every held net with a wire on M1, V1 or M2
+over a cell that the round placed, and a hold margin of 10 ps:
+
+.. code-block:: text
+
+   eco: 256 nets with a violation left by detailed routing
+   eco: 5 slew and capacitance misses; 203 partition inputs over 150.0 ps
+   repair_design: 2 buffers in 5 nets
+   eco: 206 nets buffered on routed wires
+   eco: register clock mean 721.0 ps (slow, late) over 5758 registers; no clock gate delayed
+   setup repair: -26.1 ps -> +1.3 ps on estimates (1 resized, 2 cloned)
+   hold repair: 424 hold buffers (-8.37 -> +6.0 ps on estimates)
+   eco: 641 cells new, resized or moved, 1523 nets to route again
+   held_route: 35680 nets held with 722453 shapes, 2442 nets to route, 919 of them for a wire
+               over a new or moved cell
+   detailed route: 3233, 407, 269, 21, 8, 6, 5, 5, 0 violations
+
+Routing ended clean. Final stage:
+
+.. code-block:: text
+
+   final      setup -6.21 ps (SS), hold +10.55 ps (SS), +5.78 ps (FF); setup TNS -13.2 ps,
+              hold TNS 0
+   clock: clk registers (slow, ps): 10 % 645.7, mean 677.4, 90 % 723.4, latest 740.5
+   clock: u_part0 pin at 444.5 ps, its registers at 683.3 ps (u_part1 668.2, u_part2 667.6,
+          u_part3 692.5)
+
+Flat timing of the second round
+-------------------------------
+
+``make flat-timing FLAT_TOP_DIR=build/signoff/l1d_top_r8a`` (both final netlists, each partition copy
+with its parasitics): FAIL, setup -67.0 ps at SS in func, hold -9.9 ps at FF (-75.0 and -10.0 ps on
+``top_route_7``). The worst path is the same kind: ``u_dma_slave.wf_head`` through the DMA slave's
+strobe logic and the strip into ``u_part3``'s ``u_dma_port.s2_strb[15]``, where the partition's two
+input hold buffers (HB4xp67) take 133.4 and 90.4 ps behind a 48.6 ps edge. The edge is now short; the
+gap between the partition's view and its netlist on that path is not explained.
+
+Sign-off of the third round, without drc and the bench checks
+-------------------------------------------------------------
+
+The same ``--only`` list, ``-j 8 --out build/signoff/l1d_top_r8``:
+
+.. code-block:: text
+
+   PASS  lock, size, placement, structure, design, crossings, equiv, grid, parasitics, corners,
+         macros, power, gatesim, ir, exceptions, constrained, sdc, levels (18)
+   OPEN  slack       setup -6.2 ps (SS), 3 of 13,792 endpoints (10.7 ps in all), u_dma_slave.wf_head
+                     to u_part3/dmareq_strb[15]; hold passes at every corner and mode
+   OPEN  clocks      port skew 56.0 ps against 55.6 ps at part_repart_way[1] (733.7 against a mean of
+                     677.7 ps), 2 of 1,419 port registers
+   OPEN  electrical  2 pins over at SS: eco_slew_1_126717/A 691.9 ps (a BUFx4 on net19894, 57 um from
+                     its BUFx12 driver), u_victim_buf.victim_data[79]$_DFF_P_/D 322.1 ps
+   OPEN  routing     Corner_Spacing M2 91, M3 269, M4 2; no short, no end-of-line error
+   OPEN  lvs         shorts pass; wells: 1,908 n-wells (the command's count of the partitions' taps)
+   ERROR goals       the run left out the bench, so bench_cluster_gbps was not measured
+   SIGNOFF FAIL l1d_top (not signed off): 18 passed; failed: goals;
+                     open: routing, lvs, slack, clocks, electrical
+
+Routing again the nets with a wire over a new cell removed every short (150 after the second round), and
+the router's own check ended at 0; the corner-spacing errors against held wires, which the router does
+not test, grew with the number of nets routed round held wiring (74 in ``top_route_7``, 155 after the
+second round, 362 after the third). A separate ``signoff run signoff/l1d_top.toml --only drc -j 4 --out
+build/signoff/l1d_top_r8_drc`` was started beside it and had not finished when this record was written.
+
+``make check-targets`` passes (top spares 3.08 % of cell area, farthest cell 7.0 um from a group), and
+``make check-ir-total IR_TOP_REPORT=build/signoff/l1d_top_r8/report.json`` passes (VDD 0.464 + 1.264 =
+1.728 %, VSS 0.416 + 0.850 = 1.266 %). ``make flat-timing FLAT_TOP_DIR=build/signoff/l1d_top_r8``
+fails: setup -50.4 ps at SS on the same strobe path into ``u_part3`` (hold buffers 135.1 and 90.5 ps),
+hold -10.1 ps at FF at the top's ``status_parity_set[1]``, fed from a partition output.

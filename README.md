@@ -4,56 +4,59 @@ CASEMENT-L1D is the L1 data memory subsystem of one DSP cluster, built in ASAP7 
 
 ![Partition at GDS](doc/images/l1d_part.png)
 
-The picture shows the partition's final database of run `l1d_part_route_9`: the data macros in two blocks at the west and east ends, each stacked pair one grid step apart, the tag macros in the middle, and the logic between them and towards the link pins at the west end of the south edge. The top's final database of run `top_route_7` is in `doc/images/l1d_top.png` (outline with the notch, partitions, the victim buffer's register files and pin groups) and, at a scale where its standard cells show, the spine's west region in `doc/images/l1d_top_spine.png`. The pictures are written by `make doc-images` from those runs' final databases.
+The picture shows the partition's final database of run `l1d_part_route_9`: the data macros in two blocks at the west and east ends, each stacked pair one grid step apart, the tag macros in the middle, and the logic between them and towards the link pins at the west end of the south edge. The top's final database of run `top_route_8` (third ECO round) is in `doc/images/l1d_top.png` (outline with the notch, partitions, the victim buffer's register files and pin groups) and, at a scale where its standard cells show, the spine's west region in `doc/images/l1d_top_spine.png`. The pictures are written by `make doc-images` from those runs' final databases.
 
 The specification is in `doc/plan.rst` (structure, floorplan, clocking, budgets) and `doc/interface.rst` (ports, registers and outcomes). The reviews of the plan are in `doc/design_review.rst`, the protocol models in `doc/protocol_models.rst`, and the runs in `runs/`.
 
 ## Status
 
-The figures below come from the runs named in `runs/`, at the slow corner (SS) with the kit's typical-only SRAM views, so the timing figures are estimates. **The partition is signed off: `signoff run signoff/l1d_part.toml` gives SIGNOFF PASS on run `l1d_part_route_9`** (28 checks pass, its figures recorded in `runs/signoff.csv`). The top and the respins are not signed off, and every miss of the top stands in `signoff/pending` with its figure. This pass (commits `2f3ea64` to the commit that carries this README):
+The figures below come from the runs named in `runs/`, at the slow corner (SS) with the kit's typical-only SRAM views, so the timing figures are estimates. **Signed off: the partition, `signoff run signoff/l1d_part.toml` gives SIGNOFF PASS on run `l1d_part_route_9` (28 checks), and its metal-only respin (a), `signoff run signoff/l1d_part_respin.toml` gives SIGNOFF PASS on run `l1d_part_respin_3` (29 checks)**, both recorded in `runs/signoff.csv`. The top and respin (b) are not signed off, and every miss of the top stands in `signoff/pending` with its figure. The top's figures come from the third ECO round of run `top_route_8` at commit `a58debb`. This pass (commits `d557edf` to the commit that carries this README):
 
-- The partition's ECO now routes the whole block again. Holding the untouched nets had left corner-spacing errors that sign-off finds (42 and 3 end-of-line errors in `l1d_part_route_8`), since the router does not test corner spacing against held special wiring; routing the nets of each error again, with the rest held, made as many new ones. The held copy also lacked the router's patches (48,233 in 17,597 nets), now copied. The top keeps held routing, whose full alternative takes as long as its first routing.
-- The ECO repairs slew on routed wires itself: `repair_design` has no estimated parasitics on a routed database and had counted the partition's four misses as repaired. It also puts a clock buffer half-way along a tree branch whose end sees an edge over 150 ps more than 40 um from its driver: the partition's port skew went from 69.9 to 38.7 ps.
-- The L2 master chooses its inbound data without the partitions' ready outputs (row K13 of `doc/design_review.rst`): that path put -27.4 ps at a clock gate's enable at the top's tree stage, and -0.97 ps was left after the change.
-- The top's grid above M6 is denser (M7 strap pairs at 5.4 um, M8 at 5.2 um, M9 at 20 um), which measured 1.26 / 0.82 % on `top_route_5`'s routed database against 6.76 / 6.32 %.
+- Respin (a): the respin's own NAND2 spare, 30 um from the drain's seven loads, had cost 90.4 ps; the loads now take an AO22 spare beside them, wired as an OR of the base's complement and the count's top bit. Setup +18.8 ps, hold +6.0 ps, SIGNOFF PASS (`l1d_part_respin_3`).
+- The partition's timing views now carry the kit's 320 ps slew limit on every signal input. Without it the top held no limit at the partitions' pins, which `top_route_7`'s strip nets reached with edges up to 687.6 ps (633 pins over 150 ps), and flat timing had found an input hold buffer inside `u_part1` taking 322.6 ps behind a 443 ps edge.
+- The top's ECO buffers nets into the partitions' pins to 150 ps, chains one buffer per 80 um on long nets at free places outside blocks and inside rows, sizes up a clock driver over its limit, and delays a clock gate whose registers capture a failing path within its launch slack and the port skew room (the L2 master's inbound registers, setup -23.7 ps in `top_route_7`).
+- The top's held ECO routing now also routes again every net with a wire on M1, V1 or M2 over a cell that the round placed: without it, the second round of `top_route_8` ended with 151 shorts on M2 at such cells. Routing the whole die again stopped after 2 hours 15 minutes on DRT-1231 (a pin without an access point), so every top round holds.
+- The bench's repartition run times each partition's walk idle and under a load stream, and its `victim_full` run walks every partition while misses wait behind narrow stores: two surviving mutants (the engine's 15-cycle wait, an early L2 request in partition 3) now fail the bench (top mutants 29 of 30, control 20 of 20).
+- `make handoff` writes both revisions (base and respin) with per-corner SPEF names, the respin partition's views and each level's spare map; the respin targets extract their final databases.
 
 The runs of this pass:
 
-- `l1d_part_route_8`: `l1d_part_route_7`'s routed database through the new ECO with held routing: port skew and slew pass, 42 corner-spacing and 3 end-of-line errors (SIGNOFF FAIL).
-- `l1d_part_route_9`: the same with the whole block routed again: **SIGNOFF PASS** (setup +27.2 ps, hold +5.4 ps, port skew 38.7 ps, routing and drc clean, IR within its share). Its database is `build/l1d_part`.
-- `top_route_7`: the top rebuilt from synthesis with K13 and the denser grid; tree -0.97 ps, global route -81.8 ps (0 overflow), routed -101.1 ps setup and -33.2 ps hold (FF); one ECO round with held routing (54 minutes): final stage -23.7 ps setup, +3.8 / -4.15 ps hold (SS / FF), and 33 routing violations left by the held ECO routing. Sign-off on its final database without `drc`, `bench`, `coverage` and `mutants` (`--only`, so no sign-off; `build/signoff/l1d_top_r7`): `ir` now within the top's share (1.26 % on VDD, 0.84 % on VSS), `clocks` misses port skew by 1.3 ps (56.9 ps), `routing` finds 74 corner-spacing errors, 9 end-of-line errors and 15 shorts from the held ECO routing, and `slack`, `electrical` (5 pins) and `lvs` (the shorts, and the wells item that is the command's) are open.
-- `l1d_part_respin_2`: respin (a) on `l1d_part_route_9`, with the whole block routed again (24 spare cells, 43 nets, 0 routing violations). Its sign-off (`signoff run signoff/l1d_part_respin.toml --record`): SIGNOFF FAIL with 28 checks passing (`frozen`, `routing`, `drc`, `lvs`, `equiv`, `clocks`, `electrical`, `ir`, `goals`, `mutants` among them) and only `slack` failing at -90.4 ps, on a NAND2xp5 spare that the respin puts in the drain decision's path with seven loads.
+- `l1d_part_respin_3`: respin (a) on `l1d_part_route_9` with the whole block routed again (25 spare cells, 44 nets, 0 routing violations): **SIGNOFF PASS**.
+- `top_route_8`: `top_route_7`'s first ECO round through a second round (held): setup -26.1 ps on 2 endpoints (TNS -49.9 against -1,155 ps), hold -8.4 ps (FF), port skew 56.0 ps, 5 slew pins; its held routing of 1,949 nets left 150 shorts and 158 spacing errors. Partial sign-off (`--only`, no `drc`, `bench`, `coverage`, `mutants`; `build/signoff/l1d_top_r8a`): 18 checks pass; `slack`, `clocks`, `electrical`, `routing` and `lvs` open. A third round (held, and routing again the nets with a wire over a new cell) routed clean in the router's own check: setup -6.2 ps on 3 endpoints, hold met at every corner. Its partial sign-off (`build/signoff/l1d_top_r8`): 18 checks pass; `lvs` has only the command's wells item left (its shorts item passes); `routing` finds 362 corner-spacing errors against held wires and no short; `slack` (-6.2 ps), `clocks` (port skew 56.0 ps) and `electrical` (2 pins) open. `make check-targets` and `make check-ir-total` (1.728 / 1.266 %) pass on it, `make flat-timing` fails (setup -50.4 ps, hold -10.1 ps).
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
-| core clock at SS | 1.111 ns | partition: setup +27.2 ps, hold +5.4 ps, sign-off `slack` passes at every corner and mode; top: setup -23.7 ps (1,155 ps of TNS) and hold -4.15 ps (FF) at its final stage after one ECO round | `l1d_part_route_9`, `top_route_7` | partition met; top open |
-| clock structure | clock slew at most 60 ps at TT; port registers within 55.6 ps of the mean | partition: port skew 38.7 ps, clock slew 45.6 ps; top: registers 641 / 673 / 722 ps (10 %, mean, 90 %) at its final stage, partitions' registers within 11 ps of the mean at the tree stage; sign-off port skew 56.9 ps against 55.6 ps at 2 of 1,419 port registers, clock slew passes | `l1d_part_route_9`, `top_route_7` | partition met; top open |
+| core clock at SS | 1.111 ns | partition: setup +27.2 ps, hold +5.4 ps, sign-off `slack` passes at every corner and mode; respin (a): +18.8 / +6.0 ps; top: setup -6.2 ps (3 endpoints, TNS -10.7 ps), hold met at every corner | `l1d_part_route_9`, `l1d_part_respin_3`, `top_route_8` (third round) | partition met; top open |
+| clock structure | clock slew at most 60 ps at TT; port registers within 55.6 ps of the mean | partition: port skew 38.7 ps, clock slew 45.6 ps; top: registers 646 / 677 / 723 ps (10 %, mean, 90 %) at its final stage; sign-off port skew 56.0 ps against 55.6 ps at 2 of 1,419 port registers, clock slew passes | `l1d_part_route_9`, `top_route_8` | partition met; top open |
 | throughput | 57.6 GB/s per cluster | 57.61 GB/s | bench `+test=workload`, sign-off `goals` | met in RTL simulation |
 | load hit or scratchpad read | at most 4 cycles | 4 cycles in every run that measures it | bench, sign-off `goals` | met in RTL simulation |
-| coverage | 90 % of lines and branches | sign-off `coverage` passes (`l1d_part_route_9`) | `signoff --only coverage`, in CI | met |
+| coverage | 90 % of lines and branches | lines 99.29 %, branches 98.22 % (top) | `signoff --only coverage`, in CI | met |
 | partition utilization | 53 % | 53.6 % at the final stage | `l1d_part_route_9`, `make check-targets` | within the floorplan check's 2 points |
-| channels between partitions | at most 12 um | 11.93 um | `make check-targets` (`top_route_7`) | met |
-| SLVT share per level | at most 35 % | 0 % at both levels | `make check-targets` (`l1d_part_route_9`, `top_route_7`) | met |
+| channels between partitions | at most 12 um | 11.93 um | `make check-targets` (`top_route_8`) | met |
+| SLVT share per level | at most 35 % | 0 % at both levels | `make check-targets` (`l1d_part_route_9`, `top_route_8`) | met |
 | partition cells | about 23,000 | 22,693 at synthesis, 25,525 at the final stage | `l1d_part_route_9` | `VICTIM_ENTRIES` at its minimum of 1 |
-| top's own cells | about 13,500 | 34,660 at the final stage | `top_route_7` | plan corrected to about 29,500 placed (see `doc/plan.rst`) |
-| spares | 2 % of cell area, a group within 15 um of any cell | partition 2.74 %, farthest cell 10.6 um; top 3.18 %, farthest cell 7.0 um | `make check-targets` (`l1d_part_route_9`, `top_route_7`) | met |
-| static IR drop | 2.5 % per rail, 0.5 + 2.0 by level | partition within its 0.5 % on both rails (`l1d_part_route_9`); top 1.26 % on VDD and 0.84 % on VSS against its 2.0 % share, with the denser grid above M6 (`top_route_7`) | `l1d_part_route_9`, `top_route_7` | partition met; top met |
+| top's own cells | about 13,500 | 36,389 at the final stage | `top_route_8` | plan corrected to about 29,500 placed (see `doc/plan.rst`) |
+| spares | 2 % of cell area, a group within 15 um of any cell | partition 2.74 %, farthest cell 10.6 um; top 3.08 %, farthest cell 7.0 um | `make check-targets` (`l1d_part_route_9`, `top_route_8`) | met |
+| static IR drop | 2.5 % per rail, 0.5 + 2.0 by level | partition within its 0.5 % on both rails; top within its 2.0 % share (sign-off `ir` passes) | `l1d_part_route_9`, `top_route_8` | met |
 | strip routing | no overflow | 0 overflow on every layer at the top's global route | `top_route_7` | met |
-| routing and DRC | no violation | partition: sign-off `routing` and `drc` pass (`l1d_part_route_9`); top: 0 violations after its first routing, 33 after the held ECO routing, where sign-off's `routing` finds 74 corner-spacing errors, 9 end-of-line errors and 15 shorts (`top_route_7`) | `l1d_part_route_9`, `top_route_7` | partition met; top open |
-| sign-off, base | SIGNOFF PASS at every level | partition: SIGNOFF PASS (`l1d_part_route_9`); top: partial run (`--only`, no `drc`, `bench`, `coverage`, `mutants`): 16 checks pass; `ir` and `levels` fail only for their pending rows (both removed: the top's drop is within its share and the partition now passes); `routing` fails on the held ECO routing's errors (now pending); `slack`, `clocks`, `electrical` and `lvs` are open; `goals` could not read the bench's figures, which that run left out | `signoff run` | partition met; top open |
-| metal-only respin (a) | signed off | on `l1d_part_route_9`: `frozen`, `routing`, `drc` and the proofs pass; `slack` fails at -90.4 ps (35 endpoints), on the respin's own NAND2xp5 in the drain decision's path | `l1d_part_respin_2` | open |
-| metal-only respin (b) | signed off | bench runs pass (12 of 12); not made on this pass's routed top | | open |
+| routing and DRC | no violation | partition and respin (a): sign-off `routing` and `drc` pass; top: no short; sign-off's `routing` finds 362 corner-spacing errors against held wires after the third ECO round (the router's own check: 0) | `l1d_part_route_9`, `l1d_part_respin_3`, `top_route_8` | partition met; top open |
+| sign-off, base | SIGNOFF PASS at every level | partition: SIGNOFF PASS; top: partial run (no `drc`, `bench`, `coverage`, `mutants`), 18 checks pass; `slack` (-6.2 ps), `clocks` (port skew 56.0 ps), `electrical` (2 pins), `routing` (corner spacing) and `lvs` (the command's wells item) open | `signoff run` (`l1d_part_route_9`, `top_route_8`) | partition met; top open |
+| metal-only respin (a) | signed off | SIGNOFF PASS: `frozen`, `routing`, `drc`, `lvs`, `equiv`, `rtl`, `slack` and the bench checks pass | `l1d_part_respin_3` | met |
+| metal-only respin (b) | signed off | bench runs pass (12 of 12); its netlist is synthesized; not made on a routed top of this pass | | open |
 
 Open items, with the run that gave each figure:
 
-- The top misses setup by 23.7 ps and hold by 4.15 ps (FF) after one ECO round (`top_route_7`); a second round on the extracted ECO database is not run. Its worst routed paths ran from `l2_awready` through a hold buffer and two unbuffered nets of 23 and 26 loads into `u_l2_master.write_addr`, whose registers are clocked 109 ps before the registers' mean from which the input budget counts.
-- The top's held ECO routing left 33 violations after eight passes: the router does not test corner spacing against held wiring (see `flow/common/held_route.tcl`), and routing the whole top again takes as long as its first routing (2 hours 17 minutes).
-- The top's tree is about 175 ps deeper than `top_route_5`'s (mean 669 against 493 ps at the tree stage): the builder pads the register tree against the partitions' latency of 234 ps, and the balance moves then delay the partition pins.
-- The top's `lvs` wells item counts as taps only the masters that the top places, so every n-well of the partitions counts as untied (pending as the command's; the partition's own `lvs` on the same GDS stands in). In `top_route_7` the same check also finds 14 shorts that the held ECO routing left.
-- Respin (b) is not made on this pass's routed top, and its goal `demand_entry_wait` has no port-level figure.
-- `make flat-timing` and `make check-ir-total` read a sign-off run of the top. On `l1d_part_route_9` with `top_route_7`'s partial run (`FLAT_TOP_DIR=build/signoff/l1d_top_r7`), flat timing fails: setup -75.0 ps at SS from the DMA slave's `wf_head` into `u_part1`'s `u_dma_port.s2_strb[1]`, where the partition's input hold buffer (HB4xp67) takes 322.6 ps behind the top's 40.9 fF strip wire, against -22.3 ps with the partition's views; hold -10.0 ps at FF across a partition boundary (3.8 ps at SS). `make check-ir-total` passes (VDD 0.464 + 1.264 = 1.728 %, VSS 0.416 + 0.845 = 1.261 %, at most 2.5 %), and `make check-targets` passes on the same pair; `make handoff` and the release run were not run on this pass.
-- Mutants that survive (`signoff --only mutants` on the bench of commit `f5c362f`, top 29 of 30, control 19 of 20): partition 1's drained flag stuck at 1, and the repartition engine of partition 2 waiting 15 cycles a set instead of 16, which a sharper test could count under a steady hit stream. The bench's check that flush lines never go down is not cleared at `rst_n`; the respin (b) bench clears it, the base bench does not need it today.
+- The top misses setup by 6.2 ps on three strip nets into `u_part3` that the ECO buffered with BUFx4 chains (`top_route_8`, third round). New nets are timed on wire-load models until they are routed, which is why each round leaves a few picoseconds. Two pins miss their slew limit: a buffer that two rounds put on `net19894` still sees 691.9 ps at its input 57 um from a BUFx12 (its placement and route not yet read), and a victim buffer register at 322.1 ps.
+- The top's held ECO routing leaves corner-spacing errors against held wiring, which the router does not test (362 after the third round of `top_route_8`; see `flow/common/held_route.tcl`), and routing the whole die again stopped on DRT-1231, whose cause is not found. The top's `drc` was not finished on this pass.
+- The top's port skew misses by 0.4 ps at `part_repart_way[1]`, a late register; the ECO has no move that makes a register earlier.
+- The top's tree is about 175 ps deeper than `top_route_5`'s (register mean about 676 ps against 493 ps): the builder pads the register tree against the partitions' latency of 234 ps, and the 5 % derates on that depth cost every port path.
+- The top's `lvs` wells item counts as taps only the masters that the top places, so every n-well of the partitions counts as untied (pending as the command's, retried on this pass: 1,908 n-wells; the partition's own `lvs` on the same GDS stands in).
+- The flow's own extraction sets no via resistance, where sign-off's does, so the flow's timing of a routed database can differ from sign-off's by a few picoseconds.
+- Respin (b) is not made on this pass's routed top, and its goal `demand_entry_wait` has no port-level figure. Respin (a)'s worst path is now a base path that its way compare loads (+18.8 ps), and the base's drain decision keeps +34.8 ps, below the plan's 100 ps on the grant path for this respin.
+- `make flat-timing` on `l1d_part_route_9` with `top_route_8`'s third round (`FLAT_TOP_DIR=build/signoff/l1d_top_r8`) fails: setup -50.4 ps at SS from the DMA slave's `wf_head` through its strobe logic into `u_part3`'s `u_dma_port.s2_strb[15]`, where the partition's two input hold buffers (HB4xp67) take 135.1 and 90.5 ps (-75.0 ps on `top_route_7`, -67.0 ps after the second round), and hold -10.1 ps at FF at the top's `status_parity_set[1]`, fed from a partition output. The edge at the partition's pin is now short; the rest of the gap between the partition's view and its netlist on that path is not explained. `make check-ir-total` (VDD 0.464 + 1.264 = 1.728 %, VSS 0.416 + 0.850 = 1.266 %) and `make check-targets` pass on the same pair.
+- The mutant that survives the top's bench (29 of 30): partition 1's drained flag stuck at 1, which changes only when a miss leaves its store-buffer wait, and no port figure of the specification fixes that time. The bench's check that flush lines never go down is not cleared at `rst_n`; the respin (b) bench clears it.
 - Pipeline fault 8 of `make model-faults` no longer fails: with a store granted only while an entry will be free, the full-store stream that held the engine can't keep the buffer full. It is listed as a pass.
+- `make handoff` stops today on the missing respin (b) build (`build/l1d_top_respin`); the release run (`make signoff` from a clean checkout) was not run.
 - The locked planned sizes (`cells` = 46,000 for the partition and 27,000 for the top) are twice the specification's 23,000 and 13,500, so the size check is looser than the specification by that factor. The cell-count table in `doc/plan.rst` holds the placed counts against the specification's figures.
 
 RTL freeze was commit `cacd495` for the partition and `58c03ae` for the top. The changes since, each with the report or run that called for it, are rows K1 to K13 of `doc/design_review.rst`.
@@ -73,7 +76,7 @@ It runs the partition through synthesis, floorplan, power grid and global placem
 | `make part-gds` | the partition from RTL to GDS, into `build/l1d_part/` |
 | `make top-gds` | the top from RTL to GDS, into `build/l1d_top/`, after the partition |
 | `make signoff` | both levels to GDS, `signoff run` on each, then the project's own checks below |
-| `make handoff` | GDS, netlist, DEF, SPEF and constraints of both levels, and the partition's LEF and Liberty views, under `build/handoff/` |
+| `make handoff` | both revisions (base and respin): GDS, netlist, DEF, SPEF under each corner's name and constraints of both levels, the partition's LEF and Liberty views and each level's spare map, under `build/handoff/` |
 | `make scan-sim` | a scan shift through every chain of both levels' final netlists (Icarus) |
 | `make reset-sim` | a four-state simulation of both levels' netlists, in which no control output may be unknown after reset (Icarus) |
 | `make flat-timing` | both levels' final netlists timed flat in OpenSTA, with each partition copy's parasitics, at both corners in both modes |
@@ -81,9 +84,9 @@ It runs the partition through synthesis, floorplan, power grid and global placem
 | `make check-ir-total` | the static IR drop of both levels added, against 2.5 % |
 | `make doc-images` | the layout pictures in `doc/images/` |
 
-This pass took `l1d_part_route_7`'s routed database through the ECO in other folders with `make PART_BUILD=build/l1d_part_r9 -o build/l1d_part_r9/7_route.odb -o build/l1d_part_r9/7_route.spef (and -o on the stages before) build/l1d_part_r9/8_final.gds`, then copied `build/l1d_part_r9` to `build/l1d_part`; the top was built with `make -o build/l1d_part/8_final.gds -o build/l1d_part/8_final.def -o build/l1d_part/8_final.odb -o build/l1d_part/4_place.odb TOP_VIEWS_STAGE=8_final TOP_ECO_ROUNDS=1 top-route`, and its ECO and final stage with the same options and `-o` on the top's placed, tree, global-route and routed databases, `top-gds` (the `-o` options keep make from rebuilding what the stage scripts' later commits would rebuild). A partition in another folder is judged with `signoff run signoff/l1d_part.toml -D build=FOLDER --out build/signoff/NAME`. By default the partition's ECO runs two rounds, the top's ECO runs two rounds (`TOP_ECO_ROUNDS`), and the top's tree and routing use the partition's global-routed views (`TOP_VIEWS_STAGE=6_grt`), so that `make signoff` builds the top beside the partition's routing and sign-off; the top's ECO, final stage and sign-off read the partition's final views. The respin targets are in `mk/respin.mk` and `mk/respin_a.mk` (`respin-a`, `respin-b` and their `-sources`, `-bench`, `-synth` and `-gds` steps, `xor-part`, `xor-top`, `spare-map`); `make respin-a RESPIN_A_BASE=FOLDER/8_final.odb` makes respin (a) on another base.
+This pass took `top_route_7`'s first ECO round (`7_eco1`) through further rounds with `make -o build/l1d_part/8_final.gds -o build/l1d_part/8_final.def -o build/l1d_part/8_final.odb -o build/l1d_part/4_place.odb` and `-o` on the top's placed, tree, global-route, routed and first-round databases and SPEF, `TOP_VIEWS_STAGE=8_final TOP_ECO_ROUNDS=2 top-gds` (the `-o` options keep make from rebuilding what the stage scripts' later commits would rebuild; `runs/top_route_8.rst` has the commands). Respin (a) was made with `make respin-a` and `make respin-a-gds` with the same `-o` options on the partition. A partition in another folder is judged with `signoff run signoff/l1d_part.toml -D build=FOLDER --out build/signoff/NAME`. By default the partition's ECO runs two rounds, the top's ECO runs two rounds (`TOP_ECO_ROUNDS`, 3 adds a middle round), and the top's tree and routing use the partition's global-routed views (`TOP_VIEWS_STAGE=6_grt`), so that `make signoff` builds the top beside the partition's routing and sign-off; the top's ECO, final stage and sign-off read the partition's final views. The respin targets are in `mk/respin.mk` and `mk/respin_a.mk` (`respin-a`, `respin-b` and their `-sources`, `-bench`, `-synth` and `-gds` steps, `xor-part`, `xor-top`, `spare-map`); `make respin-a RESPIN_A_BASE=FOLDER/8_final.odb` makes respin (a) on another base.
 
-Each of the project's own checks has a `-bad` target that runs it on a spoilt input from `tests/cases/` and passes only if the check fails there. Every stage saves its database and reruns only when the content of one of its inputs changes. The build folder `build/` is made on the first run. Detailed routing took 1 hour 13 minutes for the partition (`l1d_part_route_7`) and 2 hours 17 minutes for the top (`top_route_7`), on eight threads beside each other; the partition's ECO rounds, routing the whole block again, took 37 and 36 minutes (`l1d_part_route_9`), the top's held ECO round 54 minutes, and the partition's sign-off run 33 minutes on four jobs.
+Each of the project's own checks has a `-bad` target that runs it on a spoilt input from `tests/cases/` and passes only if the check fails there. Every stage saves its database and reruns only when the content of one of its inputs changes. The build folder `build/` is made on the first run. Detailed routing took 1 hour 13 minutes for the partition (`l1d_part_route_7`) and 2 hours 17 minutes for the top (`top_route_7`), on eight threads beside each other; the partition's ECO rounds, routing the whole block again, took 37 and 36 minutes (`l1d_part_route_9`), the top's held ECO rounds 54 minutes (`top_route_7`) and 45 minutes (`top_route_8`, second round, ten threads), respin (a) 72 minutes on four threads, and the partition's sign-off run 33 minutes on four jobs.
 
 ## Tools
 
