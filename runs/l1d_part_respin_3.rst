@@ -114,3 +114,13 @@ the arbiter's group) reads the core's way bit 12 in both polarities, which adds 
 (7.2 to 12.8 fF) and ``core_s1_addr[12]`` (1.1 to 6.2 fF) and takes 42 ps from that path. The drain
 decision of the base had only +34.8 ps at sign-off, below the 100 ps that the plan keeps on the grant
 path for this respin. The figures rest on the kit's typical-only macro views, so they are estimates.
+
+Layer XOR
+---------
+
+``make xor-part`` compares ``build/l1d_part/8_final.gds`` (``l1d_part_route_9``) with this run's GDS,
+layer by layer, for every layer below M1:
+
+.. code-block:: text
+
+   layer xor l1d_part: 14 layers below M1 compared, 0 differ, 0 failures

@@ -21,7 +21,7 @@ The figures below come from the runs named in `runs/`, at the slow corner (SS) w
 
 The runs of this pass:
 
-- `l1d_part_respin_3`: respin (a) on `l1d_part_route_9` with the whole block routed again (25 spare cells, 44 nets, 0 routing violations): **SIGNOFF PASS**.
+- `l1d_part_respin_3`: respin (a) on `l1d_part_route_9` with the whole block routed again (25 spare cells, 44 nets, 0 routing violations): **SIGNOFF PASS**; `make xor-part` finds no difference from the base on the 14 layers below M1.
 - `top_route_8`: `top_route_7`'s first ECO round through a second round (held): setup -26.1 ps on 2 endpoints (TNS -49.9 against -1,155 ps), hold -8.4 ps (FF), port skew 56.0 ps, 5 slew pins; its held routing of 1,949 nets left 150 shorts and 158 spacing errors. Partial sign-off (`--only`, no `drc`, `bench`, `coverage`, `mutants`; `build/signoff/l1d_top_r8a`): 18 checks pass; `slack`, `clocks`, `electrical`, `routing` and `lvs` open. A third round (held, and routing again the nets with a wire over a new cell) routed clean in the router's own check: setup -6.2 ps on 3 endpoints, hold met at every corner. Its partial sign-off (`build/signoff/l1d_top_r8`): 18 checks pass; `lvs` has only the command's wells item left (its shorts item passes); `routing` finds 362 corner-spacing errors against held wires and no short; `slack` (-6.2 ps), `clocks` (port skew 56.0 ps) and `electrical` (2 pins) open. `make check-targets` and `make check-ir-total` (1.728 / 1.266 %) pass on it, `make flat-timing` fails (setup -50.4 ps, hold -10.1 ps).
 
 | target | specification | measured | run | state |
