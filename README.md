@@ -22,6 +22,7 @@ The figures below come from the runs named in `runs/`, at the slow corner (SS) w
 The runs of this pass:
 
 - `l1d_part_respin_3`: respin (a) on `l1d_part_route_9` with the whole block routed again (25 spare cells, 44 nets, 0 routing violations): **SIGNOFF PASS**; `make xor-part` finds no difference from the base on the 14 layers below M1.
+- `top_respin_1`: respin (b) on `top_route_8`'s third round, with the respin partition: 13 spare gates, 33 nets routed clean in 552 s; `make xor-top` finds no difference below M1; partial sign-off (`build/signoff/l1d_top_respin`, no drc and bench checks): `frozen` and `equiv` pass among 15, and `slack`, `clocks`, `electrical`, `routing` and `lvs` fail on the base's misses and on the respin's AO22 input (475.4 ps) and its nets' corner spacing.
 - `top_route_8`: `top_route_7`'s first ECO round through a second round (held): setup -26.1 ps on 2 endpoints (TNS -49.9 against -1,155 ps), hold -8.4 ps (FF), port skew 56.0 ps, 5 slew pins; its held routing of 1,949 nets left 150 shorts and 158 spacing errors. Partial sign-off (`--only`, no `drc`, `bench`, `coverage`, `mutants`; `build/signoff/l1d_top_r8a`): 18 checks pass; `slack`, `clocks`, `electrical`, `routing` and `lvs` open. A third round (held, and routing again the nets with a wire over a new cell) routed clean in the router's own check: setup -6.2 ps on 3 endpoints, hold met at every corner. Its partial sign-off (`build/signoff/l1d_top_r8`): 18 checks pass; `lvs` has only the command's wells item left (its shorts item passes); `routing` finds 362 corner-spacing errors against held wires and no short; `slack` (-6.2 ps), `clocks` (port skew 56.0 ps) and `electrical` (2 pins) open. `make check-targets` and `make check-ir-total` (1.728 / 1.266 %) pass on it, `make flat-timing` fails (setup -50.4 ps, hold -10.1 ps).
 
 | target | specification | measured | run | state |
@@ -42,7 +43,7 @@ The runs of this pass:
 | routing and DRC | no violation | partition and respin (a): sign-off `routing` and `drc` pass; top: no short; sign-off's `routing` finds 362 corner-spacing errors against held wires after the third ECO round (the router's own check: 0) | `l1d_part_route_9`, `l1d_part_respin_3`, `top_route_8` | partition met; top open |
 | sign-off, base | SIGNOFF PASS at every level | partition: SIGNOFF PASS; top: partial run (no `drc`, `bench`, `coverage`, `mutants`), 18 checks pass; `slack` (-6.2 ps), `clocks` (port skew 56.0 ps), `electrical` (2 pins), `routing` (corner spacing) and `lvs` (the command's wells item) open | `signoff run` (`l1d_part_route_9`, `top_route_8`) | partition met; top open |
 | metal-only respin (a) | signed off | SIGNOFF PASS: `frozen`, `routing`, `drc`, `lvs`, `equiv`, `rtl`, `slack` and the bench checks pass | `l1d_part_respin_3` | met |
-| metal-only respin (b) | signed off | bench runs pass (12 of 12); its netlist is synthesized; not made on a routed top of this pass | | open |
+| metal-only respin (b) | signed off | made on `top_route_8` (13 spare gates, 33 nets, 0 routing violations); `frozen`, `equiv` and the layer XOR pass; partial sign-off: the base's misses, and the respin's AO22 input at 475.4 ps | `top_respin_1` | open |
 
 Open items, with the run that gave each figure:
 
@@ -52,11 +53,11 @@ Open items, with the run that gave each figure:
 - The top's tree is about 175 ps deeper than `top_route_5`'s (register mean about 676 ps against 493 ps): the builder pads the register tree against the partitions' latency of 234 ps, and the 5 % derates on that depth cost every port path.
 - The top's `lvs` wells item counts as taps only the masters that the top places, so every n-well of the partitions counts as untied (pending as the command's, retried on this pass: 1,908 n-wells; the partition's own `lvs` on the same GDS stands in).
 - The flow's own extraction sets no via resistance, where sign-off's does, so the flow's timing of a routed database can differ from sign-off's by a few picoseconds.
-- Respin (b) is not made on this pass's routed top, and its goal `demand_entry_wait` has no port-level figure. Respin (a)'s worst path is now a base path that its way compare loads (+18.8 ps), and the base's drain decision keeps +34.8 ps, below the plan's 100 ps on the grant path for this respin.
+- Respin (b)'s goal `demand_entry_wait` has no port-level figure, and its bench, coverage, mutants and drc were not run on `top_respin_1`. Respin (a)'s worst path is now a base path that its way compare loads (+18.8 ps), and the base's drain decision keeps +34.8 ps, below the plan's 100 ps on the grant path for this respin.
 - `make flat-timing` on `l1d_part_route_9` with `top_route_8`'s third round (`FLAT_TOP_DIR=build/signoff/l1d_top_r8`) fails: setup -50.4 ps at SS from the DMA slave's `wf_head` through its strobe logic into `u_part3`'s `u_dma_port.s2_strb[15]`, where the partition's two input hold buffers (HB4xp67) take 135.1 and 90.5 ps (-75.0 ps on `top_route_7`, -67.0 ps after the second round), and hold -10.1 ps at FF at the top's `status_parity_set[1]`, fed from a partition output. The edge at the partition's pin is now short; the rest of the gap between the partition's view and its netlist on that path is not explained. `make check-ir-total` (VDD 0.464 + 1.264 = 1.728 %, VSS 0.416 + 0.850 = 1.266 %) and `make check-targets` pass on the same pair.
 - The mutant that survives the top's bench (29 of 30): partition 1's drained flag stuck at 1, which changes only when a miss leaves its store-buffer wait, and no port figure of the specification fixes that time. The bench's check that flush lines never go down is not cleared at `rst_n`; the respin (b) bench clears it.
 - Pipeline fault 8 of `make model-faults` no longer fails: with a store granted only while an entry will be free, the full-store stream that held the engine can't keep the buffer full. It is listed as a pass.
-- `make handoff` stops today on the missing respin (b) build (`build/l1d_top_respin`); the release run (`make signoff` from a clean checkout) was not run.
+- `make handoff` and the release run (`make signoff` from a clean checkout) were not run on this pass.
 - The locked planned sizes (`cells` = 46,000 for the partition and 27,000 for the top) are twice the specification's 23,000 and 13,500, so the size check is looser than the specification by that factor. The cell-count table in `doc/plan.rst` holds the placed counts against the specification's figures.
 
 RTL freeze was commit `cacd495` for the partition and `58c03ae` for the top. The changes since, each with the report or run that called for it, are rows K1 to K13 of `doc/design_review.rst`.
