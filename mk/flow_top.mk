@@ -23,7 +23,9 @@ TOP_ECO ?= repair
 TOP_ECO_ROUNDS ?= 2
 # With TOP_ECO_ROUNDS=3 a middle round (7_eco2) repairs the first round's extracted database, and the
 # last round repairs the middle one's.
-TOP_ECO_PREV := $(if $(filter 3,$(TOP_ECO_ROUNDS)),7_eco2,7_eco1)
+# With TOP_ECO_ROUNDS=4 a third round (7_eco3) repairs the middle one's, and the last round repairs the
+# third's.
+TOP_ECO_PREV := $(if $(filter 4,$(TOP_ECO_ROUNDS)),7_eco3,$(if $(filter 3,$(TOP_ECO_ROUNDS)),7_eco2,7_eco1))
 TOP_ABSTRACT := $(if $(filter 8_final,$(TOP_VIEWS_STAGE)),$(TOP_FINAL_VIEWS),$(TOP_BUILD)/abstract_$(TOP_VIEWS_STAGE))
 TOP_PART_SDC := constraints/l1d_part.func.sdc constraints/l1d_part.ports.sdc $(wildcard constraints/common/*.sdc)
 TOP_CORNERS := SS TT FF
@@ -53,22 +55,25 @@ $(eval $(call top_stamp,cts,$(TOP_BUILD)/4_place.odb flow/common/cts.tcl flow/co
 $(eval $(call top_stamp,grt,$(TOP_BUILD)/5_cts.odb flow/common/grt.tcl $(TOP_ABSTRACT)/source.txt $(TOP_SDC) $(TOP_COMMON_TCL),$(TOP_DONT_USE) repair on placement parasitics))
 $(eval $(call top_stamp,route,$(TOP_BUILD)/6_grt.odb flow/common/route.tcl $(TOP_COMMON_TCL)))
 $(eval $(call top_stamp,extract,$(TOP_BUILD)/7_route.odb flow/common/extract.tcl $(TOP_COMMON_TCL)))
-$(eval $(call top_stamp,eco1,$(TOP_BUILD)/7_route.odb $(TOP_BUILD)/7_route.spef flow/common/eco.tcl flow/common/held_route.tcl flow/common/ports.tcl flow/common/figures.tcl $(TOP_FINAL_VIEWS)/source.txt $(TOP_SDC) $(TOP_COMMON_TCL),$(TOP_DONT_USE)))
+$(eval $(call top_stamp,eco1,$(TOP_BUILD)/7_route.odb $(TOP_BUILD)/7_route.spef flow/common/eco.tcl flow/common/held_route.tcl flow/common/clock_tree.tcl flow/common/ports.tcl flow/common/figures.tcl $(TOP_FINAL_VIEWS)/source.txt $(TOP_SDC) $(TOP_COMMON_TCL),$(TOP_DONT_USE)))
 $(eval $(call top_stamp,extract_eco1,$(TOP_BUILD)/7_eco1.odb flow/common/extract.tcl $(TOP_COMMON_TCL)))
 ifeq ($(TOP_ECO),skip)
 $(eval $(call top_stamp,eco,$(TOP_BUILD)/7_route.odb,skip))
 else ifeq ($(TOP_ECO_ROUNDS),1)
 $(eval $(call top_stamp,eco,$(TOP_BUILD)/7_eco1.odb,one round))
 else
-$(eval $(call top_stamp,eco,$(TOP_BUILD)/$(TOP_ECO_PREV).odb $(TOP_BUILD)/$(TOP_ECO_PREV).spef flow/common/eco.tcl flow/common/held_route.tcl flow/common/ports.tcl flow/common/figures.tcl $(TOP_FINAL_VIEWS)/source.txt $(TOP_SDC) $(TOP_COMMON_TCL),$(TOP_DONT_USE)))
+$(eval $(call top_stamp,eco,$(TOP_BUILD)/$(TOP_ECO_PREV).odb $(TOP_BUILD)/$(TOP_ECO_PREV).spef flow/common/eco.tcl flow/common/held_route.tcl flow/common/clock_tree.tcl flow/common/ports.tcl flow/common/figures.tcl $(TOP_FINAL_VIEWS)/source.txt $(TOP_SDC) $(TOP_COMMON_TCL),$(TOP_DONT_USE)))
 endif
-$(eval $(call top_stamp,eco2,$(TOP_BUILD)/7_eco1.odb $(TOP_BUILD)/7_eco1.spef flow/common/eco.tcl flow/common/held_route.tcl flow/common/ports.tcl flow/common/figures.tcl $(TOP_FINAL_VIEWS)/source.txt $(TOP_SDC) $(TOP_COMMON_TCL),$(TOP_DONT_USE)))
+$(eval $(call top_stamp,eco2,$(TOP_BUILD)/7_eco1.odb $(TOP_BUILD)/7_eco1.spef flow/common/eco.tcl flow/common/held_route.tcl flow/common/clock_tree.tcl flow/common/ports.tcl flow/common/figures.tcl $(TOP_FINAL_VIEWS)/source.txt $(TOP_SDC) $(TOP_COMMON_TCL),$(TOP_DONT_USE)))
 $(eval $(call top_stamp,extract_eco2,$(TOP_BUILD)/7_eco2.odb flow/common/extract.tcl $(TOP_COMMON_TCL)))
-$(eval $(call top_stamp,final,$(TOP_BUILD)/7_eco.odb flow/common/final.tcl flow/common/clock_tree.tcl flow/common/figures.tcl $(TOP_FINAL_VIEWS)/source.txt $(TOP_SDC) $(TOP_COMMON_TCL)))
+$(eval $(call top_stamp,eco3,$(TOP_BUILD)/7_eco2.odb $(TOP_BUILD)/7_eco2.spef flow/common/eco.tcl flow/common/held_route.tcl flow/common/clock_tree.tcl flow/common/ports.tcl flow/common/figures.tcl $(TOP_FINAL_VIEWS)/source.txt $(TOP_SDC) $(TOP_COMMON_TCL),$(TOP_DONT_USE)))
+$(eval $(call top_stamp,extract_eco3,$(TOP_BUILD)/7_eco3.odb flow/common/extract.tcl $(TOP_COMMON_TCL)))
+$(eval $(call top_stamp,fix,$(TOP_BUILD)/7_eco.odb flow/common/corner_stage.tcl flow/common/corner_fix.tcl $(TOP_COMMON_TCL)))
+$(eval $(call top_stamp,final,$(TOP_BUILD)/7_fix.odb flow/common/final.tcl flow/common/clock_tree.tcl flow/common/figures.tcl $(TOP_FINAL_VIEWS)/source.txt $(TOP_SDC) $(TOP_COMMON_TCL)))
 $(eval $(call top_stamp,place_report,$(TOP_BUILD)/4_place.odb flow/top/place_report.tcl flow/common/layout_image.tcl $(TOP_EARLY)/l1d_part_slow.lib $(TOP_SDC) $(TOP_COMMON_TCL)))
 
 .PHONY: top-abstract top-views-place top-synth top-floorplan top-pdn top-place top-check top-check-case TOP_FORCE
-.PHONY: top-cts top-grt top-route top-eco top-final top-gds
+.PHONY: top-cts top-grt top-route top-eco top-fix top-final top-gds
 TOP_FORCE:
 
 top-abstract: $(TOP_ABSTRACT)/source.txt
@@ -81,24 +86,27 @@ top-cts: $(TOP_BUILD)/5_cts.odb
 top-grt: $(TOP_BUILD)/6_grt.odb
 top-route: $(TOP_BUILD)/7_route.odb
 top-eco: $(TOP_BUILD)/7_eco.odb
+top-fix: $(TOP_BUILD)/7_fix.odb
 top-final: $(TOP_BUILD)/8_final.odb
 top-gds: $(TOP_BUILD)/8_final.gds
 
 # PARTITION VIEWS
-# Each view is written in a session of its own with one corner loaded. With several corners in one
-# session every view gets the slow corner's clock-to-output.
+# Each view is written in a session of its own with one corner loaded, the four side by side. With
+# several corners in one session every view gets the slow corner's clock-to-output. The source record
+# holds the script's hash as well, so that the stages that read the views run again when it changes.
 # Every later view's LEF must equal the placed partition's, with which the top was placed and routed.
 # $(call top_views,STAMP,FOLDER,DATABASE,EARLIER VIEWS)
 define top_views
 $(2)/source.txt $(2)/l1d_part.lef $(2)/l1d_part_slow.lib $(2)/l1d_part_fast.lib &: $(TOP_STAMPS)/$(1).hash $(if $(4),$(4)/source.txt)
 	@mkdir -p $(2) $(TOP_BUILD)/logs
-	for view in LEF $(TOP_CORNERS); do \
+	pids=""; for view in LEF $(TOP_CORNERS); do \
 	    ABSTRACT_DB=$(3) ABSTRACT_DIR=$(2) ABSTRACT_CORNER=$$$$view \
 	    ABSTRACT_SDC=constraints/l1d_part.func.sdc $(TOP_OPENROAD) flow/top/abstract.tcl \
-	        > $(TOP_BUILD)/logs/$(1)_$$$$view.log 2>&1 || exit 1; \
-	done
+	        > $(TOP_BUILD)/logs/$(1)_$$$$view.log 2>&1 & pids="$$$$pids $$$$!"; \
+	done; status=0; for pid in $$$$pids; do wait $$$$pid || status=1; done; \
+	[ $$$$status = 0 ] || { echo "FAIL: a view of $(3) was not written, see $(TOP_BUILD)/logs/$(1)_*.log"; exit 1; }
 	$(if $(4),cmp -s $(2)/l1d_part.lef $(4)/l1d_part.lef || { echo "FAIL: the view of $(3) differs from $(4)/l1d_part.lef"; exit 1; })
-	sha256sum $(3) > $(2)/source.txt
+	sha256sum $(3) flow/top/abstract.tcl > $(2)/source.txt
 endef
 $(eval $(call top_views,views_place,$(TOP_EARLY),build/l1d_part/4_place.odb))
 $(eval $(call top_views,views_final,$(TOP_FINAL_VIEWS),build/l1d_part/8_final.odb,$(TOP_EARLY)))
@@ -175,15 +183,30 @@ $(TOP_BUILD)/7_eco2.odb: $(TOP_STAMPS)/eco2.hash
 $(TOP_BUILD)/7_eco2.spef: $(TOP_STAMPS)/extract_eco2.hash
 	EXTRACT_STAGE=7_eco2 $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/7_extract_eco2.log flow/common/extract.tcl > /dev/null
 
+$(TOP_BUILD)/7_eco3.odb: $(TOP_STAMPS)/eco3.hash
+	rm -f $@
+	ECO_FROM=7_eco2 ECO_TO=7_eco3 ECO_DRC_REPORT=$(TOP_BUILD)/reports/7_eco2_drc.rpt \
+	    $(TOP_ECO_LAST_RUN) -log $(TOP_BUILD)/logs/7_eco3.log flow/common/eco.tcl > /dev/null
+
+$(TOP_BUILD)/7_eco3.spef: $(TOP_STAMPS)/extract_eco3.hash
+	EXTRACT_STAGE=7_eco3 $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/7_extract_eco3.log flow/common/extract.tcl > /dev/null
+
 $(TOP_BUILD)/7_eco.odb: $(TOP_STAMPS)/eco.hash
 	rm -f $@
 	$(if $(filter skip,$(TOP_ECO)),cp $(TOP_BUILD)/7_route.odb $@,$(if $(filter 1,$(TOP_ECO_ROUNDS)),cp $(TOP_BUILD)/7_eco1.odb $@,\
 	    ECO_FROM=$(TOP_ECO_PREV) ECO_TO=7_eco ECO_DRC_REPORT=$(TOP_BUILD)/reports/$(TOP_ECO_PREV)_drc.rpt $(TOP_ECO_LAST_RUN) \
 	    -log $(TOP_BUILD)/logs/7_eco.log flow/common/eco.tcl > /dev/null))
 
+# The held ECO routing leaves corner-spacing errors against held wires, which this stage repairs by
+# lengthening line ends (flow/common/corner_fix.tcl). Each checker pass over the die takes about 24 GB.
+TOP_FIX_RUN = $(subst openroad -no_init,timeout 7200 openroad -no_init,$(subst -threads 4,-threads 8,$(TOP_OPENROAD)))
+$(TOP_BUILD)/7_fix.odb: $(TOP_STAMPS)/fix.hash
+	rm -f $@
+	CORNER_FROM=7_eco CORNER_TO=7_fix $(TOP_FIX_RUN) -log $(TOP_BUILD)/logs/7_fix.log flow/common/corner_stage.tcl > /dev/null
+
 $(TOP_BUILD)/8_final.odb $(TOP_BUILD)/8_final.def $(TOP_BUILD)/8_final.v &: $(TOP_STAMPS)/final.hash
 	rm -f $(TOP_BUILD)/8_final.odb
-	$(TOP_OPENROAD) -log $(TOP_BUILD)/logs/8_final.log flow/common/final.tcl > /dev/null
+	FINAL_FROM=7_fix $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/8_final.log flow/common/final.tcl > /dev/null
 	LAYOUT_DB=$(TOP_BUILD)/8_final.odb LAYOUT_IMAGE=$(TOP_BUILD)/final.png QT_QPA_PLATFORM=offscreen LAYOUT_RESOLUTION=0.6 \
 	    openroad -no_init -threads 4 -exit flow/common/layout_image.tcl > $(TOP_BUILD)/logs/final_image.log 2>&1
 

@@ -167,11 +167,18 @@ respin-b:
 	@$(call respin_file,$(RESPIN_B_BASE))
 	@$(call respin_file,$(TOP_FINAL_VIEWS)/l1d_part_slow_latency.txt)
 	@mkdir -p $(RESPIN_B_TOP)/logs
-	@rm -f $(RESPIN_B_TOP)/8_final.odb $(RESPIN_B_TOP)/8_final.def $(RESPIN_B_TOP)/8_final.v
+	@rm -f $(RESPIN_B_TOP)/7_respin.odb $(RESPIN_B_TOP)/8_final.odb $(RESPIN_B_TOP)/8_final.def $(RESPIN_B_TOP)/8_final.v
 	@$(call respin_step,FLOW_BUILD=$(RESPIN_B_TOP) FLOW_SETTINGS=flow/top/settings.tcl TOP_ABSTRACT_DIR=$(TOP_FINAL_VIEWS) \
 	    RESPIN_BASE=$(RESPIN_B_BASE) timeout 7200 openroad -no_init -exit -threads $(RESPIN_B_THREADS) flow/respin/top_b.tcl,\
 	    $(RESPIN_B_TOP)/logs/respin_b.log,respin (b) on $(RESPIN_B_BASE))
 	@grep "^respin_b:" $(RESPIN_B_TOP)/logs/respin_b.log
+	@$(call respin_step,FLOW_BUILD=$(RESPIN_B_TOP) FLOW_SETTINGS=flow/top/settings.tcl TOP_ABSTRACT_DIR=$(TOP_FINAL_VIEWS) \
+	    CORNER_FROM=7_respin CORNER_TO=8_final timeout 7200 openroad -no_init -exit -threads $(RESPIN_B_THREADS) \
+	    flow/common/corner_stage.tcl,$(RESPIN_B_TOP)/logs/corner_fix.log,corner-spacing repair of $(RESPIN_B_TOP)/7_respin.odb)
+	@grep "^corner_fix:\|patches\|markers" $(RESPIN_B_TOP)/logs/corner_fix.log
+	@$(call respin_step,FLOW_BUILD=$(RESPIN_B_TOP) FLOW_SETTINGS=flow/top/settings.tcl TOP_ABSTRACT_DIR=$(TOP_FINAL_VIEWS) \
+	    openroad -no_init -exit -threads 2 flow/common/write_final.tcl,$(RESPIN_B_TOP)/logs/write_final.log,\
+	    DEF and netlist of $(RESPIN_B_TOP)/8_final.odb)
 	@$(call respin_step,FLOW_BUILD=$(RESPIN_B_TOP) FLOW_SETTINGS=flow/top/settings.tcl TOP_ABSTRACT_DIR=$(TOP_FINAL_VIEWS) \
 	    EXTRACT_STAGE=8_final openroad -no_init -exit -threads 4 flow/common/extract.tcl,$(RESPIN_B_TOP)/logs/extract.log,\
 	    extraction of $(RESPIN_B_TOP)/8_final.odb)

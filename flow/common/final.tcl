@@ -3,7 +3,8 @@ source flow/common/figures.tcl
 source flow/common/clock_tree.tcl
 source $::env(FLOW_SETTINGS)
 
-stage_open_corners 7_eco
+# FINAL_FROM names the stage before, the ECO's or the corner-spacing repair's.
+stage_open_corners [expr {[info exists ::env(FINAL_FROM)] ? $::env(FINAL_FROM) : "7_eco"}]
 
 # FILL
 filler_placement $fill_cells

@@ -325,7 +325,8 @@ if {[llength $unrouted] > 0 || $violations > 0 || $antennas > 0} {
     respin_fail "$violations routing and $antennas antenna violations, see $build/reports"
 }
 
-stage_save 8_final
-write_def $build/8_final.def
-write_verilog -remove_cells $fill_cells $build/8_final.v
-puts "respin_b: written to $build in [expr {[clock seconds] - $start}] s"
+# The corner-spacing errors that the held routing leaves against held wires are repaired by the next
+# stage (flow/common/corner_stage.tcl), which writes 8_final; flow/common/write_final.tcl then writes
+# its DEF and netlist.
+stage_save 7_respin
+puts "respin_b: written to $build/7_respin.odb in [expr {[clock seconds] - $start}] s"
