@@ -2,9 +2,14 @@ source flow/common/stage.tcl
 source flow/common/figures.tcl
 source flow/common/ports.tcl
 source flow/common/held_route.tcl
+source flow/common/clock_tree.tcl
 source $::env(FLOW_SETTINGS)
 if {![info exists eco_block_input_slew_ps]} {
     set eco_block_input_slew_ps ""
+}
+# Setup slack, in ps, that the ECO's setup repair asks for on the extracted database.
+if {![info exists eco_setup_margin]} {
+    set eco_setup_margin 0
 }
 
 # ECO ON THE ROUTED DATABASE
@@ -310,6 +315,31 @@ set eco_slew_reach_um 80.0
 # clock pins at 364.6 ps.
 set eco_clock_sizes {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 
+# The length of a net's routed wire in um, 0 for a net without one.
+proc eco_wire_length {net} {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+        return 0.0
+    }
+    set length 0
+    set itr [odb::new_dbWirePathItr]
+    set path [odb::new_dbWirePath]
+    set path_shape [odb::new_dbWirePathShape]
+    $itr begin $wire
+    while {[$itr getNextPath $path]} {
+        while {[$itr getNextShape $path_shape]} {
+            set shape [odb::dbWirePathShape_shape_get $path_shape]
+            if {[$shape isVia]} continue
+            set box [$shape getBox]
+            incr length [expr {max([$box dx], [$box dy])}]
+        }
+    }
+    odb::delete_dbWirePathItr $itr
+    odb::delete_dbWirePath $path
+    odb::delete_dbWirePathShape $path_shape
+    return [expr {$length / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
 proc eco_slew_repair {} {
     global eco_slew_buffer eco_slew_reach_um eco_clock_sizes eco_block_input_slew_ps
     set block [ord::get_db_block]
@@ -392,6 +422,16 @@ proc eco_slew_repair {} {
         }
         set dbu [$block getDbUnitsPerMicron]
         set reach [expr {(abs($dx - $sx / [llength $loads]) + abs($dy - $sy / [llength $loads])) / double($dbu)}]
+        # A net with one load is buffered by its routed length where that is longer: the held routing
+        # of an ECO round goes round the wires of the rest, and on top_route_8 the 107 um from the
+        # third round's buffer driver wire19899 to its one load ran 348 um (net19894), 691.9 ps of edge.
+        if {[llength [lmap other [$net getITerms] {expr {[$other isInputSignal] ? $other : [continue]}}]] == 1} {
+            set routed [eco_wire_length $net]
+            if {$routed > $reach} {
+                puts [format "eco: net %s runs %.1f um for %.1f um of reach" $name $routed $reach]
+                set reach $routed
+            }
+        }
         set count [expr {max(1, int(ceil($reach / $eco_slew_reach_um)) - 1)}]
         set name_base eco_slew_[incr index]
         # A net that can't be buffered stays as it is, and the timer's report after the round lists it.
@@ -564,6 +604,145 @@ proc eco_gate_shift {} {
     return $added
 }
 
+# LATE PORT REGISTERS
+# Sign-off's port skew asks each register at a port to be clocked within 55.6 ps of its clock's
+# register mean. On top_route_8 a leaf region of the spine's west end came at 727 to 735 ps against a
+# mean of 677.4 ps, behind a tree net that the tree builder loaded with 27 pins and the ECO's clock
+# repeater on it, and two port registers there (part_repart_way[1] at 733.7 ps) came over; leaf nets
+# 7 and 11 um away switched at 662.6 ps. A port register of the ungated tree that comes later than
+# eco_port_late_ps after its clock's mean moves to the nearest leaf net of the same tree, within
+# eco_port_reach_um, whose registers come within eco_port_window_ps of the mean. A register "at a port"
+# is one that a top port or a partition pin reaches through buffers and inverters alone, into its D
+# input or from its output (counted into any input, the scan enable made all 5,758 registers port
+# registers).
+set eco_port_late_ps 47.0
+set eco_port_window_ps 30.0
+set eco_port_reach_um 20.0
+
+proc eco_through_buffer {inst} {
+    return [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]
+}
+
+proc eco_is_register {inst} {
+    return [expr {[$inst findITerm CLK] ne "NULL" && ![string match ICG* [[$inst getMaster] getName]]}]
+}
+
+proc eco_port_registers {} {
+    set block [ord::get_db_block]
+    set found [dict create]
+    set down {}
+    set up {}
+    foreach bterm [$block getBTerms] {
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+        if {[$bterm getIoType] eq "INPUT"} { lappend down $net } else { lappend up $net }
+    }
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+            if {[$iterm isInputSignal]} { lappend up $net } elseif {[$iterm isOutputSignal]} { lappend down $net }
+        }
+    }
+    set seen [dict create]
+    while {[llength $down]} {
+        set down [lassign $down net]
+        if {[dict exists $seen d[$net getName]]} continue
+        dict set seen d[$net getName] 1
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {[eco_through_buffer $inst]} {
+                foreach out [$inst getITerms] {
+                    if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend down [$out getNet] }
+                }
+            } elseif {[eco_is_register $inst] && [[$iterm getMTerm] getName] eq "D"} {
+                dict set found [$inst getName] 1
+            }
+        }
+    }
+    while {[llength $up]} {
+        set up [lassign $up net]
+        if {[dict exists $seen u[$net getName]]} continue
+        dict set seen u[$net getName] 1
+        set driver [eco_driver $net]
+        if {$driver eq ""} continue
+        set inst [$driver getInst]
+        if {[eco_through_buffer $inst]} {
+            foreach in [$inst getITerms] {
+                if {[$in isInputSignal] && [$in getNet] ne "NULL"} { lappend up [$in getNet] }
+            }
+        } elseif {[eco_is_register $inst]} {
+            dict set found [$inst getName] 1
+        }
+    }
+    return [dict keys $found]
+}
+
+proc eco_port_late_registers {} {
+    global eco_port_late_ps eco_port_window_ps eco_port_reach_um
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set registers [eco_port_registers]
+    puts "eco: [llength $registers] registers at ports"
+    set moved 0
+    foreach clock [lsort [get_property [all_clocks] full_name]] {
+        set port_names [lmap source [get_property [get_clocks $clock] sources] {get_full_name $source}]
+        set port [lindex $port_names 0]
+        if {[$block findBTerm $port] eq "NULL"} continue
+        set mean [dict get [clock_means [list $clock]] $clock]
+        # Leaf nets of the ungated tree, each with its registers' mean arrival and its driver's place.
+        set leaves [dict create]
+        foreach leaf [clock_leaf_nets $port] {
+            lassign $leaf name x y
+            set sinks {}
+            foreach iterm [[$block findNet $name] getITerms] {
+                if {[$iterm isInputSignal] && [eco_is_register [$iterm getInst]] && [[$iterm getMTerm] getName] eq "CLK"} {
+                    lappend sinks $iterm
+                }
+            }
+            if {[llength $sinks]} {
+                dict set leaves $name [list [clock_mean_arrival $sinks] $x $y]
+            }
+        }
+        set late 0
+        foreach name $registers {
+            set inst [$block findInst $name]
+            set clock_pin [$inst findITerm CLK]
+            set net [$clock_pin getNet]
+            if {$net eq "NULL" || ![dict exists $leaves [$net getName]]} continue
+            set arrival [clock_mean_arrival [list $clock_pin]]
+            if {$arrival <= $mean + $eco_port_late_ps} continue
+            incr late
+            lassign [$inst getLocation] rx ry
+            set best ""
+            set best_distance inf
+            dict for {leaf entry} $leaves {
+                lassign $entry leaf_arrival lx ly
+                if {abs($leaf_arrival - $mean) > $eco_port_window_ps} continue
+                set distance [expr {(abs($lx - $rx) + abs($ly - $ry)) / double($dbu)}]
+                if {$distance <= $eco_port_reach_um && $distance < $best_distance} {
+                    set best $leaf
+                    set best_distance $distance
+                }
+            }
+            if {$best eq ""} {
+                puts [format "eco: port register %s at %.1f ps (mean %.1f) has no leaf within %.0f um, left as it is" \
+                    $name $arrival $mean $eco_port_reach_um]
+                continue
+            }
+            $clock_pin disconnect
+            $clock_pin connect [$block findNet $best]
+            incr moved
+            puts [format "eco: port register %s from %s (%.1f ps) to %s (%.1f ps, %.1f um), %s mean %.1f ps" \
+                $name [$net getName] $arrival $best [lindex [dict get $leaves $best] 0] $best_distance $clock $mean]
+        }
+        puts "eco: $late port registers of $clock later than $eco_port_late_ps ps after the mean"
+    }
+    return $moved
+}
+
 # The port budgets count from the registers' mean clock arrival, so the constraints are read again
 # once the parasitics are in, as the final stage and sign-off read them. Read before the parasitics,
 # they left the partition's first ECO round 6.8 ps more setup slack on its inputs than the final
@@ -581,7 +760,7 @@ write_figures $build/${eco_to}_before.rpt $before
 report_checks -path_delay max -group_path_count 5 -format end
 report_checks -path_delay min -group_path_count 5 -format end -scenes fast
 
-set setup_miss [expr {[dict get $before setup_wns_slow_ps] < 0 || [dict get $before setup_wns_fast_ps] < 0}]
+set setup_miss [expr {[dict get $before setup_wns_slow_ps] < $eco_setup_margin || [dict get $before setup_wns_fast_ps] < $eco_setup_margin}]
 set hold_miss [expr {[dict get $before hold_wns_slow_ps] < $eco_hold_margin || [dict get $before hold_wns_fast_ps] < $eco_hold_margin}]
 set drc_nets [eco_drc_nets $eco_drc_report]
 puts "eco: [llength $drc_nets] nets with a violation left by detailed routing"
@@ -613,14 +792,15 @@ puts "eco: $clock_repeaters clock buffers on long branches"
 if {$setup_miss} {
     puts "eco: [eco_gate_shift] clock buffers ahead of clock gates"
 }
+puts "eco: [eco_port_late_registers] late port registers moved to earlier leaf nets"
 # Buffer removal stays off, since it would take out the port buffers again.
-set setup_miss [expr {[sta::worst_slack_cmd max] < 0}]
+set setup_miss [expr {[sta::worst_slack_cmd max] * 1e12 < $eco_setup_margin}]
 # On a database that an earlier round changed, rebuffering can stop on guides that no longer reach
 # every pin (RSZ-0074 in the partition's second round); repair then goes on without new buffers.
 if {$setup_miss} {
-    if {[catch {repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_buffer_removal} message]} {
+    if {[catch {repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_buffer_removal} message]} {
         puts "eco: setup repair stopped ($message), repeated without buffering"
-        repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_buffer_removal -skip_buffering
+        repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_buffer_removal -skip_buffering
     }
 }
 if {$hold_miss} {

@@ -118,6 +118,9 @@ set hold_setup_margin 80
 # left -4.15 ps at the fast corner once the first round's changes were routed (top_route_7), and 5 ps
 # left -8.37 ps after the second round (top_route_8).
 set eco_hold_margin 10
+# Setup slack that the ECO asks for: repaired to 0 ps on the extracted database, the third round's
+# new strip nets into u_part3 came out at -6.2 ps once routed (top_route_8).
+set eco_setup_margin 5
 # The top's ECO rounds hold every net that they do not touch: routing the whole die again takes about
 # as long as its first routing (2 hours 31 minutes on top_route_6), against 54 minutes held. In
 # top_route_8 the whole die's routing in the last round stopped in its third pass, after 2 hours 15
