@@ -137,6 +137,117 @@ foreach clock [all_clocks] {
 set stream [open $out_dir/${design}_$role.lib]
 set text [read $stream]
 close $stream
+
+# DERATED INPUT CHECKS
+# write_timing_model times the paths behind each input nominally, without the constraints' derates,
+# and from an ideal edge at the pin, and writes one setup and one hold value a pin. The top times the
+# partition's arcs as a cell's, so its derates reach the output arcs (cell delays) but not the input
+# checks, and its edges at the partition's pins come at up to 150 ps (eco_block_input_slew_ps). On
+# l1d_part_route_9 and top_route_8, flat timing found u_part3/dmareq_strb[15] 44 ps worse than the
+# view did: 24.6 ps from the derates on 264 ps of data path and 228 ps of clock inside the partition
+# (the view's 29.1 ps setup is the nominal value exactly), and about 23 ps from the 84 ps edge at the
+# pin into its two hold buffers. Each setup and hold value therefore becomes a table over the pin's own
+# edge: the view's value plus the difference between the nominal slack from an ideal edge and the
+# derated slack from that edge, both timed here from the pin.
+set check_slews_ps {5 40 80 150 320}
+set check_ports {}
+foreach port [all_inputs] {
+    set name [get_full_name $port]
+    if {$name in $clock_ports} continue
+    lappend check_ports $name
+}
+# Worst slack of the paths from a port at one edge, in ps, or "" where none is timed.
+proc abstract_port_slack {name edge delay} {
+    set ends [find_timing_paths -${edge}_from [get_ports $name] -path_delay $delay -group_path_count 1]
+    if {![llength $ends]} {
+        return ""
+    }
+    set worst ""
+    foreach end $ends {
+        set slack [expr {1e12 * [$end slack]}]
+        if {$worst eq "" || $slack < $worst} { set worst $slack }
+    }
+    return $worst
+}
+# The ports' budgets count from the registers' mean arrival, which the derates move too (12.2 ps at
+# dmareq_strb[15]), so each port is launched here from the clock's ideal edge instead: the difference
+# of two slacks then holds the paths inside the partition alone.
+if {[llength [all_clocks]] != 1} {
+    error "abstract: the derated checks assume one clock, the view has [llength [all_clocks]]"
+}
+set_input_delay 0 -clock [all_clocks] [get_ports $check_ports]
+set derated [dict create]
+foreach slew $check_slews_ps {
+    set_input_transition $slew [get_ports $check_ports]
+    foreach name $check_ports {
+        foreach edge {rise fall} {
+            dict set derated $name $edge $slew max [abstract_port_slack $name $edge max]
+            dict set derated $name $edge $slew min [abstract_port_slack $name $edge min]
+        }
+    }
+}
+unset_timing_derate
+set_input_transition 0 [get_ports $check_ports]
+set nominal [dict create]
+foreach name $check_ports {
+    foreach edge {rise fall} {
+        dict set nominal $name $edge max [abstract_port_slack $name $edge max]
+        dict set nominal $name $edge min [abstract_port_slack $name $edge min]
+    }
+}
+set template "  lu_table_template(check_slew) {\n    variable_1 : constrained_pin_transition;\n"
+append template "    index_1(\"[join $check_slews_ps {, }]\");\n  }\n"
+if {![regsub {\n  lu_table_template\(template_1\) \{} $text "\n$template  lu_table_template(template_1) \{" text]} {
+    error "abstract: no table template in the view to add the check template beside"
+}
+# The view is edited line by line: a pin's block opens with pin("name") and its direction, a check
+# with its timing_type, and each constraint of a check is a scalar with one values line.
+set checks 0
+set lines [split $text "\n"]
+set out_lines {}
+set pin ""
+set type ""
+for {set index 0} {$index < [llength $lines]} {incr index} {
+    set line [lindex $lines $index]
+    if {[regexp {^    pin\("([^"]+)"\) \{$} $line -> name]} {
+        set pin [expr {[string match "*direction : input;*" [lindex $lines [expr {$index + 1}]]] ? $name : ""}]
+        set type ""
+    } elseif {[regexp {^\s+timing_type : (\S+);$} $line -> found]} {
+        set type $found
+    } elseif {$pin ne "" && $type in {setup_rising hold_rising}
+              && [regexp {^(\s+)(rise|fall)_constraint\(scalar\) \{$} $line -> indent edge]
+              && [regexp {^\s+values\("([^"]+)"\);$} [lindex $lines [expr {$index + 1}]] -> old]} {
+        set delay [expr {$type eq "setup_rising" ? "max" : "min"}]
+        if {![dict exists $nominal $pin]} {
+            error "abstract: the view checks $pin, which is not an input port here"
+        }
+        set base [dict get $nominal $pin $edge $delay]
+        if {$base eq ""} {
+            error "abstract: the view checks $pin ($type, $edge) but no path from it is timed"
+        }
+        set values {}
+        foreach slew $check_slews_ps {
+            set slack [dict get $derated $pin $edge $slew $delay]
+            if {$slack eq ""} {
+                error "abstract: no path from $pin ($type, $edge) is timed at a $slew ps edge"
+            }
+            lappend values [format %.5f [expr {$old + $base - $slack}]]
+        }
+        lappend out_lines "${indent}${edge}_constraint(check_slew) \{"
+        lappend out_lines "$indent  index_1(\"[join $check_slews_ps {, }]\");"
+        lappend out_lines "$indent  values(\"[join $values {, }]\");"
+        incr index
+        incr checks
+        continue
+    }
+    lappend out_lines $line
+}
+set edited [join $out_lines "\n"]
+if {$checks == 0} {
+    error "abstract: no input check found in the view [file tail $out_dir/${design}_$role.lib]"
+}
+set text $edited
+puts "abstract: $checks input checks derated over edges of $check_slews_ps ps"
 set limited 0
 set edited ""
 set start 0
