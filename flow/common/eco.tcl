@@ -687,9 +687,9 @@ proc eco_port_late_registers {} {
     set registers [eco_port_registers]
     puts "eco: [llength $registers] registers at ports"
     set moved 0
-    foreach clock [lsort [get_property [all_clocks] full_name]] {
-        set port_names [lmap source [get_property [get_clocks $clock] sources] {get_full_name $source}]
-        set port [lindex $port_names 0]
+    foreach clock_object [all_clocks] {
+        set clock [get_full_name $clock_object]
+        set port [get_full_name [lindex [get_property $clock_object sources] 0]]
         if {[$block findBTerm $port] eq "NULL"} continue
         set mean [dict get [clock_means [list $clock]] $clock]
         # Leaf nets of the ungated tree, each with its registers' mean arrival and its driver's place.
