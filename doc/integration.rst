@@ -284,7 +284,7 @@ The LEF view ``l1d_part.lef`` is a ``CLASS BLOCK`` macro of 150 x 126 um. Its 98
 
 The obstructions do not follow the shapes of the stage that writes the view. The LEF therefore changes only if a pin moves, and every stage's view is the same file. The make rule compares every later view with the placed partition's and stops if they differ. The views of the placed, the tree-stage and the final partition of run ``l1d_part_route_5`` are the same file (``cmp``).
 
-The Liberty views are written from the final database with ``write_timing_model``, one for each corner. Each one is written in a session of its own with only its corner loaded, because with several corners loaded every view took the slow corner's clock-to-output. The session reads the partition's constraints without their driving cells, because the model would otherwise count the clock pin's driver (a BUFx2) into every arc. The top is synthesized and placed against the views of the placed partition, builds its tree and routes against the views of a chosen stage (``TOP_VIEWS_STAGE``, the final views in run ``top_route_5``), and takes its ECO, final stage and sign-off against the final views. Every signal input of the timing views carries the kit's slew limit of 320 ps (``max_transition``), the limit of the partition's own port cells, so the top's timer and sign-off hold the top's nets into the partitions to it; the views' arcs are characterized at an ideal edge, so the top's ECO buffers those nets to 150 ps (``eco_block_input_slew_ps``). Sign-off does not compare the views with the partition's layout. ``make flat-timing`` times both levels flat for that, and it has not run on this pass.
+The Liberty views are written from the final database with ``write_timing_model``, one for each corner. Each one is written in a session of its own with only its corner loaded, because with several corners loaded every view took the slow corner's clock-to-output. The session reads the partition's constraints without their driving cells, because the model would otherwise count the clock pin's driver (a BUFx2) into every arc. The top is synthesized and placed against the views of the placed partition, builds its tree and routes against the views of a chosen stage (``TOP_VIEWS_STAGE``, the final views in run ``top_route_5``), and takes its ECO, final stage and sign-off against the final views. Every signal input of the timing views carries the kit's slew limit of 320 ps (``max_transition``), the limit of the partition's own port cells, so the top's timer and sign-off hold the top's nets into the partitions to it, and the top's ECO buffers those nets to 150 ps (``eco_block_input_slew_ps``). ``write_timing_model`` writes each input's setup and hold check as one nominal value from an ideal edge; a timer derates the views' output arcs as cell delays, but not their checks. The views therefore carry each input check as a table over the pin's own edge (5, 40, 80, 150 and 320 ps): the nominal value plus the difference between the pin's nominal slack from an ideal edge and its slack with the constraints' derates from that edge, timed in the same session with the port launched from the clock's ideal edge (``flow/top/abstract.tcl``, commit ``9bfe24d``). Without it, flat timing found ``u_part3/dmareq_strb[15]`` 44 ps worse than the view (run ``top_route_8``). An integrator who times the top against these views gets the partition's derated checks; one who times both netlists flat with ``make flat-timing`` gets the reference.
 
 Scan
 ----

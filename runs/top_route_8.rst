@@ -191,3 +191,58 @@ build/signoff/l1d_top_r8_drc`` was started beside it and had not finished when t
 1.728 %, VSS 0.416 + 0.850 = 1.266 %). ``make flat-timing FLAT_TOP_DIR=build/signoff/l1d_top_r8``
 fails: setup -50.4 ps at SS on the same strobe path into ``u_part3`` (hold buffers 135.1 and 90.5 ps),
 hold -10.1 ps at FF at the top's ``status_parity_set[1]``, fed from a partition output.
+
+DRC of the third round
+----------------------
+
+``signoff run signoff/l1d_top.toml --only drc -j 6 --out build/signoff/l1d_top_r8_drc`` (run again in
+full after the first try was stopped; 3,727 s). The deck ran on 295 of the die's 1,472 windows, which
+the command draws at random:
+
+.. code-block:: text
+
+   FAIL  drc    M2.S.6  87 'Min. corner-to-corner spacing between two M2 : 20nm'
+                M3.S.6 244 'Min. corner-to-corner spacing between two M3 : 20nm'
+                M4.W.3 206 'M4 vertical width may not be an even integer multiple of its minimum width'
+         gds/wires and gds/cells pass
+
+The M2.S.6 and M3.S.6 markers are the routing check's corner-spacing errors. The M4.W.3 markers lie in
+``u_part0`` (80 to 100 um, 400 to 410 um) and ``u_part3`` (210 to 260 um, 40 to 60 um), both at the
+partition's local (62 to 88 um, 86 to 87 um): they are the partition's power-grid vias
+``via4_5_216_96_2_1_250_58`` from the tag macros' M5 straps to their M4 supply bars, whose M4 box is
+96 nm tall, four times the minimum width. The partition has 800 of them. The partition's own sign-off
+(``l1d_part_route_9``) ran its deck on 39 of its 195 windows and drew none of them, so it passed.
+
+Corner-spacing repair of the third round (top_route_8b)
+-------------------------------------------------------
+
+The corner-spacing stage of commit ``02b8610`` (``flow/common/corner_stage.tcl``, here run round by
+round on ``7_eco`` with the rounds' first version of the choices, the second net's line end first and
+then the first's, 4 nm past the other), then the final stage and the GDS in ``build/l1d_top_r8b``:
+
+.. code-block:: text
+
+   round 1   815 markers of the router's checker: Corner Spacing 404, Lef58EolKeepOut 299,
+             Metal Spacing 69, Lef58SpacingEndOfLine 31, Min Width 12
+   round 2   403 patches: 380 kept, 23 changed (the marker stayed, or a new marker came within 40 nm)
+   round 3   403 patches: 399 kept, 4 dropped (no choice repaired them)
+   round 4   399 patches, 416 markers: Corner Spacing 5, the others as in round 1; done
+   final     setup -6.21 ps (SS), hold +10.55 ps (SS), +5.78 ps (FF), as before the repair
+
+The markers other than corner spacing are each on one net and are the router's checker's own; the
+sign-off routing check does not list them. ``signoff run build/signoff_cfg/l1d_top_r8b.toml --only routing
+-j 2 --out build/signoff/l1d_top_r8b_routing`` (the sign-off configuration with the files of
+``build/l1d_top_r8b``): ``PASS routing 6 of 6 items passed``, against 362 corner-spacing errors before
+the repair.
+
+The flat timing gap
+-------------------
+
+Timed alone on ``l1d_part_route_9``'s final database at the slow corner, with the partition's own
+constraints, ``dmareq_strb[15]``'s falling input to ``u_dma_port.s2_strb[15]`` has a slack of 348.9 ps
+without derates from an ideal edge, 324.3 ps with the constraints' derates (0.95 early, 1.05 late) and
+302.3 ps with derates and an 80 ps edge at the pin. The view's setup value, 29.1 ps, is the nominal
+path: 251.2 ps of data less 240.3 ps of clock plus 18.2 ps of setup. The top derates the view's output
+arcs as cell delays but not its checks, so the view was 24.6 ps short from the derates and 22 ps from the
+edge, the 44 ps between the top's -6.2 ps and flat timing's -50.4 ps. The views of commit ``9bfe24d``
+carry each check as a table over the pin's edge, with the derates.
