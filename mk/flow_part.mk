@@ -47,7 +47,7 @@ $(PART_BUILD)/2_floorplan.odb: $(PART_BUILD)/stamps/floorplan
 	$(PART_OPENROAD) -log $(PART_BUILD)/logs/2_floorplan.log flow/part/floorplan.tcl
 
 $(PART_BUILD)/stamps/pdn: $(PART_BUILD)/2_floorplan.odb PART_FORCE
-	$(call part_stamp,$(PART_BUILD)/2_floorplan.odb flow/part/pdn.tcl $(PART_SETUP))
+	$(call part_stamp,$(PART_BUILD)/2_floorplan.odb flow/part/pdn.tcl flow/common/pdn_vias.tcl $(PART_SETUP))
 
 $(PART_BUILD)/3_pdn.odb: $(PART_BUILD)/stamps/pdn
 	rm -f $@

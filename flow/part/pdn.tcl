@@ -1,5 +1,6 @@
 source flow/common/stage.tcl
 source flow/part/settings.tcl
+source flow/common/pdn_vias.tcl
 
 stage_open 2_floorplan
 
@@ -32,13 +33,17 @@ add_pdn_connect -grid core -layers {M5 M6}
 define_pdn_grid -name tags -macro -cells fakeram7_64x28 -halo $tag_grid_halo
 add_pdn_stripe -grid tags -layer M5 {*}$tag_m5_strap -snap_to_grid
 add_pdn_connect -grid tags -layers {M2 M5}
-add_pdn_connect -grid tags -layers {M4 M5}
+# One row of wide cuts a crossing: the tag macros' supply bars are 96 nm tall, and two rows need an
+# M4 box of 104 nm or more, which would reach past the bar. pdn_odd_m4_vias then gives the via an M4
+# box of 72 nm (rule M4.W.3; run top_route_8 found 206 such markers in the top's deck run).
+add_pdn_connect -grid tags -layers {M4 M5} -max_rows 1
 add_pdn_connect -grid tags -layers {M5 M6}
 
 define_pdn_grid -name data -macro -cells fakeram_256x64 -halo [lrepeat 4 $macro_halo]
 add_pdn_connect -grid data -layers {M4 M5}
 
 pdngen
+pdn_odd_m4_vias
 
 # CHECKS
 foreach net {VDD VSS} {
