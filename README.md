@@ -19,6 +19,12 @@ The figures below come from the runs named in `runs/`, at the slow corner (SS) w
 - The bench's repartition run times each partition's walk idle and under a load stream, and its `victim_full` run walks every partition while misses wait behind narrow stores: two surviving mutants (the engine's 15-cycle wait, an early L2 request in partition 3) now fail the bench (top mutants 29 of 30, control 20 of 20).
 - `make handoff` writes both revisions (base and respin) with per-corner SPEF names, the respin partition's views and each level's spare map; the respin targets extract their final databases.
 
+Commits `02b8610` to `442151d`, after that pass, changed the flow without a run of the whole flow on them (the build folder with `top_route_8`'s databases was not kept, so every figure above still comes from the runs named):
+
+- A corner-spacing repair stage (`7_fix`, `flow/common/corner_fix.tcl`) after the top's held ECO routing: on `top_route_8`'s third round (`top_route_8b` in `runs/top_route_8.rst`) sign-off's `routing` check passes (6 of 6 items), against 362 corner-spacing errors before; timing unchanged (setup -6.21 ps).
+- The top's ECO moves a late port register to an earlier leaf, counts routed length on slew chains, and repairs setup to a 5 ps margin; the partition's views carry each input check as a table over the pin's edge with the derates (the 44 ps between the top's -6.2 ps and flat timing's -50.4 ps, `runs/top_route_8.rst`). A fourth ECO round with them on `top_route_8b` routed clean in the router's own check and was stopped before its final stage; its figures were not kept.
+- The top's `drc` on `top_route_8`'s third round (before the repair, 295 of 1,472 windows): 87 M2.S.6 and 244 M3.S.6 corner-spacing markers, and 206 M4.W.3 markers at the partitions' tag-macro supply vias, whose M4 box was 96 nm tall, an even multiple of M4's minimum width. The partition's grid now gives those 800 vias one row of cuts and a 72 nm M4 box (`flow/common/pdn_vias.tcl`, which fails its stage if any even-multiple box is left). The partition has not been run past its grid stage with it, so `l1d_part_route_9`'s sign-off stands for the earlier grid only.
+
 The runs of this pass:
 
 - `l1d_part_respin_3`: respin (a) on `l1d_part_route_9` with the whole block routed again (25 spare cells, 44 nets, 0 routing violations): **SIGNOFF PASS**; `make xor-part` finds no difference from the base on the 14 layers below M1.
