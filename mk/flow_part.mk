@@ -174,7 +174,7 @@ part-gds: $(PART_BUILD)/8_final.gds
 # counts as a failure, since a get_* that matches nothing gives only a warning.
 PART_CHECK = CHECK_DB=$(PART_BUILD)/4_place.odb CHECK_SETTINGS=flow/part/settings.tcl $(PART_OPENROAD)
 
-.PHONY: part-checks part-checks-bad part-check-floorplan part-check-floorplan-bad ci-part-place
+.PHONY: part-checks part-checks-bad part-check-floorplan part-check-floorplan-bad part-pdn-bad ci-part-place
 part-checks: $(PART_BUILD)/4_place.odb
 	CHECK_MODE=func $(PART_CHECK) -log $(PART_BUILD)/logs/checks_func.log flow/common/placement_checks.tcl
 	CHECK_MODE=scan_shift $(PART_CHECK) -log $(PART_BUILD)/logs/checks_scan_shift.log flow/common/placement_checks.tcl
@@ -212,6 +212,21 @@ part-check-floorplan-bad: $(PART_BUILD)/4_place.odb
 	@grep "FAIL:" $(PART_BUILD)/logs/check_bad_floorplan.log | sed "s/^FAIL:/caught:/"
 	@echo "the floorplan check found every fault of the test case"
 
+# The grid stage, run on the partition's floorplan with its via replacement disabled by the test case,
+# must stop on its own check of the supply vias' M4 boxes, and save no database.
+part-pdn-bad: $(PART_BUILD)/2_floorplan.odb
+	rm -rf $(PART_BUILD)/bad_pdn
+	mkdir -p $(PART_BUILD)/bad_pdn
+	ln -s $(CURDIR)/$(PART_BUILD)/2_floorplan.odb $(PART_BUILD)/bad_pdn/2_floorplan.odb
+	@if $(subst FLOW_BUILD=$(PART_BUILD),FLOW_BUILD=$(PART_BUILD)/bad_pdn,$(PART_OPENROAD)) \
+	    tests/cases/l1d_part_bad_pdn.tcl > $(PART_BUILD)/logs/bad_pdn.log 2>&1; then \
+	    echo "FAIL: the grid stage passed a grid whose vias were not replaced"; exit 1; fi
+	@grep -q "supply vias keep an M4 box of an even multiple" $(PART_BUILD)/logs/bad_pdn.log \
+	    || { echo "FAIL: the grid stage failed, but not on its via check; see $(PART_BUILD)/logs/bad_pdn.log"; exit 1; }
+	@test ! -e $(PART_BUILD)/bad_pdn/3_pdn.odb || { echo "FAIL: the grid stage saved a database"; exit 1; }
+	@grep "^pdn:\|even multiple" $(PART_BUILD)/logs/bad_pdn.log | sed "s/^/caught: /"
+	@echo "the grid stage's via check stopped the grid of the test case"
+
 # At most two sessions of four threads run at once, so the checks go one after the other.
 .NOTPARALLEL: ci-part-place
-ci-part-place: part-checks part-checks-bad part-check-floorplan part-check-floorplan-bad
+ci-part-place: part-checks part-checks-bad part-check-floorplan part-check-floorplan-bad part-pdn-bad
