@@ -905,7 +905,7 @@ That is 22 cells. A full grid group with the group that first stood beside the a
 Respin (b)
 ~~~~~~~~~~
 
-The base grants a flush entry whenever one entry is open, and with that threshold the synthesized grant logic does not depend on ``reserve_flush`` at all, so no gate of the base holds the threshold. The respin therefore gates each partition's entry request as the grant logic sees it: a request stands only if it is not a flush or if at least five entries are open (``flow/respin/top_b.tcl``). The open count is read from its flops' inverted outputs, and the east partitions' requests, which the top registers, take the gate in inverted form.
+The base grants a flush entry whenever one entry is open, and with that threshold the synthesized grant logic does not depend on ``reserve_flush`` at all, so no gate of the base holds the threshold. The respin therefore gates each partition's entry request as the grant logic sees it: a request stands only if it is not a flush or if at least five entries are open (``flow/respin/top_b.tcl``). The open count is read from its flops' inverted outputs. The east partitions' requests pass through a register at the top by the partition's pins, whose inverted output reaches the grant logic through an inverter beside it; the gate reads the request at that inverter's output, beside the grant logic, and is taken from the full group with the shortest sum of distances to the inverter, the flush flag's register, the open flag and the loads. The open flag reaches the east gates through one spare buffer. Where the inverted output reaches other logic than inverters, the gate takes the inverted form (a NOR2 of the flush flag and the open flag, and an AO22 wired as an OR). The first version read the inverted output beside the free count and gave partition 3's gate 475.4 ps of input slew (run top_respin_1).
 
 .. list-table::
    :header-rows: 1
@@ -918,13 +918,16 @@ The base grants a flush entry whenever one entry is open, and with that threshol
      - 3
      - open count bits 6 and 3, bits 5 and 4, and the comparison with 5
    * - NOR2xp33
-     - 3
-     - bits 6 to 3 all zero, and the gate of each east request
+     - 1
+     - bits 6 to 3 all zero
    * - AO22x1
      - 5
      - bits 2 to 0 below five, and the gate of each request
    * - INVx1
      - 2
      - the flush flag of each west request
+   * - BUFx2
+     - 1
+     - the open flag for the east requests
 
-That is 13 cells from the five full groups nearest the free count, the group placed there for this respin among them.
+That is 12 cells, from the full groups nearest the free count (the group placed there for this respin among them) and, for the east requests, from the groups beside their inverters (a dry run of the choice, without routing, on the top's global-routed database of run top_route_9 took the AO22 of ``spare_109`` at (56.8, 278.9) um for partition 1 and of ``spare_78`` at (67.1, 236.5) um for partition 3, beside their inverters, with the buffer of ``spare_109``).

@@ -1,6 +1,7 @@
 source flow/common/stage.tcl
 source flow/common/spares.tcl
 source flow/common/held_route.tcl
+source flow/respin/spare_pick.tcl
 source $::env(FLOW_SETTINGS)
 
 # BASE DATABASE
@@ -89,7 +90,7 @@ set dbu [$block getDbUnitsPerMicron]
 lassign [spare_centroid $spare_near] near_x near_y
 set free_spares [dict create]
 foreach inst [$block getInsts] {
-    if {![regexp {^spare_\d+_(nand|nor|inverter|andor)\d+$} [$inst getName]] || ![spare_is_free $inst]} continue
+    if {![regexp {^spare_\d+_(nand|nor|inverter|andor|buffer)\d+$} [$inst getName]] || ![spare_is_free $inst]} continue
     lassign [$inst getLocation] x y
     set distance [expr {hypot($x / double($dbu) - $near_x, $y / double($dbu) - $near_y)}]
     dict lappend free_spares [[$inst getMaster] getName] [list $distance $inst]
@@ -114,29 +115,6 @@ proc respin_connect {iterm net} {
     }
     $iterm connect $net
     dict set touched [$net getName] $net
-}
-
-# The nearest free spare of a master, its inputs connected in order and its output on a new net.
-proc spare_gate {master inputs output name} {
-    global free_spares block used
-    set spares [expr {[dict exists $free_spares $master] ? [dict get $free_spares $master] : {}}]
-    if {[llength $spares] == 0} {
-        respin_fail "no free $master left for $name"
-    }
-    lassign [lindex $spares 0] distance inst
-    dict set free_spares $master [lrange $spares 1 end]
-    if {[$block findNet $name] ne "NULL"} {
-        respin_fail "the base already has a net $name"
-    }
-    set net [odb::dbNet_create $block $name]
-    $inst setDoNotTouch 0
-    foreach {pin source} $inputs {
-        respin_connect [$inst findITerm $pin] $source
-    }
-    respin_connect [$inst findITerm $output] $net
-    $inst setDoNotTouch 1
-    lappend used [format "%s %s %.1f um %s" [$inst getName] $master $distance $name]
-    return $net
 }
 
 # LOADS THAT REACH LOGIC
@@ -214,9 +192,81 @@ set flush_open [spare_gate NAND2xp5_ASAP7_75t_L [list A $open_high_zero B $open_
 
 # REQUESTS OF THE PARTITIONS
 # A west partition's request reaches the arbiter from its pins. An east partition's passes through a
-# register at the top, whose QN output carries the complement.
+# register at the top, whose QN output carries the complement. Where the complement's logic loads,
+# below the base's buffers, are inverters alone, the request is read at their outputs, beside the
+# arbiter, and gated in true form as a west one is: the complement's own wire runs from the register by
+# the partition's pins, and a gate that read it beside the arbiter took that whole wire on one input
+# (run top_respin_1: the AO22 of partition 3 at 475.4 ps of input slew, 193 um from the register).
+proc leaf_loads {net} {
+    set leaves {}
+    foreach iterm [logic_loads $net] {
+        set below [buffer_output [$iterm getInst]]
+        if {$below ne "NULL"} {
+            lappend leaves {*}[leaf_loads $below]
+        } else {
+            lappend leaves $iterm
+        }
+    }
+    return $leaves
+}
+
+proc request_inverters {net} {
+    set outputs {}
+    foreach iterm [leaf_loads $net] {
+        set inst [$iterm getInst]
+        if {[string match spare_* [$inst getName]] || ![regexp {^INV} [[$inst getMaster] getName]]} {
+            return {}
+        }
+        set output [$inst findITerm Y]
+        if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+            return {}
+        }
+        lappend outputs [$output getNet]
+    }
+    return $outputs
+}
+
+# The gates read in true form stand beside their inverters, up to 100 um east of the free count, and
+# take the open flag through one spare buffer, so that the NAND2 that makes it drives the west gates
+# alone (placement estimate of the first version: 427 ps at the east gates' inputs).
+set inverted_requests [dict create]
 foreach part {0 1 2 3} {
     set valid_register "reserve_valid\[$part\]"
+    if {[dict exists $registers $valid_register]} {
+        set inverted [request_inverters [register_complement $valid_register]]
+        if {[llength $inverted] > 0} {
+            dict set inverted_requests $part $inverted
+        }
+    }
+}
+if {[dict size $inverted_requests] > 0} {
+    set east_points [driver_point $flush_open]
+    foreach valid [concat {*}[dict values $inverted_requests]] {
+        lappend east_points {*}[driver_point $valid]
+    }
+    set flush_open_east [spare_gate BUFx2_ASAP7_75t_L [list A $flush_open] Y respin_b_flush_open_east $east_points]
+}
+
+foreach part {0 1 2 3} {
+    set valid_register "reserve_valid\[$part\]"
+    if {[dict exists $inverted_requests $part]} {
+        set flush_n [register_complement "reserve_flush\[$part\]"]
+        set index 0
+        foreach valid [dict get $inverted_requests $part] {
+            set loads [request_loads $valid $part]
+            # Taken by the sum of its distances to the inverter, the two flush drivers and the loads.
+            set points [list {*}[driver_point $valid] {*}[driver_point $flush_n] {*}[driver_point $flush_open_east] \
+                [pin_centre $loads]]
+            set gated [spare_gate AO22x1_ASAP7_75t_L [list A1 $valid A2 $flush_n B1 $valid B2 $flush_open_east] Y \
+                respin_b_part${part}_reserve_valid_$index $points]
+            foreach iterm $loads {
+                respin_connect $iterm $gated
+            }
+            puts "respin_b: partition $part: [llength $loads] loads of its request, read at [$valid getName], moved to [$gated getName]"
+            incr index
+        }
+        continue
+    }
     if {[dict exists $registers $valid_register]} {
         set valid_n [register_complement $valid_register]
         set flush_n [register_complement "reserve_flush\[$part\]"]
