@@ -20,7 +20,9 @@ TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* *_ASAP7_75t_R
 TOP_EARLY := $(TOP_BUILD)/abstract_place
 TOP_VIEWS_STAGE ?= 6_grt
 TOP_ECO ?= repair
-TOP_ECO_ROUNDS ?= 2
+# Three rounds: on top_route_8 and top_route_9 the second round ended at -26.1 and -27.0 ps of setup
+# (new buffers timed on wire-load models until routed), and top_route_8's third took it to -6.2 ps.
+TOP_ECO_ROUNDS ?= 3
 # With TOP_ECO_ROUNDS=3 a middle round (7_eco2) repairs the first round's extracted database, and the
 # last round repairs the middle one's.
 # With TOP_ECO_ROUNDS=4 a third round (7_eco3) repairs the middle one's, and the last round repairs the

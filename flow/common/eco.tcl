@@ -618,6 +618,16 @@ proc eco_gate_shift {} {
 set eco_port_late_ps 47.0
 set eco_port_window_ps 30.0
 set eco_port_reach_um 20.0
+# A late port register behind a clock gate can't change nets, since every leaf of its gate's subtree
+# comes as late. Its leaf buffer is sized up to eco_port_leaf_cell instead. On l1d_part_route_10 the
+# core port's entry registers came 60.5 ps after the mean at sign-off, behind a BUFx4 leaf with seven
+# registers at the end of the gate's three buffer levels; a BUFx12f there took 14.3 ps off them (timed
+# on that run's final database and extraction).
+set eco_port_leaf_cell BUFx12f_ASAP7_75t_L
+# A leaf net takes at most eco_port_leaf_take moved registers: the leaf's arrival is read before the
+# move, and on l1d_part_route_10 the first round put 23 registers on clock_split_2 (a BUFx4 with one
+# register, at 299.7 ps), whose registers then came at 352.5 ps.
+set eco_port_leaf_take 3
 
 proc eco_through_buffer {inst} {
     return [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]
@@ -680,13 +690,38 @@ proc eco_port_registers {} {
     return [dict keys $found]
 }
 
+# Whether a clock net lies on the tree of a clock port: its drivers, through buffers, inverters and
+# clock gates, reach the port.
+proc eco_on_tree {net port} {
+    for {set depth 0} {$depth < 64} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getName] eq $port} { return 1 }
+        }
+        set driver [eco_driver $net]
+        if {$driver eq ""} { return 0 }
+        set inst [$driver getInst]
+        if {![regexp {^(BUF|INV|CKINV|HB|ICG)} [[$inst getMaster] getName]]} { return 0 }
+        set next ""
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] in {A CLK} && [$iterm getNet] ne "NULL"} {
+                set next [$iterm getNet]
+            }
+        }
+        if {$next eq ""} { return 0 }
+        set net $next
+    }
+    return 0
+}
+
 proc eco_port_late_registers {} {
-    global eco_port_late_ps eco_port_window_ps eco_port_reach_um
+    global eco_port_late_ps eco_port_window_ps eco_port_reach_um eco_port_leaf_cell eco_port_leaf_take
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
     set registers [eco_port_registers]
     puts "eco: [llength $registers] registers at ports"
     set moved 0
+    set sized 0
+    set taken [dict create]
     foreach clock_object [all_clocks] {
         set clock [get_full_name $clock_object]
         set port [get_full_name [lindex [get_property $clock_object sources] 0]]
@@ -711,7 +746,29 @@ proc eco_port_late_registers {} {
             set inst [$block findInst $name]
             set clock_pin [$inst findITerm CLK]
             set net [$clock_pin getNet]
-            if {$net eq "NULL" || ![dict exists $leaves [$net getName]]} continue
+            if {$net eq "NULL"} continue
+            if {![dict exists $leaves [$net getName]]} {
+                # Behind a clock gate: the leaf buffer is sized up, once.
+                if {![eco_on_tree $net $port]} continue
+                set arrival [clock_mean_arrival [list $clock_pin]]
+                if {$arrival <= $mean + $eco_port_late_ps} continue
+                incr late
+                set driver [eco_driver $net]
+                if {$driver eq ""} continue
+                set leaf [$driver getInst]
+                set master [[$leaf getMaster] getName]
+                if {$master eq $eco_port_leaf_cell} continue
+                if {![regexp {^BUF} $master] || [$leaf isDoNotTouch]} {
+                    puts [format "eco: port register %s at %.1f ps (mean %.1f) behind %s (%s), left as it is" \
+                        $name $arrival $mean [$leaf getName] $master]
+                    continue
+                }
+                replace_cell [get_cells [$leaf getName]] $eco_port_leaf_cell
+                incr sized
+                puts [format "eco: port register %s at %.1f ps (mean %.1f), gated leaf %s from %s to %s" \
+                    $name $arrival $mean [$leaf getName] $master $eco_port_leaf_cell]
+                continue
+            }
             set arrival [clock_mean_arrival [list $clock_pin]]
             if {$arrival <= $mean + $eco_port_late_ps} continue
             incr late
@@ -721,6 +778,7 @@ proc eco_port_late_registers {} {
             dict for {leaf entry} $leaves {
                 lassign $entry leaf_arrival lx ly
                 if {abs($leaf_arrival - $mean) > $eco_port_window_ps} continue
+                if {[dict exists $taken $leaf] && [dict get $taken $leaf] >= $eco_port_leaf_take} continue
                 set distance [expr {(abs($lx - $rx) + abs($ly - $ry)) / double($dbu)}]
                 if {$distance <= $eco_port_reach_um && $distance < $best_distance} {
                     set best $leaf
@@ -728,18 +786,20 @@ proc eco_port_late_registers {} {
                 }
             }
             if {$best eq ""} {
-                puts [format "eco: port register %s at %.1f ps (mean %.1f) has no leaf within %.0f um, left as it is" \
+                puts [format "eco: port register %s at %.1f ps (mean %.1f) has no leaf with room within %.0f um, left as it is" \
                     $name $arrival $mean $eco_port_reach_um]
                 continue
             }
             $clock_pin disconnect
             $clock_pin connect [$block findNet $best]
+            dict incr taken $best
             incr moved
             puts [format "eco: port register %s from %s (%.1f ps) to %s (%.1f ps, %.1f um), %s mean %.1f ps" \
                 $name [$net getName] $arrival $best [lindex [dict get $leaves $best] 0] $best_distance $clock $mean]
         }
         puts "eco: $late port registers of $clock later than $eco_port_late_ps ps after the mean"
     }
+    puts "eco: $sized gated leaf buffers of late port registers sized up"
     return $moved
 }
 
