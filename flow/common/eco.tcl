@@ -609,8 +609,8 @@ proc eco_gate_shift {} {
 # register mean. On top_route_8 a leaf region of the spine's west end came at 727 to 735 ps against a
 # mean of 677.4 ps, behind a tree net that the tree builder loaded with 27 pins and the ECO's clock
 # repeater on it, and two port registers there (part_repart_way[1] at 733.7 ps) came over; leaf nets
-# 7 and 11 um away switched at 662.6 ps. A port register of the ungated tree that comes later than
-# eco_port_late_ps after its clock's mean moves to the nearest leaf net of the same tree, within
+# 7 and 11 um away switched at 662.6 ps. A port register of the ungated tree that comes more than
+# eco_port_late_ps after or before its clock's mean moves to the nearest other leaf net of the tree, within
 # eco_port_reach_um, whose registers come within eco_port_window_ps of the mean. A register "at a port"
 # is one that a top port or a partition pin reaches through buffers and inverters alone, into its D
 # input or from its output (counted into any input, the scan enable made all 5,758 registers port
@@ -769,8 +769,10 @@ proc eco_port_late_registers {} {
                     $name $arrival $mean [$leaf getName] $master $eco_port_leaf_cell]
                 continue
             }
+            # A port register as early is moved as well: on top_route_9 the top's reset register
+            # port_rst_n[0] hung on a trunk net at 573.7 ps against a mean of 679.3 ps.
             set arrival [clock_mean_arrival [list $clock_pin]]
-            if {$arrival <= $mean + $eco_port_late_ps} continue
+            if {abs($arrival - $mean) <= $eco_port_late_ps} continue
             incr late
             lassign [$inst getLocation] rx ry
             set best ""
@@ -779,6 +781,7 @@ proc eco_port_late_registers {} {
                 lassign $entry leaf_arrival lx ly
                 if {abs($leaf_arrival - $mean) > $eco_port_window_ps} continue
                 if {[dict exists $taken $leaf] && [dict get $taken $leaf] >= $eco_port_leaf_take} continue
+                if {$leaf eq [$net getName]} continue
                 set distance [expr {(abs($lx - $rx) + abs($ly - $ry)) / double($dbu)}]
                 if {$distance <= $eco_port_reach_um && $distance < $best_distance} {
                     set best $leaf
@@ -797,7 +800,7 @@ proc eco_port_late_registers {} {
             puts [format "eco: port register %s from %s (%.1f ps) to %s (%.1f ps, %.1f um), %s mean %.1f ps" \
                 $name [$net getName] $arrival $best [lindex [dict get $leaves $best] 0] $best_distance $clock $mean]
         }
-        puts "eco: $late port registers of $clock later than $eco_port_late_ps ps after the mean"
+        puts "eco: $late port registers of $clock more than $eco_port_late_ps ps from the mean"
     }
     puts "eco: $sized gated leaf buffers of late port registers sized up"
     return $moved
@@ -852,7 +855,7 @@ puts "eco: $clock_repeaters clock buffers on long branches"
 if {$setup_miss} {
     puts "eco: [eco_gate_shift] clock buffers ahead of clock gates"
 }
-puts "eco: [eco_port_late_registers] late port registers moved to earlier leaf nets"
+puts "eco: [eco_port_late_registers] late or early port registers moved to other leaf nets"
 # Buffer removal stays off, since it would take out the port buffers again.
 set setup_miss [expr {[sta::worst_slack_cmd max] * 1e12 < $eco_setup_margin}]
 # On a database that an earlier round changed, rebuffering can stop on guides that no longer reach
