@@ -715,6 +715,7 @@ proc eco_on_tree {net port} {
 
 proc eco_port_late_registers {} {
     global eco_port_late_ps eco_port_window_ps eco_port_reach_um eco_port_leaf_cell eco_port_leaf_take
+    global eco_gate_buffer eco_gate_step_ps
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
     set registers [eco_port_registers]
@@ -722,6 +723,7 @@ proc eco_port_late_registers {} {
     set moved 0
     set sized 0
     set taken [dict create]
+    set delayed 0
     foreach clock_object [all_clocks] {
         set clock [get_full_name $clock_object]
         set port [get_full_name [lindex [get_property $clock_object sources] 0]]
@@ -787,6 +789,31 @@ proc eco_port_late_registers {} {
                     set best $leaf
                     set best_distance $distance
                 }
+            }
+            if {$best eq "" && $arrival < $mean} {
+                # An early register with no leaf near takes buffers of eco_gate_buffer ahead of its
+                # clock pin, up to eco_port_window_ps before the mean (top_route_9's port_rst_n[0] on
+                # a trunk net, 103 ps early, had no leaf within 20 um in the window).
+                set count [expr {int(ceil(($mean - $eco_port_window_ps - $arrival) / $eco_gate_step_ps))}]
+                set pin_net $net
+                lassign [eco_location $clock_pin] px py
+                for {set index 1} {$index <= $count} {incr index} {
+                    set buffer_name eco_port_delay_[incr delayed]
+                    insert_buffer -buffer_cell $eco_gate_buffer -net [get_nets [$pin_net getName]] \
+                        -load_pins [list [eco_timer_pin $clock_pin]] \
+                        -location [eco_free_point [expr {$px / double($dbu)}] [expr {$py / double($dbu)}]] \
+                        -buffer_name $buffer_name -net_name ${buffer_name}_net
+                    set new_net [$clock_pin getNet]
+                    if {$new_net eq $pin_net} {
+                        puts "eco: FAIL no buffer was inserted ahead of $name"
+                        error "eco: no buffer was inserted ahead of $name"
+                    }
+                    $new_net setSigType CLOCK
+                    set pin_net $new_net
+                }
+                puts [format "eco: port register %s at %.1f ps (mean %.1f), no leaf within %.0f um: %d clock buffers ahead of it" \
+                    $name $arrival $mean $eco_port_reach_um $count]
+                continue
             }
             if {$best eq ""} {
                 puts [format "eco: port register %s at %.1f ps (mean %.1f) has no leaf with room within %.0f um, left as it is" \
