@@ -342,3 +342,30 @@ at the top on the partition's abstract, so they are estimates.
      - 0
      - 156 after the second round's held routing; 0 after the third
      - 36,389 cells at the final stage
+   * - ``l1d_part_route_10``
+     - partition
+     - the whole partition from an empty build folder in ``make signoff``, with the tag macros' one-row supply vias; sign-off: clocks (port skew 60.5 ps) and record fail
+     - +3.0 (sign-off)
+     - 0
+     - +5.1 (fast, sign-off)
+     - 0
+     - 0 (sign-off routing and drc pass)
+     - 3,776.5 of cells
+   * - ``top_route_9``
+     - top
+     - the whole top from an empty build folder in ``make signoff`` (3 h 4 min with the partition and the project's checks); two ECO rounds and the corner repair; sign-off: drc passes
+     - -27.0 (sign-off)
+     - -56.8
+     - +9.9 (slow, sign-off)
+     - 0
+     - 3 end-of-line errors on M2 (sign-off routing)
+     - 37,738 cells at the final stage
+   * - ``l1d_part_route_10b``
+     - partition
+     - both ECO rounds again on ``l1d_part_route_10``'s routing, gated port registers' leaves sized up and at most three moved registers a leaf; final stage; sign-off recorded: SIGNOFF PASS
+     - +9.8 (sign-off)
+     - 0
+     - +3.6 (fast, sign-off)
+     - 0
+     - 0 (sign-off routing and drc pass)
+     - 3,778.3 of cells

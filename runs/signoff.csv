@@ -4,18 +4,18 @@ l1d_part,bench_hit_latency,4
 l1d_part,bench_narrow_store_interval,1.84
 l1d_part,bench_workload_end_ns,5078.8
 l1d_part,bench_workload_start_ns,1745.8
-l1d_part,cell_area_um2,3741.34
+l1d_part,cell_area_um2,3778.35
 l1d_part,core_area_um2,18276.7
 l1d_part,die_area_um2,18900
 l1d_part,excepted_endpoints,0
 l1d_part,exceptions,2
-l1d_part,hold_slack_ns,0.005367
+l1d_part,hold_slack_ns,0.003626
 l1d_part,period_ns,1.111
-l1d_part,power_mw,73.2071
-l1d_part,setup_slack_ns,0.027204
+l1d_part,power_mw,73.2984
+l1d_part,setup_slack_ns,0.009789
 l1d_part,synth_cells,22693
 l1d_part,timed_endpoints,19366
-l1d_part,wire_length_um,320391
+l1d_part,wire_length_um,319299
 l1d_part_respin,bench_cluster_gbps,57.61
 l1d_part_respin,bench_dma_read_wait,4
 l1d_part_respin,bench_dma_write_wait,3
