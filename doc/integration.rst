@@ -368,67 +368,25 @@ Two groups are kept for the respins. The group beside the bank arbiter, at (66.3
 Open items
 ----------
 
-Nothing is signed off. The partition's latest sign-off run (``l1d_part_route_5``, second ECO round) ended in SIGNOFF FAIL with 26 checks passed, ``clocks`` and ``ir`` open, and ``slack`` failed only because its pending row had nothing left under it. That row has since been removed. The top's latest sign-off run is that of ``top_route_3``. Every miss stands in the pending list (``signoff/pending``):
+The partition is signed off: ``signoff run signoff/l1d_part.toml`` gives SIGNOFF PASS on run
+``l1d_part_route_10b`` (29 checks, figures in ``runs/signoff.csv``), with port skew 53.9 ps against at
+most 55.6 ps, setup +9.8 ps and hold +3.6 ps at the fast corner. The top is not signed off; its misses
+stand in the pending list (``signoff/pending``), each with its figure and run, and the README's status
+holds the same list. As of runs ``top_route_9`` and ``top_route_9b``:
 
-.. list-table::
-   :header-rows: 1
-   :widths: 20 58 22
-
-   * - check
-     - figure
-     - run
-   * - ``l1d_part:clocks``
-     - port skew 73.4 ps against at most 55.6 ps at the core port's response registers, and clock slew 226.8 ps against 60 ps at the typical corner on 48 pins
-     - ``l1d_part_route_5``
-   * - ``l1d_part:ir``
-     - 0.61 % on ``VDD`` and 0.66 % on ``VSS`` against the partition's 0.5 %
-     - ``l1d_part_route_5``
-   * - ``l1d_top:structure``
-     - 16 undriven pins after the scan reorder at the tree, which is corrected but not yet rerun through a route
-     - ``top_route_3``
-   * - ``l1d_top:equiv``
-     - 3,520 registers and one output differ from the synthesized netlist
-     - ``top_route_3``
-   * - ``l1d_top:rtl``
-     - 3,453 registers and two outputs differ from the RTL
-     - ``top_route_3``
-   * - ``l1d_top:slack``
-     - setup -243 ps, hold -130 ps (slow) and -90 ps (fast), with no ECO
-     - ``top_route_3``
-   * - ``l1d_top:electrical``
-     - 161 pins over their slew limit, up to 1.3 ns
-     - ``top_route_3``
-   * - ``l1d_top:clocks``
-     - port skew 94 ps against at most 55.6 ps, and clock slew 180 ps against 60 ps, at spare flops
-     - ``top_route_3``
-   * - ``l1d_top:power``
-     - no figure, since the workload fails on the final netlist
-     - ``top_route_3``
-   * - ``l1d_top:ir``
-     - no figure without the power figure
-     - ``top_route_3``
-   * - ``l1d_top:gatesim``
-     - every run on the final netlist fails, ``cfg_irq`` high while ``IRQ_STATUS`` is 0
-     - ``top_route_3``
-   * - ``l1d_top:constrained``
-     - 2 endpoints unconstrained behind the undriven pins
-     - ``top_route_3``
-   * - ``l1d_top:macros``
-     - routed against the partition's global-routed LEF, which differed from the final one then
-     - ``top_route_3``
-   * - ``l1d_top:lvs``
-     - 1,808 n-wells with no tap along x = 237 um inside the north-east partition, and one short between ``VDD`` and ``VSS`` and two signal nets
-     - ``top_route_3``
-   * - ``l1d_top:levels``
-     - the partition's own sign-off is not a pass
-     - ``l1d_part_route_4`` in the row, still so in ``l1d_part_route_5``
-
-The open items that the pending list does not hold:
-
-- The partition's setup miss of -1.9 ps on five link inputs (``l1d_part_route_5``, first ECO round) is closed by the second ECO round, which ended at +2.5 ps of setup and +6.1 ps of hold at its final stage.
-- The top has not been routed in this pass. Its latest global route (``top_route_5``) has no overflow and ends at -41.5 ps of setup (total -501.9 ps) and -10.3 ps of hold at the fast corner, which the ECO on routed parasitics is to repair. Its tree stage leaves 13 buffers with no load.
-- Run ``l1d_part_route_6`` takes the partition's clock faults and the tag channel's drop to the tree and grid stages. It has a clean detailed route and no sign-off figure yet.
-- ``make flat-timing``, ``make check-targets``, ``make check-ir-total``, ``make scan-sim``, ``make reset-sim`` and ``make handoff`` need both levels' final databases of one pass, and have not run on this pass.
-- Respins (a) and (b) have scripts, patches, bench runs and sign-off configurations, but no routed database. Their changes are proved equal to the patched RTL at the changed logic by yosys. The respin (b) patch makes the bench runs ``victim_full`` and ``flush_dma`` fail, since they expect flush lines alone to fill the buffer. ``make xor-part``, ``make xor-top`` and ``make spare-map`` are ready.
-- Mutants that survive (bench of commit ``f5c362f``, top 29 of 30 killed, control 19 of 20): partition 1's drained flag stuck at 1, and the repartition engine of partition 2 waiting 15 cycles instead of 16.
-- The locked planned sizes (46,000 cells for the partition and 27,000 for the top) are twice the specification's, so the size check is looser than the specification by that factor.
+- ``l1d_top:slack``: setup and hold at the top's own paths (the configuration slave's write log, a
+  status register, the partitions' core request inputs by about 5 ps) after three ECO rounds.
+- ``l1d_top:clocks``: port skew and clock slew at the top (see the pending row for the figures).
+- ``l1d_top:electrical``: slew at the inputs of buffers that the ECO chained on routed wires.
+- ``l1d_top:routing``: end-of-line errors left by the held ECO routing, where the run shows them.
+- ``l1d_top:lvs``: a row of the command's (its wells item counts only the top's own taps); the
+  partition's own ``lvs`` on the same GDS stands in.
+- Respin (a) was signed off (``l1d_part_respin_3``) on the earlier base ``l1d_part_route_9`` and is to be
+  made again on ``l1d_part_route_10b``; respin (b) changed its script on this pass and has not been made
+  on a routed base since ``top_respin_1``.
+- ``make handoff`` and the release run were not run on the signed-off partition.
+- The partition passes port skew by 1.6 ps and hold at the fast corner by 3.6 ps; flat timing reads
+  hold inside a block a few ps worse than the block alone.
+- Mutants that survive the benches are listed in the README; the locked planned sizes (46,000 cells for
+  the partition and 27,000 for the top) are twice the specification's, so the size check is looser than
+  the specification by that factor.

@@ -369,3 +369,12 @@ at the top on the partition's abstract, so they are estimates.
      - 0
      - 0 (sign-off routing and drc pass)
      - 3,778.3 of cells
+   * - ``top_route_9b``
+     - top
+     - three ECO rounds on ``top_route_9``'s routing (early port registers delayed), the corner repair and the final stage against ``l1d_part_route_10b``'s views; sign-off without the bench checks
+     - -19.8 (sign-off)
+     - -133.7
+     - -4.5 (fast, sign-off)
+     - 0
+     - 0 (sign-off routing)
+     - 37,822 cells at the final stage
