@@ -1,8 +1,9 @@
 l1d_part_route_10: the whole partition from a clean build folder, with the tag macros' new supply vias
 =====================================================================================================
 
-This run built the partition from an empty build folder at commit ``4473984`` (the grid fix of commit
-``442151d`` and the test case of ``part-pdn-bad``), as the first half of ``make signoff``:
+This run built the partition from an empty build folder as the first half of ``make signoff``, started at
+commit ``398df21`` (the grid fix of commit ``442151d``); the commits made while it ran (``4473984``, the
+test case of ``part-pdn-bad``, and ``5050a52``, respin (b)'s script) changed none of its stages' inputs:
 
 .. code-block:: text
 

@@ -1,7 +1,8 @@
 top_route_9: the whole top from a clean build folder, in one make signoff
 =========================================================================
 
-This run is the top's half of ``make signoff`` at commit ``4473984``, from an empty build folder, beside
+This run is the top's half of ``make signoff``, started at commit ``398df21`` from an empty build folder
+(the commits made while it ran changed none of its stages' inputs), beside
 ``l1d_part_route_10`` (the partition with the tag macros' new supply vias), and the project's own
 checks after it:
 
@@ -82,4 +83,5 @@ What this run decides
 - Two ECO rounds leave -27.0 ps; ``top_route_8`` took -26.1 ps to -6.2 ps with a third round. The top
   now runs three rounds by default.
 - The top's reset register ``port_rst_n[0]`` is a port register on a trunk net, 105.7 ps early. The
-  ECO moved only late registers; it now moves an early one to another leaf as well.
+  ECO moved only late registers; it now moves an early one to another leaf as well, and puts clock
+  buffers ahead of one that has no leaf near (``top_route_9b``).
