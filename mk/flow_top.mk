@@ -7,6 +7,8 @@ TOP_RTL_FILES := $(sort $(wildcard rtl/top/*.sv)) rtl/common/l1d_clock_gate.sv r
 TOP_SDC := constraints/l1d_top.func.sdc constraints/l1d_top.scan_shift.sdc constraints/l1d_top.ports.sdc \
            $(wildcard constraints/common/*.sdc)
 TOP_COMMON_TCL := flow/common/kit.tcl flow/common/stage.tcl flow/top/settings.tcl
+# The top's own ECO rules, read by the ECO rounds alone.
+TOP_ECO_RULES := flow/top/eco_rules.tcl
 
 # Logic maps to LVT. RVT stays in the libraries for the clock gates that the RTL instantiates, and
 # DFFHQx4 has no scan twin.
@@ -20,9 +22,12 @@ TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* *_ASAP7_75t_R
 TOP_EARLY := $(TOP_BUILD)/abstract_place
 TOP_VIEWS_STAGE ?= 6_grt
 TOP_ECO ?= repair
-# Three rounds: on top_route_8 and top_route_9 the second round ended at -26.1 and -27.0 ps of setup
+# Four rounds: on top_route_8 and top_route_9 the second round ended at -26.1 and -27.0 ps of setup
 # (new buffers timed on wire-load models until routed), and top_route_8's third took it to -6.2 ps.
-TOP_ECO_ROUNDS ?= 3
+# Registers change leaves in every round but the last (flow/common/eco.tcl), and on top_route_10's
+# second pass the third and last round ended at -1.4 ps with the second round's moves short of two
+# write-log registers; a third round with moves comes before the last.
+TOP_ECO_ROUNDS ?= 4
 # With TOP_ECO_ROUNDS=3 a middle round (7_eco2) repairs the first round's extracted database, and the
 # last round repairs the middle one's.
 # With TOP_ECO_ROUNDS=4 a third round (7_eco3) repairs the middle one's, and the last round repairs the
@@ -57,18 +62,18 @@ $(eval $(call top_stamp,cts,$(TOP_BUILD)/4_place.odb flow/common/cts.tcl flow/co
 $(eval $(call top_stamp,grt,$(TOP_BUILD)/5_cts.odb flow/common/grt.tcl $(TOP_ABSTRACT)/source.txt $(TOP_SDC) $(TOP_COMMON_TCL),$(TOP_DONT_USE) repair on placement parasitics))
 $(eval $(call top_stamp,route,$(TOP_BUILD)/6_grt.odb flow/common/route.tcl $(TOP_COMMON_TCL)))
 $(eval $(call top_stamp,extract,$(TOP_BUILD)/7_route.odb flow/common/extract.tcl $(TOP_COMMON_TCL)))
-$(eval $(call top_stamp,eco1,$(TOP_BUILD)/7_route.odb $(TOP_BUILD)/7_route.spef flow/common/eco.tcl flow/common/held_route.tcl flow/common/clock_tree.tcl flow/common/ports.tcl flow/common/figures.tcl $(TOP_FINAL_VIEWS)/source.txt $(TOP_SDC) $(TOP_COMMON_TCL),$(TOP_DONT_USE)))
+$(eval $(call top_stamp,eco1,$(TOP_BUILD)/7_route.odb $(TOP_BUILD)/7_route.spef flow/common/eco.tcl $(TOP_ECO_RULES) flow/common/held_route.tcl flow/common/clock_tree.tcl flow/common/ports.tcl flow/common/figures.tcl $(TOP_FINAL_VIEWS)/source.txt $(TOP_SDC) $(TOP_COMMON_TCL),$(TOP_DONT_USE)))
 $(eval $(call top_stamp,extract_eco1,$(TOP_BUILD)/7_eco1.odb flow/common/extract.tcl $(TOP_COMMON_TCL)))
 ifeq ($(TOP_ECO),skip)
 $(eval $(call top_stamp,eco,$(TOP_BUILD)/7_route.odb,skip))
 else ifeq ($(TOP_ECO_ROUNDS),1)
 $(eval $(call top_stamp,eco,$(TOP_BUILD)/7_eco1.odb,one round))
 else
-$(eval $(call top_stamp,eco,$(TOP_BUILD)/$(TOP_ECO_PREV).odb $(TOP_BUILD)/$(TOP_ECO_PREV).spef flow/common/eco.tcl flow/common/held_route.tcl flow/common/clock_tree.tcl flow/common/ports.tcl flow/common/figures.tcl $(TOP_FINAL_VIEWS)/source.txt $(TOP_SDC) $(TOP_COMMON_TCL),$(TOP_DONT_USE)))
+$(eval $(call top_stamp,eco,$(TOP_BUILD)/$(TOP_ECO_PREV).odb $(TOP_BUILD)/$(TOP_ECO_PREV).spef flow/common/eco.tcl $(TOP_ECO_RULES) flow/common/held_route.tcl flow/common/clock_tree.tcl flow/common/ports.tcl flow/common/figures.tcl $(TOP_FINAL_VIEWS)/source.txt $(TOP_SDC) $(TOP_COMMON_TCL),$(TOP_DONT_USE)))
 endif
-$(eval $(call top_stamp,eco2,$(TOP_BUILD)/7_eco1.odb $(TOP_BUILD)/7_eco1.spef flow/common/eco.tcl flow/common/held_route.tcl flow/common/clock_tree.tcl flow/common/ports.tcl flow/common/figures.tcl $(TOP_FINAL_VIEWS)/source.txt $(TOP_SDC) $(TOP_COMMON_TCL),$(TOP_DONT_USE)))
+$(eval $(call top_stamp,eco2,$(TOP_BUILD)/7_eco1.odb $(TOP_BUILD)/7_eco1.spef flow/common/eco.tcl $(TOP_ECO_RULES) flow/common/held_route.tcl flow/common/clock_tree.tcl flow/common/ports.tcl flow/common/figures.tcl $(TOP_FINAL_VIEWS)/source.txt $(TOP_SDC) $(TOP_COMMON_TCL),$(TOP_DONT_USE)))
 $(eval $(call top_stamp,extract_eco2,$(TOP_BUILD)/7_eco2.odb flow/common/extract.tcl $(TOP_COMMON_TCL)))
-$(eval $(call top_stamp,eco3,$(TOP_BUILD)/7_eco2.odb $(TOP_BUILD)/7_eco2.spef flow/common/eco.tcl flow/common/held_route.tcl flow/common/clock_tree.tcl flow/common/ports.tcl flow/common/figures.tcl $(TOP_FINAL_VIEWS)/source.txt $(TOP_SDC) $(TOP_COMMON_TCL),$(TOP_DONT_USE)))
+$(eval $(call top_stamp,eco3,$(TOP_BUILD)/7_eco2.odb $(TOP_BUILD)/7_eco2.spef flow/common/eco.tcl $(TOP_ECO_RULES) flow/common/held_route.tcl flow/common/clock_tree.tcl flow/common/ports.tcl flow/common/figures.tcl $(TOP_FINAL_VIEWS)/source.txt $(TOP_SDC) $(TOP_COMMON_TCL),$(TOP_DONT_USE)))
 $(eval $(call top_stamp,extract_eco3,$(TOP_BUILD)/7_eco3.odb flow/common/extract.tcl $(TOP_COMMON_TCL)))
 $(eval $(call top_stamp,fix,$(TOP_BUILD)/7_eco.odb flow/common/corner_stage.tcl flow/common/corner_fix.tcl $(TOP_COMMON_TCL)))
 $(eval $(call top_stamp,final,$(TOP_BUILD)/7_fix.odb flow/common/final.tcl flow/common/clock_tree.tcl flow/common/figures.tcl $(TOP_FINAL_VIEWS)/source.txt $(TOP_SDC) $(TOP_COMMON_TCL)))
@@ -165,10 +170,10 @@ $(TOP_BUILD)/7_route.spef: $(TOP_STAMPS)/extract.hash
 # rules). The top's rounds repair thousands of endpoints before their detailed routing, so each gets
 # two hours. With TOP_ECO=skip the routed database goes to the final stage unchanged, for a pass whose
 # misses are beyond what an ECO repairs, and with TOP_ECO_ROUNDS=1 the first round's database does.
-TOP_ECO_RUN = $(subst openroad -no_init,timeout 7200 openroad -no_init,$(subst -threads 4,-threads 8,$(TOP_OPENROAD)))
+TOP_ECO_RUN = ECO_RULES=$(TOP_ECO_RULES) $(subst openroad -no_init,timeout 7200 openroad -no_init,$(subst -threads 4,-threads 8,$(TOP_OPENROAD)))
 # The later rounds run on ten threads, with time for routing the whole die again (ECO_HELD_ROUTE=0,
 # flow/top/settings.tcl), which took 2 hours 31 minutes on eight threads on top_route_6.
-TOP_ECO_LAST_RUN = $(subst openroad -no_init,timeout 14400 openroad -no_init,$(subst -threads 4,-threads 10,$(TOP_OPENROAD)))
+TOP_ECO_LAST_RUN = ECO_RULES=$(TOP_ECO_RULES) $(subst openroad -no_init,timeout 14400 openroad -no_init,$(subst -threads 4,-threads 10,$(TOP_OPENROAD)))
 $(TOP_BUILD)/7_eco1.odb: $(TOP_STAMPS)/eco1.hash
 	rm -f $@
 	ECO_FROM=7_route ECO_TO=7_eco1 ECO_DRC_REPORT=$(TOP_BUILD)/reports/route_drc.rpt \

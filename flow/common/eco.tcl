@@ -4,6 +4,10 @@ source flow/common/ports.tcl
 source flow/common/held_route.tcl
 source flow/common/clock_tree.tcl
 source $::env(FLOW_SETTINGS)
+# A level's own ECO rules, which turn on the rules below that are off by default.
+if {[info exists ::env(ECO_RULES)]} {
+    source $::env(ECO_RULES)
+}
 if {![info exists eco_block_input_slew_ps]} {
     set eco_block_input_slew_ps ""
 }
@@ -188,10 +192,16 @@ proc eco_driver {net} {
     return ""
 }
 
+# Off unless the level's settings give a distance (the top's do; the partition has only its macros).
+if {![info exists eco_chain_displacement_um]} {
+    set eco_chain_displacement_um ""
+}
+set eco_chain_strong_cell BUFx16f_ASAP7_75t_L
+
 # COUNT buffers of CELL on NET in a chain from its driver to LOADS (iterms), evenly along the straight
 # line from the driver to the loads' centroid; the one nearest the loads drives them. Returns the
 # distance in um and the loads' new net.
-proc eco_chain_buffers {net loads cell name count} {
+proc eco_chain_buffers {net loads cell name count {skip_blocked 1}} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
     set driver [eco_driver $net]
@@ -211,10 +221,32 @@ proc eco_chain_buffers {net loads cell name count} {
     set cy [expr {$sy / $n}]
     set targets $loads
     set first_net ""
+    # A point that eco_free_point has to move further than eco_chain_displacement_um lies over a block
+    # or the notch, where no cell stands. Such points get no buffer: moved to the block's edge, their
+    # buffers bunched at both ends of the span and left one small buffer to drive the whole span (run
+    # top_route_9b). With every point blocked, the net's driver is sized up instead.
+    global eco_chain_displacement_um eco_chain_strong_cell
+    set locations {}
     for {set index $count} {$index >= 1} {incr index -1} {
         set fraction [expr {$index / double($count + 1)}]
-        set location [eco_free_point [expr {($dx + $fraction * ($cx - $dx)) / $dbu}] \
-            [expr {($dy + $fraction * ($cy - $dy)) / $dbu}]]
+        set ideal_x [expr {($dx + $fraction * ($cx - $dx)) / $dbu}]
+        set ideal_y [expr {($dy + $fraction * ($cy - $dy)) / $dbu}]
+        set location [eco_free_point $ideal_x $ideal_y]
+        if {$skip_blocked && $eco_chain_displacement_um ne "" &&
+            abs([lindex $location 0] - $ideal_x) + abs([lindex $location 1] - $ideal_y) > $eco_chain_displacement_um} continue
+        lappend locations $index $location
+    }
+    if {![llength $locations]} {
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {[regexp {^BUF} $master] && $master ne $eco_chain_strong_cell && ![$inst isDoNotTouch]} {
+            replace_cell [get_cells [$inst getName]] $eco_chain_strong_cell
+            puts "eco: every point on net [$net getName] lies over a block; its driver [$inst getName] from $master to $eco_chain_strong_cell"
+            return [list [expr {(abs($dx - $cx) + abs($dy - $cy)) / double($dbu)}] $net]
+        }
+        error "every point on the line lies over a block, and its driver [$inst getName] ($master) is not a buffer to size up"
+    }
+    foreach {index location} $locations {
         set pins [lmap iterm $targets {get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}]
         set buffer_name ${name}_$index
         insert_buffer -buffer_cell $cell -net [get_nets [$net getName]] -load_pins $pins -location $location \
@@ -237,9 +269,10 @@ proc eco_chain_buffers {net loads cell name count} {
     return [list [expr {(abs($dx - $cx) + abs($dy - $cy)) / double($dbu)}] $first_net]
 }
 
-# A buffer on NET at the midpoint between its driver and the centroid of LOADS (iterms), driving LOADS.
+# A buffer on NET at the midpoint between its driver and the centroid of LOADS (iterms), driving LOADS,
+# placed at the nearest free point even where the midpoint is blocked (the clock repeaters' rule).
 proc eco_midpoint_buffer {net loads cell name} {
-    return [eco_chain_buffers $net $loads $cell $name 1]
+    return [eco_chain_buffers $net $loads $cell $name 1 0]
 }
 
 # The midpoint, in um, between a net's driving cell pin and a port on it.
@@ -628,6 +661,11 @@ set eco_port_leaf_cell BUFx12f_ASAP7_75t_L
 # move, and on l1d_part_route_10 the first round put 23 registers on clock_split_2 (a BUFx4 with one
 # register, at 299.7 ps), whose registers then came at 352.5 ps.
 set eco_port_leaf_take 3
+# Whether an early port register moves later only as far as its hold slack allows (the level's
+# settings turn it on).
+if {![info exists eco_port_hold_guard]} {
+    set eco_port_hold_guard 0
+}
 
 proc eco_through_buffer {inst} {
     return [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]
@@ -715,6 +753,7 @@ proc eco_on_tree {net port} {
 
 proc eco_port_late_registers {} {
     global eco_port_late_ps eco_port_window_ps eco_port_reach_um eco_port_leaf_cell eco_port_leaf_take
+    global eco_port_hold_guard eco_skew_keep_ps
     global eco_gate_buffer eco_gate_step_ps
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
@@ -779,9 +818,34 @@ proc eco_port_late_registers {} {
             lassign [$inst getLocation] rx ry
             set best ""
             set best_distance inf
+            # An early register moved later loses hold slack at its inputs by up to the shift (less at
+            # the fast corner): on top_route_9b status_parity_set[5], moved from 625.5 to 661.0 ps in
+            # the first round, ended 4.5 ps short of hold at its scan input.
+            # A late register moved earlier takes hold slack from the paths that it launches, by up to
+            # the shift: on top_route_10's first pass the last round's eight moves left
+            # u_cfg.spm_base[34]/SI 16.1 ps short.
+            set hold_room 1e30
+            if {$eco_port_hold_guard} {
+                if {$arrival < $mean} {
+                    set hold [eco_register_hold_slack $inst]
+                } else {
+                    set hold {}
+                    foreach iterm [$inst getITerms] {
+                        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+                            lappend hold [get_property [eco_timer_pin $iterm] slack_min]
+                        }
+                    }
+                    set hold [eco_worst $hold]
+                    set hold [expr {$hold > 1e20 ? "" : $hold}]
+                }
+                if {$hold ne ""} {
+                    set hold_room [expr {$hold - $eco_skew_keep_ps}]
+                }
+            }
             dict for {leaf entry} $leaves {
                 lassign $entry leaf_arrival lx ly
                 if {abs($leaf_arrival - $mean) > $eco_port_window_ps} continue
+                if {abs($leaf_arrival - $arrival) > $hold_room} continue
                 if {[dict exists $taken $leaf] && [dict get $taken $leaf] >= $eco_port_leaf_take} continue
                 if {$leaf eq [$net getName]} continue
                 set distance [expr {(abs($lx - $rx) + abs($ly - $ry)) / double($dbu)}]
@@ -795,6 +859,17 @@ proc eco_port_late_registers {} {
                 # clock pin, up to eco_port_window_ps before the mean (top_route_9's port_rst_n[0] on
                 # a trunk net, 103 ps early, had no leaf within 20 um in the window).
                 set count [expr {int(ceil(($mean - $eco_port_window_ps - $arrival) / $eco_gate_step_ps))}]
+                # As many as its hold slack allows: on top_route_10 the last round's one buffer
+                # ahead of u_cfg.spm_base[34] (632.2 ps, mean 681.6 ps) left its scan input 20.1 ps
+                # short of hold once routed.
+                if {$hold_room < 1e29} {
+                    set count [expr {min($count, int(floor($hold_room / $eco_gate_step_ps)))}]
+                }
+                if {$count <= 0} {
+                    puts [format "eco: port register %s at %.1f ps (mean %.1f), no leaf within %.0f um and no hold slack for a clock buffer, left as it is" \
+                        $name $arrival $mean $eco_port_reach_um]
+                    continue
+                }
                 set pin_net $net
                 lassign [eco_location $clock_pin] px py
                 for {set index 1} {$index <= $count} {incr index} {
@@ -831,6 +906,338 @@ proc eco_port_late_registers {} {
     }
     puts "eco: $sized gated leaf buffers of late port registers sized up"
     return $moved
+}
+
+# A register's clock arrival at each corner, in ps, as {slow fast}: the mean of its early and late
+# edges, as sign-off measures port skew.
+proc eco_clock_arrivals {clock_pin} {
+    set pin [eco_timer_pin $clock_pin]
+    set arrival [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+    if {![dict size $arrival]} {
+        return {}
+    }
+    set corners [lindex [dict values $arrival] 0]
+    return [list [expr {1e12 * [dict get $corners slow]}] [expr {1e12 * [dict get $corners fast]}]]
+}
+
+# The hold slack, in ps, at a register's data and scan inputs (the worst corner), "" where none is timed.
+# With pins {D}, at its data input alone.
+proc eco_register_hold_slack {inst {pins {D SI}}} {
+    set values {}
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getName] ni $pins} continue
+        if {[$iterm getNet] eq "NULL"} continue
+        lappend values [get_property [eco_timer_pin $iterm] slack_min]
+    }
+    set worst [eco_worst $values]
+    return [expr {$worst > 1e20 ? "" : $worst}]
+}
+
+# EXCESS HOLD BUFFERS
+# Hold repair before routing times the partitions' inputs against the views of the placed partition,
+# and the final views ask less: on top_route_9b core1_req_addr[21] reached u_part1 through two HB4xp67
+# and three BUFx2 (160 ps of hold cells at the slow corner) with 82.1 ps of hold slack at the fast
+# corner and -6.5 ps of setup at the slow one, and 16 such partition inputs missed setup by up to 6.5
+# ps. On an endpoint that misses setup, the delay cells that hold repair added (named hold*) on the
+# chain of buffers that drives it become eco_trim_cell, nearest the endpoint first, while the hold slack
+# behind each stays at least eco_trim_hold_room_ps above the delay cell's own delay at the fast
+# corner, and until the endpoint meets setup. A cell is swapped rather than taken out, since removing a
+# buffer inside the incremental global route stops it (GRT-0703, first tried on this run's database).
+# Off where the level's settings give no room.
+if {![info exists eco_trim_hold_room_ps]} {
+    set eco_trim_hold_room_ps ""
+}
+set eco_trim_cell BUFx2_ASAP7_75t_L
+
+proc eco_trim_hold_buffers {} {
+    global eco_trim_hold_room_ps eco_setup_margin eco_trim_cell
+    if {$eco_trim_hold_room_ps eq ""} {
+        return 0
+    }
+    set swapped 0
+    set ends [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
+        -slack_max $eco_setup_margin]
+    set endpoints {}
+    foreach path_end $ends {
+        lappend endpoints [get_full_name [get_property $path_end endpoint]]
+    }
+    foreach endpoint [lsort -unique $endpoints] {
+        set iterm [eco_find_iterm $endpoint]
+        if {$iterm eq "NULL"} continue
+        set net [$iterm getNet]
+        for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
+            set slack [get_property [get_pins $endpoint] slack_max]
+            if {$slack eq "" || $slack >= $eco_setup_margin} break
+            set driver [eco_driver $net]
+            if {$driver eq ""} break
+            set inst [$driver getInst]
+            set master [[$inst getMaster] getName]
+            if {![regexp {^(BUF|HB)} $master]} break
+            set input [$inst findITerm A]
+            if {$input eq "NULL"} break
+            set net [$input getNet]
+            if {![regexp {^hold\d+$} [$inst getName]] || ![regexp {^HB} $master]} continue
+            set out_pin [eco_timer_pin $driver]
+            set in_pin [eco_timer_pin $input]
+            set hold [get_property $out_pin slack_min]
+            set delay 0
+            foreach edge {rise fall} {
+                set a [get_property $in_pin arrival_min_$edge]
+                set y [get_property $out_pin arrival_min_$edge]
+                if {$a ne "" && $y ne ""} { set delay [expr {max($delay, $y - $a)}] }
+            }
+            if {$hold eq "" || $hold - $delay < $eco_trim_hold_room_ps} continue
+            replace_cell [get_cells [$inst getName]] $eco_trim_cell
+            incr swapped
+            puts [format "eco: delay cell %s (%s) before %s becomes %s: hold slack %.1f ps, its delay %.1f ps, setup slack %.1f ps" \
+                [$inst getName] $master $endpoint $eco_trim_cell $hold $delay $slack]
+        }
+    }
+    return $swapped
+}
+
+# USEFUL SKEW AT EARLY CAPTURE REGISTERS
+# Some leaves of the register tree come well before the clock's mean: on top_route_9b the configuration
+# slave's write log u_cfg.wb_log captured at 610.8 ps at the slow corner against a mean of 724 ps, from
+# the victim buffer's head register launched at 680.3 ps, and missed setup by up to 18.9 ps, with 38 to
+# 45 ps of hold slack at the fast corner and over 400 ps of setup slack on the paths that it launches.
+# A register of the ungated tree that misses setup at its data input moves to another leaf net within
+# eco_skew_reach_um that comes later by enough to meet eco_setup_margin, and by no more than the setup
+# slack of the paths that it launches and the hold slack at its data input allow (each less
+# eco_skew_keep_ps, the hold shift read at the fast corner); hold repair then runs on the moved
+# registers' scan inputs (on top_route_10's first pass every such register had 15 to 22 ps of hold
+# slack at its data and scan inputs together, which hold repair had left, and none could move). A port
+# register keeps within eco_port_window_ps of the mean. Off where the level's settings give no reach.
+if {![info exists eco_skew_reach_um]} {
+    set eco_skew_reach_um ""
+}
+set eco_skew_keep_ps 10.0
+
+proc eco_setup_skew {} {
+    global eco_skew_reach_um eco_skew_keep_ps eco_setup_margin eco_port_window_ps eco_port_leaf_take
+    if {$eco_skew_reach_um eq ""} {
+        return 0
+    }
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set ports [dict create]
+    foreach name [eco_port_registers] {
+        dict set ports $name 1
+    }
+    set moved 0
+    foreach clock_object [all_clocks] {
+        set clock [get_full_name $clock_object]
+        set port [get_full_name [lindex [get_property $clock_object sources] 0]]
+        if {[$block findBTerm $port] eq "NULL"} continue
+        set mean [dict get [clock_means [list $clock]] $clock]
+        set leaves [dict create]
+        foreach leaf [clock_leaf_nets $port] {
+            lassign $leaf name x y
+            set slow {}
+            set fast {}
+            foreach iterm [[$block findNet $name] getITerms] {
+                if {!([$iterm isInputSignal] && [eco_is_register [$iterm getInst]] && [[$iterm getMTerm] getName] eq "CLK")} continue
+                set arrivals [eco_clock_arrivals $iterm]
+                if {![llength $arrivals]} continue
+                lappend slow [lindex $arrivals 0]
+                lappend fast [lindex $arrivals 1]
+            }
+            if {[llength $slow]} {
+                dict set leaves $name [list [expr {[tcl::mathop::+ {*}$slow] / [llength $slow]}] \
+                    [expr {[tcl::mathop::+ {*}$fast] / [llength $fast]}] $x $y]
+            }
+        }
+        set taken [dict create]
+        foreach leaf [dict keys $leaves] {
+            foreach iterm [[$block findNet $leaf] getITerms] {
+                if {[$iterm isInputSignal] && [eco_is_register [$iterm getInst]]} {
+                    set inst [$iterm getInst]
+                    set data [$inst findITerm D]
+                    if {$data eq "NULL" || [$data getNet] eq "NULL"} continue
+                    set slack [get_property [eco_timer_pin $data] slack_max]
+                    if {$slack eq "" || $slack >= $eco_setup_margin} continue
+                    lappend candidates($clock) [list $inst $iterm $slack]
+                }
+            }
+        }
+        if {![info exists candidates($clock)]} continue
+        foreach candidate $candidates($clock) {
+            lassign $candidate inst clock_pin slack
+            set name [$inst getName]
+            set net [$clock_pin getNet]
+            lassign [eco_clock_arrivals $clock_pin] slow fast
+            set need [expr {$eco_setup_margin - $slack}]
+            # The scan input's hold is left to the hold repair that follows: its paths come straight
+            # from a neighbour's output and have the whole cycle of setup slack.
+            set hold [eco_register_hold_slack $inst {D}]
+            set launch {}
+            foreach iterm [$inst getITerms] {
+                if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+                    lappend launch [get_property [eco_timer_pin $iterm] slack_max]
+                }
+            }
+            set launch [eco_worst $launch]
+            set hold_room [expr {$hold eq "" ? 1e30 : $hold - $eco_skew_keep_ps}]
+            set launch_room [expr {$launch - $eco_setup_margin - $eco_skew_keep_ps}]
+            set latest [expr {[dict exists $ports $name] ? $mean + $eco_port_window_ps : 1e30}]
+            lassign [$inst getLocation] rx ry
+            set best ""
+            set best_distance inf
+            dict for {leaf entry} $leaves {
+                lassign $entry leaf_slow leaf_fast lx ly
+                # A port register's own delay buffers (eco_port_late_registers) take no other register.
+                if {$leaf eq [$net getName] || [string match eco_port_delay_* $leaf]} continue
+                if {[dict exists $taken $leaf] && [dict get $taken $leaf] >= $eco_port_leaf_take} continue
+                set shift [expr {$leaf_slow - $slow}]
+                if {$shift < $need || $shift > $launch_room || $leaf_slow > $latest} continue
+                if {$leaf_fast - $fast > $hold_room} continue
+                set distance [expr {(abs($lx - $rx) + abs($ly - $ry)) / double($dbu)}]
+                if {$distance <= $eco_skew_reach_um && $distance < $best_distance} {
+                    set best $leaf
+                    set best_distance $distance
+                }
+            }
+            if {$best eq ""} {
+                puts [format "eco: register %s misses setup by %.1f ps at %.1f ps (mean %.1f), hold slack %s, launch slack %.1f ps: no later leaf within %.0f um" \
+                    $name [expr {-$slack}] $slow $mean $hold $launch $eco_skew_reach_um]
+                continue
+            }
+            $clock_pin disconnect
+            $clock_pin connect [$block findNet $best]
+            dict incr taken $best
+            incr moved
+            puts [format "eco: register %s, setup slack %.1f ps, from %s (%.1f ps) to %s (%.1f ps, %.1f um); hold slack %s ps, launch slack %.1f ps" \
+                $name $slack [$net getName] $slow $best [lindex [dict get $leaves $best] 0] $best_distance $hold $launch]
+        }
+    }
+    return $moved
+}
+
+# CLOCK SLEW AT REGISTERS
+# Sign-off holds the clock's edge at every register to 60 ps at the typical corner. On top_route_9b
+# the register u_victim_buf.victim_data[35] hung on the victim buffer's gated tree net that drives its
+# 15 leaf buffers (BUFx8), behind one BUFx12: 69.8 ps at TT, 78.3 ps at the slow corner. A register
+# whose edge at the slow corner exceeds eco_clock_sink_slew_ps moves to the nearest leaf net below
+# its own net, if the later edge leaves it eco_skew_keep_ps of hold slack at its data input and of
+# setup slack on the paths that it launches (its scan input is left to hold repair), and else gets a
+# clock buffer of its own beside the net's driver. On a leaf net with no buffer below, the half of its registers farther from
+# its buffer get a buffer of the same cell beside them instead, fed from the net that feeds the leaf
+# buffer, so that both halves keep the same number of stages. Off where the level's settings give no
+# limit.
+if {![info exists eco_clock_sink_slew_ps]} {
+    set eco_clock_sink_slew_ps ""
+}
+
+proc eco_clock_sink_slew {} {
+    global eco_clock_sink_slew_ps eco_skew_keep_ps eco_setup_margin
+    if {$eco_clock_sink_slew_ps eq ""} {
+        return 0
+    }
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set changed 0
+    set split 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK" || [$net isSpecial]} continue
+        set driver [eco_driver $net]
+        if {$driver eq ""} continue
+        set leaf [$driver getInst]
+        if {![regexp {^BUF} [[$leaf getMaster] getName]]} continue
+        set parent [[$leaf findITerm A] getNet]
+        if {$parent eq "NULL"} continue
+        set sinks {}
+        set over {}
+        set children {}
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {[regexp {^BUF} [[$inst getMaster] getName]]} {
+                set output [[$inst findITerm Y] getNet]
+                if {$output ne "NULL"} { lappend children [list $output {*}[eco_location $iterm]] }
+                continue
+            }
+            if {![eco_is_register $inst]} continue
+            lappend sinks $iterm
+            set slew [get_property [eco_timer_pin $iterm] slew_max]
+            if {$slew ne "" && $slew > $eco_clock_sink_slew_ps} {
+                lappend over [list $iterm $slew]
+            }
+        }
+        if {![llength $over]} continue
+        if {[llength $children]} {
+            foreach item $over {
+                lassign $item iterm slew
+                set inst [$iterm getInst]
+                lassign [eco_location $iterm] rx ry
+                set best ""
+                foreach child $children {
+                    lassign $child child_net cx cy
+                    set distance [expr {(abs($cx - $rx) + abs($cy - $ry)) / double($dbu)}]
+                    if {$best eq "" || $distance < [lindex $best 1]} {
+                        set best [list $child_net $distance]
+                    }
+                }
+                lassign $best child_net distance
+                lassign [eco_clock_arrivals $iterm] slow fast
+                set child_sinks [lmap other [$child_net getITerms] {expr {[$other isInputSignal] ? $other : [continue]}}]
+                lassign [eco_clock_arrivals [lindex $child_sinks 0]] child_slow child_fast
+                set hold [eco_register_hold_slack $inst {D}]
+                set launch {}
+                foreach other [$inst getITerms] {
+                    if {[$other isOutputSignal] && [$other getNet] ne "NULL"} {
+                        lappend launch [get_property [eco_timer_pin $other] slack_max]
+                    }
+                }
+                set launch [eco_worst $launch]
+                set shift [expr {$child_slow - $slow}]
+                if {($hold ne "" && $hold - ($child_fast - $fast) < $eco_skew_keep_ps) ||
+                    $launch - $shift < $eco_setup_margin + $eco_skew_keep_ps} {
+                    # It gets a buffer of its own instead, of the net's driver's cell, fed from the
+                    # net that feeds that driver and put beside the register, so that it keeps its stage (on
+                    # top_route_10's second pass u_victim_buf.victim_data[35] could not take the leaf
+                    # below, 47.7 ps later, with 25.5 ps of hold slack at its data input).
+                    lassign [eco_free_point [expr {$rx / double($dbu)}] [expr {$ry / double($dbu)}]] px py
+                    set name eco_clock_own_$split
+                    clock_insert_buffer $name [[$leaf getMaster] getName] $parent [list $iterm] \
+                        [expr {round($px * $dbu)}] [expr {round($py * $dbu)}]
+                    incr split
+                    incr changed
+                    puts [format "eco: register %s on %s, clock edge %.1f ps: the leaf below comes %.1f ps later (hold slack %s, launch slack %.1f ps), so it takes %s_buffer" \
+                        [$inst getName] [$net getName] $slew $shift $hold $launch $name]
+                    continue
+                }
+                $iterm disconnect
+                $iterm connect $child_net
+                incr changed
+                puts [format "eco: register %s, clock edge %.1f ps on %s, moved to the leaf %s (%.1f um, %.1f ps later)" \
+                    [$inst getName] $slew [$net getName] [$child_net getName] $distance $shift]
+            }
+            continue
+        }
+        if {[llength $sinks] < 2} continue
+        lassign [eco_location $driver] dx dy
+        set ranked [lsort -real -decreasing -index 1 [lmap iterm $sinks {
+            lassign [eco_location $iterm] x y
+            list $iterm [expr {abs($x - $dx) + abs($y - $dy)}] $x $y
+        }]]
+        set far [lrange $ranked 0 [expr {[llength $ranked] / 2 - 1}]]
+        set sx 0.0
+        set sy 0.0
+        foreach item $far {
+            set sx [expr {$sx + [lindex $item 2]}]
+            set sy [expr {$sy + [lindex $item 3]}]
+        }
+        lassign [eco_free_point [expr {$sx / [llength $far] / $dbu}] [expr {$sy / [llength $far] / $dbu}]] px py
+        set name eco_clock_split_$split
+        clock_insert_buffer $name [[$leaf getMaster] getName] $parent [lmap item $far {lindex $item 0}] \
+            [expr {round($px * $dbu)}] [expr {round($py * $dbu)}]
+        incr split
+        incr changed
+        puts [format "eco: clock leaf %s (%s), %d registers, edge up to %.1f ps: %d far registers to %s_buffer" \
+            [$net getName] [[$leaf getMaster] getName] [llength $sinks] [lindex [lsort -real -decreasing -index 1 $over] 0 1] \
+            [llength $far] $name]
+    }
+    return $changed
 }
 
 # The port budgets count from the registers' mean clock arrival, so the constraints are read again
@@ -883,6 +1290,20 @@ if {$setup_miss} {
     puts "eco: [eco_gate_shift] clock buffers ahead of clock gates"
 }
 puts "eco: [eco_port_late_registers] late or early port registers moved to other leaf nets"
+# Registers change leaves only in a round that another round follows: a leaf that takes registers
+# comes later once its new wire is routed, which the round's own timing doesn't see (on top_route_10's
+# first pass the second round left u_cfg.flush_count[31] 25.6 ps short of hold at its scan input, on a
+# leaf that another register had joined). The last round (ECO_TO 7_eco) repairs what they left.
+set clock_moves [expr {$eco_to ne "7_eco"}]
+if {$clock_moves} {
+    puts "eco: [eco_clock_sink_slew] registers moved or leaves split for the clock edge at their registers"
+}
+if {$setup_miss} {
+    if {$clock_moves} {
+        puts "eco: [eco_setup_skew] registers that miss setup moved to later leaves"
+    }
+    puts "eco: [eco_trim_hold_buffers] delay cells on paths that miss setup made buffers"
+}
 # Buffer removal stays off, since it would take out the port buffers again.
 set setup_miss [expr {[sta::worst_slack_cmd max] * 1e12 < $eco_setup_margin}]
 # On a database that an earlier round changed, rebuffering can stop on guides that no longer reach
@@ -892,6 +1313,11 @@ if {$setup_miss} {
         puts "eco: setup repair stopped ($message), repeated without buffering"
         repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_buffer_removal -skip_buffering
     }
+}
+# Registers that moved to a later leaf can leave hold short at their inputs, so hold is read again.
+if {!$hold_miss && [sta::worst_slack_cmd min] * 1e12 < $eco_hold_margin} {
+    puts [format "eco: hold %.1f ps after the clock moves, repaired in this round" [expr {[sta::worst_slack_cmd min] * 1e12}]]
+    set hold_miss 1
 }
 if {$hold_miss} {
     unset_dont_use [get_lib_cells $hold_cells]

@@ -1,0 +1,17 @@
+# The top's own ECO rules (flow/common/eco.tcl), each from a miss of run top_route_9b. They are kept
+# apart from settings.tcl so that only the ECO stages read them.
+
+# Slew buffers go only where a cell can stand within 20 um of their point on the line, not at the
+# notch's edges, where they bunched and left one BUFx4 to drive the span across the notch.
+set eco_chain_displacement_um 20.0
+# Hold buffers come out of a path that misses setup while 20 ps of hold slack stays behind each.
+set eco_trim_hold_room_ps 20.0
+# A register that misses setup moves to a later leaf within 40 um (at 25 um on top_route_10's first
+# pass, u_cfg.wb_log[1] and nine more had none).
+set eco_skew_reach_um 40.0
+# A port register moves to another leaf only as far as hold allows: an early one by the hold slack at
+# its inputs, a late one by that of the paths that it launches.
+set eco_port_hold_guard 1
+# A register whose clock edge exceeds 65 ps at the slow corner (78.3 ps there was 69.8 ps at the
+# typical corner, against sign-off's 60 ps) moves to a leaf below it or has its leaf split.
+set eco_clock_sink_slew_ps 65.0
