@@ -237,6 +237,27 @@ proc eco_chain_buffers {net loads cell name count {skip_blocked 1}} {
         lappend locations $index $location
     }
     if {![llength $locations]} {
+        # An L-shaped way round: one buffer at a corner of the line's box that is free, so that the
+        # net runs as two straight legs, one of them across the block. Sized up in place, the driver
+        # of net22031 on top_route_10's second pass still left 481.2 ps at its load, 160 um across
+        # the notch's corner that the router took on 171 um of M2.
+        foreach corner [list [list [expr {$cx / double($dbu)}] [expr {$dy / double($dbu)}]] \
+                             [list [expr {$dx / double($dbu)}] [expr {$cy / double($dbu)}]]] {
+            lassign $corner ideal_x ideal_y
+            set location [eco_free_point $ideal_x $ideal_y]
+            if {abs([lindex $location 0] - $ideal_x) + abs([lindex $location 1] - $ideal_y) > $eco_chain_displacement_um} continue
+            set pins [lmap iterm $targets {get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}]
+            insert_buffer -buffer_cell $eco_chain_strong_cell -net [get_nets [$net getName]] -load_pins $pins \
+                -location $location -buffer_name ${name}_corner -net_name ${name}_corner_net
+            set new_net [[lindex $targets 0] getNet]
+            if {$new_net eq $net} {
+                puts "eco: FAIL no buffer was inserted on net [$net getName]"
+                error "eco: no buffer was inserted on net [$net getName]"
+            }
+            puts [format "eco: every point on net %s lies over a block; a %s at the corner %.1f %.1f um" \
+                [$net getName] $eco_chain_strong_cell {*}$location]
+            return [list [expr {(abs($dx - $cx) + abs($dy - $cy)) / double($dbu)}] $new_net]
+        }
         set inst [$driver getInst]
         set master [[$inst getMaster] getName]
         if {[regexp {^BUF} $master] && $master ne $eco_chain_strong_cell && ![$inst isDoNotTouch]} {
