@@ -620,10 +620,42 @@ foreach what {core_valid drain_urgent} {
 # The scratchpad decode already requires that way to be a scratchpad way. Only the nets where
 # core_valid and drain_urgent are made are read, since a buffer or inverter behind them will carry
 # the gated copy.
+# The core's way is read from one net only, and a spare inverter beside the compare makes the other
+# polarity. That net is a buffer's output where the found nets have one, else the true polarity. On
+# l1d_part_route_10b the base's complement of bit 12 (_26166_, an INVx1) took 5.6 fF of wire to the
+# compare, which slowed the core's issue path into the data macros' enables from +46.8 to -30.2 ps
+# (run l1d_part_respin_4); read in the true polarity alone, from the OA222 that selects the entry, the
+# path kept -4.1 ps (l1d_part_respin_5).
+proc buffered_net {found} {
+    foreach pair $found {
+        lassign $pair net polarity
+        set driver [driver_of $net]
+        if {$driver ne "NULL" && [regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+            return $pair
+        }
+    }
+    return {}
+}
 foreach bit {12 13} {
+    set pair [buffered_net $core_way($bit)]
+    if {[llength $pair]} {
+        lassign $pair read_net polarity
+        puts "respin_a: the core's way bit $bit read from the buffer's output [$read_net getName] (polarity $polarity)"
+    } else {
+        set polarity 1
+        set read_net [signal_net $core_way($bit) 1 respin_a_core_way$bit]
+    }
+    set other_net [spare_gate INVx1_ASAP7_75t_L [list A $read_net] Y respin_a_core_way${bit}_[expr {$polarity ? "n" : "p"}]]
+    if {$polarity} {
+        set core_true $read_net
+        set core_false $other_net
+    } else {
+        set core_true $other_net
+        set core_false $read_net
+    }
     set same($bit) [spare_gate AO22x1_ASAP7_75t_L [list \
-        A1 [signal_net $core_way($bit) 1 respin_a_core_way$bit] A2 [signal_net $dma_way($bit) 1 respin_a_dma_way$bit] \
-        B1 [signal_net $core_way($bit) 0 respin_a_core_way${bit}_n] B2 [signal_net $dma_way($bit) 0 respin_a_dma_way${bit}_n]] \
+        A1 $core_true A2 [signal_net $dma_way($bit) 1 respin_a_dma_way$bit] \
+        B1 $core_false B2 [signal_net $dma_way($bit) 0 respin_a_dma_way${bit}_n]] \
         Y respin_a_same_way$bit]
 }
 set other_way [spare_gate NAND2xp5_ASAP7_75t_L [list A $same(12) B $same(13)] Y respin_a_other_way]
@@ -634,7 +666,9 @@ set claim [spare_gate NOR2xp33_ASAP7_75t_L [list A $other_way B $no_claim] Y res
 # The match's NOR stands beside the match's driver, on the bank's address path.
 set not_blocked [spare_gate NOR2xp33_ASAP7_75t_L [list A $slot_match B $enter_blocked] Y respin_a_not_blocked \
     [list {*}[driver_point $slot_match] {*}[driver_point $enter_blocked]]]
-set blocked [spare_gate INVx1_ASAP7_75t_L [list A $not_blocked] Y respin_a_blocked]
+# The inverter stands beside the NOR2xp33, so that the inverter and not the NOR drives the wire to the
+# arbiter: driven by the NOR, its input saw 323.5 ps at the slow corner (run l1d_part_respin_5).
+set blocked [spare_gate INVx1_ASAP7_75t_L [list A $not_blocked] Y respin_a_blocked [driver_point $not_blocked]]
 set lost_n [spare_gate NOR2xp33_ASAP7_75t_L [list A $blocked B $claim] Y respin_a_lost_n]
 
 # NEXT COUNT
