@@ -378,3 +378,12 @@ at the top on the partition's abstract, so they are estimates.
      - 0
      - 0 (sign-off routing)
      - 37,822 cells at the final stage
+   * - ``l1d_part_respin_4`` to ``_6``
+     - partition, respin (a)
+     - respin (a) on ``l1d_part_route_10b``: the script of ``_respin_3`` (setup -30.2 ps on the core's issue path), then the core's way read from one polarity, then from its buffered copies with the blocked inverter beside its NOR; sign-off recorded: SIGNOFF PASS
+     - +2.8 (sign-off)
+     - 0
+     - +3.6 (fast, sign-off)
+     - 0
+     - 0 (sign-off routing and drc pass); layer xor 0 differences
+     - 3,778.3 of cells

@@ -23,18 +23,18 @@ l1d_part_respin,bench_hit_latency,4
 l1d_part_respin,bench_narrow_store_interval,1.84
 l1d_part_respin,bench_workload_end_ns,5078.8
 l1d_part_respin,bench_workload_start_ns,1745.8
-l1d_part_respin,cell_area_um2,3741.34
+l1d_part_respin,cell_area_um2,3778.35
 l1d_part_respin,core_area_um2,18276.7
 l1d_part_respin,die_area_um2,18900
 l1d_part_respin,excepted_endpoints,0
 l1d_part_respin,exceptions,2
-l1d_part_respin,hold_slack_ns,0.005975
+l1d_part_respin,hold_slack_ns,0.003639
 l1d_part_respin,period_ns,1.111
-l1d_part_respin,power_mw,73.2092
-l1d_part_respin,setup_slack_ns,0.018801
+l1d_part_respin,power_mw,73.3006
+l1d_part_respin,setup_slack_ns,0.002785
 l1d_part_respin,synth_cells,22677
 l1d_part_respin,timed_endpoints,19372
-l1d_part_respin,wire_length_um,320929
+l1d_part_respin,wire_length_um,319795
 l1d_top,bench_cluster_gbps,57.61
 l1d_top,bench_hit_latency,4
 l1d_top,bench_narrow_store_interval,1.84
