@@ -10,22 +10,18 @@ The specification is in `doc/plan.rst` (structure, floorplan, clocking, budgets)
 
 ## Status
 
-The figures below come from the runs named in `runs/`, at the slow corner (SS) with the kit's typical-only SRAM views, so the timing figures are estimates. **Signed off: the partition, `signoff run signoff/l1d_part.toml` gives SIGNOFF PASS on run `l1d_part_route_10b` (29 checks, recorded in `runs/signoff.csv`), at commit `c3d0ce9`.** The top is not signed off, and every miss of the top stands in `signoff/pending` with its figure. Respin (a) was signed off (`l1d_part_respin_3`) on the earlier partition base `l1d_part_route_9`, and has not been made again on `l1d_part_route_10b`; respin (b) is not signed off.
+The figures below come from the runs named in `runs/`, at the slow corner (SS) with the kit's typical-only SRAM views, so the timing figures are estimates. **Signed off: the partition, `signoff run signoff/l1d_part.toml` gives SIGNOFF PASS on run `l1d_part_route_10b` (29 checks, recorded in `runs/signoff.csv`), at commit `c3d0ce9`; and respin (a), `signoff run signoff/l1d_part_respin.toml` gives SIGNOFF PASS on `l1d_part_respin_6`, made on that base at commit `5f63aed` (recorded).** The top is not signed off: on `top_route_10` (commit `6f975b6`) its sign-off fails only on port skew, by 0.8 ps at one early reset register, and on the command's `lvs` wells item (a `tool:` row); every miss of the top stands in `signoff/pending` with its figure. Respin (b) is not signed off.
 
-This pass ran the whole flow from an empty build folder for the first time since `top_route_8`:
+This pass worked on the top's ECO rounds and on respin (a), on the routed databases of the last `make signoff` (`l1d_part_route_10`'s ECO again as `l1d_part_route_10b`, `top_route_9`):
 
-- `make signoff`, started at commit `398df21` (the commits made while it ran, `4473984` and `5050a52`, changed none of its stages' inputs; runs `l1d_part_route_10` and `top_route_9`) built both levels to GDS, judged each and ran the project's checks in **3 hours 4 minutes** on this machine (15 cores). The partition failed `clocks` (port skew 60.5 ps) and `record`; the top failed `drc` only on its pending row, which had nothing left to cover, and `levels` and `record`, with `routing`, `lvs`, `slack`, `clocks` and `electrical` open; `scan-sim`, `reset-sim`, `check-targets` and `check-ir-total` passed and `flat-timing` failed on the top's own path (-27.0 ps; +4.3 ps across the partition boundary, where `top_route_8` had missed by 50.4 ps).
-- **The top's `drc` passes** (258 rules, 0 violations): the partition grid's tag-macro vias with one cut row and a 72 nm M4 box cleared the 206 M4.W.3 markers, and the corner-spacing repair stage the corner markers. The partition's IR drop with one cut row stays within its share (VDD 0.455 %).
-- The partition's ECO now sizes up the leaf buffer of a late port register behind a clock gate, takes at most three moved registers on a leaf a round (23 on one BUFx4 had made them 53 ps later), and moves an early port register too; at the top, an early port register with no leaf near takes clock buffers ahead of its pin. `l1d_part_route_10b` (both ECO rounds again on `l1d_part_route_10`'s routing): **SIGNOFF PASS**, port skew 53.9 ps, setup +9.8 ps, hold +3.6 ps (FF).
-- The top runs three ECO rounds by default (`TOP_ECO_ROUNDS=3`).
-- Respin (b) reads the east partitions' requests at their inverters beside the grant logic and takes the open flag through a spare buffer; a dry run of the choice on this pass's global-routed top put the gates' inputs at 70 to 74 ps on placement estimates (475.4 ps routed in `top_respin_1`). It has not been made on a routed base of this pass.
-- The grid stage's own via check is seen to fail on a test case with the via replacement disabled (`part-pdn-bad`, in CI).
-- `top_route_9b` (three ECO rounds on `top_route_9`'s routing with the ECO of commit `18afc43`, the final stage and sign-off against `l1d_part_route_10b`'s views): setup -19.8 ps (TNS -133.7 ps), hold -4.5 ps (FF, one scan input), port skew passes, routing clean; partial sign-off (no `bench`, `coverage`, `mutants`; `build/signoff/l1d_top_9b`): 20 checks pass, `routing` failed only on its pending row (since removed), `slack`, `clocks` (clock slew 69.8 ps at TT), `electrical` (2 pins) and `lvs` (wells, the command's) open; `drc` passes (258 rules, 0 violations) and `levels` reads the partition's SIGNOFF PASS.
+- The top's ECO has rules of its own (`flow/top/eco_rules.tcl`, read by the ECO rounds alone), each from a miss read on `top_route_9b`: a net whose slew buffers would all stand over the notch gets one BUFx16f at a free corner of its box; the HB delay cells that hold repair put on partition inputs against the placed partition's views (up to 139 ps of hold slack) become BUFx2 where a path misses setup; a register that misses setup moves to a later leaf as the hold slack at its data input allows; port register moves and delays are bounded by hold; a register with a clock edge over 65 ps at SS moves below or gets a clock buffer of its own. Registers change leaves only in rounds that another round follows, and the top now runs four rounds.
+- `top_route_10` (third pass, four rounds on `top_route_9`'s routing against `l1d_part_route_10b`'s views): setup **+5.4 ps**, hold **+10.0 ps** at FF; sign-off's `slack`, `electrical`, `routing` and clock slew pass, and `clocks` fails on port skew, 56.3 ps against 55.55 ps at `port_rst_n[0]`.
+- Respin (a) on `l1d_part_route_10b`: the script of the earlier base missed setup by 30.2 ps there (the compare loaded the base's INVx1 complement of the core's way); it now reads the way bits from their buffered copies with spare inverters beside the compare, and the respin is signed off (`l1d_part_respin_4` to `_6`; setup +2.8 ps, hold +3.6 ps, layer XOR 0 differences).
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
-| core clock at SS | 1.111 ns | partition: setup +9.8 ps, hold +3.6 ps (FF), sign-off `slack` passes at every corner and mode; top: setup -19.8 ps on 24 endpoints (TNS -133.7 ps), hold -4.5 ps at FF on one scan input, after three ECO rounds (-27.0 ps after two, `top_route_9`) | `l1d_part_route_10b`, `top_route_9b` | partition met; top open |
-| clock structure | clock slew at most 60 ps at TT; port registers within 55.6 ps of the mean | partition: port skew 53.9 ps, clock slew 35.2 ps; top: port skew passes (an early reset register delayed by four clock buffers; 105.7 ps early on `top_route_9`); clock slew 69.8 ps at TT at one victim buffer register on a gated leaf of 17 pins | `l1d_part_route_10b`, `top_route_9b` | partition met; top open |
+| core clock at SS | 1.111 ns | partition: setup +9.8 ps, hold +3.6 ps (FF), sign-off `slack` passes at every corner and mode; top: setup +5.4 ps, hold +10.0 ps (FF), sign-off `slack` passes at every corner and mode, after four ECO rounds (-19.8 ps after three on `top_route_9b`) | `l1d_part_route_10b`, `top_route_10` | met at both levels |
+| clock structure | clock slew at most 60 ps at TT; port registers within 55.6 ps of the mean | partition: port skew 53.9 ps, clock slew 35.2 ps; top: clock slew passes; port skew 56.3 ps at SS at `port_rst_n[0]`, an early reset register that had no leaf near and too little hold slack for a clock buffer | `l1d_part_route_10b`, `top_route_10` | partition met; top open by 0.8 ps |
 | throughput | 57.6 GB/s per cluster | 57.61 GB/s | bench `+test=workload`, sign-off `goals` (`l1d_part_route_10b`) | met in RTL simulation |
 | load hit or scratchpad read | at most 4 cycles | 4 cycles in every run that measures it | bench, sign-off `goals` | met in RTL simulation |
 | coverage | 90 % of lines and branches | partition: lines 98.68 %, branches 96.98 %; top: lines 99.29 %, branches 98.22 % | `signoff --only coverage`, in CI | met |
@@ -37,21 +33,19 @@ This pass ran the whole flow from an empty build folder for the first time since
 | spares | 2 % of cell area, a group within 15 um of any cell | partition 2.71 %, farthest cell 10.6 um; top 2.98 %, farthest cell 7.0 um | `make check-targets` (`l1d_part_route_10`, `top_route_9`) | met |
 | static IR drop | 2.5 % per rail, 0.5 + 2.0 by level | partition VDD 0.455 %, VSS 0.409 %; top VDD 1.265 %, VSS 0.994 %; sum 1.720 / 1.403 % | `l1d_part_route_10b`, `top_route_9`, `make check-ir-total` | met |
 | strip routing | no overflow | 0 overflow on every layer at the top's global route | `top_route_9` | met |
-| routing and DRC | no violation | partition: sign-off `routing` and `drc` pass; top: `drc` passes, sign-off `routing` 0 violations on `top_route_9b` (3 end-of-line errors on `top_route_9`); `drc` passes (258 rules, 0 violations) and `levels` reads the partition's SIGNOFF PASS | `l1d_part_route_10b`, `top_route_9`, `top_route_9b` | partition met; top open |
-| sign-off, base | SIGNOFF PASS at every level | partition: SIGNOFF PASS; top: partial run on `top_route_9b` without `bench`, `coverage` and `mutants` (which passed on `top_route_9`): 20 checks pass and `routing` failed only on its pending row, since removed (0 violations); `slack`, `clocks` (clock slew), `electrical` (2 pins) and `lvs` (the command's wells item) open | `signoff run` (`l1d_part_route_10b`, `top_route_9b`) | partition met; top open |
+| routing and DRC | no violation | partition: sign-off `routing` and `drc` pass; top: sign-off `routing` 0 violations on `top_route_10`; `drc` passed on `top_route_9` and `top_route_9b` (258 rules, 0 violations) and had not ended on `top_route_10` when this was written | `l1d_part_route_10b`, `top_route_9b`, `top_route_10` | partition met; top open |
+| sign-off, base | SIGNOFF PASS at every level | partition: SIGNOFF PASS; top (`top_route_10`): 20 checks pass, `slack` and `electrical` pass every item (they failed only on their pending rows, since removed), `clocks` fails on port skew by 0.8 ps, `lvs` on the command's wells item; `power`, `ir` and `drc` not yet judged on this database | `signoff run` (`l1d_part_route_10b`, `top_route_10`) | partition met; top open |
 | full sign-off run in one session | under six hours | 3 hours 4 minutes for `make signoff` from an empty build folder | `make signoff` from `398df21` (`l1d_part_route_10`, `top_route_9`) | met; the run did not give SIGNOFF PASS |
-| metal-only respin (a) | signed off | SIGNOFF PASS on the earlier base `l1d_part_route_9` | `l1d_part_respin_3` | open: to be made again on `l1d_part_route_10b` |
+| metal-only respin (a) | signed off | SIGNOFF PASS on `l1d_part_route_10b` (setup +2.8 ps, hold +3.6 ps, `frozen` 0 changes, layer XOR 0 differences) | `l1d_part_respin_6` | met on the signed-off partition |
 | metal-only respin (b) | signed off | made on `top_route_8` (`top_respin_1`); its script changed on this pass and has not been run on a routed base since | `top_respin_1` | open |
 
 Open items, with the run that gave each figure:
 
-- The top misses setup by 19.8 ps on 24 endpoints (`top_route_9b`): `u_part3/repart_busy` into `status_repart_busy[3]`, the configuration slave's write log (`u_cfg.wb_log`) and the partitions' core request inputs by about 5 ps once the signed-off partition's views are read; hold misses by 4.5 ps at FF at `status_parity_set[5]/SI`, a register that the first ECO round moved to a later leaf. New buffers are timed on wire-load models until they are routed, which is why each round leaves a few picoseconds.
-- Two pins miss their slew limit (519.7 and 403.6 ps), the inputs of a buffer chain that the ECO put on a routed wire; their placement and route are not yet read.
-- The top's clock slew is 69.8 ps at TT at `u_victim_buf.victim_data[35]`, on the victim buffer's gated leaf of 17 pins from one BUFx12; the ECO's clock repeaters act only on long branches ahead of buffers.
+- The top's port skew is 56.3 ps at SS at `port_rst_n[0]` (622.8 ps against a mean of 679.1 ps, `top_route_10`), 0.8 ps over the limit: the ECO's last round found no leaf within 20 um and no hold slack at the register for a clock buffer ahead of it, and eight more early port registers (47 to 56.6 ps before the mean as the round read them) stayed for the same reason. Delaying them in an earlier round, with hold repaired after, is the next change.
 - The top's `lvs` wells item counts as taps only the masters that the top places, so every n-well of the partitions counts as untied (pending as the command's, tried again on `top_route_9`: 1,916 n-wells; the partition's own `lvs` on the same GDS stands in).
 - The partition passes port skew by 1.6 ps (`u_core_port.core_rsp_valid`, no leaf with room within 20 um) and hold at the fast corner by 3.6 ps, under the 6 ps that the ECO aims to leave for flat timing.
-- `make signoff` as committed runs the partition's ECO of commit `18afc43`, which `l1d_part_route_10b` ran in the version of `c3d0ce9`: the later commit adds only the clock buffers for an early port register with no leaf near, and the partition's rounds found no early port register without a leaf. The top's ECO rounds of `top_route_9b` read `l1d_part_route_10`'s views; its corner repair, final stage and sign-off read `l1d_part_route_10b`'s. No single `make signoff` has run at the final commit.
-- Respin (a) and respin (b) are to be made again and signed off on this pass's bases; `make handoff` and the release run were not run.
+- No single `make signoff` has run at the final commit. `top_route_10` ran the top's ECO rounds of commit `6f975b6` on `top_route_9`'s routed database (which `make signoff` at these commits builds the same way, since only the ECO and respin scripts changed) against `l1d_part_route_10b`'s views; `make signoff` would also run the partition's ECO again, whose rules are unchanged by these commits (the new ones are off unless a level's rules turn them on).
+- Respin (b) is to be made again and signed off on the top's base; `make handoff` and the release run were not run.
 - The flow's own extraction sets no via resistance, where sign-off's does, so the flow's timing of a routed database can differ from sign-off's by a few picoseconds.
 - The mutant that survives the top's bench (29 of 30): partition 1's drained flag stuck at 1, which changes only when a miss leaves its store-buffer wait, and no port figure of the specification fixes that time. The partition's bench leaves 3 of 30 mutants and 2 of 20 control mutants alive (`l1d_part_route_10b`'s `mutants`, above their limits).
 - Pipeline fault 8 of `make model-faults` no longer fails: with a store granted only while an entry will be free, the full-store stream that held the engine can't keep the buffer full. It is listed as a pass.
@@ -82,7 +76,7 @@ It runs the partition through synthesis, floorplan, power grid and global placem
 | `make check-ir-total` | the static IR drop of both levels added, against 2.5 % |
 | `make doc-images` | the layout pictures in `doc/images/` |
 
-This pass ran `make signoff` from an empty build folder (`l1d_part_route_10`, `top_route_9`, `build/signoff_all.log`), then the partition's ECO rounds again on its routed database with `make -o build/l1d_part/7_route.odb -o build/l1d_part/7_route.spef` and `-o` on the stages before (`l1d_part_route_10b`), and the top's ECO rounds on its routed database the same way with `TOP_ECO_ROUNDS=3` and `-o` on the partition's files (`top_route_9b`; `runs/top_route_9b.rst` has the commands). A partition in another folder is judged with `signoff run signoff/l1d_part.toml -D build=FOLDER --out build/signoff/NAME`. By default the partition's ECO runs two rounds, the top's ECO runs three (`TOP_ECO_ROUNDS`, 2 leaves out the middle round, 4 adds one), and the top's tree and routing use the partition's global-routed views (`TOP_VIEWS_STAGE=6_grt`), so that `make signoff` builds the top beside the partition's routing and sign-off; the top's ECO, final stage and sign-off read the partition's final views. The respin targets are in `mk/respin.mk` and `mk/respin_a.mk` (`respin-a`, `respin-b` and their `-sources`, `-bench`, `-synth` and `-gds` steps, `xor-part`, `xor-top`, `spare-map`); `make respin-a RESPIN_A_BASE=FOLDER/8_final.odb` makes respin (a) on another base.
+This pass ran `make signoff` from an empty build folder (`l1d_part_route_10`, `top_route_9`, `build/signoff_all.log`), then the partition's ECO rounds again on its routed database with `make -o build/l1d_part/7_route.odb -o build/l1d_part/7_route.spef` and `-o` on the stages before (`l1d_part_route_10b`), and the top's ECO rounds on its routed database the same way with `-o` on the partition's files (`top_route_9b`, `top_route_10`; their records have the commands). A partition in another folder is judged with `signoff run signoff/l1d_part.toml -D build=FOLDER --out build/signoff/NAME`. By default the partition's ECO runs two rounds, the top's ECO runs four (`TOP_ECO_ROUNDS`, 3 leaves out the third round, 2 the middle ones too), and the top's tree and routing use the partition's global-routed views (`TOP_VIEWS_STAGE=6_grt`), so that `make signoff` builds the top beside the partition's routing and sign-off; the top's ECO, final stage and sign-off read the partition's final views. The respin targets are in `mk/respin.mk` and `mk/respin_a.mk` (`respin-a`, `respin-b` and their `-sources`, `-bench`, `-synth` and `-gds` steps, `xor-part`, `xor-top`, `spare-map`); `make respin-a RESPIN_A_BASE=FOLDER/8_final.odb` makes respin (a) on another base.
 
 Each of the project's own checks has a `-bad` target that runs it on a spoilt input from `tests/cases/` and passes only if the check fails there. Every stage saves its database and reruns only when the content of one of its inputs changes. The build folder `build/` is made on the first run. In that `make signoff` on this machine (15 cores; `l1d_part_route_10`, `top_route_9`), the partition went from RTL to GDS in 1 hour 21 minutes (detailed routing 27 minutes, ECO rounds 18 and 20 minutes, eight threads), the top's detailed routing took 66 minutes and its two held ECO rounds 22 and 13 minutes beside it, the partition's sign-off about 8 minutes at eight jobs, the top's 31 minutes and the project's checks 8 minutes: 3 hours 4 minutes in all. A third top round (`top_route_9b`) took 16 minutes, and a clean-checkout `.ci/run` (commit `91b90a3`, passed) 32 minutes beside these runs.
 
