@@ -374,16 +374,13 @@ most 55.6 ps, setup +9.8 ps and hold +3.6 ps at the fast corner. The top is not 
 stand in the pending list (``signoff/pending``), each with its figure and run, and the README's status
 holds the same list. As of runs ``top_route_9`` and ``top_route_9b``:
 
-- ``l1d_top:slack``: setup and hold at the top's own paths (the configuration slave's write log, a
-  status register, the partitions' core request inputs by about 5 ps) after three ECO rounds.
-- ``l1d_top:clocks``: port skew and clock slew at the top (see the pending row for the figures).
-- ``l1d_top:electrical``: slew at the inputs of buffers that the ECO chained on routed wires.
-- ``l1d_top:routing``: end-of-line errors left by the held ECO routing, where the run shows them.
+- ``l1d_top:clocks``: port skew at the top, 56.3 ps against 55.55 ps at the early reset register
+  ``port_rst_n[0]`` (run ``top_route_10``); setup, hold, slew, capacitance and routing pass there.
 - ``l1d_top:lvs``: a row of the command's (its wells item counts only the top's own taps); the
   partition's own ``lvs`` on the same GDS stands in.
-- Respin (a) was signed off (``l1d_part_respin_3``) on the earlier base ``l1d_part_route_9`` and is to be
-  made again on ``l1d_part_route_10b``; respin (b) changed its script on this pass and has not been made
-  on a routed base since ``top_respin_1``.
+- Respin (a) is signed off on the signed-off partition (``l1d_part_respin_6`` on
+  ``l1d_part_route_10b``); respin (b) changed its script and has not been made on a routed base since
+  ``top_respin_1``.
 - ``make handoff`` and the release run were not run on the signed-off partition.
 - The partition passes port skew by 1.6 ps and hold at the fast corner by 3.6 ps; flat timing reads
   hold inside a block a few ps worse than the block alone.
