@@ -389,10 +389,10 @@ at the top on the partition's abstract, so they are estimates.
      - 3,778.3 of cells
    * - ``top_route_10``
      - top
-     - three passes of the ECO rounds with the top's own rules on ``top_route_9``'s routing, the last with four rounds, the corner repair and the final stage against ``l1d_part_route_10b``'s views; sign-off: ``slack``, ``electrical`` and ``routing`` pass, port skew 56.3 ps
-     - +5.4 (final stage; sign-off slack passes)
+     - three passes of the ECO rounds with the top's own rules on ``top_route_9``'s routing, the last with four rounds, the corner repair and the final stage against ``l1d_part_route_10b``'s views; sign-off: ``slack``, ``electrical``, ``routing`` and ``drc`` pass, port skew 56.3 ps
+     - +6.0 (sign-off)
      - 0
-     - +10.0 (fast, sign-off)
+     - +9.7 (sign-off)
      - 0
-     - 0 (sign-off routing)
+     - 0 (sign-off routing and drc pass)
      - 37,816 cells at the final stage

@@ -132,20 +132,62 @@ Sign-off
 
 ``signoff run signoff/l1d_top.toml -j 14 --out build/signoff/l1d_top_10c`` on the third pass's final
 database, with ``signoff/pending`` as it stood at commit ``faace3c``:
+**SIGNOFF FAIL l1d_top: 22 passed; failed: power, ir, slack, electrical, levels, record; open: lvs,
+clocks.**
 
 .. code-block:: text
 
    pass       lock, size, placement, structure, crossings, design, equiv, grid, bench, rtl,
               parasitics, corners, coverage, macros, gatesim, mutants, exceptions, constrained, sdc,
-              routing (0 violations)
-   slack      every timing item passes (setup +5.4 ps at SS, hold +10.0 ps at FF); the check failed
-              only on its pending row, since removed
+              goals, routing (0 violations), drc (0 violations)
+   slack      every timing item passes: setup +6.0 ps at SS, hold +9.7 ps; the check failed only on
+              its pending row, since removed
    electrical every item passes; failed only on its pending row, since removed
    clocks     port skew 56.3 ps at SS (at most 55.55 ps), port_rst_n[0] at 622.8 ps, mean 679.1 ps;
-              clock slew passes at TT
+              clock slew 50.3 ps at TT (at most 60 ps)
    lvs        the command's wells item, 1,916 n-wells (its tool: row, tried again)
-   power, ir  not judged: the second checkout had no partition sign-off report in
-              build/signoff/l1d_part (they ran again once it was linked, below)
+   power, ir, levels   not judged: the second checkout had no partition sign-off report in
+              build/signoff/l1d_part
+   record     the figures of runs/signoff.csv are top_route_7's; this run was not recorded
 
-The drc check was still running when this record was written; the sign-off of this database is not
-complete, and it is no sign-off.
+With the partition's sign-off report of ``l1d_part_route_10b`` linked there,
+``signoff run signoff/l1d_top.toml --only power,ir,levels,goals -j 4 --out
+build/signoff/l1d_top_10c_rest`` passed ``power`` (332.3 mW), ``ir`` (1.265 % on the top's own grid)
+and ``levels``; its ``goals`` could not run without the bench, which passed in the full run. Two
+separate runs are no sign-off: the top's SIGNOFF PASS waits for port skew and for the lvs row.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``top_route_9b``
+     - ``top_route_10``
+   * - setup WNS, SS (ps, sign-off)
+     - -19.8
+     - +6.0
+   * - endpoints that miss setup
+     - 24
+     - 0
+   * - hold WNS (ps, sign-off)
+     - -4.5
+     - +9.7
+   * - pins over their slew limit
+     - 2
+     - 0
+   * - clock slew at TT (ps)
+     - 69.8
+     - 50.3
+   * - port skew at SS (ps)
+     - below 55.55
+     - 56.3
+   * - cells at the final stage
+     - 37,822
+     - 37,816
+
+Next
+----
+
+The early port registers that the last round could not delay for want of hold slack (nine, two of
+them over the limit as the round read them) want their clock buffers in an earlier round, with hold
+repaired after, as the moved registers now get. Then one ``make signoff`` from an empty build folder
+at the final commit.

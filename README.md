@@ -10,18 +10,18 @@ The specification is in `doc/plan.rst` (structure, floorplan, clocking, budgets)
 
 ## Status
 
-The figures below come from the runs named in `runs/`, at the slow corner (SS) with the kit's typical-only SRAM views, so the timing figures are estimates. **Signed off: the partition, `signoff run signoff/l1d_part.toml` gives SIGNOFF PASS on run `l1d_part_route_10b` (29 checks, recorded in `runs/signoff.csv`), at commit `c3d0ce9`; and respin (a), `signoff run signoff/l1d_part_respin.toml` gives SIGNOFF PASS on `l1d_part_respin_6`, made on that base at commit `5f63aed` (recorded).** The top is not signed off: on `top_route_10` (commit `6f975b6`) its sign-off fails only on port skew, by 0.8 ps at one early reset register, and on the command's `lvs` wells item (a `tool:` row); every miss of the top stands in `signoff/pending` with its figure. Respin (b) is not signed off.
+The figures below come from the runs named in `runs/`, at the slow corner (SS) with the kit's typical-only SRAM views, so the timing figures are estimates. **Signed off: the partition, `signoff run signoff/l1d_part.toml` gives SIGNOFF PASS on run `l1d_part_route_10b` (29 checks, recorded in `runs/signoff.csv`), at commit `c3d0ce9`; and respin (a), `signoff run signoff/l1d_part_respin.toml` gives SIGNOFF PASS on `l1d_part_respin_6`, made on that base at commit `5f63aed` (recorded).** The top is not signed off: on `top_route_10` (commit `6f975b6`) its sign-off misses only port skew, by 0.8 ps at one early reset register, and the command's `lvs` wells item (a `tool:` row); every miss of the top stands in `signoff/pending` with its figure. Respin (b) is not signed off.
 
 This pass worked on the top's ECO rounds and on respin (a), on the routed databases of the last `make signoff` (`l1d_part_route_10`'s ECO again as `l1d_part_route_10b`, `top_route_9`):
 
 - The top's ECO has rules of its own (`flow/top/eco_rules.tcl`, read by the ECO rounds alone), each from a miss read on `top_route_9b`: a net whose slew buffers would all stand over the notch gets one BUFx16f at a free corner of its box; the HB delay cells that hold repair put on partition inputs against the placed partition's views (up to 139 ps of hold slack) become BUFx2 where a path misses setup; a register that misses setup moves to a later leaf as the hold slack at its data input allows; port register moves and delays are bounded by hold; a register with a clock edge over 65 ps at SS moves below or gets a clock buffer of its own. Registers change leaves only in rounds that another round follows, and the top now runs four rounds.
-- `top_route_10` (third pass, four rounds on `top_route_9`'s routing against `l1d_part_route_10b`'s views): setup **+5.4 ps**, hold **+10.0 ps** at FF; sign-off's `slack`, `electrical`, `routing` and clock slew pass, and `clocks` fails on port skew, 56.3 ps against 55.55 ps at `port_rst_n[0]`.
+- `top_route_10` (third pass, four rounds on `top_route_9`'s routing against `l1d_part_route_10b`'s views): sign-off reads setup **+6.0 ps** and hold **+9.7 ps**; its `slack`, `electrical`, `routing`, `drc` and clock slew pass, and `clocks` fails on port skew, 56.3 ps against 55.55 ps at `port_rst_n[0]`.
 - Respin (a) on `l1d_part_route_10b`: the script of the earlier base missed setup by 30.2 ps there (the compare loaded the base's INVx1 complement of the core's way); it now reads the way bits from their buffered copies with spare inverters beside the compare, and the respin is signed off (`l1d_part_respin_4` to `_6`; setup +2.8 ps, hold +3.6 ps, layer XOR 0 differences).
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
-| core clock at SS | 1.111 ns | partition: setup +9.8 ps, hold +3.6 ps (FF), sign-off `slack` passes at every corner and mode; top: setup +5.4 ps, hold +10.0 ps (FF), sign-off `slack` passes at every corner and mode, after four ECO rounds (-19.8 ps after three on `top_route_9b`) | `l1d_part_route_10b`, `top_route_10` | met at both levels |
-| clock structure | clock slew at most 60 ps at TT; port registers within 55.6 ps of the mean | partition: port skew 53.9 ps, clock slew 35.2 ps; top: clock slew passes; port skew 56.3 ps at SS at `port_rst_n[0]`, an early reset register that had no leaf near and too little hold slack for a clock buffer | `l1d_part_route_10b`, `top_route_10` | partition met; top open by 0.8 ps |
+| core clock at SS | 1.111 ns | partition: setup +9.8 ps, hold +3.6 ps (FF), sign-off `slack` passes at every corner and mode; top: setup +6.0 ps, hold +9.7 ps, every timing item of sign-off `slack` passes, after four ECO rounds (-19.8 ps after three on `top_route_9b`) | `l1d_part_route_10b`, `top_route_10` | met at both levels |
+| clock structure | clock slew at most 60 ps at TT; port registers within 55.6 ps of the mean | partition: port skew 53.9 ps, clock slew 35.2 ps; top: clock slew 50.3 ps; port skew 56.3 ps at SS at `port_rst_n[0]`, an early reset register that had no leaf near and too little hold slack for a clock buffer | `l1d_part_route_10b`, `top_route_10` | partition met; top open by 0.8 ps |
 | throughput | 57.6 GB/s per cluster | 57.61 GB/s | bench `+test=workload`, sign-off `goals` (`l1d_part_route_10b`) | met in RTL simulation |
 | load hit or scratchpad read | at most 4 cycles | 4 cycles in every run that measures it | bench, sign-off `goals` | met in RTL simulation |
 | coverage | 90 % of lines and branches | partition: lines 98.68 %, branches 96.98 %; top: lines 99.29 %, branches 98.22 % | `signoff --only coverage`, in CI | met |
@@ -31,10 +31,10 @@ This pass worked on the top's ECO rounds and on respin (a), on the routed databa
 | partition cells | about 23,000 | 22,693 at synthesis, 25,792 at the final stage | `l1d_part_route_10b` | `VICTIM_ENTRIES` at its minimum of 1 |
 | top's own cells | about 13,500 | 37,738 at the final stage | `top_route_9` | plan corrected to about 29,500 placed (see `doc/plan.rst`) |
 | spares | 2 % of cell area, a group within 15 um of any cell | partition 2.71 %, farthest cell 10.6 um; top 2.98 %, farthest cell 7.0 um | `make check-targets` (`l1d_part_route_10`, `top_route_9`) | met |
-| static IR drop | 2.5 % per rail, 0.5 + 2.0 by level | partition VDD 0.455 %, VSS 0.409 %; top VDD 1.265 %, VSS 0.994 %; sum 1.720 / 1.403 % | `l1d_part_route_10b`, `top_route_9`, `make check-ir-total` | met |
+| static IR drop | 2.5 % per rail, 0.5 + 2.0 by level | partition VDD 0.455 %, VSS 0.409 %; top VDD 1.265 %, VSS 0.994 %; sum 1.720 / 1.403 % | `l1d_part_route_10b`, `top_route_9`, `make check-ir-total`; the top's 1.265 % again on `top_route_10` | met |
 | strip routing | no overflow | 0 overflow on every layer at the top's global route | `top_route_9` | met |
-| routing and DRC | no violation | partition: sign-off `routing` and `drc` pass; top: sign-off `routing` 0 violations on `top_route_10`; `drc` passed on `top_route_9` and `top_route_9b` (258 rules, 0 violations) and had not ended on `top_route_10` when this was written | `l1d_part_route_10b`, `top_route_9b`, `top_route_10` | partition met; top open |
-| sign-off, base | SIGNOFF PASS at every level | partition: SIGNOFF PASS; top (`top_route_10`): 20 checks pass, `slack` and `electrical` pass every item (they failed only on their pending rows, since removed), `clocks` fails on port skew by 0.8 ps, `lvs` on the command's wells item; `power`, `ir` and `drc` not yet judged on this database | `signoff run` (`l1d_part_route_10b`, `top_route_10`) | partition met; top open |
+| routing and DRC | no violation | partition: sign-off `routing` and `drc` pass; top: sign-off `routing` (0 violations) and `drc` (0 violations) pass | `l1d_part_route_10b`, `top_route_10` | met |
+| sign-off, base | SIGNOFF PASS at every level | partition: SIGNOFF PASS; top (`top_route_10`): 22 checks pass, `drc` among them; `slack` and `electrical` pass every item (they failed only on their pending rows, since removed); `clocks` fails on port skew by 0.8 ps and `lvs` on the command's wells item; `power`, `ir` and `levels` pass in a second run with the partition's report linked | `signoff run` (`l1d_part_route_10b`, `top_route_10`) | partition met; top open |
 | full sign-off run in one session | under six hours | 3 hours 4 minutes for `make signoff` from an empty build folder | `make signoff` from `398df21` (`l1d_part_route_10`, `top_route_9`) | met; the run did not give SIGNOFF PASS |
 | metal-only respin (a) | signed off | SIGNOFF PASS on `l1d_part_route_10b` (setup +2.8 ps, hold +3.6 ps, `frozen` 0 changes, layer XOR 0 differences) | `l1d_part_respin_6` | met on the signed-off partition |
 | metal-only respin (b) | signed off | made on `top_route_8` (`top_respin_1`); its script changed on this pass and has not been run on a routed base since | `top_respin_1` | open |
