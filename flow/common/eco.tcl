@@ -772,9 +772,9 @@ proc eco_on_tree {net port} {
     return 0
 }
 
-proc eco_port_late_registers {} {
+proc eco_port_late_registers {{repair_follows 0}} {
     global eco_port_late_ps eco_port_window_ps eco_port_reach_um eco_port_leaf_cell eco_port_leaf_take
-    global eco_port_hold_guard eco_skew_keep_ps
+    global eco_port_hold_guard eco_skew_keep_ps eco_setup_margin
     global eco_gate_buffer eco_gate_step_ps
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
@@ -845,8 +845,25 @@ proc eco_port_late_registers {} {
             # A late register moved earlier takes hold slack from the paths that it launches, by up to
             # the shift: on top_route_10's first pass the last round's eight moves left
             # u_cfg.spm_base[34]/SI 16.1 ps short.
+            # In a round that another round follows, an early register is delayed as far as the setup
+            # slack of the paths that it launches allows, and the hold repair of the same round mends
+            # its inputs: on top_route_10 the last round left port_rst_n[0] at 622.8 ps against a mean
+            # of 678.9 ps (56.3 ps at sign-off, against 55.55), with 17.1 ps of hold slack at its data
+            # input from the reset port and 264.5 ps of setup slack there, too little hold for a clock
+            # buffer but ample setup for the delay cells that mend it.
             set hold_room 1e30
-            if {$eco_port_hold_guard} {
+            if {$eco_port_hold_guard && $repair_follows && $arrival < $mean} {
+                set launch {}
+                foreach iterm [$inst getITerms] {
+                    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+                        lappend launch [get_property [eco_timer_pin $iterm] slack_max]
+                    }
+                }
+                set launch [eco_worst $launch]
+                if {$launch < 1e20} {
+                    set hold_room [expr {$launch - $eco_setup_margin - $eco_skew_keep_ps}]
+                }
+            } elseif {$eco_port_hold_guard} {
                 if {$arrival < $mean} {
                     set hold [eco_register_hold_slack $inst]
                 } else {
@@ -887,8 +904,8 @@ proc eco_port_late_registers {} {
                     set count [expr {min($count, int(floor($hold_room / $eco_gate_step_ps)))}]
                 }
                 if {$count <= 0} {
-                    puts [format "eco: port register %s at %.1f ps (mean %.1f), no leaf within %.0f um and no hold slack for a clock buffer, left as it is" \
-                        $name $arrival $mean $eco_port_reach_um]
+                    puts [format "eco: port register %s at %.1f ps (mean %.1f), no leaf within %.0f um and no %s slack for a clock buffer, left as it is" \
+                        $name $arrival $mean $eco_port_reach_um [expr {$repair_follows ? "launch" : "hold"}]]
                     continue
                 }
                 set pin_net $net
@@ -1310,12 +1327,12 @@ puts "eco: $clock_repeaters clock buffers on long branches"
 if {$setup_miss} {
     puts "eco: [eco_gate_shift] clock buffers ahead of clock gates"
 }
-puts "eco: [eco_port_late_registers] late or early port registers moved to other leaf nets"
 # Registers change leaves only in a round that another round follows: a leaf that takes registers
 # comes later once its new wire is routed, which the round's own timing doesn't see (on top_route_10's
 # first pass the second round left u_cfg.flush_count[31] 25.6 ps short of hold at its scan input, on a
 # leaf that another register had joined). The last round (ECO_TO 7_eco) repairs what they left.
 set clock_moves [expr {$eco_to ne "7_eco"}]
+puts "eco: [eco_port_late_registers $clock_moves] late or early port registers moved to other leaf nets"
 if {$clock_moves} {
     puts "eco: [eco_clock_sink_slew] registers moved or leaves split for the clock edge at their registers"
 }
