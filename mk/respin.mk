@@ -104,7 +104,7 @@ RESPIN_B_PATCHES := eco/respin_b/rtl.patch eco/respin_b/tb.patch
 RESPIN_B_DESIGN := designs/l1d_top_respin.json
 RESPIN_B_BASE ?= build/l1d_top/8_final.odb
 RESPIN_B_TOP ?= build/l1d_top_respin
-RESPIN_B_THREADS ?= 8
+RESPIN_B_THREADS ?= 4
 RESPIN_PART_GDS ?= build/l1d_part_respin/8_final.gds
 
 .PHONY: respin-b-sources respin-b-bench respin-b-synth respin-b respin-b-gds

@@ -7,7 +7,7 @@ RESPIN_A_PATCHES := eco/respin_a/rtl.patch eco/respin_a/tb.patch
 RESPIN_A_DESIGN := designs/l1d_part_respin.json
 RESPIN_A_BASE ?= build/l1d_part/8_final.odb
 RESPIN_A_PART ?= build/l1d_part_respin
-RESPIN_A_THREADS ?= 8
+RESPIN_A_THREADS ?= 4
 
 .PHONY: respin-a-sources respin-a-bench respin-a-synth respin-a respin-a-gds
 
