@@ -38,16 +38,16 @@ l1d_part_respin,wire_length_um,319795
 l1d_top,bench_cluster_gbps,57.61
 l1d_top,bench_hit_latency,4
 l1d_top,bench_narrow_store_interval,1.84
-l1d_top,bench_workload_end_ns,5056.6
-l1d_top,bench_workload_start_ns,1723.6
-l1d_top,cell_area_um2,5503.99
+l1d_top,bench_workload_end_ns,5078.8
+l1d_top,bench_workload_start_ns,1745.8
+l1d_top,cell_area_um2,5745.98
 l1d_top,core_area_um2,140830
 l1d_top,die_area_um2,141005
 l1d_top,excepted_endpoints,0
 l1d_top,exceptions,2
-l1d_top,hold_slack_ns,-0.12968
+l1d_top,hold_slack_ns,0.009715
 l1d_top,period_ns,1.111
-l1d_top,setup_slack_ns,-0.24143
-l1d_top,synth_cells,21814
-l1d_top,timed_endpoints,28190
-l1d_top,wire_length_um,753893
+l1d_top,setup_slack_ns,0.006032
+l1d_top,synth_cells,22812
+l1d_top,timed_endpoints,29680
+l1d_top,wire_length_um,737425
