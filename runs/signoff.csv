@@ -47,6 +47,7 @@ l1d_top,excepted_endpoints,0
 l1d_top,exceptions,2
 l1d_top,hold_slack_ns,0.009715
 l1d_top,period_ns,1.111
+l1d_top,power_mw,332.358
 l1d_top,setup_slack_ns,0.006032
 l1d_top,synth_cells,22812
 l1d_top,timed_endpoints,29680
