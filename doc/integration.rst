@@ -368,22 +368,20 @@ Two groups are kept for the respins. The group beside the bank arbiter, at (66.3
 Open items
 ----------
 
-The partition is signed off: ``signoff run signoff/l1d_part.toml`` gives SIGNOFF PASS on run
-``l1d_part_route_10b`` (29 checks, figures in ``runs/signoff.csv``), with port skew 53.9 ps against at
-most 55.6 ps, setup +9.8 ps and hold +3.6 ps at the fast corner. The top is not signed off; its misses
-stand in the pending list (``signoff/pending``), each with its figure and run, and the README's status
-holds the same list. As of runs ``top_route_9`` and ``top_route_9b``:
+The figures are from one ``make signoff`` from an empty build folder (run ``top_route_11``), with the
+respins made on its databases. The partition is signed off: ``signoff run signoff/l1d_part.toml``
+gives SIGNOFF PASS (its databases equal ``l1d_part_route_10b``'s), with port skew 53.9 ps against at
+most 55.55 ps, setup +9.8 ps and hold +3.6 ps at the fast corner. Respin (a) is signed off on it. The
+top is not signed off; what stays open stands in the pending list (``signoff/pending``):
 
-- ``l1d_top:clocks``: port skew at the top, 56.3 ps against 55.55 ps at the early reset register
-  ``port_rst_n[0]`` (run ``top_route_10``); setup, hold, slew, capacitance and routing pass there.
-- ``l1d_top:lvs``: a row of the command's (its wells item counts only the top's own taps); the
-  partition's own ``lvs`` on the same GDS stands in.
-- Respin (a) is signed off on the signed-off partition (``l1d_part_respin_6`` on
-  ``l1d_part_route_10b``); respin (b) changed its script and has not been made on a routed base since
-  ``top_respin_1``.
-- ``make handoff`` and the release run were not run on the signed-off partition.
-- The partition passes port skew by 1.6 ps and hold at the fast corner by 3.6 ps; flat timing reads
-  hold inside a block a few ps worse than the block alone.
+- ``l1d_top:lvs`` and ``l1d_top_respin:lvs``: rows of the command's. Its wells item counts as taps only
+  the masters that the top's own database places, so every n-well of the partitions reads as untied.
+  ``make check-well-taps`` stands in: every merged n-well of each level's GDS reaches a tap cell of the
+  partition's or the top's master. Every other check of the top passes: setup +6.4 ps, hold +9.9 ps,
+  port skew 54.6 ps, clock slew 52.7 ps at TT, 0 routing and drc violations.
+- Release 1.0 waits for that row: ``signoff run --release`` was not run.
+- The top passes port skew by 0.9 ps and the partition by 1.6 ps; the partition passes hold at the
+  fast corner by 3.6 ps, and flat timing reads hold inside a block a few ps worse than the block alone.
 - Mutants that survive the benches are listed in the README; the locked planned sizes (46,000 cells for
   the partition and 27,000 for the top) are twice the specification's, so the size check is looser than
   the specification by that factor.

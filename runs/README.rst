@@ -396,3 +396,21 @@ at the top on the partition's abstract, so they are estimates.
      - 0
      - 0 (sign-off routing and drc pass)
      - 37,816 cells at the final stage
+   * - ``top_route_11``
+     - both levels
+     - ``make signoff`` from an empty build folder: the partition equal to ``l1d_part_route_10b`` byte for byte (SIGNOFF PASS), the top's four ECO rounds with early port registers delayed before the last round; the top's sign-off passes every check but the command's ``lvs`` wells item; respin (a) on its partition (SIGNOFF PASS, equal to ``l1d_part_respin_6``)
+     - +6.4 (top, sign-off)
+     - 0
+     - +9.9 (top, sign-off)
+     - 0
+     - 0 (sign-off routing and drc pass at both levels)
+     - 37,879 cells at the top's final stage
+   * - ``top_respin_2``
+     - top, respin (b)
+     - respin (b) on ``top_route_11`` (12 spare gates, 32 nets routed again, corner repair); sign-off recorded: 28 checks pass, ``goals`` fails (no ``bench_demand_entry_wait`` figure from the bench), ``lvs`` open on the command's row
+     - +6.3 (sign-off)
+     - 0
+     - +9.9 (sign-off)
+     - 0
+     - 0 (sign-off routing and drc pass)
+     - 37,879 cells

@@ -40,15 +40,32 @@ l1d_top,bench_hit_latency,4
 l1d_top,bench_narrow_store_interval,1.84
 l1d_top,bench_workload_end_ns,5078.8
 l1d_top,bench_workload_start_ns,1745.8
-l1d_top,cell_area_um2,5745.98
+l1d_top,cell_area_um2,5753.33
 l1d_top,core_area_um2,140830
 l1d_top,die_area_um2,141005
 l1d_top,excepted_endpoints,0
 l1d_top,exceptions,2
-l1d_top,hold_slack_ns,0.009715
+l1d_top,hold_slack_ns,0.009864
 l1d_top,period_ns,1.111
 l1d_top,power_mw,332.358
-l1d_top,setup_slack_ns,0.006032
+l1d_top,setup_slack_ns,0.006401
 l1d_top,synth_cells,22812
 l1d_top,timed_endpoints,29680
-l1d_top,wire_length_um,737425
+l1d_top,wire_length_um,737553
+l1d_top_respin,bench_cluster_gbps,57.61
+l1d_top_respin,bench_hit_latency,4
+l1d_top_respin,bench_narrow_store_interval,1.84
+l1d_top_respin,bench_workload_end_ns,5078.8
+l1d_top_respin,bench_workload_start_ns,1745.8
+l1d_top_respin,cell_area_um2,5753.33
+l1d_top_respin,core_area_um2,140830
+l1d_top_respin,die_area_um2,141005
+l1d_top_respin,excepted_endpoints,0
+l1d_top_respin,exceptions,2
+l1d_top_respin,hold_slack_ns,0.009864
+l1d_top_respin,period_ns,1.111
+l1d_top_respin,power_mw,332.368
+l1d_top_respin,setup_slack_ns,0.00631
+l1d_top_respin,synth_cells,22602
+l1d_top_respin,timed_endpoints,29680
+l1d_top_respin,wire_length_um,738391

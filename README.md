@@ -10,45 +10,46 @@ The specification is in `doc/plan.rst` (structure, floorplan, clocking, budgets)
 
 ## Status
 
-The figures below come from the runs named in `runs/`, at the slow corner (SS) with the kit's typical-only SRAM views, so the timing figures are estimates. **Signed off: the partition, `signoff run signoff/l1d_part.toml` gives SIGNOFF PASS on run `l1d_part_route_10b` (29 checks, recorded in `runs/signoff.csv`), at commit `c3d0ce9`; and respin (a), `signoff run signoff/l1d_part_respin.toml` gives SIGNOFF PASS on `l1d_part_respin_6`, made on that base at commit `5f63aed` (recorded).** The top is not signed off: on `top_route_10` (commit `6f975b6`) its sign-off misses only port skew, by 0.8 ps at one early reset register, and the command's `lvs` wells item (a `tool:` row); every miss of the top stands in `signoff/pending` with its figure. Respin (b) is not signed off.
+The figures below come from the runs named in `runs/`, at the slow corner (SS) with the kit's typical-only SRAM views, so the timing figures are estimates. They come from one `make signoff` from an empty build folder (run `top_route_11`, started at commit `de3e43e`; its checkout moved to `52e7dde` before the top's sign-off, and the commits between change no stage's input), with the top's sign-off run again at commit `65c446f` once its stale pending row was gone, and both respins made on that run's databases.
 
-This pass worked on the top's ECO rounds and on respin (a), on the routed databases of the last `make signoff` (`l1d_part_route_10`'s ECO again as `l1d_part_route_10b`, `top_route_9`):
+**Signed off: the partition (SIGNOFF PASS, 29 checks, in `make signoff`; its databases equal `l1d_part_route_10b`'s byte for byte) and respin (a) (SIGNOFF PASS, 30 checks, on that partition; layer XOR 0 differences).** The top and respin (b) are not signed off: every check of the top passes but the command's `lvs` wells item, which counts as taps only the masters that the top's own database places and so lists the n-wells of the partitions (a `tool:` row in `signoff/pending`; `make check-well-taps` stands in and finds every n-well tapped). Respin (b) on that base (run `top_respin_2`) passes 28 checks, `slack`, `electrical`, `clocks`, `routing` and `drc` among them (setup +6.3 ps, hold +9.9 ps), and fails `goals`: the bench run of its configuration gave no figure `bench_demand_entry_wait`, which its goal reads (not yet traced); its `lvs` is the same `tool:` row.
 
-- The top's ECO has rules of its own (`flow/top/eco_rules.tcl`, read by the ECO rounds alone), each from a miss read on `top_route_9b`: a net whose slew buffers would all stand over the notch gets one BUFx16f at a free corner of its box; the HB delay cells that hold repair put on partition inputs against the placed partition's views (up to 139 ps of hold slack) become BUFx2 where a path misses setup; a register that misses setup moves to a later leaf as the hold slack at its data input allows; port register moves and delays are bounded by hold; a register with a clock edge over 65 ps at SS moves below or gets a clock buffer of its own. Registers change leaves only in rounds that another round follows, and the top now runs four rounds.
-- `top_route_10` (third pass, four rounds on `top_route_9`'s routing against `l1d_part_route_10b`'s views): sign-off reads setup **+6.0 ps** and hold **+9.7 ps**; its `slack`, `electrical`, `routing`, `drc` and clock slew pass, and `clocks` fails on port skew, 56.3 ps against 55.55 ps at `port_rst_n[0]`.
-- Respin (a) on `l1d_part_route_10b`: the script of the earlier base missed setup by 30.2 ps there (the compare loaded the base's INVx1 complement of the core's way); it now reads the way bits from their buffered copies with spare inverters beside the compare, and the respin is signed off (`l1d_part_respin_4` to `_6`; setup +2.8 ps, hold +3.6 ps, layer XOR 0 differences).
+This pass:
+
+- The top's ECO now delays an early port register in a round that another round follows as far as the setup slack of the paths that it launches allows, and that round's hold repair mends its inputs (`top_route_10`'s last round left `port_rst_n[0]` at 56.3 ps from the mean, over the 55.55 ps limit, for want of hold slack at its data input, which had 264.5 ps of setup slack). Port skew at the top is now 54.6 ps.
+- `make check-well-taps` (with `check-well-taps-bad`) is the stand-in for the `lvs` wells item: on the top's GDS 2,524 of its 3,616 merged n-wells reach no tap that the top places itself, and none reaches no tap of either master.
+- `make signoff` goes on to both respins (`make signoff-respin`: respin (a) beside respin (b)'s routing, their sign-offs, the layer XOR of both levels and `make handoff`); the run of this pass ran those steps one by one on its base (below), since it started before they were added.
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
-| core clock at SS | 1.111 ns | partition: setup +9.8 ps, hold +3.6 ps (FF), sign-off `slack` passes at every corner and mode; top: setup +6.0 ps, hold +9.7 ps, every timing item of sign-off `slack` passes, after four ECO rounds (-19.8 ps after three on `top_route_9b`) | `l1d_part_route_10b`, `top_route_10` | met at both levels |
-| clock structure | clock slew at most 60 ps at TT; port registers within 55.6 ps of the mean | partition: port skew 53.9 ps, clock slew 35.2 ps; top: clock slew 50.3 ps; port skew 56.3 ps at SS at `port_rst_n[0]`, an early reset register that had no leaf near and too little hold slack for a clock buffer | `l1d_part_route_10b`, `top_route_10` | partition met; top open by 0.8 ps |
-| throughput | 57.6 GB/s per cluster | 57.61 GB/s | bench `+test=workload`, sign-off `goals` (`l1d_part_route_10b`) | met in RTL simulation |
+| core clock at SS | 1.111 ns | partition: setup +9.8 ps, hold +3.6 ps (FF); top: setup +6.4 ps, hold +9.9 ps (FF); sign-off `slack` passes at every corner and mode at both levels | `make signoff` (`top_route_11`) | met at both levels |
+| clock structure | clock slew at most 60 ps at TT; port registers within 55.55 ps of the mean | partition: port skew 53.9 ps, clock slew 35.2 ps; top: port skew 54.6 ps at SS (`u_dma_slave.rb_addr[6]`), clock slew 52.7 ps | `make signoff` (`top_route_11`) | met at both levels |
+| throughput | 57.6 GB/s per cluster | 57.61 GB/s | bench `+test=workload`, sign-off `goals` | met in RTL simulation |
 | load hit or scratchpad read | at most 4 cycles | 4 cycles in every run that measures it | bench, sign-off `goals` | met in RTL simulation |
-| coverage | 90 % of lines and branches | partition: lines 98.68 %, branches 96.98 %; top: lines 99.29 %, branches 98.22 % | `signoff --only coverage`, in CI | met |
-| partition utilization | 53 % | 53.8 % at the final stage | `l1d_part_route_10b` | within the floorplan check's 2 points |
-| channels between partitions | at most 12 um | 11.93 um | `make check-targets` (`top_route_9`) | met |
-| SLVT share per level | at most 35 % | 0 % at both levels | `make check-targets` (`l1d_part_route_10`, `top_route_9`) | met |
+| coverage | 90 % of lines and branches | partition: lines 98.68 %, branches 96.98 %; top: lines 99.29 %, branches 98.22 % | sign-off `coverage` | met |
+| partition utilization | 53 % | 53.8 % at the final stage | `l1d_part_route_10b` (= `make signoff`) | within the floorplan check's 2 points |
+| channels between partitions | at most 12 um | 11.93 um | `make check-targets` (`top_route_11`) | met |
+| SLVT share per level | at most 35 % | 0 % at both levels | `make check-targets` (`top_route_11`) | met |
 | partition cells | about 23,000 | 22,693 at synthesis, 25,792 at the final stage | `l1d_part_route_10b` | `VICTIM_ENTRIES` at its minimum of 1 |
-| top's own cells | about 13,500 | 37,738 at the final stage | `top_route_9` | plan corrected to about 29,500 placed (see `doc/plan.rst`) |
-| spares | 2 % of cell area, a group within 15 um of any cell | partition 2.71 %, farthest cell 10.6 um; top 2.98 %, farthest cell 7.0 um | `make check-targets` (`l1d_part_route_10`, `top_route_9`) | met |
-| static IR drop | 2.5 % per rail, 0.5 + 2.0 by level | partition VDD 0.455 %, VSS 0.409 %; top VDD 1.265 %, VSS 0.994 %; sum 1.720 / 1.403 % | `l1d_part_route_10b`, `top_route_9`, `make check-ir-total`; the top's 1.265 % again on `top_route_10` | met |
-| strip routing | no overflow | 0 overflow on every layer at the top's global route | `top_route_9` | met |
-| routing and DRC | no violation | partition: sign-off `routing` and `drc` pass; top: sign-off `routing` (0 violations) and `drc` (0 violations) pass | `l1d_part_route_10b`, `top_route_10` | met |
-| sign-off, base | SIGNOFF PASS at every level | partition: SIGNOFF PASS; top (`top_route_10`): 22 checks pass, `drc` among them; `slack` and `electrical` pass every item (they failed only on their pending rows, since removed); `clocks` fails on port skew by 0.8 ps and `lvs` on the command's wells item; `power`, `ir` and `levels` pass in a second run with the partition's report linked | `signoff run` (`l1d_part_route_10b`, `top_route_10`) | partition met; top open |
-| full sign-off run in one session | under six hours | 3 hours 4 minutes for `make signoff` from an empty build folder | `make signoff` from `398df21` (`l1d_part_route_10`, `top_route_9`) | met; the run did not give SIGNOFF PASS |
-| metal-only respin (a) | signed off | SIGNOFF PASS on `l1d_part_route_10b` (setup +2.8 ps, hold +3.6 ps, `frozen` 0 changes, layer XOR 0 differences) | `l1d_part_respin_6` | met on the signed-off partition |
-| metal-only respin (b) | signed off | made on `top_route_8` (`top_respin_1`); its script changed on this pass and has not been run on a routed base since | `top_respin_1` | open |
+| top's own cells | about 13,500 | 37,879 at the final stage | `top_route_11` | plan corrected to about 29,500 placed (see `doc/plan.rst`) |
+| spares | 2 % of cell area, a group within 15 um of any cell | partition 2.71 %, farthest cell 10.6 um; top 2.97 %, farthest cell 7.0 um | `make check-targets` (`top_route_11`) | met |
+| static IR drop | 2.5 % per rail, 0.5 + 2.0 by level | partition VDD 0.455 %, VSS 0.409 %; top VDD 1.265 %, VSS 0.992 %; sum 1.720 / 1.401 % | sign-off `ir`, `make check-ir-total` (`top_route_11`) | met |
+| routing and DRC | no violation | sign-off `routing` and `drc` pass at both levels (0 violations) | `make signoff` (`top_route_11`) | met |
+| sign-off, base | SIGNOFF PASS at every level | partition: SIGNOFF PASS; top: SIGNOFF OPEN, 28 checks pass, `lvs` open on its `tool:` row (the second sign-off run; the first failed only on a stale pending row of `clocks` and on `power_mw` missing from the record); scan-sim, reset-sim, flat-timing (worst setup +3.0 ps, hold +3.6 ps flat), check-targets, check-ir-total and check-well-taps pass | `make signoff` (`top_route_11`) | partition met; top open on the command's `lvs` wells item |
+| full sign-off run in one session | under six hours | 3 hours 4 minutes for both levels to GDS with the partition's sign-off, 35 minutes for the top's sign-off | `make signoff` (`top_route_11`) | met |
+| metal-only respin (a) | signed off | SIGNOFF PASS (setup +2.8 ps, hold +3.6 ps, `frozen` 0 changes, layer XOR 0 differences) | respin (a) on `top_route_11`'s partition (equal to `l1d_part_respin_6`) | met |
+| metal-only respin (b) | signed off | 28 checks pass (setup +6.3 ps, hold +9.9 ps, `routing` and `drc` pass); `goals` fails with no `bench_demand_entry_wait` figure from the bench; `lvs` open (`tool:`); layer XOR and hand-off: `make handoff` wrote both revisions | `top_respin_2` | open |
 
 Open items, with the run that gave each figure:
 
-- The top's port skew is 56.3 ps at SS at `port_rst_n[0]` (622.8 ps against a mean of 679.1 ps, `top_route_10`), 0.8 ps over the limit: the ECO's last round found no leaf within 20 um and no hold slack at the register for a clock buffer ahead of it, and eight more early port registers (47 to 56.6 ps before the mean as the round read them) stayed for the same reason. Delaying them in an earlier round, with hold repaired after, is the next change.
-- The top's `lvs` wells item counts as taps only the masters that the top places, so every n-well of the partitions counts as untied (pending as the command's, tried again on `top_route_9`: 1,916 n-wells; the partition's own `lvs` on the same GDS stands in).
-- The partition passes port skew by 1.6 ps (`u_core_port.core_rsp_valid`, no leaf with room within 20 um) and hold at the fast corner by 3.6 ps, under the 6 ps that the ECO aims to leave for flat timing.
-- No single `make signoff` has run at the final commit. `top_route_10` ran the top's ECO rounds of commit `6f975b6` on `top_route_9`'s routed database (which `make signoff` at these commits builds the same way, since only the ECO and respin scripts changed) against `l1d_part_route_10b`'s views; `make signoff` would also run the partition's ECO again, whose rules are unchanged by these commits (the new ones are off unless a level's rules turn them on).
-- Respin (b) is to be made again and signed off on the top's base; `make handoff` and the release run were not run.
+- Respin (b)'s `goals` check: its configuration's bench gave no `bench_demand_entry_wait` figure (`top_respin_2`); the cause was not traced in this pass.
+- The top's and respin (b)'s `lvs` wells item (a `tool:` row): it merges the n-wells of the whole GDS, the partitions' cells included, but takes as taps only the masters that the top's own database places (the partitions place `TAPCELL_ASAP7_75t_R`, the top `TAPCELL_ASAP7_75t_L`); tried again with signoff 1.6d on `top_route_10` (1,916 n-wells). `make check-well-taps` stands in. Release 1.0 waits for it, so `signoff run --release` was not run.
+- Port skew at the top passes by 0.9 ps, and the partition's by 1.6 ps (`u_core_port.core_rsp_valid`, no leaf with room within 20 um); the partition's hold at the fast corner passes by 3.6 ps, under the 6 ps that the ECO aims to leave for flat timing.
+- The run of this pass ran its respin and check steps one by one and its top sign-off twice (the first read a pending row that no longer applied, and `power_mw` was missing from the record); `make signoff` with the respins in it has not run in one piece.
 - The flow's own extraction sets no via resistance, where sign-off's does, so the flow's timing of a routed database can differ from sign-off's by a few picoseconds.
-- The mutant that survives the top's bench (29 of 30): partition 1's drained flag stuck at 1, which changes only when a miss leaves its store-buffer wait, and no port figure of the specification fixes that time. The partition's bench leaves 3 of 30 mutants and 2 of 20 control mutants alive (`l1d_part_route_10b`'s `mutants`, above their limits).
+- The mutant that survives the top's bench (29 of 30): partition 1's drained flag stuck at 1, which changes only when a miss leaves its store-buffer wait, and no port figure of the specification fixes that time. The partition's bench leaves 3 of 30 mutants and 2 of 20 control mutants alive (above their limits).
 - Pipeline fault 8 of `make model-faults` no longer fails: with a store granted only while an entry will be free, the full-store stream that held the engine can't keep the buffer full. It is listed as a pass.
+- `duplicates` flags the leaf-arrival loops of `eco_setup_skew` and `eco_port_late_registers` in `flow/common/eco.tcl` as alike; they were left as run.
 - The locked planned sizes (`cells` = 46,000 for the partition and 27,000 for the top) are twice the specification's 23,000 and 13,500, so the size check is looser than the specification by that factor. The cell-count table in `doc/plan.rst` holds the placed counts against the specification's figures.
 
 RTL freeze was commit `cacd495` for the partition and `58c03ae` for the top. The changes since, each with the report or run that called for it, are rows K1 to K13 of `doc/design_review.rst`.
