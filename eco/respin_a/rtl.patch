@@ -1,6 +1,6 @@
 --- a/rtl/part/l1d_bank_arb.sv
 +++ b/rtl/part/l1d_bank_arb.sv
-@@ -83,6 +83,11 @@
+@@ -85,6 +85,11 @@
    logic       inject_request;   // link pulse, registered
    logic       inject_armed;
    logic       inject_pending;
@@ -12,7 +12,7 @@
  
    // REQUEST DECODE
    always_comb begin
-@@ -92,22 +97,40 @@
+@@ -94,22 +99,40 @@
      end
    end
  
@@ -56,12 +56,12 @@
    assign core_tag_live  = core_tag_rd & {4{core_live}};
    assign core_data_live = core_data_rd & {4{core_live}};
  
-@@ -121,7 +144,7 @@
-   // A drain that the buffer does not force gives way to the DMA as well as to the core, so that the
-   // cycle which respin (a) forces for the DMA is not taken by a drain of its way.
+@@ -125,7 +148,7 @@
+   // a DMA request that the core's claim does not hold off, since that request takes no cycle.
+   assign dma_yield        = dma_data_rd & {4{dma_allowed}} & ~(core_spm_ways & {4{core_live}});
    assign drain_data_grant = drain_valid & ~fill_data_we & ~line_data_req
--                          & ({4{drain_urgent}} | (~core_data_live & ~(dma_data_rd & {4{dma_allowed}})));
-+                          & ({4{drain_forced}} | (~core_data_live & ~(dma_data_rd & {4{dma_allowed}})));
+-                          & ({4{drain_urgent}} | (~core_data_live & ~dma_yield));
++                          & ({4{drain_forced}} | (~core_data_live & ~dma_yield));
    assign drain_grant      = drain_data_grant;
  
    // DMA LANE

@@ -67,7 +67,8 @@ set spare_cells {
 }
 
 # The counter of respin (a) takes 3 flops, 5 AO22, 6 NOR2, 4 inverters and 3 NAND2 under the rule that
-# the pipeline model settled, so the arbiter's group holds that with a flop and two of each gate spare.
+# the pipeline model settled, and the prompt drain of the DMA's entries up to 6 AO22, 4 NOR2 and 4
+# inverters more, so the arbiter's group holds both with a flop and two of each gate spare.
 set spare_near_cells {
     flop0 SDFHx1_ASAP7_75t_L
     flop1 SDFHx1_ASAP7_75t_L
@@ -78,6 +79,8 @@ set spare_near_cells {
     nand2 NAND2xp5_ASAP7_75t_L
     nand3 NAND2xp5_ASAP7_75t_L
     nand4 NAND2xp5_ASAP7_75t_L
+    nand5 NAND2xp5_ASAP7_75t_L
+    nand6 NAND2xp5_ASAP7_75t_L
     nor0 NOR2xp33_ASAP7_75t_L
     nor1 NOR2xp33_ASAP7_75t_L
     nor2 NOR2xp33_ASAP7_75t_L
@@ -86,12 +89,20 @@ set spare_near_cells {
     nor5 NOR2xp33_ASAP7_75t_L
     nor6 NOR2xp33_ASAP7_75t_L
     nor7 NOR2xp33_ASAP7_75t_L
+    nor8 NOR2xp33_ASAP7_75t_L
+    nor9 NOR2xp33_ASAP7_75t_L
+    nor10 NOR2xp33_ASAP7_75t_L
+    nor11 NOR2xp33_ASAP7_75t_L
     inverter0 INVx1_ASAP7_75t_L
     inverter1 INVx1_ASAP7_75t_L
     inverter2 INVx1_ASAP7_75t_L
     inverter3 INVx1_ASAP7_75t_L
     inverter4 INVx1_ASAP7_75t_L
     inverter5 INVx1_ASAP7_75t_L
+    inverter6 INVx1_ASAP7_75t_L
+    inverter7 INVx1_ASAP7_75t_L
+    inverter8 INVx1_ASAP7_75t_L
+    inverter9 INVx1_ASAP7_75t_L
     andor0 AO22x1_ASAP7_75t_L
     andor1 AO22x1_ASAP7_75t_L
     andor2 AO22x1_ASAP7_75t_L
@@ -99,6 +110,12 @@ set spare_near_cells {
     andor4 AO22x1_ASAP7_75t_L
     andor5 AO22x1_ASAP7_75t_L
     andor6 AO22x1_ASAP7_75t_L
+    andor7 AO22x1_ASAP7_75t_L
+    andor8 AO22x1_ASAP7_75t_L
+    andor9 AO22x1_ASAP7_75t_L
+    andor10 AO22x1_ASAP7_75t_L
+    andor11 AO22x1_ASAP7_75t_L
+    andor12 AO22x1_ASAP7_75t_L
     buffer0 BUFx2_ASAP7_75t_L
     buffer1 BUFx2_ASAP7_75t_L
     tie_high TIEHIx1_ASAP7_75t_L

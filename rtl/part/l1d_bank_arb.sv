@@ -52,6 +52,7 @@ module l1d_bank_arb (
   output logic                dma_grant,
 
   input  logic                store_room,
+  input  logic                dma_store_room,
   input  logic                inject_parity,
 
   // macro pins
@@ -79,6 +80,7 @@ module l1d_bank_arb (
   logic [3:0] drain_data_grant;
   logic       dma_allowed;
   logic [3:0] dma_conflict;
+  logic [3:0] dma_yield;
   logic [3:0] inject_way;
   logic       inject_request;   // link pulse, registered
   logic       inject_armed;
@@ -119,18 +121,18 @@ module l1d_bank_arb (
 
   // STORE DRAIN
   // A drain that the buffer does not force gives way to the DMA as well as to the core, so that the
-  // cycle which respin (a) forces for the DMA is not taken by a drain of its way.
+  // cycle which respin (a) forces for the DMA is not taken by a drain of its way. It yields only to
+  // a DMA request that the core's claim does not hold off, since that request takes no cycle.
+  assign dma_yield        = dma_data_rd & {4{dma_allowed}} & ~(core_spm_ways & {4{core_live}});
   assign drain_data_grant = drain_valid & ~fill_data_we & ~line_data_req
-                          & ({4{drain_urgent}} | (~core_data_live & ~(dma_data_rd & {4{dma_allowed}})));
+                          & ({4{drain_urgent}} | (~core_data_live & ~dma_yield));
   assign drain_grant      = drain_data_grant;
 
   // DMA LANE
-  // At most one store enters the store buffer per cycle, so a DMA store waits for a core store.
   // A core store to a scratchpad way claims that way against the DMA even when it reads no data,
   // and with the store-buffer match this holds the DMA off a row until the core's store to it
   // has drained.
-  assign dma_allowed    = dma_valid && !dma_blocked
-                          && !(dma_store && (!store_room || (core_live && core_store)));
+  assign dma_allowed    = dma_valid && !dma_blocked && !(dma_store && !dma_store_room);
   assign dma_conflict   = dma_data_rd & (fill_data_we | line_data_req | drain_data_grant | core_data_live
                                          | (core_spm_ways & {4{core_live}}));
   assign dma_grant      = dma_allowed && dma_conflict == 4'b0;

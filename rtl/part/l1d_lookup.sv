@@ -13,6 +13,7 @@ module l1d_lookup (
   input  logic                s2_spm,
   input  logic [3:0]          s2_ways,
   input  logic                s2_we,
+  input  logic                s2_strobed,      // a store with a strobe set
   input  logic [37:6]         s2_addr,
   input  logic [37:12]        s2_tag_n,        // inverted copy of the tag
   input  logic [15:0]         fwd_sel,
@@ -129,6 +130,7 @@ module l1d_lookup (
   assign miss_parity_way = bad_index;
 
   // LRU AND DIRTY
+  // A store with no strobe set writes nothing, so it leaves its line clean.
   // Each LRU bit points at the less recently used side: bit 0 picks the pair, bits 1 and 2 the way.
   // The update is registered once to keep the hit off the 448 state enables. Its readers look
   // at least two cycles after the hit: a miss chooses its victim one cycle after its own S2.
@@ -138,7 +140,7 @@ module l1d_lookup (
       update_store <= 1'b0;
     end else begin
       update_hit   <= s2_valid && s2_cache && lookup_hit;
-      update_store <= alloc && s2_cache;
+      update_store <= alloc && s2_cache && s2_strobed;
     end
   end
 

@@ -140,6 +140,7 @@ module l1d_part #(
   logic [3:0][127:0] drain_wdata;
   logic [3:0]        drain_grant;
   logic          store_room;
+  logic          dma_store_room;
   logic          store_entering;
   logic [3:0]    store_way_busy;
 
@@ -278,6 +279,7 @@ module l1d_part #(
     .dma_blocked       (dma_blocked),
     .dma_grant         (dma_grant),
     .store_room        (store_room),
+    .dma_store_room    (dma_store_room),
     .inject_parity     (inject_parity),
     .tag_ce            (tag_ce),
     .tag_we            (tag_we),
@@ -299,6 +301,7 @@ module l1d_part #(
     .s2_spm          (core_s2_spm),
     .s2_ways         (core_s2_ways),
     .s2_we           (core_s2_we),
+    .s2_strobed      (core_s2_wstrb != 16'b0),
     .s2_addr         (core_s2_addr[37:6]),
     .s2_tag_n        (core_s2_tag_n),
     .fwd_sel         (core_fwd_sel),
@@ -359,6 +362,7 @@ module l1d_part #(
     .drain_wdata    (drain_wdata),
     .drain_grant    (drain_grant),
     .room           (store_room),
+    .dma_room       (dma_store_room),
     .entering       (store_entering),
     .way_busy       (store_way_busy)
   );

@@ -43,7 +43,8 @@ module l1d_store_buf (
   output logic [3:0][127:0] drain_wdata,
   input  logic [3:0]        drain_grant,
 
-  output logic          room,
+  output logic          room,            // for a core store
+  output logic          dma_room,        // for a DMA store beside a core store
   output logic          entering,
   output logic [3:0]    way_busy
 );
@@ -67,32 +68,21 @@ module l1d_store_buf (
   logic [3:0]          slot_done;
 
   logic [2:0]   count;
+  logic [2:0]   count_entering;
   logic [3:0]   core_slots;
   logic [2:0]   drained;
-  logic [1:0]   free_slot;
+  logic [1:0]   core_slot;
+  logic [1:0]   dma_slot;
   logic         merge_pending;
   logic [1:0]   merge_slot;
   logic [127:0] merge_word;
   logic         merge_clk;
-
-  // allocation
-  logic         alloc;
-  logic         alloc_spm;
-  logic [1:0]   alloc_way;
-  logic [7:0]   alloc_row;
-  logic [15:0]  alloc_strb;
-  logic [127:0] alloc_data;
-  logic         alloc_merge;
-  logic [127:0] alloc_word;
-
-  // entering store, seen from S1
-  logic         enter_spm;
-  logic [1:0]   enter_way;
-  logic [7:0]   enter_row;
-  logic [25:0]  enter_tag;
+  logic [127:0] dma_merged;
 
   logic [3:0]   core_match;
   logic [3:0]   dma_match;
+  logic         core_match_core;   // the core's S1 access matches the entering core store
+  logic         core_match_dma;    // ... or the entering DMA store
   logic         core_enter_match;
   logic         dma_enter_match;
   logic [3:0]   core_old_sel;
@@ -101,47 +91,57 @@ module l1d_store_buf (
   logic [15:0]  enter_strb;
   logic [127:0] enter_data;
 
-  // ALLOCATION SLOT
-  // The lowest free entry takes the next store. A store is only granted in S1 while a slot
-  // is left for it, so a free entry exists whenever a store reaches S2.
+  // ALLOCATION SLOTS
+  // A core store takes the lowest free entry and a DMA store the highest, so both can enter in
+  // one cycle. A core store is granted in S1 only while an entry is left for it, and a DMA store
+  // only while two are, so a free entry exists for every store that reaches S2.
   always_comb begin
-    free_slot = 2'd0;
+    core_slot = 2'd0;
+    dma_slot  = 2'd0;
     for (int i = 3; i >= 0; i--) begin
       if (!slot_valid[i]) begin
-        free_slot = 2'(i);
+        core_slot = 2'(i);
+      end
+    end
+    for (int i = 0; i < 4; i++) begin
+      if (!slot_valid[i]) begin
+        dma_slot = 2'(i);
       end
     end
   end
 
-  assign entering = core_s2_store || dma_s2_store;
-  assign room     = 3'(count) + 3'(entering) <= 3'd3;
+  assign entering       = core_s2_store || dma_s2_store;
+  assign count_entering = count + 3'(core_s2_store) + 3'(dma_s2_store);
+  assign room           = count_entering <= 3'd3;
+  assign dma_room       = count_entering <= 3'd2;
 
   // ALLOCATION
-  // The grant rule lets at most one lane hold a store in S2, so the lanes share one write port.
-  // The free entry is written for every store in S2, and only its valid bit waits for the hit.
-  assign alloc       = core_alloc || dma_s2_store;
-  assign alloc_spm   = core_s2_store ? core_s2_spm : 1'b1;
-  assign alloc_way   = core_s2_store ? core_alloc_way : dma_s2_way;
-  assign alloc_row   = core_s2_store ? core_s2_addr[11:4] : dma_s2_row;
-  assign alloc_strb  = core_s2_store ? core_s2_wstrb : dma_s2_strb;
-  assign alloc_data  = core_s2_store ? core_s2_wdata : dma_s2_wdata;
-  assign alloc_merge = core_s2_store ? core_s2_narrow : 1'b1;
-  assign alloc_word  = core_s2_store ? core_s2_word : dma_s2_word;
+  // The core's entry is written for every store in S2, and only its valid bit waits for the hit.
+  // A narrow core store merges the word it read in the next cycle. A DMA store merges at once,
+  // since its way holds no other store to its row.
+  for (genvar b = 0; b < 16; b++) begin : g_dma_merge
+    assign dma_merged[8*b +: 8] = dma_s2_strb[b] ? dma_s2_wdata[8*b +: 8] : dma_s2_word[8*b +: 8];
+  end
 
   l1d_clock_gate u_merge_gate (
     .clk         (clk),
-    .enable      (entering && alloc_merge),
+    .enable      (core_s2_store && core_s2_narrow),
     .test_enable (scan_en),
     .clk_gated   (merge_clk)
   );
 
   always_ff @(posedge merge_clk) begin
-    merge_word <= alloc_word;
+    merge_word <= core_s2_word;
   end
 
   for (genvar i = 0; i < 4; i++) begin : g_slot
-    assign slot_write[i] = entering && free_slot == 2'(i);
-    assign slot_alloc[i] = alloc && free_slot == 2'(i);
+    logic core_write;
+    logic dma_write;
+
+    assign core_write    = core_s2_store && core_slot == 2'(i);
+    assign dma_write     = dma_s2_store && dma_slot == 2'(i);
+    assign slot_write[i] = core_write || dma_write;
+    assign slot_alloc[i] = (core_alloc && core_slot == 2'(i)) || dma_write;
     assign slot_merge[i] = merge_pending && merge_slot == 2'(i);
 
     l1d_clock_gate u_gate (
@@ -161,14 +161,22 @@ module l1d_store_buf (
 
     // Merge fills the bytes that the store left out with the word read in its S2
     always_ff @(posedge slot_clk[i]) begin
-      if (slot_write[i]) begin
-        spm_q  <= alloc_spm;
-        dma_q  <= !core_s2_store;
-        way_q  <= alloc_way;
-        row_q  <= alloc_row;
+      if (dma_write) begin
+        spm_q  <= 1'b1;
+        dma_q  <= 1'b1;
+        way_q  <= dma_s2_way;
+        row_q  <= dma_s2_row;
         tag_q  <= core_s2_addr[37:12];
-        strb_q <= alloc_strb;
-        data_q <= alloc_data;
+        strb_q <= 16'hffff;
+        data_q <= dma_merged;
+      end else if (core_write) begin
+        spm_q  <= core_s2_spm;
+        dma_q  <= 1'b0;
+        way_q  <= core_alloc_way;
+        row_q  <= core_s2_addr[11:4];
+        tag_q  <= core_s2_addr[37:12];
+        strb_q <= core_s2_wstrb;
+        data_q <= core_s2_wdata;
       end else begin
         strb_q <= 16'hffff;
         for (int b = 0; b < 16; b++) begin
@@ -251,9 +259,9 @@ module l1d_store_buf (
       merge_pending <= 1'b0;
       merge_slot    <= 2'd0;
     end else begin
-      count         <= count + 3'(alloc) - drained;
-      merge_pending <= alloc && alloc_merge;
-      merge_slot    <= free_slot;
+      count         <= count + 3'(core_alloc) + 3'(dma_s2_store) - drained;
+      merge_pending <= core_alloc && core_s2_narrow;
+      merge_slot    <= core_slot;
 
       for (int i = 0; i < 4; i++) begin
         if (slot_alloc[i]) begin
@@ -263,10 +271,12 @@ module l1d_store_buf (
         end
       end
 
-      // age order
+      // age order, with a DMA store younger than a core store of the same cycle
       for (int i = 0; i < 4; i++) begin
         for (int j = 0; j < 4; j++) begin
-          if (j != i && slot_alloc[j]) begin
+          if (j != i && slot_alloc[j] && slot_alloc[i]) begin
+            older[i][j] <= dma_slot == 2'(j);
+          end else if (j != i && slot_alloc[j]) begin
             older[i][j] <= 1'b1;
           end else if (j != i && slot_alloc[i]) begin
             older[i][j] <= 1'b0;
@@ -277,11 +287,6 @@ module l1d_store_buf (
   end
 
   // S1 MATCH
-  assign enter_spm = core_s2_store ? core_s2_spm : 1'b1;
-  assign enter_way = core_s2_store ? core_s2_addr[13:12] : dma_s2_way;
-  assign enter_row = core_s2_store ? core_s2_addr[11:4] : dma_s2_row;
-  assign enter_tag = core_s2_addr[37:12];
-
   always_comb begin
     for (int i = 0; i < 4; i++) begin
       if (core_s1_spm) begin
@@ -296,13 +301,16 @@ module l1d_store_buf (
     end
 
     if (core_s1_spm) begin
-      core_enter_match = entering && enter_spm && enter_way == core_s1_addr[13:12]
-                         && enter_row == core_s1_addr[11:4];
+      core_match_core = core_s2_store && core_s2_spm && core_s2_addr[13:4] == core_s1_addr[13:4];
+      core_match_dma  = dma_s2_store && dma_s2_way == core_s1_addr[13:12] && dma_s2_row == core_s1_addr[11:4];
     end else begin
-      core_enter_match = entering && !enter_spm && enter_tag == core_s1_addr[37:12]
-                         && enter_row == core_s1_addr[11:4];
+      core_match_core = core_s2_store && !core_s2_spm && core_s2_addr[37:4] == core_s1_addr[37:4];
+      core_match_dma  = 1'b0;
     end
-    dma_enter_match = entering && enter_spm && enter_way == dma_s1_way && enter_row == dma_s1_row;
+    core_enter_match = core_match_core || core_match_dma;
+    dma_enter_match  = (core_s2_store && core_s2_spm && core_s2_addr[13:12] == dma_s1_way
+                        && core_s2_addr[11:4] == dma_s1_row)
+                    || (dma_s2_store && dma_s2_way == dma_s1_way && dma_s2_row == dma_s1_row);
   end
 
   // A DMA access waits while a store to its row is in S2 or in an entry, so it never needs
@@ -327,7 +335,7 @@ module l1d_store_buf (
   always_ff @(posedge clk) begin
     core_old_sel   <= youngest(core_match, older);
     core_enter_sel <= core_enter_match;
-    enter_slot     <= free_slot;
+    enter_slot     <= core_match_dma ? dma_slot : core_slot;
   end
 
   // S2 FORWARDING

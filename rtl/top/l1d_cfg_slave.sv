@@ -42,6 +42,9 @@ module l1d_cfg_slave (
   logic        ar_held;
   logic [11:2] ar_addr;
   logic        read_older;          // the held read arrived before the held write
+  logic        write_stale;         // the held write met the core clock domain in reset
+  logic        read_stale;
+  logic        start_stale;
   logic        aw_take;
   logic        w_take;
   logic        ar_take;
@@ -68,9 +71,12 @@ module l1d_cfg_slave (
 
   // HANDSHAKE
   // A request is raised only while the acknowledge is low, and while the core
-  // clock domain is in reset the access completes with SLVERR at once.
-  assign finish     = (req && (ack || !alive)) || ((start_write || start_read) && !alive);
-  assign finish_err = !alive || ack_err;
+  // clock domain is in reset the access completes with SLVERR at once. An access
+  // held in this slave while that domain was in reset ends the same way when it
+  // starts, so that no access which overlaps the reset reaches the registers.
+  assign start_stale = (start_write && write_stale) || (start_read && read_stale);
+  assign finish      = (req && (ack || !alive)) || ((start_write || start_read) && (!alive || start_stale));
+  assign finish_err  = !alive || ack_err || start_stale;
   assign write_done = finish && (req ? req_write : start_write);
   assign read_done  = finish && !write_done;
 
@@ -98,6 +104,8 @@ module l1d_cfg_slave (
       w_held      <= 1'b0;
       ar_held     <= 1'b0;
       read_older  <= 1'b0;
+      write_stale <= 1'b0;
+      read_stale  <= 1'b0;
       cfg_awready <= 1'b0;
       cfg_wready  <= 1'b0;
       cfg_arready <= 1'b0;
@@ -118,6 +126,18 @@ module l1d_cfg_slave (
         ar_held <= 1'b1;
       end else if (read_done) begin
         ar_held <= 1'b0;
+      end
+
+      if (write_done) begin
+        write_stale <= 1'b0;
+      end else if (!alive && (aw_take || w_take || aw_held || w_held)) begin
+        write_stale <= 1'b1;
+      end
+
+      if (read_done) begin
+        read_stale <= 1'b0;
+      end else if (!alive && (ar_take || ar_held)) begin
+        read_stale <= 1'b1;
       end
 
       if (ar_take) begin
@@ -174,7 +194,7 @@ module l1d_cfg_slave (
     end
     if (read_done) begin
       r_err     <= finish_err;
-      cfg_rdata <= alive ? ack_rdata : 32'b0;
+      cfg_rdata <= (alive && !start_stale) ? ack_rdata : 32'b0;
     end
   end
 

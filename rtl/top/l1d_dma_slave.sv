@@ -118,6 +118,7 @@ module l1d_dma_slave (
   logic [1:0]  rh_part_next;
   logic        write_outstanding;
   logic        read_outstanding;
+  logic        read_credit;         // room in the read data buffer for one more header
 
   // RESPONSES
   logic        resp_read;
@@ -169,8 +170,13 @@ module l1d_dma_slave (
                  && (!write_outstanding || wb_part == wh_part_next)
                  && !(read_outstanding && rb_part == wh_part_next);
 
+  // A read header goes out only while the read data buffer has room for its response and for
+  // every earlier one, so that a response never waits at a partition's outbound register with
+  // the partition's victim and flush lines behind it while rready is low.
+  assign read_credit = 9'(dma_r_valid) + 9'(r_skid_valid) + (rb_resp_left - rb_issue_left) <= 9'd1;
+
   assign rh_issue = (!rh_valid || rh_take)
-                 && rb_active && !rb_bad && rb_issue_left != 9'd0
+                 && rb_active && !rb_bad && rb_issue_left != 9'd0 && read_credit
                  && (!read_outstanding || rb_part == rh_part_next)
                  && !(write_outstanding && wb_part == rh_part_next)
                  && !(wh_issue && wh_part_next == rh_part_next);
