@@ -1,6 +1,15 @@
+diff -ruN a/rtl/part/l1d_bank_arb.sv b/rtl/part/l1d_bank_arb.sv
 --- a/rtl/part/l1d_bank_arb.sv
 +++ b/rtl/part/l1d_bank_arb.sv
-@@ -85,6 +85,11 @@
+@@ -53,6 +53,7 @@
+ 
+   input  logic                store_room,
+   input  logic                dma_store_room,
++  input  logic                dma_entry,      // a DMA store waits in the store buffer
+   input  logic                inject_parity,
+ 
+   // macro pins
+@@ -85,6 +86,12 @@
    logic       inject_request;   // link pulse, registered
    logic       inject_armed;
    logic       inject_pending;
@@ -9,10 +18,11 @@
 +  logic       dma_first;
 +  logic       core_request;
 +  logic       drain_forced;
++  logic [3:0] drain_force;
  
    // REQUEST DECODE
    always_comb begin
-@@ -94,22 +99,40 @@
+@@ -94,22 +101,44 @@
      end
    end
  
@@ -34,6 +44,10 @@
 +  assign core_request = core_valid && !dma_first;
 +  assign drain_forced = drain_urgent && !dma_first;
 +
++  // A DMA store's entry drains into the DMA's way ahead of the core, so that the DMA's entries
++  // never fill the buffer while the core holds the way. The core loses that cycle as well.
++  assign drain_force  = {4{drain_forced}} | (dma_data_rd & {4{dma_entry && !dma_first}});
++
    // The engine blocks the core from a held way, and from a requested way once its wait is over.
    assign core_blocked = repart_hold | (repart_hold_req & {4{repart_urgent}});
  
@@ -41,7 +55,7 @@
    assign core_conflict = (core_tag_rd & (fill_tag_we | line_tag_req | core_blocked))
                         | (core_data_rd & (fill_data_we | line_data_req | core_blocked
 -                                          | (drain_valid & {4{drain_urgent}})));
-+                                          | (drain_valid & {4{drain_forced}})));
++                                          | (drain_valid & drain_force)));
  
 -  assign core_grant      = core_valid && (!core_store || store_room) && core_conflict == 4'b0;
 +  assign core_grant      = core_request && (!core_store || store_room) && core_conflict == 4'b0;
@@ -56,12 +70,59 @@
    assign core_tag_live  = core_tag_rd & {4{core_live}};
    assign core_data_live = core_data_rd & {4{core_live}};
  
-@@ -125,7 +148,7 @@
+@@ -125,7 +154,7 @@
    // a DMA request that the core's claim does not hold off, since that request takes no cycle.
    assign dma_yield        = dma_data_rd & {4{dma_allowed}} & ~(core_spm_ways & {4{core_live}});
    assign drain_data_grant = drain_valid & ~fill_data_we & ~line_data_req
 -                          & ({4{drain_urgent}} | (~core_data_live & ~dma_yield));
-+                          & ({4{drain_forced}} | (~core_data_live & ~dma_yield));
++                          & (drain_force | (~core_data_live & ~dma_yield));
    assign drain_grant      = drain_data_grant;
  
    // DMA LANE
+diff -ruN a/rtl/part/l1d_part.sv b/rtl/part/l1d_part.sv
+--- a/rtl/part/l1d_part.sv
++++ b/rtl/part/l1d_part.sv
+@@ -141,6 +141,7 @@
+   logic [3:0]        drain_grant;
+   logic          store_room;
+   logic          dma_store_room;
++  logic          store_dma_entry;
+   logic          store_entering;
+   logic [3:0]    store_way_busy;
+ 
+@@ -280,6 +281,7 @@
+     .dma_grant         (dma_grant),
+     .store_room        (store_room),
+     .dma_store_room    (dma_store_room),
++    .dma_entry         (store_dma_entry),
+     .inject_parity     (inject_parity),
+     .tag_ce            (tag_ce),
+     .tag_we            (tag_we),
+@@ -364,6 +366,7 @@
+     .room           (store_room),
+     .dma_room       (dma_store_room),
+     .entering       (store_entering),
++    .dma_entry      (store_dma_entry),
+     .way_busy       (store_way_busy)
+   );
+ 
+diff -ruN a/rtl/part/l1d_store_buf.sv b/rtl/part/l1d_store_buf.sv
+--- a/rtl/part/l1d_store_buf.sv
++++ b/rtl/part/l1d_store_buf.sv
+@@ -46,6 +46,7 @@
+   output logic          room,            // for a core store
+   output logic          dma_room,        // for a DMA store beside a core store
+   output logic          entering,
++  output logic          dma_entry,       // an entry holds a DMA store
+   output logic [3:0]    way_busy
+ );
+ 
+@@ -241,6 +242,8 @@
+                      || (core_slots[0] && core_slots[1] && (core_slots[2] || core_slots[3]))
+                      || (core_slots[2] && core_slots[3] && (core_slots[0] || core_slots[1]));
+ 
++  assign dma_entry = (slot_valid & slot_dma) != 4'b0;
++
+   always_comb begin
+     way_busy = 4'b0;
+     for (int i = 0; i < 4; i++) begin
