@@ -1019,6 +1019,95 @@
       check_settled();
     endtask
 
+    // REGISTER ACCESS AT THE EDGES OF RST_N
+    // An access taken at the last clk_cfg edge with rst_n low, and a read
+    // held behind a write when rst_n falls, must both complete with SLVERR
+    // and leave SPM_BASE_LO at its reset value.
+    task cfg_reset_readback(string what);
+      cfg_op check;
+      check = cfg_new(1'b0, REG_SPM_BASE_LO);
+      check.record = 1'b1;
+      cfg_run(check);
+      if (check.resp != RESP_OKAY || check.rdata != 32'h0)
+        fail($sformatf("SPM_BASE_LO reads 0x%08h (response %0d) after %s, expected 0x00000000 (OKAY)",
+                       check.rdata, check.resp, what));
+    endtask
+
+    task test_cfg_reset_edge();
+      cfg_op access;
+      cfg_op write;
+      cfg_op read;
+      cfg_op pair[2];
+      string kind;
+      string what;
+      int fall_edge;
+      int rise_edge;
+
+      // taken at the last clk_cfg edge of rst_n, which falls in either phase
+      // of clk_cfg and rises one or two edges after the handshake
+      for (int write_it = 0; write_it < 2; write_it++) begin
+        for (int skew = 0; skew < 2; skew++) begin
+          for (int late = 0; late < 2; late++) begin
+            for (int lead = 2; lead <= 5; lead++) begin
+              while (!cfg_rise) @(posedge clk);
+              cycles(skew);
+              rst_n_next = 1'b0;
+              fall_edge = edge_num + 1;
+              cycles(lead);
+              if (write_it) access = cfg_new(1'b1, REG_SPM_BASE_LO, 32'hffff_c000);
+              else access = cfg_new(1'b0, REG_MISS_COUNT + 12'h4);
+              access.record = 1'b1;
+              cfg_run_until_open(access);
+              cycles(late);
+              rst_n_next = 1'b1;
+              rise_edge = edge_num + 1;
+              cfg_wait_idle();
+              if (write_it) kind = "write of SPM_BASE_LO";
+              else kind = "read of MISS_COUNT_1";
+              what = $sformatf("a register %s taken at the last clk_cfg edge of a %0d-edge rst_n", kind,
+                               rise_edge - fall_edge);
+              if (access.resp != RESP_SLVERR)
+                fail($sformatf("%s answered OKAY %0d edges after rst_n rose, expected SLVERR", what,
+                               access.rsp_edge - rise_edge));
+              cfg_reset_readback(what);
+            end
+          end
+        end
+      end
+
+      // a read held behind a write when rst_n falls
+      for (int offset = 5; offset <= 8; offset++) begin
+        for (int length = 4; length <= 9; length++) begin
+          write = cfg_new(1'b1, REG_SPM_BASE_LO, 32'hffff_c000);
+          write.with_next = 1'b1;
+          read = cfg_new(1'b0, REG_MISS_COUNT + 12'h4);
+          pair[0] = write;
+          pair[1] = read;
+          foreach (pair[k]) begin
+            pair[k].record = 1'b1;
+            cfg_queue.push_back(pair[k]);
+          end
+          while (!(write.aw_done && write.w_done && read.ar_done)) @(posedge clk);
+          if (write.handshake_edge != read.handshake_edge) fail("the register write and read were not taken at one edge");
+          cycles(offset - 1);
+          rst_n_next = 1'b0;
+          cycles(length);
+          rst_n_next = 1'b1;
+          cfg_wait_idle();
+          fall_edge = write.handshake_edge + offset;
+          foreach (pair[k]) begin
+            if (pair[k].write) kind = "write";
+            else kind = "read";
+            if (pair[k].rsp_edge > fall_edge + 2 && pair[k].resp != RESP_SLVERR)
+              fail($sformatf("a register write of SPM_BASE_LO and read of MISS_COUNT_1 taken together %0d edges before a %0d-edge rst_n: the %s answered OKAY %0d edges after rst_n fell, expected SLVERR",
+                             offset, length, kind, pair[k].rsp_edge - fall_edge));
+          end
+          cfg_reset_readback($sformatf("a register write and read taken %0d edges before a %0d-edge rst_n", offset, length));
+        end
+      end
+      check_settled();
+    endtask
+
     // ERRORS
     task test_errors();
       int parity_parts[3] = '{0, 1, 3};
@@ -2031,6 +2120,157 @@
       check_settled();
     endtask
 
+    // CORE STREAM BESIDE A WAITING DMA ACCESS
+    // The core streams to scratchpad way 2 of partition 1 and a single-beat
+    // DMA read of that way waits behind it. In the respin the DMA wins one
+    // cycle after three losses and the core stalls for it, so each DMA beat
+    // answered during the stream allows one stalled cycle.
+    localparam int STREAM_OPS = 400;
+
+    task stream_beside_dma_read(bit with_loads);
+      core_op ops[$];
+      dma_burst read;
+      string kind;
+      int stalls;
+      int allowed;
+      for (int i = 0; i < STREAM_OPS; i++)
+        ops.push_back(core_push(1, with_loads ? 1'($urandom_range(1)) : 1'b1, spm_addr(2, $urandom_range(127))));
+      cycles(10);
+      read = dma_push(1'b0, 1, 2, (200 + with_loads) * 16, 4, 1);
+      wait_core(1);
+      wait_burst(read);
+      stalls = 0;
+      foreach (ops[i]) stalls += ops[i].accept_edge - ops[i].first_edge;
+      allowed = read.end_edge < ops[STREAM_OPS - 1].accept_edge ? 1 : 0;
+      if (with_loads) kind = "loads and full stores";
+      else kind = "full stores";
+      $display("core 1: %0d stalled cycles in %0d %s beside a waiting DMA read", stalls, STREAM_OPS, kind);
+      if (stalls > allowed)
+        fail($sformatf("core 1 req_ready low in %0d cycles of %0d %s at one per cycle to scratchpad way 2 beside a waiting DMA read of that way, expected %0d",
+                       stalls, STREAM_OPS, kind, allowed));
+    endtask
+
+    task test_stream_dma_read();
+      set_spm_base(SPM_BASE_MAIN);
+      repartition(1, 2, 1'b1);
+      for (int r = 0; r < 256; r++) void'(core_store(1, spm_addr(2, r)));
+      wait_all();
+      stream_beside_dma_read(1'b0);
+      stream_beside_dma_read(1'b1);
+      wait_all();
+      dma_rows_check(1, 2, 0, 256);
+      check_settled();
+    endtask
+
+    // DMA WRITE BESIDE A CORE STORE STREAM
+    // A single-beat DMA write to scratchpad way 3 of partition 0 is timed
+    // alone and then beside full stores in every cycle to another way.
+    localparam int DMA_WRITE_SLACK = 8;
+
+    task dma_write_beside_stores(bit to_spm);
+      dma_burst write;
+      int alone;
+      int beside;
+      string target;
+      write = dma_make(1'b1, 0, 3, (16 + to_spm) * 16, 4, 1);
+      write.w_after_aw = 1'b0;
+      dma_write_queue.push_back(write);
+      wait_burst(write);
+      alone = write.end_edge - write.addr_edge;
+
+      for (int i = 0; i < STREAM_OPS; i++) begin
+        if (to_spm) void'(core_store(0, spm_addr(2, $urandom_range(63))));
+        else void'(core_store(0, cache_addr(0, 0, $urandom_range(31), $urandom_range(3))));
+      end
+      cycles(50);
+      write = dma_make(1'b1, 0, 3, (32 + to_spm) * 16, 4, 1);
+      write.w_after_aw = 1'b0;
+      dma_write_queue.push_back(write);
+      wait_burst(write);
+      beside = write.end_edge - write.addr_edge;
+      if (to_spm) target = "scratchpad way 2";
+      else target = "cache hits";
+      $display("DMA write to way 3: %0d cycles alone, %0d beside core stores to %s", alone, beside, target);
+      if (beside > alone + DMA_WRITE_SLACK)
+        fail($sformatf("DMA write to scratchpad way 3 of partition 0 answered %0d cycles after its address beside full core stores to %s in every cycle, expected at most %0d (%0d alone)",
+                       beside, target, alone + DMA_WRITE_SLACK, alone));
+      if (core_idle(0)) fail($sformatf("the core store stream to %s ended before the DMA write was answered", target));
+      wait_core(0);
+    endtask
+
+    task test_dma_write_stream();
+      set_spm_base(SPM_BASE_MAIN);
+      repart_start(0, 2, 1'b1);
+      repart_wait(0);
+      repart_start(0, 3, 1'b1);
+      repart_wait(0);
+      for (int r = 0; r < 64; r++) void'(core_store(0, spm_addr(2, r)));
+      warm_lines(0, 0, 0, 32);
+      wait_all();
+      dma_write_beside_stores(1'b0);
+      dma_write_beside_stores(1'b1);
+      wait_all();
+      dma_rows_check(0, 3, 0, 64);
+      read_back(0);
+      check_settled();
+    endtask
+
+    // DMA READ HELD BY RREADY
+    // Partition 0 keeps way 3 as scratchpad and ways 0 to 2 hold a dirty line
+    // in every set. A 64-beat DMA read of way 3 is then held with dma_rready
+    // low, which must not stop the partition's dirty evictions or a walk.
+    localparam int HELD_READ_EDGES = 2000;
+
+    task test_dma_rready_low();
+      core_op misses[$];
+      dma_burst read;
+      logic [31:0] data;
+      int start;
+      int answered;
+
+      set_spm_base(SPM_BASE_MAIN);
+      repartition(0, 3, 1'b1);
+      void'(dma_push(1'b1, 0, 3, 0, 4, 64));
+      for (int tag = 0; tag < 3; tag++)
+        for (int s = 0; s < 64; s++) void'(core_store(0, cache_addr(0, tag, s, s % 4)));
+      wait_all();
+
+      dma_rready_percent = 0;
+      read = dma_push(1'b0, 0, 3, 0, 4, 64);
+      while (!read.addr_done) @(posedge clk);
+      cycles(50);
+
+      // store misses with dirty victims
+      for (int s = 0; s < 40; s++) misses.push_back(core_store(0, cache_addr(0, 3, s, 1)));
+      start = edge_num;
+      answered = 0;
+      while (edge_num - start < HELD_READ_EDGES && answered < 40) begin
+        @(posedge clk);
+        answered = 0;
+        foreach (misses[i]) if (misses[i].done) answered++;
+      end
+      if (answered < 40)
+        fail($sformatf("%0d of 40 store misses of core 0 with dirty victims answered in %0d cycles while a 64-beat DMA read of way 3 waited with dma_rready low, expected all",
+                       answered, HELD_READ_EDGES));
+
+      // a walk of a way whose 64 lines are dirty
+      repart_start(0, 2, 1'b1);
+      start = edge_num;
+      while (model.regs.repart_busy[0]) begin
+        if (edge_num - start > HELD_READ_EDGES)
+          fail($sformatf("repartition of way 2 of partition 0 (64 dirty lines) still running %0d cycles after its command while a 64-beat DMA read of way 3 waited with dma_rready low, expected it done",
+                         edge_num - start));
+        cfg_read(REG_REPART_STATUS, data);
+      end
+      if (read.beats_done != 0) fail("DMA read data taken while dma_rready was held low");
+
+      dma_rready_percent = 100;
+      wait_burst(read);
+      wait_all();
+      read_back(0);
+      check_settled();
+    endtask
+
     // STORE DRAIN
     task test_drain();
       core_op loads[$];
@@ -2139,6 +2379,80 @@
         dma_rows_check(n, 3, 0, 128);
       end
       wait_all();
+      check_settled();
+    endtask
+
+    // STORE WITH NO STROBE ON A CLEAN LINE
+    // Partitions 1 and 2 keep only way 0 as cache. Core 1 holds clean copies
+    // of eight lines that core 2 then writes and flushes to L2. A store with
+    // no strobe set from core 1 must leave its copies clean, so the flush of
+    // partition 1 writes none of them back and L2 keeps core 2's data. The
+    // lines lie in region 8 of addr[37:32], which no core owns, so the
+    // writeback check against each core's own stores leaves them alone.
+    function automatic waddr_t shared_addr(int set, int word);
+      return {6'd8, 20'd5, 6'(set), 2'(word)};
+    endfunction
+
+    task flush_way0(int part);
+      repartition(part, 0, 1'b1);
+      repartition(part, 0, 1'b0);
+    endtask
+
+    task test_empty_store();
+      line_t written[8];
+      core_op op;
+      int writes_before;
+      int lines_written;
+      int lines_lost;
+
+      set_spm_base(SPM_BASE_MAIN);
+      for (int w = 1; w < 4; w++) begin
+        repart_start(1, w, 1'b1);
+        repart_start(2, w, 1'b1);
+        repart_wait(1);
+        repart_wait(2);
+      end
+
+      // clean copies in partition 1
+      for (int s = 0; s < 8; s++) begin
+        op = core_load(1, shared_addr(s, 0));
+        op.record = 1'b1;
+      end
+      wait_all();
+
+      // core 2's data in L2
+      for (int s = 0; s < 8; s++) begin
+        for (int w = 0; w < 4; w++) begin
+          op = core_store(2, shared_addr(s, w));
+          op.record = 1'b1;
+          written[s][128*w +: 128] = op.data;
+        end
+      end
+      wait_all();
+      flush_way0(2);
+      for (int s = 0; s < 8; s++)
+        if (model.l2.read_line(line_of(shared_addr(s, 0))) != written[s])
+          fail($sformatf("L2 does not hold core 2's stores to line 0x%010h after partition 2 was flushed",
+                         {line_of(shared_addr(s, 0)), 6'h0}));
+
+      // no strobe from core 1, then its flush
+      writes_before = l2_written_lines.size();
+      for (int s = 0; s < 8; s++) begin
+        op = core_store(1, shared_addr(s, 0), 16'h0);
+        op.record = 1'b1;
+      end
+      wait_all();
+      flush_way0(1);
+      wait_all();
+      lines_written = 0;
+      for (int i = writes_before; i < l2_written_lines.size(); i++)
+        for (int s = 0; s < 8; s++) if (l2_written_lines[i] == line_of(shared_addr(s, 0))) lines_written++;
+      lines_lost = 0;
+      for (int s = 0; s < 8; s++)
+        if (model.l2.read_line(line_of(shared_addr(s, 0))) != written[s]) lines_lost++;
+      if (lines_written > 0 || lines_lost > 0)
+        fail($sformatf("partition 1 wrote back %0d of 8 clean lines after a store with no strobe set to each, and L2 lost core 2's data in %0d, expected no writeback and core 2's data kept",
+                       lines_written, lines_lost));
       check_settled();
     endtask
 
@@ -2499,6 +2813,8 @@
           test_hazards();
           restart();
           test_drain();
+          restart();
+          test_empty_store();
         end
         "repartition": begin
           test_repartition();
@@ -2514,12 +2830,22 @@
           restart();
           test_walk_misses();
         end
-        "resets": test_resets();
+        "resets": begin
+          test_resets();
+          restart();
+          test_cfg_reset_edge();
+        end
         "errors": test_errors();
         "dma": begin
           test_dma();
           restart();
           test_store_dma();
+          restart();
+          test_stream_dma_read();
+          restart();
+          test_dma_write_stream();
+          restart();
+          test_dma_rready_low();
         end
         "random": test_random();
         "registers": test_registers();
@@ -2533,6 +2859,11 @@
         "walk_fill": test_walk_fill();
         "flush_demand": test_flush_demand();
         "walk_misses": test_walk_misses();
+        "stream_dma_read": test_stream_dma_read();
+        "dma_write_stream": test_dma_write_stream();
+        "dma_rready_low": test_dma_rready_low();
+        "cfg_reset_edge": test_cfg_reset_edge();
+        "empty_store": test_empty_store();
         default: fail($sformatf("unknown test %s", test_name));
       endcase
       finish_run();
