@@ -263,3 +263,49 @@ The first routed top (run ``top_route_3``) missed setup by 243 ps, and the readi
      - The data register's selects (``fill_pick``, ``dma_pick``) are computed without ``in_free``. Its clock gate opens only when ``in_free`` holds, and then they equal ``load_fill`` and ``load_dma``, so the register takes the same values; ``load_fill`` drives only the clock gates and the valid and skid state.
      - the bench (all 12 runs); the rebuilt top's tree and global route (``top_route_7``); the bench, coverage and mutants of the top's sign-off run
      - bench passes (57.61 GB/s, hit latency 4); the rebuilt top (``top_route_7``) reached -0.97 ps at its tree stage, and no clock gate's enable is among its worst paths at global route or after its ECO; the top's sign-off bench, coverage and mutants are run in CI
+
+Port defects
+------------
+
+Six outcomes at the ports were found against the interface note and the requirements after both respins had been laid out, each with a case run on the RTL of both revisions. Each change below was read against the requirements and the interface note in the same way as the plan. Each case is a phase of the run named, which can also be run alone, and fails on the RTL before the change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 27 20 10
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+     - status
+   * - D1
+     - serious
+     - Core 1 sends a full store to a random row of scratchpad way 2 in every cycle while a single-beat DMA read of way 2 waits. A drain that the buffer did not force gave way to every allowed DMA request, also one that then lost the way to the core, so neither used the way, the core's entries reached three and ``req_ready`` fell in 192 of 400 cycles (126 with loads and full stores mixed).
+     - A drain yields only to a DMA request that the core's claim on the way does not hold off (``dma_yield`` in ``l1d_bank_arb``).
+     - ``+test=dma`` (alone ``+test=stream_dma_read``)
+     - passes on both revisions; fails before the change
+   * - D2
+     - serious
+     - A single-beat DMA write to scratchpad way 3 while core 0 stores to a cache way, or to scratchpad way 2, in every cycle. The store buffer took one store per cycle and a DMA store waited for every core store in S1, so the write was answered after 356 cycles instead of 10.
+     - The store buffer takes a core store and a DMA store in one cycle: the core's store takes the lowest free entry and the DMA's the highest, a DMA store is granted while two entries will be free, and it merges its word as it enters.
+     - ``+test=dma`` (alone ``+test=dma_write_stream``)
+     - passes on both revisions; fails before the change
+   * - D3
+     - serious
+     - A 64-beat DMA read of way 3 held with ``dma_rready`` low, then 40 store misses of core 0 on sets whose lines are all dirty, and a repartition of a dirty cache way. The DMA slave issued read headers without room in its read data buffer, the response then waited at the partition's outbound register with the victim lines behind it, and none of the 40 misses was answered in 2,000 cycles.
+     - A read header goes out only while the two-beat read data buffer has room for its response and every earlier one (``read_credit`` in ``l1d_dma_slave``).
+     - ``+test=dma`` (alone ``+test=dma_rready_low``)
+     - passes on both revisions; fails before the change
+   * - D4
+     - serious
+     - A read of ``MISS_COUNT_1`` or a write of ``SPM_BASE_LO`` taken at the last ``clk_cfg`` edge at which ``rst_n`` is low, or a read held behind a write presented with it before ``rst_n`` falls. The slave decided SLVERR only for an access in flight or starting, so a held access started after the reset as a new one and was answered OKAY, and a write took effect.
+     - A flag for each held access, set at any ``clk_cfg`` edge at which the registers are in reset, ends that access with SLVERR and no request.
+     - ``+test=resets`` (alone ``+test=cfg_reset_edge``)
+     - passes; fails before the change
+   * - D5
+     - serious
+     - Core 1 holds a clean copy of a line, core 2 stores to it and its partition writes it back, then core 1 stores to it with no strobe set and its cache ways are flushed. The store set the dirty bit, so partition 1 wrote its stale copy over core 2's data in L2 (8 of 8 lines).
+     - The dirty bit is set only by a store with a strobe set (``s2_strobed`` in ``l1d_lookup``).
+     - ``+test=hazards`` (alone ``+test=empty_store``)
+     - passes; fails before the change

@@ -49,13 +49,13 @@ We call E the first rising edge of ``clk`` at which ``rst_n`` is low. A transfer
 - the load-store ports hold ``req_ready`` and ``rsp_valid`` at 0, and requests in flight get no response,
 - the DMA slave holds every ready and valid output at 0, and transactions in flight get no response,
 - the L2 master holds every valid and ready output at 0, and its outstanding reads and writes are dropped, since the L2 side is reset by the same ARESETn,
-- every AXI4-Lite access whose response is not yet valid in the cycle after edge E completes with SLVERR, and a response that is already valid keeps its value.
+- every AXI4-Lite access whose response is not yet valid in the cycle after edge E completes with SLVERR, and a response that is already valid keeps its value. An access that the slave takes, or holds behind another, at a ``clk_cfg`` edge at which the configuration registers are in reset never reaches them, so a write so answered has no effect.
 
 So no port takes part in a transfer after edge E while ``rst_n`` or a copy of it is low, whatever the other side drives.
 
 Lines held in the caches, in the partitions' victim line buffers and in the victim buffer are lost at ``rst_n``, dirty ones included. After ``rst_n`` rises, the way modes are all cache, ``SPM_BASE`` is 0 and every counter and log is 0. Each partition then writes its 64 tag sets invalid, which takes 64 cycles, and keeps its load-store port and its DMA path not ready until that is done. We call R the first edge at which ``rst_n`` is high again. The DMA slave may accept an address from edge R+2 on, and it then waits for the partition.
 
-``rst_cfg_n`` alone resets only the AXI4-Lite slave. An access outstanding at that moment is dropped, and it may or may not have taken effect. ``cfg_irq`` is 0 while ``rst_cfg_n`` is low. Way modes, ``SPM_BASE``, logs and counters keep their values, and core, DMA and L2 traffic continues undisturbed.
+``rst_cfg_n`` alone resets only the AXI4-Lite slave. An access outstanding at that moment is dropped, and it may or may not have taken effect. ``cfg_irq`` is 0 from the first ``clk_cfg`` edge at which ``rst_cfg_n`` is low. Way modes, ``SPM_BASE``, logs and counters keep their values, and core, DMA and L2 traffic continues undisturbed.
 
 Load-store ports
 ----------------
@@ -71,7 +71,7 @@ Each core N has one port with the prefix ``coreN_``, served by partition N. The 
      - description
    * - ``req_valid``
      - in
-     - request valid
+     - request valid. A request that has not been taken may be changed or withdrawn.
    * - ``req_ready``
      - out
      - request ready, driven by a register and masked at the top with the port's copy of ``rst_n``
@@ -83,7 +83,7 @@ Each core N has one port with the prefix ``coreN_``, served by partition N. The 
      - address of the 16-byte word
    * - ``req_wstrb[15:0]``
      - in
-     - byte strobes of a store. A store with no strobe set is legal and changes nothing. Ignored for a load.
+     - byte strobes of a store. A store with no strobe set is legal, writes no byte and leaves its line clean. On a miss it still fetches the line and counts in ``MISS_COUNT_N``. Ignored for a load.
    * - ``req_wdata[127:0]``
      - in
      - store data
@@ -104,12 +104,12 @@ Address decode
 
 An address is a scratchpad address when ``req_addr[37:14]`` equals ``SPM_BASE[37:14]``. It selects way ``req_addr[13:12]`` at row ``req_addr[11:4]``, with no tag check. If that way is in scratchpad mode, the access is served from its data macros. If it is a cache way, the response has ``rsp_err`` set.
 
-Every other address is cacheable. The cache is 4-way set associative over the ways in cache mode, with 64-byte lines, set ``addr[11:6]``, word ``addr[5:4]`` and tag ``addr[37:12]``. It is write-back and write-allocate, so a store miss fetches the line and then writes it. The victim is an invalid cache way if the set has one, and otherwise is chosen by a 3-bit tree pseudo-LRU among the cache ways, so with four cache ways the two lines used last in a set are never the next victim. When no way is in cache mode, a cacheable access gets ``rsp_err``.
+Every other address is cacheable. The cache is 4-way set associative over the ways in cache mode, with 64-byte lines, set ``addr[11:6]``, word ``addr[5:4]`` and tag ``addr[37:12]``. It is write-back and write-allocate, so a store miss fetches the line and then writes it. The victim is the lowest-numbered invalid cache way if the set has one, and otherwise is chosen by a 3-bit tree pseudo-LRU among the cache ways, so with four cache ways the two lines used last in a set are never the next victim. With fewer than four eligible cache ways, the tree walk takes the other side of a node whose side holds none, and a way under repartition is not eligible. The tree is updated on every cache hit, load or store, the replay of a miss included, and not on the miss itself. When no way is in cache mode, a cacheable access gets ``rsp_err``.
 
 Timing
 ~~~~~~
 
-A request that the core drives after edge N and that is taken at edge N+1 gives its response in the cycle after edge N+3, and the core samples it at edge N+4. This 4-cycle latency holds for every load hit and scratchpad read without contention, and for stores that hit. Loads and full stores (all 16 strobes set) in any mix run at one request per cycle. Narrow stores (fewer than 16 strobes) that hit a cache way read and merge the old word, and a stream of them runs at one per two cycles on average.
+A request that the core drives after edge N and that is taken at edge N+1 gives its response in the cycle after edge N+3, and the core samples it at edge N+4. This 4-cycle latency holds without contention for every load hit, scratchpad read and store that hits. Loads and full stores (all 16 strobes set) in any mix run at one request per cycle. Narrow stores (fewer than 16 strobes) that hit a cache way read and merge the old word, and a stream of them runs at one per two cycles on average.
 
 ``req_ready`` is a register output. When the pipeline stops, for a miss or because a higher priority requester holds a way, ``req_ready`` falls at the next edge. Requests already taken are kept and served in order, so the core never needs to resend.
 
@@ -216,16 +216,16 @@ A 128-bit AXI4 slave with the prefix ``dma_`` and 4-bit IDs, through which the c
      - out
      - read data
 
-Bursts are INCR with any length up to 256 beats and any size up to 16 bytes. The address of each beat is the start address aligned down to the size and then incremented by the size, as AXI4 defines. Each beat is one access to the 16-byte word that holds it. A read beat returns that whole word, and a write beat writes the bytes whose strobes are set. A burst of type FIXED or WRAP gets SLVERR on every beat and changes nothing.
+Bursts are INCR with any length up to 256 beats and any size up to 16 bytes. The address of each beat is the start address aligned down to the size and then incremented by the size, as AXI4 defines. Each beat is one access to the 16-byte word that holds it. A read beat returns that whole word, and a write beat writes the bytes whose strobes are set. A burst of type FIXED or WRAP gets SLVERR (``rdata`` 0) on every beat and changes nothing.
 
-A beat that addresses a way in cache mode gets SLVERR (``rdata`` 0) and changes nothing, while the other beats of the burst are served. The slave serves one write burst and one read burst at a time, and gives write responses in the order of the write addresses and read data in the order of the read addresses. A read and a write outstanding at the same time are not ordered against each other. Accesses of the DMA to one partition take effect in the order in which the slave issues them.
+A beat that addresses a way in cache mode gets SLVERR (``rdata`` 0) and changes nothing, while the other beats of the burst are served. The write response is SLVERR if any beat of the burst got SLVERR, and OKAY otherwise. The slave serves one write burst and one read burst at a time, and gives write responses in the order of the write addresses and read data in the order of the read addresses. It sends a read beat to a partition only while its two-beat read data buffer has room for that beat's data and every earlier one, so ``rready`` held low stops the read burst and no other traffic. A read and a write outstanding at the same time are not ordered against each other. Accesses of the DMA to one partition take effect in the order in which the slave issues them.
 
 AXI4-Lite configuration
 -----------------------
 
 A 32-bit AXI4-Lite slave with the prefix ``cfg_``, clocked by ``clk_cfg``. It forwards each access to the configuration registers, which are ``clk`` registers reset by ``rst_n``, and returns their response. One access is handled at a time, and a write is handled before a read that arrives in the same cycle.
 
-The configuration registers take each request into a ``clk`` register before they decode it. With ``rready`` or ``bready`` held at 1, the response handshake therefore comes four ``clk_cfg`` cycles after the read address handshake, or after the later of the write address and write data handshakes.
+The configuration registers take each request into a ``clk`` register before they decode it. With ``rready`` or ``bready`` held at 1, the response handshake therefore comes four ``clk_cfg`` cycles after the read address handshake, or after the later of the write address and write data handshakes. An access that waits for another, such as a read that arrives with a write, starts after that access's response handshake, and its own response comes four ``clk_cfg`` cycles later.
 
 .. list-table::
    :header-rows: 1
@@ -251,12 +251,12 @@ The configuration registers take each request into a ``clk`` register before the
      - read data
    * - ``cfg_irq``
      - out
-     - interrupt, a ``clk_cfg`` register. It is 1 while any bit of ``IRQ_STATUS`` is 1.
+     - interrupt, a ``clk_cfg`` register. It is 1 while any bit of ``IRQ_STATUS`` is 1, and 0 from the first ``clk_cfg`` edge at which ``rst_cfg_n`` is low.
 
 Registers
 ~~~~~~~~~
 
-Offsets are bytes, and bits 1:0 of an address are ignored. Writes honour the byte strobes. A read or write of an offset that is not listed gets SLVERR. A write to a read-only register is ignored and answered OKAY. Every register resets to the value given at ``rst_n``.
+Offsets are bytes, and bits 1:0 of an address are ignored. Writes honour the byte strobes. A byte whose strobe is clear keeps its value in a RW register and is written as 0 in a WO or RW1C register, so a ``REPART_CMD`` write with no strobe set starts nothing. A read or write of an offset that is not listed gets SLVERR. A write to a read-only register is ignored and answered OKAY. Every register resets to the value given at ``rst_n``.
 
 .. list-table::
    :header-rows: 1
@@ -296,7 +296,7 @@ Offsets are bytes, and bits 1:0 of an address are ignored. Writes honour the byt
      - ``IRQ_STATUS``
      - RW1C
      - 0
-     - bit N: tag parity error in partition N. Bit 4+N: fill error of partition N. Bit 8: writeback error. Writing 1 clears a bit and releases its log.
+     - bit N: tag parity error in partition N. Bit 4+N: fill error of partition N. Bit 8: writeback error. Writing 1 clears a bit and releases its log. A log keeps its value after its status bit is cleared, until it takes the next error of its kind.
    * - 0x024
      - ``ERR_INJECT``
      - WO
@@ -351,11 +351,11 @@ Interrupts and errors
 
 Errors are reported and never dropped.
 
-- A tag parity error on a lookup invalidates that line, without writing it back, sets ``IRQ_STATUS`` bit N and ``PARITY_LOG_N``, and the access continues as a miss.
+- A tag parity error on a lookup invalidates that line, without writing it back, sets ``IRQ_STATUS`` bit N and ``PARITY_LOG_N``, and the access continues as a miss. Parity is checked on the tag word of every cache way that a lookup reads, valid or not.
 - An L2 read error on a fill answers the missed access with ``rsp_err``, leaves the line invalid, and sets bit 4+N and ``FILL_ERR_LOG_N``. The requests behind it are served normally.
 - An L2 write error sets bit 8 and ``WB_ERR_LOG``.
 
-Each log keeps its first error until software clears the status bit. ``cfg_irq`` stays 1 while any status bit is 1.
+Each log keeps its first error until software clears the status bit. A tag parity or fill error is in ``IRQ_STATUS`` before the access that met it is answered, and a write-back error within two ``clk`` cycles of its L2 write response. ``cfg_irq`` follows within three ``clk`` cycles and stays 1 while any status bit is 1.
 
 Where requests meet
 -------------------
@@ -371,7 +371,7 @@ Where requests meet
    * - core and DMA on one scratchpad word, both outstanding
      - The order is free. The result is as if the two accesses were done one at a time, and a byte written by only one of them takes its value. A DMA read never returns a mix of bytes from a core store's before and after. When core and DMA want one way in the same cycle, the core wins. In the respin revision, a DMA access that has lost its way to the core three times goes ahead of the core, which waits, until the DMA is granted.
    * - core and DMA on different ways of one partition
-     - Both are served in the same cycle.
+     - Both are served in the same cycle, a core store and a DMA write included.
    * - a load that misses on a dirty line this partition has just evicted
      - The load returns the evicted dirty data. The miss waits while the line is in a victim line buffer, and the L2 read waits while the line's write is in the victim buffer without its response.
    * - fill and writeback of one line

@@ -192,16 +192,16 @@ Core, DMA and repartition traffic use the same bank pipeline. Every output of th
 
 A load hit or scratchpad read therefore takes 4 cycles, the specification's limit. S2 is the one cycle that reads twelve macros, compares and selects. We move every decision that can be made early into S1 (store-buffer address matches, way enables, the scratchpad decode), so that S2 carries only the macro read, the compare and the select. *Optimized Design of the On-chip L2 Cache Controller of YHFT-DX* (abstract, third contribution) gives the same remedy for a cache pipeline limited by its lookup stage: balance logic between stages and prepare critical signals early.
 
-The arbiter's order for each way is fill write, victim read, store drain when three or more entries hold core stores or the buffer is full, repartition after its wait, core, DMA, store drain, repartition. A drain that the buffer does not force gives way to the DMA as well as to the core. With the drain ahead of the DMA, the cycle that respin (a) takes from the core for the DMA would go to a waiting drain of the DMA's way, and the DMA would lose a fourth cycle (pipeline model, fault run with the first order). Gating the four drain grants in the respin instead would take more gates than the spares beside the arbiter hold.
+The arbiter's order for each way is fill write, victim read, store drain when three or more entries hold core stores or the buffer is full, repartition after its wait, core, DMA, store drain, repartition. A drain that the buffer does not force gives way to the DMA as well as to the core, though only to a DMA request that the core's claim on the way does not hold off, since such a request takes no cycle of the way. With the drain ahead of the DMA, the cycle that respin (a) takes from the core for the DMA would go to a waiting drain of the DMA's way, and the DMA would lose a fourth cycle (pipeline model, fault run with the first order). Gating the four drain grants in the respin instead would take more gates than the spares beside the arbiter hold.
 
-A store, from the core or the DMA, is granted in S1 only while an entry will be free for it at the end of S2, that is while the entries in use plus a store in S2 number at most three. No store is lost, however the drains fall. The drain takes the way from three core entries and not only when the buffer is full, which keeps that stall short (review case C3). DMA writes also pass through the store buffer, but their entries drain into a scratchpad way beside the core's traffic and are not counted, because counting them stalled hits in the workload run. The buffer takes one store per cycle, so a DMA write also waits while the core's request in S1 is a store to any way.
+A store is granted in S1 only while an entry will be free for it at the end of S2. A core store needs the entries in use plus the stores in S2 to number at most three, and a DMA store at most two, so that both can enter in the same cycle: the core's store takes the lowest free entry and the DMA's the highest. No store is lost, however the drains fall. The drain takes the way from three core entries and not only when the buffer is full, which keeps that stall short (review case C3). DMA writes also pass through the store buffer, but their entries drain into a scratchpad way beside the core's traffic and are not counted, because counting them stalled hits in the workload run.
 
 Stalls and bypasses
 ~~~~~~~~~~~~~~~~~~~
 
 These are the only stalls and bypasses of the pipeline.
 
-- Store buffer. Every store that hits enters the four-entry store buffer at the end of S2 with its byte strobes. A narrow store (fewer than 16 strobes) reads the old word in S1 and S2 like a load and merges it into its entry in the next cycle. An entry drains into its way in any cycle in which the granted access leaves that way's data macros free, and it takes priority over the core when three or more entries hold core stores, or when the buffer is full. S2 forwards by byte from every matching entry, youngest first, the merging entry included (R1).
+- Store buffer. Every store that hits enters the four-entry store buffer at the end of S2 with its byte strobes. A narrow store (fewer than 16 strobes) reads the old word in S1 and S2 like a load and merges it into its entry in the next cycle. A DMA write reads its word the same way and merges it as it enters, so its entry is whole from the start. An entry drains into its way in any cycle in which the granted access leaves that way's data macros free, and it takes priority over the core when three or more entries hold core stores, or when the buffer is full. S2 forwards by byte from every matching entry, youngest first, the merging entry included (R1).
 - Rates. Loads and full stores in any mix run one per cycle, because a full store reads only the tags and so leaves a drain slot. Back-to-back narrow stores run one per two cycles, because each reads every cache way (R7). Four entries keep the pattern store, store, load, load at one access per cycle (R2).
 - Miss. A miss in S2 drains the store buffer and hands the request to the miss unit. The two younger requests, in S1 and in the port register, are cancelled into a two-entry replay buffer, ``req_ready`` falls at the next edge, and all three are replayed in order after the fill (R5).
 - Fill. The miss unit chooses the victim by pseudo-LRU among the cache ways, reads a dirty victim (four reads) into a victim line buffer, asks the top for a victim-buffer entry, sends the line once the entry is granted, requests the line over the link, writes the four words and the tag, and replays the miss. A miss to a line that is still in one of the partition's own victim line buffers waits until that line has left (R4). A miss that finds no cache way outside a running repartition waits for the repartition to end, and with no cache way at all it is answered with ``rsp_err`` without an L2 read (C4).
@@ -262,7 +262,7 @@ Each partition has one link to the top. Every link signal starts and ends at a r
    * - total
      - 673
 
-Two 256-bit data channels instead of separate fill, victim and DMA channels keep the link near 700 wires (R12). The link's ordering rules make a refetch of a just-evicted dirty line safe. A partition's miss requests and victim lines travel in one order, and the top takes a miss request only after every earlier victim line of that partition is in the victim buffer. A fill read waits while its line is in the victim buffer without a write response. L2 reads use one AXI ID per partition, so fills of one partition return in order. A partition sends a victim line only on a victim-buffer entry that the top has granted it, so a victim beat never waits on the outbound channel and DMA read data behind it never waits for L2 write responses (C6).
+Two 256-bit data channels instead of separate fill, victim and DMA channels keep the link near 700 wires (R12). The link's ordering rules make a refetch of a just-evicted dirty line safe. A partition's miss requests and victim lines travel in one order, and the top takes a miss request only after every earlier victim line of that partition is in the victim buffer. A fill read waits while its line is in the victim buffer without a write response. L2 reads use one AXI ID per partition, so fills of one partition return in order. A partition sends a victim line only on a victim-buffer entry that the top has granted it, so a victim beat never waits on the outbound channel and DMA read data behind it never waits for L2 write responses (C6). The DMA slave sends a read header only while its two-beat read data buffer has room for the response and for every earlier one, so a DMA response never waits at a partition's outbound register either, and ``rready`` held low stops only the DMA's read burst.
 
 The partitions are not coherent with each other, and the DMA reaches only scratchpad ways, so no coherence traffic crosses the link. Software keeps shared data in separate lines or moves it through the scratchpads, as *TI KeyStone Memory Architecture* (section "Cache coherence control") does for its shared memories.
 
