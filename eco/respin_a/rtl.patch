@@ -9,7 +9,7 @@ diff -ruN a/rtl/part/l1d_bank_arb.sv b/rtl/part/l1d_bank_arb.sv
    input  logic                inject_parity,
  
    // macro pins
-@@ -85,6 +86,12 @@
+@@ -85,6 +86,13 @@
    logic       inject_request;   // link pulse, registered
    logic       inject_armed;
    logic       inject_pending;
@@ -18,11 +18,12 @@ diff -ruN a/rtl/part/l1d_bank_arb.sv b/rtl/part/l1d_bank_arb.sv
 +  logic       dma_first;
 +  logic       core_request;
 +  logic       drain_forced;
-+  logic [3:0] drain_force;
++  logic       core_claim;       // the core's request is for the DMA's scratchpad way
++  logic       entry_claimed;    // a DMA store's entry waited beside such a request
  
    // REQUEST DECODE
    always_comb begin
-@@ -94,22 +101,44 @@
+@@ -94,22 +102,50 @@
      end
    end
  
@@ -30,7 +31,8 @@ diff -ruN a/rtl/part/l1d_bank_arb.sv b/rtl/part/l1d_bank_arb.sv
 +  // From its third lost cycle on, the DMA goes ahead of the core and of every drain of its way,
 +  // until it is granted. The count has no reset: it clears in every cycle without a DMA request,
 +  // and the DMA port holds none in reset.
-+  assign dma_lost = dma_blocked || (core_valid && (core_spm_ways & dma_data_rd) != 4'b0);
++  assign core_claim = core_valid && (core_spm_ways & dma_data_rd) != 4'b0;
++  assign dma_lost   = dma_blocked || core_claim;
 +
 +  always_ff @(posedge clk) begin
 +    if (!dma_valid || dma_grant) begin
@@ -42,11 +44,16 @@ diff -ruN a/rtl/part/l1d_bank_arb.sv b/rtl/part/l1d_bank_arb.sv
 +
 +  assign dma_first    = dma_lost_count[2];
 +  assign core_request = core_valid && !dma_first;
-+  assign drain_forced = drain_urgent && !dma_first;
 +
-+  // A DMA store's entry drains into the DMA's way ahead of the core, so that the DMA's entries
-+  // never fill the buffer while the core holds the way. The core loses that cycle as well.
-+  assign drain_force  = {4{drain_forced}} | (dma_data_rd & {4{dma_entry && !dma_first}});
++  // A DMA store's entry that waited beside the core's request for the DMA's way forces the drains in
++  // the next cycle, so that the DMA's entries never fill the buffer while the core holds the way. The
++  // core loses that cycle to the drain. The condition is registered to keep the way compare off the
++  // bank's grant path, and it needs no reset, since the entries are empty from the first reset edge.
++  always_ff @(posedge clk) begin
++    entry_claimed <= dma_entry && core_claim;
++  end
++
++  assign drain_forced = (drain_urgent || entry_claimed) && !dma_first;
 +
    // The engine blocks the core from a held way, and from a requested way once its wait is over.
    assign core_blocked = repart_hold | (repart_hold_req & {4{repart_urgent}});
@@ -55,7 +62,7 @@ diff -ruN a/rtl/part/l1d_bank_arb.sv b/rtl/part/l1d_bank_arb.sv
    assign core_conflict = (core_tag_rd & (fill_tag_we | line_tag_req | core_blocked))
                         | (core_data_rd & (fill_data_we | line_data_req | core_blocked
 -                                          | (drain_valid & {4{drain_urgent}})));
-+                                          | (drain_valid & drain_force)));
++                                          | (drain_valid & {4{drain_forced}})));
  
 -  assign core_grant      = core_valid && (!core_store || store_room) && core_conflict == 4'b0;
 +  assign core_grant      = core_request && (!core_store || store_room) && core_conflict == 4'b0;
@@ -70,12 +77,12 @@ diff -ruN a/rtl/part/l1d_bank_arb.sv b/rtl/part/l1d_bank_arb.sv
    assign core_tag_live  = core_tag_rd & {4{core_live}};
    assign core_data_live = core_data_rd & {4{core_live}};
  
-@@ -125,7 +154,7 @@
+@@ -125,7 +161,7 @@
    // a DMA request that the core's claim does not hold off, since that request takes no cycle.
    assign dma_yield        = dma_data_rd & {4{dma_allowed}} & ~(core_spm_ways & {4{core_live}});
    assign drain_data_grant = drain_valid & ~fill_data_we & ~line_data_req
 -                          & ({4{drain_urgent}} | (~core_data_live & ~dma_yield));
-+                          & (drain_force | (~core_data_live & ~dma_yield));
++                          & ({4{drain_forced}} | (~core_data_live & ~dma_yield));
    assign drain_grant      = drain_data_grant;
  
    // DMA LANE

@@ -6,8 +6,9 @@ source $::env(FLOW_SETTINGS)
 
 # RESPIN (A) ON THE ROUTED BASE
 # The count of the DMA's lost cycles sits in three spare flops beside the arbiter and its logic in
-# spare gates. The only change to existing logic is that every load of core_valid and of drain_urgent
-# moves to a copy gated by the count. The netlist is flat, so each base signal is found by its
+# spare gates, and a fourth flop holds whether a DMA store's entry waited beside the core's claim on
+# the DMA's way. The only change to existing logic is that every load of core_valid and of drain_urgent
+# moves to a copy gated by the count, the drain's copy also forced by that fourth flop. The netlist is flat, so each base signal is found by its
 # function over registers whose names survive, or through the gate that reads it.
 read_db $::env(RESPIN_BASE)
 kit_read_libs SS $level_vts $level_macros
@@ -492,6 +493,7 @@ if {$route} {
 # The spare flops keep their clock leaf and scan chain, and D takes the next count, so that each
 # holds its bit of the RTL's count. They have only QN, so the logic reads the count inverted.
 set flops {}
+set forced_gates {}
 for {set bit 0} {$bit < 3} {incr bit} {
     lassign [take_spare SDFHx1_ASAP7_75t_L dma_lost_count\[$bit\]] distance flop
     lappend flops $flop
@@ -565,6 +567,7 @@ if {[llength $drain_loads] > 0} {
         set net [spare_gate AO22x1_ASAP7_75t_L [list A1 $drain_urgent_net A2 $count_n(2) B1 LOW B2 LOW] Y \
             respin_a_drain_forced$group [list $drain_source $centre]]
         set gate [[driver_of $net] getInst]
+        lappend forced_gates $gate
         lassign [$gate getLocation] x y
         puts [format "respin_a: %s drives %d loads of the forced drain, %.1f um from the drain's driver and %.1f um from the loads' centre" \
             [$gate getName] [llength $members] \
@@ -596,6 +599,7 @@ if {[llength $complement_loads] > 0} {
     set net [spare_gate AO22x1_ASAP7_75t_L [list A1 $drain_complement A2 $drain_complement B1 $count_high B2 $count_high] Y \
         respin_a_drain_forced_n [list {*}[driver_point $drain_complement] [pin_centre $complement_loads]]]
     set gate [[driver_of $net] getInst]
+    set forced_complement_gate $gate
     lassign [$gate getLocation] x y
     lassign [lindex [driver_point $drain_complement] 0] source_x source_y
     puts [format "respin_a: %s drives %d loads of the forced drain's complement, %.1f um from the complement's driver" \
@@ -663,6 +667,42 @@ set other_way [spare_gate NAND2xp5_ASAP7_75t_L [list A $same(12) B $same(13)] Y 
 set no_claim [spare_gate NAND2xp5_ASAP7_75t_L [list A $nets(core_valid) B [signal_net $core_spm 1 respin_a_core_spm]] Y \
     respin_a_no_claim [driver_point $nets(core_valid)]]
 set claim [spare_gate NOR2xp33_ASAP7_75t_L [list A $other_way B $no_claim] Y respin_a_claim]
+# DMA ENTRY BESIDE THE CLAIM
+# An entry holds a DMA store when it is valid with its DMA flag set, read through the complements.
+# The spare flop takes the complement of "a DMA entry and the claim", so that its QN is the RTL's
+# entry_claimed. The forced drain's AND gates take it on their B side with the count's complement,
+# and the complement's OR gate takes its inverse beside the base's complement.
+set entry_terms {}
+for {set slot 0} {$slot < 4} {incr slot} {
+    set valid_n [register_complement u_store_buf.slot_valid\[$slot\]]
+    set dma_n [register_complement u_store_buf.g_slot\[$slot\].dma_q]
+    lappend entry_terms [spare_gate NOR2xp33_ASAP7_75t_L [list A $valid_n B $dma_n] Y respin_a_dma_entry$slot \
+        [list {*}[driver_point $valid_n] {*}[driver_point $dma_n]]]
+}
+set entries_low_n [spare_gate NOR2xp33_ASAP7_75t_L [list A [lindex $entry_terms 0] B [lindex $entry_terms 1]] Y \
+    respin_a_no_dma_entry01]
+set entries_high_n [spare_gate NOR2xp33_ASAP7_75t_L [list A [lindex $entry_terms 2] B [lindex $entry_terms 3]] Y \
+    respin_a_no_dma_entry23]
+set dma_entry [spare_gate NAND2xp5_ASAP7_75t_L [list A $entries_low_n B $entries_high_n] Y respin_a_dma_entry]
+set entry_claim_n [spare_gate NAND2xp5_ASAP7_75t_L [list A $dma_entry B $claim] Y respin_a_entry_claim_n]
+lassign [take_spare SDFHx1_ASAP7_75t_L entry_claimed] distance entry_flop
+lappend flops $entry_flop
+respin_connect [$entry_flop findITerm D] $entry_claim_n
+set entry_claimed [[$entry_flop findITerm QN] getNet]
+if {$entry_claimed eq "NULL"} {
+    respin_fail "[$entry_flop getName] drives no net from QN"
+}
+lappend used [format "%s SDFHx1_ASAP7_75t_L %.1f um entry_claimed, on %s" [$entry_flop getName] $distance [$entry_claimed getName]]
+foreach gate $forced_gates {
+    respin_connect [$gate findITerm B1] $entry_claimed
+    respin_connect [$gate findITerm B2] $count_n(2)
+}
+if {[info exists forced_complement_gate]} {
+    set entry_claimed_n [spare_gate INVx1_ASAP7_75t_L [list A $entry_claimed] Y respin_a_entry_claimed_n \
+        [list {*}[driver_point $entry_claimed] [pin_centre [list [$forced_complement_gate findITerm A2]]]]]
+    respin_connect [$forced_complement_gate findITerm A2] $entry_claimed_n
+}
+
 # The match's NOR stands beside the match's driver, on the bank's address path.
 set not_blocked [spare_gate NOR2xp33_ASAP7_75t_L [list A $slot_match B $enter_blocked] Y respin_a_not_blocked \
     [list {*}[driver_point $slot_match] {*}[driver_point $enter_blocked]]]
