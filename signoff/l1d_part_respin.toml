@@ -72,9 +72,11 @@ driver = "BUFx2_ASAP7_75t_L"
 load_ff = 5
 
 # GOALS
-# The respin must keep the cluster's throughput and the hit latency, and bounds the DMA's refused
-# cycles on a contested scratchpad way: 3 counted cycles, at most 7 drains of the way and one merge,
-# and for a write one more cycle for a free entry.
+# The respin must keep the cluster's throughput and the hit latency. A DMA access that loses its
+# scratchpad way to the core may lose it three cycles running and then goes ahead, and the core then
+# stalls for one cycle. The bench measures both at the ports, beside core streams to the DMA's way.
+# An access to the row of a core store still in the store buffer waits for that store to drain, and
+# its figure, bench_dma_row_wait, is recorded without a bound.
 [[goal]]
 figure = "bench_cluster_gbps"
 min = 57.6
@@ -85,8 +87,16 @@ max = 4
 
 [[goal]]
 figure = "bench_max_dma_read_wait"
-max = 11
+max = 3
 
 [[goal]]
 figure = "bench_max_dma_write_wait"
-max = 12
+max = 3
+
+[[goal]]
+figure = "bench_max_core_stall_run"
+max = 1
+
+[[goal]]
+figure = "bench_max_core_stall_per_dma"
+max = 1

@@ -105,6 +105,10 @@ driver = "BUFx2_ASAP7_75t_L"
 load_ff = 5
 
 # The cluster throughput and the hit latency are held by the locked limits. The respin's own figure
-# is the longest wait of a demand eviction for its entry in the respin's run.
+# is the most that a miss with a dirty victim takes at the core port beyond the same miss with the
+# victim buffer empty, while a walk holds the buffer and L2 holds every write response. Its entry
+# waits for no write response, and the top grants one entry a cycle round-robin, so at most the
+# three other partitions' requests go ahead of it.
 [[goal]]
-figure = "bench_demand_entry_wait"
+figure = "bench_max_demand_miss_wait"
+max = 3

@@ -1,94 +1,187 @@
 diff -ruN a/tb/l1d_tb_tests.svh b/tb/l1d_tb_tests.svh
 --- a/tb/l1d_tb_tests.svh
 +++ b/tb/l1d_tb_tests.svh
-@@ -2388,6 +2388,119 @@
+@@ -2451,6 +2451,226 @@
        reserve_finish();
      endtask
  
 +    // RESPIN (A)
-+    // A DMA access's refused cycles are its latency over that of the same access alone.
++    // A DMA access's refused cycles are its latency over that of the same access alone. The core
++    // stalls in a cycle without a response where the same stream without the DMA has one, so each
++    // stream is run again alone and every response is compared with its twin.
++    localparam int RESPIN_LIMIT = 20;   // refused or stalled cycles that only a hang explains
 +    int respin_read_alone;
 +    int respin_write_alone;
 +    int respin_read_wait;
 +    int respin_write_wait;
++    int respin_row_wait;
++    int respin_stall_run;
++    int respin_stall_access;
 +
-+    task respin_measure(dma_burst burst, output int refused);
-+      string kind;
-+      wait_burst(burst, 5000);
-+      kind = burst.write ? "write" : "read";
-+      refused = burst.end_edge - burst.addr_edge - (burst.write ? respin_write_alone : respin_read_alone);
-+      if (burst.write && refused > respin_write_wait) respin_write_wait = refused;
-+      if (!burst.write && refused > respin_read_wait) respin_read_wait = refused;
-+      if (refused > (burst.write ? 12 : 11))
-+        fail($sformatf("DMA %s of row %0d refused %0d cycles, more than %0d", kind, burst.rows[0], refused,
-+                       burst.write ? 12 : 11));
-+    endtask
-+
-+    // loads to the DMA's scratchpad way in every cycle: the DMA loses three cycles, wins the
-+    // fourth, and the core's responses have exactly one gap of one cycle
-+    task respin_losses();
-+      core_op loads[$];
-+      dma_burst read;
-+      int refused;
-+      int gaps;
-+      for (int i = 0; i < 24; i++) loads.push_back(core_load(0, spm_addr(1, i)));
-+      cycles(6);
-+      read = dma_push(1'b0, 0, 1, 200 * 16, 4, 1);
-+      respin_measure(read, refused);
-+      wait_cores();
-+      if (refused != 3) fail($sformatf("DMA read beside a load in every cycle refused %0d cycles, not 3", refused));
-+      gaps = 0;
-+      for (int i = 1; i < loads.size(); i++) begin
-+        if (loads[i].rsp_edge == loads[i - 1].rsp_edge + 2) gaps++;
-+        else if (loads[i].rsp_edge != loads[i - 1].rsp_edge + 1)
-+          fail($sformatf("core load %0d answered %0d edges after the one before", i, loads[i].rsp_edge - loads[i - 1].rsp_edge));
-+      end
-+      if (gaps != 1) fail($sformatf("the core's loads stalled %0d times for the DMA, not once", gaps));
-+    endtask
-+
-+    // narrow stores in a row beside DMA writes and reads of the same way
-+    task respin_narrow_stores();
++    // one beat on way 1, with the data driven beside the address
++    function dma_burst respin_make(bit write, int row);
 +      dma_burst burst;
++      burst = dma_make(write, 0, 1, row * 16, 4, 1);
++      burst.w_after_aw = 1'b0;
++      return burst;
++    endfunction
++
++    function void respin_issue(dma_burst burst);
++      if (burst.write) dma_write_queue.push_back(burst);
++      else dma_read_queue.push_back(burst);
++    endfunction
++
++    function int respin_refused(dma_burst burst);
 +      int refused;
-+      for (int i = 0; i < 96; i++) void'(core_store(0, spm_addr(1, $urandom_range(31)), random_narrow()));
-+      cycles(4);
-+      for (int i = 0; i < 8; i++) begin
-+        burst = dma_push(1'b1, 0, 1, (64 + i) * 16, 4, 1);
-+        respin_measure(burst, refused);
-+        burst = dma_push(1'b0, 0, 1, (96 + i) * 16, 4, 1);
-+        respin_measure(burst, refused);
++      refused = burst.end_edge - burst.addr_edge - (burst.write ? respin_write_alone : respin_read_alone);
++      if (refused < 0 || refused > RESPIN_LIMIT)
++        fail($sformatf("DMA %s of row %0d took %0d edges, against %0d alone", burst.write ? "write" : "read",
++                       burst.rows[0], burst.end_edge - burst.addr_edge,
++                       burst.write ? respin_write_alone : respin_read_alone));
++      return refused;
++    endfunction
++
++    // kind 0 loads only, 1 loads and full stores, 2 loads and narrow stores
++    function core_op respin_core_op(int kind);
++      waddr_t addr;
++      addr = spm_addr(1, $urandom_range(31));
++      if (kind == 0 || $urandom_range(1) == 0) return core_load(0, addr);
++      return core_store(0, addr, kind == 1 ? 16'hffff : random_narrow());
++    endfunction
++
++    // One DMA access, 2 to 9 cycles into a core stream that keeps a request for rows 0 to 31 of
++    // the same way in every cycle, and then the same stream alone. The stream runs on for a few
++    // cycles after the access, so that a stall that the access moves to a later cycle still counts.
++    task respin_trial(int kind, bit write, output int refused, output int stall, output int stall_run);
++      core_op ops[$];
++      core_op twins[$];
++      dma_burst burst;
++      int lead;
++      int tail;
++      int start;
++      int late;
++      int late_before;
++
++      // with the DMA
++      wait_all();
++      cycles(8);
++      lead = $urandom_range(9, 2);
++      tail = 12;
++      burst = respin_make(write, 64 + $urandom_range(191));
++      while (tail > 0) begin
++        while (core_queue[0].size() < 4) ops.push_back(respin_core_op(kind));
++        if (lead == 0) begin
++          respin_issue(burst);
++          start = edge_num;
++        end
++        else if (lead < 0 && burst.done) tail--;
++        else if (lead < 0 && edge_num - start > 200) fail($sformatf("DMA access to row %0d not answered", burst.rows[0]));
++        lead--;
++        @(posedge clk);
 +      end
 +      wait_cores();
-+      for (int r = 0; r < 32; r++) void'(core_load(0, spm_addr(1, r)));
++      refused = respin_refused(burst);
++
++      // alone
++      cycles(8);
++      foreach (ops[i]) twins.push_back(core_push(0, ops[i].we, ops[i].addr, ops[i].strb));
 +      wait_cores();
-+      dma_rows_check(0, 1, 0, 32);
-+      dma_rows_check(0, 1, 64, 64);
++
++      late_before = 0;
++      stall_run = 0;
++      foreach (ops[i]) begin
++        late = (ops[i].rsp_edge - ops[0].first_edge) - (twins[i].rsp_edge - twins[0].first_edge);
++        if (late - late_before > stall_run) stall_run = late - late_before;
++        late_before = late;
++      end
++      stall = late_before;
++      if (stall_run > RESPIN_LIMIT) fail($sformatf("the core stalled %0d cycles running beside a DMA access", stall_run));
 +    endtask
 +
-+    // a load, a full store and a load of one scratchpad word against a DMA read of it
-+    task respin_word(int row, int offset);
++    task respin_stream(string name, int kind, int reads, int writes);
++      bit write;
++      int refused;
++      int stall;
++      int stall_run;
++      int read_wait;
++      int write_wait;
++      int most_run;
++      int most_stall;
++      read_wait = 0;
++      write_wait = 0;
++      most_run = 0;
++      most_stall = 0;
++      while (reads + writes > 0) begin
++        write = $urandom_range(reads + writes - 1) < writes;
++        if (write) writes--;
++        else reads--;
++        respin_trial(kind, write, refused, stall, stall_run);
++        if (write && refused > write_wait) write_wait = refused;
++        if (!write && refused > read_wait) read_wait = refused;
++        if (stall_run > most_run) most_run = stall_run;
++        if (stall > most_stall) most_stall = stall;
++      end
++      $display("respin (a) beside %s: refused cycles %0d for a DMA read and %0d for a write, core stall cycles %0d running and %0d for one access",
++               name, read_wait, write_wait, most_run, most_stall);
++      if (read_wait > respin_read_wait) respin_read_wait = read_wait;
++      if (write_wait > respin_write_wait) respin_write_wait = write_wait;
++      if (most_run > respin_stall_run) respin_stall_run = most_run;
++      if (most_stall > respin_stall_access) respin_stall_access = most_stall;
++    endtask
++
++    // A load, a full store and a load of one word, with a DMA access to it at an offset in
++    // cycles. A write may fall in any of the four gaps of the core's three accesses.
++    task respin_word(bit write, int row, int offset);
++      core_op first;
 +      core_op store;
-+      dma_burst read;
++      core_op second;
++      core_op last;
++      dma_burst burst;
 +      word_t old_word;
++      word_t old_dma;
++      word_t new_dma;
 +      strb_t mask;
 +      int refused;
 +      void'(core_store(0, spm_addr(1, row)));
 +      wait_cores();
 +      void'(model.spm.agrees(0, 1, row, '0, old_word, mask));
-+      read = dma_make(1'b0, 0, 1, row * 16, 4, 1);
-+      read.record = 1'b1;
-+      if (offset >= 0) dma_read_queue.push_back(read);
++      burst = respin_make(write, row);
++      burst.record = 1'b1;
++      if (offset >= 0) respin_issue(burst);
 +      cycles(offset < 0 ? -offset : offset);
-+      void'(core_load(0, spm_addr(1, row)));
++      first = core_load(0, spm_addr(1, row));
 +      store = core_store(0, spm_addr(1, row));
-+      void'(core_load(0, spm_addr(1, row)));
-+      if (offset < 0) dma_read_queue.push_back(read);
-+      respin_measure(read, refused);
++      second = core_load(0, spm_addr(1, row));
++      first.record = write;
++      store.record = write;
++      second.record = write;
++      if (offset < 0) respin_issue(burst);
++      wait_burst(burst, 2000);
++      refused = respin_refused(burst);
++      if (refused > respin_row_wait) respin_row_wait = refused;
 +      wait_cores();
-+      if (read.rresp[0] != RESP_OKAY) fail("a DMA read beside the core's load, store and load was refused");
-+      if (read.rdata[0] != old_word && read.rdata[0] != store.data)
-+        fail($sformatf("DMA read beside a core store returns 0x%032h, neither the old 0x%032h nor the new 0x%032h",
-+                       read.rdata[0], old_word, store.data));
++
++      if (!write) begin
++        if (burst.rresp[0] != RESP_OKAY) fail("a DMA read beside the core's load, store and load was refused");
++        if (burst.rdata[0] != old_word && burst.rdata[0] != store.data)
++          fail($sformatf("DMA read beside a core store returns 0x%032h, neither the old 0x%032h nor the new 0x%032h",
++                         burst.rdata[0], old_word, store.data));
++        return;
++      end
++
++      if (burst.bresp != RESP_OKAY || store.err) fail("a DMA write or core store on one scratchpad word was refused");
++      last = core_load(0, spm_addr(1, row));
++      last.record = 1'b1;
++      wait_cores();
++      old_dma = merge_bytes(old_word, burst.data[0], burst.strb[0]);
++      new_dma = merge_bytes(store.data, burst.data[0], burst.strb[0]);
++      if (!(first.rdata == old_dma && second.rdata == store.data && last.rdata == store.data) &&
++          !(first.rdata == old_word && second.rdata == store.data && last.rdata == store.data) &&
++          !(first.rdata == old_word && second.rdata == new_dma && last.rdata == new_dma) &&
++          !(first.rdata == old_word && second.rdata == store.data && last.rdata == new_dma))
++        fail($sformatf("DMA write 0x%032h (strobes %04h) between a load, a store of 0x%032h and a load of a word of 0x%032h: the loads return 0x%032h, 0x%032h and then 0x%032h, which no order gives",
++                       burst.data[0], burst.strb[0], store.data, old_word, first.rdata, second.rdata, last.rdata));
++      model.spm.write(0, 1, row, last.rdata, 16'hffff);
 +    endtask
 +
 +    task test_respin_a();
@@ -100,28 +193,42 @@ diff -ruN a/tb/l1d_tb_tests.svh b/tb/l1d_tb_tests.svh
 +      void'(dma_push(1'b1, 0, 1, 64 * 16, 4, 192));
 +      wait_all();
 +
-+      burst = dma_push(1'b0, 0, 1, 200 * 16, 4, 1);
++      // each access alone
++      burst = respin_make(1'b0, 200);
++      respin_issue(burst);
 +      wait_burst(burst);
 +      respin_read_alone = burst.end_edge - burst.addr_edge;
-+      burst = dma_push(1'b1, 0, 1, 201 * 16, 4, 1);
++      burst = respin_make(1'b1, 201);
++      respin_issue(burst);
 +      wait_burst(burst);
 +      respin_write_alone = burst.end_edge - burst.addr_edge;
 +
-+      respin_losses();
-+      respin_narrow_stores();
-+      for (int k = -3; k <= 3; k++) respin_word(120 + k, k);
++      respin_stream("loads", 0, 100, 100);
++      respin_stream("loads and full stores", 1, 50, 50);
++      respin_stream("loads and narrow stores", 2, 50, 50);
++
++      // the DMA's row with a core store ahead of it
++      for (int k = -3; k <= 3; k++) begin
++        respin_word(1'b0, 120 + k, k);
++        respin_word(1'b1, 130 + k, k);
++      end
++      $display("respin (a) on the row of a core store: DMA accesses refused %0d cycles", respin_row_wait);
++
 +      wait_all();
 +      dma_rows_check(0, 1, 0, 32);
 +      dma_rows_check(0, 1, 64, 192);
 +      $display("FIGURE dma_read_wait %0d", respin_read_wait);
 +      $display("FIGURE dma_write_wait %0d", respin_write_wait);
++      $display("FIGURE core_stall_run %0d", respin_stall_run);
++      $display("FIGURE core_stall_per_dma %0d", respin_stall_access);
++      $display("FIGURE dma_row_wait %0d", respin_row_wait);
 +      check_settled();
 +    endtask
 +
      // RUN
      task initial_reset();
        rst_n_next = 1'b0;
-@@ -2460,6 +2573,7 @@
+@@ -2525,6 +2745,7 @@
          "registers": test_registers();
          "protocol": test_protocol();
          "flush_dma": test_flush_dma();

@@ -154,7 +154,7 @@ diff -ruN a/tb/l1d_tb_link.svh b/tb/l1d_tb_link.svh
        end
  
        if (link_out_valid[n] && !link_out_ready[n] && !link_out_dma[n]) begin
-@@ -110,5 +165,35 @@
+@@ -110,5 +165,33 @@
      if (link_lines_held + reserved > VICTIM_LINES)
        fail($sformatf("%0d victim lines held and %0d entries reserved, more than the %0d entries of the victim buffer",
                       link_lines_held, reserved, VICTIM_LINES));
@@ -163,11 +163,9 @@ diff -ruN a/tb/l1d_tb_link.svh b/tb/l1d_tb_link.svh
 +    // engine request, to its grant. The edge after a grant still shows the
 +    // request that was granted.
 +    // The wait is read from the link inside the top, so only a bench built
-+    // with the link checks measures it, and sign-off's runs, built without
-+    // them, print no figure. No port shows the wait: the core request comes
-+    // before the victim read and any replay, and the fill read on L2 after
-+    // the victim beats, the miss ordering and the read arbitration, which all
-+    // vary with the other partitions' traffic.
++    // with the link checks measures it. At the ports it shows only against
++    // the same miss with the victim buffer empty, which respin_demand_wait
++    // measures in every build.
 +    for (int n = 0; n < 4; n++) begin
 +      if (link_reserve_valid[n] && !link_reserve_flush[n] && !link_reserve_ready[n] && !link_grant_seen[n]) begin
 +        if (link_demand_since[n] < 0) link_demand_since[n] = edge_num;
@@ -193,7 +191,7 @@ diff -ruN a/tb/l1d_tb_link.svh b/tb/l1d_tb_link.svh
 diff -ruN a/tb/l1d_tb_tests.svh b/tb/l1d_tb_tests.svh
 --- a/tb/l1d_tb_tests.svh
 +++ b/tb/l1d_tb_tests.svh
-@@ -528,6 +528,52 @@
+@@ -549,6 +549,52 @@
        check_settled();
      endtask
  
@@ -246,7 +244,7 @@ diff -ruN a/tb/l1d_tb_tests.svh b/tb/l1d_tb_tests.svh
      // VICTIM BUFFER FULL
      task test_victim_full();
        core_op store_a;
-@@ -536,6 +582,7 @@
+@@ -557,6 +603,7 @@
        core_op load_a_narrow;
        core_op other[$];
        int reads_before;
@@ -254,7 +252,7 @@ diff -ruN a/tb/l1d_tb_tests.svh b/tb/l1d_tb_tests.svh
        waddr_t line_a;
        waddr_t line_b;
  
-@@ -551,12 +598,14 @@
+@@ -572,12 +619,14 @@
        repartition(0, 1, 1'b0);
        cfg_expect(REG_VICTIM_FREE, 64);
  
@@ -273,7 +271,7 @@ diff -ruN a/tb/l1d_tb_tests.svh b/tb/l1d_tb_tests.svh
  
        // a dirty line in way 1, then a miss that evicts it while the buffer is full
        line_a = cache_addr(0, 7, 5, 0);
-@@ -577,13 +626,20 @@
+@@ -598,13 +647,20 @@
        foreach (other[i]) if (!other[i].done) fail("partition 1 misses were held by the full victim buffer");
        cfg_expect(REG_VICTIM_FREE, 0);
  
@@ -296,7 +294,7 @@ diff -ruN a/tb/l1d_tb_tests.svh b/tb/l1d_tb_tests.svh
        l2_hold_b_lines.delete();
        wait_cores();
        model.regs.flush_lines = 64;
-@@ -605,9 +661,8 @@
+@@ -626,9 +682,8 @@
        l2_hold_aw = 1'b1;
        l2_w_budget = 0;
        repart_start(3, 0, 1'b1);
@@ -308,7 +306,7 @@ diff -ruN a/tb/l1d_tb_tests.svh b/tb/l1d_tb_tests.svh
        line_a = cache_addr(3, 7, 9, 1);
        line_b = cache_addr(3, 8, 9, 1);
        void'(core_store(3, line_a));
-@@ -2275,15 +2330,15 @@
+@@ -2338,15 +2393,15 @@
      // VICTIM ENTRY RESERVATION
      // Partition 0 keeps way 3 as scratchpad for the DMA. Ways 0 and 1 hold
      // 64 dirty lines each, and way 2 dirty lines in sets 0 to 7. L2 then
@@ -328,7 +326,7 @@ diff -ruN a/tb/l1d_tb_tests.svh b/tb/l1d_tb_tests.svh
        set_spm_base(SPM_BASE_MAIN);
        repartition(0, 1, 1'b1);
        repartition(0, 2, 1'b1);
-@@ -2298,20 +2353,20 @@
+@@ -2361,20 +2416,20 @@
        for (int i = 0; i < 4; i++) void'(dma_push(1'b1, 0, 3, 256 * i, 4, 16));
        wait_all();
  
@@ -358,7 +356,7 @@ diff -ruN a/tb/l1d_tb_tests.svh b/tb/l1d_tb_tests.svh
      endtask
  
      task reserve_finish();
-@@ -2365,22 +2420,35 @@
+@@ -2428,22 +2483,35 @@
        reserve_finish();
      endtask
  
@@ -400,11 +398,76 @@ diff -ruN a/tb/l1d_tb_tests.svh b/tb/l1d_tb_tests.svh
                             i));
            @(posedge clk);
          end
-@@ -2388,6 +2456,79 @@
+@@ -2451,6 +2519,147 @@
        reserve_finish();
      endtask
  
 +    // RESPIN (B)
++    // Partition 1 misses on four lines with dirty victims, first with the victim buffer empty and
++    // then while a walk of partition 0 holds it and L2 holds every write response. The figure is
++    // the most that one of these misses takes at the core port over its twin with the buffer empty.
++    task respin_demand_wait();
++      core_op miss;
++      logic [31:0] data;
++      int alone[FLUSH_STALL_FREE];
++      int extra;
++      int most;
++      int start;
++
++      set_spm_base(SPM_BASE_MAIN);
++      set_way_all(1, 1'b1);
++      set_way_all(2, 1'b1);
++      set_way_all(3, 1'b1);
++      l2_read_latency_min = 4;
++      l2_read_latency_max = 4;
++      for (int s = 0; s < 64; s++) void'(core_store(0, cache_addr(0, 2, s, s % 4)));
++      for (int s = 0; s < FLUSH_STALL_FREE; s++) void'(core_store(1, cache_addr(1, 7, 10 + s, 0)));
++      wait_all();
++
++      // buffer empty
++      for (int s = 0; s < FLUSH_STALL_FREE; s++) begin
++        miss = core_load(1, cache_addr(1, 8, 10 + s, 0));
++        wait_core_op(miss);
++        alone[s] = miss.rsp_edge - miss.first_edge;
++        void'(core_store(1, cache_addr(1, 8, 10 + s, 0)));
++        wait_all();
++      end
++
++      // buffer held by the walk
++      l2_hold_b = 1'b1;
++      repart_start(0, 0, 1'b1);
++      start = edge_num;
++      data = 0;
++      while (data < VICTIM_LINES - FLUSH_STALL_FREE) begin
++        if (edge_num - start > 5000) fail($sformatf("the walk of partition 0 sent %0d flush lines", data));
++        cfg_read(REG_FLUSH_LINES, data);
++      end
++      cycles(200);
++      cfg_read(REG_VICTIM_FREE, data);
++      $display("the walk of partition 0 holds the victim buffer with %0d entries free", data);
++
++      most = 0;
++      for (int s = 0; s < FLUSH_STALL_FREE; s++) begin
++        miss = core_load(1, cache_addr(1, 7, 10 + s, 0));
++        start = edge_num;
++        while (!miss.done) begin
++          // With no entry kept for it, the miss waits for a write response, so L2 gives them
++          // after a while rather than never.
++          if (edge_num - start == 500) l2_hold_b = 1'b0;
++          if (edge_num - start > 5000) fail($sformatf("miss %0d of partition 1 not answered beside the walk", s));
++          @(posedge clk);
++        end
++        extra = miss.rsp_edge - miss.first_edge - alone[s];
++        $display("miss %0d of partition 1 with a dirty victim: %0d edges, %0d with the buffer empty", s,
++                 miss.rsp_edge - miss.first_edge, alone[s]);
++        if (extra > most) most = extra;
++      end
++      $display("FIGURE demand_miss_wait %0d", most);
++      l2_hold_b = 1'b0;
++      repart_wait(0, 20000);
++      wait_all();
++    endtask
++
 +    // Every partition walks way 0, which holds 64 dirty lines, to scratchpad
 +    // while its core misses on dirty lines of way 1. With L2 taking no write,
 +    // the walks stop with FLUSH_STALL_FREE entries free, and one miss with a
@@ -419,6 +482,9 @@ diff -ruN a/tb/l1d_tb_tests.svh b/tb/l1d_tb_tests.svh
 +
 +      link_respin_b = 1'b1;
 +      link_wait_figure = 1'b1;
++      respin_demand_wait();
++      restart();
++
 +      set_spm_base(SPM_BASE_MAIN);
 +      set_way_all(1, 1'b1);
 +      set_way_all(2, 1'b1);
@@ -480,7 +546,7 @@ diff -ruN a/tb/l1d_tb_tests.svh b/tb/l1d_tb_tests.svh
      // RUN
      task initial_reset();
        rst_n_next = 1'b0;
-@@ -2460,6 +2601,7 @@
+@@ -2525,6 +2734,7 @@
          "registers": test_registers();
          "protocol": test_protocol();
          "flush_dma": test_flush_dma();
