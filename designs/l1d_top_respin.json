@@ -88,7 +88,7 @@
     ]
   },
   "goal": {
-    "figure": "bench_demand_entry_wait",
+    "figure": "bench_max_demand_miss_wait",
     "claimed": null
   },
   "lineage": {

@@ -851,31 +851,38 @@ The arbiter counts, for the DMA access in S1, the cycles in which the core's req
 
 Counting only the core's request for the DMA's way keeps the core's own traffic at full rate. A variant that counted every refused cycle held the core behind DMA writes to way 3 in the workload run, whose cores use ways 0 to 2, and measured 57.44 GB/s with 111 accesses late. The cycles spent waiting for a store to the DMA's row count, because the core can otherwise hold the row with one store after another. The rule is checked in the pipeline model (protocol models note, respin runs and fault runs 10 to 13 of the pipeline).
 
-Worst-case wait of a DMA access for a contested scratchpad way w, counted in S1 cycles in which it is refused, with four entries:
+A DMA write uses its way twice, once in S1 to read the word that it merges and once when its entry drains. Left to drain beside the core, the DMA's entries filled the buffer while the core held the way, and the next write was then refused for want of an entry. A register (``entry_claimed``) therefore notes a cycle in which a DMA store waits in the buffer while the core's request is for the DMA's way, and in the next cycle the drains are forced as if the buffer were full, unless the DMA itself goes ahead. The core loses that cycle, and one more for each drain of its own stores to the way that are ahead of the DMA's entry.
+
+The bench measures each DMA access to way w of partition 0 against the same core stream without it (``+test=respin_a`` of ``make respin-a-bench``, on the respin's RTL as described here). Refused cycles are the access's latency over that of the access alone, and stalled cycles are cycles in which the stream's responses fall behind its run alone.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 20 50
+   :widths: 34 22 22 22
 
-   * - case
-     - refused cycles
-     - why
-   * - base, any access
-     - no limit
-     - the core may send a request for way w every cycle, and each one beats the DMA
-   * - respin, read
-     - at most 11
-     - 3 counted cycles, at most 7 drains of way w, and 1 cycle for the last store's merge
-   * - respin, write
-     - at most 12, while the core stores to no other way
-     - as a read, and 1 cycle for a free entry. A core store to another way still takes the buffer's write port first and is not counted, so under such a stream a write waits as in the base
-   * - respin, core held
-     - at most 5 cycles running
-     - the stores of way w ahead of the DMA's row, 4 at most, drain one a cycle
+   * - core stream to way w
+     - refused cycles, read / write
+     - stalled cycles for one access
+     - longest stall, cycles running
+   * - loads in every cycle
+     - 3 / 3
+     - 1 for a read, 2 for a write
+     - 1
+   * - loads and full stores
+     - 3 / 3
+     - up to 4
+     - 3
+   * - loads and narrow stores
+     - 3 / 5
+     - up to 3
+     - 5
+   * - a load, a full store and a load of the DMA's row
+     - 4
+     - not measured
+     - not measured
 
-The drains come from stores of way w. At the DMA's first cycle at most four stores of the way are in the buffer or S2, because a store is granted only with a free entry. A new store of way w is granted only in a cycle in which the core's request is for way w, which counts, so at most three more join before the DMA goes ahead of the core. Once it is ahead, no new store enters S2. The DMA is then refused only while a store to its row is ahead of it, at most the fourth store in the way's order, which drains in the fourth held cycle, or for a write, in one cycle while the entry that the held core leaves free is taken by a drain. The pipeline model, with three entries, finds at most 7 refused cycles with the DMA on its own row and 6 on the core's row, and the core held at most 3 and 4 cycles running, each figure exact at that size.
+Requirement 6a gives three refused cycles and one stalled cycle of the core for each access. Reads are refused three cycles beside every stream and stall a load stream for one. Writes meet the refused cycles beside loads and full stores but stall the core for the drain of their entry and of the core's own stores ahead of it, and beside narrow stores a write also waits for an entry while the core's merging stores fill the buffer. Both are misses of the respin and stand in the sign-off configuration's goals. A DMA access to the row of a core store still in the buffer waits for that store, as in the base, and its figure has no goal.
 
-The change takes these spare cells (``flow/respin/part_a.tcl``): the counter and its logic from the group beside the arbiter, and the gates on the core's request, on the forced drain and on the match of the other entries from the groups nearest the signals they gate. Each spare flop holds its count bit as the RTL has it, and the logic reads its inverted output.
+The change takes these spare cells (``flow/respin/part_a.tcl``): the counter and its logic from the group beside the arbiter, and the gates on the core's request, on the forced drain and on the match of the other entries from the groups nearest the signals they gate. Each spare flop holds its register as the RTL has it, and the logic reads its inverted output.
 
 .. list-table::
    :header-rows: 1
@@ -885,22 +892,22 @@ The change takes these spare cells (``flow/respin/part_a.tcl``): the counter and
      - count
      - function
    * - SDFHx1
-     - 3
-     - the count, one flop for each lost cycle
+     - 4
+     - the count, one flop for each lost cycle, and ``entry_claimed``
    * - AO22x1
      - 7
-     - the match of the core's way with the DMA's (2), the clear of each count bit (3), and the gated forced drain, as an AND, one for each half of its twelve loads (2)
+     - the match of the core's way with the DMA's (2), the clear of each count bit (3), and the gated forced drain, one for each half of its twelve loads, which also takes ``entry_claimed`` (2)
    * - NOR2xp33
-     - 6
-     - the claim, the DMA held back, the lost cycle and the next count of each flop (3)
+     - 12
+     - the claim, the DMA held back, the lost cycle, the next count of each flop (3), an entry holding a DMA store (4) and the two pairs of entries without one (2)
    * - NAND2xp5
-     - 4
-     - the ways differing, no claim, the count kept and the gated core request
+     - 6
+     - the ways differing, no claim, the count kept, the gated core request, a DMA entry, and its AND with the claim
    * - INVx1
-     - 2
-     - ``core_valid``, beside its driver, and the DMA held back
+     - 3
+     - ``core_valid``, beside its driver, the DMA held back, and ``entry_claimed`` for the drain's complement
 
-That is 22 cells. A full grid group with the group that first stood beside the arbiter held two NOR2 and one AO22 too few for the first mapping (21 cells), so the base's group beside the arbiter is a larger one of its own: 4 flops, 7 AO22, 8 NOR2, 6 inverters, 5 NAND2 and 2 buffers. The forced drain's driver and its twelve loads stand 25 to 30 um east of that group: a first version that gated the drain there with a NAND2, an inverter and a buffer missed setup by 30.3 ps (``l1d_part_respin_1``), so each half of the loads now takes an AO22 from the group nearest it, and the gated core request and the match's NOR stand beside the drivers they read. The counter's flops and their next-count logic have a whole cycle.
+That is 32 cells with the complement's OR gate where the drain has complement loads. A full grid group with the group that first stood beside the arbiter held two NOR2 and one AO22 too few for the first mapping (21 cells), so the base's group beside the arbiter is a larger one of its own, now 4 flops, 13 AO22, 12 NOR2, 10 inverters, 7 NAND2 and 2 buffers, so that the drain rule for the DMA's entries fits beside the counter. The forced drain's driver and its twelve loads stand 25 to 30 um east of that group: a first version that gated the drain there with a NAND2, an inverter and a buffer missed setup by 30.3 ps (``l1d_part_respin_1``), so each half of the loads now takes an AO22 from the group nearest it, and the gated core request and the match's NOR stand beside the drivers they read. The counter's flops and their next-count logic have a whole cycle.
 
 Respin (b)
 ~~~~~~~~~~
