@@ -309,3 +309,9 @@ Six outcomes at the ports were found against the interface note and the requirem
      - The dirty bit is set only by a store with a strobe set (``s2_strobed`` in ``l1d_lookup``).
      - ``+test=hazards`` (alone ``+test=empty_store``)
      - passes; fails before the change
+   * - D6
+     - serious
+     - Respin (a): core 0 loads scratchpad way 1 in every cycle while single-beat DMA writes of way 1 come 2 to 9 cycles apart. The DMA's entries drained only beside the core or in a full buffer, so they filled the buffer, the next write was refused for want of an entry, and under the respin's priority the drains then ran while the core was held (writes 4 to 6 cycles over their time alone, the core without a response up to 4 cycles running).
+     - A register notes a DMA entry waiting while the core's request is for the DMA's way, and the drains are then forced in the next cycle unless the DMA goes ahead. A write still uses its way twice, so requirement 6a's one stalled cycle is missed for writes (respin (a)'s goals and ``signoff/pending``).
+     - respin (a)'s ``+test=respin_a``, which measures refused and stalled cycles for each access beside three core streams
+     - reads meet 6a; writes beside loads are refused 3 cycles and stall the core 2; beside stores, see the plan's respin (a) table
