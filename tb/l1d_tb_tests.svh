@@ -2383,14 +2383,16 @@
     endtask
 
     // STORE WITH NO STROBE ON A CLEAN LINE
-    // Partitions 1 and 2 keep only way 0 as cache. Core 1 holds clean copies
-    // of eight lines that core 2 then writes and flushes to L2. A store with
-    // no strobe set from core 1 must leave its copies clean, so the flush of
-    // partition 1 writes none of them back and L2 keeps core 2's data. The
-    // lines lie in region 8 of addr[37:32], which no core owns, so the
-    // writeback check against each core's own stores leaves them alone.
-    function automatic waddr_t shared_addr(int set, int word);
-      return {6'd8, 20'd5, 6'(set), 2'(word)};
+    // Every partition keeps only way 0 as cache. Each partition in turn is the
+    // reader: it holds clean copies of eight lines that the writer, partition
+    // reader + 2 modulo 4, then writes and flushes to L2. A store with no
+    // strobe set from the reader must leave its copies clean, so the reader's
+    // flush writes none of them back and L2 keeps the writer's data. The lines
+    // lie in region 8 of addr[37:32], which no core owns, so the writeback
+    // check against each core's own stores leaves them alone. Each reader has
+    // its own tag, so no line carries over from the reader before.
+    function automatic waddr_t shared_addr(int reader, int set, int word);
+      return {6'd8, 20'(5 + reader), 6'(set), 2'(word)};
     endfunction
 
     task flush_way0(int part);
@@ -2401,58 +2403,61 @@
     task test_empty_store();
       line_t written[8];
       core_op op;
+      int writer;
       int writes_before;
       int lines_written;
       int lines_lost;
 
       set_spm_base(SPM_BASE_MAIN);
       for (int w = 1; w < 4; w++) begin
-        repart_start(1, w, 1'b1);
-        repart_start(2, w, 1'b1);
-        repart_wait(1);
-        repart_wait(2);
+        for (int p = 0; p < 4; p++) repart_start(p, w, 1'b1);
+        for (int p = 0; p < 4; p++) repart_wait(p);
       end
 
-      // clean copies in partition 1
-      for (int s = 0; s < 8; s++) begin
-        op = core_load(1, shared_addr(s, 0));
-        op.record = 1'b1;
-      end
-      wait_all();
+      for (int reader = 0; reader < 4; reader++) begin
+        writer = (reader + 2) % 4;
 
-      // core 2's data in L2
-      for (int s = 0; s < 8; s++) begin
-        for (int w = 0; w < 4; w++) begin
-          op = core_store(2, shared_addr(s, w));
+        // clean copies in the reader
+        for (int s = 0; s < 8; s++) begin
+          op = core_load(reader, shared_addr(reader, s, 0));
           op.record = 1'b1;
-          written[s][128*w +: 128] = op.data;
         end
-      end
-      wait_all();
-      flush_way0(2);
-      for (int s = 0; s < 8; s++)
-        if (model.l2.read_line(line_of(shared_addr(s, 0))) != written[s])
-          fail($sformatf("L2 does not hold core 2's stores to line 0x%010h after partition 2 was flushed",
-                         {line_of(shared_addr(s, 0)), 6'h0}));
+        wait_all();
 
-      // no strobe from core 1, then its flush
-      writes_before = l2_written_lines.size();
-      for (int s = 0; s < 8; s++) begin
-        op = core_store(1, shared_addr(s, 0), 16'h0);
-        op.record = 1'b1;
+        // the writer's data in L2
+        for (int s = 0; s < 8; s++) begin
+          for (int w = 0; w < 4; w++) begin
+            op = core_store(writer, shared_addr(reader, s, w));
+            op.record = 1'b1;
+            written[s][128*w +: 128] = op.data;
+          end
+        end
+        wait_all();
+        flush_way0(writer);
+        for (int s = 0; s < 8; s++)
+          if (model.l2.read_line(line_of(shared_addr(reader, s, 0))) != written[s])
+            fail($sformatf("L2 does not hold core %0d's stores to line 0x%010h after partition %0d was flushed",
+                           writer, {line_of(shared_addr(reader, s, 0)), 6'h0}, writer));
+
+        // no strobe from the reader, then its flush
+        writes_before = l2_written_lines.size();
+        for (int s = 0; s < 8; s++) begin
+          op = core_store(reader, shared_addr(reader, s, 0), 16'h0);
+          op.record = 1'b1;
+        end
+        wait_all();
+        flush_way0(reader);
+        wait_all();
+        lines_written = 0;
+        for (int i = writes_before; i < l2_written_lines.size(); i++)
+          for (int s = 0; s < 8; s++) if (l2_written_lines[i] == line_of(shared_addr(reader, s, 0))) lines_written++;
+        lines_lost = 0;
+        for (int s = 0; s < 8; s++)
+          if (model.l2.read_line(line_of(shared_addr(reader, s, 0))) != written[s]) lines_lost++;
+        if (lines_written > 0 || lines_lost > 0)
+          fail($sformatf("partition %0d wrote back %0d of 8 clean lines after a store with no strobe set to each, and L2 lost core %0d's data in %0d, expected no writeback and core %0d's data kept",
+                         reader, lines_written, writer, lines_lost, writer));
       end
-      wait_all();
-      flush_way0(1);
-      wait_all();
-      lines_written = 0;
-      for (int i = writes_before; i < l2_written_lines.size(); i++)
-        for (int s = 0; s < 8; s++) if (l2_written_lines[i] == line_of(shared_addr(s, 0))) lines_written++;
-      lines_lost = 0;
-      for (int s = 0; s < 8; s++)
-        if (model.l2.read_line(line_of(shared_addr(s, 0))) != written[s]) lines_lost++;
-      if (lines_written > 0 || lines_lost > 0)
-        fail($sformatf("partition 1 wrote back %0d of 8 clean lines after a store with no strobe set to each, and L2 lost core 2's data in %0d, expected no writeback and core 2's data kept",
-                       lines_written, lines_lost));
       check_settled();
     endtask
 
