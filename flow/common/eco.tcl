@@ -1422,7 +1422,40 @@ set route_args [list -output_drc $build/reports/${eco_to}_drc.rpt -droute_end_it
 if {$eco_held_route} {
     set held [held_route_hold [dict keys $touched] [lmap name $moved {$block findInst $name}]]
 }
-detailed_route {*}$route_args
+# The router can stop with DRT-1231 on a pin of a cell that the ECO did not touch, which it finds no
+# access point for past the wires around it (u_dma_port.rsp_data[6]'s SE in the partition's first
+# round of top_route_12). It names the pin only in the log, so every net of that pin's cell loses its
+# wire too and the route runs again, at most three times.
+set route_log $build/logs/${eco_to}.log
+for {set attempt 1} {[catch {detailed_route {*}$route_args} message]} {incr attempt} {
+    if {$attempt > 3 || ![string match *DRT-1231* $message] || ![file exists $route_log]} {
+        error $message
+    }
+    set stream [open $route_log]
+    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $stream]]
+    close $stream
+    if {$eco_held_route} {
+        held_route_release $held
+    }
+    foreach {line pin} $pins {
+        set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+        if {$inst eq "NULL"} {
+            error "eco: DRT-1231 names $pin, which is not an instance's pin"
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+            dict set touched [$net getName] 1
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+        }
+    }
+    puts "eco: detailed route stopped on [expr {[llength $pins] / 2}] pins without access point, routing again (attempt [expr {$attempt + 1}])"
+    if {$eco_held_route} {
+        set held [held_route_hold [dict keys $touched] [lmap name $moved {$block findInst $name}]]
+    }
+}
 for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
     repair_antennas -ratio_margin 20
     detailed_route {*}$route_args
