@@ -1425,7 +1425,9 @@ if {$eco_held_route} {
 # The router can stop with DRT-1231 on a pin of a cell that the ECO did not touch, which it finds no
 # access point for past the wires around it (u_dma_port.rsp_data[6]'s SE in the partition's first
 # round of top_route_12). It names the pin only in the log, so every net of that pin's cell loses its
-# wire too and the route runs again, at most three times.
+# wire too and the route runs again, at most three times. The log can lag the error by minutes (the
+# second attempt of that round found no pin in it), and then every regular net loses its wire and is
+# routed again from its guide.
 set route_log $build/logs/${eco_to}.log
 for {set attempt 1} {[catch {detailed_route {*}$route_args} message]} {incr attempt} {
     if {$attempt > 3 || ![string match *DRT-1231* $message] || ![file exists $route_log]} {
@@ -1436,6 +1438,13 @@ for {set attempt 1} {[catch {detailed_route {*}$route_args} message]} {incr atte
     close $stream
     if {$eco_held_route} {
         held_route_release $held
+    }
+    if {[llength $pins] == 0} {
+        foreach net [$block getNets] {
+            if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
+            dict set touched [$net getName] 1
+            odb::dbWire_destroy [$net getWire]
+        }
     }
     foreach {line pin} $pins {
         set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
@@ -1451,7 +1460,7 @@ for {set attempt 1} {[catch {detailed_route {*}$route_args} message]} {incr atte
             }
         }
     }
-    puts "eco: detailed route stopped on [expr {[llength $pins] / 2}] pins without access point, routing again (attempt [expr {$attempt + 1}])"
+    puts "eco: detailed route stopped on [expr {[llength $pins] / 2}] pins without access point named in the log, routing again (attempt [expr {$attempt + 1}])"
     if {$eco_held_route} {
         set held [held_route_hold [dict keys $touched] [lmap name $moved {$block findInst $name}]]
     }
