@@ -1402,13 +1402,41 @@ foreach name $moved {
         }
     }
 }
+
+# A cell beside a moved one gets new access points, and a wire that still ends on its old one stops
+# the router with DRT-1231 (u_dma_port.rsp_data[6]'s SE in the partition's first round of
+# top_route_12, a cell that the round did not touch). The nets of every cell within a micron of a moved
+# cell in its row are therefore routed again too, clock nets apart, whose wires set the skew.
+set row_cells [dict create]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] in {NONE UNPLACED}} continue
+    set box [$inst getBBox]
+    dict lappend row_cells [$box yMin] [list [$box xMin] [$box xMax] $inst]
+}
+set reach [expr {round(1.0 * [$block getDbUnitsPerMicron])}]
+set neighbours 0
+foreach name $moved {
+    set box [[$block findInst $name] getBBox]
+    if {![dict exists $row_cells [$box yMin]]} continue
+    foreach cell [dict get $row_cells [$box yMin]] {
+        lassign $cell x_min x_max inst
+        if {$x_max < [$box xMin] - $reach || $x_min > [$box xMax] + $reach} continue
+        incr neighbours
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND CLOCK}} {
+                dict set touched [$net getName] 1
+            }
+        }
+    }
+}
 foreach name [dict keys $touched] {
     set net [$block findNet $name]
     if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
     }
 }
-puts "eco: [llength $moved] cells new, resized or moved, [dict size $touched] nets to route again"
+puts "eco: [llength $moved] cells new, resized or moved, $neighbours cells beside them, [dict size $touched] nets to route again"
 global_route -end_incremental
 
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_routing_layer-$max_routing_layer
@@ -1422,49 +1450,7 @@ set route_args [list -output_drc $build/reports/${eco_to}_drc.rpt -droute_end_it
 if {$eco_held_route} {
     set held [held_route_hold [dict keys $touched] [lmap name $moved {$block findInst $name}]]
 }
-# The router can stop with DRT-1231 on a pin of a cell that the ECO did not touch, which it finds no
-# access point for past the wires around it (u_dma_port.rsp_data[6]'s SE in the partition's first
-# round of top_route_12). It names the pin only in the log, so every net of that pin's cell loses its
-# wire too and the route runs again, at most three times. The log can lag the error by minutes (the
-# second attempt of that round found no pin in it), and then every regular net loses its wire and is
-# routed again from its guide.
-set route_log $build/logs/${eco_to}.log
-for {set attempt 1} {[catch {detailed_route {*}$route_args} message]} {incr attempt} {
-    if {$attempt > 3 || ![string match *DRT-1231* $message] || ![file exists $route_log]} {
-        error $message
-    }
-    set stream [open $route_log]
-    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $stream]]
-    close $stream
-    if {$eco_held_route} {
-        held_route_release $held
-    }
-    if {[llength $pins] == 0} {
-        foreach net [$block getNets] {
-            if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
-            dict set touched [$net getName] 1
-            odb::dbWire_destroy [$net getWire]
-        }
-    }
-    foreach {line pin} $pins {
-        set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
-        if {$inst eq "NULL"} {
-            error "eco: DRT-1231 names $pin, which is not an instance's pin"
-        }
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
-            dict set touched [$net getName] 1
-            if {[$net getWire] ne "NULL"} {
-                odb::dbWire_destroy [$net getWire]
-            }
-        }
-    }
-    puts "eco: detailed route stopped on [expr {[llength $pins] / 2}] pins without access point named in the log, routing again (attempt [expr {$attempt + 1}])"
-    if {$eco_held_route} {
-        set held [held_route_hold [dict keys $touched] [lmap name $moved {$block findInst $name}]]
-    }
-}
+detailed_route {*}$route_args
 for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
     repair_antennas -ratio_margin 20
     detailed_route {*}$route_args
