@@ -11,7 +11,8 @@ MODEL_RUNS := link_protocol:link_protocol: \
               link_protocol_reset:link_protocol:RESET_RUN=true,DMA_WRITES=true \
               bank_pipeline:bank_pipeline: \
               bank_pipeline_spm:bank_pipeline:SPM_RUN=true \
-              bank_pipeline_respin:bank_pipeline:SPM_RUN=true,ENGINE_RUN=false,RESPIN_A=true,DMA_OWN_ROW=true,SB_ENTRIES=3,DMA_WAIT=7,CORE_HOLD=3 \
+              bank_pipeline_dma_rows:bank_pipeline:SPM_RUN=true,ENGINE_RUN=false,DMA_OWN_ROW=true,DMA_ROWS=2,SB_ENTRIES=3 \
+              bank_pipeline_respin:bank_pipeline:SPM_RUN=true,ENGINE_RUN=false,RESPIN_A=true,DMA_OWN_ROW=true,DMA_ROWS=2,SB_ENTRIES=3,DMA_WAIT=8,CORE_HOLD=3 \
               bank_pipeline_respin_row:bank_pipeline:SPM_RUN=true,ENGINE_RUN=false,RESPIN_A=true,SB_ENTRIES=3,DMA_WAIT=6,CORE_HOLD=4
 
 # Copies a model with its constants set and compiles its verifier: NAME MODEL CONSTANTS THREADS.

@@ -9,7 +9,8 @@ const
   DMA_LIMIT: 3;                   -- cycles the DMA loses its way to the core before respin (a)
   DMA_WAIT: 7;                    -- cycles a DMA access may be refused, with respin (a)
   CORE_HOLD: 4;                   -- cycles running the core may be held for the DMA, with respin (a)
-  DMA_ROW: 3;                     -- the DMA's own row of way 1, with DMA_OWN_ROW
+  DMA_ROW: 3;                     -- the DMA's first own row of way 1, with DMA_OWN_ROW
+  DMA_ROWS: 1;                    -- own rows that the DMA addresses
 
   -- The core addresses lines 0 and 1 and stores only to line 0. In the second run it
   -- addresses line 0 with full stores only, and the scratchpad word.
@@ -18,17 +19,19 @@ const
   -- False leaves the engine out: way 1 is scratchpad from reset on and never changes mode.
   ENGINE_RUN: true;
 
-  -- The DMA reads and writes the core's scratchpad word, or, with DMA_OWN_ROW, another row
-  -- of way 1 that the core does not address.
+  -- The DMA reads and writes the core's scratchpad word, or, with DMA_OWN_ROW, DMA_ROWS other
+  -- rows of way 1 that the core does not address.
   DMA_OWN_ROW: false;
 
-  -- A drain that the buffer does not force gives way to the DMA on its way. False is the order
-  -- of the first base, in which such a drain went ahead of the DMA.
+  -- A drain that the buffer does not force gives way to the DMA on its way, unless the core's
+  -- request claims that way. False is the order of the first base, in which such a drain went
+  -- ahead of the DMA.
   DMA_BEFORE_DRAIN: true;
 
   -- Respin (a): the DMA counts the cycles in which the core's request is on its scratchpad way or
   -- a store to its row holds it back, and after DMA_LIMIT of them the core is held and no drain
-  -- takes the way until the DMA's grant.
+  -- takes the way until the DMA's grant. In every other cycle a DMA store's entry forces the
+  -- drain of the DMA's way ahead of the core.
   RESPIN_A: false;
 
   -- 0 is the design. Any other value removes one rule, and the run must fail.
@@ -41,15 +44,18 @@ const
   --   7  a store drains only beside a core access that leaves its way's data free
   --   8  the engine's request after its wait does not keep the core off the way
   --   9  a DMA access is granted while a core store to its row is in S2 or the store buffer
-  --  10  a core store is granted in S1 with no entry left for it
+  --  10  a DMA store is granted in S1 with one entry free, which a core store may take
   --  11  respin (a): a drain that the buffer forces still goes ahead of the DMA after its losses
   --  12  respin (a): a cycle in which the DMA waits for another reason clears its count
   --  13  respin (a): a cycle in which the DMA waits for a store to its row does not count
+  --  14  a drain gives way to a DMA request that the core's claim holds off
+  --  15  respin (a): a DMA store's entry drains only when the core leaves its way free
+  --  16  a core store is granted in S1 with no entry free for it at the end of S2
   FAULT: 0;
 
 type
   Addr: 0..2;                     -- lines 0 and 1 share the single set
-  EntryAddr: 0..3;                -- and the DMA's own row
+  EntryAddr: 0..DMA_ROW+DMA_ROWS-1;   -- and the DMA's own rows
   Line: 0..1;
   Way: 0..1;                      -- way 0 stays a cache way, way 1 repartitions
   ByteIndex: 0..1;
@@ -139,6 +145,7 @@ var
   engineCount: WaitCount;
   dmaPending: boolean;
   dmaWrite: boolean;
+  dmaRow: EntryAddr;
   dmaS2: boolean;                     -- a DMA write in S2, entering the store buffer
   dmaS2Data: Word;
   dmaLost: DmaCount;                  -- respin (a) only
@@ -200,15 +207,13 @@ begin
   return false;
 end;
 
-function DmaRow(): EntryAddr;
-begin
-  return DMA_OWN_ROW ? DMA_ROW : SPM;
-end;
-
 -- A store to the DMA's row in S2 or the store buffer, the DMA's own writes included. S1 needs
 -- no check, because the core and the DMA are never granted one way in the same cycle.
 function StoreToDmaRow(): boolean;
 begin
+  if !dmaPending then
+    return false;
+  end;
   if !DMA_OWN_ROW & s2.valid & s2.store & s2.addr = SPM & spm1 then
     return true;
   end;
@@ -216,7 +221,7 @@ begin
     return true;
   end;
   for i := 0 to SB_ENTRIES-1 do
-    if i < sbCount & storeBuf[i].addr = DmaRow() then
+    if i < sbCount & storeBuf[i].addr = dmaRow then
       return true;
     end;
   end;
@@ -237,10 +242,35 @@ begin
   return sbCount = SB_ENTRIES | coreEntries >= DRAIN_AHEAD;
 end;
 
--- A store in S2 takes an entry at the end of the cycle whether it hits or not.
-function StoreRoom(): boolean;
+-- Entries in use plus the stores in S2, which take theirs at the end of the cycle whether they
+-- hit or not. False leaves out the core's stores to a cache way.
+function EntriesTaken(cacheStores: boolean): 0..SB_ENTRIES+2;
+var
+  count: 0..SB_ENTRIES+2;
 begin
-  return sbCount + (((s2.valid & s2.store) | dmaS2) ? 1 : 0) <= SB_ENTRIES - 1;
+  count := 0;
+  for i := 0 to SB_ENTRIES-1 do
+    if i < sbCount & (cacheStores | storeBuf[i].dma | storeBuf[i].addr = SPM) then
+      count := count + 1;
+    end;
+  end;
+  if s2.valid & s2.store & (cacheStores | s2.addr = SPM) then
+    count := count + 1;
+  end;
+  if dmaS2 then
+    count := count + 1;
+  end;
+  return count;
+end;
+
+function DmaEntry(): boolean;
+begin
+  for i := 0 to SB_ENTRIES-1 do
+    if i < sbCount & storeBuf[i].dma then
+      return true;
+    end;
+  end;
+  return false;
 end;
 
 -- The oldest entry of a way, if it has finished its merge, or SB_ENTRIES.
@@ -424,6 +454,11 @@ var
   candidate: 0..SB_ENTRIES;
   urgent: boolean;
   room: boolean;
+  dmaRoom: boolean;
+  cacheStoresHoldDma: boolean;
+  dmaDrain: boolean;
+  dmaYield: boolean;
+  drainWaits: boolean;
   outcome: Outcome;
   hitWay: Way;
   s2Word: Word;
@@ -438,7 +473,6 @@ var
   dmaBlocked: boolean;
   dmaAllowed: boolean;
   dmaForce: boolean;
-  coreEnters: boolean;
 begin
   for w: Way do
     tagUsed[w] := false;
@@ -455,9 +489,12 @@ begin
   victimDirty := false;
   engineUrgent := engineState = EngineRequest & engineCount >= REPART_WAIT & FAULT != 4;
   dmaBlocked := StoreToDmaRow() & FAULT != 9;
-  room := StoreRoom();
+  room := EntriesTaken(true) <= SB_ENTRIES - 1;
+  dmaRoom := EntriesTaken(true) <= SB_ENTRIES - 2 | (FAULT = 10 & room);
+  cacheStoresHoldDma := !dmaRoom & EntriesTaken(false) <= SB_ENTRIES - 2;
   dmaForce := RESPIN_A & dmaLost = DMA_LIMIT;
   urgent := DrainUrgent() & !(dmaForce & FAULT != 11);
+  dmaDrain := RESPIN_A & spm1 & DmaEntry() & !dmaForce & FAULT != 15;
 
   -- ARBITER: engine line read, fill write, victim read
   if engineState = EngineRead | engineState = EngineInvalidate then
@@ -479,14 +516,13 @@ begin
     end;
   end;
 
-  -- ARBITER: drains that the buffer forces, one per way
-  if urgent then
-    for w: Way do
-      candidate := DrainCandidate(w);
-      if candidate < SB_ENTRIES & !dataUsed[w] then
-        drainIndex[w] := candidate;
-        dataUsed[w] := true;
-      end;
+  -- ARBITER: drains that the buffer forces, one per way, and in the respin the drain of the
+  -- DMA's way while a DMA store waits
+  for w: Way do
+    candidate := DrainCandidate(w);
+    if (urgent | (w = 1 & dmaDrain)) & candidate < SB_ENTRIES & !dataUsed[w] then
+      drainIndex[w] := candidate;
+      dataUsed[w] := true;
     end;
   end;
 
@@ -529,7 +565,7 @@ begin
     coreLive := !dmaForce &
                 !(coreWays[1] & (EngineHolds() | (engineUrgent & FAULT != 8)));
     coreClaims := coreLive & coreReq.addr = SPM & spm1;
-    coreFree := coreLive & (!coreReq.store | room | FAULT = 10);
+    coreFree := coreLive & (!coreReq.store | room | FAULT = 16);
     for w: Way do
       if coreWays[w] & ((coreReadsTag & tagUsed[w]) | (coreReadsData & dataUsed[w])) then
         coreFree := false;
@@ -546,18 +582,25 @@ begin
     end;
   end;
 
-  -- A DMA write shares the store buffer's one write port with a core store.
+  -- A DMA store keeps an entry free for a core store that enters beside it.
   dmaAllowed := dmaPending & spm1 & !dmaBlocked & !EngineHolds() & !engineUrgent &
-                !(dmaWrite & (!room | (coreLive & coreReq.store)));
+                !(dmaWrite & !dmaRoom);
+
+  -- A DMA request that the core's claim holds off takes no cycle, so no drain waits for it.
+  dmaYield := DMA_BEFORE_DRAIN & dmaAllowed & (!coreClaims | FAULT = 14);
 
   -- ARBITER: store drain into free data macros, DMA, engine before its wait
+  drainWaits := false;
   if !urgent & (FAULT != 7 | grantCore) then
     for w: Way do
       candidate := DrainCandidate(w);
-      if candidate < SB_ENTRIES & !dataUsed[w] & !(coreLive & coreWays[w] & coreReadsData) &
-         !(DMA_BEFORE_DRAIN & w = 1 & dmaAllowed) then
-        drainIndex[w] := candidate;
-        dataUsed[w] := true;
+      if candidate < SB_ENTRIES & !dataUsed[w] & !(coreLive & coreWays[w] & coreReadsData) then
+        if w = 1 & dmaYield then
+          drainWaits := true;
+        else
+          drainIndex[w] := candidate;
+          dataUsed[w] := true;
+        end;
       end;
     end;
   end;
@@ -573,6 +616,10 @@ begin
 
   if dmaForce & dmaAllowed then
     assert grantDma "the DMA wins the cycle after its losses";
+  end;
+
+  if drainWaits then
+    assert grantDma "a drain waits only for a DMA access that takes its way";
   end;
 
   if engineState = EngineRequest & !grantEngine & !(grantCore & coreWays[1]) &
@@ -616,13 +663,13 @@ begin
   for w: Way do
     if drainIndex[w] < SB_ENTRIES then
       entry := storeBuf[drainIndex[w]];
-      if entry.addr = SPM | entry.addr = DMA_ROW then
+      if entry.addr >= SPM then
         assert entry.way = 1 & spm1 "store drains into a way that left scratchpad mode";
       else
         assert CacheWay(entry.way) & tagValid[entry.way] & tagLine[entry.way] = entry.addr
           "store drains into a line that has left the cache";
       end;
-      if entry.addr != DMA_ROW then
+      if entry.addr < DMA_ROW then
         data[entry.way] := entry.data;
       end;
     end;
@@ -639,7 +686,6 @@ begin
   end;
 
   -- S2 RESULT
-  coreEnters := outcome = Hit & s2.store;
   switch outcome
   case Hit:
     if s2.store then
@@ -679,18 +725,14 @@ begin
     ClearRequest(s2);
   end;
 
-  -- The grant rule keeps a core store and a DMA write out of S2 together.
+  -- A DMA store enters whole, behind a core store of the same cycle.
   if dmaS2 then
-    assert !coreEnters "two stores enter the store buffer in one cycle";
     assert sbCount < SB_ENTRIES "store buffer overflow";
     undefine entry;
-    entry.addr := DmaRow();
+    entry.addr := dmaRow;
     entry.way := 1;
     entry.dma := true;
-    entry.merging := true;
-    for b: ByteIndex do
-      entry.strobe[b] := true;
-    end;
+    entry.merging := false;
     if !DMA_OWN_ROW then
       entry.data := dmaS2Data;
     end;
@@ -698,6 +740,7 @@ begin
     sbCount := sbCount + 1;
     dmaS2 := false;
     undefine dmaS2Data;
+    undefine dmaRow;
   end;
 
   -- MISS UNIT
@@ -808,9 +851,10 @@ begin
   end;
 
   -- Respin (a) counts the cycles in which the core's request holds the DMA's way or a store to
-  -- its row holds the DMA back. Any other wait neither counts nor clears. The checks leave out cycles in which a DMA write waits for
-  -- a core store to a cache way, which the respin does not count, and cycles in which the
-  -- engine holds the scratchpad way, which only the model's engine does.
+  -- its row holds the DMA back. Any other wait neither counts nor clears. The checks leave out
+  -- cycles in which a DMA write lacks an entry only for core stores to a cache way, which the
+  -- respin does not count, and cycles in which the engine holds the scratchpad way, which only
+  -- the model's engine does.
   if RESPIN_A then
     if grantDma | !dmaPending | !spm1 then
       dmaLost := 0;
@@ -821,8 +865,8 @@ begin
       elsif !coreClaims & !dmaBlocked & FAULT = 12 then
         dmaLost := 0;
       end;
-      if !(dmaWrite & coreLive & coreReq.store & coreReq.addr != SPM) &
-         !EngineHolds() & !engineUrgent & dmaWait <= DMA_WAIT then
+      if !(dmaWrite & cacheStoresHoldDma) & !EngineHolds() & !engineUrgent &
+         dmaWait <= DMA_WAIT then
         dmaWait := dmaWait + 1;
       end;
     end;
@@ -836,6 +880,9 @@ begin
   if grantDma then
     dmaPending := false;
     undefine dmaWrite;
+    if !dmaS2 then
+      undefine dmaRow;
+    end;
   end;
 
   -- S1 AND PORT
@@ -918,6 +965,7 @@ begin
   undefine engineCount;
   dmaPending := false;
   undefine dmaWrite;
+  undefine dmaRow;
   dmaS2 := false;
   undefine dmaS2Data;
   if RESPIN_A then
@@ -983,12 +1031,13 @@ rule "repartition command"
 end;
 
 -- The DMA runs only beside a core that addresses the scratchpad.
-ruleset write: boolean do
+ruleset write: boolean; row: 0..DMA_ROWS-1 do
   rule "DMA request"
-    SPM_RUN & !dmaPending & !dmaS2
+    SPM_RUN & !dmaPending & !dmaS2 & (DMA_OWN_ROW | row = 0)
   ==>
     dmaPending := true;
     dmaWrite := write;
+    dmaRow := DMA_OWN_ROW ? DMA_ROW + row : SPM;
   end;
 end;
 
