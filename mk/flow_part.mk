@@ -106,7 +106,7 @@ $(PART_BUILD)/stamps/eco1: $(PART_BUILD)/7_route.odb $(PART_BUILD)/7_route.spef 
 $(PART_BUILD)/7_eco1.odb: $(PART_BUILD)/stamps/eco1
 	rm -f $@
 	ECO_FROM=7_route ECO_TO=7_eco1 ECO_DRC_REPORT=$(PART_BUILD)/reports/route_drc.rpt \
-	    $(PART_ECO) -log $(PART_BUILD)/logs/7_eco1.log flow/common/eco.tcl
+	    sh flow/common/eco_round.sh $(PART_BUILD)/logs/7_eco1.log env $(PART_ECO)
 
 $(PART_BUILD)/stamps/extract_eco1: $(PART_BUILD)/7_eco1.odb PART_FORCE
 	$(call part_stamp,$(PART_BUILD)/7_eco1.odb flow/common/extract.tcl $(PART_SETUP))
@@ -127,7 +127,7 @@ endif
 $(PART_BUILD)/7_eco.odb: $(PART_BUILD)/stamps/eco
 	rm -f $@
 	$(if $(filter 1,$(PART_ECO_ROUNDS)),cp $(PART_BUILD)/7_eco1.odb $@,ECO_FROM=7_eco1 ECO_TO=7_eco \
-	    ECO_DRC_REPORT=$(PART_BUILD)/reports/7_eco1_drc.rpt $(PART_ECO) -log $(PART_BUILD)/logs/7_eco.log flow/common/eco.tcl)
+	    ECO_DRC_REPORT=$(PART_BUILD)/reports/7_eco1_drc.rpt sh flow/common/eco_round.sh $(PART_BUILD)/logs/7_eco.log env $(PART_ECO))
 
 $(PART_BUILD)/stamps/final: $(PART_BUILD)/7_eco.odb PART_FORCE
 	$(call part_stamp,$(PART_BUILD)/7_eco.odb flow/common/final.tcl flow/common/clock_tree.tcl flow/common/figures.tcl $(PART_SETUP))

@@ -177,7 +177,7 @@ TOP_ECO_LAST_RUN = ECO_RULES=$(TOP_ECO_RULES) $(subst openroad -no_init,timeout 
 $(TOP_BUILD)/7_eco1.odb: $(TOP_STAMPS)/eco1.hash
 	rm -f $@
 	ECO_FROM=7_route ECO_TO=7_eco1 ECO_DRC_REPORT=$(TOP_BUILD)/reports/route_drc.rpt \
-	    $(TOP_ECO_RUN) -log $(TOP_BUILD)/logs/7_eco1.log flow/common/eco.tcl > /dev/null
+	    sh flow/common/eco_round.sh $(TOP_BUILD)/logs/7_eco1.log env $(TOP_ECO_RUN) > /dev/null
 
 $(TOP_BUILD)/7_eco1.spef: $(TOP_STAMPS)/extract_eco1.hash
 	EXTRACT_STAGE=7_eco1 $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/7_extract_eco1.log flow/common/extract.tcl > /dev/null
@@ -185,7 +185,7 @@ $(TOP_BUILD)/7_eco1.spef: $(TOP_STAMPS)/extract_eco1.hash
 $(TOP_BUILD)/7_eco2.odb: $(TOP_STAMPS)/eco2.hash
 	rm -f $@
 	ECO_FROM=7_eco1 ECO_TO=7_eco2 ECO_DRC_REPORT=$(TOP_BUILD)/reports/7_eco1_drc.rpt \
-	    $(TOP_ECO_LAST_RUN) -log $(TOP_BUILD)/logs/7_eco2.log flow/common/eco.tcl > /dev/null
+	    sh flow/common/eco_round.sh $(TOP_BUILD)/logs/7_eco2.log env $(TOP_ECO_LAST_RUN) > /dev/null
 
 $(TOP_BUILD)/7_eco2.spef: $(TOP_STAMPS)/extract_eco2.hash
 	EXTRACT_STAGE=7_eco2 $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/7_extract_eco2.log flow/common/extract.tcl > /dev/null
@@ -193,7 +193,7 @@ $(TOP_BUILD)/7_eco2.spef: $(TOP_STAMPS)/extract_eco2.hash
 $(TOP_BUILD)/7_eco3.odb: $(TOP_STAMPS)/eco3.hash
 	rm -f $@
 	ECO_FROM=7_eco2 ECO_TO=7_eco3 ECO_DRC_REPORT=$(TOP_BUILD)/reports/7_eco2_drc.rpt \
-	    $(TOP_ECO_LAST_RUN) -log $(TOP_BUILD)/logs/7_eco3.log flow/common/eco.tcl > /dev/null
+	    sh flow/common/eco_round.sh $(TOP_BUILD)/logs/7_eco3.log env $(TOP_ECO_LAST_RUN) > /dev/null
 
 $(TOP_BUILD)/7_eco3.spef: $(TOP_STAMPS)/extract_eco3.hash
 	EXTRACT_STAGE=7_eco3 $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/7_extract_eco3.log flow/common/extract.tcl > /dev/null

@@ -1403,32 +1403,26 @@ foreach name $moved {
     }
 }
 
-# A cell beside a moved one gets new access points, and a wire that still ends on its old one stops
-# the router with DRT-1231 (u_dma_port.rsp_data[6]'s SE in the partition's first round of
-# top_route_12, a cell that the round did not touch). The nets of every cell within a micron of a moved
-# cell in its row are therefore routed again too, clock nets apart, whose wires set the skew.
-set row_cells [dict create]
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] in {NONE UNPLACED}} continue
-    set box [$inst getBBox]
-    dict lappend row_cells [$box yMin] [list [$box xMin] [$box xMax] $inst]
-}
-set reach [expr {round(1.0 * [$block getDbUnitsPerMicron])}]
-set neighbours 0
-foreach name $moved {
-    set box [[$block findInst $name] getBBox]
-    if {![dict exists $row_cells [$box yMin]]} continue
-    foreach cell [dict get $row_cells [$box yMin]] {
-        lassign $cell x_min x_max inst
-        if {$x_max < [$box xMin] - $reach || $x_min > [$box xMax] + $reach} continue
-        incr neighbours
+# A round that stopped with DRT-1231, a pin without access point on a cell that the round did not
+# touch (u_dma_port.rsp_data[6]'s SE in the partition's first round of top_route_12), runs again with
+# the pins that its log names (flow/common/eco_round.sh), and every net of those cells is routed again.
+if {[info exists ::env(ECO_ACCESS_PINS)]} {
+    set stream [open $::env(ECO_ACCESS_PINS)]
+    set pins [split [string trim [read $stream]] "\n"]
+    close $stream
+    foreach pin $pins {
+        set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+        if {$inst eq "NULL"} {
+            error "eco: $pin from $::env(ECO_ACCESS_PINS) is not a pin of an instance"
+        }
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
-            if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND CLOCK}} {
+            if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
                 dict set touched [$net getName] 1
             }
         }
     }
+    puts "eco: [llength $pins] pins without access point in the last attempt, their cells' nets routed again"
 }
 foreach name [dict keys $touched] {
     set net [$block findNet $name]
@@ -1436,7 +1430,7 @@ foreach name [dict keys $touched] {
         odb::dbWire_destroy [$net getWire]
     }
 }
-puts "eco: [llength $moved] cells new, resized or moved, $neighbours cells beside them, [dict size $touched] nets to route again"
+puts "eco: [llength $moved] cells new, resized or moved, [dict size $touched] nets to route again"
 global_route -end_incremental
 
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_routing_layer-$max_routing_layer
