@@ -361,7 +361,7 @@ Spare gates and spare scan flops make up at least 2 % of each level's cell area,
 
 The partition's figures are from its final database of run ``l1d_part_route_5`` after its second ECO round, and the top's from the global route of run ``top_route_5``. Every spare cell is still free in both. The distance to the nearest group has not been measured on these databases.
 
-Two groups are kept for the respins. The group beside the bank arbiter, at (66.3, 34.7) um in the partition, holds 4 flops, 5 NAND2, 8 NOR2, 6 inverters, 7 AO22, 2 buffers and a tie pair, and respin (a) takes 23 of them. The full group beside the victim buffer's free count, at (18.3, 301.3) um at the top, is one of the groups from which respin (b) takes its 12 gates; the east partitions' gates come from the groups beside the inverters that carry their requests. The cells of each change are listed in the plan, sections "Respin (a)" and "Respin (b)".
+Two groups are kept for the respins. The group beside the bank arbiter, at (66.3, 34.7) um in the partition, holds 4 flops, 7 NAND2, 12 NOR2, 10 inverters, 13 AO22, 2 buffers and a tie pair, for respin (a)'s counter and its drain rule for the DMA's entries. The gates that respin (a) puts on existing signals come from the groups nearest those signals. The full group beside the victim buffer's free count, at (18.3, 301.3) um at the top, is one of the groups from which respin (b) takes its 12 gates; the east partitions' gates come from the groups beside the inverters that carry their requests. The cells of each change are listed in the plan, sections "Respin (a)" and "Respin (b)".
 
 ``make spare-map`` writes the map of each level's spares beside its final database (``spare_map.csv``). Each row is one spare cell, with its group and the group's centre, its place, and whether it is free or used, and for a used cell the pins that it feeds. It fails, and writes no map, if any cell cannot be judged. The map handed over with the respin is the one made on the respin's final databases (``SPARE_PART_DB`` and ``SPARE_TOP_DB``). ``make spare-map-bad`` shows the map failing on a floating spare input and on a database without spares.
 
