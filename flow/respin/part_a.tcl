@@ -378,11 +378,11 @@ for {set way 0} {$way < 4} {incr way} {
 set core_spm [find_function core_s1_spm $names \
     "([join $window |]) & ~([join $error |]) & ([join $way_terms |])"]
 
-# dma_blocked has the lookup's hit in its cone, so it is found through dma_valid. The arbiter reads
-# dma_valid only in one gate, whose output is "no DMA request, or a store to the DMA's row in S2 or
-# in one entry". The rest of dma_blocked, the match of the other entries and of a core store in S2,
-# is the input beside it of the gate that makes the DMA's refusal and that reaches the entries' rows.
-# Without a request the count clears anyway.
+# dma_blocked has the lookup's hit in its cone, so it is found through dma_valid. The arbiter ANDs
+# dma_valid with the DMA's other conditions, among them "no core store to the DMA's row in S2" and "no
+# entry holds a store to the DMA's row", which together are the complement of dma_blocked. They are the
+# inputs beside dma_valid whose cones reach the DMA's row and either the core's S2 address or the
+# entries' rows (l1d_part_route_12: an AND2 and an AND5). Without a request the count clears anyway.
 proc cone_registers {net depth} {
     set registers {}
     set driver [driver_of $net]
@@ -405,66 +405,58 @@ set dma_valid_root [root_nets $dma_valid]
 if {[llength $dma_valid_root] != 1 || [lindex $dma_valid_root 0 1] != 1} {
     respin_fail "dma_valid is not made by one gate: $dma_valid_root"
 }
-set loads {}
-foreach iterm [[lindex $dma_valid_root 0 0] getITerms] {
-    if {[$iterm isInputSignal]} {
-        lappend loads $iterm
+set enter_free {}
+set slot_free {}
+foreach load [[lindex $dma_valid_root 0 0] getITerms] {
+    if {![$load isInputSignal]} continue
+    set master [[[$load getInst] getMaster] getName]
+    if {![string match AND* $master]} {
+        respin_fail "dma_valid drives $master [[$load getInst] getName], not an AND gate"
     }
-}
-# Synthesis makes that gate a NAND2 with the match's complement, or an OAI21 with dma_valid on B and
-# the match's two halves, complemented, on A1 and A2 (l1d_part_route_7); either output is the same.
-set enter_master [expr {[llength $loads] == 1 ? [[[[lindex $loads 0] getInst] getMaster] getName] : ""}]
-if {!([string match NAND2* $enter_master] || ([string match OAI21* $enter_master] && [[[lindex $loads 0] getMTerm] getName] eq "B"))} {
-    respin_fail "dma_valid does not drive one NAND2 or the B input of one OAI21 alone"
-}
-set enter_gate [[lindex $loads 0] getInst]
-set enter_blocked [[$enter_gate findITerm Y] getNet]
-puts "respin_a: no request or a match in S2 on [$enter_blocked getName] ([$enter_gate getName] [pin_nets $enter_gate])"
-
-set slot_match {}
-foreach load [$enter_blocked getITerms] {
-    if {![$load isInputSignal] || ![string match OR* [[[$load getInst] getMaster] getName]]} continue
     foreach iterm [[$load getInst] getITerms] {
         set net [$iterm getNet]
-        if {![$iterm isInputSignal] || $net eq "NULL" || $net eq $enter_blocked} continue
-        set cone [cone_registers $net 8]
-        if {[lsearch -glob $cone {u_store_buf.g_slot*.row_q*}] >= 0 && [lsearch -glob $cone {u_dma_port.s1_row*}] >= 0} {
-            lappend slot_match $net
+        if {![$iterm isInputSignal] || $net eq "NULL" || $net eq [lindex $dma_valid_root 0 0]} continue
+        set cone [cone_registers $net 10]
+        if {[lsearch -glob $cone {u_dma_port.s1_row*}] < 0} continue
+        if {[lsearch -glob $cone {u_store_buf.g_slot*.row_q*}] >= 0} {
+            lappend slot_free $net
+        } elseif {[lsearch -glob $cone {u_core_port.s2_addr*}] >= 0} {
+            lappend enter_free $net
         }
     }
 }
-set slot_match [lsort -unique $slot_match]
-if {[llength $slot_match] != 1} {
-    respin_fail "no single match of the entries beside [$enter_blocked getName]: [lmap net $slot_match {$net getName}]"
+set enter_free [lsort -unique $enter_free]
+set slot_free [lsort -unique $slot_free]
+if {[llength $enter_free] != 1 || [llength $slot_free] != 1} {
+    respin_fail "no single pair of row matches beside dma_valid: S2 [lmap net $enter_free {$net getName}], entries [lmap net $slot_free {$net getName}]"
 }
-set slot_match [lindex $slot_match 0]
-puts "respin_a: match of the other entries on [$slot_match getName], from [llength [cone_registers $slot_match 8]] registers"
+set enter_free [lindex $enter_free 0]
+set slot_free [lindex $slot_free 0]
+puts "respin_a: no store to the DMA's row in S2 on [$enter_free getName], in an entry on [$slot_free getName]"
 
-# dma_grant: the DMA port's S2 valid register takes the grant, cleared in reset, from a NOR2 of the
-# reset register's complement and the complement of the grant.
+# dma_grant: the DMA port's S2 valid register takes the grant, cleared in reset. Synthesis makes its
+# input a NOR2 of the reset register's complement and the grant's complement, or an AND2 of the reset
+# and the grant (l1d_part_route_12). The grant's input is the one whose cone is not the reset register
+# alone; an AND2 gives the grant itself, which a spare inverter turns over where the count reads it.
 set grant_driver [driver_of [[[dict get $registers u_dma_port.header_done] findITerm D] getNet]]
 set grant_gate [$grant_driver getInst]
-if {![string match NOR2* [[$grant_gate getMaster] getName]]} {
-    respin_fail "the DMA's S2 valid register is not loaded by a NOR2: [[$grant_gate getMaster] getName]"
+set grant_master [[$grant_gate getMaster] getName]
+if {![string match NOR2* $grant_master] && ![string match AND2* $grant_master]} {
+    respin_fail "the DMA's S2 valid register is loaded by $grant_master, not a NOR2 or an AND2"
 }
-set reset_net [register_complement rst_local_n]
-set reset_nets [list [$reset_net getName]]
-foreach iterm [$reset_net getITerms] {
-    if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
-        lappend reset_nets [[[[$iterm getInst] findITerm Y] getNet] getName]
-    }
-}
-set grant_n {}
+set grant_input {}
 foreach pin {A B} {
     set net [[$grant_gate findITerm $pin] getNet]
-    if {[$net getName] ni $reset_nets} {
-        set grant_n $net
+    if {[cone_registers $net 6] ne {rst_local_n}} {
+        lappend grant_input $net
     }
 }
-if {$grant_n eq ""} {
-    respin_fail "no grant input on [$grant_gate getName]"
+if {[llength $grant_input] != 1} {
+    respin_fail "no single grant input on [$grant_gate getName] ([pin_nets $grant_gate])"
 }
-puts "respin_a: ~dma_grant on [$grant_n getName] ([$grant_gate getName] [pin_nets $grant_gate])"
+set grant_input [lindex $grant_input 0]
+set grant_n [expr {[string match NOR2* $grant_master] ? $grant_input : ""}]
+puts "respin_a: [expr {$grant_n eq "" ? "dma_grant" : "~dma_grant"}] on [$grant_input getName] ([$grant_gate getName] [pin_nets $grant_gate])"
 
 # THE ORIGINAL LOADS
 # Every load of the nets where core_valid and drain_urgent are made moves to the gated copy. The
@@ -694,27 +686,32 @@ if {$entry_claimed eq "NULL"} {
 }
 lappend used [format "%s SDFHx1_ASAP7_75t_L %.1f um entry_claimed, on %s" [$entry_flop getName] $distance [$entry_claimed getName]]
 foreach gate $forced_gates {
+    $gate setDoNotTouch 0
     respin_connect [$gate findITerm B1] $entry_claimed
     respin_connect [$gate findITerm B2] $count_n(2)
+    $gate setDoNotTouch 1
 }
 if {[info exists forced_complement_gate]} {
     set entry_claimed_n [spare_gate INVx1_ASAP7_75t_L [list A $entry_claimed] Y respin_a_entry_claimed_n \
         [list {*}[driver_point $entry_claimed] [pin_centre [list [$forced_complement_gate findITerm A2]]]]]
+    $forced_complement_gate setDoNotTouch 0
     respin_connect [$forced_complement_gate findITerm A2] $entry_claimed_n
+    $forced_complement_gate setDoNotTouch 1
 }
 
-# The match's NOR stands beside the match's driver, on the bank's address path.
-set not_blocked [spare_gate NOR2xp33_ASAP7_75t_L [list A $slot_match B $enter_blocked] Y respin_a_not_blocked \
-    [list {*}[driver_point $slot_match] {*}[driver_point $enter_blocked]]]
-# The inverter stands beside the NOR2xp33, so that the inverter and not the NOR drives the wire to the
-# arbiter: driven by the NOR, its input saw 323.5 ps at the slow corner (run l1d_part_respin_5).
-set blocked [spare_gate INVx1_ASAP7_75t_L [list A $not_blocked] Y respin_a_blocked [driver_point $not_blocked]]
+# The match's NAND2 stands beside the matches' drivers, on the bank's address path, and drives the
+# wire to the arbiter (a NOR2xp33 there saw 323.5 ps at its output's load in run l1d_part_respin_5).
+set blocked [spare_gate NAND2xp5_ASAP7_75t_L [list A $enter_free B $slot_free] Y respin_a_blocked \
+    [list {*}[driver_point $enter_free] {*}[driver_point $slot_free]]]
 set lost_n [spare_gate NOR2xp33_ASAP7_75t_L [list A $blocked B $claim] Y respin_a_lost_n]
 
 # NEXT COUNT
 # The count clears on the DMA's grant and in any cycle without its request, and otherwise shifts a
 # one in on a lost cycle. A bit stays clear while it is clear and neither the lost cycle nor, above
 # bit 0, the bit below sets it.
+if {$grant_n eq ""} {
+    set grant_n [spare_gate INVx1_ASAP7_75t_L [list A $grant_input] Y respin_a_dma_grant_n [driver_point $grant_input]]
+}
 set keep_n [spare_gate NAND2xp5_ASAP7_75t_L [list A [signal_net $dma_valid 1 respin_a_dma_valid] B $grant_n] Y respin_a_keep_n]
 set clear(0) [spare_gate AO22x1_ASAP7_75t_L [list A1 $count_n(0) A2 $lost_n B1 LOW B2 LOW] Y respin_a_stays_clear0]
 for {set bit 1} {$bit < 3} {incr bit} {
