@@ -895,19 +895,19 @@ The change takes these spare cells (``flow/respin/part_a.tcl``): the counter and
      - 4
      - the count, one flop for each lost cycle, and ``entry_claimed``
    * - AO22x1
-     - 7
-     - the match of the core's way with the DMA's (2), the clear of each count bit (3), and the gated forced drain, one for each half of its twelve loads, which also takes ``entry_claimed`` (2)
-   * - NOR2xp33
-     - 12
-     - the claim, the DMA held back, the lost cycle, the next count of each flop (3), an entry holding a DMA store (4) and the two pairs of entries without one (2)
-   * - NAND2xp5
      - 6
-     - the ways differing, no claim, the count kept, the gated core request, a DMA entry, and its AND with the claim
+     - the match of the core's way with the DMA's (2), the clear of each count bit (3), and the forced drain's complement, wired as an OR of the base's complement, the count's top bit and ``entry_claimed``'s complement, for all 13 loads of the drain, which read it inverted (1)
+   * - NOR2xp33
+     - 11
+     - the claim, the lost cycle, the next count of each flop (3), an entry holding a DMA store (4) and the two pairs of entries without one (2)
+   * - NAND2xp5
+     - 7
+     - the ways differing, no claim, the gated core request, a store to the DMA's row in S2 or an entry, the count kept, a DMA entry, and its AND with the claim
    * - INVx1
-     - 3
-     - ``core_valid``, beside its driver, the DMA held back, and ``entry_claimed`` for the drain's complement
+     - 7
+     - ``core_valid`` beside its driver, the drain, the count's top bit, the core's way bits (2), ``entry_claimed`` and the DMA's grant
 
-That is 32 cells with the complement's OR gate where the drain has complement loads. A full grid group with the group that first stood beside the arbiter held two NOR2 and one AO22 too few for the first mapping (21 cells), so the base's group beside the arbiter is a larger one of its own, now 4 flops, 13 AO22, 12 NOR2, 10 inverters, 7 NAND2 and 2 buffers, so that the drain rule for the DMA's entries fits beside the counter. The forced drain's driver and its twelve loads stand 25 to 30 um east of that group: a first version that gated the drain there with a NAND2, an inverter and a buffer missed setup by 30.3 ps (``l1d_part_respin_1``), so each half of the loads now takes an AO22 from the group nearest it, and the gated core request and the match's NOR stand beside the drivers they read. The counter's flops and their next-count logic have a whole cycle.
+That is 35 cells on ``l1d_part_route_12``'s database. Where synthesis leaves loads that read the drain in its true polarity, each group of at most six gets an AO22 wired as ``(drain_urgent & ~count2) | (entry_claimed & ~count2)``, and the mapping differs by those gates. The base's group beside the arbiter holds 4 flops, 13 AO22, 12 NOR2, 10 inverters, 7 NAND2 and 2 buffers, enough for the counter and the drain rule. Gates on the base's tight nets (the drain, the core's request and the DMA's row matches) are taken beside those nets' drivers or loads, and the long wires to the counter are the new nets, which have slack. The counter's flops and their next-count logic have a whole cycle.
 
 Respin (b)
 ~~~~~~~~~~
