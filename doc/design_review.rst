@@ -149,8 +149,8 @@ The plan was read a second time, against the requirements, for cases where reque
      - serious
      - Respin (a) lets the DMA win after three lost cycles. With the buffer full and a narrow store in S2, the drain must win in that cycle, so either the store has no entry or the DMA loses a fourth cycle. A load, load, full store pattern also takes every third cycle for a drain that the counter does not count.
      - A store is granted in S1 only while an entry will be free for it (entries in use plus a store in S2 at most three), so no store is lost under the respin, however the drains fall. Drains beat the core from three core entries, which keeps that stall short. The respin's rule is settled in the plan (Respin (a)).
-     - a phase of ``+test=hazards`` (alone as ``+test=drain``); pipeline model runs ``bank_pipeline``, ``bank_pipeline_respin`` and ``bank_pipeline_respin_row``; fault run 10 (no stall for a free entry)
-     - held; failed before the change (three buffered stores did not drain ahead of a load stream), passes now (``hazards``); both respin runs pass and fault run 10 is caught
+     - a phase of ``+test=hazards`` (alone as ``+test=drain``); pipeline model runs ``bank_pipeline``, ``bank_pipeline_respin`` and ``bank_pipeline_respin_row``; pipeline fault run 16 (no stall for a free entry)
+     - held; failed before the change (three buffered stores did not drain ahead of a load stream), passes now (``hazards``); both respin runs pass; fault run 16 is caught (store buffer overflow) since the respin's drain of DMA entries is registered, and passed while that drain was combinational
    * - C4
      - serious
      - All four ways are scratchpad and the core loads outside the scratchpad window. No tag can hit and the miss unit has no cache way to choose, so the port hangs until reset. A miss that waits while the last cache way is repartitioned hangs the same way.

@@ -849,7 +849,7 @@ Respin (a)
 
 The arbiter counts, for the DMA access in S1, the cycles in which the core's request in S1 is for the DMA's scratchpad way, or a store to the DMA's row in S2 or the store buffer holds the DMA back. Other waits, such as a drain that the buffer forces or, for a DMA write, a full buffer or a core store to another way, neither count nor clear the count. The count clears when the DMA is granted and in any cycle without a DMA request. From the third counted cycle on, until the DMA's grant, the core's request is held in S1 and no drain takes the DMA's way, forced or not. Drains of the other ways go on. The DMA is then granted in the first of these cycles unless a store to its row is still ahead of it, or, for a write, no entry is free. In those cases the drains of its way run while the core is held, and the grant follows as soon as they are done.
 
-Counting only the core's request for the DMA's way keeps the core's own traffic at full rate. A variant that counted every refused cycle held the core behind DMA writes to way 3 in the workload run, whose cores use ways 0 to 2, and measured 57.44 GB/s with 111 accesses late. The cycles spent waiting for a store to the DMA's row count, because the core can otherwise hold the row with one store after another. The rule is checked in the pipeline model (protocol models note, respin runs and fault runs 10 to 13 of the pipeline).
+Counting only the core's request for the DMA's way keeps the core's own traffic at full rate. A variant that counted every refused cycle held the core behind DMA writes to way 3 in the workload run, whose cores use ways 0 to 2, and measured 57.44 GB/s with 111 accesses late. The cycles spent waiting for a store to the DMA's row count, because the core can otherwise hold the row with one store after another. The rule is checked in the pipeline model (protocol models note, runs ``bank_pipeline_respin`` and ``bank_pipeline_respin_row``, and the pipeline's fault runs with the first order, 11 to 13 and 15). At the model's size of two ways and three store-buffer entries the DMA is refused at most 8 cycles on rows of its own and 6 on the core's row, and the core is held at most 3 and 4 cycles running.
 
 A DMA write uses its way twice, once in S1 to read the word that it merges and once when its entry drains. Left to drain beside the core, the DMA's entries filled the buffer while the core held the way, and the next write was then refused for want of an entry. A register (``entry_claimed``) therefore notes a cycle in which a DMA store waits in the buffer while the core's request is for the DMA's way, and in the next cycle the drains are forced as if the buffer were full, unless the DMA itself goes ahead. The core loses that cycle, and one more for each drain of its own stores to the way that are ahead of the DMA's entry.
 

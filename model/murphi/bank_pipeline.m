@@ -16,6 +16,9 @@ const
   -- addresses line 0 with full stores only, and the scratchpad word.
   SPM_RUN: false;
 
+  -- True lets the core store single bytes to line 0 in the second run as well.
+  LINE_NARROW_STORES: false;
+
   -- False leaves the engine out: way 1 is scratchpad from reset on and never changes mode.
   ENGINE_RUN: true;
 
@@ -30,8 +33,8 @@ const
 
   -- Respin (a): the DMA counts the cycles in which the core's request is on its scratchpad way or
   -- a store to its row holds it back, and after DMA_LIMIT of them the core is held and no drain
-  -- takes the way until the DMA's grant. In every other cycle a DMA store's entry forces the
-  -- drain of the DMA's way ahead of the core.
+  -- takes the way until the DMA's grant. A cycle in which a DMA store's entry waits while the
+  -- core's request is on way 1 forces every drain in the next cycle, unless the DMA goes first.
   RESPIN_A: false;
 
   -- 0 is the design. Any other value removes one rule, and the run must fail.
@@ -49,9 +52,13 @@ const
   --  12  respin (a): a cycle in which the DMA waits for another reason clears its count
   --  13  respin (a): a cycle in which the DMA waits for a store to its row does not count
   --  14  a drain gives way to a DMA request that the core's claim holds off
-  --  15  respin (a): a DMA store's entry drains only when the core leaves its way free
+  --  15  respin (a): a DMA store's entry beside the core's request on way 1 forces no drain
   --  16  a core store is granted in S1 with no entry free for it at the end of S2
   FAULT: 0;
+
+  -- True counts in the DMA's wait the cycles in which a DMA write lacks its second entry only
+  -- for core stores to a cache way. The respin does not count them.
+  WAIT_CACHE_STORES: false;
 
 type
   Addr: 0..2;                     -- lines 0 and 1 share the single set
@@ -149,6 +156,7 @@ var
   dmaS2: boolean;                     -- a DMA write in S2, entering the store buffer
   dmaS2Data: Word;
   dmaLost: DmaCount;                  -- respin (a) only
+  entryClaimed: boolean;              -- a DMA entry waited beside the core's request on way 1
   dmaWait: DmaWait;
   coreHeld: HoldCount;
 
@@ -456,7 +464,6 @@ var
   room: boolean;
   dmaRoom: boolean;
   cacheStoresHoldDma: boolean;
-  dmaDrain: boolean;
   dmaYield: boolean;
   drainWaits: boolean;
   outcome: Outcome;
@@ -473,6 +480,8 @@ var
   dmaBlocked: boolean;
   dmaAllowed: boolean;
   dmaForce: boolean;
+  dmaEntryWaits: boolean;
+  claimNext: boolean;
 begin
   for w: Way do
     tagUsed[w] := false;
@@ -493,8 +502,8 @@ begin
   dmaRoom := EntriesTaken(true) <= SB_ENTRIES - 2 | (FAULT = 10 & room);
   cacheStoresHoldDma := !dmaRoom & EntriesTaken(false) <= SB_ENTRIES - 2;
   dmaForce := RESPIN_A & dmaLost = DMA_LIMIT;
-  urgent := DrainUrgent() & !(dmaForce & FAULT != 11);
-  dmaDrain := RESPIN_A & spm1 & DmaEntry() & !dmaForce & FAULT != 15;
+  urgent := (DrainUrgent() | (RESPIN_A & entryClaimed)) & !(dmaForce & FAULT != 11);
+  dmaEntryWaits := RESPIN_A & DmaEntry() & FAULT != 15;
 
   -- ARBITER: engine line read, fill write, victim read
   if engineState = EngineRead | engineState = EngineInvalidate then
@@ -516,11 +525,10 @@ begin
     end;
   end;
 
-  -- ARBITER: drains that the buffer forces, one per way, and in the respin the drain of the
-  -- DMA's way while a DMA store waits
+  -- ARBITER: drains that the buffer or the respin's register forces, one per way
   for w: Way do
     candidate := DrainCandidate(w);
-    if (urgent | (w = 1 & dmaDrain)) & candidate < SB_ENTRIES & !dataUsed[w] then
+    if urgent & candidate < SB_ENTRIES & !dataUsed[w] then
       drainIndex[w] := candidate;
       dataUsed[w] := true;
     end;
@@ -544,6 +552,10 @@ begin
   elsif missState = MissIdle & queueCount > 0 then
     coreReq := queue[0];
   end;
+
+  -- As in the design, the claim needs no DMA request in S1, because the DMA's way decode is not
+  -- qualified by its valid.
+  claimNext := dmaEntryWaits & coreReq.valid & coreReq.addr = SPM & spm1;
 
   grantCore := false;
   coreLive := false;
@@ -865,7 +877,7 @@ begin
       elsif !coreClaims & !dmaBlocked & FAULT = 12 then
         dmaLost := 0;
       end;
-      if !(dmaWrite & cacheStoresHoldDma) & !EngineHolds() & !engineUrgent &
+      if !(dmaWrite & cacheStoresHoldDma & !WAIT_CACHE_STORES) & !EngineHolds() & !engineUrgent &
          dmaWait <= DMA_WAIT then
         dmaWait := dmaWait + 1;
       end;
@@ -875,6 +887,7 @@ begin
     elsif !EngineHolds() & !engineUrgent & coreHeld <= CORE_HOLD then
       coreHeld := coreHeld + 1;
     end;
+    entryClaimed := claimNext;
   end;
 
   if grantDma then
@@ -972,10 +985,12 @@ begin
     dmaLost := 0;
     dmaWait := 0;
     coreHeld := 0;
+    entryClaimed := false;
   else
     undefine dmaLost;
     undefine dmaWait;
     undefine coreHeld;
+    undefine entryClaimed;
   end;
 end;
 
@@ -986,7 +1001,7 @@ end;
 ruleset present: boolean; store: boolean; addr: Addr; size: 0..2 do
   rule "clock"
     (present | (!store & addr = 0)) & (store | size = 0) &
-    (SPM_RUN ? (addr != 1 & !(store & addr = 0 & size != 0))
+    (SPM_RUN ? (addr != 1 & !(store & addr = 0 & size != 0 & !LINE_NARROW_STORES))
              : (addr != SPM & !(store & addr = 1)))
   ==>
     var
