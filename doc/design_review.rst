@@ -236,9 +236,9 @@ The first routed top (run ``top_route_3``) missed setup by 243 ps, and the readi
    * - K9
      - minor
      - A DMA write waits for a core store to any way, since the store buffer takes one store per cycle, so a stream of core stores to cache ways holds it without limit, in the base and in the respin.
-     - None in respin (a). Counting those cycles lowered the workload run to 57.44 GB/s with 111 accesses late. The limit is stated in the plan.
-     - workload run with that counting variant
-     - open, for the customer's approval
+     - Row D2: a core store and a DMA store enter in one cycle, and a DMA store needs two free entries. The pipeline model still finds a stream that holds a DMA write off without limit through that rule: loads and full stores at three entries, and narrow stores to a cache line at four (the design's size), whose trace repeats every four cycles.
+     - pipeline model runs with ``WAIT_CACHE_STORES`` and ``LINE_NARROW_STORES`` (protocol models note); ``+test=dma_write_stream`` (full stores)
+     - open: full-store streams pass the bench within 8 cycles of the write alone; the narrow-store stream is not bounded
    * - K10
      - minor
      - The counter of respin (a) takes 3 flops and 18 gates (5 AO22, 6 NOR2, 4 inverters, 3 NAND2). The group beside the arbiter with the nearest grid group held two NOR2 and one AO22 too few.
@@ -289,8 +289,8 @@ Six outcomes at the ports were found against the interface note and the requirem
      - serious
      - A single-beat DMA write to scratchpad way 3 while core 0 stores to a cache way, or to scratchpad way 2, in every cycle. The store buffer took one store per cycle and a DMA store waited for every core store in S1, so the write was answered after 356 cycles instead of 10.
      - The store buffer takes a core store and a DMA store in one cycle: the core's store takes the lowest free entry and the DMA's the highest, a DMA store is granted while two entries will be free, and it merges its word as it enters.
-     - ``+test=dma`` (alone ``+test=dma_write_stream``)
-     - passes on both revisions; fails before the change
+     - ``+test=dma`` (alone ``+test=dma_write_stream``), with full core stores; pipeline model (row K9)
+     - passes on both revisions with full stores and fails before the change; the pipeline model finds a narrow-store stream to a cache line that still holds the write off without limit (row K9), so the defect is only partly mended
    * - D3
      - serious
      - A 64-beat DMA read of way 3 held with ``dma_rready`` low, then 40 store misses of core 0 on sets whose lines are all dirty, and a repartition of a dirty cache way. The DMA slave issued read headers without room in its read data buffer, the response then waited at the partition's outbound register with the victim lines behind it, and none of the 40 misses was answered in 2,000 cycles.
