@@ -661,9 +661,6 @@ set no_claim [spare_gate NAND2xp5_ASAP7_75t_L [list A $nets(core_valid) B [signa
 set claim [spare_gate NOR2xp33_ASAP7_75t_L [list A $other_way B $no_claim] Y respin_a_claim]
 # DMA ENTRY BESIDE THE CLAIM
 # An entry holds a DMA store when it is valid with its DMA flag set, read through the complements.
-# The valid flags are on the drain's path into the data macros' address: each term's gate is the spare
-# nearest its valid flag, since a gate 8 to 10 um away put enough wire on slot_valid[1] to miss setup
-# by 1.7 ps into u_data0's address (respin (a) on top_route_12, first mapping).
 # The spare flop takes the complement of "a DMA entry and the claim", so that its QN is the RTL's
 # entry_claimed. The forced drain's AND gates take it on their B side with the count's complement,
 # and the complement's OR gate takes its inverse beside the base's complement.
@@ -672,7 +669,7 @@ for {set slot 0} {$slot < 4} {incr slot} {
     set valid_n [register_complement u_store_buf.slot_valid\[$slot\]]
     set dma_n [register_complement u_store_buf.g_slot\[$slot\].dma_q]
     lappend entry_terms [spare_gate NOR2xp33_ASAP7_75t_L [list A $valid_n B $dma_n] Y respin_a_dma_entry$slot \
-        [driver_point $valid_n]]
+        [list {*}[driver_point $valid_n] {*}[driver_point $dma_n]]]
 }
 set entries_low_n [spare_gate NOR2xp33_ASAP7_75t_L [list A [lindex $entry_terms 0] B [lindex $entry_terms 1]] Y \
     respin_a_no_dma_entry01]
