@@ -414,3 +414,21 @@ at the top on the partition's abstract, so they are estimates.
      - 0
      - 0 (sign-off routing and drc pass)
      - 37,879 cells
+   * - ``top_route_12``
+     - both levels
+     - ``make signoff`` from an empty build folder on the mended RTL (restarted once after the partition's first ECO round stopped on DRT-1231); the partition's sign-off passes with its record renewed; the top's four ECO rounds leave setup missed at ``u_part0/core_req_valid``
+     - partition +6.4 (sign-off); top -28.4 (flow, last ECO round)
+     - top -56.0
+     - partition +5.0 (sign-off); top +10.1 (flow)
+     - 0
+     - 0 (partition sign-off routing and drc pass)
+     - partition 26,406 cells at the final stage
+   * - ``l1d_part_respin_7``
+     - partition, respin (a)
+     - respin (a) with the drain rule for the DMA's entries on ``top_route_12``'s partition (35 spare cells, 60 nets routed again); sign-off recorded: ``equiv``, ``frozen``, ``routing`` and ``drc`` pass, setup -1.7 ps into ``u_data0``'s address, ``goals`` open for DMA writes; a second mapping (terms nearest the valid flags) gave -7.5 ps and was dropped
+     - -1.7 (sign-off)
+     - -3.1
+     - +5.8 (sign-off)
+     - 0
+     - 0 (sign-off routing and drc pass)
+     - 3,822.6 of cells with the spares

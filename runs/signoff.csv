@@ -4,37 +4,40 @@ l1d_part,bench_hit_latency,4
 l1d_part,bench_narrow_store_interval,1.84
 l1d_part,bench_workload_end_ns,5078.8
 l1d_part,bench_workload_start_ns,1745.8
-l1d_part,cell_area_um2,3778.35
+l1d_part,cell_area_um2,3822.57
 l1d_part,core_area_um2,18276.7
 l1d_part,die_area_um2,18900
 l1d_part,excepted_endpoints,0
 l1d_part,exceptions,2
-l1d_part,hold_slack_ns,0.003626
+l1d_part,hold_slack_ns,0.004957
 l1d_part,period_ns,1.111
-l1d_part,power_mw,73.2984
-l1d_part,setup_slack_ns,0.009789
-l1d_part,synth_cells,22693
+l1d_part,power_mw,73.1923
+l1d_part,setup_slack_ns,0.006372
+l1d_part,synth_cells,23506
 l1d_part,timed_endpoints,19366
-l1d_part,wire_length_um,319299
+l1d_part,wire_length_um,334725
 l1d_part_respin,bench_cluster_gbps,57.61
-l1d_part_respin,bench_dma_read_wait,4
-l1d_part_respin,bench_dma_write_wait,3
+l1d_part_respin,bench_core_stall_per_dma,4
+l1d_part_respin,bench_core_stall_run,5
+l1d_part_respin,bench_dma_read_wait,3
+l1d_part_respin,bench_dma_row_wait,4
+l1d_part_respin,bench_dma_write_wait,5
 l1d_part_respin,bench_hit_latency,4
 l1d_part_respin,bench_narrow_store_interval,1.84
 l1d_part_respin,bench_workload_end_ns,5078.8
 l1d_part_respin,bench_workload_start_ns,1745.8
-l1d_part_respin,cell_area_um2,3778.35
+l1d_part_respin,cell_area_um2,3822.57
 l1d_part_respin,core_area_um2,18276.7
 l1d_part_respin,die_area_um2,18900
 l1d_part_respin,excepted_endpoints,0
 l1d_part_respin,exceptions,2
-l1d_part_respin,hold_slack_ns,0.003639
+l1d_part_respin,hold_slack_ns,0.005816
 l1d_part_respin,period_ns,1.111
-l1d_part_respin,power_mw,73.3006
-l1d_part_respin,setup_slack_ns,0.002785
-l1d_part_respin,synth_cells,22677
-l1d_part_respin,timed_endpoints,19372
-l1d_part_respin,wire_length_um,319795
+l1d_part_respin,power_mw,73.194
+l1d_part_respin,setup_slack_ns,-0.001703
+l1d_part_respin,synth_cells,24088
+l1d_part_respin,timed_endpoints,19374
+l1d_part_respin,wire_length_um,335168
 l1d_top,bench_cluster_gbps,57.61
 l1d_top,bench_hit_latency,4
 l1d_top,bench_narrow_store_interval,1.84
