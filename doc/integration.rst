@@ -368,20 +368,21 @@ Two groups are kept for the respins. The group beside the bank arbiter, at (66.3
 Open items
 ----------
 
-The figures are from one ``make signoff`` from an empty build folder (run ``top_route_11``), with the
-respins made on its databases. The partition is signed off: ``signoff run signoff/l1d_part.toml``
-gives SIGNOFF PASS (its databases equal ``l1d_part_route_10b``'s), with port skew 53.9 ps against at
-most 55.55 ps, setup +9.8 ps and hold +3.6 ps at the fast corner. Respin (a) is signed off on it. The
-top is not signed off; what stays open stands in the pending list (``signoff/pending``):
+The figures are from one ``make signoff`` from an empty build folder on the RTL that mends the port
+defects of the design review (run ``top_route_12``). The partition is signed off:
+``signoff run signoff/l1d_part.toml`` gives SIGNOFF PASS, with port skew 35.8 ps against at most
+55.55 ps, setup +6.4 ps and hold +5.0 ps at the fast corner. The top and both respins are not signed
+off; what stays open stands in the pending list (``signoff/pending``):
 
+- ``l1d_top:slack``: the top's last ECO round leaves setup at -28.4 ps at ``u_part0/core_req_valid``,
+  the flow's own figure; the top's sign-off, the project's checks and the hand-off of this RTL wait
+  for it.
+- ``l1d_part_respin:slack`` and ``l1d_part_respin:goals``: respin (a) misses setup by 1.7 ps on the
+  drain's path into the data macros' address, and requirement 6a for DMA writes.
 - ``l1d_top:lvs`` and ``l1d_top_respin:lvs``: rows of the command's. Its wells item counts as taps only
   the masters that the top's own database places, so every n-well of the partitions reads as untied.
-  ``make check-well-taps`` stands in: every merged n-well of each level's GDS reaches a tap cell of the
-  partition's or the top's master. Every other check of the top passes: setup +6.4 ps, hold +9.9 ps,
-  port skew 54.6 ps, clock slew 52.7 ps at TT, 0 routing and drc violations.
-- Release 1.0 waits for that row: ``signoff run --release`` was not run.
-- The top passes port skew by 0.9 ps and the partition by 1.6 ps; the partition passes hold at the
-  fast corner by 3.6 ps, and flat timing reads hold inside a block a few ps worse than the block alone.
+  ``make check-well-taps`` stands in. Release 1.0 waits for that row.
+- Respin (b) has not been made on this base.
 - Mutants that survive the benches are listed in the README; the locked planned sizes (46,000 cells for
   the partition and 27,000 for the top) are twice the specification's, so the size check is looser than
   the specification by that factor.
