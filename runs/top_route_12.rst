@@ -105,3 +105,6 @@ After the last round the worst endpoints are these:
 ``top_route_11`` ended at +6.4 ps on the RTL before. The RTL of the top changed only in the DMA slave's
 read credit and the AXI4-Lite slave's held accesses, neither on these paths, and the partition's
 views changed with its new layout; the paths have not been read in this run, so the cause is open.
+
+The top's final stage: 37,952 cells, 5,776.7 um2 of cells, utilization 58.72 %, setup -28.4 ps (TNS
+-56.0 ps), hold +10.1 ps at FF, clock wire 18,023 um against a half-perimeter of 14,404 um.

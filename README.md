@@ -4,7 +4,7 @@ CASEMENT-L1D is the L1 data memory subsystem of one DSP cluster, built in ASAP7 
 
 ![Partition at GDS](doc/images/l1d_part.png)
 
-The picture shows the partition's final database of run `top_route_12`: the data macros in two blocks at the west and east ends, each stacked pair one grid step apart, the tag macros in the middle, and the logic between them and towards the link pins at the west end of the south edge. The top's pictures, `doc/images/l1d_top.png` (outline with the notch, partitions, the victim buffer's register files and pin groups) and `doc/images/l1d_top_spine.png` (the spine's west region, where its standard cells show), are still those of run `top_route_9b` (third ECO round), from the RTL before the port defects were mended. The pictures are written by `make doc-images` from a run's final databases.
+The picture shows the partition's final database of run `top_route_12`: the data macros in two blocks at the west and east ends, each stacked pair one grid step apart, the tag macros in the middle, and the logic between them and towards the link pins at the west end of the south edge. The top's final database of the same run is in `doc/images/l1d_top.png` (outline with the notch, partitions, the victim buffer's register files and pin groups). The spine's west region at a scale where its standard cells show, `doc/images/l1d_top_spine.png`, is still that of run `top_route_9b` (third ECO round), on the RTL before the port defects were mended. The pictures are written by `make doc-images` from a run's final databases.
 
 The specification is in `doc/plan.rst` (structure, floorplan, clocking, budgets) and `doc/interface.rst` (ports, registers and outcomes). The reviews of the plan are in `doc/design_review.rst`, the protocol models in `doc/protocol_models.rst`, and the runs in `runs/`.
 
