@@ -374,9 +374,10 @@ defects of the design review (run ``top_route_12``). The partition is signed off
 55.55 ps, setup +6.4 ps and hold +5.0 ps at the fast corner. The top and both respins are not signed
 off; what stays open stands in the pending list (``signoff/pending``):
 
-- ``l1d_top:slack``: the top's last ECO round leaves setup at -28.4 ps at ``u_part0/core_req_valid``,
-  the flow's own figure; the top's sign-off, the project's checks and the hand-off of this RTL wait
-  for it.
+- ``l1d_top:slack``, ``l1d_top:clocks`` and ``l1d_top:routing``: the top's sign-off misses setup by
+  30.5 ps into ``u_part0/core_req_valid``, port skew by 14.8 ps at ``u_l2_master.write_addr[18]``, and
+  has one M2 short left by the ECO's routing; the project's checks and the hand-off of this RTL wait
+  for them.
 - ``l1d_part_respin:slack`` and ``l1d_part_respin:goals``: respin (a) misses setup by 1.7 ps on the
   drain's path into the data macros' address, and requirement 6a for DMA writes.
 - ``l1d_top:lvs`` and ``l1d_top_respin:lvs``: rows of the command's. Its wells item counts as taps only

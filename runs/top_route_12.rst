@@ -108,3 +108,19 @@ views changed with its new layout; the paths have not been read in this run, so 
 
 The top's final stage: 37,952 cells, 5,776.7 um2 of cells, utilization 58.72 %, setup -28.4 ps (TNS
 -56.0 ps), hold +10.1 ps at FF, clock wire 18,023 um against a half-perimeter of 14,404 um.
+
+The top's sign-off in ``make signoff``:
+
+.. code-block:: text
+
+   SIGNOFF FAIL l1d_top: 25 passed; failed: routing, slack, clocks, record; open: lvs
+   fail setup/func/SS: -0.0305 ns, core0_req_valid to u_part0/core_req_valid; 5 of 13796 endpoints miss, by 0.06464 ns in all
+   fail port_skew/func/SS/clk: 0.07034 ns (at most 0.05555), u_l2_master.write_addr[18] at 0.7129, mean 0.6426; 9 of 1420 over
+   fail shorts: 1 shorts: net20907 to out_data[676] on M2 at 45.738 166.167 um
+   fail record: the figures recorded for the RTL before
+   open lvs: wells, 1948 n-wells (the command's row), and the same short
+
+The record was not renewed, since the top is not signed off. Respin (a) was built and judged a second
+time from the reverted script on the same partition: the same setup figure, -1.7 ps on the same two
+endpoints, so the mapping repeats. The project's checks, respin (b), the layer XOR and the hand-off
+did not run on this base in this pass.

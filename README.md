@@ -12,7 +12,7 @@ The specification is in `doc/plan.rst` (structure, floorplan, clocking, budgets)
 
 The RTL changed in this pass: five defects seen at the ports were mended (rows D1 to D5 of `doc/design_review.rst`), each with a case in the testbench that fails on the RTL before, and respin (a) got a drain rule for the DMA's store-buffer entries (row D6). Both levels were therefore laid out again from an empty build folder (run `top_route_12`, `make signoff` started at commit `4762d6d` and started again at `ee647a6` after a fault in the ECO stage, see `runs/top_route_12.rst`). The figures below come from that run, at the slow corner (SS) with the kit's typical-only SRAM views, so the timing figures are estimates. Where a figure comes from the RTL bench, it is from the commit that this README belongs to.
 
-**Signed off: the partition (SIGNOFF PASS, 28 checks, `top_route_12`).** Not signed off: the top, whose last ECO round leaves setup at -28.4 ps at the partition pin `u_part0/core_req_valid` (the flow's own timing, not yet traced); respin (a), which misses requirement 6a for DMA writes (its `goals`, in `signoff/pending`); and respin (b), which was not made again on this base.
+**Signed off: the partition (SIGNOFF PASS, 28 checks, `top_route_12`).** Not signed off: the top, whose sign-off fails slack (-30.5 ps into the partition pin `u_part0/core_req_valid`), port skew and one short, none traced yet; respin (a), which misses requirement 6a for DMA writes (its `goals`, in `signoff/pending`); and respin (b), which was not made again on this base.
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
@@ -25,13 +25,13 @@ The RTL changed in this pass: five defects seen at the ports were mended (rows D
 | partition cells | about 23,000 | 23,506 at synthesis, 26,406 at the final stage | `top_route_12` | `VICTIM_ENTRIES` at its minimum of 1 |
 | static IR drop | 2.5 % per rail, 0.5 + 2.0 by level | partition VDD 0.459 %, VSS 0.443 % | sign-off `ir` (`top_route_12`) | met in the partition |
 | routing and DRC | no violation | partition: sign-off `routing` and `drc` pass | `top_route_12` | met in the partition |
-| sign-off, base | SIGNOFF PASS at every level | partition: SIGNOFF PASS (`--record` run; the first run failed only `record`, whose synthesis and wire figures were those of the RTL before); top: see below | `top_route_12` | partition met; top open |
+| sign-off, base | SIGNOFF PASS at every level | partition: SIGNOFF PASS (`--record` run; the first run failed only `record`, whose synthesis and wire figures were those of the RTL before); top: SIGNOFF FAIL, 25 checks pass, `slack` (-30.5 ps, `core0_req_valid` to `u_part0/core_req_valid`), `clocks` (port skew 70.3 ps at `u_l2_master.write_addr[18]`), `routing` (one M2 short) and `record` fail, `lvs` open | `top_route_12` | partition met; top open |
 | metal-only respin (a) | signed off | 35 spare cells, 0 routing and antenna violations; `equiv`, `frozen`, `routing` and `drc` pass; requirement 6a met for DMA reads (3 refused cycles, one stalled cycle), missed for writes (refused up to 5 cycles, up to 4 stalled core cycles for one write, 5 running) | respin (a) on `top_route_12`'s partition | open |
 | metal-only respin (b) | signed off | not made on this base | | open |
 
 Open items, with the run that gave each figure:
 
-- The top's timing after its four ECO rounds (`top_route_12`): setup -28.4 ps at `u_part0/core_req_valid` and -17.1 ps at `u_part2/core_req_valid` (partition inputs from the load-store ports), -7.5 ps at `u_l2_master.u_skid_gate`, and the rounds went from -69.5 ps through -39.5, -119.2 and -47.7 ps. The paths have not been read yet. The top's sign-off, the project's checks (`make signoff-checks`) and the layer XOR were not judged on this base in this pass unless `runs/top_route_12.rst` says otherwise.
+- The top after its four ECO rounds (`top_route_12`): the flow's setup -28.4 ps at `u_part0/core_req_valid` and -17.1 ps at `u_part2/core_req_valid` (partition inputs from the load-store ports), -7.5 ps at `u_l2_master.u_skid_gate`, after rounds at -69.5, -39.5, -119.2 and -47.7 ps; sign-off fails `slack` (-30.5 ps), `clocks` (port skew 70.3 ps, 9 port registers over) and `routing` (one M2 short that the ECO routing left), each in `signoff/pending`. The paths have not been read yet. The project's checks (`make signoff-checks`), respin (b), the layer XOR and the hand-off did not run on this base.
 - Respin (a)'s goals for DMA writes (requirement 6a): a write uses its way twice, to read its word and to drain its entry, and its entry drains after the core's stores to that way that are ahead of it. The figures are in the plan's respin (a) table and in `signoff/pending`. The pipeline model also finds that `entry_claimed` forces the drains one cycle after the last DMA entry has left, and that gating it with a DMA entry would shorten the core's longest stall; that change was not made.
 - A DMA write beside a stream of narrow core stores to a cache line: the pipeline model finds a stream that holds it off without limit through the rule that a DMA store needs two free entries (row K9 and D2 of the design review). The bench's cases with full core stores pass.
 - Respin (b) on this base, the top's `lvs` wells item (a `tool:` row, for which `make check-well-taps` stands in), the handoff and the release wait for the top.
