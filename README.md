@@ -16,8 +16,8 @@ The RTL changed in this pass: five defects seen at the ports were mended (rows D
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
-| core clock at SS | 1.111 ns | partition: setup +6.4 ps, hold +5.0 ps (FF); top: setup -28.4 ps (TNS -56.0 ps), hold +10.1 ps after its fourth ECO round (flow figures) | `top_route_12` | met in the partition; missed at the top |
-| clock structure | clock slew at most 60 ps at TT; port registers within 55.55 ps of the mean | partition: port skew 35.8 ps (`u_core_port.core_rsp_rdata[66]`), clock slew 54.0 ps | `top_route_12` | met in the partition; the top not judged |
+| core clock at SS | 1.111 ns | partition: setup +6.4 ps, hold +5.0 ps (FF); top: sign-off setup -30.5 ps (5 endpoints), flow hold +10.1 ps after its fourth ECO round | `top_route_12` | met in the partition; missed at the top |
+| clock structure | clock slew at most 60 ps at TT; port registers within 55.55 ps of the mean | partition: port skew 35.8 ps (`u_core_port.core_rsp_rdata[66]`), clock slew 54.0 ps; top: port skew 70.3 ps (`u_l2_master.write_addr[18]`, 9 of 1,420 port registers over) | `top_route_12` | met in the partition; missed at the top |
 | throughput | 57.6 GB/s per cluster | 57.61 GB/s | bench `+test=workload`, sign-off `goals` | met in RTL simulation |
 | load hit or scratchpad read | at most 4 cycles | 4 cycles in every run that measures it | bench, sign-off `goals` | met in RTL simulation |
 | coverage | 90 % of lines and branches | partition: lines 98.69 %, branches 96.85 % | sign-off `coverage` (`top_route_12`) | met |
