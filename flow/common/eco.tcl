@@ -658,6 +658,121 @@ proc eco_gate_shift {} {
     return $added
 }
 
+# USEFUL SKEW AT HARDENED BLOCKS
+# The top's port budgets count from its registers' mean clock arrival, and a hardened block's input
+# checks from its clock pin. On top_route_12 the core ports' valid inputs missed setup at sign-off by up
+# to 30.5 ps (core0_req_valid into u_part0, whose registers were clocked at 618.2 ps at the slow corner
+# against the top's register mean of 642.6 ps): the derates act on the top's whole clock latency of about
+# 640 ps, against 237 ps inside the partition, where its budget was set. The paths that the partitions
+# launch kept 16 to 295 ps of setup slack, and their inputs 20 to 46 ps of hold slack at the fast
+# corner. A block whose inputs miss setup gets buffers of eco_gate_buffer ahead of its clock pin, as
+# many as bring that slack to eco_gate_margin_ps, within the setup slack of the paths that it launches
+# (less eco_gate_margin_ps, plus eco_block_launch_repair_ps that the round's register moves and setup
+# repair take back on those paths) and within the hold slack at its inputs less eco_hold_margin (one
+# buffer adds eco_gate_fast_step_ps at the fast corner). Off where the level's rules give no
+# eco_block_launch_repair_ps.
+set eco_gate_fast_step_ps 14.0
+if {![info exists eco_block_launch_repair_ps]} {
+    set eco_block_launch_repair_ps ""
+}
+
+proc eco_block_skew {} {
+    global eco_gate_buffer eco_gate_step_ps eco_gate_fast_step_ps eco_gate_margin_ps eco_hold_margin
+    global eco_block_launch_repair_ps level_blocks
+    if {$eco_block_launch_repair_ps eq "" || ![info exists level_blocks]} {
+        return 0
+    }
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set added 0
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ni $level_blocks} continue
+        set clock_pin ""
+        set capture {}
+        set hold {}
+        set launch {}
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+            if {[$net getSigType] eq "CLOCK" || [$iterm isClocked]} {
+                set clock_pin $iterm
+                continue
+            }
+            set pin [eco_timer_pin $iterm]
+            if {[$iterm isInputSignal]} {
+                lappend capture [get_property $pin slack_max]
+                lappend hold [get_property $pin slack_min]
+            } elseif {[$iterm isOutputSignal]} {
+                lappend launch [get_property $pin slack_max]
+            }
+        }
+        if {$clock_pin eq ""} continue
+        set capture [eco_worst $capture]
+        if {$capture >= $eco_gate_margin_ps} continue
+        set launch [eco_worst $launch]
+        set hold [eco_worst $hold]
+        set need [expr {int(ceil(($eco_gate_margin_ps - $capture) / $eco_gate_step_ps))}]
+        set room [expr {int(floor(min(($launch - $eco_gate_margin_ps + $eco_block_launch_repair_ps) / $eco_gate_step_ps,
+            ($hold - $eco_hold_margin) / $eco_gate_fast_step_ps)))}]
+        set count [expr {max(0, min($need, $room))}]
+        puts [format "eco: block %s: input setup slack %.1f ps, launch slack %.1f ps, input hold slack %.1f ps; %d clock buffers" \
+            [$inst getName] $capture $launch $hold $count]
+        set net [$clock_pin getNet]
+        lassign [eco_location $clock_pin] x y
+        for {set index 1} {$index <= $count} {incr index} {
+            set name eco_block_clock_[incr added]
+            insert_buffer -buffer_cell $eco_gate_buffer -net [get_nets [$net getName]] \
+                -load_pins [list [eco_timer_pin $clock_pin]] \
+                -location [eco_free_point [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+                -buffer_name $name -net_name ${name}_net
+            set new_net [$clock_pin getNet]
+            if {$new_net eq $net} {
+                puts "eco: FAIL no buffer was inserted ahead of [$inst getName]"
+                error "eco: no buffer was inserted ahead of [$inst getName]"
+            }
+            $new_net setSigType CLOCK
+            set net $new_net
+        }
+    }
+    return $added
+}
+
+# CLOCK GATE ENABLES
+# An enable reaches its clock gate well before the gate's registers' clock, and a slow edge at the
+# gate's input lengthens its setup check as well. On top_route_12 l2_rvalid reached
+# u_l2_master.u_skid_gate over an OA211x2 driving 19.8 fF of wire, with an edge of 183 ps at the
+# gate's enable and a setup check of 87.5 ps: 9.6 ps short at sign-off. A gate whose enable misses
+# setup with an edge over eco_gate_enable_slew_ps at the slow corner gets a buffer of
+# eco_gate_enable_cell midway along the enable's net. Off where the level's rules give no edge.
+if {![info exists eco_gate_enable_slew_ps]} {
+    set eco_gate_enable_slew_ps ""
+}
+set eco_gate_enable_cell BUFx4f_ASAP7_75t_L
+
+proc eco_gate_enable_buffers {} {
+    global eco_gate_enable_slew_ps eco_gate_enable_cell
+    if {$eco_gate_enable_slew_ps eq ""} {
+        return 0
+    }
+    set block [ord::get_db_block]
+    set added 0
+    foreach inst [$block getInsts] {
+        if {![string match ICG* [[$inst getMaster] getName]]} continue
+        set enable [$inst findITerm ENA]
+        if {$enable eq "NULL" || [$enable getNet] eq "NULL"} continue
+        set pin [eco_timer_pin $enable]
+        set slack [get_property $pin slack_max]
+        if {$slack eq "" || $slack >= 0} continue
+        set slew [get_property $pin slew_max]
+        if {$slew eq "" || $slew <= $eco_gate_enable_slew_ps} continue
+        set net [$enable getNet]
+        lassign [eco_midpoint_buffer $net [list $enable] $eco_gate_enable_cell eco_enable_[incr added]] distance
+        puts [format "eco: gate %s, enable setup slack %.1f ps with an edge of %.1f ps: a buffer %.1f um along %s" \
+            [$inst getName] $slack $slew [expr {$distance / 2.0}] [$net getName]]
+    }
+    return $added
+}
+
 # LATE PORT REGISTERS
 # Sign-off's port skew asks each register at a port to be clocked within 55.6 ps of its clock's
 # register mean. On top_route_8 a leaf region of the spine's west end came at 727 to 735 ps against a
@@ -774,7 +889,7 @@ proc eco_on_tree {net port} {
 
 proc eco_port_late_registers {{repair_follows 0}} {
     global eco_port_late_ps eco_port_window_ps eco_port_reach_um eco_port_leaf_cell eco_port_leaf_take
-    global eco_port_hold_guard eco_skew_keep_ps eco_setup_margin
+    global eco_port_hold_guard eco_skew_keep_ps eco_setup_margin eco_port_new_leaf_levels
     global eco_gate_buffer eco_gate_step_ps
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
@@ -804,6 +919,7 @@ proc eco_port_late_registers {{repair_follows 0}} {
             }
         }
         set late 0
+        set stranded [dict create]
         foreach name $registers {
             set inst [$block findInst $name]
             set clock_pin [$inst findITerm CLK]
@@ -928,6 +1044,10 @@ proc eco_port_late_registers {{repair_follows 0}} {
                     $name $arrival $mean $eco_port_reach_um $count]
                 continue
             }
+            if {$best eq "" && $arrival > $mean && $repair_follows && $eco_port_new_leaf_levels > 0} {
+                dict lappend stranded [$net getName] [list $clock_pin $arrival $hold_room]
+                continue
+            }
             if {$best eq ""} {
                 puts [format "eco: port register %s at %.1f ps (mean %.1f) has no leaf with room within %.0f um, left as it is" \
                     $name $arrival $mean $eco_port_reach_um]
@@ -940,10 +1060,124 @@ proc eco_port_late_registers {{repair_follows 0}} {
             puts [format "eco: port register %s from %s (%.1f ps) to %s (%.1f ps, %.1f um), %s mean %.1f ps" \
                 $name [$net getName] $arrival $best [lindex [dict get $leaves $best] 0] $best_distance $clock $mean]
         }
+        dict for {leaf entries} $stranded {
+            incr moved [eco_port_new_leaf $leaf $entries $mean]
+        }
         puts "eco: $late port registers of $clock more than $eco_port_late_ps ps from the mean"
     }
     puts "eco: $sized gated leaf buffers of late port registers sized up"
     return $moved
+}
+
+# A NEW LEAF FOR LATE PORT REGISTERS
+# On top_route_12 eight of the L2 master's write address registers hung on leaf nets of the
+# configuration registers, whose buffers stood 30 um away behind another leaf buffer and a clock
+# repeater, and came up to 70.3 ps after the mean at sign-off (55.6 allowed), with no leaf in the
+# window within 20 um. In a round that another round follows, each such late port register may hang
+# on a leaf buffer of eco_port_leaf_cell of its own beside it, fed from one of its leaf's up to
+# eco_port_new_leaf_levels ancestor nets, whose arrival, with eco_gate_step_ps for the new buffer,
+# comes at least 10 ps earlier than the register now and no earlier than eco_port_window_ps before
+# the mean. Coming earlier, the register loses as much setup slack at its data input: the shift may
+# take it to eco_port_new_leaf_debt_ps short of eco_setup_margin there, which the same round's
+# setup repair and the trim of its hold cells, whose hold the earlier edge eases, take back. Of the
+# ancestors it may reach, it takes the one nearest the mean; the registers of one leaf that take the
+# same ancestor share one new buffer. The hold of the paths that it launches is left to the hold
+# repair of the same round. Off where the level's rules give no levels.
+if {![info exists eco_port_new_leaf_levels]} {
+    set eco_port_new_leaf_levels 0
+}
+if {![info exists eco_port_new_leaf_debt_ps]} {
+    set eco_port_new_leaf_debt_ps 0.0
+}
+
+proc eco_port_new_leaf {leaf entries mean} {
+    global eco_port_leaf_cell eco_gate_step_ps eco_port_window_ps eco_port_new_leaf_levels eco_port_late_ps
+    global eco_port_new_leaves eco_setup_margin eco_port_new_leaf_debt_ps
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set net [$block findNet $leaf]
+    # The ancestors: each level's net is the input net of the buffer that drives the level below.
+    set levels {}
+    set level_net $net
+    for {set level 1} {$level <= $eco_port_new_leaf_levels} {incr level} {
+        set driver [eco_driver $level_net]
+        if {$driver eq ""} break
+        set inst [$driver getInst]
+        if {![regexp {^BUF} [[$inst getMaster] getName]]} break
+        set input [$inst findITerm A]
+        if {$input eq "NULL" || [$input getNet] eq "NULL"} break
+        set level_net [$input getNet]
+        set arrival [lindex [eco_clock_arrivals $input] 0]
+        if {$arrival eq ""} break
+        lappend levels [list $level_net [expr {$arrival + $eco_gate_step_ps}] $level]
+    }
+    set seen [join [lmap entry $levels {format "%s %.1f ps" [[lindex $entry 0] getName] [lindex $entry 1]}] {, }]
+    set groups [dict create]
+    foreach entry $entries {
+        lassign $entry clock_pin arrival
+        set inst [$clock_pin getInst]
+        set data [$inst findITerm D]
+        set slack [expr {$data eq "NULL" || [$data getNet] eq "NULL" ? "" : [get_property [eco_timer_pin $data] slack_max]}]
+        set room [expr {$slack eq "" ? 1e30 : $slack - $eco_setup_margin + $eco_port_new_leaf_debt_ps}]
+        set best ""
+        foreach level_entry $levels {
+            lassign $level_entry level_net estimate level
+            set shift [expr {$arrival - $estimate}]
+            if {$shift < 10.0 || $shift > $room || $estimate < $mean - $eco_port_window_ps} continue
+            if {$best eq "" || abs($estimate - $mean) < abs([lindex $best 1] - $mean)} {
+                set best $level_entry
+            }
+        }
+        if {$best eq ""} {
+            puts [format "eco: port register %s at %.1f ps (mean %.1f), setup slack %s at its data input: no tree net %d levels up that serves (%s), left as it is" \
+                [$inst getName] $arrival $mean $slack $eco_port_new_leaf_levels $seen]
+            continue
+        }
+        dict lappend groups [lindex $best 2] $clock_pin
+        set chosen([lindex $best 2]) $best
+    }
+    set moved 0
+    dict for {level pins} $groups {
+        lassign $chosen($level) source estimate
+        set sx 0.0
+        set sy 0.0
+        foreach clock_pin $pins {
+            lassign [eco_location $clock_pin] x y
+            set sx [expr {$sx + $x}]
+            set sy [expr {$sy + $y}]
+        }
+        incr moved [eco_port_leaf_buffer $leaf $pins $source $estimate $level $mean \
+            [expr {$sx / [llength $pins] / $dbu}] [expr {$sy / [llength $pins] / $dbu}]]
+    }
+    return $moved
+}
+
+# A leaf buffer on the tree net SOURCE beside the point X Y um, driving PINS (clock iterms) of LEAF.
+proc eco_port_leaf_buffer {leaf pins source estimate level mean x y} {
+    global eco_port_leaf_cell eco_port_new_leaves
+    set block [ord::get_db_block]
+    set net [$block findNet $leaf]
+    set names [lmap iterm $pins {[$iterm getInst] getName}]
+    if {![info exists eco_port_new_leaves]} {
+        set eco_port_new_leaves 0
+    }
+    set name eco_port_leaf_[incr eco_port_new_leaves]
+    set location [eco_free_point $x $y]
+    insert_buffer -buffer_cell $eco_port_leaf_cell -net [get_nets $leaf] \
+        -load_pins [lmap iterm $pins {eco_timer_pin $iterm}] -location $location \
+        -buffer_name $name -net_name ${name}_net
+    set new_net [[lindex $pins 0] getNet]
+    if {$new_net eq $net} {
+        puts "eco: FAIL no leaf buffer was inserted for [join $names { }]"
+        error "eco: no leaf buffer was inserted for [join $names { }]"
+    }
+    $new_net setSigType CLOCK
+    set buffer_input [[[eco_driver $new_net] getInst] findITerm A]
+    $buffer_input disconnect
+    $buffer_input connect $source
+    puts [format "eco: port registers %s from %s to a leaf buffer of their own on %s, %d levels up (about %.1f ps, mean %.1f)" \
+        [join $names { }] $leaf [$source getName] $level $estimate $mean]
+    return [llength $pins]
 }
 
 # A register's clock arrival at each corner, in ps, as {slow fast}: the mean of its early and late
@@ -1332,6 +1566,12 @@ if {$setup_miss} {
 # first pass the second round left u_cfg.flush_count[31] 25.6 ps short of hold at its scan input, on a
 # leaf that another register had joined). The last round (ECO_TO 7_eco) repairs what they left.
 set clock_moves [expr {$eco_to ne "7_eco"}]
+if {$setup_miss} {
+    puts "eco: [eco_gate_enable_buffers] clock gate enables buffered"
+    if {$clock_moves} {
+        puts "eco: [eco_block_skew] clock buffers ahead of hardened blocks"
+    }
+}
 puts "eco: [eco_port_late_registers $clock_moves] late or early port registers moved to other leaf nets"
 if {$clock_moves} {
     puts "eco: [eco_clock_sink_slew] registers moved or leaves split for the clock edge at their registers"
@@ -1451,6 +1691,28 @@ for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
 }
 if {$eco_held_route} {
     held_route_release $held
+}
+# A violation that the round's routing leaves stays in the last round's database, which no round
+# follows: top_route_12's last round ended with one M2 short between a net that it routed and a held
+# one (net20907 and out_data[676]), which reached sign-off. The nets of every marker lose their wires
+# and are routed again, round the rest held, up to twice.
+for {set retry 1} {$retry <= 2} {incr retry} {
+    set left [eco_drc_nets $build/reports/${eco_to}_drc.rpt]
+    if {![llength $left]} break
+    puts "eco: [llength $left] nets with a violation after routing, routed again ($retry)"
+    foreach name $left {
+        set net [$block findNet $name]
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    if {$eco_held_route} {
+        set held [held_route_hold $left]
+    }
+    detailed_route {*}$route_args
+    if {$eco_held_route} {
+        held_route_release $held
+    }
 }
 check_antennas -report_file $build/reports/${eco_to}_antennas.rpt
 global_connect

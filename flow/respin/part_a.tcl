@@ -572,32 +572,47 @@ if {[llength $drain_loads] > 0} {
 }
 
 # FORCED DRAIN, COMPLEMENT
-# The loads that read the drain's complement take an AO22 beside them, wired as an OR of the base's
+# The loads that read the drain's complement take AO22s beside them, wired as an OR of the base's
 # complement and the count's top bit, so that they stay one gate behind the base's own driver. A NAND2
 # of the drain and the inverted count in the arbiter's group, some 30 um away, drove these seven loads
 # (14.1 fF) at 165.7 ps and put the same wire on the drain's net, and setup missed by 90.4 ps
 # (l1d_part_respin_2). A NAND2 beside the loads, with or without a spare buffer, still follows the
-# drain's own gate.
+# drain's own gate. One AO22x1 for all 13 loads of l1d_part_route_12's netlist took 97.8 ps at 12.0 fF
+# on the bank's address path, 1.7 ps short (l1d_part_respin_7), so the loads are split as the true
+# polarity's are, into groups of at most six along their wider spread, each with its own AO22.
 set complement_loads {}
 foreach pair $moved(drain_urgent) {
     lassign $pair iterm polarity
     if {!$polarity} {
-        lappend complement_loads $iterm
+        lassign [[$iterm getInst] getLocation] x y
+        lappend complement_loads [list $iterm [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
     }
 }
+set forced_complement_gates {}
 if {[llength $complement_loads] > 0} {
     set drain_complement [signal_net [root_nets $drain_urgent] 0 respin_a_drain_urgent_n]
     set count_high [spare_gate INVx1_ASAP7_75t_L [list A $count_n(2)] Y respin_a_count2 [driver_point $count_n(2)]]
-    set net [spare_gate AO22x1_ASAP7_75t_L [list A1 $drain_complement A2 $drain_complement B1 $count_high B2 $count_high] Y \
-        respin_a_drain_forced_n [list {*}[driver_point $drain_complement] [pin_centre $complement_loads]]]
-    set gate [[driver_of $net] getInst]
-    set forced_complement_gate $gate
-    lassign [$gate getLocation] x y
+    set spread_x [expr {[tcl::mathfunc::max {*}[lmap load $complement_loads {lindex $load 1}]] \
+        - [tcl::mathfunc::min {*}[lmap load $complement_loads {lindex $load 1}]]}]
+    set spread_y [expr {[tcl::mathfunc::max {*}[lmap load $complement_loads {lindex $load 2}]] \
+        - [tcl::mathfunc::min {*}[lmap load $complement_loads {lindex $load 2}]]}]
+    set complement_loads [lsort -real -index [expr {$spread_x >= $spread_y ? 1 : 2}] $complement_loads]
+    set groups [expr {int(ceil([llength $complement_loads] / 6.0))}]
+    set size [expr {int(ceil([llength $complement_loads] / double($groups)))}]
     lassign [lindex [driver_point $drain_complement] 0] source_x source_y
-    puts [format "respin_a: %s drives %d loads of the forced drain's complement, %.1f um from the complement's driver" \
-        [$gate getName] [llength $complement_loads] [expr {hypot($x / double($dbu) - $source_x, $y / double($dbu) - $source_y)}]]
-    foreach iterm $complement_loads {
-        respin_connect $iterm $net
+    for {set group 0} {$group < $groups} {incr group} {
+        set members [lrange $complement_loads [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
+        set centre [pin_centre [lmap load $members {lindex $load 0}]]
+        set net [spare_gate AO22x1_ASAP7_75t_L [list A1 $drain_complement A2 $drain_complement B1 $count_high B2 $count_high] Y \
+            respin_a_drain_forced_n$group [list {*}[driver_point $drain_complement] $centre]]
+        set gate [[driver_of $net] getInst]
+        lappend forced_complement_gates $gate
+        lassign [$gate getLocation] x y
+        puts [format "respin_a: %s drives %d loads of the forced drain's complement, %.1f um from the complement's driver" \
+            [$gate getName] [llength $members] [expr {hypot($x / double($dbu) - $source_x, $y / double($dbu) - $source_y)}]]
+        foreach load $members {
+            respin_connect [lindex $load 0] $net
+        }
     }
 }
 
@@ -691,12 +706,14 @@ foreach gate $forced_gates {
     respin_connect [$gate findITerm B2] $count_n(2)
     $gate setDoNotTouch 1
 }
-if {[info exists forced_complement_gate]} {
+if {[llength $forced_complement_gates]} {
     set entry_claimed_n [spare_gate INVx1_ASAP7_75t_L [list A $entry_claimed] Y respin_a_entry_claimed_n \
-        [list {*}[driver_point $entry_claimed] [pin_centre [list [$forced_complement_gate findITerm A2]]]]]
-    $forced_complement_gate setDoNotTouch 0
-    respin_connect [$forced_complement_gate findITerm A2] $entry_claimed_n
-    $forced_complement_gate setDoNotTouch 1
+        [list {*}[driver_point $entry_claimed] [pin_centre [lmap gate $forced_complement_gates {$gate findITerm A2}]]]]
+    foreach gate $forced_complement_gates {
+        $gate setDoNotTouch 0
+        respin_connect [$gate findITerm A2] $entry_claimed_n
+        $gate setDoNotTouch 1
+    }
 }
 
 # The match's NAND2 stands beside the matches' drivers, on the bank's address path, and drives the

@@ -15,3 +15,18 @@ set eco_port_hold_guard 1
 # A register whose clock edge exceeds 65 ps at the slow corner (78.3 ps there was 69.8 ps at the
 # typical corner, against sign-off's 60 ps) moves to a leaf below it or has its leaf split.
 set eco_clock_sink_slew_ps 65.0
+# A partition's clock is delayed for its inputs as far as the setup slack of the paths that it
+# launches, plus 20 ps, allows: on top_route_12 u_part1 missed 3.6 ps at core1_req_valid, and its
+# in_ready kept 16.2 ps into the DMA slave's read counters, top logic that the round's setup repair
+# and register moves serve.
+set eco_block_launch_repair_ps 20.0
+# A clock gate whose enable misses setup behind an edge over 100 ps gets a buffer on the enable's net
+# (u_l2_master.u_skid_gate on top_route_12: 183 ps at its enable, 9.6 ps short).
+set eco_gate_enable_slew_ps 100.0
+# Late port registers with no leaf to move to get a leaf buffer of their own, fed up to three levels up
+# the tree (the L2 master's write address registers on top_route_12, 70.3 ps late).
+set eco_port_new_leaf_levels 3
+# Such a register may come earlier by up to 30 ps more than the setup slack at its data input: the
+# same round's setup repair and the trim of its hold cells take that back (u_l2_master.write_addr[22]
+# missed setup by 1.7 ps behind four HB4xp67 hold cells, kept there by its late edge).
+set eco_port_new_leaf_debt_ps 30.0
