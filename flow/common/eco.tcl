@@ -198,6 +198,19 @@ if {![info exists eco_chain_displacement_um]} {
 }
 set eco_chain_strong_cell BUFx16f_ASAP7_75t_L
 
+# The centroid of cell pins (iterms), in database units.
+proc eco_centroid {iterms} {
+    set sx 0
+    set sy 0
+    foreach iterm $iterms {
+        lassign [eco_location $iterm] x y
+        set sx [expr {$sx + $x}]
+        set sy [expr {$sy + $y}]
+    }
+    set n [llength $iterms]
+    return [list [expr {$sx / $n}] [expr {$sy / $n}]]
+}
+
 # COUNT buffers of CELL on NET in a chain from its driver to LOADS (iterms), evenly along the straight
 # line from the driver to the loads' centroid; the one nearest the loads drives them. Returns the
 # distance in um and the loads' new net.
@@ -209,16 +222,7 @@ proc eco_chain_buffers {net loads cell name count {skip_blocked 1}} {
         error "eco: net [$net getName] has no driving cell pin"
     }
     lassign [eco_location $driver] dx dy
-    set sx 0
-    set sy 0
-    foreach iterm $loads {
-        lassign [eco_location $iterm] x y
-        set sx [expr {$sx + $x}]
-        set sy [expr {$sy + $y}]
-    }
-    set n [llength $loads]
-    set cx [expr {$sx / $n}]
-    set cy [expr {$sy / $n}]
+    lassign [eco_centroid $loads] cx cy
     set targets $loads
     set first_net ""
     # A point that eco_free_point has to move further than eco_chain_displacement_um lies over a block
@@ -467,15 +471,9 @@ proc eco_slew_repair {} {
             continue
         }
         lassign [eco_location $driver] dx dy
-        set sx 0
-        set sy 0
-        foreach iterm $loads {
-            lassign [eco_location $iterm] x y
-            set sx [expr {$sx + $x}]
-            set sy [expr {$sy + $y}]
-        }
+        lassign [eco_centroid $loads] cx cy
         set dbu [$block getDbUnitsPerMicron]
-        set reach [expr {(abs($dx - $sx / [llength $loads]) + abs($dy - $sy / [llength $loads])) / double($dbu)}]
+        set reach [expr {(abs($dx - $cx) + abs($dy - $cy)) / double($dbu)}]
         # A net with one load is buffered by its routed length where that is longer: the held routing
         # of an ECO round goes round the wires of the rest, and on top_route_8 the 107 um from the
         # third round's buffer driver wire19899 to its one load ran 348 um (net19894), 691.9 ps of edge.
@@ -591,6 +589,27 @@ proc eco_worst {values} {
     return [expr {[llength $values] ? [tcl::mathfunc::min {*}$values] : 1e30}]
 }
 
+# Buffers of CELL ahead of a clock pin (an iterm), one for each of NAMES, each at the free point
+# nearest the pin; the pin's nets become clock nets.
+proc eco_clock_pin_buffers {clock_pin cell names} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set net [$clock_pin getNet]
+    lassign [eco_location $clock_pin] x y
+    foreach name $names {
+        insert_buffer -buffer_cell $cell -net [get_nets [$net getName]] \
+            -load_pins [list [eco_timer_pin $clock_pin]] \
+            -location [eco_free_point [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+            -buffer_name $name -net_name ${name}_net
+        set new_net [$clock_pin getNet]
+        if {$new_net eq $net} {
+            puts "eco: FAIL no buffer was inserted ahead of [[$clock_pin getInst] getName]"
+            error "eco: no buffer was inserted ahead of [[$clock_pin getInst] getName]"
+        }
+        $new_net setSigType CLOCK
+        set net $new_net
+    }
+}
+
 proc eco_gate_shift {} {
     global eco_gate_buffer eco_gate_step_ps eco_gate_margin_ps eco_gate_room_ps
     set block [ord::get_db_block]
@@ -636,24 +655,11 @@ proc eco_gate_shift {} {
         puts [format "eco: gate %s, %d registers: capture slack %.1f ps, launch slack %.1f ps, latest %.1f ps; %d buffers" \
             [$gate getName] [llength $registers] $capture $launch $latest [expr {max($count, 0)}]]
         if {$count <= 0} continue
-        set clock_pin [$gate findITerm CLK]
-        set net [$clock_pin getNet]
-        lassign [eco_location $clock_pin] x y
-        set dbu [$block getDbUnitsPerMicron]
+        set names {}
         for {set index 1} {$index <= $count} {incr index} {
-            set name eco_gate_[incr added]
-            insert_buffer -buffer_cell $eco_gate_buffer -net [get_nets [$net getName]] \
-                -load_pins [list [eco_timer_pin $clock_pin]] \
-                -location [eco_free_point [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-                -buffer_name $name -net_name ${name}_net
-            set new_net [$clock_pin getNet]
-            if {$new_net eq $net} {
-                puts "eco: FAIL no buffer was inserted ahead of [$gate getName]"
-                error "eco: no buffer was inserted ahead of [$gate getName]"
-            }
-            $new_net setSigType CLOCK
-            set net $new_net
+            lappend names eco_gate_[incr added]
         }
+        eco_clock_pin_buffers [$gate findITerm CLK] $eco_gate_buffer $names
     }
     return $added
 }
@@ -717,22 +723,11 @@ proc eco_block_skew {} {
         set count [expr {max(0, min($need, $room))}]
         puts [format "eco: block %s: input setup slack %.1f ps, launch slack %.1f ps, input hold slack %.1f ps; %d clock buffers" \
             [$inst getName] $capture $launch $hold $count]
-        set net [$clock_pin getNet]
-        lassign [eco_location $clock_pin] x y
+        set names {}
         for {set index 1} {$index <= $count} {incr index} {
-            set name eco_block_clock_[incr added]
-            insert_buffer -buffer_cell $eco_gate_buffer -net [get_nets [$net getName]] \
-                -load_pins [list [eco_timer_pin $clock_pin]] \
-                -location [eco_free_point [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-                -buffer_name $name -net_name ${name}_net
-            set new_net [$clock_pin getNet]
-            if {$new_net eq $net} {
-                puts "eco: FAIL no buffer was inserted ahead of [$inst getName]"
-                error "eco: no buffer was inserted ahead of [$inst getName]"
-            }
-            $new_net setSigType CLOCK
-            set net $new_net
+            lappend names eco_block_clock_[incr added]
         }
+        eco_clock_pin_buffers $clock_pin $eco_gate_buffer $names
     }
     return $added
 }
@@ -1024,22 +1019,11 @@ proc eco_port_late_registers {{repair_follows 0}} {
                         $name $arrival $mean $eco_port_reach_um [expr {$repair_follows ? "launch" : "hold"}]]
                     continue
                 }
-                set pin_net $net
-                lassign [eco_location $clock_pin] px py
+                set names {}
                 for {set index 1} {$index <= $count} {incr index} {
-                    set buffer_name eco_port_delay_[incr delayed]
-                    insert_buffer -buffer_cell $eco_gate_buffer -net [get_nets [$pin_net getName]] \
-                        -load_pins [list [eco_timer_pin $clock_pin]] \
-                        -location [eco_free_point [expr {$px / double($dbu)}] [expr {$py / double($dbu)}]] \
-                        -buffer_name $buffer_name -net_name ${buffer_name}_net
-                    set new_net [$clock_pin getNet]
-                    if {$new_net eq $pin_net} {
-                        puts "eco: FAIL no buffer was inserted ahead of $name"
-                        error "eco: no buffer was inserted ahead of $name"
-                    }
-                    $new_net setSigType CLOCK
-                    set pin_net $new_net
+                    lappend names eco_port_delay_[incr delayed]
                 }
+                eco_clock_pin_buffers $clock_pin $eco_gate_buffer $names
                 puts [format "eco: port register %s at %.1f ps (mean %.1f), no leaf within %.0f um: %d clock buffers ahead of it" \
                     $name $arrival $mean $eco_port_reach_um $count]
                 continue
@@ -1139,15 +1123,9 @@ proc eco_port_new_leaf {leaf entries mean} {
     set moved 0
     dict for {level pins} $groups {
         lassign $chosen($level) source estimate
-        set sx 0.0
-        set sy 0.0
-        foreach clock_pin $pins {
-            lassign [eco_location $clock_pin] x y
-            set sx [expr {$sx + $x}]
-            set sy [expr {$sy + $y}]
-        }
+        lassign [eco_centroid $pins] x y
         incr moved [eco_port_leaf_buffer $leaf $pins $source $estimate $level $mean \
-            [expr {$sx / [llength $pins] / $dbu}] [expr {$sy / [llength $pins] / $dbu}]]
+            [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
     }
     return $moved
 }

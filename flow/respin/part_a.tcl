@@ -527,6 +527,23 @@ foreach what {core_valid drain_urgent} {
     }
 }
 
+# Loads, as {iterm x y} in um, split along their wider spread into groups of at most six of about
+# equal size.
+proc split_loads {loads} {
+    set spread_x [expr {[tcl::mathfunc::max {*}[lmap load $loads {lindex $load 1}]] \
+        - [tcl::mathfunc::min {*}[lmap load $loads {lindex $load 1}]]}]
+    set spread_y [expr {[tcl::mathfunc::max {*}[lmap load $loads {lindex $load 2}]] \
+        - [tcl::mathfunc::min {*}[lmap load $loads {lindex $load 2}]]}]
+    set loads [lsort -real -index [expr {$spread_x >= $spread_y ? 1 : 2}] $loads]
+    set groups [expr {int(ceil([llength $loads] / 6.0))}]
+    set size [expr {int(ceil([llength $loads] / double($groups)))}]
+    set split {}
+    for {set group 0} {$group < $groups} {incr group} {
+        lappend split [lrange $loads [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
+    }
+    return $split
+}
+
 # FORCED DRAIN
 # The drain's driver and its loads sit some 25 um east of the arbiter's group, and the way through
 # that group (NAND2, inverter and a buffer for the twelve loads) cost 98 ps on the bank's address
@@ -546,15 +563,9 @@ foreach pair $moved(drain_urgent) {
     }
 }
 if {[llength $drain_loads] > 0} {
-    set spread_x [expr {[tcl::mathfunc::max {*}[lmap load $drain_loads {lindex $load 1}]] \
-        - [tcl::mathfunc::min {*}[lmap load $drain_loads {lindex $load 1}]]}]
-    set spread_y [expr {[tcl::mathfunc::max {*}[lmap load $drain_loads {lindex $load 2}]] \
-        - [tcl::mathfunc::min {*}[lmap load $drain_loads {lindex $load 2}]]}]
-    set drain_loads [lsort -real -index [expr {$spread_x >= $spread_y ? 1 : 2}] $drain_loads]
-    set groups [expr {int(ceil([llength $drain_loads] / 6.0))}]
-    set size [expr {int(ceil([llength $drain_loads] / double($groups)))}]
-    for {set group 0} {$group < $groups} {incr group} {
-        set members [lrange $drain_loads [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
+    set group -1
+    foreach members [split_loads $drain_loads] {
+        incr group
         set centre [pin_centre [lmap load $members {lindex $load 0}]]
         set net [spare_gate AO22x1_ASAP7_75t_L [list A1 $drain_urgent_net A2 $count_n(2) B1 LOW B2 LOW] Y \
             respin_a_drain_forced$group [list $drain_source $centre]]
@@ -592,16 +603,10 @@ set forced_complement_gates {}
 if {[llength $complement_loads] > 0} {
     set drain_complement [signal_net [root_nets $drain_urgent] 0 respin_a_drain_urgent_n]
     set count_high [spare_gate INVx1_ASAP7_75t_L [list A $count_n(2)] Y respin_a_count2 [driver_point $count_n(2)]]
-    set spread_x [expr {[tcl::mathfunc::max {*}[lmap load $complement_loads {lindex $load 1}]] \
-        - [tcl::mathfunc::min {*}[lmap load $complement_loads {lindex $load 1}]]}]
-    set spread_y [expr {[tcl::mathfunc::max {*}[lmap load $complement_loads {lindex $load 2}]] \
-        - [tcl::mathfunc::min {*}[lmap load $complement_loads {lindex $load 2}]]}]
-    set complement_loads [lsort -real -index [expr {$spread_x >= $spread_y ? 1 : 2}] $complement_loads]
-    set groups [expr {int(ceil([llength $complement_loads] / 6.0))}]
-    set size [expr {int(ceil([llength $complement_loads] / double($groups)))}]
     lassign [lindex [driver_point $drain_complement] 0] source_x source_y
-    for {set group 0} {$group < $groups} {incr group} {
-        set members [lrange $complement_loads [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
+    set group -1
+    foreach members [split_loads $complement_loads] {
+        incr group
         set centre [pin_centre [lmap load $members {lindex $load 0}]]
         set net [spare_gate AO22x1_ASAP7_75t_L [list A1 $drain_complement A2 $drain_complement B1 $count_high B2 $count_high] Y \
             respin_a_drain_forced_n$group [list {*}[driver_point $drain_complement] $centre]]
