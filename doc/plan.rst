@@ -895,8 +895,8 @@ The change takes these spare cells (``flow/respin/part_a.tcl``): the counter and
      - 4
      - the count, one flop for each lost cycle, and ``entry_claimed``
    * - AO22x1
-     - 6
-     - the match of the core's way with the DMA's (2), the clear of each count bit (3), and the forced drain's complement, wired as an OR of the base's complement, the count's top bit and ``entry_claimed``'s complement, for all 13 loads of the drain, which read it inverted (1)
+     - 8
+     - the match of the core's way with the DMA's (2), the clear of each count bit (3), and the forced drain's complement, wired as an OR of the base's complement, the count's top bit and ``entry_claimed``'s complement, one for each group of at most six of the 13 loads of the drain, which read it inverted (3)
    * - NOR2xp33
      - 11
      - the claim, the lost cycle, the next count of each flop (3), an entry holding a DMA store (4) and the two pairs of entries without one (2)
@@ -907,7 +907,7 @@ The change takes these spare cells (``flow/respin/part_a.tcl``): the counter and
      - 7
      - ``core_valid`` beside its driver, the drain, the count's top bit, the core's way bits (2), ``entry_claimed`` and the DMA's grant
 
-That is 35 cells on ``l1d_part_route_12``'s database. Where synthesis leaves loads that read the drain in its true polarity, each group of at most six gets an AO22 wired as ``(drain_urgent & ~count2) | (entry_claimed & ~count2)``, and the mapping differs by those gates. The base's group beside the arbiter holds 4 flops, 13 AO22, 12 NOR2, 10 inverters, 7 NAND2 and 2 buffers, enough for the counter and the drain rule. Gates on the base's tight nets (the drain, the core's request and the DMA's row matches) are taken beside those nets' drivers or loads, and the long wires to the counter are the new nets, which have slack. The counter's flops and their next-count logic have a whole cycle.
+That is 37 cells on ``l1d_part_route_12``'s database. The loads of the drain are split along their wider spread into groups of at most six, each with its own AO22 beside it: one AO22x1 for all 13 loads took 97.8 ps on the drain's path into the data macros' address. Where synthesis leaves loads that read the drain in its true polarity, each such group gets an AO22 wired as ``(drain_urgent & ~count2) | (entry_claimed & ~count2)``, and the mapping differs by those gates. The base's group beside the arbiter holds 4 flops, 13 AO22, 12 NOR2, 10 inverters, 7 NAND2 and 2 buffers, enough for the counter and the drain rule. Gates on the base's tight nets (the drain, the core's request and the DMA's row matches) are taken beside those nets' drivers or loads, and the long wires to the counter are the new nets, which have slack. The counter's flops and their next-count logic have a whole cycle.
 
 Respin (b)
 ~~~~~~~~~~
