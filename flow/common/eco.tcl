@@ -884,7 +884,7 @@ proc eco_on_tree {net port} {
 
 proc eco_port_late_registers {{repair_follows 0}} {
     global eco_port_late_ps eco_port_window_ps eco_port_reach_um eco_port_leaf_cell eco_port_leaf_take
-    global eco_port_hold_guard eco_skew_keep_ps eco_setup_margin eco_port_new_leaf_levels
+    global eco_port_hold_guard eco_skew_keep_ps eco_setup_margin
     global eco_gate_buffer eco_gate_step_ps
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
@@ -914,7 +914,6 @@ proc eco_port_late_registers {{repair_follows 0}} {
             }
         }
         set late 0
-        set stranded [dict create]
         foreach name $registers {
             set inst [$block findInst $name]
             set clock_pin [$inst findITerm CLK]
@@ -1028,10 +1027,6 @@ proc eco_port_late_registers {{repair_follows 0}} {
                     $name $arrival $mean $eco_port_reach_um $count]
                 continue
             }
-            if {$best eq "" && $arrival > $mean && $repair_follows && $eco_port_new_leaf_levels > 0} {
-                dict lappend stranded [$net getName] [list $clock_pin $arrival $hold_room]
-                continue
-            }
             if {$best eq ""} {
                 puts [format "eco: port register %s at %.1f ps (mean %.1f) has no leaf with room within %.0f um, left as it is" \
                     $name $arrival $mean $eco_port_reach_um]
@@ -1044,119 +1039,12 @@ proc eco_port_late_registers {{repair_follows 0}} {
             puts [format "eco: port register %s from %s (%.1f ps) to %s (%.1f ps, %.1f um), %s mean %.1f ps" \
                 $name [$net getName] $arrival $best [lindex [dict get $leaves $best] 0] $best_distance $clock $mean]
         }
-        dict for {leaf entries} $stranded {
-            incr moved [eco_port_new_leaf $leaf $entries $mean]
-        }
         puts "eco: $late port registers of $clock more than $eco_port_late_ps ps from the mean"
     }
     puts "eco: $sized gated leaf buffers of late port registers sized up"
     return $moved
 }
 
-# A NEW LEAF FOR LATE PORT REGISTERS
-# On top_route_12 eight of the L2 master's write address registers hung on leaf nets of the
-# configuration registers, whose buffers stood 30 um away behind another leaf buffer and a clock
-# repeater, and came up to 70.3 ps after the mean at sign-off (55.6 allowed), with no leaf in the
-# window within 20 um. In a round that another round follows, each such late port register may hang
-# on a leaf buffer of eco_port_leaf_cell of its own beside it, fed from one of its leaf's up to
-# eco_port_new_leaf_levels ancestor nets, whose arrival, with eco_gate_step_ps for the new buffer,
-# comes at least 10 ps earlier than the register now and no earlier than eco_port_window_ps before
-# the mean. Coming earlier, the register loses as much setup slack at its data input: the shift may
-# take it to eco_port_new_leaf_debt_ps short of eco_setup_margin there, which the same round's
-# setup repair and the trim of its hold cells, whose hold the earlier edge eases, take back. Of the
-# ancestors it may reach, it takes the one nearest the mean; the registers of one leaf that take the
-# same ancestor share one new buffer. The hold of the paths that it launches is left to the hold
-# repair of the same round. Off where the level's rules give no levels.
-if {![info exists eco_port_new_leaf_levels]} {
-    set eco_port_new_leaf_levels 0
-}
-if {![info exists eco_port_new_leaf_debt_ps]} {
-    set eco_port_new_leaf_debt_ps 0.0
-}
-
-proc eco_port_new_leaf {leaf entries mean} {
-    global eco_port_leaf_cell eco_gate_step_ps eco_port_window_ps eco_port_new_leaf_levels eco_port_late_ps
-    global eco_port_new_leaves eco_setup_margin eco_port_new_leaf_debt_ps
-    set block [ord::get_db_block]
-    set dbu [$block getDbUnitsPerMicron]
-    set net [$block findNet $leaf]
-    # The ancestors: each level's net is the input net of the buffer that drives the level below.
-    set levels {}
-    set level_net $net
-    for {set level 1} {$level <= $eco_port_new_leaf_levels} {incr level} {
-        set driver [eco_driver $level_net]
-        if {$driver eq ""} break
-        set inst [$driver getInst]
-        if {![regexp {^BUF} [[$inst getMaster] getName]]} break
-        set input [$inst findITerm A]
-        if {$input eq "NULL" || [$input getNet] eq "NULL"} break
-        set level_net [$input getNet]
-        set arrival [lindex [eco_clock_arrivals $input] 0]
-        if {$arrival eq ""} break
-        lappend levels [list $level_net [expr {$arrival + $eco_gate_step_ps}] $level]
-    }
-    set seen [join [lmap entry $levels {format "%s %.1f ps" [[lindex $entry 0] getName] [lindex $entry 1]}] {, }]
-    set groups [dict create]
-    foreach entry $entries {
-        lassign $entry clock_pin arrival
-        set inst [$clock_pin getInst]
-        set data [$inst findITerm D]
-        set slack [expr {$data eq "NULL" || [$data getNet] eq "NULL" ? "" : [get_property [eco_timer_pin $data] slack_max]}]
-        set room [expr {$slack eq "" ? 1e30 : $slack - $eco_setup_margin + $eco_port_new_leaf_debt_ps}]
-        set best ""
-        foreach level_entry $levels {
-            lassign $level_entry level_net estimate level
-            set shift [expr {$arrival - $estimate}]
-            if {$shift < 10.0 || $shift > $room || $estimate < $mean - $eco_port_window_ps} continue
-            if {$best eq "" || abs($estimate - $mean) < abs([lindex $best 1] - $mean)} {
-                set best $level_entry
-            }
-        }
-        if {$best eq ""} {
-            puts [format "eco: port register %s at %.1f ps (mean %.1f), setup slack %s at its data input: no tree net %d levels up that serves (%s), left as it is" \
-                [$inst getName] $arrival $mean $slack $eco_port_new_leaf_levels $seen]
-            continue
-        }
-        dict lappend groups [lindex $best 2] $clock_pin
-        set chosen([lindex $best 2]) $best
-    }
-    set moved 0
-    dict for {level pins} $groups {
-        lassign $chosen($level) source estimate
-        lassign [eco_centroid $pins] x y
-        incr moved [eco_port_leaf_buffer $leaf $pins $source $estimate $level $mean \
-            [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
-    }
-    return $moved
-}
-
-# A leaf buffer on the tree net SOURCE beside the point X Y um, driving PINS (clock iterms) of LEAF.
-proc eco_port_leaf_buffer {leaf pins source estimate level mean x y} {
-    global eco_port_leaf_cell eco_port_new_leaves
-    set block [ord::get_db_block]
-    set net [$block findNet $leaf]
-    set names [lmap iterm $pins {[$iterm getInst] getName}]
-    if {![info exists eco_port_new_leaves]} {
-        set eco_port_new_leaves 0
-    }
-    set name eco_port_leaf_[incr eco_port_new_leaves]
-    set location [eco_free_point $x $y]
-    insert_buffer -buffer_cell $eco_port_leaf_cell -net [get_nets $leaf] \
-        -load_pins [lmap iterm $pins {eco_timer_pin $iterm}] -location $location \
-        -buffer_name $name -net_name ${name}_net
-    set new_net [[lindex $pins 0] getNet]
-    if {$new_net eq $net} {
-        puts "eco: FAIL no leaf buffer was inserted for [join $names { }]"
-        error "eco: no leaf buffer was inserted for [join $names { }]"
-    }
-    $new_net setSigType CLOCK
-    set buffer_input [[[eco_driver $new_net] getInst] findITerm A]
-    $buffer_input disconnect
-    $buffer_input connect $source
-    puts [format "eco: port registers %s from %s to a leaf buffer of their own on %s, %d levels up (about %.1f ps, mean %.1f)" \
-        [join $names { }] $leaf [$source getName] $level $estimate $mean]
-    return [llength $pins]
-}
 
 # A register's clock arrival at each corner, in ps, as {slow fast}: the mean of its early and late
 # edges, as sign-off measures port skew.

@@ -23,10 +23,3 @@ set eco_block_launch_repair_ps 20.0
 # A clock gate whose enable misses setup behind an edge over 100 ps gets a buffer on the enable's net
 # (u_l2_master.u_skid_gate on top_route_12: 183 ps at its enable, 9.6 ps short).
 set eco_gate_enable_slew_ps 100.0
-# Late port registers with no leaf to move to get a leaf buffer of their own, fed up to three levels up
-# the tree (the L2 master's write address registers on top_route_12, 70.3 ps late).
-set eco_port_new_leaf_levels 3
-# Such a register may come earlier by up to 30 ps more than the setup slack at its data input: the
-# same round's setup repair and the trim of its hold cells take that back (u_l2_master.write_addr[22]
-# missed setup by 1.7 ps behind four HB4xp67 hold cells, kept there by its late edge).
-set eco_port_new_leaf_debt_ps 30.0

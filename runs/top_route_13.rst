@@ -1,0 +1,75 @@
+top_route_13: the top's ECO rounds again with new clock rules, and respin (a) with a split drain gate
+=====================================================================================================
+
+This run continues from the build folder of ``top_route_12``: its partition (SIGNOFF PASS) and the
+top's routed database before the ECO stay as they are, and the top's four ECO rounds, its corner
+repair, final stage and sign-off run again. Respin (a) is made again on the same partition (run
+``l1d_part_respin_8``).
+
+What the top's sign-off of ``top_route_12`` missed
+---------------------------------------------------
+
+The paths and clock arrivals were read on that run's final database, with its extraction, in the
+flow's timer (``report_checks``, clock arrivals at both corners):
+
+- ``core0_req_valid`` to ``u_part0/core_req_valid`` (-30.5 ps at sign-off, -28.4 ps in the flow) and
+  the same input of ``u_part2`` (-19.2) and ``u_part1`` (-3.6). The port's budget counts from the
+  top's register mean, 642.6 ps at SS; ``u_part0``'s clock pin came at 381.4 ps and its registers,
+  with the view's internal 236.8 ps, at 618.2 ps, 24 ps early. Against the partition's own budget
+  (430 ps outside, from its own mean of 237 ps) the top adds the early clock and the 5 % derates on
+  its whole clock latency of about 640 ps, against 237 ps inside the partition. The paths that the
+  partitions launch kept 16 ps (``u_part1/in_ready`` into the DMA slave's read counters) to 295 ps,
+  and their inputs 20.6 to 46.3 ps of hold at FF.
+- ``l2_rvalid`` to the enable of ``u_l2_master.u_skid_gate`` (-9.6 ps): an OA211x2 drove 19.8 fF of
+  wire to the gate, with an edge of 183 ps at the enable and a setup check of 87.5 ps there.
+- Port skew at eight of the L2 master's write address registers (``write_addr[16..28]``, up to
+  712.9 ps against the mean of 642.6 ps), on leaf nets of the configuration registers whose buffers
+  stood about 30 um away, behind another leaf buffer and a clock repeater of the first round. The
+  first round of this run, on the same routed database, moves them there: each misses setup by about
+  30 ps at its first leaf, and the rule for such registers takes them to later leaves 25 to 37 um
+  away, within the port window as then timed (``top_route_12``'s own log of that round was
+  overwritten by this run). No leaf within 20 um had room for them in the later rounds.
+  ``write_addr[22]`` also missed setup by 1.7 ps behind four HB4xp67 hold cells.
+- The M2 short between ``net20907`` and ``out_data[676]`` was in the last round's own routing report
+  (one violation after its eighth pass), and no round followed it.
+
+The ECO's new rules (``flow/common/eco.tcl``, switched on by ``flow/top/eco_rules.tcl``)
+----------------------------------------------------------------------------------------
+
+- A partition whose inputs miss setup gets BUFx12 buffers ahead of its clock pin, about 23 ps each at
+  SS and 14 ps at FF, as many as bring its inputs to 10 ps of slack, within the setup slack of the
+  paths that it launches (plus 20 ps that the round's repair takes back) and the hold slack at its
+  inputs.
+- A clock gate whose enable misses setup behind an edge over 100 ps gets a BUFx4f midway along the
+  enable's net.
+- Late port registers with no leaf to move to get a leaf buffer of their own, fed from one of the
+  three tree nets above their leaf, the one nearest the mean that their data input's setup slack
+  allows (with 30 ps that the round's trim of hold cells and setup repair take back).
+- The last round routes again the nets that its routing left with a violation, on new guides.
+
+The partition's ECO rules leave all four off, so its rounds are unchanged. In the first attempt of
+round 1 the second routing ran in every round, on the nets' own guides, and stopped the router on a
+held net whose guides no longer reached a partition pin (DRT-0218, ``out_data[654]``); it now runs
+only in the last round, on new global-route guides. The rounds ran at commit ``f9a0715`` with
+``make -o build/l1d_part/8_final.odb -o build/l1d_part/8_final.gds build/l1d_top/8_final.gds``, so
+that the partition's ECO stages, whose stamps include ``flow/common/eco.tcl``, were not run again.
+
+Respin (a) (run ``l1d_part_respin_8``)
+--------------------------------------
+
+In ``l1d_part_respin_7`` one AO22x1 drove all 13 loads of the forced drain's complement (12.0 fF,
+97.8 ps) on the drain's path into ``u_data0``'s address, 1.7 ps short. ``flow/respin/part_a.tcl``
+now splits those loads along their wider spread into groups of at most six, each with its own AO22,
+as it already did for loads of the true polarity: three AO22x1 for 5, 5 and 3 loads, 9.4, 9.9 and
+14.9 um from the complement's driver. 37 spare cells, 62 nets routed again to 0 violations and 0
+antenna violations, in 1,720 s at four threads.
+
+``make signoff-respin-part``, after the setup row left ``signoff/pending``:
+
+.. code-block:: text
+
+   SIGNOFF OPEN l1d_part_respin (not signed off): 29 passed; open: goals
+   setup +6.4 ps (out_ready to u_miss.out_data[44], the base's own worst path), hold +5.8 ps
+   equiv, frozen (0 cells added, moved, removed or resized), routing, drc, lvs, electrical, clocks pass
+   goals: dma_read_wait 3, cluster_gbps 57.61, hit_latency 4 pass; dma_write_wait 5, core_stall_run 5
+          and core_stall_per_dma 4 against 3, 1 and 1 (requirement 6a for DMA writes, pending)
