@@ -1266,6 +1266,17 @@ if {![info exists eco_clock_sink_slew_ps]} {
     set eco_clock_sink_slew_ps ""
 }
 
+# The first index from INDEX on for which neither the net PREFIXindex nor the buffer
+# PREFIXindex_buffer exists: each round counts its own splits from 0, and on top_route_13 the third
+# round's first split met the first round's eco_clock_split_0 (odb gave no net for the name).
+proc eco_free_index {prefix index} {
+    set block [ord::get_db_block]
+    while {[$block findNet $prefix$index] ne "NULL" || [$block findInst ${prefix}${index}_buffer] ne "NULL"} {
+        incr index
+    }
+    return $index
+}
+
 proc eco_clock_sink_slew {} {
     global eco_clock_sink_slew_ps eco_skew_keep_ps eco_setup_margin
     if {$eco_clock_sink_slew_ps eq ""} {
@@ -1339,6 +1350,7 @@ proc eco_clock_sink_slew {} {
                     # top_route_10's second pass u_victim_buf.victim_data[35] could not take the leaf
                     # below, 47.7 ps later, with 25.5 ps of hold slack at its data input).
                     lassign [eco_free_point [expr {$rx / double($dbu)}] [expr {$ry / double($dbu)}]] px py
+                    set split [eco_free_index eco_clock_own_ $split]
                     set name eco_clock_own_$split
                     clock_insert_buffer $name [[$leaf getMaster] getName] $parent [list $iterm] \
                         [expr {round($px * $dbu)}] [expr {round($py * $dbu)}]
@@ -1370,6 +1382,7 @@ proc eco_clock_sink_slew {} {
             set sy [expr {$sy + [lindex $item 3]}]
         }
         lassign [eco_free_point [expr {$sx / [llength $far] / $dbu}] [expr {$sy / [llength $far] / $dbu}]] px py
+        set split [eco_free_index eco_clock_split_ $split]
         set name eco_clock_split_$split
         clock_insert_buffer $name [[$leaf getMaster] getName] $parent [lmap item $far {lindex $item 0}] \
             [expr {round($px * $dbu)}] [expr {round($py * $dbu)}]
