@@ -1301,8 +1301,8 @@ proc eco_clock_sink_slew {} {
             if {![$iterm isInputSignal]} continue
             set inst [$iterm getInst]
             if {[regexp {^BUF} [[$inst getMaster] getName]]} {
-                # A buffer that an earlier move left without load is no place for a register: on
-                # top_route_13 one such buffer below net24466 stopped the third round.
+                # A buffer that an earlier move left without load is no place for a register, and
+                # its net has no load whose arrival could be read.
                 set output [[$inst findITerm Y] getNet]
                 if {$output ne "NULL" && [llength [lmap other [$output getITerms] {expr {[$other isInputSignal] ? $other : [continue]}}]]} {
                     lappend children [list $output {*}[eco_location $iterm]]
