@@ -1575,41 +1575,12 @@ for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
 if {$eco_held_route} {
     held_route_release $held
 }
-# A violation that the round's routing leaves stays in the last round's database, which no round
-# follows: top_route_12's last round ended with one M2 short between a net that it routed and a held
-# one (net20907 and out_data[676]), which reached sign-off. The nets of every marker lose their wires
-# and are routed again, round the rest held, up to twice, in the last round (a round that another
-# follows leaves them to the next, which routes them from a fresh session). They get new guides
-# first: in the first round of top_route_13, routed again on its own guides in the same session,
-# the held net out_data[654] stopped the router (DRT-0218, its guide not connected to the design).
-# The global router routes again only nets whose pins changed, so one pin of each is taken off and
-# put back inside its incremental step.
-for {set retry 1} {$retry <= 2 && !$clock_moves} {incr retry} {
-    set left [eco_drc_nets $build/reports/${eco_to}_drc.rpt]
-    if {![llength $left]} break
-    puts "eco: [llength $left] nets with a violation after routing, routed again ($retry)"
-    global_route -start_incremental
-    foreach name $left {
-        set net [$block findNet $name]
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-        }
-        set pin [lindex [$net getITerms] 0]
-        if {$pin eq ""} {
-            error "eco: net $name with a violation has no cell pin"
-        }
-        $pin disconnect
-        $pin connect $net
-    }
-    global_route -end_incremental
-    if {$eco_held_route} {
-        set held [held_route_hold $left]
-    }
-    detailed_route {*}$route_args
-    if {$eco_held_route} {
-        held_route_release $held
-    }
-}
+# A violation that the last round's routing leaves stays in its database, since no round follows
+# (top_route_12: one M2 short, which reached sign-off). Routing those nets again in the same session
+# stopped the router on top_route_13, on their own guides (DRT-0218) and on new ones (DRT-0053), so
+# they are counted here and left to sign-off's routing check.
+set left [eco_drc_nets $build/reports/${eco_to}_drc.rpt]
+puts "eco: [llength $left] nets with a violation after routing"
 check_antennas -report_file $build/reports/${eco_to}_antennas.rpt
 global_connect
 stage_save $eco_to
