@@ -39,20 +39,33 @@ The ECO's new rules (``flow/common/eco.tcl``, switched on by ``flow/top/eco_rule
 - A partition whose inputs miss setup gets BUFx12 buffers ahead of its clock pin, about 23 ps each at
   SS and 14 ps at FF, as many as bring its inputs to 10 ps of slack, within the setup slack of the
   paths that it launches (plus 20 ps that the round's repair takes back) and the hold slack at its
-  inputs.
+  inputs. Rounds that move clocks only.
 - A clock gate whose enable misses setup behind an edge over 100 ps gets a BUFx4f midway along the
   enable's net.
-- Late port registers with no leaf to move to get a leaf buffer of their own, fed from one of the
-  three tree nets above their leaf, the one nearest the mean that their data input's setup slack
-  allows (with 30 ps that the round's trim of hold cells and setup repair take back).
-- The last round routes again the nets that its routing left with a violation, on new guides.
 
-The partition's ECO rules leave all four off, so its rounds are unchanged. In the first attempt of
-round 1 the second routing ran in every round, on the nets' own guides, and stopped the router on a
-held net whose guides no longer reached a partition pin (DRT-0218, ``out_data[654]``); it now runs
-only in the last round, on new global-route guides. The rounds ran at commit ``f9a0715`` with
-``make -o build/l1d_part/8_final.odb -o build/l1d_part/8_final.gds build/l1d_top/8_final.gds``, so
-that the partition's ECO stages, whose stamps include ``flow/common/eco.tcl``, were not run again.
+The partition's ECO rules leave both off, so its rounds are unchanged. Four passes were needed before
+the rounds ran through; each stopped on a fault of this run's changes or uncovered by them:
+
+1. Commit ``f8a133d`` also gave late port registers with no leaf to move to a leaf buffer of their
+   own on a tree net up to three levels above their leaf, and routed the nets that a round's routing
+   left with a violation again in the same session. In round 1 that second routing stopped the router
+   on a held net whose guides no longer reached a partition pin (DRT-0218, ``out_data[654]``).
+2. With the second routing only in the last round, on new guides (``f9a0715``), round 3 stopped
+   without a message. The new leaf buffers had been fed from tree nets 50 to 70 um away, with edges of
+   400 to 500 ps, and round 2 had moved their registers away again. The rule was taken out
+   (``eafa499``).
+3. Round 3 stopped again at the same place. Caught and printed, the error came from
+   ``eco_clock_sink_slew``: its first leaf split asked odb for the net ``eco_clock_split_0``, which
+   round 1 had made, and got none (each round counts its splits from 0). The split and own-buffer
+   names now skip those that exist (``74a9859``); a guard against buffers without load, added first on
+   a wrong reading (``e8c8a3f``), stays.
+4. The last round's second routing, on new guides, stopped the router again (DRT-0053). It was taken
+   out (``47ee797``): the last round now counts the nets it leaves with a violation.
+
+Rounds 1 and 2 ran at ``eafa499``, round 3 at ``74a9859`` and the last round at ``47ee797``. The
+changes between those commits touch only what stopped a later round, so the earlier rounds' databases
+were kept (``make -o`` on their stamps), and the partition's ECO stamps, which include
+``flow/common/eco.tcl``, were held the same way, since the partition's rules leave every new rule off.
 
 Respin (a) (run ``l1d_part_respin_8``)
 --------------------------------------

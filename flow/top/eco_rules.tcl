@@ -15,11 +15,10 @@ set eco_port_hold_guard 1
 # A register whose clock edge exceeds 65 ps at the slow corner (78.3 ps there was 69.8 ps at the
 # typical corner, against sign-off's 60 ps) moves to a leaf below it or has its leaf split.
 set eco_clock_sink_slew_ps 65.0
-# A partition's clock is delayed for its inputs as far as the setup slack of the paths that it
-# launches, plus 20 ps, allows: on top_route_12 u_part1 missed 3.6 ps at core1_req_valid, and its
-# in_ready kept 16.2 ps into the DMA slave's read counters, top logic that the round's setup repair
-# and register moves serve.
-set eco_block_launch_repair_ps 20.0
-# A clock gate whose enable misses setup behind an edge over 100 ps gets a buffer on the enable's net
-# (u_l2_master.u_skid_gate on top_route_12: 183 ps at its enable, 9.6 ps short).
-set eco_gate_enable_slew_ps 100.0
+# The partitions' clock delay (eco_block_launch_repair_ps) and the clock-gate enable buffers
+# (eco_gate_enable_slew_ps) stay off. In top_route_13 they took the core ports' valid inputs out of
+# the worst paths (-30.5 ps at sign-off of top_route_12), but the rounds that followed from the
+# changed timing left the top's sign-off worse: setup -8.2 ps at
+# another clock gate's enable, hold -58.9 ps at FF into u_l2_master.write_addr[25], port skew 128.8
+# ps, clock edges up to 458 ps at the victim buffer's entry gates, and two shorts. The top of
+# top_route_12 stands.
