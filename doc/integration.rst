@@ -377,13 +377,15 @@ off; what stays open stands in the pending list (``signoff/pending``):
 - ``l1d_top:slack``, ``l1d_top:clocks`` and ``l1d_top:routing``: the top's sign-off misses setup by
   30.5 ps into ``u_part0/core_req_valid``, port skew by 14.8 ps at ``u_l2_master.write_addr[18]``, and
   has one M2 short left by the ECO's routing; the project's checks and the hand-off of this RTL wait
-  for them.
-- ``l1d_part_respin:slack`` and ``l1d_part_respin:goals``: respin (a) misses setup by 1.7 ps on the
-  drain's path into the data macros' address, and requirement 6a for DMA writes.
+  for them. Delaying the partitions' clock pins in the ECO (run ``top_route_13``) cleared the
+  core-port paths but left the top worse elsewhere, and was switched off.
+- ``l1d_part_respin:goals``: respin (a) (run ``l1d_part_respin_8``, 37 spare cells) passes every
+  other check of its sign-off, setup +6.4 ps and hold +5.8 ps, and misses requirement 6a for DMA
+  writes.
 - ``l1d_top:lvs`` and ``l1d_top_respin:lvs``: rows of the command's. Its wells item counts as taps only
   the masters that the top's own database places, so every n-well of the partitions reads as untied.
   ``make check-well-taps`` stands in. Release 1.0 waits for that row.
-- Respin (b) has not been made on this base.
+- Respin (b) on this base (run ``top_respin_3``): see the README's status table.
 - Mutants that survive the benches are listed in the README; the locked planned sizes (46,000 cells for
   the partition and 27,000 for the top) are twice the specification's, so the size check is looser than
   the specification by that factor.

@@ -432,3 +432,31 @@ at the top on the partition's abstract, so they are estimates.
      - 0
      - 0 (sign-off routing and drc pass)
      - 3,822.6 of cells with the spares
+
+   * - ``l1d_part_respin_8``
+     - partition, respin (a)
+     - respin (a) on ``top_route_12``'s partition with the drain's complement split over three AO22 (37 spare cells, 62 nets routed again); sign-off: 29 checks pass, ``goals`` open for DMA writes
+     - +6.4 (sign-off)
+     - 0
+     - +5.8 (sign-off)
+     - 0
+     - 0 (sign-off routing and drc pass)
+     - 3,822.6 of cells with the spares
+   * - ``top_route_13``
+     - top
+     - the top's four ECO rounds again on ``top_route_12``'s routed top, with the partitions' clock pins delayed and a clock gate's enable buffered; sign-off (stopped before ``drc``) worse than ``top_route_12``'s in hold, port skew, clock slew and shorts, so the rules are off and ``top_route_12``'s top stands
+     - -8.2 (sign-off)
+     - -16.6 (sign-off)
+     - -58.9 (sign-off, FF)
+     - 0
+     - 2 shorts, 2 corner-spacing markers (sign-off)
+     - 38,315 cells at the final stage
+   * - ``top_respin_3``
+     - top, respin (b)
+     - RESPIN_B_ROW
+     -
+     -
+     -
+     - 0
+     -
+     -

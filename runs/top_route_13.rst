@@ -86,3 +86,40 @@ antenna violations, in 1,720 s at four threads.
    equiv, frozen (0 cells added, moved, removed or resized), routing, drc, lvs, electrical, clocks pass
    goals: dma_read_wait 3, cluster_gbps 57.61, hit_latency 4 pass; dma_write_wait 5, core_stall_run 5
           and core_stall_per_dma 4 against 3, 1 and 1 (requirement 6a for DMA writes, pending)
+
+The rounds (ps, setup at SS, hold at FF, each from the next round's separate extraction; the last
+from the round's own extraction):
+
+.. code-block:: text
+
+   before    setup -69.5, hold -35.3 (top_route_12's routed top)
+   round 1   9 clock buffers ahead of the four partitions, 1 enable buffer; 1,125 cells, 1,988 nets;
+             setup -60.5 (TNS -696.9), hold -106.4
+   round 2   1 more ahead of u_part0; 657 cells, 1,309 nets; setup -62.2 (TNS -1,043.6), hold -36.2
+   round 3   66 cells, 156 nets; setup -26.8 (TNS -117.2), hold -55.5 (TNS -3,627.2)
+   round 4   358 cells, 714 nets, 4 nets left with a violation; setup -9.4 (TNS -19.1), hold -55.1
+             (own extraction)
+
+The final stage gave 38,315 cells, 5,817.2 um2 of cells, utilization 58.75 %. The top's sign-off
+(``signoff run signoff/l1d_top.toml -j 8``) was stopped once every check but ``drc`` had reported,
+since the result was clear:
+
+.. code-block:: text
+
+   slack      setup -8.2 ps at SS, l2_wready to u_l2_master.u_wdata_gate.u_icg/ENA, 4 endpoints;
+              hold -58.9 ps at FF, l2_awready to u_l2_master.write_addr[25], 15 endpoints
+   clocks     port skew 128.8 ps at SS (u_l2_master.write_addr[16] at 786.8 ps, mean 658.0 ps), 24 of 1,420 over
+   electrical clock-pin slew up to 458 ps at SS (u_victim_buf.g_entry[43].u_gate.u_icg/CLK), 28 pins over 320 ps
+   routing    2 shorts (M2, M4) and 2 corner-spacing markers (M2)
+   lvs        the command's wells item (1,948 n-wells, the tool row), and the two shorts
+   pass       equiv, rtl, bench, coverage, mutants, gatesim, ir, power, macros, placement, grid, sdc and the rest
+
+The partitions' clock delay took the core ports' valid inputs out of the worst paths, but the top as
+a whole came out worse than ``top_route_12``'s (setup -30.5 ps, hold met, port skew 70.3 ps, one
+short). The two rules were therefore switched off in ``flow/top/eco_rules.tcl`` (commit ``d9029d6``),
+and ``top_route_12``'s final top, kept aside, was put back into the build folder as the base for
+respin (b), the layer XOR and the hand-off. With the rules off, the flow of this commit repeats
+``top_route_12``'s rounds: the other changes act only where a round stopped. The run's final
+database and partial sign-off were kept outside the build folder and are not part of any result.
+What a later pass needs is a rule for the partitions' clocks whose effect on the other rounds is
+judged at global route, not in the ECO: the clock pins' arrival belongs in the tree stage.

@@ -10,9 +10,9 @@ The specification is in `doc/plan.rst` (structure, floorplan, clocking, budgets)
 
 ## Status
 
-The RTL changed in this pass: five defects seen at the ports were mended (rows D1 to D5 of `doc/design_review.rst`), each with a case in the testbench that fails on the RTL before, and respin (a) got a drain rule for the DMA's store-buffer entries (row D6). Both levels were therefore laid out again from an empty build folder (run `top_route_12`, `make signoff` started at commit `4762d6d` and started again at `ee647a6` after a fault in the ECO stage, see `runs/top_route_12.rst`). The figures below come from that run, at the slow corner (SS) with the kit's typical-only SRAM views, so the timing figures are estimates. Where a figure comes from the RTL bench, it is from the commit that this README belongs to.
+The RTL was last changed to mend five defects seen at the ports (rows D1 to D5 of `doc/design_review.rst`), each with a case in the testbench that fails on the RTL before, and respin (a) got a drain rule for the DMA's store-buffer entries (row D6). Both levels were laid out again from an empty build folder on that RTL (run `top_route_12`, `make signoff` started at commit `4762d6d` and started again at `ee647a6`, see `runs/top_route_12.rst`). The base's figures below come from that run. Run `top_route_13` (`runs/top_route_13.rst`) then tried two new rules in the top's ECO rounds on the same routed top; its top came out worse, the rules are off, and `top_route_12`'s top stands. Respin (a) was made again on the same partition with the drain's complement split over three gates (run `l1d_part_respin_8`), and respin (b) on `top_route_12`'s top (run `top_respin_3`). Figures are at the slow corner (SS) with the kit's typical-only SRAM views, so the timing figures are estimates. Where a figure comes from the RTL bench, it is from the commit that this README belongs to.
 
-**Signed off: the partition (SIGNOFF PASS, 28 checks, `top_route_12`).** Not signed off: the top, whose sign-off fails slack (-30.5 ps into the partition pin `u_part0/core_req_valid`), port skew and one short, none traced yet; respin (a), which misses requirement 6a for DMA writes (its `goals`, in `signoff/pending`); and respin (b), which was not made again on this base.
+**Signed off: the partition (SIGNOFF PASS, 28 checks, `top_route_12`).** Not signed off: the top, whose sign-off fails slack (-30.5 ps into the partition pin `u_part0/core_req_valid`), port skew and one short; respin (a), whose only open check is `goals` (requirement 6a for DMA writes); and respin (b), which rests on the top.
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
@@ -24,20 +24,19 @@ The RTL changed in this pass: five defects seen at the ports were mended (rows D
 | partition utilization | 53 % | 54.07 % at the final stage | `top_route_12` | within the floorplan check's 2 points |
 | partition cells | about 23,000 | 23,506 at synthesis, 26,406 at the final stage | `top_route_12` | `VICTIM_ENTRIES` at its minimum of 1 |
 | static IR drop | 2.5 % per rail, 0.5 + 2.0 by level | partition VDD 0.459 %, VSS 0.443 % | sign-off `ir` (`top_route_12`) | met in the partition |
-| routing and DRC | no violation | partition: sign-off `routing` and `drc` pass | `top_route_12` | met in the partition |
-| sign-off, base | SIGNOFF PASS at every level | partition: SIGNOFF PASS (`--record` run; the first run failed only `record`, whose synthesis and wire figures were those of the RTL before); top: SIGNOFF FAIL, 25 checks pass, `slack` (-30.5 ps, `core0_req_valid` to `u_part0/core_req_valid`), `clocks` (port skew 70.3 ps at `u_l2_master.write_addr[18]`), `routing` (one M2 short) and `record` fail, `lvs` open | `top_route_12` | partition met; top open |
-| metal-only respin (a) | signed off | 35 spare cells, 0 routing and antenna violations; `equiv`, `frozen`, `routing` and `drc` pass; requirement 6a met for DMA reads (3 refused cycles, one stalled cycle), missed for writes (refused up to 5 cycles, up to 4 stalled core cycles for one write, 5 running) | respin (a) on `top_route_12`'s partition | open |
-| metal-only respin (b) | signed off | not made on this base | | open |
+| routing and DRC | no violation | partition: sign-off `routing` and `drc` pass; top: one M2 short | `top_route_12` | met in the partition |
+| sign-off, base | SIGNOFF PASS at every level | partition: SIGNOFF PASS (`--record` run); top: SIGNOFF FAIL, 25 checks pass, `slack` (-30.5 ps, `core0_req_valid` to `u_part0/core_req_valid`), `clocks` (port skew 70.3 ps at `u_l2_master.write_addr[18]`), `routing` (one M2 short) and `record` fail, `lvs` open | `top_route_12` | partition met; top open |
+| metal-only respin (a) | signed off | 37 spare cells, 0 routing and antenna violations; SIGNOFF OPEN with 29 checks passing, setup +6.4 ps, hold +5.8 ps, `equiv`, `frozen`, `routing` and `drc` pass; `goals`: requirement 6a met for DMA reads (3 refused cycles, one stalled cycle), missed for writes (refused up to 5 cycles, up to 4 stalled core cycles for one write, 5 running) | `l1d_part_respin_8` on `top_route_12`'s partition | open (goals) |
+| metal-only respin (b) | signed off | RESPIN_B_RESULT | `top_respin_3` on `top_route_12`'s top | open |
 
 Open items, with the run that gave each figure:
 
-- The top after its four ECO rounds (`top_route_12`): the flow's setup -28.4 ps at `u_part0/core_req_valid` and -17.1 ps at `u_part2/core_req_valid` (partition inputs from the load-store ports), -7.5 ps at `u_l2_master.u_skid_gate`, after rounds at -69.5, -39.5, -119.2 and -47.7 ps; sign-off fails `slack` (-30.5 ps), `clocks` (port skew 70.3 ps, 9 port registers over) and `routing` (one M2 short that the ECO routing left), each in `signoff/pending`. The paths have not been read yet. The project's checks (`make signoff-checks`), respin (b), the layer XOR and the hand-off did not run on this base.
+- The top (`top_route_12`): sign-off fails `slack` (-30.5 ps into `u_part0/core_req_valid`, then -19.2 ps into `u_part2`, -9.6 ps at the L2 skid gate's enable, -3.6 ps into `u_part1`, -1.7 ps at `u_l2_master.write_addr[22]`), `clocks` (port skew 70.3 ps at eight of the L2 master's write address registers, which sit on leaf nets of the configuration registers behind a clock repeater of the first ECO round) and `routing` (one M2 short that the last ECO round's routing left), each in `signoff/pending`. The paths are read in `runs/top_route_13.rst`. Delaying the partitions' clock pins in the ECO (`top_route_13`) cleared the core-port paths but left the top worse in hold, port skew, clock slew and shorts, so the partitions' clock arrival is to be set in the tree stage and judged at global route. A rule that gave late port registers leaf buffers of their own was tried and taken out (long feeds, 400 to 500 ps edges). The project's checks (`make signoff-checks`) and the hand-off did not run on this base in this pass.
 - Respin (a)'s goals for DMA writes (requirement 6a): a write uses its way twice, to read its word and to drain its entry, and its entry drains after the core's stores to that way that are ahead of it. The figures are in the plan's respin (a) table and in `signoff/pending`. The pipeline model also finds that `entry_claimed` forces the drains one cycle after the last DMA entry has left, and that gating it with a DMA entry would shorten the core's longest stall; that change was not made.
 - A DMA write beside a stream of narrow core stores to a cache line: the pipeline model finds a stream that holds it off without limit through the rule that a DMA store needs two free entries (row K9 and D2 of the design review). The bench's cases with full core stores pass.
-- Respin (b) on this base, the top's `lvs` wells item (a `tool:` row, for which `make check-well-taps` stands in), the handoff and the release wait for the top.
-- The flow's own extraction sets no via resistance, where sign-off's does, so the flow's timing of a routed database can differ from sign-off's by a few picoseconds.
+- The top's `lvs` wells item (a `tool:` row, tried again with signoff 1.6d on `top_route_13`: the same 1,948 n-wells of the partitions), for which `make check-well-taps` stands in, and the release wait for the top.
+- The flow's own extraction sets no via resistance, where sign-off's does, so the flow's timing of a routed database can differ from sign-off's by a few picoseconds. The ECO's report after each round comes from an extraction in the round's own session and differs more (on `top_route_13`'s first round it read -69.5 ps where the separate extraction read +60.7 ps at the same pin); only the next round's figures, from the separate extraction, are used.
 - Mutants that survive: the top's bench leaves partition 1's drained flag stuck at 1 (it changes only when a miss leaves its store-buffer wait, and no port figure fixes that time); the partition's bench leaves 3 of 30 and 2 of 20 control mutants, within the limits.
-- `duplicates` flags the leaf-arrival loops of `eco_setup_skew` and `eco_port_late_registers` in `flow/common/eco.tcl` as alike; they were left as run.
 - The locked planned sizes (`cells` = 46,000 for the partition and 27,000 for the top) are twice the specification's 23,000 and 13,500, so the size check is looser than the specification by that factor. The cell-count table in `doc/plan.rst` holds the placed counts against the specification's figures.
 
 RTL freeze was commit `cacd495` for the partition and `58c03ae` for the top. The changes since, each with the report or run that called for it, are rows K1 to K13 and D1 to D6 of `doc/design_review.rst`.
