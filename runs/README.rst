@@ -453,10 +453,10 @@ at the top on the partition's abstract, so they are estimates.
      - 38,315 cells at the final stage
    * - ``top_respin_3``
      - top, respin (b)
-     - RESPIN_B_ROW
-     -
-     -
-     -
+     - respin (b) on ``top_route_12``'s top (``make respin-b-route``, 0 routing violations, corner repair with 2 patches); sign-off FAIL: ``goals`` and ``drc`` pass, setup -114.5 ps into ``u_victim_buf.open_count[5]`` from ``u_part2/reserve_flush`` (12 endpoints, not traced), 3 slew misses at a spare inverter, the base's port skew and short
+     - -114.5 (sign-off)
+     - -683.6 (sign-off)
+     - not read
      - 0
-     -
-     -
+     - 1 short (the base's)
+     - 37,952 cells of the base and the spares

@@ -123,3 +123,22 @@ respin (b), the layer XOR and the hand-off. With the rules off, the flow of this
 database and partial sign-off were kept outside the build folder and are not part of any result.
 What a later pass needs is a rule for the partitions' clocks whose effect on the other rounds is
 judged at global route, not in the ECO: the clock pins' arrival belongs in the tree stage.
+
+Respin (b) on ``top_route_12``'s top (run ``top_respin_3``)
+-----------------------------------------------------------
+
+``make respin-b-route`` on the restored top: 0 routing and antenna violations, the corner repair kept
+2 patches. ``signoff run signoff/l1d_top_respin.toml`` (without ``--record``):
+
+.. code-block:: text
+
+   SIGNOFF FAIL l1d_top_respin: 24 passed; failed: routing, slack, clocks, electrical, record; open: lvs, levels
+   goals   pass: demand_miss_wait 0 (at most 3), cluster_gbps 57.61, hit_latency 4; drc passes
+   slack   setup -114.5 ps at SS, u_part2/reserve_flush to u_victim_buf.open_count[5], 12 endpoints (-683.6 ps in all)
+   electrical  3 pins over the 320 ps slew limit, up to 347.8 ps at spare_121_inverter0/A
+   clocks, routing  the base's port skew (70.4 ps) and M2 short
+   record  bench_demand_miss_wait is not yet recorded; levels: the respin partition is OPEN (goals)
+
+The setup miss is on the path that respin (b)'s spare gates make into the victim buffer's open count;
+it was not traced in this pass. The layer XOR of the top and the hand-off of both revisions did not
+run; the partition's layer XOR (``make xor-part``) passed: 14 layers below M1 compared, 0 differ.

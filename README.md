@@ -27,7 +27,7 @@ The RTL was last changed to mend five defects seen at the ports (rows D1 to D5 o
 | routing and DRC | no violation | partition: sign-off `routing` and `drc` pass; top: one M2 short | `top_route_12` | met in the partition |
 | sign-off, base | SIGNOFF PASS at every level | partition: SIGNOFF PASS (`--record` run); top: SIGNOFF FAIL, 25 checks pass, `slack` (-30.5 ps, `core0_req_valid` to `u_part0/core_req_valid`), `clocks` (port skew 70.3 ps at `u_l2_master.write_addr[18]`), `routing` (one M2 short) and `record` fail, `lvs` open | `top_route_12` | partition met; top open |
 | metal-only respin (a) | signed off | 37 spare cells, 0 routing and antenna violations; SIGNOFF OPEN with 29 checks passing, setup +6.4 ps, hold +5.8 ps, `equiv`, `frozen`, `routing` and `drc` pass; `goals`: requirement 6a met for DMA reads (3 refused cycles, one stalled cycle), missed for writes (refused up to 5 cycles, up to 4 stalled core cycles for one write, 5 running) | `l1d_part_respin_8` on `top_route_12`'s partition | open (goals) |
-| metal-only respin (b) | signed off | RESPIN_B_RESULT | `top_respin_3` on `top_route_12`'s top | open |
+| metal-only respin (b) | signed off | SIGNOFF FAIL, 24 checks pass: `goals` pass (`demand_miss_wait` 0, at most 3) and `drc` passes; `slack` fails (setup -114.5 ps from `u_part2/reserve_flush` to `u_victim_buf.open_count[5]`, 12 endpoints, the respin's own change, not traced), `electrical` (3 pins up to 347.8 ps of edge at the spare `spare_121_inverter0`), and the base's port skew (70.4 ps) and M2 short; `record` lacks the new figure; `lvs` and `levels` open | `top_respin_3` on `top_route_12`'s top | open |
 
 Open items, with the run that gave each figure:
 
