@@ -2198,6 +2198,36 @@
       wait_core(0);
     endtask
 
+    // A narrow store to one cached line and then full stores to it in every cycle keep two entries
+    // and a store in S2 in the buffer, one leaving and one entering in each cycle.
+    task dma_write_beside_line();
+      dma_burst write;
+      waddr_t line;
+      int alone;
+      int beside;
+      write = dma_make(1'b1, 0, 3, 48 * 16, 4, 1);
+      write.w_after_aw = 1'b0;
+      dma_write_queue.push_back(write);
+      wait_burst(write);
+      alone = write.end_edge - write.addr_edge;
+
+      line = cache_addr(0, 0, 5, 1);
+      void'(core_store(0, line, random_narrow()));
+      for (int i = 0; i < STREAM_OPS; i++) void'(core_store(0, line, 16'hffff));
+      cycles(50);
+      write = dma_make(1'b1, 0, 3, 49 * 16, 4, 1);
+      write.w_after_aw = 1'b0;
+      dma_write_queue.push_back(write);
+      wait_burst(write);
+      beside = write.end_edge - write.addr_edge;
+      $display("DMA write to way 3: %0d cycles alone, %0d beside full core stores to one cached line", alone, beside);
+      if (beside > alone + DMA_WRITE_SLACK)
+        fail($sformatf("DMA write to scratchpad way 3 of partition 0 answered %0d cycles after its address beside a narrow store and then full stores in every cycle to one cached line, expected at most %0d (%0d alone)",
+                       beside, alone + DMA_WRITE_SLACK, alone));
+      if (core_idle(0)) fail("the core store stream to one cached line ended before the DMA write was answered");
+      wait_core(0);
+    endtask
+
     task test_dma_write_stream();
       set_spm_base(SPM_BASE_MAIN);
       repart_start(0, 2, 1'b1);
@@ -2209,6 +2239,7 @@
       wait_all();
       dma_write_beside_stores(1'b0);
       dma_write_beside_stores(1'b1);
+      dma_write_beside_line();
       wait_all();
       dma_rows_check(0, 3, 0, 64);
       read_back(0);

@@ -24,6 +24,7 @@ module l1d_bank_arb (
   input  logic [3:0][7:0]     drain_row,
   input  logic [3:0][127:0]   drain_wdata,
   output logic [3:0]          drain_grant,
+  output logic [3:0]          drain_sure,     // drains that no DMA request can hold back
 
   // repartition engine
   input  logic [3:0]          repart_tag_we,
@@ -47,6 +48,7 @@ module l1d_bank_arb (
   input  logic                dma_valid,
   input  logic                dma_store,
   input  logic [3:0]          dma_data_rd,
+  input  logic [3:0]          dma_ways,       // its scratchpad way, whether it reads or not
   input  logic [7:0]          dma_row,
   input  logic                dma_blocked,    // a store to its row is in S2 or the store buffer
   output logic                dma_grant,
@@ -77,6 +79,7 @@ module l1d_bank_arb (
   logic [3:0] core_data_grant;
   logic [3:0] line_tag_grant;
   logic [3:0] line_data_grant;
+  logic [3:0] drain_open;
   logic [3:0] drain_data_grant;
   logic       dma_allowed;
   logic [3:0] dma_conflict;
@@ -124,17 +127,22 @@ module l1d_bank_arb (
   // cycle which respin (a) forces for the DMA is not taken by a drain of its way. It yields only to
   // a DMA request that the core's claim does not hold off, since that request takes no cycle.
   assign dma_yield        = dma_data_rd & {4{dma_allowed}} & ~(core_spm_ways & {4{core_live}});
-  assign drain_data_grant = drain_valid & ~fill_data_we & ~line_data_req
-                          & ({4{drain_urgent}} | (~core_data_live & ~dma_yield));
+  assign drain_open       = drain_valid & ~fill_data_we & ~line_data_req & ({4{drain_urgent}} | ~core_data_live);
+  assign drain_data_grant = drain_open & ({4{drain_urgent}} | ~dma_yield);
   assign drain_grant      = drain_data_grant;
 
+  // The store buffer counts these drains as done when it decides whether a DMA store has room,
+  // since a DMA request decides only the drain of its own way.
+  assign drain_sure       = drain_open & ({4{drain_urgent}} | ~dma_data_rd);
+
   // DMA LANE
-  // A core store to a scratchpad way claims that way against the DMA even when it reads no data,
+  // A core store to a scratchpad way claims that way against a DMA access that reads, even when the store reads no data,
   // and with the store-buffer match this holds the DMA off a row until the core's store to it
-  // has drained.
+  // has drained. A DMA write with every strobe set reads nothing, so only a core store claims
+  // its way, and its entry can then drain ahead of the core's entries.
   assign dma_allowed    = dma_valid && !dma_blocked && !(dma_store && !dma_store_room);
-  assign dma_conflict   = dma_data_rd & (fill_data_we | line_data_req | drain_data_grant | core_data_live
-                                         | (core_spm_ways & {4{core_live}}));
+  assign dma_conflict   = (dma_data_rd & (fill_data_we | line_data_req | drain_data_grant | core_data_live))
+                        | (core_spm_ways & {4{core_live}} & (dma_data_rd | (dma_ways & {4{core_store}})));
   assign dma_grant      = dma_allowed && dma_conflict == 4'b0;
 
   // REPARTITION ENGINE

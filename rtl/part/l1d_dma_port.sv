@@ -19,6 +19,7 @@ module l1d_dma_port (
   output logic                s1_valid,
   output logic                s1_store,
   output logic [3:0]          s1_data_rd,
+  output logic [3:0]          s1_ways,
   output logic [1:0]          s1_way,
   output logic [7:0]          s1_row,
   input  logic                s1_grant,
@@ -44,6 +45,7 @@ module l1d_dma_port (
   logic [1:0]   header_way;
   logic [7:0]   header_row;
   logic [15:0]  header_strb;
+  logic         header_read;     // a read, or a write that merges into the word
   logic         data_valid;
   logic [127:0] data;
   logic         data_clk;
@@ -85,6 +87,7 @@ module l1d_dma_port (
       header_way  <= dmareq_addr[13:12];
       header_row  <= dmareq_addr[11:4];
       header_strb <= dmareq_strb;
+      header_read <= !dmareq_we || dmareq_strb != 16'hffff;
     end
   end
 
@@ -105,7 +108,8 @@ module l1d_dma_port (
   assign s1_way     = header_way;
   assign s1_row     = header_row;
   assign s1_store   = header_we && way_spm[header_way];
-  assign s1_data_rd = way_spm & (4'b1 << header_way);
+  assign s1_ways    = way_spm & (4'b1 << header_way);
+  assign s1_data_rd = s1_ways & {4{header_read}};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -122,7 +126,8 @@ module l1d_dma_port (
   end
 
   // S2
-  // No store to the row is pending at the grant, so the macro holds the current word.
+  // No store to the row is pending at the grant, so the macro holds the current word. A write with
+  // every strobe set reads nothing and takes no cycle of its way until its store-buffer entry drains.
   assign s2_word  = data_rdata[header_way];
   assign s2_store = s2_valid && header_we && !s2_err;
   assign s2_strb  = header_strb;

@@ -117,6 +117,7 @@ module l1d_part #(
   logic          dma_s1_valid;
   logic          dma_s1_store;
   logic [3:0]    dma_s1_data_rd;
+  logic [3:0]    dma_s1_ways;
   logic [1:0]    dma_s1_way;
   logic [7:0]    dma_s1_row;
   logic          dma_grant;
@@ -139,6 +140,7 @@ module l1d_part #(
   logic [3:0][7:0]   drain_row;
   logic [3:0][127:0] drain_wdata;
   logic [3:0]        drain_grant;
+  logic [3:0]        drain_sure;
   logic          store_room;
   logic          dma_store_room;
   logic          store_entering;
@@ -258,6 +260,7 @@ module l1d_part #(
     .drain_row         (drain_row),
     .drain_wdata       (drain_wdata),
     .drain_grant       (drain_grant),
+    .drain_sure        (drain_sure),
     .repart_tag_we     (repart_tag_we),
     .repart_tag_set    (repart_tag_set),
     .repart_tag_grant  (repart_tag_grant),
@@ -275,6 +278,7 @@ module l1d_part #(
     .dma_valid         (dma_s1_valid),
     .dma_store         (dma_s1_store),
     .dma_data_rd       (dma_s1_data_rd),
+    .dma_ways          (dma_s1_ways),
     .dma_row           (dma_s1_row),
     .dma_blocked       (dma_blocked),
     .dma_grant         (dma_grant),
@@ -361,6 +365,7 @@ module l1d_part #(
     .drain_row      (drain_row),
     .drain_wdata    (drain_wdata),
     .drain_grant    (drain_grant),
+    .drain_sure     (drain_sure),
     .room           (store_room),
     .dma_room       (dma_store_room),
     .entering       (store_entering),
@@ -489,6 +494,7 @@ module l1d_part #(
     .s1_valid      (dma_s1_valid),
     .s1_store      (dma_s1_store),
     .s1_data_rd    (dma_s1_data_rd),
+    .s1_ways       (dma_s1_ways),
     .s1_way        (dma_s1_way),
     .s1_row        (dma_s1_row),
     .s1_grant      (dma_grant),

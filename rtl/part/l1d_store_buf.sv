@@ -42,6 +42,7 @@ module l1d_store_buf (
   output logic [3:0][7:0]   drain_row,
   output logic [3:0][127:0] drain_wdata,
   input  logic [3:0]        drain_grant,
+  input  logic [3:0]        drain_sure,      // drains granted whatever the DMA does
 
   output logic          room,            // for a core store
   output logic          dma_room,        // for a DMA store beside a core store
@@ -69,6 +70,7 @@ module l1d_store_buf (
 
   logic [2:0]   count;
   logic [2:0]   count_entering;
+  logic [2:0]   sure_count;
   logic [3:0]   core_slots;
   logic [2:0]   drained;
   logic [1:0]   core_slot;
@@ -94,7 +96,9 @@ module l1d_store_buf (
   // ALLOCATION SLOTS
   // A core store takes the lowest free entry and a DMA store the highest, so both can enter in
   // one cycle. A core store is granted in S1 only while an entry is left for it, and a DMA store
-  // only while two are, so a free entry exists for every store that reaches S2.
+  // only while two are, so a free entry exists for every store that reaches S2. For the DMA the
+  // entries that drain in this cycle count as free, or a core stream whose stores drain as fast
+  // as they enter would hold the DMA off for as long as it runs.
   always_comb begin
     core_slot = 2'd0;
     dma_slot  = 2'd0;
@@ -112,8 +116,9 @@ module l1d_store_buf (
 
   assign entering       = core_s2_store || dma_s2_store;
   assign count_entering = count + 3'(core_s2_store) + 3'(dma_s2_store);
+  assign sure_count     = 3'(drain_sure[0]) + 3'(drain_sure[1]) + 3'(drain_sure[2]) + 3'(drain_sure[3]);
   assign room           = count_entering <= 3'd3;
-  assign dma_room       = count_entering <= 3'd2;
+  assign dma_room       = count_entering <= 3'd2 + sure_count;
 
   // ALLOCATION
   // The core's entry is written for every store in S2, and only its valid bit waits for the hit.
@@ -198,13 +203,21 @@ module l1d_store_buf (
 
   // DRAIN
   // An entry drains when no older entry targets its way and its merge is done, so stores to
-  // one way leave in program order while the other ways drain beside them.
+  // one way leave in program order while the other ways drain beside them. DMA entries go ahead
+  // of the core's entries of their way. That order is safe because a DMA store is held in S1
+  // while a core store to its way is in S1, or to its row is in S2 or an entry, so every core
+  // entry that it passes is for another row.
   always_comb begin
     for (int i = 0; i < 4; i++) begin
       slot_drain[i] = slot_valid[i] && !slot_merge[i];
       for (int j = 0; j < 4; j++) begin
-        if (j != i && slot_valid[j] && older[j][i] && slot_way[j] == slot_way[i]) begin
-          slot_drain[i] = 1'b0;
+        if (j != i && slot_valid[j] && slot_way[j] == slot_way[i]) begin
+          if (slot_dma[i] && slot_dma[j] && older[j][i]) begin
+            slot_drain[i] = 1'b0;
+          end
+          if (!slot_dma[i] && (slot_dma[j] || older[j][i])) begin
+            slot_drain[i] = 1'b0;
+          end
         end
       end
     end
