@@ -232,13 +232,13 @@ The first routed top (run ``top_route_3``) missed setup by 243 ps, and the readi
      - In the base a core load stream to scratchpad way w beats a DMA access to w every cycle, with no limit. A count of "three losses running" is defeated by a forced drain or a store to the DMA's row between the core's requests.
      - The respin counts the core's requests for the way and the waits for a store to the DMA's row, and holds the count through other waits. From the third counted cycle it holds the core and every drain of the way until the grant: at most 11 refused cycles for a read and 12 for a write, the core held at most 5 cycles running.
      - pipeline runs ``bank_pipeline_respin`` and ``bank_pipeline_respin_row``, fault runs 11 to 13; the respin's bench
-     - held in the model; the patched bench passes its base runs; no bench run measures the wait yet
+     - the respin now counts every refused cycle of the DMA's request, so neither wait defeats the count (row D8); the bench measures the waits (plan, respin (a) table); the pipeline model has the earlier count
    * - K9
      - minor
      - A DMA write waits for a core store to any way, since the store buffer takes one store per cycle, so a stream of core stores to cache ways holds it without limit, in the base and in the respin.
      - Row D2: a core store and a DMA store enter in one cycle, and a DMA store needs two free entries. The pipeline model still finds a stream that holds a DMA write off without limit through that rule: loads and full stores at three entries, and narrow stores to a cache line at four (the design's size), whose trace repeats every four cycles.
      - pipeline model runs with ``WAIT_CACHE_STORES`` and ``LINE_NARROW_STORES`` (protocol models note); ``+test=dma_write_stream`` (full stores)
-     - open: full-store streams pass the bench within 8 cycles of the write alone; the narrow-store stream is not bounded
+     - the narrow-store stream to a cache line is row D7, mended in the RTL and passing the bench; the pipeline model has not been brought to the new rule
    * - K10
      - minor
      - The counter of respin (a) takes 3 flops and 18 gates (5 AO22, 6 NOR2, 4 inverters, 3 NAND2). The group beside the arbiter with the nearest grid group held two NOR2 and one AO22 too few.
@@ -290,7 +290,7 @@ Six outcomes at the ports were found against the interface note and the requirem
      - A single-beat DMA write to scratchpad way 3 while core 0 stores to a cache way, or to scratchpad way 2, in every cycle. The store buffer took one store per cycle and a DMA store waited for every core store in S1, so the write was answered after 356 cycles instead of 10.
      - The store buffer takes a core store and a DMA store in one cycle: the core's store takes the lowest free entry and the DMA's the highest, a DMA store is granted while two entries will be free, and it merges its word as it enters.
      - ``+test=dma`` (alone ``+test=dma_write_stream``), with full core stores; pipeline model (row K9)
-     - passes on both revisions with full stores and fails before the change; the pipeline model finds a narrow-store stream to a cache line that still holds the write off without limit (row K9), so the defect is only partly mended
+     - passes on both revisions with full stores and fails before the change; the narrow-store stream of row K9 is row D7
    * - D3
      - serious
      - A 64-beat DMA read of way 3 held with ``dma_rready`` low, then 40 store misses of core 0 on sets whose lines are all dirty, and a repartition of a dirty cache way. The DMA slave issued read headers without room in its read data buffer, the response then waited at the partition's outbound register with the victim lines behind it, and none of the 40 misses was answered in 2,000 cycles.
@@ -314,4 +314,16 @@ Six outcomes at the ports were found against the interface note and the requirem
      - Respin (a): core 0 loads scratchpad way 1 in every cycle while single-beat DMA writes of way 1 come 2 to 9 cycles apart. The DMA's entries drained only beside the core or in a full buffer, so they filled the buffer, the next write was refused for want of an entry, and under the respin's priority the drains then ran while the core was held (writes 4 to 6 cycles over their time alone, the core without a response up to 4 cycles running).
      - A register notes a DMA entry waiting while the core's request is for the DMA's way, and the drains are then forced in the next cycle unless the DMA goes ahead. A write still uses its way twice, so requirement 6a's one stalled cycle is missed for writes (respin (a)'s goals and ``signoff/pending``).
      - respin (a)'s ``+test=respin_a``, which measures refused and stalled cycles for each access beside three core streams
-     - reads meet 6a; writes beside loads are refused 3 cycles and stall the core 2; beside stores, see the plan's respin (a) table
+     - replaced by row D8
+   * - D7
+     - serious
+     - Partition 0 has ways 2 and 3 as scratchpad. Core 0 sends one narrow store to a cached line and then a full store to it in every cycle, and a single-beat DMA write of way 3 comes 50 cycles in. The narrow store's merge left two entries of the line's way, which drain one per cycle, so one store entered and one left in every cycle, and a DMA store, which needed the entries in use plus the stores in S2 to number at most two, was answered after 358 cycles instead of 10.
+     - For a DMA store the drains of the same cycle that no DMA request can hold back (other ways, and forced drains) count as free entries (``drain_sure`` in ``l1d_bank_arb``, ``dma_room`` in ``l1d_store_buf``).
+     - ``+test=dma`` (alone ``+test=dma_write_stream``), also with loads, full and narrow stores of one cached line in random order and 16 DMA writes one after another
+     - passes on both revisions; fails before the change
+   * - D8
+     - serious
+     - Respin (a): core 0 requests scratchpad way 1 in every cycle, loads, the pattern load, load, full store, or loads and narrow stores, on rows that the DMA does not use, while single-beat DMA writes of way 1 come 2 to 9 cycles apart. A write used its way to read its word and again to drain, and the forced drains for its entry also drained the core's stores ahead of it, so the core stalled 2 cycles running for one write beside the pattern, and up to 5 beside narrow stores.
+     - In the base, a DMA write with every strobe set reads nothing, loses in S1 only to a core store to its way, and its entry drains ahead of the core's entries of its way. Respin (a) counts a lost cycle for a refused DMA request and for a DMA entry waiting while the core reads its way, holds the core for one cycle after three, and forces no drain while it is held.
+     - respin (a)'s ``+test=respin_a``, with the pattern load, load, full store added, and with figures for writes with every strobe set
+     - writes with every strobe set meet 6a beside loads and the pattern; a write with some strobes clear stalls the core twice, since it must read its word and the macros have no byte enables; beside narrow stores and random loads and full stores, see the plan's respin (a) table

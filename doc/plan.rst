@@ -194,18 +194,18 @@ A load hit or scratchpad read therefore takes 4 cycles, the specification's limi
 
 The arbiter's order for each way is fill write, victim read, store drain when three or more entries hold core stores or the buffer is full, repartition after its wait, core, DMA, store drain, repartition. A drain that the buffer does not force gives way to the DMA as well as to the core, though only to a DMA request that the core's claim on the way does not hold off, since such a request takes no cycle of the way. With the drain ahead of the DMA, the cycle that respin (a) takes from the core for the DMA would go to a waiting drain of the DMA's way, and the DMA would lose a fourth cycle (pipeline model, fault run with the first order). Gating the four drain grants in the respin instead would take more gates than the spares beside the arbiter hold.
 
-A store is granted in S1 only while an entry will be free for it at the end of S2. A core store needs the entries in use plus the stores in S2 to number at most three, and a DMA store at most two, so that both can enter in the same cycle: the core's store takes the lowest free entry and the DMA's the highest. No store is lost, however the drains fall. The drain takes the way from three core entries and not only when the buffer is full, which keeps that stall short (review case C3). DMA writes also pass through the store buffer, but their entries drain into a scratchpad way beside the core's traffic and are not counted, because counting them stalled hits in the workload run.
+A store is granted in S1 only while an entry will be free for it at the end of S2. A core store needs the entries in use plus the stores in S2 to number at most three, and a DMA store at most two, so that both can enter in the same cycle: the core's store takes the lowest free entry and the DMA's the highest. For the DMA store, the drains granted in the same cycle count as free entries where no DMA request can hold them back, that is drains of other ways and forced drains. Without them, a narrow store and then full stores to one cached line kept two entries and a store in S2 in the buffer, one leaving and one entering in every cycle, and a DMA write waited as long as the stream ran (row D7 of the design review). No store is lost, however the drains fall. The drain takes the way from three core entries and not only when the buffer is full, which keeps that stall short (review case C3). DMA writes also pass through the store buffer, but their entries drain into a scratchpad way beside the core's traffic and are not counted, because counting them stalled hits in the workload run.
 
 Stalls and bypasses
 ~~~~~~~~~~~~~~~~~~~
 
 These are the only stalls and bypasses of the pipeline.
 
-- Store buffer. Every store that hits enters the four-entry store buffer at the end of S2 with its byte strobes. A narrow store (fewer than 16 strobes) reads the old word in S1 and S2 like a load and merges it into its entry in the next cycle. A DMA write reads its word the same way and merges it as it enters, so its entry is whole from the start. An entry drains into its way in any cycle in which the granted access leaves that way's data macros free, and it takes priority over the core when three or more entries hold core stores, or when the buffer is full. S2 forwards by byte from every matching entry, youngest first, the merging entry included (R1).
+- Store buffer. Every store that hits enters the four-entry store buffer at the end of S2 with its byte strobes. A narrow store (fewer than 16 strobes) reads the old word in S1 and S2 like a load and merges it into its entry in the next cycle. A DMA write with some strobes clear reads its word the same way and merges it as it enters, so its entry is whole from the start, and a DMA write with every strobe set reads nothing. An entry drains into its way in any cycle in which the granted access leaves that way's data macros free, and it takes priority over the core when three or more entries hold core stores, or when the buffer is full. Stores to one way drain in order, except that DMA entries drain ahead of the core's entries of their way. That is safe because every core entry that a DMA entry passes is for another row (see DMA below). S2 forwards by byte from every matching entry, youngest first, the merging entry included (R1).
 - Rates. Loads and full stores in any mix run one per cycle, because a full store reads only the tags and so leaves a drain slot. Back-to-back narrow stores run one per two cycles, because each reads every cache way (R7). Four entries keep the pattern store, store, load, load at one access per cycle (R2).
 - Miss. A miss in S2 drains the store buffer and hands the request to the miss unit. The two younger requests, in S1 and in the port register, are cancelled into a two-entry replay buffer, ``req_ready`` falls at the next edge, and all three are replayed in order after the fill (R5).
 - Fill. The miss unit chooses the victim by pseudo-LRU among the cache ways, reads a dirty victim (four reads) into a victim line buffer, asks the top for a victim-buffer entry, sends the line once the entry is granted, requests the line over the link, writes the four words and the tag, and replays the miss. A miss to a line that is still in one of the partition's own victim line buffers waits until that line has left (R4). A miss that finds no cache way outside a running repartition waits for the repartition to end, and with no cache way at all it is answered with ``rsp_err`` without an L2 read (C4).
-- DMA. A DMA access uses only its scratchpad way and loses to the core when both want that way (in the respin, only until its third lost cycle, see Late changes). Core lookups read only cache ways, so DMA traffic to a scratchpad way runs beside them. A DMA access to a row waits while a core store to the same way and row is in S1, in S2 or in the store buffer, because the store's entry carries the whole merged word and would undo the DMA's bytes when it drains (C1).
+- DMA. A DMA read or merging write uses only its scratchpad way and loses to the core when both want that way (in the respin, only until its third lost cycle, see Late changes). A DMA write with every strobe set uses the way only when its entry drains, and in S1 it loses only to a core store to its way. Core lookups read only cache ways, so DMA traffic to a scratchpad way runs beside them. A DMA access to a row waits while a core store to the same way and row is in S1, in S2 or in the store buffer, because the store's entry carries the whole merged word and would undo the DMA's bytes when it drains (C1).
 - Repartition. Before the first set, the engine waits until a fill already allocated to the way has written its tag (C2). It then takes one set of the way at a time. It blocks core and DMA grants to the way, waits until S1, S2 and the store buffer hold no store to it, reads the tag and the four words of a dirty line into a victim line buffer, writes the tag invalid and releases the way (R3). For a line that is valid and dirty the engine first asks the top for a victim-buffer entry, and blocks the way only once it is granted, so that the core is not held while the victim buffer is full. No fill allocates into a way under repartition. The engine takes the way after waiting 16 cycles, so a steady core stream cannot starve it (R6). From scratchpad back to cache, it writes the way's 64 tags invalid.
 
 Top
@@ -835,8 +835,8 @@ Two changes are delivered as a metal-only respin. Every layer below M1 stays as 
      - what the base carries
    * - a
      - partition
-     - When the DMA has lost its scratchpad way to the core three times, it goes ahead of the core and of every drain of its way until it is granted. This adds a counter of three spare flops beside the arbiter, and a gate on the core's request and on the forced-drain signal, on the arbiter's grant path.
-     - at least 100 ps of slack on the grant path, spare groups next to the arbiter, the store grant that waits for a free entry, and drains that the buffer does not force giving way to the DMA
+     - When the DMA has lost its scratchpad way to the core three cycles running, the core's request is held and the DMA goes ahead. This adds a counter of three spare flops beside the arbiter, and a gate on the core's request and on the forced-drain signal, on the arbiter's grant path.
+     - at least 100 ps of slack on the grant path, spare groups next to the arbiter, the store grant that waits for a free entry, drains that the buffer does not force giving way to the DMA, DMA writes with every strobe set that read nothing, and DMA entries that drain ahead of the core's entries of their way
    * - b
      - top
      - A repartition flush stalls while four or fewer victim-buffer entries are free, so demand evictions always find one. The top withholds the entry grants of flush lines at that threshold, counting granted entries as occupied (C5).
@@ -847,13 +847,11 @@ Change (a) awaits a customer's approval of the DMA's worst-case latency, and cha
 Respin (a)
 ~~~~~~~~~~
 
-The arbiter counts, for the DMA access in S1, the cycles in which the core's request in S1 is for the DMA's scratchpad way, or a store to the DMA's row in S2 or the store buffer holds the DMA back. Other waits, such as a drain that the buffer forces or, for a DMA write, a full buffer or a core store to another way, neither count nor clear the count. The count clears when the DMA is granted and in any cycle without a DMA request. From the third counted cycle on, until the DMA's grant, the core's request is held in S1 and no drain takes the DMA's way, forced or not. Drains of the other ways go on. The DMA is then granted in the first of these cycles unless a store to its row is still ahead of it, or, for a write, no entry is free. In those cases the drains of its way run while the core is held, and the grant follows as soon as they are done.
+The arbiter counts lost cycles of the DMA. A cycle is lost when the DMA's request in S1 is refused, for whatever reason, or when a DMA store waits in the store buffer while the core's request in S1 reads the way of the DMA's last request. After three lost cycles running the core's request is held in S1: for one cycle where only a DMA entry waits, and until the grant where a DMA request does. While the core is held no drain is forced, so a drain that the DMA's request would lose its way to yields to it as usual, and the DMA's entry, which drains ahead of the core's entries of its way, takes the free cycle. The count clears in every cycle in which nothing is lost and after the DMA has gone ahead.
 
-Counting only the core's request for the DMA's way keeps the core's own traffic at full rate. A variant that counted every refused cycle held the core behind DMA writes to way 3 in the workload run, whose cores use ways 0 to 2, and measured 57.44 GB/s with 111 accesses late. The cycles spent waiting for a store to the DMA's row count, because the core can otherwise hold the row with one store after another. The rule is checked in the pipeline model (protocol models note, runs ``bank_pipeline_respin`` and ``bank_pipeline_respin_row``, and the pipeline's fault runs with the first order, 11 to 13 and 15). At the model's size of two ways and three store-buffer entries the DMA is refused at most 8 cycles on rows of its own and 6 on the core's row, and the core is held at most 3 and 4 cycles running.
+Counting every refused cycle keeps the counter to the DMA port's valid and grant, and a refusal that is not the core's, such as a fill write, a line read or a forced drain, costs the core at most one cycle in four. An earlier variant that counted every refused cycle held the core behind DMA writes to way 3 in the workload run and measured 57.44 GB/s. That was before DMA writes with every strobe set stopped reading their way, and the workload run now measures 57.61 GB/s on the respin's RTL. An entry counts as waiting only while the core reads the way, since a full core store there reads nothing and leaves the way to the drain. The way compared is that of the DMA's last request, so an entry of an earlier request to another way is counted against the later request's way.
 
-A DMA write uses its way twice, once in S1 to read the word that it merges and once when its entry drains. Left to drain beside the core, the DMA's entries filled the buffer while the core held the way, and the next write was then refused for want of an entry. A register (``entry_claimed``) therefore notes a cycle in which a DMA store waits in the buffer while the core's request is for the DMA's way, and in the next cycle the drains are forced as if the buffer were full, unless the DMA itself goes ahead. The core loses that cycle, and one more for each drain of its own stores to the way that are ahead of the DMA's entry.
-
-The bench measures each DMA access to way w of partition 0 against the same core stream without it (``+test=respin_a`` of ``make respin-a-bench``, on the respin's RTL as described here). Refused cycles are the access's latency over that of the access alone, and stalled cycles are cycles in which the stream's responses fall behind its run alone.
+The bench measures each DMA access to way w of partition 0 against the same core stream without it (``+test=respin_a`` of ``make respin-a-bench``, on the respin's RTL as described here). Refused cycles are the access's latency over that of the access alone, and stalled cycles are cycles in which the stream's responses fall behind its run alone. A write's response leaves when its entry is written, so its refused cycles do not include the drain. A quarter of the bench's writes have some strobes clear. The figures in brackets are for writes with every strobe set.
 
 .. list-table::
    :header-rows: 1
@@ -864,25 +862,29 @@ The bench measures each DMA access to way w of partition 0 against the same core
      - stalled cycles for one access
      - longest stall, cycles running
    * - loads in every cycle
-     - 3 / 3
-     - 1 for a read, 2 for a write
-     - 1
+     - 3 / 3 (0)
+     - 2 (1)
+     - 1 (1)
    * - loads and full stores
-     - 3 / 3
-     - up to 4
-     - 3
+     - 3 / 3 (3)
+     - 2 (2)
+     - 1 (1)
    * - loads and narrow stores
-     - 3 / 5
-     - up to 3
-     - 5
+     - 3 / 5 (4)
+     - 3 (2)
+     - 3 (3)
+   * - a load, a load and a full store
+     - 3 / 3 (1)
+     - 1 (0)
+     - 1 (0)
    * - a load, a full store and a load of the DMA's row
      - 4
      - not measured
      - not measured
 
-Requirement 6a gives three refused cycles and one stalled cycle of the core for each access. Reads are refused three cycles beside every stream and stall a load stream for one. Writes meet the refused cycles beside loads and full stores but stall the core for the drain of their entry and of the core's own stores ahead of it, and beside narrow stores a write also waits for an entry while the core's merging stores fill the buffer. Both are misses of the respin and stand in the sign-off configuration's goals. A DMA access to the row of a core store still in the buffer waits for that store, as in the base, and its figure has no goal.
+Requirement 6a gives three refused cycles and one stalled cycle of the core for each access. Reads meet both beside every stream but narrow stores. A write with some strobes clear must read its word before its entry can drain, and the data macros have no byte enables, so it takes its way twice and the core loses two cycles where it uses the way in every cycle. Writes with every strobe set take their way once and meet 6a beside loads and beside the pattern load, load, full store. Beside a random mix of loads and full stores, the drain of the DMA's entry in a full store's cycle puts the core's own store a drain behind, which costs a second cycle later. Beside narrow stores the core's merging stores keep three entries in the buffer and take their way twice each, so a DMA store also waits for an entry, and the core's own stall for a forced drain falls next to the DMA's cycle. These are misses of the respin and stand in the sign-off configuration's goals and ``signoff/pending``. A DMA access to the row of a core store still in the buffer waits for that store, as in the base, and its figure has no goal.
 
-The change takes these spare cells (``flow/respin/part_a.tcl``): the counter and its logic from the group beside the arbiter, and the gates on the core's request, on the forced drain and on the match of the other entries from the groups nearest the signals they gate. Each spare flop holds its register as the RTL has it, and the logic reads its inverted output.
+The change takes these spare cells (``flow/respin/part_a.tcl``): the counter and its logic from the group beside the arbiter, and the gates on the core's request and on the forced drain from the groups nearest the signals they gate. Each spare flop holds its register as the RTL has it, and the logic reads its inverted output.
 
 .. list-table::
    :header-rows: 1
@@ -892,22 +894,22 @@ The change takes these spare cells (``flow/respin/part_a.tcl``): the counter and
      - count
      - function
    * - SDFHx1
-     - 4
-     - the count, one flop for each lost cycle, and ``entry_claimed``
+     - 3
+     - the count, one flop for each lost cycle
    * - AO22x1
-     - 8
-     - the match of the core's way with the DMA's (2), the clear of each count bit (3), and the forced drain's complement, wired as an OR of the base's complement, the count's top bit and ``entry_claimed``'s complement, one for each group of at most six of the 13 loads of the drain, which read it inverted (3)
+     - 4 and one for each group of drain loads
+     - the match of the core's way with the DMA's (2), a DMA entry beside the core's claim, a core read while the count's top bit is clear, and the forced drain, one for each group of at most six of its loads, wired as an AND of the drain and the count's top bit's complement, or as an OR of the base's complement and the count's top bit for loads that read it inverted
    * - NOR2xp33
-     - 11
-     - the claim, the lost cycle, the next count of each flop (3), an entry holding a DMA store (4) and the two pairs of entries without one (2)
+     - 9
+     - the claim, an entry holding a DMA store (4), the two pairs of entries without one (2) and the next count of bits 1 and 2
    * - NAND2xp5
-     - 7
-     - the ways differing, no claim, the gated core request, a store to the DMA's row in S2 or an entry, the count kept, a DMA entry, and its AND with the claim
+     - 8
+     - the ways differing, no claim, the gated core request, a DMA entry, the core's read of its word, the waiting entry, the count kept and the count going on
    * - INVx1
-     - 7
-     - ``core_valid`` beside its driver, the drain, the count's top bit, the core's way bits (2), ``entry_claimed`` and the DMA's grant
+     - up to 7
+     - ``core_valid`` beside its driver, the drain, the count's top bit, the core's way bits (2), the DMA's grant and the count going on
 
-That is 37 cells on ``l1d_part_route_12``'s database. The loads of the drain are split along their wider spread into groups of at most six, each with its own AO22 beside it: one AO22x1 for all 13 loads took 97.8 ps on the drain's path into the data macros' address. Where synthesis leaves loads that read the drain in its true polarity, each such group gets an AO22 wired as ``(drain_urgent & ~count2) | (entry_claimed & ~count2)``, and the mapping differs by those gates. The base's group beside the arbiter holds 4 flops, 13 AO22, 12 NOR2, 10 inverters, 7 NAND2 and 2 buffers, enough for the counter and the drain rule. Gates on the base's tight nets (the drain, the core's request and the DMA's row matches) are taken beside those nets' drivers or loads, and the long wires to the counter are the new nets, which have slack. The counter's flops and their next-count logic have a whole cycle.
+The counts for the routed base are in the record of the run that made the respin. The loads of the drain are split along their wider spread into groups of at most six, each with its own AO22 beside it: one AO22x1 for all 13 loads took 97.8 ps on the drain's path into the data macros' address on an earlier base. Gates on the base's tight nets (the drain and the core's request) are taken beside those nets' drivers or loads, and the long wires to the counter are the new nets, which have slack. The counter's flops and their next-count logic have a whole cycle.
 
 Respin (b)
 ~~~~~~~~~~

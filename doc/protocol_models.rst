@@ -110,6 +110,8 @@ What it leaves out: link register stages, bursts and the AXI address and data ch
 Pipeline model
 --------------
 
+The pipeline model follows the DMA store rules and respin (a)'s rule as they stood before the changes of rows D7 and D8 of the design review. It does not yet count the drains of the same cycle as free entries for a DMA store, lets every DMA write read its word, keeps every way's stores in program order, and counts respin (a)'s lost cycles as described below. Those changes are checked by the testbench alone until the model follows them.
+
 One firing of the rule ``clock`` is one cycle. Its parameters are the core's request in that cycle (none, a load, a full store or a store of one byte), and the request is taken if ``req_ready`` was 1. The port register and replay buffer form one queue of two entries whose head is arbitrated in S1, S2 looks up the tags, forwards from the store buffer and answers, and ``req_ready`` is registered from the next state. The arbiter grants tag and data macros per way in the order fill write, victim read, store drain when the buffer is full or ``DRAIN_AHEAD`` entries hold core stores, the engine after its wait, the core, DMA, store drain and the engine. ``DRAIN_AHEAD`` is one less than the store buffer's size, 3 of 4 in the design. Each way drains its oldest entry once that entry has merged, so two entries can leave in one cycle. The core's request holds its ways against the DMA and the drains below it even when it is not granted, as in the design. A core store is granted in S1 only while the entries in use plus the stores in S2 leave one entry free, and a DMA write only while they leave two, so that a core store entering beside it still finds one. A DMA write enters the store buffer whole at the end of S2, behind a core store of the same cycle, and drains like a core store. A DMA access is not granted while a store to its row is in S2 or the store buffer, its own earlier write included. A drain that the buffer does not force gives way to a DMA access of its way, but not to one that the core's claim on the way holds off. With ``DMA_BEFORE_DRAIN`` false such a drain goes ahead of the DMA, as in the first base. A load or narrow store reads the data macros of every cache way it looks up, and a full store only the tags.
 
 With respin (a) the DMA counts the cycles in which the core's request is for its scratchpad way or a store to its row holds it back, and other waits neither count nor clear the count. From ``DMA_LIMIT`` counted cycles on, until its grant, the core's request is held and no drain takes way 1, forced or not. A register (``entry_claimed`` in the design) notes each cycle in which a DMA store's entry waits while the core's request is for way 1, and in the next cycle the drains of both ways are forced as if the buffer were full, unless the DMA goes first.

@@ -2226,6 +2226,28 @@
                        beside, alone + DMA_WRITE_SLACK, alone));
       if (core_idle(0)) fail("the core store stream to one cached line ended before the DMA write was answered");
       wait_core(0);
+
+      // loads, full stores and narrow stores of the line in random order, with DMA writes one after another
+      for (int i = 0; i < STREAM_OPS; i++) begin
+        case ($urandom_range(2))
+          0: void'(core_load(0, line));
+          1: void'(core_store(0, line, 16'hffff));
+          default: void'(core_store(0, line, random_narrow()));
+        endcase
+      end
+      cycles(20);
+      for (int k = 0; k < 16; k++) begin
+        write = dma_make(1'b1, 0, 3, (64 + k) * 16, 4, 1);
+        write.w_after_aw = 1'b0;
+        dma_write_queue.push_back(write);
+        wait_burst(write);
+        beside = write.end_edge - write.addr_edge;
+        if (beside > alone + DMA_WRITE_SLACK)
+          fail($sformatf("DMA write to scratchpad way 3 of partition 0 answered %0d cycles after its address beside loads, full and narrow stores of one cached line, expected at most %0d (%0d alone)",
+                         beside, alone + DMA_WRITE_SLACK, alone));
+      end
+      if (core_idle(0)) fail("the mixed core stream to one cached line ended before the DMA writes were answered");
+      wait_core(0);
     endtask
 
     task test_dma_write_stream();

@@ -1,7 +1,7 @@
 diff -ruN a/rtl/part/l1d_bank_arb.sv b/rtl/part/l1d_bank_arb.sv
 --- a/rtl/part/l1d_bank_arb.sv
 +++ b/rtl/part/l1d_bank_arb.sv
-@@ -53,6 +53,7 @@
+@@ -55,6 +55,7 @@
  
    input  logic                store_room,
    input  logic                dma_store_room,
@@ -9,51 +9,46 @@ diff -ruN a/rtl/part/l1d_bank_arb.sv b/rtl/part/l1d_bank_arb.sv
    input  logic                inject_parity,
  
    // macro pins
-@@ -85,6 +86,13 @@
+@@ -88,6 +89,13 @@
    logic       inject_request;   // link pulse, registered
    logic       inject_armed;
    logic       inject_pending;
-+  logic       dma_lost;         // the core's request holds the DMA's way, or a store its row
-+  logic [2:0] dma_lost_count;   // cycles lost since the DMA's last grant, as a thermometer
++  logic       dma_lost;         // the DMA's request is refused, or its waiting entry lost its way to the core
++  logic [2:0] dma_lost_count;   // lost cycles running, as a thermometer
 +  logic       dma_first;
 +  logic       core_request;
 +  logic       drain_forced;
-+  logic       core_claim;       // the core's request is for the DMA's scratchpad way
-+  logic       entry_claimed;    // a DMA store's entry waited beside such a request
++  logic       core_claim;       // the core's request reads the way of the DMA's last request
++  logic       entry_held;       // ... while a DMA entry waits
  
    // REQUEST DECODE
    always_comb begin
-@@ -94,22 +102,50 @@
+@@ -97,22 +105,45 @@
      end
    end
  
 +  // DMA PRIORITY
-+  // From its third lost cycle on, the DMA goes ahead of the core and of every drain of its way,
-+  // until it is granted. The count has no reset: it clears in every cycle without a DMA request,
-+  // and the DMA port holds none in reset.
-+  assign core_claim = core_valid && (core_spm_ways & dma_data_rd) != 4'b0;
-+  assign dma_lost   = dma_blocked || core_claim;
++  // After three lost cycles running the core's request is held, for one cycle where a DMA entry
++  // waits and until the grant where a DMA request does. A DMA entry drains ahead of the core's
++  // entries of its way, so that cycle drains the DMA's own store. An entry counts as waiting while
++  // the core's request reads the way of the DMA's last request, since a full store there reads
++  // nothing and leaves the way to the drain. The count has no reset: it clears in every cycle in
++  // which nothing is lost, and in reset the DMA port and the store buffer hold nothing.
++  assign core_claim = core_valid && (core_data_rd & dma_ways) != 4'b0;
++  assign entry_held = dma_entry && core_claim;
++  assign dma_lost   = (dma_valid && !dma_grant) || entry_held;
 +
 +  always_ff @(posedge clk) begin
-+    if (!dma_valid || dma_grant) begin
++    if (!dma_lost || (dma_first && (!dma_valid || dma_grant))) begin
 +      dma_lost_count <= 3'b000;
-+    end else if (dma_lost) begin
++    end else begin
 +      dma_lost_count <= dma_lost_count | {dma_lost_count[1:0], 1'b1};
 +    end
 +  end
 +
 +  assign dma_first    = dma_lost_count[2];
 +  assign core_request = core_valid && !dma_first;
-+
-+  // A DMA store's entry that waited beside the core's request for the DMA's way forces the drains in
-+  // the next cycle, so that the DMA's entries never fill the buffer while the core holds the way. The
-+  // core loses that cycle to the drain. The condition is registered to keep the way compare off the
-+  // bank's grant path, and it needs no reset, since the entries are empty from the first reset edge.
-+  always_ff @(posedge clk) begin
-+    entry_claimed <= dma_entry && core_claim;
-+  end
-+
-+  assign drain_forced = (drain_urgent || entry_claimed) && !dma_first;
++  assign drain_forced = drain_urgent && !dma_first;
 +
    // The engine blocks the core from a held way, and from a requested way once its wait is over.
    assign core_blocked = repart_hold | (repart_hold_req & {4{repart_urgent}});
@@ -77,27 +72,35 @@ diff -ruN a/rtl/part/l1d_bank_arb.sv b/rtl/part/l1d_bank_arb.sv
    assign core_tag_live  = core_tag_rd & {4{core_live}};
    assign core_data_live = core_data_rd & {4{core_live}};
  
-@@ -125,7 +161,7 @@
+@@ -127,13 +158,13 @@
+   // cycle which respin (a) forces for the DMA is not taken by a drain of its way. It yields only to
    // a DMA request that the core's claim does not hold off, since that request takes no cycle.
    assign dma_yield        = dma_data_rd & {4{dma_allowed}} & ~(core_spm_ways & {4{core_live}});
-   assign drain_data_grant = drain_valid & ~fill_data_we & ~line_data_req
--                          & ({4{drain_urgent}} | (~core_data_live & ~dma_yield));
-+                          & ({4{drain_forced}} | (~core_data_live & ~dma_yield));
+-  assign drain_open       = drain_valid & ~fill_data_we & ~line_data_req & ({4{drain_urgent}} | ~core_data_live);
+-  assign drain_data_grant = drain_open & ({4{drain_urgent}} | ~dma_yield);
++  assign drain_open       = drain_valid & ~fill_data_we & ~line_data_req & ({4{drain_forced}} | ~core_data_live);
++  assign drain_data_grant = drain_open & ({4{drain_forced}} | ~dma_yield);
    assign drain_grant      = drain_data_grant;
  
+   // The store buffer counts these drains as done when it decides whether a DMA store has room,
+   // since a DMA request decides only the drain of its own way.
+-  assign drain_sure       = drain_open & ({4{drain_urgent}} | ~dma_data_rd);
++  assign drain_sure       = drain_open & ({4{drain_forced}} | ~dma_data_rd);
+ 
    // DMA LANE
+   // A core store to a scratchpad way claims that way against a DMA access that reads, even when the store reads no data,
 diff -ruN a/rtl/part/l1d_part.sv b/rtl/part/l1d_part.sv
 --- a/rtl/part/l1d_part.sv
 +++ b/rtl/part/l1d_part.sv
-@@ -141,6 +141,7 @@
-   logic [3:0]        drain_grant;
+@@ -143,6 +143,7 @@
+   logic [3:0]        drain_sure;
    logic          store_room;
    logic          dma_store_room;
 +  logic          store_dma_entry;
    logic          store_entering;
    logic [3:0]    store_way_busy;
  
-@@ -280,6 +281,7 @@
+@@ -284,6 +285,7 @@
      .dma_grant         (dma_grant),
      .store_room        (store_room),
      .dma_store_room    (dma_store_room),
@@ -105,7 +108,7 @@ diff -ruN a/rtl/part/l1d_part.sv b/rtl/part/l1d_part.sv
      .inject_parity     (inject_parity),
      .tag_ce            (tag_ce),
      .tag_we            (tag_we),
-@@ -364,6 +366,7 @@
+@@ -369,6 +371,7 @@
      .room           (store_room),
      .dma_room       (dma_store_room),
      .entering       (store_entering),
@@ -116,7 +119,7 @@ diff -ruN a/rtl/part/l1d_part.sv b/rtl/part/l1d_part.sv
 diff -ruN a/rtl/part/l1d_store_buf.sv b/rtl/part/l1d_store_buf.sv
 --- a/rtl/part/l1d_store_buf.sv
 +++ b/rtl/part/l1d_store_buf.sv
-@@ -46,6 +46,7 @@
+@@ -47,6 +47,7 @@
    output logic          room,            // for a core store
    output logic          dma_room,        // for a DMA store beside a core store
    output logic          entering,
@@ -124,7 +127,7 @@ diff -ruN a/rtl/part/l1d_store_buf.sv b/rtl/part/l1d_store_buf.sv
    output logic [3:0]    way_busy
  );
  
-@@ -241,6 +242,8 @@
+@@ -254,6 +255,8 @@
                       || (core_slots[0] && core_slots[1] && (core_slots[2] || core_slots[3]))
                       || (core_slots[2] && core_slots[3] && (core_slots[0] || core_slots[1]));
  

@@ -1,7 +1,7 @@
 diff -ruN a/tb/l1d_tb_tests.svh b/tb/l1d_tb_tests.svh
 --- a/tb/l1d_tb_tests.svh
 +++ b/tb/l1d_tb_tests.svh
-@@ -2451,6 +2451,226 @@
+@@ -2801,6 +2801,259 @@
        reserve_finish();
      endtask
  
@@ -17,6 +17,9 @@ diff -ruN a/tb/l1d_tb_tests.svh b/tb/l1d_tb_tests.svh
 +    int respin_row_wait;
 +    int respin_stall_run;
 +    int respin_stall_access;
++    int respin_full_wait;
++    int respin_full_run;
++    int respin_full_stall;
 +
 +    // one beat on way 1, with the data driven beside the address
 +    function dma_burst respin_make(bit write, int row);
@@ -41,10 +44,18 @@ diff -ruN a/tb/l1d_tb_tests.svh b/tb/l1d_tb_tests.svh
 +      return refused;
 +    endfunction
 +
-+    // kind 0 loads only, 1 loads and full stores, 2 loads and narrow stores
++    // kind 0 loads only, 1 loads and full stores, 2 loads and narrow stores, 3 a load, a load and a
++    // full store, repeated
++    int respin_pattern;
++
 +    function core_op respin_core_op(int kind);
 +      waddr_t addr;
 +      addr = spm_addr(1, $urandom_range(31));
++      if (kind == 3) begin
++        respin_pattern = (respin_pattern + 1) % 3;
++        if (respin_pattern != 0) return core_load(0, addr);
++        return core_store(0, addr, 16'hffff);
++      end
 +      if (kind == 0 || $urandom_range(1) == 0) return core_load(0, addr);
 +      return core_store(0, addr, kind == 1 ? 16'hffff : random_narrow());
 +    endfunction
@@ -52,7 +63,7 @@ diff -ruN a/tb/l1d_tb_tests.svh b/tb/l1d_tb_tests.svh
 +    // One DMA access, 2 to 9 cycles into a core stream that keeps a request for rows 0 to 31 of
 +    // the same way in every cycle, and then the same stream alone. The stream runs on for a few
 +    // cycles after the access, so that a stall that the access moves to a later cycle still counts.
-+    task respin_trial(int kind, bit write, output int refused, output int stall, output int stall_run);
++    task respin_trial(int kind, bit write, output int refused, output int stall, output int stall_run, output bit full);
 +      core_op ops[$];
 +      core_op twins[$];
 +      dma_burst burst;
@@ -68,6 +79,7 @@ diff -ruN a/tb/l1d_tb_tests.svh b/tb/l1d_tb_tests.svh
 +      lead = $urandom_range(9, 2);
 +      tail = 12;
 +      burst = respin_make(write, 64 + $urandom_range(191));
++      full = write && burst.strb[0] == 16'hffff;
 +      while (tail > 0) begin
 +        while (core_queue[0].size() < 4) ops.push_back(respin_core_op(kind));
 +        if (lead == 0) begin
@@ -107,15 +119,27 @@ diff -ruN a/tb/l1d_tb_tests.svh b/tb/l1d_tb_tests.svh
 +      int write_wait;
 +      int most_run;
 +      int most_stall;
++      bit full;
++      int full_wait;
++      int full_run;
++      int full_stall;
 +      read_wait = 0;
 +      write_wait = 0;
 +      most_run = 0;
 +      most_stall = 0;
++      full_wait = 0;
++      full_run = 0;
++      full_stall = 0;
 +      while (reads + writes > 0) begin
 +        write = $urandom_range(reads + writes - 1) < writes;
 +        if (write) writes--;
 +        else reads--;
-+        respin_trial(kind, write, refused, stall, stall_run);
++        respin_trial(kind, write, refused, stall, stall_run, full);
++        if (full) begin
++          if (refused > full_wait) full_wait = refused;
++          if (stall_run > full_run) full_run = stall_run;
++          if (stall > full_stall) full_stall = stall;
++        end
 +        if (write && refused > write_wait) write_wait = refused;
 +        if (!write && refused > read_wait) read_wait = refused;
 +        if (stall_run > most_run) most_run = stall_run;
@@ -123,6 +147,11 @@ diff -ruN a/tb/l1d_tb_tests.svh b/tb/l1d_tb_tests.svh
 +      end
 +      $display("respin (a) beside %s: refused cycles %0d for a DMA read and %0d for a write, core stall cycles %0d running and %0d for one access",
 +               name, read_wait, write_wait, most_run, most_stall);
++      $display("respin (a) beside %s, writes with every strobe set: refused cycles %0d, core stall cycles %0d running and %0d for one access",
++               name, full_wait, full_run, full_stall);
++      if (full_wait > respin_full_wait) respin_full_wait = full_wait;
++      if (full_run > respin_full_run) respin_full_run = full_run;
++      if (full_stall > respin_full_stall) respin_full_stall = full_stall;
 +      if (read_wait > respin_read_wait) respin_read_wait = read_wait;
 +      if (write_wait > respin_write_wait) respin_write_wait = write_wait;
 +      if (most_run > respin_stall_run) respin_stall_run = most_run;
@@ -206,6 +235,7 @@ diff -ruN a/tb/l1d_tb_tests.svh b/tb/l1d_tb_tests.svh
 +      respin_stream("loads", 0, 100, 100);
 +      respin_stream("loads and full stores", 1, 50, 50);
 +      respin_stream("loads and narrow stores", 2, 50, 50);
++      respin_stream("a load, a load and a full store", 3, 50, 50);
 +
 +      // the DMA's row with a core store ahead of it
 +      for (int k = -3; k <= 3; k++) begin
@@ -222,13 +252,16 @@ diff -ruN a/tb/l1d_tb_tests.svh b/tb/l1d_tb_tests.svh
 +      $display("FIGURE core_stall_run %0d", respin_stall_run);
 +      $display("FIGURE core_stall_per_dma %0d", respin_stall_access);
 +      $display("FIGURE dma_row_wait %0d", respin_row_wait);
++      $display("FIGURE full_write_wait %0d", respin_full_wait);
++      $display("FIGURE full_write_stall_run %0d", respin_full_run);
++      $display("FIGURE full_write_stall_per_dma %0d", respin_full_stall);
 +      check_settled();
 +    endtask
 +
      // RUN
      task initial_reset();
        rst_n_next = 1'b0;
-@@ -2525,6 +2745,7 @@
+@@ -2887,6 +3140,7 @@
          "registers": test_registers();
          "protocol": test_protocol();
          "flush_dma": test_flush_dma();

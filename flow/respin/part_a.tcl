@@ -6,9 +6,8 @@ source $::env(FLOW_SETTINGS)
 
 # RESPIN (A) ON THE ROUTED BASE
 # The count of the DMA's lost cycles sits in three spare flops beside the arbiter and its logic in
-# spare gates, and a fourth flop holds whether a DMA store's entry waited beside the core's claim on
-# the DMA's way. The only change to existing logic is that every load of core_valid and of drain_urgent
-# moves to a copy gated by the count, the drain's copy also forced by that fourth flop. The netlist is flat, so each base signal is found by its
+# spare gates. The only change to existing logic is that every load of core_valid and of drain_urgent
+# moves to a copy gated by the count. The netlist is flat, so each base signal is found by its
 # function over registers whose names survive, or through the gate that reads it.
 read_db $::env(RESPIN_BASE)
 kit_read_libs SS $level_vts $level_macros
@@ -378,11 +377,15 @@ for {set way 0} {$way < 4} {incr way} {
 set core_spm [find_function core_s1_spm $names \
     "([join $window |]) & ~([join $error |]) & ([join $way_terms |])"]
 
-# dma_blocked has the lookup's hit in its cone, so it is found through dma_valid. The arbiter ANDs
-# dma_valid with the DMA's other conditions, among them "no core store to the DMA's row in S2" and "no
-# entry holds a store to the DMA's row", which together are the complement of dma_blocked. They are the
-# inputs beside dma_valid whose cones reach the DMA's row and either the core's S2 address or the
-# entries' rows (l1d_part_route_12: an AND2 and an AND5). Without a request the count clears anyway.
+# The core's request reads its data unless it is a store with every strobe set. S2 takes the S1
+# request's write and full flags in every cycle, so both are found at those registers' inputs.
+set core_we [find_function core_s1_we \
+    [concat {*}[lmap entry {0 1 2} {list u_core_port.issue_ptr\[$entry\] u_core_port.g_entry\[$entry\].we_q}]] \
+    [join [lmap entry {0 1 2} {format {($r(u_core_port.issue_ptr[%d]) & $r(u_core_port.g_entry[%d].we_q))} $entry $entry}] |]]
+set core_full [find_function core_s1_full \
+    [concat {*}[lmap entry {0 1 2} {list u_core_port.issue_ptr\[$entry\] u_core_port.g_entry\[$entry\].full_q}]] \
+    [join [lmap entry {0 1 2} {format {($r(u_core_port.issue_ptr[%d]) & $r(u_core_port.g_entry[%d].full_q))} $entry $entry}] |]]
+
 proc cone_registers {net depth} {
     set registers {}
     set driver [driver_of $net]
@@ -400,39 +403,6 @@ proc cone_registers {net depth} {
     }
     return [lsort -unique $registers]
 }
-
-set dma_valid_root [root_nets $dma_valid]
-if {[llength $dma_valid_root] != 1 || [lindex $dma_valid_root 0 1] != 1} {
-    respin_fail "dma_valid is not made by one gate: $dma_valid_root"
-}
-set enter_free {}
-set slot_free {}
-foreach load [[lindex $dma_valid_root 0 0] getITerms] {
-    if {![$load isInputSignal]} continue
-    set master [[[$load getInst] getMaster] getName]
-    if {![string match AND* $master]} {
-        respin_fail "dma_valid drives $master [[$load getInst] getName], not an AND gate"
-    }
-    foreach iterm [[$load getInst] getITerms] {
-        set net [$iterm getNet]
-        if {![$iterm isInputSignal] || $net eq "NULL" || $net eq [lindex $dma_valid_root 0 0]} continue
-        set cone [cone_registers $net 10]
-        if {[lsearch -glob $cone {u_dma_port.s1_row*}] < 0} continue
-        if {[lsearch -glob $cone {u_store_buf.g_slot*.row_q*}] >= 0} {
-            lappend slot_free $net
-        } elseif {[lsearch -glob $cone {u_core_port.s2_addr*}] >= 0} {
-            lappend enter_free $net
-        }
-    }
-}
-set enter_free [lsort -unique $enter_free]
-set slot_free [lsort -unique $slot_free]
-if {[llength $enter_free] != 1 || [llength $slot_free] != 1} {
-    respin_fail "no single pair of row matches beside dma_valid: S2 [lmap net $enter_free {$net getName}], entries [lmap net $slot_free {$net getName}]"
-}
-set enter_free [lindex $enter_free 0]
-set slot_free [lindex $slot_free 0]
-puts "respin_a: no store to the DMA's row in S2 on [$enter_free getName], in an entry on [$slot_free getName]"
 
 # dma_grant: the DMA port's S2 valid register takes the grant, cleared in reset. Synthesis makes its
 # input a NOR2 of the reset register's complement and the grant's complement, or an AND2 of the reset
@@ -679,11 +649,11 @@ set other_way [spare_gate NAND2xp5_ASAP7_75t_L [list A $same(12) B $same(13)] Y 
 set no_claim [spare_gate NAND2xp5_ASAP7_75t_L [list A $nets(core_valid) B [signal_net $core_spm 1 respin_a_core_spm]] Y \
     respin_a_no_claim [driver_point $nets(core_valid)]]
 set claim [spare_gate NOR2xp33_ASAP7_75t_L [list A $other_way B $no_claim] Y respin_a_claim]
+
 # DMA ENTRY BESIDE THE CLAIM
 # An entry holds a DMA store when it is valid with its DMA flag set, read through the complements.
-# The spare flop takes the complement of "a DMA entry and the claim", so that its QN is the RTL's
-# entry_claimed. The forced drain's AND gates take it on their B side with the count's complement,
-# and the complement's OR gate takes its inverse beside the base's complement.
+# The entry waits while the claimed way is read, that is unless the core's request is a store with
+# every strobe set.
 set entry_terms {}
 for {set slot 0} {$slot < 4} {incr slot} {
     set valid_n [register_complement u_store_buf.slot_valid\[$slot\]]
@@ -696,52 +666,25 @@ set entries_low_n [spare_gate NOR2xp33_ASAP7_75t_L [list A [lindex $entry_terms 
 set entries_high_n [spare_gate NOR2xp33_ASAP7_75t_L [list A [lindex $entry_terms 2] B [lindex $entry_terms 3]] Y \
     respin_a_no_dma_entry23]
 set dma_entry [spare_gate NAND2xp5_ASAP7_75t_L [list A $entries_low_n B $entries_high_n] Y respin_a_dma_entry]
-set entry_claim_n [spare_gate NAND2xp5_ASAP7_75t_L [list A $dma_entry B $claim] Y respin_a_entry_claim_n]
-lassign [take_spare SDFHx1_ASAP7_75t_L entry_claimed] distance entry_flop
-lappend flops $entry_flop
-respin_connect [$entry_flop findITerm D] $entry_claim_n
-set entry_claimed [[$entry_flop findITerm QN] getNet]
-if {$entry_claimed eq "NULL"} {
-    respin_fail "[$entry_flop getName] drives no net from QN"
-}
-lappend used [format "%s SDFHx1_ASAP7_75t_L %.1f um entry_claimed, on %s" [$entry_flop getName] $distance [$entry_claimed getName]]
-foreach gate $forced_gates {
-    $gate setDoNotTouch 0
-    respin_connect [$gate findITerm B1] $entry_claimed
-    respin_connect [$gate findITerm B2] $count_n(2)
-    $gate setDoNotTouch 1
-}
-if {[llength $forced_complement_gates]} {
-    set entry_claimed_n [spare_gate INVx1_ASAP7_75t_L [list A $entry_claimed] Y respin_a_entry_claimed_n \
-        [list {*}[driver_point $entry_claimed] [pin_centre [lmap gate $forced_complement_gates {$gate findITerm A2}]]]]
-    foreach gate $forced_complement_gates {
-        $gate setDoNotTouch 0
-        respin_connect [$gate findITerm A2] $entry_claimed_n
-        $gate setDoNotTouch 1
-    }
-}
-
-# The match's NAND2 stands beside the matches' drivers, on the bank's address path, and drives the
-# wire to the arbiter (a NOR2xp33 there saw 323.5 ps at its output's load in run l1d_part_respin_5).
-set blocked [spare_gate NAND2xp5_ASAP7_75t_L [list A $enter_free B $slot_free] Y respin_a_blocked \
-    [list {*}[driver_point $enter_free] {*}[driver_point $slot_free]]]
-set lost_n [spare_gate NOR2xp33_ASAP7_75t_L [list A $blocked B $claim] Y respin_a_lost_n]
+set reads [spare_gate NAND2xp5_ASAP7_75t_L [list A [signal_net $core_we 1 respin_a_core_we] \
+    B [signal_net $core_full 1 respin_a_core_full]] Y respin_a_core_reads]
+set entry_claim [spare_gate AO22x1_ASAP7_75t_L [list A1 $dma_entry A2 $claim B1 LOW B2 LOW] Y respin_a_entry_claim]
+set reads_early [spare_gate AO22x1_ASAP7_75t_L [list A1 $reads A2 $count_n(2) B1 LOW B2 LOW] Y respin_a_reads_early]
+set entry_held_n [spare_gate NAND2xp5_ASAP7_75t_L [list A $entry_claim B $reads_early] Y respin_a_entry_held_n]
 
 # NEXT COUNT
-# The count clears on the DMA's grant and in any cycle without its request, and otherwise shifts a
-# one in on a lost cycle. A bit stays clear while it is clear and neither the lost cycle nor, above
-# bit 0, the bit below sets it.
+# A bit is set in the next cycle when the count goes on and, above bit 0, the bit below is set. It
+# goes on while the DMA's request is refused, and while its entry waits unless the core was already
+# held for it.
 if {$grant_n eq ""} {
     set grant_n [spare_gate INVx1_ASAP7_75t_L [list A $grant_input] Y respin_a_dma_grant_n [driver_point $grant_input]]
 }
 set keep_n [spare_gate NAND2xp5_ASAP7_75t_L [list A [signal_net $dma_valid 1 respin_a_dma_valid] B $grant_n] Y respin_a_keep_n]
-set clear(0) [spare_gate AO22x1_ASAP7_75t_L [list A1 $count_n(0) A2 $lost_n B1 LOW B2 LOW] Y respin_a_stays_clear0]
+set counting [spare_gate NAND2xp5_ASAP7_75t_L [list A $keep_n B $entry_held_n] Y respin_a_counting]
+set counting_n [spare_gate INVx1_ASAP7_75t_L [list A $counting] Y respin_a_counting_n]
+respin_connect [[lindex $flops 0] findITerm D] $counting
 for {set bit 1} {$bit < 3} {incr bit} {
-    set clear($bit) [spare_gate AO22x1_ASAP7_75t_L [list A1 $count_n($bit) A2 $count_n([expr {$bit - 1}]) \
-        B1 $count_n($bit) B2 $lost_n] Y respin_a_stays_clear$bit]
-}
-for {set bit 0} {$bit < 3} {incr bit} {
-    set next [spare_gate NOR2xp33_ASAP7_75t_L [list A $keep_n B $clear($bit)] Y respin_a_next$bit]
+    set next [spare_gate NOR2xp33_ASAP7_75t_L [list A $counting_n B $count_n([expr {$bit - 1}])] Y respin_a_next$bit]
     respin_connect [[lindex $flops $bit] findITerm D] $next
 }
 
