@@ -103,8 +103,14 @@ set macro_clock_groups {
 }
 set balanced_clocks {clk clk_cfg}
 set balance_buffer BUFx4_ASAP7_75t_L
+# The tree aims the partitions' registers block_clock_lag ps after the top's register mean, from which
+# the core ports' input budget counts, by balancing against a view latency that much shorter; the
+# block reports give arrivals against that aim. On top_route_12 u_part0's registers came 24 ps before
+# the mean and its input core_req_valid missed setup by 30.5 ps at sign-off, while the paths that the
+# partitions launch into top logic, which the ECO can repair, kept 16 ps or more.
+set block_clock_lag 15
 set block_latency [dict create l1d_part [dict create \
-    slow [string trim [read [open $abstract_dir/l1d_part_slow_latency.txt]]] \
+    slow [expr {[string trim [read [open $abstract_dir/l1d_part_slow_latency.txt]]] - $block_clock_lag}] \
     fast [string trim [read [open $abstract_dir/l1d_part_fast_latency.txt]]]]]
 
 # TIMING REPAIR
