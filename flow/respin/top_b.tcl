@@ -190,6 +190,13 @@ set open_low_short [spare_gate AO22x1_ASAP7_75t_L [list A1 $open_n(2) A2 $open_n
     respin_b_open_low_short]
 set flush_open [spare_gate NAND2xp5_ASAP7_75t_L [list A $open_high_zero B $open_low_short] Y respin_b_flush_open]
 
+# The centre in um of a pin's shapes.
+proc pin_point {iterm} {
+    global dbu
+    set box [$iterm getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+}
+
 # REQUESTS OF THE PARTITIONS
 # A west partition's request reaches the arbiter from its pins. An east partition's passes through a
 # register at the top, whose QN output carries the complement. Where the complement's logic loads,
@@ -247,6 +254,18 @@ if {[dict size $inverted_requests] > 0} {
     set flush_open_east [spare_gate BUFx2_ASAP7_75t_L [list A $flush_open] Y respin_b_flush_open_east $east_points]
 }
 
+# The west partitions' gates stand by their pins and take the open flag through a spare buffer of
+# their own, for the same reason.
+set west_points [driver_point $flush_open]
+foreach part {0 1 2 3} {
+    if {![dict exists $registers "reserve_valid\[$part\]"] && [$block findInst u_part$part] ne "NULL"} {
+        lappend west_points [pin_point [[$block findInst u_part$part] findITerm reserve_valid]]
+    }
+}
+if {[llength $west_points] > 1} {
+    set flush_open_west [spare_gate BUFx2_ASAP7_75t_L [list A $flush_open] Y respin_b_flush_open_west $west_points]
+}
+
 foreach part {0 1 2 3} {
     set valid_register "reserve_valid\[$part\]"
     if {[dict exists $inverted_requests $part]} {
@@ -285,9 +304,15 @@ foreach part {0 1 2 3} {
             respin_fail "u_part$part has no net on reserve_valid or reserve_flush"
         }
         set loads [request_loads $valid $part]
-        set flush_n [spare_gate INVx1_ASAP7_75t_L [list A $flush] Y respin_b_part${part}_flush_n]
-        set gated [spare_gate AO22x1_ASAP7_75t_L [list A1 $valid A2 $flush_n B1 $valid B2 $flush_open] Y \
-            respin_b_part${part}_reserve_valid]
+        # Both gates stand by the partition's pins, so that the partition drives only a short net and
+        # the AO22 drives the request's own route. Taken by the free count, the partition's
+        # reserve_flush drove 38.0 fF of wire to the inverter (486.6 ps from its clock pin) and the AO22
+        # 23.4 fF back, and setup missed by 114.5 ps into open_count (run top_respin_3).
+        set valid_pin [pin_point [$part_inst findITerm reserve_valid]]
+        set flush_pin [pin_point [$part_inst findITerm reserve_flush]]
+        set flush_n [spare_gate INVx1_ASAP7_75t_L [list A $flush] Y respin_b_part${part}_flush_n [list $flush_pin $valid_pin]]
+        set gated [spare_gate AO22x1_ASAP7_75t_L [list A1 $valid A2 $flush_n B1 $valid B2 $flush_open_west] Y \
+            respin_b_part${part}_reserve_valid [list $valid_pin $valid_pin [pin_centre $loads]]]
     }
     foreach iterm $loads {
         respin_connect $iterm $gated
