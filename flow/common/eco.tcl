@@ -1149,10 +1149,13 @@ proc eco_trim_hold_buffers {} {
 if {![info exists eco_skew_reach_um]} {
     set eco_skew_reach_um ""
 }
+if {![info exists eco_port_skew_reach_um]} {
+    set eco_port_skew_reach_um ""
+}
 set eco_skew_keep_ps 10.0
 
 proc eco_setup_skew {} {
-    global eco_skew_reach_um eco_skew_keep_ps eco_setup_margin eco_port_window_ps eco_port_leaf_take
+    global eco_skew_reach_um eco_port_skew_reach_um eco_skew_keep_ps eco_setup_margin eco_port_window_ps eco_port_leaf_take
     if {$eco_skew_reach_um eq ""} {
         return 0
     }
@@ -1218,6 +1221,7 @@ proc eco_setup_skew {} {
             set hold_room [expr {$hold eq "" ? 1e30 : $hold - $eco_skew_keep_ps}]
             set launch_room [expr {$launch - $eco_setup_margin - $eco_skew_keep_ps}]
             set latest [expr {[dict exists $ports $name] ? $mean + $eco_port_window_ps : 1e30}]
+            set reach [expr {[dict exists $ports $name] && $eco_port_skew_reach_um ne "" ? $eco_port_skew_reach_um : $eco_skew_reach_um}]
             lassign [$inst getLocation] rx ry
             set best ""
             set best_distance inf
@@ -1230,14 +1234,14 @@ proc eco_setup_skew {} {
                 if {$shift < $need || $shift > $launch_room || $leaf_slow > $latest} continue
                 if {$leaf_fast - $fast > $hold_room} continue
                 set distance [expr {(abs($lx - $rx) + abs($ly - $ry)) / double($dbu)}]
-                if {$distance <= $eco_skew_reach_um && $distance < $best_distance} {
+                if {$distance <= $reach && $distance < $best_distance} {
                     set best $leaf
                     set best_distance $distance
                 }
             }
             if {$best eq ""} {
                 puts [format "eco: register %s misses setup by %.1f ps at %.1f ps (mean %.1f), hold slack %s, launch slack %.1f ps: no later leaf within %.0f um" \
-                    $name [expr {-$slack}] $slow $mean $hold $launch $eco_skew_reach_um]
+                    $name [expr {-$slack}] $slow $mean $hold $launch $reach]
                 continue
             }
             $clock_pin disconnect

@@ -9,6 +9,10 @@ set eco_trim_hold_room_ps 20.0
 # A register that misses setup moves to a later leaf within 40 um (at 25 um on top_route_10's first
 # pass, u_cfg.wb_log[1] and nine more had none).
 set eco_skew_reach_um 40.0
+# A port register moves to a later leaf only within 15 um. On top_route_12 the L2 master's write
+# address registers moved 25 to 37 um to leaves within the port window as the round timed them, and
+# with the new clock wire they came 70.3 ps after the mean at sign-off (limit 55.55 ps).
+set eco_port_skew_reach_um 15.0
 # A port register moves to another leaf only as far as hold allows: an early one by the hold slack at
 # its inputs, a late one by that of the paths that it launches.
 set eco_port_hold_guard 1
