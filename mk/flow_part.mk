@@ -99,9 +99,10 @@ $(PART_BUILD)/7_route.spef: $(PART_BUILD)/stamps/extract
 # The ECO repairs on the extracted routed database what still misses, and routes the change, in two
 # rounds: the second works on the first's extracted database, where the first round's new nets have
 # their real wires.
-PART_ECO = $(subst timeout 1800,timeout 3600,$(subst -threads 4,-threads 8,$(PART_OPENROAD)))
+PART_ECO_RULES := flow/part/eco_rules.tcl
+PART_ECO = ECO_RULES=$(PART_ECO_RULES) $(subst timeout 1800,timeout 3600,$(subst -threads 4,-threads 8,$(PART_OPENROAD)))
 $(PART_BUILD)/stamps/eco1: $(PART_BUILD)/7_route.odb $(PART_BUILD)/7_route.spef PART_FORCE
-	$(call part_stamp,$(PART_BUILD)/7_route.odb $(PART_BUILD)/7_route.spef flow/common/eco.tcl flow/common/held_route.tcl flow/common/clock_tree.tcl flow/common/ports.tcl flow/common/figures.tcl $(PART_SETUP))
+	$(call part_stamp,$(PART_BUILD)/7_route.odb $(PART_BUILD)/7_route.spef flow/common/eco.tcl $(PART_ECO_RULES) flow/common/held_route.tcl flow/common/clock_tree.tcl flow/common/ports.tcl flow/common/figures.tcl $(PART_SETUP))
 
 $(PART_BUILD)/7_eco1.odb: $(PART_BUILD)/stamps/eco1
 	rm -f $@
@@ -121,7 +122,7 @@ $(PART_BUILD)/stamps/eco: $(PART_BUILD)/7_eco1.odb PART_FORCE
 	$(call part_stamp,$(PART_BUILD)/7_eco1.odb,one round)
 else
 $(PART_BUILD)/stamps/eco: $(PART_BUILD)/7_eco1.odb $(PART_BUILD)/7_eco1.spef PART_FORCE
-	$(call part_stamp,$(PART_BUILD)/7_eco1.odb $(PART_BUILD)/7_eco1.spef flow/common/eco.tcl flow/common/held_route.tcl flow/common/clock_tree.tcl flow/common/ports.tcl flow/common/figures.tcl $(PART_SETUP))
+	$(call part_stamp,$(PART_BUILD)/7_eco1.odb $(PART_BUILD)/7_eco1.spef flow/common/eco.tcl $(PART_ECO_RULES) flow/common/held_route.tcl flow/common/clock_tree.tcl flow/common/ports.tcl flow/common/figures.tcl $(PART_SETUP))
 endif
 
 $(PART_BUILD)/7_eco.odb: $(PART_BUILD)/stamps/eco

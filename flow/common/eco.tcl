@@ -781,7 +781,9 @@ proc eco_gate_enable_buffers {} {
 # registers).
 set eco_port_late_ps 47.0
 set eco_port_window_ps 30.0
-set eco_port_reach_um 20.0
+if {![info exists eco_port_reach_um]} {
+    set eco_port_reach_um 20.0
+}
 # A late port register behind a clock gate can't change nets, since every leaf of its gate's subtree
 # comes as late. Its leaf buffer is sized up to eco_port_leaf_cell instead. On l1d_part_route_10 the
 # core port's entry registers came 60.5 ps after the mean at sign-off, behind a BUFx4 leaf with seven

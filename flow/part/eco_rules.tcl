@@ -1,0 +1,13 @@
+# The partition's own ECO rules (flow/common/eco.tcl), each from a miss of run top_route_14. They are
+# kept apart from settings.tcl so that only the ECO stages read them.
+
+# The second round repaired setup to +1.6 ps in its own session, and the routed partition came out at
+# -13.2 ps in the flow and -15.1 ps at sign-off (out_ready to u_miss.out_data[60], through a HB4xp67
+# hold cell of 78 ps). The rounds therefore repair setup to a margin, and a hold cell on a path that
+# misses setup becomes a buffer where 20 ps of hold slack stays behind it.
+set eco_setup_margin 15
+set eco_trim_hold_room_ps 20.0
+
+# Three port registers of the core port's response (core_rsp_rdata[72], [76] and [80]) found no leaf
+# with room within 20 um and came 75.2 ps after the mean at sign-off.
+set eco_port_reach_um 30.0
