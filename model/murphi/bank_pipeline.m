@@ -6,9 +6,10 @@ const
   WAIT_LIMIT: REPART_WAIT + SB_ENTRIES + 1;   -- cycles the engine may be refused
   SPM: 2;                         -- the scratchpad word, decoded to way 1
   DRAIN_AHEAD: SB_ENTRIES - 1;    -- core entries at which a drain beats the core, 3 in the design
-  DMA_LIMIT: 3;                   -- cycles the DMA loses its way to the core before respin (a)
-  DMA_WAIT: 7;                    -- cycles a DMA access may be refused, with respin (a)
+  DMA_LIMIT: 3;                   -- lost cycles before respin (a) holds the core
+  DMA_WAIT: 7;                    -- cycles a DMA access may be refused
   CORE_HOLD: 4;                   -- cycles running the core may be held for the DMA, with respin (a)
+  ENTRY_WAIT: 4;                  -- cycles running a DMA entry may wait with no DMA grant, with respin (a)
   DMA_ROW: 3;                     -- the DMA's first own row of way 1, with DMA_OWN_ROW
   DMA_ROWS: 1;                    -- own rows that the DMA addresses
 
@@ -31,10 +32,9 @@ const
   -- ahead of the DMA.
   DMA_BEFORE_DRAIN: true;
 
-  -- Respin (a): the DMA counts the cycles in which the core's request is on its scratchpad way or
-  -- a store to its row holds it back, and after DMA_LIMIT of them the core is held and no drain
-  -- takes the way until the DMA's grant. A cycle in which a DMA store's entry waits while the
-  -- core's request is on way 1 forces every drain in the next cycle, unless the DMA goes first.
+  -- Respin (a): a cycle is lost when the DMA's request is refused, or when a DMA entry waits
+  -- while the core's request reads way 1. After DMA_LIMIT lost cycles running the core's request
+  -- is held and no drain is forced, until the DMA's grant or, with no DMA request, for one cycle.
   RESPIN_A: false;
 
   -- 0 is the design. Any other value removes one rule, and the run must fail.
@@ -49,15 +49,20 @@ const
   --   9  a DMA access is granted while a core store to its row is in S2 or the store buffer
   --  10  a DMA store is granted in S1 with one entry free, which a core store may take
   --  11  respin (a): a drain that the buffer forces still goes ahead of the DMA after its losses
-  --  12  respin (a): a cycle in which the DMA waits for another reason clears its count
-  --  13  respin (a): a cycle in which the DMA waits for a store to its row does not count
+  --  12  not used: the respin no longer has waits that it does not count
+  --  13  respin (a): a cycle in which the DMA waits for a store to its row is not lost
   --  14  a drain gives way to a DMA request that the core's claim holds off
-  --  15  respin (a): a DMA store's entry beside the core's request on way 1 forces no drain
+  --  15  not used: the respin no longer forces drains for a waiting DMA entry
   --  16  a core store is granted in S1 with no entry free for it at the end of S2
+  --  17  a DMA store counts no drain of the cycle as a free entry
+  --  18  a DMA store also counts the drain of the way that it reads as a free entry
+  --  19  a full DMA write loses its way to a core load as well
+  --  20  DMA entries drain in program order with the core's entries of their way
+  --  21  respin (a): a DMA entry beside the core's read of its way is not a lost cycle
   FAULT: 0;
 
-  -- True counts in the DMA's wait the cycles in which a DMA write lacks its second entry only
-  -- for core stores to a cache way. The respin does not count them.
+  -- True keeps the core in the second run off the scratchpad word and checks that its traffic
+  -- to line 0 cannot hold a DMA access off, in the base as well.
   WAIT_CACHE_STORES: false;
 
 type
@@ -74,6 +79,7 @@ type
   DmaCount: 0..DMA_LIMIT;
   DmaWait: 0..DMA_WAIT+1;
   HoldCount: 0..CORE_HOLD+1;
+  EntryCount: 0..ENTRY_WAIT+1;
 
   Request: record
     valid: boolean;
@@ -152,13 +158,14 @@ var
   engineCount: WaitCount;
   dmaPending: boolean;
   dmaWrite: boolean;
+  dmaFull: boolean;                   -- a write with every strobe set, which reads nothing
   dmaRow: EntryAddr;
   dmaS2: boolean;                     -- a DMA write in S2, entering the store buffer
   dmaS2Data: Word;
   dmaLost: DmaCount;                  -- respin (a) only
-  entryClaimed: boolean;              -- a DMA entry waited beside the core's request on way 1
   dmaWait: DmaWait;
   coreHeld: HoldCount;
+  entryWait: EntryCount;              -- cycles running in which a DMA entry waits and the DMA gets nothing
 
   -- L2 behind the link
   memory: array [Line] of Word;
@@ -207,6 +214,9 @@ begin
       return true;
     end;
   end;
+  if dmaS2 then
+    return true;
+  end;
   for i := 0 to SB_ENTRIES-1 do
     if i < sbCount & storeBuf[i].way = 1 then
       return true;
@@ -216,7 +226,7 @@ begin
 end;
 
 -- A store to the DMA's row in S2 or the store buffer, the DMA's own writes included. S1 needs
--- no check, because the core and the DMA are never granted one way in the same cycle.
+-- no check, because a core store to way 1 in S1 holds off every DMA access.
 function StoreToDmaRow(): boolean;
 begin
   if !dmaPending then
@@ -251,18 +261,13 @@ begin
 end;
 
 -- Entries in use plus the stores in S2, which take theirs at the end of the cycle whether they
--- hit or not. False leaves out the core's stores to a cache way.
-function EntriesTaken(cacheStores: boolean): 0..SB_ENTRIES+2;
+-- hit or not.
+function EntriesTaken(): 0..SB_ENTRIES+2;
 var
   count: 0..SB_ENTRIES+2;
 begin
-  count := 0;
-  for i := 0 to SB_ENTRIES-1 do
-    if i < sbCount & (cacheStores | storeBuf[i].dma | storeBuf[i].addr = SPM) then
-      count := count + 1;
-    end;
-  end;
-  if s2.valid & s2.store & (cacheStores | s2.addr = SPM) then
+  count := sbCount;
+  if s2.valid & s2.store then
     count := count + 1;
   end;
   if dmaS2 then
@@ -281,9 +286,17 @@ begin
   return false;
 end;
 
--- The oldest entry of a way, if it has finished its merge, or SB_ENTRIES.
+-- The oldest DMA entry of a way, else its oldest entry if that has finished its merge, or
+-- SB_ENTRIES.
 function DrainCandidate(w: Way): 0..SB_ENTRIES;
 begin
+  if FAULT != 20 then
+    for i := 0 to SB_ENTRIES-1 do
+      if i < sbCount & storeBuf[i].way = w & storeBuf[i].dma then
+        return i;
+      end;
+    end;
+  end;
   for i := 0 to SB_ENTRIES-1 do
     if i < sbCount & storeBuf[i].way = w then
       return storeBuf[i].merging ? SB_ENTRIES : i;
@@ -463,7 +476,8 @@ var
   urgent: boolean;
   room: boolean;
   dmaRoom: boolean;
-  cacheStoresHoldDma: boolean;
+  sureDrains: 0..2;
+  drainOpen: array [Way] of boolean;
   dmaYield: boolean;
   drainWaits: boolean;
   outcome: Outcome;
@@ -479,9 +493,13 @@ var
   victimDirty: boolean;
   dmaBlocked: boolean;
   dmaAllowed: boolean;
-  dmaForce: boolean;
+  dmaReads: boolean;
+  dmaFirst: boolean;
+  coreClaim: boolean;
+  entryHeld: boolean;
+  dmaLostNow: boolean;
   dmaEntryWaits: boolean;
-  claimNext: boolean;
+  dmaEntryDrains: boolean;
 begin
   for w: Way do
     tagUsed[w] := false;
@@ -498,12 +516,10 @@ begin
   victimDirty := false;
   engineUrgent := engineState = EngineRequest & engineCount >= REPART_WAIT & FAULT != 4;
   dmaBlocked := StoreToDmaRow() & FAULT != 9;
-  room := EntriesTaken(true) <= SB_ENTRIES - 1;
-  dmaRoom := EntriesTaken(true) <= SB_ENTRIES - 2 | (FAULT = 10 & room);
-  cacheStoresHoldDma := !dmaRoom & EntriesTaken(false) <= SB_ENTRIES - 2;
-  dmaForce := RESPIN_A & dmaLost = DMA_LIMIT;
-  urgent := (DrainUrgent() | (RESPIN_A & entryClaimed)) & !(dmaForce & FAULT != 11);
-  dmaEntryWaits := RESPIN_A & DmaEntry() & FAULT != 15;
+  dmaReads := dmaPending & spm1 & !(dmaWrite & dmaFull);
+  room := EntriesTaken() <= SB_ENTRIES - 1;
+  dmaFirst := RESPIN_A & dmaLost = DMA_LIMIT;
+  urgent := DrainUrgent() & !(dmaFirst & FAULT != 11);
 
   -- ARBITER: engine line read, fill write, victim read
   if engineState = EngineRead | engineState = EngineInvalidate then
@@ -553,10 +569,6 @@ begin
     coreReq := queue[0];
   end;
 
-  -- As in the design, the claim needs no DMA request in S1, because the DMA's way decode is not
-  -- qualified by its valid.
-  claimNext := dmaEntryWaits & coreReq.valid & coreReq.addr = SPM & spm1;
-
   grantCore := false;
   coreLive := false;
   coreClaims := false;
@@ -574,7 +586,7 @@ begin
         coreWays[w] := CacheWay(w);
       end;
     end;
-    coreLive := !dmaForce &
+    coreLive := !dmaFirst &
                 !(coreWays[1] & (EngineHolds() | (engineUrgent & FAULT != 8)));
     coreClaims := coreLive & coreReq.addr = SPM & spm1;
     coreFree := coreLive & (!coreReq.store | room | FAULT = 16);
@@ -594,39 +606,78 @@ begin
     end;
   end;
 
-  -- A DMA store keeps an entry free for a core store that enters beside it.
+  -- The respin's claim needs no DMA request in S1, because the DMA's way decode is not
+  -- qualified by its valid, as in the design.
+  coreClaim := coreReq.valid & coreReadsData & coreWays[1] & spm1;
+  dmaEntryWaits := DmaEntry();
+  entryHeld := RESPIN_A & dmaEntryWaits & coreClaim & FAULT != 21;
+
+  -- DMA ROOM
+  -- A DMA store keeps an entry free for a core store that enters beside it. Drains that no DMA
+  -- request can hold back count as free entries: forced drains, and drains of a way that the
+  -- DMA does not read.
+  sureDrains := 0;
+  for w: Way do
+    drainOpen[w] := false;
+    candidate := DrainCandidate(w);
+    if drainIndex[w] < SB_ENTRIES then
+      candidate := drainIndex[w];
+    elsif !urgent & (FAULT != 7 | grantCore) & candidate < SB_ENTRIES & !dataUsed[w] &
+          !(coreLive & coreWays[w] & coreReadsData) then
+      drainOpen[w] := true;
+      if w = 1 & dmaReads & FAULT != 18 then
+        candidate := SB_ENTRIES;
+      end;
+    else
+      candidate := SB_ENTRIES;
+    end;
+    if candidate < SB_ENTRIES & FAULT != 17 then
+      sureDrains := sureDrains + 1;
+    end;
+  end;
+  dmaRoom := EntriesTaken() <= SB_ENTRIES - 2 + sureDrains | (FAULT = 10 & room);
+
   dmaAllowed := dmaPending & spm1 & !dmaBlocked & !EngineHolds() & !engineUrgent &
                 !(dmaWrite & !dmaRoom);
 
   -- A DMA request that the core's claim holds off takes no cycle, so no drain waits for it.
-  dmaYield := DMA_BEFORE_DRAIN & dmaAllowed & (!coreClaims | FAULT = 14);
+  dmaYield := DMA_BEFORE_DRAIN & dmaAllowed & dmaReads & (!coreClaims | FAULT = 14);
 
   -- ARBITER: store drain into free data macros, DMA, engine before its wait
   drainWaits := false;
-  if !urgent & (FAULT != 7 | grantCore) then
-    for w: Way do
-      candidate := DrainCandidate(w);
-      if candidate < SB_ENTRIES & !dataUsed[w] & !(coreLive & coreWays[w] & coreReadsData) then
-        if w = 1 & dmaYield then
-          drainWaits := true;
-        else
-          drainIndex[w] := candidate;
-          dataUsed[w] := true;
-        end;
+  for w: Way do
+    if drainOpen[w] then
+      if w = 1 & dmaYield then
+        drainWaits := true;
+      else
+        drainIndex[w] := DrainCandidate(w);
+        dataUsed[w] := true;
       end;
     end;
   end;
 
-  -- A DMA access to a cache way gets its error without a grant.
+  -- A DMA access to a cache way gets its error without a grant. A write with every strobe set
+  -- reads nothing, so only a core store to way 1 holds it off.
   grantDma := false;
   if dmaPending & !spm1 then
     grantDma := true;
-  elsif dmaAllowed & !coreClaims & !dataUsed[1] then
+  elsif dmaAllowed & dmaReads then
+    if !coreClaims & !dataUsed[1] then
+      grantDma := true;
+      dataUsed[1] := true;
+    end;
+  elsif dmaAllowed & !(coreClaims & (coreReq.store | FAULT = 19)) then
     grantDma := true;
-    dataUsed[1] := true;
   end;
 
-  if dmaForce & dmaAllowed then
+  dmaEntryDrains := false;
+  for w: Way do
+    if drainIndex[w] < SB_ENTRIES then
+      dmaEntryDrains := dmaEntryDrains | storeBuf[drainIndex[w]].dma;
+    end;
+  end;
+
+  if dmaFirst & dmaAllowed then
     assert grantDma "the DMA wins the cycle after its losses";
   end;
 
@@ -737,7 +788,8 @@ begin
     ClearRequest(s2);
   end;
 
-  -- A DMA store enters whole, behind a core store of the same cycle.
+  -- A DMA store enters whole, behind a core store of the same cycle. The core's reference takes
+  -- it here, after a load granted beside it has been answered.
   if dmaS2 then
     assert sbCount < SB_ENTRIES "store buffer overflow";
     undefine entry;
@@ -747,6 +799,7 @@ begin
     entry.merging := false;
     if !DMA_OWN_ROW then
       entry.data := dmaS2Data;
+      reference[SPM] := dmaS2Data;
     end;
     storeBuf[sbCount] := entry;
     sbCount := sbCount + 1;
@@ -843,16 +896,15 @@ begin
     end;
   end;
 
-  -- DMA access, after the store answered in S2 in program order. A write goes through S2 into
-  -- the store buffer, and the core's reference takes it at the grant.
+  -- DMA access. A write goes through S2 into the store buffer, and a partial one takes the
+  -- bytes that it leaves out from the word read in S1.
   if grantDma & dmaAllowed then
     if dmaWrite then
       dmaS2 := true;
       if !DMA_OWN_ROW then
         for b: ByteIndex do
-          dmaS2Data[b] := 1 - data[1][b];
+          dmaS2Data[b] := (dmaFull | b = 0) ? 1 - data[1][b] : data[1][b];
         end;
-        reference[SPM] := dmaS2Data;
       end;
     elsif !DMA_OWN_ROW then
       for b: ByteIndex do
@@ -862,37 +914,40 @@ begin
     end;
   end;
 
-  -- Respin (a) counts the cycles in which the core's request holds the DMA's way or a store to
-  -- its row holds the DMA back. Any other wait neither counts nor clears. The checks leave out
-  -- cycles in which a DMA write lacks an entry only for core stores to a cache way, which the
-  -- respin does not count, and cycles in which the engine holds the scratchpad way, which only
-  -- the model's engine does.
+  -- RESPIN (A) COUNT
+  -- The checks leave out cycles in which the engine holds the scratchpad way, which only the
+  -- model's engine does.
   if RESPIN_A then
-    if grantDma | !dmaPending | !spm1 then
+    dmaLostNow := (dmaPending & !grantDma & !(dmaBlocked & FAULT = 13)) | entryHeld;
+    if !dmaLostNow | (dmaFirst & (!dmaPending | grantDma)) then
       dmaLost := 0;
-      dmaWait := 0;
-    else
-      if (coreClaims | (dmaBlocked & FAULT != 13)) & dmaLost < DMA_LIMIT then
-        dmaLost := dmaLost + 1;
-      elsif !coreClaims & !dmaBlocked & FAULT = 12 then
-        dmaLost := 0;
-      end;
-      if !(dmaWrite & cacheStoresHoldDma & !WAIT_CACHE_STORES) & !EngineHolds() & !engineUrgent &
-         dmaWait <= DMA_WAIT then
-        dmaWait := dmaWait + 1;
-      end;
+    elsif dmaLost < DMA_LIMIT then
+      dmaLost := dmaLost + 1;
     end;
-    if !(dmaForce & coreReq.valid) then
+    if !(dmaFirst & coreReq.valid) then
       coreHeld := 0;
     elsif !EngineHolds() & !engineUrgent & coreHeld <= CORE_HOLD then
       coreHeld := coreHeld + 1;
     end;
-    entryClaimed := claimNext;
+    if !dmaEntryWaits | dmaEntryDrains | grantDma then
+      entryWait := 0;
+    elsif entryWait <= ENTRY_WAIT then
+      entryWait := entryWait + 1;
+    end;
+  end;
+
+  if RESPIN_A | WAIT_CACHE_STORES then
+    if grantDma | !dmaPending | !spm1 then
+      dmaWait := 0;
+    elsif !EngineHolds() & !engineUrgent & dmaWait <= DMA_WAIT then
+      dmaWait := dmaWait + 1;
+    end;
   end;
 
   if grantDma then
     dmaPending := false;
     undefine dmaWrite;
+    undefine dmaFull;
     if !dmaS2 then
       undefine dmaRow;
     end;
@@ -978,19 +1033,23 @@ begin
   undefine engineCount;
   dmaPending := false;
   undefine dmaWrite;
+  undefine dmaFull;
   undefine dmaRow;
   dmaS2 := false;
   undefine dmaS2Data;
   if RESPIN_A then
     dmaLost := 0;
-    dmaWait := 0;
     coreHeld := 0;
-    entryClaimed := false;
+    entryWait := 0;
   else
     undefine dmaLost;
-    undefine dmaWait;
     undefine coreHeld;
-    undefine entryClaimed;
+    undefine entryWait;
+  end;
+  if RESPIN_A | WAIT_CACHE_STORES then
+    dmaWait := 0;
+  else
+    undefine dmaWait;
   end;
 end;
 
@@ -1001,7 +1060,8 @@ end;
 ruleset present: boolean; store: boolean; addr: Addr; size: 0..2 do
   rule "clock"
     (present | (!store & addr = 0)) & (store | size = 0) &
-    (SPM_RUN ? (addr != 1 & !(store & addr = 0 & size != 0 & !LINE_NARROW_STORES))
+    (SPM_RUN ? (addr != 1 & !(store & addr = 0 & size != 0 & !LINE_NARROW_STORES) &
+                !(WAIT_CACHE_STORES & addr = SPM))
              : (addr != SPM & !(store & addr = 1)))
   ==>
     var
@@ -1046,12 +1106,16 @@ rule "repartition command"
 end;
 
 -- The DMA runs only beside a core that addresses the scratchpad.
-ruleset write: boolean; row: 0..DMA_ROWS-1 do
+-- A partial write sets byte 0 only.
+ruleset write: boolean; full: boolean; row: 0..DMA_ROWS-1 do
   rule "DMA request"
-    SPM_RUN & !dmaPending & !dmaS2 & (DMA_OWN_ROW | row = 0)
+    SPM_RUN & !dmaPending & !dmaS2 & (DMA_OWN_ROW | row = 0) & (write | full)
   ==>
     dmaPending := true;
     dmaWrite := write;
+    if write then
+      dmaFull := full;
+    end;
     dmaRow := DMA_OWN_ROW ? DMA_ROW + row : SPM;
   end;
 end;
@@ -1094,8 +1158,10 @@ invariant "the engine gets its way within the limit"
   engineState != EngineRequest | engineCount <= WAIT_LIMIT;
 
 invariant "the DMA waits at most DMA_WAIT cycles"
-  !RESPIN_A | dmaWait <= DMA_WAIT;
+  !(RESPIN_A | WAIT_CACHE_STORES) | dmaWait <= DMA_WAIT;
 
 invariant "the core is held at most CORE_HOLD cycles running"
   !RESPIN_A | coreHeld <= CORE_HOLD;
 
+invariant "a DMA entry waits at most ENTRY_WAIT cycles for the DMA's next grant or drain"
+  !RESPIN_A | entryWait <= ENTRY_WAIT;
