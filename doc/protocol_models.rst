@@ -3,7 +3,7 @@ Protocol models
 
 Two Murphi models check the rules that order misses, victim lines and fills between the partitions and the top, and the stalls and bypasses of the partition's bank pipeline. Both are run by Rumur at the smallest size at which requests collide. The message model ``model/murphi/link_protocol.m`` follows the link of the interface note (partition link section) at the granularity of messages and beats. The pipeline model ``model/murphi/bank_pipeline.m`` follows one partition cycle by cycle, with its tag, dirty, LRU, store buffer, replay buffer and victim line buffer state, and only the stalls and bypasses of the plan's bank pipeline.
 
-Each model is run several times with different constants, because one run with everything took longer than five minutes. The message model runs with two data values and DMA reads, with a third line and DMA writes, with respin (b), and with ``rst_n``. The pipeline model runs with two sets of core addresses, once with the DMA on two rows of its own, and twice with respin (a).
+Each model is run several times with different constants, because one run with everything took longer than five minutes. The message model runs with two data values and DMA reads, with a third line and DMA writes, with respin (b), and with ``rst_n``. The pipeline model runs with two sets of core addresses, once with the DMA on two rows of its own, once with DMA writes beside core traffic to a cached line, and twice with respin (a).
 
 Running the models
 ------------------
@@ -21,11 +21,11 @@ Running the models
    * - ``link_protocol``
      - two partitions, three line addresses (two in partition 0, one in partition 1), two data values, victim buffer of 2 entries, 1 victim line buffer per partition, DMA reads to partition 0 with the L2 copy
      - 2,002,368
-     - 56
+     - 61
    * - ``link_protocol_dma``
      - the same with three lines in partition 0, one data value, and DMA writes as well
      - 3,709,128
-     - 125
+     - 136
    * - ``link_protocol_respin``
      - three lines in partition 0, one data value, DMA reads, respin (b) with ``FLUSH_HOLD`` 1
      - 565,716
@@ -37,25 +37,29 @@ Running the models
    * - ``bank_pipeline``
      - one set, two ways, lines 0 and 1 (stores to line 0 only), two bytes per word, two values per byte, store buffer of 2 entries, 1 victim line buffer, no DMA
      - 3,701,770
-     - 52
+     - 60
    * - ``bank_pipeline_spm``
-     - the same, with line 0 (loads and full stores) and the scratchpad word in place of lines 0 and 1, DMA reads and writes of that word
-     - 2,222,714
-     - 39
+     - the same, with line 0 (loads and full stores) and the scratchpad word in place of lines 0 and 1, DMA reads and full and partial writes of that word
+     - 3,357,264
+     - 74
    * - ``bank_pipeline_dma_rows``
      - as ``bank_pipeline_spm`` without the engine, with a store buffer of 3 entries, and DMA reads and writes of two other rows of way 1
-     - 494,580
-     - 11
+     - 683,132
+     - 18
+   * - ``bank_pipeline_line_stores``
+     - as ``bank_pipeline_dma_rows`` with a store buffer of 4 entries, the core on line 0 alone with narrow stores as well, and the DMA's wait checked with ``DMA_WAIT`` 3
+     - 405,379
+     - 10
    * - ``bank_pipeline_respin``
-     - the same with respin (a), ``DMA_WAIT`` 8 and ``CORE_HOLD`` 3
-     - 2,018,268
-     - 52
+     - as ``bank_pipeline_dma_rows`` with respin (a), ``DMA_WAIT`` 5, ``CORE_HOLD`` 3 and ``ENTRY_WAIT`` 3
+     - 3,699,216
+     - 97
    * - ``bank_pipeline_respin_row``
-     - as ``bank_pipeline_spm`` without the engine, with a store buffer of 3 entries, respin (a), ``DMA_WAIT`` 6 and ``CORE_HOLD`` 4, and DMA reads and writes of the core's scratchpad word
-     - 718,200
-     - 19
+     - as ``bank_pipeline_spm`` without the engine, with a store buffer of 3 entries, respin (a), ``DMA_WAIT`` 6, ``CORE_HOLD`` 4 and ``ENTRY_WAIT`` 3, and DMA reads and writes of the core's scratchpad word
+     - 1,823,796
+     - 48
 
-These figures come from one ``make model`` with ``MODEL_THREADS=4``, run beside ``make model-faults`` and a place-and-route job, so the times vary by 10 to 30 % between runs. Every run passes. The first respin run failed with a lost store until the model took the design's stall of a store in S1 for a free entry (see What we found).
+These figures come from one ``make model`` with ``MODEL_THREADS=4``, and the times vary between runs. Every run passes.
 
 ``make model-faults`` runs each model once per entry of ``model/murphi/faults.txt``. Every entry sets the constant ``FAULT``, which removes one rule of the design, or sets ``DMA_BEFORE_DRAIN`` false for the first base order, with the constants of the run that the fault needs, and names the check that must fail. The target fails if a fault is missed or caught by another check. Single-threaded runs give the shortest trace, and the fired rules of each run are kept in ``build/model/faults/*.trace``. ``MODEL_THREADS`` also caps the threads of a fault run.
 
@@ -110,11 +114,15 @@ What it leaves out: link register stages, bursts and the AXI address and data ch
 Pipeline model
 --------------
 
-The pipeline model follows the DMA store rules and respin (a)'s rule as they stood before the changes of rows D7 and D8 of the design review. It does not yet count the drains of the same cycle as free entries for a DMA store, lets every DMA write read its word, keeps every way's stores in program order, and counts respin (a)'s lost cycles as described below. Those changes are checked by the testbench alone until the model follows them.
+The pipeline model follows the base's bank arbiter, store buffer and DMA port, and with ``RESPIN_A`` the arbiter of respin (a). It takes the DMA store's room with the drains of the same cycle, DMA writes with every strobe set that read nothing, and DMA entries that drain ahead of the core's entries of their way.
 
-One firing of the rule ``clock`` is one cycle. Its parameters are the core's request in that cycle (none, a load, a full store or a store of one byte), and the request is taken if ``req_ready`` was 1. The port register and replay buffer form one queue of two entries whose head is arbitrated in S1, S2 looks up the tags, forwards from the store buffer and answers, and ``req_ready`` is registered from the next state. The arbiter grants tag and data macros per way in the order fill write, victim read, store drain when the buffer is full or ``DRAIN_AHEAD`` entries hold core stores, the engine after its wait, the core, DMA, store drain and the engine. ``DRAIN_AHEAD`` is one less than the store buffer's size, 3 of 4 in the design. Each way drains its oldest entry once that entry has merged, so two entries can leave in one cycle. The core's request holds its ways against the DMA and the drains below it even when it is not granted, as in the design. A core store is granted in S1 only while the entries in use plus the stores in S2 leave one entry free, and a DMA write only while they leave two, so that a core store entering beside it still finds one. A DMA write enters the store buffer whole at the end of S2, behind a core store of the same cycle, and drains like a core store. A DMA access is not granted while a store to its row is in S2 or the store buffer, its own earlier write included. A drain that the buffer does not force gives way to a DMA access of its way, but not to one that the core's claim on the way holds off. With ``DMA_BEFORE_DRAIN`` false such a drain goes ahead of the DMA, as in the first base. A load or narrow store reads the data macros of every cache way it looks up, and a full store only the tags.
+One firing of the rule ``clock`` is one cycle. Its parameters are the core's request in that cycle (none, a load, a full store or a store of one byte), and the request is taken if ``req_ready`` was 1. The port register and replay buffer form one queue of two entries whose head is arbitrated in S1, S2 looks up the tags, forwards from the store buffer and answers, and ``req_ready`` is registered from the next state. The arbiter grants tag and data macros per way in the order fill write, victim read, store drain when the buffer is full or ``DRAIN_AHEAD`` entries hold core stores, the engine after its wait, the core, DMA, store drain and the engine. ``DRAIN_AHEAD`` is one less than the store buffer's size, 3 of 4 in the design. The core's request holds its ways against the DMA and the drains below it even when it is not granted, as in the design. A load or narrow store reads the data macros of every cache way it looks up, and a full store only the tags.
 
-With respin (a) the DMA counts the cycles in which the core's request is for its scratchpad way or a store to its row holds it back, and other waits neither count nor clear the count. From ``DMA_LIMIT`` counted cycles on, until its grant, the core's request is held and no drain takes way 1, forced or not. A register (``entry_claimed`` in the design) notes each cycle in which a DMA store's entry waits while the core's request is for way 1, and in the next cycle the drains of both ways are forced as if the buffer were full, unless the DMA goes first.
+Each way drains its oldest DMA entry, or else its oldest entry once that entry has merged, so two entries can leave in one cycle and DMA entries go ahead of the core's entries of their way. A core store is granted in S1 only while the entries in use plus the stores in S2 leave one entry free. A DMA write needs two, so that a core store entering beside it still finds one, and the drains granted in the same cycle that no DMA request can hold back count as free entries. These are forced drains and drains of a way that the DMA does not read. A DMA write enters the store buffer whole at the end of S2, behind a core store of the same cycle, and the core's reference takes it there.
+
+The DMA sends reads, writes of both bytes and writes of byte 0 alone. A read or a partial write reads way 1 in S1 and loses it to any core access of the way, to a fill, a victim read or a drain, and a partial write merges the word it read as it enters. A write of both bytes reads nothing and loses its way only to a core store to way 1. A DMA access is not granted while a store to its row is in S2 or the store buffer, its own earlier write included. A drain that the buffer does not force gives way to a DMA access that reads its way, but not to one that the core's claim on the way holds off. With ``DMA_BEFORE_DRAIN`` false such a drain goes ahead of the DMA, as in the first base.
+
+With respin (a) a cycle is lost when the DMA's request is refused for any reason, or when a DMA entry waits while the core's request in S1 reads way 1, the way of the DMA's requests. The count of lost cycles clears in a cycle with no loss, and when it is full and the DMA has no request or is granted. While it is full (``DMA_LIMIT``, 3 as in the design) the core's request is held and no drain is forced.
 
 A miss drains the store buffer, chooses the victim way by LRU among the cache ways not under repartition, reads a dirty victim into the victim line buffer, waits while its line is still in that buffer, requests the fill, writes the line and replays the missed request ahead of the two it cancelled. The repartition engine takes way 1 after waiting, holds it until no store to it is in S2 or the store buffer, reads a dirty line into the victim line buffer, writes the tag invalid, and changes the mode once no flush line is left in the partition. L2 behind the link returns the latest value of a line, or an error, at any time after the request, which the message model justifies.
 
@@ -126,8 +134,9 @@ The checks are these:
 - no fill writes a way under repartition, and a line is in at most one way
 - the engine is refused its way for at most ``REPART_WAIT + SB_ENTRIES + 1`` cycles (R6)
 - a DMA read returns the latest store to the scratchpad word, and a DMA write is seen by every later load
-- with respin (a), the DMA is granted in the first cycle after its ``DMA_LIMIT`` counted cycles in which no store to its row is ahead of it and, for a write, an entry is free
-- with respin (a), a DMA access is refused at most ``DMA_WAIT`` cycles, and the core is held at most ``CORE_HOLD`` cycles running
+- with respin (a), the DMA is granted in every cycle in which the count is full, no store to its row is ahead of it and, for a write, the store buffer has room for it
+- with respin (a), a DMA access is refused at most ``DMA_WAIT`` cycles, the core is held at most ``CORE_HOLD`` cycles running, and a DMA entry waits at most ``ENTRY_WAIT`` cycles running in which the DMA is neither granted nor drains an entry
+- with ``WAIT_CACHE_STORES``, in the base as well, a DMA access beside a core that addresses only line 0 is refused at most ``DMA_WAIT`` cycles
 - the store buffer, the replay queue and the victim line buffer never overflow
 - a drain that the buffer does not force waits only for a DMA access that takes its way in that cycle
 - no deadlock: a cycle without a new request moves a pipeline that holds work, unless it waits for the link or the engine is counting its wait
@@ -135,44 +144,20 @@ The checks are these:
 What we found:
 
 - The design as written passes all checks in every pipeline run.
+- With the drains of the same cycle counted as free entries, core traffic to a cache line no longer holds a DMA write off. With the core on line 0 alone, a DMA access waits at most 2 cycles with three entries and loads and full stores (8,630 states), and 3 cycles with narrow stores as well, at three entries (183,360 states) and at four (405,379 states, ``bank_pipeline_line_stores``). Each bound one lower fails. Without the count (fault 17) the core's loads and full stores of line 0 in turn hold a DMA write off without limit: the run with three entries fails ``DMA_WAIT`` 24 after 36 steps (10,614 states), with the core's load and full store repeating every two cycles from the DMA's request on.
+- Only the drains that no DMA request can hold back may count. If the drain of the way that a partial DMA write reads also counts (fault 18), the drain yields to the write, and the write and a core store overflow the buffer (14 steps).
+- The longest waits with respin (a) are 5 refused cycles with the DMA on two rows of its own and 6 on the core's row. The core is held 3 and 4 cycles running, and a DMA entry waits 3 cycles in both runs. Each bound one lower fails its check. The hold of 4 on the core's row is a DMA read of the scratchpad word behind the core's narrow store to that word: the count fills while the core loads the word and sends the store, and the core is then held while the store passes S2, merges and drains (9 steps).
+- A DMA entry must count as lost while the core reads its way (fault 21). Otherwise a core that loads the scratchpad word in every cycle keeps the entry's drain off way 1 for as long as it loads, since the count never starts (7 steps).
+- DMA entries must drain ahead of the core's entries of their way (fault 20). In program order a free cycle of way 1 drains the core's older entry first, and the DMA's entry then waits through three lost cycles, four cycles without a DMA grant or drain (9 steps).
+- A DMA entry can still wait behind the DMA's own reads of its way. A drain that the buffer does not force gives way to a DMA read, so when the count fills while a DMA read of another row is pending, the freed cycle goes to the read and the entry waits for the next three lost cycles. Counted from the entry's last chance to drain rather than from the DMA's last grant, ``ENTRY_WAIT`` 4 fails after 9 steps and ``ENTRY_WAIT`` 8 after 20 steps (three threads, so not the shortest trace), and we did not look for a bound. The write's response does not wait for the drain, and a DMA access to the entry's row waits for it and so counts, so meanwhile the entry only takes one of the buffer's entries.
 - Without the wait for stores to the DMA's row (fault 9), a DMA access granted while a narrow store is in S2 or the store buffer reads the word without the store's byte, and a DMA write is overwritten by the stale bytes that the store merged.
-- The first respin run lost a store (store buffer overflow) because the model lacked the design's own stall of a store in S1 until an entry is free for it. With that stall no store is lost, however the respin holds drains back. Without it (fault 16) a full store and two narrow stores to the scratchpad word fill the buffer beside a DMA write and a DMA read of the DMA's own row. In the DMA's third lost cycle a store is in S2, the drain gives way to the DMA, and the store finds no entry (10 steps). While the respin drained a DMA entry in the cycle in which it waited, fault 16 passed at these sizes. The registered drain leaves the entry in the buffer one cycle longer, and the overflow is back.
+- The design's stall of a store in S1 until an entry is free keeps every store, however the respin holds drains back. Without it (fault 16) the buffer overflows beside the respin (8 steps).
 - A DMA write must leave an entry free for a core store that enters beside it (fault 10). Granted with one entry free, a DMA write and a core store go through S2 together, and the buffer overflows (14 steps, without the respin).
-- A drain that the buffer does not force must give way only to a DMA access that the core's claim does not hold off (fault 14). Otherwise a full store to the scratchpad word, which claims way 1 without reading it, keeps the DMA off, and the drain of way 1 waits for nothing (5 steps).
-- With the first base order, in which a drain that the buffer does not force goes ahead of the DMA, the respin cannot give the DMA the cycle after its losses. In the shortest trace the DMA reads its row while the core sends a load, a full store and a load of the scratchpad word. The store's entry waits in the buffer, since the second load holds the way, and in the fourth cycle, with the core held, that drain takes way 1 and the DMA is refused a fourth time (24,495 states, six steps). This is the reason why the base now puts the DMA ahead of such a drain. Holding the drains back in the respin instead takes a gate on each of the four drain grants.
-- A drain that the buffer forces must give way as well in that cycle (fault 11). Otherwise two core stores to the scratchpad word fill the buffer to ``DRAIN_AHEAD`` core entries, and their forced drain takes the DMA's cycle.
-- The count must hold through waits that it does not count (fault 12). If such a wait clears it, a forced drain between the core's requests sets the DMA back to the start, and in the shortest trace a DMA write waits nine cycles.
-- Cycles waiting for a store to the DMA's row must count (fault 13). Otherwise each core store to the row costs the DMA its S2 and drain cycles besides the one cycle that counts, and two such stores keep it past the limit. In an earlier form of the model, a core that sent a narrow store to the row every fourth cycle kept the DMA waiting 15 cycles, four for each store (the request, S2, the merge and the drain).
-- Counting every refused cycle would bound the DMA's wait in every case, since a DMA write would also count the cycles in which core stores to another way take one of the two entries that it needs. It costs the core's throughput, however. The bench's workload run with that variant measured 57.44 GB/s with 111 accesses late, because the cores' stores to ways 0 to 2 held the DMA's writes to way 3. The respin therefore counts only the two causes above.
-- The longest waits are 8 refused cycles with the DMA on two rows of its own and 6 on the core's row, and the core is held 3 and 4 cycles running. Each bound one lower fails its check. With four entries and the DMA on one row of its own the figures are 8 and 3 (2,220,744 states), and again each bound one lower fails. The plan derives the figures for the design's sizes.
-- The registered drain of DMA entries changes none of these bounds at three entries. Without it (fault 15) both respin runs pass with the same figures. At four entries with one DMA row the core is then held 4 cycles running, while the DMA's bound stays 8. In the shortest trace (14 steps) a DMA write enters behind two core stores to the scratchpad word, the core loads that word in every cycle so that no drain of way 1 goes, and a DMA read of the DMA's row waits for the write's entry. The count reaches its limit, and the core is held while the three entries drain one per cycle and in the DMA's cycle.
-- The hold check counts only the cycles in which the respin holds the core, and the register's forced drains take the core's cycles as well. We therefore ran a copy of the model that also counts the cycles running in which the core's request is refused for any reason, with the register as in the design, without it, and with its note kept only while a DMA entry is still in the buffer. The longest such stalls are in the table below. Each passes and one lower fails, and the third form passes every bound above. At four entries the register costs the core a sixth cycle. There the core's narrow store to the scratchpad word waits one cycle for an entry, loses one to the drain of the full buffer and three to the register's drains, and is then held for a DMA read. The last of the three drains takes the core's own store behind the DMA's entry, because the register still holds its note in the cycle after that entry has left.
-
-  .. list-table::
-     :header-rows: 1
-     :widths: 40 20 20 20
-
-     * - run
-       - register as designed
-       - no register (fault 15)
-       - note only with a DMA entry
-     * - ``bank_pipeline_respin`` (three entries, two DMA rows)
-       - 5
-       - 4
-       - 4
-     * - ``bank_pipeline_respin_row`` (three entries, the core's row)
-       - 4
-       - 5
-       - 4
-     * - four entries, one DMA row
-       - 6
-       - 5
-       - 5
-
-- A DMA write needs two free entries, so core stores to a cache way can hold it off in cycles that the respin does not count and the wait check leaves out. ``WAIT_CACHE_STORES`` true counts them. With the constants of ``bank_pipeline_respin``, ``DMA_WAIT`` 12 and one thread, the check fails (2,139,372 states, 190 s), and it fails the same way with ``DMA_WAIT`` 24. Once line 0 is cached and a DMA write waits, the core alternates full stores and loads of line 0. One entry then waits with a store in S2, or two entries wait, and the state repeats every four cycles, so at three entries the DMA write is held off without limit.
-- With four entries and the same stream of loads and full stores of line 0 we did not see this. Counting these cycles, the DMA waits at most 9 cycles (``SB_ENTRIES`` 4 with the other constants of ``bank_pipeline_respin``, 6,388,860 states in 169 s, and 8 fails). Without them the design passes ``DMA_WAIT`` 8 and ``CORE_HOLD`` 3 at that size (6,556,668 states in 166 s).
-- With narrow stores to line 0 as well (``LINE_NARROW_STORES`` true, ``DMA_WAIT`` 16) the four-entry run failed after 13,604,267 states in 273 s on four threads, close to the time-out. One narrow store leaves two entries waiting, and alternating loads and full stores of line 0 then keep three entries taken, two with a store in S2 or three with a load. The state repeats every four cycles, so the DMA write is held off without limit at four entries too. The trace is not the shortest one, and we did not repeat the run on one thread.
-- With the stall for a free entry, removing the engine's hold of the core after its wait (fault 8) no longer fails a check at this size. In an earlier form of the model a stream of full stores to the way kept the buffer full and the drain on the data macros every cycle while the core took the tags, and the engine never got the way. That stream now waits for entries, and the engine gets the way in one of those cycles. The rule stays in the design, and fault 8 is recorded as a run that passes.
+- A drain that the buffer does not force must give way only to a DMA access that the core's claim does not hold off (fault 14). Otherwise a full store to the scratchpad word, which claims way 1 without reading it, keeps a DMA read off, and the drain of way 1 waits for nothing (5 steps).
+- With the first base order, in which a drain that the buffer does not force goes ahead of the DMA, the respin cannot give the DMA the cycle after its losses (6 steps). A drain that the buffer forces must give way as well in that cycle (fault 11, 6 steps).
+- Cycles waiting for a store to the DMA's row must count (fault 13). Otherwise each core store to the row costs the DMA its S2, merge and drain cycles besides the one cycle that counts, and the DMA waits past the limit (9 steps).
+- A full DMA write that also lost its way to core loads (fault 19) passes every check at these sizes. The rule saves refused cycles and holds of the core, which the bench's respin measurement counts and the model does not.
+- With the stall for a free entry, removing the engine's hold of the core after its wait (fault 8) no longer fails a check at this size. A stream of full stores to the way waits for entries, and the engine gets the way in one of those cycles. The rule stays in the design, and fault 8 is recorded as a run that passes.
 - With two entries and ``DRAIN_AHEAD`` 1 every store drains ahead of the core, so fault 7 runs with three entries.
 - The engine's longest wait after its wait was two cycles in the first run and three in the second, where stores to way 0 keep entering the buffer while the stores to way 1 drain. Each lost cycle drains one store to the engine's way, so we check ``REPART_WAIT + SB_ENTRIES + 1``. With the design's 16 cycles and four entries the same argument gives the way to the engine by the 22nd cycle of asking.
 - S2 must forward from the entry that entered the store buffer at the last edge and is still merging. Without it a load one cycle behind a narrow store reads the old byte, also when both come out of the replay buffer after a miss (fault 1).
@@ -184,23 +169,24 @@ What we decided in writing it:
 
 - One set and two ways. Way 0 stays a cache way and way 1 is the one that repartitions, in both directions. A line is one word of two bytes, so the victim read and the fill write take one cycle each (four in the design).
 - Every store writes the inverse of the value it replaces, in program order, so that a lost, stale or reordered store always shows and the core needs no choice of values. In the first run only line 0 is stored to, and line 1, which always holds 0, only forces evictions. The second run replaces line 1 with the scratchpad word and keeps line 0 to full stores. Together they cover narrow stores to a cache line and to the scratchpad, but no single run has both. The run with both did not finish in five minutes.
-- ``REPART_WAIT`` is 2 and the store buffer has two entries, three in the runs with DMA rows and the respin (16 and four in the design).
+- ``REPART_WAIT`` is 2 and the store buffer has two entries, three in the runs with DMA rows and the respin, and four in ``bank_pipeline_line_stores`` (16 and four in the design).
 - The store-buffer match of S1 is taken as the set of entries present in S2, which includes the store that was in S2 one cycle earlier.
-- The engine holds the way from its grant until the tag is written, and the core cannot enter S1 for the way during that time, so only S2 and the store buffer need checking for stores.
-- A DMA write writes the whole word with the inverse of its value, and the core's reference takes it at the grant, after a store answered in the same cycle. A DMA access to a cache way gets its error without a grant. The DMA has one access in flight and sends the next only once a write has left S2, which is sooner than the design's DMA port.
+- The engine holds the way from its grant until the tag is written, and the core cannot enter S1 for the way during that time, so only S2 and the store buffer need checking for stores. The engine's wait for stores to its way includes a DMA write in S2, since a write of both bytes can be granted beside the engine.
+- A DMA write writes the inverse of the bytes it sets. The core's reference takes it as it enters the store buffer, after a load granted beside it in S1 has been answered, since such a load reads the macro and no entry. A DMA access to a cache way gets its error without a grant. The DMA has one access in flight and sends the next only once a write has left S2, which is sooner than the design's DMA port.
 - The first run has no DMA. With DMA reads, and with the drains per way and the stall for a free entry of this model, it explored 17 million states in five minutes on two threads without finishing. The second run has DMA reads and writes of the scratchpad word with the engine.
-- The respin runs leave the engine out (``ENGINE_RUN`` false): way 1 is scratchpad from reset on. The design's engine never holds a scratchpad way, while the model's engine holds way 1 on its way back to cache, so the model's engine holds the DMA off and its cycles are left out of the respin's checks. ``bank_pipeline_dma_rows`` and ``bank_pipeline_respin`` give the DMA two rows of way 1 that the core does not address, so that only its own writes hold it back and its entries can wait beside its next access. With one row its own entry always blocked its next access, which hid the DMA's two-entry rule and the respin's drain of DMA entries. ``bank_pipeline_respin_row`` gives the DMA the core's scratchpad word and checks its data as well.
-- The DMA's wait leaves out cycles in which a DMA write lacks its second entry only for core stores to a cache way, which the respin does not count. ``WAIT_CACHE_STORES`` true counts them, and ``LINE_NARROW_STORES`` true adds narrow stores to line 0 to the second run's stream. Both are false in every run of ``make model``.
-- The register's note takes the core's request for way 1 without a DMA request in S1, as the design does, whose DMA way decode is not qualified by the DMA's valid. Taking it only with a DMA request gave the same bounds in both respin runs and at four entries.
+- The respin runs leave the engine out (``ENGINE_RUN`` false): way 1 is scratchpad from reset on. The design's engine never holds a scratchpad way, while the model's engine holds way 1 on its way back to cache, so the model's engine holds the DMA off and its cycles are left out of the respin's checks. ``bank_pipeline_dma_rows`` and ``bank_pipeline_respin`` give the DMA two rows of way 1 that the core does not address, so that only its own writes hold it back and its entries can wait beside its next access. ``bank_pipeline_respin_row`` gives the DMA the core's scratchpad word and checks its data as well.
+- ``WAIT_CACHE_STORES`` keeps the core of the second run off the scratchpad word, so that only its traffic to line 0 and the DMA's own entries can refuse the DMA, and checks the DMA's wait in the base. ``LINE_NARROW_STORES`` adds narrow stores to line 0 to the second run's stream. ``bank_pipeline_line_stores`` sets both.
+- The lost cycle of a waiting DMA entry takes the core's request for way 1 without a DMA request in S1, as the design does, whose DMA way decode is not qualified by the DMA's valid.
+- The entry check counts cycles in which the DMA gets nothing, so that a DMA read that takes the freed cycle ahead of the entry counts as the DMA's win.
 - Every request, store or load, gets one answer. A store answered with an error changes nothing.
 - Deadlock is checked in the rule ``clock`` itself. Rumur's own check looks for states whose every rule leaves them unchanged, and DMA requests and repartition commands can keep changing a stuck pipeline's state, so that check alone missed the deadlock of fault 7. Rumur's liveness check did not finish the first run in five minutes and made the second run six times longer. The check we use is slightly stronger than freedom from deadlock, since it also asks that the store buffer drains while the core is idle.
 
-What it leaves out: more than one set (the walk across sets), four-word lines, tag parity errors, narrow DMA writes, more than one scratchpad row in a run that also checks data, the ``SPM_BASE`` decode, ``rst_n``, the engine in the respin runs, DMA in the first run, and the throughput of the drain rule (57.6 GB/s and the R2 pattern), which the workload run measures. Runs with two store-buffer entries force every drain, so the order of the DMA and a drain that is not forced is checked only in ``bank_pipeline_dma_rows`` and the respin runs. The core's longest stall from all causes is not checked by ``make model``.
+What it leaves out: more than one set (the walk across sets), four-word lines, tag parity errors, more than one scratchpad row in a run that also checks data, the ``SPM_BASE`` decode, ``rst_n``, the engine in the respin runs, DMA in the first run, and the throughput of the drain rule (57.6 GB/s and the R2 pattern), which the workload run measures. Partial DMA writes set one of two bytes, so a write with some strobes clear is a single case. Runs with two store-buffer entries force every drain, so the order of the DMA and a drain that is not forced is checked only in ``bank_pipeline_dma_rows`` and the respin runs. The core's longest stall from all causes is not checked by ``make model``, and neither is the number of cycles that the core loses for each DMA access.
 
 Fault runs
 ----------
 
-Each entry removes one rule. The table gives the check that caught it, the states explored and the number of rule firings in the shortest trace.
+Each entry removes one rule. The table gives the check that caught it, the states explored and the number of rule firings in the shortest trace. Pipeline faults 12 and 15 removed rules that the respin no longer has, and their numbers are not used.
 
 .. list-table::
    :header-rows: 1
@@ -348,56 +334,74 @@ Each entry removes one rule. The table gives the check that caught it, the state
      - 9
      - a DMA access waits for core stores to its row
      - DMA read did not return the latest store
-     - 13,585
+     - 17,480
      - 8
    * - pipeline
      - 10
      - a DMA write waits in S1 for two free entries (two DMA rows)
      - store buffer overflow
-     - 244,163
+     - 323,927
      - 14
    * - pipeline
      - first order
      - a drain that is not forced gives way to the DMA (with respin (a))
      - the DMA wins the cycle after its losses
-     - 24,495
+     - 31,647
      - 6
    * - pipeline
      - 11
      - respin (a): a forced drain gives way to the DMA after its losses
      - the DMA wins the cycle after its losses
-     - 41,588
+     - 55,202
      - 6
    * - pipeline
-     - 12
-     - respin (a): other waits leave the count as it is
-     - the DMA waits at most ``DMA_WAIT`` cycles
-     - 518,496
-     - 11
-   * - pipeline
      - 13
-     - respin (a): waits for a store to the DMA's row count (the DMA on the core's row)
+     - respin (a): waits for a store to the DMA's row are lost cycles (the DMA on the core's row)
      - the DMA waits at most ``DMA_WAIT`` cycles
-     - 131,159
+     - 196,108
      - 9
    * - pipeline
      - 14
      - a drain gives way only to a DMA access that the core's claim does not hold off (two DMA rows)
      - a drain waits only for a DMA access that takes its way
-     - 4,839
+     - 6,293
      - 5
-   * - pipeline
-     - 15
-     - respin (a): a DMA entry beside the core's request for way 1 forces every drain in the next cycle (four entries, one DMA row)
-     - the core is held at most ``CORE_HOLD`` cycles running
-     - 749,212
-     - 14
    * - pipeline
      - 16
      - a core store waits in S1 for a free entry (with respin (a))
      - store buffer overflow
-     - 526,111
-     - 10
+     - 414,241
+     - 8
+   * - pipeline
+     - 17
+     - a DMA store counts the sure drains of its cycle as free entries (``bank_pipeline_line_stores``)
+     - the DMA waits at most ``DMA_WAIT`` cycles
+     - 195,708
+     - 16
+   * - pipeline
+     - 18
+     - only drains that no DMA request holds back count as free entries (two DMA rows)
+     - store buffer overflow
+     - 320,937
+     - 14
+   * - pipeline
+     - 19
+     - a full DMA write loses its way only to a core store (with respin (a))
+     - none (passes)
+     - 3,673,984
+     - 
+   * - pipeline
+     - 20
+     - DMA entries drain ahead of the core's entries of their way (with respin (a))
+     - a DMA entry waits at most ``ENTRY_WAIT`` cycles for the DMA's next grant or drain
+     - 473,064
+     - 9
+   * - pipeline
+     - 21
+     - respin (a): a DMA entry beside the core's read of its way is a lost cycle
+     - a DMA entry waits at most ``ENTRY_WAIT`` cycles for the DMA's next grant or drain
+     - 198,981
+     - 7
 
 Scenarios for the bench
 -----------------------
@@ -489,11 +493,19 @@ Each scenario comes from a trace of a fault run, written for the top-level ports
     1. Answer every write with ``SLVERR`` while more than 64 dirty lines are evicted.
     2. ``WB_ERR_LOG`` must hold the first line, ``VICTIM_FREE`` must return to 64, and the core must keep running without a hang.
 
-14. DMA behind the core on a scratchpad way, respin revision only (pipeline runs with the first order and faults 11 to 13 and 15).
+14. DMA behind the core on a scratchpad way, respin revision only (pipeline runs with the first order and faults 11, 13, 20 and 21).
 
     1. Set way w to scratchpad. Let a DMA read of row r wait while the core sends a load, a full store and a load to other rows of way w in consecutive cycles, so that the store's entry waits in the store buffer.
     2. Repeat with full stores to other rows of way w placed so that three core entries force drains in the DMA's fourth cycle.
     3. Repeat with the core's stores going to row r itself, full and narrow, one every fourth cycle, with loads of way w between them.
     4. Repeat each with a DMA write, and with the core's stores to a cache way between the loads.
     5. Let a DMA write to row r enter the store buffer behind two core stores to other rows of way w, load way w in every cycle from then on, and send a DMA read of row r, so that the read waits for the write's entry.
-    6. In the first two cases the DMA must be granted in the fourth cycle, and the core's next request must wait exactly that cycle. No DMA access may wait more than the plan's worst case, every store and DMA write must land, and the core must see the DMA's data in program order.
+    6. Let a DMA write with every strobe set enter the store buffer behind a core store to another row of way w, and load way w in every cycle from then on with no further DMA access. The DMA's entry must drain ahead of the core's entry in the cycle in which the core is held, the fourth.
+    7. In the first two cases the DMA must be granted in the fourth cycle, and the core's next request must wait exactly that cycle. No DMA access may wait more than the plan's worst case, every store and DMA write must land, and the core must see the DMA's data in program order.
+
+15. DMA write beside core stores to a cached line (pipeline faults 17 and 18).
+
+    1. Cache line A. Send one narrow store to A, then loads and full stores of A in turn in every cycle, and a DMA write to a scratchpad way 20 cycles in.
+    2. Repeat with a DMA write that sets only some strobes, and with core stores to other rows of the DMA's way between the stores to A.
+    3. The DMA write must be answered while the stream still runs, and every store must land.
+
