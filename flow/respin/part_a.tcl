@@ -673,9 +673,9 @@ set reads_early [spare_gate AO22x1_ASAP7_75t_L [list A1 $reads A2 $count_n(2) B1
 set entry_held_n [spare_gate NAND2xp5_ASAP7_75t_L [list A $entry_claim B $reads_early] Y respin_a_entry_held_n]
 
 # NEXT COUNT
-# A bit is set in the next cycle when the count goes on and, above bit 0, the bit below is set. It
-# goes on while the DMA's request is refused, and while its entry waits unless the core was already
-# held for it.
+# A bit is set in the next cycle when the count goes on and, above bit 0, the bit or the one below it
+# is set, as the RTL's shift ORs them. The count goes on while the DMA's request is refused, and while
+# its entry waits unless the core was already held for it.
 if {$grant_n eq ""} {
     set grant_n [spare_gate INVx1_ASAP7_75t_L [list A $grant_input] Y respin_a_dma_grant_n [driver_point $grant_input]]
 }
@@ -684,7 +684,9 @@ set counting [spare_gate NAND2xp5_ASAP7_75t_L [list A $keep_n B $entry_held_n] Y
 set counting_n [spare_gate INVx1_ASAP7_75t_L [list A $counting] Y respin_a_counting_n]
 respin_connect [[lindex $flops 0] findITerm D] $counting
 for {set bit 1} {$bit < 3} {incr bit} {
-    set next [spare_gate NOR2xp33_ASAP7_75t_L [list A $counting_n B $count_n([expr {$bit - 1}])] Y respin_a_next$bit]
+    set clear [spare_gate AO22x1_ASAP7_75t_L [list A1 $count_n($bit) A2 $count_n([expr {$bit - 1}]) B1 LOW B2 LOW] Y \
+        respin_a_stays_clear$bit]
+    set next [spare_gate NOR2xp33_ASAP7_75t_L [list A $counting_n B $clear] Y respin_a_next$bit]
     respin_connect [[lindex $flops $bit] findITerm D] $next
 }
 
