@@ -238,7 +238,7 @@ The first routed top (run ``top_route_3``) missed setup by 243 ps, and the readi
      - A DMA write waits for a core store to any way, since the store buffer takes one store per cycle, so a stream of core stores to cache ways holds it without limit, in the base and in the respin.
      - Row D2: a core store and a DMA store enter in one cycle, and a DMA store needs two free entries. The pipeline model still finds a stream that holds a DMA write off without limit through that rule: loads and full stores at three entries, and narrow stores to a cache line at four (the design's size), whose trace repeats every four cycles.
      - pipeline model runs with ``WAIT_CACHE_STORES`` and ``LINE_NARROW_STORES`` (protocol models note); ``+test=dma_write_stream`` (full stores)
-     - the narrow-store stream to a cache line is row D7, mended in the RTL and passing the bench; the pipeline model has not been brought to the new rule
+     - mended by row D7: the pipeline model (``bank_pipeline_line_stores``) bounds a DMA access beside a core on one cache line at 3 refused cycles, and the bench case passes
    * - K10
      - minor
      - The counter of respin (a) takes 3 flops and 18 gates (5 AO22, 6 NOR2, 4 inverters, 3 NAND2). The group beside the arbiter with the nearest grid group held two NOR2 and one AO22 too few.
@@ -326,4 +326,4 @@ Six outcomes at the ports were found against the interface note and the requirem
      - Respin (a): core 0 requests scratchpad way 1 in every cycle, loads, the pattern load, load, full store, or loads and narrow stores, on rows that the DMA does not use, while single-beat DMA writes of way 1 come 2 to 9 cycles apart. A write used its way to read its word and again to drain, and the forced drains for its entry also drained the core's stores ahead of it, so the core stalled 2 cycles running for one write beside the pattern, and up to 5 beside narrow stores.
      - In the base, a DMA write with every strobe set reads nothing, loses in S1 only to a core store to its way, and its entry drains ahead of the core's entries of its way. Respin (a) counts a lost cycle for a refused DMA request and for a DMA entry waiting while the core reads its way, holds the core for one cycle after three, and forces no drain while it is held.
      - respin (a)'s ``+test=respin_a``, with the pattern load, load, full store added, and with figures for writes with every strobe set
-     - writes with every strobe set meet 6a beside loads and the pattern; a write with some strobes clear stalls the core twice, since it must read its word and the macros have no byte enables; beside narrow stores and random loads and full stores, see the plan's respin (a) table
+     - writes with every strobe set meet 6a beside loads and the pattern; a write with some strobes clear stalls the core twice, since it must read its word and the macros have no byte enables; beside narrow stores and random loads and full stores, see the plan's respin (a) table. The pipeline model bounds the DMA's wait at 5 and 6 cycles and the core's hold at 3 and 4 at its size, and finds that a DMA entry can wait behind the DMA's own reads of its way with no bound found (protocol models note)

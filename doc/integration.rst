@@ -361,31 +361,30 @@ Spare gates and spare scan flops make up at least 2 % of each level's cell area,
 
 The partition's figures are from its final database of run ``l1d_part_route_5`` after its second ECO round, and the top's from the global route of run ``top_route_5``. Every spare cell is still free in both. The distance to the nearest group has not been measured on these databases.
 
-Two groups are kept for the respins. The group beside the bank arbiter, at (66.3, 34.7) um in the partition, holds 4 flops, 7 NAND2, 12 NOR2, 10 inverters, 13 AO22, 2 buffers and a tie pair, for respin (a)'s counter and its drain rule for the DMA's entries. The gates that respin (a) puts on existing signals come from the groups nearest those signals. The full group beside the victim buffer's free count, at (18.3, 301.3) um at the top, is one of the groups from which respin (b) takes its 12 gates; the east partitions' gates come from the groups beside the inverters that carry their requests. The cells of each change are listed in the plan, sections "Respin (a)" and "Respin (b)".
+Two groups are kept for the respins. The group beside the bank arbiter, at (66.3, 34.7) um in the partition, holds 4 flops, 7 NAND2, 12 NOR2, 10 inverters, 13 AO22, 2 buffers and a tie pair, for respin (a)'s counter and its drain rule for the DMA's entries. The gates that respin (a) puts on existing signals come from the groups nearest those signals. The full group beside the victim buffer's free count, at (18.3, 301.3) um at the top, is one of the groups from which respin (b) takes its gates; the east partitions' gates come from the groups beside the inverters that carry their requests. The cells of each change are listed in the plan, sections "Respin (a)" and "Respin (b)".
 
 ``make spare-map`` writes the map of each level's spares beside its final database (``spare_map.csv``). Each row is one spare cell, with its group and the group's centre, its place, and whether it is free or used, and for a used cell the pins that it feeds. It fails, and writes no map, if any cell cannot be judged. The map handed over with the respin is the one made on the respin's final databases (``SPARE_PART_DB`` and ``SPARE_TOP_DB``). ``make spare-map-bad`` shows the map failing on a floating spare input and on a database without spares.
 
 Open items
 ----------
 
-The figures are from one ``make signoff`` from an empty build folder on the RTL that mends the port
-defects of the design review (run ``top_route_12``). The partition is signed off:
-``signoff run signoff/l1d_part.toml`` gives SIGNOFF PASS, with port skew 35.8 ps against at most
-55.55 ps, setup +6.4 ps and hold +5.0 ps at the fast corner. The top and both respins are not signed
-off; what stays open stands in the pending list (``signoff/pending``):
+The figures are from one build from an empty build folder on the RTL with the DMA store rules of rows
+D7 and D8 of the design review (run ``top_route_14``). Nothing is signed off on this RTL; what stays
+open stands in the pending list (``signoff/pending``):
 
-- ``l1d_top:slack``, ``l1d_top:clocks`` and ``l1d_top:routing``: the top's sign-off misses setup by
-  30.5 ps into ``u_part0/core_req_valid``, port skew by 14.8 ps at ``u_l2_master.write_addr[18]``, and
-  has one M2 short left by the ECO's routing; the project's checks and the hand-off of this RTL wait
-  for them. Delaying the partitions' clock pins in the ECO (run ``top_route_13``) cleared the
-  core-port paths but left the top worse elsewhere, and was switched off.
-- ``l1d_part_respin:goals``: respin (a) (run ``l1d_part_respin_8``, 37 spare cells) passes every
-  other check of its sign-off, setup +6.4 ps and hold +5.8 ps, and misses requirement 6a for DMA
-  writes.
+- ``l1d_part:slack`` and ``l1d_part:record``: the partition passes every other check of its sign-off
+  (port skew 51.9 ps against at most 55.55 ps, hold +5.7 ps at the fast corner) and misses setup by
+  6.0 ps on two endpoints from the link input ``out_ready``. Its views, handed to the top, carry that
+  path inside the partition.
+- ``l1d_part_respin:slack``, ``:electrical``, ``:record`` and ``:goals``: respin (a) (run
+  ``l1d_part_respin_9``, 36 spare cells) passes ``equiv``, ``frozen`` and ``routing``, misses setup by
+  53.9 ps on its own gates and the slew limit at two pins, and meets requirement 6a for DMA reads and
+  for writes with every strobe set beside loads, but not for writes with some strobes clear.
+- ``l1d_top:slack``: the top of this RTL had not reached sign-off; respin (b), the top's layer XOR, the
+  project's checks and the hand-off wait for it.
 - ``l1d_top:lvs`` and ``l1d_top_respin:lvs``: rows of the command's. Its wells item counts as taps only
   the masters that the top's own database places, so every n-well of the partitions reads as untied.
   ``make check-well-taps`` stands in. Release 1.0 waits for that row.
-- Respin (b) on this base (run ``top_respin_3``): see the README's status table.
 - Mutants that survive the benches are listed in the README; the locked planned sizes (46,000 cells for
   the partition and 27,000 for the top) are twice the specification's, so the size check is looser than
   the specification by that factor.

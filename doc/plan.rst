@@ -897,8 +897,8 @@ The change takes these spare cells (``flow/respin/part_a.tcl``): the counter and
      - 3
      - the count, one flop for each lost cycle
    * - AO22x1
-     - 4 and one for each group of drain loads
-     - the match of the core's way with the DMA's (2), a DMA entry beside the core's claim, a core read while the count's top bit is clear, and the forced drain, one for each group of at most six of its loads, wired as an AND of the drain and the count's top bit's complement, or as an OR of the base's complement and the count's top bit for loads that read it inverted
+     - 10
+     - the match of the core's way with the DMA's (2), a DMA entry beside the core's claim, a core read while the count's top bit is clear, bits 1 and 2 of the count that stay clear (2), and the forced drain, one for each group of at most six of its loads, wired as an AND of the drain and the count's top bit's complement, or as an OR of the base's complement and the count's top bit for loads that read it inverted (2 and 2)
    * - NOR2xp33
      - 9
      - the claim, an entry holding a DMA store (4), the two pairs of entries without one (2) and the next count of bits 1 and 2
@@ -906,10 +906,10 @@ The change takes these spare cells (``flow/respin/part_a.tcl``): the counter and
      - 8
      - the ways differing, no claim, the gated core request, a DMA entry, the core's read of its word, the waiting entry, the count kept and the count going on
    * - INVx1
-     - up to 7
-     - ``core_valid`` beside its driver, the drain, the count's top bit, the core's way bits (2), the DMA's grant and the count going on
+     - 6
+     - ``core_valid`` beside its driver, the count's top bit, the core's way bits (2), the DMA's grant and the count going on
 
-The counts for the routed base are in the record of the run that made the respin. The loads of the drain are split along their wider spread into groups of at most six, each with its own AO22 beside it: one AO22x1 for all 13 loads took 97.8 ps on the drain's path into the data macros' address on an earlier base. Gates on the base's tight nets (the drain and the core's request) are taken beside those nets' drivers or loads, and the long wires to the counter are the new nets, which have slack. The counter's flops and their next-count logic have a whole cycle.
+That is 36 cells on the partition of run ``top_route_14``. Where synthesis leaves the drain or ``core_valid`` in one polarity only, an inverter more makes the other. The loads of the drain are split along their wider spread into groups of at most six, each with its own AO22 beside it: one AO22x1 for all 13 loads took 97.8 ps on the drain's path into the data macros' address on an earlier base. Gates on the base's tight nets (the drain and the core's request) are taken beside those nets' drivers or loads, and the long wires to the counter are the new nets, which have slack. The counter's flops and their next-count logic have a whole cycle.
 
 Respin (b)
 ~~~~~~~~~~
@@ -936,7 +936,7 @@ The base grants a flush entry whenever one entry is open, and with that threshol
      - 2
      - the flush flag of each west request
    * - BUFx2
-     - 1
-     - the open flag for the east requests
+     - 2
+     - the open flag for the east requests, and for the west ones
 
-That is 12 cells, from the full groups nearest the free count (the group placed there for this respin among them) and, for the east requests, from the groups beside their inverters (a dry run of the choice, without routing, on the top's global-routed database of run top_route_9 took the AO22 of ``spare_109`` at (56.8, 278.9) um for partition 1 and of ``spare_78`` at (67.1, 236.5) um for partition 3, beside their inverters, with the buffer of ``spare_109``).
+That is 13 cells, from the full groups nearest the free count (the group placed there for this respin among them), for the east requests from the groups beside their inverters, and for a west request, its inverter and AO22 from the groups by the partition's pins, so that the partition drives a short net and the AO22 the request's own route (taken by the free count, ``u_part2``'s ``reserve_flush`` drove 38.0 fF of wire and setup missed by 114.5 ps, run ``top_respin_3``) (a dry run of the choice, without routing, on the top's global-routed database of run top_route_9 took the AO22 of ``spare_109`` at (56.8, 278.9) um for partition 1 and of ``spare_78`` at (67.1, 236.5) um for partition 3, beside their inverters, with the buffer of ``spare_109``).

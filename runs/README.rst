@@ -459,4 +459,30 @@ at the top on the partition's abstract, so they are estimates.
      - not read
      - 0
      - 1 short (the base's)
-     - 37,952 cells of the base and the spares
+     - 37,952 cells of the base and the spares   * - ``top_route_14``
+     - partition
+     - RTL of rows D7 and D8 from an empty build folder, with the partition's own ECO rules in the second round (margin 25 ps); sign-off FAIL: ``slack`` (2 endpoints from ``out_ready``) and ``record``, port skew 51.9 ps, 27 checks pass
+     - -6.0 (sign-off)
+     - -11.8 (sign-off)
+     - +5.7 (flow, FF)
+     - 0
+     - 0 (sign-off)
+     - 27,678 cells, 3,927.7 um2 at the final stage
+   * - ``l1d_part_respin_9``
+     - partition, respin (a)
+     - respin (a) of rows D8 on ``top_route_14``'s partition, 36 spare cells, 0 routing violations; ``equiv``, ``frozen`` and ``routing`` pass, setup and 2 slew misses on the respin's own gates
+     - -53.9 (sign-off)
+     - not read
+     - not read
+     - 0
+     - 0 (routing check)
+     - 36 spare cells
+   * - ``top_route_14``
+     - top
+     - tree with the partitions aimed 15 ps after the mean, routed, ECO rounds 1 and 2 reached when this was written
+     - -104.7 (before round 2)
+     - -1,091.2 (before round 2)
+     - -50.6 (FF, before round 2)
+     - 0
+     - not read
+     - 36,009 cells at global route

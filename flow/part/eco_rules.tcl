@@ -5,8 +5,8 @@
 # -13.2 ps in the flow and -15.1 ps at sign-off (out_ready to u_miss.out_data[60], through a HB4xp67
 # hold cell of 78 ps). The rounds therefore repair setup to a margin, and a hold cell on a path that
 # misses setup becomes a buffer where 20 ps of hold slack stays behind it. With a margin of 15 ps the
-# routed partition still came out at -3.0 ps (out_ready to u_miss.out_data[52], whose hold cell has no
-# such slack), so the margin is 25 ps.
+# routed partition still came out at -3.0 ps (out_ready to u_miss.out_data[52]), and with 25 ps at
+# -4.2 ps: that path's hold cell sits between two gates, where the hold-cell rule does not look.
 set eco_setup_margin 25
 set eco_trim_hold_room_ps 20.0
 

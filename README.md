@@ -4,42 +4,43 @@ CASEMENT-L1D is the L1 data memory subsystem of one DSP cluster, built in ASAP7 
 
 ![Partition at GDS](doc/images/l1d_part.png)
 
-The picture shows the partition's final database of run `top_route_12`: the data macros in two blocks at the west and east ends, each stacked pair one grid step apart, the tag macros in the middle, and the logic between them and towards the link pins at the west end of the south edge. The top's final database of the same run is in `doc/images/l1d_top.png` (outline with the notch, partitions, the victim buffer's register files and pin groups). The spine's west region at a scale where its standard cells show, `doc/images/l1d_top_spine.png`, is still that of run `top_route_9b` (third ECO round), on the RTL before the port defects were mended. The pictures are written by `make doc-images` from a run's final databases.
+The picture shows the partition's final database of run `top_route_14`: the data macros in two blocks at the west and east ends, each stacked pair one grid step apart, the tag macros in the middle, and the logic between them and towards the link pins at the west end of the south edge. `doc/images/l1d_top.png` (outline with the notch, partitions, the victim buffer's register files and pin groups) and `doc/images/l1d_top_spine.png` (the spine's west region at a scale where its standard cells show) are still those of run `top_route_12`, on the RTL before rows D7 and D8. The pictures are written by `make doc-images` from a run's final databases.
 
 The specification is in `doc/plan.rst` (structure, floorplan, clocking, budgets) and `doc/interface.rst` (ports, registers and outcomes). The reviews of the plan are in `doc/design_review.rst`, the protocol models in `doc/protocol_models.rst`, and the runs in `runs/`.
 
 ## Status
 
-The RTL was last changed to mend five defects seen at the ports (rows D1 to D5 of `doc/design_review.rst`), each with a case in the testbench that fails on the RTL before, and respin (a) got a drain rule for the DMA's store-buffer entries (row D6). Both levels were laid out again from an empty build folder on that RTL (run `top_route_12`, `make signoff` started at commit `4762d6d` and started again at `ee647a6`, see `runs/top_route_12.rst`). The base's figures below come from that run. Run `top_route_13` (`runs/top_route_13.rst`) then tried two new rules in the top's ECO rounds on the same routed top; its top came out worse, the rules are off, and `top_route_12`'s top stands. Respin (a) was made again on the same partition with the drain's complement split over three gates (run `l1d_part_respin_8`), and respin (b) on `top_route_12`'s top (run `top_respin_3`). Figures are at the slow corner (SS) with the kit's typical-only SRAM views, so the timing figures are estimates. Where a figure comes from the RTL bench, it is from the commit that this README belongs to.
+The RTL was last changed in the DMA's store path (rows D7 and D8 of `doc/design_review.rst`): a DMA store counts the drains of its cycle that no DMA request can hold back as free entries, a DMA write with every strobe set reads nothing, and DMA entries drain ahead of the core's entries of their way. Respin (a)'s patch was made again to use that (row D8). Both levels were laid out again from an empty build folder on that RTL (run `top_route_14`, started at commit `4f77bd5`, see `runs/top_route_14.rst`). The partition and respin (a) reached sign-off; the top had finished its second ECO round of four when this was written, so the top, respin (b), the top's layer XOR and the hand-off have no result on this RTL. Figures are at the slow corner (SS) with the kit's typical-only SRAM views, so the timing figures are estimates. Where a figure comes from the RTL bench, it is from the commit that this README belongs to.
 
-**Signed off: the partition (SIGNOFF PASS, 28 checks, `top_route_12`).** Not signed off: the top, whose sign-off fails slack (-30.5 ps into the partition pin `u_part0/core_req_valid`), port skew and one short; respin (a), whose only open check is `goals` (requirement 6a for DMA writes); and respin (b), which rests on the top.
+**Nothing is signed off on this RTL.** The partition's sign-off fails only `slack` (-6.0 ps, two endpoints from the link input `out_ready`) and `record` (its figures changed with the RTL). Respin (a) passes `equiv`, `frozen` and `routing` and misses setup by 53.9 ps on its own gates. The partition of `top_route_12`, on the RTL before, was signed off (SIGNOFF PASS); the top never has been.
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
-| core clock at SS | 1.111 ns | partition: setup +6.4 ps, hold +5.0 ps (FF); top: sign-off setup -30.5 ps (5 endpoints), flow hold +10.1 ps after its fourth ECO round | `top_route_12` | met in the partition; missed at the top |
-| clock structure | clock slew at most 60 ps at TT; port registers within 55.55 ps of the mean | partition: port skew 35.8 ps (`u_core_port.core_rsp_rdata[66]`), clock slew 54.0 ps; top: port skew 70.3 ps (`u_l2_master.write_addr[18]`, 9 of 1,420 port registers over) | `top_route_12` | met in the partition; missed at the top |
+| core clock at SS | 1.111 ns | partition: sign-off setup -6.0 ps (2 endpoints), flow hold +5.7 ps (FF); top: -104.7 ps before its second ECO round | `top_route_14` | missed |
+| clock structure | clock slew at most 60 ps at TT; port registers within 55.55 ps of the mean | partition: port skew 51.9 ps (`u_core_port.g_entry[2].we_q`), clock slew 41.2 ps | `top_route_14` | met in the partition; top not judged |
 | throughput | 57.6 GB/s per cluster | 57.61 GB/s | bench `+test=workload`, sign-off `goals` | met in RTL simulation |
 | load hit or scratchpad read | at most 4 cycles | 4 cycles in every run that measures it | bench, sign-off `goals` | met in RTL simulation |
-| coverage | 90 % of lines and branches | partition: lines 98.69 %, branches 96.85 % | sign-off `coverage` (`top_route_12`) | met |
-| partition utilization | 53 % | 54.07 % at the final stage | `top_route_12` | within the floorplan check's 2 points |
-| partition cells | about 23,000 | 23,506 at synthesis, 26,406 at the final stage | `top_route_12` | `VICTIM_ENTRIES` at its minimum of 1 |
-| static IR drop | 2.5 % per rail, 0.5 + 2.0 by level | partition VDD 0.459 %, VSS 0.443 % | sign-off `ir` (`top_route_12`) | met in the partition |
-| routing and DRC | no violation | partition: sign-off `routing` and `drc` pass; top: one M2 short | `top_route_12` | met in the partition |
-| sign-off, base | SIGNOFF PASS at every level | partition: SIGNOFF PASS (`--record` run); top: SIGNOFF FAIL, 25 checks pass, `slack` (-30.5 ps, `core0_req_valid` to `u_part0/core_req_valid`), `clocks` (port skew 70.3 ps at `u_l2_master.write_addr[18]`), `routing` (one M2 short) and `record` fail, `lvs` open | `top_route_12` | partition met; top open |
-| metal-only respin (a) | signed off | 37 spare cells, 0 routing and antenna violations; SIGNOFF OPEN with 29 checks passing, setup +6.4 ps, hold +5.8 ps, `equiv`, `frozen`, `routing` and `drc` pass; `goals`: requirement 6a met for DMA reads (3 refused cycles, one stalled cycle), missed for writes (refused up to 5 cycles, up to 4 stalled core cycles for one write, 5 running) | `l1d_part_respin_8` on `top_route_12`'s partition | open (goals) |
-| metal-only respin (b) | signed off | SIGNOFF FAIL, 24 checks pass: `goals` pass (`demand_miss_wait` 0, at most 3) and `drc` passes; `slack` fails (setup -114.5 ps from `u_part2/reserve_flush` to `u_victim_buf.open_count[5]`, 12 endpoints, the respin's own change, not traced), `electrical` (3 pins up to 347.8 ps of edge at the spare `spare_121_inverter0`), and the base's port skew (70.4 ps) and M2 short; `record` lacks the new figure; `lvs` and `levels` open | `top_respin_3` on `top_route_12`'s top | open |
+| coverage | 90 % of lines and branches | partition: lines 98.41 %, branches 96.55 % | sign-off `coverage` (`top_route_14`) | met |
+| partition utilization | 53 % | 54.64 % at the final stage | `top_route_14` | within the floorplan check's 2 points |
+| partition cells | about 23,000 | 24,067 at synthesis, 27,678 at the final stage | `top_route_14` | `VICTIM_ENTRIES` at its minimum of 1 |
+| static IR drop | 2.5 % per rail, 0.5 + 2.0 by level | partition VDD 0.457 %, VSS 0.462 % | sign-off `ir` (`top_route_14`) | met in the partition |
+| routing and DRC | no violation | partition: sign-off `routing` and `drc` pass | `top_route_14` | met in the partition |
+| sign-off, base | SIGNOFF PASS at every level | partition: SIGNOFF FAIL, 27 checks pass, `slack` and `record` fail; top: not reached | `top_route_14` | open |
+| metal-only respin (a) | signed off | 36 spare cells, 0 routing and antenna violations; `equiv`, `frozen`, `routing`, `drc` and `bench` pass; `slack` fails (-53.9 ps into the count and the data macros' address through the forced-drain gate), `electrical` (2 pins up to 367.2 ps at `spare_56_nor10`), `goals` (requirement 6a for writes with some strobes clear and beside narrow stores) | `l1d_part_respin_9` on `top_route_14`'s partition | open |
+| metal-only respin (b) | signed off | not made on this RTL; the script now places a west partition's gates by its pins (the miss of `top_respin_3` on the RTL before) | | open |
 
 Open items, with the run that gave each figure:
 
-- The top (`top_route_12`): sign-off fails `slack` (-30.5 ps into `u_part0/core_req_valid`, then -19.2 ps into `u_part2`, -9.6 ps at the L2 skid gate's enable, -3.6 ps into `u_part1`, -1.7 ps at `u_l2_master.write_addr[22]`), `clocks` (port skew 70.3 ps at eight of the L2 master's write address registers, which sit on leaf nets of the configuration registers behind a clock repeater of the first ECO round) and `routing` (one M2 short that the last ECO round's routing left), each in `signoff/pending`. The paths are read in `runs/top_route_13.rst`. Delaying the partitions' clock pins in the ECO (`top_route_13`) cleared the core-port paths but left the top worse in hold, port skew, clock slew and shorts, so the partitions' clock arrival is to be set in the tree stage and judged at global route. A rule that gave late port registers leaf buffers of their own was tried and taken out (long feeds, 400 to 500 ps edges). The project's checks (`make signoff-checks`) and the hand-off did not run on this base in this pass.
-- Respin (a)'s goals for DMA writes (requirement 6a): a write uses its way twice, to read its word and to drain its entry, and its entry drains after the core's stores to that way that are ahead of it. The figures are in the plan's respin (a) table and in `signoff/pending`. The pipeline model also finds that `entry_claimed` forces the drains one cycle after the last DMA entry has left, and that gating it with a DMA entry would shorten the core's longest stall; that change was not made.
-- A DMA write beside a stream of narrow core stores to a cache line: the pipeline model finds a stream that holds it off without limit through the rule that a DMA store needs two free entries (row K9 and D2 of the design review). The bench's cases with full core stores pass.
-- The top's `lvs` wells item (a `tool:` row, tried again with signoff 1.6d on `top_route_13`: the same 1,948 n-wells of the partitions), for which `make check-well-taps` stands in, and the release wait for the top.
-- The flow's own extraction sets no via resistance, where sign-off's does, so the flow's timing of a routed database can differ from sign-off's by a few picoseconds. The ECO's report after each round comes from an extraction in the round's own session and differs more (on `top_route_13`'s first round it read -69.5 ps where the separate extraction read +60.7 ps at the same pin); only the next round's figures, from the separate extraction, are used.
-- Mutants that survive: the top's bench leaves partition 1's drained flag stuck at 1 (it changes only when a miss leaves its store-buffer wait, and no port figure fixes that time); the partition's bench leaves 3 of 30 and 2 of 20 control mutants, within the limits.
+- The partition (`top_route_14`): two endpoints miss setup by up to 6.0 ps, from `out_ready` to `u_miss.out_data[52]` and `[64]`, each through a HB4xp67 hold cell between two gates that the ECO's hold-cell rule does not reach; `signoff/pending` has the row, and the `record` row waits for a passing run.
+- Respin (a) (`l1d_part_respin_9`): its count reads the DMA's grant, the deepest signal of the arbiter, and the forced-drain gate sits on the drain's path into the data macros, so setup misses by 53.9 ps on 42 endpoints; the four DMA-entry gates beside the slots drive long wires to the arbiter's group (367.2 ps of edge). Neither was traced further. Its goals for DMA writes (requirement 6a): writes with every strobe set meet 6a beside loads and beside the pattern load, load, full store; a write with some strobes clear takes its way twice, to read its word and to drain, since the macros have no byte enables, and beside narrow stores the core's merging stores keep the buffer full (plan, respin (a) table, and `signoff/pending`).
+- The pipeline model follows the new rules and finds that a DMA entry can wait behind the DMA's own reads of its way, with no bound found, and that on the core's row the core can be held 4 cycles running (protocol models note).
+- The top (`top_route_14`): the run is in its ECO rounds, at -104.7 ps before the second (the DMA slave's strobes into `u_part3` through the notch). The core ports' valid inputs that `top_route_12` missed by 30.5 ps are no longer among the worst endpoints, with the partitions' registers aimed after the mean in the tree stage. Respin (b), the layer XOR of the top, `make signoff-checks` and the hand-off wait for the top.
+- The top's `lvs` wells item (a `tool:` row, tried on `top_route_13` with signoff 1.6d: 1,948 n-wells of the partitions), for which `make check-well-taps` stands in.
+- The flow's own extraction sets no via resistance, where sign-off's does, so the flow's timing of a routed database can differ from sign-off's by a few picoseconds. The ECO's report after each round comes from an extraction in the round's own session and differs more; only the next round's figures, from the separate extraction, are used.
+- Mutants that survive the partition's sign-off draw of `top_route_14` (27 of 30 and 18 of 20 control caught, within the limits) have no new test yet: a clock gate's clock inverted at one store-buffer slot, the repartition engine's `state[3]` stuck at 0 in its hold request, bit 2 of the core's data conflict stuck at 0, and two in the miss unit's `done`. The top's bench leaves partition 1's drained flag stuck at 1 (it changes only when a miss leaves its store-buffer wait, and no port figure fixes that time).
 - The locked planned sizes (`cells` = 46,000 for the partition and 27,000 for the top) are twice the specification's 23,000 and 13,500, so the size check is looser than the specification by that factor. The cell-count table in `doc/plan.rst` holds the placed counts against the specification's figures.
 
-RTL freeze was commit `cacd495` for the partition and `58c03ae` for the top. The changes since, each with the report or run that called for it, are rows K1 to K13 and D1 to D6 of `doc/design_review.rst`.
+RTL freeze was commit `cacd495` for the partition and `58c03ae` for the top. The changes since, each with the report or run that called for it, are rows K1 to K13 and D1 to D8 of `doc/design_review.rst`.
 
 ## Using the repository
 
@@ -64,7 +65,7 @@ It runs the partition through synthesis, floorplan, power grid and global placem
 | `make check-ir-total` | the static IR drop of both levels added, against 2.5 % |
 | `make doc-images` | the layout pictures in `doc/images/` |
 
-This pass ran `make signoff` from an empty build folder (`top_route_12`); its record gives the restarts and the steps run by hand. A partition in another folder is judged with `signoff run signoff/l1d_part.toml -D build=FOLDER --out build/signoff/NAME`. By default the partition's ECO runs two rounds, the top's ECO runs four (`TOP_ECO_ROUNDS`, 3 leaves out the third round, 2 the middle ones too), and the top's tree and routing use the partition's global-routed views (`TOP_VIEWS_STAGE=6_grt`), so that `make signoff` builds the top beside the partition's routing and sign-off; the top's ECO, final stage and sign-off read the partition's final views. The respin targets are in `mk/respin.mk` and `mk/respin_a.mk` (`respin-a`, `respin-b` and their `-sources`, `-bench`, `-synth` and `-gds` steps, `xor-part`, `xor-top`, `spare-map`); `make respin-a RESPIN_A_BASE=FOLDER/8_final.odb` makes respin (a) on another base.
+The last pass ran `make signoff-build` from an empty build folder (`top_route_14`); its record gives the restarts and the steps run by hand. A partition in another folder is judged with `signoff run signoff/l1d_part.toml -D build=FOLDER --out build/signoff/NAME`. By default the partition's ECO runs two rounds, the top's ECO runs four (`TOP_ECO_ROUNDS`, 3 leaves out the third round, 2 the middle ones too), and the top's tree and routing use the partition's global-routed views (`TOP_VIEWS_STAGE=6_grt`), so that `make signoff` builds the top beside the partition's routing and sign-off; the top's ECO, final stage and sign-off read the partition's final views. The respin targets are in `mk/respin.mk` and `mk/respin_a.mk` (`respin-a`, `respin-b` and their `-sources`, `-bench`, `-synth` and `-gds` steps, `xor-part`, `xor-top`, `spare-map`); `make respin-a RESPIN_A_BASE=FOLDER/8_final.odb` makes respin (a) on another base.
 
 Each of the project's own checks has a `-bad` target that runs it on a spoilt input from `tests/cases/` and passes only if the check fails there. Every stage saves its database and reruns only when the content of one of its inputs changes. The build folder `build/` is made on the first run. In an earlier `make signoff` on this machine (15 cores; `l1d_part_route_10`, `top_route_9`, on the RTL before the port defects were mended), the partition went from RTL to GDS in 1 hour 21 minutes (detailed routing 27 minutes, ECO rounds 18 and 20 minutes, eight threads), the top's detailed routing took 66 minutes and its two held ECO rounds 22 and 13 minutes beside it, the partition's sign-off about 8 minutes at eight jobs, the top's 31 minutes and the project's checks 8 minutes: 3 hours 4 minutes in all. A third top round (`top_route_9b`) took 16 minutes, and a clean-checkout `.ci/run` (commit `91b90a3`, passed) 32 minutes beside these runs.
 
