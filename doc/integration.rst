@@ -380,8 +380,9 @@ open stands in the pending list (``signoff/pending``):
   ``l1d_part_respin_9``, 36 spare cells) passes ``equiv``, ``frozen`` and ``routing``, misses setup by
   53.9 ps on its own gates and the slew limit at two pins, and meets requirement 6a for DMA reads and
   for writes with every strobe set beside loads, but not for writes with some strobes clear.
-- ``l1d_top:slack``: the top of this RTL had not reached sign-off; respin (b), the top's layer XOR, the
-  project's checks and the hand-off wait for it.
+- ``l1d_top:slack`` and ``l1d_top:clocks``: the top misses setup by 24.5 ps (7 endpoints) and port skew
+  by 6.6 ps (169 port registers early). Respin (b) on it left one short in its routing (run
+  ``top_respin_4``). The top's layer XOR, the project's checks and the hand-off wait for both.
 - ``l1d_top:lvs`` and ``l1d_top_respin:lvs``: rows of the command's. Its wells item counts as taps only
   the masters that the top's own database places, so every n-well of the partitions reads as untied.
   ``make check-well-taps`` stands in. Release 1.0 waits for that row.

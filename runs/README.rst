@@ -479,10 +479,19 @@ at the top on the partition's abstract, so they are estimates.
      - 36 spare cells
    * - ``top_route_14``
      - top
-     - tree with the partitions aimed 15 ps after the mean, routed, ECO rounds 1 and 2 reached when this was written
-     - -104.7 (before round 2)
-     - -1,091.2 (before round 2)
-     - -50.6 (FF, before round 2)
+     - tree with the partitions aimed 15 ps after the mean, four ECO rounds, final; sign-off fails ``slack`` and port skew (62.1 ps, early registers)
+     - -24.5 (sign-off)
+     - -90.1 (sign-off)
+     - +6.2 (flow, FF)
      - 0
-     - not read
-     - 36,009 cells at global route
+     - 747 corner patches kept by the corner repair
+     - 38,031 cells at the final stage
+   * - ``top_respin_4``
+     - top, respin (b)
+     - respin (b) on ``top_route_14``'s top with the west gates by the partitions' pins: one M2 short left by the routing of the changed nets, database kept aside, no sign-off
+     -
+     -
+     -
+     - 0
+     - 1 short
+     - 13 spare gates

@@ -100,9 +100,48 @@ The top
                    and the second completed (37,775 nets)
    ECO round 1     before: setup -100.6 ps (TNS -2,760.8) at u_part3/dmareq_strb[10], hold -37.3 ps;
                    173 hold cells made buffers, 1,814 cells, 3,304 nets
-   ECO round 2     before: setup -104.7 ps (TNS -1,091.2) at u_part3/dmareq_strb[11], hold -50.6 ps
+   ECO round 2     before: setup -104.7 ps (TNS -1,091.2) at u_part3/dmareq_strb[11], hold -50.6 ps;
+                   430 cells, 858 nets
+   ECO round 3     before: setup -70.8 ps (TNS -708.3), hold +6.2 ps; 66 cells, 117 nets
+   ECO round 4     before: setup -15.3 ps (TNS -66.0), hold +6.2 ps; 15 cells, 35 nets, 2 nets left
+                   with a violation after its routing
+   corner repair   747 patches kept over six rounds
+   final           38,031 cells, 5,786.8 um2, utilization 58.73 %, setup -20.2 ps (5 endpoints,
+                   TNS -67.1 ps), hold +6.2 ps (FF)
 
-The core ports' valid inputs, which ``top_route_12`` missed by up to 30.5 ps, are not among the worst
-endpoints any more. The DMA slave's strobes into ``u_part3`` through the notch are, at about -100 ps
-in both rounds. The run had not reached the top's final stage when the records were written, so the
-top, respin (b) on it, the layer XOR of the top and the hand-off have no result from this RTL.
+The worst endpoints at the final stage are ``u_l2_master.in_data_low[42]`` (-20.2 ps), then
+``u_part0/core_req_valid`` (-14.7 ps) and ``u_part2/core_req_valid`` (-11.2 ps): the partitions' later
+clock took about half of ``top_route_12``'s miss at the core ports' valid inputs. The DMA slave's
+strobes into ``u_part3``, at about -100 ps before the first two rounds, were repaired by the third.
+
+``signoff run signoff/l1d_top.toml -j 8`` on the final top (the checkout's pending list was still the
+one before this record, so the verdict line is not quoted):
+
+.. code-block:: text
+
+   fail setup/func/SS: -0.024474 ns, l2_rvalid to u_l2_master.in_data_low[42]; 7 of 13796 endpoints miss, by 0.09009 ns in all
+   fail port_skew/func/SS/clk: 0.062101 ns (at most 0.05555), u_dma_slave.g_slot[1].slot_data[97] at 0.6481, mean 0.7102; 169 of 1420 port registers over
+   fail wells: 1904 n-wells reach no tap (the command's row)
+   equiv, rtl, bench, coverage, gatesim, electrical, corners, parasitics, ir, power, macros, grid,
+   placement, structure, crossings, sdc, constrained and exceptions pass; routing passes but for a
+   pending row that nothing fails under any more
+
+The port-skew miss is the other way round from ``top_route_12``'s: the DMA slave's slot registers
+and 168 more come early against a mean that the later partitions and their neighbours pulled to
+710.2 ps. It was not traced.
+
+Respin (b) on this top (run ``top_respin_4``)
+----------------------------------------------
+
+``make respin-b``: the west partitions' inverter and AO22 now stand by their pins, with the open flag
+through a spare buffer of their own (``e1f70f8``). 13 spare gates, 35 nets routed again, 0 antenna
+violations, and one violation left by the router:
+
+.. code-block:: text
+
+   violation type: Short
+   	srcs: net:_15662_ net:respin_b_flush_open_west
+   	bbox = (19.7550, 299.1960) - (19.8230, 299.2140) on Layer M2
+
+The script keeps such a database as ``respin_b_failed.odb`` and writes no respin, so respin (b) has no
+sign-off on this RTL.
