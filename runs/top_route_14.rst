@@ -123,8 +123,9 @@ one before this record, so the verdict line is not quoted):
    fail port_skew/func/SS/clk: 0.062101 ns (at most 0.05555), u_dma_slave.g_slot[1].slot_data[97] at 0.6481, mean 0.7102; 169 of 1420 port registers over
    fail wells: 1904 n-wells reach no tap (the command's row)
    equiv, rtl, bench, coverage, gatesim, electrical, corners, parasitics, ir, power, macros, grid,
-   placement, structure, crossings, sdc, constrained and exceptions pass; routing passes but for a
-   pending row that nothing fails under any more
+   placement, structure, crossings, sdc, constrained, exceptions and mutants pass; routing passes but
+   for a pending row that nothing fails under any more; drc, levels and record had not reported when
+   the session's time ran out, and their results are not known
 
 The port-skew miss is the other way round from ``top_route_12``'s: the DMA slave's slot registers
 and 168 more come early against a mean that the later partitions and their neighbours pulled to

@@ -25,7 +25,7 @@ The RTL was last changed in the DMA's store path (rows D7 and D8 of `doc/design_
 | partition cells | about 23,000 | 24,067 at synthesis, 27,678 at the final stage | `top_route_14` | `VICTIM_ENTRIES` at its minimum of 1 |
 | static IR drop | 2.5 % per rail, 0.5 + 2.0 by level | partition VDD 0.457 %, VSS 0.462 % | sign-off `ir` (`top_route_14`) | met in the partition |
 | routing and DRC | no violation | partition: sign-off `routing` and `drc` pass | `top_route_14` | met in the partition |
-| sign-off, base | SIGNOFF PASS at every level | partition: SIGNOFF FAIL, 27 checks pass, `slack` and `record` fail; top: `slack` and `clocks` fail, `lvs` open (the command's wells row), the other checks pass as far as they had reported when this was written | `top_route_14` | open |
+| sign-off, base | SIGNOFF PASS at every level | partition: SIGNOFF FAIL, 27 checks pass, `slack` and `record` fail; top: `slack` and `clocks` fail, `lvs` open (the command's wells row), the other checks pass as far as they had reported when this was written (`drc`, `levels` and `record` had not, and their results are not known) | `top_route_14` | open |
 | metal-only respin (a) | signed off | 36 spare cells, 0 routing and antenna violations; `equiv`, `frozen`, `routing`, `drc` and `bench` pass; `slack` fails (-53.9 ps into the count and the data macros' address through the forced-drain gate), `electrical` (2 pins up to 367.2 ps at `spare_56_nor10`), `goals` (requirement 6a for writes with some strobes clear and beside narrow stores) | `l1d_part_respin_9` on `top_route_14`'s partition | open |
 | metal-only respin (b) | signed off | not made: 13 spare gates connected, and the routing of the 35 changed nets left one M2 short, between the new west buffer's net `respin_b_flush_open_west` and `_15662_` beside the free count, so the script kept the database aside | `top_respin_4` on `top_route_14`'s top | open |
 
@@ -35,7 +35,7 @@ Open items, with the run that gave each figure:
 - Respin (a) (`l1d_part_respin_9`): its count reads the DMA's grant, the deepest signal of the arbiter, and the forced-drain gate sits on the drain's path into the data macros, so setup misses by 53.9 ps on 42 endpoints; the four DMA-entry gates beside the slots drive long wires to the arbiter's group (367.2 ps of edge). Neither was traced further. Its goals for DMA writes (requirement 6a): writes with every strobe set meet 6a beside loads and beside the pattern load, load, full store; a write with some strobes clear takes its way twice, to read its word and to drain, since the macros have no byte enables, and beside narrow stores the core's merging stores keep the buffer full (plan, respin (a) table, and `signoff/pending`).
 - The pipeline model follows the new rules and finds that a DMA entry can wait behind the DMA's own reads of its way, with no bound found, and that on the core's row the core can be held 4 cycles running (protocol models note).
 - The top (`top_route_14`): sign-off misses setup by 24.5 ps (`l2_rvalid` into the L2 master's read data, and at the flow's final stage the core ports' valid inputs into `u_part0` and `u_part2` at -14.7 and -11.2 ps, half of `top_route_12`'s miss there after the partitions' registers were aimed after the mean in the tree stage) and port skew by 6.6 ps, with 169 port registers, the DMA slave's slots among them, more than 55.55 ps before the mean. Neither was traced. Respin (b) left one short in its routing (the new west buffer's net), and the layer XOR of the top, `make signoff-checks` and the hand-off wait for the top and its respin.
-- The top's `lvs` wells item (a `tool:` row, tried on `top_route_13` with signoff 1.6d: 1,948 n-wells of the partitions), for which `make check-well-taps` stands in.
+- The top's `lvs` wells item (a `tool:` row, tried again on `top_route_14`: 1,904 n-wells of the partitions listed), for which `make check-well-taps` stands in; `make check-well-taps` did not run on this RTL.
 - The flow's own extraction sets no via resistance, where sign-off's does, so the flow's timing of a routed database can differ from sign-off's by a few picoseconds. The ECO's report after each round comes from an extraction in the round's own session and differs more; only the next round's figures, from the separate extraction, are used.
 - Mutants that survive the partition's sign-off draw of `top_route_14` (27 of 30 and 18 of 20 control caught, within the limits) have no new test yet: a clock gate's clock inverted at one store-buffer slot, the repartition engine's `state[3]` stuck at 0 in its hold request, bit 2 of the core's data conflict stuck at 0, and two in the miss unit's `done`. The top's bench leaves partition 1's drained flag stuck at 1 (it changes only when a miss leaves its store-buffer wait, and no port figure fixes that time).
 - The locked planned sizes (`cells` = 46,000 for the partition and 27,000 for the top) are twice the specification's 23,000 and 13,500, so the size check is looser than the specification by that factor. The cell-count table in `doc/plan.rst` holds the placed counts against the specification's figures.
