@@ -2150,6 +2150,47 @@
                        stalls, STREAM_OPS, kind, allowed));
     endtask
 
+    // DMA write bursts with every strobe set, one after another, to rows 128 to 239 of the way
+    // while the core keeps a request for rows 0 to 127 of it in every cycle, in the pattern load,
+    // load, full store. The core wins its way, so it never stalls; each beat answered while the
+    // stream runs is one use of the way by the DMA.
+    localparam int BURST_STREAM_OPS = 1500;
+
+    function automatic int burst_stream_allowed(int beats);
+      return 0;
+    endfunction
+
+    task stream_beside_dma_bursts();
+      core_op ops[$];
+      dma_burst write;
+      dma_burst writes[$];
+      int stalls;
+      int beats;
+      int k;
+      for (int i = 0; i < BURST_STREAM_OPS; i++)
+        ops.push_back(core_push(1, i % 3 == 2, spm_addr(2, $urandom_range(127))));
+      cycles(20);
+      k = 0;
+      while (!core_idle(1)) begin
+        write = dma_make(1'b1, 1, 2, (128 + 16 * (k % 7)) * 16, 4, 16);
+        foreach (write.strb[i]) write.strb[i] = 16'hffff;
+        dma_write_queue.push_back(write);
+        writes.push_back(write);
+        wait_burst(write);
+        k++;
+      end
+      wait_core(1);
+      beats = 0;
+      foreach (writes[i]) if (writes[i].end_edge < ops[BURST_STREAM_OPS - 1].accept_edge) beats += 16;
+      stalls = 0;
+      foreach (ops[i]) stalls += ops[i].accept_edge - ops[i].first_edge;
+      $display("core 1: %0d stalled cycles in %0d of load, load, full store beside DMA write bursts with every strobe set (%0d beats in %0d bursts)",
+               stalls, BURST_STREAM_OPS, beats, k);
+      if (stalls > burst_stream_allowed(beats))
+        fail($sformatf("core 1 req_ready low in %0d cycles of %0d requests (load, load, full store) at one per cycle to rows 0 to 127 of scratchpad way 2, beside DMA write bursts with every strobe set to rows 128 to 239 of the way, expected at most %0d",
+                       stalls, BURST_STREAM_OPS, burst_stream_allowed(beats)));
+    endtask
+
     task test_stream_dma_read();
       set_spm_base(SPM_BASE_MAIN);
       repartition(1, 2, 1'b1);
@@ -2157,6 +2198,7 @@
       wait_all();
       stream_beside_dma_read(1'b0);
       stream_beside_dma_read(1'b1);
+      stream_beside_dma_bursts();
       wait_all();
       dma_rows_check(1, 2, 0, 256);
       check_settled();

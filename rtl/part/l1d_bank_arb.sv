@@ -136,13 +136,13 @@ module l1d_bank_arb (
   assign drain_sure       = drain_open & ({4{drain_urgent}} | ~dma_data_rd);
 
   // DMA LANE
-  // A core store to a scratchpad way claims that way against a DMA access that reads, even when the store reads no data,
-  // and with the store-buffer match this holds the DMA off a row until the core's store to it
-  // has drained. A DMA write with every strobe set reads nothing, so only a core store claims
-  // its way, and its entry can then drain ahead of the core's entries.
+  // Any core access to a scratchpad way claims that way against every DMA access to it, even when
+  // neither reads data, and with the store-buffer match this holds the DMA off a row until the
+  // core's store to it has drained. A DMA write with every strobe set reads nothing, but its entry
+  // drains ahead of the core's entries of its way, so it too waits while the core wants the way.
   assign dma_allowed    = dma_valid && !dma_blocked && !(dma_store && !dma_store_room);
   assign dma_conflict   = (dma_data_rd & (fill_data_we | line_data_req | drain_data_grant | core_data_live))
-                        | (core_spm_ways & {4{core_live}} & (dma_data_rd | (dma_ways & {4{core_store}})));
+                        | (core_spm_ways & {4{core_live}} & dma_ways);
   assign dma_grant      = dma_allowed && dma_conflict == 4'b0;
 
   // REPARTITION ENGINE

@@ -205,7 +205,7 @@ module l1d_store_buf (
   // An entry drains when no older entry targets its way and its merge is done, so stores to
   // one way leave in program order while the other ways drain beside them. DMA entries go ahead
   // of the core's entries of their way. That order is safe because a DMA store is held in S1
-  // while a core store to its way is in S1, or to its row is in S2 or an entry, so every core
+  // while a core access to its way is in S1, or to its row is in S2 or an entry, so every core
   // entry that it passes is for another row.
   always_comb begin
     for (int i = 0; i < 4; i++) begin
