@@ -1132,6 +1132,57 @@ proc eco_trim_hold_buffers {} {
             puts [format "eco: delay cell %s (%s) before %s becomes %s: hold slack %.1f ps, its delay %.1f ps, setup slack %.1f ps" \
                 [$inst getName] $master $endpoint $eco_trim_cell $hold $delay $slack]
         }
+        incr swapped [eco_trim_path_hold_cells $endpoint]
+    }
+    return $swapped
+}
+
+# A delay cell can also sit between two gates of the path, where the chain above does not reach: on
+# top_route_14 the partition missed setup by 6.0 ps from out_ready to u_miss.out_data[52] and [64]
+# through a HB4xp67 (75 ps) between an OA22 and an OA222. The delay cells of the worst path to an
+# endpoint that still misses are taken under the same rule, nearest the endpoint first.
+proc eco_trim_path_hold_cells {endpoint} {
+    global eco_trim_hold_room_ps eco_setup_margin eco_trim_cell
+    set swapped 0
+    set slack [get_property [get_pins $endpoint] slack_max]
+    if {$slack eq "" || $slack >= $eco_setup_margin} {
+        return 0
+    }
+    set path_end [lindex [find_timing_paths -path_delay max -to [get_pins $endpoint]] 0]
+    if {$path_end eq ""} {
+        return 0
+    }
+    set cells {}
+    foreach point [get_property $path_end points] {
+        set pin_name [get_full_name [get_property $point pin]]
+        if {![regexp {^(hold\d+)/[^/]+$} $pin_name -> inst_name] || [lsearch -exact $cells $inst_name] >= 0} continue
+        lappend cells $inst_name
+    }
+    foreach inst_name [lreverse $cells] {
+        set slack [get_property [get_pins $endpoint] slack_max]
+        if {$slack eq "" || $slack >= $eco_setup_margin} break
+        set block [ord::get_db_block]
+        set inst [$block findInst $inst_name]
+        if {$inst eq "NULL"} continue
+        set master [[$inst getMaster] getName]
+        if {![regexp {^HB} $master]} continue
+        set input [$inst findITerm A]
+        set output [$inst findITerm Y]
+        if {$input eq "NULL" || $output eq "NULL"} continue
+        set out_pin [eco_timer_pin $output]
+        set in_pin [eco_timer_pin $input]
+        set hold [get_property $out_pin slack_min]
+        set delay 0
+        foreach edge {rise fall} {
+            set a [get_property $in_pin arrival_min_$edge]
+            set y [get_property $out_pin arrival_min_$edge]
+            if {$a ne "" && $y ne ""} { set delay [expr {max($delay, $y - $a)}] }
+        }
+        if {$hold eq "" || $hold - $delay < $eco_trim_hold_room_ps} continue
+        replace_cell [get_cells $inst_name] $eco_trim_cell
+        incr swapped
+        puts [format "eco: delay cell %s (%s) inside the path to %s becomes %s: hold slack %.1f ps, its delay %.1f ps, setup slack %.1f ps" \
+            $inst_name $master $endpoint $eco_trim_cell $hold $delay $slack]
     }
     return $swapped
 }

@@ -23,15 +23,17 @@ set region [lmap value [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]
 set points [spare_grid $region {*}$spare_grid]
 set near_points [lmap pattern $spare_near {spare_centroid $pattern}]
 set channel_points [spare_channel_points $spare_channel_pitch $spare_channel_width]
+set store_points [lmap pattern $spare_store {spare_centroid $pattern}]
 set spares [concat [place_spares $points $spare_cells clk scan_en] \
                 [place_spares $near_points $spare_near_cells clk scan_en] \
-                [place_spares $channel_points $spare_channel_cells clk scan_en]]
+                [place_spares $channel_points $spare_channel_cells clk scan_en] \
+                [place_spares $store_points $spare_store_cells clk scan_en]]
 set spare_area 0
 foreach inst $spares {
     set spare_area [expr {$spare_area + [[$inst getMaster] getWidth] * double([[$inst getMaster] getHeight])}]
 }
 puts [format "spares: %d groups, %.1f um2, %.2f %% of the cell area" \
-    [expr {[llength $points] + [llength $near_points] + [llength $channel_points]}] \
+    [expr {[llength $points] + [llength $near_points] + [llength $channel_points] + [llength $store_points]}] \
     [expr {$spare_area / $dbu / $dbu}] [expr {100 * $spare_area / [spare_cell_area]}]]
 
 # Every later global_connect names each dont_touch spare, which is already connected.

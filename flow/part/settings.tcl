@@ -122,6 +122,48 @@ set spare_near_cells {
     tie_low TIELOx1_ASAP7_75t_L
 }
 
+# A second group stands by the store buffer, whose room and drain rules respin (a)'s DMA writes touch:
+# the count of free entries, the DMA's room and the drain order of the DMA's entries.
+set spare_store {u_store_buf}
+set spare_store_cells {
+    flop0 SDFHx1_ASAP7_75t_L
+    flop1 SDFHx1_ASAP7_75t_L
+    nand0 NAND2xp5_ASAP7_75t_L
+    nand1 NAND2xp5_ASAP7_75t_L
+    nand2 NAND2xp5_ASAP7_75t_L
+    nand3 NAND2xp5_ASAP7_75t_L
+    nand4 NAND2xp5_ASAP7_75t_L
+    nand5 NAND2xp5_ASAP7_75t_L
+    nor0 NOR2xp33_ASAP7_75t_L
+    nor1 NOR2xp33_ASAP7_75t_L
+    nor2 NOR2xp33_ASAP7_75t_L
+    nor3 NOR2xp33_ASAP7_75t_L
+    nor4 NOR2xp33_ASAP7_75t_L
+    nor5 NOR2xp33_ASAP7_75t_L
+    nor6 NOR2xp33_ASAP7_75t_L
+    nor7 NOR2xp33_ASAP7_75t_L
+    inverter0 INVx1_ASAP7_75t_L
+    inverter1 INVx1_ASAP7_75t_L
+    inverter2 INVx1_ASAP7_75t_L
+    inverter3 INVx1_ASAP7_75t_L
+    inverter4 INVx1_ASAP7_75t_L
+    inverter5 INVx1_ASAP7_75t_L
+    andor0 AO22x1_ASAP7_75t_L
+    andor1 AO22x1_ASAP7_75t_L
+    andor2 AO22x1_ASAP7_75t_L
+    andor3 AO22x1_ASAP7_75t_L
+    andor4 AO22x1_ASAP7_75t_L
+    andor5 AO22x1_ASAP7_75t_L
+    andor6 AO22x1_ASAP7_75t_L
+    andor7 AO22x1_ASAP7_75t_L
+    buffer0 BUFx2_ASAP7_75t_L
+    buffer1 BUFx2_ASAP7_75t_L
+    buffer2 BUFx2_ASAP7_75t_L
+    buffer3 BUFx2_ASAP7_75t_L
+    tie_high TIEHIx1_ASAP7_75t_L
+    tie_low TIELOx1_ASAP7_75t_L
+}
+
 # The 10 um channels between facing data macros hold rows of about 6 um, so they get smaller groups of
 # their own, 20 um apart.
 set spare_channel_pitch 20.0
