@@ -858,7 +858,41 @@ proc eco_port_registers {} {
             dict set found [$inst getName] 1
         }
     }
+    # Sign-off also counts a register that a top input reaches through any logic, and one in the
+    # fan-in of a top output: on top_route_14 the DMA slave's slot data, captured through a mux, came
+    # 62.1 ps before the mean at sign-off and was not on this list.
+    set inputs {}
+    foreach port [all_inputs] {
+        if {![sta::is_clock_src [sta::get_port_pin $port]]} { lappend inputs $port }
+    }
+    foreach path_end [find_timing_paths -path_delay max -from $inputs -group_path_count 100000 \
+                          -endpoint_path_count 1 -unique_paths_to_endpoint] {
+        set inst [$block findInst [regsub {/[^/]+$} [get_full_name [get_property $path_end endpoint]] {}]]
+        if {$inst ne "NULL" && [eco_is_register $inst]} { dict set found [$inst getName] 1 }
+    }
+    foreach pin [get_fanin -to [all_outputs] -flat -startpoints_only] {
+        set name [get_full_name $pin]
+        if {![regexp {^(.+)/[^/]+$} $name -> name]} continue
+        set inst [$block findInst $name]
+        if {$inst ne "NULL" && [eco_is_register $inst]} { dict set found $name 1 }
+    }
     return [dict keys $found]
+}
+
+# The clock gate whose output reaches a clock net through tree buffers and inverters, or "".
+proc eco_clock_gate_of {net} {
+    for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+        set driver [eco_driver $net]
+        if {$driver eq ""} { return "" }
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match ICG* $master]} { return $inst }
+        if {![regexp {^(BUF|INV|CKINV)} $master]} { return "" }
+        set input [$inst findITerm A]
+        if {$input eq "NULL"} { return "" }
+        set net [$input getNet]
+    }
+    return ""
 }
 
 # Whether a clock net lies on the tree of a clock port: its drivers, through buffers, inverters and
@@ -916,15 +950,25 @@ proc eco_port_late_registers {{repair_follows 0}} {
             }
         }
         set late 0
+        set early_gates [dict create]
         foreach name $registers {
             set inst [$block findInst $name]
             set clock_pin [$inst findITerm CLK]
             set net [$clock_pin getNet]
             if {$net eq "NULL"} continue
             if {![dict exists $leaves [$net getName]]} {
-                # Behind a clock gate: the leaf buffer is sized up, once.
+                # Behind a clock gate: the leaf buffer is sized up, once. Early registers are
+                # gathered by their gate, which is delayed below as a whole.
                 if {![eco_on_tree $net $port]} continue
                 set arrival [clock_mean_arrival [list $clock_pin]]
+                if {$arrival < $mean - $eco_port_late_ps} {
+                    incr late
+                    set gate [eco_clock_gate_of $net]
+                    if {$gate ne ""} {
+                        dict lappend early_gates [$gate getName] $arrival
+                    }
+                    continue
+                }
                 if {$arrival <= $mean + $eco_port_late_ps} continue
                 incr late
                 set driver [eco_driver $net]
@@ -1042,11 +1086,62 @@ proc eco_port_late_registers {{repair_follows 0}} {
                 $name [$net getName] $arrival $best [lindex [dict get $leaves $best] 0] $best_distance $clock $mean]
         }
         puts "eco: $late port registers of $clock more than $eco_port_late_ps ps from the mean"
+        if {$repair_follows} {
+            puts "eco: [eco_early_gates $early_gates $mean] clock buffers ahead of gates of early port registers"
+        }
     }
     puts "eco: $sized gated leaf buffers of late port registers sized up"
     return $moved
 }
 
+
+# EARLY GATED PORT REGISTERS
+# A clock gate whose port registers come more than eco_port_late_ps before the mean gets buffers of
+# eco_gate_buffer ahead of its clock pin: enough to bring its earliest port register within
+# eco_port_window_ps of the mean, as far as its latest register stays within that window after the
+# mean and the paths that its registers launch keep eco_setup_margin. Only in a round that another
+# follows, whose hold repair mends their inputs. Returns the number of buffers added.
+proc eco_early_gates {early_gates mean} {
+    global eco_port_window_ps eco_gate_buffer eco_gate_step_ps eco_setup_margin eco_skew_keep_ps
+    set block [ord::get_db_block]
+    set added 0
+    dict for {gate_name arrivals} $early_gates {
+        set gate [$block findInst $gate_name]
+        set earliest [tcl::mathfunc::min {*}$arrivals]
+        set latest -1e30
+        set launch {}
+        foreach clock_pin [eco_gate_registers $gate] {
+            set arrival [lindex [eco_clock_arrivals $clock_pin] 0]
+            if {$arrival ne "" && $arrival > $latest} { set latest $arrival }
+            foreach iterm [[$clock_pin getInst] getITerms] {
+                if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+                    lappend launch [get_property [eco_timer_pin $iterm] slack_max]
+                }
+            }
+        }
+        set launch [eco_worst $launch]
+        set need [expr {int(ceil(($mean - $eco_port_window_ps - $earliest) / $eco_gate_step_ps))}]
+        set room [expr {int(floor(($mean + $eco_port_window_ps - $latest) / $eco_gate_step_ps))}]
+        if {$launch < 1e20} {
+            set room [expr {min($room, int(floor(($launch - $eco_setup_margin - $eco_skew_keep_ps) / $eco_gate_step_ps)))}]
+        }
+        set count [expr {max(0, min($need, $room))}]
+        puts [format "eco: gate %s: %d port registers from %.1f ps (mean %.1f), its latest register %.1f ps, launch slack %.1f ps; %d clock buffers ahead of it" \
+            $gate_name [llength $arrivals] $earliest $mean $latest $launch $count]
+        if {$count == 0} continue
+        set names {}
+        set index 1
+        while {[llength $names] < $count} {
+            if {[$block findInst eco_port_gate_$index] eq "NULL" && [$block findNet eco_port_gate_${index}_net] eq "NULL"} {
+                lappend names eco_port_gate_$index
+            }
+            incr index
+        }
+        eco_clock_pin_buffers [$gate findITerm CLK] $eco_gate_buffer $names
+        incr added $count
+    }
+    return $added
+}
 
 # A register's clock arrival at each corner, in ps, as {slow fast}: the mean of its early and late
 # edges, as sign-off measures port skew.

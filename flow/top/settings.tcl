@@ -106,9 +106,12 @@ set balance_buffer BUFx4_ASAP7_75t_L
 # The tree aims the partitions' registers block_clock_lag ps after the top's register mean, from which
 # the core ports' input budget counts, by balancing against a view latency that much shorter; the
 # block reports give arrivals against that aim. On top_route_12 u_part0's registers came 24 ps before
-# the mean and its input core_req_valid missed setup by 30.5 ps at sign-off, while the paths that the
-# partitions launch into top logic, which the ECO can repair, kept 16 ps or more.
-set block_clock_lag 15
+# the mean and its input core_req_valid missed setup by 30.5 ps at sign-off. On top_route_14, aimed 15
+# ps late, they came 3.4 ps early at the final stage: the partition's final view has 14.4 ps less
+# latency than its global-route view, against which the tree is built, and the top's mean rose 15 ps
+# from the tree's estimate to the extracted database. core_req_valid then missed by 19.0 ps, while the
+# paths that the partitions launch into top logic kept 45 ps or more (u_part1, 17 ps late).
+set block_clock_lag 40
 set block_latency [dict create l1d_part [dict create \
     slow [expr {[string trim [read [open $abstract_dir/l1d_part_slow_latency.txt]]] - $block_clock_lag}] \
     fast [string trim [read [open $abstract_dir/l1d_part_fast_latency.txt]]]]]
