@@ -327,3 +327,9 @@ Six outcomes at the ports were found against the interface note and the requirem
      - In the base, a DMA write with every strobe set reads nothing, loses in S1 only to a core store to its way, and its entry drains ahead of the core's entries of its way. Respin (a) counts a lost cycle for a refused DMA request and for a DMA entry waiting while the core reads its way, holds the core for one cycle after three, and forces no drain while it is held.
      - respin (a)'s ``+test=respin_a``, with the pattern load, load, full store added, and with figures for writes with every strobe set
      - writes with every strobe set meet 6a beside loads and the pattern; a write with some strobes clear stalls the core twice, since it must read its word and the macros have no byte enables; beside narrow stores and random loads and full stores, see the plan's respin (a) table. The pipeline model bounds the DMA's wait at 5 and 6 cycles and the core's hold at 3 and 4 at its size, and finds that a DMA entry can wait behind the DMA's own reads of its way with no bound found (protocol models note)
+   * - D9
+     - serious
+     - Core 1 requests rows 0 to 127 of scratchpad way 2 in every cycle in the pattern load, load, full store, while the DMA writes rows 128 to 239 of the way in 16-beat bursts with every strobe set. A write that reads nothing lost in S1 only to a core store, so it was taken beside the core's loads, and its entry drained ahead of the core's entries in the full stores' cycles. The core's entries then forced drains, one lost core cycle for each DMA beat (301 stalled cycles in 1,500 requests).
+     - Every core access to a scratchpad way claims it against every DMA access to it (``dma_conflict`` in ``l1d_bank_arb``), so in the base the DMA waits while the core wants its way.
+     - ``+test=dma`` (alone ``+test=stream_dma_read``)
+     - passes; fails before the change

@@ -205,7 +205,7 @@ These are the only stalls and bypasses of the pipeline.
 - Rates. Loads and full stores in any mix run one per cycle, because a full store reads only the tags and so leaves a drain slot. Back-to-back narrow stores run one per two cycles, because each reads every cache way (R7). Four entries keep the pattern store, store, load, load at one access per cycle (R2).
 - Miss. A miss in S2 drains the store buffer and hands the request to the miss unit. The two younger requests, in S1 and in the port register, are cancelled into a two-entry replay buffer, ``req_ready`` falls at the next edge, and all three are replayed in order after the fill (R5).
 - Fill. The miss unit chooses the victim by pseudo-LRU among the cache ways, reads a dirty victim (four reads) into a victim line buffer, asks the top for a victim-buffer entry, sends the line once the entry is granted, requests the line over the link, writes the four words and the tag, and replays the miss. A miss to a line that is still in one of the partition's own victim line buffers waits until that line has left (R4). A miss that finds no cache way outside a running repartition waits for the repartition to end, and with no cache way at all it is answered with ``rsp_err`` without an L2 read (C4).
-- DMA. A DMA read or merging write uses only its scratchpad way and loses to the core when both want that way (in the respin, only until its third lost cycle, see Late changes). A DMA write with every strobe set uses the way only when its entry drains, and in S1 it loses only to a core store to its way. Core lookups read only cache ways, so DMA traffic to a scratchpad way runs beside them. A DMA access to a row waits while a core store to the same way and row is in S1, in S2 or in the store buffer, because the store's entry carries the whole merged word and would undo the DMA's bytes when it drains (C1).
+- DMA. A DMA read or merging write uses only its scratchpad way and loses to the core when both want that way (in the respin, only until its third lost cycle, see Late changes). A DMA write with every strobe set uses the way only when its entry drains, yet in S1 it loses to every core access to its way. Its entry drains ahead of the core's entries of its way, so a write taken beside a core load would take the free cycles of a busy way (those of the core's full stores), and the core's own entries would then force drains that hold the core. Core lookups read only cache ways, so DMA traffic to a scratchpad way runs beside them. A DMA access to a row waits while a core store to the same way and row is in S1, in S2 or in the store buffer, because the store's entry carries the whole merged word and would undo the DMA's bytes when it drains (C1).
 - Repartition. Before the first set, the engine waits until a fill already allocated to the way has written its tag (C2). It then takes one set of the way at a time. It blocks core and DMA grants to the way, waits until S1, S2 and the store buffer hold no store to it, reads the tag and the four words of a dirty line into a victim line buffer, writes the tag invalid and releases the way (R3). For a line that is valid and dirty the engine first asks the top for a victim-buffer entry, and blocks the way only once it is granted, so that the core is not held while the victim buffer is full. No fill allocates into a way under repartition. The engine takes the way after waiting 16 cycles, so a steady core stream cannot starve it (R6). From scratchpad back to cache, it writes the way's 64 tags invalid.
 
 Top
