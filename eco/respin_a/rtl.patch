@@ -88,7 +88,7 @@ diff -ruN a/rtl/part/l1d_bank_arb.sv b/rtl/part/l1d_bank_arb.sv
 +  assign drain_sure       = drain_open & ({4{drain_forced}} | ~dma_data_rd);
  
    // DMA LANE
-   // A core store to a scratchpad way claims that way against a DMA access that reads, even when the store reads no data,
+   // Any core access to a scratchpad way claims that way against every DMA access to it, even when
 diff -ruN a/rtl/part/l1d_part.sv b/rtl/part/l1d_part.sv
 --- a/rtl/part/l1d_part.sv
 +++ b/rtl/part/l1d_part.sv

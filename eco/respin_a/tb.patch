@@ -1,7 +1,7 @@
 diff -ruN a/tb/l1d_tb_tests.svh b/tb/l1d_tb_tests.svh
 --- a/tb/l1d_tb_tests.svh
 +++ b/tb/l1d_tb_tests.svh
-@@ -2801,6 +2801,259 @@
+@@ -2865,6 +2865,259 @@
        reserve_finish();
      endtask
  
@@ -261,7 +261,7 @@ diff -ruN a/tb/l1d_tb_tests.svh b/tb/l1d_tb_tests.svh
      // RUN
      task initial_reset();
        rst_n_next = 1'b0;
-@@ -2887,6 +3140,7 @@
+@@ -2951,6 +3204,7 @@
          "registers": test_registers();
          "protocol": test_protocol();
          "flush_dma": test_flush_dma();
