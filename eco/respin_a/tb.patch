@@ -1,7 +1,58 @@
 diff -ruN a/tb/l1d_tb_tests.svh b/tb/l1d_tb_tests.svh
 --- a/tb/l1d_tb_tests.svh
 +++ b/tb/l1d_tb_tests.svh
-@@ -2865,6 +2865,259 @@
+@@ -2152,12 +2152,13 @@
+ 
+     // DMA write bursts with every strobe set, one after another, to rows 128 to 239 of the way
+     // while the core keeps a request for rows 0 to 127 of it in every cycle, in the pattern load,
+-    // load, full store. The core wins its way, so it never stalls; each beat answered while the
+-    // stream runs is one use of the way by the DMA.
++    // load, full store. Respin (a) takes the way from the core for each beat, so every beat whose
++    // data the port took before the stream's last request is one use of the way by the DMA. A
++    // burst still open at that point counts its beats so far.
+     localparam int BURST_STREAM_OPS = 1500;
+ 
+     function automatic int burst_stream_allowed(int beats);
+-      return 0;
++      return beats;
+     endfunction
+ 
+     task stream_beside_dma_bursts();
+@@ -2167,24 +2168,29 @@
+       int stalls;
+       int beats;
+       int k;
++      int start;
+       for (int i = 0; i < BURST_STREAM_OPS; i++)
+         ops.push_back(core_push(1, i % 3 == 2, spm_addr(2, $urandom_range(127))));
+       cycles(20);
+       k = 0;
++      beats = 0;
+       while (!core_idle(1)) begin
+         write = dma_make(1'b1, 1, 2, (128 + 16 * (k % 7)) * 16, 4, 16);
+         foreach (write.strb[i]) write.strb[i] = 16'hffff;
+         dma_write_queue.push_back(write);
+         writes.push_back(write);
+-        wait_burst(write);
++        start = edge_num;
++        while (!write.done && !write.dropped) begin
++          if (edge_num - start > 5000) fail($sformatf("DMA burst at 0x%04h not answered after 5000 edges", write.addr));
++          if (!ops[BURST_STREAM_OPS - 1].accepted) beats = 16 * k + write.beats_sent;
++          @(posedge clk);
++        end
+         k++;
+       end
+       wait_core(1);
+-      beats = 0;
+-      foreach (writes[i]) if (writes[i].end_edge < ops[BURST_STREAM_OPS - 1].accept_edge) beats += 16;
+       stalls = 0;
+       foreach (ops[i]) stalls += ops[i].accept_edge - ops[i].first_edge;
+-      $display("core 1: %0d stalled cycles in %0d of load, load, full store beside DMA write bursts with every strobe set (%0d beats in %0d bursts)",
++      $display("core 1: %0d stalled cycles in %0d of load, load, full store beside DMA write bursts with every strobe set (%0d beats taken in %0d bursts)",
+                stalls, BURST_STREAM_OPS, beats, k);
+       if (stalls > burst_stream_allowed(beats))
+         fail($sformatf("core 1 req_ready low in %0d cycles of %0d requests (load, load, full store) at one per cycle to rows 0 to 127 of scratchpad way 2, beside DMA write bursts with every strobe set to rows 128 to 239 of the way, expected at most %0d",
+@@ -2865,6 +2871,371 @@
        reserve_finish();
      endtask
  
@@ -16,10 +67,10 @@ diff -ruN a/tb/l1d_tb_tests.svh b/tb/l1d_tb_tests.svh
 +    int respin_write_wait;
 +    int respin_row_wait;
 +    int respin_stall_run;
-+    int respin_stall_access;
++    real respin_stall_use;
 +    int respin_full_wait;
 +    int respin_full_run;
-+    int respin_full_stall;
++    real respin_full_use;
 +
 +    // one beat on way 1, with the data driven beside the address
 +    function dma_burst respin_make(bit write, int row);
@@ -63,7 +114,9 @@ diff -ruN a/tb/l1d_tb_tests.svh b/tb/l1d_tb_tests.svh
 +    // One DMA access, 2 to 9 cycles into a core stream that keeps a request for rows 0 to 31 of
 +    // the same way in every cycle, and then the same stream alone. The stream runs on for a few
 +    // cycles after the access, so that a stall that the access moves to a later cycle still counts.
-+    task respin_trial(int kind, bit write, output int refused, output int stall, output int stall_run, output bit full);
++    // A read and a write with every strobe set use the way once, and a write that merges twice.
++    task respin_trial(int kind, bit write, output int refused, output int stall, output int stall_run, output int uses,
++                      output bit full);
 +      core_op ops[$];
 +      core_op twins[$];
 +      dma_burst burst;
@@ -80,6 +133,7 @@ diff -ruN a/tb/l1d_tb_tests.svh b/tb/l1d_tb_tests.svh
 +      tail = 12;
 +      burst = respin_make(write, 64 + $urandom_range(191));
 +      full = write && burst.strb[0] == 16'hffff;
++      uses = write && !full ? 2 : 1;
 +      while (tail > 0) begin
 +        while (core_queue[0].size() < 4) ops.push_back(respin_core_op(kind));
 +        if (lead == 0) begin
@@ -110,52 +164,63 @@ diff -ruN a/tb/l1d_tb_tests.svh b/tb/l1d_tb_tests.svh
 +      if (stall_run > RESPIN_LIMIT) fail($sformatf("the core stalled %0d cycles running beside a DMA access", stall_run));
 +    endtask
 +
++    // worst refused cycles, stall cycles for one use of the way and stall run of one kind of access
++    class respin_worst;
++      int wait_cycles;
++      real stall_use;
++      int stall_run;
++
++      function void add(int refused, int stall, int uses, int run);
++        if (refused > wait_cycles) wait_cycles = refused;
++        if (real'(stall) / real'(uses) > stall_use) stall_use = real'(stall) / real'(uses);
++        if (run > stall_run) stall_run = run;
++      endfunction
++
++      function string text();
++        return $sformatf("refused %0d, core stall %0.2f cycles for each use of the way and %0d running",
++                         wait_cycles, stall_use, stall_run);
++      endfunction
++    endclass
++
++    function void respin_keep(respin_worst worst, bit write, bit full);
++      if (!write && worst.wait_cycles > respin_read_wait) respin_read_wait = worst.wait_cycles;
++      if (write && worst.wait_cycles > respin_write_wait) respin_write_wait = worst.wait_cycles;
++      if (worst.stall_run > respin_stall_run) respin_stall_run = worst.stall_run;
++      if (worst.stall_use > respin_stall_use) respin_stall_use = worst.stall_use;
++      if (!full) return;
++      if (worst.wait_cycles > respin_full_wait) respin_full_wait = worst.wait_cycles;
++      if (worst.stall_run > respin_full_run) respin_full_run = worst.stall_run;
++      if (worst.stall_use > respin_full_use) respin_full_use = worst.stall_use;
++    endfunction
++
 +    task respin_stream(string name, int kind, int reads, int writes);
 +      bit write;
 +      int refused;
 +      int stall;
 +      int stall_run;
-+      int read_wait;
-+      int write_wait;
-+      int most_run;
-+      int most_stall;
++      int uses;
 +      bit full;
-+      int full_wait;
-+      int full_run;
-+      int full_stall;
-+      read_wait = 0;
-+      write_wait = 0;
-+      most_run = 0;
-+      most_stall = 0;
-+      full_wait = 0;
-+      full_run = 0;
-+      full_stall = 0;
++      respin_worst read;
++      respin_worst full_write;
++      respin_worst merge_write;
++      read = new();
++      full_write = new();
++      merge_write = new();
 +      while (reads + writes > 0) begin
 +        write = $urandom_range(reads + writes - 1) < writes;
 +        if (write) writes--;
 +        else reads--;
-+        respin_trial(kind, write, refused, stall, stall_run, full);
-+        if (full) begin
-+          if (refused > full_wait) full_wait = refused;
-+          if (stall_run > full_run) full_run = stall_run;
-+          if (stall > full_stall) full_stall = stall;
-+        end
-+        if (write && refused > write_wait) write_wait = refused;
-+        if (!write && refused > read_wait) read_wait = refused;
-+        if (stall_run > most_run) most_run = stall_run;
-+        if (stall > most_stall) most_stall = stall;
++        respin_trial(kind, write, refused, stall, stall_run, uses, full);
++        if (!write) read.add(refused, stall, uses, stall_run);
++        else if (full) full_write.add(refused, stall, uses, stall_run);
++        else merge_write.add(refused, stall, uses, stall_run);
 +      end
-+      $display("respin (a) beside %s: refused cycles %0d for a DMA read and %0d for a write, core stall cycles %0d running and %0d for one access",
-+               name, read_wait, write_wait, most_run, most_stall);
-+      $display("respin (a) beside %s, writes with every strobe set: refused cycles %0d, core stall cycles %0d running and %0d for one access",
-+               name, full_wait, full_run, full_stall);
-+      if (full_wait > respin_full_wait) respin_full_wait = full_wait;
-+      if (full_run > respin_full_run) respin_full_run = full_run;
-+      if (full_stall > respin_full_stall) respin_full_stall = full_stall;
-+      if (read_wait > respin_read_wait) respin_read_wait = read_wait;
-+      if (write_wait > respin_write_wait) respin_write_wait = write_wait;
-+      if (most_run > respin_stall_run) respin_stall_run = most_run;
-+      if (most_stall > respin_stall_access) respin_stall_access = most_stall;
++      $display("respin (a) beside %s, DMA reads: %s", name, read.text());
++      $display("respin (a) beside %s, DMA writes with every strobe set: %s", name, full_write.text());
++      $display("respin (a) beside %s, DMA writes with some strobes clear: %s", name, merge_write.text());
++      respin_keep(read, 1'b0, 1'b0);
++      respin_keep(full_write, 1'b1, 1'b1);
++      respin_keep(merge_write, 1'b1, 1'b0);
 +    endtask
 +
 +    // A load, a full store and a load of one word, with a DMA access to it at an offset in
@@ -213,6 +278,24 @@ diff -ruN a/tb/l1d_tb_tests.svh b/tb/l1d_tb_tests.svh
 +      model.spm.write(0, 1, row, last.rdata, 16'hffff);
 +    endtask
 +
++    // A DMA access to the row of a core store that waits in the buffer while the core loads the
++    // way in every cycle, which forces no drain. The store must drain within the DMA's wait.
++    task respin_row_loads(bit write, strb_t strb, int row);
++      dma_burst burst;
++      int refused;
++      void'(core_store(0, spm_addr(1, row)));
++      for (int i = 0; i < 100; i++) void'(core_load(0, spm_addr(1, $urandom_range(31))));
++      cycles(2);
++      burst = respin_make(write, row);
++      if (write) burst.strb[0] = strb;
++      respin_issue(burst);
++      wait_burst(burst, 2000);
++      refused = respin_refused(burst);
++      if (refused > respin_row_wait) respin_row_wait = refused;
++      if (core_idle(0)) fail($sformatf("the core's loads ended before the DMA access to row %0d was answered", row));
++      wait_cores();
++    endtask
++
 +    task test_respin_a();
 +      dma_burst burst;
 +      set_spm_base(SPM_BASE_MAIN);
@@ -242,6 +325,9 @@ diff -ruN a/tb/l1d_tb_tests.svh b/tb/l1d_tb_tests.svh
 +        respin_word(1'b0, 120 + k, k);
 +        respin_word(1'b1, 130 + k, k);
 +      end
++      respin_row_loads(1'b0, '0, 40);
++      respin_row_loads(1'b1, 16'hffff, 41);
++      respin_row_loads(1'b1, 16'h00f0, 42);
 +      $display("respin (a) on the row of a core store: DMA accesses refused %0d cycles", respin_row_wait);
 +
 +      wait_all();
@@ -250,22 +336,111 @@ diff -ruN a/tb/l1d_tb_tests.svh b/tb/l1d_tb_tests.svh
 +      $display("FIGURE dma_read_wait %0d", respin_read_wait);
 +      $display("FIGURE dma_write_wait %0d", respin_write_wait);
 +      $display("FIGURE core_stall_run %0d", respin_stall_run);
-+      $display("FIGURE core_stall_per_dma %0d", respin_stall_access);
++      $display("FIGURE core_stall_per_dma %0.2f", respin_stall_use);
 +      $display("FIGURE dma_row_wait %0d", respin_row_wait);
 +      $display("FIGURE full_write_wait %0d", respin_full_wait);
 +      $display("FIGURE full_write_stall_run %0d", respin_full_run);
-+      $display("FIGURE full_write_stall_per_dma %0d", respin_full_stall);
++      $display("FIGURE full_write_stall_per_dma %0.2f", respin_full_use);
++      check_settled();
++    endtask
++
++    // WRITES BESIDE LOADS AND NARROW STORES
++    // Core 0 has a request for rows 0 to 127 of way 1 in every cycle, loads and narrow stores at
++    // random. Single DMA writes to rows 128 to 255 of the way follow each other 2 to 9 cycles after
++    // the previous response. The stream is then run alone, and its extra stall cycles are held
++    // against the DMA's uses of the way: one for a write with every strobe set, and two for a write
++    // that reads its word to merge.
++    localparam int RESPIN_STREAM_OPS = 8000;
++    localparam int RESPIN_STREAM_WRITES = 600;
++
++    task test_respin_a_writes();
++      core_op ops[$];
++      core_op twins[$];
++      dma_burst burst;
++      int alone;
++      int refused;
++      int most_refused;
++      int late_writes;
++      int uses;
++      int with_dma;
++      int without_dma;
++      int extra;
++      set_spm_base(SPM_BASE_MAIN);
++      repart_start(0, 1, 1'b1);
++      repart_wait(0);
++      for (int r = 0; r < 128; r++) void'(core_store(0, spm_addr(1, r)));
++      void'(dma_push(1'b1, 0, 1, 128 * 16, 4, 128));
++      wait_all();
++
++      burst = respin_make(1'b1, 255);
++      respin_issue(burst);
++      wait_burst(burst);
++      alone = burst.end_edge - burst.addr_edge;
++
++      // with the DMA
++      for (int i = 0; i < RESPIN_STREAM_OPS; i++) begin
++        if ($urandom_range(1) == 0) ops.push_back(core_load(0, spm_addr(1, $urandom_range(127))));
++        else ops.push_back(core_store(0, spm_addr(1, $urandom_range(127)), random_narrow()));
++      end
++      most_refused = 0;
++      late_writes = 0;
++      uses = 0;
++      for (int k = 0; k < RESPIN_STREAM_WRITES; k++) begin
++        cycles($urandom_range(9, 2));
++        burst = respin_make(1'b1, 128 + $urandom_range(127));
++        respin_issue(burst);
++        wait_burst(burst);
++        refused = burst.end_edge - burst.addr_edge - alone;
++        if (refused > most_refused) most_refused = refused;
++        if (refused > 3) late_writes++;
++        uses += burst.strb[0] == 16'hffff ? 1 : 2;
++      end
++      if (core_idle(0)) fail("the core stream ended before the last DMA write");
++      wait_cores(4 * RESPIN_STREAM_OPS);
++      with_dma = ops[RESPIN_STREAM_OPS - 1].rsp_edge - ops[0].first_edge;
++
++      // alone
++      cycles(8);
++      foreach (ops[i]) twins.push_back(core_push(0, ops[i].we, ops[i].addr, ops[i].strb));
++      wait_cores(4 * RESPIN_STREAM_OPS);
++      without_dma = twins[RESPIN_STREAM_OPS - 1].rsp_edge - twins[0].first_edge;
++      extra = with_dma - without_dma;
++
++      $display("respin (a) beside loads and narrow stores: %0d DMA writes, %0d refused over 3 cycles, at most %0d; core stall %0d cycles over the stream alone for %0d uses of the way",
++               RESPIN_STREAM_WRITES, late_writes, most_refused, extra, uses);
++      wait_all();
++      dma_rows_check(0, 1, 0, 256);
++      $display("FIGURE stream_write_wait %0d", most_refused);
++      $display("FIGURE stream_stall_per_use %0.2f", real'(extra) / real'(uses));
++      if (most_refused > 3)
++        fail($sformatf("%0d of %0d DMA writes beside loads and narrow stores to their way were refused over 3 cycles, up to %0d",
++                       late_writes, RESPIN_STREAM_WRITES, most_refused));
++      if (extra > uses)
++        fail($sformatf("the core stalled %0d cycles more beside %0d DMA writes than alone, for %0d uses of the way",
++                       extra, RESPIN_STREAM_WRITES, uses));
 +      check_settled();
 +    endtask
 +
      // RUN
      task initial_reset();
        rst_n_next = 1'b0;
-@@ -2951,6 +3204,7 @@
+@@ -2951,6 +3322,11 @@
          "registers": test_registers();
          "protocol": test_protocol();
          "flush_dma": test_flush_dma();
-+        "respin_a": test_respin_a();
++        "respin_a": begin
++          test_respin_a();
++          restart();
++          test_respin_a_writes();
++        end
  
          // single phases, for a run of one rule alone
          "store_dma": test_store_dma();
+@@ -2964,6 +3340,7 @@
+         "dma_rready_low": test_dma_rready_low();
+         "cfg_reset_edge": test_cfg_reset_edge();
+         "empty_store": test_empty_store();
++        "respin_a_writes": test_respin_a_writes();
+         default: fail($sformatf("unknown test %s", test_name));
+       endcase
+       finish_run();
