@@ -1,7 +1,24 @@
 diff -ruN a/rtl/part/l1d_bank_arb.sv b/rtl/part/l1d_bank_arb.sv
 --- a/rtl/part/l1d_bank_arb.sv
 +++ b/rtl/part/l1d_bank_arb.sv
-@@ -55,6 +55,7 @@
+@@ -38,6 +38,8 @@
+   // core lane, S1
+   input  logic                core_valid,
+   input  logic                core_store,
++  input  logic                core_we,        // from the request register, before the address decode
++  input  logic                core_full,      // ... every strobe set
+   input  logic [3:0]          core_tag_rd,
+   input  logic [3:0]          core_data_rd,
+   input  logic [7:0]          core_row,
+@@ -47,6 +49,7 @@
+   // DMA lane, S1
+   input  logic                dma_valid,
+   input  logic                dma_store,
++  input  logic                dma_reads,      // a read, or a write that merges into its word
+   input  logic [3:0]          dma_data_rd,
+   input  logic [3:0]          dma_ways,       // its scratchpad way, whether it reads or not
+   input  logic [7:0]          dma_row,
+@@ -55,6 +58,7 @@
  
    input  logic                store_room,
    input  logic                dma_store_room,
@@ -9,55 +26,68 @@ diff -ruN a/rtl/part/l1d_bank_arb.sv b/rtl/part/l1d_bank_arb.sv
    input  logic                inject_parity,
  
    // macro pins
-@@ -88,6 +89,13 @@
+@@ -88,6 +92,16 @@
    logic       inject_request;   // link pulse, registered
    logic       inject_armed;
    logic       inject_pending;
-+  logic       dma_lost;         // the DMA's request is refused, or its waiting entry lost its way to the core
-+  logic [2:0] dma_lost_count;   // lost cycles running, as a thermometer
-+  logic       dma_first;
++  logic [2:0] dma_history;      // the DMA's request was in S1 one, two and three cycles before
++  logic       dma_armed;        // it has been refused long enough to go ahead
++  logic       dma_ahead;        // ... and goes ahead of the core's request in this cycle
 +  logic       core_request;
-+  logic       drain_forced;
 +  logic       core_claim;       // the core's request reads the way of the DMA's last request
-+  logic       entry_held;       // ... while a DMA entry waits
++  logic       entry_wait;       // a DMA entry waited beside the core's claim in the cycle before
++  logic       entry_ahead;      // ... and drains ahead of the core's request in this cycle
++  logic       drain_forced;
++  logic       dma_store_tight;  // a DMA store that needs two free entries
++  logic       core_claim_live;  // the core's request claims its scratchpad way against the DMA's
  
    // REQUEST DECODE
    always_comb begin
-@@ -97,22 +105,45 @@
+@@ -97,6 +111,41 @@
      end
    end
  
 +  // DMA PRIORITY
-+  // After three lost cycles running the core's request is held, for one cycle where a DMA entry
-+  // waits and until the grant where a DMA request does. A DMA entry drains ahead of the core's
-+  // entries of its way, so that cycle drains the DMA's own store. An entry counts as waiting while
-+  // the core's request reads the way of the DMA's last request, since a full store there reads
-+  // nothing and leaves the way to the drain. The count has no reset: it clears in every cycle in
-+  // which nothing is lost, and in reset the DMA port and the store buffer hold nothing.
-+  assign core_claim = core_valid && (core_data_rd & dma_ways) != 4'b0;
-+  assign entry_held = dma_entry && core_claim;
-+  assign dma_lost   = (dma_valid && !dma_grant) || entry_held;
-+
++  // A DMA request stays in S1 until it is granted, so each cycle that it spent there before this
++  // one was refused, whatever refused it. After three the DMA goes ahead of the core, and a store
++  // after two: a core store granted in the third cycle would take the entry that it needs.
++  // The history reads only the port's valid, which keeps it off the grant's path.
 +  always_ff @(posedge clk) begin
-+    if (!dma_lost || (dma_first && (!dma_valid || dma_grant))) begin
-+      dma_lost_count <= 3'b000;
-+    end else begin
-+      dma_lost_count <= dma_lost_count | {dma_lost_count[1:0], 1'b1};
-+    end
++    dma_history <= {dma_history[1:0], 1'b1} & {3{dma_valid}};
 +  end
 +
-+  assign dma_first    = dma_lost_count[2];
-+  assign core_request = core_valid && !dma_first;
-+  assign drain_forced = drain_urgent && !dma_first;
++  assign dma_armed = dma_history[2] || (dma_history[1] && dma_store);
++
++  // The core's request is held only where it holds the DMA off: any request beside a DMA access
++  // that reads, and a store beside a write of every byte. While a store to the DMA's row waits in
++  // S2 or the buffer, any request is held, so that the store can drain.
++  assign dma_ahead = dma_valid && dma_armed && (dma_reads || core_we || dma_blocked);
++
++  // A DMA entry drains ahead of the core's entries of its way. One that waited a cycle while the
++  // core's request read the way of the DMA's last request drains in the next, with the core's
++  // request held, and so does one beside a core store that finds no entry, since the way would
++  // stay idle. A full core store reads nothing and leaves the way to the drain, so it is not held.
++  assign core_claim  = core_request && (core_data_rd & dma_ways) != 4'b0;
++  assign entry_ahead = dma_entry && !(core_we && core_full) && (entry_wait || (core_we && !store_room));
++
++  always_ff @(posedge clk) begin
++    entry_wait <= dma_entry && core_claim;
++  end
++
++  // Neither register has a reset. Both clear at the first edge of a reset, since the DMA port's
++  // valid and the store buffer's entries are clear then.
++  assign core_request = core_valid && !dma_ahead && !entry_ahead;
++
++  // A drain of a full buffer gives way to a DMA access that reads once it goes ahead. The core's
++  // lane keeps the ungated drain, since its request is held then.
++  assign drain_forced = drain_urgent && !dma_armed;
 +
    // The engine blocks the core from a held way, and from a requested way once its wait is over.
    assign core_blocked = repart_hold | (repart_hold_req & {4{repart_urgent}});
  
-   // CORE LANE
-   assign core_conflict = (core_tag_rd & (fill_tag_we | line_tag_req | core_blocked))
+@@ -105,14 +154,14 @@
                         | (core_data_rd & (fill_data_we | line_data_req | core_blocked
--                                          | (drain_valid & {4{drain_urgent}})));
-+                                          | (drain_valid & {4{drain_forced}})));
+                                           | (drain_valid & {4{drain_urgent}})));
  
 -  assign core_grant      = core_valid && (!core_store || store_room) && core_conflict == 4'b0;
 +  assign core_grant      = core_request && (!core_store || store_room) && core_conflict == 4'b0;
@@ -72,13 +102,11 @@ diff -ruN a/rtl/part/l1d_bank_arb.sv b/rtl/part/l1d_bank_arb.sv
    assign core_tag_live  = core_tag_rd & {4{core_live}};
    assign core_data_live = core_data_rd & {4{core_live}};
  
-@@ -127,13 +158,13 @@
-   // cycle which respin (a) forces for the DMA is not taken by a drain of its way. It yields only to
+@@ -128,21 +177,24 @@
    // a DMA request that the core's claim does not hold off, since that request takes no cycle.
    assign dma_yield        = dma_data_rd & {4{dma_allowed}} & ~(core_spm_ways & {4{core_live}});
--  assign drain_open       = drain_valid & ~fill_data_we & ~line_data_req & ({4{drain_urgent}} | ~core_data_live);
+   assign drain_open       = drain_valid & ~fill_data_we & ~line_data_req & ({4{drain_urgent}} | ~core_data_live);
 -  assign drain_data_grant = drain_open & ({4{drain_urgent}} | ~dma_yield);
-+  assign drain_open       = drain_valid & ~fill_data_we & ~line_data_req & ({4{drain_forced}} | ~core_data_live);
 +  assign drain_data_grant = drain_open & ({4{drain_forced}} | ~dma_yield);
    assign drain_grant      = drain_data_grant;
  
@@ -88,11 +116,89 @@ diff -ruN a/rtl/part/l1d_bank_arb.sv b/rtl/part/l1d_bank_arb.sv
 +  assign drain_sure       = drain_open & ({4{drain_forced}} | ~dma_data_rd);
  
    // DMA LANE
-   // Any core access to a scratchpad way claims that way against every DMA access to it, even when
+-  // Any core access to a scratchpad way claims that way against every DMA access to it, even when
+-  // neither reads data, and with the store-buffer match this holds the DMA off a row until the
+-  // core's store to it has drained. A DMA write with every strobe set reads nothing, but its entry
+-  // drains ahead of the core's entries of its way, so it too waits while the core wants the way.
+-  assign dma_allowed    = dma_valid && !dma_blocked && !(dma_store && !dma_store_room);
+-  assign dma_conflict   = (dma_data_rd & (fill_data_we | line_data_req | drain_data_grant | core_data_live))
+-                        | (core_spm_ways & {4{core_live}} & dma_ways);
++  // Any core access to a scratchpad way claims it against a DMA access that reads, and a core store
++  // claims it against a write of every byte, so with the store-buffer match the DMA is held off a
++  // row until the core's store to it has drained. A write of every byte reads nothing and is
++  // granted beside a core load of its way. Once the DMA has waited long enough to go ahead, a DMA
++  // store needs one free entry only, since a core store beside it is then held.
++  assign dma_store_tight = dma_store && !(dma_armed && store_room);
++  assign dma_allowed     = dma_valid && !dma_blocked && !(dma_store_tight && !dma_store_room);
++  assign core_claim_live = core_live && (dma_reads || core_store);
++  assign dma_conflict    = (dma_data_rd & (fill_data_we | line_data_req | drain_data_grant | core_data_live))
++                         | (core_spm_ways & {4{core_claim_live}} & dma_ways);
+   assign dma_grant      = dma_allowed && dma_conflict == 4'b0;
+ 
+   // REPARTITION ENGINE
+diff -ruN a/rtl/part/l1d_core_port.sv b/rtl/part/l1d_core_port.sv
+--- a/rtl/part/l1d_core_port.sv
++++ b/rtl/part/l1d_core_port.sv
+@@ -23,6 +23,8 @@
+   // S1
+   output logic          s1_valid,
+   output logic          s1_store,
++  output logic          s1_we,
++  output logic          s1_full,        // every strobe set
+   output logic [3:0]    s1_tag_rd,
+   output logic [3:0]    s1_data_rd,
+   output logic [37:4]   s1_addr,
+@@ -77,10 +79,8 @@
+   logic         issue;
+   logic         stall;
+ 
+-  logic         s1_we;
+   logic         s1_in_window;
+   logic         s1_fill_err;
+-  logic         s1_full;
+   logic         s2_full;
+   logic         s2_read;
+   logic         s1_needs_data;
+diff -ruN a/rtl/part/l1d_dma_port.sv b/rtl/part/l1d_dma_port.sv
+--- a/rtl/part/l1d_dma_port.sv
++++ b/rtl/part/l1d_dma_port.sv
+@@ -18,6 +18,7 @@
+   // S1
+   output logic                s1_valid,
+   output logic                s1_store,
++  output logic                s1_read,         // a read, or a write that merges into its word
+   output logic [3:0]          s1_data_rd,
+   output logic [3:0]          s1_ways,
+   output logic [1:0]          s1_way,
+@@ -110,6 +111,7 @@
+   assign s1_store   = header_we && way_spm[header_way];
+   assign s1_ways    = way_spm & (4'b1 << header_way);
+   assign s1_data_rd = s1_ways & {4{header_read}};
++  assign s1_read    = header_read;
+ 
+   always_ff @(posedge clk) begin
+     if (!rst_n) begin
 diff -ruN a/rtl/part/l1d_part.sv b/rtl/part/l1d_part.sv
 --- a/rtl/part/l1d_part.sv
 +++ b/rtl/part/l1d_part.sv
-@@ -143,6 +143,7 @@
+@@ -89,6 +89,8 @@
+   // core lane
+   logic          core_s1_valid;
+   logic          core_s1_store;
++  logic          core_s1_we;
++  logic          core_s1_full;
+   logic [3:0]    core_s1_tag_rd;
+   logic [3:0]    core_s1_data_rd;
+   logic [37:4]   core_s1_addr;
+@@ -116,6 +118,7 @@
+   // DMA lane
+   logic          dma_s1_valid;
+   logic          dma_s1_store;
++  logic          dma_s1_read;
+   logic [3:0]    dma_s1_data_rd;
+   logic [3:0]    dma_s1_ways;
+   logic [1:0]    dma_s1_way;
+@@ -143,6 +146,7 @@
    logic [3:0]        drain_sure;
    logic          store_room;
    logic          dma_store_room;
@@ -100,7 +206,33 @@ diff -ruN a/rtl/part/l1d_part.sv b/rtl/part/l1d_part.sv
    logic          store_entering;
    logic [3:0]    store_way_busy;
  
-@@ -284,6 +285,7 @@
+@@ -218,6 +222,8 @@
+     .init_done      (init_done),
+     .s1_valid       (core_s1_valid),
+     .s1_store       (core_s1_store),
++    .s1_we          (core_s1_we),
++    .s1_full        (core_s1_full),
+     .s1_tag_rd      (core_s1_tag_rd),
+     .s1_data_rd     (core_s1_data_rd),
+     .s1_addr        (core_s1_addr),
+@@ -270,6 +276,8 @@
+     .repart_hold_grant (repart_hold_grant),
+     .core_valid        (core_s1_valid),
+     .core_store        (core_s1_store),
++    .core_we           (core_s1_we),
++    .core_full         (core_s1_full),
+     .core_tag_rd       (core_s1_tag_rd),
+     .core_data_rd      (core_s1_data_rd),
+     .core_row          (core_s1_addr[11:4]),
+@@ -277,6 +285,7 @@
+     .core_grant        (core_grant),
+     .dma_valid         (dma_s1_valid),
+     .dma_store         (dma_s1_store),
++    .dma_reads         (dma_s1_read),
+     .dma_data_rd       (dma_s1_data_rd),
+     .dma_ways          (dma_s1_ways),
+     .dma_row           (dma_s1_row),
+@@ -284,6 +293,7 @@
      .dma_grant         (dma_grant),
      .store_room        (store_room),
      .dma_store_room    (dma_store_room),
@@ -108,7 +240,7 @@ diff -ruN a/rtl/part/l1d_part.sv b/rtl/part/l1d_part.sv
      .inject_parity     (inject_parity),
      .tag_ce            (tag_ce),
      .tag_we            (tag_we),
-@@ -369,6 +371,7 @@
+@@ -369,6 +379,7 @@
      .room           (store_room),
      .dma_room       (dma_store_room),
      .entering       (store_entering),
@@ -116,6 +248,14 @@ diff -ruN a/rtl/part/l1d_part.sv b/rtl/part/l1d_part.sv
      .way_busy       (store_way_busy)
    );
  
+@@ -493,6 +504,7 @@
+     .wdata         (dma_wdata),
+     .s1_valid      (dma_s1_valid),
+     .s1_store      (dma_s1_store),
++    .s1_read       (dma_s1_read),
+     .s1_data_rd    (dma_s1_data_rd),
+     .s1_ways       (dma_s1_ways),
+     .s1_way        (dma_s1_way),
 diff -ruN a/rtl/part/l1d_store_buf.sv b/rtl/part/l1d_store_buf.sv
 --- a/rtl/part/l1d_store_buf.sv
 +++ b/rtl/part/l1d_store_buf.sv
@@ -127,6 +267,15 @@ diff -ruN a/rtl/part/l1d_store_buf.sv b/rtl/part/l1d_store_buf.sv
    output logic [3:0]    way_busy
  );
  
+@@ -205,7 +206,7 @@
+   // An entry drains when no older entry targets its way and its merge is done, so stores to
+   // one way leave in program order while the other ways drain beside them. DMA entries go ahead
+   // of the core's entries of their way. That order is safe because a DMA store is held in S1
+-  // while a core access to its way is in S1, or to its row is in S2 or an entry, so every core
++  // while a core store to its way is in S1, or to its row is in S2 or an entry, so every core
+   // entry that it passes is for another row.
+   always_comb begin
+     for (int i = 0; i < 4; i++) begin
 @@ -254,6 +255,8 @@
                       || (core_slots[0] && core_slots[1] && (core_slots[2] || core_slots[3]))
                       || (core_slots[2] && core_slots[3] && (core_slots[0] || core_slots[1]));
