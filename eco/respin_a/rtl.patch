@@ -58,10 +58,10 @@ diff -ruN a/rtl/part/l1d_bank_arb.sv b/rtl/part/l1d_bank_arb.sv
 +
 +  assign dma_armed = dma_history[2] || (dma_history[1] && dma_store);
 +
-+  // The core's request is held only where it holds the DMA off: any request beside a DMA access
-+  // that reads, and a store beside a write of every byte. While a store to the DMA's row waits in
-+  // S2 or the buffer, any request is held, so that the store can drain.
-+  assign dma_ahead = dma_valid && dma_armed && (dma_reads || core_we || dma_blocked);
++  // A DMA store goes ahead after two cycles only where the core's request holds it off: any
++  // request beside a write that merges, and a core store beside a write of every byte. After three
++  // any request is held, so that a store to the DMA's row can drain and an entry is freed.
++  assign dma_ahead = dma_valid && (dma_history[2] || (dma_history[1] && dma_store && (dma_reads || core_we)));
 +
 +  // A DMA entry drains ahead of the core's entries of its way. One that waited a cycle while the
 +  // core's request read the way of the DMA's last request drains in the next, with the core's
