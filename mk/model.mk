@@ -13,8 +13,8 @@ MODEL_RUNS := link_protocol:link_protocol: \
               bank_pipeline_spm:bank_pipeline:SPM_RUN=true \
               bank_pipeline_dma_rows:bank_pipeline:SPM_RUN=true,ENGINE_RUN=false,DMA_OWN_ROW=true,DMA_ROWS=2,SB_ENTRIES=3 \
               bank_pipeline_line_stores:bank_pipeline:SPM_RUN=true,ENGINE_RUN=false,WAIT_CACHE_STORES=true,DMA_OWN_ROW=true,DMA_ROWS=2,SB_ENTRIES=4,LINE_NARROW_STORES=true,DMA_WAIT=3 \
-              bank_pipeline_respin:bank_pipeline:SPM_RUN=true,ENGINE_RUN=false,RESPIN_A=true,DMA_OWN_ROW=true,DMA_ROWS=2,SB_ENTRIES=3,DMA_WAIT=5,CORE_HOLD=3,ENTRY_WAIT=3 \
-              bank_pipeline_respin_row:bank_pipeline:SPM_RUN=true,ENGINE_RUN=false,RESPIN_A=true,SB_ENTRIES=3,DMA_WAIT=6,CORE_HOLD=4,ENTRY_WAIT=3
+              bank_pipeline_respin:bank_pipeline:SPM_RUN=true,ENGINE_RUN=false,RESPIN_A=true,DMA_OWN_ROW=true,DMA_ROWS=2,SB_ENTRIES=3,DMA_WAIT=3,CORE_HOLD=2,ENTRY_WAIT=1 \
+              bank_pipeline_respin_row:bank_pipeline:SPM_RUN=true,ENGINE_RUN=false,RESPIN_A=true,SB_ENTRIES=3,DMA_WAIT=6,CORE_HOLD=4,ENTRY_WAIT=1
 
 # Copies a model with its constants set and compiles its verifier: NAME MODEL CONSTANTS THREADS.
 # A constant that is not found fails the run, so a fault run cannot check the design by mistake.

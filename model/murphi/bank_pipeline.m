@@ -6,7 +6,7 @@ const
   WAIT_LIMIT: REPART_WAIT + SB_ENTRIES + 1;   -- cycles the engine may be refused
   SPM: 2;                         -- the scratchpad word, decoded to way 1
   DRAIN_AHEAD: SB_ENTRIES - 1;    -- core entries at which a drain beats the core, 3 in the design
-  DMA_LIMIT: 3;                   -- lost cycles before respin (a) holds the core
+  DMA_LIMIT: 3;                   -- refused cycles before respin (a) holds the core, one fewer for a store
   DMA_WAIT: 7;                    -- cycles a DMA access may be refused
   CORE_HOLD: 4;                   -- cycles running the core may be held for the DMA, with respin (a)
   ENTRY_WAIT: 4;                  -- cycles running a DMA entry may wait with no DMA grant, with respin (a)
@@ -32,9 +32,12 @@ const
   -- ahead of the DMA.
   DMA_BEFORE_DRAIN: true;
 
-  -- Respin (a): a cycle is lost when the DMA's request is refused, or when a DMA entry waits
-  -- while the core's request reads way 1. After DMA_LIMIT lost cycles running the core's request
-  -- is held and no drain is forced, until the DMA's grant or, with no DMA request, for one cycle.
+  -- Respin (a): after DMA_LIMIT refused cycles running, and one fewer for a write, the DMA goes
+  -- ahead: the drain of way 1 is not forced, and a DMA store needs one free entry. The core's
+  -- request is then held, but for a write after one fewer only where it holds the DMA off (any
+  -- request beside a merging write, a store beside a full write). A DMA entry that waited beside
+  -- the core's read of way 1 in the cycle before, or beside a core store without room, drains
+  -- with the core's request held unless that request is a full store.
   RESPIN_A: false;
 
   -- 0 is the design. Any other value removes one rule, and the run must fail.
@@ -56,9 +59,10 @@ const
   --  16  a core store is granted in S1 with no entry free for it at the end of S2
   --  17  a DMA store counts no drain of the cycle as a free entry
   --  18  a DMA store also counts the drain of the way that it reads as a free entry
-  --  19  a full DMA write loses its way to a core load as well
+  --  19  respin (a): a full DMA write loses its way to a core load as well, as in the base
   --  20  DMA entries drain in program order with the core's entries of their way
-  --  21  respin (a): a DMA entry beside the core's read of its way is not a lost cycle
+  --  21  respin (a): the core's request is never held for a DMA entry
+  --  22  respin (a): a DMA store needs one free entry before it goes ahead as well
   FAULT: 0;
 
   -- True keeps the core in the second run off the scratchpad word and checks that its traffic
@@ -162,7 +166,8 @@ var
   dmaRow: EntryAddr;
   dmaS2: boolean;                     -- a DMA write in S2, entering the store buffer
   dmaS2Data: Word;
-  dmaLost: DmaCount;                  -- respin (a) only
+  dmaLost: DmaCount;                  -- refused cycles running, respin (a) only
+  entryClaimed: boolean;              -- a DMA entry waited beside the core's read of way 1, respin (a) only
   dmaWait: DmaWait;
   coreHeld: HoldCount;
   entryWait: EntryCount;              -- cycles running in which a DMA entry waits and the DMA gets nothing
@@ -494,9 +499,12 @@ var
   dmaBlocked: boolean;
   dmaAllowed: boolean;
   dmaReads: boolean;
-  dmaFirst: boolean;
-  coreClaim: boolean;
-  entryHeld: boolean;
+  dmaArmed: boolean;
+  dmaAhead: boolean;
+  entryAhead: boolean;
+  coreHold: boolean;
+  coreWe: boolean;
+  coreFullStore: boolean;
   dmaLostNow: boolean;
   dmaEntryWaits: boolean;
   dmaEntryDrains: boolean;
@@ -518,8 +526,28 @@ begin
   dmaBlocked := StoreToDmaRow() & FAULT != 9;
   dmaReads := dmaPending & spm1 & !(dmaWrite & dmaFull);
   room := EntriesTaken() <= SB_ENTRIES - 1;
-  dmaFirst := RESPIN_A & dmaLost = DMA_LIMIT;
-  urgent := DrainUrgent() & !(dmaFirst & FAULT != 11);
+  dmaEntryWaits := DmaEntry();
+
+  -- The core's request in S1, chosen before the arbiter
+  ClearRequest(coreReq);
+  coreFromMiss := false;
+  if missState = MissReplay then
+    coreReq := missReq;
+    coreFromMiss := true;
+  elsif missState = MissIdle & queueCount > 0 then
+    coreReq := queue[0];
+  end;
+  coreWe := coreReq.valid & coreReq.store;
+  coreFullStore := coreWe & Full(coreReq);
+
+  -- RESPIN (A) HOLD
+  dmaArmed := RESPIN_A & dmaPending & (dmaLost = DMA_LIMIT | (dmaLost = DMA_LIMIT - 1 & dmaWrite));
+  dmaAhead := RESPIN_A & dmaPending &
+              (dmaLost = DMA_LIMIT | (dmaLost = DMA_LIMIT - 1 & dmaWrite & (!dmaFull | coreWe)));
+  entryAhead := RESPIN_A & FAULT != 21 & dmaEntryWaits & !coreFullStore &
+                (entryClaimed | (coreWe & !room));
+  coreHold := dmaAhead | entryAhead;
+  urgent := DrainUrgent();
 
   -- ARBITER: engine line read, fill write, victim read
   if engineState = EngineRead | engineState = EngineInvalidate then
@@ -541,10 +569,11 @@ begin
     end;
   end;
 
-  -- ARBITER: drains that the buffer or the respin's register forces, one per way
+  -- ARBITER: drains that the buffer forces, one per way. With respin (a) the drain of way 1 gives
+  -- way to a DMA access that reads once the DMA goes ahead.
   for w: Way do
     candidate := DrainCandidate(w);
-    if urgent & candidate < SB_ENTRIES & !dataUsed[w] then
+    if urgent & !(w = 1 & dmaArmed & dmaReads & FAULT != 11) & candidate < SB_ENTRIES & !dataUsed[w] then
       drainIndex[w] := candidate;
       dataUsed[w] := true;
     end;
@@ -560,15 +589,6 @@ begin
 
   -- ARBITER: core, which needs every way it reads, and a free entry for a store. Its request
   -- holds the ways against the requesters below even when it is not granted.
-  ClearRequest(coreReq);
-  coreFromMiss := false;
-  if missState = MissReplay then
-    coreReq := missReq;
-    coreFromMiss := true;
-  elsif missState = MissIdle & queueCount > 0 then
-    coreReq := queue[0];
-  end;
-
   grantCore := false;
   coreLive := false;
   coreClaims := false;
@@ -586,7 +606,7 @@ begin
         coreWays[w] := CacheWay(w);
       end;
     end;
-    coreLive := !dmaFirst &
+    coreLive := !coreHold &
                 !(coreWays[1] & (EngineHolds() | (engineUrgent & FAULT != 8)));
     coreClaims := coreLive & coreReq.addr = SPM & spm1;
     coreFree := coreLive & (!coreReq.store | room | FAULT = 16);
@@ -606,12 +626,6 @@ begin
     end;
   end;
 
-  -- The respin's claim needs no DMA request in S1, because the DMA's way decode is not
-  -- qualified by its valid, as in the design.
-  coreClaim := coreReq.valid & coreReadsData & coreWays[1] & spm1;
-  dmaEntryWaits := DmaEntry();
-  entryHeld := RESPIN_A & dmaEntryWaits & coreClaim & FAULT != 21;
-
   -- DMA ROOM
   -- A DMA store keeps an entry free for a core store that enters beside it. Drains that no DMA
   -- request can hold back count as free entries: forced drains, and drains of a way that the
@@ -622,8 +636,8 @@ begin
     candidate := DrainCandidate(w);
     if drainIndex[w] < SB_ENTRIES then
       candidate := drainIndex[w];
-    elsif !urgent & (FAULT != 7 | grantCore) & candidate < SB_ENTRIES & !dataUsed[w] &
-          !(coreLive & coreWays[w] & coreReadsData) then
+    elsif !(urgent & !(w = 1 & dmaArmed & dmaReads & FAULT != 11)) & (FAULT != 7 | grantCore) &
+          candidate < SB_ENTRIES & !dataUsed[w] & !(coreLive & coreWays[w] & coreReadsData) then
       drainOpen[w] := true;
       if w = 1 & dmaReads & FAULT != 18 then
         candidate := SB_ENTRIES;
@@ -635,7 +649,8 @@ begin
       sureDrains := sureDrains + 1;
     end;
   end;
-  dmaRoom := EntriesTaken() <= SB_ENTRIES - 2 + sureDrains | (FAULT = 10 & room);
+  dmaRoom := EntriesTaken() <= SB_ENTRIES - 2 + sureDrains | (FAULT = 10 & room) |
+             (RESPIN_A & (dmaArmed | FAULT = 22) & room);
 
   dmaAllowed := dmaPending & spm1 & !dmaBlocked & !EngineHolds() & !engineUrgent &
                 !(dmaWrite & !dmaRoom);
@@ -656,8 +671,9 @@ begin
     end;
   end;
 
-  -- A DMA access to a cache way gets its error without a grant. A write with every strobe set
-  -- reads nothing, so only a core store to way 1 holds it off.
+  -- A DMA access to a cache way gets its error without a grant. In the base any core access to
+  -- way 1 holds a write with every strobe set off. It reads nothing, so with respin (a) only a
+  -- core store to way 1 holds it off.
   grantDma := false;
   if dmaPending & !spm1 then
     grantDma := true;
@@ -666,7 +682,7 @@ begin
       grantDma := true;
       dataUsed[1] := true;
     end;
-  elsif dmaAllowed & !(coreClaims & (coreReq.store | FAULT = 19)) then
+  elsif dmaAllowed & !(coreClaims & (coreReq.store | !RESPIN_A | FAULT = 19)) then
     grantDma := true;
   end;
 
@@ -677,7 +693,7 @@ begin
     end;
   end;
 
-  if dmaFirst & dmaAllowed then
+  if dmaArmed & dmaAllowed then
     assert grantDma "the DMA wins the cycle after its losses";
   end;
 
@@ -918,13 +934,14 @@ begin
   -- The checks leave out cycles in which the engine holds the scratchpad way, which only the
   -- model's engine does.
   if RESPIN_A then
-    dmaLostNow := (dmaPending & !grantDma & !(dmaBlocked & FAULT = 13)) | entryHeld;
-    if !dmaLostNow | (dmaFirst & (!dmaPending | grantDma)) then
+    dmaLostNow := dmaPending & !grantDma & !(dmaBlocked & FAULT = 13);
+    if !dmaLostNow then
       dmaLost := 0;
     elsif dmaLost < DMA_LIMIT then
       dmaLost := dmaLost + 1;
     end;
-    if !(dmaFirst & coreReq.valid) then
+    entryClaimed := dmaEntryWaits & coreReq.valid & !coreHold & coreReadsData & coreWays[1] & spm1;
+    if !(coreHold & coreReq.valid) then
       coreHeld := 0;
     elsif !EngineHolds() & !engineUrgent & coreHeld <= CORE_HOLD then
       coreHeld := coreHeld + 1;
@@ -1039,10 +1056,12 @@ begin
   undefine dmaS2Data;
   if RESPIN_A then
     dmaLost := 0;
+    entryClaimed := false;
     coreHeld := 0;
     entryWait := 0;
   else
     undefine dmaLost;
+    undefine entryClaimed;
     undefine coreHeld;
     undefine entryWait;
   end;
