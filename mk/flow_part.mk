@@ -115,20 +115,37 @@ $(PART_BUILD)/stamps/extract_eco1: $(PART_BUILD)/7_eco1.odb PART_FORCE
 $(PART_BUILD)/7_eco1.spef: $(PART_BUILD)/stamps/extract_eco1
 	EXTRACT_STAGE=7_eco1 $(PART_OPENROAD) -log $(PART_BUILD)/logs/7_extract_eco1.log flow/common/extract.tcl
 
-# With PART_ECO_ROUNDS=1 the first round's database goes to the final stage as it is.
-PART_ECO_ROUNDS ?= 2
+# With PART_ECO_ROUNDS=1 the first round's database goes to the final stage as it is. With 3, a middle
+# round (7_eco2) repairs the first round's extracted database before the last: on top_route_15 the
+# second round left setup at -4.8 ps and hold at -13.7 ps (FF), from -245.0 and -114.0 ps before it.
+PART_ECO_ROUNDS ?= 3
+PART_ECO_PREV := $(if $(filter 3,$(PART_ECO_ROUNDS)),7_eco2,7_eco1)
 ifeq ($(PART_ECO_ROUNDS),1)
 $(PART_BUILD)/stamps/eco: $(PART_BUILD)/7_eco1.odb PART_FORCE
 	$(call part_stamp,$(PART_BUILD)/7_eco1.odb,one round)
 else
-$(PART_BUILD)/stamps/eco: $(PART_BUILD)/7_eco1.odb $(PART_BUILD)/7_eco1.spef PART_FORCE
-	$(call part_stamp,$(PART_BUILD)/7_eco1.odb $(PART_BUILD)/7_eco1.spef flow/common/eco.tcl $(PART_ECO_RULES) flow/common/held_route.tcl flow/common/clock_tree.tcl flow/common/ports.tcl flow/common/figures.tcl $(PART_SETUP))
+$(PART_BUILD)/stamps/eco: $(PART_BUILD)/$(PART_ECO_PREV).odb $(PART_BUILD)/$(PART_ECO_PREV).spef PART_FORCE
+	$(call part_stamp,$(PART_BUILD)/$(PART_ECO_PREV).odb $(PART_BUILD)/$(PART_ECO_PREV).spef flow/common/eco.tcl $(PART_ECO_RULES) flow/common/held_route.tcl flow/common/clock_tree.tcl flow/common/ports.tcl flow/common/figures.tcl $(PART_SETUP))
 endif
+
+$(PART_BUILD)/stamps/eco2: $(PART_BUILD)/7_eco1.odb $(PART_BUILD)/7_eco1.spef PART_FORCE
+	$(call part_stamp,$(PART_BUILD)/7_eco1.odb $(PART_BUILD)/7_eco1.spef flow/common/eco.tcl $(PART_ECO_RULES) flow/common/held_route.tcl flow/common/clock_tree.tcl flow/common/ports.tcl flow/common/figures.tcl $(PART_SETUP))
+
+$(PART_BUILD)/7_eco2.odb: $(PART_BUILD)/stamps/eco2
+	rm -f $@
+	ECO_FROM=7_eco1 ECO_TO=7_eco2 ECO_DRC_REPORT=$(PART_BUILD)/reports/7_eco1_drc.rpt \
+	    sh flow/common/eco_round.sh $(PART_BUILD)/logs/7_eco2.log env $(PART_ECO)
+
+$(PART_BUILD)/stamps/extract_eco2: $(PART_BUILD)/7_eco2.odb PART_FORCE
+	$(call part_stamp,$(PART_BUILD)/7_eco2.odb flow/common/extract.tcl $(PART_SETUP))
+
+$(PART_BUILD)/7_eco2.spef: $(PART_BUILD)/stamps/extract_eco2
+	EXTRACT_STAGE=7_eco2 $(PART_OPENROAD) -log $(PART_BUILD)/logs/7_extract_eco2.log flow/common/extract.tcl
 
 $(PART_BUILD)/7_eco.odb: $(PART_BUILD)/stamps/eco
 	rm -f $@
-	$(if $(filter 1,$(PART_ECO_ROUNDS)),cp $(PART_BUILD)/7_eco1.odb $@,ECO_FROM=7_eco1 ECO_TO=7_eco \
-	    ECO_DRC_REPORT=$(PART_BUILD)/reports/7_eco1_drc.rpt sh flow/common/eco_round.sh $(PART_BUILD)/logs/7_eco.log env $(PART_ECO))
+	$(if $(filter 1,$(PART_ECO_ROUNDS)),cp $(PART_BUILD)/7_eco1.odb $@,ECO_FROM=$(PART_ECO_PREV) ECO_TO=7_eco \
+	    ECO_DRC_REPORT=$(PART_BUILD)/reports/$(PART_ECO_PREV)_drc.rpt sh flow/common/eco_round.sh $(PART_BUILD)/logs/7_eco.log env $(PART_ECO))
 
 $(PART_BUILD)/stamps/final: $(PART_BUILD)/7_eco.odb PART_FORCE
 	$(call part_stamp,$(PART_BUILD)/7_eco.odb flow/common/final.tcl flow/common/clock_tree.tcl flow/common/figures.tcl $(PART_SETUP))
