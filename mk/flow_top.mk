@@ -163,8 +163,10 @@ $(TOP_BUILD)/7_route.odb: $(TOP_STAMPS)/route.hash
 
 # The routed database is extracted in a session of its own, since extraction in the ECO's session would
 # leave its detailed router with broken wiring.
+# The settings read the views' latency, so the extraction names the views of the routing stage: the
+# final views may not exist yet, and without them the session stopped before extracting.
 $(TOP_BUILD)/7_route.spef: $(TOP_STAMPS)/extract.hash
-	EXTRACT_STAGE=7_route $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/7_extract.log flow/common/extract.tcl > /dev/null
+	EXTRACT_STAGE=7_route TOP_ABSTRACT_DIR=$(TOP_ABSTRACT) $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/7_extract.log flow/common/extract.tcl > /dev/null
 
 # The ECO runs in two rounds, the second on the first's extracted database (see the partition's
 # rules). The top's rounds repair thousands of endpoints before their detailed routing, so each gets
