@@ -847,69 +847,40 @@ Change (a) awaits a customer's approval of the DMA's worst-case latency, and cha
 Respin (a)
 ~~~~~~~~~~
 
-The arbiter counts lost cycles of the DMA. A cycle is lost when the DMA's request in S1 is refused, for whatever reason, or when a DMA store waits in the store buffer while the core's request in S1 reads the way of the DMA's last request. After three lost cycles running the core's request is held in S1: for one cycle where only a DMA entry waits, and until the grant where a DMA request does. While the core is held no drain is forced, so a drain that the DMA's request would lose its way to yields to it as usual, and the DMA's entry, which drains ahead of the core's entries of its way, takes the free cycle. The count clears in every cycle in which nothing is lost and after the DMA has gone ahead.
+A DMA request stays in S1 until it is granted, so three flops that record the DMA port's valid (``dma_history``) count its refused cycles without reading the grant. After three refused cycles any core request is held in S1 until the DMA is granted. A DMA store goes ahead after two, but only where the core's request really holds it off: any core request beside a write that merges, and a core store beside a write with every strobe set. Going ahead one cycle early keeps a core store granted in the third cycle from taking the entry that the DMA needs. While the DMA is about to go ahead, a forced drain gives way to a DMA access that reads, and a DMA store needs only one free entry, since a core store beside it is held.
 
-Counting every refused cycle keeps the counter to the DMA port's valid and grant, and a refusal that is not the core's, such as a fill write, a line read or a forced drain, costs the core at most one cycle in four. An earlier variant that counted every refused cycle held the core behind DMA writes to way 3 in the workload run and measured 57.44 GB/s. That was before DMA writes with every strobe set stopped reading their way, and the workload run now measures 57.61 GB/s on the respin's RTL. An entry counts as waiting only while the core reads the way, since a full core store there reads nothing and leaves the way to the drain. The way compared is that of the DMA's last request, so an entry of an earlier request to another way is counted against the later request's way.
+In the respin a write with every strobe set is claimed only by a core store, so it is granted beside core loads. A full core store is still a claim, because a DMA write and a core store to one row in the same cycle would forward the DMA's bytes but leave the core's in the macro. A fourth flop (``entry_wait``) drains a waiting DMA entry with the core held for one cycle, either after the entry has waited one cycle beside the core's read of the DMA's way, or at once beside a core store that finds no free entry, when the way would otherwise stay idle. A core full store is never held for this, since it leaves the way free for the drain.
 
-The bench measures each DMA access to way w of partition 0 against the same core stream without it (``+test=respin_a`` of ``make respin-a-bench``, on the respin's RTL as described here). Refused cycles are the access's latency over that of the access alone, and stalled cycles are cycles in which the stream's responses fall behind its run alone. A write's response leaves when its entry is written, so its refused cycles do not include the drain. A quarter of the bench's writes have some strobes clear. The figures in brackets are for writes with every strobe set.
+The bench measures each DMA access to way w of partition 0 against the same core stream without it (``+test=respin_a`` of ``make respin-a-bench``). Refused cycles are the access's latency over that of the access alone. Stalled cycles are cycles in which the stream's responses fall behind its run alone, counted for each use of the way by the DMA: a read and a write with every strobe set use it once, a write with some strobes clear twice (it reads its word, and the data macros have no byte enables). A write's response leaves when its entry is written, so its refused cycles do not include the drain. ``+test=respin_a_writes`` runs 8,000 loads and narrow stores with about 600 single-beat writes beside them. The figures are from ten seeds, which give the same worst values.
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 22 22 22
+   :widths: 28 24 24 24
 
    * - core stream to way w
-     - refused cycles, read / write
-     - stalled cycles for one access
-     - longest stall, cycles running
+     - DMA reads
+     - writes, every strobe set
+     - writes that merge
    * - loads in every cycle
-     - 3 / 3 (0)
-     - 2 (1)
-     - 1 (1)
+     - 3 / 1 / 1
+     - 0 / 1 / 1
+     - 2 / 1 / 1
    * - loads and full stores
-     - 3 / 3 (3)
-     - 2 (2)
-     - 1 (1)
+     - 3 / 1 / 1
+     - 2 / 2 / 1
+     - 2 / 1 / 1
    * - loads and narrow stores
-     - 3 / 5 (4)
-     - 3 (2)
-     - 3 (3)
+     - 3 / 1 / 2
+     - 3 / 1 / 2
+     - 3 / 1 / 2
    * - a load, a load and a full store
-     - 3 / 3 (1)
-     - 1 (0)
-     - 1 (0)
-   * - a load, a full store and a load of the DMA's row
-     - 4
-     - not measured
-     - not measured
+     - 3 / 1 / 1
+     - 1 / 1 / 1
+     - 2 / 1 / 1
 
-Requirement 6a gives three refused cycles and one stalled cycle of the core for each access. Reads meet both beside every stream but narrow stores. A write with some strobes clear must read its word before its entry can drain, and the data macros have no byte enables, so it takes its way twice and the core loses two cycles where it uses the way in every cycle. Writes with every strobe set take their way once and meet 6a beside loads and beside the pattern load, load, full store. Beside a random mix of loads and full stores, the drain of the DMA's entry in a full store's cycle puts the core's own store a drain behind, which costs a second cycle later. Beside narrow stores the core's merging stores keep three entries in the buffer and take their way twice each, so a DMA store also waits for an entry, and the core's own stall for a forced drain falls next to the DMA's cycle. These are misses of the respin and stand in the sign-off configuration's goals and ``signoff/pending``. A DMA access to the row of a core store still in the buffer waits for that store, as in the base, and its figure has no goal.
+Each entry gives refused cycles, stalled cycles for each use of the way, and the longest stall in cycles running. Requirement 6a allows three, one and one. Two figures miss. Beside loads and full stores, three core stores in a row can refuse a write with every strobe set, and the hold then falls on a core full store, whose cycle left the way free anyway, so that hold buys nothing; only a compare of the core's and the DMA's rows in S1 would avoid it. Beside narrow stores, the core's own forced drain for its merging stores often falls in the cycle right after the DMA's, so two stalled cycles run together, although the stream still loses exactly one cycle for each use. Both stand in the sign-off configuration's goals and ``signoff/pending``. A DMA access to the row of a core store still in the buffer waits for that store, as in the base (4 refused cycles, no goal).
 
-The change takes these spare cells (``flow/respin/part_a.tcl``): the counter and its logic from the group beside the arbiter, and the gates on the core's request and on the forced drain from the groups nearest the signals they gate. Each spare flop holds its register as the RTL has it, and the logic reads its inverted output.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 25 15 60
-
-   * - cells
-     - count
-     - function
-   * - SDFHx1
-     - 3
-     - the count, one flop for each lost cycle
-   * - AO22x1
-     - 10
-     - the match of the core's way with the DMA's (2), a DMA entry beside the core's claim, a core read while the count's top bit is clear, bits 1 and 2 of the count that stay clear (2), and the forced drain, one for each group of at most six of its loads, wired as an AND of the drain and the count's top bit's complement, or as an OR of the base's complement and the count's top bit for loads that read it inverted (2 and 2)
-   * - NOR2xp33
-     - 9
-     - the claim, an entry holding a DMA store (4), the two pairs of entries without one (2) and the next count of bits 1 and 2
-   * - NAND2xp5
-     - 8
-     - the ways differing, no claim, the gated core request, a DMA entry, the core's read of its word, the waiting entry, the count kept and the count going on
-   * - INVx1
-     - 6
-     - ``core_valid`` beside its driver, the count's top bit, the core's way bits (2), the DMA's grant and the count going on
-
-That is 36 cells on the partition of run ``top_route_14``. Where synthesis leaves the drain or ``core_valid`` in one polarity only, an inverter more makes the other. The loads of the drain are split along their wider spread into groups of at most six, each with its own AO22 beside it: one AO22x1 for all 13 loads took 97.8 ps on the drain's path into the data macros' address on an earlier base. Gates on the base's tight nets (the drain and the core's request) are taken beside those nets' drivers or loads, and the long wires to the counter are the new nets, which have slack. The counter's flops and their next-count logic have a whole cycle.
+The change takes spare cells only (``flow/respin/part_a.tcl``): four scan flops and 31 gates (11 AO22, 9 NOR2, 5 NAND2 and 6 inverters), from the groups beside the arbiter and the store buffer. The held core request replaces ``core_valid`` at the core's grant and its live request, the armed forced drain replaces ``drain_urgent`` at the drain's grant and sure drains, the DMA's store request is gated for the one-entry rule at ``dma_allowed``, and the core's claim on a DMA write that reads nothing is taken from the core's store alone. The counter reads only flops and the DMA port's valid, so nothing in the change reads ``dma_grant``, ``core_grant`` or ``drain_data_grant``.
 
 Respin (b)
 ~~~~~~~~~~
