@@ -1608,7 +1608,12 @@ if {$setup_miss} {
     }
 }
 puts "eco: [eco_port_late_registers $clock_moves] late or early port registers moved to other leaf nets"
-if {$clock_moves} {
+# A level may mend clock edges in its last round too (eco_sink_slew_every_round), where a register
+# moved or split off is then timed only by the final stage.
+if {![info exists eco_sink_slew_every_round]} {
+    set eco_sink_slew_every_round 0
+}
+if {$clock_moves || $eco_sink_slew_every_round} {
     puts "eco: [eco_clock_sink_slew] registers moved or leaves split for the clock edge at their registers"
 }
 if {$setup_miss} {

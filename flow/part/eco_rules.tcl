@@ -13,3 +13,10 @@ set eco_trim_hold_room_ps 20.0
 # Three port registers of the core port's response (core_rsp_rdata[72], [76] and [80]) found no leaf
 # with room within 20 um and came 75.2 ps after the mean at sign-off.
 set eco_port_reach_um 30.0
+
+# On top_route_15 the last round left u_store_buf.merge_word[127] on a leaf net of 34 fF, routed
+# round the store buffer's spare group, with an edge of 206 ps at the typical corner (sign-off's limit
+# is 60 ps). A register whose edge exceeds 65 ps at the slow corner moves to a leaf below it or has its
+# leaf split, in every round.
+set eco_clock_sink_slew_ps 65.0
+set eco_sink_slew_every_round 1
