@@ -324,12 +324,18 @@ Six outcomes at the ports were found against the interface note and the requirem
    * - D8
      - serious
      - Respin (a): core 0 requests scratchpad way 1 in every cycle, loads, the pattern load, load, full store, or loads and narrow stores, on rows that the DMA does not use, while single-beat DMA writes of way 1 come 2 to 9 cycles apart. A write used its way to read its word and again to drain, and the forced drains for its entry also drained the core's stores ahead of it, so the core stalled 2 cycles running for one write beside the pattern, and up to 5 beside narrow stores.
-     - In the base, a DMA write with every strobe set reads nothing, loses in S1 only to a core store to its way, and its entry drains ahead of the core's entries of its way. Respin (a) counts a lost cycle for a refused DMA request and for a DMA entry waiting while the core reads its way, holds the core for one cycle after three, and forces no drain while it is held.
+     - In the base, a DMA write with every strobe set reads nothing and its entry drains ahead of the core's entries of its way (row D9 then made it lose in S1 to every core access to its way). Respin (a) counted a lost cycle for a refused DMA request and for a DMA entry waiting while the core reads its way, held the core for one cycle after three, and forced no drain while it was held.
      - respin (a)'s ``+test=respin_a``, with the pattern load, load, full store added, and with figures for writes with every strobe set
-     - writes with every strobe set meet 6a beside loads and the pattern; a write with some strobes clear stalls the core twice, since it must read its word and the macros have no byte enables; beside narrow stores and random loads and full stores, see the plan's respin (a) table. The pipeline model bounds the DMA's wait at 5 and 6 cycles and the core's hold at 3 and 4 at its size, and finds that a DMA entry can wait behind the DMA's own reads of its way with no bound found (protocol models note)
+     - replaced by row D10
    * - D9
      - serious
      - Core 1 requests rows 0 to 127 of scratchpad way 2 in every cycle in the pattern load, load, full store, while the DMA writes rows 128 to 239 of the way in 16-beat bursts with every strobe set. A write that reads nothing lost in S1 only to a core store, so it was taken beside the core's loads, and its entry drained ahead of the core's entries in the full stores' cycles. The core's entries then forced drains, one lost core cycle for each DMA beat (301 stalled cycles in 1,500 requests).
      - Every core access to a scratchpad way claims it against every DMA access to it (``dma_conflict`` in ``l1d_bank_arb``), so in the base the DMA waits while the core wants its way.
      - ``+test=dma`` (alone ``+test=stream_dma_read``)
      - passes; fails before the change
+   * - D10
+     - serious
+     - Respin (a): core 0 requests rows 0 to 127 of scratchpad way 1 in every cycle, loads and narrow stores at random, 8,000 in all, while about 600 single-beat DMA writes of rows 128 to 255 come one at a time, 2 to 9 cycles apart. A write with every strobe set was refused for a core store to its way and then for want of an entry, since the merging stores kept the buffer nearly full; after three refusals the core was held although the write took no cycle of its way in S1, and its entry later drained in a forced drain. 129 writes were refused more than three cycles, and the core stalled 1,058 cycles more than alone for 761 uses of the way.
+     - The DMA port's valid, recorded in three flops, counts the refused cycles. The core is held after three (two for a DMA store that the core's request holds off), a DMA store then needs one free entry, a forced drain gives way to a DMA access that reads, and a fourth flop drains a waiting DMA entry with the core held one cycle. In the respin a write with every strobe set is claimed only by a core store.
+     - respin (a)'s ``+test=respin_a`` and ``+test=respin_a_writes``, which count stalled cycles for each use of the way; the pipeline model
+     - no write refused more than three cycles and one stalled cycle for each use beside loads and narrow stores (745 for 745); misses stand in the plan's respin (a) table (2 stalled cycles for one use of a write with every strobe set beside loads and full stores, 2 cycles running beside narrow stores). The model's smallest passing bounds are a DMA wait of 3, a core hold of 2 and an entry wait of 1 with the DMA on its own rows

@@ -51,15 +51,15 @@ Running the models
      - 405,379
      - 10
    * - ``bank_pipeline_respin``
-     - as ``bank_pipeline_dma_rows`` with respin (a), ``DMA_WAIT`` 5, ``CORE_HOLD`` 3 and ``ENTRY_WAIT`` 3
+     - as ``bank_pipeline_dma_rows`` with respin (a), ``DMA_WAIT`` 3, ``CORE_HOLD`` 2 and ``ENTRY_WAIT`` 1
      - 3,699,216
      - 97
    * - ``bank_pipeline_respin_row``
-     - as ``bank_pipeline_spm`` without the engine, with a store buffer of 3 entries, respin (a), ``DMA_WAIT`` 6, ``CORE_HOLD`` 4 and ``ENTRY_WAIT`` 3, and DMA reads and writes of the core's scratchpad word
+     - as ``bank_pipeline_spm`` without the engine, with a store buffer of 3 entries, respin (a), ``DMA_WAIT`` 6, ``CORE_HOLD`` 4 and ``ENTRY_WAIT`` 1, and DMA reads and writes of the core's scratchpad word
      - 1,823,796
      - 48
 
-These figures come from one ``make model`` with ``MODEL_THREADS=4``, and the times vary between runs. Every run passes.
+These figures come from one ``make model`` with ``MODEL_THREADS=4``, and the times vary between runs. Every run passes. The state counts of the two respin runs are from the rule before the one described below; on the present rule both runs pass in about a minute each, and their counts were not recorded.
 
 ``make model-faults`` runs each model once per entry of ``model/murphi/faults.txt``. Every entry sets the constant ``FAULT``, which removes one rule of the design, or sets ``DMA_BEFORE_DRAIN`` false for the first base order, with the constants of the run that the fault needs, and names the check that must fail. The target fails if a fault is missed or caught by another check. Single-threaded runs give the shortest trace, and the fired rules of each run are kept in ``build/model/faults/*.trace``. ``MODEL_THREADS`` also caps the threads of a fault run.
 
@@ -120,9 +120,9 @@ One firing of the rule ``clock`` is one cycle. Its parameters are the core's req
 
 Each way drains its oldest DMA entry, or else its oldest entry once that entry has merged, so two entries can leave in one cycle and DMA entries go ahead of the core's entries of their way. A core store is granted in S1 only while the entries in use plus the stores in S2 leave one entry free. A DMA write needs two, so that a core store entering beside it still finds one, and the drains granted in the same cycle that no DMA request can hold back count as free entries. These are forced drains and drains of a way that the DMA does not read. A DMA write enters the store buffer whole at the end of S2, behind a core store of the same cycle, and the core's reference takes it there.
 
-The DMA sends reads, writes of both bytes and writes of byte 0 alone. A read or a partial write reads way 1 in S1 and loses it to any core access of the way, to a fill, a victim read or a drain, and a partial write merges the word it read as it enters. A write of both bytes reads nothing and loses its way only to a core store to way 1. A DMA access is not granted while a store to its row is in S2 or the store buffer, its own earlier write included. A drain that the buffer does not force gives way to a DMA access that reads its way, but not to one that the core's claim on the way holds off. With ``DMA_BEFORE_DRAIN`` false such a drain goes ahead of the DMA, as in the first base.
+The DMA sends reads, writes of both bytes and writes of byte 0 alone. A read or a partial write reads way 1 in S1 and loses it to any core access of the way, to a fill, a victim read or a drain, and a partial write merges the word it read as it enters. A write of both bytes reads nothing. In the base it loses its way to any core access of way 1, and with respin (a) only to a core store to way 1. A DMA access is not granted while a store to its row is in S2 or the store buffer, its own earlier write included. A drain that the buffer does not force gives way to a DMA access that reads its way, but not to one that the core's claim on the way holds off. With ``DMA_BEFORE_DRAIN`` false such a drain goes ahead of the DMA, as in the first base.
 
-With respin (a) a cycle is lost when the DMA's request is refused for any reason, or when a DMA entry waits while the core's request in S1 reads way 1, the way of the DMA's requests. The count of lost cycles clears in a cycle with no loss, and when it is full and the DMA has no request or is granted. While it is full (``DMA_LIMIT``, 3 as in the design) the core's request is held and no drain is forced.
+With respin (a) the count of refused cycles follows the DMA's pending request, as the design's three flops of the port's valid do. When it reaches ``DMA_LIMIT`` (3 as in the design), or one less for a DMA write that the core's request holds off (any core request beside a partial write, a core store beside a full one), the core's request is held until the DMA is granted. While the DMA is about to go ahead, a forced drain gives way to a DMA access that reads and a DMA write needs one free entry. A DMA entry drains with the core held for one cycle after it has waited one cycle beside the core's read of way 1 (``entry_wait``), or at once beside a core store that finds no free entry, and never against a core full store.
 
 A miss drains the store buffer, chooses the victim way by LRU among the cache ways not under repartition, reads a dirty victim into the victim line buffer, waits while its line is still in that buffer, requests the fill, writes the line and replays the missed request ahead of the two it cancelled. The repartition engine takes way 1 after waiting, holds it until no store to it is in S2 or the store buffer, reads a dirty line into the victim line buffer, writes the tag invalid, and changes the mode once no flush line is left in the partition. L2 behind the link returns the latest value of a line, or an error, at any time after the request, which the message model justifies.
 
@@ -134,7 +134,7 @@ The checks are these:
 - no fill writes a way under repartition, and a line is in at most one way
 - the engine is refused its way for at most ``REPART_WAIT + SB_ENTRIES + 1`` cycles (R6)
 - a DMA read returns the latest store to the scratchpad word, and a DMA write is seen by every later load
-- with respin (a), the DMA is granted in every cycle in which the count is full, no store to its row is ahead of it and, for a write, the store buffer has room for it
+- with respin (a), the DMA is granted in every cycle in which it goes ahead, no store to its row is ahead of it and, for a write, the store buffer has room for it
 - with respin (a), a DMA access is refused at most ``DMA_WAIT`` cycles, the core is held at most ``CORE_HOLD`` cycles running, and a DMA entry waits at most ``ENTRY_WAIT`` cycles running in which the DMA is neither granted nor drains an entry
 - with ``WAIT_CACHE_STORES``, in the base as well, a DMA access beside a core that addresses only line 0 is refused at most ``DMA_WAIT`` cycles
 - the store buffer, the replay queue and the victim line buffer never overflow
@@ -146,17 +146,18 @@ What we found:
 - The design as written passes all checks in every pipeline run.
 - With the drains of the same cycle counted as free entries, core traffic to a cache line no longer holds a DMA write off. With the core on line 0 alone, a DMA access waits at most 2 cycles with three entries and loads and full stores (8,630 states), and 3 cycles with narrow stores as well, at three entries (183,360 states) and at four (405,379 states, ``bank_pipeline_line_stores``). Each bound one lower fails. Without the count (fault 17) the core's loads and full stores of line 0 in turn hold a DMA write off without limit: the run with three entries fails ``DMA_WAIT`` 24 after 36 steps (10,614 states), with the core's load and full store repeating every two cycles from the DMA's request on.
 - Only the drains that no DMA request can hold back may count. If the drain of the way that a partial DMA write reads also counts (fault 18), the drain yields to the write, and the write and a core store overflow the buffer (14 steps).
-- The longest waits with respin (a) are 5 refused cycles with the DMA on two rows of its own and 6 on the core's row. The core is held 3 and 4 cycles running, and a DMA entry waits 3 cycles in both runs. Each bound one lower fails its check. The hold of 4 on the core's row is a DMA read of the scratchpad word behind the core's narrow store to that word: the count fills while the core loads the word and sends the store, and the core is then held while the store passes S2, merges and drains (9 steps).
-- A DMA entry must count as lost while the core reads its way (fault 21). Otherwise a core that loads the scratchpad word in every cycle keeps the entry's drain off way 1 for as long as it loads, since the count never starts (7 steps).
-- DMA entries must drain ahead of the core's entries of their way (fault 20). In program order a free cycle of way 1 drains the core's older entry first, and the DMA's entry then waits through three lost cycles, four cycles without a DMA grant or drain (9 steps).
-- A DMA entry can still wait behind the DMA's own reads of its way. A drain that the buffer does not force gives way to a DMA read, so when the count fills while a DMA read of another row is pending, the freed cycle goes to the read and the entry waits for the next three lost cycles. Counted from the entry's last chance to drain rather than from the DMA's last grant, ``ENTRY_WAIT`` 4 fails after 9 steps and ``ENTRY_WAIT`` 8 after 20 steps (three threads, so not the shortest trace), and we did not look for a bound. The write's response does not wait for the drain, and a DMA access to the entry's row waits for it and so counts, so meanwhile the entry only takes one of the buffer's entries.
+- The smallest bounds that pass with respin (a) are a DMA wait of 3 cycles, a core hold of 2 and an entry wait of 1 with the DMA on rows of its own, and 6, 4 and 1 on the core's row, where the DMA also waits for the core's stores to its row. Each bound one lower fails its check. A first version of the rule, in which a full DMA write went ahead only beside a core store, starved such a write behind a core store to its row that the core's loads kept in the buffer; the rule now holds the core for any DMA request after three refused cycles, and the bench has that case.
+- A waiting DMA entry must drain with the core held (fault 21). Otherwise a core that loads the scratchpad word in every cycle keeps the entry's drain off way 1 for as long as it loads.
+- DMA entries must drain ahead of the core's entries of their way (fault 20). In program order the cycle in which the core is held for the entry drains the core's older entry of way 1 instead, and the DMA's entry waits past ``ENTRY_WAIT``.
+- With the present rule a waiting DMA entry drains within one cycle in both respin runs (``ENTRY_WAIT`` 1), also behind the DMA's own reads of its way, which the rule before let it wait for without a bound we could find.
 - Without the wait for stores to the DMA's row (fault 9), a DMA access granted while a narrow store is in S2 or the store buffer reads the word without the store's byte, and a DMA write is overwritten by the stale bytes that the store merged.
-- The design's stall of a store in S1 until an entry is free keeps every store, however the respin holds drains back. Without it (fault 16) the buffer overflows beside the respin (8 steps).
+- Without the stall of a core store in S1 until an entry is free (fault 16) no check fails at these sizes, in the base or with the respin: a drain forced at ``DRAIN_AHEAD`` core entries keeps an entry free, and the respin holds such a drain back only for a DMA access that reads, while the core's request is held. The rule stays in the design, and fault 16 is recorded as a run that passes.
+- With the respin a DMA write that goes ahead must find one free entry before the core is held for it. Granted on the core's rule instead (fault 22), the write and a core store overflow the buffer.
 - A DMA write must leave an entry free for a core store that enters beside it (fault 10). Granted with one entry free, a DMA write and a core store go through S2 together, and the buffer overflows (14 steps, without the respin).
 - A drain that the buffer does not force must give way only to a DMA access that the core's claim does not hold off (fault 14). Otherwise a full store to the scratchpad word, which claims way 1 without reading it, keeps a DMA read off, and the drain of way 1 waits for nothing (5 steps).
 - With the first base order, in which a drain that the buffer does not force goes ahead of the DMA, the respin cannot give the DMA the cycle after its losses (6 steps). A drain that the buffer forces must give way as well in that cycle (fault 11, 6 steps).
 - Cycles waiting for a store to the DMA's row must count (fault 13). Otherwise each core store to the row costs the DMA its S2, merge and drain cycles besides the one cycle that counts, and the DMA waits past the limit (9 steps).
-- A full DMA write that also lost its way to core loads (fault 19) passes every check at these sizes. The rule saves refused cycles and holds of the core, which the bench's respin measurement counts and the model does not.
+- With the respin a full DMA write must not lose its way to core loads (fault 19): with the base's claim kept in the respin, the DMA is not granted in a cycle in which it goes ahead.
 - With the stall for a free entry, removing the engine's hold of the core after its wait (fault 8) no longer fails a check at this size. A stream of full stores to the way waits for entries, and the engine gets the way in one of those cycles. The rule stays in the design, and fault 8 is recorded as a run that passes.
 - With two entries and ``DRAIN_AHEAD`` 1 every store drains ahead of the core, so fault 7 runs with three entries.
 - The engine's longest wait after its wait was two cycles in the first run and three in the second, where stores to way 0 keep entering the buffer while the stores to way 1 drain. Each lost cycle drains one store to the engine's way, so we check ``REPART_WAIT + SB_ENTRIES + 1``. With the design's 16 cycles and four entries the same argument gives the way to the engine by the 22nd cycle of asking.
@@ -369,9 +370,9 @@ Each entry removes one rule. The table gives the check that caught it, the state
    * - pipeline
      - 16
      - a core store waits in S1 for a free entry (with respin (a))
-     - store buffer overflow
-     - 414,241
-     - 8
+     - none (passes)
+     - not recorded
+     - 
    * - pipeline
      - 17
      - a DMA store counts the sure drains of its cycle as free entries (``bank_pipeline_line_stores``)
@@ -387,9 +388,9 @@ Each entry removes one rule. The table gives the check that caught it, the state
    * - pipeline
      - 19
      - a full DMA write loses its way only to a core store (with respin (a))
-     - none (passes)
-     - 3,673,984
-     - 
+     - the DMA wins the cycle after its losses
+     - not recorded
+     - not recorded
    * - pipeline
      - 20
      - DMA entries drain ahead of the core's entries of their way (with respin (a))
@@ -398,10 +399,16 @@ Each entry removes one rule. The table gives the check that caught it, the state
      - 9
    * - pipeline
      - 21
-     - respin (a): a DMA entry beside the core's read of its way is a lost cycle
+     - respin (a): a waiting DMA entry drains with the core held
      - a DMA entry waits at most ``ENTRY_WAIT`` cycles for the DMA's next grant or drain
-     - 198,981
-     - 7
+     - not recorded
+     - not recorded
+   * - pipeline
+     - 22
+     - respin (a): a DMA write that goes ahead needs one free entry
+     - store buffer overflow
+     - not recorded
+     - not recorded
 
 Scenarios for the bench
 -----------------------

@@ -1,0 +1,48 @@
+top_route_15: both levels rebuilt on the RTL of row D9
+=====================================================
+
+The RTL changed in the bank arbiter (row D9 of the design review): every core access to a scratchpad
+way now claims it against every DMA access to it, so a DMA write with every strobe set waits while
+the core wants its way. Respin (a)'s patch was rewritten for requirement 6a's DMA writes. Both levels
+were laid out again from empty build folders, each level in a worktree of its own, so that no running
+stage read a file that a later commit changed:
+
+- the partition from ``771b730`` (a spare group of 36 cells by the store buffer; the ECO's hold-cell
+  rule also walks the worst path), its last ECO round again from ``6c7e36f``;
+- the top from ``3aec6b1`` (partitions aimed 40 ps after the mean; the ECO counts port registers as
+  sign-off does and delays clock gates of early port registers), its ECO from ``6c7e36f``.
+
+The partition
+-------------
+
+.. code-block:: text
+
+   clock tree      setup +0.8 ps, hold +4.8 ps (FF), utilization 54.0 %
+   global route    overflow 0, setup -103.7 ps (u_core_port.s2_addr[34] to u_store_buf.merge_word[0]),
+                   hold -55.2 ps (FF, merge_word[70])
+   detailed route  about 30 minutes at eight threads, 0 violations
+   ECO round 1     before: setup -68.6 ps (merge_word[0]), hold -57.0 ps (FF); one stop on DRT-1231
+                   (u_miss.out_data[192] SE), run again with that cell's nets
+   ECO round 2     before: setup -245.0 ps (u_core_port.g_entry[0].spm_q), hold -114.0 ps (FF)
+   final, 2 rounds setup -4.8 ps (out_ready to u_miss.out_data[45]), hold -13.7 ps (FF)
+   ECO round 3     one leaf split for a clock edge (below); 34 cells, 129 nets
+   final, 3 rounds setup -4.9 ps (out_ready to u_miss.out_data[45], 10 endpoints, TNS -31.8 ps),
+                   hold +5.8 ps (FF), 29,449 cells, 4,166.2 um2, utilization 55.95 %
+
+The merge word's gated clock came out far later once routed than the tree stage estimated. At global
+route its gate ``u_store_buf.u_merge_gate`` was fed from ``clkbuf_leaf_0_clk`` 64 um away over a net
+of 47.4 fF (13.9 fF in ``top_route_14``), its subtree's next net had 42.5 fF, and the merge word's
+registers were clocked at 449 ps against a mean of about 300 ps. Hold repair then put delay cells on
+the paths into the merge word, which set the worst setup paths. The new spare group stands at the
+store buffer's centroid, beside that subtree's leaf buffers, and the nets there were routed round it.
+It was not moved in this run.
+
+The first round sized up the late leaf buffers of the core port's gated entries, which brought the
+entries earlier and left their inputs 245 ps short. The second round repaired that to -4.8 ps. Its
+sign-off failed ``slack`` (-5.8 ps setup, -13.7 ps hold at ``merge_word[116]/SI``), ``record`` and
+``clocks``: a clock edge of 206 ps at TT at ``u_store_buf.merge_word[127]``, alone on a leaf net of
+34 fF with the leaf's other two registers 23 um away. The partition's ECO now mends clock edges in
+every round (``eco_clock_sink_slew_ps`` 65, ``eco_sink_slew_every_round``), and the ECO runs three
+rounds by default (``PART_ECO_ROUNDS``). In this run the second round's database was taken as the
+middle round and the last round run again from it; the last round split merge_word[127] onto a
+buffer of its own.
