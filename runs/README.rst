@@ -459,7 +459,8 @@ at the top on the partition's abstract, so they are estimates.
      - not read
      - 0
      - 1 short (the base's)
-     - 37,952 cells of the base and the spares   * - ``top_route_14``
+     - 37,952 cells of the base and the spares
+   * - ``top_route_14``
      - partition
      - RTL of rows D7 and D8 from an empty build folder, with the partition's own ECO rules in the second round (margin 25 ps); sign-off FAIL: ``slack`` (2 endpoints from ``out_ready``) and ``record``, port skew 51.9 ps, 27 checks pass
      - -6.0 (sign-off)
@@ -495,3 +496,30 @@ at the top on the partition's abstract, so they are estimates.
      - 0
      - 1 short
      - 13 spare gates
+   * - ``top_route_15``
+     - partition
+     - RTL of row D9 from an empty build folder with a spare group by the store buffer, three ECO rounds (the last run again with clock edges mended); sign-off OPEN: ``slack`` (10 endpoints from ``out_ready``) and ``record``, port skew 54.7 ps, 27 checks pass
+     - -6.5 (sign-off)
+     - -47.9 (sign-off)
+     - +5.8 (sign-off, FF)
+     - 0
+     - 0 (sign-off)
+     - 29,449 cells, 4,166.2 um2 at the final stage
+   * - ``l1d_part_respin_10``
+     - partition, respin (a)
+     - respin (a) of row D10 on ``top_route_15``'s partition, 56 spare cells, 0 routing violations; ``equiv``, ``frozen``, ``routing``, ``drc`` and ``bench`` pass, setup misses on the respin's own gates, two goals miss
+     - -418.5 (sign-off)
+     - -43,320 (sign-off)
+     - not read
+     - 0
+     - 0 (sign-off)
+     - 56 spare cells
+   * - ``top_route_15``
+     - top
+     - tree with the partitions aimed 40 ps after the mean, one ECO round, corner repair, final; sign-off fails ``slack``, ``clocks`` (port skew 90.4 ps), ``electrical`` (16 slew misses) and 2 shorts in ``lvs``
+     - -35.5 (sign-off)
+     - -1,144 (sign-off)
+     - -67.2 (sign-off, FF)
+     - 0
+     - 529 corner patches; 2 shorts (sign-off ``lvs``)
+     - 38,398 cells at the final stage

@@ -46,3 +46,47 @@ every round (``eco_clock_sink_slew_ps`` 65, ``eco_sink_slew_every_round``), and 
 rounds by default (``PART_ECO_ROUNDS``). In this run the second round's database was taken as the
 middle round and the last round run again from it; the last round split merge_word[127] onto a
 buffer of its own.
+
+``signoff run signoff/l1d_part.toml -j 8`` on the final partition (three rounds):
+
+.. code-block:: text
+
+   SIGNOFF OPEN l1d_part (not signed off): 27 passed; open: slack, record
+   fail setup/func/SS: -0.00647 ns, out_ready to u_miss.out_data[45]; 10 of 9208 endpoints miss, by 0.04791 ns in all
+   hold/func/FF +5.8 ps; port skew 54.7 ps (at most 55.55); clock slew 43.2 ps at TT
+   IR drop VDD 0.473 % and VSS 0.487 % (at most 0.5); routing, drc, lvs, equiv, rtl, gatesim, bench pass
+   coverage lines 98.41 %, branches 96.55 %; mutants 27 of 30 and 18 of 20 (control) caught
+   record: synth_cells 24,265, cell_area_um2 4,166.2 and wire_length_um 353,380 against 23,506, 3,822.6 and 334,720
+
+The ten endpoints left run from the link input ``out_ready`` through a buffer tree and an OA22 and
+OA222 at each bit into the outbound register's data. No delay cell is left on them (the path walk of
+the hold-cell rule swapped six delay cells elsewhere in the last round), and setup repair did not
+shorten them.
+
+The top
+-------
+
+.. code-block:: text
+
+   clock tree      the top's mean 661.2 ps; the partitions' pins at 446 to 464 ps, their registers
+                   25 ps after the aim of 40 ps after the mean; setup -16.7 ps, hold -60.5 ps (FF,
+                   at the partitions' core address inputs)
+   global route    overflow 0, setup -101.9 ps (dma_awvalid to u_dma_slave.wb_issue_left[8], through
+                   four delay cells), hold -59.3 ps (FF, u_part3/core_req_addr[14])
+   detailed route  about 80 minutes at eight threads beside the partition's ECO
+   extraction      stopped at the settings' second line twice, without a message on the console: the
+                   settings read the final views' latency, which did not exist yet (fixed in
+                   ``260a2bf``; the earlier runs' silent stops of this extraction had the same cause)
+   ECO round 1     before: setup -220.5 ps at u_part1/core_req_wdata[22] (TNS -38,368), hold -33.9 ps;
+                   2,281 cells and 4,168 nets; a first attempt was stopped by the kernel's memory limit
+                   during its routing, beside the partition's ECO and two runs of the respin script
+   corner repair   529 patches
+   final           38,398 cells, 5,811.5 um2, utilization 58.75 %, setup -35.5 ps (TNS -1,211.8 ps),
+                   hold -67.2 ps (FF, at u_cfg's scan inputs)
+
+With the time left, the top ran one ECO round (``TOP_ECO_ROUNDS=1``) on the partition's final views,
+so the registers that the round moved to later leaves kept their hold misses, which the later rounds
+repair. The partitions came out 41 to 51 ps after the top's mean at the final stage, later than aimed,
+because the top's own tree was about 30 ps shorter than in ``top_route_14`` while the partitions' pins
+cannot come earlier than about 445 ps. The early-gate rule found no gate of early port registers in the
+round.

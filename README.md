@@ -10,37 +10,38 @@ The specification is in `doc/plan.rst` (structure, floorplan, clocking, budgets)
 
 ## Status
 
-The RTL was last changed in the DMA's store path (rows D7 and D8 of `doc/design_review.rst`): a DMA store counts the drains of its cycle that no DMA request can hold back as free entries, a DMA write with every strobe set reads nothing, and DMA entries drain ahead of the core's entries of their way. Respin (a)'s patch was made again to use that (row D8). Both levels were laid out again from an empty build folder on that RTL (run `top_route_14`, started at commit `4f77bd5`, see `runs/top_route_14.rst`). Every level reached sign-off but respin (b), whose routing left one short. The project's checks (`make signoff-checks`), the layer XORs and the hand-off did not run on this RTL. Figures are at the slow corner (SS) with the kit's typical-only SRAM views, so the timing figures are estimates. Where a figure comes from the RTL bench, it is from the commit that this README belongs to.
+The RTL was last changed in the bank arbiter (row D9 of `doc/design_review.rst`): every core access to a scratchpad way claims it against every DMA access to it, so a DMA write with every strobe set waits while the core wants its way. Respin (a)'s patch was rewritten for requirement 6a's DMA writes (row D10). Both levels were laid out again from empty build folders on that RTL (run `top_route_15`, see `runs/top_route_15.rst`), and respin (a) was made on the new partition (`l1d_part_respin_10`). The project's checks (`make signoff-checks`), the layer XORs and the hand-off did not run on this RTL. Figures are at the slow corner (SS) with the kit's typical-only SRAM views, so the timing figures are estimates. Where a figure comes from the RTL bench, it is from the commit that this README belongs to.
 
-**Nothing is signed off on this RTL.** The partition's sign-off fails only `slack` (-6.0 ps, two endpoints from the link input `out_ready`) and `record` (its figures changed with the RTL). The top's fails `slack` (-24.5 ps, 7 endpoints) and `clocks` (port skew 62.1 ps), besides the command's wells row. Respin (a) passes `equiv`, `frozen` and `routing` and misses setup by 53.9 ps on its own gates. The partition of `top_route_12`, on the RTL before, was signed off (SIGNOFF PASS); the top never has been.
+**Nothing is signed off on this RTL.** The partition's sign-off leaves only `slack` (-6.5 ps, 10 endpoints from the link input `out_ready`) and `record` (its figures changed with the RTL) open. The top had one ECO round of the four that the flow runs by default, and its final stage misses setup by 35.5 ps and hold by 67.2 ps (FF). Respin (a) passes `equiv`, `frozen`, `routing`, `drc` and `bench` and misses setup by 418.5 ps on its own gates. Respin (b) was not made on this top. The partition of `top_route_12`, on an earlier RTL, was signed off (SIGNOFF PASS); the top never has been.
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
-| core clock at SS | 1.111 ns | partition: sign-off setup -6.0 ps (2 endpoints), flow hold +5.7 ps (FF); top: sign-off setup -24.5 ps (7 endpoints, `l2_rvalid` to `u_l2_master.in_data_low[42]`), flow hold +6.2 ps (FF) | `top_route_14` | missed |
-| clock structure | clock slew at most 60 ps at TT; port registers within 55.55 ps of the mean | partition: port skew 51.9 ps (`u_core_port.g_entry[2].we_q`), clock slew 41.2 ps; top: port skew 62.1 ps (`u_dma_slave.g_slot[1].slot_data[97]`, early, 169 of 1,420 port registers over) | `top_route_14` | met in the partition; missed at the top |
+| core clock at SS | 1.111 ns | partition: sign-off setup -6.5 ps (10 endpoints), hold +5.8 ps (FF); top: sign-off setup -35.5 ps (87 endpoints, `u_part1/in_ready` to `u_dma_slave.rb_issue_left[5]`), hold -67.2 ps (FF, 63 endpoints) | `top_route_15` | missed |
+| clock structure | clock slew at most 60 ps at TT; port registers within 55.55 ps of the mean | partition: port skew 54.7 ps (`u_core_port.g_entry[2].wdata_q[17]`), clock slew 43.2 ps; top: port skew 90.4 ps (`part_rst_n[0]`, late; 18 of 1,420 port registers over) | `top_route_15` | met in the partition; missed at the top |
 | throughput | 57.6 GB/s per cluster | 57.61 GB/s | bench `+test=workload`, sign-off `goals` | met in RTL simulation |
 | load hit or scratchpad read | at most 4 cycles | 4 cycles in every run that measures it | bench, sign-off `goals` | met in RTL simulation |
-| coverage | 90 % of lines and branches | partition: lines 98.41 %, branches 96.55 % | sign-off `coverage` (`top_route_14`) | met |
-| partition utilization | 53 % | 54.64 % at the final stage | `top_route_14` | within the floorplan check's 2 points |
-| partition cells | about 23,000 | 24,067 at synthesis, 27,678 at the final stage | `top_route_14` | `VICTIM_ENTRIES` at its minimum of 1 |
-| static IR drop | 2.5 % per rail, 0.5 + 2.0 by level | partition VDD 0.457 %, VSS 0.462 % | sign-off `ir` (`top_route_14`) | met in the partition |
-| routing and DRC | no violation | partition: sign-off `routing` and `drc` pass | `top_route_14` | met in the partition |
-| sign-off, base | SIGNOFF PASS at every level | partition: SIGNOFF FAIL, 27 checks pass, `slack` and `record` fail; top: `slack` and `clocks` fail, `lvs` open (the command's wells row), the other checks pass as far as they had reported when this was written (`drc`, `levels` and `record` had not, and their results are not known) | `top_route_14` | open |
-| metal-only respin (a) | signed off | 36 spare cells, 0 routing and antenna violations; `equiv`, `frozen`, `routing`, `drc` and `bench` pass; `slack` fails (-53.9 ps into the count and the data macros' address through the forced-drain gate), `electrical` (2 pins up to 367.2 ps at `spare_56_nor10`), `goals` (requirement 6a for writes with some strobes clear and beside narrow stores) | `l1d_part_respin_9` on `top_route_14`'s partition | open |
-| metal-only respin (b) | signed off | not made: 13 spare gates connected, and the routing of the 35 changed nets left one M2 short, between the new west buffer's net `respin_b_flush_open_west` and `_15662_` beside the free count, so the script kept the database aside | `top_respin_4` on `top_route_14`'s top | open |
+| coverage | 90 % of lines and branches | partition: lines 98.41 %, branches 96.55 % | sign-off `coverage` (`top_route_15`) | met |
+| partition utilization | 53 % | 52.39 % at placement, 55.95 % at the final stage | `top_route_15` | within the floorplan check's 2 points at placement; the final stage adds the tree, repair and ECO cells |
+| partition cells | about 23,000 | 24,265 at synthesis, 29,449 at the final stage | `top_route_15` | `VICTIM_ENTRIES` at its minimum of 1 |
+| static IR drop | 2.5 % per rail, 0.5 + 2.0 by level | partition VDD 0.473 %, VSS 0.487 % | sign-off `ir` (`top_route_15`) | met in the partition |
+| routing and DRC | no violation | partition: sign-off `routing` and `drc` pass | `top_route_15` | met in the partition |
+| sign-off, base | SIGNOFF PASS at every level | partition: SIGNOFF OPEN, 27 checks pass, `slack` and `record` open; top: TOP_SIGNOFF_LINE | `top_route_15` | open |
+| metal-only respin (a) | signed off | 56 spare cells, 0 routing and antenna violations; `equiv`, `frozen`, `routing`, `drc`, `lvs` and `bench` pass; `slack` fails (-418.5 ps, 388 endpoints, through eight spare gates in series into the data macros' address), `goals` (core stall 2 for one use and 2 running, goal 1), `record`; `electrical` fails only on its stale pending row, now removed | `l1d_part_respin_10` on `top_route_15`'s partition | open |
+| metal-only respin (b) | signed off | RESPIN_B_STATE | `top_route_15` | open |
 
 Open items, with the run that gave each figure:
 
-- The partition (`top_route_14`): two endpoints miss setup by up to 6.0 ps, from `out_ready` to `u_miss.out_data[52]` and `[64]`, each through a HB4xp67 hold cell between two gates that the ECO's hold-cell rule does not reach; `signoff/pending` has the row, and the `record` row waits for a passing run.
-- Respin (a) (`l1d_part_respin_9`): its count reads the DMA's grant, the deepest signal of the arbiter, and the forced-drain gate sits on the drain's path into the data macros, so setup misses by 53.9 ps on 42 endpoints; the four DMA-entry gates beside the slots drive long wires to the arbiter's group (367.2 ps of edge). Neither was traced further. Its goals for DMA writes (requirement 6a): writes with every strobe set meet 6a beside loads and beside the pattern load, load, full store; a write with some strobes clear takes its way twice, to read its word and to drain, since the macros have no byte enables, and beside narrow stores the core's merging stores keep the buffer full (plan, respin (a) table, and `signoff/pending`).
-- The pipeline model follows the new rules and finds that a DMA entry can wait behind the DMA's own reads of its way, with no bound found, and that on the core's row the core can be held 4 cycles running (protocol models note).
-- The top (`top_route_14`): sign-off misses setup by 24.5 ps (`l2_rvalid` into the L2 master's read data, and at the flow's final stage the core ports' valid inputs into `u_part0` and `u_part2` at -14.7 and -11.2 ps, half of `top_route_12`'s miss there after the partitions' registers were aimed after the mean in the tree stage) and port skew by 6.6 ps, with 169 port registers, the DMA slave's slots among them, more than 55.55 ps before the mean. Neither was traced. Respin (b) left one short in its routing (the new west buffer's net), and the layer XOR of the top, `make signoff-checks` and the hand-off wait for the top and its respin.
-- The top's `lvs` wells item (a `tool:` row, tried again on `top_route_14`: 1,904 n-wells of the partitions listed), for which `make check-well-taps` stands in; `make check-well-taps` did not run on this RTL.
+- The partition (`top_route_15`): ten endpoints miss setup by up to 6.5 ps, from `out_ready` through a buffer tree and an OA22 and OA222 at each bit of the outbound register; no delay cell is left on the path, and the ECO's last round did not repair it. The merge word's gated clock is routed round the new spare group by the store buffer (see the run record), which cost the first rounds most of their work; the group was not moved.
+- Respin (a) (`l1d_part_respin_10`): the script connects 56 spares and the result is equivalent to the patched RTL, but setup misses by 418.5 ps: the new logic puts eight spare gates in series, in groups up to 40 um apart, ahead of the data macros' address. Its goals miss twice (plan, respin (a) table): beside loads and full stores a DMA write with every strobe set can cost the core two cycles, since the hold may fall on a core full store whose cycle left the way free, and beside narrow stores two stalled cycles can run together. A compare of the core's and the DMA's rows in S1 (about 20 gates) would remove the first; it was not made.
+- The top (`top_route_15`): the partitions were aimed 40 ps after the mean, and the ECO now counts port registers as sign-off does and delays the clock gates of early port registers. One ECO round ran after a first attempt was stopped by the machine's memory limit, so the top keeps the hold misses of registers that round moved (-67.2 ps at FF, at scan inputs of `u_cfg`) and setup misses at the configuration slave's read data (-35.5 ps). Its sign-off fails `slack`, `clocks` (port skew 90.4 ps at `part_rst_n[0]`, late) and `electrical` (16 pins over the slew limit, up to 358 ps), and `lvs` finds 2 shorts of the design's own besides the command's wells row. The layer XOR of the top, `make signoff-checks` and the hand-off wait for the top and its respin.
+- The top's `lvs` wells item (a `tool:` row, tried on `top_route_14`: 1,904 n-wells of the partitions listed), for which `make check-well-taps` stands in; `make check-well-taps` did not run on this RTL.
 - The flow's own extraction sets no via resistance, where sign-off's does, so the flow's timing of a routed database can differ from sign-off's by a few picoseconds. The ECO's report after each round comes from an extraction in the round's own session and differs more; only the next round's figures, from the separate extraction, are used.
-- Mutants that survive the partition's sign-off draw of `top_route_14` (27 of 30 and 18 of 20 control caught, within the limits) have no new test yet: a clock gate's clock inverted at one store-buffer slot, the repartition engine's `state[3]` stuck at 0 in its hold request, bit 2 of the core's data conflict stuck at 0, and two in the miss unit's `done`. The top's bench leaves partition 1's drained flag stuck at 1 (it changes only when a miss leaves its store-buffer wait, and no port figure fixes that time).
+- Mutants that survive the partition's sign-off draw of `top_route_15` (27 of 30 and 18 of 20 control caught, within the limits) have no new test yet: a clock gate's clock inverted at one store-buffer slot, the repartition engine's `state[3]` stuck at 0 in its hold request, bit 2 of the core's data conflict stuck at 0, and two in the miss unit's `done`. The top's bench leaves partition 1's drained flag stuck at 1 (it changes only when a miss leaves its store-buffer wait, and no port figure fixes that time).
 - The locked planned sizes (`cells` = 46,000 for the partition and 27,000 for the top) are twice the specification's 23,000 and 13,500, so the size check is looser than the specification by that factor. The cell-count table in `doc/plan.rst` holds the placed counts against the specification's figures.
 
-RTL freeze was commit `cacd495` for the partition and `58c03ae` for the top. The changes since, each with the report or run that called for it, are rows K1 to K13 and D1 to D8 of `doc/design_review.rst`.
+The scripts of the earlier metal-only changes stay in the tree: respin (a)'s rule of rows D7 and D8 and its script run at commit `74b5816` (on `top_route_14`'s partition), and respin (b)'s script is unchanged.
+
+RTL freeze was commit `cacd495` for the partition and `58c03ae` for the top. The changes since, each with the report or run that called for it, are rows K1 to K13 and D1 to D10 of `doc/design_review.rst`.
 
 ## Using the repository
 
@@ -65,7 +66,7 @@ It runs the partition through synthesis, floorplan, power grid and global placem
 | `make check-ir-total` | the static IR drop of both levels added, against 2.5 % |
 | `make doc-images` | the layout pictures in `doc/images/` |
 
-The last pass ran `make signoff-build` from an empty build folder (`top_route_14`); its record gives the restarts and the steps run by hand. A partition in another folder is judged with `signoff run signoff/l1d_part.toml -D build=FOLDER --out build/signoff/NAME`. By default the partition's ECO runs two rounds, the top's ECO runs four (`TOP_ECO_ROUNDS`, 3 leaves out the third round, 2 the middle ones too), and the top's tree and routing use the partition's global-routed views (`TOP_VIEWS_STAGE=6_grt`), so that `make signoff` builds the top beside the partition's routing and sign-off; the top's ECO, final stage and sign-off read the partition's final views. The respin targets are in `mk/respin.mk` and `mk/respin_a.mk` (`respin-a`, `respin-b` and their `-sources`, `-bench`, `-synth` and `-gds` steps, `xor-part`, `xor-top`, `spare-map`); `make respin-a RESPIN_A_BASE=FOLDER/8_final.odb` makes respin (a) on another base.
+The last pass (`top_route_15`) built each level from an empty build folder with the flow's targets, in a checkout of its own; its record gives the restarts and the steps run by hand. A partition in another folder is judged with `signoff run signoff/l1d_part.toml -D build=FOLDER --out build/signoff/NAME`. By default the partition's ECO runs three rounds (`PART_ECO_ROUNDS`), the top's ECO runs four (`TOP_ECO_ROUNDS`, 3 leaves out the third round, 2 the middle ones too), and the top's tree and routing use the partition's global-routed views (`TOP_VIEWS_STAGE=6_grt`), so that `make signoff` builds the top beside the partition's routing and sign-off; the top's ECO, final stage and sign-off read the partition's final views. The respin targets are in `mk/respin.mk` and `mk/respin_a.mk` (`respin-a`, `respin-b` and their `-sources`, `-bench`, `-synth` and `-gds` steps, `xor-part`, `xor-top`, `spare-map`); `make respin-a RESPIN_A_BASE=FOLDER/8_final.odb` makes respin (a) on another base.
 
 Each of the project's own checks has a `-bad` target that runs it on a spoilt input from `tests/cases/` and passes only if the check fails there. Every stage saves its database and reruns only when the content of one of its inputs changes. The build folder `build/` is made on the first run. In an earlier `make signoff` on this machine (15 cores; `l1d_part_route_10`, `top_route_9`, on the RTL before the port defects were mended), the partition went from RTL to GDS in 1 hour 21 minutes (detailed routing 27 minutes, ECO rounds 18 and 20 minutes, eight threads), the top's detailed routing took 66 minutes and its two held ECO rounds 22 and 13 minutes beside it, the partition's sign-off about 8 minutes at eight jobs, the top's 31 minutes and the project's checks 8 minutes: 3 hours 4 minutes in all. A third top round (`top_route_9b`) took 16 minutes, and a clean-checkout `.ci/run` (commit `91b90a3`, passed) 32 minutes beside these runs.
 
