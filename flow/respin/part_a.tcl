@@ -5,10 +5,10 @@ source flow/respin/spare_pick.tcl
 source $::env(FLOW_SETTINGS)
 
 # RESPIN (A) ON THE ROUTED BASE
-# The count of the DMA's lost cycles sits in three spare flops beside the arbiter and its logic in
-# spare gates. The only change to existing logic is that every load of core_valid and of drain_urgent
-# moves to a copy gated by the count. The netlist is flat, so each base signal is found by its
-# function over registers whose names survive, or through the gate that reads it.
+# The DMA's history and the entry wait sit in four spare flops and their logic in spare gates. Simple
+# base signals are found by their function over registers. The arbiter is flat and anonymous after
+# synthesis, so the few gates where the rule changes inside merged logic are named as the base has
+# them, and every load of the signals they read must be accounted for.
 read_db $::env(RESPIN_BASE)
 kit_read_libs SS $level_vts $level_macros
 set block [ord::get_db_block]
@@ -232,9 +232,28 @@ proc root_nets {found} {
     return $roots
 }
 
+# A net of a function in a polarity: where the function is made if that polarity is made there, else
+# behind an inverter or buffer.
+proc root_net {found polarity what} {
+    foreach pair [concat [root_nets $found] $found] {
+        if {[lindex $pair 1] == $polarity} {
+            return [lindex $pair 0]
+        }
+    }
+    respin_fail "no net carries $what in polarity $polarity"
+}
+
+proc base_net {name} {
+    global block
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+        respin_fail "the base has no net $name"
+    }
+    return $net
+}
+
 # SPARES
-# A spare is free while each input is on its group's tie-low net and its output drives nothing. Gates
-# are taken nearest the arbiter first, which is the arbiter's own group in the base.
+# A spare is free while each input is on its group's tie-low net and its output drives nothing.
 proc spare_is_free {inst} {
     foreach iterm [$inst getITerms] {
         if {[$iterm getSigType] in {POWER GROUND}} continue
@@ -252,7 +271,6 @@ proc spare_is_free {inst} {
 }
 
 lassign [spare_centroid $spare_near] near_x near_y
-puts [format "respin_a: arbiter's registers centred at %.1f %.1f um" $near_x $near_y]
 set free_spares [dict create]
 foreach inst [$block getInsts] {
     if {![regexp {^spare_\d+_(nand|nor|inverter|andor|buffer|flop)\d+$} [$inst getName]] || ![spare_is_free $inst]} continue
@@ -284,48 +302,95 @@ proc respin_connect {iterm net} {
     dict set touched [$net getName] $net
 }
 
-# A net with the function in the wanted polarity: the found net nearest the arbiter, else a spare
-# inverter on the other polarity, taken nearest the arbiter or, with beside set, nearest that net's
-# driver.
-proc signal_net {found polarity name {beside 0}} {
-    global dbu near_x near_y
-    set best {}
-    foreach pair $found {
-        lassign $pair net sign
-        if {$sign != $polarity} continue
-        set driver [driver_of $net]
-        set distance 1e9
-        if {$driver ne "NULL"} {
-            lassign [[$driver getInst] getLocation] x y
-            set distance [expr {hypot($x / double($dbu) - $near_x, $y / double($dbu) - $near_y)}]
-        }
-        if {$best eq "" || $distance < [lindex $best 0]} {
-            set best [list $distance $net]
-        }
+# New nets are made by name before their gates, so that a gate can be placed after its loads.
+proc respin_net {name} {
+    global block
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block $name]
+    } elseif {![string match respin_a_* $name]} {
+        respin_fail "the base already has a net $name"
     }
-    if {$best ne ""} {
-        return [lindex $best 1]
-    }
-    foreach pair $found {
-        if {[lindex $pair 1] != $polarity} {
-            set points [expr {$beside ? [driver_point [lindex $pair 0]] : {}}]
-            return [spare_gate INVx1_ASAP7_75t_L [list A [lindex $pair 0]] Y $name $points]
-        }
-    }
-    respin_fail "no net for $name"
+    return $net
 }
 
-# BASE SIGNALS
-# core_valid: an issued entry is waiting and the miss unit is idle.
-set core_valid [find_function core_valid \
-    {u_core_port.unissued[0] u_core_port.unissued[1] u_miss.state[0] u_miss.state[1] u_miss.state[2]} \
-    {($r(u_core_port.unissued[0]) | $r(u_core_port.unissued[1])) & ~($r(u_miss.state[0]) | $r(u_miss.state[1]) | $r(u_miss.state[2]))}]
+proc iterm_point {iterm} {
+    global dbu
+    lassign [[$iterm getInst] getLocation] x y
+    return [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+}
 
-# dma_valid: a header waits, S2 and the response register are free, and a write has its data.
-set dma_valid [find_function dma_valid \
+# A free spare for a gate, taken with the least wire to the drivers of its inputs and to the loads
+# already on its output, so that a gate placed after its loads sits between them and its sources.
+proc respin_gate {master inputs output net} {
+    global used
+    set points {}
+    foreach {pin source} $inputs {
+        if {$source ne "LOW"} {
+            lappend points {*}[driver_point $source]
+        }
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend points [iterm_point $iterm]
+        }
+    }
+    lassign [take_spare $master [$net getName] $points] length inst
+    $inst setDoNotTouch 0
+    foreach {pin source} $inputs {
+        if {$source ne "LOW"} {
+            respin_connect [$inst findITerm $pin] $source
+        }
+    }
+    respin_connect [$inst findITerm $output] $net
+    $inst setDoNotTouch 1
+    lassign [$inst getLocation] x y
+    lappend used [format "%s %s at %.1f %.1f um, %.1f um of wire to %d points, %s" [$inst getName] $master \
+        [expr {$x / double($::dbu)}] [expr {$y / double($::dbu)}] $length [llength $points] [$net getName]]
+    return $net
+}
+
+proc move_loads {iterms net} {
+    foreach iterm $iterms {
+        respin_connect $iterm $net
+    }
+}
+
+proc input_loads {net} {
+    return [lmap iterm [$net getITerms] {if {[$iterm isInputSignal]} {set iterm} else continue}]
+}
+
+# BASE SIGNALS BY FUNCTION
+# core_valid: an issued entry is waiting and the miss unit is idle.
+set core_valid [root_net [find_function core_valid \
+    {u_core_port.unissued[0] u_core_port.unissued[1] u_miss.state[0] u_miss.state[1] u_miss.state[2]} \
+    {($r(u_core_port.unissued[0]) | $r(u_core_port.unissued[1])) & ~($r(u_miss.state[0]) | $r(u_miss.state[1]) | $r(u_miss.state[2]))}] \
+    1 core_valid]
+
+# dma_valid: a header waits, S2 and the response register are free, and a write has its data. The base
+# makes only its complement.
+set dma_valid_n [root_net [find_function dma_valid \
     {u_dma_port.header_valid u_dma_port.header_done u_dma_port.rsp_valid u_dma_port.header_we u_dma_port.data_valid} \
     {$r(u_dma_port.header_valid) & ~$r(u_dma_port.header_done) & ~$r(u_dma_port.rsp_valid)
-     & (~$r(u_dma_port.header_we) | $r(u_dma_port.data_valid))}]
+     & (~$r(u_dma_port.header_we) | $r(u_dma_port.data_valid))}] \
+    0 dma_valid]
+
+# dma_store: a write to a scratchpad way.
+set dma_names {u_dma_port.header_we u_dma_port.header_read u_dma_port.s1_way[0] u_dma_port.s1_way[1]
+    u_repart.way_spm[0] u_repart.way_spm[1] u_repart.way_spm[2] u_repart.way_spm[3]}
+proc dma_way_term {way} {
+    set low [expr {$way & 1 ? {$r(u_dma_port.s1_way[0])} : {~$r(u_dma_port.s1_way[0])}}]
+    set high [expr {$way & 2 ? {$r(u_dma_port.s1_way[1])} : {~$r(u_dma_port.s1_way[1])}}]
+    return "($low & $high & \$r(u_repart.way_spm\[$way\]))"
+}
+set dma_ways [join [lmap way {0 1 2 3} {dma_way_term $way}] |]
+set dma_store [root_net [find_function dma_store $dma_names "\$r(u_dma_port.header_we) & ($dma_ways)"] 1 dma_store]
+
+# The DMA's reads of way 3 and of ways 1 and 2, for the drain rules below.
+set dma_read3 [root_net [find_function dma_data_rd\[3\] $dma_names \
+    "\$r(u_dma_port.header_read) & [dma_way_term 3]"] 1 dma_data_rd\[3\]]
+set dma_read12_n [root_net [find_function dma_data_rd\[1\]|dma_data_rd\[2\] $dma_names \
+    "\$r(u_dma_port.header_read) & ([dma_way_term 1] | [dma_way_term 2])"] 0 dma_data_rd\[1\]|dma_data_rd\[2\]]
 
 # drain_urgent: the buffer is full, or three entries hold core stores.
 set slot_names {}
@@ -340,22 +405,50 @@ lassign $core_slots s0 s1 s2 s3
 set drain_urgent [find_function drain_urgent $slot_names \
     "(\$r(u_store_buf.slot_valid\[0\]) & \$r(u_store_buf.slot_valid\[1\]) & \$r(u_store_buf.slot_valid\[2\])
       & \$r(u_store_buf.slot_valid\[3\])) | ($s0 & $s1 & ($s2 | $s3)) | ($s2 & $s3 & ($s0 | $s1))"]
-
-# The way of the core's access in S1: the issue pointer selects one of three entries.
-foreach bit {12 13} {
-    set names {}
-    set terms {}
-    for {set entry 0} {$entry < 3} {incr entry} {
-        lappend names u_core_port.issue_ptr\[$entry\] u_core_port.g_entry\[$entry\].addr_q\[$bit\]
-        lappend terms "(\$r(u_core_port.issue_ptr\[$entry\]) & \$r(u_core_port.g_entry\[$entry\].addr_q\[$bit\]))"
+set urgent [root_net $drain_urgent 1 drain_urgent]
+# Of the complement's roots (the base cloned one), the one with fewer loads.
+set urgent_n {}
+foreach pair [root_nets $drain_urgent] {
+    lassign $pair candidate polarity
+    if {!$polarity && ($urgent_n eq "" || [llength [input_loads $candidate]] < [llength [input_loads $urgent_n]])} {
+        set urgent_n $candidate
     }
-    set core_way($bit) [find_function core_s1_addr\[$bit\] $names [join $terms |]]
-    set dma_way($bit) [find_function dma_s1_way\[[expr {$bit - 12}]\] [list u_dma_port.s1_way\[[expr {$bit - 12}]\]] \
-        "\$r(u_dma_port.s1_way\[[expr {$bit - 12}]\])"]
+}
+if {$urgent_n eq ""} {
+    respin_fail "no complement of drain_urgent"
 }
 
-# core_s1_spm: the selected entry is in the scratchpad window, carries no fill error, and its way is
-# a scratchpad way.
+# Each entry's valid and DMA flags in true polarity, for the DMA entry.
+for {set slot 0} {$slot < 4} {incr slot} {
+    foreach name [list u_store_buf.slot_valid\[$slot\] u_store_buf.g_slot\[$slot\].dma_q] {
+        set slot_flag($name) [root_net [find_function $name [list $name] "\$r($name)"] 1 $name]
+    }
+}
+
+# core_we and core_full of the request in S1: the issue pointer selects one of three entries.
+foreach {signal flag} {core_we we_q core_full full_q} {
+    set request_flag($signal) [find_function $signal \
+        [concat {*}[lmap entry {0 1 2} {list u_core_port.issue_ptr\[$entry\] u_core_port.g_entry\[$entry\].$flag}]] \
+        [join [lmap entry {0 1 2} {format {($r(u_core_port.issue_ptr[%d]) & $r(u_core_port.g_entry[%d].%s))} $entry $entry $flag}] |]]
+}
+set core_we [root_net $request_flag(core_we) 1 core_we]
+set core_we_n [root_net $request_flag(core_we) 0 core_we]
+set core_full [root_net $request_flag(core_full) 1 core_full]
+
+# store_room: the count plus the stores entering from both S2 stages, a 3-bit sum as in the RTL, is
+# at most 3, so bit 2 of the sum is clear.
+set core_enters {($r(u_core_port.s2_valid) & $r(u_core_port.s2_we) & ($r(u_core_port.s2_cache) | $r(u_core_port.s2_spm)))}
+set dma_enters {($r(u_dma_port.header_done) & $r(u_dma_port.header_we) & ~$r(u_dma_port.s2_err))}
+set carry0 "(\$r(u_store_buf.count\[0\]) & ($core_enters ^ $dma_enters))"
+set both "($core_enters & $dma_enters)"
+set carry1 "((\$r(u_store_buf.count\[1\]) & $both) | (\$r(u_store_buf.count\[1\]) & $carry0) | ($both & $carry0))"
+set store_room [root_net [find_function store_room \
+    {u_store_buf.count[0] u_store_buf.count[1] u_store_buf.count[2] u_core_port.s2_valid u_core_port.s2_we
+     u_core_port.s2_cache u_core_port.s2_spm u_dma_port.header_done u_dma_port.header_we u_dma_port.s2_err} \
+    "~(\$r(u_store_buf.count\[2\]) ^ $carry1)"] 1 store_room]
+
+# The core's scratchpad access in S1 and the DMA's request are for the same scratchpad way, which
+# is the claim of the base's dma_conflict without core_live.
 set names {}
 set window {}
 set error {}
@@ -368,82 +461,90 @@ for {set entry 0} {$entry < 3} {incr entry} {
 }
 set way_low [join [lmap entry {0 1 2} {format {($r(u_core_port.issue_ptr[%d]) & $r(u_core_port.g_entry[%d].addr_q[12]))} $entry $entry}] |]
 set way_high [join [lmap entry {0 1 2} {format {($r(u_core_port.issue_ptr[%d]) & $r(u_core_port.g_entry[%d].addr_q[13]))} $entry $entry}] |]
+lappend names u_dma_port.s1_way\[0\] u_dma_port.s1_way\[1\]
 for {set way 0} {$way < 4} {incr way} {
     lappend names u_repart.way_spm\[$way\]
     set low [expr {$way & 1 ? "($way_low)" : "~($way_low)"}]
     set high [expr {$way & 2 ? "($way_high)" : "~($way_high)"}]
-    lappend way_terms "(\$r(u_repart.way_spm\[$way\]) & $low & $high)"
+    lappend way_terms "($low & $high & [dma_way_term $way])"
 }
-set core_spm [find_function core_s1_spm $names \
-    "([join $window |]) & ~([join $error |]) & ([join $way_terms |])"]
+set claim_way [root_net [find_function core_spm_ways&dma_ways $names \
+    "([join $window |]) & ~([join $error |]) & ([join $way_terms |])"] 1 core_spm_ways&dma_ways]
 
-# The core's request reads its data unless it is a store with every strobe set. S2 takes the S1
-# request's write and full flags in every cycle, so both are found at those registers' inputs.
-set core_we [find_function core_s1_we \
-    [concat {*}[lmap entry {0 1 2} {list u_core_port.issue_ptr\[$entry\] u_core_port.g_entry\[$entry\].we_q}]] \
-    [join [lmap entry {0 1 2} {format {($r(u_core_port.issue_ptr[%d]) & $r(u_core_port.g_entry[%d].we_q))} $entry $entry}] |]]
-set core_full [find_function core_s1_full \
-    [concat {*}[lmap entry {0 1 2} {list u_core_port.issue_ptr\[$entry\] u_core_port.g_entry\[$entry\].full_q}]] \
-    [join [lmap entry {0 1 2} {format {($r(u_core_port.issue_ptr[%d]) & $r(u_core_port.g_entry[%d].full_q))} $entry $entry}] |]]
-
-proc cone_registers {net depth} {
-    set registers {}
-    set driver [driver_of $net]
-    if {$driver eq "NULL" || $depth == 0} {
-        return $registers
-    }
-    set inst [$driver getInst]
-    if {[llength [cell_outputs [[$inst getMaster] getName]]] == 0} {
-        return [list [regsub {\$.*} [string map {\\ {}} [$inst getName]] {}]]
-    }
-    foreach iterm [$inst getITerms] {
-        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-            lappend registers {*}[cone_registers [$iterm getNet] [expr {$depth - 1}]]
-        }
-    }
-    return [lsort -unique $registers]
+# dma_reads is the header's read flag, a register. The header's write flag, way and the scratchpad
+# ways are read in both polarities for a faster dma_store.
+set dma_reads_n [register_complement u_dma_port.header_read]
+set header_we_n [register_complement u_dma_port.header_we]
+foreach bit {0 1} {
+    set name u_dma_port.s1_way\[$bit\]
+    set found [find_function $name [list $name] "\$r($name)"]
+    set header_way($bit) [root_net $found 1 $name]
+    set header_way_n($bit) [root_net $found 0 $name]
+}
+foreach bit {0 1 2 3} {
+    set name u_repart.way_spm\[$bit\]
+    set way_spm($bit) [root_net [find_function $name [list $name] "\$r($name)"] 1 $name]
 }
 
-# dma_grant: the DMA port's S2 valid register takes the grant, cleared in reset. Synthesis makes its
-# input a NOR2 of the reset register's complement and the grant's complement, or an AND2 of the reset
-# and the grant (l1d_part_route_12). The grant's input is the one whose cone is not the reset register
-# alone; an AND2 gives the grant itself, which a spare inverter turns over where the count reads it.
-set grant_driver [driver_of [[[dict get $registers u_dma_port.header_done] findITerm D] getNet]]
-set grant_gate [$grant_driver getInst]
-set grant_master [[$grant_gate getMaster] getName]
-if {![string match NOR2* $grant_master] && ![string match AND2* $grant_master]} {
-    respin_fail "the DMA's S2 valid register is loaded by $grant_master, not a NOR2 or an AND2"
+# NAMED BASE GATES
+# core_live and each way's core_data_live are made from the core's whole request and the engine's
+# holds, too wide a support for the search, so they are named. The claim of the base's dma_conflict
+# ANDs core_live with the way match found above in one gate.
+set core_live [base_net _06265_]
+set claim_gate [$block findInst _41506_]
+if {$claim_gate eq "NULL" || [[[$claim_gate findITerm A1] getNet] getName] ne [$core_live getName]
+    || [[[$claim_gate findITerm A2] getNet] getName] ne [$claim_way getName]} {
+    respin_fail "no gate reads core_live and the claimed way as the base's dma_conflict does"
 }
-set grant_input {}
-foreach pin {A B} {
-    set net [[$grant_gate findITerm $pin] getNet]
-    if {[cone_registers $net 6] ne {rst_local_n}} {
-        lappend grant_input $net
-    }
-}
-if {[llength $grant_input] != 1} {
-    respin_fail "no single grant input on [$grant_gate getName] ([pin_nets $grant_gate])"
-}
-set grant_input [lindex $grant_input 0]
-set grant_n [expr {[string match NOR2* $grant_master] ? $grant_input : ""}]
-puts "respin_a: [expr {$grant_n eq "" ? "dma_grant" : "~dma_grant"}] on [$grant_input getName] ([$grant_gate getName] [pin_nets $grant_gate])"
+set core_data_live(0) [base_net _09701_]
+set core_data_live_n(1) [base_net _09262_]
+set core_data_live_n(2) [base_net _09414_]
+set core_data_live_n(3) [base_net _09575_]
 
-# THE ORIGINAL LOADS
-# Every load of the nets where core_valid and drain_urgent are made moves to the gated copy. The
-# loads are taken now, before the new gates read the same nets.
-foreach {what found} [list core_valid $core_valid drain_urgent $drain_urgent] {
-    set moved($what) {}
-    foreach pair [root_nets $found] {
-        lassign $pair net polarity
-        foreach iterm [$net getITerms] {
-            if {[$iterm isInputSignal]} {
-                lappend moved($what) [list $iterm $polarity]
+# The base merges the store half of dma_allowed (a store without dma_store_room) into two terms: one
+# reads dma_store, and the other, which holds the rest of the room count, is store-only and drives
+# dma_allowed and each way's yield through buffers.
+set store_term [base_net _09302_]
+
+# The loads of drain_urgent, by role. The base shares one load among the rule's terms: drain_open
+# (urgent or the way is not claimed by the core) and core_conflict keep drain_urgent, the drain's own
+# terms against the DMA take drain_forced. A load that merges drain_open with the yield of its way
+# takes urgent and (not armed or the core claims the way), since the yield is clear whenever the core
+# claims the way. One that merges the sure drain of ways 1 and 2 takes urgent and (not armed or
+# neither is read), and way 3's sure drain takes the complement of urgent and (not armed or not read).
+set urgent_roles {
+    _27267_ keep _27223_ keep _27214_ keep _27578_ keep
+    _27660_ keep _27655_ keep _27637_ keep _27654_ keep
+    _27270_ forced _27244_ forced _27397_ forced _27576_ forced _27219_ forced_n
+    _27821_ way0 _27487_ way1 _36015_ way2 _36014_ way3
+    _27252_ sure12 _27209_ sure3_n
+}
+set urgent_nets [lmap pair $drain_urgent {[lindex $pair 0] getName}]
+set urgent_loads {}
+foreach pair $drain_urgent {
+    lassign $pair net polarity
+    foreach iterm [input_loads $net] {
+        set inst [$iterm getInst]
+        set name [$inst getName]
+        set repeats 0
+        foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL" && [[$output getNet] getName] in $urgent_nets} {
+                set repeats 1
             }
         }
+        if {$repeats} continue
+        if {![dict exists $urgent_roles $name]} {
+            respin_fail "drain_urgent has a load with no role: $name [pin_nets $inst]"
+        }
+        set role [dict get $urgent_roles $name]
+        if {$role in {forced way0 way1 way2 way3 sure12} && !$polarity || $role in {forced_n sure3_n} && $polarity} {
+            respin_fail "$name reads drain_urgent in the other polarity"
+        }
+        dict lappend urgent_loads $role $iterm
     }
-    if {[llength $moved($what)] == 0} {
-        respin_fail "$what has no loads"
-    }
+}
+if {[llength [concat {*}[dict values $urgent_loads]]] != [dict size $urgent_roles]} {
+    respin_fail "[dict size $urgent_roles] loads of drain_urgent named, [llength [concat {*}[dict values $urgent_loads]]] found"
 }
 
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_routing_layer-$max_routing_layer
@@ -451,244 +552,146 @@ if {$route} {
     global_route -start_incremental
 }
 
-# COUNTER FLOPS
-# The spare flops keep their clock leaf and scan chain, and D takes the next count, so that each
-# holds its bit of the RTL's count. They have only QN, so the logic reads the count inverted.
-set flops {}
-set forced_gates {}
-for {set bit 0} {$bit < 3} {incr bit} {
-    lassign [take_spare SDFHx1_ASAP7_75t_L dma_lost_count\[$bit\]] distance flop
-    lappend flops $flop
-    set count_n($bit) [[$flop findITerm QN] getNet]
-    if {$count_n($bit) eq "NULL"} {
+# FLOPS
+# The spare flops keep their clock leaf and scan chain, and D takes the next state. The history
+# flops are taken between the DMA port's valid and the arbiter, the entry wait's between the arbiter
+# and the store buffer's room.
+set arbiter_points [concat [driver_point $core_valid] [driver_point $core_live]]
+foreach {register points} [list \
+    dma_history0 [concat [driver_point $dma_valid_n] $arbiter_points] \
+    dma_history1 [concat [driver_point $dma_valid_n] $arbiter_points] \
+    dma_history2 [concat [driver_point $dma_valid_n] $arbiter_points] \
+    entry_wait [concat [driver_point $store_room] $arbiter_points]] {
+    lassign [take_spare SDFHx1_ASAP7_75t_L $register $points] length flop
+    set flops($register) $flop
+    set state_n($register) [[$flop findITerm QN] getNet]
+    if {$state_n($register) eq "NULL"} {
         respin_fail "[$flop getName] drives no net from QN"
     }
-    lappend used [format "%s SDFHx1_ASAP7_75t_L %.1f um dma_lost_count\[%d\], inverted on %s" [$flop getName] $distance \
-        $bit [$count_n($bit) getName]]
+    lassign [$flop getLocation] x y
+    lappend used [format "%s SDFHx1_ASAP7_75t_L at %.1f %.1f um, %s, inverted on %s" [$flop getName] \
+        [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] $register [$state_n($register) getName]]
 }
 
-# GATED REQUEST AND DRAIN
-# Each gated copy is made in the polarity that the moved loads read. The arbiter's nets on its tight
-# paths are made some 25 um east of its registers. A gate in the arbiter's group puts that much wire
-# on the base's net (the match of the other entries lost 46 ps to it on the bank's address path), so
-# the gates that read those nets or drive their loads are taken beside them, and the long wires to
-# the counter are the new nets, which have slack.
-set nets(core_valid) [signal_net [root_nets $core_valid] 1 respin_a_core_valid 1]
-set needed [dict create]
-foreach what {core_valid drain_urgent} {
-    foreach pair $moved($what) {
-        dict set needed $what,[lindex $pair 1] 1
-    }
+# LOADS THAT MOVE
+# Every load is taken before a new gate reads the same net.
+foreach name {core_request core_claim_live drain_forced drain_forced_n urgent_way0 urgent_way1 urgent_way2
+    urgent_way3 urgent_sure12 urgent_sure3_n dma_store_tight store_term_tight request_open request_entry
+    request_dma dma_store_early dma_claim claim_any history1_claim_n dma_store_fast store_low store_high
+    write_low write_high entry_full entry_other entry_open entry_low entry_high entry_n entry_claim claim_n
+    full_store_n entry_wait_next tight_n armed armed_n store_two_n read3_armed_n armed_read12 armed_busy0
+    armed_busy1 armed_busy2 armed_busy3 armed_drain dma_valid_late dma_valid history1_q
+    history1_next history2_next} {
+    set eco($name) [respin_net respin_a_$name]
 }
-set core_loads [lmap pair $moved(core_valid) {lindex $pair 0}]
-set core_request_n [spare_gate NAND2xp5_ASAP7_75t_L [list A $nets(core_valid) B $count_n(2)] Y respin_a_core_request_n \
-    [list {*}[driver_point $nets(core_valid)] [pin_centre $core_loads]]]
-set gated(core_valid,0) $core_request_n
-if {[dict exists $needed core_valid,1]} {
-    set gated(core_valid,1) [spare_gate INVx1_ASAP7_75t_L [list A $core_request_n] Y respin_a_core_request]
+foreach {role name} {forced drain_forced forced_n drain_forced_n way0 urgent_way0 way1 urgent_way1
+    way2 urgent_way2 way3 urgent_way3 sure12 urgent_sure12 sure3_n urgent_sure3_n} {
+    move_loads [dict get $urgent_loads $role] $eco($name)
 }
-set drain_urgent_net [signal_net [root_nets $drain_urgent] 1 respin_a_drain_urgent]
-foreach what {core_valid drain_urgent} {
-    foreach pair $moved($what) {
-        lassign $pair iterm polarity
-        if {[info exists gated($what,$polarity)]} {
-            respin_connect $iterm $gated($what,$polarity)
-        }
-    }
+move_loads [input_loads $core_valid] $eco(core_request)
+move_loads [list [$claim_gate findITerm A1]] $eco(core_claim_live)
+move_loads [input_loads $dma_store] $eco(dma_store_tight)
+move_loads [input_loads $store_term] $eco(store_term_tight)
+respin_connect [$flops(dma_history0) findITerm D] $eco(dma_valid)
+respin_connect [$flops(dma_history1) findITerm D] $eco(history1_next)
+respin_connect [$flops(dma_history2) findITerm D] $eco(history2_next)
+respin_connect [$flops(entry_wait) findITerm D] $eco(entry_wait_next)
+
+# GATES
+# Each gate is placed after its loads, in order of the base's slack on the paths it joins, so that
+# the tightest take the spares nearest their base loads: the store term of dma_allowed, the core's
+# request and the drain's loads first.
+set AO22 AO22x1_ASAP7_75t_L
+set NAND2 NAND2xp5_ASAP7_75t_L
+set NOR2 NOR2xp33_ASAP7_75t_L
+set INV INVx1_ASAP7_75t_L
+
+# dma_store_tight: the store half of dma_allowed counts only while the DMA is not armed or the core's
+# store has no room
+respin_gate $AO22 [list A1 $store_term A2 $eco(tight_n) B1 $store_term B2 $eco(tight_n)] Y $eco(store_term_tight)
+
+# core_request
+# core_valid and not (the DMA goes ahead or a DMA entry goes ahead), arranged so that store_room, the
+# latest input, passes two gates and dma_store three.
+respin_gate $AO22 [list A1 $eco(request_dma) A2 $eco(request_entry) B1 $eco(request_dma) B2 $eco(request_entry)] Y \
+    $eco(core_request)
+respin_gate $AO22 [list A1 $state_n(entry_wait) A2 $store_room B1 $eco(entry_open) B2 $eco(entry_open)] Y $eco(request_entry)
+respin_gate $AO22 [list A1 $eco(request_open) A2 $eco(dma_store_early) B1 $eco(request_open) B2 $eco(dma_store_early)] Y \
+    $eco(request_dma)
+respin_gate $AO22 [list A1 $core_valid A2 $dma_valid_n B1 $core_valid B2 $state_n(dma_history2)] Y $eco(request_open)
+
+# drain_forced and the merged loads of drain_urgent
+respin_gate $AO22 [list A1 $urgent A2 $eco(armed_n) B1 $urgent B2 $eco(armed_n)] Y $eco(drain_forced)
+respin_gate $NAND2 [list A $urgent B $eco(armed_n)] Y $eco(drain_forced_n)
+respin_gate $NAND2 [list A $urgent B $eco(read3_armed_n)] Y $eco(urgent_sure3_n)
+respin_gate $NOR2 [list A $urgent_n B $eco(armed_busy0)] Y $eco(urgent_way0)
+respin_gate $NOR2 [list A $urgent_n B $eco(armed_read12)] Y $eco(urgent_sure12)
+for {set way 1} {$way < 4} {incr way} {
+    respin_gate $NOR2 [list A $urgent_n B $eco(armed_busy$way)] Y $eco(urgent_way$way)
 }
 
-# Loads, as {iterm x y} in um, split along their wider spread into groups of at most six of about
-# equal size.
-proc split_loads {loads} {
-    set spread_x [expr {[tcl::mathfunc::max {*}[lmap load $loads {lindex $load 1}]] \
-        - [tcl::mathfunc::min {*}[lmap load $loads {lindex $load 1}]]}]
-    set spread_y [expr {[tcl::mathfunc::max {*}[lmap load $loads {lindex $load 2}]] \
-        - [tcl::mathfunc::min {*}[lmap load $loads {lindex $load 2}]]}]
-    set loads [lsort -real -index [expr {$spread_x >= $spread_y ? 1 : 2}] $loads]
-    set groups [expr {int(ceil([llength $loads] / 6.0))}]
-    set size [expr {int(ceil([llength $loads] / double($groups)))}]
-    set split {}
-    for {set group 0} {$group < $groups} {incr group} {
-        lappend split [lrange $loads [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
-    }
-    return $split
+# The claim's gate reads the way match, which holds only for a scratchpad access, and there
+# core_store equals core_we.
+respin_gate $AO22 [list A1 $core_live A2 $eco(claim_any) B1 $core_live B2 $eco(claim_any)] Y $eco(core_claim_live)
+
+respin_gate $AO22 [list A1 $eco(dma_store_fast) A2 $eco(tight_n) B1 $eco(dma_store_fast) B2 $eco(tight_n)] Y \
+    $eco(dma_store_tight)
+respin_gate $NAND2 [list A $eco(armed) B $store_room] Y $eco(tight_n)
+
+# dma_armed, and armed with the core's data claim clear, or with a read of ways 1, 2 or 3
+respin_gate $INV [list A $eco(armed)] Y $eco(armed_n)
+respin_gate $NOR2 [list A $eco(armed_n) B $core_data_live(0)] Y $eco(armed_busy0)
+for {set way 1} {$way < 4} {incr way} {
+    respin_gate $AO22 [list A1 $eco(armed_drain) A2 $core_data_live_n($way) B1 $eco(armed_drain) B2 $core_data_live_n($way)] Y \
+        $eco(armed_busy$way)
+}
+respin_gate $NOR2 [list A $eco(armed_n) B $dma_read12_n] Y $eco(armed_read12)
+respin_gate $NAND2 [list A $eco(armed_drain) B $dma_read3] Y $eco(read3_armed_n)
+# A second copy of dma_armed for the drain's ways, whose loads lie apart from the others
+respin_gate $NAND2 [list A $state_n(dma_history2) B $eco(store_two_n)] Y $eco(armed_drain)
+respin_gate $NAND2 [list A $state_n(dma_history2) B $eco(store_two_n)] Y $eco(armed)
+respin_gate $NAND2 [list A $eco(history1_q) B $eco(dma_store_fast)] Y $eco(store_two_n)
+
+# The DMA goes ahead after three cycles, or after two as a store beside a read or a core write
+respin_gate $NAND2 [list A $eco(dma_claim) B $eco(dma_store_fast)] Y $eco(dma_store_early)
+respin_gate $NOR2 [list A $dma_valid_n B $eco(history1_claim_n)] Y $eco(dma_claim)
+respin_gate $NAND2 [list A $eco(history1_q) B $eco(claim_any)] Y $eco(history1_claim_n)
+respin_gate $NAND2 [list A $dma_reads_n B $core_we_n] Y $eco(claim_any)
+
+# dma_store again, from the header's registers in two gates, since the base's own arrives late
+respin_gate $AO22 [list A1 $eco(write_low) A2 $eco(store_low) B1 $eco(write_high) B2 $eco(store_high)] Y $eco(dma_store_fast)
+respin_gate $AO22 [list A1 $header_way_n(0) A2 $way_spm(0) B1 $header_way(0) B2 $way_spm(1)] Y $eco(store_low)
+respin_gate $AO22 [list A1 $header_way_n(0) A2 $way_spm(2) B1 $header_way(0) B2 $way_spm(3)] Y $eco(store_high)
+respin_gate $NOR2 [list A $header_way(1) B $header_we_n] Y $eco(write_low)
+respin_gate $NOR2 [list A $header_way_n(1) B $header_we_n] Y $eco(write_high)
+
+# A DMA entry goes ahead unless the core's request is a full store, when it waited or the core's
+# store has no room
+respin_gate $NAND2 [list A $eco(entry_full) B $eco(entry_other)] Y $eco(entry_open)
+respin_gate $AO22 [list A1 $eco(entry_low) A2 $eco(full_store_n) B1 $eco(entry_high) B2 $eco(full_store_n)] Y \
+    $eco(entry_full)
+respin_gate $NAND2 [list A $state_n(entry_wait) B $core_we_n] Y $eco(entry_other)
+
+# entry_wait: a DMA entry beside the core's request for the DMA's way, when that request reads it.
+# core_data_rd & dma_ways is the claimed way of a request that is not a full store.
+respin_gate $AO22 [list A1 $eco(core_request) A2 $eco(entry_claim) B1 $eco(core_request) B2 $eco(entry_claim)] Y \
+    $eco(entry_wait_next)
+respin_gate $NOR2 [list A $eco(entry_n) B $eco(claim_n)] Y $eco(entry_claim)
+respin_gate $NAND2 [list A $claim_way B $eco(full_store_n)] Y $eco(claim_n)
+respin_gate $NAND2 [list A $core_we B $core_full] Y $eco(full_store_n)
+respin_gate $NOR2 [list A $eco(entry_low) B $eco(entry_high)] Y $eco(entry_n)
+foreach {half low high} {entry_low 0 1 entry_high 2 3} {
+    respin_gate $AO22 [list A1 $slot_flag(u_store_buf.slot_valid\[$low\]) A2 $slot_flag(u_store_buf.g_slot\[$low\].dma_q) \
+        B1 $slot_flag(u_store_buf.slot_valid\[$high\]) B2 $slot_flag(u_store_buf.g_slot\[$high\].dma_q)] Y $eco($half)
 }
 
-# FORCED DRAIN
-# The drain's driver and its loads sit some 25 um east of the arbiter's group, and the way through
-# that group (NAND2, inverter and a buffer for the twelve loads) cost 98 ps on the bank's address
-# path. Instead the loads are split along their wider spread into groups of at most six, and each
-# group gets an AO22 used as an AND, from the spare with the least wire from the drain's driver to the
-# group's centre. The late drain takes A1, the faster pin.
-set drain_source [lindex [driver_point $drain_urgent_net] 0]
-if {$drain_source eq ""} {
-    respin_fail "drain_urgent on [$drain_urgent_net getName] has no driver"
-}
-set drain_loads {}
-foreach pair $moved(drain_urgent) {
-    lassign $pair iterm polarity
-    if {$polarity} {
-        lassign [[$iterm getInst] getLocation] x y
-        lappend drain_loads [list $iterm [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
-    }
-}
-if {[llength $drain_loads] > 0} {
-    set group -1
-    foreach members [split_loads $drain_loads] {
-        incr group
-        set centre [pin_centre [lmap load $members {lindex $load 0}]]
-        set net [spare_gate AO22x1_ASAP7_75t_L [list A1 $drain_urgent_net A2 $count_n(2) B1 LOW B2 LOW] Y \
-            respin_a_drain_forced$group [list $drain_source $centre]]
-        set gate [[driver_of $net] getInst]
-        lappend forced_gates $gate
-        lassign [$gate getLocation] x y
-        puts [format "respin_a: %s drives %d loads of the forced drain, %.1f um from the drain's driver and %.1f um from the loads' centre" \
-            [$gate getName] [llength $members] \
-            [expr {hypot($x / double($dbu) - [lindex $drain_source 0], $y / double($dbu) - [lindex $drain_source 1])}] \
-            [expr {hypot($x / double($dbu) - [lindex $centre 0], $y / double($dbu) - [lindex $centre 1])}]]
-        foreach load $members {
-            respin_connect [lindex $load 0] $net
-        }
-    }
-}
-
-# FORCED DRAIN, COMPLEMENT
-# The loads that read the drain's complement take AO22s beside them, wired as an OR of the base's
-# complement and the count's top bit, so that they stay one gate behind the base's own driver. A NAND2
-# of the drain and the inverted count in the arbiter's group, some 30 um away, drove these seven loads
-# (14.1 fF) at 165.7 ps and put the same wire on the drain's net, and setup missed by 90.4 ps
-# (l1d_part_respin_2). A NAND2 beside the loads, with or without a spare buffer, still follows the
-# drain's own gate. One AO22x1 for all 13 loads of l1d_part_route_12's netlist took 97.8 ps at 12.0 fF
-# on the bank's address path, 1.7 ps short (l1d_part_respin_7), so the loads are split as the true
-# polarity's are, into groups of at most six along their wider spread, each with its own AO22.
-set complement_loads {}
-foreach pair $moved(drain_urgent) {
-    lassign $pair iterm polarity
-    if {!$polarity} {
-        lassign [[$iterm getInst] getLocation] x y
-        lappend complement_loads [list $iterm [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
-    }
-}
-set forced_complement_gates {}
-if {[llength $complement_loads] > 0} {
-    set drain_complement [signal_net [root_nets $drain_urgent] 0 respin_a_drain_urgent_n]
-    set count_high [spare_gate INVx1_ASAP7_75t_L [list A $count_n(2)] Y respin_a_count2 [driver_point $count_n(2)]]
-    lassign [lindex [driver_point $drain_complement] 0] source_x source_y
-    set group -1
-    foreach members [split_loads $complement_loads] {
-        incr group
-        set centre [pin_centre [lmap load $members {lindex $load 0}]]
-        set net [spare_gate AO22x1_ASAP7_75t_L [list A1 $drain_complement A2 $drain_complement B1 $count_high B2 $count_high] Y \
-            respin_a_drain_forced_n$group [list {*}[driver_point $drain_complement] $centre]]
-        set gate [[driver_of $net] getInst]
-        lappend forced_complement_gates $gate
-        lassign [$gate getLocation] x y
-        puts [format "respin_a: %s drives %d loads of the forced drain's complement, %.1f um from the complement's driver" \
-            [$gate getName] [llength $members] [expr {hypot($x / double($dbu) - $source_x, $y / double($dbu) - $source_y)}]]
-        foreach load $members {
-            respin_connect [lindex $load 0] $net
-        }
-    }
-}
-
-foreach what {core_valid drain_urgent} {
-    foreach pair $moved($what) {
-        set net [[lindex $pair 0] getNet]
-        if {$net eq "NULL" || ![string match respin_a_* [$net getName]]} {
-            respin_fail "a load of $what is not on a gated net: [[[lindex $pair 0] getInst] getName]"
-        }
-    }
-    puts "respin_a: [llength $moved($what)] loads of $what moved to the gated nets"
-}
-
-# LOST CYCLE
-# The core's request holds the DMA's way when it is a scratchpad access and its way equals the DMA's.
-# The scratchpad decode already requires that way to be a scratchpad way. Only the nets where
-# core_valid and drain_urgent are made are read, since a buffer or inverter behind them will carry
-# the gated copy.
-# The core's way is read from one net only, and a spare inverter beside the compare makes the other
-# polarity. That net is a buffer's output where the found nets have one, else the true polarity. On
-# l1d_part_route_10b the base's complement of bit 12 (_26166_, an INVx1) took 5.6 fF of wire to the
-# compare, which slowed the core's issue path into the data macros' enables from +46.8 to -30.2 ps
-# (run l1d_part_respin_4); read in the true polarity alone, from the OA222 that selects the entry, the
-# path kept -4.1 ps (l1d_part_respin_5).
-proc buffered_net {found} {
-    foreach pair $found {
-        lassign $pair net polarity
-        set driver [driver_of $net]
-        if {$driver ne "NULL" && [regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
-            return $pair
-        }
-    }
-    return {}
-}
-foreach bit {12 13} {
-    set pair [buffered_net $core_way($bit)]
-    if {[llength $pair]} {
-        lassign $pair read_net polarity
-        puts "respin_a: the core's way bit $bit read from the buffer's output [$read_net getName] (polarity $polarity)"
-    } else {
-        set polarity 1
-        set read_net [signal_net $core_way($bit) 1 respin_a_core_way$bit]
-    }
-    set other_net [spare_gate INVx1_ASAP7_75t_L [list A $read_net] Y respin_a_core_way${bit}_[expr {$polarity ? "n" : "p"}]]
-    if {$polarity} {
-        set core_true $read_net
-        set core_false $other_net
-    } else {
-        set core_true $other_net
-        set core_false $read_net
-    }
-    set same($bit) [spare_gate AO22x1_ASAP7_75t_L [list \
-        A1 $core_true A2 [signal_net $dma_way($bit) 1 respin_a_dma_way$bit] \
-        B1 $core_false B2 [signal_net $dma_way($bit) 0 respin_a_dma_way${bit}_n]] \
-        Y respin_a_same_way$bit]
-}
-set other_way [spare_gate NAND2xp5_ASAP7_75t_L [list A $same(12) B $same(13)] Y respin_a_other_way]
-# Beside the inverted core_valid, which also drives the gated core request.
-set no_claim [spare_gate NAND2xp5_ASAP7_75t_L [list A $nets(core_valid) B [signal_net $core_spm 1 respin_a_core_spm]] Y \
-    respin_a_no_claim [driver_point $nets(core_valid)]]
-set claim [spare_gate NOR2xp33_ASAP7_75t_L [list A $other_way B $no_claim] Y respin_a_claim]
-
-# DMA ENTRY BESIDE THE CLAIM
-# An entry holds a DMA store when it is valid with its DMA flag set, read through the complements.
-# The entry waits while the claimed way is read, that is unless the core's request is a store with
-# every strobe set.
-set entry_terms {}
-for {set slot 0} {$slot < 4} {incr slot} {
-    set valid_n [register_complement u_store_buf.slot_valid\[$slot\]]
-    set dma_n [register_complement u_store_buf.g_slot\[$slot\].dma_q]
-    lappend entry_terms [spare_gate NOR2xp33_ASAP7_75t_L [list A $valid_n B $dma_n] Y respin_a_dma_entry$slot \
-        [list {*}[driver_point $valid_n] {*}[driver_point $dma_n]]]
-}
-set entries_low_n [spare_gate NOR2xp33_ASAP7_75t_L [list A [lindex $entry_terms 0] B [lindex $entry_terms 1]] Y \
-    respin_a_no_dma_entry01]
-set entries_high_n [spare_gate NOR2xp33_ASAP7_75t_L [list A [lindex $entry_terms 2] B [lindex $entry_terms 3]] Y \
-    respin_a_no_dma_entry23]
-set dma_entry [spare_gate NAND2xp5_ASAP7_75t_L [list A $entries_low_n B $entries_high_n] Y respin_a_dma_entry]
-set reads [spare_gate NAND2xp5_ASAP7_75t_L [list A [signal_net $core_we 1 respin_a_core_we] \
-    B [signal_net $core_full 1 respin_a_core_full]] Y respin_a_core_reads]
-set entry_claim [spare_gate AO22x1_ASAP7_75t_L [list A1 $dma_entry A2 $claim B1 LOW B2 LOW] Y respin_a_entry_claim]
-set reads_early [spare_gate AO22x1_ASAP7_75t_L [list A1 $reads A2 $count_n(2) B1 LOW B2 LOW] Y respin_a_reads_early]
-set entry_held_n [spare_gate NAND2xp5_ASAP7_75t_L [list A $entry_claim B $reads_early] Y respin_a_entry_held_n]
-
-# NEXT COUNT
-# A bit is set in the next cycle when the count goes on and, above bit 0, the bit or the one below it
-# is set, as the RTL's shift ORs them. The count goes on while the DMA's request is refused, and while
-# its entry waits unless the core was already held for it.
-if {$grant_n eq ""} {
-    set grant_n [spare_gate INVx1_ASAP7_75t_L [list A $grant_input] Y respin_a_dma_grant_n [driver_point $grant_input]]
-}
-set keep_n [spare_gate NAND2xp5_ASAP7_75t_L [list A [signal_net $dma_valid 1 respin_a_dma_valid] B $grant_n] Y respin_a_keep_n]
-set counting [spare_gate NAND2xp5_ASAP7_75t_L [list A $keep_n B $entry_held_n] Y respin_a_counting]
-set counting_n [spare_gate INVx1_ASAP7_75t_L [list A $counting] Y respin_a_counting_n]
-respin_connect [[lindex $flops 0] findITerm D] $counting
-for {set bit 1} {$bit < 3} {incr bit} {
-    set clear [spare_gate AO22x1_ASAP7_75t_L [list A1 $count_n($bit) A2 $count_n([expr {$bit - 1}]) B1 LOW B2 LOW] Y \
-        respin_a_stays_clear$bit]
-    set next [spare_gate NOR2xp33_ASAP7_75t_L [list A $counting_n B $clear] Y respin_a_next$bit]
-    respin_connect [[lindex $flops $bit] findITerm D] $next
-}
+# DMA history
+respin_gate $INV [list A $state_n(dma_history1)] Y $eco(history1_q)
+# The history's loads are kept off the base's dma_valid behind a buffer.
+respin_gate $INV [list A $eco(dma_valid_late)] Y $eco(dma_valid)
+respin_gate $NOR2 [list A $eco(dma_valid_late) B $state_n(dma_history0)] Y $eco(history1_next)
+respin_gate $NOR2 [list A $eco(dma_valid_late) B $state_n(dma_history1)] Y $eco(history2_next)
+respin_gate BUFx2_ASAP7_75t_L [list A $dma_valid_n] Y $eco(dma_valid_late)
 
 foreach line $used {
     puts "respin_a: spare $line"
@@ -704,11 +707,16 @@ dict for {name cell} $base_cells {
         respin_fail "$name changed: $cell"
     }
 }
-foreach flop $flops {
+foreach flop [array names flops] {
     foreach pin {CLK SE SI} {
-        if {[[$flop findITerm $pin] getNet] eq "NULL"} {
-            respin_fail "[$flop getName] lost its $pin"
+        if {[[$flops($flop) findITerm $pin] getNet] eq "NULL"} {
+            respin_fail "[$flops($flop) getName] lost its $pin"
         }
+    }
+}
+foreach name [array names eco] {
+    if {[driver_of $eco($name)] eq "NULL" || [llength [input_loads $eco($name)]] == 0} {
+        respin_fail "respin_a_$name has no driver or no load"
     }
 }
 
@@ -720,9 +728,9 @@ if {!$route} {
 }
 
 # ROUTING OF THE CHANGED NETS
-foreach net [dict values $touched] {
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
+foreach touched_net [dict values $touched] {
+    if {[$touched_net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$touched_net getWire]
     }
 }
 puts "respin_a: [llength $used] spare cells connected, [dict size $touched] nets to route again"
@@ -748,9 +756,9 @@ set antennas [check_antennas -report_file $build/reports/respin_a_antennas.rpt]
 puts "respin_a: $antennas antenna violations"
 
 set unrouted {}
-foreach net [dict values $touched] {
-    if {[$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-        lappend unrouted [$net getName]
+foreach touched_net [dict values $touched] {
+    if {[$touched_net getWire] eq "NULL" && [llength [$touched_net getITerms]] + [llength [$touched_net getBTerms]] > 1} {
+        lappend unrouted [$touched_net getName]
     }
 }
 
