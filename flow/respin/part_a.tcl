@@ -471,15 +471,13 @@ for {set way 0} {$way < 4} {incr way} {
 set claim_way [root_net [find_function core_spm_ways&dma_ways $names \
     "([join $window |]) & ~([join $error |]) & ([join $way_terms |])"] 1 core_spm_ways&dma_ways]
 
-# dma_reads is the header's read flag, a register. The header's write flag, way and the scratchpad
-# ways are read in both polarities for a faster dma_store.
+# dma_reads is the header's read flag, a register. The header's write flag and way and the
+# scratchpad ways feed a faster dma_store. The way is taken from its flops, since the base's copies
+# of it lie behind a buffer of 49 loads.
 set dma_reads_n [register_complement u_dma_port.header_read]
 set header_we_n [register_complement u_dma_port.header_we]
 foreach bit {0 1} {
-    set name u_dma_port.s1_way\[$bit\]
-    set found [find_function $name [list $name] "\$r($name)"]
-    set header_way($bit) [root_net $found 1 $name]
-    set header_way_n($bit) [root_net $found 0 $name]
+    set header_way_n($bit) [register_complement u_dma_port.s1_way\[$bit\]]
 }
 foreach bit {0 1 2 3} {
     set name u_repart.way_spm\[$bit\]
@@ -578,7 +576,7 @@ foreach {register points} [list \
 foreach name {core_request core_claim_live drain_forced drain_forced_n urgent_way0 urgent_way1 urgent_way2
     urgent_way3 urgent_sure12 urgent_sure3_n dma_store_tight store_term_tight request_open request_entry
     request_dma dma_store_early dma_claim claim_any history1_claim_n dma_store_fast store_low store_high
-    write_low write_high entry_full entry_other entry_open entry_low entry_high entry_n entry_claim claim_n
+    write_low write_high header_way0 header_way1 entry_full entry_other entry_open entry_low entry_high entry_n entry_claim claim_n
     full_store_n entry_wait_next tight_n armed armed_n store_two_n read3_armed_n armed_read12 armed_busy0
     armed_busy1 armed_busy2 armed_busy3 armed_drain dma_valid_late dma_valid history1_q
     history1_next history2_next} {
@@ -660,10 +658,12 @@ respin_gate $NAND2 [list A $dma_reads_n B $core_we_n] Y $eco(claim_any)
 
 # dma_store again, from the header's registers in two gates, since the base's own arrives late
 respin_gate $AO22 [list A1 $eco(write_low) A2 $eco(store_low) B1 $eco(write_high) B2 $eco(store_high)] Y $eco(dma_store_fast)
-respin_gate $AO22 [list A1 $header_way_n(0) A2 $way_spm(0) B1 $header_way(0) B2 $way_spm(1)] Y $eco(store_low)
-respin_gate $AO22 [list A1 $header_way_n(0) A2 $way_spm(2) B1 $header_way(0) B2 $way_spm(3)] Y $eco(store_high)
-respin_gate $NOR2 [list A $header_way(1) B $header_we_n] Y $eco(write_low)
+respin_gate $AO22 [list A1 $header_way_n(0) A2 $way_spm(0) B1 $eco(header_way0) B2 $way_spm(1)] Y $eco(store_low)
+respin_gate $AO22 [list A1 $header_way_n(0) A2 $way_spm(2) B1 $eco(header_way0) B2 $way_spm(3)] Y $eco(store_high)
+respin_gate $NOR2 [list A $eco(header_way1) B $header_we_n] Y $eco(write_low)
 respin_gate $NOR2 [list A $header_way_n(1) B $header_we_n] Y $eco(write_high)
+respin_gate $INV [list A $header_way_n(0)] Y $eco(header_way0)
+respin_gate $INV [list A $header_way_n(1)] Y $eco(header_way1)
 
 # A DMA entry goes ahead unless the core's request is a full store, when it waited or the core's
 # store has no room
