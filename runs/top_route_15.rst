@@ -90,3 +90,27 @@ repair. The partitions came out 41 to 51 ps after the top's mean at the final st
 because the top's own tree was about 30 ps shorter than in ``top_route_14`` while the partitions' pins
 cannot come earlier than about 445 ps. The early-gate rule found no gate of early port registers in the
 round.
+
+Respin (a) on this partition (run ``l1d_part_respin_10``)
+---------------------------------------------------------
+
+``flow/respin/part_a.tcl`` was rewritten for the rule of row D10 (``850f1c7``), and ``make respin-a``
+ran on the final partition: 56 spare cells (4 SDFHx1, 18 AO22x1, 14 NAND2xp5, 14 NOR2xp33, 5 INVx1
+and a BUFx2), 97 nets routed again, 0 routing and 0 antenna violations, 2,072 s at four threads.
+``signoff run signoff/l1d_part_respin.toml -j 6``:
+
+.. code-block:: text
+
+   SIGNOFF FAIL l1d_part_respin (not signed off): 26 passed; failed: electrical; open: slack, goals, record
+   equiv, frozen, routing, drc, lvs, bench, gatesim, mutants pass
+   fail setup/func/SS: -0.41849 ns, u_dma_port.s1_way[0] to u_data2.u_macro/addr_in[3]; 388 of 9212 endpoints miss
+   fail bench_max_core_stall_run: 2 (at most 1); bench_max_core_stall_per_dma: 2 (at most 1)
+   electrical fails only on its pending row, which nothing fails under any more
+
+The worst path runs from the DMA header's way through eight spare gates in series, in the groups
+beside the arbiter (56), at grid points 11, 20 and 21, then through the arbiter's own logic and one
+more spare AO22 into the data macros' address. The rule's depth and the distances between the groups
+both count; neither was repaired in this run. The two goals that miss are the plan's respin (a)
+table's.
+
+Not run on this RTL: respin (b)'s sign-off, ``make signoff-checks``, the layer XORs and the hand-off.
