@@ -368,21 +368,22 @@ Two groups are kept for the respins. The group beside the bank arbiter, at (66.3
 Open items
 ----------
 
-The figures are from one build from an empty build folder on the RTL with the DMA store rules of rows
-D7 and D8 of the design review (run ``top_route_14``). Nothing is signed off on this RTL; what stays
-open stands in the pending list (``signoff/pending``):
+The figures are from one build from empty build folders on the RTL of row D9 of the design review
+(run ``top_route_15``). Nothing is signed off on this RTL; what stays open stands in the pending list
+(``signoff/pending``):
 
 - ``l1d_part:slack`` and ``l1d_part:record``: the partition passes every other check of its sign-off
-  (port skew 51.9 ps against at most 55.55 ps, hold +5.7 ps at the fast corner) and misses setup by
-  6.0 ps on two endpoints from the link input ``out_ready``. Its views, handed to the top, carry that
+  (port skew 54.7 ps against at most 55.55 ps, hold +5.8 ps at the fast corner) and misses setup by
+  6.5 ps on ten endpoints from the link input ``out_ready``. Its views, handed to the top, carry that
   path inside the partition.
-- ``l1d_part_respin:slack``, ``:electrical``, ``:record`` and ``:goals``: respin (a) (run
-  ``l1d_part_respin_9``, 36 spare cells) passes ``equiv``, ``frozen`` and ``routing``, misses setup by
-  53.9 ps on its own gates and the slew limit at two pins, and meets requirement 6a for DMA reads and
-  for writes with every strobe set beside loads, but not for writes with some strobes clear.
-- ``l1d_top:slack`` and ``l1d_top:clocks``: the top misses setup by 24.5 ps (7 endpoints) and port skew
-  by 6.6 ps (169 port registers early). Respin (b) on it left one short in its routing (run
-  ``top_respin_4``). The top's layer XOR, the project's checks and the hand-off wait for both.
+- ``l1d_part_respin:slack``, ``:goals`` and ``:record``: respin (a) (run ``l1d_part_respin_10``, 56
+  spare cells) passes ``equiv``, ``frozen``, ``routing`` and ``drc``, misses setup by 418.5 ps on its
+  own gates, and misses requirement 6a's one stalled cycle twice (two cycles for one use of the way, and
+  two running).
+- ``l1d_top:slack``, ``:clocks``, ``:electrical`` and ``:routing``: the top ran one ECO round of its
+  four and misses setup by 35.5 ps, hold by 67.2 ps, port skew by 34.9 ps (``part_rst_n[0]``, late),
+  the slew limit at 16 pins, and has 2 shorts. Respin (b) was not signed off on it. The top's layer
+  XOR, the project's checks and the hand-off wait for both.
 - ``l1d_top:lvs`` and ``l1d_top_respin:lvs``: rows of the command's. Its wells item counts as taps only
   the masters that the top's own database places, so every n-well of the partitions reads as untied.
   ``make check-well-taps`` stands in. Release 1.0 waits for that row.

@@ -516,10 +516,10 @@ at the top on the partition's abstract, so they are estimates.
      - 56 spare cells
    * - ``top_route_15``
      - top
-     - tree with the partitions aimed 40 ps after the mean, one ECO round, corner repair, final; sign-off fails ``slack``, ``clocks`` (port skew 90.4 ps), ``electrical`` (16 slew misses) and 2 shorts in ``lvs``
+     - tree with the partitions aimed 40 ps after the mean, one ECO round, corner repair, final; sign-off fails ``slack``, ``clocks`` (port skew 90.4 ps), ``electrical`` (16 slew misses) and ``routing`` (2 shorts, 7 spacing misses)
      - -35.5 (sign-off)
      - -1,144 (sign-off)
      - -67.2 (sign-off, FF)
      - 0
-     - 529 corner patches; 2 shorts (sign-off ``lvs``)
+     - 9 (sign-off ``routing``: 2 shorts)
      - 38,398 cells at the final stage
