@@ -4,7 +4,7 @@ CASEMENT-L1D is the L1 data memory subsystem of one DSP cluster, built in ASAP7 
 
 ![Partition at GDS](doc/images/l1d_part.png)
 
-The picture shows the partition's final database of run `top_route_14`: the data macros in two blocks at the west and east ends, each stacked pair one grid step apart, the tag macros in the middle, and the logic between them and towards the link pins at the west end of the south edge. The top's final database of the same run is in `doc/images/l1d_top.png` (outline with the notch, partitions, the victim buffer's register files and pin groups) and `doc/images/l1d_top_spine.png` (the spine's west region at a scale where its standard cells show). The pictures are written by `make doc-images` from a run's final databases.
+The picture shows the partition's final database of run `top_route_15`: the data macros in two blocks at the west and east ends, each stacked pair one grid step apart, the tag macros in the middle, and the logic between them and towards the link pins at the west end of the south edge. The top's final database of the same run is in `doc/images/l1d_top.png` (outline with the notch, partitions, the victim buffer's register files and pin groups) and `doc/images/l1d_top_spine.png` (the spine's west region at a scale where its standard cells show). The pictures are written by `make doc-images` from a run's final databases.
 
 The specification is in `doc/plan.rst` (structure, floorplan, clocking, budgets) and `doc/interface.rst` (ports, registers and outcomes). The reviews of the plan are in `doc/design_review.rst`, the protocol models in `doc/protocol_models.rst`, and the runs in `runs/`.
 
@@ -34,7 +34,7 @@ Open items, with the run that gave each figure:
 - The partition (`top_route_15`): ten endpoints miss setup by up to 6.5 ps, from `out_ready` through a buffer tree and an OA22 and OA222 at each bit of the outbound register; no delay cell is left on the path, and the ECO's last round did not repair it. The merge word's gated clock is routed round the new spare group by the store buffer (see the run record), which cost the first rounds most of their work; the group was not moved.
 - Respin (a) (`l1d_part_respin_10`): the script connects 56 spares and the result is equivalent to the patched RTL, but setup misses by 418.5 ps: the new logic puts eight spare gates in series, in groups up to 40 um apart, ahead of the data macros' address. Its goals miss twice (plan, respin (a) table): beside loads and full stores a DMA write with every strobe set can cost the core two cycles, since the hold may fall on a core full store whose cycle left the way free, and beside narrow stores two stalled cycles can run together. A compare of the core's and the DMA's rows in S1 (about 20 gates) would remove the first; it was not made.
 - The top (`top_route_15`): the partitions were aimed 40 ps after the mean, and the ECO now counts port registers as sign-off does and delays the clock gates of early port registers. One ECO round ran after a first attempt was stopped by the machine's memory limit, so the top keeps the hold misses of registers that round moved (-67.2 ps at FF, at scan inputs of `u_cfg`) and setup misses at the configuration slave's read data (-35.5 ps). Its sign-off fails `slack`, `clocks` (port skew 90.4 ps at `part_rst_n[0]`, late) and `electrical` (16 pins over the slew limit, up to 358 ps), and `routing` (2 shorts and 7 spacing misses, which `lvs` also sees besides the command's wells row). The layer XOR of the top, `make signoff-checks` and the hand-off wait for the top and its respin.
-- The top's `lvs` wells item (a `tool:` row, tried on `top_route_14`: 1,904 n-wells of the partitions listed), for which `make check-well-taps` stands in; `make check-well-taps` did not run on this RTL.
+- The top's `lvs` wells item (a `tool:` row, tried again on `top_route_15`: 1,996 n-wells of the partitions listed), for which `make check-well-taps` stands in; `make check-well-taps` did not run on this RTL.
 - The flow's own extraction sets no via resistance, where sign-off's does, so the flow's timing of a routed database can differ from sign-off's by a few picoseconds. The ECO's report after each round comes from an extraction in the round's own session and differs more; only the next round's figures, from the separate extraction, are used.
 - Mutants that survive the partition's sign-off draw of `top_route_15` (27 of 30 and 18 of 20 control caught, within the limits) have no new test yet: a clock gate's clock inverted at one store-buffer slot, the repartition engine's `state[3]` stuck at 0 in its hold request, bit 2 of the core's data conflict stuck at 0, and two in the miss unit's `done`. The top's bench leaves partition 1's drained flag stuck at 1 (it changes only when a miss leaves its store-buffer wait, and no port figure fixes that time).
 - The locked planned sizes (`cells` = 46,000 for the partition and 27,000 for the top) are twice the specification's 23,000 and 13,500, so the size check is looser than the specification by that factor. The cell-count table in `doc/plan.rst` holds the placed counts against the specification's figures.
