@@ -15,7 +15,7 @@ gds = "build/l1d_part_respin/8_final.gds"
 start = "$base/8_final.odb"
 keep = ["base_layers", "placement", "clock_tree", "ports", "pins", "pin_order", "outline"]
 layers = ["M7", "V7", "M8", "V8", "M9"]
-reason = "metal-only respin: every cell, its place and the clock tree stay as in the base; the counter and the two gates use spare cells, the spare flops keep their clock leaf and scan chain, and only signal wires on M1 to M6 change"
+reason = "metal-only respin: every cell, its place and the clock tree stay as in the base; the DMA's history, the entry wait and their gates use spare cells, the spare flops keep their clock leaf and scan chain, and only signal wires on M1 to M6 change"
 
 [[mode]]
 name = "func"

@@ -66,9 +66,9 @@ set spare_cells {
     tie_low TIELOx1_ASAP7_75t_L
 }
 
-# The counter of respin (a) takes 3 flops, 5 AO22, 6 NOR2, 4 inverters and 3 NAND2 under the rule that
-# the pipeline model settled, and the prompt drain of the DMA's entries up to 6 AO22, 4 NOR2 and 4
-# inverters more, so the arbiter's group holds both with a flop and two of each gate spare.
+# Respin (a) takes 4 flops and 52 gates on the partition of top_route_15 (18 AO22, 14 NAND2, 14 NOR2,
+# 5 inverters and a buffer), 22 of them from the arbiter's group and the rest from the grid groups
+# nearest their loads.
 set spare_near_cells {
     flop0 SDFHx1_ASAP7_75t_L
     flop1 SDFHx1_ASAP7_75t_L

@@ -32,7 +32,7 @@ The RTL was last changed in the bank arbiter (row D9 of `doc/design_review.rst`)
 Open items, with the run that gave each figure:
 
 - The partition (`top_route_15`): ten endpoints miss setup by up to 6.5 ps, from `out_ready` through a buffer tree and an OA22 and OA222 at each bit of the outbound register; no delay cell is left on the path, and the ECO's last round did not repair it. The merge word's gated clock is routed round the new spare group by the store buffer (see the run record), which cost the first rounds most of their work; the group was not moved.
-- Respin (a) (`l1d_part_respin_10`): the script connects 56 spares and the result is equivalent to the patched RTL, but setup misses by 418.5 ps: the new logic puts eight spare gates in series, in groups up to 40 um apart, ahead of the data macros' address. Its goals miss twice (plan, respin (a) table): beside loads and full stores a DMA write with every strobe set can cost the core two cycles, since the hold may fall on a core full store whose cycle left the way free, and beside narrow stores two stalled cycles can run together. A compare of the core's and the DMA's rows in S1 (about 20 gates) would remove the first; it was not made.
+- Respin (a) (`l1d_part_respin_10`): the script connects 56 spares and the result is equivalent to the patched RTL, but setup misses by 418.5 ps: the rule itself puts the DMA port's valid, its store flag and the store buffer's room ahead of the held core request, and its armed signal ahead of the drain's grant, so eight spare gates in series stand ahead of the data macros' address. Placement alone cannot close it; a shallower rule is needed and was not made. The store buffer's spare group, at the centroid of all its cells, lies 25 to 35 um from the slots and the arbiter's logic and was not used. Its goals miss twice (plan, respin (a) table): beside loads and full stores a DMA write with every strobe set can cost the core two cycles, since the hold may fall on a core full store whose cycle left the way free, and beside narrow stores two stalled cycles can run together. A compare of the core's and the DMA's rows in S1 (about 20 gates) would remove the first; it was not made.
 - The top (`top_route_15`): the partitions were aimed 40 ps after the mean, and the ECO now counts port registers as sign-off does and delays the clock gates of early port registers. One ECO round ran after a first attempt was stopped by the machine's memory limit, so the top keeps the hold misses of registers that round moved (-67.2 ps at FF, at scan inputs of `u_cfg`) and setup misses at the configuration slave's read data (-35.5 ps). Its sign-off fails `slack`, `clocks` (port skew 90.4 ps at `part_rst_n[0]`, late) and `electrical` (16 pins over the slew limit, up to 358 ps), and `routing` (2 shorts and 7 spacing misses, which `lvs` also sees besides the command's wells row). The layer XOR of the top, `make signoff-checks` and the hand-off wait for the top and its respin.
 - The top's `lvs` wells item (a `tool:` row, tried again on `top_route_15`: 1,996 n-wells of the partitions listed), for which `make check-well-taps` stands in; `make check-well-taps` did not run on this RTL.
 - The flow's own extraction sets no via resistance, where sign-off's does, so the flow's timing of a routed database can differ from sign-off's by a few picoseconds. The ECO's report after each round comes from an extraction in the round's own session and differs more; only the next round's figures, from the separate extraction, are used.
