@@ -382,7 +382,7 @@ The figures are from one build from empty build folders on the RTL of row D9 of 
   two running).
 - ``l1d_top:slack``, ``:clocks``, ``:electrical`` and ``:routing``: the top ran one ECO round of its
   four and misses setup by 35.5 ps, hold by 67.2 ps, port skew by 34.9 ps (``part_rst_n[0]``, late),
-  the slew limit at 16 pins, and has 2 shorts. Respin (b) was not signed off on it. The top's layer
+  the slew limit at 16 pins, and has 2 shorts. Respin (b) was made on it (0 routing violations) and its sign-off ran only in part (setup -101.2 ps into the victim buffer's open count). The top's layer
   XOR, the project's checks and the hand-off wait for both.
 - ``l1d_top:lvs`` and ``l1d_top_respin:lvs``: rows of the command's. Its wells item counts as taps only
   the masters that the top's own database places, so every n-well of the partitions reads as untied.

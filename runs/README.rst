@@ -523,3 +523,12 @@ at the top on the partition's abstract, so they are estimates.
      - 0
      - 9 (sign-off ``routing``: 2 shorts)
      - 38,398 cells at the final stage
+   * - ``top_respin_5``
+     - top, respin (b)
+     - respin (b) on ``top_route_15``'s top, 0 routing violations, 8 corner patches; partial sign-off: ``equiv``, ``frozen`` and ``bench`` pass, ``slack`` fails
+     - -101.2 (sign-off)
+     - -1,886 (sign-off)
+     - -67.3 (sign-off, FF)
+     - 0
+     - 0 (routing step)
+     - 13 spare gates

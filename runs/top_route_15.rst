@@ -114,3 +114,27 @@ both count; neither was repaired in this run. The two goals that miss are the pl
 table's.
 
 Not run on this RTL: respin (b)'s sign-off, ``make signoff-checks``, the layer XORs and the hand-off.
+
+``signoff run signoff/l1d_top.toml -j 8`` on the final top:
+
+.. code-block:: text
+
+   SIGNOFF FAIL l1d_top (not signed off): 23 passed; failed: routing, electrical, record; open: lvs, slack, clocks, levels
+   fail setup/func/SS: -0.03547 ns, u_part1/in_ready to u_dma_slave.rb_issue_left[5]; 87 of 13796 endpoints miss
+   fail hold/func/FF: -0.0672 ns, status_parity_set[6] to u_cfg.parity_log[15] SI; 63 of 13796 endpoints miss
+   fail port_skew/func/SS/clk: 0.090404 ns (at most 0.05555), part_rst_n[0] at 0.757, mean 0.6666; 18 of 1420 port registers over
+   fail slew/func/SS: 16 pins over; worst u_victim_buf.victim_data[116] D 0.358 ns (at most 0.32)
+   fail shorts: _17891_ to _17894_ on M2 at 6.525 241.605 um, _03350_ to net24038 on M3 at 3.357 235.884 um
+   fail wells: 1996 n-wells reach no tap (the command's row)
+   drc, equiv, rtl, bench, coverage, gatesim, mutants, ir, power, sdc, constrained, exceptions pass
+
+Respin (b) on this top (run ``top_respin_5``)
+----------------------------------------------
+
+``make respin-b``: 13 spare gates, 35 nets routed again, 0 routing and 0 antenna violations, 579 s;
+the short of ``top_respin_4`` is gone. The corner repair was stopped once by the kernel's memory limit
+beside the top's sign-off, and its step, the netlist and the extraction were run again by hand with the
+target's own commands (8 patches). Only part of its sign-off ran (``--only
+equiv,frozen,routing,slack,bench,goals``): ``equiv``, ``frozen`` and ``bench`` pass, and ``slack``
+fails with setup -101.2 ps from ``u_victim_buf.open_count[5]`` to ``open_count[2]`` (125 endpoints)
+besides the base's hold misses. The respin's gates on the open count were not traced.

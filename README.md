@@ -12,7 +12,7 @@ The specification is in `doc/plan.rst` (structure, floorplan, clocking, budgets)
 
 The RTL was last changed in the bank arbiter (row D9 of `doc/design_review.rst`): every core access to a scratchpad way claims it against every DMA access to it, so a DMA write with every strobe set waits while the core wants its way. Respin (a)'s patch was rewritten for requirement 6a's DMA writes (row D10). Both levels were laid out again from empty build folders on that RTL (run `top_route_15`, see `runs/top_route_15.rst`), and respin (a) was made on the new partition (`l1d_part_respin_10`). The project's checks (`make signoff-checks`), the layer XORs and the hand-off did not run on this RTL. Figures are at the slow corner (SS) with the kit's typical-only SRAM views, so the timing figures are estimates. Where a figure comes from the RTL bench, it is from the commit that this README belongs to.
 
-**Nothing is signed off on this RTL.** The partition's sign-off leaves only `slack` (-6.5 ps, 10 endpoints from the link input `out_ready`) and `record` (its figures changed with the RTL) open. The top had one ECO round of the four that the flow runs by default, and its final stage misses setup by 35.5 ps and hold by 67.2 ps (FF). Respin (a) passes `equiv`, `frozen`, `routing`, `drc` and `bench` and misses setup by 418.5 ps on its own gates. Respin (b) was not made on this top. The partition of `top_route_12`, on an earlier RTL, was signed off (SIGNOFF PASS); the top never has been.
+**Nothing is signed off on this RTL.** The partition's sign-off leaves only `slack` (-6.5 ps, 10 endpoints from the link input `out_ready`) and `record` (its figures changed with the RTL) open. The top had one ECO round of the four that the flow runs by default, and its final stage misses setup by 35.5 ps and hold by 67.2 ps (FF). Respin (a) passes `equiv`, `frozen`, `routing`, `drc` and `bench` and misses setup by 418.5 ps on its own gates. Respin (b) was made on this top, and only part of its sign-off ran. The partition of `top_route_12`, on an earlier RTL, was signed off (SIGNOFF PASS); the top never has been.
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
@@ -25,9 +25,9 @@ The RTL was last changed in the bank arbiter (row D9 of `doc/design_review.rst`)
 | partition cells | about 23,000 | 24,265 at synthesis, 29,449 at the final stage | `top_route_15` | `VICTIM_ENTRIES` at its minimum of 1 |
 | static IR drop | 2.5 % per rail, 0.5 + 2.0 by level | partition VDD 0.473 %, VSS 0.487 % | sign-off `ir` (`top_route_15`) | met in the partition |
 | routing and DRC | no violation | partition: sign-off `routing` and `drc` pass | `top_route_15` | met in the partition |
-| sign-off, base | SIGNOFF PASS at every level | partition: SIGNOFF OPEN, 27 checks pass, `slack` and `record` open; top: TOP_SIGNOFF_LINE | `top_route_15` | open |
+| sign-off, base | SIGNOFF PASS at every level | partition: SIGNOFF OPEN, 27 checks pass, `slack` and `record` open; top: SIGNOFF FAIL, 23 checks pass, `routing`, `electrical` and `record` fail, `slack`, `clocks`, `lvs` (the command's wells row, and 2 shorts) and `levels` open, `drc` passes | `top_route_15` | open |
 | metal-only respin (a) | signed off | 56 spare cells, 0 routing and antenna violations; `equiv`, `frozen`, `routing`, `drc`, `lvs` and `bench` pass; `slack` fails (-418.5 ps, 388 endpoints, through eight spare gates in series into the data macros' address), `goals` (core stall 2 for one use and 2 running, goal 1), `record`; `electrical` fails only on its stale pending row, now removed | `l1d_part_respin_10` on `top_route_15`'s partition | open |
-| metal-only respin (b) | signed off | RESPIN_B_STATE | `top_route_15` | open |
+| metal-only respin (b) | signed off | made again on `top_route_15`'s top: 13 spare gates, 35 nets routed again, 0 routing and antenna violations (the short of `top_respin_4` is gone), 8 corner patches; a partial sign-off (`--only`) passes `equiv`, `frozen` and `bench` and fails `slack` (-101.2 ps into the victim buffer's open count, 125 endpoints, besides the base's hold misses); the full sign-off did not run | `top_route_15` | open |
 
 Open items, with the run that gave each figure:
 
