@@ -27,7 +27,7 @@ The RTL was last changed in the bank arbiter (row D9 of `doc/design_review.rst`)
 | routing and DRC | no violation | partition: sign-off `routing` and `drc` pass | `top_route_15` | met in the partition |
 | sign-off, base | SIGNOFF PASS at every level | partition: SIGNOFF OPEN, 27 checks pass, `slack` and `record` open; top: SIGNOFF FAIL, 23 checks pass, `routing`, `electrical` and `record` fail, `slack`, `clocks`, `lvs` (the command's wells row, and 2 shorts) and `levels` open, `drc` passes | `top_route_15` | open |
 | metal-only respin (a) | signed off | 56 spare cells, 0 routing and antenna violations; `equiv`, `frozen`, `routing`, `drc`, `lvs` and `bench` pass; `slack` fails (-418.5 ps, 388 endpoints, through eight spare gates in series into the data macros' address), `goals` (core stall 2 for one use and 2 running, goal 1), `record`; `electrical` fails only on its stale pending row, now removed | `l1d_part_respin_10` on `top_route_15`'s partition | open |
-| metal-only respin (b) | signed off | made again on `top_route_15`'s top: 13 spare gates, 35 nets routed again, 0 routing and antenna violations (the short of `top_respin_4` is gone), 8 corner patches; a partial sign-off (`--only`) passes `equiv`, `frozen` and `bench` and fails `slack` (-101.2 ps into the victim buffer's open count, 125 endpoints, besides the base's hold misses); the full sign-off did not run | `top_route_15` | open |
+| metal-only respin (b) | signed off | made again on `top_route_15`'s top: 13 spare gates, 35 nets routed again, 0 routing and antenna violations (the short of `top_respin_4` is gone), 8 corner patches; a partial sign-off (`--only`) passes `equiv`, `frozen` and `bench` and fails `slack` (-101.2 ps into the victim buffer's open count, 125 endpoints, besides the base's hold misses); the full sign-off did not run | `top_respin_5` on `top_route_15`'s top | open |
 
 Open items, with the run that gave each figure:
 
