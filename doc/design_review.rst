@@ -61,7 +61,7 @@ A test named ``+test=NAME`` is a run of the top-level testbench ``tb/l1d_top_tb.
      - serious
      - ``rst_n`` alone while an L2 read is outstanding and a write burst is half sent. After the reset a new read with the same ID takes the old data, the next write is one beat off, and a late write response frees an entry twice.
      - ``rst_n`` is ARESETn of the L2 master and the DMA slave, and ``rst_cfg_n`` that of the AXI4-Lite slave, so both sides of each interface drop outstanding transactions.
-     - ``+test=resets`` (each reset alone in mid-traffic with transactions outstanding, then an access in the first cycle after)
+     - ``+test=resets`` (each reset alone in mid-traffic with transactions outstanding, then an access in the first cycle after; ``rst_n`` cutting a DMA write burst to each partition, then a single-beat DMA read of every partition with no write after the reset)
      - passes (``resets``); message model passes with ``rst_n`` at any time
    * - R9
      - serious

@@ -987,6 +987,32 @@
       wait_cores();
       check_settled();
 
+      // rst_n while a DMA write burst to partition p still waits for most of
+      // its beats' responses, then one single-beat read of each partition,
+      // the cut burst's first, with no DMA write after the reset. The reset
+      // leaves no write outstanding, so no read may wait for one.
+      for (int p = 0; p < 4; p++) begin
+        dma_wvalid_percent = 10;
+        burst = dma_push(1'b1, p, 1, 0, 4, 8);
+        start = edge_num;
+        while (burst.beats_sent < 2) begin
+          if (edge_num - start > 2000) fail("DMA write burst sent no second beat before the reset");
+          @(posedge clk);
+        end
+        cycles(2);
+        if (burst.done) fail("DMA write burst answered before the reset that should cut it");
+        apply_rst_n(3);
+        dma_wvalid_percent = 100;
+        for (int q = 0; q < 4; q++) begin
+          burst = dma_push(1'b0, (p + q) % 4, 1, 0, 4, 1);
+          wait_burst(burst, 200);
+          if (!burst.done)
+            fail($sformatf("DMA read of partition %0d after rst_n cut a write to partition %0d was not answered",
+                           (p + q) % 4, p));
+        end
+      end
+      check_settled();
+
       // A register read and a write with rst_n falling at each edge from the
       // address handshake to the response. An access whose response is not
       // yet valid in the cycle after E must complete with SLVERR while rst_n
