@@ -880,7 +880,7 @@ The bench measures each DMA access to way w of partition 0 against the same core
 
 Each entry gives refused cycles, stalled cycles for each use of the way, and the longest stall in cycles running. Requirement 6a allows three, one and one. Two figures miss. Beside loads and full stores, three core stores in a row can refuse a write with every strobe set, and the hold then falls on a core full store, whose cycle left the way free anyway, so that hold buys nothing; only a compare of the core's and the DMA's rows in S1 would avoid it. Beside narrow stores, the core's own forced drain for its merging stores often falls in the cycle right after the DMA's, so two stalled cycles run together, although the stream still loses exactly one cycle for each use. Both stand in the sign-off configuration's goals and ``signoff/pending``. A DMA access to the row of a core store still in the buffer waits for that store, as in the base (4 refused cycles, no goal).
 
-The change takes spare cells only (``flow/respin/part_a.tcl``): 56 on the partition of run ``top_route_15``, four scan flops and 52 gates (18 AO22, 14 NOR2, 14 NAND2, 5 inverters and a buffer), mostly from the groups beside the arbiter and the store buffer. The RTL's new logic maps to 31 gates. The script's other gates make base signals in the polarity or at the place that the flat netlist does not offer, such as the header's way read through two inverters and a buffered copy of the DMA port's valid. The held core request replaces ``core_valid`` at the core's grant and its live request, the armed forced drain replaces ``drain_urgent`` at the drain's grant and sure drains, the DMA's store request is gated for the one-entry rule at ``dma_allowed``, and the core's claim on a DMA write that reads nothing is taken from the core's store alone. The counter reads only flops and the DMA port's valid, so nothing in the change reads ``dma_grant``, ``core_grant`` or ``drain_data_grant``.
+The change takes spare cells only (``flow/respin/part_a.tcl``): 56 on the partitions of runs ``top_route_15`` and ``top_route_16``, four scan flops and 52 gates (18 AO22, 14 NOR2, 14 NAND2, 5 inverters and a buffer), mostly from the groups beside the arbiter and the store buffer. The RTL's new logic maps to 31 gates. The script's other gates make base signals in the polarity or at the place that the flat netlist does not offer, such as the header's way read through two inverters and a buffered copy of the DMA port's valid. The held core request replaces ``core_valid`` at the core's grant and its live request, the armed forced drain replaces ``drain_urgent`` at the drain's grant and sure drains, the DMA's store request is gated for the one-entry rule at ``dma_allowed``, and the core's claim on a DMA write that reads nothing is taken from the core's store alone. The counter reads only flops and the DMA port's valid, so nothing in the change reads ``dma_grant``, ``core_grant`` or ``drain_data_grant``.
 
 Respin (b)
 ~~~~~~~~~~

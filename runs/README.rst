@@ -532,3 +532,39 @@ at the top on the partition's abstract, so they are estimates.
      - 0
      - 0 (routing step)
      - 13 spare gates
+   * - ``top_route_16``
+     - partition
+     - ``make signoff`` at ``617ec78`` from an empty build folder, three ECO rounds; sign-off OPEN: ``slack`` (10 endpoints from ``out_ready``) and ``record``, port skew 53.6 ps, 27 checks pass
+     - -10.1 (sign-off)
+     - -84.1 (sign-off)
+     - +5.2 (sign-off, FF)
+     - 0
+     - 0 (sign-off)
+     - 29,393 cells, 4,161.2 um2 at the final stage
+   * - ``l1d_part_respin_11``
+     - partition, respin (a)
+     - respin (a) of row D10 on ``top_route_16``'s partition, 56 spare cells, 0 routing violations; sign-off OPEN: ``slack``, ``goals`` and ``record``, 27 checks pass
+     - -420.7 (sign-off)
+     - -43,140 (sign-off)
+     - +5.2 (sign-off, FF)
+     - 0
+     - 0 (sign-off)
+     - 56 spare cells
+   * - ``top_route_16``
+     - top
+     - ``make signoff`` at ``617ec78`` from an empty build folder, four ECO rounds, corner repair, final; sign-off fails ``slack`` (hold, 1 endpoint), ``clocks`` (port skew 69.4 ps), ``routing`` (2 shorts); setup passes; ``make signoff-checks`` misses ``flat-timing`` and ``check-targets``
+     - +6.5 (sign-off)
+     - 0 (sign-off)
+     - -3.2 (sign-off, FF)
+     - 0
+     - 2 (sign-off ``routing``: 2 shorts)
+     - 38,736 cells, 5,844.2 um2 at the final stage
+   * - ``top_respin_6``
+     - top, respin (b)
+     - respin (b) on ``top_route_16``'s top, 13 spare gates, 0 routing violations of its own; sign-off fails ``slack``, ``clocks``, ``routing`` and ``record``, the last three and the hold miss from the base
+     - -97.5 (sign-off)
+     - -292.6 (sign-off)
+     - -4.2 (sign-off, FF)
+     - 0
+     - 2 (sign-off ``routing``: the base's 2 shorts)
+     - 13 spare gates
