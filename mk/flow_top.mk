@@ -75,12 +75,13 @@ $(eval $(call top_stamp,eco2,$(TOP_BUILD)/7_eco1.odb $(TOP_BUILD)/7_eco1.spef fl
 $(eval $(call top_stamp,extract_eco2,$(TOP_BUILD)/7_eco2.odb flow/common/extract.tcl $(TOP_COMMON_TCL)))
 $(eval $(call top_stamp,eco3,$(TOP_BUILD)/7_eco2.odb $(TOP_BUILD)/7_eco2.spef flow/common/eco.tcl $(TOP_ECO_RULES) flow/common/held_route.tcl flow/common/clock_tree.tcl flow/common/ports.tcl flow/common/figures.tcl $(TOP_FINAL_VIEWS)/source.txt $(TOP_SDC) $(TOP_COMMON_TCL),$(TOP_DONT_USE)))
 $(eval $(call top_stamp,extract_eco3,$(TOP_BUILD)/7_eco3.odb flow/common/extract.tcl $(TOP_COMMON_TCL)))
-$(eval $(call top_stamp,fix,$(TOP_BUILD)/7_eco.odb flow/common/corner_stage.tcl flow/common/corner_fix.tcl $(TOP_COMMON_TCL)))
+$(eval $(call top_stamp,clean,$(TOP_BUILD)/7_eco.odb flow/common/route_clean.sh flow/common/eco_round.sh flow/common/eco.tcl $(TOP_ECO_RULES) flow/common/held_route.tcl flow/common/clock_tree.tcl flow/common/ports.tcl flow/common/figures.tcl $(TOP_FINAL_VIEWS)/source.txt $(TOP_SDC) $(TOP_COMMON_TCL),$(TOP_DONT_USE)))
+$(eval $(call top_stamp,fix,$(TOP_BUILD)/7_clean.odb flow/common/corner_stage.tcl flow/common/corner_fix.tcl $(TOP_COMMON_TCL)))
 $(eval $(call top_stamp,final,$(TOP_BUILD)/7_fix.odb flow/common/final.tcl flow/common/clock_tree.tcl flow/common/figures.tcl $(TOP_FINAL_VIEWS)/source.txt $(TOP_SDC) $(TOP_COMMON_TCL)))
 $(eval $(call top_stamp,place_report,$(TOP_BUILD)/4_place.odb flow/top/place_report.tcl flow/common/layout_image.tcl $(TOP_EARLY)/l1d_part_slow.lib $(TOP_SDC) $(TOP_COMMON_TCL)))
 
 .PHONY: top-abstract top-views-place top-synth top-floorplan top-pdn top-place top-check top-check-case TOP_FORCE
-.PHONY: top-cts top-grt top-route top-eco top-fix top-final top-gds
+.PHONY: top-cts top-grt top-route top-eco top-clean top-fix top-final top-gds
 TOP_FORCE:
 
 top-abstract: $(TOP_ABSTRACT)/source.txt
@@ -93,6 +94,7 @@ top-cts: $(TOP_BUILD)/5_cts.odb
 top-grt: $(TOP_BUILD)/6_grt.odb
 top-route: $(TOP_BUILD)/7_route.odb
 top-eco: $(TOP_BUILD)/7_eco.odb
+top-clean: $(TOP_BUILD)/7_clean.odb
 top-fix: $(TOP_BUILD)/7_fix.odb
 top-final: $(TOP_BUILD)/8_final.odb
 top-gds: $(TOP_BUILD)/8_final.gds
@@ -206,12 +208,21 @@ $(TOP_BUILD)/7_eco.odb: $(TOP_STAMPS)/eco.hash
 	    ECO_FROM=$(TOP_ECO_PREV) ECO_TO=7_eco ECO_DRC_REPORT=$(TOP_BUILD)/reports/$(TOP_ECO_PREV)_drc.rpt $(TOP_ECO_LAST_RUN) \
 	    -log $(TOP_BUILD)/logs/7_eco.log flow/common/eco.tcl > /dev/null))
 
+# The last ECO round's router can leave violations between the nets that it routes, and no round
+# follows it (top_route_16: two M2 shorts at sign-off). The clean-up routes those nets again alone,
+# pass after pass, until the router's report names none, at most three passes (flow/common/route_clean.sh).
+TOP_CLEAN_ROUNDS ?= 3
+$(TOP_BUILD)/7_clean.odb: $(TOP_STAMPS)/clean.hash
+	rm -f $@
+	sh flow/common/route_clean.sh $(TOP_BUILD) 7_eco 7_clean $(TOP_CLEAN_ROUNDS) env ECO_RULES=$(TOP_ECO_RULES) \
+	    $(subst openroad -no_init,timeout 7200 openroad -no_init,$(subst -threads 4,-threads 8,$(TOP_OPENROAD))) > /dev/null
+
 # The held ECO routing leaves corner-spacing errors against held wires, which this stage repairs by
 # lengthening line ends (flow/common/corner_fix.tcl). Each checker pass over the die takes about 24 GB.
 TOP_FIX_RUN = $(subst openroad -no_init,timeout 7200 openroad -no_init,$(subst -threads 4,-threads 8,$(TOP_OPENROAD)))
 $(TOP_BUILD)/7_fix.odb: $(TOP_STAMPS)/fix.hash
 	rm -f $@
-	CORNER_FROM=7_eco CORNER_TO=7_fix $(TOP_FIX_RUN) -log $(TOP_BUILD)/logs/7_fix.log flow/common/corner_stage.tcl > /dev/null
+	CORNER_FROM=7_clean CORNER_TO=7_fix $(TOP_FIX_RUN) -log $(TOP_BUILD)/logs/7_fix.log flow/common/corner_stage.tcl > /dev/null
 
 $(TOP_BUILD)/8_final.odb $(TOP_BUILD)/8_final.def $(TOP_BUILD)/8_final.v &: $(TOP_STAMPS)/final.hash
 	rm -f $(TOP_BUILD)/8_final.odb

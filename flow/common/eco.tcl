@@ -865,16 +865,21 @@ proc eco_port_registers {} {
     foreach port [all_inputs] {
         if {![sta::is_clock_src [sta::get_port_pin $port]]} { lappend inputs $port }
     }
+    # The timer's pins lead to their instances in the database directly: the timer's names carry no
+    # escapes, and looked up by name every register with a bracket in its name was lost (on
+    # top_route_16 the victim buffer's need_row registers, reached from l2_wready, came 69.4 ps before
+    # the mean at sign-off and were never on this list).
     foreach path_end [find_timing_paths -path_delay max -from $inputs -group_path_count 100000 \
                           -endpoint_path_count 1 -unique_paths_to_endpoint] {
-        set inst [$block findInst [regsub {/[^/]+$} [get_full_name [get_property $path_end endpoint]] {}]]
+        set pin [get_property $path_end endpoint]
+        if {[$pin is_top_level_port]} continue
+        set inst [sta::sta_to_db_inst [$pin instance]]
         if {$inst ne "NULL" && [eco_is_register $inst]} { dict set found [$inst getName] 1 }
     }
     foreach pin [get_fanin -to [all_outputs] -flat -startpoints_only] {
-        set name [get_full_name $pin]
-        if {![regexp {^(.+)/[^/]+$} $name -> name]} continue
-        set inst [$block findInst $name]
-        if {$inst ne "NULL" && [eco_is_register $inst]} { dict set found $name 1 }
+        if {[$pin is_top_level_port]} continue
+        set inst [sta::sta_to_db_inst [$pin instance]]
+        if {$inst ne "NULL" && [eco_is_register $inst]} { dict set found [$inst getName] 1 }
     }
     return [dict keys $found]
 }
@@ -1551,6 +1556,75 @@ proc eco_clock_sink_slew {} {
 # once the parasitics are in, as the final stage and sign-off read them. Read before the parasitics,
 # they left the partition's first ECO round 6.8 ps more setup slack on its inputs than the final
 # stage found (run l1d_part_route_5).
+# HOLD LEFTOVERS
+# repair_timing -hold can leave an endpoint short of the margin (RSZ-0064): on top_route_16 the last
+# round left u_part3/core_req_addr[28] at -5.8 ps at the fast corner, a port's path straight to a
+# partition pin that sign-off found 75.4 ps inside setup at the slow corner. Each endpoint still short
+# gets delay cells of eco_leftover_cell ahead of its pin, one at a time and at most eco_leftover_count,
+# each at the free point nearest the pin. A cell that leaves the pin's setup slack under
+# eco_setup_margin is taken out again, and the endpoint stays as it is.
+set eco_leftover_cell HB1xp67_ASAP7_75t_L
+set eco_leftover_count 3
+proc eco_hold_leftovers {} {
+    global eco_hold_margin eco_setup_margin eco_leftover_cell eco_leftover_count
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set added 0
+    set short {}
+    foreach path_end [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
+                          -unique_paths_to_endpoint -sort_by_slack] {
+        if {[$path_end slack] * 1e12 >= $eco_hold_margin} break
+        set pin [get_property $path_end endpoint]
+        if {[$pin is_top_level_port]} continue
+        lappend short $pin
+    }
+    foreach pin $short {
+        set name [get_full_name $pin]
+        set inst [sta::sta_to_db_inst [$pin instance]]
+        set iterm [$inst findITerm [regsub {^.*/} $name {}]]
+        if {$iterm eq "NULL"} {
+            error "eco: no pin $name in the database"
+        }
+        for {set count 0} {$count < $eco_leftover_count} {incr count} {
+            set hold [get_property $pin slack_min]
+            if {$hold >= $eco_hold_margin} break
+            set net [$iterm getNet]
+            lassign [eco_location $iterm] x y
+            set buffer eco_hold_left_[expr {$added + 1}]
+            insert_buffer -buffer_cell $eco_leftover_cell -net [get_nets [$net getName]] -load_pins [list $pin] \
+                -location [eco_free_point [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+                -buffer_name $buffer -net_name ${buffer}_net
+            set new_net [$iterm getNet]
+            if {$new_net eq $net} {
+                error "eco: no delay cell was inserted ahead of $name"
+            }
+            # With a single load the resizer may name the cell its own way, so it is found as the
+            # new net's driver.
+            set driver [eco_driver $new_net]
+            if {$driver eq "" || [[[$driver getInst] getMaster] getName] ne $eco_leftover_cell} {
+                error "eco: the net ahead of $name has no $eco_leftover_cell as its driver"
+            }
+            set buffer [[$driver getInst] getName]
+            set setup [get_property $pin slack_max]
+            if {$setup < $eco_setup_margin} {
+                set cell [$driver getInst]
+                $iterm disconnect
+                foreach other [$cell getITerms] {
+                    if {[$other getNet] ne "NULL"} { $other disconnect }
+                }
+                $iterm connect $net
+                odb::dbInst_destroy $cell
+                odb::dbNet_destroy $new_net
+                puts [format "eco: hold at %s %.1f ps, a delay cell would leave setup at %.1f ps, left as it is" $name $hold $setup]
+                break
+            }
+            incr added
+            puts [format "eco: delay cell %s ahead of %s, hold was %.1f ps, setup now %.1f ps" $buffer $name $hold $setup]
+        }
+    }
+    return $added
+}
+
 proc eco_read_constraints {} {
     stage_read_constraints func
     unset_case_analysis [get_ports scan_en]
@@ -1568,6 +1642,24 @@ set setup_miss [expr {[dict get $before setup_wns_slow_ps] < $eco_setup_margin |
 set hold_miss [expr {[dict get $before hold_wns_slow_ps] < $eco_hold_margin || [dict get $before hold_wns_fast_ps] < $eco_hold_margin}]
 set drc_nets [eco_drc_nets $eco_drc_report]
 puts "eco: [llength $drc_nets] nets with a violation left by detailed routing"
+# ROUTING CLEAN-UP
+# With ECO_ROUTE_ONLY the round repairs nothing: it routes again only the nets that the report of the
+# round before names (flow/common/route_clean.sh). A last ECO round's router can leave violations
+# between the nets that it routes round the held wires, and no round follows it: on top_route_16 two M2
+# shorts (_00662_ to net21196, _19391_ to _19396_) reached sign-off.
+set eco_route_only [expr {[info exists ::env(ECO_ROUTE_ONLY)] && $::env(ECO_ROUTE_ONLY)}]
+if {$eco_route_only} {
+    set setup_miss 0
+    set hold_miss 0
+    if {![llength $drc_nets]} {
+        puts "eco: no net with a violation, nothing to route again"
+        stage_save $eco_to
+        file copy -force $build/${eco_to}_before.rpt $build/$eco_to.rpt
+        file copy -force $eco_drc_report $build/reports/${eco_to}_drc.rpt
+        file copy -force $build/$eco_from.spef $build/$eco_to.spef
+        exit
+    }
+}
 set bare_ports [port_bare_list]
 puts "eco: [llength $bare_ports] ports meet logic with no buffer between"
 set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
@@ -1584,6 +1676,7 @@ if {!$setup_miss && !$hold_miss && ![llength $drc_nets] && ![llength $bare_ports
 
 lassign [eco_snapshot] old_nets old_insts
 global_route -start_incremental
+if {!$eco_route_only} {
 port_buffer $bare_ports $port_buffer_cell
 if {$electrical} {
     repair_design
@@ -1640,7 +1733,9 @@ if {!$hold_miss && [sta::worst_slack_cmd min] * 1e12 < $eco_hold_margin} {
 if {$hold_miss} {
     unset_dont_use [get_lib_cells $hold_cells]
     repair_timing -hold -hold_margin $eco_hold_margin
+    puts "eco: [eco_hold_leftovers] delay cells ahead of endpoints that hold repair left short"
     set_dont_use [get_lib_cells $hold_cells]
+}
 }
 
 # Cells that kept their master stay where they are while the new and resized ones are legalized.

@@ -20,3 +20,11 @@ set eco_port_reach_um 30.0
 # leaf split, in every round.
 set eco_clock_sink_slew_ps 65.0
 set eco_sink_slew_every_round 1
+
+# On top_route_16 the routed partition missed setup by 10.1 ps at sign-off on ten outbound registers
+# (u_miss.out_data), from the link input out_ready through a buffer tree that the rounds' setup repair
+# could not rebuffer (RSZ-0075, then RSZ-0074); those registers hang on a leaf about 54 ps before the
+# registers' mean. A register that misses the setup margin moves to a later leaf within 40 um, a port
+# register within 15 um and at most eco_port_window_ps after the mean, as at the top.
+set eco_skew_reach_um 40.0
+set eco_port_skew_reach_um 15.0
