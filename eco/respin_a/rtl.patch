@@ -43,25 +43,28 @@ diff -ruN a/rtl/part/l1d_bank_arb.sv b/rtl/part/l1d_bank_arb.sv
  
    // REQUEST DECODE
    always_comb begin
-@@ -97,6 +111,41 @@
+@@ -97,6 +111,44 @@
      end
    end
  
 +  // DMA PRIORITY
-+  // A DMA request stays in S1 until it is granted, so each cycle that it spent there before this
-+  // one was refused, whatever refused it. After three the DMA goes ahead of the core, and a store
-+  // after two: a core store granted in the third cycle would take the entry that it needs.
-+  // The history reads only the port's valid, which keeps it off the grant's path.
++  // A DMA request stays in S1 until it is granted, and the port takes no new request in the cycle
++  // after a grant, so each cycle that a request spent there before this one was refused, whatever
++  // refused it. After three the DMA goes ahead of the core, and a store after two: a core store
++  // granted in the third cycle would take the entry that it needs. The history reads only the
++  // port's valid, which keeps it off the grant's path, and the armed state is a register of its
++  // own, set from the request's store flag in the cycle before, so that it reaches the drains and
++  // the core's request from a flop. The flag is the request's own unless a repartition changes its
++  // way's mode while it waits, which moves the store's earlier turn by a cycle.
 +  always_ff @(posedge clk) begin
 +    dma_history <= {dma_history[1:0], 1'b1} & {3{dma_valid}};
++    dma_armed   <= dma_valid && (dma_history[1] || (dma_history[0] && dma_store));
 +  end
-+
-+  assign dma_armed = dma_history[2] || (dma_history[1] && dma_store);
 +
 +  // A DMA store goes ahead after two cycles only where the core's request holds it off: any
 +  // request beside a write that merges, and a core store beside a write of every byte. After three
 +  // any request is held, so that a store to the DMA's row can drain and an entry is freed.
-+  assign dma_ahead = dma_valid && (dma_history[2] || (dma_history[1] && dma_store && (dma_reads || core_we)));
++  assign dma_ahead = dma_valid && dma_armed && (dma_history[2] || dma_reads || core_we);
 +
 +  // A DMA entry drains ahead of the core's entries of its way. One that waited a cycle while the
 +  // core's request read the way of the DMA's last request drains in the next, with the core's
@@ -74,8 +77,8 @@ diff -ruN a/rtl/part/l1d_bank_arb.sv b/rtl/part/l1d_bank_arb.sv
 +    entry_wait <= dma_entry && core_claim;
 +  end
 +
-+  // Neither register has a reset. Both clear at the first edge of a reset, since the DMA port's
-+  // valid and the store buffer's entries are clear then.
++  // None of these registers has a reset. Each clears at the first edge of a reset, since the DMA
++  // port's valid and the store buffer's entries are clear then.
 +  assign core_request = core_valid && !dma_ahead && !entry_ahead;
 +
 +  // A drain of a full buffer gives way to a DMA access that reads once it goes ahead. The core's
@@ -85,7 +88,7 @@ diff -ruN a/rtl/part/l1d_bank_arb.sv b/rtl/part/l1d_bank_arb.sv
    // The engine blocks the core from a held way, and from a requested way once its wait is over.
    assign core_blocked = repart_hold | (repart_hold_req & {4{repart_urgent}});
  
-@@ -105,14 +154,14 @@
+@@ -105,14 +157,14 @@
                         | (core_data_rd & (fill_data_we | line_data_req | core_blocked
                                            | (drain_valid & {4{drain_urgent}})));
  
@@ -102,7 +105,7 @@ diff -ruN a/rtl/part/l1d_bank_arb.sv b/rtl/part/l1d_bank_arb.sv
    assign core_tag_live  = core_tag_rd & {4{core_live}};
    assign core_data_live = core_data_rd & {4{core_live}};
  
-@@ -128,21 +177,24 @@
+@@ -128,21 +180,26 @@
    // a DMA request that the core's claim does not hold off, since that request takes no cycle.
    assign dma_yield        = dma_data_rd & {4{dma_allowed}} & ~(core_spm_ways & {4{core_live}});
    assign drain_open       = drain_valid & ~fill_data_we & ~line_data_req & ({4{drain_urgent}} | ~core_data_live);
@@ -125,12 +128,14 @@ diff -ruN a/rtl/part/l1d_bank_arb.sv b/rtl/part/l1d_bank_arb.sv
 -                        | (core_spm_ways & {4{core_live}} & dma_ways);
 +  // Any core access to a scratchpad way claims it against a DMA access that reads, and a core store
 +  // claims it against a write of every byte, so with the store-buffer match the DMA is held off a
-+  // row until the core's store to it has drained. A write of every byte reads nothing and is
-+  // granted beside a core load of its way. Once the DMA has waited long enough to go ahead, a DMA
-+  // store needs one free entry only, since a core store beside it is then held.
-+  assign dma_store_tight = dma_store && !(dma_armed && store_room);
++  // row until the core's store to it has drained. A full core store claims it only on the DMA's
++  // row: to another row both enter the buffer in one cycle, and the DMA's entry drains first. A
++  // write of every byte reads nothing and is granted beside a core load of its way. A DMA store
++  // needs one free entry only beside a core request that is not a store, or once the DMA has waited
++  // long enough to go ahead, since a core store beside it is then held.
++  assign dma_store_tight = dma_store && !((dma_armed || !(core_valid && core_we)) && store_room);
 +  assign dma_allowed     = dma_valid && !dma_blocked && !(dma_store_tight && !dma_store_room);
-+  assign core_claim_live = core_live && (dma_reads || core_store);
++  assign core_claim_live = core_live && (dma_reads || (core_store && !(core_full && core_row != dma_row)));
 +  assign dma_conflict    = (dma_data_rd & (fill_data_we | line_data_req | drain_data_grant | core_data_live))
 +                         | (core_spm_ways & {4{core_claim_live}} & dma_ways);
    assign dma_grant      = dma_allowed && dma_conflict == 4'b0;

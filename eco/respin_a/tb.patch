@@ -1,7 +1,7 @@
 diff -ruN a/tb/l1d_tb_tests.svh b/tb/l1d_tb_tests.svh
 --- a/tb/l1d_tb_tests.svh
 +++ b/tb/l1d_tb_tests.svh
-@@ -2152,12 +2152,13 @@
+@@ -2178,12 +2178,13 @@
  
      // DMA write bursts with every strobe set, one after another, to rows 128 to 239 of the way
      // while the core keeps a request for rows 0 to 127 of it in every cycle, in the pattern load,
@@ -18,7 +18,7 @@ diff -ruN a/tb/l1d_tb_tests.svh b/tb/l1d_tb_tests.svh
      endfunction
  
      task stream_beside_dma_bursts();
-@@ -2167,24 +2168,29 @@
+@@ -2193,24 +2194,29 @@
        int stalls;
        int beats;
        int k;
@@ -52,7 +52,7 @@ diff -ruN a/tb/l1d_tb_tests.svh b/tb/l1d_tb_tests.svh
                 stalls, BURST_STREAM_OPS, beats, k);
        if (stalls > burst_stream_allowed(beats))
          fail($sformatf("core 1 req_ready low in %0d cycles of %0d requests (load, load, full store) at one per cycle to rows 0 to 127 of scratchpad way 2, beside DMA write bursts with every strobe set to rows 128 to 239 of the way, expected at most %0d",
-@@ -2865,6 +2871,371 @@
+@@ -2891,6 +2897,437 @@
        reserve_finish();
      endtask
  
@@ -421,10 +421,76 @@ diff -ruN a/tb/l1d_tb_tests.svh b/tb/l1d_tb_tests.svh
 +      check_settled();
 +    endtask
 +
++    // WRITE BURSTS BESIDE LOADS AND FULL STORES
++    // Way 1 of partition 3 is scratchpad and written once. Core 3 presents a request to rows 0 to 127
++    // of the way in every cycle, loads and full stores at random, half each. From cycle 20 the DMA
++    // writes rows 128 to 239 of the way in 16-beat bursts with every strobe set, each burst after the
++    // previous one's response, while more than 300 core requests remain. The same stream is then
++    // presented alone. Each beat whose data the port took before the stream's last request is one
++    // use of the way by the DMA, and the core's stalled cycles over those of the stream alone may be
++    // at most one for each.
++    localparam int RESPIN_BURST_OPS = 3000;
++    localparam int RESPIN_BURST_TAIL = 300;
++
++    task test_respin_a_bursts();
++      core_op ops[$];
++      core_op twins[$];
++      dma_burst write;
++      int stalls;
++      int alone;
++      int beats;
++      int k;
++      int start;
++      set_spm_base(SPM_BASE_MAIN);
++      repartition(3, 1, 1'b1);
++      for (int r = 0; r < 256; r++) void'(core_store(3, spm_addr(1, r)));
++      wait_all();
++
++      // with the DMA
++      for (int i = 0; i < RESPIN_BURST_OPS; i++)
++        ops.push_back(core_push(3, 1'($urandom_range(1)), spm_addr(1, $urandom_range(127))));
++      cycles(20);
++      k = 0;
++      beats = 0;
++      while (!ops[RESPIN_BURST_OPS - 1 - RESPIN_BURST_TAIL].accepted) begin
++        write = dma_make(1'b1, 3, 1, (128 + 16 * (k % 7)) * 16, 4, 16);
++        foreach (write.strb[i]) write.strb[i] = 16'hffff;
++        dma_write_queue.push_back(write);
++        start = edge_num;
++        while (!write.done && !write.dropped) begin
++          if (edge_num - start > 5000) fail($sformatf("DMA burst at 0x%04h not answered after 5000 edges", write.addr));
++          if (!ops[RESPIN_BURST_OPS - 1].accepted) beats = 16 * k + write.beats_sent;
++          @(posedge clk);
++        end
++        k++;
++      end
++      wait_core(3);
++      stalls = 0;
++      foreach (ops[i]) stalls += ops[i].accept_edge - ops[i].first_edge;
++
++      // alone
++      cycles(8);
++      foreach (ops[i]) twins.push_back(core_push(3, ops[i].we, ops[i].addr, ops[i].strb));
++      wait_core(3);
++      alone = 0;
++      foreach (twins[i]) alone += twins[i].accept_edge - twins[i].first_edge;
++
++      $display("respin (a) beside loads and full stores at random: core 3 stalled %0d cycles in %0d requests beside DMA write bursts with every strobe set (%0d beats taken in %0d bursts), %0d alone",
++               stalls, RESPIN_BURST_OPS, beats, k, alone);
++      $display("FIGURE burst_stream_stall_per_use %0.2f", beats > 0 ? real'(stalls - alone) / real'(beats) : 0.0);
++      if (beats == 0) fail("no DMA beat was taken while the core stream ran");
++      if (stalls - alone > beats)
++        fail($sformatf("core 3 stalled %0d cycles in %0d requests (loads and full stores at random) to rows 0 to 127 of scratchpad way 1, %0d more than alone, beside %0d beats of DMA write bursts with every strobe set to rows 128 to 239 of the way, expected at most one for each beat",
++                       stalls, RESPIN_BURST_OPS, stalls - alone, beats));
++      wait_all();
++      dma_rows_check(3, 1, 0, 256);
++      check_settled();
++    endtask
++
      // RUN
      task initial_reset();
        rst_n_next = 1'b0;
-@@ -2951,6 +3322,11 @@
+@@ -2977,6 +3414,13 @@
          "registers": test_registers();
          "protocol": test_protocol();
          "flush_dma": test_flush_dma();
@@ -432,15 +498,18 @@ diff -ruN a/tb/l1d_tb_tests.svh b/tb/l1d_tb_tests.svh
 +          test_respin_a();
 +          restart();
 +          test_respin_a_writes();
++          restart();
++          test_respin_a_bursts();
 +        end
  
          // single phases, for a run of one rule alone
          "store_dma": test_store_dma();
-@@ -2964,6 +3340,7 @@
+@@ -2990,6 +3434,8 @@
          "dma_rready_low": test_dma_rready_low();
          "cfg_reset_edge": test_cfg_reset_edge();
          "empty_store": test_empty_store();
 +        "respin_a_writes": test_respin_a_writes();
++        "respin_a_bursts": test_respin_a_bursts();
          default: fail($sformatf("unknown test %s", test_name));
        endcase
        finish_run();

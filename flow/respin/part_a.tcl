@@ -5,7 +5,8 @@ source flow/respin/spare_pick.tcl
 source $::env(FLOW_SETTINGS)
 
 # RESPIN (A) ON THE ROUTED BASE
-# The DMA's history and the entry wait sit in four spare flops and their logic in spare gates. Simple
+# The DMA's history, its armed state and the entry wait sit in five spare flops and their logic in
+# spare gates. Simple
 # base signals are found by their function over registers. The arbiter is flat and anonymous after
 # synthesis, so the few gates where the rule changes inside merged logic are named as the base has
 # them, and every load of the signals they read must be accounted for.
@@ -484,6 +485,41 @@ foreach bit {0 1 2 3} {
     set way_spm($bit) [root_net [find_function $name [list $name] "\$r($name)"] 1 $name]
 }
 
+# The rows of the core's request and of the DMA's, for the claim of a full core store. The core's row
+# is bits 11 to 4 of its S1 address, which the issue pointer selects, and the DMA's is the header's row
+# register. Each bit is wanted in both polarities: the base's net of each polarity whose driver lies
+# nearest the arbiter's spares, and where the base has none, a spare inverter's output.
+proc nearest_net {found polarity} {
+    global near_x near_y dbu
+    set best ""
+    set best_distance 0
+    foreach pair $found {
+        lassign $pair net net_polarity
+        if {$net_polarity != $polarity} continue
+        set point [driver_point $net]
+        if {![llength $point]} continue
+        lassign [lindex $point 0] x y
+        set distance [expr {hypot($x - $near_x, $y - $near_y)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $net
+            set best_distance $distance
+        }
+    }
+    return $best
+}
+for {set bit 0} {$bit < 8} {incr bit} {
+    set address [expr {$bit + 4}]
+    set names {}
+    set terms {}
+    for {set entry 0} {$entry < 3} {incr entry} {
+        lappend names u_core_port.issue_ptr\[$entry\] u_core_port.g_entry\[$entry\].addr_q\[$address\]
+        lappend terms "(\$r(u_core_port.issue_ptr\[$entry\]) & \$r(u_core_port.g_entry\[$entry\].addr_q\[$address\]))"
+    }
+    set row_found(core,$bit) [find_function core_row\[$bit\] $names [join $terms |]]
+    set name u_dma_port.s1_row\[$bit\]
+    set row_found(dma,$bit) [find_function dma_row\[$bit\] [list $name] "\$r($name)"]
+}
+
 # NAMED BASE GATES
 # core_live and each way's core_data_live are made from the core's whole request and the engine's
 # holds, too wide a support for the search, so they are named. The claim of the base's dma_conflict
@@ -551,14 +587,15 @@ if {$route} {
 }
 
 # FLOPS
-# The spare flops keep their clock leaf and scan chain, and D takes the next state. The history
-# flops are taken between the DMA port's valid and the arbiter, the entry wait's between the arbiter
-# and the store buffer's room.
+# The spare flops keep their clock leaf and scan chain, and D takes the next state. The history and
+# armed flops are taken between the DMA port's valid and the arbiter, the entry wait's between the
+# arbiter and the store buffer's room.
 set arbiter_points [concat [driver_point $core_valid] [driver_point $core_live]]
 foreach {register points} [list \
     dma_history0 [concat [driver_point $dma_valid_n] $arbiter_points] \
     dma_history1 [concat [driver_point $dma_valid_n] $arbiter_points] \
     dma_history2 [concat [driver_point $dma_valid_n] $arbiter_points] \
+    dma_armed [concat [driver_point $dma_valid_n] $arbiter_points] \
     entry_wait [concat [driver_point $store_room] $arbiter_points]] {
     lassign [take_spare SDFHx1_ASAP7_75t_L $register $points] length flop
     set flops($register) $flop
@@ -574,12 +611,14 @@ foreach {register points} [list \
 # LOADS THAT MOVE
 # Every load is taken before a new gate reads the same net.
 foreach name {core_request core_claim_live drain_forced drain_forced_n urgent_way0 urgent_way1 urgent_way2
-    urgent_way3 urgent_sure12 urgent_sure3_n dma_store_tight store_term_tight request_open request_entry
-    request_dma dma_store_early dma_claim claim_any history1_claim_n dma_store_fast store_low store_high
+    urgent_way3 urgent_sure12 urgent_sure3_n dma_store_tight store_term_tight request_entry
+    request_dma dma_ahead_n ahead_n ahead_late_n dma_store_fast store_low store_high
     write_low write_high header_way0 header_way1 entry_full entry_other entry_open entry_low entry_high entry_n entry_claim claim_n
-    full_store_n entry_wait_next tight_n armed armed_n store_two_n read3_armed_n armed_read12 armed_busy0
-    armed_busy1 armed_busy2 armed_busy3 armed_drain dma_valid_late dma_valid history1_q
-    history1_next history2_next} {
+    full_store_n entry_wait_next tight_n store_request store_one armed read3_armed_n armed_read12 armed_busy0
+    armed_busy1 armed_busy2 armed_busy3 armed_drain armed_next dma_valid_late dma_valid history1_q
+    history1_next history2_next claim_row claim_store_n claim_full_n rows_differ
+    rows_low rows_high rows_pair0 rows_pair1 rows_pair2 rows_pair3
+    row_equal0 row_equal1 row_equal2 row_equal3 row_equal4 row_equal5 row_equal6 row_equal7} {
     set eco($name) [respin_net respin_a_$name]
 }
 foreach {role name} {forced drain_forced forced_n drain_forced_n way0 urgent_way0 way1 urgent_way1
@@ -593,7 +632,31 @@ move_loads [input_loads $store_term] $eco(store_term_tight)
 respin_connect [$flops(dma_history0) findITerm D] $eco(dma_valid)
 respin_connect [$flops(dma_history1) findITerm D] $eco(history1_next)
 respin_connect [$flops(dma_history2) findITerm D] $eco(history2_next)
+respin_connect [$flops(dma_armed) findITerm D] $eco(armed_next)
 respin_connect [$flops(entry_wait) findITerm D] $eco(entry_wait_next)
+set armed_n $state_n(dma_armed)
+
+# The two polarities of each row bit. Where the base has only one, a spare inverter makes the other
+# once its loads are connected.
+set row_inverters {}
+for {set bit 0} {$bit < 8} {incr bit} {
+    foreach side {core dma} {
+        set true [nearest_net $row_found($side,$bit) 1]
+        set complement [nearest_net $row_found($side,$bit) 0]
+        if {$true eq "" && $complement eq ""} {
+            respin_fail "no driven net carries the ${side} row's bit $bit"
+        }
+        if {$true eq ""} {
+            set true [respin_net respin_a_${side}_row$bit]
+            lappend row_inverters $complement $true
+        } elseif {$complement eq ""} {
+            set complement [respin_net respin_a_${side}_row${bit}_n]
+            lappend row_inverters $true $complement
+        }
+        set row($side,$bit) $true
+        set row_n($side,$bit) $complement
+    }
+}
 
 # GATES
 # Each gate is placed after its loads, in order of the base's slack on the paths it joins, so that
@@ -604,23 +667,25 @@ set NAND2 NAND2xp5_ASAP7_75t_L
 set NOR2 NOR2xp33_ASAP7_75t_L
 set INV INVx1_ASAP7_75t_L
 
-# dma_store_tight: the store half of dma_allowed counts only while the DMA is not armed or the core's
-# store has no room
+# dma_store_tight: the store half of dma_allowed counts only while the DMA is not armed and the core's
+# request is a store, or the core's store has no room
 respin_gate $AO22 [list A1 $store_term A2 $eco(tight_n) B1 $store_term B2 $eco(tight_n)] Y $eco(store_term_tight)
 
 # core_request
 # core_valid and not (the DMA goes ahead or a DMA entry goes ahead), arranged so that store_room, the
-# latest input, passes two gates and dma_store three.
+# latest input, passes two gates, and the DMA's part comes from the armed and history flops.
 respin_gate $AO22 [list A1 $eco(request_dma) A2 $eco(request_entry) B1 $eco(request_dma) B2 $eco(request_entry)] Y \
     $eco(core_request)
 respin_gate $AO22 [list A1 $state_n(entry_wait) A2 $store_room B1 $eco(entry_open) B2 $eco(entry_open)] Y $eco(request_entry)
-respin_gate $AO22 [list A1 $eco(request_open) A2 $eco(dma_store_early) B1 $eco(request_open) B2 $eco(dma_store_early)] Y \
-    $eco(request_dma)
-respin_gate $AO22 [list A1 $core_valid A2 $dma_valid_n B1 $core_valid B2 $state_n(dma_history2)] Y $eco(request_open)
+respin_gate $AO22 [list A1 $core_valid A2 $eco(dma_ahead_n) B1 $core_valid B2 $eco(dma_ahead_n)] Y $eco(request_dma)
+# not (dma_valid and armed and (history 2 or a read or a core write))
+respin_gate $AO22 [list A1 $eco(ahead_n) A2 $eco(ahead_n) B1 $state_n(dma_history2) B2 $eco(ahead_late_n)] Y $eco(dma_ahead_n)
+respin_gate $NAND2 [list A $eco(dma_valid) B $eco(armed)] Y $eco(ahead_n)
+respin_gate $AO22 [list A1 $dma_reads_n A2 $core_we_n B1 $dma_reads_n B2 $core_we_n] Y $eco(ahead_late_n)
 
 # drain_forced and the merged loads of drain_urgent
-respin_gate $AO22 [list A1 $urgent A2 $eco(armed_n) B1 $urgent B2 $eco(armed_n)] Y $eco(drain_forced)
-respin_gate $NAND2 [list A $urgent B $eco(armed_n)] Y $eco(drain_forced_n)
+respin_gate $AO22 [list A1 $urgent A2 $armed_n B1 $urgent B2 $armed_n] Y $eco(drain_forced)
+respin_gate $NAND2 [list A $urgent B $armed_n] Y $eco(drain_forced_n)
 respin_gate $NAND2 [list A $urgent B $eco(read3_armed_n)] Y $eco(urgent_sure3_n)
 respin_gate $NOR2 [list A $urgent_n B $eco(armed_busy0)] Y $eco(urgent_way0)
 respin_gate $NOR2 [list A $urgent_n B $eco(armed_read12)] Y $eco(urgent_sure12)
@@ -629,32 +694,46 @@ for {set way 1} {$way < 4} {incr way} {
 }
 
 # The claim's gate reads the way match, which holds only for a scratchpad access, and there
-# core_store equals core_we.
-respin_gate $AO22 [list A1 $core_live A2 $eco(claim_any) B1 $core_live B2 $eco(claim_any)] Y $eco(core_claim_live)
+# core_store equals core_we: a read, or a core write that is not a full store to another row.
+respin_gate $AO22 [list A1 $core_live A2 $eco(claim_row) B1 $core_live B2 $eco(claim_row)] Y $eco(core_claim_live)
+respin_gate $NAND2 [list A $dma_reads_n B $eco(claim_store_n)] Y $eco(claim_row)
+respin_gate $NAND2 [list A $core_we B $eco(claim_full_n)] Y $eco(claim_store_n)
+respin_gate $NAND2 [list A $core_full B $eco(rows_differ)] Y $eco(claim_full_n)
+respin_gate $NAND2 [list A $eco(rows_low) B $eco(rows_high)] Y $eco(rows_differ)
+respin_gate $NOR2 [list A $eco(rows_pair0) B $eco(rows_pair1)] Y $eco(rows_low)
+respin_gate $NOR2 [list A $eco(rows_pair2) B $eco(rows_pair3)] Y $eco(rows_high)
+for {set pair 0} {$pair < 4} {incr pair} {
+    respin_gate $NAND2 [list A $eco(row_equal[expr {2 * $pair}]) B $eco(row_equal[expr {2 * $pair + 1}])] Y $eco(rows_pair$pair)
+}
+for {set bit 0} {$bit < 8} {incr bit} {
+    respin_gate $AO22 [list A1 $row(core,$bit) A2 $row(dma,$bit) B1 $row_n(core,$bit) B2 $row_n(dma,$bit)] Y $eco(row_equal$bit)
+}
+foreach {source net} $row_inverters {
+    respin_gate $INV [list A $source] Y $net
+}
 
 respin_gate $AO22 [list A1 $eco(dma_store_fast) A2 $eco(tight_n) B1 $eco(dma_store_fast) B2 $eco(tight_n)] Y \
     $eco(dma_store_tight)
-respin_gate $NAND2 [list A $eco(armed) B $store_room] Y $eco(tight_n)
+# One free entry is enough once armed, or beside a core request that is not a store.
+respin_gate $NAND2 [list A $eco(store_one) B $store_room] Y $eco(tight_n)
+respin_gate $NAND2 [list A $armed_n B $eco(store_request)] Y $eco(store_one)
+respin_gate $AO22 [list A1 $core_valid A2 $core_we B1 $core_valid B2 $core_we] Y $eco(store_request)
 
-# dma_armed, and armed with the core's data claim clear, or with a read of ways 1, 2 or 3
-respin_gate $INV [list A $eco(armed)] Y $eco(armed_n)
-respin_gate $NOR2 [list A $eco(armed_n) B $core_data_live(0)] Y $eco(armed_busy0)
+# dma_armed from its flop, and armed with the core's data claim clear, or with a read of ways 1, 2 or 3
+respin_gate $NOR2 [list A $armed_n B $core_data_live(0)] Y $eco(armed_busy0)
 for {set way 1} {$way < 4} {incr way} {
     respin_gate $AO22 [list A1 $eco(armed_drain) A2 $core_data_live_n($way) B1 $eco(armed_drain) B2 $core_data_live_n($way)] Y \
         $eco(armed_busy$way)
 }
-respin_gate $NOR2 [list A $eco(armed_n) B $dma_read12_n] Y $eco(armed_read12)
+respin_gate $NOR2 [list A $armed_n B $dma_read12_n] Y $eco(armed_read12)
 respin_gate $NAND2 [list A $eco(armed_drain) B $dma_read3] Y $eco(read3_armed_n)
 # A second copy of dma_armed for the drain's ways, whose loads lie apart from the others
-respin_gate $NAND2 [list A $state_n(dma_history2) B $eco(store_two_n)] Y $eco(armed_drain)
-respin_gate $NAND2 [list A $state_n(dma_history2) B $eco(store_two_n)] Y $eco(armed)
-respin_gate $NAND2 [list A $eco(history1_q) B $eco(dma_store_fast)] Y $eco(store_two_n)
+respin_gate $INV [list A $armed_n] Y $eco(armed_drain)
+respin_gate $INV [list A $armed_n] Y $eco(armed)
 
-# The DMA goes ahead after three cycles, or after two as a store beside a read or a core write
-respin_gate $NAND2 [list A $eco(dma_claim) B $eco(dma_store_fast)] Y $eco(dma_store_early)
-respin_gate $NOR2 [list A $dma_valid_n B $eco(history1_claim_n)] Y $eco(dma_claim)
-respin_gate $NAND2 [list A $eco(history1_q) B $eco(claim_any)] Y $eco(history1_claim_n)
-respin_gate $NAND2 [list A $dma_reads_n B $core_we_n] Y $eco(claim_any)
+# The armed flop's next state: the DMA's request is valid and was for two cycles, or for one as a store
+respin_gate $AO22 [list A1 $eco(dma_valid) A2 $eco(history1_q) B1 $eco(history1_next) B2 $eco(dma_store_fast)] Y \
+    $eco(armed_next)
 
 # dma_store again, from the header's registers in two gates, since the base's own arrives late
 respin_gate $AO22 [list A1 $eco(write_low) A2 $eco(store_low) B1 $eco(write_high) B2 $eco(store_high)] Y $eco(dma_store_fast)

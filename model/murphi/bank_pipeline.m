@@ -37,7 +37,9 @@ const
   -- request is then held, but for a write after one fewer only where it holds the DMA off (any
   -- request beside a merging write, a store beside a full write). A DMA entry that waited beside
   -- the core's read of way 1 in the cycle before, or beside a core store without room, drains
-  -- with the core's request held unless that request is a full store.
+  -- with the core's request held unless that request is a full store. Beside a core request that
+  -- is not a store a DMA store needs one free entry as well, and a full core store holds a full
+  -- DMA write off only on the DMA's row.
   RESPIN_A: false;
 
   -- 0 is the design. Any other value removes one rule, and the run must fail.
@@ -63,6 +65,7 @@ const
   --  20  DMA entries drain in program order with the core's entries of their way
   --  21  respin (a): the core's request is never held for a DMA entry
   --  22  respin (a): a DMA store needs one free entry before it goes ahead as well
+  --  23  respin (a): a full core store holds a full DMA write off on no row, its own included
   FAULT: 0;
 
   -- True keeps the core in the second run off the scratchpad word and checks that its traffic
@@ -629,7 +632,8 @@ begin
   -- DMA ROOM
   -- A DMA store keeps an entry free for a core store that enters beside it. Drains that no DMA
   -- request can hold back count as free entries: forced drains, and drains of a way that the
-  -- DMA does not read.
+  -- DMA does not read. With respin (a) one free entry is enough once the DMA goes ahead, or
+  -- beside a core request that is not a store.
   sureDrains := 0;
   for w: Way do
     drainOpen[w] := false;
@@ -650,7 +654,7 @@ begin
     end;
   end;
   dmaRoom := EntriesTaken() <= SB_ENTRIES - 2 + sureDrains | (FAULT = 10 & room) |
-             (RESPIN_A & (dmaArmed | FAULT = 22) & room);
+             (RESPIN_A & (dmaArmed | !(coreReq.valid & coreReq.store) | FAULT = 22) & room);
 
   dmaAllowed := dmaPending & spm1 & !dmaBlocked & !EngineHolds() & !engineUrgent &
                 !(dmaWrite & !dmaRoom);
@@ -673,7 +677,9 @@ begin
 
   -- A DMA access to a cache way gets its error without a grant. In the base any core access to
   -- way 1 holds a write with every strobe set off. It reads nothing, so with respin (a) only a
-  -- core store to way 1 holds it off.
+  -- core store to way 1 holds it off, and a full one only on the DMA's row (the core's word,
+  -- unless DMA_OWN_ROW): a full store to another row enters the buffer in the same cycle, and the
+  -- DMA's entry drains first.
   grantDma := false;
   if dmaPending & !spm1 then
     grantDma := true;
@@ -682,7 +688,8 @@ begin
       grantDma := true;
       dataUsed[1] := true;
     end;
-  elsif dmaAllowed & !(coreClaims & (coreReq.store | !RESPIN_A | FAULT = 19)) then
+  elsif dmaAllowed & !(coreClaims & ((coreReq.store & !(RESPIN_A & Full(coreReq) & (DMA_OWN_ROW | FAULT = 23))) |
+                                     !RESPIN_A | FAULT = 19)) then
     grantDma := true;
   end;
 
