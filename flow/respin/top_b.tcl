@@ -254,16 +254,16 @@ if {[dict size $inverted_requests] > 0} {
     set flush_open_east [spare_gate BUFx2_ASAP7_75t_L [list A $flush_open] Y respin_b_flush_open_east $east_points]
 }
 
-# The west partitions' gates stand by their pins and take the open flag through a spare buffer of
-# their own, for the same reason.
-set west_points [driver_point $flush_open]
+# The west partitions' gates stand by the grant logic that their requests reach, beside the free
+# count, and take the complement of the open flag from an inverter beside its NAND2.
+set west_parts {}
 foreach part {0 1 2 3} {
     if {![dict exists $registers "reserve_valid\[$part\]"] && [$block findInst u_part$part] ne "NULL"} {
-        lappend west_points [pin_point [[$block findInst u_part$part] findITerm reserve_valid]]
+        lappend west_parts $part
     }
 }
-if {[llength $west_points] > 1} {
-    set flush_open_west [spare_gate BUFx2_ASAP7_75t_L [list A $flush_open] Y respin_b_flush_open_west $west_points]
+if {[llength $west_parts] > 0} {
+    set flush_closed [spare_gate INVx1_ASAP7_75t_L [list A $flush_open] Y respin_b_flush_closed [driver_point $flush_open]]
 }
 
 foreach part {0 1 2 3} {
@@ -304,15 +304,17 @@ foreach part {0 1 2 3} {
             respin_fail "u_part$part has no net on reserve_valid or reserve_flush"
         }
         set loads [request_loads $valid $part]
-        # Both gates stand by the partition's pins, so that the partition drives only a short net and
-        # the AO22 drives the request's own route. Taken by the free count, the partition's
-        # reserve_flush drove 38.0 fF of wire to the inverter (486.6 ps from its clock pin) and the AO22
-        # 23.4 fF back, and setup missed by 114.5 ps into open_count (run top_respin_3).
-        set valid_pin [pin_point [$part_inst findITerm reserve_valid]]
-        set flush_pin [pin_point [$part_inst findITerm reserve_flush]]
-        set flush_n [spare_gate INVx1_ASAP7_75t_L [list A $flush] Y respin_b_part${part}_flush_n [list $flush_pin $valid_pin]]
-        set gated [spare_gate AO22x1_ASAP7_75t_L [list A1 $valid A2 $flush_n B1 $valid B2 $flush_open_west] Y \
-            respin_b_part${part}_reserve_valid [list $valid_pin $valid_pin [pin_centre $loads]]]
+        # Both gates stand by the request's loads, in the grant logic beside the free count, and read
+        # the flush flag in true form, on the partition's own route: by the partition's pins an inverter
+        # of the flag drove 22.1 fF of wire with 304 ps edges, and setup missed by 80.4 ps into the open
+        # count (a trial on top_route_16's top), and with the AO22 there as well it drove 16.0 fF of the
+        # request's route, -97.5 ps (run top_respin_6). The request stands unless it is a flush and the
+        # count is short: valid and not (flush and not open).
+        set points [list [pin_centre $loads] [pin_centre $loads] {*}[driver_point $flush_open]]
+        set flush_allowed [spare_gate NAND2xp5_ASAP7_75t_L [list A $flush B $flush_closed] Y \
+            respin_b_part${part}_flush_allowed $points]
+        set gated [spare_gate AO22x1_ASAP7_75t_L [list A1 $valid A2 $flush_allowed B1 $valid B2 $flush_allowed] Y \
+            respin_b_part${part}_reserve_valid $points]
     }
     foreach iterm $loads {
         respin_connect $iterm $gated
