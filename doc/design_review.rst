@@ -338,4 +338,10 @@ Six outcomes at the ports were found against the interface note and the requirem
      - Respin (a): core 0 requests rows 0 to 127 of scratchpad way 1 in every cycle, loads and narrow stores at random, 8,000 in all, while about 600 single-beat DMA writes of rows 128 to 255 come one at a time, 2 to 9 cycles apart. A write with every strobe set was refused for a core store to its way and then for want of an entry, since the merging stores kept the buffer nearly full; after three refusals the core was held although the write took no cycle of its way in S1, and its entry later drained in a forced drain. 129 writes were refused more than three cycles, and the core stalled 1,058 cycles more than alone for 761 uses of the way.
      - The DMA port's valid, recorded in three flops, counts the refused cycles. The core is held after three (two for a DMA store that the core's request holds off), a DMA store then needs one free entry, a forced drain gives way to a DMA access that reads, and a fourth flop drains a waiting DMA entry with the core held one cycle. In the respin a write with every strobe set is claimed only by a core store.
      - respin (a)'s ``+test=respin_a`` and ``+test=respin_a_writes``, which count stalled cycles for each use of the way; the pipeline model
-     - no write refused more than three cycles and one stalled cycle for each use beside loads and narrow stores (745 for 745); misses stand in the plan's respin (a) table (2 stalled cycles for one use of a write with every strobe set beside loads and full stores, 2 cycles running beside narrow stores). The model's smallest passing bounds are a DMA wait of 3, a core hold of 2 and an entry wait of 1 with the DMA on its own rows
+     - no write refused more than three cycles and one stalled cycle for each use beside loads and narrow stores (745 for 745); 2 cycles running beside narrow stores stand in the plan's respin (a) table as a miss, and 2 stalled cycles for one use of a write with every strobe set beside loads and full stores are row D11. The model's smallest passing bounds are a DMA wait of 3, a core hold of 2 and an entry wait of 1 with the DMA on its own rows
+   * - D11
+     - serious
+     - Respin (a): way 1 of partition 3 is scratchpad; core 3 requests rows 0 to 127 of it in every cycle, loads and full stores at random, 3,000 in all, while the DMA writes rows 128 to 239 in 16-beat bursts with every strobe set, each after the previous one's response. A full core store claimed the way against the write, a write beside a core load needed two free entries, and after two refusals the core's full store was held for a write that reads nothing in S1, whose entry then drained in a later stolen cycle: 497 stalled cycles for 496 beats, none without the DMA. Separately, respin (a) missed setup by 420.7 ps on the spare chain from the DMA header's way through the store flag and the armed gates into the drains (``l1d_part_respin_11``).
+     - A full core store claims the way against a full DMA write only on the DMA's row (a compare of the core's and the DMA's rows in S1); a DMA store needs two free entries only beside a core store; the armed state is a flop of its own, set from the history and the store flag in the cycle before.
+     - respin (a)'s ``+test=respin_a`` (its ``respin_a_bursts`` case, alone ``+test=respin_a_bursts``); the pipeline model's respin runs and its fault 23 (no claim on the DMA's own row)
+     - passes, 608 stalled cycles for 608 beats; fails before the change (497 for 496); every other respin (a) figure is unchanged or better; fault 23 ends in "load did not return the latest store"

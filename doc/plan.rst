@@ -847,9 +847,9 @@ Change (a) awaits a customer's approval of the DMA's worst-case latency, and cha
 Respin (a)
 ~~~~~~~~~~
 
-A DMA request stays in S1 until it is granted, so three flops that record the DMA port's valid (``dma_history``) count its refused cycles without reading the grant. After three refused cycles any core request is held in S1 until the DMA is granted. A DMA store goes ahead after two, but only where the core's request really holds it off: any core request beside a write that merges, and a core store beside a write with every strobe set. Going ahead one cycle early keeps a core store granted in the third cycle from taking the entry that the DMA needs. While the DMA is about to go ahead, a forced drain gives way to a DMA access that reads, and a DMA store needs only one free entry, since a core store beside it is held.
+A DMA request stays in S1 until it is granted, and the DMA port takes no new request in the cycle after a grant, so three flops that record the DMA port's valid (``dma_history``) count its refused cycles without reading the grant. After three refused cycles any core request is held in S1 until the DMA is granted. A DMA store goes ahead after two, but only where the core's request really holds it off: any core request beside a write that merges, and a core store beside a write with every strobe set. Going ahead one cycle early keeps a core store granted in the third cycle from taking the entry that the DMA needs. The armed state (three refused cycles, or two for a store) is a flop of its own (``dma_armed``), set from the history and the request's store flag in the cycle before, so that the drains and the core's request read it from a register. While the DMA is armed, a forced drain gives way to a DMA access that reads, and a DMA store needs only one free entry, since a core store beside it is held.
 
-In the respin a write with every strobe set is claimed only by a core store, so it is granted beside core loads. A full core store is still a claim, because a DMA write and a core store to one row in the same cycle would forward the DMA's bytes but leave the core's in the macro. A fourth flop (``entry_wait``) drains a waiting DMA entry with the core held for one cycle, either after the entry has waited one cycle beside the core's read of the DMA's way, or at once beside a core store that finds no free entry, when the way would otherwise stay idle. A core full store is never held for this, since it leaves the way free for the drain.
+In the respin a write with every strobe set is claimed only by a core store, so it is granted beside core loads, and a full core store claims it only on the DMA's own row: a full core store to another row enters the buffer in the same cycle, and the DMA's entry drains first. On the DMA's row the claim stays, because a DMA write and a core store to one row in the same cycle would forward the DMA's bytes but leave the core's in the macro (the pipeline model's fault 23). A DMA store needs two free entries only beside a core request that is a store; beside a load one is enough. A fifth flop (``entry_wait``) drains a waiting DMA entry with the core held for one cycle, either after the entry has waited one cycle beside the core's read of the DMA's way, or at once beside a core store that finds no free entry, when the way would otherwise stay idle. A core full store is never held for this, since it leaves the way free for the drain.
 
 The bench measures each DMA access to way w of partition 0 against the same core stream without it (``+test=respin_a`` of ``make respin-a-bench``). Refused cycles are the access's latency over that of the access alone. Stalled cycles are cycles in which the stream's responses fall behind its run alone, counted for each use of the way by the DMA: a read and a write with every strobe set use it once, a write with some strobes clear twice (it reads its word, and the data macros have no byte enables). A write's response leaves when its entry is written, so its refused cycles do not include the drain. ``+test=respin_a_writes`` runs 8,000 loads and narrow stores with about 600 single-beat writes beside them. The figures are from ten seeds, which give the same worst values.
 
@@ -867,7 +867,7 @@ The bench measures each DMA access to way w of partition 0 against the same core
      - 2 / 1 / 1
    * - loads and full stores
      - 3 / 1 / 1
-     - 2 / 2 / 1
+     - 0 / 1 / 1
      - 2 / 1 / 1
    * - loads and narrow stores
      - 3 / 1 / 2
@@ -878,9 +878,11 @@ The bench measures each DMA access to way w of partition 0 against the same core
      - 1 / 1 / 1
      - 2 / 1 / 1
 
-Each entry gives refused cycles, stalled cycles for each use of the way, and the longest stall in cycles running. Requirement 6a allows three, one and one. Two figures miss. Beside loads and full stores, three core stores in a row can refuse a write with every strobe set, and the hold then falls on a core full store, whose cycle left the way free anyway, so that hold buys nothing; only a compare of the core's and the DMA's rows in S1 would avoid it. Beside narrow stores, the core's own forced drain for its merging stores often falls in the cycle right after the DMA's, so two stalled cycles run together, although the stream still loses exactly one cycle for each use. Both stand in the sign-off configuration's goals and ``signoff/pending``. A DMA access to the row of a core store still in the buffer waits for that store, as in the base (4 refused cycles, no goal).
+Each entry gives refused cycles, stalled cycles for each use of the way, and the longest stall in cycles running. Requirement 6a allows three, one and one. ``+test=respin_a`` also runs DMA write bursts with every strobe set beside loads and full stores at random (``respin_a_bursts``: partition 3, way 1, 3,000 core requests, 16-beat bursts to rows 128 to 239 while more than 300 requests remain): the core stalls 608 cycles for 608 beats, and none without the DMA. Beside loads and narrow stores 600 single writes cost exactly one stalled cycle for each use (724 to 771 uses over the ten seeds), none refused more than three cycles. One figure misses: beside narrow stores, the core's own forced drain for its merging stores often falls in the cycle right after the DMA's, so two stalled cycles run together, although the stream still loses exactly one cycle for each use. It stands in the sign-off configuration's goals (``bench_max_core_stall_run``) and ``signoff/pending``. A DMA access to the row of a core store still in the buffer waits for that store, as in the base (4 refused cycles, no goal).
 
-The change takes spare cells only (``flow/respin/part_a.tcl``): 56 on the partitions of runs ``top_route_15`` and ``top_route_16``, four scan flops and 52 gates (18 AO22, 14 NOR2, 14 NAND2, 5 inverters and a buffer), mostly from the groups beside the arbiter and the store buffer. The RTL's new logic maps to 31 gates. The script's other gates make base signals in the polarity or at the place that the flat netlist does not offer, such as the header's way read through two inverters and a buffered copy of the DMA port's valid. The held core request replaces ``core_valid`` at the core's grant and its live request, the armed forced drain replaces ``drain_urgent`` at the drain's grant and sure drains, the DMA's store request is gated for the one-entry rule at ``dma_allowed``, and the core's claim on a DMA write that reads nothing is taken from the core's store alone. The counter reads only flops and the DMA port's valid, so nothing in the change reads ``dma_grant``, ``core_grant`` or ``drain_data_grant``.
+The change takes spare cells only (``flow/respin/part_a.tcl``): 74 on the partitions of runs ``top_route_16`` and ``top_route_17``, five scan flops and 69 gates (29 AO22, 18 NAND2, 15 NOR2, 6 inverters and a buffer), mostly from the groups beside the arbiter. The row compare takes 15 of them (an AO22 for each bit, from the base's nets of both polarities, and a NAND2 and NOR2 tree). The script's other gates make base signals in the polarity or at the place that the flat netlist does not offer, such as the header's way read through two inverters and a buffered copy of the DMA port's valid. The held core request replaces ``core_valid`` at the core's grant and its live request, the armed forced drain replaces ``drain_urgent`` at the drain's grant and sure drains, the DMA's store request is gated for the one-entry rule at ``dma_allowed``, and the core's claim on a DMA write that reads nothing is taken from the core's store and the row compare. The counter and the armed state read only flops and the DMA port's valid, so nothing in the change reads ``dma_grant``, ``core_grant`` or ``drain_data_grant``.
+
+Setup still misses: by 464.0 ps on ``top_route_17``'s partition (run ``l1d_part_respin_13``; its ``clocks`` fails on the base's port skew) and by 423.0 ps on ``top_route_16``'s (run ``l1d_part_respin_12``); every other check but ``goals`` and ``record`` passes on both, ``equiv`` among them. The worst paths now run from the core's issue pointer through the S1 mux of the request's write and full flags into the entry rule (four spare gates), the held core request, the arbiter's drain and room logic, the gated store term of ``dma_allowed`` (one more spare gate) and the DMA's address into the data macros. In the base, ``core_valid`` has 96.7 ps of slack and the S1 flags ``core_we`` and ``core_full`` 79 ps and 84 ps (the flow's own timing of ``top_route_16``'s partition), and a path that passes both the held request and the gated store term has about 74 ps for the two spare gates and their wires. A rule whose held request and store term read only flops would still need two spare gates on that path; the budget of 100 ps for the grant path (section Budgets), which that base misses by 3.3 ps, was set for one, so the respin needs a base with more slack there, which has not been made.
 
 Respin (b)
 ~~~~~~~~~~
@@ -895,8 +897,8 @@ The base grants a flush entry whenever one entry is open, and with that threshol
      - count
      - function
    * - NAND2xp5
-     - 3
-     - open count bits 6 and 3, bits 5 and 4, and the comparison with 5
+     - 5
+     - open count bits 6 and 3, bits 5 and 4, and the comparison with 5; for each west request, its flush flag and the complement of the open flag
    * - NOR2xp33
      - 1
      - bits 6 to 3 all zero
@@ -904,10 +906,10 @@ The base grants a flush entry whenever one entry is open, and with that threshol
      - 5
      - bits 2 to 0 below five, and the gate of each request
    * - INVx1
-     - 2
-     - the flush flag of each west request
+     - 1
+     - the complement of the open flag, for the west requests
    * - BUFx2
-     - 2
-     - the open flag for the east requests, and for the west ones
+     - 1
+     - the open flag for the east requests
 
-That is 13 cells, from the full groups nearest the free count (the group placed there for this respin among them), for the east requests from the groups beside their inverters, and for a west request, its inverter and AO22 from the groups by the partition's pins, so that the partition drives a short net and the AO22 the request's own route (taken by the free count, ``u_part2``'s ``reserve_flush`` drove 38.0 fF of wire and setup missed by 114.5 ps, run ``top_respin_3``) (a dry run of the choice, without routing, on the top's global-routed database of run top_route_9 took the AO22 of ``spare_109`` at (56.8, 278.9) um for partition 1 and of ``spare_78`` at (67.1, 236.5) um for partition 3, beside their inverters, with the buffer of ``spare_109``).
+That is 13 cells: the compare from the full groups nearest the free count (the group placed there for this respin among them), the east requests' gates from the groups beside their inverters, and each west request's NAND2 and AO22 from the groups by the request's loads in the grant logic, which read the partition's own ``reserve_flush`` route in true form. Earlier placements of the west gates missed setup into the open count: by the partitions' pins, with the open flag on a spare buffer and 190 um of wire, the AO22 of ``u_part2`` drove 16.0 fF of the request's route (-97.5 ps, run ``top_respin_6``); with an inverter of the flush flag by the pins and the AO22 by the loads, the inverter drove 22.1 fF with 304 ps edges (-80.4 ps, a trial on ``top_route_16``'s top); with both by the free count, ``u_part2``'s ``reserve_flush`` drove 38.0 fF of wire (-114.5 ps, run ``top_respin_3``). The present placement gave +14.8 ps at the open count's endpoints in the flow's own timing of the same trial.

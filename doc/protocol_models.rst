@@ -151,7 +151,8 @@ What we found:
 - DMA entries must drain ahead of the core's entries of their way (fault 20). In program order the cycle in which the core is held for the entry drains the core's older entry of way 1 instead, and the DMA's entry waits past ``ENTRY_WAIT``.
 - With the present rule a waiting DMA entry drains within one cycle in both respin runs (``ENTRY_WAIT`` 1), also behind the DMA's own reads of its way, which the rule before let it wait for without a bound we could find.
 - Without the wait for stores to the DMA's row (fault 9), a DMA access granted while a narrow store is in S2 or the store buffer reads the word without the store's byte, and a DMA write is overwritten by the stale bytes that the store merged.
-- Without the stall of a core store in S1 until an entry is free (fault 16) no check fails at these sizes, in the base or with the respin: a drain forced at ``DRAIN_AHEAD`` core entries keeps an entry free, and the respin holds such a drain back only for a DMA access that reads, while the core's request is held. The rule stays in the design, and fault 16 is recorded as a run that passes.
+- Without the stall of a core store in S1 until an entry is free (fault 16) the respin's run overflows the buffer: a DMA store beside a core request that is not a store takes the last free entry (row D11 of the design review), and the core's own room test is then what keeps its next store out. Before row D11 no check failed at these sizes, since a DMA store kept an entry free for the core beside any core request.
+- With the respin a full core store and a full DMA write to other rows enter the buffer in one cycle. On the DMA's own row the core's store must still hold the write off: without that claim (fault 23) a core load after both returns the DMA's bytes, which the buffer forwards, while the DMA's entry drains first and the macro keeps the core's.
 - With the respin a DMA write that goes ahead must find one free entry before the core is held for it. Granted on the core's rule instead (fault 22), the write and a core store overflow the buffer.
 - A DMA write must leave an entry free for a core store that enters beside it (fault 10). Granted with one entry free, a DMA write and a core store go through S2 together, and the buffer overflows (14 steps, without the respin).
 - A drain that the buffer does not force must give way only to a DMA access that the core's claim does not hold off (fault 14). Otherwise a full store to the scratchpad word, which claims way 1 without reading it, keeps a DMA read off, and the drain of way 1 waits for nothing (5 steps).
@@ -370,9 +371,9 @@ Each entry removes one rule. The table gives the check that caught it, the state
    * - pipeline
      - 16
      - a core store waits in S1 for a free entry (with respin (a))
-     - none (passes)
+     - store buffer overflow
+     - 534,157
      - not recorded
-     - 
    * - pipeline
      - 17
      - a DMA store counts the sure drains of its cycle as free entries (``bank_pipeline_line_stores``)
@@ -408,6 +409,12 @@ Each entry removes one rule. The table gives the check that caught it, the state
      - respin (a): a DMA write that goes ahead needs one free entry
      - store buffer overflow
      - not recorded
+     - not recorded
+   * - pipeline
+     - 23
+     - respin (a): a full core store holds a full DMA write off on the DMA's row
+     - load did not return the latest store
+     - 608,031
      - not recorded
 
 Scenarios for the bench
