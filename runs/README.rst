@@ -568,3 +568,66 @@ at the top on the partition's abstract, so they are estimates.
      - 0
      - 2 (sign-off ``routing``: the base's 2 shorts)
      - 13 spare gates
+   * - ``top_route_17``
+     - partition
+     - the three ECO rounds again with the flow of ``e7530b8`` (port registers found by their pins, setup moves to later leaves) on ``top_route_16``'s routed partition; sign-off FAIL: ``clocks`` (port skew 59.6 ps, no pending row then), ``slack`` (4 endpoints from ``out_ready``) and ``record`` open, 26 checks pass
+     - -8.8 (sign-off)
+     - -30.2 (sign-off)
+     - +5.4 (sign-off, FF)
+     - 0
+     - 0 (sign-off)
+     - 29,409 cells, 4,162.7 um2 at the final stage
+   * - ``top_route_17b``
+     - partition
+     - ``top_route_17``'s first round, then the later rounds with a port reach of 25 um (commit ``462d783``, not kept); sign-off: setup and hold pass, ``clocks`` fails (port skew 60.3 ps); not taken as the base
+     - +9.3 (sign-off)
+     - 0 (sign-off)
+     - +6.0 (sign-off, FF)
+     - 0
+     - 0 (sign-off)
+     - 29,430 cells, 4,164.1 um2 at the final stage
+   * - ``l1d_part_respin_12``
+     - partition, respin (a)
+     - respin (a) of row D11 (``ada26f9``) on ``top_route_16``'s partition, 74 spare cells, 0 routing violations; sign-off OPEN: ``slack``, ``goals`` (stall run 2) and ``record``, ``equiv`` and 26 more checks pass
+     - -423.0 (sign-off)
+     - -62,760 (sign-off)
+     - +5.2 (sign-off, FF)
+     - 0
+     - 0 (sign-off)
+     - 74 spare cells
+   * - ``l1d_part_respin_13``
+     - partition, respin (a)
+     - respin (a) of row D11 (``a59e33e``) on ``top_route_17``'s partition, 74 spare cells, 0 routing violations; sign-off: ``clocks`` (the base's port skew), ``slack``, ``goals`` and ``record``
+     - -464.0 (sign-off)
+     - -72,970 (sign-off)
+     - +5.6 (sign-off, FF)
+     - 0
+     - 0 (sign-off)
+     - 74 spare cells
+   * - ``top_route_17``
+     - top
+     - the four ECO rounds, the routing clean-up, corner repair and final stage again with the flow of ``e7530b8`` on ``top_route_16``'s routed top and ``top_route_17``'s partition; sign-off fails ``slack`` (hold, 3 scan inputs), ``clocks`` (port skew 56.9 ps), ``routing`` and ``drc`` (1 corner spacing), ``lvs`` (wells row) and ``levels``; setup passes, 0 shorts; ``make signoff-checks`` misses ``flat-timing`` and ``check-targets``
+     - +1.8 (sign-off)
+     - 0 (sign-off)
+     - -12.1 (sign-off, FF)
+     - 0
+     - 1 (sign-off ``routing``: 1 corner spacing)
+     - 38,747 cells, 5,850.1 um2 at the final stage
+   * - ``top_respin_7``
+     - top, respin (b)
+     - trial of respin (b)'s script on ``top_route_16``'s top, routed and extracted by the flow and timed there, no sign-off: the west gates by the request's loads
+     - +14.8 at the open count (flow)
+     -
+     -
+     - 0
+     - 0 (routing step)
+     - 13 spare gates
+   * - ``top_respin_8``
+     - top, respin (b)
+     - respin (b) (``a59e33e``) on ``top_route_17``'s top, 13 spare gates, 0 routing violations of its own; setup passes; sign-off fails ``drc`` and ``levels``, ``slack``, ``clocks``, ``routing``, ``lvs`` and ``record`` open, the misses the base's
+     - +3.1 (sign-off)
+     - 0 (sign-off)
+     - -11.7 (sign-off, FF)
+     - 0
+     - 1 (sign-off ``routing``: the base's corner spacing)
+     - 13 spare gates
