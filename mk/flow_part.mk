@@ -100,7 +100,10 @@ $(PART_BUILD)/7_route.spef: $(PART_BUILD)/stamps/extract
 # rounds: the second works on the first's extracted database, where the first round's new nets have
 # their real wires.
 PART_ECO_RULES := flow/part/eco_rules.tcl
+PART_ECO_LATE_RULES := flow/part/eco_rules_late.tcl
 PART_ECO = ECO_RULES=$(PART_ECO_RULES) $(subst timeout 1800,timeout 3600,$(subst -threads 4,-threads 8,$(PART_OPENROAD)))
+# The rounds after the first read the late rules, which include the first round's.
+PART_ECO_LATE = ECO_RULES=$(PART_ECO_LATE_RULES) $(subst timeout 1800,timeout 3600,$(subst -threads 4,-threads 8,$(PART_OPENROAD)))
 $(PART_BUILD)/stamps/eco1: $(PART_BUILD)/7_route.odb $(PART_BUILD)/7_route.spef PART_FORCE
 	$(call part_stamp,$(PART_BUILD)/7_route.odb $(PART_BUILD)/7_route.spef flow/common/eco.tcl $(PART_ECO_RULES) flow/common/held_route.tcl flow/common/clock_tree.tcl flow/common/ports.tcl flow/common/figures.tcl $(PART_SETUP))
 
@@ -125,16 +128,16 @@ $(PART_BUILD)/stamps/eco: $(PART_BUILD)/7_eco1.odb PART_FORCE
 	$(call part_stamp,$(PART_BUILD)/7_eco1.odb,one round)
 else
 $(PART_BUILD)/stamps/eco: $(PART_BUILD)/$(PART_ECO_PREV).odb $(PART_BUILD)/$(PART_ECO_PREV).spef PART_FORCE
-	$(call part_stamp,$(PART_BUILD)/$(PART_ECO_PREV).odb $(PART_BUILD)/$(PART_ECO_PREV).spef flow/common/eco.tcl $(PART_ECO_RULES) flow/common/held_route.tcl flow/common/clock_tree.tcl flow/common/ports.tcl flow/common/figures.tcl $(PART_SETUP))
+	$(call part_stamp,$(PART_BUILD)/$(PART_ECO_PREV).odb $(PART_BUILD)/$(PART_ECO_PREV).spef flow/common/eco.tcl $(PART_ECO_RULES) $(PART_ECO_LATE_RULES) flow/common/held_route.tcl flow/common/clock_tree.tcl flow/common/ports.tcl flow/common/figures.tcl $(PART_SETUP))
 endif
 
 $(PART_BUILD)/stamps/eco2: $(PART_BUILD)/7_eco1.odb $(PART_BUILD)/7_eco1.spef PART_FORCE
-	$(call part_stamp,$(PART_BUILD)/7_eco1.odb $(PART_BUILD)/7_eco1.spef flow/common/eco.tcl $(PART_ECO_RULES) flow/common/held_route.tcl flow/common/clock_tree.tcl flow/common/ports.tcl flow/common/figures.tcl $(PART_SETUP))
+	$(call part_stamp,$(PART_BUILD)/7_eco1.odb $(PART_BUILD)/7_eco1.spef flow/common/eco.tcl $(PART_ECO_RULES) $(PART_ECO_LATE_RULES) flow/common/held_route.tcl flow/common/clock_tree.tcl flow/common/ports.tcl flow/common/figures.tcl $(PART_SETUP))
 
 $(PART_BUILD)/7_eco2.odb: $(PART_BUILD)/stamps/eco2
 	rm -f $@
 	ECO_FROM=7_eco1 ECO_TO=7_eco2 ECO_DRC_REPORT=$(PART_BUILD)/reports/7_eco1_drc.rpt \
-	    sh flow/common/eco_round.sh $(PART_BUILD)/logs/7_eco2.log env $(PART_ECO)
+	    sh flow/common/eco_round.sh $(PART_BUILD)/logs/7_eco2.log env $(PART_ECO_LATE)
 
 $(PART_BUILD)/stamps/extract_eco2: $(PART_BUILD)/7_eco2.odb PART_FORCE
 	$(call part_stamp,$(PART_BUILD)/7_eco2.odb flow/common/extract.tcl $(PART_SETUP))
@@ -145,7 +148,7 @@ $(PART_BUILD)/7_eco2.spef: $(PART_BUILD)/stamps/extract_eco2
 $(PART_BUILD)/7_eco.odb: $(PART_BUILD)/stamps/eco
 	rm -f $@
 	$(if $(filter 1,$(PART_ECO_ROUNDS)),cp $(PART_BUILD)/7_eco1.odb $@,ECO_FROM=$(PART_ECO_PREV) ECO_TO=7_eco \
-	    ECO_DRC_REPORT=$(PART_BUILD)/reports/$(PART_ECO_PREV)_drc.rpt sh flow/common/eco_round.sh $(PART_BUILD)/logs/7_eco.log env $(PART_ECO))
+	    ECO_DRC_REPORT=$(PART_BUILD)/reports/$(PART_ECO_PREV)_drc.rpt sh flow/common/eco_round.sh $(PART_BUILD)/logs/7_eco.log env $(PART_ECO_LATE))
 
 $(PART_BUILD)/stamps/final: $(PART_BUILD)/7_eco.odb PART_FORCE
 	$(call part_stamp,$(PART_BUILD)/7_eco.odb flow/common/final.tcl flow/common/clock_tree.tcl flow/common/figures.tcl $(PART_SETUP))

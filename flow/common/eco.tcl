@@ -790,6 +790,7 @@ if {![info exists eco_port_reach_um]} {
 # registers at the end of the gate's three buffer levels; a BUFx12f there took 14.3 ps off them (timed
 # on that run's final database and extraction).
 set eco_port_leaf_cell BUFx12f_ASAP7_75t_L
+set eco_port_leaf_gain_ps 1.0
 # A leaf net takes at most eco_port_leaf_take moved registers: the leaf's arrival is read before the
 # move, and on l1d_part_route_10 the first round put 23 registers on clock_split_2 (a BUFx4 with one
 # register, at 299.7 ps), whose registers then came at 352.5 ps.
@@ -925,7 +926,7 @@ proc eco_on_tree {net port} {
 
 proc eco_port_late_registers {{repair_follows 0}} {
     global eco_port_late_ps eco_port_window_ps eco_port_reach_um eco_port_leaf_cell eco_port_leaf_take
-    global eco_port_hold_guard eco_skew_keep_ps eco_setup_margin
+    global eco_port_leaf_gain_ps eco_port_hold_guard eco_skew_keep_ps eco_setup_margin
     global eco_gate_buffer eco_gate_step_ps
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
@@ -935,6 +936,7 @@ proc eco_port_late_registers {{repair_follows 0}} {
     set sized 0
     set taken [dict create]
     set delayed 0
+    set tried [dict create]
     foreach clock_object [all_clocks] {
         set clock [get_full_name $clock_object]
         set port [get_full_name [lindex [get_property $clock_object sources] 0]]
@@ -986,10 +988,23 @@ proc eco_port_late_registers {{repair_follows 0}} {
                         $name $arrival $mean [$leaf getName] $master]
                     continue
                 }
+                if {[dict exists $tried [$leaf getName]]} continue
+                dict set tried [$leaf getName] 1
+                # The larger cell loads the gate's buffer ahead of it more: on top_route_17 the first
+                # round sized 53 leaves of the core port's entries from BUFx12 to BUFx12f, and those
+                # registers came 6 to 7 ps later than before. The size stays only where the timer
+                # reads the register at least eco_port_leaf_gain_ps earlier with it.
                 replace_cell [get_cells [$leaf getName]] $eco_port_leaf_cell
+                set sized_arrival [clock_mean_arrival [list $clock_pin]]
+                if {$sized_arrival > $arrival - $eco_port_leaf_gain_ps} {
+                    replace_cell [get_cells [$leaf getName]] $master
+                    puts [format "eco: port register %s at %.1f ps (mean %.1f), gated leaf %s kept as %s (%.1f ps as %s)" \
+                        $name $arrival $mean [$leaf getName] $master $sized_arrival $eco_port_leaf_cell]
+                    continue
+                }
                 incr sized
-                puts [format "eco: port register %s at %.1f ps (mean %.1f), gated leaf %s from %s to %s" \
-                    $name $arrival $mean [$leaf getName] $master $eco_port_leaf_cell]
+                puts [format "eco: port register %s at %.1f ps (mean %.1f), gated leaf %s from %s to %s (%.1f ps)" \
+                    $name $arrival $mean [$leaf getName] $master $eco_port_leaf_cell $sized_arrival]
                 continue
             }
             # A port register as early is moved as well: on top_route_9 the top's reset register

@@ -1,0 +1,10 @@
+# The partition's rules for the ECO rounds after the first: those of flow/part/eco_rules.tcl, and a
+# wider reach for port registers that miss setup. The first round keeps its own file, so that its
+# result stands when only these rules change.
+source flow/part/eco_rules.tcl
+
+# On the partition of run top_route_17 the second round moved most of the outbound registers behind
+# out_ready to leaves 4 to 11 um away, three to a leaf, and left u_miss.out_data[42], [45], [54] and
+# [79] with no later leaf that had room within 15 um; the final stage had them 5.8 to 7.7 ps short of
+# setup. A port register may move to a later leaf within 25 um in these rounds.
+set eco_port_skew_reach_um 25.0
