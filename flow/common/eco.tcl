@@ -886,6 +886,36 @@ proc eco_port_registers {} {
 }
 
 # The clock gate whose output reaches a clock net through tree buffers and inverters, or "".
+# The nets of a clock gate's subtree that clock registers, reached from its output through buffers
+# only: a dict from net name to the registers' mean arrival and the driver's place (database units).
+proc eco_gate_leaves {gate} {
+    set leaves [dict create]
+    set output [$gate findITerm GCLK]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} { return $leaves }
+    set queue [list [$output getNet]]
+    while {[llength $queue]} {
+        set net [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        set sinks {}
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {[regexp {^BUF} [[$inst getMaster] getName]]} {
+                set next [$inst findITerm Y]
+                if {$next ne "NULL" && [$next getNet] ne "NULL"} { lappend queue [$next getNet] }
+            } elseif {[eco_is_register $inst] && [[$iterm getMTerm] getName] eq "CLK"} {
+                lappend sinks $iterm
+            }
+        }
+        if {![llength $sinks]} continue
+        set driver [eco_driver $net]
+        if {$driver eq ""} continue
+        lassign [[$driver getInst] getLocation] x y
+        dict set leaves [$net getName] [list [clock_mean_arrival $sinks] $x $y]
+    }
+    return $leaves
+}
+
 proc eco_clock_gate_of {net} {
     for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
         set driver [eco_driver $net]
@@ -937,6 +967,7 @@ proc eco_port_late_registers {{repair_follows 0}} {
     set taken [dict create]
     set delayed 0
     set tried [dict create]
+    set gate_leaves [dict create]
     foreach clock_object [all_clocks] {
         set clock [get_full_name $clock_object]
         set port [get_full_name [lindex [get_property $clock_object sources] 0]]
@@ -978,6 +1009,54 @@ proc eco_port_late_registers {{repair_follows 0}} {
                 }
                 if {$arrival <= $mean + $eco_port_late_ps} continue
                 incr late
+                # First another leaf of the same gate's subtree, within the window and the reach: on
+                # top_route_17 the late entry registers of the core port hung on a leaf split below
+                # a leaf of their gate (clock_split_6_buffer, 63.5 ps at SS), whose parent net came
+                # near the mean.
+                set gate [eco_clock_gate_of $net]
+                if {$gate ne ""} {
+                    if {![dict exists $gate_leaves [$gate getName]]} {
+                        dict set gate_leaves [$gate getName] [eco_gate_leaves $gate]
+                    }
+                    lassign [$inst getLocation] rx ry
+                    set hold_room 1e30
+                    if {$eco_port_hold_guard && !$repair_follows} {
+                        set hold {}
+                        foreach iterm [$inst getITerms] {
+                            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+                                lappend hold [get_property [eco_timer_pin $iterm] slack_min]
+                            }
+                        }
+                        set hold [eco_worst $hold]
+                        if {$hold < 1e20} {
+                            set hold_room [expr {$hold - $eco_skew_keep_ps}]
+                        }
+                    }
+                    set best ""
+                    set best_distance inf
+                    dict for {leaf_name entry} [dict get $gate_leaves [$gate getName]] {
+                        lassign $entry leaf_arrival lx ly
+                        if {$leaf_name eq [$net getName]} continue
+                        if {abs($leaf_arrival - $mean) > $eco_port_window_ps} continue
+                        if {$arrival - $leaf_arrival > $hold_room} continue
+                        if {[dict exists $taken $leaf_name] && [dict get $taken $leaf_name] >= $eco_port_leaf_take} continue
+                        set distance [expr {(abs($lx - $rx) + abs($ly - $ry)) / double($dbu)}]
+                        if {$distance <= $eco_port_reach_um && $distance < $best_distance} {
+                            set best $leaf_name
+                            set best_distance $distance
+                        }
+                    }
+                    if {$best ne ""} {
+                        $clock_pin disconnect
+                        $clock_pin connect [$block findNet $best]
+                        dict incr taken $best
+                        incr moved
+                        puts [format "eco: port register %s from %s (%.1f ps) to %s (%.1f ps, %.1f um) of gate %s, %s mean %.1f ps" \
+                            $name [$net getName] $arrival $best \
+                            [lindex [dict get $gate_leaves [$gate getName] $best] 0] $best_distance [$gate getName] $clock $mean]
+                        continue
+                    }
+                }
                 set driver [eco_driver $net]
                 if {$driver eq ""} continue
                 set leaf [$driver getInst]
