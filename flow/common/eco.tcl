@@ -907,6 +907,13 @@ proc eco_gate_leaves {gate} {
                 lappend sinks $iterm
             }
         }
+        # A net of buffers alone is read at their inputs: on top_route_17 the entries' late leaves
+        # hung below such nets of their gate, which came near the mean.
+        if {![llength $sinks]} {
+            foreach iterm [$net getITerms] {
+                if {[$iterm isInputSignal]} { lappend sinks $iterm }
+            }
+        }
         if {![llength $sinks]} continue
         set driver [eco_driver $net]
         if {$driver eq ""} continue
@@ -1032,6 +1039,14 @@ proc eco_port_late_registers {{repair_follows 0}} {
                             set hold_room [expr {$hold - $eco_skew_keep_ps}]
                         }
                     }
+                    # The register's own setup slack pays for the earlier edge.
+                    set capture {}
+                    foreach iterm [$inst getITerms] {
+                        if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] in {D SI} && [$iterm getNet] ne "NULL"} {
+                            lappend capture [get_property [eco_timer_pin $iterm] slack_max]
+                        }
+                    }
+                    set capture [eco_worst $capture]
                     set best ""
                     set best_distance inf
                     dict for {leaf_name entry} [dict get $gate_leaves [$gate getName]] {
@@ -1039,6 +1054,7 @@ proc eco_port_late_registers {{repair_follows 0}} {
                         if {$leaf_name eq [$net getName]} continue
                         if {abs($leaf_arrival - $mean) > $eco_port_window_ps} continue
                         if {$arrival - $leaf_arrival > $hold_room} continue
+                        if {$capture < 1e20 && $capture - ($arrival - $leaf_arrival) < $eco_setup_margin} continue
                         if {[dict exists $taken $leaf_name] && [dict get $taken $leaf_name] >= $eco_port_leaf_take} continue
                         set distance [expr {(abs($lx - $rx) + abs($ly - $ry)) / double($dbu)}]
                         if {$distance <= $eco_port_reach_um && $distance < $best_distance} {
