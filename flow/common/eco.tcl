@@ -535,6 +535,7 @@ proc eco_clock_repeaters {} {
             set name eco_clock_[incr index]
             lassign [eco_midpoint_buffer $net [list $iterm] $eco_clock_repeater $name] - new_net
             $new_net setSigType CLOCK
+            lappend ::eco_changed_clock_nets $new_net
             puts [format "eco: clock buffer %s ahead of %s, %.1f um from its driver, edge %.1f ps" \
                 $name [[$iterm getInst] getName] $reach $edge]
         }
@@ -606,6 +607,7 @@ proc eco_clock_pin_buffers {clock_pin cell names} {
             error "eco: no buffer was inserted ahead of [[$clock_pin getInst] getName]"
         }
         $new_net setSigType CLOCK
+        lappend ::eco_changed_clock_nets $new_net
         set net $new_net
     }
 }
@@ -791,6 +793,13 @@ if {![info exists eco_port_reach_um]} {
 # on that run's final database and extraction).
 set eco_port_leaf_cell BUFx12f_ASAP7_75t_L
 set eco_port_leaf_gain_ps 1.0
+# Whether a late port register with no leaf near takes a buffer of its own (the level's rules turn it
+# on), only where the paths that it launches keep eco_port_own_hold_ps of hold slack beyond
+# eco_skew_keep_ps (the level's hold guard).
+if {![info exists eco_port_own_buffer]} {
+    set eco_port_own_buffer 0
+}
+set eco_port_own_hold_ps 20.0
 # A leaf net takes at most eco_port_leaf_take moved registers: the leaf's arrival is read before the
 # move, and on l1d_part_route_10 the first round put 23 registers on clock_split_2 (a BUFx4 with one
 # register, at 299.7 ps), whose registers then came at 352.5 ps.
@@ -963,7 +972,7 @@ proc eco_on_tree {net port} {
 
 proc eco_port_late_registers {{repair_follows 0}} {
     global eco_port_late_ps eco_port_window_ps eco_port_reach_um eco_port_leaf_cell eco_port_leaf_take
-    global eco_port_leaf_gain_ps eco_port_hold_guard eco_skew_keep_ps eco_setup_margin
+    global eco_port_leaf_gain_ps eco_port_own_buffer eco_port_own_hold_ps eco_port_hold_guard eco_skew_keep_ps eco_setup_margin
     global eco_gate_buffer eco_gate_step_ps
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
@@ -975,6 +984,7 @@ proc eco_port_late_registers {{repair_follows 0}} {
     set delayed 0
     set tried [dict create]
     set gate_leaves [dict create]
+    set own 0
     foreach clock_object [all_clocks] {
         set clock [get_full_name $clock_object]
         set port [get_full_name [lindex [get_property $clock_object sources] 0]]
@@ -1065,6 +1075,7 @@ proc eco_port_late_registers {{repair_follows 0}} {
                     if {$best ne ""} {
                         $clock_pin disconnect
                         $clock_pin connect [$block findNet $best]
+                        lappend ::eco_changed_clock_regs $inst
                         dict incr taken $best
                         incr moved
                         puts [format "eco: port register %s from %s (%.1f ps) to %s (%.1f ps, %.1f um) of gate %s, %s mean %.1f ps" \
@@ -1188,6 +1199,30 @@ proc eco_port_late_registers {{repair_follows 0}} {
                     $name $arrival $mean $eco_port_reach_um $count]
                 continue
             }
+            if {$best eq "" && $eco_port_own_buffer && $arrival > $mean && $repair_follows && $hold_room > $eco_port_own_hold_ps} {
+                # A late register with no leaf near gets a buffer of its own, of its leaf's cell, fed
+                # from the net ahead of its leaf and put beside it: on top_route_17
+                # u_l2_master.probe_addr[12] came 56.9 ps after the mean at sign-off on a leaf of 18
+                # registers, with no other leaf with room within 20 um in any round.
+                set driver [eco_driver $net]
+                if {$driver ne ""} {
+                    set leaf [$driver getInst]
+                    set master [[$leaf getMaster] getName]
+                    set parent [[$leaf findITerm A] getNet]
+                    if {[regexp {^BUF} $master] && $parent ne "NULL"} {
+                        lassign [eco_free_point [expr {$rx / double($dbu)}] [expr {$ry / double($dbu)}]] px py
+                        set own [eco_free_index eco_port_own_ $own]
+                        clock_insert_buffer eco_port_own_$own $master $parent [list $clock_pin] \
+                            [expr {round($px * $dbu)}] [expr {round($py * $dbu)}]
+                        lappend ::eco_changed_clock_regs $inst
+                        puts [format "eco: port register %s at %.1f ps (mean %.1f), no leaf with room within %.0f um: own %s from %s" \
+                            $name $arrival $mean $eco_port_reach_um eco_port_own_${own}_buffer [$parent getName]]
+                        incr own
+                        incr moved
+                        continue
+                    }
+                }
+            }
             if {$best eq ""} {
                 puts [format "eco: port register %s at %.1f ps (mean %.1f) has no leaf with room within %.0f um, left as it is" \
                     $name $arrival $mean $eco_port_reach_um]
@@ -1195,6 +1230,7 @@ proc eco_port_late_registers {{repair_follows 0}} {
             }
             $clock_pin disconnect
             $clock_pin connect [$block findNet $best]
+            lappend ::eco_changed_clock_regs $inst
             dict incr taken $best
             incr moved
             puts [format "eco: port register %s from %s (%.1f ps) to %s (%.1f ps, %.1f um), %s mean %.1f ps" \
@@ -1621,6 +1657,7 @@ proc eco_clock_sink_slew {} {
                     set name eco_clock_own_$split
                     clock_insert_buffer $name [[$leaf getMaster] getName] $parent [list $iterm] \
                         [expr {round($px * $dbu)}] [expr {round($py * $dbu)}]
+                    lappend ::eco_changed_clock_regs $inst
                     incr split
                     incr changed
                     puts [format "eco: register %s on %s, clock edge %.1f ps: the leaf below comes %.1f ps later (hold slack %s, launch slack %.1f ps), so it takes %s_buffer" \
@@ -1629,6 +1666,7 @@ proc eco_clock_sink_slew {} {
                 }
                 $iterm disconnect
                 $iterm connect $child_net
+                lappend ::eco_changed_clock_regs $inst
                 incr changed
                 puts [format "eco: register %s, clock edge %.1f ps on %s, moved to the leaf %s (%.1f um, %.1f ps later)" \
                     [$inst getName] $slew [$net getName] [$child_net getName] $distance $shift]
@@ -1653,6 +1691,9 @@ proc eco_clock_sink_slew {} {
         set name eco_clock_split_$split
         clock_insert_buffer $name [[$leaf getMaster] getName] $parent [lmap item $far {lindex $item 0}] \
             [expr {round($px * $dbu)}] [expr {round($py * $dbu)}]
+        foreach item $far {
+            lappend ::eco_changed_clock_regs [[lindex $item 0] getInst]
+        }
         incr split
         incr changed
         puts [format "eco: clock leaf %s (%s), %d registers, edge up to %.1f ps: %d far registers to %s_buffer" \
@@ -1675,18 +1716,80 @@ proc eco_clock_sink_slew {} {
 # eco_setup_margin is taken out again, and the endpoint stays as it is.
 set eco_leftover_cell HB1xp67_ASAP7_75t_L
 set eco_leftover_count 3
-proc eco_hold_leftovers {} {
-    global eco_hold_margin eco_setup_margin eco_leftover_cell eco_leftover_count
+set eco_leftover_index 0
+# CLOCK CHANGES OF THE LAST ROUND
+# A clock net that the last round makes or changes is timed without its wire until the final stage:
+# on top_route_17 the last round put a clock repeater (eco_clock_2) ahead of a leaf 42.7 um from its
+# driver, its own timing then read the scan inputs of u_cfg.flush_count[31] and two more registers on
+# that leaf inside the hold margin, and the routed extraction gave them -12.1 ps at FF. The data and
+# scan inputs of every register below such a net, and of every register moved to another leaf in
+# that round, are mended to eco_clock_change_hold_ps above the hold margin with delay cells, as far as
+# their setup slack allows.
+set eco_changed_clock_nets {}
+set eco_changed_clock_regs {}
+if {![info exists eco_clock_change_hold_ps]} {
+    set eco_clock_change_hold_ps 25.0
+}
+proc eco_guard_clock_changes {} {
+    global eco_changed_clock_nets eco_changed_clock_regs eco_hold_margin eco_clock_change_hold_ps
+    set registers [dict create]
+    foreach inst $eco_changed_clock_regs {
+        dict set registers [$inst getName] $inst
+    }
+    set queue $eco_changed_clock_nets
+    set seen [dict create]
+    while {[llength $queue]} {
+        set net [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        if {[dict exists $seen [$net getName]]} continue
+        dict set seen [$net getName] 1
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {[regexp {^(BUF|INV|CKINV|HB|ICG)} [[$inst getMaster] getName]]} {
+                foreach out [$inst getITerms] {
+                    if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend queue [$out getNet] }
+                }
+            } elseif {[eco_is_register $inst] && [[$iterm getMTerm] getName] eq "CLK"} {
+                dict set registers [$inst getName] $inst
+            }
+        }
+    }
+    set pins {}
+    dict for {name inst} $registers {
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] in {D SI} && [$iterm getNet] ne "NULL"} {
+                lappend pins [eco_timer_pin $iterm]
+            }
+        }
+    }
+    puts "eco: [dict size $registers] registers whose clock this round changed, [llength $pins] data and scan inputs"
+    return [eco_hold_leftovers $pins [expr {$eco_hold_margin + $eco_clock_change_hold_ps}]]
+}
+
+# With a list of timer pins and a margin, those pins are mended to that margin instead.
+proc eco_hold_leftovers {{pins ""} {margin ""}} {
+    global eco_hold_margin eco_setup_margin eco_leftover_cell eco_leftover_count eco_leftover_index
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
+    if {$margin eq ""} {
+        set margin $eco_hold_margin
+    }
     set added 0
     set short {}
-    foreach path_end [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
-                          -unique_paths_to_endpoint -sort_by_slack] {
-        if {[$path_end slack] * 1e12 >= $eco_hold_margin} break
-        set pin [get_property $path_end endpoint]
-        if {[$pin is_top_level_port]} continue
-        lappend short $pin
+    if {$pins eq ""} {
+        foreach path_end [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
+                              -unique_paths_to_endpoint -sort_by_slack] {
+            if {[$path_end slack] * 1e12 >= $margin} break
+            set pin [get_property $path_end endpoint]
+            if {[$pin is_top_level_port]} continue
+            lappend short $pin
+        }
+    } else {
+        foreach pin $pins {
+            set hold [get_property $pin slack_min]
+            if {$hold ne "" && $hold < $margin} { lappend short $pin }
+        }
     }
     foreach pin $short {
         set name [get_full_name $pin]
@@ -1697,10 +1800,13 @@ proc eco_hold_leftovers {} {
         }
         for {set count 0} {$count < $eco_leftover_count} {incr count} {
             set hold [get_property $pin slack_min]
-            if {$hold >= $eco_hold_margin} break
+            if {$hold >= $margin} break
             set net [$iterm getNet]
             lassign [eco_location $iterm] x y
-            set buffer eco_hold_left_[expr {$added + 1}]
+            set buffer eco_hold_left_[incr eco_leftover_index]
+            while {[$block findInst $buffer] ne "NULL" || [$block findNet ${buffer}_net] ne "NULL"} {
+                set buffer eco_hold_left_[incr eco_leftover_index]
+            }
             insert_buffer -buffer_cell $eco_leftover_cell -net [get_nets [$net getName]] -load_pins [list $pin] \
                 -location [eco_free_point [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
                 -buffer_name $buffer -net_name ${buffer}_net
@@ -1845,6 +1951,9 @@ if {$hold_miss} {
     repair_timing -hold -hold_margin $eco_hold_margin
     puts "eco: [eco_hold_leftovers] delay cells ahead of endpoints that hold repair left short"
     set_dont_use [get_lib_cells $hold_cells]
+}
+if {!$clock_moves} {
+    puts "eco: [eco_guard_clock_changes] delay cells ahead of registers whose clock this round changed"
 }
 }
 

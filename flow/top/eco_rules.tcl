@@ -26,3 +26,8 @@ set eco_clock_sink_slew_ps 65.0
 # another clock gate's enable, hold -58.9 ps at FF into u_l2_master.write_addr[25], port skew 128.8
 # ps, clock edges up to 458 ps at the victim buffer's entry gates, and two shorts. The top of
 # top_route_12 stands.
+# A late port register with no leaf with room within the reach takes a clock buffer of its own beside
+# it, fed from the net ahead of its leaf, in the rounds that another follows: on top_route_17
+# u_l2_master.probe_addr[12] came 56.9 ps after the mean at sign-off, with no leaf with room within
+# 20 um in any round.
+set eco_port_own_buffer 1
