@@ -164,6 +164,23 @@ proc corner_fix_near {markers rect reach} {
     return $near
 }
 
+# Whether the reference has a marker of the same type, nets and layer within REACH of MARKER: the
+# same marker, moved by the patch. On top_route_17 the router's end-of-line keep-out marker between
+# _07563_ and net22011, which sign-off's deck does not flag, moved by 3 to 12 nm with each choice of
+# the patch for their corner-spacing marker, and every choice was taken back for it.
+proc corner_fix_moved {places marker reach} {
+    set key [join [lrange $marker 0 2] |]
+    if {![dict exists $places $key]} {
+        return 0
+    }
+    foreach box [dict get $places $key] {
+        if {[llength [corner_fix_near [list $marker] $box $reach]]} {
+            return 1
+        }
+    }
+    return 0
+}
+
 # A marker as a key that another check's report can match.
 proc corner_fix_key {marker} {
     return [join $marker |]
@@ -190,7 +207,8 @@ proc corner_fix_read {file} {
 # (fewer new markers than the first net's in a trial on top_route_8: 380 of 403 repaired, against
 # 373), then the first net's, then each by 12 nm. Later rounds judge each patch against the
 # reference: it stays if its marker is gone and no marker that the reference lacks lies within 40 nm
-# of it; otherwise the next choice is planned, and a patch with no choice left is dropped. A round
+# of it (a marker of the same type, nets and layer within 40 nm of its place in the reference counts
+# as the reference's); otherwise the next choice is planned, and a patch with no choice left is dropped. A round
 # whose every patch stays writes the database.
 # Plan entries: {marker choice}, where the choice indexes corner_fix_choices: the net whose line end is
 # lengthened (1 the second of the marker's nets, 0 the first) and how far past the other line end.
@@ -247,8 +265,10 @@ proc corner_fix_round {from to dir round} {
     }
 
     set reference [dict create]
+    set reference_places [dict create]
     foreach marker [split [string trim [corner_fix_read $dir/reference.txt]] "\n"] {
         dict set reference [corner_fix_key $marker] 1
+        dict lappend reference_places [join [lrange $marker 0 2] |] [lrange $marker 3 6]
     }
     set now [dict create]
     foreach marker $markers {
@@ -262,7 +282,7 @@ proc corner_fix_round {from to dir round} {
         set good [expr {$patch ne {} && ![dict exists $now [corner_fix_key $marker]]}]
         if {$good} {
             foreach near [corner_fix_near $markers $patch $corner_fix_reach] {
-                if {![dict exists $reference [corner_fix_key $near]]} {
+                if {![dict exists $reference [corner_fix_key $near]] && ![corner_fix_moved $reference_places $near $corner_fix_reach]} {
                     set good 0
                     puts "corner_fix: the patch for $marker, choice $choice, brings $near"
                     break
