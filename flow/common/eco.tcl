@@ -1145,7 +1145,10 @@ proc eco_port_late_registers {{repair_follows 0}} {
                 if {$launch < 1e20} {
                     set hold_room [expr {$launch - $eco_setup_margin - $eco_skew_keep_ps}]
                 }
-            } elseif {$eco_port_hold_guard} {
+            } elseif {$eco_port_hold_guard && !($repair_follows && $arrival > $mean)} {
+                # A late register that moves earlier in a round that another follows leaves the
+                # paths that it launches to the hold repair of this round and the next, as an early
+                # one leaves its inputs (above).
                 if {$arrival < $mean} {
                     set hold [eco_register_hold_slack $inst]
                 } else {
