@@ -1249,76 +1249,6 @@ proc eco_port_late_registers {{repair_follows 0}} {
 }
 
 
-# LATE CLOCK GATES
-# A clock gate whose registers come more than eco_port_window_ps after their clock's mean on average
-# moves its clock pin from its leaf net to the net ahead of that leaf's buffer, in a round that
-# another follows (the level's rules turn it on), if its registers then come no earlier than
-# eco_port_window_ps before the mean and their inputs and the gate's enable keep eco_setup_margin.
-# After the partition's first round in this flow (the first round of top_route_17, run again) the core
-# port's entry registers behind three gates, with their gates' clock pins on leaf nets of the tree,
-# came about 48 ps after the mean (439 port registers more than 47 ps from it), and the leaves of the
-# gates' own subtrees took only three registers each.
-if {![info exists eco_late_gates]} {
-    set eco_late_gates 0
-}
-proc eco_late_gates {} {
-    global eco_port_window_ps eco_setup_margin
-    set block [ord::get_db_block]
-    set moved 0
-    foreach clock_object [all_clocks] {
-        set clock [get_full_name $clock_object]
-        set port [get_full_name [lindex [get_property $clock_object sources] 0]]
-        if {[$block findBTerm $port] eq "NULL"} continue
-        set mean [dict get [clock_means [list $clock]] $clock]
-        foreach gate [$block getInsts] {
-            if {![string match ICG* [[$gate getMaster] getName]]} continue
-            set clock_pin [$gate findITerm CLK]
-            set net [$clock_pin getNet]
-            if {$net eq "NULL" || ![eco_on_tree $net $port]} continue
-            set registers [eco_gate_registers $gate]
-            if {![llength $registers]} continue
-            set gate_mean [clock_mean_arrival $registers]
-            if {$gate_mean - $mean <= $eco_port_window_ps} continue
-            set driver [eco_driver $net]
-            if {$driver eq ""} continue
-            set leaf [$driver getInst]
-            if {![regexp {^BUF} [[$leaf getMaster] getName]]} continue
-            set parent [[$leaf findITerm A] getNet]
-            if {$parent eq "NULL"} continue
-            set shift [expr {[clock_mean_arrival [list $clock_pin]] - [clock_mean_arrival [list [$leaf findITerm A]]]}]
-            set earliest [expr {[eco_worst [lmap iterm $registers {clock_mean_arrival [list $iterm]}]] - $shift}]
-            set capture {}
-            foreach iterm $registers {
-                foreach other [[$iterm getInst] getITerms] {
-                    if {[$other isInputSignal] && [[$other getMTerm] getName] in {D SI} && [$other getNet] ne "NULL"} {
-                        lappend capture [get_property [eco_timer_pin $other] slack_max]
-                    }
-                }
-            }
-            foreach other [$gate getITerms] {
-                if {[$other isInputSignal] && [[$other getMTerm] getName] in {ENA SE} && [$other getNet] ne "NULL"} {
-                    lappend capture [get_property [eco_timer_pin $other] slack_max]
-                }
-            }
-            set capture [eco_worst $capture]
-            if {$earliest < $mean - $eco_port_window_ps || ($capture < 1e20 && $capture - $shift < $eco_setup_margin)} {
-                puts [format "eco: clock gate %s, %d registers at %.1f ps (mean %.1f): %.1f ps earlier ahead of %s would leave the earliest at %.1f ps and setup at %.1f ps, left as it is" \
-                    [$gate getName] [llength $registers] $gate_mean $mean $shift [$leaf getName] $earliest [expr {$capture - $shift}]]
-                continue
-            }
-            $clock_pin disconnect
-            $clock_pin connect $parent
-            foreach iterm $registers {
-                lappend ::eco_changed_clock_regs [$iterm getInst]
-            }
-            incr moved
-            puts [format "eco: clock gate %s, %d registers at %.1f ps (mean %.1f), moved ahead of %s to %s (%.1f ps earlier)" \
-                [$gate getName] [llength $registers] $gate_mean $mean [$leaf getName] [$parent getName] $shift]
-        }
-    }
-    return $moved
-}
-
 # EARLY GATED PORT REGISTERS
 # A clock gate whose port registers come more than eco_port_late_ps before the mean gets buffers of
 # eco_gate_buffer ahead of its clock pin: enough to bring its earliest port register within
@@ -1988,9 +1918,6 @@ if {$setup_miss} {
     if {$clock_moves} {
         puts "eco: [eco_block_skew] clock buffers ahead of hardened blocks"
     }
-}
-if {$clock_moves && $eco_late_gates} {
-    puts "eco: [eco_late_gates] late clock gates moved to the net ahead of their leaf"
 }
 puts "eco: [eco_port_late_registers $clock_moves] late or early port registers moved to other leaf nets"
 # A level may mend clock edges in its last round too (eco_sink_slew_every_round), where a register

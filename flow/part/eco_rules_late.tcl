@@ -8,8 +8,3 @@ source flow/part/eco_rules.tcl
 # [79] with no later leaf that had room within 15 um; the final stage had them 5.8 to 7.7 ps short of
 # setup. A port register may move to a later leaf within 25 um in these rounds.
 set eco_port_skew_reach_um 25.0
-
-# After the first round the core port's entry registers behind their three clock gates came about
-# 48 ps after the mean (439 port registers more than 47 ps from it): in these rounds a late gate moves
-# to the net ahead of its leaf (flow/common/eco.tcl, LATE CLOCK GATES).
-set eco_late_gates 1
