@@ -793,6 +793,11 @@ if {![info exists eco_port_reach_um]} {
 # on that run's final database and extraction).
 set eco_port_leaf_cell BUFx12f_ASAP7_75t_L
 set eco_port_leaf_gain_ps 1.0
+# Whether a late port register behind a clock gate may move to another leaf of the gate's subtree
+# (the level's rules turn it on).
+if {![info exists eco_gate_leaf_moves]} {
+    set eco_gate_leaf_moves 0
+}
 # Whether a late port register with no leaf near takes a buffer of its own (the level's rules turn it
 # on), only where the paths that it launches keep eco_port_own_hold_ps of hold slack beyond
 # eco_skew_keep_ps (the level's hold guard).
@@ -916,13 +921,9 @@ proc eco_gate_leaves {gate} {
                 lappend sinks $iterm
             }
         }
-        # A net of buffers alone is read at their inputs: on top_route_17 the entries' late leaves
-        # hung below such nets of their gate, which came near the mean.
-        if {![llength $sinks]} {
-            foreach iterm [$net getITerms] {
-                if {[$iterm isInputSignal]} { lappend sinks $iterm }
-            }
-        }
+        # Only leaves: a register that joins a net of buffers alone delays every register below it
+        # (after a first round that took such nets, 439 port registers came more than 47 ps from
+        # the mean, against 51 without).
         if {![llength $sinks]} continue
         set driver [eco_driver $net]
         if {$driver eq ""} continue
@@ -972,7 +973,7 @@ proc eco_on_tree {net port} {
 
 proc eco_port_late_registers {{repair_follows 0}} {
     global eco_port_late_ps eco_port_window_ps eco_port_reach_um eco_port_leaf_cell eco_port_leaf_take
-    global eco_port_leaf_gain_ps eco_port_own_buffer eco_port_own_hold_ps eco_port_hold_guard eco_skew_keep_ps eco_setup_margin
+    global eco_port_leaf_gain_ps eco_port_own_buffer eco_port_own_hold_ps eco_port_hold_guard eco_gate_leaf_moves eco_skew_keep_ps eco_setup_margin
     global eco_gate_buffer eco_gate_step_ps
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
@@ -1026,11 +1027,11 @@ proc eco_port_late_registers {{repair_follows 0}} {
                 }
                 if {$arrival <= $mean + $eco_port_late_ps} continue
                 incr late
-                # First another leaf of the same gate's subtree, within the window and the reach: on
-                # top_route_17 the late entry registers of the core port hung on a leaf split below
-                # a leaf of their gate (clock_split_6_buffer, 63.5 ps at SS), whose parent net came
-                # near the mean.
-                set gate [eco_clock_gate_of $net]
+                # First another leaf of the same gate's subtree, within the window and the reach
+                # (where the level's rules allow): on top_route_17 the late entry registers of the
+                # core port hung on leaves split below leaves of their gate (clock_split_5 to _7 at
+                # 357 to 360 ps at SS), whose other leaves came at 302 to 310 ps (mean 300.1 ps).
+                set gate [expr {$eco_gate_leaf_moves ? [eco_clock_gate_of $net] : ""}]
                 if {$gate ne ""} {
                     if {![dict exists $gate_leaves [$gate getName]]} {
                         dict set gate_leaves [$gate getName] [eco_gate_leaves $gate]
