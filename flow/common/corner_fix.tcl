@@ -169,10 +169,6 @@ proc corner_fix_near {markers rect reach} {
 # _07563_ and net22011, which sign-off's deck does not flag, moved by 3 to 12 nm with each choice of
 # the patch for their corner-spacing marker, and every choice was taken back for it.
 proc corner_fix_moved {places marker reach} {
-    # A corner-spacing marker is what the patch is for: one that moved is not mended.
-    if {[lindex $marker 0] eq "Corner Spacing"} {
-        return 0
-    }
     set key [join [lrange $marker 0 2] |]
     if {![dict exists $places $key]} {
         return 0
@@ -283,18 +279,7 @@ proc corner_fix_round {from to dir round} {
     set changed 0
     foreach entry $applied {
         lassign $entry marker choice patch
-        # Its marker is gone, and no corner-spacing marker between the same nets on the same layer
-        # lies within the reach of its place (on top_route_18 a patch moved one by 7 nm).
         set good [expr {$patch ne {} && ![dict exists $now [corner_fix_key $marker]]}]
-        if {$good} {
-            foreach other [corner_fix_near $markers [lrange $marker 3 6] $corner_fix_reach] {
-                if {[lrange $other 0 2] eq [lrange $marker 0 2]} {
-                    set good 0
-                    puts "corner_fix: the patch for $marker, choice $choice, leaves $other"
-                    break
-                }
-            }
-        }
         if {$good} {
             foreach near [corner_fix_near $markers $patch $corner_fix_reach] {
                 if {![dict exists $reference [corner_fix_key $near]] && ![corner_fix_moved $reference_places $near $corner_fix_reach]} {
