@@ -368,34 +368,27 @@ Two groups are kept for the respins. The group beside the bank arbiter, at (66.3
 Open items
 ----------
 
-The figures are from run ``top_route_17``: both levels' ECO rounds run again with the flow of commit
-``e7530b8`` on the build folder of ``top_route_16`` (``make signoff`` from an empty folder at
-``617ec78``), on the RTL of row D10 of the design review, and from the respins made on that base at
-commit ``a59e33e`` (``l1d_part_respin_13``, ``top_respin_8``). Nothing is signed off on this RTL; what
-stays open stands in the pending list (``signoff/pending``):
+The figures are from run ``top_route_18``: the partition's later ECO rounds and the top's ECO rounds
+run again with the flow of commit ``ef16a0c`` on the build folders of ``top_route_17b`` and
+``top_route_17`` (``make signoff`` from an empty folder last ran at ``617ec78``), on the RTL of row
+D10 of the design review, and from the respins made on that base (``l1d_part_respin_14``,
+``top_respin_9``). The partition is signed off (SIGNOFF PASS); the top is SIGNOFF OPEN on a row of the
+command's; what stays open stands in the pending list (``signoff/pending``):
 
-- ``l1d_part:slack``, ``:clocks`` and ``:record``: the partition misses setup by 8.8 ps on four
-  endpoints from the link input ``out_ready`` and port skew by 4.0 ps (59.6 ps against at most 55.55 ps,
-  the core port's entry registers behind their clock gates, late); hold is +5.4 ps at the fast corner.
-  Its views, handed to the top, carry those paths inside the partition.
-- ``l1d_part_respin:slack``, ``:goals``, ``:clocks`` and ``:record``: respin (a) (74 spare cells) passes
-  ``equiv``, ``frozen``, ``routing`` and ``drc``, meets requirement 6a's one stalled cycle for each use
-  of the way, misses setup by 464.0 ps on its own gates and the stall-run goal beside narrow stores (two
-  cycles running), and keeps the base's port skew.
-- ``l1d_top:slack``, ``:clocks``, ``:routing``, ``:drc`` and ``:levels``: after the flow's four ECO
-  rounds the top meets setup (+1.8 ps) and has no short; it misses hold by 12.1 ps at three scan inputs
-  in the configuration block (fast corner), port skew by 1.35 ps (one port register of the L2 master,
-  late), and has one M2 corner-spacing violation; ``levels`` reads the partition's verdict.
-- ``l1d_top_respin:slack``, ``:clocks``, ``:routing``, ``:drc``, ``:levels`` and ``:record``: respin (b)
-  (13 spare gates, 35 nets routed again with no violation) meets setup (+3.1 ps) and its goal (no
-  demand miss waits), and keeps the base's hold miss, port skew and corner-spacing violation.
+- ``l1d_part_respin:slack``, ``:goals`` and ``:record``: respin (a) (74 spare cells) passes ``equiv``,
+  ``frozen``, ``clocks``, ``routing`` and ``drc``, meets requirement 6a's one stalled cycle for each use
+  of the way, and misses setup by 467.1 ps on its own gates and the stall-run goal beside narrow stores
+  (two cycles running).
+- ``l1d_top_respin:record``: respin (b) (13 spare gates, 35 nets routed again with no violation)
+  passes every check but ``lvs`` (the command's row), ``levels`` (the respin partition's OPEN, which
+  leaves the top open) and ``record``, whose figure of the demand-miss wait is not yet recorded.
 - ``l1d_top:lvs`` and ``l1d_top_respin:lvs``: rows of the command's. Its wells item counts as taps only
   the masters that the top's own database places, so every n-well of the partitions reads as untied.
   ``make check-well-taps`` stands in. Release 1.0 waits for that row.
-- The project's own checks: ``make flat-timing`` misses setup by 37.3 ps at the slow corner and hold by
-  15.0 ps at the fast one on the flat netlist, and ``make check-targets`` misses the partition's
-  utilization at the final stage (55.9 % against 53.0 % +/- 2.0). The layer XOR of each level finds no
-  difference below M1.
+- The project's own checks: ``make flat-timing`` misses setup by 33.1 ps at the slow corner and hold by
+  1.6 ps at the fast one on the flat netlist, where each level's sign-off reads the other through the
+  partition's views, and ``make check-targets`` misses the partition's utilization at the final stage
+  (55.9 % against 53.0 % +/- 2.0). The layer XORs and the hand-off were not run again on this base.
 - Mutants that survive the benches are listed in the README; the locked planned sizes (46,000 cells for
   the partition and 27,000 for the top) are twice the specification's, so the size check is looser than
   the specification by that factor.

@@ -631,3 +631,48 @@ at the top on the partition's abstract, so they are estimates.
      - 0
      - 1 (sign-off ``routing``: the base's corner spacing)
      - 13 spare gates
+   * - ``top_route_18a``
+     - partition
+     - the partition's rounds again at ``fe03c6a`` on ``top_route_17``'s routed partition, late gated port registers allowed onto any net of their gate's subtree: 439 port registers more than 47 ps from the mean after the first round; the last round stopped in global routing (GRT-0232); not kept
+     - -25.0 (flow, before the last round)
+     -
+     - -9.3 (flow, FF, before the last round)
+     - GRT-0232 in the last round
+     - not run
+     - not written
+   * - ``top_route_18``
+     - partition
+     - the later ECO rounds again with the flow of ``ef16a0c`` on ``top_route_17b``'s first round (moves of late gated port registers to leaves of their gate, hold mending at the inputs of registers whose clock the last round changed); SIGNOFF PASS (28 checks pass), record renewed
+     - +4.4 (sign-off)
+     - 0 (sign-off)
+     - +5.4 (sign-off, FF)
+     - 0
+     - 0 (sign-off)
+     - 29,434 cells, 4,164.0 um2 at the final stage
+   * - ``l1d_part_respin_14``
+     - partition, respin (a)
+     - respin (a) of row D11 on ``top_route_18``'s partition, 74 spare cells, 0 routing violations; sign-off OPEN: ``slack``, ``goals`` (stall run 2) and ``record``, ``equiv``, ``clocks`` and 25 more checks pass
+     - -467.1 (sign-off)
+     - -73,010 (sign-off)
+     - +5.5 (sign-off, FF)
+     - 0
+     - 0 (sign-off)
+     - 74 spare cells
+   * - ``top_route_18``
+     - top
+     - the four ECO rounds, the routing clean-up, corner repair and final stage again with the flow of ``ef16a0c`` on ``top_route_17``'s routed top and ``top_route_18``'s partition; SIGNOFF OPEN (29 checks pass, ``lvs`` open on the command's wells row); ``make signoff-checks`` misses ``flat-timing`` and ``check-targets``
+     - +6.0 (sign-off)
+     - 0 (sign-off)
+     - +2.9 (sign-off, FF)
+     - 0
+     - 0 (sign-off)
+     - 38,809 cells, 5,855.4 um2 at the final stage
+   * - ``top_respin_9``
+     - top, respin (b)
+     - respin (b) on ``top_route_18``'s top, 13 spare gates, 0 routing violations, no corner-spacing marker after its corner repair; SIGNOFF OPEN (28 checks pass; ``lvs`` on the command's row, ``levels`` on the respin partition's OPEN, ``record`` on one bench figure)
+     - +3.3 (sign-off)
+     - 0 (sign-off)
+     - +3.1 (sign-off, FF)
+     - 0
+     - 0 (sign-off)
+     - 13 spare gates
