@@ -369,7 +369,7 @@ Where requests meet
    * - a store, then a load or store of the same core to the same word, back to back
      - The load sees the store, and the second store merges onto the first. Narrow stores behave the same.
    * - core and DMA on one scratchpad word, both outstanding
-     - The order is free. The result is as if the two accesses were done one at a time, and a byte written by only one of them takes its value. A DMA read never returns a mix of bytes from a core store's before and after. When core and DMA want one way in the same cycle, the core wins. A DMA write with all 16 strobes set reads nothing, but it also waits while the core's request of the same cycle is for its way, a load as well as a store. In the respin revision a DMA write with all 16 strobes set waits only for a core store to its way, and is taken beside a core load. After three refused cycles of a DMA request (two for a DMA store that the core's request holds off) the core's request waits until the DMA request is granted. A DMA write waiting in the store buffer drains with the core's request held for one cycle, after it has waited one cycle while the core reads its way, or at once when a core store finds no free entry.
+     - The order is free. The result is as if the two accesses were done one at a time, and a byte written by only one of them takes its value. A DMA read never returns a mix of bytes from a core store's before and after. When core and DMA want one way in the same cycle, the core wins. A DMA write with all 16 strobes set reads nothing, but it also waits while the core's request of the same cycle is for its way, a load as well as a store. In the respin revision a DMA write with all 16 strobes set waits only for a core store to its way that merges or is to its row, and is taken beside a core load or a full core store to another row. After three refused cycles of a DMA request (two for a DMA store that the core's request holds off) the core's request waits until the DMA request is granted. A DMA write waiting in the store buffer drains with the core's request held for one cycle, after it has waited one cycle while the core reads its way, or at once when a core store finds no free entry.
    * - core and DMA on different ways of one partition
      - Both are served in the same cycle, a core store and a DMA write included.
    * - a load that misses on a dirty line this partition has just evicted
