@@ -55,6 +55,7 @@ proc eco_read_spef {name} {
 define_process_corner -ext_model_index 0 X
 proc eco_extract {name} {
     global build kit_dir
+    kit_set_cut_resistances
     extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
     write_spef $build/$name.spef
     foreach corner {slow fast} {

@@ -8,6 +8,7 @@ source $::env(FLOW_SETTINGS)
 # 5,699 violations where there were none, and a connectivity error).
 set stage $::env(EXTRACT_STAGE)
 read_db $build/$stage.odb
+kit_set_cut_resistances
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
 write_spef $build/$stage.spef.partial

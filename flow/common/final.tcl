@@ -19,6 +19,7 @@ write_verilog -remove_cells $fill_cells $build/8_final.v
 # PARASITICS
 # The kit has one set of extraction rules, used at both corners. Each corner reads the SPEF on its own,
 # since a single read leaves the fast corner's hold off.
+kit_set_cut_resistances
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
 write_spef $build/8_final.spef

@@ -37,3 +37,30 @@ proc kit_read_libs {corner vts macros {scene ""}} {
 if {[info commands suppress_message] ne ""} {
     suppress_message STA 1212
 }
+
+# VIA RESISTANCE
+# The kit's extraction rules hold no via resistance and its technology LEF gives the cut layers none,
+# so an extraction would take every via as 0 ohm, where sign-off extracts with the kit's values. Those
+# are the platform's RC script's (kilo-ohms a cut), set on the cut layers before every extraction, so
+# that the ECO rounds, the final stage and the partition's timing views time the wires as sign-off does.
+proc kit_set_cut_resistances {} {
+    global kit_dir
+    set stream [open $kit_dir/setRC.tcl]
+    set text [read $stream]
+    close $stream
+    set tech [ord::get_db_tech]
+    set count 0
+    foreach {- via kohms} [regexp -all -inline -line {^\s*set_layer_rc\s+-via\s+(\S+)\s+-resistance\s+(\S+)\s*$} $text] {
+        set layer [$tech findLayer $via]
+        if {$layer eq "NULL" || [$layer getType] ne "CUT"} {
+            error "kit: $via of $kit_dir/setRC.tcl is no cut layer of the technology"
+        }
+        $layer setResistance [expr {1000.0 * $kohms}]
+        incr count
+    }
+    if {$count == 0} {
+        error "kit: no via resistance found in $kit_dir/setRC.tcl"
+    }
+    puts "kit: resistance set on $count cut layers"
+    return $count
+}

@@ -9,8 +9,10 @@ set level_sdc(scan_shift) {constraints/l1d_part.drive.sdc constraints/l1d_part.s
 # The core margin is 1.08 um, so that rows and the M2 track pattern, which the kit lays out from the die
 # origin on a 0.27 um pitch, stay in step. Macros stand on a 2.16 um grid, where the row pitch meets the
 # M4 track pitch (0.048), so that their pins lie on M4 tracks.
+# The outline is the planned die area's largest (19,200 um2): with 126 um of height the tree, repair and
+# ECO cells took the final utilization to 55.9 % (run top_route_18), above the 53 % +/- 2 that holds.
 set die_width 150.0
-set die_height 126.0
+set die_height 128.0
 set core_margin 1.08
 set target_utilization 53.0
 set utilization_tolerance 2.0

@@ -67,6 +67,7 @@ kit_read_libs $corner {LVT RVT SLVT} $macros
 # views of l1d_part_route_5 gave a latency of 174.9 ps at the slow corner for 233.9 ps with wires, and
 # a setup check at core_req_valid of 86.5 ps for 283.8 ps. Every driver with a load must be annotated.
 if {$routed} {
+    kit_set_cut_resistances
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
     write_spef $out_dir/${design}_$role.spef

@@ -185,7 +185,9 @@ foreach name $victim column {0 0 1 1} row {0 1 0 1} {
 }
 
 # ROWS AND TAPS
-tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
+# The top places the partitions' tap master, so that the n-wells inside the partitions and those of the
+# top are tied by taps of one master.
+tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
     -halo_width_x 1 -halo_width_y 1
 
 # PINS
