@@ -1,7 +1,7 @@
 Integration
 ===========
 
-CASEMENT-L1D is the L1 data memory of one DSP cluster, and the die carries four of these blocks, one per cluster. The chip sees the top ``l1d_top``, a 312 x 452 um outline with a 230 x 100 um notch at the middle of its east edge for the cluster DMA engine. It holds four copies of the hardened partition ``l1d_part`` (150 x 126 um), one for each core, in mirrored pairs north and south of a west-east spine. We hand over the partition's views beside the top's, because the top's layout contains the partition's cell, and the top was built and timed against the partition's abstract and timing views.
+CASEMENT-L1D is the L1 data memory of one DSP cluster, and the die carries four of these blocks, one per cluster. The chip sees the top ``l1d_top``, a 312 x 456 um outline with a 230 x 100 um notch at the middle of its east edge for the cluster DMA engine. It holds four copies of the hardened partition ``l1d_part`` (150 x 126 um), one for each core, in mirrored pairs north and south of a west-east spine. We hand over the partition's views beside the top's, because the top's layout contains the partition's cell, and the top was built and timed against the partition's abstract and timing views.
 
 Nothing is signed off yet, at either level, in the base or in the respin. Each figure below names the run that made it. Figures are at the slow corner (SS, 0.63 V, 100 C) unless stated, and the timing figures rest on the kit's typical-only SRAM views, so they are estimates. The partition's current database is the final database of run ``l1d_part_route_5`` after its second ECO round (RTL of commit ``36aaa03``, flow of commit ``417ea63``, ECO of commit ``30fe445``). The top's newest database is the global route of run ``top_route_5`` (RTL of commit ``f8cd4ef``). The top's newest final database is still that of run ``top_route_3``, built before either.
 
@@ -280,7 +280,7 @@ Run ``l1d_part_route_6`` extends the tag grid into that channel. It has no drop 
 Partition abstract
 ------------------
 
-The LEF view ``l1d_part.lef`` is a ``CLASS BLOCK`` macro of 150 x 126 um. Its 984 signal pins are all on M5, 311 of the load-store port on the middle 60 um of the north edge and 673 of the link, clock, reset and scan on the west 75 um of the south edge (plan, section "Partition pins"). One layer keeps every pin on the top's tracks in the plain and the mirrored copies alike. ``VDD`` and ``VSS`` are the M6 straps above. The obstructions cover the whole outline on M1 to M6, so the top routes its own signals over a partition only on M7.
+The LEF view ``l1d_part.lef`` is a ``CLASS BLOCK`` macro of 150 x 128 um. Its 984 signal pins are all on M5, 311 of the load-store port on the middle 60 um of the north edge and 673 of the link, clock, reset and scan on the west 75 um of the south edge (plan, section "Partition pins"). One layer keeps every pin on the top's tracks in the plain and the mirrored copies alike. ``VDD`` and ``VSS`` are the M6 straps above. The obstructions cover the whole outline on M1 to M6, so the top routes its own signals over a partition only on M7.
 
 The obstructions do not follow the shapes of the stage that writes the view. The LEF therefore changes only if a pin moves, and every stage's view is the same file. The make rule compares every later view with the placed partition's and stops if they differ. The views of the placed, the tree-stage and the final partition of run ``l1d_part_route_5`` are the same file (``cmp``).
 

@@ -310,7 +310,7 @@ The specification's utilization for a partition is 53 %, counted as standard cel
 
 Note that the LEF outlines give 5,969 um2 of macros, while the Liberty ``area`` gives only 5,805 um2 (8 x 687.97 + 4 x 75.25). The outline uses the LEF, because the Liberty figure would put the placed design near 55.5 % (R16).
 
-The width follows from the macro arrangement below. Two blocks of 43.44 um, each with a 2 um halo on its inner side, leave 148 - 2 x 45.44 = 57.1 um of core width for the tags and lookup logic. With a 148 um wide core the height is 18,243 / 148 = 123.3 um, so the core is 148 x 124 um and the outline, with a 1 um core margin on each side, is **150 x 126 um**.
+The width follows from the macro arrangement below. Two blocks of 43.44 um, each with a 2 um halo on its inner side, leave 148 - 2 x 45.44 = 57.1 um of core width for the tags and lookup logic. With a 148 um wide core the height is 18,243 / 148 = 123.3 um, so the core is 148 x 124 um and the outline, with a 1 um core margin on each side, would be 150 x 126 um; the outline used is **150 x 128 um**, as the end of this section gives.
 
 ASAP7 rows are 0.27 um high on the site ``asap7sc7p5t`` (0.054 x 0.27 um). The core holds 124 / 0.27 = 459 whole rows and 148 / 0.054 = 2,740 whole sites per row, which is 147.96 x 123.93 um. That gives (3,700 + 5,969) / 18,337 = 52.7 % utilization. The outline is set again from the first placement's cell area, and a script in CI (``scripts/check_floorplan.tcl``) holds the placed partition to the utilization, keep-outs, pin sides and macro orientations of this section.
 
@@ -342,7 +342,7 @@ The first pass through the clock tree, hold repair and global route (``l1d_part_
      - 9,813.2 / 0.53
      - 18,515
 
-The core of the 150 x 126 um outline holds 18,276.7 um2, which gives 53.7 %, so the outline that 53 % gives exactly is 1.3 % larger, about 150 x 127.6 um. The outline stays at 150 x 126 um: the difference is within the floorplan check's 2 points, the routed cell area grows by a few tenths of a percent more, and a new outline would move every pin and strap of the partition and the top's notch arithmetic for a gain of 0.7 points. The top's bounding box follows from the partitions, the two 11.93 um channels, the 10 um port margins, the spine and the notch as derived under Top outline, and does not change.
+The core of a 150 x 126 um outline holds 18,276.7 um2, which gives 53.7 %, so the outline that 53 % gives exactly is 1.3 % larger, about 150 x 127.6 um. The clock tree, the repair and the ECO add about 3.5 points of cells between placement and the final stage, so the outline is **150 x 128 um**, the largest of the planned die area (19,200 um2): its core of 147.84 x 125.84 um holds 18,604 um2, 52.7 % with the cells above. The top's bounding box follows from the partitions, the two 11.93 um channels, the 10 um port margins, the spine and the notch as derived under Top outline.
 
 Macro arrangement
 ~~~~~~~~~~~~~~~~~
@@ -405,12 +405,12 @@ The partitions stand in two rows of two, mirrored so that core ports face their 
    * - ``u_part0``
      - north-west
      - R0
-     - (0, 316)
+     - (0, 318)
      - west end of its south edge
    * - ``u_part1``
      - north-east
      - MY
-     - (162, 316)
+     - (162, 318)
      - east end of its south edge
    * - ``u_part2``
      - south-west
@@ -451,23 +451,23 @@ The sizes of the top follow from the partitions, the channel, the port margins a
      - 40 + 100 + 40
      - 180 um
    * - height
-     - 10 + 126 + 180 + 126 + 10
-     - 452 um
+     - 10 + 128 + 180 + 128 + 10
+     - 456 um
    * - bounding box
-     - 312 x 452
-     - 141,024 um2
+     - 312 x 456
+     - 142,272 um2
    * - notch, a sixth of the box
-     - 141,024 / 6 = 23,504, so 235 x 100
+     - 142,272 / 6 = 23,712, so 237 x 100
      - 230 x 100 um
    * - spine west of the notch
      - 312 - 230
      - 82 um
 
-We round the notch to 230 um so that 82 um of spine stay west of it. It is 23,000 um2, 16.3 % of the box, and spans x = 82 to 312 and y = 176 to 276 at the middle of the east edge. The north strip spans y = 276 to 316 and the south strip y = 136 to 176, both from x = 82 to 312. The notch holds no cell, wire or strap of the block.
+We round the notch to 230 um so that 82 um of spine stay west of it. It is 23,000 um2, 16.2 % of the box, and spans x = 82 to 312 and y = 178 to 278 at the middle of the east edge. The north strip spans y = 278 to 318 and the south strip y = 138 to 178, both from x = 82 to 312. The notch holds no cell, wire or strap of the block.
 
 - The margins hold the buffer of every core port (622 x 0.073 um2 = 45 um2 along each 312 um margin) and spare groups. Each core port's top pins stand directly above its partition's pins.
 - The 12 um channel brings the top's clock, reset and scan chain to the spares and buffers in the margins, because the top has no cells over the partitions.
-- The west 82 um of the spine (x = 0 to 82, y = 136 to 316) holds the L2 master and the AXI4-Lite slave at the west edge, the victim buffer and the ends of all four links. The four victim-buffer macros stand as two pairs facing each other across a 10 um channel (26.72 x 67.2 um), like the data macros.
+- The west 82 um of the spine (x = 0 to 82, y = 138 to 318) holds the L2 master and the AXI4-Lite slave at the west edge, the victim buffer and the ends of all four links. The four victim-buffer macros stand as two pairs facing each other across a 10 um channel (26.72 x 67.2 um), like the data macros.
 - The DMA slave runs along the notch's west edge.
 - The two west links enter the spine west region directly. Each east link leaves its partition at the east end and travels alone along one strip, about 240 um to the spine west region.
 
@@ -707,9 +707,9 @@ Group contents and areas (kit LVT cells):
      - groups
      - area
      - share
-   * - partition, 150 x 126 um
-     - 8 x 7, 18.75 x 18 um
-     - 13.0 um
+   * - partition, 150 x 128 um
+     - 8 x 7, 18.75 x 18.3 um
+     - 13.1 um
      - 56 partition groups
      - 86.5 um2
      - 2.3 % of 3,700 um2
@@ -725,9 +725,9 @@ Group contents and areas (kit LVT cells):
      - 30 small
      - 17.1 um2
      -
-   * - top, channel, 2 x 12 x 126 um
-     - 6 in a column, 21 um
-     - 12.1 um
+   * - top, channel, 2 x 12 x 128 um
+     - 6 in a column, 21.3 um
+     - 12.2 um
      - 12 small
      - 6.8 um2
      -
