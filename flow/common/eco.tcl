@@ -806,6 +806,16 @@ if {![info exists eco_port_own_buffer]} {
     set eco_port_own_buffer 0
 }
 set eco_port_own_hold_ps 20.0
+# Whether a late port register of the ungated tree with no leaf near has its leaf buffer sized up to
+# eco_port_leaf_cell, and the leaf buffer ahead of it as well where its leaf hangs on another leaf net
+# (the level's rules turn it on). On the partition of top_route_19 the tree's balancing had hung seven
+# early leaves on the net of clkbuf_leaf_19_clk_regs (a BUFx8 with 19 registers), and once routed their
+# core_rsp_rdata registers came 47 to 53 ps after the mean by the ECO's timer, with no leaf that had
+# room within reach; at sign-off 17 of them came 55.7 to 57.5 ps after it. A size stays only where the
+# timer reads the register at least eco_port_leaf_gain_ps earlier with it.
+if {![info exists eco_port_leaf_sizing]} {
+    set eco_port_leaf_sizing 0
+}
 # A leaf net takes at most eco_port_leaf_take moved registers: the leaf's arrival is read before the
 # move, and on l1d_part_route_10 the first round put 23 registers on clock_split_2 (a BUFx4 with one
 # register, at 299.7 ps), whose registers then came at 352.5 ps.
@@ -975,7 +985,7 @@ proc eco_on_tree {net port} {
 proc eco_port_late_registers {{repair_follows 0}} {
     global eco_port_late_ps eco_port_window_ps eco_port_reach_um eco_port_leaf_cell eco_port_leaf_take
     global eco_port_leaf_gain_ps eco_port_own_buffer eco_port_own_hold_ps eco_port_hold_guard eco_gate_leaf_moves eco_skew_keep_ps eco_setup_margin
-    global eco_gate_buffer eco_gate_step_ps
+    global eco_gate_buffer eco_gate_step_ps eco_port_leaf_sizing
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
     set registers [eco_port_registers]
@@ -1228,6 +1238,44 @@ proc eco_port_late_registers {{repair_follows 0}} {
                     }
                 }
             }
+            if {$best eq "" && $eco_port_leaf_sizing && $arrival > $mean} {
+                set now $arrival
+                set up $net
+                set changed 0
+                while {1} {
+                    set driver [eco_driver $up]
+                    if {$driver eq ""} break
+                    set leaf [$driver getInst]
+                    set master [[$leaf getMaster] getName]
+                    if {![regexp {^BUF} $master] || [$leaf isDoNotTouch]} break
+                    if {$master ne $eco_port_leaf_cell && ![dict exists $tried [$leaf getName]]} {
+                        dict set tried [$leaf getName] 1
+                        replace_cell [get_cells [$leaf getName]] $eco_port_leaf_cell
+                        set sized_arrival [clock_mean_arrival [list $clock_pin]]
+                        if {$sized_arrival > $now - $eco_port_leaf_gain_ps} {
+                            replace_cell [get_cells [$leaf getName]] $master
+                            puts [format "eco: port register %s at %.1f ps (mean %.1f), leaf %s kept as %s (%.1f ps as %s)" \
+                                $name $now $mean [$leaf getName] $master $sized_arrival $eco_port_leaf_cell]
+                        } else {
+                            incr sized
+                            incr changed
+                            puts [format "eco: port register %s at %.1f ps (mean %.1f), leaf %s from %s to %s (%.1f ps)" \
+                                $name $now $mean [$leaf getName] $master $eco_port_leaf_cell $sized_arrival]
+                            set now $sized_arrival
+                            foreach output [$leaf getITerms] {
+                                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                                    lappend ::eco_changed_clock_nets [$output getNet]
+                                }
+                            }
+                        }
+                    }
+                    # One level up only where this leaf buffer hangs on another leaf net.
+                    set input [$leaf findITerm A]
+                    if {$input eq "NULL" || [$input getNet] eq "NULL" || ![dict exists $leaves [[$input getNet] getName]]} break
+                    set up [$input getNet]
+                }
+                if {$changed} continue
+            }
             if {$best eq ""} {
                 puts [format "eco: port register %s at %.1f ps (mean %.1f) has no leaf with room within %.0f um, left as it is" \
                     $name $arrival $mean $eco_port_reach_um]
@@ -1246,7 +1294,7 @@ proc eco_port_late_registers {{repair_follows 0}} {
             puts "eco: [eco_early_gates $early_gates $mean] clock buffers ahead of gates of early port registers"
         }
     }
-    puts "eco: $sized gated leaf buffers of late port registers sized up"
+    puts "eco: $sized leaf buffers of late port registers sized up"
     return $moved
 }
 

@@ -13,3 +13,8 @@ set eco_port_skew_reach_um 25.0
 # below leaves of their clock gates, whose other leaves came near the mean: in these rounds a late port
 # register behind a gate may move to another leaf of the gate's subtree.
 set eco_gate_leaf_moves 1
+
+# On the partition of top_route_19 the late core_rsp_rdata registers hung on leaves that the tree's
+# balancing had put on another leaf net, with no leaf that had room within reach: their leaf buffers,
+# and the leaf buffer ahead of them, are sized up in these rounds.
+set eco_port_leaf_sizing 1
