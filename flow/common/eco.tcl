@@ -1817,6 +1817,11 @@ proc eco_guard_clock_changes {} {
         }
     }
     puts "eco: [dict size $registers] registers whose clock this round changed, [llength $pins] data and scan inputs"
+    # eco_hold_leftovers reads an empty list as every endpoint: with no register to guard, the last
+    # rounds of top_route_19b put 1,941 delay cells in the partition and 2,696 in the top.
+    if {![llength $pins]} {
+        return 0
+    }
     return [eco_hold_leftovers $pins [expr {$eco_hold_margin + $eco_clock_change_hold_ps}]]
 }
 
