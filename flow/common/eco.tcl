@@ -801,7 +801,10 @@ if {![info exists eco_gate_leaf_moves]} {
 }
 # Whether a late port register with no leaf near takes a buffer of its own (the level's rules turn it
 # on), only where the paths that it launches keep eco_port_own_hold_ps of hold slack beyond
-# eco_skew_keep_ps (the level's hold guard).
+# eco_skew_keep_ps (the level's hold guard), and where the leaf sizing below (if on) sized nothing.
+# The own buffer hangs on the net ahead of the register's leaf, so it comes no earlier than that net
+# allows: on top_route_19b the second and third rounds put 14 own buffers on clknet_leaf_17_clk, a
+# leaf net itself, and its registers came later in each round (695, 708 and 720 ps, mean 640 ps).
 if {![info exists eco_port_own_buffer]} {
     set eco_port_own_buffer 0
 }
@@ -1214,30 +1217,6 @@ proc eco_port_late_registers {{repair_follows 0}} {
                     $name $arrival $mean $eco_port_reach_um $count]
                 continue
             }
-            if {$best eq "" && $eco_port_own_buffer && $arrival > $mean && $repair_follows && $hold_room > $eco_port_own_hold_ps} {
-                # A late register with no leaf near gets a buffer of its own, of its leaf's cell, fed
-                # from the net ahead of its leaf and put beside it: on top_route_17
-                # u_l2_master.probe_addr[12] came 56.9 ps after the mean at sign-off on a leaf of 18
-                # registers, with no other leaf with room within 20 um in any round.
-                set driver [eco_driver $net]
-                if {$driver ne ""} {
-                    set leaf [$driver getInst]
-                    set master [[$leaf getMaster] getName]
-                    set parent [[$leaf findITerm A] getNet]
-                    if {[regexp {^BUF} $master] && $parent ne "NULL"} {
-                        lassign [eco_free_point [expr {$rx / double($dbu)}] [expr {$ry / double($dbu)}]] px py
-                        set own [eco_free_index eco_port_own_ $own]
-                        clock_insert_buffer eco_port_own_$own $master $parent [list $clock_pin] \
-                            [expr {round($px * $dbu)}] [expr {round($py * $dbu)}]
-                        lappend ::eco_changed_clock_regs $inst
-                        puts [format "eco: port register %s at %.1f ps (mean %.1f), no leaf with room within %.0f um: own %s from %s" \
-                            $name $arrival $mean $eco_port_reach_um eco_port_own_${own}_buffer [$parent getName]]
-                        incr own
-                        incr moved
-                        continue
-                    }
-                }
-            }
             if {$best eq "" && $eco_port_leaf_sizing && $arrival > $mean} {
                 set now $arrival
                 set up $net
@@ -1275,6 +1254,30 @@ proc eco_port_late_registers {{repair_follows 0}} {
                     set up [$input getNet]
                 }
                 if {$changed} continue
+            }
+            if {$best eq "" && $eco_port_own_buffer && $arrival > $mean && $repair_follows && $hold_room > $eco_port_own_hold_ps} {
+                # A late register with no leaf near gets a buffer of its own, of its leaf's cell, fed
+                # from the net ahead of its leaf and put beside it: on top_route_17
+                # u_l2_master.probe_addr[12] came 56.9 ps after the mean at sign-off on a leaf of 18
+                # registers, with no other leaf with room within 20 um in any round.
+                set driver [eco_driver $net]
+                if {$driver ne ""} {
+                    set leaf [$driver getInst]
+                    set master [[$leaf getMaster] getName]
+                    set parent [[$leaf findITerm A] getNet]
+                    if {[regexp {^BUF} $master] && $parent ne "NULL"} {
+                        lassign [eco_free_point [expr {$rx / double($dbu)}] [expr {$ry / double($dbu)}]] px py
+                        set own [eco_free_index eco_port_own_ $own]
+                        clock_insert_buffer eco_port_own_$own $master $parent [list $clock_pin] \
+                            [expr {round($px * $dbu)}] [expr {round($py * $dbu)}]
+                        lappend ::eco_changed_clock_regs $inst
+                        puts [format "eco: port register %s at %.1f ps (mean %.1f), no leaf with room within %.0f um: own %s from %s" \
+                            $name $arrival $mean $eco_port_reach_um eco_port_own_${own}_buffer [$parent getName]]
+                        incr own
+                        incr moved
+                        continue
+                    }
+                }
             }
             if {$best eq ""} {
                 puts [format "eco: port register %s at %.1f ps (mean %.1f) has no leaf with room within %.0f um, left as it is" \

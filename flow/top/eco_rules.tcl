@@ -31,3 +31,9 @@ set eco_clock_sink_slew_ps 65.0
 # u_l2_master.probe_addr[12] came 56.9 ps after the mean at sign-off, with no leaf with room within
 # 20 um in any round.
 set eco_port_own_buffer 1
+
+# From the second round on, a late port register with no leaf near first has its leaf buffer sized up,
+# and the leaf buffer ahead of it where its leaf hangs on another leaf net (run top_route_19b: the
+# status and configuration registers on a leaf below clknet_leaf_17_clk, 57 ps after the mean after
+# the first round). The first round keeps its rules.
+set eco_port_leaf_sizing [expr {$::env(ECO_FROM) ne "7_route"}]
