@@ -819,6 +819,14 @@ set eco_port_own_hold_ps 20.0
 if {![info exists eco_port_leaf_sizing]} {
     set eco_port_leaf_sizing 0
 }
+# Whether a late port register with no leaf near may hang on the net ahead of its leaf buffer, where
+# that net comes within eco_port_window_ps of the mean, eco_port_leaf_take registers a net at most
+# (the level's rules turn it on). On top_route_19b's top the status and configuration registers below
+# clkbuf_leaf_56_clk_regs came 49 to 59 ps after the mean after the first round, with no other leaf
+# near and no buffer to size ahead of their leaf.
+if {![info exists eco_port_parent_moves]} {
+    set eco_port_parent_moves 0
+}
 # A leaf net takes at most eco_port_leaf_take moved registers: the leaf's arrival is read before the
 # move, and on l1d_part_route_10 the first round put 23 registers on clock_split_2 (a BUFx4 with one
 # register, at 299.7 ps), whose registers then came at 352.5 ps.
@@ -988,7 +996,7 @@ proc eco_on_tree {net port} {
 proc eco_port_late_registers {{repair_follows 0}} {
     global eco_port_late_ps eco_port_window_ps eco_port_reach_um eco_port_leaf_cell eco_port_leaf_take
     global eco_port_leaf_gain_ps eco_port_own_buffer eco_port_own_hold_ps eco_port_hold_guard eco_gate_leaf_moves eco_skew_keep_ps eco_setup_margin
-    global eco_gate_buffer eco_gate_step_ps eco_port_leaf_sizing
+    global eco_gate_buffer eco_gate_step_ps eco_port_leaf_sizing eco_port_parent_moves
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
     set registers [eco_port_registers]
@@ -1216,6 +1224,30 @@ proc eco_port_late_registers {{repair_follows 0}} {
                 puts [format "eco: port register %s at %.1f ps (mean %.1f), no leaf within %.0f um: %d clock buffers ahead of it" \
                     $name $arrival $mean $eco_port_reach_um $count]
                 continue
+            }
+            if {$best eq "" && $eco_port_parent_moves && $arrival > $mean} {
+                set driver [eco_driver $net]
+                if {$driver ne ""} {
+                    set leaf [$driver getInst]
+                    set input [$leaf findITerm A]
+                    set parent [expr {$input eq "NULL" ? "NULL" : [$input getNet]}]
+                    if {[regexp {^BUF} [[$leaf getMaster] getName]] && $parent ne "NULL"} {
+                        set parent_arrival [clock_mean_arrival [list $input]]
+                        set parent_name [$parent getName]
+                        if {abs($parent_arrival - $mean) <= $eco_port_window_ps
+                            && $arrival - $parent_arrival <= $hold_room
+                            && !([dict exists $taken $parent_name] && [dict get $taken $parent_name] >= $eco_port_leaf_take)} {
+                            $clock_pin disconnect
+                            $clock_pin connect $parent
+                            lappend ::eco_changed_clock_regs $inst
+                            dict incr taken $parent_name
+                            incr moved
+                            puts [format "eco: port register %s from %s (%.1f ps) to %s ahead of its leaf buffer (%.1f ps), %s mean %.1f ps" \
+                                $name [$net getName] $arrival $parent_name $parent_arrival $clock $mean]
+                            continue
+                        }
+                    }
+                }
             }
             if {$best eq "" && $eco_port_leaf_sizing && $arrival > $mean} {
                 set now $arrival
