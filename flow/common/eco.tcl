@@ -801,10 +801,7 @@ if {![info exists eco_gate_leaf_moves]} {
 }
 # Whether a late port register with no leaf near takes a buffer of its own (the level's rules turn it
 # on), only where the paths that it launches keep eco_port_own_hold_ps of hold slack beyond
-# eco_skew_keep_ps (the level's hold guard), and where the leaf sizing below (if on) sized nothing.
-# The own buffer hangs on the net ahead of the register's leaf, so it comes no earlier than that net
-# allows: on top_route_19b the second and third rounds put 14 own buffers on clknet_leaf_17_clk, a
-# leaf net itself, and its registers came later in each round (695, 708 and 720 ps, mean 640 ps).
+# eco_skew_keep_ps (the level's hold guard).
 if {![info exists eco_port_own_buffer]} {
     set eco_port_own_buffer 0
 }
@@ -818,14 +815,6 @@ set eco_port_own_hold_ps 20.0
 # timer reads the register at least eco_port_leaf_gain_ps earlier with it.
 if {![info exists eco_port_leaf_sizing]} {
     set eco_port_leaf_sizing 0
-}
-# Whether a late port register with no leaf near may hang on the net ahead of its leaf buffer, where
-# that net comes within eco_port_window_ps of the mean, eco_port_leaf_take registers a net at most
-# (the level's rules turn it on). On top_route_19b's top the status and configuration registers below
-# clkbuf_leaf_56_clk_regs came 49 to 59 ps after the mean after the first round, with no other leaf
-# near and no buffer to size ahead of their leaf.
-if {![info exists eco_port_parent_moves]} {
-    set eco_port_parent_moves 0
 }
 # A leaf net takes at most eco_port_leaf_take moved registers: the leaf's arrival is read before the
 # move, and on l1d_part_route_10 the first round put 23 registers on clock_split_2 (a BUFx4 with one
@@ -996,7 +985,7 @@ proc eco_on_tree {net port} {
 proc eco_port_late_registers {{repair_follows 0}} {
     global eco_port_late_ps eco_port_window_ps eco_port_reach_um eco_port_leaf_cell eco_port_leaf_take
     global eco_port_leaf_gain_ps eco_port_own_buffer eco_port_own_hold_ps eco_port_hold_guard eco_gate_leaf_moves eco_skew_keep_ps eco_setup_margin
-    global eco_gate_buffer eco_gate_step_ps eco_port_leaf_sizing eco_port_parent_moves
+    global eco_gate_buffer eco_gate_step_ps eco_port_leaf_sizing
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
     set registers [eco_port_registers]
@@ -1225,27 +1214,27 @@ proc eco_port_late_registers {{repair_follows 0}} {
                     $name $arrival $mean $eco_port_reach_um $count]
                 continue
             }
-            if {$best eq "" && $eco_port_parent_moves && $arrival > $mean} {
+            if {$best eq "" && $eco_port_own_buffer && $arrival > $mean && $repair_follows && $hold_room > $eco_port_own_hold_ps} {
+                # A late register with no leaf near gets a buffer of its own, of its leaf's cell, fed
+                # from the net ahead of its leaf and put beside it: on top_route_17
+                # u_l2_master.probe_addr[12] came 56.9 ps after the mean at sign-off on a leaf of 18
+                # registers, with no other leaf with room within 20 um in any round.
                 set driver [eco_driver $net]
                 if {$driver ne ""} {
                     set leaf [$driver getInst]
-                    set input [$leaf findITerm A]
-                    set parent [expr {$input eq "NULL" ? "NULL" : [$input getNet]}]
-                    if {[regexp {^BUF} [[$leaf getMaster] getName]] && $parent ne "NULL"} {
-                        set parent_arrival [clock_mean_arrival [list $input]]
-                        set parent_name [$parent getName]
-                        if {abs($parent_arrival - $mean) <= $eco_port_window_ps
-                            && $arrival - $parent_arrival <= $hold_room
-                            && !([dict exists $taken $parent_name] && [dict get $taken $parent_name] >= $eco_port_leaf_take)} {
-                            $clock_pin disconnect
-                            $clock_pin connect $parent
-                            lappend ::eco_changed_clock_regs $inst
-                            dict incr taken $parent_name
-                            incr moved
-                            puts [format "eco: port register %s from %s (%.1f ps) to %s ahead of its leaf buffer (%.1f ps), %s mean %.1f ps" \
-                                $name [$net getName] $arrival $parent_name $parent_arrival $clock $mean]
-                            continue
-                        }
+                    set master [[$leaf getMaster] getName]
+                    set parent [[$leaf findITerm A] getNet]
+                    if {[regexp {^BUF} $master] && $parent ne "NULL"} {
+                        lassign [eco_free_point [expr {$rx / double($dbu)}] [expr {$ry / double($dbu)}]] px py
+                        set own [eco_free_index eco_port_own_ $own]
+                        clock_insert_buffer eco_port_own_$own $master $parent [list $clock_pin] \
+                            [expr {round($px * $dbu)}] [expr {round($py * $dbu)}]
+                        lappend ::eco_changed_clock_regs $inst
+                        puts [format "eco: port register %s at %.1f ps (mean %.1f), no leaf with room within %.0f um: own %s from %s" \
+                            $name $arrival $mean $eco_port_reach_um eco_port_own_${own}_buffer [$parent getName]]
+                        incr own
+                        incr moved
+                        continue
                     }
                 }
             }
@@ -1286,30 +1275,6 @@ proc eco_port_late_registers {{repair_follows 0}} {
                     set up [$input getNet]
                 }
                 if {$changed} continue
-            }
-            if {$best eq "" && $eco_port_own_buffer && $arrival > $mean && $repair_follows && $hold_room > $eco_port_own_hold_ps} {
-                # A late register with no leaf near gets a buffer of its own, of its leaf's cell, fed
-                # from the net ahead of its leaf and put beside it: on top_route_17
-                # u_l2_master.probe_addr[12] came 56.9 ps after the mean at sign-off on a leaf of 18
-                # registers, with no other leaf with room within 20 um in any round.
-                set driver [eco_driver $net]
-                if {$driver ne ""} {
-                    set leaf [$driver getInst]
-                    set master [[$leaf getMaster] getName]
-                    set parent [[$leaf findITerm A] getNet]
-                    if {[regexp {^BUF} $master] && $parent ne "NULL"} {
-                        lassign [eco_free_point [expr {$rx / double($dbu)}] [expr {$ry / double($dbu)}]] px py
-                        set own [eco_free_index eco_port_own_ $own]
-                        clock_insert_buffer eco_port_own_$own $master $parent [list $clock_pin] \
-                            [expr {round($px * $dbu)}] [expr {round($py * $dbu)}]
-                        lappend ::eco_changed_clock_regs $inst
-                        puts [format "eco: port register %s at %.1f ps (mean %.1f), no leaf with room within %.0f um: own %s from %s" \
-                            $name $arrival $mean $eco_port_reach_um eco_port_own_${own}_buffer [$parent getName]]
-                        incr own
-                        incr moved
-                        continue
-                    }
-                }
             }
             if {$best eq ""} {
                 puts [format "eco: port register %s at %.1f ps (mean %.1f) has no leaf with room within %.0f um, left as it is" \

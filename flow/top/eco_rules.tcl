@@ -26,15 +26,8 @@ set eco_clock_sink_slew_ps 65.0
 # another clock gate's enable, hold -58.9 ps at FF into u_l2_master.write_addr[25], port skew 128.8
 # ps, clock edges up to 458 ps at the victim buffer's entry gates, and two shorts. The top of
 # top_route_12 stands.
-# From the second round on, a late port register with no leaf near first has its leaf buffer sized up,
-# and the leaf buffer ahead of it where its leaf hangs on another leaf net (run top_route_19b: the
-# status and configuration registers on a leaf below clknet_leaf_17_clk, 57 ps after the mean after
-# the first round). The first round keeps its rules.
-set eco_port_leaf_sizing [expr {$::env(ECO_FROM) ne "7_route"}]
-
-# From the second round on, such a register may also hang on the net ahead of its leaf buffer, which
-# is tried before the sizing. The own buffers are off: on top_route_19b, and again with the sizing
-# (top_route_19c, stopped in its third round), the rounds put them on clknet_leaf_17_clk, the net
-# ahead of those registers' leaf, and the registers came later in each round (687 to 708 ps).
-set eco_port_parent_moves [expr {$::env(ECO_FROM) ne "7_route"}]
-set eco_port_own_buffer 0
+# A late port register with no leaf with room within the reach takes a clock buffer of its own beside
+# it, fed from the net ahead of its leaf, in the rounds that another follows: on top_route_17
+# u_l2_master.probe_addr[12] came 56.9 ps after the mean at sign-off, with no leaf with room within
+# 20 um in any round.
+set eco_port_own_buffer 1
