@@ -368,27 +368,33 @@ Two groups are kept for the respins. The group beside the bank arbiter, at (66.3
 Open items
 ----------
 
-The figures are from run ``top_route_18``: the partition's later ECO rounds and the top's ECO rounds
-run again with the flow of commit ``ef16a0c`` on the build folders of ``top_route_17b`` and
-``top_route_17`` (``make signoff`` from an empty folder last ran at ``617ec78``), on the RTL of row
-D10 of the design review, and from the respins made on that base (``l1d_part_respin_14``,
-``top_respin_9``). The partition is signed off (SIGNOFF PASS); the top is SIGNOFF OPEN on a row of the
-command's; what stays open stands in the pending list (``signoff/pending``):
+The figures are from runs ``top_route_19`` and ``top_route_19b`` (``make signoff`` from an empty build
+folder at ``52e77ec``, continued at ``56335b1`` and ``4b6770b`` on the same build folder), on
+the RTL of row D10 of the design review, and from respin (a) made on that partition
+(``l1d_part_respin_16``). The partition is signed off (SIGNOFF PASS). What stays open stands in the
+pending list (``signoff/pending``) or below:
 
-- ``l1d_part_respin:slack``, ``:goals`` and ``:record``: respin (a) (74 spare cells) passes ``equiv``,
-  ``frozen``, ``clocks``, ``routing`` and ``drc``, meets requirement 6a's one stalled cycle for each use
-  of the way, and misses setup by 467.1 ps on its own gates and the stall-run goal beside narrow stores
-  (two cycles running).
-- ``l1d_top_respin:record``: respin (b) (13 spare gates, 35 nets routed again with no violation)
-  passes every check but ``lvs`` (the command's row), ``levels`` (the respin partition's OPEN, which
-  leaves the top open) and ``record``, whose figure of the demand-miss wait is not yet recorded.
-- ``l1d_top:lvs`` and ``l1d_top_respin:lvs``: rows of the command's. Its wells item counts as taps only
-  the masters that the top's own database places, so every n-well of the partitions reads as untied.
-  ``make check-well-taps`` stands in. Release 1.0 waits for that row.
-- The project's own checks: ``make flat-timing`` misses setup by 33.1 ps at the slow corner and hold by
-  1.6 ps at the fast one on the flat netlist, where each level's sign-off reads the other through the
-  partition's views, and ``make check-targets`` misses the partition's utilization at the final stage
-  (55.9 % against 53.0 % +/- 2.0). The layer XORs and the hand-off were not run again on this base.
+- The top (``top_route_19b``) is SIGNOFF FAIL on ``slack`` (setup -15.4 ps at the slow corner on 5
+  endpoints, into ``u_cfg_slave.cfg_rvalid``) and ``clocks`` (port skew 81.0 ps on 2 of 1,420 port
+  registers, ``u_cfg.miss_count[88]``); every other check passes, ``lvs`` included, now that the top
+  places the partitions' tap master. The late status and configuration registers hang on leaves below
+  ``clknet_leaf_17_clk``.
+- ``l1d_part_respin:slack``, ``:electrical``, ``:goals`` and ``:record``: respin (a) (74 spare cells)
+  passes ``equiv``, ``frozen``, ``clocks``, ``routing``, ``drc`` and ``lvs``, meets requirement 6a's one
+  stalled cycle for each use of the way, and misses setup by 544.0 ps on its own gates, the slew limit
+  at 7 pins, and the stall-run goal beside narrow stores (two cycles running).
+- ``l1d_top_respin:record``: respin (b) was not made on this base; on ``top_route_18``'s top
+  (``top_respin_9``) it passed every check but ``lvs`` (then a row of the command's, which the top's
+  tap master now removes), ``levels`` and ``record``, whose figure of the demand-miss wait is not yet
+  recorded.
+- The project's own checks on ``top_route_19b``: ``make flat-timing`` misses setup by 26.9 ps at the
+  slow corner (from ``core2_req_wdata[88]`` into ``u_part2``) and hold by 14.8 ps at the fast one (from
+  ``u_part0``'s ``u_miss.miss_sent`` into the top's ``status_miss_sent[0]``) on the flat netlist. On
+  that netlist the partitions' registers come 34 to 71 ps after the top's own at the slow corner (means
+  of 674 to 711 ps against 640 ps), so the mean from which the port budgets count lies later there than
+  at the top alone, where the partitions are views. ``make check-targets``,
+  ``scan-sim``, ``reset-sim`` and ``check-ir-total`` pass. The layer XORs and the hand-off were not
+  made on this base.
 - Mutants that survive the benches are listed in the README; the locked planned sizes (46,000 cells for
   the partition and 27,000 for the top) are twice the specification's, so the size check is looser than
   the specification by that factor.

@@ -880,9 +880,9 @@ The bench measures each DMA access to way w of partition 0 against the same core
 
 Each entry gives refused cycles, stalled cycles for each use of the way, and the longest stall in cycles running. Requirement 6a allows three, one and one. ``+test=respin_a`` also runs DMA write bursts with every strobe set beside loads and full stores at random (``respin_a_bursts``: partition 3, way 1, 3,000 core requests, 16-beat bursts to rows 128 to 239 while more than 300 requests remain): the core stalls 608 cycles for 608 beats, and none without the DMA. Beside loads and narrow stores 600 single writes cost exactly one stalled cycle for each use (724 to 771 uses over the ten seeds), none refused more than three cycles. One figure misses: beside narrow stores, the core's own forced drain for its merging stores often falls in the cycle right after the DMA's, so two stalled cycles run together, although the stream still loses exactly one cycle for each use. It stands in the sign-off configuration's goals (``bench_max_core_stall_run``) and ``signoff/pending``. A DMA access to the row of a core store still in the buffer waits for that store, as in the base (4 refused cycles, no goal).
 
-The change takes spare cells only (``flow/respin/part_a.tcl``): 74 on the partitions of runs ``top_route_16``, ``top_route_17`` and ``top_route_18``, five scan flops and 69 gates (29 AO22, 18 NAND2, 15 NOR2, 6 inverters and a buffer), mostly from the groups beside the arbiter. The row compare takes 15 of them (an AO22 for each bit, from the base's nets of both polarities, and a NAND2 and NOR2 tree). The script's other gates make base signals in the polarity or at the place that the flat netlist does not offer, such as the header's way read through two inverters and a buffered copy of the DMA port's valid. The held core request replaces ``core_valid`` at the core's grant and its live request, the armed forced drain replaces ``drain_urgent`` at the drain's grant and sure drains, the DMA's store request is gated for the one-entry rule at ``dma_allowed``, and the core's claim on a DMA write that reads nothing is taken from the core's store and the row compare. The counter and the armed state read only flops and the DMA port's valid, so nothing in the change reads ``dma_grant``, ``core_grant`` or ``drain_data_grant``.
+The change takes spare cells only (``flow/respin/part_a.tcl``): 74 on the partitions of runs ``top_route_16`` to ``top_route_19b``, five scan flops and 69 gates (29 AO22, 18 NAND2, 15 NOR2, 6 inverters and a buffer), mostly from the groups beside the arbiter. The row compare takes 15 of them (an AO22 for each bit, from the base's nets of both polarities, and a NAND2 and NOR2 tree). The script's other gates make base signals in the polarity or at the place that the flat netlist does not offer, such as the header's way read through two inverters and a buffered copy of the DMA port's valid. The held core request replaces ``core_valid`` at the core's grant and its live request, the armed forced drain replaces ``drain_urgent`` at the drain's grant and sure drains, the DMA's store request is gated for the one-entry rule at ``dma_allowed``, and the core's claim on a DMA write that reads nothing is taken from the core's store and the row compare. The counter and the armed state read only flops and the DMA port's valid, so nothing in the change reads ``dma_grant``, ``core_grant`` or ``drain_data_grant``.
 
-Setup still misses: by 467.1 ps on ``top_route_18``'s partition (run ``l1d_part_respin_14``), by 464.0 ps on ``top_route_17``'s (run ``l1d_part_respin_13``; its ``clocks`` fails on that base's port skew) and by 423.0 ps on ``top_route_16``'s (run ``l1d_part_respin_12``); every other check but ``goals`` and ``record`` passes on the first and the last, ``equiv`` among them. The worst paths now run from the core's issue pointer through the S1 mux of the request's write and full flags into the entry rule (four spare gates), the held core request, the arbiter's drain and room logic, the gated store term of ``dma_allowed`` (one more spare gate) and the DMA's address into the data macros. In the base, ``core_valid`` has 96.7 ps of slack and the S1 flags ``core_we`` and ``core_full`` 79 ps and 84 ps (the flow's own timing of ``top_route_16``'s partition), and a path that passes both the held request and the gated store term has about 74 ps for the two spare gates and their wires. A rule whose held request and store term read only flops would still need two spare gates on that path; the budget of 100 ps for the grant path (section Budgets), which that base misses by 3.3 ps, was set for one, so the respin needs a base with more slack there, which has not been made.
+Setup still misses: by 544.0 ps on ``top_route_19b``'s partition (run ``l1d_part_respin_16``, where ``electrical`` also fails on 7 pins over the slew limit at the spare gates' loads), by 540.9 ps on ``top_route_19``'s (run ``l1d_part_respin_15``), by 467.1 ps on ``top_route_18``'s (run ``l1d_part_respin_14``), by 464.0 ps on ``top_route_17``'s (run ``l1d_part_respin_13``; its ``clocks`` fails on that base's port skew) and by 423.0 ps on ``top_route_16``'s (run ``l1d_part_respin_12``); every other check but ``goals`` and ``record`` passes on ``top_route_18``'s and ``top_route_16``'s, ``equiv`` among them. The worst paths now run from the core's issue pointer through the S1 mux of the request's write and full flags into the entry rule (four spare gates), the held core request, the arbiter's drain and room logic, the gated store term of ``dma_allowed`` (one more spare gate) and the DMA's address into the data macros. In the base, ``core_valid`` has 96.7 ps of slack and the S1 flags ``core_we`` and ``core_full`` 79 ps and 84 ps (the flow's own timing of ``top_route_16``'s partition), and a path that passes both the held request and the gated store term has about 74 ps for the two spare gates and their wires. A rule whose held request and store term read only flops would still need two spare gates on that path; the budget of 100 ps for the grant path (section Budgets), which that base misses by 3.3 ps, was set for one, so the respin needs a base with more slack there, which has not been made.
 
 Respin (b)
 ~~~~~~~~~~

@@ -24,7 +24,6 @@ IR_TOP_REPORT ?= build/signoff/l1d_top/report.json
 CHECKS_OPENROAD = timeout 600 openroad -no_init -exit -threads 4
 
 .PHONY: flat-timing flat-timing-bad check-targets check-targets-bad check-ir-total check-ir-total-bad
-.PHONY: check-well-taps check-well-taps-bad
 
 # VIEWS OF THE PLACED DATABASES
 # The databases belong to the flow's own targets, so they are read as they stand and never named as
@@ -155,38 +154,3 @@ check-ir-total-bad:
 	@grep "^FAIL" $(CHECKS_BUILD)/ir_total_bad.log | sed "s/^FAIL:/caught:/"
 	@echo "the IR total found both faults of the test case"
 
-# N-WELL TAPS
-# Stands in for sign-off's lvs wells item at the top, which counts as taps only the masters that the
-# top's own database places (the partitions place TAPCELL_ASAP7_75t_R, the top TAPCELL_ASAP7_75t_L).
-WELL_TAPS = timeout 1800 $(PYTHON_EXE) scripts/well_taps.py
-WELL_TAPS_PART ?= build/l1d_part/8_final.gds
-WELL_TAPS_TOP ?= build/l1d_top/8_final.gds
-WELL_TAPS_OUT := $(CHECKS_BUILD)/well_taps
-
-check-well-taps:
-	@test -x "$(PYTHON_EXE)" || { echo "FAIL: PYTHON_EXE does not name KLayout's Python"; exit 1; }
-	@mkdir -p $(WELL_TAPS_OUT)
-	@$(WELL_TAPS) $(WELL_TAPS_PART) --taps TAPCELL_ASAP7_75t_R > $(WELL_TAPS_OUT)/l1d_part.log 2>&1; \
-	    status=$$?; grep "^well_taps:\|^PASS:\|^FAIL:" $(WELL_TAPS_OUT)/l1d_part.log; \
-	    [ $$status = 0 ] && grep -q "^PASS: well_taps" $(WELL_TAPS_OUT)/l1d_part.log \
-	        || { echo "FAIL: n-well taps of $(WELL_TAPS_PART), see $(WELL_TAPS_OUT)/l1d_part.log"; exit 1; }
-	@$(WELL_TAPS) $(WELL_TAPS_TOP) --taps TAPCELL_ASAP7_75t_R,TAPCELL_ASAP7_75t_L > $(WELL_TAPS_OUT)/l1d_top.log 2>&1; \
-	    status=$$?; grep "^well_taps:\|^PASS:\|^FAIL:" $(WELL_TAPS_OUT)/l1d_top.log; \
-	    [ $$status = 0 ] && grep -q "^PASS: well_taps" $(WELL_TAPS_OUT)/l1d_top.log \
-	        || { echo "FAIL: n-well taps of $(WELL_TAPS_TOP), see $(WELL_TAPS_OUT)/l1d_top.log"; exit 1; }
-
-# A copy of the top's GDS without the partitions' tap cells must fail on untapped n-wells.
-check-well-taps-bad:
-	@test -f $(WELL_TAPS_TOP) || { echo "FAIL: no file $(WELL_TAPS_TOP)"; exit 1; }
-	@mkdir -p $(WELL_TAPS_OUT)/bad
-	@$(PYTHON_EXE) tests/cases/well_taps_removed.py $(WELL_TAPS_TOP) TAPCELL_ASAP7_75t_R \
-	    $(WELL_TAPS_OUT)/bad/l1d_top_no_part_taps.gds > $(WELL_TAPS_OUT)/bad/case.log 2>&1 \
-	    || { cat $(WELL_TAPS_OUT)/bad/case.log; echo "FAIL: n-well taps test case"; exit 1; }
-	@grep "^case:" $(WELL_TAPS_OUT)/bad/case.log
-	@if $(WELL_TAPS) $(WELL_TAPS_OUT)/bad/l1d_top_no_part_taps.gds --taps TAPCELL_ASAP7_75t_R,TAPCELL_ASAP7_75t_L \
-	    > $(WELL_TAPS_OUT)/bad/check.log 2>&1; then echo "FAIL: the n-well taps check passed a GDS without the partitions' taps"; exit 1; fi
-	@grep -q "^FAIL: well_taps: [0-9]* n-wells of .* reach no tap" $(WELL_TAPS_OUT)/bad/check.log \
-	    || { echo "FAIL: the n-well taps check missed the untapped n-wells, see $(WELL_TAPS_OUT)/bad/check.log"; exit 1; }
-	@grep "^FAIL: well_taps: [0-9]* n-wells" $(WELL_TAPS_OUT)/bad/check.log | sed "s/^FAIL:/caught:/"
-	@rm -f $(WELL_TAPS_OUT)/bad/l1d_top_no_part_taps.gds
-	@echo "the n-well taps check failed on the GDS without the partitions' taps"

@@ -15,7 +15,7 @@ signoff-top: build/l1d_top/8_final.gds
 
 signoff-checks:
 	@status=0; \
-	for target in scan-sim reset-sim flat-timing check-targets check-ir-total check-well-taps; do \
+	for target in scan-sim reset-sim flat-timing check-targets check-ir-total; do \
 	    $(MAKE) --no-print-directory $$target || { echo "MISS: $$target"; status=1; }; \
 	done; \
 	exit $$status

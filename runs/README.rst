@@ -676,3 +676,66 @@ at the top on the partition's abstract, so they are estimates.
      - 0
      - 0 (sign-off)
      - 13 spare gates
+   * - ``top_route_19``
+     - partition
+     - ``make signoff`` from an empty build folder at ``52e77ec`` (via resistance in every extraction, the top on the partitions' tap master, a 150 x 128 um outline); partition to GDS in 1 hour 42 minutes; SIGNOFF FAIL on port skew (57.45 ps, 17 of 1,359 port registers on leaves that the tree's balancing had hung on another leaf) and ``record``; stopped in the top's first ECO round
+     - +20.2 (flow, final)
+     -
+     - +6.0 (flow, FF)
+     - 0
+     - 0 (sign-off)
+     - 27,609 cells, 3,936.8 um2 at the final stage, utilization 53.76 %
+   * - ``l1d_part_respin_15``
+     - partition, respin (a)
+     - respin (a) of row D11 on ``top_route_19``'s partition, 74 spare cells, 0 routing violations; ``signoff run --only slack``
+     - -540.9 (sign-off)
+     -
+     -
+     - 0
+     - not run
+     - 74 spare cells
+   * - ``top_route_19b``
+     - partition
+     - ``top_route_19``'s first ECO round, the later rounds with the leaf sizing of ``56335b1``; SIGNOFF PASS (28 checks pass), record renewed; its last round put 1,941 delay cells through the guard fault that ``4b6770b`` mends
+     - +24.1 (sign-off)
+     - 0 (sign-off)
+     - +5.4 (sign-off, FF)
+     - 0
+     - 0 (sign-off)
+     - 29,523 cells, 4,047.9 um2 at the final stage, utilization 54.36 %
+   * - ``l1d_part_respin_16``
+     - partition, respin (a)
+     - respin (a) of row D11 on ``top_route_19b``'s partition, 74 spare cells, 151 nets routed again, 0 routing violations; SIGNOFF FAIL: ``electrical`` (7 pins over the slew limit, 357.4 ps at ``spare_20_nor0/B``), ``slack``, ``goals`` (stall run 2) and ``record`` open, 26 checks pass
+     - -544.0 (sign-off)
+     - -100,500 (sign-off)
+     - +5.2 (sign-off, FF)
+     - 0
+     - 0 (sign-off)
+     - 74 spare cells
+   * - ``top_route_19b``
+     - top
+     - ``top_route_19``'s routed top, the four ECO rounds at ``56335b1`` and the last again at ``4b6770b`` (the guard fault had put 2,696 delay cells), routing clean-up, corner repair and final stage; SIGNOFF FAIL (28 checks pass; ``slack`` -15.4 ps, ``clocks`` port skew 81.0 ps; ``lvs`` passes); ``make signoff-checks``: ``flat-timing`` misses (setup -26.9 ps, hold -14.8 ps at FF), ``check-targets``, ``scan-sim``, ``reset-sim`` and ``check-ir-total`` pass
+     - -15.4 (sign-off)
+     - -30.5 (sign-off)
+     - +8.8 (sign-off, FF)
+     - 0
+     - 0 (sign-off)
+     - 38,858 cells, 5,851.6 um2 at the final stage
+   * - ``top_route_19c``
+     - top
+     - the top's rounds from the second again with the leaf sizing of ``38017ab``; the late status registers still took own clock buffers and came later (701 to 708 ps, mean 639.4 ps); stopped in the third round, rule taken out
+     - -19.9 (flow, before the third round)
+     -
+     - -10.1 (flow, FF)
+     - not run
+     - not run
+     - not written
+   * - ``top_route_19d``
+     - top
+     - the top's rounds from the second again with moves onto the net ahead of a leaf (``f16c278``); the clock-edge rule moved the registers back; the last round stopped in global routing with congestion (GRT-0116); rule taken out
+     - -0.7 (flow, before the last round)
+     -
+     - -22.2 (flow, FF, before the last round)
+     - GRT-0116 in the last round
+     - not run
+     - not written

@@ -4,18 +4,18 @@ l1d_part,bench_hit_latency,4
 l1d_part,bench_narrow_store_interval,1.84
 l1d_part,bench_workload_end_ns,5078.8
 l1d_part,bench_workload_start_ns,1745.8
-l1d_part,cell_area_um2,4163.98
-l1d_part,core_area_um2,18276.7
-l1d_part,die_area_um2,18900
+l1d_part,cell_area_um2,4047.92
+l1d_part,core_area_um2,18595.9
+l1d_part,die_area_um2,19200
 l1d_part,excepted_endpoints,0
 l1d_part,exceptions,2
-l1d_part,hold_slack_ns,0.005367
+l1d_part,hold_slack_ns,0.00539
 l1d_part,period_ns,1.111
-l1d_part,power_mw,73.6708
-l1d_part,setup_slack_ns,0.004438
+l1d_part,power_mw,73.2682
+l1d_part,setup_slack_ns,0.024121
 l1d_part,synth_cells,24265
 l1d_part,timed_endpoints,19374
-l1d_part,wire_length_um,353621
+l1d_part,wire_length_um,332342
 l1d_part_respin,bench_cluster_gbps,57.61
 l1d_part_respin,bench_core_stall_per_dma,4
 l1d_part_respin,bench_core_stall_run,5

@@ -4,41 +4,42 @@ CASEMENT-L1D is the L1 data memory subsystem of one DSP cluster, built in ASAP7 
 
 ![Partition at GDS](doc/images/l1d_part.png)
 
-The picture shows the partition's final database of run `top_route_18`: the data macros in two blocks at the west and east ends, each stacked pair one grid step apart, the tag macros in the middle, and the logic between them and towards the link pins at the west end of the south edge. The top's final database of the same run is in `doc/images/l1d_top.png` (outline with the notch, partitions, the victim buffer's register files and pin groups) and `doc/images/l1d_top_spine.png` (the spine's west region at a scale where its standard cells show). The pictures are written by `make doc-images` from a run's final databases.
+The picture shows the partition's final database of run `top_route_19b`: the data macros in two blocks at the west and east ends, each stacked pair one grid step apart, the tag macros in the middle, and the logic between them and towards the link pins at the west end of the south edge. The top's final database of the same run is in `doc/images/l1d_top.png` (outline with the notch, partitions, the victim buffer's register files and pin groups) and `doc/images/l1d_top_spine.png` (the spine's west region at a scale where its standard cells show). The pictures are written by `make doc-images` from a run's final databases.
 
 The specification is in `doc/plan.rst` (structure, floorplan, clocking, budgets) and `doc/interface.rst` (ports, registers and outcomes). The reviews of the plan are in `doc/design_review.rst`, the protocol models in `doc/protocol_models.rst`, and the runs in `runs/`.
 
 ## Status
 
-The base RTL was last changed in the bank arbiter (row D10 of `doc/design_review.rst`), and respin (a)'s patch follows row D11. The figures below come from run `top_route_18` (see `runs/top_route_18.rst`): the partition's later ECO rounds and the top's ECO rounds, routing clean-up, corner repair and final stage were run again with the flow of commit `ef16a0c` (the flow of this commit is the same) on the build folders of `top_route_17b` and `top_route_17`, whose earlier stages had the same inputs, and each level was signed off with `signoff run`; `make signoff-checks` ran on the result. Respin (a) was made again on this partition (`l1d_part_respin_14`) and respin (b) on this top (`top_respin_9`). Figures are at the slow corner (SS) with the kit's typical-only SRAM views, so the timing figures are estimates. Where a figure comes from the RTL bench, it is from the commit that this README belongs to.
+The base RTL was last changed in the bank arbiter (row D10 of `doc/design_review.rst`), and respin (a)'s patch follows row D11. The figures below come from runs `top_route_19` and `top_route_19b` (see `runs/top_route_19.rst`). `top_route_19` was `make signoff` from an empty build folder at commit `52e77ec`, which extracts vias with the kit's resistance in every extraction of the flow, places the partitions' tap master at the top and makes the partition 150 x 128 um; it was stopped in the top's first ECO round once the partition had missed port skew. `top_route_19b` went on in that build folder with the partition's later ECO rounds at `56335b1` (leaf sizing for late port registers), the top's ECO rounds, routing clean-up, corner repair and final stage, and the top's last round again at `4b6770b`; the record lists each stage that was reused by rewriting its content stamp, and why its result could not change. Two more passes on the top's later ECO rounds (`top_route_19c`, `top_route_19d`) tried other rules for its late port registers and reached no final stage; those rules were taken out again (`951398c`), so the flow of this commit is the one that made `top_route_19b`'s top. Figures are at the slow corner (SS) with the kit's typical-only SRAM views, so the timing figures are estimates. Where a figure comes from the RTL bench, it is from the commit that this README belongs to.
 
-**The partition is signed off: SIGNOFF PASS** (`signoff run signoff/l1d_part.toml -j 8 --record`, run `top_route_18`). **The top is SIGNOFF OPEN**: every check passes but `lvs`, whose wells item stays open on a row of the command's (`tool:`, below). Neither respin is signed off: respin (a) misses setup on its spare gates by 467.1 ps and the stall-run goal beside narrow stores (SIGNOFF OPEN on those and `record`), and respin (b) is open on the respin partition's verdict, `lvs` and `record` (SIGNOFF OPEN, 28 checks pass; `levels` reads the respin partition's OPEN). Two of the project's own checks miss: `flat-timing` and `check-targets` (below). `make signoff` was not run in one piece on this base.
+The flow of this commit differs from what ran in one place: the partition's last ECO round ran before `4b6770b` and kept 1,941 delay cells that the last round's guard put through a fault that this flow mends; with this flow that round would put none. `make signoff` from an empty build folder at this commit was not run.
+
+**The partition is signed off: SIGNOFF PASS** (`signoff run signoff/l1d_part.toml -j 8`, 29 checks, run `top_route_19b`). **The top is not signed off: SIGNOFF FAIL** on `slack` (setup -15.4 ps at SS, 5 endpoints, into `u_cfg_slave.cfg_rvalid`) and `clocks` (port skew 81.0 ps at SS, 2 of 1,420 port registers, `u_cfg.miss_count[88]`), every other check passing (run `top_route_19b`); `lvs` passes now that the top places the partitions' tap master. Respin (a) is SIGNOFF FAIL on its own gates (`electrical`; `slack`, `goals` and `record` open). Respin (b), the layer XORs and the hand-off were not made on this base. `make signoff-checks`: `flat-timing` misses, `check-targets`, `scan-sim`, `reset-sim` and `check-ir-total` pass.
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
-| core clock at SS | 1.111 ns | partition: sign-off setup +4.4 ps, hold +5.4 ps (FF); top: sign-off setup +6.0 ps, hold +2.9 ps (FF); flat netlist (`make flat-timing`): setup -33.1 ps, -28.1 ps across a partition boundary, hold -1.6 ps (FF) | `top_route_18` | met at each level; missed on the flat netlist |
-| clock structure | clock slew at most 60 ps at TT; port registers within 55.55 ps of the mean | partition: port skew 46.3 ps at SS, clock slew 38.3 ps; top: port skew 52.2 ps at SS, clock slew 41.5 ps | `top_route_18` | met |
+| core clock at SS | 1.111 ns | partition: sign-off setup +24.1 ps, hold +5.4 ps (FF); top: sign-off setup -15.4 ps (5 endpoints, from `cfg_rst_n` into `u_cfg_slave.cfg_rvalid`), hold +8.8 ps (FF); flat netlist (`make flat-timing`): setup -26.9 ps, hold -14.8 ps (FF) | `top_route_19b` | met at the partition; missed at the top and on the flat netlist |
+| clock structure | clock slew at most 60 ps at TT; port registers within 55.55 ps of the mean | partition: port skew 38.6 ps at SS, clock slew 37.0 ps; top: port skew 81.0 ps at SS (2 of 1,420 port registers), clock slew 43.7 ps | `top_route_19b` | met at the partition; port skew missed at the top |
 | throughput | 57.6 GB/s per cluster | 57.61 GB/s | bench `+test=workload`, sign-off `goals` | met in RTL simulation |
 | load hit or scratchpad read | at most 4 cycles | 4 cycles in every run that measures it | bench, sign-off `goals` | met in RTL simulation |
-| coverage | 90 % of lines and branches | partition: lines 98.41 %, branches 96.55 %; top: lines 99.14 %, branches 98.04 % | sign-off `coverage` (`top_route_18`) | met |
-| partition utilization | 53 % | 52.39 % at placement, 55.94 % at the final stage | `top_route_18` | within the floorplan check's 2 points at placement; missed at the final stage (`make check-targets`: 55.9 % against 53.0 % +/- 2.0), which adds the tree, repair and ECO cells |
-| partition cells | about 23,000 | 24,265 at synthesis, 29,434 at the final stage | `top_route_18` | `VICTIM_ENTRIES` at its minimum of 1 |
-| static IR drop | 2.5 % per rail, 0.5 + 2.0 by level | partition 0.493 %; top 1.501 %; both levels added 1.974 % (VDD) and 1.324 % (VSS) | sign-off `ir`, `make check-ir-total` (`top_route_18`) | met |
-| routing and DRC | no violation | partition and top: sign-off `routing` and `drc` pass (the top's corner repair left one M3 corner-spacing marker of the router's checker, between `_00029_` and `_15145_`, which neither check reports) | `top_route_18` | met |
-| sign-off, base | SIGNOFF PASS at every level | partition: SIGNOFF PASS (28 checks); top: SIGNOFF OPEN (29 checks pass, `lvs` open on the command's wells row) | `top_route_18` | partition met; top open on a row of the command's |
-| metal-only respin (a) | signed off | 74 spare cells, 151 nets routed again with 0 routing and antenna violations; `equiv`, `frozen`, `bench`, `mutants`, `clocks` and 22 more pass; `slack` (-467.1 ps, 403 endpoints, from the core's issue pointer through the spare gates of the entry rule and the held core request into the data macros' address), `goals` (stall run 2 beside narrow stores, goal 1) and `record` open | `l1d_part_respin_14` on `top_route_18`'s partition | open |
-| metal-only respin (b) | signed off | 13 spare gates, 35 nets routed again with 0 violations, and the corner repair left no corner-spacing marker; setup +3.3 ps, hold +3.1 ps (FF), port skew 52.3 ps; `equiv`, `frozen`, `bench`, `goals` (demand-miss wait 0, goal 3), `drc`, `routing`, `mutants` and 21 more pass; `lvs` (the command's wells row), `levels` (the respin partition's OPEN) and `record` (one bench figure not yet recorded) open | `top_respin_9` on `top_route_18`'s top | open |
+| coverage | 90 % of lines and branches | partition: lines 98.41 %, branches 96.55 %; top: lines 99.14 %, branches 98.04 % | sign-off `coverage` (`top_route_19b`) | met |
+| partition utilization | 53 % | 51.52 % at placement, 54.36 % at the final stage (150 x 128 um, 29,523 cells with 1,941 delay cells of the last ECO round's guard fault) | `top_route_19b` | met (53 % +/- 2) |
+| partition cells | about 23,000 | 24,265 at synthesis, 29,523 at the final stage | `top_route_19b` | `VICTIM_ENTRIES` at its minimum of 1 |
+| static IR drop | 2.5 % per rail, 0.5 + 2.0 by level | partition 0.431 %; top 1.198 %; both levels added 1.629 % (VDD) and 1.200 % (VSS) | sign-off `ir`, `make check-ir-total` (`top_route_19b`) | met |
+| routing and DRC | no violation | partition and top: sign-off `routing` and `drc` pass, `lvs` passes at both levels | `top_route_19b` | met |
+| sign-off, base | SIGNOFF PASS at every level | partition: SIGNOFF PASS (29 checks); top: SIGNOFF FAIL (28 checks pass; `slack` and `clocks` fail) | `top_route_19b` | partition met; top missed |
+| metal-only respin (a) | signed off | 74 spare cells, 151 nets routed again with 0 routing and antenna violations; `equiv`, `frozen`, `bench`, `mutants`, `clocks`, `drc`, `lvs` and 19 more pass; `electrical` fails (7 pins over the slew limit, 357.4 ps at `spare_20_nor0/B`); `slack` (-544.0 ps, 407 endpoints, from the core's issue pointer through the S1 mux and six spare gates of the entry rule into the data macros' address), `goals` (stall run 2 beside narrow stores, goal 1) and `record` open | `l1d_part_respin_16` on `top_route_19b`'s partition | failed |
+| metal-only respin (b) | signed off | not made on this base (last made on `top_route_18`'s top, run `top_respin_9`) | | open |
 
 Open items, with the run that gave each figure:
 
-- Respin (a) (`l1d_part_respin_14`): setup misses by 467.1 ps. The worst paths run from the core's issue pointer through the S1 mux of the request's write and full flags, four spare gates of the entry rule, the held core request, the arbiter's drain and room logic and the gated store term of `dma_allowed` (one more spare gate) into the data macros' address. On `top_route_17`'s partition `core_valid` had 96.7 ps of slack and a path through both the held request and the store term about 74 ps, so a rule that reads only flops there would still need two spare gates on it: the respin needs a base with more slack on the arbiter's grant path, which was not made. The stall-run goal misses beside narrow stores (2 cycles running, goal 1), while each use of the way costs exactly one stalled cycle.
-- Respin (b) (`top_respin_9`): its own paths into the open count meet setup (+3.3 ps at sign-off) with each west partition's NAND2 and AO22 by the request's loads in the grant logic; it stays open on the respin partition's verdict, the command's wells row and one bench figure that `record` has not yet seen (`bench_demand_miss_wait`, which `--record` writes once the respin passes otherwise).
-- `make signoff-checks` (`top_route_18`): `flat-timing` misses setup by 33.1 ps at SS (28.1 ps across a partition boundary, from `core1_req_wdata[3]` to `u_part1/u_core_port.g_entry[2].wdata_q[3]`) and hold by 1.6 ps at FF (`part_repart_way[0]` to `u_part0/u_repart.flush_way[0]`); the levels' own sign-offs time each other through the partition's views, which these paths show to be a few picoseconds optimistic. `check-targets` misses the partition's utilization at the final stage (55.9 %). `scan-sim`, `reset-sim`, `check-ir-total` and `check-well-taps` pass.
-- The top's `lvs` wells item (a `tool:` row, tried again with the command's version 1.6d on `top_route_17` and `top_route_18`: 1,996 n-wells of the partitions listed), for which `make check-well-taps` stands in: on each top GDS 2,524 of its 3,616 merged n-wells reach no tap that the top places itself, and none reaches no tap of either master; every n-well of the partition's GDS reaches one of its own taps.
-- The flow's own extraction sets no via resistance, where sign-off's does, so the flow's timing of a routed database can differ from sign-off's by a few picoseconds. The ECO's report after each round comes from an extraction in the round's own session and differs more; only the next round's figures, from the separate extraction, are used.
+- Respin (a) (`l1d_part_respin_16`): setup misses by 544.0 ps at SS, and 7 pins miss the slew limit. The entry rule reads the request's write and full flags, which come through the S1 mux of the core's issue pointer (0.60 ns at the rule on `l1d_part_respin_15`'s worst path), its six spare gates take 0.41 ns, and the base's arbiter, drain and address logic after the held core request 0.83 ns into the data macros' address. The new base's slack elsewhere (+24.1 ps) does not reach this path: a base with more slack on the arbiter's grant path, or a rule that keeps the S1 mux off the core's request, is needed and was not made. The stall-run goal misses beside narrow stores (2 cycles running, goal 1), while each use of the way costs exactly one stalled cycle.
+- The top (`top_route_19b`): setup misses by 15.4 ps at SS on 5 endpoints (from `cfg_rst_n` into `u_cfg_slave.cfg_rvalid`), and port skew by 25.5 ps on 2 port registers (`u_cfg.miss_count[88]` at 721.3 ps against a mean of 640.3 ps). The late status and configuration registers hang on leaves below `clknet_leaf_17_clk`, a net that drives leaf buffers alone; the ECO's own clock buffers on that net made them later in each round. Sizing their leaf buffers from the second round on (`top_route_19c`) left the own buffers in place, and the registers came later again; moving them onto the net ahead of their leaf (`top_route_19d`) met that net's 112 ps clock edge, whose rule moved them back, and the last round stopped in global routing with congestion (GRT-0116). Not mended.
+- `make flat-timing` (`top_route_19b`) misses setup by 26.9 ps at SS (25.2 ps across a boundary, from `core2_req_wdata[88]` into `u_part2`) and hold by 14.8 ps at FF (from `u_part0`'s `u_miss.miss_sent` into the top's `status_miss_sent[0]`). On the flat netlist the partitions' registers come 34 to 71 ps after the top's own at SS (means of 674 to 711 ps against 640 ps), so the mean from which the port budgets count lies later there than at the top alone, where the partitions are views: the top's tree does not bring the partitions' clock pins early enough for their latency. Not mended.
+- Respin (b), the layer XORs of both levels and the hand-off were not made on this base; they were last made on `top_route_18`'s and `top_route_17`'s bases (runs `top_respin_9`, `top_route_17`).
 - Mutants that survive the partition's sign-off draw (27 of 30 and 18 of 20 control caught, within the limits) have no new test yet: a clock gate's clock inverted at one store-buffer slot, the repartition engine's `state[3]` stuck at 0 in its hold request, bit 2 of the core's data conflict stuck at 0, and two in the miss unit's `done`. The top's bench and respin (b)'s leave partition 1's drained flag stuck at 1 (it changes only when a miss leaves its store-buffer wait, and no port figure fixes that time). A DMA slave whose write-response count keeps its value through `rst_n` is caught by `+test=resets`, which resets in the middle of a DMA write burst to each partition and then reads every partition with no write after the reset.
 - The locked planned sizes (`cells` = 46,000 for the partition and 27,000 for the top) are twice the specification's 23,000 and 13,500, so the size check is looser than the specification by that factor. The cell-count table in `doc/plan.rst` holds the placed counts against the specification's figures.
-- The layer XORs of both levels and the hand-off were not run again on this base (they ran on `top_route_17`'s, run `top_route_17`).
+- The ECO's report after each round comes from an extraction in the round's own session and differs from sign-off's; only the next round's figures, from the separate extraction, are used.
 
 The scripts of the earlier metal-only changes stay in the tree: respin (a)'s rule of rows D7 and D8 and its script run at commit `74b5816` (on `top_route_14`'s partition), the rule of row D10 and its script at `617ec78` (on `top_route_16`'s partition), and respin (b)'s earlier placement of the west partitions' gates at `617ec78`.
 
@@ -67,9 +68,9 @@ It runs the partition through synthesis, floorplan, power grid and global placem
 | `make check-ir-total` | the static IR drop of both levels added, against 2.5 % |
 | `make doc-images` | the layout pictures in `doc/images/` |
 
-The last pass from an empty build folder (`top_route_16`) was `make signoff` in a checkout of its own; its record gives the times of its steps and how the respins on its base were made. The passes `top_route_17` and `top_route_18` ran the ECO rounds again on that build folder (`top_route_18` the partition's later rounds only), and their records give how their respins were made. A partition in another folder is judged with `signoff run signoff/l1d_part.toml -D build=FOLDER --out build/signoff/NAME`. By default the partition's ECO runs three rounds (`PART_ECO_ROUNDS`), the top's ECO runs four (`TOP_ECO_ROUNDS`, 3 leaves out the third round, 2 the middle ones too), and the top's tree and routing use the partition's global-routed views (`TOP_VIEWS_STAGE=6_grt`), so that `make signoff` builds the top beside the partition's routing and sign-off; the top's ECO, final stage and sign-off read the partition's final views. The respin targets are in `mk/respin.mk` and `mk/respin_a.mk` (`respin-a`, `respin-b` and their `-sources`, `-bench`, `-synth` and `-gds` steps, `xor-part`, `xor-top`, `spare-map`); `make respin-a RESPIN_A_BASE=FOLDER/8_final.odb` makes respin (a) on another base.
+The last pass from an empty build folder was `make signoff` at `52e77ec` (`top_route_19`), stopped in the top's first ECO round; `top_route_19b` and `top_route_19d` went on in copies of its build folder, and their record gives which stages were reused and why. The last `make signoff` from an empty build folder that reached every level's sign-off was `top_route_16` (at `617ec78`). A partition in another folder is judged with `signoff run signoff/l1d_part.toml -D build=FOLDER --out build/signoff/NAME`. By default the partition's ECO runs three rounds (`PART_ECO_ROUNDS`), the top's ECO runs four (`TOP_ECO_ROUNDS`, 3 leaves out the third round, 2 the middle ones too), and the top's tree and routing use the partition's global-routed views (`TOP_VIEWS_STAGE=6_grt`), so that `make signoff` builds the top beside the partition's routing and sign-off; the top's ECO, final stage and sign-off read the partition's final views. The respin targets are in `mk/respin.mk` and `mk/respin_a.mk` (`respin-a`, `respin-b` and their `-sources`, `-bench`, `-synth` and `-gds` steps, `xor-part`, `xor-top`, `spare-map`); `make respin-a RESPIN_A_BASE=FOLDER/8_final.odb` makes respin (a) on another base.
 
-Each of the project's own checks has a `-bad` target that runs it on a spoilt input from `tests/cases/` and passes only if the check fails there. Every stage saves its database and reruns only when the content of one of its inputs changes. The build folder `build/` is made on the first run. In `make signoff` of `top_route_16` on this machine (15 cores, the flow's defaults), the partition went from RTL to GDS in 2 hours 8 minutes and the top's final stage was written 3 hours 29 minutes after the start; the top's sign-off took 32 minutes and the project's checks 9 minutes, 4 hours 11 minutes in all to that point; respin (a) from its sources to its routed database took about 28 minutes and respin (b) with its GDS 19, their sign-offs 12 and 43 minutes beside other runs, the layer XORs 4 minutes and the hand-off 24. In an earlier `make signoff` on this machine (15 cores; `l1d_part_route_10`, `top_route_9`, on the RTL before the port defects were mended), the partition went from RTL to GDS in 1 hour 21 minutes (detailed routing 27 minutes, ECO rounds 18 and 20 minutes, eight threads), the top's detailed routing took 66 minutes and its two held ECO rounds 22 and 13 minutes beside it, the partition's sign-off about 8 minutes at eight jobs, the top's 31 minutes and the project's checks 8 minutes: 3 hours 4 minutes in all. A third top round (`top_route_9b`) took 16 minutes, and a clean-checkout `.ci/run` (commit `91b90a3`, passed) 32 minutes beside these runs.
+Each of the project's own checks has a `-bad` target that runs it on a spoilt input from `tests/cases/` and passes only if the check fails there. Every stage saves its database and reruns only when the content of one of its inputs changes. The build folder `build/` is made on the first run. In `make signoff` of `top_route_19` on this machine (15 cores, the flow's defaults), the partition went from RTL to GDS in 1 hour 43 minutes (detailed routing 26 minutes at eight threads, ECO rounds 17, 21 and 18 minutes) and the top's detailed routing, beside it, ended 1 hour 38 minutes after the start (61 minutes at eight threads); in `top_route_19b` the top's four ECO rounds took 14 to 33 minutes each, its sign-off 37 minutes and the project's checks 12 minutes; respin (a) from its sources to its GDS took 33 minutes (`l1d_part_respin_15`). In `make signoff` of `top_route_16` on this machine (15 cores, the flow's defaults), the partition went from RTL to GDS in 2 hours 8 minutes and the top's final stage was written 3 hours 29 minutes after the start; the top's sign-off took 32 minutes and the project's checks 9 minutes, 4 hours 11 minutes in all to that point; respin (a) from its sources to its routed database took about 28 minutes and respin (b) with its GDS 19, their sign-offs 12 and 43 minutes beside other runs, the layer XORs 4 minutes and the hand-off 24. In an earlier `make signoff` on this machine (15 cores; `l1d_part_route_10`, `top_route_9`, on the RTL before the port defects were mended), the partition went from RTL to GDS in 1 hour 21 minutes (detailed routing 27 minutes, ECO rounds 18 and 20 minutes, eight threads), the top's detailed routing took 66 minutes and its two held ECO rounds 22 and 13 minutes beside it, the partition's sign-off about 8 minutes at eight jobs, the top's 31 minutes and the project's checks 8 minutes: 3 hours 4 minutes in all. A third top round (`top_route_9b`) took 16 minutes, and a clean-checkout `.ci/run` (commit `91b90a3`, passed) 32 minutes beside these runs.
 
 ## Tools
 
