@@ -383,18 +383,18 @@ pending list (``signoff/pending``) or below:
   passes ``equiv``, ``frozen``, ``clocks``, ``routing``, ``drc`` and ``lvs``, meets requirement 6a's one
   stalled cycle for each use of the way, and misses setup by 544.0 ps on its own gates, the slew limit
   at 7 pins, and the stall-run goal beside narrow stores (two cycles running).
-- ``l1d_top_respin:record``: respin (b) was not made on this base; on ``top_route_18``'s top
-  (``top_respin_9``) it passed every check but ``lvs`` (then a row of the command's, which the top's
-  tap master now removes), ``levels`` and ``record``, whose figure of the demand-miss wait is not yet
-  recorded.
+- ``l1d_top_respin:record``: respin (b) on this top (``top_respin_10``, 13 spare gates, 35 nets routed
+  again with no violation) passes ``equiv``, ``frozen``, ``lvs``, ``drc`` and ``goals`` and fails on the
+  base top's setup and port skew and on the respin partition's verdict; its figure of the demand-miss
+  wait is not yet recorded.
 - The project's own checks on ``top_route_19b``: ``make flat-timing`` misses setup by 26.9 ps at the
   slow corner (from ``core2_req_wdata[88]`` into ``u_part2``) and hold by 14.8 ps at the fast one (from
   ``u_part0``'s ``u_miss.miss_sent`` into the top's ``status_miss_sent[0]``) on the flat netlist. On
   that netlist the partitions' registers come 34 to 71 ps after the top's own at the slow corner (means
   of 674 to 711 ps against 640 ps), so the mean from which the port budgets count lies later there than
   at the top alone, where the partitions are views. ``make check-targets``,
-  ``scan-sim``, ``reset-sim`` and ``check-ir-total`` pass. The layer XORs and the hand-off were not
-  made on this base.
+  ``scan-sim``, ``reset-sim`` and ``check-ir-total`` pass. The layer XORs of both levels show no
+  difference below M1; the hand-off was not made on this base.
 - Mutants that survive the benches are listed in the README; the locked planned sizes (46,000 cells for
   the partition and 27,000 for the top) are twice the specification's, so the size check is looser than
   the specification by that factor.

@@ -739,3 +739,12 @@ at the top on the partition's abstract, so they are estimates.
      - GRT-0116 in the last round
      - not run
      - not written
+   * - ``top_respin_10``
+     - top, respin (b)
+     - respin (b) on ``top_route_19b``'s top, 13 spare gates, 35 nets routed again, 0 routing violations; SIGNOFF FAIL (27 checks pass; ``slack`` and ``clocks`` as the base's, ``levels`` on the respin partition's FAIL; ``record`` open)
+     - -15.6 (sign-off)
+     - -31.3 (sign-off)
+     - +9.5 (sign-off, FF)
+     - 0
+     - 0 (sign-off)
+     - 13 spare gates

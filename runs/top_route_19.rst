@@ -206,3 +206,20 @@ leaf (clock edge 112 ps there, against the rule's 65 ps). The last round (before
 Neither pass reached a final stage, and both rules were taken out again (``951398c``). The next step
 for these registers is a move that keeps the clock edge of the net it joins within the edge rule,
 or a tree that gives them a leaf near the mean; neither was made.
+
+Respin (b) and the layer XORs
+-----------------------------
+
+``make xor-part`` on ``top_route_19b``'s partition and ``l1d_part_respin_16``: 14 layers below M1
+compared, 0 differ; ``make xor-top`` on ``top_route_19b``'s top and ``top_respin_10``: 14 layers
+compared, 0 differ. ``make respin-b-route`` and ``make signoff-respin-top`` on ``top_route_19b``'s top
+(``top_respin_10``): 13 spare gates connected, 35 nets routed again, 0 routing and 0 antenna
+violations, in 426 s.
+
+.. code-block:: text
+
+   SIGNOFF FAIL l1d_top_respin (not signed off): 27 passed; failed: slack, clocks, levels; open: record
+   fail setup/func/SS: -0.01558 ns, cfg_rst_n$_DFF_P_/QN to u_cfg_slave.cfg_rvalid$_SDFFE_PN0P_/D
+   fail port_skew/func/SS/clk: 0.080479 ns (at most 0.05555), u_cfg.miss_count[88]; 2 of 1420 over
+   fail l1d_part: build/signoff/l1d_part_respin/report.json says FAIL
+   equiv, frozen, electrical, lvs, drc (2,168 s), goals and 21 more pass

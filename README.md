@@ -14,7 +14,7 @@ The base RTL was last changed in the bank arbiter (row D10 of `doc/design_review
 
 The flow of this commit differs from what ran in one place: the partition's last ECO round ran before `4b6770b` and kept 1,941 delay cells that the last round's guard put through a fault that this flow mends; with this flow that round would put none. `make signoff` from an empty build folder at this commit was not run.
 
-**The partition is signed off: SIGNOFF PASS** (`signoff run signoff/l1d_part.toml -j 8`, 29 checks, run `top_route_19b`). **The top is not signed off: SIGNOFF FAIL** on `slack` (setup -15.4 ps at SS, 5 endpoints, into `u_cfg_slave.cfg_rvalid`) and `clocks` (port skew 81.0 ps at SS, 2 of 1,420 port registers, `u_cfg.miss_count[88]`), every other check passing (run `top_route_19b`); `lvs` passes now that the top places the partitions' tap master. Respin (a) is SIGNOFF FAIL on its own gates (`electrical`; `slack`, `goals` and `record` open). Respin (b), the layer XORs and the hand-off were not made on this base. `make signoff-checks`: `flat-timing` misses, `check-targets`, `scan-sim`, `reset-sim` and `check-ir-total` pass.
+**The partition is signed off: SIGNOFF PASS** (`signoff run signoff/l1d_part.toml -j 8`, 29 checks, run `top_route_19b`). **The top is not signed off: SIGNOFF FAIL** on `slack` (setup -15.4 ps at SS, 5 endpoints, into `u_cfg_slave.cfg_rvalid`) and `clocks` (port skew 81.0 ps at SS, 2 of 1,420 port registers, `u_cfg.miss_count[88]`), every other check passing (run `top_route_19b`); `lvs` passes now that the top places the partitions' tap master. Respin (a) is SIGNOFF FAIL on its own gates (`electrical`; `slack`, `goals` and `record` open), and respin (b) SIGNOFF FAIL on the base top's own misses and the respin partition's verdict. The layer XORs of both levels (base against respin) show no difference below M1; the hand-off was not made on this base. `make signoff-checks`: `flat-timing` misses, `check-targets`, `scan-sim`, `reset-sim` and `check-ir-total` pass.
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
@@ -28,15 +28,15 @@ The flow of this commit differs from what ran in one place: the partition's last
 | static IR drop | 2.5 % per rail, 0.5 + 2.0 by level | partition 0.431 %; top 1.198 %; both levels added 1.629 % (VDD) and 1.200 % (VSS) | sign-off `ir`, `make check-ir-total` (`top_route_19b`) | met |
 | routing and DRC | no violation | partition and top: sign-off `routing` and `drc` pass, `lvs` passes at both levels | `top_route_19b` | met |
 | sign-off, base | SIGNOFF PASS at every level | partition: SIGNOFF PASS (29 checks); top: SIGNOFF FAIL (28 checks pass; `slack` and `clocks` fail) | `top_route_19b` | partition met; top missed |
-| metal-only respin (a) | signed off | 74 spare cells, 151 nets routed again with 0 routing and antenna violations; `equiv`, `frozen`, `bench`, `mutants`, `clocks`, `drc`, `lvs` and 19 more pass; `electrical` fails (7 pins over the slew limit, 357.4 ps at `spare_20_nor0/B`); `slack` (-544.0 ps, 407 endpoints, from the core's issue pointer through the S1 mux and six spare gates of the entry rule into the data macros' address), `goals` (stall run 2 beside narrow stores, goal 1) and `record` open | `l1d_part_respin_16` on `top_route_19b`'s partition | failed |
-| metal-only respin (b) | signed off | not made on this base (last made on `top_route_18`'s top, run `top_respin_9`) | | open |
+| metal-only respin (a) | signed off | 74 spare cells, 151 nets routed again with 0 routing and antenna violations; `equiv`, `frozen`, `bench`, `mutants`, `clocks`, `drc`, `lvs` and 19 more pass; `electrical` fails (7 pins over the slew limit, 357.4 ps at `spare_20_nor0/B`; the pending list carries it since that run); `slack` (-544.0 ps, 407 endpoints, from the core's issue pointer through the S1 mux and six spare gates of the entry rule into the data macros' address), `goals` (stall run 2 beside narrow stores, goal 1) and `record` open | `l1d_part_respin_16` on `top_route_19b`'s partition | failed |
+| metal-only respin (b) | signed off | 13 spare gates, 35 nets routed again with 0 routing and antenna violations; `equiv`, `frozen`, `electrical`, `lvs`, `drc`, `goals` (demand-miss wait within its goal) and 21 more pass; `slack` (-15.6 ps) and `clocks` (port skew 80.5 ps) fail as the base's do, `levels` on the respin partition's FAIL, `record` open | `top_respin_10` on `top_route_19b`'s top | failed |
 
 Open items, with the run that gave each figure:
 
 - Respin (a) (`l1d_part_respin_16`): setup misses by 544.0 ps at SS, and 7 pins miss the slew limit. The entry rule reads the request's write and full flags, which come through the S1 mux of the core's issue pointer (0.60 ns at the rule on `l1d_part_respin_15`'s worst path), its six spare gates take 0.41 ns, and the base's arbiter, drain and address logic after the held core request 0.83 ns into the data macros' address. The new base's slack elsewhere (+24.1 ps) does not reach this path: a base with more slack on the arbiter's grant path, or a rule that keeps the S1 mux off the core's request, is needed and was not made. The stall-run goal misses beside narrow stores (2 cycles running, goal 1), while each use of the way costs exactly one stalled cycle.
 - The top (`top_route_19b`): setup misses by 15.4 ps at SS on 5 endpoints (from `cfg_rst_n` into `u_cfg_slave.cfg_rvalid`), and port skew by 25.5 ps on 2 port registers (`u_cfg.miss_count[88]` at 721.3 ps against a mean of 640.3 ps). The late status and configuration registers hang on leaves below `clknet_leaf_17_clk`, a net that drives leaf buffers alone; the ECO's own clock buffers on that net made them later in each round. Sizing their leaf buffers from the second round on (`top_route_19c`) left the own buffers in place, and the registers came later again; moving them onto the net ahead of their leaf (`top_route_19d`) met that net's 112 ps clock edge, whose rule moved them back, and the last round stopped in global routing with congestion (GRT-0116). Not mended.
 - `make flat-timing` (`top_route_19b`) misses setup by 26.9 ps at SS (25.2 ps across a boundary, from `core2_req_wdata[88]` into `u_part2`) and hold by 14.8 ps at FF (from `u_part0`'s `u_miss.miss_sent` into the top's `status_miss_sent[0]`). On the flat netlist the partitions' registers come 34 to 71 ps after the top's own at SS (means of 674 to 711 ps against 640 ps), so the mean from which the port budgets count lies later there than at the top alone, where the partitions are views: the top's tree does not bring the partitions' clock pins early enough for their latency. Not mended.
-- Respin (b), the layer XORs of both levels and the hand-off were not made on this base; they were last made on `top_route_18`'s and `top_route_17`'s bases (runs `top_respin_9`, `top_route_17`).
+- Respin (b) (`top_respin_10`) passes its own checks and fails on the base top's setup and port skew and on the respin partition's verdict. The hand-off was not made on this base; it was last made on `top_route_17`'s.
 - Mutants that survive the partition's sign-off draw (27 of 30 and 18 of 20 control caught, within the limits) have no new test yet: a clock gate's clock inverted at one store-buffer slot, the repartition engine's `state[3]` stuck at 0 in its hold request, bit 2 of the core's data conflict stuck at 0, and two in the miss unit's `done`. The top's bench and respin (b)'s leave partition 1's drained flag stuck at 1 (it changes only when a miss leaves its store-buffer wait, and no port figure fixes that time). A DMA slave whose write-response count keeps its value through `rst_n` is caught by `+test=resets`, which resets in the middle of a DMA write burst to each partition and then reads every partition with no write after the reset.
 - The locked planned sizes (`cells` = 46,000 for the partition and 27,000 for the top) are twice the specification's 23,000 and 13,500, so the size check is looser than the specification by that factor. The cell-count table in `doc/plan.rst` holds the placed counts against the specification's figures.
 - The ECO's report after each round comes from an extraction in the round's own session and differs from sign-off's; only the next round's figures, from the separate extraction, are used.
